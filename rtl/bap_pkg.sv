@@ -1,8 +1,10 @@
 package bap_pkg;
+
   localparam int NUM_LINKS = 6;
   localparam int NUM_BANKS = 8;
   localparam int NUM_CELLS = 256;
-  localparam int NUM_DESC  = 128;
+  localparam int NUM_DESC = 128;
+
   localparam int LINK_W = 3;
   localparam int BANK_W = 3;
   localparam int CELL_W = 8;
@@ -12,6 +14,8 @@ package bap_pkg;
   localparam int RID_W = 20;
   localparam int CREDIT_W = 12;
   localparam int WORD_W = 128;
-  // payload of at most 16,384 bytes
+
+  // words of one packet, payload of at most 16,384 bytes
   localparam int WCNT_W = 10;
+
 endpackage
