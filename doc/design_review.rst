@@ -1,0 +1,208 @@
+Hornbill-BAP design review
+==========================
+
+The plan was reviewed twice against the requirements, by working concrete cases
+through it. Each row gives a fault that could be shown,
+its severity, the change to the plan or the reason for none, and the test or run
+that covers it. Tests are the runs of the top-level testbench (``test=NAME``) and
+the two Murphi models, ``model/murphi/bap_messages.m`` (messages) and
+``model/murphi/bap_qmgr_pipe.m`` (queue manager pipeline).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - With ``tx{k}_tready`` registered at the pin, the egress either loses the
+       beat on show when the sink drops ready for a cycle, or falls to half a
+       beat a cycle.
+     - serious
+     - ``rx{k}_tvalid`` and ``tx{k}_tready`` drive their link's boundary register
+       enables directly. Every output still comes from a flop.
+     - test=gaps
+   * - DR-2
+     - Six links of back-to-back 64-byte packets need 0.75 enqueues a cycle. With
+       the length and the old tail's next field written separately, each takes 2
+       to 3 writes on the descriptor RAM's single write port.
+     - serious
+     - The descriptor holds no length. Each queue holds a pre-allocated next
+       descriptor, so an enqueue is one write.
+     - test=workload (100% port throughput on six links, 64-byte packets)
+   * - DR-3
+     - With cells freed only at a packet's last beat, four links of 1,500-byte or
+       9,000-byte packets fill all 256 cells while the packet being sent still
+       needs one. No cell can be freed and every link stops.
+     - serious
+     - A cell is freed once its last word is read. A started packet has first
+       claim on freed cells. Admission is made at the first beat.
+     - test=incast, deadlock check of ``bap_messages.m``
+   * - DR-4
+     - Child 2 reports no credit while parent 0 keeps sending for it. The
+       descriptors fill, every ``tready`` drops, and the feedback PDU that would
+       restore credit can never be accepted.
+     - serious
+     - A packet over its queue's limit or below the free reserve is dropped whole
+       and counted. Control PDUs use no cell or descriptor. Own feedback
+       advertises shares that add up to at most the pool.
+     - test=credit, deadlock check of ``bap_messages.m``
+   * - DR-5
+     - Credits on queues to link 5 and to the parent links are never renewed,
+       because no feedback comes from those peers, so local and uplink traffic
+       stops after the initial credit. Own feedback sent on ``tx5`` reaches the DU
+       as data.
+     - serious
+     - Credits are kept only for child links 2 to 4, by link and channel. Own
+       feedback goes out on links 0 and 1 only.
+     - test=local (long local and uplink runs without a stall, no control PDU on
+       ``tx5``)
+   * - DR-6
+     - With a toggle handshake, a core reset after an odd number of accesses
+       replays the last AHB write, and a fabric reset invents one. An access in
+       the first ``hclk`` cycle after ``hresetn`` ends is lost.
+     - serious
+     - Four-phase level handshake, idle on both sides after either reset, its
+       flops reset by both resets synchronized into each domain. ``hresetn`` is
+       released on an ``hclk`` edge, so the slave takes the first access. Core
+       accesses during a core reset end with ERROR.
+     - test=resets
+   * - DR-7
+     - A flow has P1 to P5 queued for link 0 when link 0 fails. P6 takes the
+       alternate into another queue and leaves before P2 to P5. The same happens
+       when the queue lacks credit on the alternate, or when a lookup in flight
+       enqueues after the queue stopped draining.
+     - serious
+     - New packets for a failed hop join the same queue, so one FIFO keeps the
+       order. A remapped queue sends each packet on the alternate recorded in its
+       descriptor and is served first. Credits are shared by whichever queue
+       sends on a link and channel.
+     - order check of ``bap_messages.m``, test=failover (failure during a long
+       packet with later packets of the flow)
+   * - DR-8
+     - Parents 0 and 1 are each other's alternates. Link 0 fails, then link 1
+       fails before the remapped queue drains. Link 0 recovers, but the queue is
+       not empty and never returns. Its packets take every descriptor and all
+       ingress stops.
+     - serious
+     - Every link-state change applies to every queue. A recovering link's queues
+       mark their tail and return after it leaves. A head packet whose next hop
+       and alternate are both down is discarded and counted.
+     - test=failover (double failure, recovery under load), ``bap_messages.m``
+       with two links failing and recovering
+   * - DR-9
+     - Every flop resets synchronously and idle links are clock-gated. At
+       power-up the gate enables are unknown or off, so gated flops see no edge in
+       reset and ``rx{k}_tready`` and ``tx{k}_tvalid`` stay unknown.
+     - serious
+     - Every clock gate is enabled while its domain's reset is asserted.
+     - the four-state reset simulation
+   * - DR-10
+     - Both banks' 6:1 write muxes inside each 18 um channel bring the whole
+       768-bit write bus in at the north mouth, about 850 vertical wires against
+       about 1,090 tracks, 104% of the derated capacity before the channel's own
+       cells.
+     - serious
+     - The write muxes of each pair stand in the north band above its channel, so
+       about 340 wires enter. The four small macros stand at the west ends of the
+       bands, outside the bus corridors.
+     - trial placement and global route (runs/), channel congestion map and
+       overflow. Pending until the trial global route.
+   * - DR-11
+     - SRAM clock pins joined to the register tree after it is built put 25 fF on
+       a leaf sized for flops, about 40 ps of skew and about four hold buffers on
+       each of 256 pins in a full channel.
+     - serious
+     - Each bank gets a leaf buffer of its own at the level of its channel's
+       register leaves. Bank-to-flop skew is measured, and hold at a macro input
+       is budgeted at 50 + 10 ps plus that skew.
+     - post-tree run (runs/), bank skew and hold buffers in the channels.
+       Pending until the first clock-tree run.
+   * - DR-12
+     - Control PDUs have a 1-byte header. Stripping 3 bytes from every PDU cuts
+       the first channel ID of each feedback PDU.
+     - minor
+     - Only data PDUs lose 3 bytes.
+     - test=control (feedback and BH RLF indication PDUs)
+   * - DR-13
+     - The macros' typical-only view was derated by 10% for the SS budget, while
+       the kit's cells slow by about 1.47 times from TT to SS.
+     - minor
+     - The budgets use 320 ps clock to output and 74 ps setup, marked as
+       estimates.
+     - trial placement and global route (runs/), placed timing at SS read against
+       the budgets. Pending until the trial placement.
+   * - DR-14
+     - Margins of one width on every side make the die 1.395 to 1, not 1.4.
+     - minor
+     - The east and west margins are 1.4 times the north and south margins.
+     - the floorplan check in CI
+   * - DR-15
+     - The output budgets were said to lose the clock insertion delay.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the
+       registers, so insertion is not spent in them, and sign-off holds the skew
+       of port registers about that mean.
+     - sign-off clocks check
+
+Second review
+-------------
+
+Each case held for the plan and was answered by a change to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Child links 2 and 3 have no credit. Four 9,000-byte PDUs (0 to 2, 1 to 3,
+       2 to 3, 3 to 2) are admitted into an empty pool and need 284 of the 256
+       cells. None can start and no cell is freed, so ingresses 2 and 3 hold
+       ``tready`` low and the feedback queued behind them never arrives.
+     - serious
+     - An admitted packet not yet started that finds no free cell is aborted, its
+       cells freed at once and its remaining beats discarded and counted. One
+       cell is kept for each started packet. Credit is checked only when a packet
+       starts.
+     - test=incast, ``bap_messages.m``
+   * - SR-2
+     - With every bank in one phase, a link can write a word only every second
+       cycle. 72-byte packets (9 beats, 69 payload bytes, 5 words) need 5 words in
+       9 cycles on each link and 3.33 writes a cycle in all, so the backlog grows.
+     - serious
+     - Odd and even banks are in opposite phases, so consecutive words go out in
+       consecutive cycles. Bank load recomputed for 5 words in 9 beats (83%).
+     - test=size72
+   * - SR-3
+     - One descriptor is held for each queue, so only 128 - ``NUM_QUEUES``
+       packets fit. With 32 queues packet 97 of a burst of short packets passes
+       the cell tests but finds no descriptor.
+     - serious
+     - A free descriptor is a third admission condition, taken at admission. The
+       packet limit is 128 - ``NUM_QUEUES``.
+     - test=credit, ``bap_qmgr_pipe.m``
+   * - SR-4
+     - A queue waiting to return to its recovered link is stranded when its
+       alternate fails.
+     - serious
+     - A remapped queue whose head's alternate is down while its own link is up
+       returns at once, after any started packet has finished.
+     - test=failover
+   * - SR-5
+     - The feedthrough has no ready, so cache-link beats that enter during a core
+       reset are lost and the neighbours' transfers silently dropped.
+     - serious
+     - The feedthrough registers have no reset and keep running through a core
+       reset. ``ft_out_valid`` is known two cycles after ``ft_in_valid`` is.
+     - test=resets

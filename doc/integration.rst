@@ -1,0 +1,157 @@
+Hornbill-BAP integration notes
+==============================
+
+Hornbill-BAP is a hard block closed flat on ASAP7, placed between the L1
+accelerator and the memory controller. Its outline is a rectangle 1.4 times as
+wide as it is high. The 512-bit cache link between those two neighbours crosses
+it from north to south through two register stages on ``core_clk``. The ports and
+registers are specified in the Hornbill-BAP interface specification.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Edge
+     - Pins
+     - Order
+   * - west
+     - ``rx0_*`` to ``rx5_*`` (480 pins), ``core_clk``, ``core_rst_n``
+     - ``core_clk`` and ``core_rst_n`` at mid height, the ingress pins grouped by
+       link
+   * - east
+     - ``tx0_*`` to ``tx5_*`` (480 pins)
+     - grouped by link
+   * - north
+     - ``ft_in_data[511:0]``, ``ft_in_valid`` (513 pins)
+     - in the neighbours' order, bit 0 westmost
+   * - south
+     - ``ft_out_data[511:0]``, ``ft_out_valid`` (513 pins), the AHB-Lite group
+       with ``hclk`` and ``hresetn`` (93 pins), the test group (34 pins)
+     - AHB-Lite group at the west end, test group at the east end, feedthrough
+       bits at the same x as their north pins
+
+The block has 2,115 signal pins. Feedthrough bit i leaves at the x at which it
+enters, so the parent routes the cache link straight across. The exact positions
+and layers of every pin are those of the block's LEF.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Pin
+     - Supply
+     - Requirement
+   * - ``core_clk``
+     - 943 ps (1.06 GHz)
+     - Also clocks the cache-link neighbours' flops at both ends of the
+       feedthrough. The port budgets count from the mean clock arrival at the
+       block's registers, so the parent balances its insertion delay to them
+       against the neighbours.
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - The fabric clock of the AHB-Lite master, asynchronous to ``core_clk``.
+   * - ``core_rst_n``
+     - active low
+     - May be asserted and released asynchronously. It is synchronized inside the
+       block by two ``core_clk`` flops.
+   * - ``hresetn``
+     - active low
+     - Asserted asynchronously and released on an ``hclk`` edge, as AMBA requires.
+       The block takes 943 ps of the release path, and the parent's path from its
+       reset flop must fit in the rest of the ``hclk`` period.
+   * - ``test_mode``, ``scan_en``
+     - held at 0 in function
+     - ``test_mode`` at 1 holds both resets inactive. In scan shift both clocks
+       run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+
+Either reset can be applied alone and leaves the other domain running. During a
+core reset ``rx{k}_tready`` and ``tx{k}_tvalid`` are low and a packet in
+progress on an egress is cut without ``tlast``. The RLC entities on both sides
+must therefore treat a core reset of the router as the end of every packet in
+flight. The feedthrough has no reset and keeps running through a core reset.
+``ft_out_valid`` is known two cycles after ``ft_in_valid`` is, so the north
+neighbour must drive ``ft_in_valid`` to a known level from its own reset.
+
+Feedthrough timing
+------------------
+
+The cache link has exactly two stages inside the block, both on ``core_clk``.
+Data presented at ``ft_in_*`` at one edge leaves ``ft_out_*`` two edges later.
+There is no ready and no back pressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Outside the block
+     - Inside the block
+   * - north neighbour to stage 1
+     - 424 ps (input delay)
+     - 943 - 28 - 424 = 491 ps
+   * - stage 1 to stage 2
+     -
+     - one cycle, 915 ps after uncertainty
+   * - stage 2 to south neighbour
+     - 424 ps (output delay)
+     - 491 ps
+
+Each neighbour owns 424 ps of its side of the boundary, counted from the mean
+clock arrival. The data stages are clock-gated by valid, so ``ft_out_data`` is
+defined only while ``ft_out_valid`` is high.
+
+Power
+-----
+
+The block's supply pins are its M7 straps of VDD and VSS. Nothing above M7 is
+used by the block, so M8 and higher belong to the parent. The parent's M8 straps
+cross every one of the block's M7 supply straps along the block's north and south
+edges, and these crossings are the feed points. The static IR analysis of the
+block assumes exactly these feed points, with 3 mW for each 256x128 bank and 2 mW
+for each other macro.
+
+The block's own static drop is held to 3% of the supply on each rail. The drops
+of the levels add, so the parent must keep its own drop up to the feed points
+within the part of the chip's IR budget that remains.
+
+Hand-off views
+--------------
+
+Two revisions are delivered. The base revision is the design as closed. The
+drain-priority revision is an ECO on the routed base that changes the bank
+arbiter (``bap_bank_arb``) alone, so that a remapped queue's drain reads take a
+bank before new ingress writes unless a gather buffer would overflow next cycle.
+Macros, power grid, clock tree and pins are the same in both, so either can be
+placed in the same slot. The ECO ships because the revised reroute drain time
+awaits the operator's approval after field trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the block, macros included
+   * - LEF
+     - abstract with pins, obstructions up to M7 and the M7 supply pins
+   * - Liberty
+     - timing model of the block's ports at the sign-off corners
+   * - netlist
+     - Verilog netlist after routing, scan included
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes
+
+Each revision is delivered with every view, and the pair comes with a comparison
+of the base and ECO netlists by connectivity, which shows every change inside the
+arbiter, its scan stitching and its clock leaves. Timing in the Liberty views
+that passes through an SRAM rests on the macros' typical-only models and is an
+estimate.

@@ -1,0 +1,806 @@
+Hornbill-BAP interface specification
+====================================
+
+.. include:: parameters.txt
+
+Hornbill-BAP forwards BAP data PDUs among six AXI4-Stream links, decodes and
+produces BAP control PDUs, passes the 512-bit cache link of its neighbours from
+north to south, and is configured over AHB-Lite. Every rule that can be seen at
+the ports, at the registers and in the tables is stated here. The internal
+design, the floorplan and the clocking are specified in the Hornbill-BAP design
+specification.
+
+Ports
+-----
+
+Link index k runs from 0 to 5. Links 0 and 1 are the parent links, 2 to 4 the
+child links and 5 the local F1-U. The budget is the external input or output
+delay in the ``func`` mode. In the ``shift`` mode every port has 50% of the 10 ns
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 12 14 12 20
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Edge
+     - Budget
+     - Function
+   * - ``rx{k}_tdata``
+     - in
+     - 64
+     - core_clk
+     - west
+     - 377 ps
+     - ingress data
+   * - ``rx{k}_tkeep``
+     - in
+     - 8
+     - core_clk
+     - west
+     - 377 ps
+     - byte enables
+   * - ``rx{k}_tlast``
+     - in
+     - 1
+     - core_clk
+     - west
+     - 377 ps
+     - last beat of a PDU
+   * - ``rx{k}_tuser``
+     - in
+     - 5
+     - core_clk
+     - west
+     - 377 ps
+     - BH RLC channel (0 to 31)
+   * - ``rx{k}_tvalid``
+     - in
+     - 1
+     - core_clk
+     - west
+     - 377 ps
+     - beat valid
+   * - ``rx{k}_tready``
+     - out
+     - 1
+     - core_clk
+     - west
+     - 377 ps
+     - beat accepted
+   * - ``tx{k}_tdata``
+     - out
+     - 64
+     - core_clk
+     - east
+     - 377 ps
+     - egress data
+   * - ``tx{k}_tkeep``
+     - out
+     - 8
+     - core_clk
+     - east
+     - 377 ps
+     - byte enables
+   * - ``tx{k}_tlast``
+     - out
+     - 1
+     - core_clk
+     - east
+     - 377 ps
+     - last beat of a PDU
+   * - ``tx{k}_tuser``
+     - out
+     - 5
+     - core_clk
+     - east
+     - 377 ps
+     - BH RLC channel
+   * - ``tx{k}_tvalid``
+     - out
+     - 1
+     - core_clk
+     - east
+     - 377 ps
+     - beat valid
+   * - ``tx{k}_tready``
+     - in
+     - 1
+     - core_clk
+     - east
+     - 377 ps
+     - beat accepted
+   * - ``ft_in_data``
+     - in
+     - 512
+     - core_clk
+     - north
+     - 424 ps
+     - cache link data
+   * - ``ft_in_valid``
+     - in
+     - 1
+     - core_clk
+     - north
+     - 424 ps
+     - cache link valid
+   * - ``ft_out_data``
+     - out
+     - 512
+     - core_clk
+     - south
+     - 424 ps
+     - cache link data
+   * - ``ft_out_valid``
+     - out
+     - 1
+     - core_clk
+     - south
+     - 424 ps
+     - cache link valid
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - hclk
+     - south
+     - 1.25 ns
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - hclk
+     - south
+     - 1.25 ns
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - hclk
+     - south
+     - 1.25 ns
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - hclk
+     - south
+     - 1.25 ns
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - hclk
+     - south
+     - 1.25 ns
+     - transfer size
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - hclk
+     - south
+     - 1.25 ns
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - hclk
+     - south
+     - 1.25 ns
+     - bus ready
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - hclk
+     - south
+     - 1.25 ns
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - hclk
+     - south
+     - 1.25 ns
+     - slave ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - hclk
+     - south
+     - 1.25 ns
+     - OKAY (0) or ERROR (1)
+   * - ``ahb_irq``
+     - out
+     - 1
+     - hclk
+     - south
+     - 1.25 ns
+     - interrupt, active high
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west
+     -
+     - core clock, 943 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - 943 ps
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - fabric clock, 2.5 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - south
+     - 943 ps
+     - fabric reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - 50%
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - south
+     - 50%
+     - test mode, holds resets inactive
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - south
+     - 50%
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - south
+     - 50%
+     - scan chain outputs
+
+The reset pins are bounded by 943 ps from the pin to their first flops. Every
+output comes straight from a flop, and every input goes straight into one, except
+that ``rx{k}_tvalid`` and ``tx{k}_tready`` also drive the load enables of their
+link's boundary registers. In RTL simulation ``scan_out`` is 0, because the scan
+chains are stitched in the layout.
+
+AXI4-Stream links
+-----------------
+
+A beat is transferred at a rising edge of ``core_clk`` at which ``tvalid`` and
+``tready`` are both high. Byte i of a beat is ``tdata[8i+7:8i]``, and byte 0 of a
+PDU is byte 0 of its first beat. ``tkeep`` must be all ones on every beat but the
+last, and on the last beat its ones must be contiguous from byte 0. ``tuser``
+carries the BH RLC channel on that link and is taken from the first beat of a PDU.
+Every port moves one beat a cycle, all twelve at once, for back-to-back packets of
+64 bytes and more, 72-byte packets included.
+
+Ingress
+~~~~~~~
+
+``rx{k}_tready`` is high except in the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - ``rx{k}_tready``
+   * - core domain in reset
+     - low
+   * - control PDU being decoded
+     - may drop, because feedback entries are decoded at one a cycle, and never
+       for longer than the decode
+   * - a packet already started by its egress waits for a free cell
+     - low until the cell is granted
+   * - first packet after a core reset, while the tables are being cleared
+     - low for up to 256 cycles
+
+A data PDU that is dropped at admission, aborted, malformed or cut as oversize
+still has every beat accepted, so the link keeps moving. Nothing of a dropped or
+aborted packet leaves the block.
+
+Egress
+~~~~~~
+
+Once ``tx{k}_tvalid`` is high, it stays high with the beat unchanged until
+``tx{k}_tready`` is high, except during a core reset, which sets ``tvalid`` low
+at once and cuts a packet in progress. ``tx{k}_tuser`` gives the queue's channel
+on that link (``QUEUE_CFG`` field CHANNEL), or the queue's alternate channel
+(field ALT_CHANNEL) when the packet is sent remapped, and ``FB_CHANNEL`` for the
+block's own feedback PDUs. ``tkeep`` follows the same rule as on the ingress.
+
+Links 0 to 4 send each data PDU with a rebuilt 3-byte header and the payload as
+received. Link 5 sends the payload alone. Own feedback PDUs are sent on links 0
+and 1 only. No control PDU is ever sent on links 2 to 5.
+
+PDU formats
+-----------
+
+The general layout (D/C bit, DESTINATION, PATH and control PDU types) follows
+3GPP TS 38.340. Bit 7 of a byte is its most significant bit.
+
+Data PDU
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 7
+     - D/C, 1 for data
+   * - 0
+     - 6:4
+     - reserved, ignored on ingress, 0 on egress
+   * - 0
+     - 3:0
+     - DESTINATION[9:6]
+   * - 1
+     - 7:2
+     - DESTINATION[5:0]
+   * - 1
+     - 1:0
+     - PATH[9:8]
+   * - 2
+     - 7:0
+     - PATH[7:0]
+   * - 3 onwards
+     -
+     - payload
+
+The routing ID is {DESTINATION, PATH}, 20 bits. The ingress removes the header,
+and the egress rebuilds it from the routing ID with the reserved bits at 0, so a
+forwarded PDU leaves with the DESTINATION and PATH with which it arrived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Data PDU received
+     - Result
+   * - fewer than 4 bytes (no payload)
+     - dropped, counted in ``MALFORMED[k]``
+   * - payload above 16,384 bytes
+     - stored and sent with its first 16,384 payload bytes, ``tlast`` on the
+       last of them, the remaining beats discarded, counted in ``MALFORMED[k]``
+
+Control PDU
+~~~~~~~~~~~
+
+Byte 0 of a control PDU holds D/C = 0 in bit 7, the PDU type in bits 6:3 and
+reserved bits in 2:0. Every control PDU received on ingress k is counted in
+``CTRL_RX[k]``. Control PDUs use no cell or descriptor. The block decodes the
+types below and ignores every other type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Type
+     - PDU
+     - Effect
+   * - 0000
+     - flow-control feedback per BH RLC channel
+     - On a child link k (2 to 4), sets credit[k][c] for each entry. On any other
+       link, ignored.
+   * - 0101
+     - BH RLF indication
+     - On a parent link k (0 or 1), declares link k down. On any other link,
+       ignored.
+   * - 0100
+     - BH RLF recovery indication
+     - On a parent link k, declares link k up. On any other link, ignored.
+
+A feedback PDU holds 5-byte entries after byte 0. Each entry is a BH RLC channel
+ID of 16 bits followed by an available buffer size in bytes of 24 bits, both
+most significant byte first. For an entry with channel ID c below 32, the credit
+of link k and channel c is set to min(size / 128, 4095) cells, rounded down.
+Entries with an ID of 32 or more, and a trailing partial entry, are ignored.
+
+Own feedback PDU
+~~~~~~~~~~~~~~~~
+
+The block reports its free buffer upstream on the parent links. The PDU sent on
+link 0 holds one entry for each channel c whose bit is set in ``FB_MASK0``, in
+ascending order of c, and the PDU on link 1 does the same for ``FB_MASK1``.
+Byte 0 is 0x00 (type 0000). Each entry carries channel ID c and a buffer size of
+share x 128 bytes, where
+
+   share = max(``FREE_CELLS`` - ``RESERVE``, 0) >> S
+
+and S = ceil(log2 N), with N the number of bits set in ``FB_MASK0`` and
+``FB_MASK1`` together (S = 0 for N of 0 or 1). The shares of all entries on both
+links therefore add up to at most the free pool above the reserve. The PDU is
+1 + 5 n bytes long for n entries, with ``tuser`` = ``FB_CHANNEL``.
+
+A feedback PDU is sent every ``FB_PERIOD`` core cycles on each parent link whose
+mask is not zero, and never while ``FB_PERIOD`` is 0. It is sent between data
+packets and never inside one, so it can be delayed by up to one data packet.
+
+Feedthrough
+-----------
+
+``ft_out_data`` and ``ft_out_valid`` repeat ``ft_in_data`` and ``ft_in_valid``
+two ``core_clk`` cycles later. Bit i enters and leaves at the same x, bit 0
+westmost. The feedthrough has no ready and no reset, and it keeps running through
+a core reset. ``ft_out_valid`` is known two cycles after ``ft_in_valid`` is known.
+``ft_out_data`` is defined only while ``ft_out_valid`` is high, because the data
+stages load only with valid.
+
+AHB-Lite slave
+--------------
+
+The slave works on ``hclk``. A transfer starts at an edge at which ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY
+transfers get an OKAY response with no wait state. Only word accesses
+(``ahb_hsize`` = 2) to the register map are performed.
+
+Every register is in the core domain, so every performed access crosses into it.
+The data phase is extended by wait states (``ahb_hreadyout`` low) until the core
+side has answered, and the number of wait states depends on the clock phases and
+is not fixed. Table accesses also wait while the tables are being cleared after
+a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Access
+     - Response
+   * - word access to a mapped register
+     - OKAY after the crossing
+   * - word access to an unmapped address
+     - OKAY, reads 0, writes ignored
+   * - ``ahb_hsize`` other than 2
+     - ERROR (two cycles), nothing performed
+   * - any access while the core domain is in reset
+     - ERROR (two cycles) at once, without a request to the core
+   * - any transfer while ``hresetn`` is low
+     - not accepted, ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0
+
+The slave takes an access in the first ``hclk`` cycle after ``hresetn`` is
+released.
+
+Register map
+------------
+
+Offsets are byte addresses on ``ahb_haddr[15:0]``. The access types are RW (read
+and write), RO (read only, writes ignored), RC (read, a write of any value
+clears) and W1C (write 1 to clear). Counters are 16 bits and saturate at
+0xFFFF. Unused bits read 0. q runs from 0 to ``NUM_QUEUES`` - 1 (|queue_last|),
+and the addresses of higher queues are unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 8 14 44
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4842_0100
+     - block identifier
+   * - 0x0004
+     - ``OWN_ADDR``
+     - RW
+     - 0
+     - [9:0] own BAP address
+   * - 0x0008
+     - ``LINK_UP``
+     - RW
+     - 0x3F
+     - [5:0] bit k set while link k is up
+   * - 0x000C
+     - ``RESERVE``
+     - RW
+     - 16
+     - [8:0] free-cell reserve for admission
+   * - 0x0010
+     - ``FB_PERIOD``
+     - RW
+     - 0
+     - [15:0] core cycles between own feedback PDUs, 0 for none
+   * - 0x0014
+     - ``FB_CHANNEL``
+     - RW
+     - 0
+     - [4:0] ``tuser`` of own feedback PDUs
+   * - 0x0018
+     - ``FB_MASK0``
+     - RW
+     - 0
+     - [31:0] channels reported on link 0
+   * - 0x001C
+     - ``FB_MASK1``
+     - RW
+     - 0
+     - [31:0] channels reported on link 1
+   * - 0x0020
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [5:0] link k went down, [13:8] drain of link k finished
+   * - 0x0024
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - enables, bits as in ``IRQ_STATUS``
+   * - 0x0028
+     - ``FREE_CELLS``
+     - RO
+     - 256
+     - [8:0] cells in the free list
+   * - 0x002C
+     - ``FREE_DESC``
+     - RO
+     - 128 - ``NUM_QUEUES``
+     - [7:0] free descriptors (|packet_limit| at reset)
+   * - 0x0030
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] table clear done
+   * - 0x0034
+     - ``DISCARD``
+     - RC
+     - 0
+     - head packets discarded with next hop and alternate down
+   * - 0x0040 + 4k
+     - ``DRAIN_TIME[k]``
+     - RO
+     - 0
+     - [31:0] drain time of link k in core cycles
+   * - 0x0060 + 4k
+     - ``DROP_ADMIT[k]``
+     - RC
+     - 0
+     - data PDUs of ingress k dropped at admission (conditions b to e)
+   * - 0x0080 + 4k
+     - ``DROP_MISS[k]``
+     - RC
+     - 0
+     - data PDUs of ingress k dropped for a route miss or invalid map entry
+   * - 0x00A0 + 4k
+     - ``DROP_ABORT[k]``
+     - RC
+     - 0
+     - admitted, unstarted packets of ingress k aborted for want of a cell
+   * - 0x00C0 + 4k
+     - ``CTRL_RX[k]``
+     - RC
+     - 0
+     - control PDUs received on ingress k
+   * - 0x00E0 + 4k
+     - ``MALFORMED[k]``
+     - RC
+     - 0
+     - data PDUs of ingress k under 4 bytes, and oversize PDUs
+   * - 0x0400 + 4q
+     - ``QUEUE_CFG[q]``
+     - RW
+     - 0x0100_0000
+     - queue configuration
+   * - 0x0600 + 4q
+     - ``QUEUE_STAT[q]``
+     - RO
+     - 0
+     - queue status
+   * - 0x0800 + 4(32(k - 2) + c)
+     - ``CREDIT[k][c]``
+     - RW
+     - 0
+     - [11:0] credit of child link k (2 to 4) and channel c, in cells
+   * - 0x1000 + 8s + 4w
+     - ``ROUTE[s][w]``
+     - RW
+     - 0
+     - way w of route set s
+   * - 0x2000 + 8a + 4h
+     - ``MAP[a][h]``
+     - RW
+     - 0
+     - half h of map entry a
+
+``FREE_CELLS`` is 256 at reset and falls by one for each first cell that an
+ingress takes for its next packet, so it reads 250 on an idle block.
+
+``DRAIN_TIME[k]`` restarts from 0 at every failure of link k and counts core
+cycles until the last packet queued for link k before that failure has left. It
+then holds its value.
+
+The conditions b to e of ``DROP_ADMIT`` are the admission conditions of the
+design specification (queue cell limit, reserve, free descriptor, first cell).
+
+.. list-table:: ``QUEUE_CFG[q]``
+   :header-rows: 1
+   :widths: 15 20 15 50
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 2:0
+     - EGRESS
+     - 0
+     - link on which the queue's packets normally leave
+   * - 7:3
+     - CHANNEL
+     - 0
+     - ``tuser`` on the egress link
+   * - 12:8
+     - ALT_CHANNEL
+     - 0
+     - ``tuser`` when sent on the alternate next hop
+   * - 24:16
+     - CELL_LIMIT
+     - 256
+     - cells above which the queue admits no packet
+
+Software sets EGRESS to the next hop of the routes that map to the queue.
+
+.. list-table:: ``QUEUE_STAT[q]``
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - PACKETS
+     - packets in the queue
+   * - 16:8
+     - CELLS
+     - cells held by the queue's packets
+   * - 24
+     - REMAPPED
+     - the queue's link is down and its packets go to their alternate
+   * - 25
+     - RETURNING
+     - the link has recovered and the queue returns after its marked packet
+
+Tables
+------
+
+The route and map tables are read and written through the ``ROUTE`` and ``MAP``
+windows. A core reset clears both (every word 0) in 256 cycles, after which
+``STATUS[0]`` reads 1. Lookups and AHB table accesses wait until then. An AHB
+table write is a read-modify-write of the 64-bit word, one read cycle and one
+write cycle on the table port.
+
+Route table
+~~~~~~~~~~~
+
+The set of routing ID r is
+
+   s = r[7:0] ^ r[15:8] ^ {4'b0000, r[19:16]}
+
+Word s holds way 0 in ``ROUTE[s][0]`` and way 1 in ``ROUTE[s][1]``. A lookup
+hits on a valid way whose routing ID equals r, and way 0 wins if both match.
+
+.. list-table:: route way entry
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - VALID
+     - entry valid
+   * - 30:11
+     - RID
+     - routing ID {DESTINATION, PATH}
+   * - 10:8
+     - NEXT_HOP
+     - egress link of the route
+   * - 7:5
+     - ALT
+     - alternate next hop
+   * - 4
+     - ALT_VALID
+     - the alternate may be used
+   * - 3:0
+     -
+     - 0
+
+For example, DESTINATION 0x155 and PATH 0x2AA give r = 0x556AA and s = 0xF9, so
+way 0 is at 0x17C8. A valid entry with next hop 1 and a valid alternate 0 is
+0xAAB5_5110.
+
+A PDU whose DESTINATION equals ``OWN_ADDR`` goes to next hop 5 with no alternate,
+and the route table result is not used.
+
+Map table
+~~~~~~~~~
+
+Entry a has the address {ingress link[2:0], channel[4:0]}. It gives the queue for
+each next hop h from 0 to 5 in bits [7h+6:7h] of the 64-bit word, as {valid,
+queue[5:0]}. ``MAP[a][0]`` holds bits 31:0 and ``MAP[a][1]`` bits 63:32, so the
+field of next hop 4 (bits 34:28) spans both halves. Bits 63:42 are 0.
+
+A packet whose route misses, whose map field for its next hop is not valid, or
+whose queue is ``NUM_QUEUES`` or above, is dropped and counted in
+``DROP_MISS[k]`` of its ingress link.
+
+Interrupt
+---------
+
+``ahb_irq`` is the OR of ``IRQ_STATUS`` & ``IRQ_ENABLE``, formed in the core
+domain as a level and passed to ``hclk`` through a two-flop synchronizer. Bit k of
+``IRQ_STATUS`` is set when link k goes from up to down, by a ``LINK_UP`` write or
+an RLF indication. Bit 8 + k is set when ``DRAIN_TIME[k]`` stops counting. A
+write of 1 to a bit clears it. ``ahb_irq`` is low while ``hresetn`` is low and
+while the core domain is in reset.
+
+Concurrent requests
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - two writers on one bank in one write cycle
+     - The writer whose gather buffer would overflow next cycle wins, else round
+       robin. The loser retries in the bank's next write cycle.
+   * - two readers on one bank in one read cycle
+     - A drain read wins, else round robin.
+   * - drain read against a write on one bank (base revision)
+     - They never meet, because a bank's write and read cycles alternate. Drain
+       reads win only among reads.
+   * - drain read against a write on one bank (drain-priority revision)
+     - In a write cycle the drain read takes the bank unless a writer's gather
+       buffer would overflow next cycle. A bank's write cycle is never taken by a
+       read twice in a row.
+   * - AHB table access against a lookup
+     - The table access takes the port first, and the lookup is granted in the
+       next free cycle. A lookup granted before the write cycle of a table write
+       reads the old entry, and one granted after it reads the new entry.
+   * - feedback entry against a credit spend on one link and channel
+     - credit := max(feedback value - 1, 0)
+   * - ``CREDIT`` write against a feedback entry on one link and channel
+     - The register write wins.
+   * - enqueue and dequeue on one queue
+     - Both take place. An enqueue into a queue that the dequeue leaves empty
+       loads the head registers by bypass.
+   * - two packets for the last free descriptor
+     - Cannot meet, because one packet is admitted a cycle.
+   * - link-state change against a packet start on that link
+     - The start uses the state before the change, and the packet is finished
+       on that link.
+   * - started packet against a new or unstarted packet for a freed cell
+     - The started packet gets the cell.
+   * - egress start against an abort of the same packet
+     - The abort wins, and the egress frees the descriptor without sending.
+   * - AHB access while either domain enters reset
+     - The access ends, with ERROR if the core side did not complete it. A write
+       may or may not have been performed. No access is replayed or invented.

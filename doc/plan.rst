@@ -1,0 +1,768 @@
+Hornbill-BAP design specification
+=================================
+
+.. include:: parameters.txt
+
+Hornbill-BAP is the backhaul adaptation protocol (BAP) router of the relay-node
+SoC. It sits between the MT and DU RLC entities and forwards BAP data PDUs among
+six AXI4-Stream links through a shared 32 KB cell buffer. Links 0 and 1 are the
+parent links, links 2 to 4 the child links and link 5 the local F1-U. Every link
+moves one 64-bit beat a cycle in each direction, all twelve ports at once, for
+packets of 64 bytes and more. The 512-bit cache link of the two neighbouring
+blocks crosses the router from north to south through two pipeline stages on the
+core clock. The design is the SystemVerilog module ``hornbill_bap``, closed flat
+as one level on ASAP7 at 1.06 GHz.
+
+The BAP header layout (D/C bit, DESTINATION and PATH) and the control PDU types
+follow 3GPP TS 38.340. The ports, the PDU formats that the block decodes and
+produces, the registers and the table formats are specified in the Hornbill-BAP
+interface specification.
+
+Parameters
+----------
+
+``NUM_QUEUES`` is a parameter of ``hornbill_bap``. It moves the size of the
+design more than any other choice and is accepted from 24 to 40. The value in
+this table is the planned one and stands until trial synthesis sets it. Every
+figure in the documents that depends on it is given as a formula, with its value
+at the planned size in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Value
+     - Note
+   * - ``NUM_QUEUES``
+     - |num_queues|
+     - egress queues, 6-bit queue identifiers
+   * - links
+     - 6
+     - 0 and 1 parent, 2 to 4 child, 5 local F1-U
+   * - channels
+     - 32 on each link
+     - BH RLC channel in ``TUSER[4:0]``
+   * - bank word
+     - 128 bits
+     - 16 bytes, two beats
+   * - cells
+     - 256
+     - 128 bytes each, 32 KB in total
+   * - descriptors
+     - 128
+     - 128 - ``NUM_QUEUES`` packets held (|packet_limit|)
+   * - routing ID
+     - 20 bits
+     - {DESTINATION[9:0], PATH[9:0]}
+   * - largest payload stored
+     - 16,384 bytes
+     - longer packets are cut there and counted
+
+Data flow
+---------
+
+The design contains the units below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Instances
+     - Function
+   * - ``bap_ingress``
+     - 6
+     - AXI4-Stream slave with a skid buffer. Decodes D/C, DESTINATION and PATH,
+       strips the 3-byte header of data PDUs and realigns the payload, decodes
+       control PDUs (1-byte header) for the queue manager, packs beat pairs into
+       128-bit bank words in a gather buffer and requests bank writes.
+   * - ``bap_lookup``
+     - 1
+     - Round robin over the six ingress requests, one lookup a cycle. Hashes the
+       routing ID into the 256-set, 2-way route table and reads the map table,
+       which gives the queue for each next hop.
+   * - ``bap_bufmgr``
+     - 1
+     - Free-cell list, cell link RAM, eight bank arbiters (``bap_bank_arb``),
+       write and read crossbars and the eight banks.
+   * - ``bap_qmgr``
+     - 1
+     - Queue state in flops, descriptor RAM and free list, admission, enqueue and
+       dequeue, credits, own feedback, link-failure remap and drain, drain-time
+       counters.
+   * - ``bap_egress_sched``
+     - 6
+     - Round robin over the eligible queues of one egress link, remapped queues
+       first. Issues cell reads, marks drain reads and frees cells.
+   * - ``bap_egress``
+     - 6
+     - Read buffer, header rebuild (not on link 5), insertion of own feedback
+       PDUs, AXI4-Stream master.
+   * - ``bap_ft_pipe``
+     - 1
+     - Two register stages on the 513 feedthrough bits, data stages clock-gated
+       by valid.
+   * - ``bap_ahb``
+     - 1
+     - AHB-Lite slave on ``hclk``, request and acknowledge handshake into the
+       core domain, interrupt.
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``bap_sram_bank``, ``bap_sram_table``, ``bap_sram_regfile``, ``bap_clock_gate``,
+``bap_sync`` and ``bap_reset_sync``. The configuration registers (queue egress and
+channels, link state, credits, own BAP address) are in the core domain.
+
+The macros are listed below. Their area is used in the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 12 18 28
+
+   * - Instance
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``u_bank0`` to ``u_bank7``
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - packet buffer banks
+   * - ``u_route``, ``u_map``
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - route table, map table
+   * - ``u_link``, ``u_desc``
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - cell link RAM, descriptor RAM
+
+A data PDU is handled as follows. The ingress decodes its header in the cycle
+after the first beat is accepted and requests a lookup. The lookup reads both
+tables and passes the next hop, the alternate next hop and the queue to the queue
+manager, which admits the packet or drops it whole. An admitted packet's
+descriptor is written into its queue at once, while the ingress is still writing
+its payload into the banks. The scheduler of the queue's egress link starts the
+packet when it reaches the head of the queue and reads each word as soon as the
+ingress has written it. A cell is freed as soon as its last word has been read.
+The egress rebuilds the 3-byte header from the routing ID that the descriptor
+holds and sends the packet.
+
+Control PDUs never enter the buffer. The ingress decodes them and passes credit
+updates and link events to the queue manager. The queue manager also produces
+the block's own flow-control feedback, which the egresses of the parent links
+insert between data packets.
+
+Buffer
+------
+
+Cell c is row c of all eight banks, so a cell holds eight 16-byte words. Word w
+of a packet is written to bank (b0 + w) mod 8, in row c of the packet's cell
+number w div 8. The bank offset b0 is the ingress link's running bank pointer,
+which advances with every word of every admitted packet, so a stream of 64-byte
+packets still sweeps all eight banks.
+
+The cell link RAM holds one 32-bit entry for each cell, two entries a word,
+written with the mask. An entry gives the next cell, the last-cell flag and, in
+the last cell, the number of bytes in it. The ingress writes the entry of cell n
+when it allocates the next cell or ends the packet in cell n. It never writes
+the first word of the following cell before that entry has been written, so an
+egress that has seen that word written can read the entry.
+
+Bank phases
+~~~~~~~~~~~
+
+Each bank does one access a cycle and alternates between a write cycle and a read
+cycle. A phase flop toggles every core cycle and is 0 after reset. Bank j is in
+its write cycle when the phase equals bit 0 of j, and in its read cycle
+otherwise.
+
+Odd and even banks are in opposite phases because consecutive words of a packet
+go to consecutive banks. A link can then write word w in one cycle and word w + 1
+in the next. If every bank were in the same phase, a link could write only one
+word every two cycles. A stream of 72-byte packets needs 5 words every 9 cycles
+(0.56 a cycle) on each link, so its backlog would grow without limit.
+
+Bank bandwidth
+~~~~~~~~~~~~~~
+
+Eight banks that alternate give 4 writes and 4 reads a cycle. The table gives the
+words that six links at one beat a cycle need, written and read, for the packet
+sizes that load the banks most and least. A data PDU of B bytes takes ceil(B/8)
+beats and ceil((B - 3)/16) words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 12 22 20
+
+   * - PDU bytes
+     - Beats
+     - Payload bytes
+     - Words
+     - Writes a cycle (six links)
+     - Bank load
+   * - 64
+     - 8
+     - 61
+     - 4
+     - 3.00
+     - 75%
+   * - 72
+     - 9
+     - 69
+     - 5
+     - 3.33
+     - 83%
+   * - 1,500
+     - 188
+     - 1,497
+     - 94
+     - 3.00
+     - 75%
+   * - 9,000
+     - 1,125
+     - 8,997
+     - 563
+     - 3.00
+     - 75%
+
+At 64 bytes and more, 72-byte packets are the worst case. Reads need the same
+number of words as writes, because every egress sends the payload that an ingress
+wrote (link 5 sends it without the header, in the same 9 beats for a 72-byte
+PDU). The 0.67 spare slots a cycle absorb the arbitration losses that occur when
+two links ask for the same bank in the same cycle.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each ingress presents at most one word request at a time, from registers. In a
+bank's write cycle its arbiter grants one of the writers that name it. A writer
+whose gather buffer would overflow in the next cycle (level of at least
+``GATHER_DEPTH`` - 1) goes first, and the others are served in round robin, with a
+pointer for each bank that moves past the winner. A loser retries in the bank's
+next write cycle.
+
+Each egress scheduler presents at most one read request at a time. In a bank's
+read cycle the arbiter grants drain reads (reads for a remapped queue) first and
+serves the others in round robin.
+
+The arbiter turns the registered requests into the bank's address, chip enable
+and write enable in the same cycle, because the order of words in a queue
+depends on the grant. Read data of a grant in cycle t is on the bank output in
+cycle t + 1, crosses the read mux (selected by registered grant information) and
+is captured in the egress read buffer at the end of that cycle.
+
+Descriptors
+~~~~~~~~~~~
+
+The descriptor RAM holds 128 descriptors. A descriptor holds the first cell, b0,
+the routing ID, the next hop, the alternate next hop and its valid bit, the
+ingress link and the next descriptor of the queue. It holds no length, because
+the last cell's link entry gives it.
+
+Each queue holds a pre-allocated descriptor that its tail already points to, so
+an enqueue is exactly one descriptor write. Six links of back-to-back 64-byte
+packets need 0.75 enqueues a cycle against the single write port. Because
+``NUM_QUEUES`` descriptors are always held as pre-allocated tails, at most
+128 - ``NUM_QUEUES`` packets (|packet_limit|) can be held at once. A free
+descriptor is therefore one of the admission conditions, and it is taken at
+admission.
+
+Admission
+---------
+
+The queue manager takes one lookup result a cycle, in the cycle after the lookup
+read its tables. A data PDU is admitted only if every condition below holds.
+Otherwise it is dropped whole, its remaining beats are accepted and discarded,
+and the counter given is incremented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Item
+     - Condition
+     - Counter on failure
+   * - a
+     - The route hits (or DESTINATION is the own address), the map entry for the
+       next hop is valid and its queue is below ``NUM_QUEUES``.
+     - ``DROP_MISS``
+   * - b
+     - The queue holds fewer cells than its cell limit.
+     - ``DROP_ADMIT``
+   * - c
+     - ``FREE_CELLS`` is above ``RESERVE``.
+     - ``DROP_ADMIT``
+   * - d
+     - A free descriptor exists.
+     - ``DROP_ADMIT``
+   * - e
+     - The ingress holds a pre-allocated first cell.
+     - ``DROP_ADMIT``
+
+One admission is made a cycle, so two packets can never share the last
+descriptor. The enqueue writes {first cell, b0, routing ID, next hop, alternate,
+alternate valid, ingress link, new pre-allocated descriptor} into the queue's
+tail descriptor. An enqueue into an empty queue also loads the queue's head
+registers, which bypasses the descriptor RAM on the way to the scheduler.
+
+A queue's cell count rises by one at admission (its first cell) and at every
+cell allocated to one of its packets, falls by one at every cell freed, and falls
+by the cells of a packet that is aborted.
+
+Cell allocation
+---------------
+
+Every ingress holds one free cell for its next packet, which becomes that
+packet's first cell. The ingress then asks for a replacement. The free-cell list
+makes one allocation a cycle, in this order:
+
+1. The next cell of a packet that an egress has already started, in round robin
+   among such packets.
+2. Any other request (the next cell of an unstarted packet, or a replacement
+   first cell), in round robin, and only while ``FREE_CELLS`` is greater than R,
+   the number of ingresses whose packet in progress has been started.
+
+This keeps one cell reserved for each started packet. A started packet is never
+aborted and never waits for credit, so the cells that its egress frees always
+let it finish. It may hold ``rx_tready`` low while it waits for a cell.
+
+An admitted packet that has not been started and whose next-cell request finds
+``FREE_CELLS`` at or below R is aborted. All of its cells are freed at once, its
+remaining beats are accepted and discarded, ``DROP_ABORT`` counts it and its
+descriptor is marked aborted. When an egress starts a packet that is still being
+written, it sends a start request to the ingress. If the abort happens in the
+same cycle, the abort wins. One cycle after the start request the egress reads the
+aborted mark and, if it is set, frees the descriptor and sends nothing, spending
+no credit.
+
+An egress may read word w of a packet once that packet is no longer in progress
+on its ingress or once the ingress has written more than w words. Each egress
+frees a cell as soon as it has read the cell's last word, and several cells can
+be freed in one cycle.
+
+Flow control
+------------
+
+BAP flow-control feedback flows from child to parent. Credits are therefore
+kept only for the child links 2 to 4, for each link and channel, in cells. They
+are shared by every queue that currently sends on that link and channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Effect on credit[k][c]
+   * - feedback entry on child link k for channel c
+     - set to min(size / 128, 4095) cells, size in bytes rounded down
+   * - ``CREDIT`` register write
+     - set to the value written (wins over a feedback entry in the same cycle)
+   * - packet start on link k for channel c
+     - allowed only while the credit is at least 1
+   * - each cell that a packet begins to send, the first included
+     - decremented, saturating at 0
+   * - spend and feedback entry in the same cycle
+     - set to max(feedback value - 1, 0)
+
+Credit is checked only when a packet starts. A started packet is sent to its end
+whatever its credit becomes. Packets on the parent links and on link 5 are paced
+by ``tready`` alone.
+
+The queue manager reports its own free buffer upstream on the parent links 0 and
+1 only, as one share for each reported ingress channel. The share is
+max(``FREE_CELLS`` - ``RESERVE``, 0) shifted right by ceil(log2 N), where N is the
+number of reported channels on both links, so the shares never add up to more
+than the pool above the reserve. Nothing but data reaches link 5.
+
+Link failure
+------------
+
+A link goes down by a write to ``LINK_UP`` or, for a parent link, by a BH RLF
+indication PDU received on it. It comes up by a write to ``LINK_UP`` or by a BH RLF
+recovery indication received on it. Every change applies to every queue in the
+cycle after it.
+
+When link L goes down, every queue whose egress is L becomes remapped and its
+return mark is cleared. If the queue is not empty, its drain mark is set on its
+tail packet. ``DRAIN_TIME[L]`` restarts from 0 and counts core cycles until no
+queue of L has a drain mark left.
+
+The lookup still chooses queues by the route's next hop, so the new packets of a
+flow join the same queue behind its older ones, and one FIFO keeps the order. A
+remapped queue's head packet is offered to the scheduler of the alternate next
+hop that its descriptor records, if that link is up and the alternate is valid.
+Every scheduler serves remapped queues first, and their reads are drain reads.
+A packet sent remapped carries the queue's alternate channel in ``TUSER``.
+
+A packet already started on a link that goes down is finished there, because the
+RLC entity keeps accepting beats on a failed link, and it is not sent again. The
+link state in force when a packet starts decides where it goes.
+
+The remaining cases are resolved in this order for a remapped queue:
+
+1. If the head's alternate is down or not valid and the queue's own link is up,
+   the queue returns to normal at once (remap and return mark cleared), after any
+   packet of it that was already started has finished.
+2. If the head's next hop and alternate are both down, the head packet is
+   discarded. It is dequeued, its cells are read and freed without being sent,
+   and ``DISCARD`` counts it.
+
+When link L comes up, every remapped queue of L marks its last packet and returns
+to normal once that packet has been dequeued. An empty queue returns at once. A
+scheduler of L starts no new packet while L is down.
+
+Latency
+-------
+
+A lone 64-byte packet on an idle block takes the steps below, counted in core
+cycles from the edge that accepts its first beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 1
+     - header decoded, lookup requested
+   * - 2
+     - lookup granted, table addresses registered
+   * - 3
+     - tables read, ways compared, next hop chosen
+   * - 4
+     - queue chosen, admission, descriptor enqueued, head bypass to the scheduler
+   * - 5
+     - packet scheduled, first word written (beats 0 to 2 accepted)
+   * - 6 to 7
+     - read request and bank read slot
+   * - 8
+     - read data in the egress read buffer
+   * - 9
+     - header rebuilt
+   * - 10
+     - first beat presented on ``tx{k}``
+
+The limit is 15 cycles, which leaves 5 cycles of margin for arbitration waits at
+the lookup, the banks and the scheduler. The first packet after a core reset
+also waits for the table clear of 256 cycles, and is outside this limit.
+
+Clocks and resets
+-----------------
+
+The block has two clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 943 ps (1.06 GHz)
+     - every core register, the twelve macros, the feedthrough stages
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - the AHB-Lite slave and the fabric side of the register crossing
+
+The clocks are asynchronous to each other. The 943 ps period is set by the link
+rate. In scan shift both clocks run at 10 ns.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are ICG cells behind ``bap_clock_gate``, with their test enable tied
+to ``scan_en``. One gate serves the internal datapath registers of each ingress
+link and one those of each egress link, and each feedthrough data stage has a
+gate enabled by the valid bit of its input. The boundary registers at the pins
+are on the ungated clock. Every gate is enabled while its domain is in reset,
+because every register resets synchronously and would otherwise see no edge.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Left to itself, the tree builder puts the SRAMs on a tree of their own, far from
+the arrival time of the flops that drive them. Their clock pins are therefore
+taken off the net before the tree is built, and each bank is then driven from a
+leaf buffer of its own at the level of its channel's register leaves. The skew
+between each bank and its channel's flops is measured after the tree is built.
+Hold at a macro input is budgeted at 50 ps of macro hold plus 10 ps of
+uncertainty plus that measured skew. The 50 ps rests on the macros'
+typical-only view and is an estimate.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The AHB slave reaches the core registers through a four-phase request and
+acknowledge handshake. Address, write data and direction are held stable while
+the request is high, each level passes a two-flop ``bap_sync``, and every
+crossing path is bounded by 943 ps. The crossing flops in each domain are reset
+by either reset, synchronized into that domain, so a reset of one domain returns
+both sides to idle and no access is replayed or invented.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``hresetn`` are active low and asserted asynchronously.
+``core_rst_n`` is synchronized by ``bap_reset_sync`` (two flops on ``core_clk``).
+``hresetn`` is released on an ``hclk`` edge, as AMBA requires, and resets the
+fabric registers directly. ``test_mode`` forces both inactive. Every register
+resets synchronously from its domain's reset, because ASAP7 has no scan flop with
+an asynchronous reset. The feedthrough stages have no reset.
+
+A reset of one domain alone leaves the other running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Domain in reset
+     - Inside the domain
+     - Seen elsewhere
+   * - core
+     - Every core register returns to its reset value, including queues, free
+       lists, credits, counters and configuration. After release the lookup
+       clears both tables in 256 cycles before the first lookup.
+     - ``rx{k}_tready`` and ``tx{k}_tvalid`` are low. An AHB access ends with an
+       ERROR response. The feedthrough keeps running. The fabric domain keeps
+       its state.
+   * - fabric
+     - The AHB slave and the fabric side of the crossing return to idle.
+       ``ahb_irq`` is low.
+     - The core keeps forwarding and keeps its registers. An access in flight
+       may or may not have been performed and is not replayed. The slave takes
+       an access in the first cycle after ``hresetn`` is released.
+
+Scan
+~~~~
+
+Scan uses SDFH flops, inserted and stitched by the project's own script after
+placement. The 16 chains are balanced within each clock domain. No chain crosses
+domains, and none ends on the first stage of a synchronizer. In the ``shift``
+mode ``scan_en`` and ``test_mode`` are held at 1.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core area is the cell area of the scan netlist plus 13,202 um\ :sup:`2` of
+macros, divided by the utilization of 52%. The utilization is at the low end
+because the macro channels carry both the crossbar and the feedthrough. The
+width is 1.4 times the height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - banks, 8 x 16.72 um x 84.0 um
+     - 11,235.8 um\ :sup:`2`
+   * - tables, 2 x 16.72 um x 42.0 um
+     - 1,404.5 um\ :sup:`2`
+   * - link and descriptor RAMs, 2 x 8.36 um x 33.6 um
+     - 561.8 um\ :sup:`2`
+   * - macros in total
+     - 13,202 um\ :sup:`2`
+   * - cells, before trial synthesis (estimate)
+     - about 7,800 um\ :sup:`2`
+   * - core area, (7,800 + 13,202) / 0.52
+     - about 40,400 um\ :sup:`2`
+   * - height, square root of (area / 1.4)
+     - about 170 um
+   * - width, 1.4 x height
+     - about 238 um
+
+The core size is recomputed from the cell area of each new scan netlist.
+
+The core margin on the east and west sides is 1.4 times the margin on the north
+and south sides. A die of width W + 2e and height H + 2n keeps the ratio of
+W = 1.4 H only if e = 1.4 n, so the die is also 1.4 to 1.
+
+Regions
+~~~~~~~
+
+The core is cut into three bands. Their y ranges come from the first
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Region
+     - y (um)
+     - Contents
+   * - north band
+     - 124 to 170
+     - Route and map tables side by side in the north-west corner. Ingress
+       parsers, gather buffers and the lookup in the west. The write muxes of each
+       bank pair directly above its channel. The enqueue side of the queue
+       manager. Feedthrough stage 1 along the north edge.
+   * - bank row
+     - 40 to 124
+     - Eight banks in four mirrored pairs, with their pins facing four channels of
+       about 18 um. The channels hold the bank arbiters, the write-data and
+       address registers of both banks and the first read-data buffers.
+   * - south band
+     - 0 to 40
+     - Link and descriptor RAMs, the AHB slave and the crossing at the west end.
+       The dequeue side of the queue manager in the middle. Egress read buffers,
+       schedulers and formatters in the east. Feedthrough stage 2 along the south
+       edge.
+
+Bank row
+~~~~~~~~
+
+The bank row, from west to east, is given below. The banks' pins lie on their
+west edge in R0, so each MY bank faces east and each R0 bank faces west into the
+channel between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Item
+     - Orientation
+     - Width (um)
+     - Note
+   * - west column
+     -
+     - 13
+     -
+   * - B0
+     - MY
+     - 16.72
+     - pins east
+   * - channel 0
+     -
+     - about 18
+     - arbiters 0 and 1
+   * - B1
+     - R0
+     - 16.72
+     - pins west
+   * - gap
+     -
+     - 2
+     - back to back
+   * - B2, channel 1, B3
+     - MY, R0
+     - 16.72, 18, 16.72
+     - arbiters 2 and 3
+   * - gap
+     -
+     - 2
+     -
+   * - B4, channel 2, B5
+     - MY, R0
+     - 16.72, 18, 16.72
+     - arbiters 4 and 5
+   * - gap
+     -
+     - 2
+     -
+   * - B6, channel 3, B7
+     - MY, R0
+     - 16.72, 18, 16.72
+     - arbiters 6 and 7
+   * - east column
+     -
+     - 13
+     -
+
+The row adds up to 237.8 um. Banks are never flipped in y, so read data leaves
+each channel at its south mouth and write data and controls enter at its north
+mouth, next to the address and clock pins. Macros lie on the placement grid with
+2 um halos.
+
+Bus corridors
+~~~~~~~~~~~~~
+
+The six 128-bit write buses run east along the north band on M4 and M6. The write
+muxes of each bank pair stand above its channel, so only the two selected words
+and their controls, about 340 wires, enter a channel. The eight 128-bit read
+buses run east along the south band to the egresses. The four small macros stand
+at the west ends of the bands, outside both bus corridors.
+
+The feedthrough crosses the bank row on M5 and M7 above the macros, which block
+only M1 to M4, so it uses no channel track. Its stage-1 flops sit in the north
+band and its stage-2 flops in the south band. Bit i enters and leaves at the
+same x, bit 0 westmost, so the link runs straight.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails follow the rows, and M5 and M6 straps form the mesh. M7 straps
+carry the block's supply pins. The banks' M4 supply pins join the M5 straps in a
+macro grid. Nothing above M7 is used, for signals or supply. The static IR
+analysis feeds the grid at the points where the parent's straps cross the M7
+pins, as the Hornbill-BAP integration notes state them, with 3 mW for each bank
+and 2 mW for each other macro. The limit is 3% of the supply on each rail.
+
+Timing budgets
+--------------
+
+The budgets below hold at the SS corner (0.63 V, 100 C). The setup uncertainty is
+28 ps on ``core_clk`` and 75 ps on ``hclk``, and the hold uncertainty is 10 ps.
+The SRAM figures rest on the macros' typical-only view, scaled by the cells'
+SS to TT ratio of about 1.47, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Budget at SS
+   * - input port to first flop (ingress, egress ``tready``)
+     - 943 - 28 - 377 = 538 ps
+   * - feedthrough port to stage 1, stage 2 to port
+     - 943 - 28 - 424 = 491 ps
+   * - AHB input to flop
+     - 2500 - 75 - 1250 = 1175 ps
+   * - request flops to SRAM address and enables
+     - 943 - 28 - 74 (setup, estimate) = about 840 ps
+   * - SRAM read through the bank mux to the read buffer
+     - 943 - 28 - 320 (clock to output, estimate) - setup = about 570 ps
+   * - hold at a macro input
+     - 50 + 10 ps plus the measured bank-to-flop skew
+
+Port budgets count from the mean clock arrival at the registers, so the clock
+insertion delay is not spent in them. Every output comes straight from a flop and
+every input goes straight into one, except ``rx{k}_tvalid`` and ``tx{k}_tready``,
+which also drive the load enables of their link's boundary registers.
+
+SLVT cells are at most 25% of all cells, for the thermal budget of the tower
+enclosure. Signal routing uses M1 to M7.
+
+Revisions
+---------
+
+Two revisions are built and shipped. The base revision is the design described
+above. The drain-priority revision changes ``bap_bank_arb`` alone. In a write
+cycle, a pending drain read takes the bank unless a writer's gather buffer would
+overflow in the next cycle. One flop for each bank keeps a write cycle from being
+taken twice in a row. Both inputs already reach each arbiter's boundary in the
+base design, so the change needs no new signal from outside the arbiter.
+
+The change is made as an ECO script on the routed base database. Macros, power
+grid and clock tree stay as they are, at most 150 cells are added or moved, and
+the new flops join the arbiter's existing clock leaf and scan chain. The
+arbiter's channel keeps spare placement room for about 150 cells for this
+purpose.
+
+Protocol model
+--------------
+
+The buffer, credit, order and link-failure rules above are model-checked in
+Murphi at the smallest size at which requests collide. The message model (``model/murphi/bap_messages.m``) treats any
+message that a state does not expect as an error and checks cell and descriptor
+ownership, data, order and deadlock. The pipeline model
+(``model/murphi/bap_qmgr_pipe.m``) follows the queue manager cycle by cycle, with
+all its tables and only the stalls and bypasses that this specification states.
+Both run with ``make model``.
