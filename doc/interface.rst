@@ -454,7 +454,8 @@ AHB-Lite slave
 The slave works on ``hclk``. A transfer starts at an edge at which ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY
 transfers get an OKAY response with no wait state. Only word accesses
-(``ahb_hsize`` = 2) to the register map are performed.
+(``ahb_hsize`` = 2) to the register map are performed. ``ahb_haddr[1:0]`` are not
+decoded, so a word access always addresses the word that contains its address.
 
 Every register is in the core domain, so every performed access crosses into it.
 The data phase is extended by wait states (``ahb_hreadyout`` low) until the core
@@ -481,6 +482,16 @@ a core reset.
 
 The slave takes an access in the first ``hclk`` cycle after ``hresetn`` is
 released.
+
+The core reset reaches the fabric side through a synchronizer, and its end
+through a handshake. The core side leaves its reset state once ``core_rst_n`` has
+passed the two-flop reset synchronizer and the fabric side has acknowledged the
+reset, and the fabric side then sees the end through another two flops on
+``hclk``. Every access in that time ends with ERROR, so an access in the first
+``hclk`` cycle after ``core_rst_n`` is released always gets ERROR. For a reset
+that lasts longer than the round trip, the end is seen at most 3 ``core_clk``
+cycles and 3 ``hclk`` cycles after ``core_rst_n`` is released. An access in
+progress when the core reset reaches the fabric side ends with ERROR at once.
 
 Register map
 ------------
@@ -733,7 +744,8 @@ way 0 is at 0x17C8. A valid entry with next hop 1 and a valid alternate 0 is
 0xAAB5_5110.
 
 A PDU whose DESTINATION equals ``OWN_ADDR`` goes to next hop 5 with no alternate,
-and the route table result is not used.
+and the route table result is not used. A route whose NEXT_HOP is 6 or 7 finds no
+map field and counts as a miss.
 
 Map table
 ~~~~~~~~~
@@ -751,11 +763,13 @@ Interrupt
 ---------
 
 ``ahb_irq`` is the OR of ``IRQ_STATUS`` & ``IRQ_ENABLE``, formed in the core
-domain as a level and passed to ``hclk`` through a two-flop synchronizer. Bit k of
+domain as a level. It passes one ``core_clk`` flop, a two-flop synchronizer on
+``hclk`` and one more ``hclk`` flop, so it follows the level about three ``hclk``
+cycles late. Bit k of
 ``IRQ_STATUS`` is set when link k goes from up to down, by a ``LINK_UP`` write or
 an RLF indication. Bit 8 + k is set when ``DRAIN_TIME[k]`` stops counting. A
-write of 1 to a bit clears it. ``ahb_irq`` is low while ``hresetn`` is low and
-while the core domain is in reset.
+write of 1 to a bit clears it. ``ahb_irq`` is low while ``hresetn`` is low. A core
+reset clears ``IRQ_STATUS``, so ``ahb_irq`` falls after that delay.
 
 Concurrent requests
 -------------------
