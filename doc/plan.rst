@@ -695,6 +695,40 @@ only M1 to M4, so it uses no channel track. Its stage-1 flops sit in the north
 band and its stage-2 flops in the south band. Bit i enters and leaves at the
 same x, bit 0 westmost, so the link runs straight.
 
+Pins
+~~~~
+
+Ingress pins are placed on the west edge and egress pins on the east edge. The
+feedthrough enters on the north edge and leaves on the south edge, bit i at the
+same x on both. The AHB-Lite group stands at the west end of the south edge,
+next to the AHB slave, and the test group at its east end. The counts below use
+the first floorplan's core of about 238 um by 170 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 12 18
+
+   * - Edge
+     - Pins
+     - Count
+     - Mean pitch (um)
+   * - west
+     - six ingress links of 80 pins, ``core_clk``, ``core_rst_n``
+     - 482
+     - 0.35
+   * - east
+     - six egress links of 80 pins
+     - 480
+     - 0.35
+   * - north
+     - feedthrough in
+     - 513
+     - 0.46
+   * - south
+     - feedthrough out, AHB-Lite with ``hclk`` and ``hresetn`` (93), test (34)
+     - 640
+     - 0.37
+
 Power grid
 ~~~~~~~~~~
 
