@@ -18,4 +18,7 @@ package bap_pkg;
   // words of one packet, payload of at most 16,384 bytes
   localparam int WCNT_W = 10;
 
+  // words an ingress holds, request register included
+  localparam int GATHER_DEPTH = 8;
+
 endpackage

@@ -1,0 +1,437 @@
+module bap_bufmgr
+  import bap_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst,
+
+  input  logic [NUM_LINKS-1:0]                wr_req,
+  input  logic [NUM_LINKS-1:0][BANK_W-1:0]    wr_bank,
+  input  logic [NUM_LINKS-1:0][CELL_W-1:0]    wr_row,
+  input  logic [NUM_LINKS-1:0][WORD_W-1:0]    wr_data,
+  input  logic [NUM_LINKS-1:0][3:0]           wr_level,
+  output logic [NUM_LINKS-1:0]                wr_gnt,
+
+  input  logic [NUM_LINKS-1:0]                lw_req,
+  input  logic [NUM_LINKS-1:0][CELL_W-1:0]    lw_cell,
+  input  logic [NUM_LINKS-1:0][31:0]          lw_entry,
+  output logic [NUM_LINKS-1:0]                lw_gnt,
+
+  input  logic [NUM_LINKS-1:0]                al_req,
+  input  logic [NUM_LINKS-1:0]                al_started,
+  input  logic [NUM_LINKS-1:0]                al_replace,
+  output logic [NUM_LINKS-1:0]                al_gnt,
+  output logic [NUM_LINKS-1:0]                al_abort,
+  output logic [CELL_W-1:0]                   al_cell,
+
+  input  logic [NUM_LINKS-1:0]                pk_begin,
+  input  logic [NUM_LINKS-1:0][CELL_W-1:0]    pk_c0,
+  input  logic [NUM_LINKS-1:0]                pk_end,
+  input  logic [NUM_LINKS-1:0]                ip_active,
+  input  logic [NUM_LINKS-1:0]                ip_started,
+
+  input  logic [NUM_LINKS-1:0]                rd_req,
+  input  logic [NUM_LINKS-1:0][BANK_W-1:0]    rd_bank,
+  input  logic [NUM_LINKS-1:0][CELL_W-1:0]    rd_row,
+  input  logic [NUM_LINKS-1:0]                rd_drain,
+  output logic [NUM_LINKS-1:0]                rd_gnt,
+  output logic [NUM_LINKS-1:0]                rd_valid,
+  output logic [NUM_LINKS-1:0][WORD_W-1:0]    rd_data,
+
+  input  logic [NUM_LINKS-1:0]                lr_req,
+  input  logic [NUM_LINKS-1:0][CELL_W-1:0]    lr_cell,
+  output logic [NUM_LINKS-1:0]                lr_gnt,
+  output logic [NUM_LINKS-1:0]                lr_valid,
+  output logic [31:0]                         lr_entry,
+
+  input  logic [NUM_LINKS-1:0]                free_valid,
+  input  logic [NUM_LINKS-1:0][CELL_W-1:0]    free_cell,
+
+  output logic [8:0]                          free_cells,
+  output logic                                al_event,
+  output logic [LINK_W-1:0]                   al_event_link,
+  output logic                                ab_valid,
+  output logic [LINK_W-1:0]                   ab_link,
+  output logic [7:0]                          ab_cells
+);
+
+  function automatic logic [NUM_LINKS-1:0] round_robin(
+    input logic [NUM_LINKS-1:0] request,
+    input logic [NUM_LINKS-1:0] last
+  );
+    logic [NUM_LINKS-1:0] above;
+    logic [NUM_LINKS-1:0] pool;
+    above = request & ~(last | (last - 1'b1));
+    pool = (above != '0) ? above : request;
+    round_robin = pool & (~pool + 1'b1);
+  endfunction
+
+  function automatic logic [LINK_W-1:0] link_index(input logic [NUM_LINKS-1:0] onehot);
+    link_index = '0;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      if (onehot[i]) begin
+        link_index = link_index | LINK_W'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] lowest16(input logic [14:0] bits);
+    logic [6:0] half8;
+    logic [2:0] half4;
+    lowest16[3] = (bits[7:0] == '0);
+    half8 = lowest16[3] ? bits[14:8] : bits[6:0];
+    lowest16[2] = (half8[3:0] == '0);
+    half4 = lowest16[2] ? half8[6:4] : half8[2:0];
+    lowest16[1] = (half4[1:0] == '0);
+    lowest16[0] = lowest16[1] ? !half4[2] : !half4[0];
+  endfunction
+
+  // bank phase
+  logic phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
+
+  // banks and their arbiters
+  logic [NUM_BANKS-1:0]                   bank_ce;
+  logic [NUM_BANKS-1:0]                   bank_we;
+  logic [NUM_BANKS-1:0][CELL_W-1:0]       bank_addr;
+  logic [NUM_BANKS-1:0][WORD_W-1:0]       bank_wdata;
+  logic [NUM_BANKS-1:0][WORD_W-1:0]       bank_rdata;
+  logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_wr_gnt;
+  logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_rd_gnt;
+  logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_rd_sel;
+
+  bap_bank_arb #(.BANK(0)) u_arb0 (
+    .clk(clk), .rst(rst), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[0]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[0]), .rd_sel(bank_rd_sel[0]),
+    .sram_ce(bank_ce[0]), .sram_we(bank_we[0]), .sram_addr(bank_addr[0]), .sram_wdata(bank_wdata[0])
+  );
+
+  bap_bank_arb #(.BANK(1)) u_arb1 (
+    .clk(clk), .rst(rst), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[1]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[1]), .rd_sel(bank_rd_sel[1]),
+    .sram_ce(bank_ce[1]), .sram_we(bank_we[1]), .sram_addr(bank_addr[1]), .sram_wdata(bank_wdata[1])
+  );
+
+  bap_bank_arb #(.BANK(2)) u_arb2 (
+    .clk(clk), .rst(rst), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[2]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[2]), .rd_sel(bank_rd_sel[2]),
+    .sram_ce(bank_ce[2]), .sram_we(bank_we[2]), .sram_addr(bank_addr[2]), .sram_wdata(bank_wdata[2])
+  );
+
+  bap_bank_arb #(.BANK(3)) u_arb3 (
+    .clk(clk), .rst(rst), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[3]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[3]), .rd_sel(bank_rd_sel[3]),
+    .sram_ce(bank_ce[3]), .sram_we(bank_we[3]), .sram_addr(bank_addr[3]), .sram_wdata(bank_wdata[3])
+  );
+
+  bap_bank_arb #(.BANK(4)) u_arb4 (
+    .clk(clk), .rst(rst), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[4]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[4]), .rd_sel(bank_rd_sel[4]),
+    .sram_ce(bank_ce[4]), .sram_we(bank_we[4]), .sram_addr(bank_addr[4]), .sram_wdata(bank_wdata[4])
+  );
+
+  bap_bank_arb #(.BANK(5)) u_arb5 (
+    .clk(clk), .rst(rst), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[5]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[5]), .rd_sel(bank_rd_sel[5]),
+    .sram_ce(bank_ce[5]), .sram_we(bank_we[5]), .sram_addr(bank_addr[5]), .sram_wdata(bank_wdata[5])
+  );
+
+  bap_bank_arb #(.BANK(6)) u_arb6 (
+    .clk(clk), .rst(rst), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[6]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[6]), .rd_sel(bank_rd_sel[6]),
+    .sram_ce(bank_ce[6]), .sram_we(bank_we[6]), .sram_addr(bank_addr[6]), .sram_wdata(bank_wdata[6])
+  );
+
+  bap_bank_arb #(.BANK(7)) u_arb7 (
+    .clk(clk), .rst(rst), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[7]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[7]), .rd_sel(bank_rd_sel[7]),
+    .sram_ce(bank_ce[7]), .sram_we(bank_we[7]), .sram_addr(bank_addr[7]), .sram_wdata(bank_wdata[7])
+  );
+
+  bap_sram_bank u_bank0 (.clk(clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]), .wdata(bank_wdata[0]), .rdata(bank_rdata[0]));
+  bap_sram_bank u_bank1 (.clk(clk), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]), .wdata(bank_wdata[1]), .rdata(bank_rdata[1]));
+  bap_sram_bank u_bank2 (.clk(clk), .ce(bank_ce[2]), .we(bank_we[2]), .addr(bank_addr[2]), .wdata(bank_wdata[2]), .rdata(bank_rdata[2]));
+  bap_sram_bank u_bank3 (.clk(clk), .ce(bank_ce[3]), .we(bank_we[3]), .addr(bank_addr[3]), .wdata(bank_wdata[3]), .rdata(bank_rdata[3]));
+  bap_sram_bank u_bank4 (.clk(clk), .ce(bank_ce[4]), .we(bank_we[4]), .addr(bank_addr[4]), .wdata(bank_wdata[4]), .rdata(bank_rdata[4]));
+  bap_sram_bank u_bank5 (.clk(clk), .ce(bank_ce[5]), .we(bank_we[5]), .addr(bank_addr[5]), .wdata(bank_wdata[5]), .rdata(bank_rdata[5]));
+  bap_sram_bank u_bank6 (.clk(clk), .ce(bank_ce[6]), .we(bank_we[6]), .addr(bank_addr[6]), .wdata(bank_wdata[6]), .rdata(bank_rdata[6]));
+  bap_sram_bank u_bank7 (.clk(clk), .ce(bank_ce[7]), .we(bank_we[7]), .addr(bank_addr[7]), .wdata(bank_wdata[7]), .rdata(bank_rdata[7]));
+
+  // grants and read crossbar
+  always_comb begin
+    wr_gnt = '0;
+    rd_gnt = '0;
+    rd_valid = '0;
+    rd_data = '0;
+    for (int j = 0; j < NUM_BANKS; j++) begin
+      wr_gnt = wr_gnt | bank_wr_gnt[j];
+      rd_gnt = rd_gnt | bank_rd_gnt[j];
+      rd_valid = rd_valid | bank_rd_sel[j];
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        rd_data[e] = rd_data[e] | ({WORD_W{bank_rd_sel[j][e]}} & bank_rdata[j]);
+      end
+    end
+  end
+
+  // cell link ram
+  logic [NUM_LINKS-1:0] lw_last;
+  logic [NUM_LINKS-1:0] lw_pick;
+  logic [NUM_LINKS-1:0] lr_last;
+  logic [NUM_LINKS-1:0] lr_pick;
+  logic                 link_wen;
+  logic [6:0]           link_waddr;
+  logic [63:0]          link_wdata;
+  logic [63:0]          link_wmask;
+  logic                 link_ren;
+  logic [6:0]           link_raddr;
+  logic [63:0]          link_rdata;
+  logic                 link_rhalf;
+  logic                 link_rhalf_next;
+
+  assign lw_pick = round_robin(lw_req, lw_last);
+  assign lr_pick = round_robin(lr_req, lr_last);
+  assign lw_gnt = lw_pick;
+  assign lr_gnt = lr_pick;
+
+  always_comb begin
+    link_wen = (lw_pick != '0);
+    link_waddr = '0;
+    link_wdata = '0;
+    link_wmask = '0;
+    link_ren = (lr_pick != '0);
+    link_raddr = '0;
+    link_rhalf_next = 1'b0;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      if (lw_pick[i]) begin
+        link_waddr = lw_cell[i][7:1];
+        link_wdata = {lw_entry[i], lw_entry[i]};
+        link_wmask = lw_cell[i][0] ? {{32{1'b1}}, 32'b0} : {32'b0, {32{1'b1}}};
+      end
+      if (lr_pick[i]) begin
+        link_raddr = lr_cell[i][7:1];
+        link_rhalf_next = lr_cell[i][0];
+      end
+    end
+  end
+
+  bap_sram_regfile u_link (
+    .rclk  (clk),
+    .ren   (link_ren),
+    .raddr (link_raddr),
+    .rdata (link_rdata),
+    .wclk  (clk),
+    .wen   (link_wen),
+    .waddr (link_waddr),
+    .wdata (link_wdata),
+    .wmask (link_wmask)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lw_last <= '0;
+      lr_last <= '0;
+      lr_valid <= '0;
+      link_rhalf <= 1'b0;
+    end else begin
+      if (lw_pick != '0) begin
+        lw_last <= lw_pick;
+      end
+      if (lr_pick != '0) begin
+        lr_last <= lr_pick;
+        link_rhalf <= link_rhalf_next;
+      end
+      lr_valid <= lr_pick;
+    end
+  end
+
+  assign lr_entry = link_rhalf ? link_rdata[63:32] : link_rdata[31:0];
+
+  // free-cell bitmap and prefetched cell
+  logic [NUM_CELLS-1:0] free_map;
+  logic [NUM_CELLS-1:0] free_map_next;
+  logic [8:0]           free_count;
+  logic                 spare_valid;
+  logic [CELL_W-1:0]    spare_cell;
+  logic [15:0]          group_any;
+  logic [15:0][3:0]     group_low;
+  logic [3:0]           first_group;
+  logic [CELL_W-1:0]    first_free;
+  logic                 any_free;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = (free_map[16*g +: 16] != '0);
+      group_low[g] = lowest16(free_map[16*g +: 15]);
+    end
+    first_group = lowest16(group_any[14:0]);
+    first_free = {first_group, group_low[first_group]};
+    any_free = (group_any != '0);
+  end
+
+  // allocation
+  logic [NUM_LINKS-1:0] started_req;
+  logic [NUM_LINKS-1:0] other_req;
+  logic [NUM_LINKS-1:0] started_last;
+  logic [NUM_LINKS-1:0] other_last;
+  logic [NUM_LINKS-1:0] started_pick;
+  logic [NUM_LINKS-1:0] other_pick;
+  logic [2:0]           started_count;
+  logic                 room;
+  logic                 grant_any;
+  logic                 spare_load;
+  logic [NUM_LINKS-1:0] abort_pick;
+  logic [NUM_LINKS-1:0] release_pick;
+
+  assign started_req = al_req & ~al_replace & al_started;
+  assign other_req = al_req & ~started_req;
+  assign started_pick = round_robin(started_req, started_last);
+  assign other_pick = round_robin(other_req, other_last);
+
+  always_comb begin
+    started_count = '0;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      started_count = started_count + 3'(ip_active[i] & ip_started[i]);
+    end
+  end
+
+  assign room = (free_count > 9'(started_count));
+
+  // a started request waits for the spare cell, another request is refused only when the pool is at or below R
+  always_comb begin
+    al_gnt = '0;
+    al_abort = '0;
+    if (started_req != '0) begin
+      al_gnt = spare_valid ? started_pick : '0;
+    end else if (other_req != '0) begin
+      if (!room) begin
+        al_abort = other_pick;
+      end else if (spare_valid) begin
+        al_gnt = other_pick;
+      end
+    end
+  end
+
+  assign al_cell = spare_cell;
+  assign grant_any = (al_gnt != '0);
+  assign spare_load = (!spare_valid || grant_any) && any_free;
+  assign abort_pick = al_abort & ~al_replace;
+
+  // a begin and an end in one cycle hand a spare first cell back
+  assign release_pick = pk_begin & pk_end;
+
+  // owned cells of each packet in progress
+  logic [NUM_LINKS-1:0][NUM_CELLS-1:0] owned;
+  logic [NUM_LINKS-1:0][7:0]           owned_count;
+  logic [NUM_CELLS-1:0]                freed;
+  logic [8:0]                          freed_count;
+  logic [7:0]                          abort_cells;
+
+  always_comb begin
+    freed = '0;
+    freed_count = '0;
+    abort_cells = '0;
+    for (int e = 0; e < NUM_LINKS; e++) begin
+      if (free_valid[e]) begin
+        freed[free_cell[e]] = 1'b1;
+        freed_count = freed_count + 9'd1;
+      end
+    end
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      if (release_pick[i]) begin
+        freed[pk_c0[i]] = 1'b1;
+        freed_count = freed_count + 9'd1;
+      end
+      if (abort_pick[i]) begin
+        freed = freed | owned[i];
+        abort_cells = owned_count[i];
+      end
+    end
+    freed_count = freed_count + 9'(abort_cells);
+    free_map_next = free_map | freed;
+    if (spare_load) begin
+      free_map_next[first_free] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= '1;
+      free_count <= 9'(NUM_CELLS);
+      spare_valid <= 1'b0;
+      spare_cell <= '0;
+      started_last <= '0;
+      other_last <= '0;
+    end else begin
+      free_map <= free_map_next;
+      free_count <= free_count + freed_count - 9'(grant_any);
+      if (spare_load) begin
+        spare_valid <= 1'b1;
+        spare_cell <= first_free;
+      end else if (grant_any) begin
+        spare_valid <= 1'b0;
+      end
+      if (started_pick != '0 && grant_any) begin
+        started_last <= started_pick;
+      end
+      if ((al_gnt | al_abort) != '0 && started_req == '0) begin
+        other_last <= other_pick;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owned <= '0;
+      owned_count <= '0;
+    end else begin
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        if (pk_end[i] || abort_pick[i]) begin
+          owned[i] <= '0;
+          owned_count[i] <= '0;
+        end else begin
+          if (pk_begin[i]) begin
+            owned[i][pk_c0[i]] <= 1'b1;
+          end
+          if (al_gnt[i] && !al_replace[i]) begin
+            owned[i][spare_cell] <= 1'b1;
+          end
+          owned_count[i] <= owned_count[i] + 8'(pk_begin[i]) + 8'(al_gnt[i] && !al_replace[i]);
+        end
+      end
+    end
+  end
+
+  // events to the queue manager
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      al_event <= 1'b0;
+      al_event_link <= '0;
+      ab_valid <= 1'b0;
+      ab_link <= '0;
+      ab_cells <= '0;
+    end else begin
+      al_event <= ((al_gnt & ~al_replace) != '0);
+      al_event_link <= link_index(al_gnt);
+      ab_valid <= (abort_pick != '0);
+      ab_link <= link_index(abort_pick);
+      ab_cells <= abort_cells;
+    end
+  end
+
+  assign free_cells = free_count;
+
+endmodule
