@@ -312,8 +312,13 @@ Ingress
      - low until the cell is granted
    * - first packet after a core reset, while the tables are being cleared
      - low for up to 256 cycles
+   * - gather buffer full (8 words, request register included), or a new PDU
+       waiting for the last writes of the previous one or for its first cell
+     - low until there is room, for a few cycles
 
-A data PDU that is dropped at admission, aborted, malformed or cut as oversize
+At full rate with packets of 64 bytes and more these stalls never bring a link
+below one beat a cycle on average. A data PDU that is dropped at admission,
+aborted, malformed or cut as oversize
 still has every beat accepted, so the link keeps moving. Nothing of a dropped or
 aborted packet leaves the block.
 
@@ -379,7 +384,7 @@ forwarded PDU leaves with the DESTINATION and PATH with which it arrived.
 
    * - Data PDU received
      - Result
-   * - fewer than 4 bytes (no payload)
+   * - fewer than 4 bytes (no payload), or a single beat with no ``tkeep`` bit set
      - dropped, counted in ``MALFORMED[k]``
    * - payload above 16,384 bytes
      - stored and sent with its first 16,384 payload bytes, ``tlast`` on the
@@ -434,9 +439,17 @@ and S = ceil(log2 N), with N the number of bits set in ``FB_MASK0`` and
 links therefore add up to at most the free pool above the reserve. The PDU is
 1 + 5 n bytes long for n entries, with ``tuser`` = ``FB_CHANNEL``.
 
-A feedback PDU is sent every ``FB_PERIOD`` core cycles on each parent link whose
-mask is not zero, and never while ``FB_PERIOD`` is 0. It is sent between data
-packets and never inside one, so it can be delayed by up to one data packet.
+A feedback PDU falls due every ``FB_PERIOD`` core cycles on each parent link whose
+mask is not zero, and never while ``FB_PERIOD`` is 0. The period restarts at every
+write to ``FB_PERIOD``. A PDU that falls due is sent as soon as the data packet
+in progress on that link has ended, ahead of the next data packet, so it is never
+sent inside one and is delayed by at most one data packet. At most one PDU waits
+on each link, and one that falls due while another still waits is not sent
+twice. The masks and ``FB_CHANNEL`` are taken when the PDU starts. The share is
+computed every cycle from ``FREE_CELLS``, ``RESERVE`` and the masks, and the
+PDU carries the value of the cycle in which it starts, which lags those
+registers by one to two cycles. Feedback PDUs are sent whatever the state of the
+link in ``LINK_UP``.
 
 Feedthrough
 -----------
@@ -641,8 +654,10 @@ and the addresses of higher queues are unmapped.
 ingress takes for its next packet, so it reads 250 on an idle block.
 
 ``DRAIN_TIME[k]`` restarts from 0 at every failure of link k and counts core
-cycles until the last packet queued for link k before that failure has left. It
-then holds its value.
+cycles until the last packet queued for link k before that failure has left its
+queue, sent or discarded. It then holds its value, and it saturates at
+0xFFFF_FFFF. If no queue of link k holds a packet when the link fails, it stays 0
+and the drain of link k finishes in the next cycle.
 
 The conditions b to e of ``DROP_ADMIT`` are the admission conditions of the
 design specification (queue cell limit, reserve, free descriptor, first cell).
@@ -784,8 +799,9 @@ resource in one cycle.
    * - Requests
      - Outcome
    * - two writers on one bank in one write cycle
-     - The writer whose gather buffer would overflow next cycle wins, else round
-       robin. The loser retries in the bank's next write cycle.
+     - A writer whose gather buffer would overflow next cycle wins, and round
+       robin decides among several such writers or among the others. The loser
+       retries in the bank's next write cycle.
    * - two readers on one bank in one read cycle
      - A drain read wins, else round robin.
    * - drain read against a write on one bank (base revision)
@@ -815,6 +831,24 @@ resource in one cycle.
      - The started packet gets the cell.
    * - egress start against an abort of the same packet
      - The abort wins, and the egress frees the descriptor without sending.
+   * - lookup requests of several ingresses
+     - One is granted a cycle, in round robin.
+   * - cell requests of several ingresses
+     - One is granted a cycle. Next cells of started packets go first, in round
+       robin, then every other request in round robin.
+   * - link entry writes of several ingresses, or link entry reads of several
+       egresses
+     - One write and one read are made a cycle, each in round robin.
+   * - dequeue requests of several schedulers
+     - One is answered a cycle, in round robin.
+   * - own feedback PDU due and a data packet waiting on one parent link
+     - The feedback PDU is sent first, after the packet in progress.
+   * - ``LINK_UP`` write and an RLF PDU for the same link
+     - The register write wins.
+   * - event and a write of 1 to the same ``IRQ_STATUS`` bit
+     - The event wins and the bit stays set.
+   * - event and a clearing write on one counter
+     - The counter reads 1 afterwards.
    * - AHB access while either domain enters reset
      - The access ends, with ERROR if the core side did not complete it. A write
        may or may not have been performed. No access is replayed or invented.
