@@ -318,9 +318,8 @@ Ingress
 
 At full rate with packets of 64 bytes and more these stalls never bring a link
 below one beat a cycle on average. A data PDU that is dropped at admission,
-aborted, malformed or cut as oversize
-still has every beat accepted, so the link keeps moving. Nothing of a dropped or
-aborted packet leaves the block.
+aborted, malformed or cut as oversize still has every beat accepted, so the link
+keeps moving. Nothing of a dropped or aborted packet leaves the block.
 
 Egress
 ~~~~~~
