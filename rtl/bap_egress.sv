@@ -1,0 +1,380 @@
+module bap_egress
+  import bap_pkg::*;
+#(
+  parameter int LINK = 0,
+  parameter int BUFFER_WORDS = 4,
+  parameter int PACKET_SLOTS = 4
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                rd_valid,
+  input  logic [WORD_W-1:0]   rd_data,
+
+  output logic [63:0]         tx_tdata,
+  output logic [7:0]          tx_tkeep,
+  output logic                tx_tlast,
+  output logic [CHAN_W-1:0]   tx_tuser,
+  output logic                tx_tvalid,
+  input  logic                tx_tready,
+
+  input  logic                eg_begin,
+  input  logic                eg_drop,
+  input  logic [RID_W-1:0]    eg_rid,
+  input  logic [CHAN_W-1:0]   eg_chan,
+  input  logic [10:0]         eg_drop_words,
+  input  logic                eg_end,
+  input  logic [14:0]         eg_length,
+  input  logic                eg_full_valid,
+  input  logic [10:0]         eg_full,
+  output logic                eg_free,
+  output logic                eg_packet_free,
+
+  input  logic                fb_start,
+  input  logic [8:0]          fb_share,
+  input  logic [CHAN_W-1:0]   fb_channel,
+  input  logic [31:0]         fb_mask
+);
+
+  localparam bit HEADER = (LINK != 5);
+  localparam bit FEEDBACK = (LINK <= 1);
+  localparam int HEAD_BYTES = HEADER ? 3 : 0;
+
+  function automatic int index_width(input int entries);
+    index_width = 1;
+    while ((1 << index_width) < entries) begin
+      index_width = index_width + 1;
+    end
+  endfunction
+
+  localparam int WP = index_width(BUFFER_WORDS);
+  localparam int PP = index_width(PACKET_SLOTS);
+
+  function automatic logic [7:0] keep_mask(input logic [3:0] bytes);
+    keep_mask = 8'hFF >> (4'd8 - bytes);
+  endfunction
+
+  // read buffer, on a clock that runs only when a word arrives
+  logic                            buffer_clk;
+  logic [BUFFER_WORDS-1:0][WORD_W-1:0] words;
+  logic [WP-1:0]                   write_ptr;
+  logic [WP-1:0]                   read_ptr;
+  logic [WP:0]                     word_count;
+  logic                            word_pop;
+  logic [WORD_W-1:0]               head_word;
+
+  bap_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (rst || rd_valid),
+    .scan_en (scan_en),
+    .gclk    (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    if (rst) begin
+      words <= '0;
+      write_ptr <= '0;
+    end else if (rd_valid) begin
+      words[write_ptr] <= rd_data;
+      write_ptr <= (32'(write_ptr) == BUFFER_WORDS - 1) ? '0 : write_ptr + 1'b1;
+    end
+  end
+
+  assign head_word = words[read_ptr];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_ptr <= '0;
+      word_count <= '0;
+      eg_free <= 1'b0;
+    end else begin
+      if (word_pop) begin
+        read_ptr <= (32'(read_ptr) == BUFFER_WORDS - 1) ? '0 : read_ptr + 1'b1;
+      end
+      word_count <= word_count + (WP + 1)'(rd_valid) - (WP + 1)'(word_pop);
+      eg_free <= word_pop;
+    end
+  end
+
+  // packets announced by the scheduler
+  logic [PACKET_SLOTS-1:0]             pk_drop;
+  logic [PACKET_SLOTS-1:0][RID_W-1:0]  pk_rid;
+  logic [PACKET_SLOTS-1:0][CHAN_W-1:0] pk_chan;
+  logic [PACKET_SLOTS-1:0]             pk_known;
+  logic [PACKET_SLOTS-1:0][14:0]       pk_length;
+  logic [PP-1:0]                       pk_write;
+  logic [PP-1:0]                       pk_read;
+  logic [PP-1:0]                       pk_open;
+  logic [PP:0]                         pk_count;
+  logic                                pk_pop;
+
+  function automatic logic [PP-1:0] slot_step(input logic [PP-1:0] slot);
+    slot_step = (32'(slot) == PACKET_SLOTS - 1) ? '0 : slot + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pk_drop <= '0;
+      pk_rid <= '0;
+      pk_chan <= '0;
+      pk_known <= '0;
+      pk_length <= '0;
+      pk_write <= '0;
+      pk_read <= '0;
+      pk_open <= '0;
+      pk_count <= '0;
+      eg_packet_free <= 1'b0;
+    end else begin
+      if (eg_begin) begin
+        pk_drop[pk_write] <= eg_drop;
+        pk_rid[pk_write] <= eg_rid;
+        pk_chan[pk_write] <= eg_chan;
+        pk_known[pk_write] <= eg_drop;
+        pk_length[pk_write] <= {4'b0, eg_drop_words};
+        pk_write <= slot_step(pk_write);
+      end
+      if (eg_end) begin
+        pk_known[pk_open] <= 1'b1;
+        pk_length[pk_open] <= eg_length;
+      end
+      if (eg_end || (eg_begin && eg_drop)) begin
+        pk_open <= slot_step(pk_open);
+      end
+      if (pk_pop) begin
+        pk_read <= slot_step(pk_read);
+      end
+      pk_count <= pk_count + (PP + 1)'(eg_begin) - (PP + 1)'(pk_pop);
+      eg_packet_free <= pk_pop;
+    end
+  end
+
+  // head packet
+  logic              head_valid;
+  logic              head_drop;
+  logic              head_known;
+  logic [14:0]       head_length;
+  logic [RID_W-1:0]  head_rid;
+  logic [CHAN_W-1:0] head_chan;
+  logic [14:0]       head_floor;
+
+  always_comb begin
+    head_valid = pk_count != '0;
+    head_drop = pk_drop[pk_read];
+    head_known = pk_known[pk_read];
+    head_length = pk_length[pk_read];
+    head_rid = pk_rid[pk_read];
+    head_chan = pk_chan[pk_read];
+    if (head_known) begin
+      head_floor = head_length;
+    end else if (eg_full_valid && pk_open == pk_read) begin
+      head_floor = {eg_full, 4'b0000};
+    end else begin
+      head_floor = '0;
+    end
+  end
+
+  // data beat of the head packet
+  logic [11:0] beat;
+  logic [23:0] carry;
+  logic [14:0] payload_end;
+  logic        data_decided;
+  logic        data_last;
+  logic        data_needs_word;
+  logic        data_ready;
+  logic [63:0] data_beat;
+  logic [7:0]  data_keep;
+  logic [3:0]  keep_bytes;
+  logic        odd_beat;
+  logic [23:0] header;
+
+  always_comb begin
+    odd_beat = beat[0];
+    payload_end = {beat, 3'b000} + 15'd8 - 15'(HEAD_BYTES);
+    data_last = head_known && head_length <= payload_end;
+    data_decided = head_known || head_floor > payload_end;
+    if (HEADER && !odd_beat && beat != '0) begin
+      data_needs_word = !head_known || head_length > {beat, 3'b000};
+    end else begin
+      data_needs_word = 1'b1;
+    end
+    data_ready = head_valid && !head_drop && data_decided && (!data_needs_word || word_count != '0);
+    header = {head_rid[7:0], head_rid[15:8], 4'b1000, head_rid[19:16]};
+    if (HEADER) begin
+      if (odd_beat) begin
+        data_beat = head_word[103:40];
+      end else if (beat == '0) begin
+        data_beat = {head_word[39:0], header};
+      end else begin
+        data_beat = {head_word[39:0], carry};
+      end
+    end else begin
+      data_beat = odd_beat ? head_word[127:64] : head_word[63:0];
+    end
+    keep_bytes = head_length[3:0] + 4'(HEAD_BYTES) - {beat[0], 3'b000};
+    data_keep = data_last ? keep_mask(keep_bytes) : 8'hFF;
+  end
+
+  // own feedback pdu
+  logic        fb_pending;
+  logic        fb_active;
+  logic [31:0] fb_rest;
+  logic [7:0]  fb_length;
+  logic [4:0]  fb_beat;
+  logic [2:0]  fb_offset;
+  logic [8:0]  fb_value;
+  logic [4:0]  fb_tuser;
+  logic [5:0]  fb_entries;
+  logic [31:0] fb_low_first;
+  logic [31:0] fb_low_second;
+  logic [4:0]  fb_first;
+  logic [4:0]  fb_second;
+  logic [63:0] fb_data;
+  logic [7:0]  fb_keep;
+  logic        fb_last;
+  logic [1:0]  fb_used;
+  logic [7:0]  fb_left;
+  logic        fb_begin;
+
+  always_comb begin
+    fb_entries = '0;
+    for (int i = 0; i < 32; i++) begin
+      fb_entries = fb_entries + 6'(fb_mask[i]);
+    end
+    fb_low_first = fb_rest & (~fb_rest + 1'b1);
+    fb_low_second = (fb_rest & ~fb_low_first) & (~(fb_rest & ~fb_low_first) + 1'b1);
+    fb_first = '0;
+    fb_second = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (fb_low_first[i]) begin
+        fb_first = fb_first | 5'(i);
+      end
+      if (fb_low_second[i]) begin
+        fb_second = fb_second | 5'(i);
+      end
+    end
+    fb_left = fb_length - {fb_beat, 3'b000};
+    fb_last = fb_left <= 8'd8;
+    fb_keep = fb_last ? keep_mask(fb_left[3:0]) : 8'hFF;
+    fb_used = '0;
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] place;
+      place = 3'((32'(fb_offset) + b) % 5);
+      if (fb_beat == '0 && b == 0) begin
+        fb_data[8*b +: 8] = 8'h00;
+      end else begin
+        case (place)
+          3'd1: fb_data[8*b +: 8] = {3'b000, (fb_used == 2'd0) ? fb_first : fb_second};
+          3'd3: fb_data[8*b +: 8] = fb_value[8:1];
+          3'd4: fb_data[8*b +: 8] = {fb_value[0], 7'b0};
+          default: fb_data[8*b +: 8] = 8'h00;
+        endcase
+        if (place == 3'd1) begin
+          fb_used = fb_used + 2'd1;
+        end
+      end
+      if (fb_last && 4'(b) >= fb_left[3:0]) begin
+        fb_data[8*b +: 8] = 8'h00;
+      end
+    end
+    fb_begin = FEEDBACK && fb_pending && !fb_active && beat == '0;
+  end
+
+  // output register, loaded whenever the sink takes the beat or none is shown
+  logic        load;
+  logic        send_data;
+  logic        send_fb;
+  logic        drop_pop;
+  logic [63:0] data_clean;
+
+  always_comb begin
+    load = tx_tready || !tx_tvalid;
+    send_fb = load && fb_active;
+    send_data = load && !fb_active && !fb_begin && data_ready;
+    drop_pop = head_valid && head_drop && word_count != '0 && 15'(beat) < head_length;
+    word_pop = drop_pop || (send_data && data_needs_word && (odd_beat || data_last));
+    pk_pop = (send_data && data_last) || (head_valid && head_drop && 15'(beat) >= head_length);
+    for (int b = 0; b < 8; b++) begin
+      data_clean[8*b +: 8] = data_keep[b] ? data_beat[8*b +: 8] : 8'h00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_tvalid <= 1'b0;
+      tx_tdata <= '0;
+      tx_tkeep <= '0;
+      tx_tlast <= 1'b0;
+      tx_tuser <= '0;
+    end else if (load) begin
+      tx_tvalid <= fb_active || send_data;
+      if (fb_active) begin
+        tx_tdata <= fb_data;
+        tx_tkeep <= fb_keep;
+        tx_tlast <= fb_last;
+        tx_tuser <= fb_tuser;
+      end else begin
+        tx_tdata <= data_clean;
+        tx_tkeep <= data_keep;
+        tx_tlast <= data_last;
+        tx_tuser <= head_chan;
+      end
+    end
+  end
+
+  // formatter state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat <= '0;
+      carry <= '0;
+    end else begin
+      if (pk_pop) begin
+        beat <= '0;
+      end else if (send_data || drop_pop) begin
+        beat <= beat + 12'd1;
+      end
+      if (send_data && odd_beat) begin
+        carry <= head_word[127:104];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fb_pending <= 1'b0;
+      fb_active <= 1'b0;
+      fb_rest <= '0;
+      fb_length <= '0;
+      fb_beat <= '0;
+      fb_offset <= '0;
+      fb_value <= '0;
+      fb_tuser <= '0;
+    end else if (FEEDBACK) begin
+      if (fb_start) begin
+        fb_pending <= 1'b1;
+      end
+      if (fb_begin) begin
+        fb_pending <= fb_start;
+        fb_active <= fb_entries != '0;
+        fb_rest <= fb_mask;
+        fb_length <= 8'd1 + 8'(fb_entries) * 8'd5;
+        fb_beat <= '0;
+        fb_offset <= 3'd4;
+        fb_value <= fb_share;
+        fb_tuser <= fb_channel;
+      end else if (send_fb) begin
+        fb_beat <= fb_beat + 5'd1;
+        fb_offset <= 3'((32'(fb_offset) + 3) % 5);
+        if (fb_used >= 2'd1) begin
+          fb_rest <= fb_rest & ~fb_low_first;
+        end
+        if (fb_used >= 2'd2) begin
+          fb_rest <= fb_rest & ~fb_low_first & ~fb_low_second;
+        end
+        if (fb_last) begin
+          fb_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

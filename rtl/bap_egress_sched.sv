@@ -1,0 +1,801 @@
+module bap_egress_sched
+  import bap_pkg::*;
+#(
+  parameter int LINK = 0,
+  parameter int NUM_QUEUES = 32,
+  parameter int BUFFER_WORDS = 4,
+  parameter int PACKET_SLOTS = 4
+) (
+  input  logic                                 clk,
+  input  logic                                 rst,
+
+  output logic                                 rd_req,
+  output logic [BANK_W-1:0]                    rd_bank,
+  output logic [CELL_W-1:0]                    rd_row,
+  output logic                                 rd_drain,
+  input  logic                                 rd_gnt,
+  output logic                                 lr_req,
+  output logic [CELL_W-1:0]                    lr_cell,
+  input  logic                                 lr_gnt,
+  input  logic                                 lr_valid,
+  input  logic [31:0]                          lr_entry,
+  output logic                                 free_valid,
+  output logic [CELL_W-1:0]                    free_cell,
+
+  output logic                                 st_valid,
+  output logic [LINK_W-1:0]                    st_link,
+  output logic [DESC_W-1:0]                    st_desc,
+  input  logic [NUM_LINKS-1:0]                 ip_active,
+  input  logic [NUM_LINKS-1:0][DESC_W-1:0]     ip_desc,
+  input  logic [NUM_LINKS-1:0][WCNT_W-1:0]     ip_words,
+  input  logic [NUM_LINKS-1:0]                 ip_started,
+
+  input  logic [NUM_QUEUES-1:0]                qe_valid,
+  input  logic [NUM_QUEUES-1:0]                qe_remap,
+  input  logic [NUM_QUEUES-1:0][LINK_W-1:0]    qe_link,
+  output logic                                 dq_req,
+  output logic [QID_W-1:0]                     dq_queue,
+  output logic                                 push_ok,
+  input  logic                                 dr_valid,
+  input  logic [LINK_W-1:0]                    dr_link,
+  input  logic                                 dr_accept,
+  input  logic                                 dr_push,
+  input  logic [DESC_W-1:0]                    dr_desc,
+  input  logic [CELL_W-1:0]                    dr_c0,
+  input  logic [BANK_W-1:0]                    dr_b0,
+  input  logic [RID_W-1:0]                     dr_rid,
+  input  logic [LINK_W-1:0]                    dr_ilink,
+  input  logic [CHAN_W-1:0]                    dr_chan,
+  input  logic [QID_W-1:0]                     dr_queue,
+  input  logic                                 dr_drain,
+  input  logic                                 dr_silent,
+  input  logic [NUM_DESC-1:0]                  desc_aborted,
+  input  logic [31:0]                          cr_nonzero,
+  input  logic [31:0]                          cr_multiple,
+  output logic                                 sp_valid,
+  output logic [CHAN_W-1:0]                    sp_chan,
+  output logic                                 df_valid,
+  output logic [DESC_W-1:0]                    df_desc,
+  output logic                                 cf_valid,
+  output logic [QID_W-1:0]                     cf_queue,
+  output logic [NUM_QUEUES-1:0]                busy,
+
+  output logic                                 eg_begin,
+  output logic                                 eg_drop,
+  output logic [RID_W-1:0]                     eg_rid,
+  output logic [CHAN_W-1:0]                    eg_chan,
+  output logic [10:0]                          eg_drop_words,
+  output logic                                 eg_end,
+  output logic [14:0]                          eg_length,
+  output logic                                 eg_full_valid,
+  output logic [10:0]                          eg_full,
+  input  logic                                 eg_free,
+  input  logic                                 eg_packet_free
+);
+
+  localparam int NQ = NUM_QUEUES;
+  localparam int SLOTS = 3;
+  localparam bit CHILD = (LINK >= 2) && (LINK <= 4);
+
+  // packet contexts, slot 0 is the one being read
+  logic [SLOTS-1:0]               ctx_valid;
+  logic [SLOTS-1:0][DESC_W-1:0]   ctx_desc;
+  logic [SLOTS-1:0][BANK_W-1:0]   ctx_b0;
+  logic [SLOTS-1:0][RID_W-1:0]    ctx_rid;
+  logic [SLOTS-1:0][LINK_W-1:0]   ctx_ilink;
+  logic [SLOTS-1:0][CHAN_W-1:0]   ctx_chan;
+  logic [SLOTS-1:0][QID_W-1:0]    ctx_queue;
+  logic [SLOTS-1:0]               ctx_drain;
+  logic [SLOTS-1:0]               ctx_silent;
+  logic [SLOTS-1:0][1:0]          ctx_age;
+  logic [SLOTS-1:0]               ctx_checked;
+  logic [SLOTS-1:0]               ctx_dropped;
+  logic [SLOTS-1:0]               ctx_begun;
+  logic [SLOTS-1:0][CELL_W-1:0]   ctx_cell;
+  logic [SLOTS-1:0][6:0]          ctx_index;
+  logic [SLOTS-1:0]               ctx_ent_valid;
+  logic [SLOTS-1:0]               ctx_ent_last;
+  logic [SLOTS-1:0][6:0]          ctx_ent_bytes;
+  logic [SLOTS-1:0][CELL_W-1:0]   ctx_ent_next;
+
+  // read state of slot 0
+  logic [10:0]       next_word;
+  logic              ahead_valid;
+  logic              ahead_last;
+  logic [6:0]        ahead_bytes;
+  logic [CELL_W-1:0] ahead_next;
+  logic              end_sent;
+  logic              drop_sent;
+  logic [10:0]       full_count;
+
+  // link ram fetch, entry bits above 15 are always 0
+  logic              entry_unused;
+  logic              fetch_wait;
+  logic [1:0]        fetch_slot;
+  logic              fetch_ahead;
+  logic              fetch_orphan;
+
+  assign entry_unused = ^lr_entry[31:16];
+
+  // credits toward the egress
+  logic [3:0]        buffer_credit;
+  logic [3:0]        packet_credit;
+
+  // dequeue request
+  logic              dq_pending;
+  logic [QID_W-1:0]  rr_remap;
+  logic [QID_W-1:0]  rr_normal;
+
+  // progress of each packet on its ingress
+  logic [SLOTS-1:0]        in_progress;
+  logic [SLOTS-1:0][10:0]  written;
+  logic [SLOTS-1:0]        settled;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      in_progress[s] = 1'b0;
+      written[s] = '0;
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        if (ctx_ilink[s] == LINK_W'(i)) begin
+          in_progress[s] = ip_active[i] && ip_desc[i] == ctx_desc[s];
+          written[s] = {1'b0, ip_words[i]};
+        end
+      end
+      // an ingress shows an admission a few cycles late, so absence counts only once the slot has aged
+      settled[s] = ctx_age[s] == 2'd2;
+    end
+  end
+
+  function automatic logic entry_allowed(
+    input logic        progress,
+    input logic        aged,
+    input logic [10:0] words,
+    input logic [6:0]  index
+  );
+    logic [10:0] needed;
+    needed = {({1'b0, index} + 8'd1), 3'b000};
+    entry_allowed = progress ? (words > needed) : aged;
+  endfunction
+
+  // words of slot 0
+  logic        reading;
+  logic [10:0] last_word_end;
+  logic        packet_read;
+  logic        word_ok;
+  logic        word_after_ok;
+  logic [10:0] word_after;
+
+  function automatic logic word_readable(
+    input logic [10:0] word,
+    input logic [6:0]  index,
+    input logic        progress,
+    input logic        aged,
+    input logic [10:0] words,
+    input logic        entry_valid,
+    input logic        entry_last,
+    input logic [2:0]  entry_words
+  );
+    logic in_cell;
+    logic in_packet;
+    in_cell = word[10:3] == {1'b0, index};
+    in_packet = entry_valid && (!entry_last || word[2:0] <= entry_words);
+    word_readable = in_cell && ((progress && words > word) || (!progress && aged && in_packet));
+  endfunction
+
+  always_comb begin
+    reading = ctx_valid[0] && !ctx_silent[0] && !ctx_dropped[0];
+    last_word_end = {1'b0, ctx_index[0], 3'b000} + 11'(ctx_ent_bytes[0][6:4]) + 11'd1;
+    packet_read = ctx_ent_valid[0] && ctx_ent_last[0] && next_word == last_word_end;
+    word_after = next_word + 11'd1;
+    word_ok = reading && word_readable(next_word, ctx_index[0], in_progress[0], settled[0], written[0],
+                                       ctx_ent_valid[0], ctx_ent_last[0], ctx_ent_bytes[0][6:4]);
+    word_after_ok = reading && word_readable(word_after, ctx_index[0], in_progress[0], settled[0], written[0],
+                                             ctx_ent_valid[0], ctx_ent_last[0], ctx_ent_bytes[0][6:4]);
+  end
+
+  // abort check, two cycles after the start request reached the ingress
+  logic [SLOTS-1:0] check_now;
+  logic             check_aborted;
+
+  always_comb begin
+    check_aborted = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      check_now[s] = ctx_valid[s] && ctx_age[s] == 2'd2 && !ctx_checked[s] && !ctx_dropped[s];
+      if (check_now[s]) begin
+        check_aborted = desc_aborted[ctx_desc[s]];
+      end
+    end
+  end
+
+  logic drop_now;
+  assign drop_now = check_now[0] && check_aborted;
+
+  // cell steps of slot 0
+  logic cell_switch;
+  logic packet_done;
+  logic spend_cell;
+
+  always_comb begin
+    cell_switch = 1'b0;
+    packet_done = 1'b0;
+    if (ctx_valid[0] && ctx_begun[0] && !ctx_dropped[0] && ctx_ent_valid[0]) begin
+      if (ctx_silent[0]) begin
+        cell_switch = !ctx_ent_last[0];
+        packet_done = ctx_ent_last[0];
+      end else if (!rd_req) begin
+        cell_switch = !ctx_ent_last[0] && next_word == {1'b0, ctx_index[0] + 7'd1, 3'b000};
+        packet_done = packet_read;
+      end
+    end
+    spend_cell = CHILD && cell_switch && !ctx_silent[0];
+  end
+
+  // end of the packet toward the egress
+  logic end_now;
+  assign end_now = ctx_valid[0] && ctx_begun[0] && !ctx_silent[0] && !ctx_dropped[0] && ctx_ent_valid[0]
+                   && ctx_ent_last[0] && !end_sent;
+
+  // a dropped slot 0 hands its words back to the egress and leaves
+  logic drop_token;
+  logic drop_leave;
+
+  always_comb begin
+    drop_token = ctx_valid[0] && ctx_dropped[0] && !rd_req && next_word != '0 && !drop_sent
+                 && packet_credit != '0;
+    drop_leave = ctx_valid[0] && ctx_dropped[0] && !rd_req && (next_word == '0 || drop_sent || drop_token);
+  end
+
+  // commit of the oldest unstarted slot
+  logic [SLOTS-1:0] commit_candidate;
+  logic [1:0]       commit_slot;
+  logic             commit_found;
+  logic             commit_now;
+  logic             commit_silent;
+  logic             credit_ok;
+  logic [CHAN_W-1:0] commit_chan;
+
+  always_comb begin
+    commit_found = 1'b0;
+    commit_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      commit_candidate[s] = ctx_valid[s] && !ctx_begun[s] && !ctx_dropped[s];
+      if (commit_candidate[s]) begin
+        commit_found = 1'b1;
+        commit_slot = 2'(s);
+      end
+    end
+    commit_chan = ctx_chan[commit_slot];
+    commit_silent = ctx_silent[commit_slot];
+    if (sp_valid && sp_chan == commit_chan) begin
+      credit_ok = cr_multiple[commit_chan];
+    end else begin
+      credit_ok = cr_nonzero[commit_chan];
+    end
+    commit_now = commit_found && ctx_checked[commit_slot] && !drop_token;
+    if (ctx_valid[0] && ctx_dropped[0] && !drop_sent && next_word != '0) begin
+      commit_now = 1'b0;
+    end
+    if (!commit_silent) begin
+      if (packet_credit == '0) begin
+        commit_now = 1'b0;
+      end
+      if (CHILD && (!credit_ok || spend_cell)) begin
+        commit_now = 1'b0;
+      end
+    end
+  end
+
+  // slot 0 leaves
+  logic shift;
+  assign shift = packet_done || drop_leave;
+
+  // answer from the queue manager
+  logic take;
+  logic answered;
+  assign answered = dr_valid && dr_link == LINK_W'(LINK) && !dr_push;
+  assign take = dr_valid && dr_link == LINK_W'(LINK) && dr_accept;
+
+  // link ram fetch choice
+  logic              fetch_start;
+  logic [1:0]        fetch_start_slot;
+  logic              fetch_start_ahead;
+  logic [CELL_W-1:0] fetch_start_cell;
+
+  always_comb begin
+    fetch_start = 1'b0;
+    fetch_start_slot = '0;
+    fetch_start_ahead = 1'b0;
+    fetch_start_cell = '0;
+    if (!lr_req && !fetch_wait && !shift) begin
+      for (int s = SLOTS - 1; s >= 1; s--) begin
+        if (ctx_valid[s] && !ctx_dropped[s] && !ctx_ent_valid[s]
+            && entry_allowed(in_progress[s], settled[s], written[s], 7'd0)) begin
+          fetch_start = 1'b1;
+          fetch_start_slot = 2'(s);
+          fetch_start_cell = ctx_cell[s];
+        end
+      end
+      if (ctx_valid[0] && !ctx_dropped[0]) begin
+        if (!ctx_ent_valid[0]) begin
+          if (entry_allowed(in_progress[0], settled[0], written[0], ctx_index[0])) begin
+            fetch_start = 1'b1;
+            fetch_start_slot = 2'd0;
+            fetch_start_cell = ctx_cell[0];
+          end
+        end else if (!ctx_ent_last[0] && !ahead_valid
+                     && entry_allowed(in_progress[0], settled[0], written[0], ctx_index[0] + 7'd1)) begin
+          fetch_start = 1'b1;
+          fetch_start_slot = 2'd0;
+          fetch_start_ahead = 1'b1;
+          fetch_start_cell = ctx_ent_next[0];
+        end
+      end
+    end
+  end
+
+  // read request
+  logic rd_keep;
+  logic rd_load;
+  logic rd_withdraw;
+  logic [2:0]  rd_offset;
+
+  always_comb begin
+    rd_keep = rd_req && !rd_gnt && !drop_now;
+    rd_withdraw = rd_req && !rd_gnt && drop_now;
+    rd_offset = rd_gnt ? word_after[2:0] : next_word[2:0];
+    rd_load = !rd_keep && (rd_gnt ? word_after_ok : word_ok) && buffer_credit != '0 && !drop_now && !shift;
+  end
+
+  // next state of the slots
+  logic [SLOTS-1:0]               n_valid;
+  logic [SLOTS-1:0][DESC_W-1:0]   n_desc;
+  logic [SLOTS-1:0][BANK_W-1:0]   n_b0;
+  logic [SLOTS-1:0][RID_W-1:0]    n_rid;
+  logic [SLOTS-1:0][LINK_W-1:0]   n_ilink;
+  logic [SLOTS-1:0][CHAN_W-1:0]   n_chan;
+  logic [SLOTS-1:0][QID_W-1:0]    n_queue;
+  logic [SLOTS-1:0]               n_drain;
+  logic [SLOTS-1:0]               n_silent;
+  logic [SLOTS-1:0][1:0]          n_age;
+  logic [SLOTS-1:0]               n_checked;
+  logic [SLOTS-1:0]               n_dropped;
+  logic [SLOTS-1:0]               n_begun;
+  logic [SLOTS-1:0][CELL_W-1:0]   n_cell;
+  logic [SLOTS-1:0][6:0]          n_index;
+  logic [SLOTS-1:0]               n_ent_valid;
+  logic [SLOTS-1:0]               n_ent_last;
+  logic [SLOTS-1:0][6:0]          n_ent_bytes;
+  logic [SLOTS-1:0][CELL_W-1:0]   n_ent_next;
+  logic [1:0]                     count;
+  logic [1:0]                     count_next;
+  logic [1:0]                     load_slot;
+  logic                           n_ahead_valid;
+  logic                           n_ahead_last;
+  logic [6:0]                     n_ahead_bytes;
+  logic [CELL_W-1:0]              n_ahead_next;
+  logic                           n_fetch_wait;
+  logic [1:0]                     n_fetch_slot;
+  logic                           n_fetch_ahead;
+  logic                           n_fetch_orphan;
+  logic                           n_lr_req;
+  logic [CELL_W-1:0]              n_lr_cell;
+  logic                           entry_write;
+  logic [1:0]                     entry_slot;
+  logic                           entry_ahead;
+
+  always_comb begin
+    count = 2'(ctx_valid[0]) + 2'(ctx_valid[1]) + 2'(ctx_valid[2]);
+  end
+
+  always_comb begin
+    n_valid = ctx_valid;
+    n_desc = ctx_desc;
+    n_b0 = ctx_b0;
+    n_rid = ctx_rid;
+    n_ilink = ctx_ilink;
+    n_chan = ctx_chan;
+    n_queue = ctx_queue;
+    n_drain = ctx_drain;
+    n_silent = ctx_silent;
+    n_age = ctx_age;
+    n_checked = ctx_checked;
+    n_dropped = ctx_dropped;
+    n_begun = ctx_begun;
+    n_cell = ctx_cell;
+    n_index = ctx_index;
+    n_ent_valid = ctx_ent_valid;
+    n_ent_last = ctx_ent_last;
+    n_ent_bytes = ctx_ent_bytes;
+    n_ent_next = ctx_ent_next;
+    n_ahead_valid = ahead_valid;
+    n_ahead_last = ahead_last;
+    n_ahead_bytes = ahead_bytes;
+    n_ahead_next = ahead_next;
+
+    // events on the current slots
+    for (int s = 0; s < SLOTS; s++) begin
+      if (ctx_valid[s] && ctx_age[s] != 2'd2) begin
+        n_age[s] = ctx_age[s] + 2'd1;
+      end
+      if (check_now[s]) begin
+        n_checked[s] = 1'b1;
+        n_dropped[s] = check_aborted;
+      end
+    end
+    if (commit_now) begin
+      n_begun[commit_slot] = 1'b1;
+    end
+
+    // link ram answer
+    entry_write = fetch_wait && lr_valid && !fetch_orphan;
+    entry_slot = fetch_slot;
+    entry_ahead = fetch_ahead;
+    if (entry_write) begin
+      if (entry_ahead) begin
+        n_ahead_valid = 1'b1;
+        n_ahead_last = lr_entry[8];
+        n_ahead_bytes = lr_entry[15:9];
+        n_ahead_next = lr_entry[7:0];
+      end else begin
+        n_ent_valid[entry_slot] = 1'b1;
+        n_ent_last[entry_slot] = lr_entry[8];
+        n_ent_bytes[entry_slot] = lr_entry[15:9];
+        n_ent_next[entry_slot] = lr_entry[7:0];
+      end
+    end
+
+    // next cell of slot 0
+    if (cell_switch) begin
+      n_cell[0] = ctx_ent_next[0];
+      n_index[0] = ctx_index[0] + 7'd1;
+      n_ent_valid[0] = n_ahead_valid;
+      n_ent_last[0] = n_ahead_last;
+      n_ent_bytes[0] = n_ahead_bytes;
+      n_ent_next[0] = n_ahead_next;
+      n_ahead_valid = 1'b0;
+    end
+
+    // slot 0 leaves
+    if (shift) begin
+      for (int s = 0; s < SLOTS - 1; s++) begin
+        n_valid[s] = n_valid[s + 1];
+        n_desc[s] = n_desc[s + 1];
+        n_b0[s] = n_b0[s + 1];
+        n_rid[s] = n_rid[s + 1];
+        n_ilink[s] = n_ilink[s + 1];
+        n_chan[s] = n_chan[s + 1];
+        n_queue[s] = n_queue[s + 1];
+        n_drain[s] = n_drain[s + 1];
+        n_silent[s] = n_silent[s + 1];
+        n_age[s] = n_age[s + 1];
+        n_checked[s] = n_checked[s + 1];
+        n_dropped[s] = n_dropped[s + 1];
+        n_begun[s] = n_begun[s + 1];
+        n_cell[s] = n_cell[s + 1];
+        n_index[s] = n_index[s + 1];
+        n_ent_valid[s] = n_ent_valid[s + 1];
+        n_ent_last[s] = n_ent_last[s + 1];
+        n_ent_bytes[s] = n_ent_bytes[s + 1];
+        n_ent_next[s] = n_ent_next[s + 1];
+      end
+      n_valid[SLOTS - 1] = 1'b0;
+      n_ahead_valid = 1'b0;
+    end
+
+    // new packet
+    count_next = count - 2'(shift);
+    load_slot = count_next;
+    if (take) begin
+      n_valid[load_slot] = 1'b1;
+      n_desc[load_slot] = dr_desc;
+      n_b0[load_slot] = dr_b0;
+      n_rid[load_slot] = dr_rid;
+      n_ilink[load_slot] = dr_ilink;
+      n_chan[load_slot] = dr_chan;
+      n_queue[load_slot] = dr_queue;
+      n_drain[load_slot] = dr_drain;
+      n_silent[load_slot] = dr_silent;
+      n_age[load_slot] = 2'd0;
+      n_checked[load_slot] = 1'b0;
+      n_dropped[load_slot] = 1'b0;
+      n_begun[load_slot] = 1'b0;
+      n_cell[load_slot] = dr_c0;
+      n_index[load_slot] = '0;
+      n_ent_valid[load_slot] = 1'b0;
+      n_ent_last[load_slot] = 1'b0;
+      n_ent_bytes[load_slot] = '0;
+      n_ent_next[load_slot] = '0;
+      count_next = count_next + 2'd1;
+    end
+
+    // fetch tracking
+    n_lr_req = lr_req;
+    n_lr_cell = lr_cell;
+    n_fetch_wait = fetch_wait;
+    n_fetch_slot = fetch_slot;
+    n_fetch_ahead = fetch_ahead;
+    n_fetch_orphan = fetch_orphan;
+    if (lr_req && lr_gnt) begin
+      n_lr_req = 1'b0;
+      n_fetch_wait = 1'b1;
+    end
+    if (fetch_wait && lr_valid) begin
+      n_fetch_wait = 1'b0;
+      n_fetch_orphan = 1'b0;
+    end
+    if (fetch_start) begin
+      n_lr_req = 1'b1;
+      n_lr_cell = fetch_start_cell;
+      n_fetch_slot = fetch_start_slot;
+      n_fetch_ahead = fetch_start_ahead;
+      n_fetch_orphan = 1'b0;
+    end
+    if (cell_switch && n_fetch_slot == 2'd0 && n_fetch_ahead) begin
+      n_fetch_ahead = 1'b0;
+    end
+    if (shift && (lr_req || fetch_wait)) begin
+      if (fetch_slot == 2'd0) begin
+        if (lr_req && !lr_gnt) begin
+          n_lr_req = 1'b0;
+        end else begin
+          n_fetch_orphan = 1'b1;
+        end
+      end else begin
+        n_fetch_slot = fetch_slot - 2'd1;
+      end
+    end
+  end
+
+  // registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctx_valid <= '0;
+      ctx_desc <= '0;
+      ctx_b0 <= '0;
+      ctx_rid <= '0;
+      ctx_ilink <= '0;
+      ctx_chan <= '0;
+      ctx_queue <= '0;
+      ctx_drain <= '0;
+      ctx_silent <= '0;
+      ctx_age <= '0;
+      ctx_checked <= '0;
+      ctx_dropped <= '0;
+      ctx_begun <= '0;
+      ctx_cell <= '0;
+      ctx_index <= '0;
+      ctx_ent_valid <= '0;
+      ctx_ent_last <= '0;
+      ctx_ent_bytes <= '0;
+      ctx_ent_next <= '0;
+      ahead_valid <= 1'b0;
+      ahead_last <= 1'b0;
+      ahead_bytes <= '0;
+      ahead_next <= '0;
+      lr_req <= 1'b0;
+      lr_cell <= '0;
+      fetch_wait <= 1'b0;
+      fetch_slot <= '0;
+      fetch_ahead <= 1'b0;
+      fetch_orphan <= 1'b0;
+    end else begin
+      ctx_valid <= n_valid;
+      ctx_desc <= n_desc;
+      ctx_b0 <= n_b0;
+      ctx_rid <= n_rid;
+      ctx_ilink <= n_ilink;
+      ctx_chan <= n_chan;
+      ctx_queue <= n_queue;
+      ctx_drain <= n_drain;
+      ctx_silent <= n_silent;
+      ctx_age <= n_age;
+      ctx_checked <= n_checked;
+      ctx_dropped <= n_dropped;
+      ctx_begun <= n_begun;
+      ctx_cell <= n_cell;
+      ctx_index <= n_index;
+      ctx_ent_valid <= n_ent_valid;
+      ctx_ent_last <= n_ent_last;
+      ctx_ent_bytes <= n_ent_bytes;
+      ctx_ent_next <= n_ent_next;
+      ahead_valid <= n_ahead_valid;
+      ahead_last <= n_ahead_last;
+      ahead_bytes <= n_ahead_bytes;
+      ahead_next <= n_ahead_next;
+      lr_req <= n_lr_req;
+      lr_cell <= n_lr_cell;
+      fetch_wait <= n_fetch_wait;
+      fetch_slot <= n_fetch_slot;
+      fetch_ahead <= n_fetch_ahead;
+      fetch_orphan <= n_fetch_orphan;
+    end
+  end
+
+  // read request, word count and cell frees
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_req <= 1'b0;
+      rd_bank <= '0;
+      rd_row <= '0;
+      rd_drain <= 1'b0;
+      next_word <= '0;
+      buffer_credit <= 4'(BUFFER_WORDS);
+      free_valid <= 1'b0;
+      free_cell <= '0;
+      cf_valid <= 1'b0;
+      cf_queue <= '0;
+    end else begin
+      rd_req <= rd_keep || rd_load;
+      if (rd_load) begin
+        rd_bank <= ctx_b0[0] + rd_offset;
+        rd_row <= ctx_cell[0];
+        rd_drain <= ctx_drain[0];
+      end
+      if (shift) begin
+        next_word <= '0;
+      end else if (rd_req && rd_gnt) begin
+        next_word <= word_after;
+      end
+      buffer_credit <= buffer_credit + 4'(eg_free) - 4'(rd_load) + 4'(rd_withdraw);
+      free_valid <= cell_switch || (packet_done && !ctx_dropped[0]);
+      free_cell <= ctx_cell[0];
+      cf_valid <= cell_switch || (packet_done && !ctx_dropped[0]);
+      cf_queue <= ctx_queue[0];
+    end
+  end
+
+  // tokens to the egress, credit spends, start requests and descriptor frees
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eg_begin <= 1'b0;
+      eg_drop <= 1'b0;
+      eg_rid <= '0;
+      eg_chan <= '0;
+      eg_drop_words <= '0;
+      eg_end <= 1'b0;
+      eg_length <= '0;
+      eg_full_valid <= 1'b0;
+      eg_full <= '0;
+      end_sent <= 1'b0;
+      drop_sent <= 1'b0;
+      full_count <= '0;
+      packet_credit <= 4'(PACKET_SLOTS);
+      sp_valid <= 1'b0;
+      sp_chan <= '0;
+      st_valid <= 1'b0;
+      st_link <= '0;
+      st_desc <= '0;
+      df_valid <= 1'b0;
+      df_desc <= '0;
+    end else begin
+      eg_begin <= (commit_now && !commit_silent) || drop_token;
+      eg_drop <= drop_token;
+      if (drop_token) begin
+        eg_drop_words <= next_word;
+      end else if (commit_now) begin
+        eg_rid <= ctx_rid[commit_slot];
+        eg_chan <= ctx_chan[commit_slot];
+      end
+      eg_end <= end_now;
+      if (end_now) begin
+        eg_length <= {ctx_index[0], 7'b0} + 15'(ctx_ent_bytes[0]) + 15'd1;
+      end
+      packet_credit <= packet_credit + 4'(eg_packet_free) - 4'((commit_now && !commit_silent) || drop_token);
+
+      if (shift) begin
+        end_sent <= 1'b0;
+        drop_sent <= 1'b0;
+        full_count <= '0;
+      end else begin
+        if (end_now) begin
+          end_sent <= 1'b1;
+        end
+        if (drop_token) begin
+          drop_sent <= 1'b1;
+        end
+        if (in_progress[0] && written[0] > full_count + 11'd1) begin
+          full_count <= written[0] - 11'd1;
+        end
+      end
+      eg_full_valid <= ctx_valid[0] && ctx_begun[0] && !ctx_silent[0] && !end_sent && !end_now && !shift;
+      eg_full <= full_count;
+
+      sp_valid <= CHILD && ((commit_now && !commit_silent) || spend_cell);
+      sp_chan <= spend_cell ? ctx_chan[0] : commit_chan;
+
+      st_valid <= take;
+      st_link <= dr_ilink;
+      st_desc <= dr_desc;
+
+      df_valid <= shift;
+      df_desc <= ctx_desc[0];
+    end
+  end
+
+  // queue choice, remapped queues first
+  logic [NQ-1:0]    mine;
+  logic [NQ-1:0]    pick_remap;
+  logic [NQ-1:0]    pick_normal;
+  logic             any_remap;
+  logic             any_normal;
+  logic [QID_W-1:0] chosen_remap;
+  logic [QID_W-1:0] chosen_normal;
+  logic             ask;
+
+  function automatic logic [QID_W-1:0] round_robin(
+    input logic [NQ-1:0]    request,
+    input logic [QID_W-1:0] pointer
+  );
+    logic [NQ-1:0] upper;
+    logic [NQ-1:0] pool;
+    logic [NQ-1:0] first;
+    for (int q = 0; q < NQ; q++) begin
+      upper[q] = request[q] && QID_W'(q) >= pointer;
+    end
+    pool = (upper != '0) ? upper : request;
+    first = pool & (~pool + 1'b1);
+    round_robin = '0;
+    for (int q = 0; q < NQ; q++) begin
+      if (first[q]) begin
+        round_robin = round_robin | QID_W'(q);
+      end
+    end
+  endfunction
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      mine[q] = qe_valid[q] && qe_link[q] == LINK_W'(LINK);
+    end
+    pick_remap = mine & qe_remap;
+    pick_normal = mine & ~qe_remap;
+    any_remap = (pick_remap != '0);
+    any_normal = (pick_normal != '0);
+    chosen_remap = round_robin(pick_remap, rr_remap);
+    chosen_normal = round_robin(pick_normal, rr_normal);
+    ask = (!dq_pending || answered) && count_next <= 2'd1 && (any_remap || any_normal);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dq_req <= 1'b0;
+      dq_queue <= '0;
+      dq_pending <= 1'b0;
+      rr_remap <= '0;
+      rr_normal <= '0;
+      push_ok <= 1'b0;
+      busy <= '0;
+    end else begin
+      if (ask) begin
+        dq_req <= 1'b1;
+        dq_pending <= 1'b1;
+        if (any_remap) begin
+          dq_queue <= chosen_remap;
+          rr_remap <= (32'(chosen_remap) == NQ - 1) ? '0 : chosen_remap + 1'b1;
+        end else begin
+          dq_queue <= chosen_normal;
+          rr_normal <= (32'(chosen_normal) == NQ - 1) ? '0 : chosen_normal + 1'b1;
+        end
+      end else if (answered) begin
+        dq_req <= 1'b0;
+        dq_pending <= 1'b0;
+      end
+      push_ok <= count_next == 2'd0 && !ask && (!dq_pending || answered);
+      for (int q = 0; q < NQ; q++) begin
+        busy[q] <= 1'b0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (n_valid[s] && n_queue[s] == QID_W'(q)) begin
+            busy[q] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // the ingress must hold a started packet that is still in progress
+  always_ff @(posedge clk) begin
+    if (!rst && ctx_valid[0] && ctx_begun[0] && in_progress[0] && settled[0]) begin
+      assert (ip_started[ctx_ilink[0]]);
+    end
+  end
+
+endmodule

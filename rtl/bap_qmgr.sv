@@ -1,0 +1,1131 @@
+module bap_qmgr
+  import bap_pkg::*;
+#(
+  parameter int NUM_QUEUES = 32
+) (
+  input  logic                                  clk,
+  input  logic                                  rst,
+
+  input  logic                                  lr_valid,
+  input  logic [LINK_W-1:0]                     lr_link,
+  input  logic                                  lr_hit,
+  input  logic [QID_W-1:0]                      lr_queue,
+  input  logic [LINK_W-1:0]                     lr_nexthop,
+  input  logic [LINK_W-1:0]                     lr_alt,
+  input  logic                                  lr_alt_valid,
+  input  logic [RID_W-1:0]                      lr_rid,
+  input  logic [CELL_W-1:0]                     lr_c0,
+  input  logic [BANK_W-1:0]                     lr_b0,
+  input  logic                                  lr_c0_valid,
+  output logic [NUM_LINKS-1:0]                  adm_valid,
+  output logic                                  adm_accept,
+  output logic [DESC_W-1:0]                     adm_desc,
+
+  input  logic [NUM_LINKS-1:0]                  ev_ctrl,
+  input  logic [NUM_LINKS-1:0]                  ev_malformed,
+  input  logic [NUM_LINKS-1:0]                  fb_valid,
+  input  logic [NUM_LINKS-1:0][CHAN_W-1:0]      fb_chan,
+  input  logic [NUM_LINKS-1:0][CREDIT_W-1:0]    fb_cells,
+  input  logic [NUM_LINKS-1:0]                  rlf_down,
+  input  logic [NUM_LINKS-1:0]                  rlf_up,
+
+  input  logic [8:0]                            free_cells,
+  input  logic                                  al_event,
+  input  logic [LINK_W-1:0]                     al_event_link,
+  input  logic                                  ab_valid,
+  input  logic [LINK_W-1:0]                     ab_link,
+  input  logic [7:0]                            ab_cells,
+
+  output logic [9:0]                            own_addr,
+  output logic                                  irq,
+
+  output logic [NUM_QUEUES-1:0]                 qe_valid,
+  output logic [NUM_QUEUES-1:0]                 qe_remap,
+  output logic [NUM_QUEUES-1:0][LINK_W-1:0]     qe_link,
+  input  logic [NUM_LINKS-1:0]                  dq_req,
+  input  logic [NUM_LINKS-1:0][QID_W-1:0]       dq_queue,
+  input  logic [NUM_LINKS-1:0]                  push_ok,
+  output logic                                  dr_valid,
+  output logic [LINK_W-1:0]                     dr_link,
+  output logic                                  dr_accept,
+  output logic                                  dr_push,
+  output logic [DESC_W-1:0]                     dr_desc,
+  output logic [CELL_W-1:0]                     dr_c0,
+  output logic [BANK_W-1:0]                     dr_b0,
+  output logic [RID_W-1:0]                      dr_rid,
+  output logic [LINK_W-1:0]                     dr_ilink,
+  output logic [CHAN_W-1:0]                     dr_chan,
+  output logic [QID_W-1:0]                      dr_queue,
+  output logic                                  dr_drain,
+  output logic                                  dr_silent,
+  output logic [NUM_DESC-1:0]                   desc_aborted,
+  output logic [2:0][31:0]                      cr_nonzero,
+  output logic [2:0][31:0]                      cr_multiple,
+  input  logic [NUM_LINKS-1:0]                  sp_valid,
+  input  logic [NUM_LINKS-1:0][CHAN_W-1:0]      sp_chan,
+  input  logic [NUM_LINKS-1:0]                  df_valid,
+  input  logic [NUM_LINKS-1:0][DESC_W-1:0]      df_desc,
+  input  logic [NUM_LINKS-1:0]                  cf_valid,
+  input  logic [NUM_LINKS-1:0][QID_W-1:0]       cf_queue,
+  input  logic [NUM_LINKS-1:0][NUM_QUEUES-1:0]  busy,
+
+  output logic [1:0]                            fb_start,
+  output logic [8:0]                            fb_share,
+  output logic [CHAN_W-1:0]                     fb_channel,
+  output logic [1:0][31:0]                      fb_mask,
+
+  input  logic                                  reg_valid,
+  input  logic                                  reg_write,
+  input  logic [15:2]                           reg_addr,
+  input  logic [31:0]                           reg_wdata,
+  output logic                                  reg_ready,
+  output logic [31:0]                           reg_rdata
+);
+
+  localparam int NQ = NUM_QUEUES;
+
+
+  function automatic logic [15:0] count_step(
+    input logic [15:0] value,
+    input logic        hit,
+    input logic        clear
+  );
+    if (clear) begin
+      count_step = {15'b0, hit};
+    end else if (hit && value != 16'hFFFF) begin
+      count_step = value + 16'd1;
+    end else begin
+      count_step = value;
+    end
+  endfunction
+
+  function automatic logic child_link(input logic [LINK_W-1:0] link);
+    child_link = (link >= 3'd2) && (link <= 3'd4);
+  endfunction
+
+  // register bus capture
+  logic        bus_valid;
+  logic        bus_write;
+  logic [13:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic        bus_window;
+
+  always_comb begin
+    bus_window = 1'b0;
+    if (reg_addr[15:8] == 8'h00 && reg_addr[7:2] != 6'h0C) begin
+      bus_window = 1'b1;
+    end
+    if (reg_addr[15:10] != 6'h00 && reg_addr[15:12] == 4'h0 && reg_addr[11:10] != 2'b11) begin
+      bus_window = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_valid <= 1'b0;
+      bus_write <= 1'b0;
+      bus_addr <= '0;
+      bus_wdata <= '0;
+    end else begin
+      bus_valid <= reg_valid && bus_window;
+      if (reg_valid) begin
+        bus_write <= reg_write;
+        bus_addr <= reg_addr;
+        bus_wdata <= reg_wdata;
+      end
+    end
+  end
+
+  logic bus_store;
+  assign bus_store = bus_valid && bus_write;
+
+  // word address groups
+  logic       wr_own;
+  logic       wr_link_up;
+  logic       wr_reserve;
+  logic       wr_fb_period;
+  logic       wr_fb_channel;
+  logic       wr_fb_mask0;
+  logic       wr_fb_mask1;
+  logic       wr_irq_status;
+  logic       wr_irq_enable;
+  logic       wr_discard;
+  logic [4:0] wr_counter_group;
+  logic [2:0] wr_counter_link;
+  logic       wr_counter;
+  logic       wr_queue_cfg;
+  logic       wr_credit;
+
+  always_comb begin
+    wr_own = bus_store && bus_addr == 14'h0001;
+    wr_link_up = bus_store && bus_addr == 14'h0002;
+    wr_reserve = bus_store && bus_addr == 14'h0003;
+    wr_fb_period = bus_store && bus_addr == 14'h0004;
+    wr_fb_channel = bus_store && bus_addr == 14'h0005;
+    wr_fb_mask0 = bus_store && bus_addr == 14'h0006;
+    wr_fb_mask1 = bus_store && bus_addr == 14'h0007;
+    wr_irq_status = bus_store && bus_addr == 14'h0008;
+    wr_irq_enable = bus_store && bus_addr == 14'h0009;
+    wr_discard = bus_store && bus_addr == 14'h000D;
+    wr_counter = bus_store && bus_addr[13:6] == 8'h00 && bus_addr[5:3] >= 3'd3 && bus_addr[2:0] <= 3'd5;
+    wr_counter_group = 5'b00001 << (bus_addr[5:3] - 3'd3);
+    wr_counter_link = bus_addr[2:0];
+    wr_queue_cfg = bus_store && bus_addr[13:7] == 7'h02 && bus_addr[6] == 1'b0 && 32'(bus_addr[5:0]) < NQ;
+    wr_credit = bus_store && bus_addr[13:8] == 6'h02 && bus_addr[7:5] <= 3'd2;
+  end
+
+  // configuration
+  logic [8:0]                    reserve;
+  logic [15:0]                   fb_period;
+  logic [5:0]                    irq_enable_low;
+  logic [5:0]                    irq_enable_high;
+  logic [NQ-1:0][LINK_W-1:0]     cfg_egress;
+  logic [NQ-1:0][CHAN_W-1:0]     cfg_chan;
+  logic [NQ-1:0][CHAN_W-1:0]     cfg_alt_chan;
+  logic [NQ-1:0][8:0]            cfg_limit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own_addr <= '0;
+      reserve <= 9'd16;
+      fb_period <= '0;
+      fb_channel <= '0;
+      fb_mask <= '0;
+      irq_enable_low <= '0;
+      irq_enable_high <= '0;
+      cfg_egress <= '0;
+      cfg_chan <= '0;
+      cfg_alt_chan <= '0;
+      for (int q = 0; q < NQ; q++) begin
+        cfg_limit[q] <= 9'd256;
+      end
+    end else begin
+      if (wr_own) begin
+        own_addr <= bus_wdata[9:0];
+      end
+      if (wr_reserve) begin
+        reserve <= bus_wdata[8:0];
+      end
+      if (wr_fb_period) begin
+        fb_period <= bus_wdata[15:0];
+      end
+      if (wr_fb_channel) begin
+        fb_channel <= bus_wdata[4:0];
+      end
+      if (wr_fb_mask0) begin
+        fb_mask[0] <= bus_wdata;
+      end
+      if (wr_fb_mask1) begin
+        fb_mask[1] <= bus_wdata;
+      end
+      if (wr_irq_enable) begin
+        irq_enable_low <= bus_wdata[5:0];
+        irq_enable_high <= bus_wdata[13:8];
+      end
+      for (int q = 0; q < NQ; q++) begin
+        if (wr_queue_cfg && bus_addr[5:0] == 6'(q)) begin
+          cfg_egress[q] <= bus_wdata[2:0];
+          cfg_chan[q] <= bus_wdata[7:3];
+          cfg_alt_chan[q] <= bus_wdata[12:8];
+          cfg_limit[q] <= bus_wdata[24:16];
+        end
+      end
+    end
+  end
+
+  // link state
+  logic [5:0] link_up;
+  logic [5:0] link_before;
+  logic [5:0] link_went_down;
+  logic [5:0] link_came_up;
+  logic [7:0] link_live;
+  logic [7:0] link_down_event;
+  logic [7:0] link_up_event;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_up <= 6'h3F;
+      link_before <= 6'h3F;
+    end else begin
+      link_before <= link_up;
+      if (wr_link_up) begin
+        link_up <= bus_wdata[5:0];
+      end else begin
+        link_up <= (link_up & ~(rlf_down & 6'b000011)) | (rlf_up & ~rlf_down & 6'b000011);
+      end
+    end
+  end
+
+  assign link_went_down = link_before & ~link_up;
+  assign link_came_up = ~link_before & link_up;
+  assign link_live = {2'b00, link_up};
+  assign link_down_event = {2'b00, link_went_down};
+  assign link_up_event = {2'b00, link_came_up};
+
+  // descriptor free list, with one descriptor held ready for admission
+  logic [NUM_DESC-1:0] desc_free;
+  logic [NUM_DESC-1:0] desc_free_next;
+  logic                spare_valid;
+  logic [DESC_W-1:0]   spare_desc;
+  logic [7:0]          free_desc_count;
+  logic [NUM_DESC-1:0] desc_lowest;
+  logic [DESC_W-1:0]   desc_lowest_index;
+  logic                desc_any;
+  logic                spare_take;
+  logic                spare_load;
+  logic [2:0]          desc_released;
+
+  always_comb begin
+    desc_lowest = desc_free & (~desc_free + 1'b1);
+    desc_any = (desc_free != '0);
+    desc_lowest_index = '0;
+    for (int d = 0; d < NUM_DESC; d++) begin
+      if (desc_lowest[d]) begin
+        desc_lowest_index = desc_lowest_index | DESC_W'(d);
+      end
+    end
+  end
+
+  assign spare_load = (!spare_valid || spare_take) && desc_any;
+
+  always_comb begin
+    desc_free_next = desc_free;
+    if (spare_load) begin
+      desc_free_next = desc_free_next & ~desc_lowest;
+    end
+    desc_released = '0;
+    for (int e = 0; e < NUM_LINKS; e++) begin
+      if (df_valid[e]) begin
+        desc_free_next[df_desc[e]] = 1'b1;
+        desc_released = desc_released + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int d = 0; d < NUM_DESC; d++) begin
+        desc_free[d] <= (d >= NQ);
+      end
+      spare_valid <= 1'b0;
+      spare_desc <= '0;
+      free_desc_count <= 8'(NUM_DESC - NQ);
+    end else begin
+      desc_free <= desc_free_next;
+      if (spare_load) begin
+        spare_valid <= 1'b1;
+        spare_desc <= desc_lowest_index;
+      end else if (spare_take) begin
+        spare_valid <= 1'b0;
+      end
+      free_desc_count <= free_desc_count + 8'(desc_released) - 8'(spare_take);
+    end
+  end
+
+  // queue state
+  logic [NQ-1:0][DESC_W-1:0]   head_desc;
+  logic [NQ-1:0][DESC_W-1:0]   tail_desc;
+  logic [NQ-1:0][6:0]          packets;
+  logic [NQ-1:0][8:0]          cells;
+  logic [NQ-1:0]               under_limit;
+  logic [NQ-1:0]               head_valid;
+  logic [NQ-1:0][CELL_W-1:0]   head_c0;
+  logic [NQ-1:0][BANK_W-1:0]   head_b0;
+  logic [NQ-1:0][RID_W-1:0]    head_rid;
+  logic [NQ-1:0][LINK_W-1:0]   head_alt;
+  logic [NQ-1:0]               head_alt_valid;
+  logic [NQ-1:0][LINK_W-1:0]   head_ilink;
+  logic [NQ-1:0][DESC_W-1:0]   head_next;
+  logic [NQ-1:0]               remapped;
+  logic [NQ-1:0]               returning;
+  logic [NQ-1:0][6:0]          return_left;
+  logic [NQ-1:0][6:0]          drain_left;
+
+  // head target of each queue
+  logic [NQ-1:0]               kind_alt;
+  logic [NQ-1:0]               kind_hold;
+  logic [NQ-1:0]               kind_discard;
+  logic [NQ-1:0][LINK_W-1:0]   target_link;
+  logic [NQ-1:0][CHAN_W-1:0]   target_chan;
+  logic [NQ-1:0]               credit_ok;
+  logic [NQ-1:0]               ready;
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      logic        alt_usable;
+      logic        egress_usable;
+      logic [31:0] link_credit;
+      alt_usable = head_alt_valid[q] && link_live[head_alt[q]];
+      egress_usable = link_live[cfg_egress[q]];
+      kind_alt[q] = remapped[q] && alt_usable;
+      kind_hold[q] = remapped[q] && !alt_usable && egress_usable;
+      kind_discard[q] = remapped[q] && !alt_usable && !egress_usable;
+      target_link[q] = kind_alt[q] ? head_alt[q] : cfg_egress[q];
+      target_chan[q] = kind_alt[q] ? cfg_alt_chan[q] : cfg_chan[q];
+      case (target_link[q])
+        3'd2: link_credit = cr_nonzero[0];
+        3'd3: link_credit = cr_nonzero[1];
+        3'd4: link_credit = cr_nonzero[2];
+        default: link_credit = '1;
+      endcase
+      credit_ok[q] = kind_discard[q] || link_credit[target_chan[q]];
+      ready[q] = head_valid[q] && credit_ok[q] && !kind_hold[q] && (remapped[q] || egress_usable);
+    end
+  end
+
+  // busy queues: a packet of the queue is held by a scheduler
+  logic              last_pop_valid;
+  logic [QID_W-1:0]  last_pop_queue;
+  logic [NQ-1:0]     queue_busy;
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      queue_busy[q] = last_pop_valid && last_pop_queue == QID_W'(q);
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        queue_busy[q] = queue_busy[q] | busy[e][q];
+      end
+    end
+  end
+
+  // admission
+  logic [NQ-1:0]       in_select;
+  logic                in_range;
+  logic                in_under_limit;
+  logic [DESC_W-1:0]   in_tail;
+  logic [6:0]          in_packets;
+  logic                in_remapped;
+  logic [LINK_W-1:0]   in_egress;
+  logic [CHAN_W-1:0]   in_chan;
+  logic [CHAN_W-1:0]   in_alt_chan;
+  logic                pool_ok;
+  logic                admit;
+  logic                drop_miss;
+  logic                drop_admit;
+
+  always_comb begin
+    in_range = lr_hit && 32'(lr_queue) < NQ;
+    in_under_limit = 1'b0;
+    in_tail = '0;
+    in_packets = '0;
+    in_remapped = 1'b0;
+    in_egress = '0;
+    in_chan = '0;
+    in_alt_chan = '0;
+    for (int q = 0; q < NQ; q++) begin
+      in_select[q] = lr_queue == QID_W'(q);
+      in_under_limit = in_under_limit | (in_select[q] & under_limit[q]);
+      in_tail = in_tail | ({DESC_W{in_select[q]}} & tail_desc[q]);
+      in_packets = in_packets | ({7{in_select[q]}} & packets[q]);
+      in_remapped = in_remapped | (in_select[q] & remapped[q]);
+      in_egress = in_egress | ({LINK_W{in_select[q]}} & cfg_egress[q]);
+      in_chan = in_chan | ({CHAN_W{in_select[q]}} & cfg_chan[q]);
+      in_alt_chan = in_alt_chan | ({CHAN_W{in_select[q]}} & cfg_alt_chan[q]);
+    end
+    pool_ok = free_cells > reserve;
+    admit = lr_valid && in_range && in_under_limit && pool_ok && spare_valid && lr_c0_valid;
+    drop_miss = lr_valid && !in_range;
+    drop_admit = lr_valid && in_range && !admit;
+  end
+
+  assign spare_take = admit;
+
+  // head target of the arriving packet, used when it lands in an empty queue
+  logic              in_alt_usable;
+  logic              in_kind_alt;
+  logic              in_kind_hold;
+  logic              in_kind_discard;
+  logic [LINK_W-1:0] in_target;
+  logic [CHAN_W-1:0] in_target_chan;
+  logic [31:0]       in_link_credit;
+  logic              in_credit_ok;
+  logic              in_ready;
+
+  always_comb begin
+    in_alt_usable = lr_alt_valid && link_live[lr_alt];
+    in_kind_alt = in_remapped && in_alt_usable;
+    in_kind_hold = in_remapped && !in_alt_usable && link_live[in_egress];
+    in_kind_discard = in_remapped && !in_alt_usable && !link_live[in_egress];
+    in_target = in_kind_alt ? lr_alt : in_egress;
+    in_target_chan = in_kind_alt ? in_alt_chan : in_chan;
+    case (in_target)
+      3'd2: in_link_credit = cr_nonzero[0];
+      3'd3: in_link_credit = cr_nonzero[1];
+      3'd4: in_link_credit = cr_nonzero[2];
+      default: in_link_credit = '1;
+    endcase
+    in_credit_ok = in_kind_discard || in_link_credit[in_target_chan];
+    in_ready = in_credit_ok && !in_kind_hold && (in_remapped || link_live[in_egress]);
+  end
+
+  // dequeue requests, one answered a cycle
+  logic [NUM_LINKS-1:0] dq_open;
+  logic [NUM_LINKS-1:0] dq_last;
+  logic [NUM_LINKS-1:0] dq_above;
+  logic [NUM_LINKS-1:0] dq_pool;
+  logic [NUM_LINKS-1:0] dq_pick;
+  logic                 grant_any;
+  logic [LINK_W-1:0]    grant_link;
+  logic [QID_W-1:0]     grant_queue;
+  logic [NQ-1:0]        grant_select;
+  logic                 grant_ok;
+  logic [NQ-1:0]        pop;
+
+  always_comb begin
+    dq_open = dq_req;
+    if (dr_valid) begin
+      dq_open[dr_link] = 1'b0;
+    end
+    dq_above = dq_open & ~(dq_last | (dq_last - 1'b1));
+    dq_pool = (dq_above != '0) ? dq_above : dq_open;
+    dq_pick = dq_pool & (~dq_pool + 1'b1);
+    grant_any = (dq_open != '0);
+    grant_link = '0;
+    grant_queue = '0;
+    for (int e = 0; e < NUM_LINKS; e++) begin
+      if (dq_pick[e]) begin
+        grant_link = grant_link | LINK_W'(e);
+        grant_queue = grant_queue | dq_queue[e];
+      end
+    end
+    grant_ok = 1'b0;
+    for (int q = 0; q < NQ; q++) begin
+      grant_select[q] = grant_any && grant_queue == QID_W'(q);
+      grant_ok = grant_ok | (grant_select[q] && ready[q] && target_link[q] == grant_link);
+    end
+    pop = grant_ok ? grant_select : '0;
+  end
+
+  // a packet that finds its queue empty and its scheduler idle goes straight to the scheduler
+  logic       push;
+  logic [7:0] push_ready;
+
+  assign push_ready = {2'b00, push_ok};
+
+  always_comb begin
+    push = admit && !grant_any && in_packets == 7'd0 && !in_remapped && in_ready && push_ready[in_egress];
+    if (dr_valid && dr_link == in_egress) begin
+      push = 1'b0;
+    end
+  end
+
+  // fields of the granted head
+  logic [DESC_W-1:0] grant_desc;
+  logic [CELL_W-1:0] grant_c0;
+  logic [BANK_W-1:0] grant_b0;
+  logic [RID_W-1:0]  grant_rid;
+  logic [LINK_W-1:0] grant_ilink;
+  logic [CHAN_W-1:0] grant_chan;
+  logic [DESC_W-1:0] grant_next;
+  logic [6:0]        grant_packets;
+  logic              grant_remapped;
+  logic              grant_discard;
+
+  always_comb begin
+    grant_desc = '0;
+    grant_c0 = '0;
+    grant_b0 = '0;
+    grant_rid = '0;
+    grant_ilink = '0;
+    grant_chan = '0;
+    grant_next = '0;
+    grant_packets = '0;
+    grant_remapped = 1'b0;
+    grant_discard = 1'b0;
+    for (int q = 0; q < NQ; q++) begin
+      grant_desc = grant_desc | ({DESC_W{grant_select[q]}} & head_desc[q]);
+      grant_c0 = grant_c0 | ({CELL_W{grant_select[q]}} & head_c0[q]);
+      grant_b0 = grant_b0 | ({BANK_W{grant_select[q]}} & head_b0[q]);
+      grant_rid = grant_rid | ({RID_W{grant_select[q]}} & head_rid[q]);
+      grant_ilink = grant_ilink | ({LINK_W{grant_select[q]}} & head_ilink[q]);
+      grant_chan = grant_chan | ({CHAN_W{grant_select[q]}} & target_chan[q]);
+      grant_next = grant_next | ({DESC_W{grant_select[q]}} & head_next[q]);
+      grant_packets = grant_packets | ({7{grant_select[q]}} & packets[q]);
+      grant_remapped = grant_remapped | (grant_select[q] & remapped[q]);
+      grant_discard = grant_discard | (grant_select[q] & kind_discard[q]);
+    end
+  end
+
+  // answer to the schedulers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dq_last <= '0;
+      dr_valid <= 1'b0;
+      dr_link <= '0;
+      dr_accept <= 1'b0;
+      dr_push <= 1'b0;
+      dr_desc <= '0;
+      dr_c0 <= '0;
+      dr_b0 <= '0;
+      dr_rid <= '0;
+      dr_ilink <= '0;
+      dr_chan <= '0;
+      dr_queue <= '0;
+      dr_drain <= 1'b0;
+      dr_silent <= 1'b0;
+      last_pop_valid <= 1'b0;
+      last_pop_queue <= '0;
+    end else begin
+      if (grant_any) begin
+        dq_last <= dq_pick;
+      end
+      dr_valid <= grant_any || push;
+      dr_push <= push;
+      last_pop_valid <= grant_ok || push;
+      if (push) begin
+        dr_link <= in_egress;
+        dr_accept <= 1'b1;
+        dr_desc <= in_tail;
+        dr_c0 <= lr_c0;
+        dr_b0 <= lr_b0;
+        dr_rid <= lr_rid;
+        dr_ilink <= lr_link;
+        dr_chan <= in_chan;
+        dr_queue <= lr_queue;
+        dr_drain <= 1'b0;
+        dr_silent <= 1'b0;
+        last_pop_queue <= lr_queue;
+      end else if (grant_any) begin
+        dr_link <= grant_link;
+        dr_accept <= grant_ok;
+        dr_desc <= grant_desc;
+        dr_c0 <= grant_c0;
+        dr_b0 <= grant_b0;
+        dr_rid <= grant_rid;
+        dr_ilink <= grant_ilink;
+        dr_chan <= grant_chan;
+        dr_queue <= grant_queue;
+        dr_drain <= grant_remapped;
+        dr_silent <= grant_discard;
+        last_pop_queue <= grant_queue;
+      end
+    end
+  end
+
+  // descriptor ram: enqueue writes one cycle late, refill reads forward from that write
+  localparam int F_C0 = 0;
+  localparam int F_B0 = 8;
+  localparam int F_RID = 11;
+  localparam int F_HOP = 31;
+  localparam int F_ALT = 34;
+  localparam int F_ALT_VALID = 37;
+  localparam int F_ILINK = 38;
+  localparam int F_NEXT = 41;
+
+  logic              ram_wen;
+  logic [DESC_W-1:0] ram_waddr;
+  logic [63:0]       ram_wdata;
+  logic              ram_ren;
+  logic [DESC_W-1:0] ram_raddr;
+  logic [63:0]       ram_rdata;
+  logic              forward_hit;
+  logic [63:0]       forward_data;
+  logic              refill_valid;
+  logic [QID_W-1:0]  refill_queue;
+  logic [63:0]       refill_word;
+  logic              enqueue_write;
+
+  assign enqueue_write = admit && !push;
+  assign ram_ren = grant_ok && grant_packets >= 7'd2;
+  assign ram_raddr = grant_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_wen <= 1'b0;
+      ram_waddr <= '0;
+      ram_wdata <= '0;
+      forward_hit <= 1'b0;
+      forward_data <= '0;
+      refill_valid <= 1'b0;
+      refill_queue <= '0;
+    end else begin
+      ram_wen <= enqueue_write;
+      if (enqueue_write) begin
+        ram_waddr <= in_tail;
+        ram_wdata <= '0;
+        ram_wdata[F_C0 +: CELL_W] <= lr_c0;
+        ram_wdata[F_B0 +: BANK_W] <= lr_b0;
+        ram_wdata[F_RID +: RID_W] <= lr_rid;
+        ram_wdata[F_HOP +: LINK_W] <= lr_nexthop;
+        ram_wdata[F_ALT +: LINK_W] <= lr_alt;
+        ram_wdata[F_ALT_VALID] <= lr_alt_valid;
+        ram_wdata[F_ILINK +: LINK_W] <= lr_link;
+        ram_wdata[F_NEXT +: DESC_W] <= spare_desc;
+      end
+      forward_hit <= ram_wen && ram_waddr == ram_raddr;
+      forward_data <= ram_wdata;
+      refill_valid <= ram_ren;
+      if (ram_ren) begin
+        refill_queue <= grant_queue;
+      end
+    end
+  end
+
+  bap_sram_regfile u_desc (
+    .rclk  (clk),
+    .ren   (ram_ren),
+    .raddr (ram_raddr),
+    .rdata (ram_rdata),
+    .wclk  (clk),
+    .wen   (ram_wen),
+    .waddr (ram_waddr),
+    .wdata (ram_wdata),
+    .wmask ({64{1'b1}})
+  );
+
+  assign refill_word = forward_hit ? forward_data : ram_rdata;
+
+  // per-ingress packet in progress, for cell and abort events
+  logic [NUM_LINKS-1:0][QID_W-1:0]  ingress_queue;
+  logic [NUM_LINKS-1:0][DESC_W-1:0] ingress_desc;
+  logic [NQ-1:0]                    alloc_select;
+  logic [NQ-1:0]                    abort_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ingress_queue <= '0;
+      ingress_desc <= '0;
+    end else if (admit) begin
+      ingress_queue[lr_link] <= lr_queue;
+      ingress_desc[lr_link] <= in_tail;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      alloc_select[q] = al_event && ingress_queue[al_event_link] == QID_W'(q);
+      abort_select[q] = ab_valid && ingress_queue[ab_link] == QID_W'(q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_aborted <= '0;
+    end else begin
+      for (int d = 0; d < NUM_DESC; d++) begin
+        if (spare_load && desc_lowest[d]) begin
+          desc_aborted[d] <= 1'b0;
+        end else if (ab_valid && ingress_desc[ab_link] == DESC_W'(d)) begin
+          desc_aborted[d] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // queue state update
+  logic [NQ-1:0]             enqueue;
+  logic [NQ-1:0]             bypass;
+  logic [NQ-1:0][6:0]        packets_next;
+  logic [NQ-1:0][8:0]        cells_next;
+  logic [NQ-1:0]             return_now;
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      logic [2:0] freed;
+      freed = '0;
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        freed = freed + 3'(cf_valid[e] && cf_queue[e] == QID_W'(q));
+      end
+      enqueue[q] = enqueue_write && in_select[q];
+      bypass[q] = enqueue[q] && (packets[q] == 7'd0 || (packets[q] == 7'd1 && pop[q]));
+      packets_next[q] = packets[q] + 7'(enqueue[q]) - 7'(pop[q]);
+      cells_next[q] = cells[q] + 9'(admit && in_select[q]) + 9'(alloc_select[q]) - 9'(freed);
+      if (abort_select[q]) begin
+        cells_next[q] = cells_next[q] - 9'(ab_cells);
+      end
+      return_now[q] = kind_hold[q] && head_valid[q] && !queue_busy[q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int q = 0; q < NQ; q++) begin
+        head_desc[q] <= DESC_W'(q);
+        tail_desc[q] <= DESC_W'(q);
+      end
+      packets <= '0;
+      cells <= '0;
+      under_limit <= '1;
+      head_valid <= '0;
+      head_c0 <= '0;
+      head_b0 <= '0;
+      head_rid <= '0;
+      head_alt <= '0;
+      head_alt_valid <= '0;
+      head_ilink <= '0;
+      head_next <= '0;
+      remapped <= '0;
+      returning <= '0;
+      return_left <= '0;
+      drain_left <= '0;
+    end else begin
+      for (int q = 0; q < NQ; q++) begin
+        packets[q] <= packets_next[q];
+        cells[q] <= cells_next[q];
+        under_limit[q] <= cells_next[q] < cfg_limit[q];
+
+        if (admit && in_select[q]) begin
+          tail_desc[q] <= spare_desc;
+        end
+
+        if (bypass[q]) begin
+          head_valid[q] <= 1'b1;
+          head_desc[q] <= in_tail;
+          head_c0[q] <= lr_c0;
+          head_b0[q] <= lr_b0;
+          head_rid[q] <= lr_rid;
+          head_alt[q] <= lr_alt;
+          head_alt_valid[q] <= lr_alt_valid;
+          head_ilink[q] <= lr_link;
+          head_next[q] <= spare_desc;
+        end else if (refill_valid && refill_queue == QID_W'(q)) begin
+          head_valid[q] <= 1'b1;
+          head_c0[q] <= refill_word[F_C0 +: CELL_W];
+          head_b0[q] <= refill_word[F_B0 +: BANK_W];
+          head_rid[q] <= refill_word[F_RID +: RID_W];
+          head_alt[q] <= refill_word[F_ALT +: LINK_W];
+          head_alt_valid[q] <= refill_word[F_ALT_VALID];
+          head_ilink[q] <= refill_word[F_ILINK +: LINK_W];
+          head_next[q] <= refill_word[F_NEXT +: DESC_W];
+        end else if (pop[q]) begin
+          head_valid[q] <= 1'b0;
+          head_desc[q] <= head_next[q];
+        end
+
+        if (push && in_select[q]) begin
+          head_desc[q] <= spare_desc;
+        end
+
+        // remap, return and drain marks
+        if (link_down_event[cfg_egress[q]]) begin
+          remapped[q] <= 1'b1;
+          returning[q] <= 1'b0;
+          return_left[q] <= '0;
+          drain_left[q] <= packets_next[q];
+        end else begin
+          if (pop[q] && drain_left[q] != 7'd0) begin
+            drain_left[q] <= drain_left[q] - 7'd1;
+          end
+          if (link_up_event[cfg_egress[q]] && remapped[q]) begin
+            if (packets_next[q] == 7'd0) begin
+              remapped[q] <= 1'b0;
+              returning[q] <= 1'b0;
+            end else begin
+              returning[q] <= 1'b1;
+              return_left[q] <= packets_next[q];
+            end
+          end else if (return_now[q]) begin
+            remapped[q] <= 1'b0;
+            returning[q] <= 1'b0;
+            return_left[q] <= '0;
+          end else if (returning[q] && pop[q]) begin
+            return_left[q] <= return_left[q] - 7'd1;
+            if (return_left[q] == 7'd1) begin
+              remapped[q] <= 1'b0;
+              returning[q] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // eligibility offered to the schedulers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      qe_valid <= '0;
+      qe_remap <= '0;
+      qe_link <= '0;
+    end else begin
+      for (int q = 0; q < NQ; q++) begin
+        if (bypass[q] && packets[q] == 7'd0) begin
+          qe_valid[q] <= in_ready;
+          qe_remap[q] <= in_remapped;
+          qe_link[q] <= in_target;
+        end else begin
+          qe_valid[q] <= ready[q] && !pop[q];
+          qe_remap[q] <= remapped[q];
+          qe_link[q] <= target_link[q];
+        end
+      end
+    end
+  end
+
+  // admission answer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adm_valid <= '0;
+      adm_accept <= 1'b0;
+      adm_desc <= '0;
+    end else begin
+      adm_valid <= '0;
+      if (lr_valid) begin
+        adm_valid[lr_link] <= 1'b1;
+      end
+      adm_accept <= admit;
+      adm_desc <= in_tail;
+    end
+  end
+
+  // credits of the child links, one spend, one feedback entry and one write a cycle on each
+  logic [2:0][31:0][CREDIT_W-1:0] credit;
+  logic [2:0][CREDIT_W-1:0]       spend_value;
+  logic [2:0][CREDIT_W-1:0]       feedback_value;
+  logic [2:0]                     feedback_spent;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [CREDIT_W-1:0] spent_from;
+      spent_from = '0;
+      for (int c = 0; c < 32; c++) begin
+        spent_from = spent_from | ({CREDIT_W{sp_chan[j + 2] == CHAN_W'(c)}} & credit[j][c]);
+      end
+      spend_value[j] = (spent_from != '0) ? spent_from - 1'b1 : '0;
+      feedback_spent[j] = sp_valid[j + 2] && sp_chan[j + 2] == fb_chan[j + 2];
+      if (feedback_spent[j] && fb_cells[j + 2] != '0) begin
+        feedback_value[j] = fb_cells[j + 2] - 1'b1;
+      end else begin
+        feedback_value[j] = fb_cells[j + 2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit <= '0;
+      cr_nonzero <= '0;
+      cr_multiple <= '0;
+    end else begin
+      for (int j = 0; j < 3; j++) begin
+        for (int c = 0; c < 32; c++) begin
+          if (wr_credit && bus_addr[6:5] == 2'(j) && bus_addr[4:0] == CHAN_W'(c)) begin
+            credit[j][c] <= bus_wdata[CREDIT_W-1:0];
+            cr_nonzero[j][c] <= bus_wdata[CREDIT_W-1:0] != '0;
+            cr_multiple[j][c] <= bus_wdata[CREDIT_W-1:1] != '0;
+          end else if (fb_valid[j + 2] && fb_chan[j + 2] == CHAN_W'(c)) begin
+            credit[j][c] <= feedback_value[j];
+            cr_nonzero[j][c] <= feedback_value[j] != '0;
+            cr_multiple[j][c] <= feedback_value[j][CREDIT_W-1:1] != '0;
+          end else if (sp_valid[j + 2] && sp_chan[j + 2] == CHAN_W'(c)) begin
+            credit[j][c] <= spend_value[j];
+            cr_nonzero[j][c] <= spend_value[j] != '0;
+            cr_multiple[j][c] <= spend_value[j][CREDIT_W-1:1] != '0;
+          end
+        end
+      end
+    end
+  end
+
+  // event counters
+  logic [4:0][NUM_LINKS-1:0][15:0] counter;
+  logic [4:0][NUM_LINKS-1:0]       counter_hit;
+  logic [15:0]                     discard_count;
+
+  always_comb begin
+    counter_hit = '0;
+    if (drop_admit) begin
+      counter_hit[0][lr_link] = 1'b1;
+    end
+    if (drop_miss) begin
+      counter_hit[1][lr_link] = 1'b1;
+    end
+    if (ab_valid) begin
+      counter_hit[2][ab_link] = 1'b1;
+    end
+    counter_hit[3] = ev_ctrl;
+    counter_hit[4] = ev_malformed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter <= '0;
+      discard_count <= '0;
+    end else begin
+      for (int g = 0; g < 5; g++) begin
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          counter[g][k] <= count_step(counter[g][k], counter_hit[g][k],
+                                      wr_counter && wr_counter_group[g] && wr_counter_link == 3'(k));
+        end
+      end
+      discard_count <= count_step(discard_count, grant_ok && grant_discard, wr_discard);
+    end
+  end
+
+  // drain time and interrupt
+  logic [5:0]        drain_running;
+  logic [5:0][31:0]  drain_time;
+  logic [5:0]        drain_marked;
+  logic [5:0]        drain_done;
+  logic [5:0]        irq_down;
+  logic [5:0]        irq_drained;
+
+  always_comb begin
+    drain_marked = '0;
+    for (int q = 0; q < NQ; q++) begin
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        if (cfg_egress[q] == 3'(k) && drain_left[q] != 7'd0) begin
+          drain_marked[k] = 1'b1;
+        end
+      end
+    end
+    drain_done = drain_running & ~drain_marked & ~link_went_down;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_running <= '0;
+      drain_time <= '0;
+      irq_down <= '0;
+      irq_drained <= '0;
+      irq <= 1'b0;
+    end else begin
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        if (link_went_down[k]) begin
+          drain_running[k] <= 1'b1;
+          drain_time[k] <= '0;
+        end else if (drain_done[k]) begin
+          drain_running[k] <= 1'b0;
+        end else if (drain_running[k] && drain_time[k] != '1) begin
+          drain_time[k] <= drain_time[k] + 32'd1;
+        end
+      end
+      irq_down <= (irq_down & ~(wr_irq_status ? bus_wdata[5:0] : 6'b0)) | link_went_down;
+      irq_drained <= (irq_drained & ~(wr_irq_status ? bus_wdata[13:8] : 6'b0)) | drain_done;
+      irq <= ((irq_down & irq_enable_low) != '0) || ((irq_drained & irq_enable_high) != '0);
+    end
+  end
+
+  // own feedback
+  logic [15:0] fb_timer;
+  logic [6:0]  fb_entries;
+  logic [2:0]  fb_shift;
+  logic [8:0]  fb_pool;
+  logic [6:0]  fb_count;
+
+  always_comb begin
+    fb_count = '0;
+    for (int i = 0; i < 32; i++) begin
+      fb_count = fb_count + 7'(fb_mask[0][i]) + 7'(fb_mask[1][i]);
+    end
+    fb_pool = (free_cells > reserve) ? free_cells - reserve : 9'd0;
+    if (fb_entries <= 7'd1) begin
+      fb_shift = 3'd0;
+    end else if (fb_entries <= 7'd2) begin
+      fb_shift = 3'd1;
+    end else if (fb_entries <= 7'd4) begin
+      fb_shift = 3'd2;
+    end else if (fb_entries <= 7'd8) begin
+      fb_shift = 3'd3;
+    end else if (fb_entries <= 7'd16) begin
+      fb_shift = 3'd4;
+    end else if (fb_entries <= 7'd32) begin
+      fb_shift = 3'd5;
+    end else begin
+      fb_shift = 3'd6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fb_timer <= '0;
+      fb_entries <= '0;
+      fb_share <= '0;
+      fb_start <= '0;
+    end else begin
+      fb_entries <= fb_count;
+      fb_share <= fb_pool >> fb_shift;
+      fb_start <= '0;
+      if (wr_fb_period || fb_period == 16'd0) begin
+        fb_timer <= '0;
+      end else if (fb_timer >= fb_period - 16'd1) begin
+        fb_timer <= '0;
+        fb_start[0] <= fb_mask[0] != '0;
+        fb_start[1] <= fb_mask[1] != '0;
+      end else begin
+        fb_timer <= fb_timer + 16'd1;
+      end
+    end
+  end
+
+  // register read
+  logic [31:0] read_data;
+  logic [31:0] read_scalar;
+  logic [31:0] read_table;
+
+  always_comb begin
+    case (bus_addr[5:0])
+      6'h00: read_scalar = 32'h4842_0100;
+      6'h01: read_scalar = {22'b0, own_addr};
+      6'h02: read_scalar = {26'b0, link_up};
+      6'h03: read_scalar = {23'b0, reserve};
+      6'h04: read_scalar = {16'b0, fb_period};
+      6'h05: read_scalar = {27'b0, fb_channel};
+      6'h06: read_scalar = fb_mask[0];
+      6'h07: read_scalar = fb_mask[1];
+      6'h08: read_scalar = {18'b0, irq_drained, 2'b0, irq_down};
+      6'h09: read_scalar = {18'b0, irq_enable_high, 2'b0, irq_enable_low};
+      6'h0A: read_scalar = {23'b0, free_cells};
+      6'h0B: read_scalar = {24'b0, free_desc_count};
+      6'h0D: read_scalar = {16'b0, discard_count};
+      default: read_scalar = '0;
+    endcase
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      if (bus_addr[5:0] == 6'(8'h10 + k)) begin
+        read_scalar = drain_time[k];
+      end
+    end
+    for (int g = 0; g < 5; g++) begin
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        if (bus_addr[5:0] == 6'(8 * (g + 3) + k)) begin
+          read_scalar = {16'b0, counter[g][k]};
+        end
+      end
+    end
+  end
+
+  logic [5:0]          read_queue;
+  logic [6:0]          read_credit;
+  logic [31:0]         read_cfg;
+  logic [31:0]         read_stat;
+  logic [CREDIT_W-1:0] read_credit_value;
+
+  assign read_queue = bus_addr[5:0];
+  assign read_credit = bus_addr[6:0];
+
+  always_comb begin
+    read_cfg = '0;
+    read_stat = '0;
+    for (int q = 0; q < NQ; q++) begin
+      logic hit;
+      hit = read_queue == 6'(q);
+      read_cfg = read_cfg | ({32{hit}} & {7'b0, cfg_limit[q], 3'b0, cfg_alt_chan[q], cfg_chan[q], cfg_egress[q]});
+      read_stat = read_stat | ({32{hit}} & {6'b0, returning[q], remapped[q], 7'b0, cells[q], 1'b0, packets[q]});
+    end
+    read_credit_value = '0;
+    for (int j = 0; j < 3; j++) begin
+      for (int c = 0; c < 32; c++) begin
+        logic hit;
+        hit = read_credit == 7'(32 * j + c);
+        read_credit_value = read_credit_value | ({CREDIT_W{hit}} & credit[j][c]);
+      end
+    end
+    case (bus_addr[13:6])
+      8'h04: read_table = read_cfg;
+      8'h06: read_table = read_stat;
+      8'h08: read_table = {20'b0, read_credit_value};
+      default: read_table = '0;
+    endcase
+  end
+
+  assign read_data = (bus_addr[13:6] == 8'h00) ? read_scalar : read_table;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_ready <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ready <= bus_valid;
+      reg_rdata <= (bus_valid && !bus_write) ? read_data : '0;
+    end
+  end
+
+endmodule
