@@ -40,6 +40,7 @@ module bap_ahb (
 
   // reset handshake between the domains
   // the core holds core_down until the fabric has seen it, so a short core reset cannot be missed
+  // the synchronizers follow their own domain's reset alone; the flops they feed take both
   logic core_down;
   logic core_down_h;
   logic fabric_down;
@@ -175,7 +176,7 @@ module bap_ahb (
 
   bap_sync u_sync_ack (
     .clk (hclk),
-    .rst (xrst_h),
+    .rst (hrst),
     .d   (ack),
     .q   (ack_h)
   );
@@ -192,12 +193,12 @@ module bap_ahb (
   // core side of the handshake
   bap_sync u_sync_req (
     .clk (clk),
-    .rst (xrst_c),
+    .rst (rst),
     .d   (req),
     .q   (req_c)
   );
 
-  assign issue = req_c && !ack && !serving && !bus_busy;
+  assign issue = req_c && !ack && !serving && !bus_busy && !xrst_c;
 
   always_ff @(posedge clk) begin
     if (xrst_c) begin
