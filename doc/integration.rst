@@ -71,10 +71,11 @@ Clocks and resets
        run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 
 Either reset can be applied alone and leaves the other domain running. During a
-core reset ``rx{k}_tready`` and ``tx{k}_tvalid`` are low and a packet in
-progress on an egress is cut without ``tlast``. The RLC entities on both sides
-must therefore treat a core reset of the router as the end of every packet in
-flight. The feedthrough has no reset and keeps running through a core reset.
+core reset ``rx{k}_tready`` and ``tx{k}_tvalid`` are low, and a packet in
+progress on an egress is cut without ``tlast``. After the reset the first beat
+that each ingress accepts starts a PDU. The RLC entities on both sides must
+therefore treat a core reset of the router as the end of every packet in flight
+and restart at a packet boundary. The feedthrough has no reset and keeps running through a core reset.
 ``ft_out_valid`` is known two cycles after ``ft_in_valid`` is, so the north
 neighbour must drive ``ft_in_valid`` to a known level from its own reset.
 

@@ -295,7 +295,9 @@ Every port moves one beat a cycle, all twelve at once, for back-to-back packets 
 Ingress
 ~~~~~~~
 
-``rx{k}_tready`` is high except in the cases below.
+After a core reset the first beat that an ingress accepts starts a PDU, so the
+sender must restart at a packet boundary. ``rx{k}_tready`` is high except in the
+cases below.
 
 .. list-table::
    :header-rows: 1
@@ -444,11 +446,9 @@ write to ``FB_PERIOD``. A PDU that falls due is sent as soon as the data packet
 in progress on that link has ended, ahead of the next data packet, so it is never
 sent inside one and is delayed by at most one data packet. At most one PDU waits
 on each link, and one that falls due while another still waits is not sent
-twice. The masks and ``FB_CHANNEL`` are taken when the PDU starts. The share is
-computed every cycle from ``FREE_CELLS``, ``RESERVE`` and the masks, and the
-PDU carries the value of the cycle in which it starts, which lags those
-registers by one to two cycles. Feedback PDUs are sent whatever the state of the
-link in ``LINK_UP``.
+twice. ``FREE_CELLS``, ``RESERVE``, the masks and ``FB_CHANNEL`` are sampled when
+the PDU starts. No feedback PDU is sent on a parent link that is down in
+``LINK_UP``.
 
 Feedthrough
 -----------
@@ -471,9 +471,11 @@ decoded, so a word access always addresses the word that contains its address.
 
 Every register is in the core domain, so every performed access crosses into it.
 The data phase is extended by wait states (``ahb_hreadyout`` low) until the core
-side has answered, and the number of wait states depends on the clock phases and
-is not fixed. Table accesses also wait while the tables are being cleared after
-a core reset.
+side has answered. The count depends on the phase of the two clocks and is not
+fixed. A register access has 6 or 7 wait states at the nominal clocks, and a
+table access about one more. A table access also waits while the tables are
+being cleared after a core reset, for up to 256 core cycles. ``ahb_htrans[0]``
+is not decoded.
 
 .. list-table::
    :header-rows: 1
@@ -500,10 +502,13 @@ through a handshake. The core side leaves its reset state once ``core_rst_n`` ha
 passed the two-flop reset synchronizer and the fabric side has acknowledged the
 reset, and the fabric side then sees the end through another two flops on
 ``hclk``. Every access in that time ends with ERROR, so an access in the first
-``hclk`` cycle after ``core_rst_n`` is released always gets ERROR. For a reset
-that lasts longer than the round trip, the end is seen at most 3 ``core_clk``
-cycles and 3 ``hclk`` cycles after ``core_rst_n`` is released. An access in
-progress when the core reset reaches the fabric side ends with ERROR at once.
+``hclk`` cycle after ``core_rst_n`` is released always gets ERROR. The fabric
+side sees the start of a core reset about 2 ``hclk`` cycles after it is asserted.
+For a reset that lasts longer than the round trip, it sees the end at most 3
+``core_clk`` cycles and 3 ``hclk`` cycles, about 4 to 5 ``hclk`` cycles, after
+``core_rst_n`` is released. A core reset of any length, down to one core cycle,
+is seen. An access in progress when the core reset reaches the fabric side ends
+with ERROR at once.
 
 Register map
 ------------
@@ -655,8 +660,8 @@ ingress takes for its next packet, so it reads 250 on an idle block.
 ``DRAIN_TIME[k]`` restarts from 0 at every failure of link k and counts core
 cycles until the last packet queued for link k before that failure has left its
 queue, sent or discarded. It then holds its value, and it saturates at
-0xFFFF_FFFF. If no queue of link k holds a packet when the link fails, it stays 0
-and the drain of link k finishes in the next cycle.
+0xFFFF_FFFF. If no queue of link k holds a packet when the link fails,
+``DRAIN_TIME[k]`` stays 0 and ``IRQ_STATUS`` bit 8 + k is set at once.
 
 The conditions b to e of ``DROP_ADMIT`` are the admission conditions of the
 design specification (queue cell limit, reserve, free descriptor, first cell).
