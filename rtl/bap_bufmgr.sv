@@ -399,17 +399,17 @@ module bap_bufmgr
       owned_count <= '0;
     end else begin
       for (int i = 0; i < NUM_LINKS; i++) begin
-        if (pk_end[i] || abort_pick[i]) begin
+        if ((pk_end[i] && !pk_begin[i]) || abort_pick[i]) begin
           owned[i] <= '0;
           owned_count[i] <= '0;
         end else begin
-          if (pk_begin[i]) begin
+          if (pk_begin[i] && !pk_end[i]) begin
             owned[i][pk_c0[i]] <= 1'b1;
           end
           if (al_gnt[i] && !al_replace[i]) begin
             owned[i][spare_cell] <= 1'b1;
           end
-          owned_count[i] <= owned_count[i] + 8'(pk_begin[i]) + 8'(al_gnt[i] && !al_replace[i]);
+          owned_count[i] <= owned_count[i] + 8'(pk_begin[i] && !pk_end[i]) + 8'(al_gnt[i] && !al_replace[i]);
         end
       end
     end

@@ -200,13 +200,22 @@ module bap_ingress
   logic [BANK_W-1:0] bank_ptr;
   logic              tail_pending;
   word_tag_t         tail_tag;
-  logic              hdr_valid;
-  logic [RID_W-1:0]  hdr_rid;
-  logic [CHAN_W-1:0] hdr_chan;
-  logic [BANK_W-1:0] hdr_b0;
+  logic [1:0]              hdr_count;
+  logic [1:0][RID_W-1:0]   hdr_rid;
+  logic [1:0][CHAN_W-1:0]  hdr_chan;
+  logic [1:0][BANK_W-1:0]  hdr_b0;
+  logic                    hdr_valid;
+  logic                    hdr_latest;
+
+  // headers of packets parsed but not yet started, oldest first
+  assign hdr_valid = (hdr_count != 2'd0);
+  assign hdr_latest = (hdr_count == 2'd1);
+
+  logic hdr_push_slot;
   logic [95:0]       ctrl_buf;
   logic [3:0]        ctrl_count;
   logic              ctrl_end;
+  logic              discard_sized;
 
   // gather storage behind the request register
   logic [SLOTS-1:0][WORD_W-1:0] slot_word;
@@ -218,20 +227,28 @@ module bap_ingress
 
   assign space = (slot_count < 4'(SLOTS));
 
-  // writer state
+  // writer state, for the packet whose words are being loaded
   logic [1:0]        wstate;
   logic [CELL_W-1:0] cur_cell;
   logic [CELL_W-1:0] next_cell;
   logic              next_valid;
   logic              link_done;
+  logic [6:0]        cell_index;
+  logic              final_known;
+  logic [10:0]       packet_end_half;
+  logic [WCNT_W-1:0] word_count;
+  logic              lw_is_last;
+
+  // packet whose last word is loaded, until its last word and last entry are granted
+  logic              closing;
+  logic              closing_word_done;
+  logic              closing_entry_done;
+  logic [WCNT_W-1:0] closing_words;
+
+  // the one packet with a lookup issued and not yet finished
   logic              admitted;
   logic              started;
-  logic [WCNT_W-1:0] word_count;
-  logic              last_loaded;
-  logic              last_word_done;
-  logic              last_entry_done;
-  logic              wr_is_last;
-  logic              lw_is_last;
+  logic              lk_pending;
 
   // pre-allocated first cells and packets awaiting admission
   logic [1:0]              store_count;
@@ -240,23 +257,26 @@ module bap_ingress
   logic [1:0][CELL_W-1:0]  ans_c0;
   logic [1:0]              ans_done;
 
-  // lookup issue
-  logic lk_free;
-  logic issue_ok;
-  logic issue_hdr;
-  logic issue_direct;
+  // packet start and lookup issue
+  logic context_free;
+  logic start_ok;
+  logic start_hdr;
+  logic start_direct;
+  logic start;
+  logic issue_at_start;
+  logic issue_later;
   logic issue;
   logic hdr_free;
   logic sop_data;
   logic refuse;
   logic refuse_drop;
 
-  assign lk_free = !lk_req || lk_gnt;
-  assign issue_ok = (wstate == W_IDLE) && (store_count != 2'd0) && lk_free && (ans_count < 2'd2);
-  assign issue_hdr = hdr_valid && issue_ok;
-  assign hdr_free = !hdr_valid || issue_hdr;
+  assign context_free = !lk_pending && (!lk_req || lk_gnt);
+  assign start_ok = (wstate == W_IDLE) && (store_count != 2'd0) && context_free;
+  assign start_hdr = hdr_valid && start_ok;
+  assign hdr_free = (hdr_count != 2'd2) || start_hdr;
   assign refuse = al_req && al_replace && al_abort;
-  assign refuse_drop = refuse && hdr_valid && (wstate == W_IDLE) && (store_count == 2'd0) && lk_free && (ans_count < 2'd2);
+  assign refuse_drop = refuse && hdr_valid && (wstate == W_IDLE) && (store_count == 2'd0) && context_free;
 
   // data beat realignment
   logic [63:0]  half;
@@ -334,8 +354,14 @@ module bap_ingress
   end
 
   assign sop_data = take && (pstate == P_IDLE) && head_is_data && !head_malformed;
-  assign issue_direct = !hdr_valid && sop_data && issue_ok;
-  assign issue = issue_hdr || issue_direct;
+  assign start_direct = !hdr_valid && sop_data && start_ok;
+  assign hdr_push_slot = (hdr_count == 2'd2) || ((hdr_count == 2'd1) && !(start_hdr || refuse_drop));
+  assign start = start_hdr || start_direct;
+
+  // a lookup waits until every older packet is finished, so at most one admitted packet is in progress
+  assign issue_at_start = start && !closing && (ans_count < 2'd2);
+  assign issue_later = lk_pending && (wstate == W_ACTIVE) && !closing && (ans_count < 2'd2);
+  assign issue = issue_at_start || issue_later;
 
   // words produced by the beat
   always_comb begin
@@ -407,19 +433,21 @@ module bap_ingress
   logic wr_free;
   logic lw_free;
   logic link_ready;
-  logic wr_done_now;
-  logic lw_last_now;
-  logic finish;
+  logic closing_word;
+  logic closing_finish;
   logic ans_take;
-  logic current_hit;
-  logic accept_cur;
+  logic l_hit;
+  logic accept_l;
+  logic drop_l;
   logic drop_cur;
+  logic drop_closing;
   logic return_c0;
   logic abort_cur;
-  logic kill;
+  logic kill_cur;
   logic kill_parser;
   logic void_needed;
   logic load;
+  logic load_last;
   logic discard_pop;
   logic pop;
   logic store_in;
@@ -434,31 +462,35 @@ module bap_ingress
   assign wr_free = !wr_req || wr_gnt;
   assign lw_free = !lw_req || lw_gnt;
   assign link_ready = link_done || (lw_req && lw_gnt && !lw_is_last);
-  assign wr_done_now = last_word_done || (wr_req && wr_gnt && wr_is_last);
-  assign lw_last_now = last_entry_done || (lw_req && lw_gnt && lw_is_last);
-  assign finish = (wstate == W_ACTIVE) && wr_done_now && lw_last_now;
+  assign closing_word = closing && !closing_word_done;
+  assign closing_finish = closing && (closing_word_done || (wr_req && wr_gnt))
+                          && (closing_entry_done || (lw_req && lw_gnt && lw_is_last));
 
+  // answers come in lookup order, and an answer for a packet not yet finished is for the lookup packet
   assign ans_take = adm_valid && (ans_count != 2'd0);
-  assign current_hit = ans_take && !ans_done[0] && (wstate == W_ACTIVE) && !finish;
-  assign accept_cur = current_hit && adm_accept;
-  assign drop_cur = current_hit && !adm_accept;
+  assign l_hit = ans_take && !ans_done[0] && !closing_finish;
+  assign accept_l = l_hit && adm_accept;
+  assign drop_l = l_hit && !adm_accept;
+  assign drop_cur = drop_l && !closing;
+  assign drop_closing = drop_l && closing;
   assign return_c0 = ans_take && !adm_accept;
   assign abort_cur = al_req && !al_replace && al_abort;
-  assign kill = drop_cur || abort_cur;
+  assign kill_cur = drop_cur || abort_cur;
 
   // a cut-short packet still ends with a marked word, so the writer knows where to stop discarding
-  assign kill_parser = (pstate == P_DATA) && ((kill && !hdr_valid) || (refuse_drop && hdr_valid));
+  assign kill_parser = (pstate == P_DATA) && ((kill_cur && !hdr_valid) || (refuse_drop && hdr_latest));
   assign void_needed = kill_parser && !(take && (head.last || cut));
 
-  assign load = (wstate == W_ACTIVE) && !kill && head_word_valid && !head_tag.empty && !last_loaded && wr_free
+  assign load = (wstate == W_ACTIVE) && !kill_cur && head_word_valid && !head_tag.empty && wr_free
                 && (!head_tag.new_cell || (next_valid && link_ready))
-                && (!head_tag.last || lw_free);
+                && (!head_tag.last || (lw_free && !lk_pending));
+  assign load_last = load && head_tag.last;
   assign discard_pop = (wstate == W_DISCARD) && head_word_valid;
   assign pop = load || discard_pop;
   assign store_in = push && !(pop && slot_count == 4'd0);
   assign store_out = pop && (slot_count != 4'd0);
   assign slot_count_next = slot_count + 4'(store_in) - 4'(store_out);
-  assign wr_req_next = kill ? 1'b0 : (load || (wr_req && !wr_gnt));
+  assign wr_req_next = (kill_cur || (drop_closing && closing_word)) ? 1'b0 : (load || (wr_req && !wr_gnt));
 
   always_comb begin
     start_hit = 1'b0;
@@ -469,10 +501,40 @@ module bap_ingress
     end
   end
 
-  assign want_next = (wstate == W_ACTIVE) && admitted && !next_valid && head_word_valid && head_tag.new_cell
-                     && !head_tag.empty && !last_loaded && !kill;
-  assign want_replace = (store_count == 2'd0) && (ans_count <= 2'd1);
-  assign release_spare = (store_count == 2'd2) && !issue && !accept_cur && !(finish && admitted);
+  // ask for the next cell as soon as the parser has begun it, so the allocation hides behind the gather
+  logic        parser_on_current;
+  logic [11:0] next_cell_half;
+  logic        parser_ahead;
+  logic        final_ahead;
+
+  assign parser_on_current = (pstate == P_DATA) && !hdr_valid && (wstate == W_ACTIVE);
+  assign next_cell_half = {8'(cell_index) + 8'd1, 4'b0};
+  assign parser_ahead = parser_on_current && ({1'b0, half_index} > next_cell_half);
+  assign final_ahead = final_known && ({1'b0, packet_end_half} >= next_cell_half);
+  // a new-cell word of this packet already waiting behind the head
+  logic stored_ahead;
+
+  always_comb begin
+    logic ended;
+    logic [SLOT_W-1:0] slot;
+    stored_ahead = 1'b0;
+    ended = 1'b0;
+    slot = slot_rptr;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (4'(j) < slot_count && !ended && slot_tag[slot].new_cell) begin
+        stored_ahead = 1'b1;
+      end
+      if (slot_tag[slot].last) begin
+        ended = 1'b1;
+      end
+      slot = (slot == SLOT_W'(SLOTS - 1)) ? '0 : slot + 1'b1;
+    end
+  end
+
+  assign want_next = (wstate == W_ACTIVE) && admitted && !closing && !next_valid && !kill_cur
+                     && (parser_ahead || final_ahead || stored_ahead || (slot_count == 4'd0 && push && push_tag.new_cell && !push_tag.empty));
+  assign want_replace = (store_count == 2'd0) && ((ans_count + 2'(lk_pending)) <= 2'd1);
+  assign release_spare = (store_count == 2'd2) && !start && !accept_l && !(closing_finish && admitted);
 
   // parser registers
   always_ff @(posedge gclk) begin
@@ -484,13 +546,14 @@ module bap_ingress
       bank_ptr <= BANK_W'(LINK);
       tail_pending <= 1'b0;
       tail_tag <= '0;
-      hdr_valid <= 1'b0;
+      hdr_count <= '0;
       hdr_rid <= '0;
       hdr_chan <= '0;
       hdr_b0 <= '0;
       ctrl_buf <= '0;
       ctrl_count <= '0;
       ctrl_end <= 1'b0;
+      discard_sized <= 1'b0;
       ev_ctrl <= 1'b0;
       ev_malformed <= 1'b0;
       fb_valid <= 1'b0;
@@ -518,14 +581,17 @@ module bap_ingress
       end
 
       // header slot
-      if (sop_data && !issue_direct) begin
-        hdr_valid <= 1'b1;
-        hdr_rid <= {head.data[3:0], head.data[15:8], head.data[23:16]};
-        hdr_chan <= head.user;
-        hdr_b0 <= bank_ptr;
-      end else if (issue_hdr || refuse_drop) begin
-        hdr_valid <= 1'b0;
+      if (start_hdr || refuse_drop) begin
+        hdr_rid[0] <= hdr_rid[1];
+        hdr_chan[0] <= hdr_chan[1];
+        hdr_b0[0] <= hdr_b0[1];
       end
+      if (sop_data && !start_direct) begin
+        hdr_rid[hdr_push_slot] <= {head.data[3:0], head.data[15:8], head.data[23:16]};
+        hdr_chan[hdr_push_slot] <= head.user;
+        hdr_b0[hdr_push_slot] <= bank_ptr;
+      end
+      hdr_count <= hdr_count + 2'(sop_data && !start_direct) - 2'(start_hdr || refuse_drop);
 
       case (pstate)
         P_IDLE: begin
@@ -587,8 +653,17 @@ module bap_ingress
         end
 
         default: begin
+          // a dropped data PDU is still measured, so an oversize one is counted
+          if (take && discard_sized) begin
+            half_index <= half_index + 11'd1;
+            if (cut) begin
+              ev_malformed <= 1'b1;
+              discard_sized <= 1'b0;
+            end
+          end
           if (take && head.last) begin
             pstate <= P_IDLE;
+            discard_sized <= 1'b0;
           end
         end
       endcase
@@ -597,6 +672,7 @@ module bap_ingress
         tail_pending <= 1'b1;
         tail_tag <= '{empty: 1'b1, last: 1'b1, new_cell: 1'b0, bank: '0, tail_bytes: '0};
         pstate <= P_DISCARD;
+        discard_sized <= 1'b1;
       end
     end
   end
@@ -630,19 +706,23 @@ module bap_ingress
       next_cell <= '0;
       next_valid <= 1'b0;
       link_done <= 1'b0;
+      cell_index <= '0;
+      final_known <= 1'b0;
+      packet_end_half <= '0;
+      word_count <= '0;
+      closing <= 1'b0;
+      closing_word_done <= 1'b0;
+      closing_entry_done <= 1'b0;
+      closing_words <= '0;
       admitted <= 1'b0;
       started <= 1'b0;
-      word_count <= '0;
-      last_loaded <= 1'b0;
-      last_word_done <= 1'b0;
-      last_entry_done <= 1'b0;
+      lk_pending <= 1'b0;
       ip_active <= 1'b0;
       ip_desc <= '0;
       wr_req <= 1'b0;
       wr_bank <= '0;
       wr_row <= '0;
       wr_data <= '0;
-      wr_is_last <= 1'b0;
       wr_level <= '0;
       lw_req <= 1'b0;
       lw_cell <= '0;
@@ -663,18 +743,25 @@ module bap_ingress
       pk_end <= 1'b0;
 
       // lookup request
-      if (issue) begin
-        lk_req <= 1'b1;
+      if (start) begin
         lk_c0 <= store_cell[0];
-        if (issue_hdr) begin
-          lk_rid <= hdr_rid;
-          lk_chan <= hdr_chan;
-          lk_b0 <= hdr_b0;
+        if (start_hdr) begin
+          lk_rid <= hdr_rid[0];
+          lk_chan <= hdr_chan[0];
+          lk_b0 <= hdr_b0[0];
         end else begin
           lk_rid <= {head.data[3:0], head.data[15:8], head.data[23:16]};
           lk_chan <= head.user;
           lk_b0 <= bank_ptr;
         end
+        lk_pending <= !issue_at_start;
+      end else if (issue_later) begin
+        lk_pending <= 1'b0;
+      end
+      if (issue) begin
+        lk_req <= 1'b1;
+        admitted <= 1'b0;
+        started <= 1'b0;
       end else if (lk_gnt) begin
         lk_req <= 1'b0;
       end
@@ -686,14 +773,15 @@ module bap_ingress
         wr_data <= head_word;
         wr_bank <= head_tag.bank;
         wr_row <= head_tag.new_cell ? next_cell : cur_cell;
-        wr_is_last <= head_tag.last;
       end
       if (wr_req && wr_gnt) begin
-        if (word_count != {WCNT_W{1'b1}}) begin
+        if (closing_word) begin
+          closing_word_done <= 1'b1;
+          if (closing_words != {WCNT_W{1'b1}}) begin
+            closing_words <= closing_words + 1'b1;
+          end
+        end else if (word_count != {WCNT_W{1'b1}}) begin
           word_count <= word_count + 1'b1;
-        end
-        if (wr_is_last) begin
-          last_word_done <= 1'b1;
         end
       end
 
@@ -701,7 +789,7 @@ module bap_ingress
       if (lw_req && lw_gnt) begin
         lw_req <= 1'b0;
         if (lw_is_last) begin
-          last_entry_done <= 1'b1;
+          closing_entry_done <= 1'b1;
         end else begin
           link_done <= 1'b1;
         end
@@ -714,19 +802,17 @@ module bap_ingress
         lw_entry <= {24'b0, al_cell};
         lw_is_last <= 1'b0;
       end
-      if (load) begin
-        if (head_tag.new_cell) begin
-          cur_cell <= next_cell;
-          next_valid <= 1'b0;
-          link_done <= 1'b0;
-        end
-        if (head_tag.last) begin
-          last_loaded <= 1'b1;
-          lw_req <= 1'b1;
-          lw_cell <= head_tag.new_cell ? next_cell : cur_cell;
-          lw_entry <= {16'b0, head_tag.tail_bytes, 1'b1, 8'b0};
-          lw_is_last <= 1'b1;
-        end
+      if (load && head_tag.new_cell) begin
+        cur_cell <= next_cell;
+        cell_index <= cell_index + 7'd1;
+        next_valid <= 1'b0;
+        link_done <= 1'b0;
+      end
+
+      // length of the packet being loaded, once its last beat is parsed
+      if (parser_on_current && take && (head.last || cut)) begin
+        final_known <= 1'b1;
+        packet_end_half <= half_index + 11'(extra);
       end
 
       // allocation request
@@ -743,7 +829,7 @@ module bap_ingress
       end
 
       // admission answer
-      if (accept_cur) begin
+      if (accept_l) begin
         admitted <= 1'b1;
         ip_active <= 1'b1;
         ip_desc <= adm_desc;
@@ -756,38 +842,52 @@ module bap_ingress
         started <= 1'b1;
       end
 
-      // packet states
+      // end of the closing packet
+      if (closing_finish || drop_closing) begin
+        closing <= 1'b0;
+        ip_active <= 1'b0;
+        admitted <= 1'b0;
+        started <= 1'b0;
+        pk_end <= admitted;
+      end
+      if (drop_closing && !closing_entry_done) begin
+        lw_req <= 1'b0;
+      end
+
+      // packet being loaded
       case (wstate)
         W_IDLE: begin
-          if (issue) begin
+          if (start) begin
             wstate <= W_ACTIVE;
             cur_cell <= store_cell[0];
             next_valid <= 1'b0;
             link_done <= 1'b0;
-            admitted <= 1'b0;
-            started <= 1'b0;
+            cell_index <= '0;
+            final_known <= 1'b0;
             word_count <= '0;
-            last_loaded <= 1'b0;
-            last_word_done <= 1'b0;
-            last_entry_done <= 1'b0;
           end else if (refuse_drop) begin
             wstate <= W_DISCARD;
           end
         end
 
         W_ACTIVE: begin
-          if (finish) begin
-            wstate <= W_IDLE;
-            ip_active <= 1'b0;
-            started <= 1'b0;
-            pk_end <= admitted;
-          end else if (kill) begin
-            wstate <= last_loaded ? W_IDLE : W_DISCARD;
+          if (kill_cur) begin
+            wstate <= W_DISCARD;
             ip_active <= 1'b0;
             admitted <= 1'b0;
             started <= 1'b0;
             next_valid <= 1'b0;
             lw_req <= 1'b0;
+          end else if (load_last) begin
+            wstate <= W_IDLE;
+            closing <= 1'b1;
+            closing_word_done <= 1'b0;
+            closing_entry_done <= 1'b0;
+            closing_words <= word_count + WCNT_W'(wr_req && wr_gnt && word_count != {WCNT_W{1'b1}});
+            lw_req <= 1'b1;
+            lw_cell <= head_tag.new_cell ? next_cell : cur_cell;
+            lw_entry <= {16'b0, head_tag.tail_bytes, 1'b1, 8'b0};
+            lw_is_last <= 1'b1;
           end
         end
 
@@ -816,7 +916,7 @@ module bap_ingress
   always_comb begin
     store_count_next = store_count;
     store_cell_next = store_cell;
-    if (issue) begin
+    if (start) begin
       store_cell_next[0] = store_cell[1];
       store_count_next = store_count_next - 2'd1;
     end
@@ -835,7 +935,7 @@ module bap_ingress
     ans_count_next = ans_count;
     ans_c0_next = ans_c0;
     ans_done_next = ans_done;
-    if (finish && ans_count != 2'd0) begin
+    if (closing_finish && ans_count != 2'd0) begin
       ans_done_next[ans_count[1]] = 1'b1;
     end
     if (ans_take) begin
@@ -844,7 +944,7 @@ module bap_ingress
       ans_count_next = ans_count_next - 2'd1;
     end
     if (issue) begin
-      ans_c0_next[ans_count_next[0]] = store_cell[0];
+      ans_c0_next[ans_count_next[0]] = issue_at_start ? store_cell[0] : lk_c0;
       ans_done_next[ans_count_next[0]] = 1'b0;
       ans_count_next = ans_count_next + 2'd1;
     end
@@ -867,12 +967,12 @@ module bap_ingress
   end
 
   assign al_started = started && !al_replace;
-  assign ip_words = word_count;
+  assign ip_words = closing ? closing_words : word_count;
   assign ip_started = started;
 
   // the gate stays open in reset and whenever anything is pending
-  assign gate_enable = rst || head_valid || (pstate != P_IDLE) || tail_pending || hdr_valid || lk_req
-                       || (wstate != W_IDLE) || (slot_count != 4'd0) || wr_req || lw_req || al_req
+  assign gate_enable = rst || head_valid || (pstate != P_IDLE) || tail_pending || hdr_valid || lk_req || lk_pending
+                       || (wstate != W_IDLE) || closing || (slot_count != 4'd0) || wr_req || lw_req || al_req
                        || (ans_count != 2'd0) || (store_count != 2'd1)
                        || ev_ctrl || ev_malformed || fb_valid || rlf_down || rlf_up || pk_begin || pk_end;
 

@@ -19,6 +19,6 @@ package bap_pkg;
   localparam int WCNT_W = 10;
 
   // words an ingress holds, request register included
-  localparam int GATHER_DEPTH = 8;
+  localparam int GATHER_DEPTH = 10;
 
 endpackage
