@@ -157,13 +157,23 @@ module bap_egress
   logic [CHAN_W-1:0] head_chan;
   logic [14:0]       head_floor;
 
+  // an announcement that finds no packet waiting is used in the same cycle
   always_comb begin
-    head_valid = pk_count != '0;
-    head_drop = pk_drop[pk_read];
-    head_known = pk_known[pk_read];
-    head_length = pk_length[pk_read];
-    head_rid = pk_rid[pk_read];
-    head_chan = pk_chan[pk_read];
+    if (pk_count == '0) begin
+      head_valid = eg_begin;
+      head_drop = eg_drop;
+      head_known = eg_drop;
+      head_length = {4'b0, eg_drop_words};
+      head_rid = eg_rid;
+      head_chan = eg_chan;
+    end else begin
+      head_valid = 1'b1;
+      head_drop = pk_drop[pk_read];
+      head_known = pk_known[pk_read];
+      head_length = pk_length[pk_read];
+      head_rid = pk_rid[pk_read];
+      head_chan = pk_chan[pk_read];
+    end
     if (head_known) begin
       head_floor = head_length;
     end else if (eg_full_valid && pk_open == pk_read) begin

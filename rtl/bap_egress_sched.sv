@@ -225,6 +225,8 @@ module bap_egress_sched
       end else if (!rd_req) begin
         cell_switch = !ctx_ent_last[0] && next_word == {1'b0, ctx_index[0] + 7'd1, 3'b000};
         packet_done = packet_read;
+      end else begin
+        packet_done = ctx_ent_last[0] && rd_gnt && word_after == last_word_end;
       end
     end
     spend_cell = CHILD && cell_switch && !ctx_silent[0];
@@ -271,7 +273,10 @@ module bap_egress_sched
     end else begin
       credit_ok = cr_nonzero[commit_chan];
     end
-    commit_now = commit_found && ctx_checked[commit_slot] && !drop_token;
+    commit_now = commit_found && (ctx_checked[commit_slot] || check_now[commit_slot]) && !drop_token;
+    if (check_now[commit_slot] && check_aborted) begin
+      commit_now = 1'b0;
+    end
     if (ctx_valid[0] && ctx_dropped[0] && !drop_sent && next_word != '0) begin
       commit_now = 1'b0;
     end
@@ -337,13 +342,21 @@ module bap_egress_sched
   logic rd_keep;
   logic rd_load;
   logic rd_withdraw;
+  logic first_ok;
   logic [2:0]  rd_offset;
 
   always_comb begin
     rd_keep = rd_req && !rd_gnt && !drop_now;
     rd_withdraw = rd_req && !rd_gnt && drop_now;
     rd_offset = rd_gnt ? word_after[2:0] : next_word[2:0];
-    rd_load = !rd_keep && (rd_gnt ? word_after_ok : word_ok) && buffer_credit != '0 && !drop_now && !shift;
+    first_ok = ctx_valid[1] && !ctx_silent[1] && !ctx_dropped[1] && !(check_now[1] && check_aborted)
+               && word_readable(11'd0, 7'd0, in_progress[1], settled[1], written[1],
+                                ctx_ent_valid[1], ctx_ent_last[1], ctx_ent_bytes[1][6:4]);
+    if (shift) begin
+      rd_load = !rd_keep && first_ok && buffer_credit != '0;
+    end else begin
+      rd_load = !rd_keep && (rd_gnt ? word_after_ok : word_ok) && buffer_credit != '0 && !drop_now;
+    end
   end
 
   // next state of the slots
@@ -626,7 +639,11 @@ module bap_egress_sched
       cf_queue <= '0;
     end else begin
       rd_req <= rd_keep || rd_load;
-      if (rd_load) begin
+      if (rd_load && shift) begin
+        rd_bank <= ctx_b0[1];
+        rd_row <= ctx_cell[1];
+        rd_drain <= ctx_drain[1];
+      end else if (rd_load) begin
         rd_bank <= ctx_b0[0] + rd_offset;
         rd_row <= ctx_cell[0];
         rd_drain <= ctx_drain[0];
@@ -641,6 +658,21 @@ module bap_egress_sched
       free_cell <= ctx_cell[0];
       cf_valid <= cell_switch || (packet_done && !ctx_dropped[0]);
       cf_queue <= ctx_queue[0];
+    end
+  end
+
+  // words of slot 0 known to be full: all but the last written one, and every word of a cell that has a successor
+  logic [10:0] full_next;
+  logic [10:0] cell_end;
+
+  always_comb begin
+    cell_end = {({1'b0, ctx_index[0]} + 8'd1), 3'b000};
+    full_next = full_count;
+    if (in_progress[0] && written[0] > full_next + 11'd1) begin
+      full_next = written[0] - 11'd1;
+    end
+    if (ctx_ent_valid[0] && !ctx_ent_last[0] && cell_end > full_next) begin
+      full_next = cell_end;
     end
   end
 
@@ -693,9 +725,7 @@ module bap_egress_sched
         if (drop_token) begin
           drop_sent <= 1'b1;
         end
-        if (in_progress[0] && written[0] > full_count + 11'd1) begin
-          full_count <= written[0] - 11'd1;
-        end
+        full_count <= full_next;
       end
       eg_full_valid <= ctx_valid[0] && ctx_begun[0] && !ctx_silent[0] && !end_sent && !end_now && !shift;
       eg_full <= full_count;
