@@ -307,14 +307,14 @@ cases below.
      - ``rx{k}_tready``
    * - core domain in reset
      - low
-   * - control PDU being decoded
-     - may drop, because feedback entries are decoded at one a cycle, and never
-       for longer than the decode
+   * - feedback PDU being decoded on a child link
+     - may drop, because entries are decoded at one a cycle, so such a PDU is
+       taken at about one beat in 1.6 cycles
    * - a packet already started by its egress waits for a free cell
      - low until the cell is granted
    * - first packet after a core reset, while the tables are being cleared
      - low for up to 256 cycles
-   * - gather buffer full (8 words, request register included), or a new PDU
+   * - gather buffer full (10 words, request register included), or a new PDU
        waiting for the last writes of the previous one or for its first cell
      - low until there is room, for a few cycles
 
@@ -331,7 +331,8 @@ Once ``tx{k}_tvalid`` is high, it stays high with the beat unchanged until
 at once and cuts a packet in progress. ``tx{k}_tuser`` gives the queue's channel
 on that link (``QUEUE_CFG`` field CHANNEL), or the queue's alternate channel
 (field ALT_CHANNEL) when the packet is sent remapped, and ``FB_CHANNEL`` for the
-block's own feedback PDUs. ``tkeep`` follows the same rule as on the ingress.
+block's own feedback PDUs. ``tkeep`` follows the same rule as on the ingress, and
+bytes outside ``tkeep`` are 0.
 
 Links 0 to 4 send each data PDU with a rebuilt 3-byte header and the payload as
 received. Link 5 sends the payload alone. Own feedback PDUs are sent on links 0
@@ -390,6 +391,7 @@ forwarded PDU leaves with the DESTINATION and PATH with which it arrived.
    * - payload above 16,384 bytes
      - stored and sent with its first 16,384 payload bytes, ``tlast`` on the
        last of them, the remaining beats discarded, counted in ``MALFORMED[k]``
+       (also when the PDU is dropped or aborted)
 
 Control PDU
 ~~~~~~~~~~~
@@ -417,6 +419,10 @@ types below and ignores every other type.
    * - 0100
      - BH RLF recovery indication
      - On a parent link k, declares link k up. On any other link, ignored.
+
+A BH RLF indication or recovery takes effect a few cycles after the first beat of
+its PDU, without waiting for the last beat. Any other control PDU is discarded
+at one beat a cycle.
 
 A feedback PDU holds 5-byte entries after byte 0. Each entry is a BH RLC channel
 ID of 16 bits followed by an available buffer size in bytes of 24 bits, both

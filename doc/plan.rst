@@ -163,7 +163,9 @@ Cell c is row c of all eight banks, so a cell holds eight 16-byte words. Word w
 of a packet is written to bank (b0 + w) mod 8, in row c of the packet's cell
 number w div 8. The bank offset b0 is the ingress link's running bank pointer,
 which advances with every word of every admitted packet, so a stream of 64-byte
-packets still sweeps all eight banks.
+packets still sweeps all eight banks. The pointer of link k is k after reset, so
+links with equal traffic start on different banks. Payload byte y of a packet
+(PDU byte y + 3) is byte y mod 16 of word y div 16.
 
 The cell link RAM holds one 32-bit entry for each cell, two entries a word,
 written with the mask. An entry gives the next cell, the last-cell flag and, in
@@ -240,10 +242,19 @@ Bank arbitration
 
 Each ingress presents at most one word request at a time, from registers. In a
 bank's write cycle its arbiter grants one of the writers that name it. A writer
-whose gather buffer would overflow in the next cycle (level of at least
+whose gather buffer would overflow in the next cycle (a level of at least
 ``GATHER_DEPTH`` - 1) goes first, and the others are served in round robin, with a
 pointer for each bank that moves past the winner. A loser retries in the bank's
 next write cycle.
+
+``GATHER_DEPTH`` is 10 words, the request register included, so a writer is
+urgent at 9. A writer that loses its bank to the five others waits five write
+cycles of that bank (10 core cycles) and meanwhile receives five more words, so
+it holds six. Two backlogged writers that follow each other over the same banks
+lose in turn under round robin, and a cell boundary adds an allocation and a link
+entry write before the next word can go. The last four words cover these cases.
+In front of the gather buffer each ingress has a boundary register and one skid
+register, and two header slots hold parsed PDUs whose words have not started.
 
 Each egress scheduler presents at most one read request at a time. In a bank's
 read cycle the arbiter grants drain reads (reads for a remapped queue) first and
@@ -335,14 +346,35 @@ An admitted packet that has not been started and whose next-cell request finds
 remaining beats are accepted and discarded, ``DROP_ABORT`` counts it and its
 descriptor is marked aborted. When an egress starts a packet that is still being
 written, it sends a start request to the ingress. If the abort happens in the
-same cycle, the abort wins. One cycle after the start request the egress reads the
-aborted mark and, if it is set, frees the descriptor and sends nothing, spending
-no credit.
+same cycle, the abort wins. The scheduler then reads the aborted mark, once any
+abort of that cycle has reached it, and commits the packet. An aborted packet
+frees its descriptor, sends nothing and spends no credit. Reads may begin before
+the commit, within the first cell, but cells are freed, credit is spent and beats
+are sent only after it.
 
 An egress may read word w of a packet once that packet is no longer in progress
 on its ingress or once the ingress has written more than w words. Each egress
 frees a cell as soon as it has read the cell's last word, and several cells can
 be freed in one cycle.
+
+Scheduling and egress
+---------------------
+
+The queue manager answers one dequeue request a cycle, in round robin over the
+six schedulers. A packet admitted into an empty queue while its scheduler holds
+nothing is handed over at once, without a request. Each scheduler holds up to
+three packets, one being read and two prepared (start request, commit and first
+link entry), and presents one read request at a time.
+
+A packet's cell is freed when the read of its last word is granted and the
+cell's link entry has been read. A packet discarded at the head of a remapped
+queue is not read, and each of its cells is freed once its link entry has been
+read. The descriptor is freed with the last cell.
+
+Each egress has a read buffer of 4 words and room for 4 announced packets. A
+beat leaves only once the bytes after it are known to exist or the packet's
+length is known, so ``tlast`` and ``tkeep`` are exact. Own feedback PDUs are sent
+at one beat a cycle between data packets.
 
 Flow control
 ------------
