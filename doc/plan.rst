@@ -353,9 +353,7 @@ the commit, within the first cell, but cells are freed, credit is spent and beat
 are sent only after it.
 
 An egress may read word w of a packet once that packet is no longer in progress
-on its ingress or once the ingress has written more than w words. Each egress
-frees a cell as soon as it has read the cell's last word, and several cells can
-be freed in one cycle.
+on its ingress or once the ingress has written more than w words.
 
 Scheduling and egress
 ---------------------
@@ -369,7 +367,8 @@ link entry), and presents one read request at a time.
 A packet's cell is freed when the read of its last word is granted and the
 cell's link entry has been read. A packet discarded at the head of a remapped
 queue is not read, and each of its cells is freed once its link entry has been
-read. The descriptor is freed with the last cell.
+read. The descriptor is freed with the last cell. Every egress has a free port
+of its own, so several cells can be freed in one cycle.
 
 Each egress has a read buffer of 4 words and room for 4 announced packets. A
 beat leaves only once the bytes after it are known to exist or the packet's
@@ -440,7 +439,7 @@ The remaining cases are resolved in this order for a remapped queue:
    the queue returns to normal at once (remap and return mark cleared), after any
    packet of it that was already started has finished.
 2. If the head's next hop and alternate are both down, the head packet is
-   discarded. It is dequeued, its cells are read and freed without being sent,
+   discarded. It is dequeued, its cells are freed without being read or sent,
    and ``DISCARD`` counts it.
 
 When link L comes up, every remapped queue of L marks its last packet and returns
