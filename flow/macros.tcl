@@ -1,0 +1,101 @@
+source [file join [file dirname [info script]] open.tcl]
+open_stage 2_1_floorplan.odb 0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+
+# x on the site grid; y on a row edge that also puts the M4 pins on track
+proc snap_x {x} {
+  set pitch 0.054
+  return [expr {round($x / $pitch) * $pitch}]
+}
+proc snap_y {y {direction round}} {
+  set pitch 2.16
+  return [expr {[tcl::mathfunc::$direction [expr {$y / $pitch}]] * $pitch}]
+}
+
+# find the macros
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  switch -regexp -- "$master $name" {
+    {^fakeram_256x128 u_bufmgr\..*\.u_macro$} {
+      set bank([lindex [regexp -all -inline {\d+} [string range $name 9 end-8]] end]) $inst
+    }
+    {^fakeram_256x64 .*u_route.*\.u_macro$} { set table(route) $inst }
+    {^fakeram_256x64 .*u_map.*\.u_macro$} { set table(map) $inst }
+    {^fakeregfile_128x64 .*u_link.*\.u_macro$} { set regfile(link) $inst }
+    {^fakeregfile_128x64 .*u_desc.*\.u_macro$} { set regfile(desc) $inst }
+  }
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  if {![info exists bank($index)]} {
+    utl::error FLW 2 "bank $index not found under u_bufmgr"
+  }
+}
+foreach key {route map} {
+  if {![info exists table($key)]} { utl::error FLW 3 "table $key not found" }
+}
+foreach key {link desc} {
+  if {![info exists regfile($key)]} { utl::error FLW 4 "regfile $key not found" }
+}
+
+proc place {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set halo [expr {round(2.0 * $dbu)}]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+set bank_width 16.72
+set bank_height 84.0
+set column 13.0
+set pair_gap 2.0
+
+# bank row
+# The first floorplan split the 86 um above and below the banks 46 to 40
+# between the north and south bands: keep that split on the real core.
+set bands [expr {$core_uy - $core_ly - $bank_height}]
+set bank_y [snap_y [expr {$core_ly + $bands * 40.0 / 86.0}]]
+set channel [expr {($core_ux - $core_lx - 2 * $column - 8 * $bank_width - 3 * $pair_gap) / 4}]
+puts [format "bank row y %.3f to %.3f, channels %.3f um" $bank_y [expr {$bank_y + $bank_height}] $channel]
+
+# B0 MY, channel 0, B1 R0, 2 um, B2 MY, channel 1, B3 R0, ...
+set x [expr {$core_lx + $column}]
+foreach index {0 1 2 3 4 5 6 7} {
+  set x [snap_x $x]
+  if {$index % 2 == 0} {
+    place $bank($index) $x $bank_y MY
+    set x [expr {$x + $bank_width + $channel}]
+  } else {
+    place $bank($index) $x $bank_y R0
+    set x [expr {$x + $bank_width + $pair_gap}]
+  }
+}
+
+# route and map tables in the north-west corner, pins facing east
+set table_width 16.72
+set table_height 42.0
+set table_gap 10.0
+set table_y [snap_y [expr {$core_uy - $table_height}] floor]
+place $table(route) $core_lx $table_y MY
+place $table(map) [snap_x [expr {$core_lx + $table_width + $table_gap}]] $table_y MY
+
+# link and descriptor regfiles at the west end of the south band
+set regfile_width 8.36
+set regfile_gap 10.0
+set regfile_y [snap_y $core_ly ceil]
+place $regfile(link) $core_lx $regfile_y MY
+place $regfile(desc) [snap_x [expr {$core_lx + $regfile_width + $regfile_gap}]] $regfile_y MY
+
+# no rows under the macros and their halos
+cut_rows -halo_width_x 2 -halo_width_y 2
+
+write_db $run_dir/2_2_macros.odb
