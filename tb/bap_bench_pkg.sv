@@ -1,0 +1,2383 @@
+`timescale 1ns/1ps
+
+package bap_bench_pkg;
+
+  import bap_model_pkg::*;
+
+  class bap_bench;
+
+    localparam int AHB_TIMEOUT = 400;
+    localparam int FEEDBACK_SETTLE = 24;
+    localparam int RESET_SETTLE = 5;
+    localparam int LATENCY_LIMIT = 15;
+
+    localparam int MODE_IGNORE = 0;
+    localparam int MODE_DATA = 1;
+    localparam int MODE_FEEDBACK = 2;
+    localparam int MODE_SHORT = 3;
+
+    virtual bap_tb_if vif;
+    real core_period = 0.943;
+
+    // run state
+
+    string test_name = "workload";
+    int unsigned seed = 1;
+    bap_model model;
+    bap_model model_before;
+    bap_model model_after;
+    bap_random rng;
+    longint cycle = 0;
+    int errors = 0;
+    string first_error = "";
+    bit run_done = 1'b0;
+    int num_queues = 32;
+    int idle_free = 250;
+    int unsigned next_serial = 1;
+    logic [5:0] link_state = 6'h3F;
+
+    // checks armed once the core reset has acted
+    bit monitor_on = 1'b0;
+    bit core_in_reset = 1'b1;
+    longint core_reset_from = 0;
+
+    // scoreboard
+    bap_packet by_serial [int unsigned];
+    bap_packet test_packets [$];
+    packet_list short_expect [NUM_LINKS];
+    bap_packet presented_now [$];
+    int flow_next [int];
+    int flow_max [int];
+    outcome_t default_outcome = OUTCOME_DELIVER;
+    bit discard_possible = 1'b0;
+    bit abort_possible = 1'b0;
+    bit table_window = 1'b0;
+
+    // ingress drivers
+    packet_list rx_pending [NUM_LINKS];
+    bap_packet rx_current [NUM_LINKS] = '{default: null};
+    int rx_offset [NUM_LINKS] = '{default: 0};
+    bit source_enable [NUM_LINKS] = '{default: 1'b1};
+    int rx_gap_percent [NUM_LINKS] = '{default: 0};
+    bit rx_inner_gaps [NUM_LINKS] = '{default: 1'b0};
+    int rx_idle_max [NUM_LINKS] = '{default: 0};
+    longint rx_not_before [NUM_LINKS] = '{default: 0};
+    longint rx_stalls [NUM_LINKS] = '{default: 0};
+    int rx_stall_run [NUM_LINKS] = '{default: 0};
+    int rx_stall_max [NUM_LINKS] = '{default: 0};
+
+    // egress sinks
+    int tx_ready_percent [NUM_LINKS] = '{default: 100};
+    bit tx_in_packet [NUM_LINKS] = '{default: 1'b0};
+    bit tx_started [NUM_LINKS] = '{default: 1'b0};
+    int tx_mode [NUM_LINKS] = '{default: 0};
+    bap_packet tx_packet [NUM_LINKS] = '{default: null};
+    int tx_offset [NUM_LINKS] = '{default: 0};
+    logic [4:0] tx_user [NUM_LINKS] = '{default: '0};
+    byte_list tx_collect [NUM_LINKS];
+    bit tx_held [NUM_LINKS] = '{default: 1'b0};
+    logic [63:0] tx_held_data [NUM_LINKS] = '{default: '0};
+    logic [7:0] tx_held_keep [NUM_LINKS] = '{default: '0};
+    logic tx_held_last [NUM_LINKS] = '{default: 1'b0};
+    logic [4:0] tx_held_user [NUM_LINKS] = '{default: '0};
+    bit idle_watch = 1'b0;
+    longint tx_ready_idle [NUM_LINKS] = '{default: 0};
+    logic [15:0] tx_valid_history [NUM_LINKS] = '{default: '0};
+    logic [15:0] tx_ready_history [NUM_LINKS] = '{default: '0};
+    longint tx_last_activity = 0;
+    int tx_delivered [NUM_LINKS] = '{default: 0};
+    int latency_max = 0;
+    bit latency_on = 1'b0;
+
+    // own feedback seen on the parent links
+    int feedback_count [2] = '{default: 0};
+    int fb_free_high = 256;
+    int fb_free_low = 0;
+    longint fb_allowed_until = 0;
+
+    // credit bookkeeping for feedback PDUs in flight
+    longint credit_busy_until [NUM_LINKS][NUM_CHANNELS];
+    int fb_pend_link [$];
+    int fb_pend_channel [$];
+    int fb_pend_value [$];
+    longint fb_pend_apply [$];
+    longint fb_pend_first [$];
+
+    // throughput window
+    bit measure_on = 1'b0;
+    longint measure_cycles = 0;
+    longint measure_beats [2*NUM_LINKS] = '{default: 0};
+    bit moved [2*NUM_LINKS] = '{default: 1'b0};
+
+    // feedthrough
+    bit ft_random = 1'b1;
+    logic [511:0] ft_hist_data [3] = '{default: '0};
+    logic ft_hist_valid [3] = '{default: 1'b0};
+    longint ft_beats = 0;
+
+    // bus master
+    bit ahb_busy = 1'b0;
+    longint ahb_address_cycle = 0;
+    bit ahb_background = 1'b0;
+    int ahb_background_errors = 0;
+    int ahb_background_okays = 0;
+
+    function void fail(string text);
+      if (run_done) return;
+      errors++;
+      if (first_error == "") first_error = text;
+      $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, text);
+    endfunction
+
+    function void note(string text);
+      $display("%0.1f ns cycle %0d: %s", $realtime, cycle, text);
+    endfunction
+
+    task finish_run();
+      run_done = 1'b1;
+      $finish;
+    endtask
+
+    // per-cycle agents
+
+    function void core_cycle();
+      longint now;
+      now = cycle;
+      cycle++;
+      for (int i = 0; i < 2 * NUM_LINKS; i++) moved[i] = 1'b0;
+      feedthrough_step(now);
+      reset_watch(now);
+      feedback_apply(now);
+      for (int k = 0; k < NUM_LINKS; k++) rx_step(k, now);
+      presented_now.delete();
+      for (int k = 0; k < NUM_LINKS; k++) tx_step(k, now);
+      order_check();
+      if (measure_on) begin
+        measure_cycles++;
+        for (int i = 0; i < 2 * NUM_LINKS; i++) if (moved[i]) measure_beats[i]++;
+      end
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        if (tx_ready_percent[k] >= 100) vif.tx_tready[k] <= 1'b1;
+        else if (tx_ready_percent[k] <= 0) vif.tx_tready[k] <= 1'b0;
+        else vif.tx_tready[k] <= rng.chance(tx_ready_percent[k]);
+      end
+    endfunction
+
+    function void feedthrough_step(longint now);
+      ft_hist_data[2] = ft_hist_data[1];
+      ft_hist_valid[2] = ft_hist_valid[1];
+      ft_hist_data[1] = ft_hist_data[0];
+      ft_hist_valid[1] = ft_hist_valid[0];
+      ft_hist_data[0] = vif.ft_in_data;
+      ft_hist_valid[0] = vif.ft_in_valid;
+      if (now >= 3) begin
+        if (vif.ft_out_valid !== ft_hist_valid[2])
+          fail($sformatf("vif.ft_out_valid %b, vif.ft_in_valid two cycles earlier was %b", vif.ft_out_valid,
+                         ft_hist_valid[2]));
+        else if (vif.ft_out_valid && vif.ft_out_data !== ft_hist_data[2])
+          fail($sformatf("vif.ft_out_data differs from vif.ft_in_data two cycles earlier (bits %h)",
+                         vif.ft_out_data ^ ft_hist_data[2]));
+        if (vif.ft_out_valid) ft_beats++;
+      end
+      if (ft_random) begin
+        vif.ft_in_valid <= rng.chance(80);
+        vif.ft_in_data <= rng.wide();
+      end else begin
+        vif.ft_in_valid <= 1'b0;
+      end
+    endfunction
+
+    // outputs held quiet while the core is in reset
+    function void reset_watch(longint now);
+      if (!monitor_on || !core_in_reset || now < core_reset_from + RESET_SETTLE) return;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        if (vif.rx_tready[k] !== 1'b0)
+          fail($sformatf("rx%0d_tready is %b while the core is in reset", k, vif.rx_tready[k]));
+        if (vif.tx_tvalid[k] !== 1'b0)
+          fail($sformatf("tx%0d_tvalid is %b while the core is in reset", k, vif.tx_tvalid[k]));
+      end
+    endfunction
+
+    function void feedback_apply(longint now);
+      int i;
+      i = 0;
+      while (i < fb_pend_apply.size()) begin
+        if (fb_pend_apply[i] <= now) begin
+          if (credit_busy_until[fb_pend_link[i]][fb_pend_channel[i]] >= fb_pend_first[i])
+            model.credit_forget(fb_pend_link[i], fb_pend_channel[i], now);
+          else begin
+            model.credit_write(fb_pend_link[i], fb_pend_channel[i], fb_pend_value[i]);
+            model.credit_settle[fb_pend_link[i]][fb_pend_channel[i]] = now;
+          end
+          fb_pend_link.delete(i);
+          fb_pend_channel.delete(i);
+          fb_pend_value.delete(i);
+          fb_pend_apply.delete(i);
+          fb_pend_first.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    endfunction
+
+    // ingress side
+
+    function void rx_step(int k, longint now);
+      bap_packet packet;
+      bit free_slot;
+      bit gap;
+      int total;
+      logic [63:0] data;
+      logic [7:0] keep;
+      free_slot = 1'b1;
+      if (!source_enable[k] || rx_current[k] == null) begin
+        if (!source_enable[k]) begin
+          vif.rx_tvalid[k] <= 1'b0;
+          return;
+        end
+      end else if (vif.rx_tvalid[k] && monitor_on) begin
+        if (vif.rx_tready[k] === 1'b1) begin
+          packet = rx_current[k];
+          moved[k] = 1'b1;
+          rx_stall_run[k] = 0;
+          if (rx_offset[k] == 0) rx_first(packet, now);
+          rx_offset[k] += 8;
+          if (rx_offset[k] >= packet.total_bytes()) begin
+            rx_last(packet, now);
+            rx_current[k] = null;
+            rx_offset[k] = 0;
+            rx_not_before[k] = now + 1 + (rx_idle_max[k] > 0 ? rng.range(0, rx_idle_max[k]) : 0);
+          end
+        end else begin
+          free_slot = 1'b0;
+          rx_stalls[k]++;
+          rx_stall_run[k]++;
+          if (rx_stall_run[k] > rx_stall_max[k]) rx_stall_max[k] = rx_stall_run[k];
+        end
+      end
+      if (!free_slot) return;
+      if (rx_current[k] == null && rx_pending[k].size() > 0 && now + 1 >= rx_not_before[k] &&
+          now + 1 >= rx_pending[k].at(0).send_at) begin
+        rx_current[k] = rx_pending[k].pop();
+        rx_offset[k] = 0;
+      end
+      gap = rx_gap_percent[k] > 0 && (rx_inner_gaps[k] || rx_offset[k] == 0) &&
+            rng.chance(rx_gap_percent[k]);
+      if (rx_current[k] == null || gap) begin
+        vif.rx_tvalid[k] <= 1'b0;
+        return;
+      end
+      packet = rx_current[k];
+      total = packet.total_bytes();
+      data = '0;
+      keep = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (rx_offset[k] + i < total) begin
+          data[8*i +: 8] = packet.byte_at(rx_offset[k] + i);
+          keep[i] = 1'b1;
+        end
+      end
+      vif.rx_tdata[k] <= data;
+      vif.rx_tkeep[k] <= keep;
+      vif.rx_tlast[k] <= rx_offset[k] + 8 >= total;
+      vif.rx_tuser[k] <= packet.tuser;
+      vif.rx_tvalid[k] <= 1'b1;
+    endfunction
+
+    function void rx_first(bap_packet packet, longint now);
+      int channels [$];
+      int values [$];
+      bap_packet later;
+      packet.accepted = 1'b1;
+      packet.accept_cycle = now;
+      test_packets.push_back(packet);
+      if (packet.kind == KIND_CONTROL) begin
+        if (packet.control_type == TYPE_FEEDBACK && packet.ingress >= 2 && packet.ingress <= 4) begin
+          packet.feedback_entries(channels, values);
+          foreach (channels[i]) model.credit_forget(packet.ingress, channels[i], now + 100000);
+        end
+        if (packet.ingress < 2 && (packet.control_type == TYPE_RLF ||
+                                   packet.control_type == TYPE_RECOVERY)) begin
+          model.link_change(packet.ingress, packet.control_type == TYPE_RECOVERY, now,
+                            now + packet.control.size() / 8 + 20);
+          link_state[packet.ingress] = packet.control_type == TYPE_RECOVERY;
+        end
+        return;
+      end
+      if (packet.payload_length < 1) begin
+        packet.outcome = OUTCOME_MALFORMED;
+        return;
+      end
+      // around a table write either entry may be read
+      if (table_window) begin
+        model_before.lookup(packet);
+        later = new packet;
+        model_after.lookup(later);
+        if (later.miss != packet.miss) begin
+          packet.outcome = OUTCOME_MAY_DROP;
+          packet.outcome_fixed = 1'b1;
+        end else if (!later.miss && later.normal_link != packet.normal_link) begin
+          packet.second_link = later.normal_link;
+          packet.second_channel = later.normal_channel;
+          packet.flow = -1;
+        end
+      end else begin
+        model.lookup(packet);
+      end
+      if (!packet.miss && !packet.outcome_fixed) packet.outcome = default_outcome;
+      if (packet.flow >= 0) begin
+        if (!flow_next.exists(packet.flow)) flow_next[packet.flow] = 0;
+        packet.flow_seq = flow_next[packet.flow];
+        flow_next[packet.flow] = flow_next[packet.flow] + 1;
+      end
+      if (packet.payload_length >= 4) by_serial[packet.serial] = packet;
+      else if (!packet.miss) short_expect[packet.normal_link].push(packet);
+    endfunction
+
+    function void rx_last(bap_packet packet, longint now);
+      int channels [$];
+      int values [$];
+      packet.end_cycle = now;
+      if (packet.kind != KIND_CONTROL || packet.control_type != TYPE_FEEDBACK) return;
+      if (packet.ingress < 2 || packet.ingress > 4) return;
+      packet.feedback_entries(channels, values);
+      foreach (channels[i]) begin
+        fb_pend_link.push_back(packet.ingress);
+        fb_pend_channel.push_back(channels[i]);
+        fb_pend_value.push_back(values[i]);
+        fb_pend_apply.push_back(now + FEEDBACK_SETTLE);
+        fb_pend_first.push_back(packet.accept_cycle - START_WINDOW);
+      end
+    endfunction
+
+    // egress side
+
+    function int beat_bytes(int k);
+      int count;
+      if (!vif.tx_tlast[k]) return 8;
+      count = 0;
+      for (int i = 0; i < 8; i++) count += int'(vif.tx_tkeep[k][i]);
+      return count;
+    endfunction
+
+    function void tx_step(int k, longint now);
+      if (!monitor_on) return;
+      if (core_in_reset) begin
+        tx_in_packet[k] = 1'b0;
+        tx_held[k] = 1'b0;
+        return;
+      end
+      if (tx_held[k]) begin
+        if (vif.tx_tvalid[k] !== 1'b1)
+          fail($sformatf("tx%0d_tvalid fell before the beat was accepted", k));
+        else if (vif.tx_tdata[k] !== tx_held_data[k] || vif.tx_tkeep[k] !== tx_held_keep[k] ||
+                 vif.tx_tlast[k] !== tx_held_last[k] || vif.tx_tuser[k] !== tx_held_user[k])
+          fail($sformatf("tx%0d beat changed while tvalid waited for tready", k));
+      end
+      if (vif.tx_tvalid[k] === 1'b1) begin
+        tx_last_activity = now;
+        if (!tx_in_packet[k]) tx_first(k, now);
+        if (vif.tx_tready[k]) begin
+          moved[NUM_LINKS + k] = 1'b1;
+          tx_accept(k, now);
+          tx_held[k] = 1'b0;
+        end else begin
+          tx_held[k] = 1'b1;
+          tx_held_data[k] = vif.tx_tdata[k];
+          tx_held_keep[k] = vif.tx_tkeep[k];
+          tx_held_last[k] = vif.tx_tlast[k];
+          tx_held_user[k] = vif.tx_tuser[k];
+        end
+      end else begin
+        tx_held[k] = 1'b0;
+        if (idle_watch && vif.tx_tready[k]) begin
+          if (tx_ready_idle[k] == 0)
+            note($sformatf("tx%0d tvalid low with tready high and a backlog, %0d bytes into %s; last 16 cycles, newest right: tvalid %b tready %b",
+                           k, tx_offset[k], tx_in_packet[k] && tx_packet[k] != null ?
+                           tx_packet[k].describe() : "no packet",
+                           {tx_valid_history[k][14:0], 1'b0}, {tx_ready_history[k][14:0], 1'b1}));
+          tx_ready_idle[k]++;
+        end
+      end
+      tx_valid_history[k] = {tx_valid_history[k][14:0], vif.tx_tvalid[k] === 1'b1};
+      tx_ready_history[k] = {tx_ready_history[k][14:0], vif.tx_tready[k] === 1'b1};
+    endfunction
+
+    function void tx_first(int k, longint now);
+      byte unsigned first [8];
+      int count;
+      int header;
+      int unsigned serial;
+      int channel;
+      bap_packet packet;
+      count = beat_bytes(k);
+      for (int i = 0; i < 8; i++) first[i] = vif.tx_tdata[k][8*i +: 8];
+      tx_collect[k].clear();
+      tx_packet[k] = null;
+      tx_offset[k] = 0;
+      tx_mode[k] = MODE_IGNORE;
+      tx_in_packet[k] = 1'b1;
+      tx_started[k] = 1'b0;
+      tx_user[k] = vif.tx_tuser[k];
+      if (k < 5 && first[0][7] == 1'b0) begin
+        if (k < 2) tx_mode[k] = MODE_FEEDBACK;
+        else fail($sformatf("control PDU (byte 0 %02h) on tx%0d", first[0], k));
+        return;
+      end
+      header = k < 5 ? 3 : 0;
+      if (count < header + 4) begin
+        tx_mode[k] = MODE_SHORT;
+        return;
+      end
+      serial = {first[header+3], first[header+2], first[header+1], first[header]};
+      if (!by_serial.exists(serial)) begin
+        if (k == 5 && first[0] == 8'h00)
+          fail($sformatf("tx5 sent a packet that no ingress offered, with a control header %h",
+                         vif.tx_tdata[k]));
+        else
+          fail($sformatf("tx%0d sent a packet that no ingress offered (first beat %h)", k,
+                         vif.tx_tdata[k]));
+        return;
+      end
+      packet = by_serial[serial];
+      if (packet.presented) begin
+        fail($sformatf("%s appeared a second time, on tx%0d", packet.describe(), k));
+        return;
+      end
+      if (packet.outcome inside {OUTCOME_MISS, OUTCOME_DROP, OUTCOME_MALFORMED, OUTCOME_LOST})
+        fail($sformatf("%s left on tx%0d but should have been %s", packet.describe(), k,
+                       outcome_name(packet.outcome)));
+      channel = model.allowed_channel(packet, k, now);
+      if (channel < 0) begin
+        fail($sformatf("%s first shown on tx%0d at cycle %0d (accepted at %0d); allowed: tx%0d while up%s%s",
+                       packet.describe(), k, now, packet.accept_cycle, packet.normal_link,
+                       packet.alternate_valid ?
+                       $sformatf(", tx%0d while tx%0d is down", packet.alt_link, packet.normal_link) : "",
+                       model.link_could_be(k, 1'b1, now - START_WINDOW, now) ? "" :
+                       $sformatf("; tx%0d was down throughout cycles %0d to %0d", k, now - START_WINDOW, now)));
+      end else begin
+        if (vif.tx_tuser[k] != 5'(channel))
+          fail($sformatf("%s on tx%0d carries TUSER %0d, expected %0d", packet.describe(), k,
+                         vif.tx_tuser[k], channel));
+        if (k >= 2 && k <= 4) begin
+          if (!model.credit_start(k, channel, packet.cells(), now))
+            fail($sformatf("%s started on tx%0d channel %0d without credit", packet.describe(),
+                           k, channel));
+          credit_busy_until[k][channel] = now + packet.out_beats(k) + START_WINDOW;
+        end
+      end
+      packet.presented = 1'b1;
+      packet.present_cycle = now;
+      packet.out_link = k;
+      tx_packet[k] = packet;
+      tx_mode[k] = MODE_DATA;
+      presented_now.push_back(packet);
+    endfunction
+
+    function void tx_accept(int k, longint now);
+      int count;
+      int index;
+      bap_packet packet;
+      byte unsigned value;
+      count = beat_bytes(k);
+      if (vif.tx_tlast[k]) begin
+        if (count == 0 || vif.tx_tkeep[k] != 8'((16'h1 << count) - 1))
+          fail($sformatf("tx%0d last beat has tkeep %b", k, vif.tx_tkeep[k]));
+      end else if (vif.tx_tkeep[k] != 8'hFF) begin
+        fail($sformatf("tx%0d beat inside a packet has tkeep %b", k, vif.tx_tkeep[k]));
+      end
+      if (vif.tx_tuser[k] != tx_user[k])
+        fail($sformatf("tx%0d TUSER changed from %0d to %0d inside a packet", k, tx_user[k],
+                       vif.tx_tuser[k]));
+      if (tx_mode[k] == MODE_DATA) begin
+        packet = tx_packet[k];
+        if (!tx_started[k]) begin
+          packet.out_first_cycle = now;
+          if (latency_on && now - packet.accept_cycle > latency_max)
+            latency_max = int'(now - packet.accept_cycle);
+        end
+        for (int i = 0; i < count; i++) begin
+          index = tx_offset[k] + i;
+          if (index >= packet.out_length(k)) begin
+            fail($sformatf("%s on tx%0d is longer than %0d bytes", packet.describe(), k,
+                           packet.out_length(k)));
+            tx_mode[k] = MODE_IGNORE;
+            break;
+          end
+          value = packet.out_byte(k, index);
+          if (vif.tx_tdata[k][8*i +: 8] != value) begin
+            fail($sformatf("%s on tx%0d byte %0d is %02h, expected %02h", packet.describe(), k,
+                           index, vif.tx_tdata[k][8*i +: 8], value));
+            tx_mode[k] = MODE_IGNORE;
+            break;
+          end
+        end
+        tx_offset[k] += count;
+        if (vif.tx_tlast[k] && tx_mode[k] == MODE_DATA) begin
+          if (tx_offset[k] != packet.out_length(k))
+            fail($sformatf("%s on tx%0d ended after %0d bytes, expected %0d", packet.describe(),
+                           k, tx_offset[k], packet.out_length(k)));
+          else begin
+            packet.delivered = 1'b1;
+            packet.out_last_cycle = now;
+            tx_delivered[k]++;
+          end
+        end
+      end else if (tx_mode[k] != MODE_IGNORE) begin
+        for (int i = 0; i < count; i++) tx_collect[k].push(vif.tx_tdata[k][8*i +: 8]);
+      end
+      tx_started[k] = 1'b1;
+      if (vif.tx_tlast[k]) begin
+        if (tx_mode[k] == MODE_FEEDBACK) own_feedback_end(k, now);
+        if (tx_mode[k] == MODE_SHORT) short_end(k, now);
+        tx_in_packet[k] = 1'b0;
+      end
+    endfunction
+
+    function void own_feedback_end(int k, longint now);
+      string problem;
+      if (model.fb_period == 0 && now > fb_allowed_until)
+        fail($sformatf("own feedback PDU on tx%0d while FB_PERIOD is 0", k));
+      if (model.fb_mask[k] == 0 && now > fb_allowed_until)
+        fail($sformatf("own feedback PDU on tx%0d while FB_MASK%0d is 0", k, k));
+      if (tx_user[k] != model.fb_channel && now > fb_allowed_until)
+        fail($sformatf("own feedback PDU on tx%0d has TUSER %0d, FB_CHANNEL is %0d", k,
+                       tx_user[k], model.fb_channel));
+      problem = model.check_own_feedback(k, tx_collect[k].items, fb_free_high, fb_free_low);
+      if (problem != "" && now > fb_allowed_until) fail($sformatf("tx%0d: %s", k, problem));
+      feedback_count[k]++;
+    endfunction
+
+    function void short_end(int k, longint now);
+      bap_packet packet;
+      if (short_expect[k].size() == 0) begin
+        fail($sformatf("tx%0d sent a %0d-byte packet that no ingress offered", k,
+                       tx_collect[k].size()));
+        return;
+      end
+      packet = short_expect[k].pop();
+      packet.presented = 1'b1;
+      packet.present_cycle = now;
+      packet.out_link = k;
+      if (tx_collect[k].size() != packet.out_length(k)) begin
+        fail($sformatf("%s on tx%0d has %0d bytes, expected %0d", packet.describe(), k,
+                       tx_collect[k].size(), packet.out_length(k)));
+        return;
+      end
+      for (int i = 0; i < tx_collect[k].size(); i++)
+        if (tx_collect[k].at(i) != packet.out_byte(k, i)) begin
+          fail($sformatf("%s on tx%0d byte %0d is %02h, expected %02h", packet.describe(), k, i,
+                         tx_collect[k].at(i), packet.out_byte(k, i)));
+          return;
+        end
+      if (tx_user[k] != 5'(packet.normal_channel))
+        fail($sformatf("%s on tx%0d has TUSER %0d, expected %0d", packet.describe(), k,
+                       tx_user[k], packet.normal_channel));
+      packet.delivered = 1'b1;
+      packet.out_last_cycle = now;
+      tx_delivered[k]++;
+    endfunction
+
+    // packets of one flow start in the order they arrived
+    function void order_check();
+      foreach (presented_now[i]) begin
+        bap_packet packet;
+        packet = presented_now[i];
+        if (packet.flow < 0) continue;
+        if (flow_max.exists(packet.flow) && packet.flow_seq < flow_max[packet.flow])
+          fail($sformatf("%s left out of order: packet %0d of its flow left before it", packet.describe(),
+                         flow_max[packet.flow]));
+      end
+      foreach (presented_now[i]) begin
+        bap_packet packet;
+        packet = presented_now[i];
+        if (packet.flow < 0) continue;
+        if (!flow_max.exists(packet.flow) || packet.flow_seq > flow_max[packet.flow])
+          flow_max[packet.flow] = packet.flow_seq;
+      end
+    endfunction
+
+    // bus master
+
+    task ahb_access(input bit write, input logic [15:0] address,
+                              input logic [31:0] wdata, input logic [2:0] size,
+                              output logic [31:0] rdata, output bit error, output bit aborted);
+      int waits;
+      bit last_resp;
+      bit last_ready;
+      while (ahb_busy) @(posedge vif.hclk);
+      ahb_busy = 1'b1;
+      rdata = '0;
+      error = 1'b0;
+      aborted = 1'b0;
+      @(posedge vif.hclk);
+      if (!vif.hresetn) begin
+        aborted = 1'b1;
+        ahb_busy = 1'b0;
+        return;
+      end
+      if (vif.ahb_hreadyout !== 1'b1) fail("vif.ahb_hreadyout is low with no transfer in progress");
+      vif.ahb_hsel <= 1'b1;
+      vif.ahb_haddr <= address;
+      vif.ahb_htrans <= 2'b10;
+      vif.ahb_hwrite <= write;
+      vif.ahb_hsize <= size;
+      ahb_address_cycle = cycle;
+      @(posedge vif.hclk);
+      vif.ahb_hsel <= 1'b0;
+      vif.ahb_htrans <= 2'b00;
+      vif.ahb_hwdata <= wdata;
+      if (!vif.hresetn) begin
+        aborted = 1'b1;
+        ahb_busy = 1'b0;
+        return;
+      end
+      waits = 0;
+      last_resp = 1'b0;
+      last_ready = 1'b1;
+      forever begin
+        @(posedge vif.hclk);
+        if (!vif.hresetn) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (vif.ahb_hreadyout === 1'b1) begin
+          rdata = vif.ahb_hrdata;
+          error = vif.ahb_hresp;
+          if (error && !(last_resp && !last_ready))
+            fail($sformatf("AHB ERROR at %04h without its first cycle (hresp high, hreadyout low)",
+                           address));
+          if (!error && last_resp)
+            fail($sformatf("AHB OKAY at %04h after hresp went high", address));
+          break;
+        end
+        last_resp = vif.ahb_hresp;
+        last_ready = vif.ahb_hreadyout;
+        waits++;
+        if (waits > AHB_TIMEOUT) begin
+          fail($sformatf("AHB access to %04h never completed", address));
+          aborted = 1'b1;
+          break;
+        end
+      end
+      ahb_busy = 1'b0;
+    endtask
+
+    task reg_read(input logic [15:0] address, output logic [31:0] value);
+      bit error;
+      bit aborted;
+      ahb_access(1'b0, address, '0, 3'd2, value, error, aborted);
+      if (error || aborted) fail($sformatf("read of %04h ended with %s", address,
+                                           aborted ? "no response" : "ERROR"));
+    endtask
+
+    task reg_expect(input logic [15:0] address, input logic [31:0] expected,
+                              input logic [31:0] mask, input string what);
+      logic [31:0] value;
+      reg_read(address, value);
+      if ((value & mask) !== (expected & mask))
+        fail($sformatf("%s (%04h) reads %08h, expected %08h", what, address, value & mask,
+                       expected & mask));
+    endtask
+
+    task reg_write(input logic [15:0] address, input logic [31:0] value);
+      bit error;
+      bit aborted;
+      logic [31:0] unused;
+      logic [5:0] previous;
+      int index;
+      longint from_cycle;
+      previous = link_state;
+      ahb_access(1'b1, address, value, 3'd2, unused, error, aborted);
+      if (error || aborted) begin
+        fail($sformatf("write of %08h to %04h ended with %s", value, address,
+                       aborted ? "no response" : "ERROR"));
+        return;
+      end
+      from_cycle = ahb_address_cycle;
+      case (address)
+        REG_OWN_ADDR: model.own_addr = value[9:0];
+        REG_RESERVE: begin
+          fb_allowed_until = cycle + 2 * model.fb_period + 200;
+          model.reserve = int'(value[8:0]);
+        end
+        REG_FB_PERIOD: begin
+          if (model.fb_period != 0) fb_allowed_until = cycle + 2 * model.fb_period + 200;
+          model.fb_period = value[15:0];
+        end
+        REG_FB_CHANNEL: begin
+          fb_allowed_until = cycle + 2 * model.fb_period + 200;
+          model.fb_channel = value[4:0];
+        end
+        REG_FB_MASK0, REG_FB_MASK1: begin
+          fb_allowed_until = cycle + 2 * model.fb_period + 200;
+          model.fb_mask[address == REG_FB_MASK1] = value;
+        end
+        REG_LINK_UP: begin
+          link_state = value[5:0];
+          for (int k = 0; k < NUM_LINKS; k++)
+            if (previous[k] != value[k]) model.link_change(k, value[k], from_cycle, cycle + 2);
+        end
+        default: ;
+      endcase
+      if (address >= REG_QUEUE_CFG && address < REG_QUEUE_CFG + 4 * num_queues)
+        model.write_queue_cfg((address - REG_QUEUE_CFG) / 4, value);
+      if (address >= REG_CREDIT && address < REG_CREDIT + 4 * 96) begin
+        index = (address - REG_CREDIT) / 4;
+        model.credit_write(2 + index / 32, index % 32, int'(value[11:0]));
+        model.credit_settle[2 + index / 32][index % 32] = cycle;
+      end
+      if (address >= REG_ROUTE && address < REG_ROUTE + 16'h0800)
+        model.write_route((address - REG_ROUTE) / 8, ((address - REG_ROUTE) / 4) % 2, value);
+      if (address >= REG_MAP && address < REG_MAP + 16'h0800)
+        model.write_map_word((address - REG_MAP) / 8, ((address - REG_MAP) / 4) % 2, value);
+    endtask
+
+    task ahb_background_loop();
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      while (ahb_background) begin
+        ahb_access(1'b0, REG_OWN_ADDR, '0, 3'd2, value, error, aborted);
+        if (aborted) @(posedge vif.hclk);
+        else if (error) ahb_background_errors++;
+        else ahb_background_okays++;
+      end
+    endtask
+
+    // configuration helpers
+
+    task set_route(logic [19:0] rid, int way, int next_hop, int alternate,
+                             bit alternate_valid);
+      logic [7:0] set;
+      set = route_set(rid);
+      reg_write(REG_ROUTE + 16'(8 * set + 4 * way),
+                route_entry(1'b1, rid, next_hop, alternate, alternate_valid));
+    endtask
+
+    task set_map(int ingress, int channel, int next_hop, int queue, bit valid);
+      logic [63:0] entry;
+      int address;
+      address = 32 * ingress + channel;
+      entry = model.map_with(model.map[address], next_hop, valid, queue);
+      reg_write(REG_MAP + 16'(8 * address), entry[31:0]);
+      reg_write(REG_MAP + 16'(8 * address + 4), entry[63:32]);
+    endtask
+
+    task set_map_entry(int ingress, int channel, logic [63:0] entry);
+      int address;
+      address = 32 * ingress + channel;
+      reg_write(REG_MAP + 16'(8 * address), entry[31:0]);
+      reg_write(REG_MAP + 16'(8 * address + 4), entry[63:32]);
+    endtask
+
+    task set_queue(int queue, int egress, int channel, int alt_channel, int limit);
+      reg_write(REG_QUEUE_CFG + 16'(4 * queue), queue_cfg_word(egress, channel, alt_channel, limit));
+    endtask
+
+    task set_credit(int link, int channel, int value);
+      reg_write(REG_CREDIT + 16'(4 * (32 * (link - 2) + channel)), 32'(value));
+    endtask
+
+    task expect_credit(int link, int channel, int value);
+      reg_expect(REG_CREDIT + 16'(4 * (32 * (link - 2) + channel)), 32'(value), 32'hFFF,
+                 $sformatf("CREDIT[%0d][%0d]", link, channel));
+    endtask
+
+    // a flow: ingress and channel, through route rid and the queue to its egress
+    task connect(int ingress, int channel, logic [19:0] rid, int queue);
+      bap_packet probe;
+      probe = data_pdu(0, ingress, channel, rid[19:10], rid[9:0], 64);
+      probe.ingress = ingress;
+      model.lookup(probe);
+      if (probe.next_hop < 0) begin
+        fail($sformatf("bench setup: routing ID %05h has no route", rid));
+        return;
+      end
+      set_map(ingress, channel, probe.next_hop, queue, 1'b1);
+    endtask
+
+    function logic [19:0] rid_of(int index);
+      return {10'(10'h040 + 10'(index * 37)), 10'(10'h011 + 10'(index * 91))};
+    endfunction
+
+    // traffic helpers
+
+    function bap_packet make_packet(int ingress, int channel, logic [19:0] rid,
+                                              int pdu_bytes);
+      bap_packet packet;
+      packet = data_pdu(next_serial, ingress, channel, rid[19:10], rid[9:0], pdu_bytes);
+      next_serial++;
+      packet.reserved_bits = 3'(rng.next());
+      return packet;
+    endfunction
+
+    task send(bap_packet packet);
+      rx_pending[packet.ingress].push(packet);
+    endtask
+
+    task send_data(int ingress, int channel, logic [19:0] rid, int pdu_bytes);
+      send(make_packet(ingress, channel, rid, pdu_bytes));
+    endtask
+
+    task send_feedback(int ingress, int channels [$], int unsigned sizes [$]);
+      byte unsigned body [$];
+      foreach (channels[i]) feedback_entry(body, channels[i], sizes[i]);
+      send(control_pdu(ingress, TYPE_FEEDBACK, body, 3'(rng.next()), rng.range(0, 31)));
+    endtask
+
+    task send_credit(int ingress, int channel, int cells);
+      int channels [$];
+      int unsigned sizes [$];
+      channels.push_back(channel);
+      sizes.push_back(cells * CELL_BYTES + rng.range(0, 127));
+      send_feedback(ingress, channels, sizes);
+    endtask
+
+    task send_link_event(int ingress, logic [3:0] control_type);
+      byte unsigned body [$];
+      send(control_pdu(ingress, control_type, body, 3'(rng.next()), rng.range(0, 31)));
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge vif.core_clk);
+    endtask
+
+    function bit sources_idle();
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (rx_pending[k].size() != 0 || rx_current[k] != null) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function int undelivered_required();
+      int count;
+      count = 0;
+      foreach (test_packets[i])
+        if (test_packets[i].kind == KIND_DATA && test_packets[i].outcome == OUTCOME_DELIVER &&
+            !test_packets[i].delivered)
+          count++;
+      return count;
+    endfunction
+
+    // waits until the sources are empty, every required packet has left and
+    // the egresses have been idle for a while
+    task wait_quiet(int quiet, int timeout, string what);
+      longint start;
+      bit busy;
+      start = cycle;
+      forever begin
+        @(posedge vif.core_clk);
+        busy = !sources_idle() || undelivered_required() != 0;
+        for (int k = 0; k < NUM_LINKS; k++) busy |= tx_in_packet[k];
+        if (!busy && cycle - tx_last_activity > quiet && cycle - start > quiet) break;
+        if (cycle - start > timeout) begin
+          fail($sformatf("%s: traffic did not drain in %0d cycles (%0d required packets missing)",
+                         what, timeout, undelivered_required()));
+          report_missing(8);
+          break;
+        end
+      end
+    endtask
+
+    // for packets that are meant to stay queued
+    task wait_sent(int quiet);
+      while (!sources_idle()) @(posedge vif.core_clk);
+      wait_cycles(quiet);
+    endtask
+
+    // one packet, looked up before the next table write
+    task send_one(int ingress, int channel, logic [19:0] rid, int pdu_bytes);
+      bap_packet packet;
+      packet = make_packet(ingress, channel, rid, pdu_bytes);
+      send(packet);
+      wait_accepted(packet, 500, "single packet");
+      wait_cycles(LATENCY_LIMIT + 5);
+    endtask
+
+    task wait_accepted(bap_packet packet, int timeout, string what);
+      longint start;
+      start = cycle;
+      while (packet.end_cycle == 0 || !packet.accepted) begin
+        @(posedge vif.core_clk);
+        if (cycle - start > timeout) begin
+          fail($sformatf("%s: rx%0d did not take %s within %0d cycles", what, packet.ingress,
+                         packet.describe(), timeout));
+          break;
+        end
+      end
+    endtask
+
+    function void report_missing(int limit);
+      int shown;
+      shown = 0;
+      foreach (test_packets[i]) begin
+        if (shown >= limit) break;
+        if (test_packets[i].kind == KIND_DATA && test_packets[i].outcome == OUTCOME_DELIVER &&
+            !test_packets[i].delivered) begin
+          $display("  missing: %s, accepted at cycle %0d, normal tx%0d", test_packets[i].describe(),
+                   test_packets[i].accept_cycle, test_packets[i].normal_link);
+          shown++;
+        end
+      end
+    endfunction
+
+    task clear_counters();
+      reg_write(REG_DISCARD, 0);
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        reg_write(REG_DROP_ADMIT + 16'(4 * k), 0);
+        reg_write(REG_DROP_MISS + 16'(4 * k), 0);
+        reg_write(REG_DROP_ABORT + 16'(4 * k), 0);
+        reg_write(REG_CTRL_RX + 16'(4 * k), 0);
+        reg_write(REG_MALFORMED + 16'(4 * k), 0);
+      end
+    endtask
+
+    // every offered packet is accounted for, by delivery or by a counter
+    task check_outcomes(string what);
+      int miss [NUM_LINKS];
+      int malformed [NUM_LINKS];
+      int control [NUM_LINKS];
+      int dropped [NUM_LINKS];
+      int dropped_min [NUM_LINKS];
+      int dropped_total;
+      int counted_total;
+      logic [31:0] admit;
+      logic [31:0] abort;
+      logic [31:0] value;
+      logic [31:0] discard;
+      bap_packet packet;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        miss[k] = 0;
+        malformed[k] = 0;
+        control[k] = 0;
+        dropped[k] = 0;
+        dropped_min[k] = 0;
+      end
+      dropped_total = 0;
+      foreach (test_packets[i]) begin
+        packet = test_packets[i];
+        if (!packet.accepted) continue;
+        if (packet.kind == KIND_CONTROL) begin
+          control[packet.ingress]++;
+          continue;
+        end
+        case (packet.outcome)
+          OUTCOME_MALFORMED: malformed[packet.ingress]++;
+          OUTCOME_MISS: miss[packet.ingress]++;
+          OUTCOME_DELIVER:
+            if (!packet.delivered)
+              fail($sformatf("%s: %s was never delivered", what, packet.describe()));
+          OUTCOME_DROP: begin
+            dropped[packet.ingress]++;
+            dropped_min[packet.ingress]++;
+          end
+          OUTCOME_MAY_DROP, OUTCOME_DISCARD: if (!packet.delivered) dropped[packet.ingress]++;
+          default: ;
+        endcase
+        if (packet.oversize()) malformed[packet.ingress]++;
+        if (packet.outcome != OUTCOME_LOST && packet.presented && !packet.delivered)
+          fail($sformatf("%s: %s started on tx%0d but never finished", what, packet.describe(),
+                         packet.out_link));
+      end
+      reg_read(REG_DISCARD, discard);
+      counted_total = int'(discard[15:0]);
+      if (!discard_possible && discard[15:0] != 0)
+        fail($sformatf("%s: DISCARD is %0d, expected 0", what, discard[15:0]));
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        reg_read(REG_DROP_ADMIT + 16'(4 * k), admit);
+        reg_read(REG_DROP_ABORT + 16'(4 * k), abort);
+        reg_expect(REG_DROP_MISS + 16'(4 * k), miss[k], 32'hFFFF,
+                   $sformatf("%s: DROP_MISS[%0d]", what, k));
+        reg_expect(REG_MALFORMED + 16'(4 * k), malformed[k], 32'hFFFF,
+                   $sformatf("%s: MALFORMED[%0d]", what, k));
+        reg_expect(REG_CTRL_RX + 16'(4 * k), control[k], 32'hFFFF,
+                   $sformatf("%s: CTRL_RX[%0d]", what, k));
+        if (!abort_possible && abort[15:0] != 0)
+          fail($sformatf("%s: DROP_ABORT[%0d] is %0d at a load that cannot exhaust the buffer",
+                         what, k, abort[15:0]));
+        if (int'(admit[15:0]) < dropped_min[k])
+          fail($sformatf("%s: DROP_ADMIT[%0d] is %0d, at least %0d packets had to be dropped",
+                         what, k, admit[15:0], dropped_min[k]));
+        if (!discard_possible && int'(admit[15:0]) + int'(abort[15:0]) != dropped[k])
+          fail($sformatf("%s: rx%0d lost %0d packets but DROP_ADMIT + DROP_ABORT = %0d + %0d",
+                         what, k, dropped[k], admit[15:0], abort[15:0]));
+        counted_total += int'(admit[15:0]) + int'(abort[15:0]);
+        dropped_total += dropped[k];
+      end
+      if (discard_possible && counted_total != dropped_total)
+        fail($sformatf("%s: %0d packets lost, counters (drops and DISCARD) count %0d", what,
+                       dropped_total, counted_total));
+      reg_expect(REG_FREE_CELLS, idle_free, 32'h1FF, $sformatf("%s: FREE_CELLS when idle", what));
+      reg_expect(REG_FREE_DESC, NUM_DESC - num_queues, 32'hFF,
+                 $sformatf("%s: FREE_DESC when idle", what));
+      for (int q = 0; q < num_queues; q++) begin
+        reg_read(REG_QUEUE_STAT + 16'(4 * q), value);
+        if (value[16:0] != 0)
+          fail($sformatf("%s: QUEUE_STAT[%0d] is %08h when idle", what, q, value));
+      end
+      note($sformatf("%s: %0d packets checked, %0d dropped and counted", what, test_packets.size(),
+                     dropped_total));
+      clear_counters();
+      test_packets.delete();
+    endtask
+
+    // reset and start-up
+
+    task reset_agents();
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        rx_pending[k].clear();
+        rx_current[k] = null;
+        rx_offset[k] = 0;
+        vif.rx_tvalid[k] <= 1'b0;
+        tx_in_packet[k] = 1'b0;
+        tx_held[k] = 1'b0;
+        short_expect[k].clear();
+      end
+      fb_pend_link.delete();
+      fb_pend_channel.delete();
+      fb_pend_value.delete();
+      fb_pend_apply.delete();
+      fb_pend_first.delete();
+    endtask
+
+    task wait_table_clear();
+      logic [31:0] value;
+      int polls;
+      polls = 0;
+      forever begin
+        reg_read(REG_STATUS, value);
+        if (value[0]) break;
+        polls++;
+        if (polls > 100) begin
+          fail("STATUS[0] never reported the table clear as done");
+          break;
+        end
+      end
+    endtask
+
+    task discover();
+      logic [31:0] value;
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      reg_read(REG_FREE_DESC, value);
+      num_queues = NUM_DESC - int'(value[7:0]);
+      if (num_queues < 24 || num_queues > 40) begin
+        fail($sformatf("FREE_DESC reads %0d after reset, so NUM_QUEUES would be %0d", value[7:0],
+                       num_queues));
+        num_queues = 32;
+      end
+      model.num_queues = num_queues;
+      reg_read(REG_FREE_CELLS, value);
+      idle_free = int'(value[8:0]);
+      fb_free_high = idle_free;
+      note($sformatf("NUM_QUEUES %0d, FREE_CELLS %0d after reset", num_queues, idle_free));
+    endtask
+
+    task power_up();
+      vif.core_rst_n = 1'b0;
+      vif.hresetn = 1'b0;
+      core_in_reset = 1'b1;
+      core_reset_from = 0;
+      repeat (8) @(posedge vif.hclk);
+      monitor_on = 1'b1;
+      @(posedge vif.hclk);
+      vif.hresetn <= 1'b1;
+      #0.37;
+      vif.core_rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      model.reset(cycle);
+      link_state = 6'h3F;
+      repeat (5) @(posedge vif.hclk);
+      wait_table_clear();
+      discover();
+    endtask
+
+    // core reset alone; the sources drop what they were sending
+    task core_reset_begin();
+      vif.core_rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      core_reset_from = cycle;
+      for (int k = 0; k < NUM_LINKS; k++) source_enable[k] = 1'b0;
+      foreach (test_packets[i])
+        if (test_packets[i].kind == KIND_DATA && !test_packets[i].delivered)
+          test_packets[i].outcome = OUTCOME_LOST;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        for (int i = 0; i < rx_pending[k].size(); i++) begin
+          bap_packet waiting;
+          waiting = rx_pending[k].at(i);
+          waiting.outcome = OUTCOME_LOST;
+        end
+        if (rx_current[k] != null) rx_current[k].outcome = OUTCOME_LOST;
+      end
+      test_packets.delete();
+      reset_agents();
+    endtask
+
+    task core_reset_end();
+      vif.core_rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      model.reset(cycle);
+      link_state = 6'h3F;
+      for (int k = 0; k < NUM_LINKS; k++) source_enable[k] = 1'b1;
+    endtask
+
+    // common topology: route i leads to link i with link (i ^ 1) as alternate on
+    // the parents, queue 4k + c carries channel c of egress k
+
+    task standard_routes();
+      for (int e = 0; e < 5; e++)
+        set_route(rid_of(e), 0, e, e < 2 ? 1 - e : 0, e < 2);
+      set_route(rid_of(5), 0, 5, 0, 1'b0);
+    endtask
+
+    task standard_queue(int egress, int slot);
+      set_queue(4 * egress + slot, egress, 8 + slot + egress, 16 + slot + egress, 256);
+    endtask
+
+    task child_credit_all(int value);
+      for (int k = 2; k <= 4; k++)
+        for (int slot = 0; slot < 4; slot++) begin
+          set_credit(k, 8 + slot + k, value);
+        end
+    endtask
+
+    // throughput runs
+
+    task test_throughput(int pdu_bytes, int window, string figure);
+      int egress;
+      int per_link;
+      int beats;
+      int channel;
+      longint start;
+      real share;
+      real lowest;
+      int lowest_port;
+      standard_routes();
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        egress = (k + 1) % NUM_LINKS;
+        standard_queue(egress, 0);
+        standard_queue(egress, 1);
+        connect(k, 2 * k, rid_of(egress), 4 * egress);
+        connect(k, 2 * k + 1, rid_of(egress), 4 * egress + 1);
+      end
+      reg_write(REG_OWN_ADDR, 32'(rid_of(5) >> 10));
+      child_credit_all(4095);
+      beats = (pdu_bytes + 7) / 8;
+      per_link = (300 + window + 60) / beats;
+      start = cycle + 20;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        egress = (k + 1) % NUM_LINKS;
+        for (int i = 0; i < per_link; i++) begin
+          bap_packet packet;
+          channel = 2 * k + int'(rng.chance(50));
+          packet = make_packet(k, channel, rid_of(egress), pdu_bytes);
+          packet.send_at = start;
+          send(packet);
+        end
+      end
+      wait_cycles(320);
+      measure_cycles = 0;
+      for (int i = 0; i < 2 * NUM_LINKS; i++) measure_beats[i] = 0;
+      measure_on = 1'b1;
+      wait_cycles(window);
+      measure_on = 1'b0;
+      lowest = 100.0;
+      lowest_port = 0;
+      for (int i = 0; i < 2 * NUM_LINKS; i++) begin
+        share = 100.0 * real'(measure_beats[i]) / real'(measure_cycles);
+        if (share < lowest) begin
+          lowest = share;
+          lowest_port = i;
+        end
+      end
+      note($sformatf("lowest port %s%0d moved %0d beats in %0d cycles",
+                     lowest_port < NUM_LINKS ? "rx" : "tx", lowest_port % NUM_LINKS,
+                     measure_beats[lowest_port], measure_cycles));
+      $display("FIGURE %s %0.2f", figure, lowest);
+      wait_quiet(100, 4000, figure);
+      check_outcomes(figure);
+      if (ft_beats == 0) fail("the feedthrough moved no beat");
+    endtask
+
+    // lone packets from every link to every other link
+
+    task test_latency();
+      bap_packet packet;
+      int sizes [3] = '{64, 72, 1500};
+      standard_routes();
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        standard_queue(e, 0);
+        for (int i = 0; i < NUM_LINKS; i++) if (i != e) connect(i, e, rid_of(e), 4 * e);
+      end
+      child_credit_all(4095);
+      latency_on = 1'b1;
+      for (int round = 0; round < 3; round++)
+        for (int i = 0; i < NUM_LINKS; i++)
+          for (int e = 0; e < NUM_LINKS; e++) begin
+            if (i == e) continue;
+            if (round == 2 && e != (i + 3) % NUM_LINKS) continue;
+            packet = make_packet(i, e, rid_of(e), sizes[round]);
+            send(packet);
+            wait_cycles(rng.range(0, 1));
+            wait_quiet(8, 3000, "latency");
+            if (packet.delivered && packet.out_first_cycle - packet.accept_cycle > LATENCY_LIMIT)
+              fail($sformatf("%s left tx%0d %0d cycles after its first beat was accepted",
+                             packet.describe(), e, packet.out_first_cycle - packet.accept_cycle));
+          end
+      latency_on = 1'b0;
+      $display("FIGURE first_beat_cycles %0d", latency_max);
+      check_outcomes("latency");
+    endtask
+
+    // random gaps on all twelve ports
+
+    task gaps_phase(string what, int rx_gaps, bit inner, int idle_max, int ready,
+                              bit random_egress, int count);
+      int egress;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        rx_gap_percent[k] = rx_gaps;
+        rx_inner_gaps[k] = inner;
+        rx_idle_max[k] = idle_max;
+        tx_ready_percent[k] = ready;
+        rx_stalls[k] = 0;
+      end
+      for (int k = 0; k < NUM_LINKS; k++)
+        for (int i = 0; i < count; i++) begin
+          egress = random_egress ? rng.range(0, 5) : (k + 2) % NUM_LINKS;
+          if (egress == k) egress = (k + 3) % NUM_LINKS;
+          send_data(k, egress, rid_of(egress), rng.range(64, 300));
+        end
+      wait_quiet(60, 20000, what);
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        tx_ready_percent[k] = 100;
+        rx_gap_percent[k] = 0;
+        rx_idle_max[k] = 0;
+      end
+    endtask
+
+    task test_gaps();
+      standard_routes();
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        standard_queue(e, 0);
+        for (int i = 0; i < NUM_LINKS; i++) if (i != e) connect(i, e, rid_of(e), 4 * e);
+      end
+      child_credit_all(4095);
+
+      gaps_phase("tvalid gaps", 35, 1'b1, 0, 100, 1'b0, 14);
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (rx_stalls[k] != 0)
+          fail($sformatf("rx%0d held tready low for %0d cycles with beats offered at light load", k,
+                         rx_stalls[k]));
+      check_outcomes("tvalid gaps");
+
+      // random tready against a backlog on every egress
+      default_outcome = OUTCOME_MAY_DROP;
+      abort_possible = 1'b1;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        tx_ready_percent[k] = 70;
+        tx_ready_idle[k] = 0;
+        for (int i = 0; i < 40; i++)
+          send_data(k, (k + 2) % NUM_LINKS, rid_of((k + 2) % NUM_LINKS), rng.range(64, 300));
+      end
+      wait_cycles(500);
+      idle_watch = 1'b1;
+      wait_cycles(500);
+      idle_watch = 1'b0;
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (tx_ready_idle[k] != 0)
+          fail($sformatf("tx%0d left tvalid low in %0d cycles with tready high while its queue held packets",
+                         k, tx_ready_idle[k]));
+      wait_quiet(60, 20000, "tready gaps");
+      for (int k = 0; k < NUM_LINKS; k++) tx_ready_percent[k] = 100;
+      check_outcomes("tready gaps");
+      abort_possible = 1'b0;
+
+      default_outcome = OUTCOME_MAY_DROP;
+      gaps_phase("gaps on both sides", 30, 1'b1, 6, 60, 1'b1, 14);
+      check_outcomes("gaps on both sides");
+      default_outcome = OUTCOME_DELIVER;
+    endtask
+
+    // many links into one egress
+
+    task test_incast();
+      int sizes [4] = '{1500, 9000, 1500, 1500};
+      int from [4] = '{0, 1, 2, 3};
+      int to [4] = '{2, 3, 3, 2};
+      bap_packet big [4];
+      bap_packet packet;
+      bap_packet feedback_packets [2];
+      int channels [$];
+      int unsigned amounts [$];
+      longint start;
+      logic [31:0] admit;
+      logic [31:0] abort;
+      int drops;
+
+      standard_routes();
+      standard_queue(0, 0);
+      for (int k = 1; k <= 4; k++) connect(k, 1, rid_of(0), 0);
+      default_outcome = OUTCOME_MAY_DROP;
+      abort_possible = 1'b1;
+      start = cycle + 10;
+      for (int k = 1; k <= 4; k++)
+        for (int i = 0; i < 4; i++) begin
+          packet = make_packet(k, 1, rid_of(0), sizes[(i + k) % 4]);
+          packet.send_at = start;
+          send(packet);
+        end
+      wait_quiet(100, 40000, "incast into tx0");
+      check_outcomes("incast into tx0");
+
+      // four jumbo packets towards children without credit
+      standard_queue(2, 1);
+      standard_queue(3, 1);
+      for (int i = 0; i < 4; i++) connect(from[i], 2, rid_of(to[i]), 4 * to[i] + 1);
+      set_credit(2, 8 + 1 + 2, 0);
+      set_credit(3, 8 + 1 + 3, 0);
+      start = cycle + 10;
+      for (int i = 0; i < 4; i++) begin
+        big[i] = make_packet(from[i], 2, rid_of(to[i]), 9000);
+        big[i].send_at = start;
+        send(big[i]);
+      end
+      for (int i = 0; i < 4; i++) wait_accepted(big[i], 6000, "jumbo packets without credit");
+      wait_cycles(50);
+      for (int k = 0; k < 2; k++) begin
+        channels.delete();
+        amounts.delete();
+        channels.push_back(8 + 1 + 2 + k);
+        amounts.push_back(32'h00FF_FFFF);
+        send_feedback(2 + k, channels, amounts);
+        feedback_packets[k] = rx_pending[2 + k].at(rx_pending[2 + k].size() - 1);
+      end
+      for (int k = 0; k < 2; k++)
+        wait_accepted(feedback_packets[k], 200, "feedback behind a full buffer");
+      wait_quiet(100, 20000, "jumbo packets after feedback");
+      reg_expect(REG_FREE_CELLS, idle_free, 32'h1FF,
+                 "FREE_CELLS on the idle block after the pool ran out");
+      drops = 0;
+      for (int i = 0; i < 4; i++) if (!big[i].delivered) drops++;
+      if (drops == 0)
+        fail("four 9,000-byte packets were all delivered, but they need more cells than exist");
+
+      // traffic must flow again
+      default_outcome = OUTCOME_DELIVER;
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < 3; j++) send_data(from[i], 2, rid_of(to[i]), 1500);
+      wait_quiet(100, 20000, "traffic after the jumbo packets");
+      default_outcome = OUTCOME_MAY_DROP;
+      check_outcomes("jumbo packets without credit");
+      default_outcome = OUTCOME_DELIVER;
+      abort_possible = 1'b0;
+    endtask
+
+    // credit and descriptor exhaustion
+
+    int from_links [3] = '{0, 1, 5};
+
+    task test_credit();
+      bap_packet packet;
+      bap_packet feedback_packet;
+      int held;
+      int sent_before;
+      int link;
+      int channel;
+      logic [31:0] value;
+
+      // parent traffic towards a child with no credit
+      standard_routes();
+      set_queue(0, 2, 6, 7, 256);
+      connect(0, 3, rid_of(2), 0);
+      set_credit(2, 6, 0);
+      held = NUM_DESC - num_queues;
+      for (int i = 0; i < 150; i++) begin
+        packet = make_packet(0, 3, rid_of(2), 64);
+        packet.outcome_fixed = 1'b1;
+        packet.outcome = i < held ? OUTCOME_DELIVER : (i < 110 ? OUTCOME_DROP : OUTCOME_MAY_DROP);
+        send(packet);
+      end
+      while (rx_pending[0].size() > 40) @(posedge vif.core_clk);
+      if (tx_delivered[2] != 0) fail("packets left on tx2 without credit");
+      reg_expect(REG_FREE_DESC, 0, 32'hFF, "FREE_DESC with the queue full");
+      sent_before = tx_delivered[2];
+      send_credit(2, 6, 10);
+      feedback_packet = rx_pending[2].at(0);
+      wait_accepted(feedback_packet, 100, "feedback while descriptors are exhausted");
+      while (!sources_idle()) @(posedge vif.core_clk);
+      wait_cycles(400);
+      if (tx_delivered[2] - sent_before != 10)
+        fail($sformatf("credit of 10 cells let %0d single-cell packets leave tx2",
+                       tx_delivered[2] - sent_before));
+      expect_credit(2, 6, 0);
+      if (rx_stalls[0] != 0)
+        fail($sformatf("rx0 held tready low for %0d cycles (longest %0d) with no started packet",
+                       rx_stalls[0], rx_stall_max[0]));
+      send_credit(2, 6, 4095);
+      wait_quiet(100, 10000, "queue drain after feedback");
+      check_outcomes("zero credit under parent traffic");
+
+      // descriptors run out over many queues
+      for (int q = 0; q < 24; q++) begin
+        link = 2 + q / 8;
+        channel = q % 8;
+        set_queue(q, link, channel, channel, 256);
+        set_credit(link, channel, 0);
+      end
+      foreach (from_links[i])
+        for (int c = 0; c < 8; c++) begin
+          logic [63:0] entry;
+          entry = model.map[32 * from_links[i] + c];
+          for (int h = 2; h <= 4; h++) entry = model.map_with(entry, h, 1'b1, 8 * (h - 2) + c);
+          set_map_entry(from_links[i], c, entry);
+        end
+      for (int i = 0; i < held - 1; i++) begin
+        packet = make_packet(from_links[i % 3], i % 8, rid_of(2 + (i / 8) % 3), 64);
+        send(packet);
+      end
+      wait_sent(100);
+
+      reg_expect(REG_FREE_DESC, 1, 32'hFF, "FREE_DESC with one descriptor left");
+      for (int i = 0; i < 3; i++) begin
+        packet = make_packet(0, 5, rid_of(3), 64);
+        packet.outcome_fixed = 1'b1;
+        packet.outcome = i == 0 ? OUTCOME_DELIVER : OUTCOME_DROP;
+        send(packet);
+        wait_sent(30);
+      end
+      reg_expect(REG_FREE_DESC, 0, 32'hFF, "FREE_DESC with every descriptor held");
+      reg_expect(REG_DROP_ADMIT, 2, 32'hFFFF, "DROP_ADMIT[0] after the last descriptor");
+      for (int q = 0; q < 24; q++) set_credit(2 + q / 8, q % 8, 4095);
+      wait_quiet(100, 10000, "drain of many queues");
+      check_outcomes("descriptor exhaustion");
+    endtask
+
+    // local delivery and uplink with own feedback
+
+    task test_local();
+      longint start;
+      int expected;
+      bap_packet packet;
+      standard_routes();
+      standard_queue(5, 0);
+      standard_queue(0, 0);
+      standard_queue(1, 0);
+      reg_write(REG_OWN_ADDR, 32'(rid_of(4) >> 10));
+      connect(0, 1, rid_of(4), 20);
+      connect(1, 1, rid_of(5), 20);
+      connect(2, 1, rid_of(0), 0);
+      connect(5, 1, rid_of(1), 4);
+      reg_write(REG_FB_MASK0, 32'h0000_80F3);
+      reg_write(REG_FB_MASK1, 32'h8000_0001);
+      reg_write(REG_FB_CHANNEL, 7);
+      reg_write(REG_FB_PERIOD, 300);
+      fb_free_low = 0;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        rx_stalls[k] = 0;
+        rx_stall_max[k] = 0;
+      end
+
+      // rx0 by the own address and rx1 by route to link 5, rx2 and rx5 uplink
+      start = cycle + 10;
+      for (int i = 0; i < 70; i++) begin
+        packet = make_packet(0, 1, rid_of(4), rng.range(64, 200));
+        packet.send_at = start;
+        send(packet);
+        packet = make_packet(2, 1, rid_of(0), rng.range(64, 200));
+        packet.send_at = start;
+        send(packet);
+        packet = make_packet(5, 1, rid_of(1), rng.range(64, 200));
+        packet.send_at = start;
+        send(packet);
+      end
+      wait_quiet(50, 20000, "local and uplink traffic");
+      for (int i = 0; i < 20; i++) send_data(1, 1, rid_of(5), rng.range(64, 128));
+      wait_quiet(50, 20000, "local traffic by route");
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (rx_stalls[k] != 0)
+          fail($sformatf("rx%0d held tready low for %0d cycles (longest %0d) in local and uplink traffic",
+                         k, rx_stalls[k], rx_stall_max[k]));
+      if (feedback_count[0] == 0 || feedback_count[1] == 0)
+        fail($sformatf("own feedback PDUs under traffic: %0d on tx0, %0d on tx1", feedback_count[0],
+                       feedback_count[1]));
+      check_outcomes("local and uplink");
+
+      // idle: exact shares and the period
+      fb_free_low = idle_free;
+      wait_cycles(700);
+      feedback_count[0] = 0;
+      feedback_count[1] = 0;
+      wait_cycles(3000);
+      expected = 3000 / 300;
+      for (int k = 0; k < 2; k++)
+        if (feedback_count[k] < expected - 1 || feedback_count[k] > expected + 1)
+          fail($sformatf("%0d own feedback PDUs on tx%0d in 3000 idle cycles with FB_PERIOD 300",
+                         feedback_count[k], k));
+      reg_write(REG_FB_MASK1, 0);
+      reg_write(REG_RESERVE, 100);
+      wait_cycles(800);
+      feedback_count[0] = 0;
+      feedback_count[1] = 0;
+      wait_cycles(1500);
+      if (feedback_count[1] != 0) fail("own feedback on tx1 with FB_MASK1 at 0");
+      if (feedback_count[0] == 0) fail("no own feedback on tx0 after FB_MASK1 was cleared");
+      reg_write(REG_FB_PERIOD, 0);
+      wait_cycles(800);
+      feedback_count[0] = 0;
+      wait_cycles(1000);
+      if (feedback_count[0] != 0) fail("own feedback on tx0 with FB_PERIOD at 0");
+      reg_write(REG_RESERVE, 16);
+      fb_free_low = 0;
+      check_outcomes("own feedback");
+    endtask
+
+    // resets of one domain alone
+
+    task traffic_burst(int count, int pdu_bytes, int skip);
+      int egress;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        egress = (k + 1) % NUM_LINKS;
+        if (egress == skip) continue;
+        for (int i = 0; i < count; i++) send_data(k, egress, rid_of(egress), pdu_bytes);
+      end
+    endtask
+
+    task reset_topology();
+      int egress;
+      standard_routes();
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        egress = (k + 1) % NUM_LINKS;
+        standard_queue(egress, 0);
+        connect(k, egress, rid_of(egress), 4 * egress);
+      end
+      connect(2, 3, rid_of(3), 12);
+      child_credit_all(4095);
+    endtask
+
+    task test_resets();
+      bap_packet first_data;
+      bap_packet first_feedback;
+      bap_packet packet;
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      int waits;
+      int channels [$];
+      int unsigned amounts [$];
+
+      reset_topology();
+      reg_write(REG_OWN_ADDR, 10'h2A5);
+      reg_write(REG_FB_CHANNEL, 5'h0C);
+      for (int k = 0; k < NUM_LINKS; k++) rx_idle_max[k] = 8;
+
+      // core reset in the middle of traffic, with register reads going on
+      traffic_burst(40, 160, -1);
+      ahb_background = 1'b1;
+      fork
+        ahb_background_loop();
+      join_none
+      wait_cycles(500);
+      #0.21;
+      core_reset_begin();
+      note("core reset asserted");
+      repeat (6) @(posedge vif.hclk);
+      ahb_background_errors = 0;
+      ahb_background_okays = 0;
+      repeat (30) @(posedge vif.hclk);
+      ahb_background = 1'b0;
+      while (ahb_busy) @(posedge vif.hclk);
+      if (ahb_background_okays != 0 || ahb_background_errors == 0)
+        fail($sformatf("AHB reads during core reset: %0d OKAY, %0d ERROR; all must be ERROR",
+                       ahb_background_okays, ahb_background_errors));
+      ahb_access(1'b1, REG_RESERVE, 32'd77, 3'd2, value, error, aborted);
+      if (!error) fail("AHB write to RESERVE during core reset did not end with ERROR");
+      if (ft_beats == 0) fail("the feedthrough moved no beat");
+
+      // an AXI beat and an AHB access in the first cycle after release
+      first_data = make_packet(0, 1, rid_of(1), 64);
+      first_data.outcome_fixed = 1'b1;
+      first_data.outcome = OUTCOME_MISS;
+      send(first_data);
+      channels.push_back(9);
+      amounts.push_back(3 * 128 + 5);
+      send_feedback(2, channels, amounts);
+      first_feedback = rx_pending[2].at(0);
+      @(posedge vif.hclk);
+      #0.4;
+      core_reset_end();
+      note("core reset released");
+      ahb_access(1'b1, REG_RESERVE, 32'd20, 3'd2, value, error, aborted);
+      if (aborted || !error) fail("write in the first vif.hclk cycle after core reset was not refused with ERROR");
+      repeat (2) @(posedge vif.hclk);
+      ahb_access(1'b0, REG_ID, 0, 3'd2, value, error, aborted);
+      if (aborted || error || value != ID_VALUE)
+        fail($sformatf("read of ID 4 vif.hclk cycles after core reset ended with %s, %08h",
+                       error ? "ERROR" : "OKAY", value));
+      wait_accepted(first_data, 600, "first beat after core reset");
+      wait_accepted(first_feedback, 600, "feedback after core reset");
+      wait_table_clear();
+      reg_expect(REG_RESERVE, 16, 32'h1FF, "RESERVE after a refused write");
+      expect_credit(2, 9, 3);
+      reg_expect(REG_OWN_ADDR, 0, 32'h3FF, "OWN_ADDR after core reset");
+      reg_expect(REG_FB_CHANNEL, 0, 32'h1F, "FB_CHANNEL after core reset");
+      reg_expect(REG_LINK_UP, 32'h3F, 32'h3F, "LINK_UP after core reset");
+      reg_expect(REG_QUEUE_CFG + 16'(4 * 4 * 1), 32'h0100_0000, 32'h01FF_1FFF,
+                 "QUEUE_CFG after core reset");
+      reg_expect(REG_CREDIT + 16'(4 * (8 + 2)), 0, 32'hFFF, "CREDIT after core reset");
+      reg_expect(REG_ROUTE + 16'(8 * route_set(rid_of(1))), 0, 32'hFFFF_FFF0,
+                 "route entry after core reset");
+      reg_expect(REG_FREE_DESC, NUM_DESC - num_queues, 32'hFF, "FREE_DESC after core reset");
+      reg_expect(REG_FREE_CELLS, idle_free, 32'h1FF, "FREE_CELLS after core reset");
+      check_outcomes("core reset");
+
+      // traffic after the core reset
+      reset_topology();
+      traffic_burst(20, 128, -1);
+      wait_quiet(60, 8000, "traffic after core reset");
+      check_outcomes("traffic after core reset");
+
+      // fabric reset in the middle of traffic, with a read in flight
+      reg_write(REG_OWN_ADDR, 10'h155);
+      reg_write(REG_FB_CHANNEL, 5'h0C);
+      reg_write(REG_IRQ_ENABLE, 32'h0000_0010);
+      reg_write(REG_LINK_UP, 32'h2F);
+      repeat (8) @(posedge vif.hclk);
+      if (vif.ahb_irq !== 1'b1) fail("vif.ahb_irq did not rise when link 4 went down");
+      traffic_burst(40, 160, 4);
+      wait_cycles(400);
+      fork
+        begin
+          logic [31:0] unused;
+          bit unused_error;
+          bit unused_abort;
+          ahb_access(1'b0, REG_LINK_UP, '0, 3'd2, unused, unused_error, unused_abort);
+        end
+      join_none
+      repeat (2) @(posedge vif.hclk);
+      #0.13;
+      vif.hresetn = 1'b0;
+      note("fabric reset asserted");
+      while (ahb_busy) @(posedge vif.hclk);
+      vif.ahb_hsel <= 1'b0;
+      vif.ahb_htrans <= 2'b00;
+
+      // a transfer offered while vif.hresetn is low must be ignored
+      @(posedge vif.hclk);
+      vif.ahb_hsel <= 1'b1;
+      vif.ahb_haddr <= REG_FB_CHANNEL;
+      vif.ahb_htrans <= 2'b10;
+      vif.ahb_hwrite <= 1'b1;
+      vif.ahb_hsize <= 3'd2;
+      @(posedge vif.hclk);
+      vif.ahb_hsel <= 1'b0;
+      vif.ahb_htrans <= 2'b00;
+      vif.ahb_hwdata <= 32'h15;
+      repeat (8) begin
+        @(posedge vif.hclk);
+        if (vif.ahb_hreadyout !== 1'b1 || vif.ahb_hresp !== 1'b0)
+          fail($sformatf("during vif.hresetn hreadyout is %b and hresp %b", vif.ahb_hreadyout, vif.ahb_hresp));
+        if (vif.ahb_irq !== 1'b0) fail("vif.ahb_irq is high during vif.hresetn");
+      end
+
+      // release on an vif.hclk edge with an access in the first cycle, and an AXI
+      // beat offered in the first core cycle
+      @(posedge vif.hclk);
+      vif.hresetn <= 1'b1;
+      ahb_busy = 1'b1;
+      vif.ahb_hsel <= 1'b1;
+      vif.ahb_haddr <= REG_OWN_ADDR;
+      vif.ahb_htrans <= 2'b10;
+      vif.ahb_hwrite <= 1'b1;
+      vif.ahb_hsize <= 3'd2;
+      packet = make_packet(2, 3, rid_of(3), 200);
+      rx_pending[2].push_first(packet);
+      note("fabric reset released");
+      @(posedge vif.hclk);
+      vif.ahb_hsel <= 1'b0;
+      vif.ahb_htrans <= 2'b00;
+      vif.ahb_hwdata <= 32'h0AA;
+      waits = 0;
+      forever begin
+        @(posedge vif.hclk);
+        if (vif.ahb_hreadyout === 1'b1) begin
+          if (vif.ahb_hresp) fail("write in the first cycle after vif.hresetn ended with ERROR");
+          break;
+        end
+        waits++;
+        if (waits > AHB_TIMEOUT) begin
+          fail("write in the first cycle after vif.hresetn never completed");
+          break;
+        end
+      end
+      ahb_busy = 1'b0;
+      model.own_addr = 10'h0AA;
+      reg_expect(REG_OWN_ADDR, 10'h0AA, 32'h3FF, "OWN_ADDR written in the first cycle after vif.hresetn");
+      reg_expect(REG_FB_CHANNEL, 5'h0C, 32'h1F, "FB_CHANNEL after a write offered during vif.hresetn");
+      reg_expect(REG_IRQ_STATUS, 32'h10, 32'h3F, "IRQ_STATUS kept through vif.hresetn");
+      reg_expect(REG_LINK_UP, 32'h2F, 32'h3F, "LINK_UP kept through vif.hresetn");
+      repeat (10) @(posedge vif.hclk);
+      if (vif.ahb_irq !== 1'b1) fail("vif.ahb_irq did not return after vif.hresetn");
+      wait_quiet(60, 8000, "traffic across vif.hresetn");
+      if (!packet.delivered) fail("the packet offered in the first cycle after vif.hresetn was lost");
+      reg_write(REG_LINK_UP, 32'h3F);
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      reg_write(REG_IRQ_ENABLE, 0);
+      repeat (10) @(posedge vif.hclk);
+      if (vif.ahb_irq !== 1'b0) fail("vif.ahb_irq stayed high after IRQ_STATUS was cleared");
+      for (int k = 0; k < NUM_LINKS; k++) rx_idle_max[k] = 0;
+      check_outcomes("fabric reset");
+    endtask
+
+    // link failure, remap and return
+
+    task test_failover();
+      bap_packet flow [$];
+      bap_packet packet;
+      logic [31:0] value;
+      logic [31:0] again;
+      longint fail_cycle;
+      int on_tx1;
+
+      // q0 to link 0 with link 1 as alternate, q4 the other way
+      standard_routes();
+      set_queue(0, 0, 3, 4, 256);
+      set_queue(4, 1, 5, 6, 256);
+      connect(2, 1, rid_of(0), 0);
+      connect(3, 1, rid_of(1), 4);
+      connect(4, 1, rid_of(0), 0);
+      connect(5, 1, rid_of(1), 4);
+      reg_write(REG_IRQ_ENABLE, 32'h0000_0101);
+
+      // failure during a long packet with the flow queued behind it
+      tx_ready_percent[0] = 45;
+      flow.push_back(make_packet(2, 1, rid_of(0), 9000));
+      for (int i = 0; i < 4; i++) flow.push_back(make_packet(2, 1, rid_of(0), rng.range(64, 200)));
+      foreach (flow[i]) send(flow[i]);
+      wait_accepted(flow[4], 4000, "flow behind the long packet");
+      wait_cycles(40);
+      if (!flow[0].presented || flow[0].delivered)
+        fail("bench setup: the long packet is not in progress on tx0");
+      reg_write(REG_LINK_UP, 32'h3E);
+      fail_cycle = ahb_address_cycle;
+      if (flow[0].delivered) fail("bench setup: the long packet ended before the failure");
+      for (int i = 0; i < 5; i++) begin
+        packet = make_packet(2, 1, rid_of(0), rng.range(64, 200));
+        flow.push_back(packet);
+        send(packet);
+      end
+      wait_quiet(60, 8000, "remap during a long packet");
+      tx_ready_percent[0] = 100;
+      if (flow[0].out_link != 0) fail("the long packet did not finish on tx0");
+      for (int i = 5; i < 10; i++)
+        if (flow[i].out_link != 1)
+          fail($sformatf("%s arrived after link 0 failed but left on tx%0d", flow[i].describe(),
+                         flow[i].out_link));
+      on_tx1 = 0;
+      for (int i = 1; i < 10; i++) on_tx1 += flow[i].out_link == 1;
+      note($sformatf("%0d of 9 packets behind the long packet left on tx1", on_tx1));
+      reg_read(REG_DRAIN_TIME, value);
+      wait_cycles(200);
+      reg_read(REG_DRAIN_TIME, again);
+      if (value == 0 || value != again)
+        fail($sformatf("DRAIN_TIME[0] reads %0d then %0d after the drain", value, again));
+      if (value > flow[4].out_last_cycle - fail_cycle + 40)
+        fail($sformatf("DRAIN_TIME[0] is %0d cycles, the old packets had left %0d cycles after the failure",
+                       value, flow[4].out_last_cycle - fail_cycle));
+      reg_expect(REG_IRQ_STATUS, 32'h0101, 32'h3F3F, "IRQ_STATUS after the failure and drain of link 0");
+      if (vif.ahb_irq !== 1'b1) fail("vif.ahb_irq low with link 0 down and its drain done");
+      reg_write(REG_IRQ_STATUS, 32'h0101);
+      reg_expect(REG_QUEUE_STAT, 32'h0100_0000, 32'h0300_0000, "QUEUE_STAT[0] remapped");
+      reg_write(REG_LINK_UP, 32'h3F);
+      wait_cycles(20);
+      reg_expect(REG_QUEUE_STAT, 32'h0000_0000, 32'h0300_0000, "QUEUE_STAT[0] after recovery");
+      flow.delete();
+      for (int i = 0; i < 4; i++) begin
+        packet = make_packet(2, 1, rid_of(0), 100);
+        flow.push_back(packet);
+        send(packet);
+      end
+      wait_quiet(60, 4000, "return after recovery");
+      foreach (flow[i])
+        if (flow[i].out_link != 0)
+          fail($sformatf("%s left on tx%0d after link 0 recovered", flow[i].describe(),
+                         flow[i].out_link));
+      check_outcomes("failure during a long packet");
+
+      // both parents fail and recover under traffic
+      discard_possible = 1'b1;
+      default_outcome = OUTCOME_DISCARD;
+      for (int k = 2; k <= 5; k++) begin
+        rx_idle_max[k] = 40;
+        for (int i = 0; i < 50; i++) send_data(k, 1, rid_of(k % 2), rng.range(64, 400));
+      end
+      wait_cycles(400);
+      send_link_event(0, TYPE_RLF);
+      wait_cycles(300);
+      reg_write(REG_LINK_UP, 32'h3C);
+      wait_cycles(400);
+      reg_expect(REG_LINK_UP, 32'h3C, 32'h3F, "LINK_UP with both parents down");
+      send_link_event(0, TYPE_RECOVERY);
+      wait_cycles(300);
+      reg_write(REG_LINK_UP, 32'h3F);
+      wait_cycles(250);
+      default_outcome = OUTCOME_DELIVER;
+      for (int k = 2; k <= 5; k++)
+        for (int i = 0; i < 10; i++) send_data(k, 1, rid_of(k % 2), rng.range(64, 400));
+      wait_quiet(60, 20000, "double failure");
+      for (int k = 2; k <= 5; k++) rx_idle_max[k] = 0;
+      reg_read(REG_DISCARD, value);
+      if (value[15:0] == 0) fail("no packet was discarded while both parents were down");
+      note($sformatf("DISCARD %0d after the double failure", value[15:0]));
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("double failure");
+      discard_possible = 1'b0;
+
+      // link 0 recovers while its queue is remapped and full, then link 1 fails
+      reg_write(REG_LINK_UP, 32'h3E);
+      tx_ready_percent[1] = 0;
+      flow.delete();
+      for (int i = 0; i < 8; i++) begin
+        packet = make_packet(2, 1, rid_of(0), 128);
+        flow.push_back(packet);
+        send(packet);
+      end
+      wait_accepted(flow[7], 2000, "queue behind a stalled alternate");
+      wait_cycles(100);
+      if (!flow[0].presented || flow[0].out_link != 1)
+        fail("bench setup: the head packet was not waiting on tx1");
+      reg_write(REG_LINK_UP, 32'h3F);
+      wait_cycles(30);
+      reg_write(REG_LINK_UP, 32'h3D);
+      tx_ready_percent[1] = 100;
+      wait_quiet(60, 4000, "return when the alternate fails");
+      for (int i = 4; i < 8; i++)
+        if (flow[i].out_link != 0)
+          fail($sformatf("%s left on tx%0d; with link 1 down the queue must return to tx0",
+                         flow[i].describe(), flow[i].out_link));
+      reg_write(REG_LINK_UP, 32'h3F);
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      reg_write(REG_IRQ_ENABLE, 0);
+      check_outcomes("return with the alternate down");
+    endtask
+
+    // control PDUs
+
+    task test_control();
+      int channels [$];
+      int unsigned amounts [$];
+      byte unsigned body [$];
+      int expected [NUM_CHANNELS];
+      bap_packet packet;
+      bap_packet list [$];
+      int previous;
+      logic [31:0] value;
+
+      standard_routes();
+      set_queue(0, 2, 3, 3, 256);
+      set_queue(1, 0, 1, 2, 256);
+      set_queue(2, 3, 4, 5, 256);
+      connect(0, 0, rid_of(2), 0);
+      connect(2, 0, rid_of(0), 1);
+      set_route(rid_of(2), 0, 2, 3, 1'b1);
+
+      // feedback on a child link, first entry read after the 1-byte header
+      set_credit(2, 0, 9);
+      for (int c = 0; c < NUM_CHANNELS; c++) expected[c] = 0;
+      body.delete();
+      feedback_entry(body, 3, 640);
+      feedback_entry(body, 16'h0103, 2048);
+      feedback_entry(body, 7, 1000);
+      feedback_entry(body, 40, 5000);
+      feedback_entry(body, 31, 32'h00FF_FFFF);
+      feedback_entry(body, 0, 127);
+      body.push_back(8'h00);
+      body.push_back(8'h05);
+      body.push_back(8'h77);
+      packet = control_pdu(2, TYPE_FEEDBACK, body, 3'b101, 17);
+      send(packet);
+      expected[3] = 5;
+      expected[7] = 7;
+      expected[31] = 4095;
+      expected[0] = 0;
+      wait_accepted(packet, 200, "feedback PDU");
+      wait_cycles(30);
+      for (int c = 0; c < NUM_CHANNELS; c++) expect_credit(2, c, expected[c]);
+      expect_credit(3, 3, 0);
+
+      // a feedback PDU with an entry for every channel
+      channels.delete();
+      amounts.delete();
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        channels.push_back(c);
+        amounts.push_back(c * 128 + 5);
+      end
+      send_feedback(4, channels, amounts);
+      wait_accepted(rx_pending[4].at(0), 300, "long feedback PDU");
+      wait_cycles(30);
+      for (int c = 0; c < NUM_CHANNELS; c++) expect_credit(4, c, c);
+
+      // credit paces single-cell packets
+      previous = tx_delivered[2];
+      for (int i = 0; i < 8; i++) begin
+        packet = make_packet(0, 0, rid_of(2), 64);
+        packet.outcome_fixed = 1'b1;
+        packet.outcome = OUTCOME_DELIVER;
+        send(packet);
+      end
+      wait_cycles(300);
+      if (tx_delivered[2] - previous != 5)
+        fail($sformatf("credit of 5 cells let %0d packets leave tx2", tx_delivered[2] - previous));
+      expect_credit(2, 3, 0);
+      send_credit(2, 3, 2);
+      wait_cycles(300);
+      if (tx_delivered[2] - previous != 7)
+        fail($sformatf("credit of 5 + 2 cells let %0d packets leave tx2", tx_delivered[2] - previous));
+      send_credit(2, 3, 4095);
+      wait_quiet(40, 3000, "credit by feedback");
+      expect_credit(2, 3, 4094);
+
+      // the same on the other child links, credit by register
+      set_queue(3, 4, 6, 6, 256);
+      set_queue(4, 3, 7, 7, 256);
+      connect(0, 1, rid_of(4), 3);
+      connect(0, 1, rid_of(3), 4);
+      set_credit(4, 6, 2);
+      set_credit(3, 7, 3);
+      expect_credit(4, 6, 2);
+      expect_credit(3, 7, 3);
+      previous = tx_delivered[4] + tx_delivered[3];
+      for (int i = 0; i < 5; i++) begin
+        send_data(0, 1, rid_of(4), 64);
+        send_data(0, 1, rid_of(3), 64);
+      end
+      wait_cycles(300);
+      if (tx_delivered[4] + tx_delivered[3] - previous != 5)
+        fail($sformatf("credits of 2 cells on tx4 and 3 on tx3 let %0d and %0d packets leave",
+                       tx_delivered[4] - previous + tx_delivered[3], tx_delivered[3]));
+      expect_credit(4, 6, 0);
+      expect_credit(3, 7, 0);
+      set_credit(4, 6, 100);
+      set_credit(3, 7, 100);
+      wait_quiet(40, 3000, "credit on tx3 and tx4");
+      expect_credit(4, 6, 97);
+      expect_credit(3, 7, 98);
+
+      // a started packet finishes whatever its credit becomes
+      set_credit(2, 3, 2);
+      previous = tx_delivered[2];
+      send_data(0, 0, rid_of(2), 403);
+      send_data(0, 0, rid_of(2), 64);
+      wait_cycles(300);
+      if (tx_delivered[2] - previous != 1)
+        fail($sformatf("credit of 2 cells let %0d packets leave tx2 (a 4-cell one first)",
+                       tx_delivered[2] - previous));
+      expect_credit(2, 3, 0);
+      set_credit(2, 3, 10);
+      wait_quiet(40, 3000, "credit by register");
+      expect_credit(2, 3, 9);
+
+      // feedback on links without credits changes nothing
+      channels.delete();
+      amounts.delete();
+      channels.push_back(3);
+      amounts.push_back(50 * 128);
+      send_feedback(0, channels, amounts);
+      send_feedback(5, channels, amounts);
+      send_feedback(1, channels, amounts);
+      wait_cycles(100);
+      expect_credit(2, 3, 9);
+
+      // BH RLF indication and recovery on the parents
+      reg_write(REG_IRQ_ENABLE, 32'h0000_0001);
+      send_link_event(0, TYPE_RLF);
+      wait_cycles(40);
+      reg_expect(REG_LINK_UP, 32'h3E, 32'h3F, "LINK_UP after BH RLF indication on rx0");
+      reg_expect(REG_IRQ_STATUS, 32'h0001, 32'h003F, "IRQ_STATUS after BH RLF indication on rx0");
+      repeat (6) @(posedge vif.hclk);
+      if (vif.ahb_irq !== 1'b1) fail("vif.ahb_irq low after link 0 went down with IRQ_ENABLE[0] set");
+      list.delete();
+      for (int i = 0; i < 4; i++) begin
+        packet = make_packet(2, 0, rid_of(0), 100);
+        list.push_back(packet);
+        send(packet);
+      end
+      wait_quiet(40, 2000, "traffic after BH RLF indication");
+      foreach (list[i])
+        if (list[i].out_link != 1)
+          fail($sformatf("%s left on tx%0d with link 0 down", list[i].describe(), list[i].out_link));
+      reg_write(REG_IRQ_STATUS, 32'h0001);
+      reg_expect(REG_IRQ_STATUS, 32'h0000, 32'h003F, "IRQ_STATUS after the write of 1");
+      repeat (6) @(posedge vif.hclk);
+      if (vif.ahb_irq !== 1'b0) fail("vif.ahb_irq high after IRQ_STATUS was cleared");
+      body.delete();
+      body.push_back(8'h5A);
+      send(control_pdu(0, TYPE_RECOVERY, body, 3'b011, 0));
+      wait_cycles(40);
+      reg_expect(REG_LINK_UP, 32'h3F, 32'h3F, "LINK_UP after recovery indication on rx0");
+      list.delete();
+      for (int i = 0; i < 4; i++) begin
+        packet = make_packet(2, 0, rid_of(0), 100);
+        list.push_back(packet);
+        send(packet);
+      end
+      wait_quiet(40, 2000, "traffic after recovery");
+      foreach (list[i])
+        if (list[i].out_link != 0)
+          fail($sformatf("%s left on tx%0d with link 0 up again", list[i].describe(),
+                         list[i].out_link));
+      send_link_event(1, TYPE_RLF);
+      wait_cycles(40);
+      reg_expect(REG_LINK_UP, 32'h3D, 32'h3F, "LINK_UP after BH RLF indication on rx1");
+      send_link_event(1, TYPE_RECOVERY);
+      wait_cycles(40);
+      reg_expect(REG_LINK_UP, 32'h3F, 32'h3F, "LINK_UP after recovery indication on rx1");
+
+      // link events on other links and other types are counted and ignored
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      send_link_event(3, TYPE_RLF);
+      send_link_event(4, TYPE_RLF);
+      send_link_event(5, TYPE_RLF);
+      send_link_event(2, TYPE_RECOVERY);
+      send_link_event(0, 4'b0111);
+      send_link_event(1, 4'b0001);
+      send_link_event(2, 4'b1111);
+      wait_cycles(60);
+      reg_expect(REG_LINK_UP, 32'h3F, 32'h3F, "LINK_UP after link events on other links");
+      reg_expect(REG_IRQ_STATUS, 32'h0000, 32'h003F, "IRQ_STATUS after ignored link events");
+
+      // a child link taken down by register goes to its alternate
+      set_credit(3, 3, 100);
+      reg_write(REG_LINK_UP, 32'h3B);
+      list.delete();
+      for (int i = 0; i < 4; i++) begin
+        packet = make_packet(0, 0, rid_of(2), 100);
+        list.push_back(packet);
+        send(packet);
+      end
+      wait_quiet(40, 2000, "traffic with link 2 down");
+      foreach (list[i])
+        if (list[i].out_link != 3)
+          fail($sformatf("%s left on tx%0d with link 2 down", list[i].describe(), list[i].out_link));
+      reg_expect(REG_IRQ_STATUS, 32'h0004, 32'h003F, "IRQ_STATUS after link 2 went down");
+      reg_write(REG_LINK_UP, 32'h3F);
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      reg_write(REG_IRQ_ENABLE, 0);
+      check_outcomes("control PDUs");
+    endtask
+
+    // tables, admission limits and the register map
+
+    task register_map();
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      logic [15:0] unmapped [$];
+
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      reg_expect(REG_OWN_ADDR, 0, 32'hFFFF_FFFF, "OWN_ADDR reset value");
+      reg_expect(REG_LINK_UP, 32'h3F, 32'hFFFF_FFFF, "LINK_UP reset value");
+      reg_expect(REG_RESERVE, 16, 32'hFFFF_FFFF, "RESERVE reset value");
+      reg_expect(REG_FB_PERIOD, 0, 32'hFFFF_FFFF, "FB_PERIOD reset value");
+      reg_expect(REG_FB_CHANNEL, 0, 32'hFFFF_FFFF, "FB_CHANNEL reset value");
+      reg_expect(REG_FB_MASK0, 0, 32'hFFFF_FFFF, "FB_MASK0 reset value");
+      reg_expect(REG_FB_MASK1, 0, 32'hFFFF_FFFF, "FB_MASK1 reset value");
+      reg_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
+      reg_expect(REG_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
+      reg_expect(REG_FREE_CELLS, NUM_CELLS - NUM_LINKS, 32'hFFFF_FFFF,
+                 "FREE_CELLS with one first cell held by each ingress");
+      reg_expect(REG_STATUS, 1, 32'hFFFF_FFFF, "STATUS after the table clear");
+      reg_expect(REG_DISCARD, 0, 32'hFFFF_FFFF, "DISCARD reset value");
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        reg_expect(REG_DRAIN_TIME + 16'(4 * k), 0, 32'hFFFF_FFFF, "DRAIN_TIME reset value");
+        reg_expect(REG_DROP_ADMIT + 16'(4 * k), 0, 32'hFFFF_FFFF, "DROP_ADMIT reset value");
+        reg_expect(REG_DROP_MISS + 16'(4 * k), 0, 32'hFFFF_FFFF, "DROP_MISS reset value");
+        reg_expect(REG_DROP_ABORT + 16'(4 * k), 0, 32'hFFFF_FFFF, "DROP_ABORT reset value");
+        reg_expect(REG_CTRL_RX + 16'(4 * k), 0, 32'hFFFF_FFFF, "CTRL_RX reset value");
+        reg_expect(REG_MALFORMED + 16'(4 * k), 0, 32'hFFFF_FFFF, "MALFORMED reset value");
+      end
+      for (int q = 0; q < num_queues; q++) begin
+        reg_expect(REG_QUEUE_CFG + 16'(4 * q), 32'h0100_0000, 32'hFFFF_FFFF,
+                   $sformatf("QUEUE_CFG[%0d] reset value", q));
+        reg_expect(REG_QUEUE_STAT + 16'(4 * q), 0, 32'hFFFF_FFFF,
+                   $sformatf("QUEUE_STAT[%0d] reset value", q));
+      end
+      for (int i = 0; i < 96; i += 13)
+        reg_expect(REG_CREDIT + 16'(4 * i), 0, 32'hFFFF_FFFF, "CREDIT reset value");
+      for (int s = 0; s < 256; s += 51) begin
+        reg_expect(REG_ROUTE + 16'(8 * s), 0, 32'hFFFF_FFFF, "ROUTE after the table clear");
+        reg_expect(REG_MAP + 16'(8 * s + 4), 0, 32'hFFFF_FFFF, "MAP after the table clear");
+      end
+
+      // read and write, unused bits read 0
+      reg_write(REG_OWN_ADDR, 32'hFFFF_FFFF);
+      reg_expect(REG_OWN_ADDR, 32'h3FF, 32'hFFFF_FFFF, "OWN_ADDR after writing ones");
+      reg_write(REG_OWN_ADDR, 32'h155);
+      reg_expect(REG_OWN_ADDR, 32'h155, 32'hFFFF_FFFF, "OWN_ADDR");
+      reg_write(REG_RESERVE, 32'hFFFF_FFFF);
+      reg_expect(REG_RESERVE, 32'h1FF, 32'hFFFF_FFFF, "RESERVE after writing ones");
+      reg_write(REG_RESERVE, 16);
+      reg_write(REG_FB_CHANNEL, 32'hFFFF_FFEA);
+      reg_expect(REG_FB_CHANNEL, 32'h0A, 32'hFFFF_FFFF, "FB_CHANNEL");
+      reg_write(REG_FB_MASK0, 32'hA5A5_5A5A);
+      reg_expect(REG_FB_MASK0, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "FB_MASK0");
+      reg_write(REG_FB_MASK1, 32'h0F0F_1234);
+      reg_expect(REG_FB_MASK1, 32'h0F0F_1234, 32'hFFFF_FFFF, "FB_MASK1");
+      reg_write(REG_FB_MASK0, 0);
+      reg_write(REG_FB_MASK1, 0);
+      reg_write(REG_FB_PERIOD, 32'hFFFF_ABCD);
+      reg_expect(REG_FB_PERIOD, 32'hABCD, 32'hFFFF_FFFF, "FB_PERIOD");
+      reg_write(REG_FB_PERIOD, 0);
+      reg_write(REG_FB_CHANNEL, 0);
+      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+      reg_expect(REG_IRQ_ENABLE, 32'h3F3F, 32'hFFFF_FFFF, "IRQ_ENABLE after writing ones");
+      reg_write(REG_IRQ_ENABLE, 0);
+      reg_write(REG_QUEUE_CFG + 16'(4 * (num_queues - 1)), 32'hFFFF_FFFF);
+      reg_expect(REG_QUEUE_CFG + 16'(4 * (num_queues - 1)), 32'h01FF_1FFF, 32'hFFFF_FFFF,
+                 "last QUEUE_CFG after writing ones");
+      reg_write(REG_QUEUE_CFG + 16'(4 * (num_queues - 1)), 32'h0100_0000);
+      reg_write(REG_CREDIT + 16'(4 * 95), 32'hFFFF_FFFF);
+      reg_expect(REG_CREDIT + 16'(4 * 95), 32'hFFF, 32'hFFFF_FFFF, "CREDIT[4][31] after writing ones");
+      reg_write(REG_CREDIT + 16'(4 * 95), 0);
+      reg_write(REG_ROUTE + 16'h0404, 32'hDEAD_BEE0);
+      reg_expect(REG_ROUTE + 16'h0404, 32'hDEAD_BEE0, 32'hFFFF_FFF0, "ROUTE way 1 of set 128");
+      reg_expect(REG_ROUTE + 16'h0400, 0, 32'hFFFF_FFFF, "ROUTE way 0 beside a written way 1");
+      reg_write(REG_ROUTE + 16'h0404, 0);
+      reg_write(REG_MAP + 16'h0108, 32'h9ABC_DEF0);
+      reg_write(REG_MAP + 16'h010C, 32'h0000_0155);
+      reg_expect(REG_MAP + 16'h0108, 32'h9ABC_DEF0, 32'hFFFF_FFFF, "MAP word 0 of entry 33");
+      reg_expect(REG_MAP + 16'h010C, 32'h0000_0155, 32'h0000_03FF, "MAP word 1 of entry 33");
+      reg_write(REG_MAP + 16'h0108, 0);
+      reg_write(REG_MAP + 16'h010C, 0);
+      model.own_addr = 10'h155;
+
+      // read only and read to clear
+      reg_write(REG_ID, 0);
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+      reg_write(REG_FREE_CELLS, 0);
+      reg_expect(REG_FREE_CELLS, idle_free, 32'h1FF, "FREE_CELLS after a write");
+      reg_write(REG_FREE_DESC, 0);
+      reg_expect(REG_FREE_DESC, NUM_DESC - num_queues, 32'hFF, "FREE_DESC after a write");
+      reg_write(REG_STATUS, 0);
+      reg_expect(REG_STATUS, 1, 32'h1, "STATUS after a write");
+      reg_write(REG_QUEUE_STAT, 32'hFFFF_FFFF);
+      reg_expect(REG_QUEUE_STAT, 0, 32'hFFFF_FFFF, "QUEUE_STAT after a write");
+
+      // unmapped addresses read 0 and take writes
+      unmapped = '{16'h0038, 16'h003C, 16'h0058, 16'h0100, 16'h03FC, 16'h0A80, 16'h0BFC,
+                   16'h0C00, 16'h0FFC, 16'h2800, 16'h3000, 16'h8000, 16'hFFFC};
+      unmapped.push_back(REG_QUEUE_CFG + 16'(4 * num_queues));
+      unmapped.push_back(REG_QUEUE_STAT + 16'(4 * num_queues));
+      foreach (unmapped[i]) begin
+        reg_write(unmapped[i], 32'hFFFF_FFFF);
+        reg_expect(unmapped[i], 0, 32'hFFFF_FFFF, "unmapped address");
+      end
+
+      // byte and halfword accesses end with ERROR
+      for (int size = 0; size < 2; size++) begin
+        ahb_access(1'b1, REG_OWN_ADDR, 32'h0000_0033, 3'(size), value, error, aborted);
+        if (!error) fail($sformatf("write with hsize %0d did not end with ERROR", size));
+        ahb_access(1'b0, REG_ID, 0, 3'(size), value, error, aborted);
+        if (!error) fail($sformatf("read with hsize %0d did not end with ERROR", size));
+      end
+      reg_expect(REG_OWN_ADDR, 32'h155, 32'h3FF, "OWN_ADDR after a refused halfword write");
+    endtask
+
+    // reads the admission state, offers one packet and checks the decision
+    task admission_probe(int ingress, int channel, logic [19:0] rid, int pdu_bytes, int queue);
+      logic [31:0] stat;
+      logic [31:0] free_cells;
+      logic [31:0] free_desc;
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      bap_packet packet;
+      bit admit;
+      int limit;
+      limit = model.queue_limit[queue];
+      reg_read(REG_QUEUE_STAT + 16'(4 * queue), stat);
+      reg_read(REG_FREE_CELLS, free_cells);
+      reg_read(REG_FREE_DESC, free_desc);
+      reg_read(REG_DROP_ADMIT + 16'(4 * ingress), drops_before);
+      admit = int'(stat[16:8]) < limit && int'(free_cells[8:0]) > model.reserve && free_desc[7:0] != 0;
+      packet = make_packet(ingress, channel, rid, pdu_bytes);
+      packet.outcome_fixed = 1'b1;
+      packet.outcome = admit ? OUTCOME_DELIVER : OUTCOME_DROP;
+      send(packet);
+      wait_accepted(packet, 500, "admission probe");
+      wait_cycles(40);
+      reg_read(REG_DROP_ADMIT + 16'(4 * ingress), drops_after);
+      if ((drops_after[15:0] != drops_before[15:0]) == admit)
+        fail($sformatf("%s %s with queue cells %0d (limit %0d), FREE_CELLS %0d (RESERVE %0d), FREE_DESC %0d",
+                       packet.describe(), admit ? "was dropped" : "was admitted", stat[16:8], limit,
+                       free_cells[8:0], model.reserve, free_desc[7:0]));
+    endtask
+
+    task test_tables();
+      logic [19:0] rid_a;
+      logic [19:0] rid_b;
+      logic [19:0] rid_c;
+      logic [19:0] rid_d;
+      bap_packet packet;
+      bap_packet list [$];
+      logic [31:0] value;
+      int stream;
+      int limit_queue;
+
+      register_map();
+
+      // ways of one set
+      standard_routes();
+      rid_a = 20'h12345;
+      rid_b = rid_a ^ 20'h00101;
+      rid_c = rid_a ^ 20'h00202;
+      rid_d = rid_a ^ 20'h10001;
+      if (route_set(rid_b) != route_set(rid_a) || route_set(rid_c) != route_set(rid_a) ||
+          route_set(rid_d) != route_set(rid_a))
+        fail("bench setup: routing IDs do not share a set");
+      for (int e = 0; e < NUM_LINKS; e++) standard_queue(e, 0);
+      set_route(rid_a, 0, 2, 0, 1'b0);
+      set_route(rid_b, 1, 3, 0, 1'b0);
+      connect(1, 4, rid_a, 8);
+      connect(1, 4, rid_b, 12);
+      set_map(1, 4, 4, 16, 1'b1);
+      child_credit_all(4095);
+      send_one(1, 4, rid_a, 80);
+      send_one(1, 4, rid_b, 80);
+      send_one(1, 4, rid_c, 80);
+      send_one(1, 4, rid_d, 80);
+      reg_write(REG_ROUTE + 16'(8 * route_set(rid_a) + 4),
+                route_entry(1'b1, rid_a, 4, 0, 1'b0));
+      send_one(1, 4, rid_a, 80);
+      reg_write(REG_ROUTE + 16'(8 * route_set(rid_a)), route_entry(1'b0, rid_a, 2, 0, 1'b0));
+      send_one(1, 4, rid_a, 80);
+      reg_write(REG_ROUTE + 16'(8 * route_set(rid_a) + 4), route_entry(1'b0, rid_a, 4, 0, 1'b0));
+      send_one(1, 4, rid_a, 80);
+      wait_quiet(30, 2000, "way priority and valid bits");
+
+      // own address wins over the route table, map validity and queue range
+      reg_write(REG_OWN_ADDR, 32'(rid_b >> 10));
+      send_one(1, 4, rid_b, 90);
+      set_map(1, 4, 5, 20, 1'b1);
+      send_one(1, 4, rid_b, 90);
+      set_map(1, 4, 5, num_queues, 1'b1);
+      send_one(1, 4, rid_b, 90);
+      set_map(1, 4, 5, 63, 1'b1);
+      send_one(1, 4, rid_b, 90);
+      set_map(1, 4, 5, 20, 1'b0);
+      send_one(1, 4, rid_b, 90);
+      set_map(1, 4, 5, 20, 1'b1);
+      send_one(1, 9, rid_b, 90);
+      reg_write(REG_OWN_ADDR, 32'h3FF);
+      send_one(1, 4, rid_b, 90);
+      wait_quiet(30, 2000, "own address and map");
+      check_outcomes("lookup");
+
+      // table writes under traffic
+      set_route(rid_of(2), 0, 2, 0, 1'b0);
+      set_route(rid_of(3), 0, 3, 0, 1'b0);
+      connect(5, 6, rid_of(2), 8);
+      set_map(5, 6, 3, 12, 1'b1);
+      set_map(5, 6, 4, 16, 1'b1);
+      rx_idle_max[5] = 4;
+      for (int i = 0; i < 120; i++) send_data(5, 6, rid_of(2), rng.range(64, 140));
+      wait_cycles(300);
+      model_before = new model;
+      model_after = new model;
+      model_after.write_route(route_set(rid_of(2)), 0, route_entry(1'b1, rid_of(2), 3, 0, 1'b0));
+      table_window = 1'b1;
+      reg_write(REG_ROUTE + 16'(8 * route_set(rid_of(2))), route_entry(1'b1, rid_of(2), 3, 0, 1'b0));
+      wait_cycles(LATENCY_LIMIT + 5);
+      table_window = 1'b0;
+      wait_cycles(300);
+      model_before = new model;
+      model_after = new model;
+      model_after.map[32 * 5 + 6] = model.map_with(model.map[32 * 5 + 6], 3, 1'b1, 16);
+      table_window = 1'b1;
+      set_map(5, 6, 3, 16, 1'b1);
+      wait_cycles(LATENCY_LIMIT + 5);
+      table_window = 1'b0;
+      wait_quiet(40, 8000, "table writes under traffic");
+      rx_idle_max[5] = 0;
+      stream = 0;
+      foreach (test_packets[i]) if (test_packets[i].out_link == 4) stream++;
+      if (stream == 0) fail("no packet followed the rewritten map entry to tx4");
+      check_outcomes("table writes under traffic");
+
+      // queue cell limit and free-cell reserve, one packet at a time
+      limit_queue = 9;
+      set_queue(limit_queue, 4, 9, 9, 3);
+      set_credit(4, 9, 0);
+      connect(0, 11, rid_of(4), limit_queue);
+      for (int i = 0; i < 5; i++) admission_probe(0, 11, rid_of(4), 64, limit_queue);
+      reg_expect(REG_QUEUE_STAT + 16'(4 * limit_queue), {7'b0, 9'd3, 8'd3}, 32'h0001_FFFF,
+                 "QUEUE_STAT at the cell limit");
+      set_credit(4, 9, 4095);
+      wait_quiet(30, 2000, "cell limit drain");
+      set_queue(limit_queue, 4, 9, 9, 5);
+      set_credit(4, 9, 0);
+      for (int i = 0; i < 5; i++) admission_probe(0, 11, rid_of(4), 203, limit_queue);
+      reg_expect(REG_QUEUE_STAT + 16'(4 * limit_queue), {7'b0, 9'd6, 8'd3}, 32'h0001_FFFF,
+                 "QUEUE_STAT over the cell limit");
+      reg_expect(REG_FREE_CELLS, idle_free - 6, 32'h1FF, "FREE_CELLS with six cells held");
+      set_credit(4, 9, 4095);
+      wait_quiet(30, 2000, "two-cell limit drain");
+      check_outcomes("queue cell limit");
+
+      set_queue(limit_queue, 4, 9, 9, 256);
+      set_credit(4, 9, 0);
+      reg_write(REG_RESERVE, idle_free - 3);
+      for (int i = 0; i < 5; i++) admission_probe(0, 11, rid_of(4), 64, limit_queue);
+      reg_write(REG_RESERVE, 16);
+      set_credit(4, 9, 4095);
+      wait_quiet(30, 2000, "reserve drain");
+      check_outcomes("reserve");
+
+      // short, malformed and oversize PDUs
+      for (int bytes = 1; bytes <= 7; bytes++) send_data(0, 11, rid_of(4), bytes);
+      set_route(rid_of(5), 0, 5, 0, 1'b0);
+      connect(0, 12, rid_of(5), 20);
+      for (int bytes = 4; bytes <= 8; bytes++) send_data(0, 12, rid_of(5), bytes);
+      packet = make_packet(2, 1, rid_of(0), MAX_PAYLOAD + 3 + 200);
+      connect(2, 1, rid_of(0), 0);
+      send(packet);
+      wait_quiet(40, 6000, "short and oversize PDUs");
+      check_outcomes("short and oversize PDUs");
+    endtask
+
+    function new(virtual bap_tb_if bus);
+      vif = bus;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        rx_pending[k] = new();
+        short_expect[k] = new();
+        tx_collect[k] = new();
+      end
+    endfunction
+
+    task run();
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("period_ns=%f", core_period));
+      rng = new(seed ^ 32'(test_name.len() * 7919));
+      model = new();
+      for (int k = 0; k < NUM_LINKS; k++)
+        for (int c = 0; c < NUM_CHANNELS; c++) credit_busy_until[k][c] = 0;
+      note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
+      power_up();
+      case (test_name)
+        "workload": test_throughput(64, 2400, "port_throughput_pct");
+        "size72": test_throughput(72, 1200, "port_throughput_72_pct");
+        "latency": test_latency();
+        "gaps": test_gaps();
+        "incast": test_incast();
+        "credit": test_credit();
+        "local": test_local();
+        "resets": test_resets();
+        "failover": test_failover();
+        "control": test_control();
+        "tables": test_tables();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
