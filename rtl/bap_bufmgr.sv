@@ -291,6 +291,7 @@ module bap_bufmgr
   logic [NUM_LINKS-1:0] other_pick;
   logic [2:0]           started_count;
   logic                 room;
+  logic [8:0]           free_count_next_value;
   logic                 grant_any;
   logic                 spare_load;
   logic [NUM_LINKS-1:0] abort_pick;
@@ -308,7 +309,10 @@ module bap_bufmgr
     end
   end
 
-  assign room = (free_count > 9'(started_count));
+  // the pool check is registered, so R here is the count of the previous cycle
+  logic room_next;
+
+  assign room_next = (free_count_next_value > 9'(started_count));
 
   // a started request waits for the spare cell, another request is refused only when the pool is at or below R
   always_comb begin
@@ -367,17 +371,21 @@ module bap_bufmgr
     end
   end
 
+  assign free_count_next_value = free_count + freed_count - 9'(grant_any);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_map <= '1;
       free_count <= 9'(NUM_CELLS);
+      room <= 1'b1;
       spare_valid <= 1'b0;
       spare_cell <= '0;
       started_last <= '0;
       other_last <= '0;
     end else begin
       free_map <= free_map_next;
-      free_count <= free_count + freed_count - 9'(grant_any);
+      free_count <= free_count_next_value;
+      room <= room_next;
       if (spare_load) begin
         spare_valid <= 1'b1;
         spare_cell <= first_free;

@@ -271,10 +271,10 @@ module bap_ingress
   logic refuse;
   logic refuse_drop;
 
-  assign context_free = !lk_pending && (!lk_req || lk_gnt);
+  assign context_free = !lk_pending && !lk_req;
   assign start_ok = (wstate == W_IDLE) && (store_count != 2'd0) && context_free;
   assign start_hdr = hdr_valid && start_ok;
-  assign hdr_free = (hdr_count != 2'd2) || start_hdr;
+  assign hdr_free = (hdr_count != 2'd2);
   assign refuse = al_req && al_replace && al_abort;
   assign refuse_drop = refuse && hdr_valid && (wstate == W_IDLE) && (store_count == 2'd0) && context_free;
 
@@ -425,9 +425,9 @@ module bap_ingress
   logic [127:0] head_word;
   word_tag_t    head_tag;
 
-  assign head_word_valid = (slot_count != 4'd0) || push;
-  assign head_word = (slot_count != 4'd0) ? slot_word[slot_rptr] : push_word;
-  assign head_tag = (slot_count != 4'd0) ? slot_tag[slot_rptr] : push_tag;
+  assign head_word_valid = (slot_count != 4'd0);
+  assign head_word = slot_word[slot_rptr];
+  assign head_tag = slot_tag[slot_rptr];
 
   // writer decisions
   logic wr_free;
@@ -481,16 +481,16 @@ module bap_ingress
   assign kill_parser = (pstate == P_DATA) && ((kill_cur && !hdr_valid) || (refuse_drop && hdr_latest));
   assign void_needed = kill_parser && !(take && (head.last || cut));
 
-  assign load = (wstate == W_ACTIVE) && !kill_cur && head_word_valid && !head_tag.empty && wr_free
+  assign load = (wstate == W_ACTIVE) && head_word_valid && !head_tag.empty && wr_free
                 && (!head_tag.new_cell || (next_valid && link_ready))
                 && (!head_tag.last || (lw_free && !lk_pending));
   assign load_last = load && head_tag.last;
   assign discard_pop = (wstate == W_DISCARD) && head_word_valid;
   assign pop = load || discard_pop;
-  assign store_in = push && !(pop && slot_count == 4'd0);
-  assign store_out = pop && (slot_count != 4'd0);
+  assign store_in = push;
+  assign store_out = pop;
   assign slot_count_next = slot_count + 4'(store_in) - 4'(store_out);
-  assign wr_req_next = (kill_cur || (drop_closing && closing_word)) ? 1'b0 : (load || (wr_req && !wr_gnt));
+  assign wr_req_next = (kill_cur || (drop_closing && closing_word && !wr_gnt)) ? 1'b0 : (load || (wr_req && !wr_gnt));
 
   always_comb begin
     start_hit = 1'b0;
@@ -532,7 +532,7 @@ module bap_ingress
   end
 
   assign want_next = (wstate == W_ACTIVE) && admitted && !closing && !next_valid && !kill_cur
-                     && (parser_ahead || final_ahead || stored_ahead || (slot_count == 4'd0 && push && push_tag.new_cell && !push_tag.empty));
+                     && (parser_ahead || final_ahead || stored_ahead);
   assign want_replace = (store_count == 2'd0) && ((ans_count + 2'(lk_pending)) <= 2'd1);
   assign release_spare = (store_count == 2'd2) && !start && !accept_l && !(closing_finish && admitted);
 
@@ -767,8 +767,9 @@ module bap_ingress
       end
 
       // bank word request
+      // the level ignores a kill in this cycle, so it reads one word high for a cycle at most
       wr_req <= wr_req_next;
-      wr_level <= slot_count_next + 4'(wr_req_next);
+      wr_level <= slot_count_next + 4'(load || (wr_req && !wr_gnt));
       if (load) begin
         wr_data <= head_word;
         wr_bank <= head_tag.bank;
@@ -872,7 +873,7 @@ module bap_ingress
 
         W_ACTIVE: begin
           if (kill_cur) begin
-            wstate <= W_DISCARD;
+            wstate <= load_last ? W_IDLE : W_DISCARD;
             ip_active <= 1'b0;
             admitted <= 1'b0;
             started <= 1'b0;
