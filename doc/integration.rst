@@ -10,32 +10,46 @@ registers are specified in the Hornbill-BAP interface specification.
 Pins
 ----
 
+Signal pins are 0.024 um by 0.24 um, on M4 along the west and east edges and on
+M5 along the north and south edges, each on a track of its layer. Within a link
+the pins run in the order ``tdata[0]`` to ``tdata[63]``, ``tkeep[0]`` to
+``tkeep[7]``, ``tlast``, ``tuser[0]`` to ``tuser[4]``, ``tvalid``, ``tready``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 14 50 36
 
    * - Edge
-     - Pins
-     - Order
+     - Pins, in order
+     - Placement
    * - west
-     - ``rx0_*`` to ``rx5_*`` (480 pins), ``core_clk``, ``core_rst_n``
-     - ``core_clk`` and ``core_rst_n`` at mid height, the ingress pins grouped by
-       link
+     - ``rx0_*``, ``rx1_*``, ``rx2_*``, ``core_clk``, ``core_rst_n``, ``rx3_*``,
+       ``rx4_*``, ``rx5_*`` (482 pins)
+     - from north to south, ``core_clk`` and ``core_rst_n`` at mid height
    * - east
      - ``tx0_*`` to ``tx5_*`` (480 pins)
-     - grouped by link
+     - from north to south
    * - north
-     - ``ft_in_data[511:0]``, ``ft_in_valid`` (513 pins)
-     - in the neighbours' order, bit 0 westmost
+     - ``ft_in_data[0]`` to ``ft_in_data[511]``, ``ft_in_valid`` (513 pins)
+     - from west to east
    * - south
-     - ``ft_out_data[511:0]``, ``ft_out_valid`` (513 pins), the AHB-Lite group
-       with ``hclk`` and ``hresetn`` (93 pins), the test group (34 pins)
-     - AHB-Lite group at the west end, test group at the east end, feedthrough
-       bits at the same x as their north pins
+     - ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``,
+       ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq`` (93 pins),
+       then ``ft_out_data[0]`` to ``ft_out_data[511]``, ``ft_out_valid``
+       (513 pins), then ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+       (34 pins)
+     - from west to east, the AHB-Lite and test groups at four tracks
+       (0.192 um) a pin at the two ends of the edge
 
 The block has 2,115 signal pins. Feedthrough bit i leaves at the x at which it
-enters, so the parent routes the cache link straight across. The exact positions
-and layers of every pin are those of the block's LEF.
+enters, so the parent routes the cache link straight across. The exact
+positions are those of the block's LEF.
+
+The port budgets assume that every input is driven by a ``BUFx2_ASAP7_75t_R``
+and that each output drives 4 fF, except the feedthrough outputs, which drive
+10 fF. The scan ports ``scan_in[14:0]`` and ``scan_out[14:0]`` belong to
+``core_clk`` and ``scan_in[15]`` and ``scan_out[15]`` to ``hclk``.
 
 Clocks and resets
 -----------------

@@ -266,14 +266,14 @@ period.
      - both
      - south
      - 50%
-     - scan chain inputs
+     - scan chain inputs, [14:0] core, [15] fabric
    * - ``scan_out``
      - out
      - 16
      - both
      - south
      - 50%
-     - scan chain outputs
+     - scan chain outputs, [14:0] core, [15] fabric
 
 The reset pins are bounded by 943 ps from the pin to their first flops. Every
 output comes straight from a flop, and every input goes straight into one, except

@@ -571,9 +571,11 @@ A reset of one domain alone leaves the other running.
 Scan
 ~~~~
 
-Scan uses SDFH flops, inserted and stitched by the project's own script after
-placement. The 16 chains are balanced within each clock domain. No chain crosses
-domains, and none ends on the first stage of a synchronizer. In the ``shift``
+Scan uses SDFH flops, swapped in for every DFFHQN by the project's own script
+(scan replacement fails on ASAP7) and stitched by location after global
+placement. Chains 0 to 14 hold the core flops and chain 15 the fabric flops, and
+the chains of each domain are balanced. No chain crosses domains, and none ends
+on the first stage of a synchronizer. In the ``shift``
 mode ``scan_en`` and ``test_mode`` are held at 1.
 
 Floorplan
@@ -614,13 +616,16 @@ The core size is recomputed from the cell area of each new scan netlist.
 
 The core margin on the east and west sides is 1.4 times the margin on the north
 and south sides. A die of width W + 2e and height H + 2n keeps the ratio of
-W = 1.4 H only if e = 1.4 n, so the die is also 1.4 to 1.
+W = 1.4 H only if e = 1.4 n, so the die is also 1.4 to 1. The margins are 20
+rows (5.4 um) on the north and south and 7.56 um on the east and west. The core
+height is rounded to whole rows and the width to pairs of sites.
 
 Regions
 ~~~~~~~
 
 The core is cut into three bands. Their y ranges come from the first
-floorplan.
+floorplan. When the core size changes, the floorplan keeps the split of 40 to 46
+between the height below and above the bank row.
 
 .. list-table::
    :header-rows: 1
@@ -707,10 +712,16 @@ channel between them.
      - 13
      -
 
-The row adds up to 237.8 um. Banks are never flipped in y, so read data leaves
-each channel at its south mouth and write data and controls enter at its north
-mouth, next to the address and clock pins. Macros lie on the placement grid with
-2 um halos.
+The row adds up to 237.8 um, and the channels take whatever width the real core
+leaves beside the banks and columns. Banks are never flipped in y, so read data
+leaves each channel at its south mouth and write data and controls enter at its
+north mouth, next to the address and clock pins. Macros lie on the placement
+grid with 2 um halos, and no rows are cut under a macro or its halo.
+
+The route and map tables stand side by side in the north-west corner, 10 um
+apart, and the link and descriptor RAMs at the west end of the south band, also
+10 um apart. All four are placed MY, so their pins face east into the logic that
+uses them.
 
 Bus corridors
 ~~~~~~~~~~~~~
@@ -765,10 +776,37 @@ Power grid
 
 M1 and M2 rails follow the rows, and M5 and M6 straps form the mesh. M7 straps
 carry the block's supply pins. The banks' M4 supply pins join the M5 straps in a
-macro grid. Nothing above M7 is used, for signals or supply. The static IR
-analysis feeds the grid at the points where the parent's straps cross the M7
-pins, as the Hornbill-BAP integration notes state them, with 3 mW for each bank
-and 2 mW for each other macro. The limit is 3% of the supply on each rail.
+macro grid. Nothing above M7 is used, for signals or supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - mesh, vias onto the macros' M4 supply straps
+   * - M6
+     - 0.288
+     - 5.4
+     - mesh
+   * - M7
+     - 0.544
+     - 10.8
+     - supply pins, a VDD and a VSS strap 0.32 um apart in every pitch
+
+The static IR analysis feeds the grid at the points where the parent's straps
+cross the M7 pins, as the Hornbill-BAP integration notes state them, with 3 mW
+for each bank and 2 mW for each other macro. The limit is 3% of the supply on
+each rail.
 
 Timing budgets
 --------------
@@ -803,7 +841,8 @@ every input goes straight into one, except ``rx{k}_tvalid`` and ``tx{k}_tready``
 which also drive the load enables of their link's boundary registers.
 
 SLVT cells are at most 25% of all cells, for the thermal budget of the tower
-enclosure. Signal routing uses M1 to M7.
+enclosure. Signal routing stays within M1 to M7. The router uses M2 to M7 for
+signals and M4 to M7 for clocks.
 
 Revisions
 ---------
