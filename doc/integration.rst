@@ -124,8 +124,10 @@ defined only while ``ft_out_valid`` is high.
 Power
 -----
 
-The block's supply pins are its M7 straps of VDD and VSS. Nothing above M7 is
-used by the block, so M8 and higher belong to the parent. The parent's M8 straps
+The block's supply pins are its M7 straps of VDD and VSS, 0.544 um wide and
+running north to south over the whole core. A VDD and a VSS strap, 0.32 um apart,
+repeat every 10.8 um, which gives about 22 pairs on the first floorplan's core.
+Nothing above M7 is used by the block, so M8 and higher belong to the parent. The parent's M8 straps
 cross every one of the block's M7 supply straps along the block's north and south
 edges, and these crossings are the feed points. The static IR analysis of the
 block assumes exactly these feed points, with 3 mW for each 256x128 bank and 2 mW
