@@ -11,6 +11,10 @@ package bap_bench_pkg;
     localparam int RESET_SETTLE = 5;
     localparam int LATENCY_LIMIT = 15;
 
+    // packets of one queue start in order; on two different links the first
+    // beats may appear in the other order by up to the start-to-beat pipeline
+    localparam int ORDER_SLACK = 8;
+
     localparam int MODE_IGNORE = 0;
     localparam int MODE_DATA = 1;
     localparam int MODE_FEEDBACK = 2;
@@ -48,6 +52,7 @@ package bap_bench_pkg;
     bap_packet presented_now [$];
     int flow_next [int];
     int flow_max [int];
+    bap_packet flow_leader [int];
     outcome_t default_outcome = OUTCOME_DELIVER;
     bit discard_possible = 1'b0;
     bit abort_possible = 1'b0;
@@ -280,7 +285,7 @@ package bap_bench_pkg;
       vif.rx_tdata[k] <= data;
       vif.rx_tkeep[k] <= keep;
       vif.rx_tlast[k] <= rx_offset[k] + 8 >= total;
-      vif.rx_tuser[k] <= packet.tuser;
+      vif.rx_tuser[k] <= rx_offset[k] == 0 ? packet.tuser : 5'(rng.next());
       vif.rx_tvalid[k] <= 1'b1;
     endfunction
 
@@ -584,16 +589,22 @@ package bap_bench_pkg;
         bap_packet packet;
         packet = presented_now[i];
         if (packet.flow < 0) continue;
-        if (flow_max.exists(packet.flow) && packet.flow_seq < flow_max[packet.flow])
-          fail($sformatf("%s left out of order: packet %0d of its flow left before it", packet.describe(),
-                         flow_max[packet.flow]));
+        if (flow_max.exists(packet.flow) && packet.flow_seq < flow_max[packet.flow] &&
+            (flow_leader[packet.flow].out_link == packet.out_link ||
+             packet.present_cycle - flow_leader[packet.flow].present_cycle > ORDER_SLACK))
+          fail($sformatf("%s (number %0d of its flow) shown on tx%0d at cycle %0d, after %s (number %0d) on tx%0d at cycle %0d",
+                         packet.describe(), packet.flow_seq, packet.out_link, packet.present_cycle,
+                         flow_leader[packet.flow].describe(), flow_max[packet.flow],
+                         flow_leader[packet.flow].out_link, flow_leader[packet.flow].present_cycle));
       end
       foreach (presented_now[i]) begin
         bap_packet packet;
         packet = presented_now[i];
         if (packet.flow < 0) continue;
-        if (!flow_max.exists(packet.flow) || packet.flow_seq > flow_max[packet.flow])
+        if (!flow_max.exists(packet.flow) || packet.flow_seq > flow_max[packet.flow]) begin
           flow_max[packet.flow] = packet.flow_seq;
+          flow_leader[packet.flow] = packet;
+        end
       end
     endfunction
 
@@ -1178,8 +1189,10 @@ package bap_bench_pkg;
       measure_cycles = 0;
       for (int i = 0; i < 2 * NUM_LINKS; i++) measure_beats[i] = 0;
       measure_on = 1'b1;
+      $display("FIGURE %s_from_ns %0.1f", figure, $realtime);
       wait_cycles(window);
       measure_on = 1'b0;
+      $display("FIGURE %s_to_ns %0.1f", figure, $realtime);
       lowest = 100.0;
       lowest_port = 0;
       for (int i = 0; i < 2 * NUM_LINKS; i++) begin
@@ -1554,6 +1567,7 @@ package bap_bench_pkg;
     endtask
 
     task test_resets();
+      longint ft_during_reset;
       bap_packet first_data;
       bap_packet first_feedback;
       bap_packet packet;
@@ -1578,6 +1592,7 @@ package bap_bench_pkg;
       wait_cycles(500);
       #0.21;
       core_reset_begin();
+      ft_during_reset = ft_beats;
       note("core reset asserted");
       repeat (6) @(posedge vif.hclk);
       ahb_background_errors = 0;
@@ -1590,7 +1605,8 @@ package bap_bench_pkg;
                        ahb_background_okays, ahb_background_errors));
       ahb_access(1'b1, REG_RESERVE, 32'd77, 3'd2, value, error, aborted);
       if (!error) fail("AHB write to RESERVE during core reset did not end with ERROR");
-      if (ft_beats == 0) fail("the feedthrough moved no beat");
+      if (ft_beats - ft_during_reset < 40)
+        fail($sformatf("the feedthrough moved %0d beats during the core reset", ft_beats - ft_during_reset));
 
       // an AXI beat and an AHB access in the first cycle after release
       first_data = make_packet(0, 1, rid_of(1), 64);
@@ -1846,6 +1862,8 @@ package bap_bench_pkg;
         fail("bench setup: the head packet was not waiting on tx1");
       reg_write(REG_LINK_UP, 32'h3F);
       wait_cycles(30);
+      reg_expect(REG_QUEUE_STAT, 32'h0300_0000, 32'h0300_0000,
+                 "QUEUE_STAT[0] remapped and returning after link 0 recovered with packets queued");
       reg_write(REG_LINK_UP, 32'h3D);
       tx_ready_percent[1] = 100;
       wait_quiet(60, 4000, "return when the alternate fails");
@@ -2179,6 +2197,34 @@ package bap_bench_pkg;
         if (!error) fail($sformatf("read with hsize %0d did not end with ERROR", size));
       end
       reg_expect(REG_OWN_ADDR, 32'h155, 32'h3FF, "OWN_ADDR after a refused halfword write");
+      reg_expect(REG_OWN_ADDR + 16'd2, 32'h155, 32'hFFFF_FFFF, "OWN_ADDR read at byte offset 2");
+
+      // busy and idle transfers, and a transfer held off by another slave
+      while (ahb_busy) @(posedge vif.hclk);
+      ahb_busy = 1'b1;
+      for (int kind = 0; kind < 3; kind++) begin
+        @(posedge vif.hclk);
+        vif.ahb_hsel <= 1'b1;
+        vif.ahb_haddr <= REG_OWN_ADDR;
+        vif.ahb_hwrite <= 1'b1;
+        vif.ahb_hsize <= 3'd2;
+        vif.ahb_htrans <= kind == 1 ? 2'b00 : (kind == 0 ? 2'b01 : 2'b10);
+        vif.other_slave_wait <= kind == 2;
+        @(posedge vif.hclk);
+        vif.ahb_hsel <= 1'b0;
+        vif.ahb_htrans <= 2'b00;
+        vif.other_slave_wait <= 1'b0;
+        vif.ahb_hwdata <= 32'h0000_0033;
+        repeat (3) begin
+          @(posedge vif.hclk);
+          if (vif.ahb_hreadyout !== 1'b1 || vif.ahb_hresp !== 1'b0)
+            fail($sformatf("%s transfer got hreadyout %b and hresp %b",
+                           kind == 0 ? "a BUSY" : (kind == 1 ? "an IDLE" : "a held-off"),
+                           vif.ahb_hreadyout, vif.ahb_hresp));
+        end
+      end
+      ahb_busy = 1'b0;
+      reg_expect(REG_OWN_ADDR, 32'h155, 32'h3FF, "OWN_ADDR after BUSY, IDLE and held-off writes");
     endtask
 
     // reads the admission state, offers one packet and checks the decision
@@ -2267,6 +2313,10 @@ package bap_bench_pkg;
       send_one(1, 9, rid_b, 90);
       reg_write(REG_OWN_ADDR, 32'h3FF);
       send_one(1, 4, rid_b, 90);
+      set_route(rid_a, 0, 6, 0, 1'b0);
+      send_one(1, 4, rid_a, 90);
+      set_route(rid_a, 0, 7, 2, 1'b1);
+      send_one(1, 4, rid_a, 90);
       wait_quiet(30, 2000, "own address and map");
       check_outcomes("lookup");
 

@@ -34,5 +34,6 @@ interface bap_tb_if;
   logic ahb_hreadyout;
   logic ahb_hresp;
   logic ahb_irq;
+  logic other_slave_wait = 1'b0;
 
 endinterface

@@ -102,7 +102,7 @@ module tb_hornbill_bap;
     .ahb_hwrite     (bus.ahb_hwrite),
     .ahb_hsize      (bus.ahb_hsize),
     .ahb_hwdata     (bus.ahb_hwdata),
-    .ahb_hready     (bus.ahb_hreadyout),
+    .ahb_hready     (bus.ahb_hreadyout & ~bus.other_slave_wait),
     .ahb_hrdata     (bus.ahb_hrdata),
     .ahb_hreadyout  (bus.ahb_hreadyout),
     .ahb_hresp      (bus.ahb_hresp),
