@@ -550,6 +550,11 @@ package bap_model_pkg;
       packet.flow = packet.ingress * MAX_QUEUES + packet.queue;
     endfunction
 
+    // admission of a data PDU whose lookup hit, the ingress holding its first cell
+    function bit admits(int queue, int queue_cells, int free_cells, int free_desc);
+      return queue_cells < queue_limit[queue] && free_cells > reserve && free_desc > 0;
+    endfunction
+
     // link state, with the window in which each change may take effect
 
     function void link_change(int link, bit state, longint from_cycle, longint to_cycle);

@@ -87,6 +87,7 @@ package bap_bench_pkg;
     logic [4:0] tx_held_user [NUM_LINKS] = '{default: '0};
     bit idle_watch = 1'b0;
     longint tx_ready_idle [NUM_LINKS] = '{default: 0};
+    longint tx_ready_idle_inside [NUM_LINKS] = '{default: 0};
     logic [15:0] tx_valid_history [NUM_LINKS] = '{default: '0};
     logic [15:0] tx_ready_history [NUM_LINKS] = '{default: '0};
     longint tx_last_activity = 0;
@@ -402,6 +403,7 @@ package bap_bench_pkg;
                            tx_packet[k].describe() : "no packet",
                            {tx_valid_history[k][14:0], 1'b0}, {tx_ready_history[k][14:0], 1'b1}));
           tx_ready_idle[k]++;
+          if (tx_in_packet[k]) tx_ready_idle_inside[k]++;
         end
       end
       tx_valid_history[k] = {tx_valid_history[k][14:0], vif.tx_tvalid[k] === 1'b1};
@@ -1288,6 +1290,7 @@ package bap_bench_pkg;
       for (int k = 0; k < NUM_LINKS; k++) begin
         tx_ready_percent[k] = 70;
         tx_ready_idle[k] = 0;
+        tx_ready_idle_inside[k] = 0;
         for (int i = 0; i < 40; i++)
           send_data(k, (k + 2) % NUM_LINKS, rid_of((k + 2) % NUM_LINKS), rng.range(64, 300));
       end
@@ -1297,8 +1300,9 @@ package bap_bench_pkg;
       idle_watch = 1'b0;
       for (int k = 0; k < NUM_LINKS; k++)
         if (tx_ready_idle[k] != 0)
-          fail($sformatf("tx%0d left tvalid low in %0d cycles with tready high while its queue held packets",
-                         k, tx_ready_idle[k]));
+          fail($sformatf("tx%0d left tvalid low in %0d cycles (%0d inside a packet, %0d between packets) with tready high while its queue held packets",
+                         k, tx_ready_idle[k], tx_ready_idle_inside[k],
+                         tx_ready_idle[k] - tx_ready_idle_inside[k]));
       wait_quiet(60, 20000, "tready gaps");
       for (int k = 0; k < NUM_LINKS; k++) tx_ready_percent[k] = 100;
       check_outcomes("tready gaps");
@@ -2242,7 +2246,7 @@ package bap_bench_pkg;
       reg_read(REG_FREE_CELLS, free_cells);
       reg_read(REG_FREE_DESC, free_desc);
       reg_read(REG_DROP_ADMIT + 16'(4 * ingress), drops_before);
-      admit = int'(stat[16:8]) < limit && int'(free_cells[8:0]) > model.reserve && free_desc[7:0] != 0;
+      admit = model.admits(queue, int'(stat[16:8]), int'(free_cells[8:0]), int'(free_desc[7:0]));
       packet = make_packet(ingress, channel, rid, pdu_bytes);
       packet.outcome_fixed = 1'b1;
       packet.outcome = admit ? OUTCOME_DELIVER : OUTCOME_DROP;
