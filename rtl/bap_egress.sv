@@ -227,41 +227,59 @@ module bap_egress
   // own feedback pdu
   logic        fb_pending;
   logic        fb_active;
+  logic [31:0] fb_mask_seen;
+  logic [5:0]  fb_count_seen;
   logic [31:0] fb_rest;
+  logic [4:0]  fb_first;
+  logic [4:0]  fb_second;
   logic [7:0]  fb_length;
   logic [4:0]  fb_beat;
   logic [2:0]  fb_offset;
   logic [8:0]  fb_value;
   logic [4:0]  fb_tuser;
-  logic [5:0]  fb_entries;
-  logic [31:0] fb_low_first;
-  logic [31:0] fb_low_second;
-  logic [4:0]  fb_first;
-  logic [4:0]  fb_second;
+  logic [5:0]  fb_count;
   logic [63:0] fb_data;
   logic [7:0]  fb_keep;
   logic        fb_last;
   logic [1:0]  fb_used;
   logic [7:0]  fb_left;
   logic        fb_begin;
+  logic [31:0] start_low;
+  logic [31:0] start_second;
+  logic [31:0] rest_low;
+  logic [31:0] rest_second;
+
+  // lowest and second lowest set bit, from prefix reductions so the search stays shallow
+  function automatic logic [63:0] lowest_two(input logic [31:0] bits);
+    logic [31:0] below_one;
+    logic [31:0] below_two;
+    logic [31:0] first;
+    for (int i = 0; i < 32; i++) begin
+      below_one[i] = |(bits & ((32'd1 << i) - 32'd1));
+    end
+    first = bits & ~below_one;
+    for (int i = 0; i < 32; i++) begin
+      below_two[i] = |(bits & below_one & ((32'd1 << i) - 32'd1));
+    end
+    lowest_two = {bits & below_one & ~below_two, first};
+  endfunction
+
+  function automatic logic [4:0] channel_of(input logic [31:0] onehot);
+    channel_of = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (onehot[i]) begin
+        channel_of = channel_of | 5'(i);
+      end
+    end
+  endfunction
 
   always_comb begin
-    fb_entries = '0;
+    fb_count = '0;
     for (int i = 0; i < 32; i++) begin
-      fb_entries = fb_entries + 6'(fb_mask[i]);
+      fb_count = fb_count + 6'(fb_mask[i]);
     end
-    fb_low_first = fb_rest & (~fb_rest + 1'b1);
-    fb_low_second = (fb_rest & ~fb_low_first) & (~(fb_rest & ~fb_low_first) + 1'b1);
-    fb_first = '0;
-    fb_second = '0;
-    for (int i = 0; i < 32; i++) begin
-      if (fb_low_first[i]) begin
-        fb_first = fb_first | 5'(i);
-      end
-      if (fb_low_second[i]) begin
-        fb_second = fb_second | 5'(i);
-      end
-    end
+    {start_second, start_low} = lowest_two(fb_mask_seen);
+    {rest_second, rest_low} = lowest_two(fb_rest);
     fb_left = fb_length - {fb_beat, 3'b000};
     fb_last = fb_left <= 8'd8;
     fb_keep = fb_last ? keep_mask(fb_left[3:0]) : 8'hFF;
@@ -352,21 +370,29 @@ module bap_egress
     if (rst) begin
       fb_pending <= 1'b0;
       fb_active <= 1'b0;
+      fb_mask_seen <= '0;
+      fb_count_seen <= '0;
       fb_rest <= '0;
+      fb_first <= '0;
+      fb_second <= '0;
       fb_length <= '0;
       fb_beat <= '0;
       fb_offset <= '0;
       fb_value <= '0;
       fb_tuser <= '0;
     end else if (FEEDBACK) begin
+      fb_mask_seen <= fb_mask;
+      fb_count_seen <= fb_count;
       if (fb_start) begin
         fb_pending <= 1'b1;
       end
       if (fb_begin) begin
         fb_pending <= fb_start;
-        fb_active <= fb_entries != '0;
-        fb_rest <= fb_mask;
-        fb_length <= 8'd1 + 8'(fb_entries) * 8'd5;
+        fb_active <= fb_count_seen != '0;
+        fb_first <= channel_of(start_low);
+        fb_second <= channel_of(start_second);
+        fb_rest <= fb_mask_seen & ~start_low & ~start_second;
+        fb_length <= 8'd1 + 8'(fb_count_seen) * 8'd5;
         fb_beat <= '0;
         fb_offset <= 3'd4;
         fb_value <= fb_share;
@@ -374,11 +400,14 @@ module bap_egress
       end else if (send_fb) begin
         fb_beat <= fb_beat + 5'd1;
         fb_offset <= 3'((32'(fb_offset) + 3) % 5);
-        if (fb_used >= 2'd1) begin
-          fb_rest <= fb_rest & ~fb_low_first;
-        end
-        if (fb_used >= 2'd2) begin
-          fb_rest <= fb_rest & ~fb_low_first & ~fb_low_second;
+        if (fb_used == 2'd1) begin
+          fb_first <= fb_second;
+          fb_second <= channel_of(rest_low);
+          fb_rest <= fb_rest & ~rest_low;
+        end else if (fb_used == 2'd2) begin
+          fb_first <= channel_of(rest_low);
+          fb_second <= channel_of(rest_second);
+          fb_rest <= fb_rest & ~rest_low & ~rest_second;
         end
         if (fb_last) begin
           fb_active <= 1'b0;

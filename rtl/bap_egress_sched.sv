@@ -752,24 +752,40 @@ module bap_egress_sched
   logic [QID_W-1:0] chosen_normal;
   logic             ask;
 
+  // lowest requesting queue, found as a tree of pairs
+  function automatic logic [QID_W:0] lowest_queue(input logic [NQ-1:0] request);
+    logic [63:0]            found;
+    logic [63:0][QID_W-1:0] index;
+    found = 64'(request);
+    index = '0;
+    for (int level = 0; level < QID_W; level++) begin
+      for (int i = 0; i < (64 >> (level + 1)); i++) begin
+        logic             low_found;
+        logic [QID_W-1:0] low_index;
+        logic [QID_W-1:0] high_index;
+        low_found = found[2 * i];
+        low_index = index[2 * i];
+        high_index = index[2 * i + 1] | QID_W'(1 << level);
+        found[i] = low_found | found[2 * i + 1];
+        index[i] = low_found ? low_index : high_index;
+      end
+    end
+    lowest_queue = {found[0], index[0]};
+  endfunction
+
   function automatic logic [QID_W-1:0] round_robin(
     input logic [NQ-1:0]    request,
     input logic [QID_W-1:0] pointer
   );
-    logic [NQ-1:0] upper;
-    logic [NQ-1:0] pool;
-    logic [NQ-1:0] first;
+    logic [NQ-1:0]  upper;
+    logic [QID_W:0] upper_pick;
+    logic [QID_W:0] any_pick;
     for (int q = 0; q < NQ; q++) begin
       upper[q] = request[q] && QID_W'(q) >= pointer;
     end
-    pool = (upper != '0) ? upper : request;
-    first = pool & (~pool + 1'b1);
-    round_robin = '0;
-    for (int q = 0; q < NQ; q++) begin
-      if (first[q]) begin
-        round_robin = round_robin | QID_W'(q);
-      end
-    end
+    upper_pick = lowest_queue(upper);
+    any_pick = lowest_queue(request);
+    round_robin = upper_pick[QID_W] ? upper_pick[QID_W-1:0] : (any_pick[QID_W] ? any_pick[QID_W-1:0] : '0);
   endfunction
 
   always_comb begin
@@ -811,9 +827,9 @@ module bap_egress_sched
       end
       push_ok <= count_next == 2'd0 && !ask && (!dq_pending || answered);
       for (int q = 0; q < NQ; q++) begin
-        busy[q] <= 1'b0;
+        busy[q] <= take && dr_queue == QID_W'(q);
         for (int s = 0; s < SLOTS; s++) begin
-          if (n_valid[s] && n_queue[s] == QID_W'(q)) begin
+          if (ctx_valid[s] && ctx_queue[s] == QID_W'(q)) begin
             busy[q] <= 1'b1;
           end
         end

@@ -275,14 +275,28 @@ module bap_qmgr
   logic                spare_load;
   logic [2:0]          desc_released;
 
+  // lowest free descriptor, searched as a tree of pairs
   always_comb begin
-    desc_lowest = desc_free & (~desc_free + 1'b1);
-    desc_any = (desc_free != '0);
-    desc_lowest_index = '0;
-    for (int d = 0; d < NUM_DESC; d++) begin
-      if (desc_lowest[d]) begin
-        desc_lowest_index = desc_lowest_index | DESC_W'(d);
+    logic [NUM_DESC-1:0]             found;
+    logic [NUM_DESC-1:0][DESC_W-1:0] index;
+    found = desc_free;
+    index = '0;
+    for (int level = 0; level < DESC_W; level++) begin
+      for (int i = 0; i < (NUM_DESC >> (level + 1)); i++) begin
+        logic              low_found;
+        logic [DESC_W-1:0] low_index;
+        logic [DESC_W-1:0] high_index;
+        low_found = found[2 * i];
+        low_index = index[2 * i];
+        high_index = index[2 * i + 1] | DESC_W'(1 << level);
+        found[i] = low_found | found[2 * i + 1];
+        index[i] = low_found ? low_index : high_index;
       end
+    end
+    desc_any = found[0];
+    desc_lowest_index = index[0];
+    for (int d = 0; d < NUM_DESC; d++) begin
+      desc_lowest[d] = desc_any && desc_lowest_index == DESC_W'(d);
     end
   end
 
@@ -387,16 +401,31 @@ module bap_qmgr
     end
   end
 
+  // queues that can take an arriving packet straight to an idle scheduler
+  logic [7:0]    push_ready;
+  logic [NQ-1:0] normal_ready;
+  logic [NQ-1:0] push_able;
+
+  assign push_ready = {2'b00, push_ok};
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      normal_ready[q] = !remapped[q] && link_live[cfg_egress[q]] && credit_ok[q];
+      push_able[q] = normal_ready[q] && packets[q] == 7'd0 && push_ready[cfg_egress[q]];
+      if (dr_valid && dr_link == cfg_egress[q]) begin
+        push_able[q] = 1'b0;
+      end
+    end
+  end
+
   // admission
   logic [NQ-1:0]       in_select;
   logic                in_range;
   logic                in_under_limit;
+  logic                in_push_able;
   logic [DESC_W-1:0]   in_tail;
-  logic [6:0]          in_packets;
-  logic                in_remapped;
   logic [LINK_W-1:0]   in_egress;
   logic [CHAN_W-1:0]   in_chan;
-  logic [CHAN_W-1:0]   in_alt_chan;
   logic                pool_ok;
   logic                admit;
   logic                drop_miss;
@@ -405,21 +434,17 @@ module bap_qmgr
   always_comb begin
     in_range = lr_hit && 32'(lr_queue) < NQ;
     in_under_limit = 1'b0;
+    in_push_able = 1'b0;
     in_tail = '0;
-    in_packets = '0;
-    in_remapped = 1'b0;
     in_egress = '0;
     in_chan = '0;
-    in_alt_chan = '0;
     for (int q = 0; q < NQ; q++) begin
       in_select[q] = lr_queue == QID_W'(q);
       in_under_limit = in_under_limit | (in_select[q] & under_limit[q]);
+      in_push_able = in_push_able | (in_select[q] & push_able[q]);
       in_tail = in_tail | ({DESC_W{in_select[q]}} & tail_desc[q]);
-      in_packets = in_packets | ({7{in_select[q]}} & packets[q]);
-      in_remapped = in_remapped | (in_select[q] & remapped[q]);
       in_egress = in_egress | ({LINK_W{in_select[q]}} & cfg_egress[q]);
       in_chan = in_chan | ({CHAN_W{in_select[q]}} & cfg_chan[q]);
-      in_alt_chan = in_alt_chan | ({CHAN_W{in_select[q]}} & cfg_alt_chan[q]);
     end
     pool_ok = free_cells > reserve;
     admit = lr_valid && in_range && in_under_limit && pool_ok && spare_valid && lr_c0_valid;
@@ -428,34 +453,6 @@ module bap_qmgr
   end
 
   assign spare_take = admit;
-
-  // head target of the arriving packet, used when it lands in an empty queue
-  logic              in_alt_usable;
-  logic              in_kind_alt;
-  logic              in_kind_hold;
-  logic              in_kind_discard;
-  logic [LINK_W-1:0] in_target;
-  logic [CHAN_W-1:0] in_target_chan;
-  logic [31:0]       in_link_credit;
-  logic              in_credit_ok;
-  logic              in_ready;
-
-  always_comb begin
-    in_alt_usable = lr_alt_valid && link_live[lr_alt];
-    in_kind_alt = in_remapped && in_alt_usable;
-    in_kind_hold = in_remapped && !in_alt_usable && link_live[in_egress];
-    in_kind_discard = in_remapped && !in_alt_usable && !link_live[in_egress];
-    in_target = in_kind_alt ? lr_alt : in_egress;
-    in_target_chan = in_kind_alt ? in_alt_chan : in_chan;
-    case (in_target)
-      3'd2: in_link_credit = cr_nonzero[0];
-      3'd3: in_link_credit = cr_nonzero[1];
-      3'd4: in_link_credit = cr_nonzero[2];
-      default: in_link_credit = '1;
-    endcase
-    in_credit_ok = in_kind_discard || in_link_credit[in_target_chan];
-    in_ready = in_credit_ok && !in_kind_hold && (in_remapped || link_live[in_egress]);
-  end
 
   // dequeue requests, one answered a cycle
   logic [NUM_LINKS-1:0] dq_open;
@@ -490,23 +487,14 @@ module bap_qmgr
     grant_ok = 1'b0;
     for (int q = 0; q < NQ; q++) begin
       grant_select[q] = grant_any && grant_queue == QID_W'(q);
-      grant_ok = grant_ok | (grant_select[q] && ready[q] && target_link[q] == grant_link);
+      grant_ok = grant_ok | (grant_select[q] && qe_valid[q] && qe_link[q] == grant_link);
     end
     pop = grant_ok ? grant_select : '0;
   end
 
   // a packet that finds its queue empty and its scheduler idle goes straight to the scheduler
-  logic       push;
-  logic [7:0] push_ready;
-
-  assign push_ready = {2'b00, push_ok};
-
-  always_comb begin
-    push = admit && !grant_any && in_packets == 7'd0 && !in_remapped && in_ready && push_ready[in_egress];
-    if (dr_valid && dr_link == in_egress) begin
-      push = 1'b0;
-    end
-  end
+  logic push;
+  assign push = admit && !grant_any && in_push_able;
 
   // fields of the granted head
   logic [DESC_W-1:0] grant_desc;
@@ -537,11 +525,11 @@ module bap_qmgr
       grant_b0 = grant_b0 | ({BANK_W{grant_select[q]}} & head_b0[q]);
       grant_rid = grant_rid | ({RID_W{grant_select[q]}} & head_rid[q]);
       grant_ilink = grant_ilink | ({LINK_W{grant_select[q]}} & head_ilink[q]);
-      grant_chan = grant_chan | ({CHAN_W{grant_select[q]}} & target_chan[q]);
+      grant_chan = grant_chan | ({CHAN_W{grant_select[q]}} & ((qe_remap[q] && !qe_silent[q]) ? cfg_alt_chan[q] : cfg_chan[q]));
       grant_next = grant_next | ({DESC_W{grant_select[q]}} & head_next[q]);
       grant_packets = grant_packets | ({7{grant_select[q]}} & packets[q]);
-      grant_remapped = grant_remapped | (grant_select[q] & remapped[q]);
-      grant_discard = grant_discard | (grant_select[q] & kind_discard[q]);
+      grant_remapped = grant_remapped | (grant_select[q] & qe_remap[q]);
+      grant_discard = grant_discard | (grant_select[q] & qe_silent[q]);
     end
   end
 
@@ -718,6 +706,13 @@ module bap_qmgr
   logic [NQ-1:0][8:0]        cells_next;
   logic [NQ-1:0]             return_now;
 
+  // the admission arrives late in the cycle, so it only selects between values prepared from flops
+  logic [NQ-1:0][6:0]        packets_left;
+  logic [NQ-1:0]             cell_taken;
+  logic [NQ-1:0]             limit_base;
+  logic [NQ-1:0]             limit_more;
+  logic [NQ-1:0][8:0]        cells_base;
+
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
       logic [2:0] freed;
@@ -725,13 +720,25 @@ module bap_qmgr
       for (int e = 0; e < NUM_LINKS; e++) begin
         freed = freed + 3'(cf_valid[e] && cf_queue[e] == QID_W'(q));
       end
+      cells_base[q] = cells[q] + 9'(alloc_select[q]) - 9'(freed);
+      if (abort_select[q]) begin
+        cells_base[q] = cells_base[q] - 9'(ab_cells);
+      end
+      limit_base[q] = cells_base[q] < cfg_limit[q];
+      limit_more[q] = cells_base[q] + 9'd1 < cfg_limit[q];
+      packets_left[q] = pop[q] ? packets[q] - 7'd1 : packets[q];
+
+      cell_taken[q] = admit && in_select[q];
       enqueue[q] = enqueue_write && in_select[q];
       bypass[q] = enqueue[q] && (packets[q] == 7'd0 || (packets[q] == 7'd1 && pop[q]));
-      packets_next[q] = packets[q] + 7'(enqueue[q]) - 7'(pop[q]);
-      cells_next[q] = cells[q] + 9'(admit && in_select[q]) + 9'(alloc_select[q]) - 9'(freed);
-      if (abort_select[q]) begin
-        cells_next[q] = cells_next[q] - 9'(ab_cells);
+      if (enqueue[q] && !pop[q]) begin
+        packets_next[q] = packets[q] + 7'd1;
+      end else if (enqueue[q]) begin
+        packets_next[q] = packets[q];
+      end else begin
+        packets_next[q] = packets_left[q];
       end
+      cells_next[q] = cell_taken[q] ? cells_base[q] + 9'd1 : cells_base[q];
       return_now[q] = kind_hold[q] && head_valid[q] && !queue_busy[q];
     end
   end
@@ -761,7 +768,7 @@ module bap_qmgr
       for (int q = 0; q < NQ; q++) begin
         packets[q] <= packets_next[q];
         cells[q] <= cells_next[q];
-        under_limit[q] <= cells_next[q] < cfg_limit[q];
+        under_limit[q] <= cell_taken[q] ? limit_more[q] : limit_base[q];
 
         if (admit && in_select[q]) begin
           tail_desc[q] <= spare_desc;
@@ -800,18 +807,18 @@ module bap_qmgr
           remapped[q] <= 1'b1;
           returning[q] <= 1'b0;
           return_left[q] <= '0;
-          drain_left[q] <= packets_next[q];
+          drain_left[q] <= packets_left[q];
         end else begin
           if (pop[q] && drain_left[q] != 7'd0) begin
             drain_left[q] <= drain_left[q] - 7'd1;
           end
           if (link_up_event[cfg_egress[q]] && remapped[q]) begin
-            if (packets_next[q] == 7'd0) begin
+            if (packets_left[q] == 7'd0) begin
               remapped[q] <= 1'b0;
               returning[q] <= 1'b0;
             end else begin
               returning[q] <= 1'b1;
-              return_left[q] <= packets_next[q];
+              return_left[q] <= packets_left[q];
             end
           end else if (return_now[q]) begin
             remapped[q] <= 1'b0;
@@ -829,21 +836,26 @@ module bap_qmgr
     end
   end
 
-  // eligibility offered to the schedulers
+  // eligibility offered to the schedulers; a packet that lands in an empty normal queue is offered at once
+  logic [NQ-1:0] qe_silent;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       qe_valid <= '0;
       qe_remap <= '0;
+      qe_silent <= '0;
       qe_link <= '0;
     end else begin
       for (int q = 0; q < NQ; q++) begin
         if (bypass[q] && packets[q] == 7'd0) begin
-          qe_valid[q] <= in_ready;
-          qe_remap[q] <= in_remapped;
-          qe_link[q] <= in_target;
+          qe_valid[q] <= normal_ready[q];
+          qe_remap[q] <= 1'b0;
+          qe_silent[q] <= 1'b0;
+          qe_link[q] <= cfg_egress[q];
         end else begin
           qe_valid[q] <= ready[q] && !pop[q];
           qe_remap[q] <= remapped[q];
+          qe_silent[q] <= kind_discard[q];
           qe_link[q] <= target_link[q];
         end
       end
@@ -868,20 +880,14 @@ module bap_qmgr
 
   // credits of the child links, one spend, one feedback entry and one write a cycle on each
   logic [2:0][31:0][CREDIT_W-1:0] credit;
-  logic [2:0][CREDIT_W-1:0]       spend_value;
   logic [2:0][CREDIT_W-1:0]       feedback_value;
-  logic [2:0]                     feedback_spent;
+  logic [CREDIT_W-1:0]            write_value;
+
+  assign write_value = bus_wdata[CREDIT_W-1:0];
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      logic [CREDIT_W-1:0] spent_from;
-      spent_from = '0;
-      for (int c = 0; c < 32; c++) begin
-        spent_from = spent_from | ({CREDIT_W{sp_chan[j + 2] == CHAN_W'(c)}} & credit[j][c]);
-      end
-      spend_value[j] = (spent_from != '0) ? spent_from - 1'b1 : '0;
-      feedback_spent[j] = sp_valid[j + 2] && sp_chan[j + 2] == fb_chan[j + 2];
-      if (feedback_spent[j] && fb_cells[j + 2] != '0) begin
+      if (sp_valid[j + 2] && sp_chan[j + 2] == fb_chan[j + 2] && fb_cells[j + 2] != '0) begin
         feedback_value[j] = fb_cells[j + 2] - 1'b1;
       end else begin
         feedback_value[j] = fb_cells[j + 2];
@@ -898,17 +904,17 @@ module bap_qmgr
       for (int j = 0; j < 3; j++) begin
         for (int c = 0; c < 32; c++) begin
           if (wr_credit && bus_addr[6:5] == 2'(j) && bus_addr[4:0] == CHAN_W'(c)) begin
-            credit[j][c] <= bus_wdata[CREDIT_W-1:0];
-            cr_nonzero[j][c] <= bus_wdata[CREDIT_W-1:0] != '0;
-            cr_multiple[j][c] <= bus_wdata[CREDIT_W-1:1] != '0;
+            credit[j][c] <= write_value;
+            cr_nonzero[j][c] <= write_value != '0;
+            cr_multiple[j][c] <= write_value[CREDIT_W-1:1] != '0;
           end else if (fb_valid[j + 2] && fb_chan[j + 2] == CHAN_W'(c)) begin
             credit[j][c] <= feedback_value[j];
             cr_nonzero[j][c] <= feedback_value[j] != '0;
             cr_multiple[j][c] <= feedback_value[j][CREDIT_W-1:1] != '0;
-          end else if (sp_valid[j + 2] && sp_chan[j + 2] == CHAN_W'(c)) begin
-            credit[j][c] <= spend_value[j];
-            cr_nonzero[j][c] <= spend_value[j] != '0;
-            cr_multiple[j][c] <= spend_value[j][CREDIT_W-1:1] != '0;
+          end else if (sp_valid[j + 2] && sp_chan[j + 2] == CHAN_W'(c) && cr_nonzero[j][c]) begin
+            credit[j][c] <= credit[j][c] - 1'b1;
+            cr_nonzero[j][c] <= cr_multiple[j][c];
+            cr_multiple[j][c] <= credit[j][c][CREDIT_W-1:2] != '0 || credit[j][c][1:0] == 2'b11;
           end
         end
       end
