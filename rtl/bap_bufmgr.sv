@@ -309,10 +309,10 @@ module bap_bufmgr
     end
   end
 
-  // the pool check is registered, so R here is the count of the previous cycle
-  logic room_next;
+  // R is registered to keep the grant path short, so it lags the start of a packet by one cycle
+  logic [2:0] started_count_q;
 
-  assign room_next = (free_count_next_value > 9'(started_count));
+  assign room = (free_count > 9'(started_count_q));
 
   // a started request waits for the spare cell, another request is refused only when the pool is at or below R
   always_comb begin
@@ -377,7 +377,7 @@ module bap_bufmgr
     if (rst) begin
       free_map <= '1;
       free_count <= 9'(NUM_CELLS);
-      room <= 1'b1;
+      started_count_q <= '0;
       spare_valid <= 1'b0;
       spare_cell <= '0;
       started_last <= '0;
@@ -385,7 +385,7 @@ module bap_bufmgr
     end else begin
       free_map <= free_map_next;
       free_count <= free_count_next_value;
-      room <= room_next;
+      started_count_q <= started_count;
       if (spare_load) begin
         spare_valid <= 1'b1;
         spare_cell <= first_free;

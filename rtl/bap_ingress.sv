@@ -227,6 +227,11 @@ module bap_ingress
 
   assign space = (slot_count < 4'(SLOTS));
 
+  // tag of the oldest stored word, kept in a register to shorten the load decision
+  word_tag_t         head_tag_q;
+  word_tag_t         head_tag_next;
+  logic [SLOT_W-1:0] slot_rptr_next;
+
   // writer state, for the packet whose words are being loaded
   logic [1:0]        wstate;
   logic [CELL_W-1:0] cur_cell;
@@ -268,15 +273,15 @@ module bap_ingress
   logic issue;
   logic hdr_free;
   logic sop_data;
-  logic refuse;
+  logic refused;
   logic refuse_drop;
 
   assign context_free = !lk_pending && !lk_req;
   assign start_ok = (wstate == W_IDLE) && (store_count != 2'd0) && context_free;
   assign start_hdr = hdr_valid && start_ok;
   assign hdr_free = (hdr_count != 2'd2);
-  assign refuse = al_req && al_replace && al_abort;
-  assign refuse_drop = refuse && hdr_valid && (wstate == W_IDLE) && (store_count == 2'd0) && context_free;
+  // a refused replacement drops the waiting packet one cycle later
+  assign refuse_drop = refused && hdr_valid && (wstate == W_IDLE) && (store_count == 2'd0) && context_free;
 
   // data beat realignment
   logic [63:0]  half;
@@ -427,7 +432,7 @@ module bap_ingress
 
   assign head_word_valid = (slot_count != 4'd0);
   assign head_word = slot_word[slot_rptr];
-  assign head_tag = slot_tag[slot_rptr];
+  assign head_tag = head_tag_q;
 
   // writer decisions
   logic wr_free;
@@ -490,6 +495,16 @@ module bap_ingress
   assign store_in = push;
   assign store_out = pop;
   assign slot_count_next = slot_count + 4'(store_in) - 4'(store_out);
+  assign slot_rptr_next = (slot_rptr == SLOT_W'(SLOTS - 1)) ? '0 : slot_rptr + 1'b1;
+
+  always_comb begin
+    head_tag_next = head_tag_q;
+    if (store_out) begin
+      head_tag_next = (store_in && slot_wptr == slot_rptr_next) ? push_tag : slot_tag[slot_rptr_next];
+    end else if (store_in && slot_count == 4'd0) begin
+      head_tag_next = push_tag;
+    end
+  end
   assign wr_req_next = (kill_cur || (drop_closing && closing_word && !wr_gnt)) ? 1'b0 : (load || (wr_req && !wr_gnt));
 
   always_comb begin
@@ -685,14 +700,16 @@ module bap_ingress
       slot_wptr <= '0;
       slot_rptr <= '0;
       slot_count <= '0;
+      head_tag_q <= '0;
     end else begin
+      head_tag_q <= head_tag_next;
       if (store_in) begin
         slot_word[slot_wptr] <= push_word;
         slot_tag[slot_wptr] <= push_tag;
         slot_wptr <= (slot_wptr == SLOT_W'(SLOTS - 1)) ? '0 : slot_wptr + 1'b1;
       end
       if (store_out) begin
-        slot_rptr <= (slot_rptr == SLOT_W'(SLOTS - 1)) ? '0 : slot_rptr + 1'b1;
+        slot_rptr <= slot_rptr_next;
       end
       slot_count <= slot_count_next;
     end
@@ -735,6 +752,7 @@ module bap_ingress
       lk_b0 <= '0;
       al_req <= 1'b0;
       al_replace <= 1'b0;
+      refused <= 1'b0;
       pk_begin <= 1'b0;
       pk_end <= 1'b0;
       pk_c0 <= '0;
@@ -767,9 +785,10 @@ module bap_ingress
       end
 
       // bank word request
+      // a load moves a word from the storage to the request register and leaves the level alone
       // the level ignores a kill in this cycle, so it reads one word high for a cycle at most
       wr_req <= wr_req_next;
-      wr_level <= slot_count_next + 4'(load || (wr_req && !wr_gnt));
+      wr_level <= slot_count + 4'(store_in) + 4'(wr_req && !wr_gnt) - 4'(discard_pop);
       if (load) begin
         wr_data <= head_word;
         wr_bank <= head_tag.bank;
@@ -817,6 +836,7 @@ module bap_ingress
       end
 
       // allocation request
+      refused <= al_req && al_replace && al_abort;
       if (al_req) begin
         if (al_gnt || al_abort) begin
           al_req <= 1'b0;
