@@ -328,7 +328,10 @@ Egress
 
 Once ``tx{k}_tvalid`` is high, it stays high with the beat unchanged until
 ``tx{k}_tready`` is high, except during a core reset, which sets ``tvalid`` low
-at once and cuts a packet in progress. ``tx{k}_tuser`` gives the queue's channel
+at once and cuts a packet in progress. Between beats ``tvalid`` may fall, also
+inside a packet, while the egress waits for words of a packet that is still
+arriving (cut-through). While the egress link's queues hold complete packets for
+it, ``tvalid`` is high in every cycle in which ``tready`` is high. ``tx{k}_tuser`` gives the queue's channel
 on that link (``QUEUE_CFG`` field CHANNEL), or the queue's alternate channel
 (field ALT_CHANNEL) when the packet is sent remapped, and ``FB_CHANNEL`` for the
 block's own feedback PDUs. ``tkeep`` follows the same rule as on the ingress, and
@@ -448,7 +451,8 @@ links therefore add up to at most the free pool above the reserve. The PDU is
 
 A feedback PDU falls due every ``FB_PERIOD`` core cycles on each parent link whose
 mask is not zero, and never while ``FB_PERIOD`` is 0. The period restarts at every
-write to ``FB_PERIOD``. A PDU that falls due is sent as soon as the data packet
+write to ``FB_PERIOD``, so the first PDU falls due ``FB_PERIOD`` cycles after the
+write. A write to a mask does not restart it. A PDU that falls due is sent as soon as the data packet
 in progress on that link has ended, ahead of the next data packet, so it is never
 sent inside one and is delayed by at most one data packet. At most one PDU waits
 on each link, and one that falls due while another still waits is not sent
@@ -603,7 +607,7 @@ and the addresses of higher queues are unmapped.
      - ``DISCARD``
      - RC
      - 0
-     - head packets discarded with next hop and alternate down
+     - head packets of remapped queues discarded because neither link could be used
    * - 0x0040 + 4k
      - ``DRAIN_TIME[k]``
      - RO
@@ -762,7 +766,7 @@ hits on a valid way whose routing ID equals r, and way 0 wins if both match.
      - the alternate may be used
    * - 3:0
      -
-     - 0
+     - not used, written as 0
 
 For example, DESTINATION 0x155 and PATH 0x2AA give r = 0x556AA and s = 0xF9, so
 way 0 is at 0x17C8. A valid entry with next hop 1 and a valid alternate 0 is
@@ -778,7 +782,8 @@ Map table
 Entry a has the address {ingress link[2:0], channel[4:0]}. It gives the queue for
 each next hop h from 0 to 5 in bits [7h+6:7h] of the 64-bit word, as {valid,
 queue[5:0]}. ``MAP[a][0]`` holds bits 31:0 and ``MAP[a][1]`` bits 63:32, so the
-field of next hop 4 (bits 34:28) spans both halves. Bits 63:42 are 0.
+field of next hop 4 (bits 34:28) spans both halves. Bits 63:42 are not used and
+are written as 0. Unused table bits are stored and read back as written.
 
 A packet whose route misses, whose map field for its next hop is not valid, or
 whose queue is ``NUM_QUEUES`` or above, is dropped and counted in

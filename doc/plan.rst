@@ -438,8 +438,8 @@ The remaining cases are resolved in this order for a remapped queue:
 1. If the head's alternate is down or not valid and the queue's own link is up,
    the queue returns to normal at once (remap and return mark cleared), after any
    packet of it that was already started has finished.
-2. If the head's next hop and alternate are both down, the head packet is
-   discarded. It is dequeued, its cells are freed without being read or sent,
+2. If the head's alternate is down or not valid and the queue's own link is also
+   down, the head packet is discarded. It is dequeued, its cells are freed without being read or sent,
    and ``DISCARD`` counts it.
 
 When link L comes up, every remapped queue of L marks its last packet and returns
