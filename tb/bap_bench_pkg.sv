@@ -116,13 +116,34 @@ package bap_bench_pkg;
     bit moved [2*NUM_LINKS] = '{default: 1'b0};
 
     // feedthrough
-    bit ft_random = 1'b1;
     logic [511:0] ft_hist_data [3] = '{default: '0};
     logic ft_hist_valid [3] = '{default: 1'b0};
     longint ft_beats = 0;
 
     // bus master
+    localparam int OP_NONE = 0;
+    localparam int OP_TRANSFER = 1;
+    localparam int OP_PROBE = 2;
     bit ahb_busy = 1'b0;
+    int ahb_op = 0;
+    int ahb_phase = 0;
+    bit ahb_op_release = 1'b0;
+    logic [1:0] ahb_op_trans = 2'b00;
+    bit ahb_op_hold_off = 1'b0;
+    bit ahb_op_write = 1'b0;
+    logic [15:0] ahb_op_address = '0;
+    logic [31:0] ahb_op_wdata = '0;
+    logic [2:0] ahb_op_size = 3'd2;
+    int ahb_waits = 0;
+    bit ahb_last_response = 1'b0;
+    bit ahb_last_ready = 1'b1;
+    logic [31:0] ahb_result_data = '0;
+    bit ahb_result_error = 1'b0;
+    bit ahb_result_aborted = 1'b0;
+    bit ahb_done = 1'b0;
+    bit fabric_watch = 1'b0;
+    logic irq_sampled = 1'b0;
+    bap_packet release_packet;
     longint ahb_address_cycle = 0;
     bit ahb_background = 1'b0;
     int ahb_background_errors = 0;
@@ -163,9 +184,9 @@ package bap_bench_pkg;
         for (int i = 0; i < 2 * NUM_LINKS; i++) if (moved[i]) measure_beats[i]++;
       end
       for (int k = 0; k < NUM_LINKS; k++) begin
-        if (tx_ready_percent[k] >= 100) vif.tx_tready[k] <= 1'b1;
-        else if (tx_ready_percent[k] <= 0) vif.tx_tready[k] <= 1'b0;
-        else vif.tx_tready[k] <= rng.chance(tx_ready_percent[k]);
+        if (tx_ready_percent[k] >= 100) vif.tx_tready_next[k] = 1'b1;
+        else if (tx_ready_percent[k] <= 0) vif.tx_tready_next[k] = 1'b0;
+        else vif.tx_tready_next[k] = rng.chance(tx_ready_percent[k]);
       end
     endfunction
 
@@ -178,19 +199,15 @@ package bap_bench_pkg;
       ft_hist_valid[0] = vif.ft_in_valid;
       if (now >= 3) begin
         if (vif.ft_out_valid !== ft_hist_valid[2])
-          fail($sformatf("vif.ft_out_valid %b, vif.ft_in_valid two cycles earlier was %b", vif.ft_out_valid,
+          fail($sformatf("ft_out_valid %b, ft_in_valid two cycles earlier was %b", vif.ft_out_valid,
                          ft_hist_valid[2]));
         else if (vif.ft_out_valid && vif.ft_out_data !== ft_hist_data[2])
-          fail($sformatf("vif.ft_out_data differs from vif.ft_in_data two cycles earlier (bits %h)",
+          fail($sformatf("ft_out_data differs from ft_in_data two cycles earlier (bits %h)",
                          vif.ft_out_data ^ ft_hist_data[2]));
         if (vif.ft_out_valid) ft_beats++;
       end
-      if (ft_random) begin
-        vif.ft_in_valid <= rng.chance(80);
-        vif.ft_in_data <= rng.wide();
-      end else begin
-        vif.ft_in_valid <= 1'b0;
-      end
+      vif.ft_in_valid_next = rng.chance(80);
+      vif.ft_in_data_next = rng.wide();
     endfunction
 
     // outputs held quiet while the core is in reset
@@ -238,7 +255,7 @@ package bap_bench_pkg;
       free_slot = 1'b1;
       if (!source_enable[k] || rx_current[k] == null) begin
         if (!source_enable[k]) begin
-          vif.rx_tvalid[k] <= 1'b0;
+          vif.rx_tvalid_next[k] = 1'b0;
           return;
         end
       end else if (vif.rx_tvalid[k] && monitor_on) begin
@@ -270,7 +287,7 @@ package bap_bench_pkg;
       gap = rx_gap_percent[k] > 0 && (rx_inner_gaps[k] || rx_offset[k] == 0) &&
             rng.chance(rx_gap_percent[k]);
       if (rx_current[k] == null || gap) begin
-        vif.rx_tvalid[k] <= 1'b0;
+        vif.rx_tvalid_next[k] = 1'b0;
         return;
       end
       packet = rx_current[k];
@@ -283,11 +300,11 @@ package bap_bench_pkg;
           keep[i] = 1'b1;
         end
       end
-      vif.rx_tdata[k] <= data;
-      vif.rx_tkeep[k] <= keep;
-      vif.rx_tlast[k] <= rx_offset[k] + 8 >= total;
-      vif.rx_tuser[k] <= rx_offset[k] == 0 ? packet.tuser : 5'(rng.next());
-      vif.rx_tvalid[k] <= 1'b1;
+      vif.rx_tdata_next[k] = data;
+      vif.rx_tkeep_next[k] = keep;
+      vif.rx_tlast_next[k] = rx_offset[k] + 8 >= total;
+      vif.rx_tuser_next[k] = rx_offset[k] == 0 ? packet.tuser : 5'(rng.next());
+      vif.rx_tvalid_next[k] = 1'b1;
     endfunction
 
     function void rx_first(bap_packet packet, longint now);
@@ -612,68 +629,130 @@ package bap_bench_pkg;
 
     // bus master
 
-    task ahb_access(input bit write, input logic [15:0] address,
-                              input logic [31:0] wdata, input logic [2:0] size,
-                              output logic [31:0] rdata, output bit error, output bit aborted);
-      int waits;
-      bit last_resp;
-      bit last_ready;
+    // the master runs on hclk edges from the module, so that it samples the
+    // slave before the edge updates it; tasks only post a request and wait
+    function void hclk_edge();
+      logic ready;
+      logic response;
+      logic [31:0] data;
+      ready = vif.ahb_hreadyout;
+      response = vif.ahb_hresp;
+      data = vif.ahb_hrdata;
+      irq_sampled = vif.ahb_irq;
+      if (fabric_watch) begin
+        if (ready !== 1'b1 || response !== 1'b0)
+          fail($sformatf("during hresetn hreadyout is %b and hresp %b", ready, response));
+        if (irq_sampled !== 1'b0) fail("ahb_irq is high during hresetn");
+      end
+      case (ahb_phase)
+        0: begin
+          if (ahb_op == OP_NONE) return;
+          if (ahb_op == OP_TRANSFER && !ahb_op_release && !vif.hresetn) begin
+            ahb_result_aborted = 1'b1;
+            ahb_finish();
+            return;
+          end
+          if (ahb_op == OP_TRANSFER && !ahb_op_release && ready !== 1'b1)
+            fail("ahb_hreadyout is low with no transfer in progress");
+          if (ahb_op_release) begin
+            vif.hresetn_release = 1'b1;
+            if (release_packet != null) rx_pending[release_packet.ingress].push_first(release_packet);
+            release_packet = null;
+          end
+          vif.ahb_hsel_next = 1'b1;
+          vif.ahb_haddr_next = ahb_op_address;
+          vif.ahb_htrans_next = ahb_op_trans;
+          vif.ahb_hwrite_next = ahb_op_write;
+          vif.ahb_hsize_next = ahb_op_size;
+          vif.other_slave_wait_next = ahb_op_hold_off;
+          ahb_address_cycle = cycle;
+          ahb_phase = 1;
+        end
+        1: begin
+          vif.ahb_hsel_next = 1'b0;
+          vif.ahb_htrans_next = 2'b00;
+          vif.other_slave_wait_next = 1'b0;
+          vif.ahb_hwdata_next = ahb_op_wdata;
+          if (ahb_op == OP_TRANSFER) begin
+            ahb_phase = 2;
+            ahb_waits = 0;
+            ahb_last_response = 1'b0;
+            ahb_last_ready = 1'b1;
+          end else begin
+            ahb_phase = 3;
+            ahb_waits = 3;
+          end
+        end
+        2: begin
+          if (!vif.hresetn) begin
+            ahb_result_aborted = 1'b1;
+            ahb_finish();
+          end else if (ready === 1'b1) begin
+            ahb_result_data = data;
+            ahb_result_error = response;
+            if (response && !(ahb_last_response && !ahb_last_ready))
+              fail($sformatf("AHB ERROR at %04h without its first cycle (hresp high, hreadyout low)",
+                             ahb_op_address));
+            if (!response && ahb_last_response)
+              fail($sformatf("AHB OKAY at %04h after hresp went high", ahb_op_address));
+            ahb_finish();
+          end else begin
+            ahb_last_response = response;
+            ahb_last_ready = ready;
+            ahb_waits++;
+            if (ahb_waits > AHB_TIMEOUT) begin
+              fail($sformatf("AHB access to %04h never completed", ahb_op_address));
+              ahb_result_aborted = 1'b1;
+              ahb_finish();
+            end
+          end
+        end
+        default: begin
+          if (ready !== 1'b1 || response !== 1'b0)
+            fail($sformatf("%s transfer at %04h got hreadyout %b and hresp %b",
+                           ahb_op_hold_off ? "a held-off" : (ahb_op_trans == 2'b01 ? "a BUSY" :
+                           (ahb_op_trans == 2'b00 ? "an IDLE" : "a refused")),
+                           ahb_op_address, ready, response));
+          ahb_waits--;
+          if (ahb_waits == 0) ahb_finish();
+        end
+      endcase
+    endfunction
+
+    function void ahb_finish();
+      ahb_op = OP_NONE;
+      ahb_phase = 0;
+      ahb_done = 1'b1;
+    endfunction
+
+    task ahb_run(int op, bit with_release, logic [1:0] trans, bit hold_off, bit write,
+                 logic [15:0] address, logic [31:0] wdata, logic [2:0] size,
+                 output logic [31:0] rdata, output bit error, output bit aborted);
       while (ahb_busy) @(posedge vif.hclk);
       ahb_busy = 1'b1;
-      rdata = '0;
-      error = 1'b0;
-      aborted = 1'b0;
-      @(posedge vif.hclk);
-      if (!vif.hresetn) begin
-        aborted = 1'b1;
-        ahb_busy = 1'b0;
-        return;
-      end
-      if (vif.ahb_hreadyout !== 1'b1) fail("vif.ahb_hreadyout is low with no transfer in progress");
-      vif.ahb_hsel <= 1'b1;
-      vif.ahb_haddr <= address;
-      vif.ahb_htrans <= 2'b10;
-      vif.ahb_hwrite <= write;
-      vif.ahb_hsize <= size;
-      ahb_address_cycle = cycle;
-      @(posedge vif.hclk);
-      vif.ahb_hsel <= 1'b0;
-      vif.ahb_htrans <= 2'b00;
-      vif.ahb_hwdata <= wdata;
-      if (!vif.hresetn) begin
-        aborted = 1'b1;
-        ahb_busy = 1'b0;
-        return;
-      end
-      waits = 0;
-      last_resp = 1'b0;
-      last_ready = 1'b1;
-      forever begin
-        @(posedge vif.hclk);
-        if (!vif.hresetn) begin
-          aborted = 1'b1;
-          break;
-        end
-        if (vif.ahb_hreadyout === 1'b1) begin
-          rdata = vif.ahb_hrdata;
-          error = vif.ahb_hresp;
-          if (error && !(last_resp && !last_ready))
-            fail($sformatf("AHB ERROR at %04h without its first cycle (hresp high, hreadyout low)",
-                           address));
-          if (!error && last_resp)
-            fail($sformatf("AHB OKAY at %04h after hresp went high", address));
-          break;
-        end
-        last_resp = vif.ahb_hresp;
-        last_ready = vif.ahb_hreadyout;
-        waits++;
-        if (waits > AHB_TIMEOUT) begin
-          fail($sformatf("AHB access to %04h never completed", address));
-          aborted = 1'b1;
-          break;
-        end
-      end
+      ahb_op_release = with_release;
+      ahb_op_trans = trans;
+      ahb_op_hold_off = hold_off;
+      ahb_op_write = write;
+      ahb_op_address = address;
+      ahb_op_wdata = wdata;
+      ahb_op_size = size;
+      ahb_result_data = '0;
+      ahb_result_error = 1'b0;
+      ahb_result_aborted = 1'b0;
+      ahb_done = 1'b0;
+      ahb_op = op;
+      while (!ahb_done) @(posedge vif.hclk);
+      rdata = ahb_result_data;
+      error = ahb_result_error;
+      aborted = ahb_result_aborted;
       ahb_busy = 1'b0;
+    endtask
+
+    task ahb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                    input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                    output bit aborted);
+      ahb_run(OP_TRANSFER, 1'b0, 2'b10, 1'b0, write, address, wdata, size, rdata, error, aborted);
     endtask
 
     task reg_read(input logic [15:0] address, output logic [31:0] value);
@@ -1041,7 +1120,7 @@ package bap_bench_pkg;
         rx_pending[k].clear();
         rx_current[k] = null;
         rx_offset[k] = 0;
-        vif.rx_tvalid[k] <= 1'b0;
+        vif.rx_tvalid_next[k] = 1'b0;
         tx_in_packet[k] = 1'b0;
         tx_held[k] = 1'b0;
         short_expect[k].clear();
@@ -1093,7 +1172,7 @@ package bap_bench_pkg;
       repeat (8) @(posedge vif.hclk);
       monitor_on = 1'b1;
       @(posedge vif.hclk);
-      vif.hresetn <= 1'b1;
+      vif.hresetn_release = 1'b1;
       #0.37;
       vif.core_rst_n = 1'b1;
       core_in_reset = 1'b0;
@@ -1626,11 +1705,11 @@ package bap_bench_pkg;
       core_reset_end();
       note("core reset released");
       ahb_access(1'b1, REG_RESERVE, 32'd20, 3'd2, value, error, aborted);
-      if (aborted || !error) fail("write in the first vif.hclk cycle after core reset was not refused with ERROR");
+      if (aborted || !error) fail("write in the first hclk cycle after core reset was not refused with ERROR");
       repeat (2) @(posedge vif.hclk);
       ahb_access(1'b0, REG_ID, 0, 3'd2, value, error, aborted);
       if (aborted || error || value != ID_VALUE)
-        fail($sformatf("read of ID 4 vif.hclk cycles after core reset ended with %s, %08h",
+        fail($sformatf("read of ID 4 hclk cycles after core reset ended with %s, %08h",
                        error ? "ERROR" : "OKAY", value));
       wait_accepted(first_data, 600, "first beat after core reset");
       wait_accepted(first_feedback, 600, "feedback after core reset");
@@ -1661,7 +1740,7 @@ package bap_bench_pkg;
       reg_write(REG_IRQ_ENABLE, 32'h0000_0010);
       reg_write(REG_LINK_UP, 32'h2F);
       repeat (8) @(posedge vif.hclk);
-      if (vif.ahb_irq !== 1'b1) fail("vif.ahb_irq did not rise when link 4 went down");
+      if (irq_sampled !== 1'b1) fail("ahb_irq did not rise when link 4 went down");
       traffic_burst(40, 160, 4);
       wait_cycles(400);
       fork
@@ -1677,72 +1756,39 @@ package bap_bench_pkg;
       vif.hresetn = 1'b0;
       note("fabric reset asserted");
       while (ahb_busy) @(posedge vif.hclk);
-      vif.ahb_hsel <= 1'b0;
-      vif.ahb_htrans <= 2'b00;
-
-      // a transfer offered while vif.hresetn is low must be ignored
       @(posedge vif.hclk);
-      vif.ahb_hsel <= 1'b1;
-      vif.ahb_haddr <= REG_FB_CHANNEL;
-      vif.ahb_htrans <= 2'b10;
-      vif.ahb_hwrite <= 1'b1;
-      vif.ahb_hsize <= 3'd2;
-      @(posedge vif.hclk);
-      vif.ahb_hsel <= 1'b0;
-      vif.ahb_htrans <= 2'b00;
-      vif.ahb_hwdata <= 32'h15;
-      repeat (8) begin
-        @(posedge vif.hclk);
-        if (vif.ahb_hreadyout !== 1'b1 || vif.ahb_hresp !== 1'b0)
-          fail($sformatf("during vif.hresetn hreadyout is %b and hresp %b", vif.ahb_hreadyout, vif.ahb_hresp));
-        if (vif.ahb_irq !== 1'b0) fail("vif.ahb_irq is high during vif.hresetn");
-      end
+      fabric_watch = 1'b1;
 
-      // release on an vif.hclk edge with an access in the first cycle, and an AXI
+      // a transfer offered while hresetn is low must be ignored
+      ahb_run(OP_PROBE, 1'b0, 2'b10, 1'b0, 1'b1, REG_FB_CHANNEL, 32'h15, 3'd2, value, error,
+              aborted);
+      repeat (6) @(posedge vif.hclk);
+      fabric_watch = 1'b0;
+
+      // release on an hclk edge with an access in the first cycle, and an AXI
       // beat offered in the first core cycle
-      @(posedge vif.hclk);
-      vif.hresetn <= 1'b1;
-      ahb_busy = 1'b1;
-      vif.ahb_hsel <= 1'b1;
-      vif.ahb_haddr <= REG_OWN_ADDR;
-      vif.ahb_htrans <= 2'b10;
-      vif.ahb_hwrite <= 1'b1;
-      vif.ahb_hsize <= 3'd2;
       packet = make_packet(2, 3, rid_of(3), 200);
-      rx_pending[2].push_first(packet);
-      note("fabric reset released");
-      @(posedge vif.hclk);
-      vif.ahb_hsel <= 1'b0;
-      vif.ahb_htrans <= 2'b00;
-      vif.ahb_hwdata <= 32'h0AA;
-      waits = 0;
-      forever begin
-        @(posedge vif.hclk);
-        if (vif.ahb_hreadyout === 1'b1) begin
-          if (vif.ahb_hresp) fail("write in the first cycle after vif.hresetn ended with ERROR");
-          break;
-        end
-        waits++;
-        if (waits > AHB_TIMEOUT) begin
-          fail("write in the first cycle after vif.hresetn never completed");
-          break;
-        end
-      end
-      ahb_busy = 1'b0;
+      release_packet = packet;
+      note("fabric reset released with a write in the first cycle");
+      ahb_run(OP_TRANSFER, 1'b1, 2'b10, 1'b0, 1'b1, REG_OWN_ADDR, 32'h0AA, 3'd2, value, error,
+              aborted);
+      if (error || aborted)
+        fail($sformatf("write in the first cycle after hresetn ended with %s",
+                       aborted ? "no response" : "ERROR"));
       model.own_addr = 10'h0AA;
-      reg_expect(REG_OWN_ADDR, 10'h0AA, 32'h3FF, "OWN_ADDR written in the first cycle after vif.hresetn");
-      reg_expect(REG_FB_CHANNEL, 5'h0C, 32'h1F, "FB_CHANNEL after a write offered during vif.hresetn");
-      reg_expect(REG_IRQ_STATUS, 32'h10, 32'h3F, "IRQ_STATUS kept through vif.hresetn");
-      reg_expect(REG_LINK_UP, 32'h2F, 32'h3F, "LINK_UP kept through vif.hresetn");
+      reg_expect(REG_OWN_ADDR, 10'h0AA, 32'h3FF, "OWN_ADDR written in the first cycle after hresetn");
+      reg_expect(REG_FB_CHANNEL, 5'h0C, 32'h1F, "FB_CHANNEL after a write offered during hresetn");
+      reg_expect(REG_IRQ_STATUS, 32'h10, 32'h3F, "IRQ_STATUS kept through hresetn");
+      reg_expect(REG_LINK_UP, 32'h2F, 32'h3F, "LINK_UP kept through hresetn");
       repeat (10) @(posedge vif.hclk);
-      if (vif.ahb_irq !== 1'b1) fail("vif.ahb_irq did not return after vif.hresetn");
-      wait_quiet(60, 8000, "traffic across vif.hresetn");
-      if (!packet.delivered) fail("the packet offered in the first cycle after vif.hresetn was lost");
+      if (irq_sampled !== 1'b1) fail("ahb_irq did not return after hresetn");
+      wait_quiet(60, 8000, "traffic across hresetn");
+      if (!packet.delivered) fail("the packet offered in the first cycle after hresetn was lost");
       reg_write(REG_LINK_UP, 32'h3F);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
       reg_write(REG_IRQ_ENABLE, 0);
       repeat (10) @(posedge vif.hclk);
-      if (vif.ahb_irq !== 1'b0) fail("vif.ahb_irq stayed high after IRQ_STATUS was cleared");
+      if (irq_sampled !== 1'b0) fail("ahb_irq stayed high after IRQ_STATUS was cleared");
       for (int k = 0; k < NUM_LINKS; k++) rx_idle_max[k] = 0;
       check_outcomes("fabric reset");
     endtask
@@ -1803,7 +1849,7 @@ package bap_bench_pkg;
         fail($sformatf("DRAIN_TIME[0] is %0d cycles, the old packets had left %0d cycles after the failure",
                        value, flow[4].out_last_cycle - fail_cycle));
       reg_expect(REG_IRQ_STATUS, 32'h0101, 32'h3F3F, "IRQ_STATUS after the failure and drain of link 0");
-      if (vif.ahb_irq !== 1'b1) fail("vif.ahb_irq low with link 0 down and its drain done");
+      if (irq_sampled !== 1'b1) fail("ahb_irq low with link 0 down and its drain done");
       reg_write(REG_IRQ_STATUS, 32'h0101);
       reg_expect(REG_QUEUE_STAT, 32'h0100_0000, 32'h0300_0000, "QUEUE_STAT[0] remapped");
       reg_write(REG_LINK_UP, 32'h3F);
@@ -2015,7 +2061,7 @@ package bap_bench_pkg;
       reg_expect(REG_LINK_UP, 32'h3E, 32'h3F, "LINK_UP after BH RLF indication on rx0");
       reg_expect(REG_IRQ_STATUS, 32'h0001, 32'h003F, "IRQ_STATUS after BH RLF indication on rx0");
       repeat (6) @(posedge vif.hclk);
-      if (vif.ahb_irq !== 1'b1) fail("vif.ahb_irq low after link 0 went down with IRQ_ENABLE[0] set");
+      if (irq_sampled !== 1'b1) fail("ahb_irq low after link 0 went down with IRQ_ENABLE[0] set");
       list.delete();
       for (int i = 0; i < 4; i++) begin
         packet = make_packet(2, 0, rid_of(0), 100);
@@ -2029,7 +2075,7 @@ package bap_bench_pkg;
       reg_write(REG_IRQ_STATUS, 32'h0001);
       reg_expect(REG_IRQ_STATUS, 32'h0000, 32'h003F, "IRQ_STATUS after the write of 1");
       repeat (6) @(posedge vif.hclk);
-      if (vif.ahb_irq !== 1'b0) fail("vif.ahb_irq high after IRQ_STATUS was cleared");
+      if (irq_sampled !== 1'b0) fail("ahb_irq high after IRQ_STATUS was cleared");
       body.delete();
       body.push_back(8'h5A);
       send(control_pdu(0, TYPE_RECOVERY, body, 3'b011, 0));
@@ -2204,30 +2250,9 @@ package bap_bench_pkg;
       reg_expect(REG_OWN_ADDR + 16'd2, 32'h155, 32'hFFFF_FFFF, "OWN_ADDR read at byte offset 2");
 
       // busy and idle transfers, and a transfer held off by another slave
-      while (ahb_busy) @(posedge vif.hclk);
-      ahb_busy = 1'b1;
-      for (int kind = 0; kind < 3; kind++) begin
-        @(posedge vif.hclk);
-        vif.ahb_hsel <= 1'b1;
-        vif.ahb_haddr <= REG_OWN_ADDR;
-        vif.ahb_hwrite <= 1'b1;
-        vif.ahb_hsize <= 3'd2;
-        vif.ahb_htrans <= kind == 1 ? 2'b00 : (kind == 0 ? 2'b01 : 2'b10);
-        vif.other_slave_wait <= kind == 2;
-        @(posedge vif.hclk);
-        vif.ahb_hsel <= 1'b0;
-        vif.ahb_htrans <= 2'b00;
-        vif.other_slave_wait <= 1'b0;
-        vif.ahb_hwdata <= 32'h0000_0033;
-        repeat (3) begin
-          @(posedge vif.hclk);
-          if (vif.ahb_hreadyout !== 1'b1 || vif.ahb_hresp !== 1'b0)
-            fail($sformatf("%s transfer got hreadyout %b and hresp %b",
-                           kind == 0 ? "a BUSY" : (kind == 1 ? "an IDLE" : "a held-off"),
-                           vif.ahb_hreadyout, vif.ahb_hresp));
-        end
-      end
-      ahb_busy = 1'b0;
+      ahb_run(OP_PROBE, 1'b0, 2'b01, 1'b0, 1'b1, REG_OWN_ADDR, 32'h33, 3'd2, value, error, aborted);
+      ahb_run(OP_PROBE, 1'b0, 2'b00, 1'b0, 1'b1, REG_OWN_ADDR, 32'h33, 3'd2, value, error, aborted);
+      ahb_run(OP_PROBE, 1'b0, 2'b10, 1'b1, 1'b1, REG_OWN_ADDR, 32'h33, 3'd2, value, error, aborted);
       reg_expect(REG_OWN_ADDR, 32'h155, 32'h3FF, "OWN_ADDR after BUSY, IDLE and held-off writes");
     endtask
 

@@ -135,6 +135,7 @@ module tb_hornbill_bap;
   end
 
   always @(posedge bus.core_clk) if (bench != null) bench.core_cycle();
+  always @(posedge bus.hclk) if (bench != null) bench.hclk_edge();
 
   initial begin
     bench = new(bus);
