@@ -825,12 +825,16 @@ package bap_bench_pkg;
         model.write_map_word((address - REG_MAP) / 8, ((address - REG_MAP) / 4) % 2, value);
     endtask
 
+    // reads and writes of FB_MASK0, so that a write cut by a reset could be replayed
     task ahb_background_loop();
       logic [31:0] value;
       bit error;
       bit aborted;
+      int count;
+      count = 0;
       while (ahb_background) begin
-        ahb_access(1'b0, REG_OWN_ADDR, '0, 3'd2, value, error, aborted);
+        count++;
+        ahb_access(count % 2 == 0, REG_FB_MASK0, 32'(count), 3'd2, value, error, aborted);
         if (aborted) @(posedge vif.hclk);
         else if (error) ahb_background_errors++;
         else ahb_background_okays++;
@@ -1717,6 +1721,8 @@ package bap_bench_pkg;
       reg_expect(REG_RESERVE, 16, 32'h1FF, "RESERVE after a refused write");
       expect_credit(2, 9, 3);
       reg_expect(REG_OWN_ADDR, 0, 32'h3FF, "OWN_ADDR after core reset");
+      reg_expect(REG_FB_MASK0, 0, 32'hFFFF_FFFF,
+                 "FB_MASK0 after core reset, which cut a stream of writes to it");
       reg_expect(REG_FB_CHANNEL, 0, 32'h1F, "FB_CHANNEL after core reset");
       reg_expect(REG_LINK_UP, 32'h3F, 32'h3F, "LINK_UP after core reset");
       reg_expect(REG_QUEUE_CFG + 16'(4 * 4 * 1), 32'h0100_0000, 32'h01FF_1FFF,
@@ -1748,7 +1754,7 @@ package bap_bench_pkg;
           logic [31:0] unused;
           bit unused_error;
           bit unused_abort;
-          ahb_access(1'b0, REG_LINK_UP, '0, 3'd2, unused, unused_error, unused_abort);
+          ahb_access(1'b1, REG_FB_MASK1, 32'h1234_5678, 3'd2, unused, unused_error, unused_abort);
         end
       join_none
       repeat (2) @(posedge vif.hclk);
@@ -1780,6 +1786,12 @@ package bap_bench_pkg;
       reg_expect(REG_FB_CHANNEL, 5'h0C, 32'h1F, "FB_CHANNEL after a write offered during hresetn");
       reg_expect(REG_IRQ_STATUS, 32'h10, 32'h3F, "IRQ_STATUS kept through hresetn");
       reg_expect(REG_LINK_UP, 32'h2F, 32'h3F, "LINK_UP kept through hresetn");
+      reg_read(REG_FB_MASK1, value);
+      if (value != 0 && value != 32'h1234_5678)
+        fail($sformatf("FB_MASK1 reads %08h after a write to it was cut by hresetn", value));
+      wait_cycles(200);
+      reg_expect(REG_FB_MASK1, value, 32'hFFFF_FFFF, "FB_MASK1 some time after hresetn");
+      reg_write(REG_FB_MASK1, 0);
       repeat (10) @(posedge vif.hclk);
       if (irq_sampled !== 1'b1) fail("ahb_irq did not return after hresetn");
       wait_quiet(60, 8000, "traffic across hresetn");
