@@ -413,7 +413,7 @@ package bap_bench_pkg;
         end
       end else begin
         tx_held[k] = 1'b0;
-        if (idle_watch && vif.tx_tready[k]) begin
+        if (idle_watch && vif.tx_tready[k] && backlog(k, now)) begin
           if (tx_ready_idle[k] == 0)
             note($sformatf("tx%0d tvalid low with tready high and a backlog, %0d bytes into %s; last 16 cycles, newest right: tvalid %b tready %b",
                            k, tx_offset[k], tx_in_packet[k] && tx_packet[k] != null ?
@@ -425,6 +425,16 @@ package bap_bench_pkg;
       end
       tx_valid_history[k] = {tx_valid_history[k][14:0], vif.tx_tvalid[k] === 1'b1};
       tx_ready_history[k] = {tx_ready_history[k][14:0], vif.tx_tready[k] === 1'b1};
+    endfunction
+
+    // a packet for link k received completely a while ago and not yet shown
+    function bit backlog(int k, longint now);
+      foreach (test_packets[i])
+        if (test_packets[i].kind == KIND_DATA && test_packets[i].normal_link == k &&
+            !test_packets[i].presented && test_packets[i].end_cycle != 0 &&
+            now - test_packets[i].end_cycle > 2 * LATENCY_LIMIT)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function void tx_first(int k, longint now);
@@ -1367,9 +1377,7 @@ package bap_bench_pkg;
                          rx_stalls[k]));
       check_outcomes("tvalid gaps");
 
-      // random tready against a backlog on every egress
-      default_outcome = OUTCOME_MAY_DROP;
-      abort_possible = 1'b1;
+      // random tready against a backlog on every egress, which the buffer holds
       for (int k = 0; k < NUM_LINKS; k++) begin
         tx_ready_percent[k] = 70;
         tx_ready_idle[k] = 0;
@@ -1389,7 +1397,6 @@ package bap_bench_pkg;
       wait_quiet(60, 20000, "tready gaps");
       for (int k = 0; k < NUM_LINKS; k++) tx_ready_percent[k] = 100;
       check_outcomes("tready gaps");
-      abort_possible = 1'b0;
 
       default_outcome = OUTCOME_MAY_DROP;
       gaps_phase("gaps on both sides", 30, 1'b1, 6, 60, 1'b1, 14);
