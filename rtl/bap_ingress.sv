@@ -468,8 +468,8 @@ module bap_ingress
   assign lw_free = !lw_req || lw_gnt;
   assign link_ready = link_done || (lw_req && lw_gnt && !lw_is_last);
   assign closing_word = closing && !closing_word_done;
-  assign closing_finish = closing && (closing_word_done || (wr_req && wr_gnt))
-                          && (closing_entry_done || (lw_req && lw_gnt && lw_is_last));
+  // the closing packet ends the cycle after its last grants, so no answer or start depends on a grant
+  assign closing_finish = closing && closing_word_done && closing_entry_done;
 
   // answers come in lookup order, and an answer for a packet not yet finished is for the lookup packet
   assign ans_take = adm_valid && (ans_count != 2'd0);
