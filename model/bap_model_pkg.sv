@@ -565,6 +565,10 @@ package bap_model_pkg;
       return history[link].could_be(state, from_cycle, to_cycle);
     endfunction
 
+    function bit link_settled_down(int link, longint cycle);
+      return !link_could_be(link, 1, cycle, cycle);
+    endfunction
+
     // where a data packet may leave: returns the channel, or -1 when not allowed
     function int allowed_channel(bap_packet packet, int link, longint cycle);
       longint start_from;

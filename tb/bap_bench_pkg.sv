@@ -97,6 +97,7 @@ package bap_bench_pkg;
 
     // own feedback seen on the parent links
     int feedback_count [2] = '{default: 0};
+    longint feedback_start [2] = '{default: 0};
     int fb_free_high = 256;
     int fb_free_low = 0;
     longint fb_allowed_until = 0;
@@ -454,7 +455,12 @@ package bap_bench_pkg;
       tx_started[k] = 1'b0;
       tx_user[k] = vif.tx_tuser[k];
       if (k < 5 && first[0][7] == 1'b0) begin
-        if (k < 2) tx_mode[k] = MODE_FEEDBACK;
+        if (k < 2) begin
+          tx_mode[k] = MODE_FEEDBACK;
+          feedback_start[k] = now;
+          if (!link_state[k] && model.link_settled_down(k, now))
+            fail($sformatf("own feedback PDU on tx%0d while link %0d is down", k, k));
+        end
         else fail($sformatf("control PDU (byte 0 %02h) on tx%0d", first[0], k));
         return;
       end
@@ -705,6 +711,10 @@ package bap_bench_pkg;
                              ahb_op_address));
             if (!response && ahb_last_response)
               fail($sformatf("AHB OKAY at %04h after hresp went high", ahb_op_address));
+            if (!response && (ahb_op_address < REG_ROUTE || ahb_op_address >= REG_MAP + 16'h0800) &&
+                core_period > 0.942 && core_period < 0.944 && (ahb_waits < 5 || ahb_waits > 7))
+              fail($sformatf("register access to %04h took %0d wait states", ahb_op_address,
+                             ahb_waits));
             ahb_finish();
           end else begin
             ahb_last_response = response;
@@ -1562,6 +1572,9 @@ package bap_bench_pkg;
 
     task test_local();
       longint start;
+      longint written_from;
+      longint written_to;
+      int previous;
       int expected;
       bap_packet packet;
       standard_routes();
@@ -1619,6 +1632,31 @@ package bap_bench_pkg;
         if (feedback_count[k] < expected - 1 || feedback_count[k] > expected + 1)
           fail($sformatf("%0d own feedback PDUs on tx%0d in 3000 idle cycles with FB_PERIOD 300",
                          feedback_count[k], k));
+
+      // a write to FB_PERIOD restarts the period
+      previous = feedback_count[0];
+      while (feedback_count[0] == previous) @(posedge vif.core_clk);
+      reg_write(REG_FB_PERIOD, 500);
+      written_from = ahb_address_cycle;
+      written_to = cycle;
+      previous = feedback_count[0];
+      start = cycle;
+      while (feedback_count[0] == previous && cycle - start < 2000) @(posedge vif.core_clk);
+      if (feedback_start[0] < written_from + 500 - 2 || feedback_start[0] > written_to + 500 + 20)
+        fail($sformatf("first own feedback PDU on tx0 at cycle %0d after FB_PERIOD was written to 500 between cycles %0d and %0d",
+                       feedback_start[0], written_from, written_to));
+
+      // none on a parent link that is down
+      reg_write(REG_LINK_UP, 32'h3D);
+      wait_cycles(600);
+      feedback_count[0] = 0;
+      feedback_count[1] = 0;
+      wait_cycles(1600);
+      if (feedback_count[1] != 0) fail("own feedback on tx1 while link 1 is down");
+      if (feedback_count[0] < 2) fail($sformatf("%0d own feedback PDUs on tx0 in 1600 cycles with FB_PERIOD 500",
+                                                feedback_count[0]));
+      reg_write(REG_LINK_UP, 32'h3F);
+      reg_write(REG_FB_PERIOD, 300);
       reg_write(REG_FB_MASK1, 0);
       reg_write(REG_RESERVE, 100);
       wait_cycles(800);
@@ -1746,6 +1784,19 @@ package bap_bench_pkg;
       traffic_burst(20, 128, -1);
       wait_quiet(60, 8000, "traffic after core reset");
       check_outcomes("traffic after core reset");
+
+      // a core reset of one core cycle is seen by both domains
+      reg_write(REG_OWN_ADDR, 10'h123);
+      @(posedge vif.core_clk);
+      #0.3;
+      core_reset_begin();
+      #(core_period);
+      core_reset_end();
+      repeat (8) @(posedge vif.hclk);
+      wait_table_clear();
+      reg_expect(REG_OWN_ADDR, 0, 32'h3FF, "OWN_ADDR after a core reset of one cycle");
+      check_outcomes("core reset of one cycle");
+      reset_topology();
 
       // fabric reset in the middle of traffic, with a read in flight
       reg_write(REG_OWN_ADDR, 10'h155);
@@ -2078,7 +2129,9 @@ package bap_bench_pkg;
       send_link_event(0, TYPE_RLF);
       wait_cycles(40);
       reg_expect(REG_LINK_UP, 32'h3E, 32'h3F, "LINK_UP after BH RLF indication on rx0");
-      reg_expect(REG_IRQ_STATUS, 32'h0001, 32'h003F, "IRQ_STATUS after BH RLF indication on rx0");
+      reg_expect(REG_IRQ_STATUS, 32'h0101, 32'h3F3F,
+                 "IRQ_STATUS after BH RLF indication on rx0 with no packet queued for link 0");
+      reg_expect(REG_DRAIN_TIME, 0, 32'hFFFF_FFFF, "DRAIN_TIME[0] after a failure with nothing queued");
       repeat (6) @(posedge vif.hclk);
       if (irq_sampled !== 1'b1) fail("ahb_irq low after link 0 went down with IRQ_ENABLE[0] set");
       list.delete();
@@ -2092,7 +2145,7 @@ package bap_bench_pkg;
         if (list[i].out_link != 1)
           fail($sformatf("%s left on tx%0d with link 0 down", list[i].describe(), list[i].out_link));
       reg_write(REG_IRQ_STATUS, 32'h0001);
-      reg_expect(REG_IRQ_STATUS, 32'h0000, 32'h003F, "IRQ_STATUS after the write of 1");
+      reg_expect(REG_IRQ_STATUS, 32'h0100, 32'h3F3F, "IRQ_STATUS after a write of 1 to bit 0");
       repeat (6) @(posedge vif.hclk);
       if (irq_sampled !== 1'b0) fail("ahb_irq high after IRQ_STATUS was cleared");
       body.delete();
@@ -2144,11 +2197,35 @@ package bap_bench_pkg;
       foreach (list[i])
         if (list[i].out_link != 3)
           fail($sformatf("%s left on tx%0d with link 2 down", list[i].describe(), list[i].out_link));
-      reg_expect(REG_IRQ_STATUS, 32'h0004, 32'h003F, "IRQ_STATUS after link 2 went down");
+      reg_expect(REG_IRQ_STATUS, 32'h0404, 32'h3F3F, "IRQ_STATUS after link 2 went down with its queue empty");
+      reg_expect(REG_DRAIN_TIME + 16'd8, 0, 32'hFFFF_FFFF, "DRAIN_TIME[2] after a failure with nothing queued");
+      reg_write(REG_LINK_UP, 32'h3F);
+      check_outcomes("control PDUs");
+
+      // no alternate and the own link down: every head packet is discarded
+      discard_possible = 1'b1;
+      set_queue(2, 3, 4, 5, 256);
+      connect(0, 3, rid_of(3), 2);
+      reg_write(REG_LINK_UP, 32'h37);
+      list.delete();
+      for (int i = 0; i < 3; i++) begin
+        packet = make_packet(0, 3, rid_of(3), 100);
+        packet.outcome_fixed = 1'b1;
+        packet.outcome = OUTCOME_DISCARD;
+        list.push_back(packet);
+        send(packet);
+      end
+      wait_sent(200);
+      foreach (list[i])
+        if (list[i].presented)
+          fail($sformatf("%s left on tx%0d with link 3 down and no alternate", list[i].describe(),
+                         list[i].out_link));
+      reg_expect(REG_DISCARD, 3, 32'hFFFF, "DISCARD after three packets with no usable link");
       reg_write(REG_LINK_UP, 32'h3F);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
       reg_write(REG_IRQ_ENABLE, 0);
-      check_outcomes("control PDUs");
+      check_outcomes("no usable link");
+      discard_possible = 1'b0;
     endtask
 
     // tables, admission limits and the register map
@@ -2267,6 +2344,13 @@ package bap_bench_pkg;
       end
       reg_expect(REG_OWN_ADDR, 32'h155, 32'h3FF, "OWN_ADDR after a refused halfword write");
       reg_expect(REG_OWN_ADDR + 16'd2, 32'h155, 32'hFFFF_FFFF, "OWN_ADDR read at byte offset 2");
+
+      // a SEQ transfer is performed like a NONSEQ one
+      ahb_run(OP_TRANSFER, 1'b0, 2'b11, 1'b0, 1'b1, REG_OWN_ADDR, 32'h0CC, 3'd2, value, error,
+              aborted);
+      if (error || aborted) fail("SEQ write to OWN_ADDR was not performed with OKAY");
+      reg_expect(REG_OWN_ADDR, 32'h0CC, 32'h3FF, "OWN_ADDR after a SEQ write");
+      reg_write(REG_OWN_ADDR, 32'h155);
 
       // busy and idle transfers, and a transfer held off by another slave
       ahb_run(OP_PROBE, 1'b0, 2'b01, 1'b0, 1'b1, REG_OWN_ADDR, 32'h33, 3'd2, value, error, aborted);
