@@ -244,33 +244,50 @@ module bap_egress
   logic [1:0]  fb_used;
   logic [7:0]  fb_left;
   logic        fb_begin;
-  logic [31:0] start_low;
-  logic [31:0] start_second;
-  logic [31:0] rest_low;
-  logic [31:0] rest_second;
+  logic [9:0]  start_pick;
+  logic [9:0]  rest_pick;
+  logic [31:0] start_used;
+  logic [31:0] rest_one;
+  logic [31:0] rest_two;
 
-  // lowest and second lowest set bit, from prefix reductions so the search stays shallow
-  function automatic logic [63:0] lowest_two(input logic [31:0] bits);
-    logic [31:0] below_one;
-    logic [31:0] below_two;
-    logic [31:0] first;
+  // two lowest set bits, merged as a tree of pairs; each node holds {count (0, 1, 2 or more), first, second}
+  function automatic logic [9:0] lowest_two(input logic [31:0] bits);
+    logic [31:0][1:0] count;
+    logic [31:0][4:0] first;
+    logic [31:0][4:0] second;
     for (int i = 0; i < 32; i++) begin
-      below_one[i] = |(bits & ((32'd1 << i) - 32'd1));
+      count[i] = {1'b0, bits[i]};
+      first[i] = 5'(i);
+      second[i] = 5'(i);
     end
-    first = bits & ~below_one;
-    for (int i = 0; i < 32; i++) begin
-      below_two[i] = |(bits & below_one & ((32'd1 << i) - 32'd1));
-    end
-    lowest_two = {bits & below_one & ~below_two, first};
-  endfunction
-
-  function automatic logic [4:0] channel_of(input logic [31:0] onehot);
-    channel_of = '0;
-    for (int i = 0; i < 32; i++) begin
-      if (onehot[i]) begin
-        channel_of = channel_of | 5'(i);
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (32 >> (level + 1)); i++) begin
+        logic [1:0] count_low;
+        logic [1:0] count_high;
+        logic [4:0] first_low;
+        logic [4:0] first_high;
+        logic [4:0] second_low;
+        logic [4:0] second_high;
+        count_low = count[2 * i];
+        count_high = count[2 * i + 1];
+        first_low = first[2 * i];
+        first_high = first[2 * i + 1];
+        second_low = second[2 * i];
+        second_high = second[2 * i + 1];
+        if (count_low == 2'd0) begin
+          first[i] = first_high;
+          second[i] = second_high;
+        end else if (count_low == 2'd1) begin
+          first[i] = first_low;
+          second[i] = first_high;
+        end else begin
+          first[i] = first_low;
+          second[i] = second_low;
+        end
+        count[i] = (count_low[1] || count_high[1] || (count_low[0] && count_high[0])) ? 2'd2 : count_low | count_high;
       end
     end
+    lowest_two = {second[0], first[0]};
   endfunction
 
   always_comb begin
@@ -278,8 +295,11 @@ module bap_egress
     for (int i = 0; i < 32; i++) begin
       fb_count = fb_count + 6'(fb_mask[i]);
     end
-    {start_second, start_low} = lowest_two(fb_mask_seen);
-    {rest_second, rest_low} = lowest_two(fb_rest);
+    start_pick = lowest_two(fb_mask_seen);
+    rest_pick = lowest_two(fb_rest);
+    start_used = (32'd1 << start_pick[4:0]) | (32'd1 << start_pick[9:5]);
+    rest_one = 32'd1 << rest_pick[4:0];
+    rest_two = rest_one | (32'd1 << rest_pick[9:5]);
     fb_left = fb_length - {fb_beat, 3'b000};
     fb_last = fb_left <= 8'd8;
     fb_keep = fb_last ? keep_mask(fb_left[3:0]) : 8'hFF;
@@ -389,9 +409,9 @@ module bap_egress
       if (fb_begin) begin
         fb_pending <= fb_start;
         fb_active <= fb_count_seen != '0;
-        fb_first <= channel_of(start_low);
-        fb_second <= channel_of(start_second);
-        fb_rest <= fb_mask_seen & ~start_low & ~start_second;
+        fb_first <= start_pick[4:0];
+        fb_second <= start_pick[9:5];
+        fb_rest <= fb_mask_seen & ~start_used;
         fb_length <= 8'd1 + 8'(fb_count_seen) * 8'd5;
         fb_beat <= '0;
         fb_offset <= 3'd4;
@@ -402,12 +422,12 @@ module bap_egress
         fb_offset <= 3'((32'(fb_offset) + 3) % 5);
         if (fb_used == 2'd1) begin
           fb_first <= fb_second;
-          fb_second <= channel_of(rest_low);
-          fb_rest <= fb_rest & ~rest_low;
+          fb_second <= rest_pick[4:0];
+          fb_rest <= fb_rest & ~rest_one;
         end else if (fb_used == 2'd2) begin
-          fb_first <= channel_of(rest_low);
-          fb_second <= channel_of(rest_second);
-          fb_rest <= fb_rest & ~rest_low & ~rest_second;
+          fb_first <= rest_pick[4:0];
+          fb_second <= rest_pick[9:5];
+          fb_rest <= fb_rest & ~rest_two;
         end
         if (fb_last) begin
           fb_active <= 1'b0;

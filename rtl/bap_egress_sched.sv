@@ -100,6 +100,7 @@ module bap_egress_sched
 
   // read state of slot 0
   logic [10:0]       next_word;
+  logic [3:0]        offset;
   logic              ahead_valid;
   logic              ahead_last;
   logic [6:0]        ahead_bytes;
@@ -127,6 +128,8 @@ module bap_egress_sched
   logic [QID_W-1:0]  rr_normal;
 
   // progress of each packet on its ingress
+  logic [SLOTS-1:0]        seen_progress;
+  logic [SLOTS-1:0][10:0]  seen_written;
   logic [SLOTS-1:0]        in_progress;
   logic [SLOTS-1:0][10:0]  written;
   logic [SLOTS-1:0]        settled;
@@ -159,7 +162,6 @@ module bap_egress_sched
 
   // words of slot 0
   logic        reading;
-  logic [10:0] last_word_end;
   logic        packet_read;
   logic        word_ok;
   logic        word_after_ok;
@@ -167,7 +169,7 @@ module bap_egress_sched
 
   function automatic logic word_readable(
     input logic [10:0] word,
-    input logic [6:0]  index,
+    input logic [3:0]  place,
     input logic        progress,
     input logic        aged,
     input logic [10:0] words,
@@ -175,21 +177,19 @@ module bap_egress_sched
     input logic        entry_last,
     input logic [2:0]  entry_words
   );
-    logic in_cell;
     logic in_packet;
-    in_cell = word[10:3] == {1'b0, index};
-    in_packet = entry_valid && (!entry_last || word[2:0] <= entry_words);
-    word_readable = in_cell && ((progress && words > word) || (!progress && aged && in_packet));
+    in_packet = entry_valid && (!entry_last || place <= {1'b0, entry_words});
+    word_readable = !place[3] && ((progress && words > word) || (!progress && aged && in_packet));
   endfunction
 
+  // offset counts the words of the current cell already granted, so the end tests stay narrow
   always_comb begin
     reading = ctx_valid[0] && !ctx_silent[0] && !ctx_dropped[0];
-    last_word_end = {1'b0, ctx_index[0], 3'b000} + 11'(ctx_ent_bytes[0][6:4]) + 11'd1;
-    packet_read = ctx_ent_valid[0] && ctx_ent_last[0] && next_word == last_word_end;
+    packet_read = ctx_ent_valid[0] && ctx_ent_last[0] && offset == {1'b0, ctx_ent_bytes[0][6:4]} + 4'd1;
     word_after = next_word + 11'd1;
-    word_ok = reading && word_readable(next_word, ctx_index[0], in_progress[0], settled[0], written[0],
+    word_ok = reading && word_readable(next_word, offset, in_progress[0], settled[0], written[0],
                                        ctx_ent_valid[0], ctx_ent_last[0], ctx_ent_bytes[0][6:4]);
-    word_after_ok = reading && word_readable(word_after, ctx_index[0], in_progress[0], settled[0], written[0],
+    word_after_ok = reading && word_readable(word_after, offset + 4'd1, in_progress[0], settled[0], written[0],
                                              ctx_ent_valid[0], ctx_ent_last[0], ctx_ent_bytes[0][6:4]);
   end
 
@@ -223,10 +223,10 @@ module bap_egress_sched
         cell_switch = !ctx_ent_last[0];
         packet_done = ctx_ent_last[0];
       end else if (!rd_req) begin
-        cell_switch = !ctx_ent_last[0] && next_word == {1'b0, ctx_index[0] + 7'd1, 3'b000};
+        cell_switch = !ctx_ent_last[0] && offset[3];
         packet_done = packet_read;
       end else begin
-        packet_done = ctx_ent_last[0] && rd_gnt && word_after == last_word_end;
+        packet_done = ctx_ent_last[0] && rd_gnt && offset == {1'b0, ctx_ent_bytes[0][6:4]};
       end
     end
     spend_cell = CHILD && cell_switch && !ctx_silent[0];
@@ -314,7 +314,7 @@ module bap_egress_sched
     if (!lr_req && !fetch_wait && !shift) begin
       for (int s = SLOTS - 1; s >= 1; s--) begin
         if (ctx_valid[s] && !ctx_dropped[s] && !ctx_ent_valid[s]
-            && entry_allowed(in_progress[s], settled[s], written[s], 7'd0)) begin
+            && entry_allowed(seen_progress[s], settled[s], seen_written[s], 7'd0)) begin
           fetch_start = 1'b1;
           fetch_start_slot = 2'(s);
           fetch_start_cell = ctx_cell[s];
@@ -322,13 +322,13 @@ module bap_egress_sched
       end
       if (ctx_valid[0] && !ctx_dropped[0]) begin
         if (!ctx_ent_valid[0]) begin
-          if (entry_allowed(in_progress[0], settled[0], written[0], ctx_index[0])) begin
+          if (entry_allowed(seen_progress[0], settled[0], seen_written[0], ctx_index[0])) begin
             fetch_start = 1'b1;
             fetch_start_slot = 2'd0;
             fetch_start_cell = ctx_cell[0];
           end
         end else if (!ctx_ent_last[0] && !ahead_valid
-                     && entry_allowed(in_progress[0], settled[0], written[0], ctx_index[0] + 7'd1)) begin
+                     && entry_allowed(seen_progress[0], settled[0], seen_written[0], ctx_index[0] + 7'd1)) begin
           fetch_start = 1'b1;
           fetch_start_slot = 2'd0;
           fetch_start_ahead = 1'b1;
@@ -348,9 +348,9 @@ module bap_egress_sched
   always_comb begin
     rd_keep = rd_req && !rd_gnt && !drop_now;
     rd_withdraw = rd_req && !rd_gnt && drop_now;
-    rd_offset = rd_gnt ? word_after[2:0] : next_word[2:0];
+    rd_offset = rd_gnt ? offset[2:0] + 3'd1 : offset[2:0];
     first_ok = ctx_valid[1] && !ctx_silent[1] && !ctx_dropped[1] && !(check_now[1] && check_aborted)
-               && word_readable(11'd0, 7'd0, in_progress[1], settled[1], written[1],
+               && word_readable(11'd0, 4'd0, in_progress[1], settled[1], written[1],
                                 ctx_ent_valid[1], ctx_ent_last[1], ctx_ent_bytes[1][6:4]);
     if (shift) begin
       rd_load = !rd_keep && first_ok && buffer_credit != '0;
@@ -559,6 +559,30 @@ module bap_egress_sched
     end
   end
 
+  // link entry fetches decide on the ingress state of the last cycle, which only errs toward waiting
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_progress <= '1;
+      seen_written <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (shift && s < SLOTS - 1) begin
+          seen_progress[s] <= in_progress[s + 1];
+          seen_written[s] <= written[s + 1];
+        end else begin
+          seen_progress[s] <= in_progress[s];
+          seen_written[s] <= written[s];
+        end
+        // a slot loaded now waits a cycle before its ingress state counts
+        if (take && load_slot == 2'(s)) begin
+          seen_progress[s] <= 1'b1;
+          seen_written[s] <= '0;
+        end
+      end
+    end
+  end
+
   // registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -632,6 +656,7 @@ module bap_egress_sched
       rd_row <= '0;
       rd_drain <= 1'b0;
       next_word <= '0;
+      offset <= '0;
       buffer_credit <= 4'(BUFFER_WORDS);
       free_valid <= 1'b0;
       free_cell <= '0;
@@ -652,6 +677,11 @@ module bap_egress_sched
         next_word <= '0;
       end else if (rd_req && rd_gnt) begin
         next_word <= word_after;
+      end
+      if (shift || cell_switch) begin
+        offset <= '0;
+      end else if (rd_req && rd_gnt) begin
+        offset <= offset + 4'd1;
       end
       buffer_credit <= buffer_credit + 4'(eg_free) - 4'(rd_load) + 4'(rd_withdraw);
       free_valid <= cell_switch || (packet_done && !ctx_dropped[0]);
@@ -798,7 +828,7 @@ module bap_egress_sched
     any_normal = (pick_normal != '0);
     chosen_remap = round_robin(pick_remap, rr_remap);
     chosen_normal = round_robin(pick_normal, rr_normal);
-    ask = (!dq_pending || answered) && count_next <= 2'd1 && (any_remap || any_normal);
+    ask = (!dq_pending || answered) && count + 2'(take) <= 2'd1 && (any_remap || any_normal);
   end
 
   always_ff @(posedge clk) begin

@@ -354,6 +354,7 @@ module bap_qmgr
   logic [NQ-1:0]               returning;
   logic [NQ-1:0][6:0]          return_left;
   logic [NQ-1:0][6:0]          drain_left;
+  logic [NQ-1:0]               qe_silent;
 
   // head target of each queue
   logic [NQ-1:0]               kind_alt;
@@ -401,7 +402,7 @@ module bap_qmgr
     end
   end
 
-  // queues that can take an arriving packet straight to an idle scheduler
+  // queues that could take an arriving packet straight to their scheduler, prepared a cycle ahead
   logic [7:0]    push_ready;
   logic [NQ-1:0] normal_ready;
   logic [NQ-1:0] push_able;
@@ -411,10 +412,6 @@ module bap_qmgr
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
       normal_ready[q] = !remapped[q] && link_live[cfg_egress[q]] && credit_ok[q];
-      push_able[q] = normal_ready[q] && packets[q] == 7'd0 && push_ready[cfg_egress[q]];
-      if (dr_valid && dr_link == cfg_egress[q]) begin
-        push_able[q] = 1'b0;
-      end
     end
   end
 
@@ -467,11 +464,11 @@ module bap_qmgr
   logic                 grant_ok;
   logic [NQ-1:0]        pop;
 
+  // the scheduler answered last cycle still shows its old request
+  logic [NUM_LINKS-1:0] dq_answered;
+
   always_comb begin
-    dq_open = dq_req;
-    if (dr_valid) begin
-      dq_open[dr_link] = 1'b0;
-    end
+    dq_open = dq_req & ~dq_answered;
     dq_above = dq_open & ~(dq_last | (dq_last - 1'b1));
     dq_pool = (dq_above != '0) ? dq_above : dq_open;
     dq_pick = dq_pool & (~dq_pool + 1'b1);
@@ -487,14 +484,20 @@ module bap_qmgr
     grant_ok = 1'b0;
     for (int q = 0; q < NQ; q++) begin
       grant_select[q] = grant_any && grant_queue == QID_W'(q);
-      grant_ok = grant_ok | (grant_select[q] && qe_valid[q] && qe_link[q] == grant_link);
+      pop[q] = grant_select[q] && qe_valid[q] && qe_link[q] == grant_link;
+      grant_ok = grant_ok | pop[q];
     end
-    pop = grant_ok ? grant_select : '0;
   end
 
   // a packet that finds its queue empty and its scheduler idle goes straight to the scheduler
   logic push;
-  assign push = admit && !grant_any && in_push_able;
+
+  always_comb begin
+    push = admit && !grant_any && in_push_able && push_ready[in_egress];
+    if (dr_valid && dr_link == in_egress) begin
+      push = 1'b0;
+    end
+  end
 
   // fields of the granted head
   logic [DESC_W-1:0] grant_desc;
@@ -537,6 +540,7 @@ module bap_qmgr
   always_ff @(posedge clk) begin
     if (rst) begin
       dq_last <= '0;
+      dq_answered <= '0;
       dr_valid <= 1'b0;
       dr_link <= '0;
       dr_accept <= 1'b0;
@@ -556,6 +560,7 @@ module bap_qmgr
       if (grant_any) begin
         dq_last <= dq_pick;
       end
+      dq_answered <= grant_any ? dq_pick : '0;
       dr_valid <= grant_any || push;
       dr_push <= push;
       last_pop_valid <= grant_ok || push;
@@ -612,7 +617,15 @@ module bap_qmgr
   logic [63:0]       refill_word;
   logic              enqueue_write;
 
+  logic [NQ-1:0] next_written;
+
   assign enqueue_write = admit && !push;
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      next_written[q] = head_next[q] == ram_waddr;
+    end
+  end
   assign ram_ren = grant_ok && grant_packets >= 7'd2;
   assign ram_raddr = grant_next;
 
@@ -639,7 +652,7 @@ module bap_qmgr
         ram_wdata[F_ILINK +: LINK_W] <= lr_link;
         ram_wdata[F_NEXT +: DESC_W] <= spare_desc;
       end
-      forward_hit <= ram_wen && ram_waddr == ram_raddr;
+      forward_hit <= ram_wen && (next_written & pop) != '0;
       forward_data <= ram_wdata;
       refill_valid <= ram_ren;
       if (ram_ren) begin
@@ -678,10 +691,39 @@ module bap_qmgr
     end
   end
 
+  // cell events take effect a cycle late; the queues they name are resolved when they arrive
+  logic                            alloc_seen;
+  logic [QID_W-1:0]                alloc_queue;
+  logic                            abort_seen;
+  logic [QID_W-1:0]                abort_queue;
+  logic [7:0]                      abort_cells;
+  logic [NUM_LINKS-1:0]            free_seen;
+  logic [NUM_LINKS-1:0][QID_W-1:0] free_queue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_seen <= 1'b0;
+      alloc_queue <= '0;
+      abort_seen <= 1'b0;
+      abort_queue <= '0;
+      abort_cells <= '0;
+      free_seen <= '0;
+      free_queue <= '0;
+    end else begin
+      alloc_seen <= al_event;
+      alloc_queue <= ingress_queue[al_event_link];
+      abort_seen <= ab_valid;
+      abort_queue <= ingress_queue[ab_link];
+      abort_cells <= ab_cells;
+      free_seen <= cf_valid;
+      free_queue <= cf_queue;
+    end
+  end
+
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      alloc_select[q] = al_event && ingress_queue[al_event_link] == QID_W'(q);
-      abort_select[q] = ab_valid && ingress_queue[ab_link] == QID_W'(q);
+      alloc_select[q] = alloc_seen && alloc_queue == QID_W'(q);
+      abort_select[q] = abort_seen && abort_queue == QID_W'(q);
     end
   end
 
@@ -708,6 +750,7 @@ module bap_qmgr
 
   // the admission arrives late in the cycle, so it only selects between values prepared from flops
   logic [NQ-1:0][6:0]        packets_left;
+  logic [NQ-1:0]             empty_left;
   logic [NQ-1:0]             cell_taken;
   logic [NQ-1:0]             limit_base;
   logic [NQ-1:0]             limit_more;
@@ -718,15 +761,16 @@ module bap_qmgr
       logic [2:0] freed;
       freed = '0;
       for (int e = 0; e < NUM_LINKS; e++) begin
-        freed = freed + 3'(cf_valid[e] && cf_queue[e] == QID_W'(q));
+        freed = freed + 3'(free_seen[e] && free_queue[e] == QID_W'(q));
       end
       cells_base[q] = cells[q] + 9'(alloc_select[q]) - 9'(freed);
       if (abort_select[q]) begin
-        cells_base[q] = cells_base[q] - 9'(ab_cells);
+        cells_base[q] = cells_base[q] - 9'(abort_cells);
       end
       limit_base[q] = cells_base[q] < cfg_limit[q];
       limit_more[q] = cells_base[q] + 9'd1 < cfg_limit[q];
       packets_left[q] = pop[q] ? packets[q] - 7'd1 : packets[q];
+      empty_left[q] = pop[q] ? packets[q] == 7'd1 : packets[q] == 7'd0;
 
       cell_taken[q] = admit && in_select[q];
       enqueue[q] = enqueue_write && in_select[q];
@@ -750,6 +794,7 @@ module bap_qmgr
         tail_desc[q] <= DESC_W'(q);
       end
       packets <= '0;
+      push_able <= '0;
       cells <= '0;
       under_limit <= '1;
       head_valid <= '0;
@@ -767,6 +812,7 @@ module bap_qmgr
     end else begin
       for (int q = 0; q < NQ; q++) begin
         packets[q] <= packets_next[q];
+        push_able[q] <= normal_ready[q] && packets[q] == 7'd0 && !enqueue[q];
         cells[q] <= cells_next[q];
         under_limit[q] <= cell_taken[q] ? limit_more[q] : limit_base[q];
 
@@ -813,7 +859,7 @@ module bap_qmgr
             drain_left[q] <= drain_left[q] - 7'd1;
           end
           if (link_up_event[cfg_egress[q]] && remapped[q]) begin
-            if (packets_left[q] == 7'd0) begin
+            if (empty_left[q]) begin
               remapped[q] <= 1'b0;
               returning[q] <= 1'b0;
             end else begin
@@ -837,7 +883,6 @@ module bap_qmgr
   end
 
   // eligibility offered to the schedulers; a packet that lands in an empty normal queue is offered at once
-  logic [NQ-1:0] qe_silent;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -941,18 +986,26 @@ module bap_qmgr
     counter_hit[4] = ev_malformed;
   end
 
+  // events are counted a cycle after they happen
+  logic [4:0][NUM_LINKS-1:0] counter_seen;
+  logic                      discard_seen;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       counter <= '0;
+      counter_seen <= '0;
       discard_count <= '0;
+      discard_seen <= 1'b0;
     end else begin
+      counter_seen <= counter_hit;
+      discard_seen <= grant_ok && grant_discard;
       for (int g = 0; g < 5; g++) begin
         for (int k = 0; k < NUM_LINKS; k++) begin
-          counter[g][k] <= count_step(counter[g][k], counter_hit[g][k],
+          counter[g][k] <= count_step(counter[g][k], counter_seen[g][k],
                                       wr_counter && wr_counter_group[g] && wr_counter_link == 3'(k));
         end
       end
-      discard_count <= count_step(discard_count, grant_ok && grant_discard, wr_discard);
+      discard_count <= count_step(discard_count, discard_seen, wr_discard);
     end
   end
 
