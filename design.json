@@ -48,6 +48,9 @@
   "bench": {
     "top": "tb_hornbill_bap",
     "files": [
+      "model/bap_model_pkg.sv",
+      "tb/bap_tb_if.sv",
+      "tb/bap_bench_pkg.sv",
       "tb/tb_hornbill_bap.sv"
     ],
     "inc": [],
@@ -65,7 +68,8 @@
       "+test=failover",
       "+test=control",
       "+test=tables"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/",
