@@ -40,7 +40,7 @@ module bap_ahb (
 
   // reset handshake between the domains
   // the core holds core_down until the fabric has seen it, so a short core reset cannot be missed
-  // the synchronizers follow their own domain's reset alone; the flops they feed take both
+  // the synchronizers take their own domain's reset only, and the flops they feed take both
   logic core_down;
   logic core_down_h;
   logic fabric_down;
