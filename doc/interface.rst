@@ -337,6 +337,11 @@ on that link (``QUEUE_CFG`` field CHANNEL), or the queue's alternate channel
 block's own feedback PDUs. ``tkeep`` follows the same rule as on the ingress, and
 bytes outside ``tkeep`` are 0.
 
+The packets of one queue leave in the order in which they were admitted. When a
+queue changes link at a failure or a recovery, its first packet on the new link
+starts only after the last beat of every packet of it already started on the old
+link. Packets of different queues are not ordered.
+
 Links 0 to 4 send each data PDU with a rebuilt 3-byte header and the payload as
 received. Link 5 sends the payload alone. Own feedback PDUs are sent on links 0
 and 1 only. No control PDU is ever sent on links 2 to 5.
@@ -424,7 +429,8 @@ types below and ignores every other type.
      - On a parent link k, declares link k up. On any other link, ignored.
 
 A BH RLF indication or recovery takes effect a few cycles after the first beat of
-its PDU, without waiting for the last beat. Any other control PDU is discarded
+its PDU, without waiting for the last beat. An indication for a link that is
+already down, or a recovery for one already up, changes nothing. Any other control PDU is discarded
 at one beat a cycle.
 
 A feedback PDU holds 5-byte entries after byte 0. Each entry is a BH RLC channel
@@ -480,10 +486,10 @@ transfers get an OKAY response with no wait state. Only word accesses
 decoded, so a word access always addresses the word that contains its address.
 
 Every register is in the core domain, so every performed access crosses into it.
-The data phase is extended by wait states (``ahb_hreadyout`` low) until the core
-side has answered. The count depends on the phase of the two clocks and is not
-fixed. A register access has 6 or 7 wait states at the nominal clocks, and a
-table access about one more. A table access also waits while the tables are
+The data phase is extended by wait states until the core side has answered. A
+wait state is a data-phase cycle with ``ahb_hreadyout`` low. The count depends on
+the phase of the two clocks and is not fixed. At the nominal clocks a register
+access has 5 or 6 wait states and a table access 6. A table access also waits while the tables are
 being cleared after a core reset, for up to 256 core cycles. ``ahb_htrans[0]``
 is not decoded.
 

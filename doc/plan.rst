@@ -359,8 +359,12 @@ Scheduling and egress
 ---------------------
 
 The queue manager answers one dequeue request a cycle, in round robin over the
-six schedulers. A packet admitted into an empty queue while its scheduler holds
-nothing is handed over at once, without a request. Each scheduler holds up to
+six schedulers, because the descriptor RAM has one read port for the head
+refills. A refill read is issued in the dequeue cycle and loads the head cache in
+the next, so one queue starts at most one packet every second cycle. A packet
+admitted into an empty queue while its scheduler holds nothing is handed over at
+once, without a request. A packet is dequeued when its scheduler first sends the
+start request, and its descriptor word is not read again after that. Each scheduler holds up to
 three packets, one being read and two prepared (start request, commit and first
 link entry), and presents one read request at a time.
 
@@ -369,6 +373,11 @@ cell's link entry has been read. A packet discarded at the head of a remapped
 queue is not read, and each of its cells is freed once its link entry has been
 read. The descriptor is freed with the last cell. Every egress has a free port
 of its own, so several cells can be freed in one cycle.
+
+A queue's head is offered to a scheduler on a child link only while the credit of
+its link and channel is at least 1. This holds for an aborted head too, which is
+dropped only once its scheduler has taken it. Such a head can hold its queue but
+cannot deadlock the block, because feedback is never blocked.
 
 Each egress has a read buffer of 4 words and room for 4 announced packets. A
 beat leaves only once the bytes after it are known to exist or the packet's
@@ -414,8 +423,9 @@ Link failure
 
 A link goes down by a write to ``LINK_UP`` or, for a parent link, by a BH RLF
 indication PDU received on it. It comes up by a write to ``LINK_UP`` or by a BH RLF
-recovery indication received on it. Every change applies to every queue in the
-cycle after it.
+recovery indication received on it. An indication for a link that is already down,
+or a recovery for one already up, changes nothing. Every change applies to every
+queue in the cycle after it.
 
 When link L goes down, every queue whose egress is L becomes remapped and its
 return mark is cleared. If the queue is not empty, its drain mark is set on its
@@ -430,20 +440,26 @@ Every scheduler serves remapped queues first, and their reads are drain reads.
 A packet sent remapped carries the queue's alternate channel in ``TUSER``.
 
 A packet already started on a link that goes down is finished there, because the
-RLC entity keeps accepting beats on a failed link, and it is not sent again. The
-link state in force when a packet starts decides where it goes.
+RLC entity keeps accepting beats on a failed link, and it is not sent again. A
+packet is started once a scheduler has dequeued it, and finished once its last
+beat has left on ``tx``. A queue changes link, at a failure, at a recovery or in
+the return of case 1 below, only while none of its packets is started and
+unfinished. Until its started packets have sent their last beat, it starts
+nothing on another link. The packets of a queue therefore leave in order even
+when the queue changes link.
 
 The remaining cases are resolved in this order for a remapped queue:
 
 1. If the head's alternate is down or not valid and the queue's own link is up,
-   the queue returns to normal at once (remap and return mark cleared), after any
-   packet of it that was already started has finished.
+   the queue returns to normal (remap and return mark cleared).
 2. If the head's alternate is down or not valid and the queue's own link is also
-   down, the head packet is discarded. It is dequeued, its cells are freed without being read or sent,
-   and ``DISCARD`` counts it.
+   down, the head packet is discarded. It is started on the queue's own link like
+   any other packet, so it has first claim on freed cells, and its cells are then
+   freed without being read or sent. ``DISCARD`` counts it, unless it turns out
+   to be aborted, in which case it counts in ``DROP_ABORT`` alone.
 
 When link L comes up, every remapped queue of L marks its last packet and returns
-to normal once that packet has been dequeued. An empty queue returns at once. A
+to normal once that packet has finished sending. An empty queue returns at once. A
 scheduler of L starts no new packet while L is down.
 
 Latency
@@ -863,10 +879,74 @@ purpose.
 Protocol model
 --------------
 
-The buffer, credit, order and link-failure rules above are model-checked in
-Murphi at the smallest size at which requests collide. The message model (``model/murphi/bap_messages.m``) treats any
-message that a state does not expect as an error and checks cell and descriptor
-ownership, data, order and deadlock. The pipeline model
-(``model/murphi/bap_qmgr_pipe.m``) follows the queue manager cycle by cycle, with
-all its tables and only the stalls and bypasses that this specification states.
-Both run with ``make model``.
+The buffer, credit, order and link-failure rules are model-checked in Murphi at
+the smallest size at which requests collide. ``make model`` runs both models with
+rumur, each within a limit of 300 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 15 15
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - ``model/murphi/bap_messages.m``
+     - 4 links (parents 0 and 1, children 2 and 3), 4 cells, 3 descriptors,
+       packets of 1 to 3 cells, 3 or 4 packets a scenario, credit grants of
+       1 cell, ``RESERVE`` 0
+     - 8,183,132
+     - 161 s
+   * - ``model/murphi/bap_qmgr_pipe.m``
+     - 3 queues, 7 descriptors (limit of 4 packets)
+     - 19,000
+     - 5 s
+
+The message model steps through atomic events (admission or drop, a cell
+written, a next-cell grant, an abort, a start and its acceptance, a cell read, a
+link entry read and freed, feedback, a link change, a return, a discard). A
+message that a state does not expect is an error. The model checks that every
+cell and descriptor has exactly one holder, that nothing is held once every
+packet is finished, that no packet starts ahead of an older one of its flow, and
+that no state is stuck. It runs three scenarios. In the first, the parents are
+each other's alternate and each can fail and recover once. The second is the
+case of DR-4. In the third, child 2 sends a packet to parent 0 ahead of its own
+feedback while parent 0 fills the buffer for child 2.
+
+The message model leaves out beats, words and banks (a cell is written or read in
+one step), bank arbitration and the drain-priority revision, more than one
+channel on a child link, the queue cell limit, route misses, malformed and
+oversize PDUs, own feedback, drain marks, ``DRAIN_TIME``, interrupts, failures of
+child links, a second failure of one link in a run, the cycle between a link
+change and its remap, and starvation under round robin.
+
+The pipeline model steps one core cycle at a time, with one admission, any set of
+dequeues and any descriptor releases in a cycle. It holds the queue flops, the
+descriptor RAM with one read and one write port, the pre-allocated tails, the
+free bitmap and ``FREE_DESC``. It checks order, that every descriptor has exactly
+one place, that a valid head cache equals its RAM word, and that a queue with
+packets always has a head or a refill on its way. It leaves out aborts and
+discards, cell counts, credits, the choice of the schedulers, register reads and
+reset.
+
+The models found the faults below, and the rules of this specification contain
+their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Finding
+     - Failing case
+     - Rule
+   * - M-1
+     - An egress frees a cell as soon as its data is read, and the ingress then
+       writes that cell's link entry into a cell that another packet may already
+       hold.
+     - A cell is freed only once its last word and its link entry have both been
+       read.
+   * - M-4
+     - Two schedulers dequeue in one cycle, and both queues need a refill read of
+       the single read port of the descriptor RAM.
+     - One dequeue is answered a cycle.
+
