@@ -15,7 +15,9 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(JOBS)
 
+# rumur comes from Debian's packages
 model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	model/murphi/run.sh
 
 # flow
