@@ -147,7 +147,8 @@ manager, which admits the packet or drops it whole. An admitted packet's
 descriptor is written into its queue at once, while the ingress is still writing
 its payload into the banks. The scheduler of the queue's egress link starts the
 packet when it reaches the head of the queue and reads each word as soon as the
-ingress has written it. A cell is freed as soon as its last word has been read.
+ingress has written it. A cell is freed once its last word and its link entry
+have been read.
 The egress rebuilds the 3-byte header from the routing ID that the descriptor
 holds and sends the packet.
 
