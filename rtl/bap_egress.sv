@@ -290,11 +290,28 @@ module bap_egress
     lowest_two = {second[0], first[0]};
   endfunction
 
-  always_comb begin
-    fb_count = '0;
-    for (int i = 0; i < 32; i++) begin
-      fb_count = fb_count + 6'(fb_mask[i]);
+  function automatic logic [5:0] count32(input logic [31:0] bits);
+    logic [15:0][1:0] pair;
+    logic [7:0][2:0]  quad;
+    logic [3:0][3:0]  octet;
+    logic [1:0][4:0]  half;
+    for (int i = 0; i < 16; i++) begin
+      pair[i] = 2'(bits[2 * i]) + 2'(bits[2 * i + 1]);
     end
+    for (int i = 0; i < 8; i++) begin
+      quad[i] = 3'(pair[2 * i]) + 3'(pair[2 * i + 1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      octet[i] = 4'(quad[2 * i]) + 4'(quad[2 * i + 1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      half[i] = 5'(octet[2 * i]) + 5'(octet[2 * i + 1]);
+    end
+    count32 = 6'(half[0]) + 6'(half[1]);
+  endfunction
+
+  always_comb begin
+    fb_count = count32(fb_mask);
     start_pick = lowest_two(fb_mask_seen);
     rest_pick = lowest_two(fb_rest);
     start_used = (32'd1 << start_pick[4:0]) | (32'd1 << start_pick[9:5]);

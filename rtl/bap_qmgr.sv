@@ -274,6 +274,7 @@ module bap_qmgr
   logic                spare_take;
   logic                spare_load;
   logic [2:0]          desc_released;
+  logic [2:0]          released_count;
 
   // lowest free descriptor, searched as a tree of pairs
   always_comb begin
@@ -324,6 +325,7 @@ module bap_qmgr
       spare_valid <= 1'b0;
       spare_desc <= '0;
       free_desc_count <= 8'(NUM_DESC - NQ);
+      released_count <= '0;
     end else begin
       desc_free <= desc_free_next;
       if (spare_load) begin
@@ -332,7 +334,8 @@ module bap_qmgr
       end else if (spare_take) begin
         spare_valid <= 1'b0;
       end
-      free_desc_count <= free_desc_count + 8'(desc_released) - 8'(spare_take);
+      released_count <= desc_released;
+      free_desc_count <= spare_take ? free_desc_count + 8'(released_count) - 8'd1 : free_desc_count + 8'(released_count);
     end
   end
 
@@ -355,6 +358,7 @@ module bap_qmgr
   logic [NQ-1:0][6:0]          return_left;
   logic [NQ-1:0][6:0]          drain_left;
   logic [NQ-1:0]               qe_silent;
+  logic [NQ-1:0]               fill_late;
 
   // head target of each queue
   logic [NQ-1:0]               kind_alt;
@@ -415,6 +419,47 @@ module bap_qmgr
     end
   end
 
+  // lookup result, registered here so admission starts from local flops
+  logic              lq_valid;
+  logic [LINK_W-1:0] lq_link;
+  logic              lq_hit;
+  logic [QID_W-1:0]  lq_queue;
+  logic [LINK_W-1:0] lq_nexthop;
+  logic [LINK_W-1:0] lq_alt;
+  logic              lq_alt_valid;
+  logic [RID_W-1:0]  lq_rid;
+  logic [CELL_W-1:0] lq_c0;
+  logic [BANK_W-1:0] lq_b0;
+  logic              lq_c0_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lq_valid <= 1'b0;
+      lq_link <= '0;
+      lq_hit <= 1'b0;
+      lq_queue <= '0;
+      lq_nexthop <= '0;
+      lq_alt <= '0;
+      lq_alt_valid <= 1'b0;
+      lq_rid <= '0;
+      lq_c0 <= '0;
+      lq_b0 <= '0;
+      lq_c0_valid <= 1'b0;
+    end else begin
+      lq_valid <= lr_valid;
+      lq_link <= lr_link;
+      lq_hit <= lr_hit;
+      lq_queue <= lr_queue;
+      lq_nexthop <= lr_nexthop;
+      lq_alt <= lr_alt;
+      lq_alt_valid <= lr_alt_valid;
+      lq_rid <= lr_rid;
+      lq_c0 <= lr_c0;
+      lq_b0 <= lr_b0;
+      lq_c0_valid <= lr_c0_valid;
+    end
+  end
+
   // admission
   logic [NQ-1:0]       in_select;
   logic                in_range;
@@ -424,29 +469,37 @@ module bap_qmgr
   logic [LINK_W-1:0]   in_egress;
   logic [CHAN_W-1:0]   in_chan;
   logic                pool_ok;
+
+  // the free pool is checked against the reserve a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pool_ok <= 1'b0;
+    end else begin
+      pool_ok <= free_cells > reserve;
+    end
+  end
   logic                admit;
   logic                drop_miss;
   logic                drop_admit;
 
   always_comb begin
-    in_range = lr_hit && 32'(lr_queue) < NQ;
+    in_range = lq_hit && 32'(lq_queue) < NQ;
     in_under_limit = 1'b0;
     in_push_able = 1'b0;
     in_tail = '0;
     in_egress = '0;
     in_chan = '0;
     for (int q = 0; q < NQ; q++) begin
-      in_select[q] = lr_queue == QID_W'(q);
+      in_select[q] = lq_queue == QID_W'(q);
       in_under_limit = in_under_limit | (in_select[q] & under_limit[q]);
       in_push_able = in_push_able | (in_select[q] & push_able[q]);
       in_tail = in_tail | ({DESC_W{in_select[q]}} & tail_desc[q]);
       in_egress = in_egress | ({LINK_W{in_select[q]}} & cfg_egress[q]);
       in_chan = in_chan | ({CHAN_W{in_select[q]}} & cfg_chan[q]);
     end
-    pool_ok = free_cells > reserve;
-    admit = lr_valid && in_range && in_under_limit && pool_ok && spare_valid && lr_c0_valid;
-    drop_miss = lr_valid && !in_range;
-    drop_admit = lr_valid && in_range && !admit;
+    admit = lq_valid && in_range && in_under_limit && pool_ok && spare_valid && lq_c0_valid;
+    drop_miss = lq_valid && !in_range;
+    drop_admit = lq_valid && in_range && !admit;
   end
 
   assign spare_take = admit;
@@ -469,9 +522,14 @@ module bap_qmgr
 
   always_comb begin
     dq_open = dq_req & ~dq_answered;
-    dq_above = dq_open & ~(dq_last | (dq_last - 1'b1));
+    dq_above = dq_open & dq_last;
     dq_pool = (dq_above != '0) ? dq_above : dq_open;
-    dq_pick = dq_pool & (~dq_pool + 1'b1);
+    for (int e = 0; e < NUM_LINKS; e++) begin
+      dq_pick[e] = dq_pool[e];
+      for (int f = 0; f < e; f++) begin
+        dq_pick[e] = dq_pick[e] && !dq_pool[f];
+      end
+    end
     grant_any = (dq_open != '0);
     grant_link = '0;
     grant_queue = '0;
@@ -483,8 +541,13 @@ module bap_qmgr
     end
     grant_ok = 1'b0;
     for (int q = 0; q < NQ; q++) begin
+      logic asked;
+      asked = 1'b0;
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        asked = asked | (dq_pick[e] && dq_queue[e] == QID_W'(q) && qe_link[q] == LINK_W'(e));
+      end
       grant_select[q] = grant_any && grant_queue == QID_W'(q);
-      pop[q] = grant_select[q] && qe_valid[q] && qe_link[q] == grant_link;
+      pop[q] = asked && qe_valid[q];
       grant_ok = grant_ok | pop[q];
     end
   end
@@ -507,7 +570,6 @@ module bap_qmgr
   logic [LINK_W-1:0] grant_ilink;
   logic [CHAN_W-1:0] grant_chan;
   logic [DESC_W-1:0] grant_next;
-  logic [6:0]        grant_packets;
   logic              grant_remapped;
   logic              grant_discard;
 
@@ -519,7 +581,6 @@ module bap_qmgr
     grant_ilink = '0;
     grant_chan = '0;
     grant_next = '0;
-    grant_packets = '0;
     grant_remapped = 1'b0;
     grant_discard = 1'b0;
     for (int q = 0; q < NQ; q++) begin
@@ -530,7 +591,6 @@ module bap_qmgr
       grant_ilink = grant_ilink | ({LINK_W{grant_select[q]}} & head_ilink[q]);
       grant_chan = grant_chan | ({CHAN_W{grant_select[q]}} & ((qe_remap[q] && !qe_silent[q]) ? cfg_alt_chan[q] : cfg_chan[q]));
       grant_next = grant_next | ({DESC_W{grant_select[q]}} & head_next[q]);
-      grant_packets = grant_packets | ({7{grant_select[q]}} & packets[q]);
       grant_remapped = grant_remapped | (grant_select[q] & qe_remap[q]);
       grant_discard = grant_discard | (grant_select[q] & qe_silent[q]);
     end
@@ -557,8 +617,9 @@ module bap_qmgr
       last_pop_valid <= 1'b0;
       last_pop_queue <= '0;
     end else begin
+      // dq_last holds the requesters above the last winner
       if (grant_any) begin
-        dq_last <= dq_pick;
+        dq_last <= ~(dq_pick | (dq_pick - 1'b1));
       end
       dq_answered <= grant_any ? dq_pick : '0;
       dr_valid <= grant_any || push;
@@ -568,15 +629,15 @@ module bap_qmgr
         dr_link <= in_egress;
         dr_accept <= 1'b1;
         dr_desc <= in_tail;
-        dr_c0 <= lr_c0;
-        dr_b0 <= lr_b0;
-        dr_rid <= lr_rid;
-        dr_ilink <= lr_link;
+        dr_c0 <= lq_c0;
+        dr_b0 <= lq_b0;
+        dr_rid <= lq_rid;
+        dr_ilink <= lq_link;
         dr_chan <= in_chan;
-        dr_queue <= lr_queue;
+        dr_queue <= lq_queue;
         dr_drain <= 1'b0;
         dr_silent <= 1'b0;
-        last_pop_queue <= lr_queue;
+        last_pop_queue <= lq_queue;
       end else if (grant_any) begin
         dr_link <= grant_link;
         dr_accept <= grant_ok;
@@ -613,20 +674,23 @@ module bap_qmgr
   logic              forward_hit;
   logic [63:0]       forward_data;
   logic              refill_valid;
+  logic              refill_late;
   logic [QID_W-1:0]  refill_queue;
   logic [63:0]       refill_word;
   logic              enqueue_write;
 
   logic [NQ-1:0] next_written;
+  logic [NQ-1:0] queue_deep;
 
   assign enqueue_write = admit && !push;
 
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
       next_written[q] = head_next[q] == ram_waddr;
+      queue_deep[q] = packets[q] >= 7'd2;
     end
   end
-  assign ram_ren = grant_ok && grant_packets >= 7'd2;
+  assign ram_ren = (pop & queue_deep) != '0;
   assign ram_raddr = grant_next;
 
   always_ff @(posedge clk) begin
@@ -637,25 +701,27 @@ module bap_qmgr
       forward_hit <= 1'b0;
       forward_data <= '0;
       refill_valid <= 1'b0;
+      refill_late <= 1'b0;
       refill_queue <= '0;
     end else begin
       ram_wen <= enqueue_write;
       if (enqueue_write) begin
         ram_waddr <= in_tail;
         ram_wdata <= '0;
-        ram_wdata[F_C0 +: CELL_W] <= lr_c0;
-        ram_wdata[F_B0 +: BANK_W] <= lr_b0;
-        ram_wdata[F_RID +: RID_W] <= lr_rid;
-        ram_wdata[F_HOP +: LINK_W] <= lr_nexthop;
-        ram_wdata[F_ALT +: LINK_W] <= lr_alt;
-        ram_wdata[F_ALT_VALID] <= lr_alt_valid;
-        ram_wdata[F_ILINK +: LINK_W] <= lr_link;
+        ram_wdata[F_C0 +: CELL_W] <= lq_c0;
+        ram_wdata[F_B0 +: BANK_W] <= lq_b0;
+        ram_wdata[F_RID +: RID_W] <= lq_rid;
+        ram_wdata[F_HOP +: LINK_W] <= lq_nexthop;
+        ram_wdata[F_ALT +: LINK_W] <= lq_alt;
+        ram_wdata[F_ALT_VALID] <= lq_alt_valid;
+        ram_wdata[F_ILINK +: LINK_W] <= lq_link;
         ram_wdata[F_NEXT +: DESC_W] <= spare_desc;
       end
       forward_hit <= ram_wen && (next_written & pop) != '0;
       forward_data <= ram_wdata;
-      refill_valid <= ram_ren;
-      if (ram_ren) begin
+      refill_valid <= ram_ren || (fill_late != '0);
+      refill_late <= !ram_ren;
+      if (ram_ren || (fill_late != '0)) begin
         refill_queue <= grant_queue;
       end
     end
@@ -673,7 +739,8 @@ module bap_qmgr
     .wmask ({64{1'b1}})
   );
 
-  assign refill_word = forward_hit ? forward_data : ram_rdata;
+  // a late fill takes the descriptor from the write register, which holds it this cycle
+  assign refill_word = refill_late ? ram_wdata : (forward_hit ? forward_data : ram_rdata);
 
   // per-ingress packet in progress, for cell and abort events
   logic [NUM_LINKS-1:0][QID_W-1:0]  ingress_queue;
@@ -686,8 +753,8 @@ module bap_qmgr
       ingress_queue <= '0;
       ingress_desc <= '0;
     end else if (admit) begin
-      ingress_queue[lr_link] <= lr_queue;
-      ingress_desc[lr_link] <= in_tail;
+      ingress_queue[lq_link] <= lq_queue;
+      ingress_desc[lq_link] <= in_tail;
     end
   end
 
@@ -697,8 +764,7 @@ module bap_qmgr
   logic                            abort_seen;
   logic [QID_W-1:0]                abort_queue;
   logic [7:0]                      abort_cells;
-  logic [NUM_LINKS-1:0]            free_seen;
-  logic [NUM_LINKS-1:0][QID_W-1:0] free_queue;
+  logic [NQ-1:0][2:0]              freed_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -707,16 +773,21 @@ module bap_qmgr
       abort_seen <= 1'b0;
       abort_queue <= '0;
       abort_cells <= '0;
-      free_seen <= '0;
-      free_queue <= '0;
+      freed_count <= '0;
     end else begin
       alloc_seen <= al_event;
       alloc_queue <= ingress_queue[al_event_link];
       abort_seen <= ab_valid;
       abort_queue <= ingress_queue[ab_link];
       abort_cells <= ab_cells;
-      free_seen <= cf_valid;
-      free_queue <= cf_queue;
+      for (int q = 0; q < NQ; q++) begin
+        logic [2:0] count;
+        count = '0;
+        for (int e = 0; e < NUM_LINKS; e++) begin
+          count = count + 3'(cf_valid[e] && cf_queue[e] == QID_W'(q));
+        end
+        freed_count[q] <= count;
+      end
     end
   end
 
@@ -758,23 +829,19 @@ module bap_qmgr
 
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      logic [2:0] freed;
-      freed = '0;
-      for (int e = 0; e < NUM_LINKS; e++) begin
-        freed = freed + 3'(free_seen[e] && free_queue[e] == QID_W'(q));
-      end
-      cells_base[q] = cells[q] + 9'(alloc_select[q]) - 9'(freed);
+      cells_base[q] = cells[q] + 9'(alloc_select[q]) - 9'(freed_count[q]);
       if (abort_select[q]) begin
         cells_base[q] = cells_base[q] - 9'(abort_cells);
       end
       limit_base[q] = cells_base[q] < cfg_limit[q];
-      limit_more[q] = cells_base[q] + 9'd1 < cfg_limit[q];
+      limit_more[q] = limit_base[q] && cells_base[q] != cfg_limit[q] - 9'd1;
       packets_left[q] = pop[q] ? packets[q] - 7'd1 : packets[q];
       empty_left[q] = pop[q] ? packets[q] == 7'd1 : packets[q] == 7'd0;
 
       cell_taken[q] = admit && in_select[q];
       enqueue[q] = enqueue_write && in_select[q];
-      bypass[q] = enqueue[q] && (packets[q] == 7'd0 || (packets[q] == 7'd1 && pop[q]));
+      bypass[q] = enqueue[q] && packets[q] == 7'd0;
+      fill_late[q] = enqueue[q] && packets[q] == 7'd1 && pop[q];
       if (enqueue[q] && !pop[q]) begin
         packets_next[q] = packets[q] + 7'd1;
       end else if (enqueue[q]) begin
@@ -823,12 +890,12 @@ module bap_qmgr
         if (bypass[q]) begin
           head_valid[q] <= 1'b1;
           head_desc[q] <= in_tail;
-          head_c0[q] <= lr_c0;
-          head_b0[q] <= lr_b0;
-          head_rid[q] <= lr_rid;
-          head_alt[q] <= lr_alt;
-          head_alt_valid[q] <= lr_alt_valid;
-          head_ilink[q] <= lr_link;
+          head_c0[q] <= lq_c0;
+          head_b0[q] <= lq_b0;
+          head_rid[q] <= lq_rid;
+          head_alt[q] <= lq_alt;
+          head_alt_valid[q] <= lq_alt_valid;
+          head_ilink[q] <= lq_link;
           head_next[q] <= spare_desc;
         end else if (refill_valid && refill_queue == QID_W'(q)) begin
           head_valid[q] <= 1'b1;
@@ -915,8 +982,8 @@ module bap_qmgr
       adm_desc <= '0;
     end else begin
       adm_valid <= '0;
-      if (lr_valid) begin
-        adm_valid[lr_link] <= 1'b1;
+      if (lq_valid) begin
+        adm_valid[lq_link] <= 1'b1;
       end
       adm_accept <= admit;
       adm_desc <= in_tail;
@@ -974,10 +1041,10 @@ module bap_qmgr
   always_comb begin
     counter_hit = '0;
     if (drop_admit) begin
-      counter_hit[0][lr_link] = 1'b1;
+      counter_hit[0][lq_link] = 1'b1;
     end
     if (drop_miss) begin
-      counter_hit[1][lr_link] = 1'b1;
+      counter_hit[1][lq_link] = 1'b1;
     end
     if (ab_valid) begin
       counter_hit[2][ab_link] = 1'b1;
@@ -1060,11 +1127,42 @@ module bap_qmgr
   logic [8:0]  fb_pool;
   logic [6:0]  fb_count;
 
-  always_comb begin
-    fb_count = '0;
-    for (int i = 0; i < 32; i++) begin
-      fb_count = fb_count + 7'(fb_mask[0][i]) + 7'(fb_mask[1][i]);
+  function automatic logic [5:0] count32(input logic [31:0] bits);
+    logic [15:0][1:0] pair;
+    logic [7:0][2:0]  quad;
+    logic [3:0][3:0]  octet;
+    logic [1:0][4:0]  half;
+    for (int i = 0; i < 16; i++) begin
+      pair[i] = 2'(bits[2 * i]) + 2'(bits[2 * i + 1]);
     end
+    for (int i = 0; i < 8; i++) begin
+      quad[i] = 3'(pair[2 * i]) + 3'(pair[2 * i + 1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      octet[i] = 4'(quad[2 * i]) + 4'(quad[2 * i + 1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      half[i] = 5'(octet[2 * i]) + 5'(octet[2 * i + 1]);
+    end
+    count32 = 6'(half[0]) + 6'(half[1]);
+  endfunction
+
+  // mask counts settle over two cycles, as the masks change only by register writes
+  logic [5:0] fb_count_low;
+  logic [5:0] fb_count_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fb_count_low <= '0;
+      fb_count_high <= '0;
+    end else begin
+      fb_count_low <= count32(fb_mask[0]);
+      fb_count_high <= count32(fb_mask[1]);
+    end
+  end
+
+  always_comb begin
+    fb_count = 7'(fb_count_low) + 7'(fb_count_high);
     fb_pool = (free_cells > reserve) ? free_cells - reserve : 9'd0;
     if (fb_entries <= 7'd1) begin
       fb_shift = 3'd0;
