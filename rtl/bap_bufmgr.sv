@@ -173,16 +173,18 @@ module bap_bufmgr
 
   // grants and read crossbar
   always_comb begin
+    logic [NUM_LINKS-1:0] select;
     wr_gnt = '0;
     rd_gnt = '0;
     rd_valid = '0;
     rd_data = '0;
     for (int j = 0; j < NUM_BANKS; j++) begin
+      select = bank_rd_sel[j];
       wr_gnt = wr_gnt | bank_wr_gnt[j];
       rd_gnt = rd_gnt | bank_rd_gnt[j];
-      rd_valid = rd_valid | bank_rd_sel[j];
+      rd_valid = rd_valid | select;
       for (int e = 0; e < NUM_LINKS; e++) begin
-        rd_data[e] = rd_data[e] | ({WORD_W{bank_rd_sel[j][e]}} & bank_rdata[j]);
+        rd_data[e] = rd_data[e] | ({WORD_W{select[e]}} & bank_rdata[j]);
       end
     end
   end
@@ -208,6 +210,7 @@ module bap_bufmgr
   assign lr_gnt = lr_pick;
 
   always_comb begin
+    logic [CELL_W-1:0] link_cell;
     link_wen = (lw_pick != '0);
     link_waddr = '0;
     link_wdata = '0;
@@ -216,14 +219,16 @@ module bap_bufmgr
     link_raddr = '0;
     link_rhalf_next = 1'b0;
     for (int i = 0; i < NUM_LINKS; i++) begin
+      link_cell = lw_cell[i];
       if (lw_pick[i]) begin
-        link_waddr = lw_cell[i][7:1];
+        link_waddr = link_cell[7:1];
         link_wdata = {lw_entry[i], lw_entry[i]};
-        link_wmask = lw_cell[i][0] ? {{32{1'b1}}, 32'b0} : {32'b0, {32{1'b1}}};
+        link_wmask = link_cell[0] ? {{32{1'b1}}, 32'b0} : {32'b0, {32{1'b1}}};
       end
+      link_cell = lr_cell[i];
       if (lr_pick[i]) begin
-        link_raddr = lr_cell[i][7:1];
-        link_rhalf_next = lr_cell[i][0];
+        link_raddr = link_cell[7:1];
+        link_rhalf_next = link_cell[0];
       end
     end
   end
@@ -340,6 +345,7 @@ module bap_bufmgr
   // owned cells of each packet in progress
   logic [NUM_LINKS-1:0][NUM_CELLS-1:0] owned;
   logic [NUM_LINKS-1:0][7:0]           owned_count;
+  logic [NUM_LINKS-1:0][NUM_CELLS-1:0] owned_set;
   logic [NUM_CELLS-1:0]                freed;
   logic [8:0]                          freed_count;
   logic [7:0]                          abort_cells;
@@ -401,6 +407,18 @@ module bap_bufmgr
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      owned_set[i] = '0;
+      if (pk_begin[i] && !pk_end[i]) begin
+        owned_set[i] = owned_set[i] | (NUM_CELLS'(1) << pk_c0[i]);
+      end
+      if (al_gnt[i] && !al_replace[i]) begin
+        owned_set[i] = owned_set[i] | (NUM_CELLS'(1) << spare_cell);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       owned <= '0;
@@ -411,12 +429,7 @@ module bap_bufmgr
           owned[i] <= '0;
           owned_count[i] <= '0;
         end else begin
-          if (pk_begin[i] && !pk_end[i]) begin
-            owned[i][pk_c0[i]] <= 1'b1;
-          end
-          if (al_gnt[i] && !al_replace[i]) begin
-            owned[i][spare_cell] <= 1'b1;
-          end
+          owned[i] <= owned[i] | owned_set[i];
           owned_count[i] <= owned_count[i] + 8'(pk_begin[i] && !pk_end[i]) + 8'(al_gnt[i] && !al_replace[i]);
         end
       end

@@ -110,7 +110,7 @@ module bap_ingress
   logic  skid_valid_next;
   logic  skid_load;
 
-  assign rx_beat = '{user: rx_tuser, last: rx_tlast, keep: rx_tkeep, data: rx_tdata};
+  assign rx_beat = {rx_tuser, rx_tlast, rx_tkeep, rx_tdata};
   assign accept = rx_tvalid && ready_q;
   assign rx_tready = ready_q;
   assign head_valid = bnd_valid || skid_valid;
@@ -172,19 +172,24 @@ module bap_ingress
   logic        head_is_data;
   logic [3:0]  head_type;
   logic        head_malformed;
+  logic [7:0]  head_keep;
+  logic [63:0] head_data;
+
+  assign head_keep = head.keep;
+  assign head_data = head.data;
 
   always_comb begin
     head_bytes = 4'd8;
     if (head.last) begin
       head_bytes = 4'd0;
       for (int i = 0; i < 8; i++) begin
-        if (head.keep[i]) begin
+        if (head_keep[i]) begin
           head_bytes = 4'(i + 1);
         end
       end
     end
     for (int i = 0; i < 8; i++) begin
-      head_masked[8*i +: 8] = head.data[8*i +: 8] & {8{head.keep[i]}};
+      head_masked[8*i +: 8] = head_data[8*i +: 8] & {8{head_keep[i]}};
     end
   end
 
@@ -468,6 +473,7 @@ module bap_ingress
   assign lw_free = !lw_req || lw_gnt;
   assign link_ready = link_done || (lw_req && lw_gnt && !lw_is_last);
   assign closing_word = closing && !closing_word_done;
+
   // the closing packet ends the cycle after its last grants, so no answer or start depends on a grant
   assign closing_finish = closing && closing_word_done && closing_entry_done;
 
@@ -505,6 +511,7 @@ module bap_ingress
       head_tag_next = push_tag;
     end
   end
+
   assign wr_req_next = (kill_cur || (drop_closing && closing_word && !wr_gnt)) ? 1'b0 : (load || (wr_req && !wr_gnt));
 
   always_comb begin
@@ -526,8 +533,17 @@ module bap_ingress
   assign next_cell_half = {8'(cell_index) + 8'd1, 4'b0};
   assign parser_ahead = parser_on_current && ({1'b0, half_index} > next_cell_half);
   assign final_ahead = final_known && ({1'b0, packet_end_half} >= next_cell_half);
+
   // a new-cell word of this packet already waiting behind the head
   logic stored_ahead;
+
+  logic [SLOTS-1:0] slot_new_cell;
+  logic [SLOTS-1:0] slot_last;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot_flags
+    assign slot_new_cell[i] = slot_tag[i].new_cell;
+    assign slot_last[i] = slot_tag[i].last;
+  end
 
   always_comb begin
     logic ended;
@@ -536,10 +552,10 @@ module bap_ingress
     ended = 1'b0;
     slot = slot_rptr;
     for (int j = 0; j < SLOTS; j++) begin
-      if (4'(j) < slot_count && !ended && slot_tag[slot].new_cell) begin
+      if (4'(j) < slot_count && !ended && slot_new_cell[slot]) begin
         stored_ahead = 1'b1;
       end
-      if (slot_tag[slot].last) begin
+      if (slot_last[slot]) begin
         ended = 1'b1;
       end
       slot = (slot == SLOT_W'(SLOTS - 1)) ? '0 : slot + 1'b1;
@@ -685,7 +701,11 @@ module bap_ingress
 
       if (void_needed) begin
         tail_pending <= 1'b1;
-        tail_tag <= '{empty: 1'b1, last: 1'b1, new_cell: 1'b0, bank: '0, tail_bytes: '0};
+        tail_tag.empty <= 1'b1;
+        tail_tag.last <= 1'b1;
+        tail_tag.new_cell <= 1'b0;
+        tail_tag.bank <= '0;
+        tail_tag.tail_bytes <= '0;
         pstate <= P_DISCARD;
         discard_sized <= 1'b1;
       end
