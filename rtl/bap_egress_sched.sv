@@ -828,7 +828,7 @@ module bap_egress_sched
     any_normal = (pick_normal != '0);
     chosen_remap = round_robin(pick_remap, rr_remap);
     chosen_normal = round_robin(pick_normal, rr_normal);
-    ask = (!dq_pending || answered) && count + 2'(take) <= 2'd1 && (any_remap || any_normal);
+    ask = (!dq_pending || answered) && 3'(count) + 3'(take) <= 3'd2 && (any_remap || any_normal);
   end
 
   always_ff @(posedge clk) begin

@@ -422,7 +422,6 @@ module bap_qmgr
   // lookup result, registered here so admission starts from local flops
   logic              lq_valid;
   logic [LINK_W-1:0] lq_link;
-  logic              lq_hit;
   logic [QID_W-1:0]  lq_queue;
   logic [LINK_W-1:0] lq_nexthop;
   logic [LINK_W-1:0] lq_alt;
@@ -431,12 +430,15 @@ module bap_qmgr
   logic [CELL_W-1:0] lq_c0;
   logic [BANK_W-1:0] lq_b0;
   logic              lq_c0_valid;
+  logic [NQ-1:0]     lq_select;
+  logic              lq_range;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      lq_select <= '0;
+      lq_range <= 1'b0;
       lq_valid <= 1'b0;
       lq_link <= '0;
-      lq_hit <= 1'b0;
       lq_queue <= '0;
       lq_nexthop <= '0;
       lq_alt <= '0;
@@ -448,7 +450,6 @@ module bap_qmgr
     end else begin
       lq_valid <= lr_valid;
       lq_link <= lr_link;
-      lq_hit <= lr_hit;
       lq_queue <= lr_queue;
       lq_nexthop <= lr_nexthop;
       lq_alt <= lr_alt;
@@ -457,6 +458,10 @@ module bap_qmgr
       lq_c0 <= lr_c0;
       lq_b0 <= lr_b0;
       lq_c0_valid <= lr_c0_valid;
+      lq_range <= lr_hit && 32'(lr_queue) < NQ;
+      for (int q = 0; q < NQ; q++) begin
+        lq_select[q] <= lr_queue == QID_W'(q);
+      end
     end
   end
 
@@ -483,14 +488,14 @@ module bap_qmgr
   logic                drop_admit;
 
   always_comb begin
-    in_range = lq_hit && 32'(lq_queue) < NQ;
+    in_range = lq_range;
     in_under_limit = 1'b0;
     in_push_able = 1'b0;
     in_tail = '0;
     in_egress = '0;
     in_chan = '0;
     for (int q = 0; q < NQ; q++) begin
-      in_select[q] = lq_queue == QID_W'(q);
+      in_select[q] = lq_select[q];
       in_under_limit = in_under_limit | (in_select[q] & under_limit[q]);
       in_push_able = in_push_able | (in_select[q] & push_able[q]);
       in_tail = in_tail | ({DESC_W{in_select[q]}} & tail_desc[q]);
@@ -517,11 +522,13 @@ module bap_qmgr
   logic                 grant_ok;
   logic [NQ-1:0]        pop;
 
-  // the scheduler answered last cycle still shows its old request
+  // the round robin picks a cycle ahead of the answer; the scheduler being answered, and the
+  // one answered last cycle, still show their old requests
   logic [NUM_LINKS-1:0] dq_answered;
+  logic [NUM_LINKS-1:0] grant_pick;
 
   always_comb begin
-    dq_open = dq_req & ~dq_answered;
+    dq_open = dq_req & ~dq_answered & ~grant_pick;
     dq_above = dq_open & dq_last;
     dq_pool = (dq_above != '0) ? dq_above : dq_open;
     for (int e = 0; e < NUM_LINKS; e++) begin
@@ -530,11 +537,11 @@ module bap_qmgr
         dq_pick[e] = dq_pick[e] && !dq_pool[f];
       end
     end
-    grant_any = (dq_open != '0);
+    grant_any = (grant_pick != '0);
     grant_link = '0;
     grant_queue = '0;
     for (int e = 0; e < NUM_LINKS; e++) begin
-      if (dq_pick[e]) begin
+      if (grant_pick[e]) begin
         grant_link = grant_link | LINK_W'(e);
         grant_queue = grant_queue | dq_queue[e];
       end
@@ -544,7 +551,7 @@ module bap_qmgr
       logic asked;
       asked = 1'b0;
       for (int e = 0; e < NUM_LINKS; e++) begin
-        asked = asked | (dq_pick[e] && dq_queue[e] == QID_W'(q) && qe_link[q] == LINK_W'(e));
+        asked = asked | (grant_pick[e] && dq_queue[e] == QID_W'(q) && qe_link[q] == LINK_W'(e));
       end
       grant_select[q] = grant_any && grant_queue == QID_W'(q);
       pop[q] = asked && qe_valid[q];
@@ -555,12 +562,7 @@ module bap_qmgr
   // a packet that finds its queue empty and its scheduler idle goes straight to the scheduler
   logic push;
 
-  always_comb begin
-    push = admit && !grant_any && in_push_able && push_ready[in_egress];
-    if (dr_valid && dr_link == in_egress) begin
-      push = 1'b0;
-    end
-  end
+  assign push = admit && !grant_any && in_push_able;
 
   // fields of the granted head
   logic [DESC_W-1:0] grant_desc;
@@ -601,6 +603,7 @@ module bap_qmgr
     if (rst) begin
       dq_last <= '0;
       dq_answered <= '0;
+      grant_pick <= '0;
       dr_valid <= 1'b0;
       dr_link <= '0;
       dr_accept <= 1'b0;
@@ -618,10 +621,11 @@ module bap_qmgr
       last_pop_queue <= '0;
     end else begin
       // dq_last holds the requesters above the last winner
-      if (grant_any) begin
+      if (dq_open != '0) begin
         dq_last <= ~(dq_pick | (dq_pick - 1'b1));
       end
-      dq_answered <= grant_any ? dq_pick : '0;
+      grant_pick <= dq_pick;
+      dq_answered <= grant_pick;
       dr_valid <= grant_any || push;
       dr_push <= push;
       last_pop_valid <= grant_ok || push;
@@ -879,7 +883,9 @@ module bap_qmgr
     end else begin
       for (int q = 0; q < NQ; q++) begin
         packets[q] <= packets_next[q];
-        push_able[q] <= normal_ready[q] && packets[q] == 7'd0 && !enqueue[q];
+        // a push now keeps its scheduler from a second one before its push_ok falls
+        push_able[q] <= normal_ready[q] && packets[q] == 7'd0 && push_ready[cfg_egress[q]] && !enqueue[q]
+                        && !(push && in_egress == cfg_egress[q]);
         cells[q] <= cells_next[q];
         under_limit[q] <= cell_taken[q] ? limit_more[q] : limit_base[q];
 
