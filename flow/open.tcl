@@ -9,7 +9,10 @@ proc open_stage {database {timing 1}} {
       read_liberty $lib
     }
   }
-  read_db $::run_dir/$database
+  if {![file exists $database]} {
+    set database $::run_dir/$database
+  }
+  read_db $database
   if {$timing} {
     read_sdc $::project_root/constraints/func.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
