@@ -397,11 +397,15 @@ module bap_qmgr
   logic [QID_W-1:0]  last_pop_queue;
   logic [NQ-1:0]     queue_busy;
 
+  logic [NUM_LINKS*NQ-1:0] busy_flat;
+
+  assign busy_flat = busy;
+
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
       queue_busy[q] = last_pop_valid && last_pop_queue == QID_W'(q);
       for (int e = 0; e < NUM_LINKS; e++) begin
-        queue_busy[q] = queue_busy[q] | busy[e][q];
+        queue_busy[q] = queue_busy[q] | busy_flat[NQ * e + q];
       end
     end
   end
@@ -997,11 +1001,15 @@ module bap_qmgr
   end
 
   // credits of the child links, one spend, one feedback entry and one write a cycle on each
-  logic [2:0][31:0][CREDIT_W-1:0] credit;
-  logic [2:0][CREDIT_W-1:0]       feedback_value;
-  logic [CREDIT_W-1:0]            write_value;
+  logic [CREDIT_W-1:0]      credit [3][32];
+  logic [95:0]              credit_nonzero;
+  logic [95:0]              credit_multiple;
+  logic [2:0][CREDIT_W-1:0] feedback_value;
+  logic [CREDIT_W-1:0]      write_value;
 
   assign write_value = bus_wdata[CREDIT_W-1:0];
+  assign cr_nonzero = credit_nonzero;
+  assign cr_multiple = credit_multiple;
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
@@ -1015,24 +1023,28 @@ module bap_qmgr
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      credit <= '0;
-      cr_nonzero <= '0;
-      cr_multiple <= '0;
+      for (int j = 0; j < 3; j++) begin
+        for (int c = 0; c < 32; c++) begin
+          credit[j][c] <= '0;
+        end
+      end
+      credit_nonzero <= '0;
+      credit_multiple <= '0;
     end else begin
       for (int j = 0; j < 3; j++) begin
         for (int c = 0; c < 32; c++) begin
           if (wr_credit && bus_addr[6:5] == 2'(j) && bus_addr[4:0] == CHAN_W'(c)) begin
             credit[j][c] <= write_value;
-            cr_nonzero[j][c] <= write_value != '0;
-            cr_multiple[j][c] <= write_value[CREDIT_W-1:1] != '0;
+            credit_nonzero[32 * j + c] <= write_value != '0;
+            credit_multiple[32 * j + c] <= write_value[CREDIT_W-1:1] != '0;
           end else if (fb_valid[j + 2] && fb_chan[j + 2] == CHAN_W'(c)) begin
             credit[j][c] <= feedback_value[j];
-            cr_nonzero[j][c] <= feedback_value[j] != '0;
-            cr_multiple[j][c] <= feedback_value[j][CREDIT_W-1:1] != '0;
-          end else if (sp_valid[j + 2] && sp_chan[j + 2] == CHAN_W'(c) && cr_nonzero[j][c]) begin
+            credit_nonzero[32 * j + c] <= feedback_value[j] != '0;
+            credit_multiple[32 * j + c] <= feedback_value[j] > CREDIT_W'(1);
+          end else if (sp_valid[j + 2] && sp_chan[j + 2] == CHAN_W'(c) && credit_nonzero[32 * j + c]) begin
             credit[j][c] <= credit[j][c] - 1'b1;
-            cr_nonzero[j][c] <= cr_multiple[j][c];
-            cr_multiple[j][c] <= credit[j][c][CREDIT_W-1:2] != '0 || credit[j][c][1:0] == 2'b11;
+            credit_nonzero[32 * j + c] <= credit_multiple[32 * j + c];
+            credit_multiple[32 * j + c] <= credit[j][c] > CREDIT_W'(2);
           end
         end
       end
@@ -1040,32 +1052,32 @@ module bap_qmgr
   end
 
   // event counters
-  logic [4:0][NUM_LINKS-1:0][15:0] counter;
-  logic [4:0][NUM_LINKS-1:0]       counter_hit;
+  logic [15:0]                     counter [5][NUM_LINKS];
+  logic [5*NUM_LINKS-1:0]          counter_hit;
   logic [15:0]                     discard_count;
 
   always_comb begin
     counter_hit = '0;
-    if (drop_admit) begin
-      counter_hit[0][lq_link] = 1'b1;
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      counter_hit[k] = drop_admit && lq_link == 3'(k);
+      counter_hit[NUM_LINKS + k] = drop_miss && lq_link == 3'(k);
+      counter_hit[2 * NUM_LINKS + k] = ab_valid && ab_link == 3'(k);
+      counter_hit[3 * NUM_LINKS + k] = ev_ctrl[k];
+      counter_hit[4 * NUM_LINKS + k] = ev_malformed[k];
     end
-    if (drop_miss) begin
-      counter_hit[1][lq_link] = 1'b1;
-    end
-    if (ab_valid) begin
-      counter_hit[2][ab_link] = 1'b1;
-    end
-    counter_hit[3] = ev_ctrl;
-    counter_hit[4] = ev_malformed;
   end
 
   // events are counted a cycle after they happen
-  logic [4:0][NUM_LINKS-1:0] counter_seen;
-  logic                      discard_seen;
+  logic [5*NUM_LINKS-1:0] counter_seen;
+  logic                   discard_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      counter <= '0;
+      for (int g = 0; g < 5; g++) begin
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          counter[g][k] <= '0;
+        end
+      end
       counter_seen <= '0;
       discard_count <= '0;
       discard_seen <= 1'b0;
@@ -1074,7 +1086,7 @@ module bap_qmgr
       discard_seen <= grant_ok && grant_discard;
       for (int g = 0; g < 5; g++) begin
         for (int k = 0; k < NUM_LINKS; k++) begin
-          counter[g][k] <= count_step(counter[g][k], counter_seen[g][k],
+          counter[g][k] <= count_step(counter[g][k], counter_seen[NUM_LINKS * g + k],
                                       wr_counter && wr_counter_group[g] && wr_counter_link == 3'(k));
         end
       end
