@@ -705,7 +705,7 @@ design specification (queue cell limit, reserve, free descriptor, first cell).
    * - 24:16
      - CELL_LIMIT
      - 256
-     - cells above which the queue admits no packet
+     - a packet is admitted only while the queue holds fewer cells
 
 Software sets EGRESS to the next hop of the routes that map to the queue.
 
