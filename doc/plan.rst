@@ -592,8 +592,8 @@ Scan uses SDFH flops, swapped in for every DFFHQN by the project's own script
 (scan replacement fails on ASAP7) and stitched by location after global
 placement. Chains 0 to 14 hold the core flops and chain 15 the fabric flops, and
 the chains of each domain are balanced. No chain crosses domains, and none ends
-on the first stage of a synchronizer. In the ``shift``
-mode ``scan_en`` and ``test_mode`` are held at 1.
+on the first stage of a synchronizer. In the ``shift`` mode ``scan_en`` and
+``test_mode`` are held at 1.
 
 Floorplan
 ---------
