@@ -126,18 +126,18 @@ Power
 -----
 
 The block's supply pins are its M7 straps of VDD and VSS, 0.544 um wide and
-running north to south over the whole core. A VDD and a VSS strap, 0.32 um apart,
-repeat every 10.8 um, which gives about 22 pairs on the first floorplan's core.
-Nothing above M7 is used by the block, so M8 and higher belong to the parent.
-The parent's M8 straps cross every one of the block's M7 supply straps along the
-block's north and south edges, and these crossings are the feed points. The static IR analysis of the
-block assumes exactly these feed points, with 3 mW for each 256x128 bank and 2 mW
-for each other macro.
+running north to south over the whole core. A VDD and a VSS strap, 0.32 um
+apart, repeat every 10.8 um, which gives about 22 pairs on the first floorplan's
+core. Nothing above M7 is used by the block, so M8 and higher belong to the
+parent. The parent's M8 straps cross every one of the block's M7 supply straps
+along the block's north and south edges, and these crossings are the feed
+points. The static IR analysis of the block assumes exactly these feed points,
+with 3 mW for each 256x128 bank and 2 mW for each other macro.
 
 The block's own static drop is held to 3% of the supply on each rail (21 mV at
-the nominal 0.70 V). The drops
-of the levels add, so the parent must keep its own drop up to the feed points
-within the part of the chip's IR budget that remains.
+the nominal 0.70 V). The drops of the levels add, so the parent must keep its
+own drop up to the feed points within the part of the chip's IR budget that
+remains.
 
 Hand-off views
 --------------

@@ -331,11 +331,12 @@ Once ``tx{k}_tvalid`` is high, it stays high with the beat unchanged until
 at once and cuts a packet in progress. Between beats ``tvalid`` may fall, also
 inside a packet, while the egress waits for words of a packet that is still
 arriving (cut-through). While the egress link's queues hold complete packets for
-it, ``tvalid`` is high in every cycle in which ``tready`` is high. ``tx{k}_tuser`` gives the queue's channel
-on that link (``QUEUE_CFG`` field CHANNEL), or the queue's alternate channel
-(field ALT_CHANNEL) when the packet is sent remapped, and ``FB_CHANNEL`` for the
-block's own feedback PDUs. ``tkeep`` follows the same rule as on the ingress, and
-bytes outside ``tkeep`` are 0.
+it, ``tvalid`` is high in every cycle in which ``tready`` is high.
+``tx{k}_tuser`` gives the queue's channel on that link (``QUEUE_CFG`` field
+CHANNEL), or the queue's alternate channel (field ALT_CHANNEL) when the packet
+is sent remapped, and ``FB_CHANNEL`` for the block's own feedback PDUs.
+``tkeep`` follows the same rule as on the ingress, and bytes outside ``tkeep``
+are 0.
 
 The packets of one queue leave in the order in which they were admitted. When a
 queue changes link at a failure or a recovery, its first packet on the new link
@@ -428,10 +429,10 @@ types below and ignores every other type.
      - BH RLF recovery indication
      - On a parent link k, declares link k up. On any other link, ignored.
 
-A BH RLF indication or recovery takes effect a few cycles after the first beat of
-its PDU, without waiting for the last beat. An indication for a link that is
-already down, or a recovery for one already up, changes nothing. Any other control PDU is discarded
-at one beat a cycle.
+A BH RLF indication or recovery takes effect a few cycles after the first beat
+of its PDU, without waiting for the last beat. An indication for a link that is
+already down, or a recovery for one already up, changes nothing. Any other
+control PDU is discarded at one beat a cycle.
 
 A feedback PDU holds 5-byte entries after byte 0. Each entry is a BH RLC channel
 ID of 16 bits followed by an available buffer size in bytes of 24 bits, both
@@ -455,16 +456,16 @@ and S = ceil(log2 N), with N the number of bits set in ``FB_MASK0`` and
 links therefore add up to at most the free pool above the reserve. The PDU is
 1 + 5 n bytes long for n entries, with ``tuser`` = ``FB_CHANNEL``.
 
-A feedback PDU falls due every ``FB_PERIOD`` core cycles on each parent link whose
-mask is not zero, and never while ``FB_PERIOD`` is 0. The period restarts at every
-write to ``FB_PERIOD``, so the first PDU falls due ``FB_PERIOD`` cycles after the
-write. A write to a mask does not restart it. A PDU that falls due is sent as soon as the data packet
-in progress on that link has ended, ahead of the next data packet, so it is never
-sent inside one and is delayed by at most one data packet. At most one PDU waits
-on each link, and one that falls due while another still waits is not sent
-twice. ``FREE_CELLS``, ``RESERVE``, the masks and ``FB_CHANNEL`` are sampled when
-the PDU starts. No feedback PDU is sent on a parent link that is down in
-``LINK_UP``.
+A feedback PDU falls due every ``FB_PERIOD`` core cycles on each parent link
+whose mask is not zero, and never while ``FB_PERIOD`` is 0. The period restarts
+at every write to ``FB_PERIOD``, so the first PDU falls due ``FB_PERIOD`` cycles
+after the write. A write to a mask does not restart it. A PDU that falls due is
+sent as soon as the data packet in progress on that link has ended, ahead of the
+next data packet, so it is never sent inside one and is delayed by at most one
+data packet. At most one PDU waits on each link, and one that falls due while
+another still waits is not sent twice. ``FREE_CELLS``, ``RESERVE``, the masks
+and ``FB_CHANNEL`` are sampled when the PDU starts. No feedback PDU is sent on a
+parent link that is down in ``LINK_UP``.
 
 Feedthrough
 -----------
@@ -487,11 +488,11 @@ decoded, so a word access always addresses the word that contains its address.
 
 Every register is in the core domain, so every performed access crosses into it.
 The data phase is extended by wait states until the core side has answered. A
-wait state is a data-phase cycle with ``ahb_hreadyout`` low. The count depends on
-the phase of the two clocks and is not fixed. At the nominal clocks a register
-access has 5 or 6 wait states and a table access 6. A table access also waits while the tables are
-being cleared after a core reset, for up to 256 core cycles. ``ahb_htrans[0]``
-is not decoded.
+wait state is a data-phase cycle with ``ahb_hreadyout`` low. The count depends
+on the phase of the two clocks and is not fixed. At the nominal clocks a
+register access has 5 or 6 wait states and a table access 6. A table access also
+waits while the tables are being cleared after a core reset, for up to 256 core
+cycles. ``ahb_htrans[0]`` is not decoded.
 
 .. list-table::
    :header-rows: 1

@@ -361,13 +361,13 @@ Scheduling and egress
 
 The queue manager answers one dequeue request a cycle, in round robin over the
 six schedulers, because the descriptor RAM has one read port for the head
-refills. A refill read is issued in the dequeue cycle and loads the head cache in
-the next, so one queue starts at most one packet every second cycle. A packet
+refills. A refill read is issued in the dequeue cycle and loads the head cache
+in the next, so one queue starts at most one packet every second cycle. A packet
 admitted into an empty queue while its scheduler holds nothing is handed over at
 once, without a request. A packet is dequeued when its scheduler first sends the
-start request, and its descriptor word is not read again after that. Each scheduler holds up to
-three packets, one being read and two prepared (start request, commit and first
-link entry), and presents one read request at a time.
+start request, and its descriptor word is not read again after that. Each
+scheduler holds up to three packets, one being read and two prepared (start
+request, commit and first link entry), and presents one read request at a time.
 
 A packet's cell is freed when the read of its last word is granted and the
 cell's link entry has been read. A packet discarded at the head of a remapped
