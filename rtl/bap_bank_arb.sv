@@ -10,7 +10,6 @@ module bap_bank_arb
   input  logic [NUM_LINKS-1:0]                wr_req,
   input  logic [NUM_LINKS-1:0][BANK_W-1:0]    wr_bank,
   input  logic [NUM_LINKS-1:0][CELL_W-1:0]    wr_row,
-  input  logic [NUM_LINKS-1:0][WORD_W-1:0]    wr_data,
   input  logic [NUM_LINKS-1:0][3:0]           wr_level,
   output logic [NUM_LINKS-1:0]                wr_gnt,
 
@@ -23,8 +22,7 @@ module bap_bank_arb
 
   output logic                                sram_ce,
   output logic                                sram_we,
-  output logic [CELL_W-1:0]                   sram_addr,
-  output logic [WORD_W-1:0]                   sram_wdata
+  output logic [CELL_W-1:0]                   sram_addr
 );
 
   // lowest request above the last winner, else the lowest request
@@ -75,15 +73,13 @@ module bap_bank_arb
   assign wr_gnt = wr_pick;
   assign rd_gnt = rd_pick;
 
-  // bank pins
+  // bank pins, write data is selected per bank pair outside
   always_comb begin
     sram_ce = (wr_pick != '0) || (rd_pick != '0);
     sram_we = (wr_pick != '0);
     sram_addr = '0;
-    sram_wdata = '0;
     for (int i = 0; i < NUM_LINKS; i++) begin
       sram_addr = sram_addr | ({CELL_W{wr_pick[i]}} & wr_row[i]) | ({CELL_W{rd_pick[i]}} & rd_row[i]);
-      sram_wdata = sram_wdata | ({WORD_W{wr_pick[i]}} & wr_data[i]);
     end
   end
 

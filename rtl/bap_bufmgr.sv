@@ -28,6 +28,8 @@ module bap_bufmgr
   input  logic [NUM_LINKS-1:0]                pk_end,
   input  logic [NUM_LINKS-1:0]                ip_active,
   input  logic [NUM_LINKS-1:0]                ip_started,
+  input  logic [NUM_LINKS-1:0]                st_req,
+  output logic [NUM_LINKS-1:0]                st_gnt,
 
   input  logic [NUM_LINKS-1:0]                rd_req,
   input  logic [NUM_LINKS-1:0][BANK_W-1:0]    rd_bank,
@@ -85,11 +87,20 @@ module bap_bufmgr
     lowest16[0] = lowest16[1] ? !half4[2] : !half4[0];
   endfunction
 
+  // local reset copies, each loads a few hundred flops at most
+  localparam int RESETS = 8;
+
+  logic [RESETS-1:0] rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= {RESETS{rst}};
+  end
+
   // bank phase
   logic phase;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q[0]) begin
       phase <= 1'b0;
     end else begin
       phase <= !phase;
@@ -100,76 +111,88 @@ module bap_bufmgr
   logic [NUM_BANKS-1:0]                   bank_ce;
   logic [NUM_BANKS-1:0]                   bank_we;
   logic [NUM_BANKS-1:0][CELL_W-1:0]       bank_addr;
-  logic [NUM_BANKS-1:0][WORD_W-1:0]       bank_wdata;
+  logic [NUM_BANKS/2-1:0][WORD_W-1:0]     pair_wdata;
   logic [NUM_BANKS-1:0][WORD_W-1:0]       bank_rdata;
   logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_wr_gnt;
   logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_rd_gnt;
   logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_rd_sel;
 
   bap_bank_arb #(.BANK(0)) u_arb0 (
-    .clk(clk), .rst(rst), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[0]),
+    .clk(clk), .rst(rst_q[0]), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[0]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[0]), .rd_sel(bank_rd_sel[0]),
-    .sram_ce(bank_ce[0]), .sram_we(bank_we[0]), .sram_addr(bank_addr[0]), .sram_wdata(bank_wdata[0])
+    .sram_ce(bank_ce[0]), .sram_we(bank_we[0]), .sram_addr(bank_addr[0])
   );
 
   bap_bank_arb #(.BANK(1)) u_arb1 (
-    .clk(clk), .rst(rst), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[1]),
+    .clk(clk), .rst(rst_q[0]), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[1]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[1]), .rd_sel(bank_rd_sel[1]),
-    .sram_ce(bank_ce[1]), .sram_we(bank_we[1]), .sram_addr(bank_addr[1]), .sram_wdata(bank_wdata[1])
+    .sram_ce(bank_ce[1]), .sram_we(bank_we[1]), .sram_addr(bank_addr[1])
   );
 
   bap_bank_arb #(.BANK(2)) u_arb2 (
-    .clk(clk), .rst(rst), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[2]),
+    .clk(clk), .rst(rst_q[0]), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[2]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[2]), .rd_sel(bank_rd_sel[2]),
-    .sram_ce(bank_ce[2]), .sram_we(bank_we[2]), .sram_addr(bank_addr[2]), .sram_wdata(bank_wdata[2])
+    .sram_ce(bank_ce[2]), .sram_we(bank_we[2]), .sram_addr(bank_addr[2])
   );
 
   bap_bank_arb #(.BANK(3)) u_arb3 (
-    .clk(clk), .rst(rst), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[3]),
+    .clk(clk), .rst(rst_q[0]), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[3]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[3]), .rd_sel(bank_rd_sel[3]),
-    .sram_ce(bank_ce[3]), .sram_we(bank_we[3]), .sram_addr(bank_addr[3]), .sram_wdata(bank_wdata[3])
+    .sram_ce(bank_ce[3]), .sram_we(bank_we[3]), .sram_addr(bank_addr[3])
   );
 
   bap_bank_arb #(.BANK(4)) u_arb4 (
-    .clk(clk), .rst(rst), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[4]),
+    .clk(clk), .rst(rst_q[0]), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[4]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[4]), .rd_sel(bank_rd_sel[4]),
-    .sram_ce(bank_ce[4]), .sram_we(bank_we[4]), .sram_addr(bank_addr[4]), .sram_wdata(bank_wdata[4])
+    .sram_ce(bank_ce[4]), .sram_we(bank_we[4]), .sram_addr(bank_addr[4])
   );
 
   bap_bank_arb #(.BANK(5)) u_arb5 (
-    .clk(clk), .rst(rst), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[5]),
+    .clk(clk), .rst(rst_q[0]), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[5]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[5]), .rd_sel(bank_rd_sel[5]),
-    .sram_ce(bank_ce[5]), .sram_we(bank_we[5]), .sram_addr(bank_addr[5]), .sram_wdata(bank_wdata[5])
+    .sram_ce(bank_ce[5]), .sram_we(bank_we[5]), .sram_addr(bank_addr[5])
   );
 
   bap_bank_arb #(.BANK(6)) u_arb6 (
-    .clk(clk), .rst(rst), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[6]),
+    .clk(clk), .rst(rst_q[0]), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[6]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[6]), .rd_sel(bank_rd_sel[6]),
-    .sram_ce(bank_ce[6]), .sram_we(bank_we[6]), .sram_addr(bank_addr[6]), .sram_wdata(bank_wdata[6])
+    .sram_ce(bank_ce[6]), .sram_we(bank_we[6]), .sram_addr(bank_addr[6])
   );
 
   bap_bank_arb #(.BANK(7)) u_arb7 (
-    .clk(clk), .rst(rst), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_data(wr_data), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[7]),
+    .clk(clk), .rst(rst_q[0]), .phase(phase),
+    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[7]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[7]), .rd_sel(bank_rd_sel[7]),
-    .sram_ce(bank_ce[7]), .sram_we(bank_we[7]), .sram_addr(bank_addr[7]), .sram_wdata(bank_wdata[7])
+    .sram_ce(bank_ce[7]), .sram_we(bank_we[7]), .sram_addr(bank_addr[7])
   );
 
-  bap_sram_bank u_bank0 (.clk(clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]), .wdata(bank_wdata[0]), .rdata(bank_rdata[0]));
-  bap_sram_bank u_bank1 (.clk(clk), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]), .wdata(bank_wdata[1]), .rdata(bank_rdata[1]));
-  bap_sram_bank u_bank2 (.clk(clk), .ce(bank_ce[2]), .we(bank_we[2]), .addr(bank_addr[2]), .wdata(bank_wdata[2]), .rdata(bank_rdata[2]));
-  bap_sram_bank u_bank3 (.clk(clk), .ce(bank_ce[3]), .we(bank_we[3]), .addr(bank_addr[3]), .wdata(bank_wdata[3]), .rdata(bank_rdata[3]));
-  bap_sram_bank u_bank4 (.clk(clk), .ce(bank_ce[4]), .we(bank_we[4]), .addr(bank_addr[4]), .wdata(bank_wdata[4]), .rdata(bank_rdata[4]));
-  bap_sram_bank u_bank5 (.clk(clk), .ce(bank_ce[5]), .we(bank_we[5]), .addr(bank_addr[5]), .wdata(bank_wdata[5]), .rdata(bank_rdata[5]));
-  bap_sram_bank u_bank6 (.clk(clk), .ce(bank_ce[6]), .we(bank_we[6]), .addr(bank_addr[6]), .wdata(bank_wdata[6]), .rdata(bank_rdata[6]));
-  bap_sram_bank u_bank7 (.clk(clk), .ce(bank_ce[7]), .we(bank_we[7]), .addr(bank_addr[7]), .wdata(bank_wdata[7]), .rdata(bank_rdata[7]));
+  bap_sram_bank u_bank0 (.clk(clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]), .wdata(pair_wdata[0]), .rdata(bank_rdata[0]));
+  bap_sram_bank u_bank1 (.clk(clk), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]), .wdata(pair_wdata[0]), .rdata(bank_rdata[1]));
+  bap_sram_bank u_bank2 (.clk(clk), .ce(bank_ce[2]), .we(bank_we[2]), .addr(bank_addr[2]), .wdata(pair_wdata[1]), .rdata(bank_rdata[2]));
+  bap_sram_bank u_bank3 (.clk(clk), .ce(bank_ce[3]), .we(bank_we[3]), .addr(bank_addr[3]), .wdata(pair_wdata[1]), .rdata(bank_rdata[3]));
+  bap_sram_bank u_bank4 (.clk(clk), .ce(bank_ce[4]), .we(bank_we[4]), .addr(bank_addr[4]), .wdata(pair_wdata[2]), .rdata(bank_rdata[4]));
+  bap_sram_bank u_bank5 (.clk(clk), .ce(bank_ce[5]), .we(bank_we[5]), .addr(bank_addr[5]), .wdata(pair_wdata[2]), .rdata(bank_rdata[5]));
+  bap_sram_bank u_bank6 (.clk(clk), .ce(bank_ce[6]), .we(bank_we[6]), .addr(bank_addr[6]), .wdata(pair_wdata[3]), .rdata(bank_rdata[6]));
+  bap_sram_bank u_bank7 (.clk(clk), .ce(bank_ce[7]), .we(bank_we[7]), .addr(bank_addr[7]), .wdata(pair_wdata[3]), .rdata(bank_rdata[7]));
+
+  // the two banks of a pair are never in their write cycle together, so they share one write mux
+  always_comb begin
+    logic [NUM_LINKS-1:0] pick;
+    for (int p = 0; p < NUM_BANKS / 2; p++) begin
+      pick = bank_wr_gnt[2*p] | bank_wr_gnt[2*p+1];
+      pair_wdata[p] = '0;
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        pair_wdata[p] = pair_wdata[p] | ({WORD_W{pick[i]}} & wr_data[i]);
+      end
+    end
+  end
 
   // grants and read crossbar
   always_comb begin
@@ -194,10 +217,13 @@ module bap_bufmgr
   logic [NUM_LINKS-1:0] lw_pick;
   logic [NUM_LINKS-1:0] lr_last;
   logic [NUM_LINKS-1:0] lr_pick;
+  logic [CELL_W-1:0]    lw_pick_cell;
+  logic [31:0]          lw_pick_entry;
   logic                 link_wen;
   logic [6:0]           link_waddr;
-  logic [63:0]          link_wdata;
-  logic [63:0]          link_wmask;
+  logic [31:0]          link_wentry;
+  logic                 link_wmask_high;
+  logic                 link_wmask_low;
   logic                 link_ren;
   logic [6:0]           link_raddr;
   logic [63:0]          link_rdata;
@@ -211,25 +237,36 @@ module bap_bufmgr
 
   always_comb begin
     logic [CELL_W-1:0] link_cell;
-    link_wen = (lw_pick != '0);
-    link_waddr = '0;
-    link_wdata = '0;
-    link_wmask = '0;
+    lw_pick_cell = '0;
+    lw_pick_entry = '0;
     link_ren = (lr_pick != '0);
     link_raddr = '0;
     link_rhalf_next = 1'b0;
     for (int i = 0; i < NUM_LINKS; i++) begin
-      link_cell = lw_cell[i];
-      if (lw_pick[i]) begin
-        link_waddr = link_cell[7:1];
-        link_wdata = {lw_entry[i], lw_entry[i]};
-        link_wmask = link_cell[0] ? {{32{1'b1}}, 32'b0} : {32'b0, {32{1'b1}}};
-      end
+      lw_pick_cell = lw_pick_cell | ({CELL_W{lw_pick[i]}} & lw_cell[i]);
+      lw_pick_entry = lw_pick_entry | ({32{lw_pick[i]}} & lw_entry[i]);
       link_cell = lr_cell[i];
       if (lr_pick[i]) begin
         link_raddr = link_cell[7:1];
         link_rhalf_next = link_cell[0];
       end
+    end
+  end
+
+  // the write is made one cycle after its grant, still ahead of any read that the grant allows
+  always_ff @(posedge clk) begin
+    if (rst_q[0]) begin
+      link_wen <= 1'b0;
+      link_waddr <= '0;
+      link_wentry <= '0;
+      link_wmask_high <= 1'b0;
+      link_wmask_low <= 1'b0;
+    end else begin
+      link_wen <= (lw_pick != '0);
+      link_waddr <= lw_pick_cell[7:1];
+      link_wentry <= lw_pick_entry;
+      link_wmask_high <= (lw_pick != '0) && lw_pick_cell[0];
+      link_wmask_low <= (lw_pick != '0) && !lw_pick_cell[0];
     end
   end
 
@@ -241,12 +278,12 @@ module bap_bufmgr
     .wclk  (clk),
     .wen   (link_wen),
     .waddr (link_waddr),
-    .wdata (link_wdata),
-    .wmask (link_wmask)
+    .wdata ({link_wentry, link_wentry}),
+    .wmask ({{32{link_wmask_high}}, {32{link_wmask_low}}})
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q[0]) begin
       lw_last <= '0;
       lr_last <= '0;
       lr_valid <= '0;
@@ -287,15 +324,24 @@ module bap_bufmgr
     any_free = (group_any != '0);
   end
 
-  // allocation
+  // allocation and start acceptance
   logic [NUM_LINKS-1:0] started_req;
   logic [NUM_LINKS-1:0] other_req;
   logic [NUM_LINKS-1:0] started_last;
   logic [NUM_LINKS-1:0] other_last;
+  logic [NUM_LINKS-1:0] start_last;
   logic [NUM_LINKS-1:0] started_pick;
   logic [NUM_LINKS-1:0] other_pick;
+  logic [NUM_LINKS-1:0] start_pick;
   logic [2:0]           started_count;
+  logic [2*NUM_LINKS+1:0] room_over;
+  logic [2*NUM_LINKS+1:0] room_over_next;
   logic                 room;
+  logic                 room_after_grant;
+  logic                 room_wide;
+  logic                 started_grant;
+  logic                 start_accept;
+  logic                 start_all;
   logic [8:0]           free_count_next_value;
   logic                 grant_any;
   logic                 spare_load;
@@ -306,7 +352,9 @@ module bap_bufmgr
   assign other_req = al_req & ~started_req;
   assign started_pick = round_robin(started_req, started_last);
   assign other_pick = round_robin(other_req, other_last);
+  assign start_pick = round_robin(st_req, start_last);
 
+  // R from the ingress flags, so a start accepted at one edge counts in the next cycle
   always_comb begin
     started_count = '0;
     for (int i = 0; i < NUM_LINKS; i++) begin
@@ -314,18 +362,37 @@ module bap_bufmgr
     end
   end
 
-  // R is registered to keep the grant path short, so it lags the start of a packet by one cycle
-  logic [2:0] started_count_q;
+  // FREE_CELLS > r for every R and margin used below, prepared from the next count
+  always_comb begin
+    for (int r = 0; r <= 2 * NUM_LINKS + 1; r++) begin
+      room_over_next[r] = (free_count_next_value > 9'(r));
+    end
+  end
 
-  assign room = (free_count > 9'(started_count_q));
+  assign room = room_over[4'(started_count)];
+  assign room_after_grant = room_over[4'(started_count) + 4'd1];
+  assign room_wide = room_over[4'(started_count) + 4'(NUM_LINKS + 1)];
 
-  // a started request waits for the spare cell, another request is refused only when the pool is at or below R
+  // a started request needs only the spare cell, a start and the other requests need FREE_CELLS > R
+  // near the reserve one start is accepted a cycle and takes the cycle from unstarted and replacement cells
+  // with more than R + 7 cells free every start and grant of the cycle keeps a cell for each started packet
   always_comb begin
     al_gnt = '0;
     al_abort = '0;
-    if (started_req != '0) begin
-      al_gnt = spare_valid ? started_pick : '0;
-    end else if (other_req != '0) begin
+    st_gnt = '0;
+    started_grant = (started_req != '0) && spare_valid;
+    start_all = room_wide;
+    start_accept = !start_all && (st_req != '0) && (started_grant ? room_after_grant : room);
+    if (start_all) begin
+      st_gnt = st_req;
+    end else if (start_accept) begin
+      st_gnt = start_pick;
+    end
+    if (started_grant) begin
+      al_gnt = started_pick;
+    end else if (start_accept) begin
+      al_gnt = '0;
+    end else if (started_req == '0 && other_req != '0) begin
       if (!room) begin
         al_abort = other_pick;
       end else if (spare_valid) begin
@@ -342,18 +409,40 @@ module bap_bufmgr
   // a begin and an end in one cycle hand a spare first cell back
   assign release_pick = pk_begin & pk_end;
 
-  // owned cells of each packet in progress
+  // cells of each packet in progress: its first cell in a register, the later ones in a bitmap
   logic [NUM_LINKS-1:0][NUM_CELLS-1:0] owned;
+  logic [NUM_LINKS-1:0][CELL_W-1:0]    owned_c0;
   logic [NUM_LINKS-1:0][7:0]           owned_count;
-  logic [NUM_LINKS-1:0][NUM_CELLS-1:0] owned_set;
+  logic [NUM_CELLS-1:0]                spare_onehot;
+  logic [NUM_LINKS-1:0]                owned_add;
+  logic [NUM_LINKS-1:0]                owned_clear;
   logic [NUM_CELLS-1:0]                freed;
   logic [8:0]                          freed_count;
   logic [7:0]                          abort_cells;
+  logic [CELL_W-1:0]                   abort_c0;
+  logic [NUM_CELLS-1:0]                abort_map;
+
+  assign spare_onehot = NUM_CELLS'(1) << spare_cell;
+  assign owned_add = al_gnt & ~al_replace;
+  assign owned_clear = (pk_end & ~pk_begin) | abort_pick;
 
   always_comb begin
-    freed = '0;
-    freed_count = '0;
+    abort_c0 = '0;
+    abort_map = '0;
     abort_cells = '0;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      abort_c0 = abort_c0 | ({CELL_W{abort_pick[i]}} & owned_c0[i]);
+      abort_map = abort_map | ({NUM_CELLS{abort_pick[i]}} & owned[i]);
+      abort_cells = abort_cells | ({8{abort_pick[i]}} & owned_count[i]);
+    end
+    if (abort_pick != '0) begin
+      abort_map[abort_c0] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    freed = abort_map;
+    freed_count = 9'(abort_cells);
     for (int e = 0; e < NUM_LINKS; e++) begin
       if (free_valid[e]) begin
         freed[free_cell[e]] = 1'b1;
@@ -365,12 +454,7 @@ module bap_bufmgr
         freed[pk_c0[i]] = 1'b1;
         freed_count = freed_count + 9'd1;
       end
-      if (abort_pick[i]) begin
-        freed = freed | owned[i];
-        abort_cells = owned_count[i];
-      end
     end
-    freed_count = freed_count + 9'(abort_cells);
     free_map_next = free_map | freed;
     if (spare_load) begin
       free_map_next[first_free] = 1'b0;
@@ -380,72 +464,68 @@ module bap_bufmgr
   assign free_count_next_value = free_count + freed_count - 9'(grant_any);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q[1]) begin
       free_map <= '1;
       free_count <= 9'(NUM_CELLS);
-      started_count_q <= '0;
+      room_over <= '1;
       spare_valid <= 1'b0;
       spare_cell <= '0;
       started_last <= '0;
       other_last <= '0;
+      start_last <= '0;
     end else begin
       free_map <= free_map_next;
       free_count <= free_count_next_value;
-      started_count_q <= started_count;
+      room_over <= room_over_next;
       if (spare_load) begin
         spare_valid <= 1'b1;
         spare_cell <= first_free;
       end else if (grant_any) begin
         spare_valid <= 1'b0;
       end
-      if (started_pick != '0 && grant_any) begin
+      if (started_grant) begin
         started_last <= started_pick;
       end
       if ((al_gnt | al_abort) != '0 && started_req == '0) begin
         other_last <= other_pick;
       end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < NUM_LINKS; i++) begin
-      owned_set[i] = '0;
-      if (pk_begin[i] && !pk_end[i]) begin
-        owned_set[i] = owned_set[i] | (NUM_CELLS'(1) << pk_c0[i]);
-      end
-      if (al_gnt[i] && !al_replace[i]) begin
-        owned_set[i] = owned_set[i] | (NUM_CELLS'(1) << spare_cell);
+      if (start_accept) begin
+        start_last <= start_pick;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      owned <= '0;
-      owned_count <= '0;
-    end else begin
-      for (int i = 0; i < NUM_LINKS; i++) begin
-        if ((pk_end[i] && !pk_begin[i]) || abort_pick[i]) begin
-          owned[i] <= '0;
-          owned_count[i] <= '0;
-        end else begin
-          owned[i] <= owned[i] | owned_set[i];
-          owned_count[i] <= owned_count[i] + 8'(pk_begin[i] && !pk_end[i]) + 8'(al_gnt[i] && !al_replace[i]);
+  for (genvar i = 0; i < NUM_LINKS; i++) begin : g_owned
+    always_ff @(posedge clk) begin
+      if (rst_q[2+i]) begin
+        owned[i] <= '0;
+        owned_c0[i] <= '0;
+        owned_count[i] <= '0;
+      end else if (owned_clear[i]) begin
+        owned[i] <= '0;
+        owned_count[i] <= '0;
+      end else begin
+        if (owned_add[i]) begin
+          owned[i] <= owned[i] | spare_onehot;
         end
+        if (pk_begin[i] && !pk_end[i]) begin
+          owned_c0[i] <= pk_c0[i];
+        end
+        owned_count[i] <= owned_count[i] + 8'(pk_begin[i] && !pk_end[i]) + 8'(owned_add[i]);
       end
     end
   end
 
   // events to the queue manager
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q[0]) begin
       al_event <= 1'b0;
       al_event_link <= '0;
       ab_valid <= 1'b0;
       ab_link <= '0;
       ab_cells <= '0;
     end else begin
-      al_event <= ((al_gnt & ~al_replace) != '0);
+      al_event <= (owned_add != '0);
       al_event_link <= link_index(al_gnt);
       ab_valid <= (abort_pick != '0);
       ab_link <= link_index(abort_pick);

@@ -19,6 +19,7 @@ module bap_ingress
   output logic [CHAN_W-1:0]                 lk_chan,
   output logic [CELL_W-1:0]                 lk_c0,
   output logic [BANK_W-1:0]                 lk_b0,
+  output logic                              lk_c0_valid,
   input  logic                              lk_gnt,
 
   input  logic                              adm_valid,
@@ -60,6 +61,8 @@ module bap_ingress
   output logic [DESC_W-1:0]                 ip_desc,
   output logic [WCNT_W-1:0]                 ip_words,
   output logic                              ip_started,
+  output logic                              st_req,
+  input  logic                              st_gnt,
 
   input  logic [NUM_LINKS-1:0]              st_valid,
   input  logic [NUM_LINKS-1:0][LINK_W-1:0]  st_link,
@@ -94,6 +97,15 @@ module bap_ingress
     logic [BANK_W-1:0] bank;
     logic [6:0]        tail_bytes;
   } word_tag_t;
+
+  // local reset copies, each loads a few hundred flops at most
+  localparam int RESETS = 3 + (SLOTS + 1) / 2;
+
+  logic [RESETS-1:0] rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= {RESETS{rst}};
+  end
 
   // boundary register and skid, on the free-running clock
   beat_t rx_beat;
@@ -136,7 +148,7 @@ module bap_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q[0]) begin
       bnd_beat <= '0;
       skid_beat <= '0;
       bnd_valid <= 1'b0;
@@ -266,6 +278,7 @@ module bap_ingress
   logic [1:0]              ans_count;
   logic [1:0][CELL_W-1:0]  ans_c0;
   logic [1:0]              ans_done;
+  logic [1:0]              ans_has_c0;
 
   // packet start and lookup issue
   logic context_free;
@@ -285,8 +298,9 @@ module bap_ingress
   assign start_ok = (wstate == W_IDLE) && (store_count != 2'd0) && context_free;
   assign start_hdr = hdr_valid && start_ok;
   assign hdr_free = (hdr_count != 2'd2);
-  // a refused replacement drops the waiting packet one cycle later
-  assign refuse_drop = refused && hdr_valid && (wstate == W_IDLE) && (store_count == 2'd0) && context_free;
+  // a refused replacement drops the waiting packet one cycle later, through a lookup without a first cell
+  assign refuse_drop = refused && hdr_valid && (wstate == W_IDLE) && (store_count == 2'd0) && context_free
+                       && !closing && (ans_count != 2'd2);
 
   // data beat realignment
   logic [63:0]  half;
@@ -484,7 +498,7 @@ module bap_ingress
   assign drop_l = l_hit && !adm_accept;
   assign drop_cur = drop_l && !closing;
   assign drop_closing = drop_l && closing;
-  assign return_c0 = ans_take && !adm_accept;
+  assign return_c0 = ans_take && !adm_accept && ans_has_c0[0];
   assign abort_cur = al_req && !al_replace && al_abort;
   assign kill_cur = drop_cur || abort_cur;
 
@@ -569,7 +583,7 @@ module bap_ingress
 
   // parser registers
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (rst_q[1]) begin
       pstate <= P_IDLE;
       prev <= '0;
       half_index <= '0;
@@ -713,10 +727,20 @@ module bap_ingress
   end
 
   // gather storage
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    always_ff @(posedge gclk) begin
+      if (rst_q[3 + i / 2]) begin
+        slot_word[i] <= '0;
+        slot_tag[i] <= '0;
+      end else if (store_in && slot_wptr == SLOT_W'(i)) begin
+        slot_word[i] <= push_word;
+        slot_tag[i] <= push_tag;
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    if (rst) begin
-      slot_word <= '0;
-      slot_tag <= '0;
+    if (rst_q[2]) begin
       slot_wptr <= '0;
       slot_rptr <= '0;
       slot_count <= '0;
@@ -724,8 +748,6 @@ module bap_ingress
     end else begin
       head_tag_q <= head_tag_next;
       if (store_in) begin
-        slot_word[slot_wptr] <= push_word;
-        slot_tag[slot_wptr] <= push_tag;
         slot_wptr <= (slot_wptr == SLOT_W'(SLOTS - 1)) ? '0 : slot_wptr + 1'b1;
       end
       if (store_out) begin
@@ -737,7 +759,7 @@ module bap_ingress
 
   // writer
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (rst_q[2]) begin
       wstate <= W_IDLE;
       cur_cell <= '0;
       next_cell <= '0;
@@ -770,6 +792,8 @@ module bap_ingress
       lk_chan <= '0;
       lk_c0 <= '0;
       lk_b0 <= '0;
+      lk_c0_valid <= 1'b0;
+      st_req <= 1'b0;
       al_req <= 1'b0;
       al_replace <= 1'b0;
       refused <= 1'b0;
@@ -783,6 +807,7 @@ module bap_ingress
       // lookup request
       if (start) begin
         lk_c0 <= store_cell[0];
+        lk_c0_valid <= 1'b1;
         if (start_hdr) begin
           lk_rid <= hdr_rid[0];
           lk_chan <= hdr_chan[0];
@@ -796,10 +821,19 @@ module bap_ingress
       end else if (issue_later) begin
         lk_pending <= 1'b0;
       end
+      if (refuse_drop) begin
+        lk_rid <= hdr_rid[0];
+        lk_chan <= hdr_chan[0];
+        lk_b0 <= hdr_b0[0];
+        lk_c0 <= '0;
+        lk_c0_valid <= 1'b0;
+      end
       if (issue) begin
         lk_req <= 1'b1;
         admitted <= 1'b0;
         started <= 1'b0;
+      end else if (refuse_drop) begin
+        lk_req <= 1'b1;
       end else if (lk_gnt) begin
         lk_req <= 1'b0;
       end
@@ -878,8 +912,9 @@ module bap_ingress
         pk_c0 <= ans_c0[0];
       end
 
-      // start from an egress, which loses against an abort in the same cycle
-      if (start_hit && !abort_cur) begin
+      // start from an egress, registered and then accepted or refused by the buffer manager
+      st_req <= start_hit && !started && !kill_cur;
+      if (st_req && st_gnt && ip_active && !kill_cur) begin
         started <= 1'b1;
       end
 
@@ -953,6 +988,7 @@ module bap_ingress
   logic [1:0]             ans_count_next;
   logic [1:0][CELL_W-1:0] ans_c0_next;
   logic [1:0]             ans_done_next;
+  logic [1:0]             ans_has_c0_next;
 
   always_comb begin
     store_count_next = store_count;
@@ -976,34 +1012,43 @@ module bap_ingress
     ans_count_next = ans_count;
     ans_c0_next = ans_c0;
     ans_done_next = ans_done;
+    ans_has_c0_next = ans_has_c0;
     if (closing_finish && ans_count != 2'd0) begin
       ans_done_next[ans_count[1]] = 1'b1;
     end
     if (ans_take) begin
       ans_c0_next[0] = ans_c0_next[1];
       ans_done_next[0] = ans_done_next[1];
+      ans_has_c0_next[0] = ans_has_c0_next[1];
       ans_count_next = ans_count_next - 2'd1;
     end
     if (issue) begin
       ans_c0_next[ans_count_next[0]] = issue_at_start ? store_cell[0] : lk_c0;
       ans_done_next[ans_count_next[0]] = 1'b0;
+      ans_has_c0_next[ans_count_next[0]] = 1'b1;
+      ans_count_next = ans_count_next + 2'd1;
+    end else if (refuse_drop) begin
+      ans_done_next[ans_count_next[0]] = 1'b1;
+      ans_has_c0_next[ans_count_next[0]] = 1'b0;
       ans_count_next = ans_count_next + 2'd1;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (rst_q[1]) begin
       store_count <= '0;
       store_cell <= '0;
       ans_count <= '0;
       ans_c0 <= '0;
       ans_done <= '0;
+      ans_has_c0 <= '0;
     end else begin
       store_count <= store_count_next;
       store_cell <= store_cell_next;
       ans_count <= ans_count_next;
       ans_c0 <= ans_c0_next;
       ans_done <= ans_done_next;
+      ans_has_c0 <= ans_has_c0_next;
     end
   end
 
@@ -1012,7 +1057,7 @@ module bap_ingress
   assign ip_started = started;
 
   // the gate stays open in reset and whenever anything is pending
-  assign gate_enable = rst || head_valid || (pstate != P_IDLE) || tail_pending || hdr_valid || lk_req || lk_pending
+  assign gate_enable = (rst_q != '0) || head_valid || (pstate != P_IDLE) || tail_pending || hdr_valid || lk_req || lk_pending
                        || (wstate != W_IDLE) || closing || (slot_count != 4'd0) || wr_req || lw_req || al_req
                        || (ans_count != 2'd0) || (store_count != 2'd1)
                        || ev_ctrl || ev_malformed || fb_valid || rlf_down || rlf_up || pk_begin || pk_end;

@@ -9,6 +9,7 @@ module bap_lookup
   input  logic [NUM_LINKS-1:0][CHAN_W-1:0] lk_chan,
   input  logic [NUM_LINKS-1:0][CELL_W-1:0] lk_c0,
   input  logic [NUM_LINKS-1:0][BANK_W-1:0] lk_b0,
+  input  logic [NUM_LINKS-1:0]            lk_c0_valid,
   output logic [NUM_LINKS-1:0]            lk_gnt,
 
   input  logic [9:0]                      own_addr,
@@ -23,6 +24,7 @@ module bap_lookup
   output logic [RID_W-1:0]                lr_rid,
   output logic [CELL_W-1:0]               lr_c0,
   output logic [BANK_W-1:0]               lr_b0,
+  output logic                            lr_c0_valid,
 
   input  logic                            reg_valid,
   input  logic                            reg_write,
@@ -232,6 +234,7 @@ module bap_lookup
   logic [RID_W-1:0]  read_rid;
   logic [CELL_W-1:0] read_c0;
   logic [BANK_W-1:0] read_b0;
+  logic              read_c0_valid;
   logic              read_own;
 
   always_ff @(posedge clk) begin
@@ -241,6 +244,7 @@ module bap_lookup
       read_rid <= '0;
       read_c0 <= '0;
       read_b0 <= '0;
+      read_c0_valid <= 1'b0;
       read_own <= 1'b0;
     end else begin
       read_valid <= lookup_start;
@@ -249,6 +253,7 @@ module bap_lookup
         read_rid <= grant_rid;
         read_c0 <= lk_c0[grant_link];
         read_b0 <= lk_b0[grant_link];
+        read_c0_valid <= lk_c0_valid[grant_link];
         read_own <= grant_rid[19:10] == own_addr;
       end
     end
@@ -329,6 +334,7 @@ module bap_lookup
       lr_rid <= '0;
       lr_c0 <= '0;
       lr_b0 <= '0;
+      lr_c0_valid <= 1'b0;
     end else begin
       lr_valid <= read_valid;
       if (read_valid) begin
@@ -341,6 +347,7 @@ module bap_lookup
         lr_rid <= read_rid;
         lr_c0 <= read_c0;
         lr_b0 <= read_b0;
+        lr_c0_valid <= read_c0_valid;
       end
     end
   end

@@ -131,6 +131,7 @@ module hornbill_bap
   logic [NUM_LINKS-1:0][CHAN_W-1:0]             lk_chan;
   logic [NUM_LINKS-1:0][CELL_W-1:0]             lk_c0;
   logic [NUM_LINKS-1:0][BANK_W-1:0]             lk_b0;
+  logic [NUM_LINKS-1:0]                         lk_c0_valid;
   logic [NUM_LINKS-1:0]                         lk_gnt;
   logic                                         route_valid;
   logic [LINK_W-1:0]                            route_link;
@@ -142,6 +143,7 @@ module hornbill_bap
   logic [RID_W-1:0]                             route_rid;
   logic [CELL_W-1:0]                            route_c0;
   logic [BANK_W-1:0]                            route_b0;
+  logic                                         route_c0_valid;
   logic [9:0]                                   own_addr;
 
   // admission and ingress events
@@ -188,6 +190,8 @@ module hornbill_bap
   logic [NUM_LINKS-1:0][DESC_W-1:0]             ip_desc;
   logic [NUM_LINKS-1:0][WCNT_W-1:0]             ip_words;
   logic [NUM_LINKS-1:0]                         ip_started;
+  logic [NUM_LINKS-1:0]                         start_req;
+  logic [NUM_LINKS-1:0]                         start_gnt;
   logic [NUM_LINKS-1:0]                         st_valid;
   logic [NUM_LINKS-1:0][LINK_W-1:0]             st_link;
   logic [NUM_LINKS-1:0][DESC_W-1:0]             st_desc;
@@ -338,6 +342,7 @@ module hornbill_bap
     .lk_chan      (lk_chan[0]),
     .lk_c0        (lk_c0[0]),
     .lk_b0        (lk_b0[0]),
+    .lk_c0_valid  (lk_c0_valid[0]),
     .lk_gnt       (lk_gnt[0]),
     .adm_valid    (adm_valid[0]),
     .adm_accept   (adm_accept),
@@ -375,6 +380,8 @@ module hornbill_bap
     .ip_desc      (ip_desc[0]),
     .ip_words     (ip_words[0]),
     .ip_started   (ip_started[0]),
+    .st_req       (start_req[0]),
+    .st_gnt       (start_gnt[0]),
     .st_valid     (st_valid),
     .st_link      (st_link),
     .st_desc      (st_desc)
@@ -399,6 +406,7 @@ module hornbill_bap
     .lk_chan      (lk_chan[1]),
     .lk_c0        (lk_c0[1]),
     .lk_b0        (lk_b0[1]),
+    .lk_c0_valid  (lk_c0_valid[1]),
     .lk_gnt       (lk_gnt[1]),
     .adm_valid    (adm_valid[1]),
     .adm_accept   (adm_accept),
@@ -436,6 +444,8 @@ module hornbill_bap
     .ip_desc      (ip_desc[1]),
     .ip_words     (ip_words[1]),
     .ip_started   (ip_started[1]),
+    .st_req       (start_req[1]),
+    .st_gnt       (start_gnt[1]),
     .st_valid     (st_valid),
     .st_link      (st_link),
     .st_desc      (st_desc)
@@ -460,6 +470,7 @@ module hornbill_bap
     .lk_chan      (lk_chan[2]),
     .lk_c0        (lk_c0[2]),
     .lk_b0        (lk_b0[2]),
+    .lk_c0_valid  (lk_c0_valid[2]),
     .lk_gnt       (lk_gnt[2]),
     .adm_valid    (adm_valid[2]),
     .adm_accept   (adm_accept),
@@ -497,6 +508,8 @@ module hornbill_bap
     .ip_desc      (ip_desc[2]),
     .ip_words     (ip_words[2]),
     .ip_started   (ip_started[2]),
+    .st_req       (start_req[2]),
+    .st_gnt       (start_gnt[2]),
     .st_valid     (st_valid),
     .st_link      (st_link),
     .st_desc      (st_desc)
@@ -521,6 +534,7 @@ module hornbill_bap
     .lk_chan      (lk_chan[3]),
     .lk_c0        (lk_c0[3]),
     .lk_b0        (lk_b0[3]),
+    .lk_c0_valid  (lk_c0_valid[3]),
     .lk_gnt       (lk_gnt[3]),
     .adm_valid    (adm_valid[3]),
     .adm_accept   (adm_accept),
@@ -558,6 +572,8 @@ module hornbill_bap
     .ip_desc      (ip_desc[3]),
     .ip_words     (ip_words[3]),
     .ip_started   (ip_started[3]),
+    .st_req       (start_req[3]),
+    .st_gnt       (start_gnt[3]),
     .st_valid     (st_valid),
     .st_link      (st_link),
     .st_desc      (st_desc)
@@ -582,6 +598,7 @@ module hornbill_bap
     .lk_chan      (lk_chan[4]),
     .lk_c0        (lk_c0[4]),
     .lk_b0        (lk_b0[4]),
+    .lk_c0_valid  (lk_c0_valid[4]),
     .lk_gnt       (lk_gnt[4]),
     .adm_valid    (adm_valid[4]),
     .adm_accept   (adm_accept),
@@ -619,6 +636,8 @@ module hornbill_bap
     .ip_desc      (ip_desc[4]),
     .ip_words     (ip_words[4]),
     .ip_started   (ip_started[4]),
+    .st_req       (start_req[4]),
+    .st_gnt       (start_gnt[4]),
     .st_valid     (st_valid),
     .st_link      (st_link),
     .st_desc      (st_desc)
@@ -643,6 +662,7 @@ module hornbill_bap
     .lk_chan      (lk_chan[5]),
     .lk_c0        (lk_c0[5]),
     .lk_b0        (lk_b0[5]),
+    .lk_c0_valid  (lk_c0_valid[5]),
     .lk_gnt       (lk_gnt[5]),
     .adm_valid    (adm_valid[5]),
     .adm_accept   (adm_accept),
@@ -680,6 +700,8 @@ module hornbill_bap
     .ip_desc      (ip_desc[5]),
     .ip_words     (ip_words[5]),
     .ip_started   (ip_started[5]),
+    .st_req       (start_req[5]),
+    .st_gnt       (start_gnt[5]),
     .st_valid     (st_valid),
     .st_link      (st_link),
     .st_desc      (st_desc)
@@ -694,6 +716,7 @@ module hornbill_bap
     .lk_chan      (lk_chan),
     .lk_c0        (lk_c0),
     .lk_b0        (lk_b0),
+    .lk_c0_valid  (lk_c0_valid),
     .lk_gnt       (lk_gnt),
     .own_addr     (own_addr),
     .lr_valid     (route_valid),
@@ -706,6 +729,7 @@ module hornbill_bap
     .lr_rid       (route_rid),
     .lr_c0        (route_c0),
     .lr_b0        (route_b0),
+    .lr_c0_valid  (route_c0_valid),
     .reg_valid    (reg_valid),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -739,6 +763,8 @@ module hornbill_bap
     .pk_end        (pk_end),
     .ip_active     (ip_active),
     .ip_started    (ip_started),
+    .st_req        (start_req),
+    .st_gnt        (start_gnt),
     .rd_req        (rd_req),
     .rd_bank       (rd_bank),
     .rd_row        (rd_row),
@@ -762,7 +788,6 @@ module hornbill_bap
   );
 
   // queues
-  // every lookup request carries a first cell, because an ingress without one drops the packet itself
   bap_qmgr #(
     .NUM_QUEUES (NUM_QUEUES)
   ) u_qmgr (
@@ -778,7 +803,7 @@ module hornbill_bap
     .lr_rid        (route_rid),
     .lr_c0         (route_c0),
     .lr_b0         (route_b0),
-    .lr_c0_valid   (1'b1),
+    .lr_c0_valid   (route_c0_valid),
     .adm_valid     (adm_valid),
     .adm_accept    (adm_accept),
     .adm_desc      (adm_desc),
