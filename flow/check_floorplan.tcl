@@ -237,13 +237,25 @@ for {set i 0} {$i < 16} {incr i} {
 }
 verdict "scan ports" [expr {[llength $missing] == 0}] $missing
 
+# scan_en reaches every SE pin, through its buffer tree
+set scan_enable {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  dict set scan_enable $net 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
 set scan_flops 0
 set enable_bad 0
-set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} { incr enable_bad }
+    if {![dict exists $scan_enable [[$inst findITerm SE] getNet]]} { incr enable_bad }
   }
 }
 verdict "scan enable on every scan flop" [expr {$enable_bad == 0 && $scan_flops > 0}] "$enable_bad of $scan_flops off scan_en"

@@ -15,6 +15,10 @@ proc open_stage {database {timing 1}} {
   read_db $database
   if {$timing} {
     read_sdc $::project_root/constraints/func.sdc
+    # Sign-off holds the test pins by case analysis in each mode. The flow
+    # leaves them free, so scan_en gets a buffer tree and shift paths are
+    # repaired too.
+    unset_case_analysis [get_ports {scan_en test_mode}]
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
   }

@@ -33,16 +33,17 @@ run_stage() {
   openroad -exit -no_init -threads $NUM_CORES -log "$out/$stage.log" "$root/flow/$stage.tcl"
 }
 
-case ${1:?usage: flow/run.sh synth|STAGE|place|check [DB]|picture DB PNG} in
+case ${1:?usage: flow/run.sh synth|STAGE|place|check [DB]|picture DB PNG [CONGESTION]} in
   place)
     for stage in "${stages[@]}"; do run_stage "$stage"; done ;;
   check)
     export CHECK_DB=${2:-3_3_placed.odb}
     run_stage check_floorplan ;;
   picture)
-    export PICTURE_DB=$2 PICTURE_PNG=$(realpath -m "$3") QT_QPA_PLATFORM=offscreen
-    source "$out/settings.sh"
-    openroad -gui -exit -no_init "$root/flow/picture.tcl" ;;
+    export PICTURE_DB=$2 PICTURE_BOXES=$out/picture.txt
+    run_stage picture
+    klayout -zz -r "$root/flow/picture.py" -rd boxes="$PICTURE_BOXES" \
+      -rd congestion="${4:-}" -rd png="$(realpath -m "$3")" ;;
   *)
     run_stage "$1" ;;
 esac
