@@ -3,6 +3,7 @@ module bap_bufmgr
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
 
   input  logic [NUM_LINKS-1:0]                wr_req,
   input  logic [NUM_LINKS-1:0][BANK_W-1:0]    wr_bank,
@@ -495,19 +496,35 @@ module bap_bufmgr
     end
   end
 
+  // each bitmap loads only on a grant or a clear, through a clock gate of its own
   for (genvar i = 0; i < NUM_LINKS; i++) begin : g_owned
+    logic                 owned_clk;
+    logic [NUM_CELLS-1:0] cells;
+
+    bap_clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  (rst_q[2+i] || owned_add[i] || owned_clear[i]),
+      .scan_en (scan_en),
+      .gclk    (owned_clk)
+    );
+
+    always_ff @(posedge owned_clk) begin
+      if (rst_q[2+i] || owned_clear[i]) begin
+        cells <= '0;
+      end else begin
+        cells <= cells | spare_onehot;
+      end
+    end
+
+    assign owned[i] = cells;
+
     always_ff @(posedge clk) begin
       if (rst_q[2+i]) begin
-        owned[i] <= '0;
         owned_c0[i] <= '0;
         owned_count[i] <= '0;
       end else if (owned_clear[i]) begin
-        owned[i] <= '0;
         owned_count[i] <= '0;
       end else begin
-        if (owned_add[i]) begin
-          owned[i] <= owned[i] | spare_onehot;
-        end
         if (pk_begin[i] && !pk_end[i]) begin
           owned_c0[i] <= pk_c0[i];
         end

@@ -239,10 +239,13 @@ module bap_ingress
   word_tag_t [SLOTS-1:0]        slot_tag;
   logic [SLOT_W-1:0]            slot_wptr;
   logic [SLOT_W-1:0]            slot_rptr;
+  logic [SLOTS-1:0]             slot_wsel;
+  logic [SLOTS-1:0]             slot_rsel;
   logic [3:0]                   slot_count;
+  logic                         slot_full;
   logic                         space;
 
-  assign space = (slot_count < 4'(SLOTS));
+  assign space = !slot_full;
 
   // tag of the oldest stored word, kept in a register to shorten the load decision
   word_tag_t         head_tag_q;
@@ -387,51 +390,55 @@ module bap_ingress
   assign issue_later = lk_pending && (wstate == W_ACTIVE) && !closing && (ans_count < 2'd2);
   assign issue = issue_at_start || issue_later;
 
-  // words produced by the beat
+  // word and tag of the beat, formed whether or not the beat is taken
+  logic beat_data;
+
+  assign beat_data = (pstate == P_DATA);
+
+  always_comb begin
+    beat_tag = '0;
+    beat_tag.bank = bank_ptr;
+    beat_tag.last = 1'b1;
+    beat_tag.tail_bytes = {4'b0, 3'(head_bytes - 4'd4)};
+    if (beat_data) begin
+      beat_tag.new_cell = (word_index[2:0] == 3'd0) && (word_index != 10'd0);
+      if (half_index[0] || final_half) begin
+        beat_tag.last = final_half;
+        beat_tag.tail_bytes = cut ? 7'h7f : {half_index[3:0], 3'(head_bytes + 4'd4)};
+      end else begin
+        beat_tag.tail_bytes = {half_index[3:0] + 4'd1, 3'(head_bytes - 4'd4)};
+      end
+    end
+    tail_tag_next = '0;
+    tail_tag_next.last = 1'b1;
+    tail_tag_next.new_cell = (word_index[2:0] == 3'd7);
+    tail_tag_next.bank = bank_ptr + 3'd1;
+    tail_tag_next.tail_bytes = {half_index[3:0] + 4'd1, 3'(head_bytes - 4'd4)};
+  end
+
+  assign beat_word[63:0] = (beat_data && half_index[0]) ? low_half : (beat_data ? half : spill_half);
+  assign beat_word[127:64] = !beat_data ? 64'b0 : (half_index[0] ? half : (final_half ? 64'b0 : spill_half));
+
+  // what a taken beat does
   always_comb begin
     beat_push = 1'b0;
-    beat_word = '0;
-    beat_tag = '0;
     bank_step = 3'd0;
     tail_set = 1'b0;
-    tail_tag_next = '0;
     low_load = 1'b0;
     if (take && pstate == P_IDLE && sop_data && head.last) begin
       beat_push = 1'b1;
-      beat_word = {64'b0, spill_half};
-      beat_tag.last = 1'b1;
-      beat_tag.bank = bank_ptr;
-      beat_tag.tail_bytes = {4'b0, 3'(head_bytes - 4'd4)};
       bank_step = 3'd1;
-    end else if (take && pstate == P_DATA) begin
-      beat_tag.new_cell = (word_index[2:0] == 3'd0) && (word_index != 10'd0);
-      beat_tag.bank = bank_ptr;
+    end else if (take && beat_data) begin
       if (half_index[0]) begin
         beat_push = 1'b1;
-        beat_word = {half, low_half};
-        beat_tag.last = final_half;
-        beat_tag.tail_bytes = cut ? 7'h7f : {half_index[3:0], 3'(head_bytes + 4'd4)};
         bank_step = 3'd1;
         if (extra) begin
           tail_set = 1'b1;
           low_load = 1'b1;
-          tail_tag_next.last = 1'b1;
-          tail_tag_next.new_cell = (word_index[2:0] == 3'd7);
-          tail_tag_next.bank = bank_ptr + 3'd1;
-          tail_tag_next.tail_bytes = {half_index[3:0] + 4'd1, 3'(head_bytes - 4'd4)};
           bank_step = 3'd2;
         end
-      end else if (final_half) begin
+      end else if (final_half || extra) begin
         beat_push = 1'b1;
-        beat_word = {64'b0, half};
-        beat_tag.last = 1'b1;
-        beat_tag.tail_bytes = cut ? 7'h7f : {half_index[3:0], 3'(head_bytes + 4'd4)};
-        bank_step = 3'd1;
-      end else if (extra) begin
-        beat_push = 1'b1;
-        beat_word = {spill_half, half};
-        beat_tag.last = 1'b1;
-        beat_tag.tail_bytes = {half_index[3:0] + 4'd1, 3'(head_bytes - 4'd4)};
         bank_step = 3'd1;
       end else begin
         low_load = 1'b1;
@@ -439,10 +446,11 @@ module bap_ingress
     end
   end
 
+  // the slot at the write pointer loads every cycle while there is room, so only the pointer waits on the beat
   assign tail_push = tail_pending && space;
   assign push = tail_push || beat_push;
-  assign push_word = tail_push ? {64'b0, low_half} : beat_word;
-  assign push_tag = tail_push ? tail_tag : beat_tag;
+  assign push_word = tail_pending ? {64'b0, low_half} : beat_word;
+  assign push_tag = tail_pending ? tail_tag : beat_tag;
 
   // gather head seen by the writer
   logic         head_word_valid;
@@ -450,7 +458,12 @@ module bap_ingress
   word_tag_t    head_tag;
 
   assign head_word_valid = (slot_count != 4'd0);
-  assign head_word = slot_word[slot_rptr];
+  always_comb begin
+    head_word = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      head_word = head_word | ({WORD_W{slot_rsel[i]}} & slot_word[i]);
+    end
+  end
   assign head_tag = head_tag_q;
 
   // writer decisions
@@ -726,34 +739,72 @@ module bap_ingress
     end
   end
 
-  // gather storage
+  // gather storage, one clock gate a slot so the slot flops need no hold mux
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    always_ff @(posedge gclk) begin
+    logic              slot_clk;
+    logic [WORD_W-1:0] word;
+    word_tag_t         tag;
+
+    bap_clock_gate u_clock_gate (
+      .clk     (gclk),
+      .enable  (rst_q[3 + i / 2] || (slot_wsel[i] && !slot_full)),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       if (rst_q[3 + i / 2]) begin
-        slot_word[i] <= '0;
-        slot_tag[i] <= '0;
-      end else if (store_in && slot_wptr == SLOT_W'(i)) begin
-        slot_word[i] <= push_word;
-        slot_tag[i] <= push_tag;
+        word <= '0;
+        tag <= '0;
+      end else begin
+        word <= push_word;
+        tag <= push_tag;
       end
     end
+
+    assign slot_word[i] = word;
+    assign slot_tag[i] = tag;
   end
 
   always_ff @(posedge gclk) begin
     if (rst_q[2]) begin
       slot_wptr <= '0;
+      slot_wsel <= SLOTS'(1);
       slot_rptr <= '0;
+      slot_rsel <= SLOTS'(1);
       slot_count <= '0;
+      slot_full <= 1'b0;
       head_tag_q <= '0;
     end else begin
       head_tag_q <= head_tag_next;
       if (store_in) begin
         slot_wptr <= (slot_wptr == SLOT_W'(SLOTS - 1)) ? '0 : slot_wptr + 1'b1;
+        slot_wsel <= {slot_wsel[SLOTS-2:0], slot_wsel[SLOTS-1]};
       end
+      slot_full <= (slot_count_next == 4'(SLOTS));
       if (store_out) begin
         slot_rptr <= slot_rptr_next;
+        slot_rsel <= {slot_rsel[SLOTS-2:0], slot_rsel[SLOTS-1]};
       end
       slot_count <= slot_count_next;
+    end
+  end
+
+  // request word, loaded through its own clock gate
+  logic word_clk;
+
+  bap_clock_gate u_word_gate (
+    .clk     (gclk),
+    .enable  (rst_q[2] || load),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (rst_q[2]) begin
+      wr_data <= '0;
+    end else begin
+      wr_data <= head_word;
     end
   end
 
@@ -781,7 +832,6 @@ module bap_ingress
       wr_req <= 1'b0;
       wr_bank <= '0;
       wr_row <= '0;
-      wr_data <= '0;
       wr_level <= '0;
       lw_req <= 1'b0;
       lw_cell <= '0;
@@ -844,7 +894,6 @@ module bap_ingress
       wr_req <= wr_req_next;
       wr_level <= slot_count + 4'(store_in) + 4'(wr_req && !wr_gnt) - 4'(discard_pop);
       if (load) begin
-        wr_data <= head_word;
         wr_bank <= head_tag.bank;
         wr_row <= head_tag.new_cell ? next_cell : cur_cell;
       end

@@ -742,6 +742,7 @@ module hornbill_bap
   bap_bufmgr u_bufmgr (
     .clk           (core_clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .wr_req        (wr_req),
     .wr_bank       (wr_bank),
     .wr_row        (wr_row),
