@@ -22,10 +22,12 @@ Parameters
 ----------
 
 ``NUM_QUEUES`` is a parameter of ``hornbill_bap``. It moves the size of the
-design more than any other choice and is accepted from 24 to 40. The value in
-this table is the planned one and stands until trial synthesis sets it. Every
-figure in the documents that depends on it is given as a formula, with its value
-at the planned size in parentheses.
+design more than any other choice and is accepted from 24 to 40. The trial
+synthesis keeps it at the planned 32, because the queue manager holds less than a
+quarter of the flops and the queue count alone cannot bring the design back to
+its planned size (run record "Trial synthesis at NUM_QUEUES = 32"). Every figure
+in the documents that depends on it is given as a formula, with its value at the
+current size in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -608,28 +610,41 @@ width is 1.4 times the height.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 40 30 30
 
    * - Item
-     - Value
+     - Plan
+     - Trial synthesis
    * - banks, 8 x 16.72 um x 84.0 um
+     - 11,235.8 um\ :sup:`2`
      - 11,235.8 um\ :sup:`2`
    * - tables, 2 x 16.72 um x 42.0 um
      - 1,404.5 um\ :sup:`2`
+     - 1,404.5 um\ :sup:`2`
    * - link and descriptor RAMs, 2 x 8.36 um x 33.6 um
+     - 561.8 um\ :sup:`2`
      - 561.8 um\ :sup:`2`
    * - macros in total
      - 13,202 um\ :sup:`2`
-   * - cells, before trial synthesis (estimate)
-     - about 7,800 um\ :sup:`2`
-   * - core area, (7,800 + 13,202) / 0.52
+     - 13,202 um\ :sup:`2`
+   * - cells
+     - about 7,800 um\ :sup:`2` (estimate)
+     - 26,669 um\ :sup:`2`
+   * - core area, (cells + macros) / 0.52
      - about 40,400 um\ :sup:`2`
+     - about 76,700 um\ :sup:`2`
    * - height, square root of (area / 1.4)
      - about 170 um
+     - about 234 um
    * - width, 1.4 x height
      - about 238 um
+     - about 328 um
 
-The core size is recomputed from the cell area of each new scan netlist.
+The core size is recomputed from the cell area of each new scan netlist, so the
+flow follows the design as it shrinks. The regions, the bank row and the pin
+pitches below are given for the first floorplan, on the plan's core of about
+238 um by 170 um. On a larger core the channels between the banks take the extra
+width (about 40 um each at the trial synthesis size).
 
 The core margin on the east and west sides is 1.4 times the margin on the north
 and south sides. A die of width W + 2e and height H + 2n keeps the ratio of
