@@ -640,8 +640,8 @@ width is 1.4 times the height.
      - about 238 um
      - about 328 um
 
-The core size is recomputed from the cell area of each new scan netlist, so the
-flow follows the design as it shrinks. The regions, the bank row and the pin
+The floorplan recomputes the core size from the cell area of each new scan
+netlist. The regions, the bank row and the pin
 pitches below are given for the first floorplan, on the plan's core of about
 238 um by 170 um. On a larger core the channels between the banks take the extra
 width (about 40 um each at the trial synthesis size).
