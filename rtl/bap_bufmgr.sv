@@ -335,8 +335,11 @@ module bap_bufmgr
   logic [NUM_LINKS-1:0] other_pick;
   logic [NUM_LINKS-1:0] start_pick;
   logic [2:0]           started_count;
-  logic [2*NUM_LINKS+1:0] room_over;
-  logic [2*NUM_LINKS+1:0] room_over_next;
+  logic [2:0]           started_count_q;
+  logic [2:0]           accepted_count;
+  logic [2:0]           accepted_count_q;
+  logic [3:0]           reserve_count;
+  logic [8:0]           freed_count_q;
   logic                 room;
   logic                 room_after_grant;
   logic                 room_wide;
@@ -355,24 +358,21 @@ module bap_bufmgr
   assign other_pick = round_robin(other_req, other_last);
   assign start_pick = round_robin(st_req, start_last);
 
-  // R from the ingress flags, so a start accepted at one edge counts in the next cycle
+  // R from registered flags plus the starts accepted in the last cycle, which the flags do not show yet
+  // an ending packet leaves R one cycle late, which only errs towards refusing
   always_comb begin
     started_count = '0;
+    accepted_count = '0;
     for (int i = 0; i < NUM_LINKS; i++) begin
       started_count = started_count + 3'(ip_active[i] & ip_started[i]);
+      accepted_count = accepted_count + 3'(st_gnt[i]);
     end
   end
 
-  // FREE_CELLS > r for every R and margin used below, prepared from the next count
-  always_comb begin
-    for (int r = 0; r <= 2 * NUM_LINKS + 1; r++) begin
-      room_over_next[r] = (free_count_next_value > 9'(r));
-    end
-  end
-
-  assign room = room_over[4'(started_count)];
-  assign room_after_grant = room_over[4'(started_count) + 4'd1];
-  assign room_wide = room_over[4'(started_count) + 4'(NUM_LINKS + 1)];
+  assign reserve_count = 4'(started_count_q) + 4'(accepted_count_q);
+  assign room = ({1'b0, free_count} > 10'(reserve_count));
+  assign room_after_grant = ({1'b0, free_count} > 10'(reserve_count) + 10'd1);
+  assign room_wide = ({1'b0, free_count} > 10'(reserve_count) + 10'(NUM_LINKS + 1));
 
   // a started request needs only the spare cell, a start and the other requests need FREE_CELLS > R
   // near the reserve one start is accepted a cycle and takes the cycle from unstarted and replacement cells
@@ -441,19 +441,28 @@ module bap_bufmgr
     end
   end
 
+  // single frees of the cycle, added in two halves of three
+  logic [1:0] free_low;
+  logic [1:0] free_high;
+  logic [1:0] release_low;
+  logic [1:0] release_high;
+
+  assign free_low = 2'(free_valid[0]) + 2'(free_valid[1]) + 2'(free_valid[2]);
+  assign free_high = 2'(free_valid[3]) + 2'(free_valid[4]) + 2'(free_valid[5]);
+  assign release_low = 2'(release_pick[0]) + 2'(release_pick[1]) + 2'(release_pick[2]);
+  assign release_high = 2'(release_pick[3]) + 2'(release_pick[4]) + 2'(release_pick[5]);
+  assign freed_count = 9'(3'(free_low) + 3'(free_high)) + 9'(3'(release_low) + 3'(release_high));
+
   always_comb begin
     freed = abort_map;
-    freed_count = 9'(abort_cells);
     for (int e = 0; e < NUM_LINKS; e++) begin
       if (free_valid[e]) begin
         freed[free_cell[e]] = 1'b1;
-        freed_count = freed_count + 9'd1;
       end
     end
     for (int i = 0; i < NUM_LINKS; i++) begin
       if (release_pick[i]) begin
         freed[pk_c0[i]] = 1'b1;
-        freed_count = freed_count + 9'd1;
       end
     end
     free_map_next = free_map | freed;
@@ -462,13 +471,16 @@ module bap_bufmgr
     end
   end
 
-  assign free_count_next_value = free_count + freed_count - 9'(grant_any);
+  // frees and aborts are counted one cycle late, grants at once, so FREE_CELLS never reads above the cells to be had
+  assign free_count_next_value = free_count + freed_count_q + (ab_valid ? 9'(ab_cells) : 9'd0) - 9'(grant_any);
 
   always_ff @(posedge clk) begin
     if (rst_q[1]) begin
       free_map <= '1;
       free_count <= 9'(NUM_CELLS);
-      room_over <= '1;
+      freed_count_q <= '0;
+      started_count_q <= '0;
+      accepted_count_q <= '0;
       spare_valid <= 1'b0;
       spare_cell <= '0;
       started_last <= '0;
@@ -477,7 +489,9 @@ module bap_bufmgr
     end else begin
       free_map <= free_map_next;
       free_count <= free_count_next_value;
-      room_over <= room_over_next;
+      freed_count_q <= freed_count;
+      started_count_q <= started_count;
+      accepted_count_q <= accepted_count;
       if (spare_load) begin
         spare_valid <= 1'b1;
         spare_cell <= first_free;

@@ -287,7 +287,6 @@ module bap_ingress
   logic context_free;
   logic start_ok;
   logic start_hdr;
-  logic start_direct;
   logic start;
   logic issue_at_start;
   logic issue_later;
@@ -381,9 +380,9 @@ module bap_ingress
   end
 
   assign sop_data = take && (pstate == P_IDLE) && head_is_data && !head_malformed;
-  assign start_direct = !hdr_valid && sop_data && start_ok;
   assign hdr_push_slot = (hdr_count == 2'd2) || ((hdr_count == 2'd1) && !(start_hdr || refuse_drop));
-  assign start = start_hdr || start_direct;
+  // a packet starts from its header slot, never straight from the beat, to keep the beat decode off the start
+  assign start = start_hdr;
 
   // a lookup waits until every older packet is finished, so at most one admitted packet is in progress
   assign issue_at_start = start && !closing && (ans_count < 2'd2);
@@ -644,12 +643,12 @@ module bap_ingress
         hdr_chan[0] <= hdr_chan[1];
         hdr_b0[0] <= hdr_b0[1];
       end
-      if (sop_data && !start_direct) begin
+      if (sop_data) begin
         hdr_rid[hdr_push_slot] <= {head.data[3:0], head.data[15:8], head.data[23:16]};
         hdr_chan[hdr_push_slot] <= head.user;
         hdr_b0[hdr_push_slot] <= bank_ptr;
       end
-      hdr_count <= hdr_count + 2'(sop_data && !start_direct) - 2'(start_hdr || refuse_drop);
+      hdr_count <= hdr_count + 2'(sop_data) - 2'(start_hdr || refuse_drop);
 
       case (pstate)
         P_IDLE: begin
@@ -858,15 +857,9 @@ module bap_ingress
       if (start) begin
         lk_c0 <= store_cell[0];
         lk_c0_valid <= 1'b1;
-        if (start_hdr) begin
-          lk_rid <= hdr_rid[0];
-          lk_chan <= hdr_chan[0];
-          lk_b0 <= hdr_b0[0];
-        end else begin
-          lk_rid <= {head.data[3:0], head.data[15:8], head.data[23:16]};
-          lk_chan <= head.user;
-          lk_b0 <= bank_ptr;
-        end
+        lk_rid <= hdr_rid[0];
+        lk_chan <= hdr_chan[0];
+        lk_b0 <= hdr_b0[0];
         lk_pending <= !issue_at_start;
       end else if (issue_later) begin
         lk_pending <= 1'b0;
