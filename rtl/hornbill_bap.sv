@@ -1,7 +1,7 @@
 module hornbill_bap
   import bap_pkg::*;
 #(
-  parameter int NUM_QUEUES = 32
+  parameter int NUM_QUEUES = 24
 ) (
   input  logic [63:0]  rx0_tdata,
   input  logic [7:0]   rx0_tkeep,
