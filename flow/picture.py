@@ -27,14 +27,15 @@ for (i, j), used in area.items():
     level = min(int(used / (tile * tile) * len(shades)), len(shades) - 1)
     top.shapes(layers[f"density{level}"]).insert(db.DBox(i * tile, j * tile, (i + 1) * tile, (j + 1) * tile))
 
-# global-route overflow, one box for each congested gcell
+# global-route overflow, each congested gcell drawn 3 um wider to be seen
 count = 0
 if congestion:
     pattern = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
     for line in open(congestion):
         match = pattern.search(line)
         if match:
-            top.shapes(layers["overflow"]).insert(db.DBox(*(float(value) for value in match.groups())))
+            gcell = db.DBox(*(float(value) for value in match.groups()))
+            top.shapes(layers["overflow"]).insert(gcell.enlarged(1.5, 1.5))
             count += 1
 
 view = lay.LayoutView()
