@@ -425,18 +425,21 @@ module bap_bufmgr
 
   assign spare_onehot = NUM_CELLS'(1) << spare_cell;
   assign owned_add = al_gnt & ~al_replace;
-  assign owned_clear = (pk_end & ~pk_begin) | abort_pick;
+  // an aborted packet's cells go back in the cycle after the abort, so the bitmap does not wait on the decision
+  logic [NUM_LINKS-1:0] abort_q;
+
+  assign owned_clear = (pk_end & ~pk_begin) | abort_q;
 
   always_comb begin
     abort_c0 = '0;
     abort_map = '0;
     abort_cells = '0;
     for (int i = 0; i < NUM_LINKS; i++) begin
-      abort_c0 = abort_c0 | ({CELL_W{abort_pick[i]}} & owned_c0[i]);
-      abort_map = abort_map | ({NUM_CELLS{abort_pick[i]}} & owned[i]);
+      abort_c0 = abort_c0 | ({CELL_W{abort_q[i]}} & owned_c0[i]);
+      abort_map = abort_map | ({NUM_CELLS{abort_q[i]}} & owned[i]);
       abort_cells = abort_cells | ({8{abort_pick[i]}} & owned_count[i]);
     end
-    if (abort_pick != '0) begin
+    if (abort_q != '0) begin
       abort_map[abort_c0] = 1'b1;
     end
   end
@@ -552,12 +555,14 @@ module bap_bufmgr
     if (rst_q[0]) begin
       al_event <= 1'b0;
       al_event_link <= '0;
+      abort_q <= '0;
       ab_valid <= 1'b0;
       ab_link <= '0;
       ab_cells <= '0;
     end else begin
       al_event <= (owned_add != '0);
       al_event_link <= link_index(al_gnt);
+      abort_q <= abort_pick;
       ab_valid <= (abort_pick != '0);
       ab_link <= link_index(abort_pick);
       ab_cells <= abort_cells;
