@@ -62,9 +62,10 @@ holds both pins by case analysis in each mode.
      - 23,650
      - 5,790 and 2,109 at ports
 
-The target of -47 ps is missed by 885 ps. The misses come from logic depth, not
-from the floorplan: on every worst path below, cell delay is at least 80% of the
-arrival. Worst path into each unit, with the reset's paths set apart (levels are
+The target of -47 ps is missed by 885 ps. The misses come from logic depth and
+the reset's fanout, not from the floorplan. On the logic paths below, cell
+delay is over 85% of the arrival, and the reset reaches its flops through a
+buffer tree of 17 to 22 stages. Worst path into each unit, with the reset's paths set apart (levels are
 logic cells, then buffers):
 
 .. list-table::

@@ -17,13 +17,14 @@ this size::
     Total         11578145       4657301           40.22%             3 /  1 / 36
     [INFO GRT-0018] Total wirelength: 3190643 um
 
-Of the 36 overflowing gcells, each over by one track, 14 lie along the pin
-edge of B3 (x = 157.9 to 164.7 um) from the south band up into channel 1, 10 in
-one horizontal row over B3 at y = 107.7 um, 3 on the east edge of B2, 6 at the
-north mouths of channels 1 and 2 (y = 161.3 to 163.0 um) and 3 elsewhere. The
-horizontal demand across the banks can use only M6 there, because the banks
-block M1 to M4. In ``groute.png`` the macros are blue, the cell density is grey
-in 2 um tiles and each overflowing gcell is red, drawn 3 um wider than it is.
+Of the 36 overflowing gcells, each over by one track, 12 lie in the south band
+just below B3 (x = 158.5 to 164.7 um, y = 50 to 72 um), 2 on B3's pin edge, 10
+in one horizontal row over B3 at y = 107.7 um, 3 on the east edge of B2, 7 at or
+beside the north mouths of channels 1 and 2 (y = 160.7 to 163.0 um) and 2
+elsewhere in the south band. The horizontal demand across the banks can use only
+M6 there, because the banks block M1 to M4. In ``groute.png`` the macros are
+blue, the cell density is grey in 2 um tiles and each overflowing gcell is red,
+drawn 3 um wider than it is.
 
 With global-route parasitics, WNS is -1251.4 ps and TNS -12,765 ns at the slow
 corner, against -932.3 ps and -8,793 ns from placement estimates.
