@@ -113,7 +113,9 @@ First review
        about 340 wires enter. The four small macros stand at the west ends of the
        bands, outside the bus corridors.
      - trial placement and global route (runs/), channel congestion map and
-       overflow. Pending until the trial global route.
+       overflow. The trial route gives 36 gcells over by one track, none inside
+       the channels, but at the trial size the channels are 42.85 um wide, so the
+       18 um case is still open.
    * - DR-11
      - SRAM clock pins joined to the register tree after it is built put 25 fF on
        a leaf sized for flops, about 40 ps of skew and about four hold buffers on
@@ -137,7 +139,7 @@ First review
      - The budgets use 320 ps clock to output and 74 ps setup, marked as
        estimates.
      - trial placement and global route (runs/), placed timing at SS read against
-       the budgets. Pending until the trial placement.
+       the budgets by path class.
    * - DR-14
      - Margins of one width on every side make the die 1.395 to 1, not 1.4.
      - minor

@@ -295,8 +295,12 @@ Every port moves one beat a cycle, all twelve at once, for back-to-back packets 
 Ingress
 ~~~~~~~
 
-After a core reset the first beat that an ingress accepts starts a PDU, so the
-sender must restart at a packet boundary. ``rx{k}_tready`` is high except in the
+``core_rst_n`` reaches the links through the two-flop reset synchronizer and a
+local reset stage, so ``rx{k}_tready`` and ``tx{k}_tvalid`` fall within five
+``core_clk`` edges after ``core_rst_n`` is asserted, and ``rx{k}_tready`` rises
+again four or five edges after it is released. After a core reset the first beat
+that an ingress accepts starts a PDU, so the sender must restart at a packet
+boundary. ``rx{k}_tready`` is high except in the
 cases below.
 
 .. list-table::
@@ -672,7 +676,9 @@ and the addresses of higher queues are unmapped.
      - half h of map entry a
 
 ``FREE_CELLS`` is 256 at reset and falls by one for each first cell that an
-ingress takes for its next packet, so it reads 250 on an idle block.
+ingress takes for its next packet, so it reads 250 on an idle block. It counts a
+cell as taken in the cycle in which it is granted and as free one cycle after it
+is freed.
 
 ``DRAIN_TIME[k]`` restarts from 0 at every failure of link k and counts core
 cycles until the last packet queued for link k before that failure has left its

@@ -22,12 +22,12 @@ Parameters
 ----------
 
 ``NUM_QUEUES`` is a parameter of ``hornbill_bap``. It moves the size of the
-design more than any other choice and is accepted from 24 to 40. The trial
-synthesis keeps it at the planned 32, because the queue manager holds less than a
-quarter of the flops and the queue count alone cannot bring the design back to
-its planned size (run record "Trial synthesis at NUM_QUEUES = 32"). Every figure
-in the documents that depends on it is given as a formula, with its value at the
-current size in parentheses.
+design more than any other choice and is accepted from 24 to 40. The plan
+assumed 32. The trial synthesis at 32 queues gave 223,255 cells against about
+50,000 planned (run record "Trial synthesis at NUM_QUEUES = 32"). Every accepted
+value leaves the design far above the estimate, and 24 comes nearest, so
+``NUM_QUEUES`` is 24. Every figure in the documents that depends on it is given
+as a formula, with its value at the current size in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -528,8 +528,11 @@ Clock gates
 Clock gates are ICG cells behind ``bap_clock_gate``, with their test enable tied
 to ``scan_en``. One gate serves the internal datapath registers of each ingress
 link and one those of each egress link, and each feedthrough data stage has a
-gate enabled by the valid bit of its input. The boundary registers at the pins
-are on the ungated clock. Every gate is enabled while its domain is in reset,
+gate enabled by the valid bit of its input. Inside the ingress, each gather slot
+and the bank request word load through a gate of their own, as do the egress
+read buffer and the owned-cell bitmap of each ingress in the buffer manager, so
+that these wide registers need no hold multiplexer. The boundary registers at
+the pins are on the ungated clock. Every gate is enabled while its domain is in reset,
 because every register resets synchronously and would otherwise see no edge.
 
 SRAM clock pins
@@ -614,7 +617,7 @@ width is 1.4 times the height.
 
    * - Item
      - Plan
-     - Trial synthesis
+     - Trial synthesis (32 queues)
    * - banks, 8 x 16.72 um x 84.0 um
      - 11,235.8 um\ :sup:`2`
      - 11,235.8 um\ :sup:`2`
@@ -759,8 +762,11 @@ Bus corridors
 ~~~~~~~~~~~~~
 
 The six 128-bit write buses run east along the north band on M4 and M6. The write
-muxes of each bank pair stand above its channel, so only the two selected words
-and their controls, about 340 wires, enter a channel. The eight 128-bit read
+muxes of each bank pair stand above its channel. The two banks of a pair are
+never in their write cycle together, in either revision, so they share one 6:1
+write mux, and only one selected word and the address and enables of both banks
+enter a channel. That is about half of the 340 wires that two separate muxes
+would bring in. The eight 128-bit read
 buses run east along the south band to the egresses. The four small macros stand
 at the west ends of the bands, outside both bus corridors.
 
