@@ -60,8 +60,8 @@ set column 13.0
 set pair_gap 2.0
 
 # bank row
-# The first floorplan split the 86 um above and below the banks 46 to 40
-# between the north and south bands: keep that split on the real core.
+# The height left beside the banks is split 40 to 46 between the south and
+# north bands, as in the first floorplan, whatever the real core height.
 set bands [expr {$core_uy - $core_ly - $bank_height}]
 set bank_y [snap_y [expr {$core_ly + $bands * 40.0 / 86.0}]]
 set channel [expr {($core_ux - $core_lx - 2 * $column - 8 * $bank_width - 3 * $pair_gap) / 4}]
