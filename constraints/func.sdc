@@ -14,7 +14,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # clock crossings
 # The clocks are asynchronous. Every crossing enters a two-flop synchronizer
-# or is data held stable by the four-phase handshake, so it gets a bound of
+# or carries data held stable by the four-phase handshake, so it gets a bound of
 # one core period and no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk] ;# asynchronous crossing, bound only
 set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk] ;# asynchronous crossing, bound only
