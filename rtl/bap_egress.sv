@@ -2,7 +2,7 @@ module bap_egress
   import bap_pkg::*;
 #(
   parameter int LINK = 0,
-  parameter int BUFFER_WORDS = 4,
+  parameter int BUFFER_WORDS = 6,
   parameter int PACKET_SLOTS = 4
 ) (
   input  logic                clk,
@@ -107,6 +107,9 @@ module bap_egress
   logic [PP-1:0]                       pk_open;
   logic [PP:0]                         pk_count;
   logic                                pk_pop;
+  logic                                drop_free;
+  logic                                drop_free_late;
+  logic                                out_data_last;
 
   function automatic logic [PP-1:0] slot_step(input logic [PP-1:0] slot);
     slot_step = (32'(slot) == PACKET_SLOTS - 1) ? '0 : slot + 1'b1;
@@ -124,6 +127,7 @@ module bap_egress
       pk_open <= '0;
       pk_count <= '0;
       eg_packet_free <= 1'b0;
+      drop_free_late <= 1'b0;
     end else begin
       if (eg_begin) begin
         pk_drop[pk_write] <= eg_drop;
@@ -144,7 +148,10 @@ module bap_egress
         pk_read <= slot_step(pk_read);
       end
       pk_count <= pk_count + (PP + 1)'(eg_begin) - (PP + 1)'(pk_pop);
-      eg_packet_free <= pk_pop;
+      // a data packet's slot goes back when its last beat is taken; a dropped one at once,
+      // a cycle late if both meet
+      eg_packet_free <= (tx_tvalid && tx_tready && out_data_last) || drop_free || drop_free_late;
+      drop_free_late <= (tx_tvalid && tx_tready && out_data_last) && (drop_free || drop_free_late);
     end
   end
 
@@ -357,7 +364,8 @@ module bap_egress
     send_data = load && !fb_active && !fb_begin && data_ready;
     drop_pop = head_valid && head_drop && word_count != '0 && 15'(beat) < head_length;
     word_pop = drop_pop || (send_data && data_needs_word && (odd_beat || data_last));
-    pk_pop = (send_data && data_last) || (head_valid && head_drop && 15'(beat) >= head_length);
+    drop_free = head_valid && head_drop && 15'(beat) >= head_length;
+    pk_pop = (send_data && data_last) || drop_free;
     for (int b = 0; b < 8; b++) begin
       data_clean[8*b +: 8] = data_keep[b] ? data_beat[8*b +: 8] : 8'h00;
     end
@@ -366,12 +374,14 @@ module bap_egress
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_tvalid <= 1'b0;
+      out_data_last <= 1'b0;
       tx_tdata <= '0;
       tx_tkeep <= '0;
       tx_tlast <= 1'b0;
       tx_tuser <= '0;
     end else if (load) begin
       tx_tvalid <= fb_active || send_data;
+      out_data_last <= !fb_active && send_data && data_last;
       if (fb_active) begin
         tx_tdata <= fb_data;
         tx_tkeep <= fb_keep;

@@ -3,8 +3,9 @@ module bap_egress_sched
 #(
   parameter int LINK = 0,
   parameter int NUM_QUEUES = 32,
-  parameter int BUFFER_WORDS = 4,
-  parameter int PACKET_SLOTS = 4
+  parameter int BUFFER_WORDS = 6,
+  parameter int PACKET_SLOTS = 4,
+  parameter int AHEAD = 16
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
@@ -87,7 +88,9 @@ module bap_egress_sched
   logic [SLOTS-1:0][QID_W-1:0]    ctx_queue;
   logic [SLOTS-1:0]               ctx_drain;
   logic [SLOTS-1:0]               ctx_silent;
+  logic [SLOTS-1:0]               ctx_pushed;
   logic [SLOTS-1:0][1:0]          ctx_age;
+  logic [SLOTS-1:0][1:0]          ctx_gone;
   logic [SLOTS-1:0]               ctx_checked;
   logic [SLOTS-1:0]               ctx_dropped;
   logic [SLOTS-1:0]               ctx_begun;
@@ -140,12 +143,13 @@ module bap_egress_sched
       written[s] = '0;
       for (int i = 0; i < NUM_LINKS; i++) begin
         if (ctx_ilink[s] == LINK_W'(i)) begin
-          in_progress[s] = ip_active[i] && ip_desc[i] == ctx_desc[s];
+          in_progress[s] = ctx_valid[s] && ip_active[i] && ip_desc[i] == ctx_desc[s];
           written[s] = {1'b0, ip_words[i]};
         end
       end
-      // an ingress shows an admission a few cycles late, so absence counts only once the slot has aged
-      settled[s] = ctx_age[s] == 2'd2;
+      // an ingress shows an admission a few cycles late, so absence counts only once a pushed slot has aged;
+      // a packet taken from a queue was admitted at least three cycles before
+      settled[s] = !ctx_pushed[s] || ctx_age[s] == 2'd2;
     end
   end
 
@@ -193,30 +197,50 @@ module bap_egress_sched
                                              ctx_ent_valid[0], ctx_ent_last[0], ctx_ent_bytes[0][6:4]);
   end
 
-  // abort check, two cycles after the start request reached the ingress
-  logic [SLOTS-1:0] check_now;
+  // start check of the oldest unchecked slot: a packet still in progress is safe once its ingress shows it
+  // started; one that has left its ingress is safe once a possible abort has reached desc_aborted
+  logic             check_found;
+  logic [1:0]       check_slot;
   logic             check_aborted;
+  logic             check_started;
+  logic             check_gone;
+  logic             check_ok;
+  logic             check_drop;
+  logic             retry_now;
+  logic [LINK_W-1:0] check_ilink;
 
   always_comb begin
-    check_aborted = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      check_now[s] = ctx_valid[s] && ctx_age[s] == 2'd2 && !ctx_checked[s] && !ctx_dropped[s];
-      if (check_now[s]) begin
-        check_aborted = desc_aborted[ctx_desc[s]];
+    check_found = 1'b0;
+    check_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (ctx_valid[s] && !ctx_checked[s] && !ctx_dropped[s]) begin
+        check_found = 1'b1;
+        check_slot = 2'(s);
       end
     end
+    check_ilink = ctx_ilink[check_slot];
+    check_aborted = desc_aborted[ctx_desc[check_slot]];
+    check_started = in_progress[check_slot] && ip_started[check_ilink];
+    check_gone = !in_progress[check_slot] && ctx_gone[check_slot] == 2'd2;
+    check_ok = check_found && settled[check_slot] && (check_started || (check_gone && !check_aborted));
+    check_drop = check_found && settled[check_slot] && check_gone && check_aborted;
+    // a refused start is asked again until the ingress takes it or the packet leaves
+    retry_now = check_found && settled[check_slot] && in_progress[check_slot] && !ip_started[check_ilink]
+                && ctx_age[check_slot] == 2'd2;
   end
 
   logic drop_now;
-  assign drop_now = check_now[0] && check_aborted;
+  assign drop_now = check_drop && check_slot == 2'd0;
 
   // cell steps of slot 0
   logic cell_switch;
+  logic switch_early;
   logic packet_done;
   logic spend_cell;
 
   always_comb begin
     cell_switch = 1'b0;
+    switch_early = 1'b0;
     packet_done = 1'b0;
     if (ctx_valid[0] && ctx_begun[0] && !ctx_dropped[0] && ctx_ent_valid[0]) begin
       if (ctx_silent[0]) begin
@@ -227,15 +251,28 @@ module bap_egress_sched
         packet_done = packet_read;
       end else begin
         packet_done = ctx_ent_last[0] && rd_gnt && offset == {1'b0, ctx_ent_bytes[0][6:4]};
+        cell_switch = !ctx_ent_last[0] && rd_gnt && offset == 4'd7 && ahead_valid;
+        switch_early = cell_switch;
       end
     end
     spend_cell = CHILD && cell_switch && !ctx_silent[0];
   end
 
-  // end of the packet toward the egress
-  logic end_now;
-  assign end_now = ctx_valid[0] && ctx_begun[0] && !ctx_silent[0] && !ctx_dropped[0] && ctx_ent_valid[0]
-                   && ctx_ent_last[0] && !end_sent;
+  // end of the packet toward the egress, as soon as the last cell's entry is known
+  logic        end_now;
+  logic        end_ahead;
+  logic [14:0] end_length;
+
+  always_comb begin
+    end_ahead = ctx_ent_valid[0] && !ctx_ent_last[0] && ahead_valid && ahead_last;
+    end_now = ctx_valid[0] && ctx_begun[0] && !ctx_silent[0] && !ctx_dropped[0] && !end_sent
+              && ((ctx_ent_valid[0] && ctx_ent_last[0]) || end_ahead);
+    if (end_ahead) begin
+      end_length = {ctx_index[0] + 7'd1, 7'b0} + 15'(ahead_bytes) + 15'd1;
+    end else begin
+      end_length = {ctx_index[0], 7'b0} + 15'(ctx_ent_bytes[0]) + 15'd1;
+    end
+  end
 
   // a dropped slot 0 hands its words back to the egress and leaves
   logic drop_token;
@@ -273,10 +310,7 @@ module bap_egress_sched
     end else begin
       credit_ok = cr_nonzero[commit_chan];
     end
-    commit_now = commit_found && (ctx_checked[commit_slot] || check_now[commit_slot]) && !drop_token;
-    if (check_now[commit_slot] && check_aborted) begin
-      commit_now = 1'b0;
-    end
+    commit_now = commit_found && (ctx_checked[commit_slot] || (check_ok && check_slot == commit_slot)) && !drop_token;
     if (ctx_valid[0] && ctx_dropped[0] && !drop_sent && next_word != '0) begin
       commit_now = 1'b0;
     end
@@ -343,17 +377,22 @@ module bap_egress_sched
   logic rd_load;
   logic rd_withdraw;
   logic first_ok;
+  logic switch_ok;
   logic [2:0]  rd_offset;
 
   always_comb begin
     rd_keep = rd_req && !rd_gnt && !drop_now;
     rd_withdraw = rd_req && !rd_gnt && drop_now;
     rd_offset = rd_gnt ? offset[2:0] + 3'd1 : offset[2:0];
-    first_ok = ctx_valid[1] && !ctx_silent[1] && !ctx_dropped[1] && !(check_now[1] && check_aborted)
+    first_ok = ctx_valid[1] && !ctx_silent[1] && !ctx_dropped[1] && !(check_drop && check_slot == 2'd1)
                && word_readable(11'd0, 4'd0, in_progress[1], settled[1], written[1],
                                 ctx_ent_valid[1], ctx_ent_last[1], ctx_ent_bytes[1][6:4]);
+    switch_ok = word_readable(word_after, 4'd0, in_progress[0], settled[0], written[0],
+                              ahead_valid, ahead_last, ahead_bytes[6:4]);
     if (shift) begin
       rd_load = !rd_keep && first_ok && buffer_credit != '0;
+    end else if (switch_early) begin
+      rd_load = switch_ok && buffer_credit != '0;
     end else begin
       rd_load = !rd_keep && (rd_gnt ? word_after_ok : word_ok) && buffer_credit != '0 && !drop_now;
     end
@@ -369,7 +408,9 @@ module bap_egress_sched
   logic [SLOTS-1:0][QID_W-1:0]    n_queue;
   logic [SLOTS-1:0]               n_drain;
   logic [SLOTS-1:0]               n_silent;
+  logic [SLOTS-1:0]               n_pushed;
   logic [SLOTS-1:0][1:0]          n_age;
+  logic [SLOTS-1:0][1:0]          n_gone;
   logic [SLOTS-1:0]               n_checked;
   logic [SLOTS-1:0]               n_dropped;
   logic [SLOTS-1:0]               n_begun;
@@ -410,7 +451,9 @@ module bap_egress_sched
     n_queue = ctx_queue;
     n_drain = ctx_drain;
     n_silent = ctx_silent;
+    n_pushed = ctx_pushed;
     n_age = ctx_age;
+    n_gone = ctx_gone;
     n_checked = ctx_checked;
     n_dropped = ctx_dropped;
     n_begun = ctx_begun;
@@ -430,10 +473,13 @@ module bap_egress_sched
       if (ctx_valid[s] && ctx_age[s] != 2'd2) begin
         n_age[s] = ctx_age[s] + 2'd1;
       end
-      if (check_now[s]) begin
-        n_checked[s] = 1'b1;
-        n_dropped[s] = check_aborted;
+      if (ctx_valid[s] && settled[s] && !in_progress[s] && ctx_gone[s] != 2'd2) begin
+        n_gone[s] = ctx_gone[s] + 2'd1;
       end
+    end
+    if (check_ok || check_drop) begin
+      n_checked[check_slot] = 1'b1;
+      n_dropped[check_slot] = check_drop;
     end
     if (commit_now) begin
       n_begun[commit_slot] = 1'b1;
@@ -480,7 +526,9 @@ module bap_egress_sched
         n_queue[s] = n_queue[s + 1];
         n_drain[s] = n_drain[s + 1];
         n_silent[s] = n_silent[s + 1];
+        n_pushed[s] = n_pushed[s + 1];
         n_age[s] = n_age[s + 1];
+        n_gone[s] = n_gone[s + 1];
         n_checked[s] = n_checked[s + 1];
         n_dropped[s] = n_dropped[s + 1];
         n_begun[s] = n_begun[s + 1];
@@ -508,7 +556,9 @@ module bap_egress_sched
       n_queue[load_slot] = dr_queue;
       n_drain[load_slot] = dr_drain;
       n_silent[load_slot] = dr_silent;
+      n_pushed[load_slot] = dr_push;
       n_age[load_slot] = 2'd0;
+      n_gone[load_slot] = 2'd0;
       n_checked[load_slot] = 1'b0;
       n_dropped[load_slot] = 1'b0;
       n_begun[load_slot] = 1'b0;
@@ -595,7 +645,9 @@ module bap_egress_sched
       ctx_queue <= '0;
       ctx_drain <= '0;
       ctx_silent <= '0;
+      ctx_pushed <= '0;
       ctx_age <= '0;
+      ctx_gone <= '0;
       ctx_checked <= '0;
       ctx_dropped <= '0;
       ctx_begun <= '0;
@@ -625,7 +677,9 @@ module bap_egress_sched
       ctx_queue <= n_queue;
       ctx_drain <= n_drain;
       ctx_silent <= n_silent;
+      ctx_pushed <= n_pushed;
       ctx_age <= n_age;
+      ctx_gone <= n_gone;
       ctx_checked <= n_checked;
       ctx_dropped <= n_dropped;
       ctx_begun <= n_begun;
@@ -668,6 +722,10 @@ module bap_egress_sched
         rd_bank <= ctx_b0[1];
         rd_row <= ctx_cell[1];
         rd_drain <= ctx_drain[1];
+      end else if (rd_load && switch_early) begin
+        rd_bank <= ctx_b0[0];
+        rd_row <= ctx_ent_next[0];
+        rd_drain <= ctx_drain[0];
       end else if (rd_load) begin
         rd_bank <= ctx_b0[0] + rd_offset;
         rd_row <= ctx_cell[0];
@@ -703,6 +761,9 @@ module bap_egress_sched
     end
     if (ctx_ent_valid[0] && !ctx_ent_last[0] && cell_end > full_next) begin
       full_next = cell_end;
+    end
+    if (ctx_ent_valid[0] && !ctx_ent_last[0] && ahead_valid && !ahead_last && cell_end + 11'd8 > full_next) begin
+      full_next = cell_end + 11'd8;
     end
   end
 
@@ -740,11 +801,11 @@ module bap_egress_sched
       end
       eg_end <= end_now;
       if (end_now) begin
-        eg_length <= {ctx_index[0], 7'b0} + 15'(ctx_ent_bytes[0]) + 15'd1;
+        eg_length <= end_length;
       end
       packet_credit <= packet_credit + 4'(eg_packet_free) - 4'((commit_now && !commit_silent) || drop_token);
 
-      if (shift) begin
+      if (shift || !ctx_valid[0]) begin
         end_sent <= 1'b0;
         drop_sent <= 1'b0;
         full_count <= '0;
@@ -757,19 +818,87 @@ module bap_egress_sched
         end
         full_count <= full_next;
       end
-      eg_full_valid <= ctx_valid[0] && ctx_begun[0] && !ctx_silent[0] && !end_sent && !end_now && !shift;
-      eg_full <= full_count;
+      // the report stays valid in the cycle the length reaches the egress, so the two meet
+      eg_full_valid <= ctx_valid[0] && (ctx_begun[0] || (commit_now && commit_slot == 2'd0)) && !ctx_silent[0]
+                       && !end_sent && !shift;
+      eg_full <= full_next;
 
       sp_valid <= CHILD && ((commit_now && !commit_silent) || spend_cell);
       sp_chan <= spend_cell ? ctx_chan[0] : commit_chan;
 
-      st_valid <= take;
-      st_link <= dr_ilink;
-      st_desc <= dr_desc;
+      st_valid <= take || retry_now;
+      if (take) begin
+        st_link <= dr_ilink;
+        st_desc <= dr_desc;
+      end else begin
+        st_link <= check_ilink;
+        st_desc <= ctx_desc[check_slot];
+      end
 
       df_valid <= shift;
       df_desc <= ctx_desc[0];
     end
+  end
+
+  // queues of the packets announced to the egress, until their last beat has left
+  logic [QID_W-1:0] sent_queue [PACKET_SLOTS];
+  logic [3:0]       sent_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < PACKET_SLOTS; i++) begin
+        sent_queue[i] <= '0;
+      end
+      sent_count <= '0;
+    end else begin
+      logic [3:0] filled;
+      filled = sent_count;
+      if (eg_packet_free && filled != '0) begin
+        for (int i = 0; i < PACKET_SLOTS - 1; i++) begin
+          sent_queue[i] <= sent_queue[i + 1];
+        end
+        filled = filled - 4'd1;
+      end
+      if ((commit_now && !commit_silent) || drop_token) begin
+        for (int i = 0; i < PACKET_SLOTS; i++) begin
+          if (4'(i) == filled) begin
+            sent_queue[i] <= drop_token ? ctx_queue[0] : ctx_queue[commit_slot];
+          end
+        end
+        filled = filled + 4'd1;
+      end
+      sent_count <= filled;
+    end
+  end
+
+  // a new packet is asked for only while little work is ahead of it, so it starts soon after it is
+  // dequeued: the read buffer's words and what remains of the packet being read, once its length is known
+  localparam int AHEAD_WORDS = AHEAD;
+
+  logic [10:0] packet_words;
+  logic        packet_known;
+  logic [10:0] words_ahead;
+  logic        short_ahead;
+  logic        second_known;
+  logic [10:0] second_words;
+
+  always_comb begin
+    packet_known = 1'b0;
+    packet_words = '0;
+    if (ctx_ent_valid[0] && ctx_ent_last[0]) begin
+      packet_known = 1'b1;
+      packet_words = {1'b0, ctx_index[0], 3'b000} + 11'(ctx_ent_bytes[0][6:4]) + 11'd1;
+    end else if (end_ahead) begin
+      packet_known = 1'b1;
+      packet_words = {({1'b0, ctx_index[0]} + 8'd1), 3'b000} + 11'(ahead_bytes[6:4]) + 11'd1;
+    end
+    // a second held packet counts with its whole length, which its first link entry gives for one cell
+    second_known = ctx_ent_valid[1] && ctx_ent_last[1];
+    second_words = second_known ? 11'(ctx_ent_bytes[1][6:4]) + 11'd1 : '0;
+    words_ahead = 11'(BUFFER_WORDS) - 11'(buffer_credit) + packet_words - next_word + second_words;
+    // a packet still arriving drains at the link rate, so the next one may be prepared behind it
+    short_ahead = ctx_silent[0] || ctx_dropped[0] || (in_progress[0] && !packet_known && count == 2'd1)
+                  || (packet_known && (count == 2'd1 || second_known) && words_ahead <= 11'(AHEAD_WORDS));
   end
 
   // queue choice, remapped queues first
@@ -828,7 +957,10 @@ module bap_egress_sched
     any_normal = (pick_normal != '0);
     chosen_remap = round_robin(pick_remap, rr_remap);
     chosen_normal = round_robin(pick_normal, rr_normal);
-    ask = (!dq_pending || answered) && 3'(count) + 3'(take) <= 3'd2 && (any_remap || any_normal);
+    ask = (!dq_pending || answered) && (any_remap || any_normal);
+    if (take || count == 2'd3 || (count != 2'd0 && !short_ahead)) begin
+      ask = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -863,14 +995,22 @@ module bap_egress_sched
             busy[q] <= 1'b1;
           end
         end
+        for (int i = 0; i < PACKET_SLOTS; i++) begin
+          if (i < 32'(sent_count) && sent_queue[i] == QID_W'(q)) begin
+            busy[q] <= 1'b1;
+          end
+        end
       end
     end
   end
 
-  // the ingress must hold a started packet that is still in progress
+  // the ingress must hold a started packet that is still in progress, and a packet is taken only into a free slot
   always_ff @(posedge clk) begin
     if (!rst && ctx_valid[0] && ctx_begun[0] && in_progress[0] && settled[0]) begin
       assert (ip_started[ctx_ilink[0]]);
+    end
+    if (!rst && take) begin
+      assert (count_next != 2'd0 && !(count == 2'd3 && !shift));
     end
   end
 

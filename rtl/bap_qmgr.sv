@@ -99,6 +99,29 @@ module bap_qmgr
     end
   endfunction
 
+  function automatic logic [15:0] count_add(
+    input logic [15:0] value,
+    input logic [2:0]  events,
+    input logic        clear
+  );
+    logic [16:0] sum;
+    sum = {1'b0, value} + 17'(events);
+    if (clear) begin
+      count_add = 16'(events);
+    end else if (sum[16]) begin
+      count_add = 16'hFFFF;
+    end else begin
+      count_add = sum[15:0];
+    end
+  endfunction
+
+  function automatic logic [2:0] count6(input logic [NUM_LINKS-1:0] bits);
+    count6 = '0;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      count6 = count6 + 3'(bits[i]);
+    end
+  endfunction
+
   function automatic logic child_link(input logic [LINK_W-1:0] link);
     child_link = (link >= 3'd2) && (link <= 3'd4);
   endfunction
@@ -176,6 +199,7 @@ module bap_qmgr
 
   // configuration
   logic [8:0]                    reserve;
+  logic [1:0][31:0]              fb_mask_reg;
   logic [15:0]                   fb_period;
   logic [5:0]                    irq_enable_low;
   logic [5:0]                    irq_enable_high;
@@ -190,7 +214,7 @@ module bap_qmgr
       reserve <= 9'd16;
       fb_period <= '0;
       fb_channel <= '0;
-      fb_mask <= '0;
+      fb_mask_reg <= '0;
       irq_enable_low <= '0;
       irq_enable_high <= '0;
       cfg_egress <= '0;
@@ -213,10 +237,10 @@ module bap_qmgr
         fb_channel <= bus_wdata[4:0];
       end
       if (wr_fb_mask0) begin
-        fb_mask[0] <= bus_wdata;
+        fb_mask_reg[0] <= bus_wdata;
       end
       if (wr_fb_mask1) begin
-        fb_mask[1] <= bus_wdata;
+        fb_mask_reg[1] <= bus_wdata;
       end
       if (wr_irq_enable) begin
         irq_enable_low <= bus_wdata[5:0];
@@ -368,6 +392,9 @@ module bap_qmgr
   logic [NQ-1:0][CHAN_W-1:0]   target_chan;
   logic [NQ-1:0]               credit_ok;
   logic [NQ-1:0]               ready;
+  logic [NQ-1:0]               return_wait;
+  logic [NQ-1:0]               usable;
+  logic [NQ-1:0]               busy_elsewhere;
 
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
@@ -388,13 +415,14 @@ module bap_qmgr
         default: link_credit = '1;
       endcase
       credit_ok[q] = kind_discard[q] || link_credit[target_chan[q]];
-      ready[q] = head_valid[q] && credit_ok[q] && !kind_hold[q] && (remapped[q] || egress_usable);
+      usable[q] = remapped[q] || egress_usable;
     end
   end
 
   // busy queues: a packet of the queue is held by a scheduler
   logic              last_pop_valid;
   logic [QID_W-1:0]  last_pop_queue;
+  logic [LINK_W-1:0] last_pop_link;
   logic [NQ-1:0]     queue_busy;
 
   logic [NUM_LINKS*NQ-1:0] busy_flat;
@@ -404,9 +432,18 @@ module bap_qmgr
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
       queue_busy[q] = last_pop_valid && last_pop_queue == QID_W'(q);
+      busy_elsewhere[q] = queue_busy[q] && last_pop_link != target_link[q];
       for (int e = 0; e < NUM_LINKS; e++) begin
         queue_busy[q] = queue_busy[q] | busy_flat[NQ * e + q];
+        busy_elsewhere[q] = busy_elsewhere[q] | (busy_flat[NQ * e + q] && target_link[q] != LINK_W'(e));
       end
+    end
+  end
+
+  // a queue starts nothing on another link while a packet of it is unfinished
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      ready[q] = head_valid[q] && credit_ok[q] && !kind_hold[q] && usable[q] && !return_wait[q] && !busy_elsewhere[q];
     end
   end
 
@@ -479,7 +516,7 @@ module bap_qmgr
   logic [CHAN_W-1:0]   in_chan;
   logic                pool_ok;
 
-  // the free pool is checked against the reserve a cycle ahead
+  // the free pool is checked against the reserve as the lookup result arrives
   always_ff @(posedge clk) begin
     if (rst) begin
       pool_ok <= 1'b0;
@@ -623,6 +660,7 @@ module bap_qmgr
       dr_silent <= 1'b0;
       last_pop_valid <= 1'b0;
       last_pop_queue <= '0;
+      last_pop_link <= '0;
     end else begin
       // dq_last holds the requesters above the last winner
       if (dq_open != '0) begin
@@ -646,6 +684,7 @@ module bap_qmgr
         dr_drain <= 1'b0;
         dr_silent <= 1'b0;
         last_pop_queue <= lq_queue;
+        last_pop_link <= in_egress;
       end else if (grant_any) begin
         dr_link <= grant_link;
         dr_accept <= grant_ok;
@@ -659,6 +698,7 @@ module bap_qmgr
         dr_drain <= grant_remapped;
         dr_silent <= grant_discard;
         last_pop_queue <= grant_queue;
+        last_pop_link <= grant_link;
       end
     end
   end
@@ -829,7 +869,6 @@ module bap_qmgr
 
   // the admission arrives late in the cycle, so it only selects between values prepared from flops
   logic [NQ-1:0][6:0]        packets_left;
-  logic [NQ-1:0]             empty_left;
   logic [NQ-1:0]             cell_taken;
   logic [NQ-1:0]             limit_base;
   logic [NQ-1:0]             limit_more;
@@ -844,7 +883,6 @@ module bap_qmgr
       limit_base[q] = cells_base[q] < cfg_limit[q];
       limit_more[q] = limit_base[q] && cells_base[q] != cfg_limit[q] - 9'd1;
       packets_left[q] = pop[q] ? packets[q] - 7'd1 : packets[q];
-      empty_left[q] = pop[q] ? packets[q] == 7'd1 : packets[q] == 7'd0;
 
       cell_taken[q] = admit && in_select[q];
       enqueue[q] = enqueue_write && in_select[q];
@@ -858,7 +896,8 @@ module bap_qmgr
         packets_next[q] = packets_left[q];
       end
       cells_next[q] = cell_taken[q] ? cells_base[q] + 9'd1 : cells_base[q];
-      return_now[q] = kind_hold[q] && head_valid[q] && !queue_busy[q];
+      return_wait[q] = returning[q] && return_left[q] == 7'd0;
+      return_now[q] = ((kind_hold[q] && head_valid[q]) || return_wait[q]) && !queue_busy[q];
     end
   end
 
@@ -935,24 +974,16 @@ module bap_qmgr
           if (pop[q] && drain_left[q] != 7'd0) begin
             drain_left[q] <= drain_left[q] - 7'd1;
           end
+          // the queue returns once its marked packet has left and no packet of it is unfinished
           if (link_up_event[cfg_egress[q]] && remapped[q]) begin
-            if (empty_left[q]) begin
-              remapped[q] <= 1'b0;
-              returning[q] <= 1'b0;
-            end else begin
-              returning[q] <= 1'b1;
-              return_left[q] <= packets_left[q];
-            end
+            returning[q] <= 1'b1;
+            return_left[q] <= packets_left[q];
           end else if (return_now[q]) begin
             remapped[q] <= 1'b0;
             returning[q] <= 1'b0;
             return_left[q] <= '0;
-          end else if (returning[q] && pop[q]) begin
+          end else if (returning[q] && pop[q] && return_left[q] != 7'd0) begin
             return_left[q] <= return_left[q] - 7'd1;
-            if (return_left[q] == 7'd1) begin
-              remapped[q] <= 1'b0;
-              returning[q] <= 1'b0;
-            end
           end
         end
       end
@@ -1067,9 +1098,49 @@ module bap_qmgr
     end
   end
 
+  // packets held by each scheduler, oldest first, with their discard flag; the scheduler returns
+  // descriptors in the order it took the packets, and an aborted discard counts only in DROP_ABORT
+  logic [3*NUM_LINKS-1:0] held_silent;
+  logic [2*NUM_LINKS-1:0] held_count;
+  logic [NUM_LINKS-1:0]   discarded;
+
+  always_comb begin
+    for (int e = 0; e < NUM_LINKS; e++) begin
+      discarded[e] = df_valid[e] && held_silent[3 * e] && !desc_aborted[df_desc[e]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_silent <= '0;
+      held_count <= '0;
+    end else begin
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        logic       taken;
+        logic       flag;
+        logic [1:0] count;
+        logic [2:0] flags;
+        taken = (grant_ok && grant_link == LINK_W'(e)) || (push && in_egress == LINK_W'(e));
+        flag = grant_ok && grant_discard;
+        count = held_count[2 * e +: 2];
+        flags = held_silent[3 * e +: 3];
+        if (df_valid[e] && count != 2'd0) begin
+          flags = {1'b0, flags[2:1]};
+          count = count - 2'd1;
+        end
+        if (taken) begin
+          flags[count] = flag;
+          count = count + 2'd1;
+        end
+        held_silent[3 * e +: 3] <= flags;
+        held_count[2 * e +: 2] <= count;
+      end
+    end
+  end
+
   // events are counted a cycle after they happen
   logic [5*NUM_LINKS-1:0] counter_seen;
-  logic                   discard_seen;
+  logic [NUM_LINKS-1:0]   discard_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1080,17 +1151,17 @@ module bap_qmgr
       end
       counter_seen <= '0;
       discard_count <= '0;
-      discard_seen <= 1'b0;
+      discard_seen <= '0;
     end else begin
       counter_seen <= counter_hit;
-      discard_seen <= grant_ok && grant_discard;
+      discard_seen <= discarded;
       for (int g = 0; g < 5; g++) begin
         for (int k = 0; k < NUM_LINKS; k++) begin
           counter[g][k] <= count_step(counter[g][k], counter_seen[NUM_LINKS * g + k],
                                       wr_counter && wr_counter_group[g] && wr_counter_link == 3'(k));
         end
       end
-      discard_count <= count_step(discard_count, discard_seen, wr_discard);
+      discard_count <= count_add(discard_count, 3'(count6(discard_seen)), wr_discard);
     end
   end
 
@@ -1174,8 +1245,8 @@ module bap_qmgr
       fb_count_low <= '0;
       fb_count_high <= '0;
     end else begin
-      fb_count_low <= count32(fb_mask[0]);
-      fb_count_high <= count32(fb_mask[1]);
+      fb_count_low <= count32(fb_mask_reg[0]);
+      fb_count_high <= count32(fb_mask_reg[1]);
     end
   end
 
@@ -1205,16 +1276,20 @@ module bap_qmgr
       fb_entries <= '0;
       fb_share <= '0;
       fb_start <= '0;
+      fb_mask <= '0;
     end else begin
       fb_entries <= fb_count;
       fb_share <= fb_pool >> fb_shift;
       fb_start <= '0;
+      // a parent link that is down reports an empty mask, so its egress starts no feedback PDU
+      fb_mask[0] <= link_up[0] ? fb_mask_reg[0] : '0;
+      fb_mask[1] <= link_up[1] ? fb_mask_reg[1] : '0;
       if (wr_fb_period || fb_period == 16'd0) begin
         fb_timer <= '0;
       end else if (fb_timer >= fb_period - 16'd1) begin
         fb_timer <= '0;
-        fb_start[0] <= fb_mask[0] != '0;
-        fb_start[1] <= fb_mask[1] != '0;
+        fb_start[0] <= fb_mask_reg[0] != '0 && link_up[0];
+        fb_start[1] <= fb_mask_reg[1] != '0 && link_up[1];
       end else begin
         fb_timer <= fb_timer + 16'd1;
       end
@@ -1234,8 +1309,8 @@ module bap_qmgr
       6'h03: read_scalar = {23'b0, reserve};
       6'h04: read_scalar = {16'b0, fb_period};
       6'h05: read_scalar = {27'b0, fb_channel};
-      6'h06: read_scalar = fb_mask[0];
-      6'h07: read_scalar = fb_mask[1];
+      6'h06: read_scalar = fb_mask_reg[0];
+      6'h07: read_scalar = fb_mask_reg[1];
       6'h08: read_scalar = {18'b0, irq_drained, 2'b0, irq_down};
       6'h09: read_scalar = {18'b0, irq_enable_high, 2'b0, irq_enable_low};
       6'h0A: read_scalar = {23'b0, free_cells};
@@ -1287,6 +1362,7 @@ module bap_qmgr
       8'h04: read_table = read_cfg;
       8'h06: read_table = read_stat;
       8'h08: read_table = {20'b0, read_credit_value};
+      8'h09: read_table = {20'b0, read_credit_value};
       default: read_table = '0;
     endcase
   end
