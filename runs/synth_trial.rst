@@ -59,4 +59,48 @@ of the total and the ingress gather buffers, owned-cell bitmaps and read buffers
 do not depend on it. ``NUM_QUEUES`` therefore stays at 32, as in the RTL, until
 the units are resized.
 
-Not checked: a synthesis with kept hierarchy, which would give the logic by unit.
+A second synthesis with every module kept (``SYNTH_HIERARCHICAL = 1``,
+``SYNTH_MINIMUM_KEEP_SIZE = 0``) gives the logic by unit. It read a later RTL
+(commit 90a46c4 with the working copies of the queue manager, egress and
+scheduler as they stood), which has 213,539 cells and 32,233 flops, so its
+figures show where the size lies rather than repeat the count above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Cells
+     - Area (um2)
+   * - ``bap_qmgr``
+     - 1
+     - 58,802
+     - 7,085
+   * - ``bap_ingress``
+     - 6
+     - 50,325
+     - 7,362
+   * - ``bap_egress``
+     - 6
+     - 44,460
+     - 5,383
+   * - ``bap_egress_sched``
+     - 6
+     - 33,975
+     - 3,883
+   * - ``bap_bufmgr`` with its eight ``bap_bank_arb``
+     - 1
+     - 20,869
+     - 2,683
+   * - ``bap_ft_pipe``
+     - 1
+     - 2,052
+     - 344
+   * - ``bap_lookup``
+     - 1
+     - 1,979
+     - 226
+   * - ``bap_ahb``
+     - 1
+     - 856
+     - 108
