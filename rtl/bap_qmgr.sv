@@ -516,12 +516,13 @@ module bap_qmgr
   logic [CHAN_W-1:0]   in_chan;
   logic                pool_ok;
 
-  // the free pool is checked against the reserve as the lookup result arrives
+  // the free pool is checked against the reserve as the lookup result arrives; free_cells already
+  // lacks the replacement first cell the ingress took for this packet, so that cell is added back
   always_ff @(posedge clk) begin
     if (rst) begin
       pool_ok <= 1'b0;
     end else begin
-      pool_ok <= free_cells > reserve;
+      pool_ok <= free_cells >= reserve;
     end
   end
   logic                admit;
