@@ -86,7 +86,7 @@ module bap_ingress
   typedef struct packed {
     logic [CHAN_W-1:0] user;
     logic              last;
-    logic [7:0]        keep;
+    logic [3:0]        bytes;
     logic [63:0]       data;
   } beat_t;
 
@@ -122,7 +122,24 @@ module bap_ingress
   logic  skid_valid_next;
   logic  skid_load;
 
-  assign rx_beat = {rx_tuser, rx_tlast, rx_tkeep, rx_tdata};
+  // count and mask the bytes ahead of the boundary register, so the parser never decodes tkeep
+  always_comb begin
+    rx_beat.user = rx_tuser;
+    rx_beat.last = rx_tlast;
+    rx_beat.bytes = 4'd8;
+    if (rx_tlast) begin
+      rx_beat.bytes = 4'd0;
+      for (int i = 0; i < 8; i++) begin
+        if (rx_tkeep[i]) begin
+          rx_beat.bytes = 4'(i + 1);
+        end
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      rx_beat.data[8*i +: 8] = rx_tdata[8*i +: 8] & {8{rx_tkeep[i]}};
+    end
+  end
+
   assign accept = rx_tvalid && ready_q;
   assign rx_tready = ready_q;
   assign head_valid = bnd_valid || skid_valid;
@@ -184,26 +201,9 @@ module bap_ingress
   logic        head_is_data;
   logic [3:0]  head_type;
   logic        head_malformed;
-  logic [7:0]  head_keep;
-  logic [63:0] head_data;
 
-  assign head_keep = head.keep;
-  assign head_data = head.data;
-
-  always_comb begin
-    head_bytes = 4'd8;
-    if (head.last) begin
-      head_bytes = 4'd0;
-      for (int i = 0; i < 8; i++) begin
-        if (head_keep[i]) begin
-          head_bytes = 4'(i + 1);
-        end
-      end
-    end
-    for (int i = 0; i < 8; i++) begin
-      head_masked[8*i +: 8] = head_data[8*i +: 8] & {8{head_keep[i]}};
-    end
-  end
+  assign head_bytes = head.bytes;
+  assign head_masked = head.data;
 
   assign head_is_data = head.data[7];
   assign head_type = head.data[6:3];
@@ -341,13 +341,21 @@ module bap_ingress
   logic [3:0]  ctrl_count_next;
   logic [3:0]  ctrl_after;
   logic [95:0] ctrl_kept;
+  logic        ctrl_take;
+  logic        ctrl_start;
+
+  assign ctrl_start = CHILD && (pstate == P_IDLE) && head_valid && !head_is_data && (head_bytes != 4'd0)
+                      && (head_type == 4'b0000);
+
+  // the take of the feedback state alone, so the append does not wait on the other states' beat decode
+  assign ctrl_take = (pstate == P_CTRL) && head_valid && !ctrl_end && (ctrl_after <= 4'd4);
 
   always_comb begin
     ctrl_after = ctrl_count - ((ctrl_count >= 4'd5) ? 4'd5 : 4'd0);
     ctrl_kept = (ctrl_count >= 4'd5) ? (ctrl_buf >> 40) : ctrl_buf;
     ctrl_shifted = ctrl_kept;
     ctrl_count_next = ctrl_after;
-    if (take && pstate == P_CTRL) begin
+    if (ctrl_take) begin
       ctrl_count_next = ctrl_after + head_bytes;
       case (ctrl_after)
         4'd0: ctrl_shifted = ctrl_kept | {32'b0, head_masked};
@@ -373,7 +381,7 @@ module bap_ingress
         end
       end
       P_DATA: take = !tail_pending && (!beat_pushes || space);
-      P_CTRL: take = !ctrl_end && (ctrl_after <= 4'd4);
+      P_CTRL: take = ctrl_take;
       default: take = 1'b1;
     endcase
     take = take && head_valid;
@@ -650,6 +658,15 @@ module bap_ingress
       end
       hdr_count <= hdr_count + 2'(sop_data) - 2'(start_hdr || refuse_drop);
 
+      // feedback buffer, outside the state case so its select sees only the feedback start
+      if (ctrl_start) begin
+        ctrl_buf <= {40'b0, head_masked[63:8]};
+        ctrl_count <= head_bytes - 4'd1;
+      end else if (pstate == P_CTRL) begin
+        ctrl_buf <= ctrl_shifted;
+        ctrl_count <= ctrl_count_next;
+      end
+
       case (pstate)
         P_IDLE: begin
           if (take) begin
@@ -664,8 +681,6 @@ module bap_ingress
             end else begin
               ev_ctrl <= 1'b1;
               if (CHILD && head_type == 4'b0000) begin
-                ctrl_buf <= {40'b0, head_masked[63:8]};
-                ctrl_count <= head_bytes - 4'd1;
                 ctrl_end <= head.last;
                 pstate <= P_CTRL;
               end else begin
@@ -700,8 +715,6 @@ module bap_ingress
             fb_chan <= ctrl_buf[12:8];
             fb_cells <= (ctrl_buf[23:19] != 5'd0) ? {CREDIT_W{1'b1}} : {ctrl_buf[18:16], ctrl_buf[31:24], ctrl_buf[39]};
           end
-          ctrl_buf <= ctrl_shifted;
-          ctrl_count <= ctrl_count_next;
           if (take) begin
             ctrl_end <= head.last;
           end else if (ctrl_end && ctrl_count_next < 4'd5) begin
