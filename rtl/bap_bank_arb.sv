@@ -60,11 +60,18 @@ module bap_bank_arb
   end
 
   // pick one access
+  // both write picks are formed at once and chosen late, to keep the level compare off the pointer logic
+  logic [NUM_LINKS-1:0] wr_urgent_pick;
+  logic [NUM_LINKS-1:0] wr_match_pick;
+
+  assign wr_urgent_pick = round_robin(wr_urgent, wr_last);
+  assign wr_match_pick = round_robin(wr_match, wr_last);
+
   always_comb begin
     wr_pick = '0;
     rd_pick = '0;
     if (write_cycle) begin
-      wr_pick = round_robin((wr_urgent != '0) ? wr_urgent : wr_match, wr_last);
+      wr_pick = (wr_urgent != '0) ? wr_urgent_pick : wr_match_pick;
     end else begin
       rd_pick = round_robin((rd_drains != '0) ? rd_drains : rd_match, rd_last);
     end

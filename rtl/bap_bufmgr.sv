@@ -88,6 +88,14 @@ module bap_bufmgr
     lowest16[0] = lowest16[1] ? !half4[2] : !half4[0];
   endfunction
 
+  function automatic logic [2:0] lowest8(input logic [6:0] bits);
+    logic [2:0] half4;
+    lowest8[2] = (bits[3:0] == '0);
+    half4 = lowest8[2] ? bits[6:4] : bits[2:0];
+    lowest8[1] = (half4[1:0] == '0);
+    lowest8[0] = lowest8[1] ? !half4[2] : !half4[0];
+  endfunction
+
   // local reset copies, each loads a few hundred flops at most
   localparam int RESETS = 8;
 
@@ -309,20 +317,31 @@ module bap_bufmgr
   logic [8:0]           free_count;
   logic                 spare_valid;
   logic [CELL_W-1:0]    spare_cell;
-  logic [15:0]          group_any;
-  logic [15:0][3:0]     group_low;
-  logic [3:0]           first_group;
+  logic [1:0][7:0]      group_any;
+  logic [1:0][7:0][3:0] group_low;
+  logic [1:0][2:0]      first_group;
+  logic [1:0][6:0]      first_index;
   logic [CELL_W-1:0]    first_free;
   logic                 any_free;
+  logic                 clear_valid;
+  logic [NUM_CELLS-1:0] clear_map;
 
+  // even and odd cells are taken in alternate cycles, so a loaded spare can leave the bitmap one cycle later
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = (free_map[16*g +: 16] != '0);
-      group_low[g] = lowest16(free_map[16*g +: 15]);
+    logic [15:0] bits;
+    for (int h = 0; h < 2; h++) begin
+      for (int g = 0; g < 8; g++) begin
+        for (int b = 0; b < 16; b++) begin
+          bits[b] = free_map[2*(16*g+b)+h];
+        end
+        group_any[h][g] = (bits != '0);
+        group_low[h][g] = lowest16(bits[14:0]);
+      end
+      first_group[h] = lowest8(group_any[h][6:0]);
+      first_index[h] = {first_group[h], group_low[h][first_group[h]]};
     end
-    first_group = lowest16(group_any[14:0]);
-    first_free = {first_group, group_low[first_group]};
-    any_free = (group_any != '0);
+    first_free = {first_index[phase], phase};
+    any_free = (group_any[phase] != '0);
   end
 
   // allocation and start acceptance
@@ -424,6 +443,7 @@ module bap_bufmgr
   logic [NUM_CELLS-1:0]                abort_map;
 
   assign spare_onehot = NUM_CELLS'(1) << spare_cell;
+  assign clear_map = {NUM_CELLS{clear_valid}} & spare_onehot;
   assign owned_add = al_gnt & ~al_replace;
   // an aborted packet's cells go back in the cycle after the abort, so the bitmap does not wait on the decision
   logic [NUM_LINKS-1:0] abort_q;
@@ -439,9 +459,6 @@ module bap_bufmgr
       abort_map = abort_map | ({NUM_CELLS{abort_q[i]}} & owned[i]);
       abort_cells = abort_cells | ({8{abort_pick[i]}} & owned_count[i]);
     end
-    if (abort_q != '0) begin
-      abort_map[abort_c0] = 1'b1;
-    end
   end
 
   // single frees of the cycle, added in two halves of three
@@ -456,22 +473,41 @@ module bap_bufmgr
   assign release_high = 2'(release_pick[3]) + 2'(release_pick[4]) + 2'(release_pick[5]);
   assign freed_count = 9'(3'(free_low) + 3'(free_high)) + 9'(3'(release_low) + 3'(release_high));
 
+  // free ports, each decoded once into a group and a cell within the group
+  localparam int FREE_PORTS = 2 * NUM_LINKS + 1;
+
+  logic [FREE_PORTS-1:0]             port_valid;
+  logic [FREE_PORTS-1:0][CELL_W-1:0] port_cell;
+  logic [FREE_PORTS-1:0][15:0]       port_group;
+  logic [FREE_PORTS-1:0][15:0]       port_low;
+
+  always_comb begin
+    for (int e = 0; e < NUM_LINKS; e++) begin
+      port_valid[e] = free_valid[e];
+      port_cell[e] = free_cell[e];
+      port_valid[NUM_LINKS+e] = release_pick[e];
+      port_cell[NUM_LINKS+e] = pk_c0[e];
+    end
+    port_valid[2*NUM_LINKS] = ab_valid;
+    port_cell[2*NUM_LINKS] = abort_c0;
+    for (int p = 0; p < FREE_PORTS; p++) begin
+      for (int k = 0; k < 16; k++) begin
+        port_group[p][k] = port_valid[p] && (port_cell[p][7:4] == 4'(k));
+        port_low[p][k] = (port_cell[p][3:0] == 4'(k));
+      end
+    end
+  end
+
   always_comb begin
     freed = abort_map;
-    for (int e = 0; e < NUM_LINKS; e++) begin
-      if (free_valid[e]) begin
-        freed[free_cell[e]] = 1'b1;
+    for (int g = 0; g < 16; g++) begin
+      for (int b = 0; b < 16; b++) begin
+        for (int p = 0; p < FREE_PORTS; p++) begin
+          freed[16*g+b] = freed[16*g+b] || (port_group[p][g] && port_low[p][b]);
+        end
       end
     end
-    for (int i = 0; i < NUM_LINKS; i++) begin
-      if (release_pick[i]) begin
-        freed[pk_c0[i]] = 1'b1;
-      end
-    end
-    free_map_next = free_map | freed;
-    if (spare_load) begin
-      free_map_next[first_free] = 1'b0;
-    end
+    free_map_next = (free_map | freed) & ~clear_map;
   end
 
   // frees and aborts are counted one cycle late, grants at once, so FREE_CELLS never reads above the cells to be had
@@ -486,6 +522,7 @@ module bap_bufmgr
       accepted_count_q <= '0;
       spare_valid <= 1'b0;
       spare_cell <= '0;
+      clear_valid <= 1'b0;
       started_last <= '0;
       other_last <= '0;
       start_last <= '0;
@@ -495,6 +532,7 @@ module bap_bufmgr
       freed_count_q <= freed_count;
       started_count_q <= started_count;
       accepted_count_q <= accepted_count;
+      clear_valid <= spare_load;
       if (spare_load) begin
         spare_valid <= 1'b1;
         spare_cell <= first_free;
