@@ -126,6 +126,13 @@ module bap_qmgr
     child_link = (link >= 3'd2) && (link <= 3'd4);
   endfunction
 
+  // local reset copy, which the flow buffers out to the unit's flops
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   // register bus capture
   logic        bus_valid;
   logic        bus_write;
@@ -143,8 +150,31 @@ module bap_qmgr
     end
   end
 
+  // read group, decoded as the access arrives so the read mux only indexes within it
+  logic group_scalar;
+  logic group_free_cells;
+  logic group_cfg;
+  logic group_stat;
+  logic group_credit;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
+      group_scalar <= 1'b0;
+      group_free_cells <= 1'b0;
+      group_cfg <= 1'b0;
+      group_stat <= 1'b0;
+      group_credit <= 1'b0;
+    end else begin
+      group_scalar <= reg_valid && !reg_write && reg_addr[15:8] == 8'h00 && reg_addr[7:2] != 6'h0A && reg_addr[7:2] != 6'h0C;
+      group_free_cells <= reg_valid && !reg_write && reg_addr[15:2] == 14'h000A;
+      group_cfg <= reg_valid && !reg_write && reg_addr[15:8] == 8'h04;
+      group_stat <= reg_valid && !reg_write && reg_addr[15:8] == 8'h06;
+      group_credit <= reg_valid && !reg_write && reg_addr[15:9] == 7'h04 && reg_addr[8:7] != 2'b11;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
       bus_valid <= 1'b0;
       bus_write <= 1'b0;
       bus_addr <= '0;
@@ -209,7 +239,7 @@ module bap_qmgr
   logic [NQ-1:0][8:0]            cfg_limit;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       own_addr <= '0;
       reserve <= 9'd16;
       fb_period <= '0;
@@ -267,7 +297,7 @@ module bap_qmgr
   logic [7:0] link_up_event;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       link_up <= 6'h3F;
       link_before <= 6'h3F;
     end else begin
@@ -342,7 +372,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       for (int d = 0; d < NUM_DESC; d++) begin
         desc_free[d] <= (d >= NQ);
       end
@@ -475,7 +505,7 @@ module bap_qmgr
   logic              lq_range;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       lq_select <= '0;
       lq_range <= 1'b0;
       lq_valid <= 1'b0;
@@ -519,7 +549,7 @@ module bap_qmgr
   // the free pool is checked against the reserve as the lookup result arrives; free_cells already
   // lacks the replacement first cell the ingress took for this packet, so that cell is added back
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       pool_ok <= 1'b0;
     end else begin
       pool_ok <= free_cells >= reserve;
@@ -590,13 +620,8 @@ module bap_qmgr
     end
     grant_ok = 1'b0;
     for (int q = 0; q < NQ; q++) begin
-      logic asked;
-      asked = 1'b0;
-      for (int e = 0; e < NUM_LINKS; e++) begin
-        asked = asked | (grant_pick[e] && dq_queue[e] == QID_W'(q) && qe_link[q] == LINK_W'(e));
-      end
       grant_select[q] = grant_any && grant_queue == QID_W'(q);
-      pop[q] = asked && qe_valid[q];
+      pop[q] = grant_select[q] && qe_link[q] == grant_link && qe_valid[q];
       grant_ok = grant_ok | pop[q];
     end
   end
@@ -642,7 +667,7 @@ module bap_qmgr
 
   // answer to the schedulers
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       dq_last <= '0;
       dq_answered <= '0;
       grant_pick <= '0;
@@ -743,7 +768,7 @@ module bap_qmgr
   assign ram_raddr = grant_next;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       ram_wen <= 1'b0;
       ram_waddr <= '0;
       ram_wdata <= '0;
@@ -798,7 +823,7 @@ module bap_qmgr
   logic [NQ-1:0]                    abort_select;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       ingress_queue <= '0;
       ingress_desc <= '0;
     end else if (admit) begin
@@ -807,35 +832,48 @@ module bap_qmgr
     end
   end
 
-  // cell events take effect a cycle late; the queues they name are resolved when they arrive
+  // cell events take effect two cycles late; the queues they name are resolved when they arrive,
+  // and each queue's change is summed in the cycle between, so the count takes a single adder
   logic                            alloc_seen;
   logic [QID_W-1:0]                alloc_queue;
   logic                            abort_seen;
   logic [QID_W-1:0]                abort_queue;
   logic [7:0]                      abort_cells;
-  logic [NQ-1:0][2:0]              freed_count;
+  logic [NUM_LINKS-1:0]            freed_seen;
+  logic [NUM_LINKS-1:0][QID_W-1:0] freed_queue;
+  logic [NQ-1:0][3:0]              cell_change;
+  logic [NQ-1:0]                   abort_hit;
+  logic [10:0]                     abort_less;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       alloc_seen <= 1'b0;
       alloc_queue <= '0;
       abort_seen <= 1'b0;
       abort_queue <= '0;
       abort_cells <= '0;
-      freed_count <= '0;
+      freed_seen <= '0;
+      freed_queue <= '0;
+      cell_change <= '0;
+      abort_hit <= '0;
+      abort_less <= '0;
     end else begin
       alloc_seen <= al_event;
       alloc_queue <= ingress_queue[al_event_link];
       abort_seen <= ab_valid;
       abort_queue <= ingress_queue[ab_link];
       abort_cells <= ab_cells;
+      freed_seen <= cf_valid;
+      freed_queue <= cf_queue;
+      abort_less <= 11'd0 - 11'(abort_cells);
       for (int q = 0; q < NQ; q++) begin
-        logic [2:0] count;
-        count = '0;
+        logic [3:0] freed;
+        freed = '0;
         for (int e = 0; e < NUM_LINKS; e++) begin
-          count = count + 3'(cf_valid[e] && cf_queue[e] == QID_W'(q));
+          freed = freed + 4'(freed_seen[e] && freed_queue[e] == QID_W'(q));
         end
-        freed_count[q] <= count;
+        cell_change[q] <= 4'(alloc_select[q]) - freed;
+        abort_hit[q] <= abort_select[q];
       end
     end
   end
@@ -848,7 +886,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       desc_aborted <= '0;
     end else begin
       for (int d = 0; d < NUM_DESC; d++) begin
@@ -874,15 +912,22 @@ module bap_qmgr
   logic [NQ-1:0]             limit_base;
   logic [NQ-1:0]             limit_more;
   logic [NQ-1:0][8:0]        cells_base;
+  logic [NQ-1:0][8:0]        cells_up;
 
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      cells_base[q] = cells[q] + 9'(alloc_select[q]) - 9'(freed_count[q]);
-      if (abort_select[q]) begin
-        cells_base[q] = cells_base[q] - 9'(abort_cells);
-      end
-      limit_base[q] = cells_base[q] < cfg_limit[q];
-      limit_more[q] = limit_base[q] && cells_base[q] != cfg_limit[q] - 9'd1;
+      logic [3:0]  change;
+      logic [10:0] cell_step;
+      logic [10:0] cell_drop;
+      logic [10:0] limit_gap;
+      change = cell_change[q];
+      cell_step = {{7{change[3]}}, change};
+      cell_drop = abort_hit[q] ? abort_less : '0;
+      cells_base[q] = cells[q] + cell_step[8:0] + cell_drop[8:0];
+      cells_up[q] = cells[q] + cell_step[8:0] + cell_drop[8:0] + 9'd1;
+      limit_gap = 11'(cells[q]) + cell_step + cell_drop + ~11'(cfg_limit[q]) + 11'd1;
+      limit_base[q] = limit_gap[10];
+      limit_more[q] = limit_gap[10] && limit_gap != '1;
       packets_left[q] = pop[q] ? packets[q] - 7'd1 : packets[q];
 
       cell_taken[q] = admit && in_select[q];
@@ -896,14 +941,14 @@ module bap_qmgr
       end else begin
         packets_next[q] = packets_left[q];
       end
-      cells_next[q] = cell_taken[q] ? cells_base[q] + 9'd1 : cells_base[q];
+      cells_next[q] = cell_taken[q] ? cells_up[q] : cells_base[q];
       return_wait[q] = returning[q] && return_left[q] == 7'd0;
       return_now[q] = ((kind_hold[q] && head_valid[q]) || return_wait[q]) && !queue_busy[q];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       for (int q = 0; q < NQ; q++) begin
         head_desc[q] <= DESC_W'(q);
         tail_desc[q] <= DESC_W'(q);
@@ -994,7 +1039,7 @@ module bap_qmgr
   // eligibility offered to the schedulers; a packet that lands in an empty normal queue is offered at once
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       qe_valid <= '0;
       qe_remap <= '0;
       qe_silent <= '0;
@@ -1018,7 +1063,7 @@ module bap_qmgr
 
   // admission answer
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       adm_valid <= '0;
       adm_accept <= 1'b0;
       adm_desc <= '0;
@@ -1054,7 +1099,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       for (int j = 0; j < 3; j++) begin
         for (int c = 0; c < 32; c++) begin
           credit[j][c] <= '0;
@@ -1105,14 +1150,31 @@ module bap_qmgr
   logic [2*NUM_LINKS-1:0] held_count;
   logic [NUM_LINKS-1:0]   discarded;
 
+  // the aborted mark is looked up a cycle after the free, from local flops; the descriptor
+  // cannot be allocated again, and so lose its mark, before that cycle has passed
+  logic [NUM_LINKS-1:0]             freed_silent;
+  logic [NUM_LINKS-1:0][DESC_W-1:0] freed_desc;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      freed_silent <= '0;
+      freed_desc <= '0;
+    end else begin
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        freed_silent[e] <= df_valid[e] && held_silent[3 * e];
+        freed_desc[e] <= df_desc[e];
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < NUM_LINKS; e++) begin
-      discarded[e] = df_valid[e] && held_silent[3 * e] && !desc_aborted[df_desc[e]];
+      discarded[e] = freed_silent[e] && !desc_aborted[freed_desc[e]];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       held_silent <= '0;
       held_count <= '0;
     end else begin
@@ -1144,7 +1206,7 @@ module bap_qmgr
   logic [NUM_LINKS-1:0]   discard_seen;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       for (int g = 0; g < 5; g++) begin
         for (int k = 0; k < NUM_LINKS; k++) begin
           counter[g][k] <= '0;
@@ -1187,7 +1249,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       drain_running <= '0;
       drain_time <= '0;
       irq_down <= '0;
@@ -1242,7 +1304,7 @@ module bap_qmgr
   logic [5:0] fb_count_high;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       fb_count_low <= '0;
       fb_count_high <= '0;
     end else begin
@@ -1272,7 +1334,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       fb_timer <= '0;
       fb_entries <= '0;
       fb_share <= '0;
@@ -1314,7 +1376,6 @@ module bap_qmgr
       6'h07: read_scalar = fb_mask_reg[1];
       6'h08: read_scalar = {18'b0, irq_drained, 2'b0, irq_down};
       6'h09: read_scalar = {18'b0, irq_enable_high, 2'b0, irq_enable_low};
-      6'h0A: read_scalar = {23'b0, free_cells};
       6'h0B: read_scalar = {24'b0, free_desc_count};
       6'h0D: read_scalar = {16'b0, discard_count};
       default: read_scalar = '0;
@@ -1359,24 +1420,30 @@ module bap_qmgr
         read_credit_value = read_credit_value | ({CREDIT_W{hit}} & credit[j][c]);
       end
     end
-    case (bus_addr[13:6])
-      8'h04: read_table = read_cfg;
-      8'h06: read_table = read_stat;
-      8'h08: read_table = {20'b0, read_credit_value};
-      8'h09: read_table = {20'b0, read_credit_value};
-      default: read_table = '0;
-    endcase
+    read_table = '0;
+    if (group_cfg) begin
+      read_table = read_table | read_cfg;
+    end
+    if (group_stat) begin
+      read_table = read_table | read_stat;
+    end
+    if (group_credit) begin
+      read_table = read_table | {20'b0, read_credit_value};
+    end
+    if (group_free_cells) begin
+      read_table = read_table | {23'b0, free_cells};
+    end
   end
 
-  assign read_data = (bus_addr[13:6] == 8'h00) ? read_scalar : read_table;
+  assign read_data = ({32{group_scalar}} & read_scalar) | read_table;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       reg_ready <= 1'b0;
       reg_rdata <= '0;
     end else begin
       reg_ready <= bus_valid;
-      reg_rdata <= (bus_valid && !bus_write) ? read_data : '0;
+      reg_rdata <= read_data;
     end
   end
 
