@@ -317,9 +317,7 @@ module bap_bufmgr
   logic [8:0]           free_count;
   logic                 spare_valid;
   logic [CELL_W-1:0]    spare_cell;
-  logic [1:0][7:0]      group_any;
-  logic [1:0][7:0][3:0] group_low;
-  logic [1:0][2:0]      first_group;
+  logic [1:0]           half_any;
   logic [1:0][6:0]      first_index;
   logic [CELL_W-1:0]    first_free;
   logic                 any_free;
@@ -327,21 +325,30 @@ module bap_bufmgr
   logic [NUM_CELLS-1:0] clear_map;
 
   // even and odd cells are taken in alternate cycles, so a loaded spare can leave the bitmap one cycle later
-  always_comb begin
-    logic [15:0] bits;
-    for (int h = 0; h < 2; h++) begin
-      for (int g = 0; g < 8; g++) begin
-        for (int b = 0; b < 16; b++) begin
-          bits[b] = free_map[2*(16*g+b)+h];
-        end
-        group_any[h][g] = (bits != '0);
-        group_low[h][g] = lowest16(bits[14:0]);
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [7:0]      group_any;
+    logic [7:0][3:0] group_low;
+    logic [2:0]      first_group;
+
+    for (genvar g = 0; g < 8; g++) begin : g_group
+      logic [15:0] bits;
+
+      for (genvar b = 0; b < 16; b++) begin : g_bit
+        assign bits[b] = free_map[2*(16*g+b)+h];
       end
-      first_group[h] = lowest8(group_any[h][6:0]);
-      first_index[h] = {first_group[h], group_low[h][first_group[h]]};
+
+      assign group_any[g] = (bits != '0);
+      assign group_low[g] = lowest16(bits[14:0]);
     end
+
+    assign first_group = lowest8(group_any[6:0]);
+    assign first_index[h] = {first_group, group_low[first_group]};
+    assign half_any[h] = (group_any != '0);
+  end
+
+  always_comb begin
     first_free = {first_index[phase], phase};
-    any_free = (group_any[phase] != '0);
+    any_free = half_any[phase];
   end
 
   // allocation and start acceptance
@@ -478,8 +485,8 @@ module bap_bufmgr
 
   logic [FREE_PORTS-1:0]             port_valid;
   logic [FREE_PORTS-1:0][CELL_W-1:0] port_cell;
-  logic [FREE_PORTS-1:0][15:0]       port_group;
-  logic [FREE_PORTS-1:0][15:0]       port_low;
+  logic [16*FREE_PORTS-1:0]          port_group;
+  logic [16*FREE_PORTS-1:0]          port_low;
 
   always_comb begin
     for (int e = 0; e < NUM_LINKS; e++) begin
@@ -490,11 +497,12 @@ module bap_bufmgr
     end
     port_valid[2*NUM_LINKS] = ab_valid;
     port_cell[2*NUM_LINKS] = abort_c0;
-    for (int p = 0; p < FREE_PORTS; p++) begin
-      for (int k = 0; k < 16; k++) begin
-        port_group[p][k] = port_valid[p] && (port_cell[p][7:4] == 4'(k));
-        port_low[p][k] = (port_cell[p][3:0] == 4'(k));
-      end
+  end
+
+  for (genvar p = 0; p < FREE_PORTS; p++) begin : g_port
+    for (genvar k = 0; k < 16; k++) begin : g_code
+      assign port_group[16*p+k] = port_valid[p] && (port_cell[p][7:4] == 4'(k));
+      assign port_low[16*p+k] = (port_cell[p][3:0] == 4'(k));
     end
   end
 
@@ -503,7 +511,7 @@ module bap_bufmgr
     for (int g = 0; g < 16; g++) begin
       for (int b = 0; b < 16; b++) begin
         for (int p = 0; p < FREE_PORTS; p++) begin
-          freed[16*g+b] = freed[16*g+b] || (port_group[p][g] && port_low[p][b]);
+          freed[16*g+b] = freed[16*g+b] || (port_group[16*p+g] && port_low[16*p+b]);
         end
       end
     end
