@@ -121,8 +121,17 @@ module bap_ingress
   logic  bnd_valid_next;
   logic  skid_valid_next;
   logic  skid_load;
+  logic  bnd_load;
 
   // count and mask the bytes ahead of the boundary register, so the parser never decodes tkeep
+  logic [63:0] rx_masked;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      rx_masked[8*i +: 8] = rx_tdata[8*i +: 8] & {8{rx_tkeep[i]}};
+    end
+  end
+
   always_comb begin
     rx_beat.user = rx_tuser;
     rx_beat.last = rx_tlast;
@@ -135,32 +144,29 @@ module bap_ingress
         end
       end
     end
-    for (int i = 0; i < 8; i++) begin
-      rx_beat.data[8*i +: 8] = rx_tdata[8*i +: 8] & {8{rx_tkeep[i]}};
-    end
+    rx_beat.data = rx_masked;
   end
 
   assign accept = rx_tvalid && ready_q;
   assign rx_tready = ready_q;
-  assign head_valid = bnd_valid || skid_valid;
-  assign head = skid_valid ? skid_beat : bnd_beat;
+
+  // the oldest beat always sits in the boundary register, so the parser reads it without a mux
+  assign head_valid = bnd_valid;
+  assign head = bnd_beat;
+
+  // the skid copies every beat accepted behind a valid head, and only its valid flag waits on the take
+  assign skid_load = accept && bnd_valid;
 
   always_comb begin
+    bnd_load = 1'b0;
     bnd_valid_next = bnd_valid;
     skid_valid_next = skid_valid;
-    skid_load = 1'b0;
-    if (skid_valid) begin
-      if (take) begin
-        skid_valid_next = 1'b0;
-      end
+    if (take || !bnd_valid) begin
+      bnd_load = skid_valid || accept;
+      bnd_valid_next = skid_valid || accept;
+      skid_valid_next = 1'b0;
     end else if (accept) begin
-      bnd_valid_next = 1'b1;
-      if (bnd_valid && !take) begin
-        skid_load = 1'b1;
-        skid_valid_next = 1'b1;
-      end
-    end else if (take) begin
-      bnd_valid_next = 1'b0;
+      skid_valid_next = 1'b1;
     end
   end
 
@@ -172,11 +178,11 @@ module bap_ingress
       skid_valid <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      if (accept) begin
-        bnd_beat <= rx_beat;
+      if (bnd_load) begin
+        bnd_beat <= skid_valid ? skid_beat : rx_beat;
       end
       if (skid_load) begin
-        skid_beat <= bnd_beat;
+        skid_beat <= rx_beat;
       end
       bnd_valid <= bnd_valid_next;
       skid_valid <= skid_valid_next;
@@ -344,10 +350,9 @@ module bap_ingress
   logic        ctrl_take;
   logic        ctrl_start;
 
+  // feedback start and take
   assign ctrl_start = CHILD && (pstate == P_IDLE) && head_valid && !head_is_data && (head_bytes != 4'd0)
                       && (head_type == 4'b0000);
-
-  // the take of the feedback state alone, so the append does not wait on the other states' beat decode
   assign ctrl_take = (pstate == P_CTRL) && head_valid && !ctrl_end && (ctrl_after <= 4'd4);
 
   always_comb begin
@@ -367,27 +372,28 @@ module bap_ingress
     end
   end
 
-  // beat acceptance
+  // beat acceptance, one term per state so a state's decisions never wait on another state's decode
+  logic take_idle;
+  logic take_data;
+  logic take_discard;
+
   always_comb begin
-    take = 1'b0;
-    case (pstate)
-      P_IDLE: begin
-        if (head_malformed || !head_is_data) begin
-          take = 1'b1;
-        end else if (head.last) begin
-          take = hdr_free && space && !tail_pending;
-        end else begin
-          take = hdr_free;
-        end
-      end
-      P_DATA: take = !tail_pending && (!beat_pushes || space);
-      P_CTRL: take = ctrl_take;
-      default: take = 1'b1;
-    endcase
-    take = take && head_valid;
+    take_idle = 1'b0;
+    if (head_malformed || !head_is_data) begin
+      take_idle = 1'b1;
+    end else if (head.last) begin
+      take_idle = hdr_free && space && !tail_pending;
+    end else begin
+      take_idle = hdr_free;
+    end
+    take_idle = take_idle && head_valid && (pstate == P_IDLE);
   end
 
-  assign sop_data = take && (pstate == P_IDLE) && head_is_data && !head_malformed;
+  assign take_data = (pstate == P_DATA) && head_valid && !tail_pending && (!beat_pushes || space);
+  assign take_discard = (pstate == P_DISCARD) && head_valid;
+  assign take = take_idle || take_data || ctrl_take || take_discard;
+
+  assign sop_data = take_idle && head_is_data && !head_malformed;
   assign hdr_push_slot = (hdr_count == 2'd2) || ((hdr_count == 2'd1) && !(start_hdr || refuse_drop));
   // a packet starts from its header slot, never straight from the beat, to keep the beat decode off the start
   assign start = start_hdr;
@@ -432,10 +438,10 @@ module bap_ingress
     bank_step = 3'd0;
     tail_set = 1'b0;
     low_load = 1'b0;
-    if (take && pstate == P_IDLE && sop_data && head.last) begin
+    if (sop_data && head.last) begin
       beat_push = 1'b1;
       bank_step = 3'd1;
-    end else if (take && beat_data) begin
+    end else if (take_data) begin
       if (half_index[0]) begin
         beat_push = 1'b1;
         bank_step = 3'd1;
@@ -524,7 +530,7 @@ module bap_ingress
 
   // a cut-short packet still ends with a marked word, so the writer knows where to stop discarding
   assign kill_parser = (pstate == P_DATA) && ((kill_cur && !hdr_valid) || (refuse_drop && hdr_latest));
-  assign void_needed = kill_parser && !(take && (head.last || cut));
+  assign void_needed = kill_parser && !(take_data && (head.last || cut));
 
   assign load = (wstate == W_ACTIVE) && head_word_valid && !head_tag.empty && wr_free
                 && (!head_tag.new_cell || (next_valid && link_ready))
@@ -669,7 +675,7 @@ module bap_ingress
 
       case (pstate)
         P_IDLE: begin
-          if (take) begin
+          if (take_idle) begin
             if (head_malformed) begin
               ev_malformed <= 1'b1;
             end else if (head_is_data) begin
@@ -695,7 +701,7 @@ module bap_ingress
         end
 
         P_DATA: begin
-          if (take) begin
+          if (take_data) begin
             prev <= head.data[63:24];
             half_index <= half_index + 11'd1;
             if (cut) begin
@@ -715,7 +721,7 @@ module bap_ingress
             fb_chan <= ctrl_buf[12:8];
             fb_cells <= (ctrl_buf[23:19] != 5'd0) ? {CREDIT_W{1'b1}} : {ctrl_buf[18:16], ctrl_buf[31:24], ctrl_buf[39]};
           end
-          if (take) begin
+          if (ctrl_take) begin
             ctrl_end <= head.last;
           end else if (ctrl_end && ctrl_count_next < 4'd5) begin
             pstate <= P_IDLE;
@@ -724,14 +730,14 @@ module bap_ingress
 
         default: begin
           // a dropped data PDU is still measured, so an oversize one is counted
-          if (take && discard_sized) begin
+          if (take_discard && discard_sized) begin
             half_index <= half_index + 11'd1;
             if (cut) begin
               ev_malformed <= 1'b1;
               discard_sized <= 1'b0;
             end
           end
-          if (take && head.last) begin
+          if (take_discard && head.last) begin
             pstate <= P_IDLE;
             discard_sized <= 1'b0;
           end
@@ -939,7 +945,7 @@ module bap_ingress
       end
 
       // length of the packet being loaded, once its last beat is parsed
-      if (parser_on_current && take && (head.last || cut)) begin
+      if (parser_on_current && take_data && (head.last || cut)) begin
         final_known <= 1'b1;
         packet_end_half <= half_index + 11'(extra);
       end
