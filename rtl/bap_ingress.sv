@@ -353,7 +353,8 @@ module bap_ingress
   // feedback start and take
   assign ctrl_start = CHILD && (pstate == P_IDLE) && head_valid && !head_is_data && (head_bytes != 4'd0)
                       && (head_type == 4'b0000);
-  assign ctrl_take = (pstate == P_CTRL) && head_valid && !ctrl_end && (ctrl_after <= 4'd4);
+  // at most four bytes left after this cycle's entry
+  assign ctrl_take = (pstate == P_CTRL) && head_valid && !ctrl_end && (ctrl_count <= 4'd9);
 
   always_comb begin
     ctrl_after = ctrl_count - ((ctrl_count >= 4'd5) ? 4'd5 : 4'd0);
