@@ -208,3 +208,51 @@ Each case held for the plan and was answered by a change to it.
      - The feedthrough registers have no reset and keep running through a core
        reset. ``ft_out_valid`` is known two cycles after ``ft_in_valid`` is.
      - test=resets
+
+Changes after the reviews
+-------------------------
+
+The trial synthesis changed the plan's sizes, so the changed parts were worked
+through again in the same way. Each row gives the case, the change and the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CR-1
+     - The plan sized the core for about 7,800 um2 of cells. The first full-size
+       netlist has over three times that, so the plan's 238 um by 170 um core,
+       its 18 um channels and its band heights no longer hold.
+     - serious
+     - The floorplan script sizes the core from the scan netlist at 52%
+       utilization and 1.4 to 1, and places the bank row and channels by query.
+       At the trial size the core is 337 um by 241 um and the channels are
+       42.85 um wide. The channel congestion case of DR-10 is then judged at
+       that width, not at 18 um.
+     - trial placement and global route (runs/), the floorplan check in CI
+   * - CR-2
+     - The first-beat latency of a lone packet grew from the plan's 10 cycles to
+       13, because every word passes through the gather storage and a packet
+       starts from its header slot. The margin to the 15-cycle limit falls from
+       five cycles to two.
+     - minor
+     - No change. The limit holds and is asserted.
+     - test=latency
+   * - CR-3
+     - A started packet accepted while no cell is free, or a replacement cell
+       granted between a start and its acceptance, can leave a started packet
+       without a cell while its ingress holds ``tready`` low (model findings M-2
+       and M-3).
+     - serious
+     - The buffer manager accepts a start only while FREE_CELLS exceeds the
+       number of started packets, at most one a cycle, and grants no other cell
+       in that cycle. While more than seven cells above that are free, every
+       start of the cycle is accepted, by a counting argument that the model
+       does not cover.
+     - ``bap_messages.m``, test=incast
