@@ -599,6 +599,28 @@ module bap_qmgr
   logic [NUM_LINKS-1:0] dq_answered;
   logic [NUM_LINKS-1:0] grant_pick;
 
+  // a request is held until answered, so the queue it names is taken from a local copy, and the
+  // picked queue is decoded in the pick cycle to keep the decoder off the answer path
+  logic [NUM_LINKS-1:0][QID_W-1:0] dq_queue_q;
+  logic [NQ-1:0]                   grant_hit;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      dq_queue_q <= '0;
+      grant_hit <= '0;
+    end else begin
+      dq_queue_q <= dq_queue;
+      for (int q = 0; q < NQ; q++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int e = 0; e < NUM_LINKS; e++) begin
+          hit = hit | (dq_pick[e] && dq_queue[e] == QID_W'(q));
+        end
+        grant_hit[q] <= hit;
+      end
+    end
+  end
+
   always_comb begin
     dq_open = dq_req & ~dq_answered & ~grant_pick;
     dq_above = dq_open & dq_last;
@@ -615,12 +637,12 @@ module bap_qmgr
     for (int e = 0; e < NUM_LINKS; e++) begin
       if (grant_pick[e]) begin
         grant_link = grant_link | LINK_W'(e);
-        grant_queue = grant_queue | dq_queue[e];
+        grant_queue = grant_queue | dq_queue_q[e];
       end
     end
     grant_ok = 1'b0;
     for (int q = 0; q < NQ; q++) begin
-      grant_select[q] = grant_any && grant_queue == QID_W'(q);
+      grant_select[q] = grant_hit[q];
       pop[q] = grant_select[q] && qe_link[q] == grant_link && qe_valid[q];
       grant_ok = grant_ok | pop[q];
     end
@@ -1204,6 +1226,7 @@ module bap_qmgr
   // events are counted a cycle after they happen
   logic [5*NUM_LINKS-1:0] counter_seen;
   logic [NUM_LINKS-1:0]   discard_seen;
+  logic [2:0]             discard_events;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -1215,6 +1238,7 @@ module bap_qmgr
       counter_seen <= '0;
       discard_count <= '0;
       discard_seen <= '0;
+      discard_events <= '0;
     end else begin
       counter_seen <= counter_hit;
       discard_seen <= discarded;
@@ -1224,17 +1248,28 @@ module bap_qmgr
                                       wr_counter && wr_counter_group[g] && wr_counter_link == 3'(k));
         end
       end
-      discard_count <= count_add(discard_count, 3'(count6(discard_seen)), wr_discard);
+      discard_events <= count6(discard_seen);
+      discard_count <= count_add(discard_count, discard_events, wr_discard);
     end
   end
 
   // drain time and interrupt
   logic [5:0]        drain_running;
+  logic [5:0][15:0]  drain_low;
+  logic [5:0][15:0]  drain_high;
+  logic [5:0]        drain_carry;
+  logic [5:0]        drain_full;
   logic [5:0][31:0]  drain_time;
   logic [5:0]        drain_marked;
   logic [5:0]        drain_done;
   logic [5:0]        irq_down;
   logic [5:0]        irq_drained;
+
+  always_comb begin
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      drain_time[k] = {drain_high[k], drain_low[k]};
+    end
+  end
 
   always_comb begin
     drain_marked = '0;
@@ -1251,19 +1286,31 @@ module bap_qmgr
   always_ff @(posedge clk) begin
     if (rst_q) begin
       drain_running <= '0;
-      drain_time <= '0;
+      drain_low <= '0;
+      drain_high <= '0;
+      drain_carry <= '0;
+      drain_full <= '0;
       irq_down <= '0;
       irq_drained <= '0;
       irq <= 1'b0;
     end else begin
+      // the low half's wrap and the saturation are flagged a cycle ahead, so each half is a 16-bit count
       for (int k = 0; k < NUM_LINKS; k++) begin
         if (link_went_down[k]) begin
           drain_running[k] <= 1'b1;
-          drain_time[k] <= '0;
+          drain_low[k] <= '0;
+          drain_high[k] <= '0;
+          drain_carry[k] <= 1'b0;
+          drain_full[k] <= 1'b0;
         end else if (drain_done[k]) begin
           drain_running[k] <= 1'b0;
-        end else if (drain_running[k] && drain_time[k] != '1) begin
-          drain_time[k] <= drain_time[k] + 32'd1;
+        end else if (drain_running[k] && !drain_full[k]) begin
+          drain_low[k] <= drain_low[k] + 16'd1;
+          if (drain_carry[k]) begin
+            drain_high[k] <= drain_high[k] + 16'd1;
+          end
+          drain_carry[k] <= drain_low[k] == 16'hFFFE;
+          drain_full[k] <= drain_low[k] == 16'hFFFE && drain_high[k] == 16'hFFFF;
         end
       end
       irq_down <= (irq_down & ~(wr_irq_status ? bus_wdata[5:0] : 6'b0)) | link_went_down;
@@ -1279,37 +1326,39 @@ module bap_qmgr
   logic [8:0]  fb_pool;
   logic [6:0]  fb_count;
 
-  function automatic logic [5:0] count32(input logic [31:0] bits);
-    logic [15:0][1:0] pair;
-    logic [7:0][2:0]  quad;
-    logic [3:0][3:0]  octet;
-    logic [1:0][4:0]  half;
-    for (int i = 0; i < 16; i++) begin
+  function automatic logic [4:0] count16(input logic [15:0] bits);
+    logic [7:0][1:0] pair;
+    logic [3:0][2:0] quad;
+    logic [1:0][3:0] octet;
+    for (int i = 0; i < 8; i++) begin
       pair[i] = 2'(bits[2 * i]) + 2'(bits[2 * i + 1]);
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 4; i++) begin
       quad[i] = 3'(pair[2 * i]) + 3'(pair[2 * i + 1]);
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 2; i++) begin
       octet[i] = 4'(quad[2 * i]) + 4'(quad[2 * i + 1]);
     end
-    for (int i = 0; i < 2; i++) begin
-      half[i] = 5'(octet[2 * i]) + 5'(octet[2 * i + 1]);
-    end
-    count32 = 6'(half[0]) + 6'(half[1]);
+    count16 = 5'(octet[0]) + 5'(octet[1]);
   endfunction
 
-  // mask counts settle over two cycles, as the masks change only by register writes
-  logic [5:0] fb_count_low;
-  logic [5:0] fb_count_high;
+  // mask counts settle over three cycles, as the masks change only by register writes
+  logic [5:0]       fb_count_low;
+  logic [5:0]       fb_count_high;
+  logic [3:0][4:0]  fb_count_half;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
+      fb_count_half <= '0;
       fb_count_low <= '0;
       fb_count_high <= '0;
     end else begin
-      fb_count_low <= count32(fb_mask_reg[0]);
-      fb_count_high <= count32(fb_mask_reg[1]);
+      fb_count_half[0] <= count16(fb_mask_reg[0][15:0]);
+      fb_count_half[1] <= count16(fb_mask_reg[0][31:16]);
+      fb_count_half[2] <= count16(fb_mask_reg[1][15:0]);
+      fb_count_half[3] <= count16(fb_mask_reg[1][31:16]);
+      fb_count_low <= 6'(fb_count_half[0]) + 6'(fb_count_half[1]);
+      fb_count_high <= 6'(fb_count_half[2]) + 6'(fb_count_half[3]);
     end
   end
 
