@@ -519,7 +519,13 @@ module bap_bufmgr
   end
 
   // frees and aborts are counted one cycle late, grants at once, so FREE_CELLS never reads above the cells to be had
-  assign free_count_next_value = free_count + freed_count_q + (ab_valid ? 9'(ab_cells) : 9'd0) - 9'(grant_any);
+  // both sums are formed ahead and the grant only selects, because it comes last
+  logic [8:0] free_count_kept;
+  logic [8:0] free_count_taken;
+
+  assign free_count_kept = free_count + freed_count_q + (ab_valid ? 9'(ab_cells) : 9'd0);
+  assign free_count_taken = free_count_kept - 9'd1;
+  assign free_count_next_value = grant_any ? free_count_taken : free_count_kept;
 
   always_ff @(posedge clk) begin
     if (rst_q[1]) begin
