@@ -586,20 +586,22 @@ module bap_ingress
     assign slot_last[i] = slot_tag[i].last;
   end
 
+  // each slot number is formed from the read pointer directly, not by stepping from the previous one
   always_comb begin
     logic ended;
+    logic [SLOT_W:0]   position;
     logic [SLOT_W-1:0] slot;
     stored_ahead = 1'b0;
     ended = 1'b0;
-    slot = slot_rptr;
     for (int j = 0; j < SLOTS; j++) begin
+      position = {1'b0, slot_rptr} + (SLOT_W + 1)'(j);
+      slot = (position >= (SLOT_W + 1)'(SLOTS)) ? SLOT_W'(position - (SLOT_W + 1)'(SLOTS)) : SLOT_W'(position);
       if (4'(j) < slot_count && !ended && slot_new_cell[slot]) begin
         stored_ahead = 1'b1;
       end
       if (slot_last[slot]) begin
         ended = 1'b1;
       end
-      slot = (slot == SLOT_W'(SLOTS - 1)) ? '0 : slot + 1'b1;
     end
   end
 
