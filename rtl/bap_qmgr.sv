@@ -126,7 +126,7 @@ module bap_qmgr
     child_link = (link >= 3'd2) && (link <= 3'd4);
   endfunction
 
-  // local reset copy, which the flow buffers out to the unit's flops
+  // local reset copy
   logic rst_q;
 
   always_ff @(posedge clk) begin
@@ -150,7 +150,7 @@ module bap_qmgr
     end
   end
 
-  // read group, decoded as the access arrives so the read mux only indexes within it
+  // read group, decoded as the access arrives
   logic group_scalar;
   logic group_free_cells;
   logic group_cfg;
@@ -546,8 +546,8 @@ module bap_qmgr
   logic [CHAN_W-1:0]   in_chan;
   logic                pool_ok;
 
-  // the free pool is checked against the reserve as the lookup result arrives; free_cells already
-  // lacks the replacement first cell the ingress took for this packet, so that cell is added back
+  // free_cells already lacks the replacement first cell the ingress took for this packet, so a
+  // pool equal to the reserve still admits
   always_ff @(posedge clk) begin
     if (rst_q) begin
       pool_ok <= 1'b0;
@@ -599,8 +599,7 @@ module bap_qmgr
   logic [NUM_LINKS-1:0] dq_answered;
   logic [NUM_LINKS-1:0] grant_pick;
 
-  // a request is held until answered, so the queue it names is taken from a local copy, and the
-  // picked queue is decoded in the pick cycle to keep the decoder off the answer path
+  // a request is held until answered, so its queue is read from a local copy and decoded at the pick
   logic [NUM_LINKS-1:0][QID_W-1:0] dq_queue_q;
   logic [NQ-1:0]                   grant_hit;
 
@@ -854,8 +853,7 @@ module bap_qmgr
     end
   end
 
-  // cell events take effect two cycles late; the queues they name are resolved when they arrive,
-  // and each queue's change is summed in the cycle between, so the count takes a single adder
+  // cell events count two cycles late, with each queue's change summed in the cycle between
   logic                            alloc_seen;
   logic [QID_W-1:0]                alloc_queue;
   logic                            abort_seen;
@@ -1172,8 +1170,7 @@ module bap_qmgr
   logic [2*NUM_LINKS-1:0] held_count;
   logic [NUM_LINKS-1:0]   discarded;
 
-  // the aborted mark is looked up a cycle after the free, from local flops; the descriptor
-  // cannot be allocated again, and so lose its mark, before that cycle has passed
+  // the aborted mark is read a cycle after the free, before the descriptor can be allocated again
   logic [NUM_LINKS-1:0]             freed_silent;
   logic [NUM_LINKS-1:0][DESC_W-1:0] freed_desc;
 
@@ -1294,7 +1291,7 @@ module bap_qmgr
       irq_drained <= '0;
       irq <= 1'b0;
     end else begin
-      // the low half's wrap and the saturation are flagged a cycle ahead, so each half is a 16-bit count
+      // wrap and saturation flagged a cycle ahead
       for (int k = 0; k < NUM_LINKS; k++) begin
         if (link_went_down[k]) begin
           drain_running[k] <= 1'b1;
