@@ -45,6 +45,27 @@ foreach key {link desc} {
   if {![info exists regfile($key)]} { utl::error FLW 4 "regfile $key not found" }
 }
 
+# A mesh strap on M5 (VSS 0.3 um and VDD 0.492 um from the core edge, 0.12 um
+# wide, every 5.4 um) that ends half over a macro's M4 supply pins leaves too
+# little overlap for a via, and pdngen drops it with PDN-0110. Such a macro
+# moves east by whole sites until both ends of its pins, 0.048 um inside its
+# edges, are clear of every strap.
+proc clear_of_straps {x width} {
+  global core_lx
+  for {set step 0} {$step < 20} {incr step} {
+    set clear 1
+    foreach end [list [expr {$x + 0.048}] [expr {$x + $width - 0.048}]] {
+      set phase [expr {fmod($end - $core_lx, 5.4)}]
+      foreach centre {0.3 0.492} {
+        if {abs($phase - $centre) < 0.06} { set clear 0 }
+      }
+    }
+    if {$clear} { return $x }
+    set x [snap_x [expr {$x + 0.054}]]
+  }
+  utl::error FLW 6 "no strap-clear position near x = $x"
+}
+
 proc place {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
@@ -70,7 +91,7 @@ puts [format "bank row y %.3f to %.3f, channels %.3f um" $bank_y [expr {$bank_y 
 # B0 MY, channel 0, B1 R0, 2 um, B2 MY, channel 1, B3 R0, ...
 set x [expr {$core_lx + $column}]
 foreach index {0 1 2 3 4 5 6 7} {
-  set x [snap_x $x]
+  set x [clear_of_straps [snap_x $x] $bank_width]
   if {$index % 2 == 0} {
     place $bank($index) $x $bank_y MY
     set x [expr {$x + $bank_width + $channel}]
@@ -85,15 +106,54 @@ set table_width 16.72
 set table_height 42.0
 set table_gap 10.0
 set table_y [snap_y [expr {$core_uy - $table_height}] floor]
-place $table(route) $core_lx $table_y MY
-place $table(map) [snap_x [expr {$core_lx + $table_width + $table_gap}]] $table_y MY
+set x [clear_of_straps $core_lx $table_width]
+place $table(route) $x $table_y MY
+place $table(map) [clear_of_straps [snap_x [expr {$x + $table_width + $table_gap}]] $table_width] $table_y MY
 
 # link and descriptor regfiles at the west end of the south band
 set regfile_width 8.36
 set regfile_gap 10.0
 set regfile_y [snap_y $core_ly ceil]
-place $regfile(link) $core_lx $regfile_y MY
-place $regfile(desc) [snap_x [expr {$core_lx + $regfile_width + $regfile_gap}]] $regfile_y MY
+set x [clear_of_straps $core_lx $regfile_width]
+place $regfile(link) $x $regfile_y MY
+place $regfile(desc) [clear_of_straps [snap_x [expr {$x + $regfile_width + $regfile_gap}]] $regfile_width] $regfile_y MY
+
+# macro legality
+# Every macro must lie inside the core on the site and row grid, clear of the
+# other macros' halos, and never be flipped in y, so its pins keep the
+# channel's mouths.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set illegal {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "$name outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % round(0.054 * $dbu) != 0 || ([$box yMin] - [$core yMin]) % round(0.27 * $dbu) != 0} {
+    lappend illegal "$name off the placement grid"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend illegal "$name is [$inst getOrient]"
+  }
+  foreach other $macros {
+    if {$other eq $inst} { continue }
+    set halo [expr {round(2.0 * $dbu)}]
+    set keepout [$other getBBox]
+    if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo &&
+        [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
+      lappend illegal "$name overlaps [$other getName] or its halo"
+    }
+  }
+}
+if {[llength $illegal] > 0} {
+  foreach line $illegal { puts $line }
+  utl::error FLW 5 "[llength $illegal] macro placement errors"
+}
+puts "[llength $macros] macros legal"
 
 # no rows under the macros and their halos
 cut_rows -halo_width_x 2 -halo_width_y 2

@@ -14,12 +14,86 @@ proc open_stage {database {timing 1}} {
   }
   read_db $database
   if {$timing} {
-    read_sdc $::project_root/constraints/func.sdc
+    read_constraints $::project_root/constraints/func.sdc
     # Sign-off holds the test pins by case analysis in each mode. The flow
     # leaves them free, so scan_en gets a buffer tree and shift paths are
-    # repaired too.
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    # repaired too. They switch only in shift, whose clocks run at 10 ns, so
+    # here they get a bound of ten core periods, which also overrides the
+    # crossing bound on the way to hclk flops.
+    set test_pins [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_pins
+    set_input_delay 0 -clock core_clk $test_pins
+    set_max_delay 9430 -from $test_pins
+
+    # The timer applies the resets' set_max_delay only from a port that has
+    # an arrival, so the flow gives both an arrival of 0.
+    set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+    set_input_delay 0 -clock hclk [get_ports hresetn]
+
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
+    check_constrained
   }
+}
+
+# Run a script and keep its messages for a check. Unlike
+# with_output_to_variable, this passes an error on.
+proc capture {variable script} {
+  upvar 1 $variable messages
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} result options]
+  set messages [sta::redirect_string_end]
+  if {$failed} {
+    puts -nonewline $messages
+    return -options $options $result
+  }
+  return $result
+}
+
+# The timer only warns about a name that matches nothing, and then drops the
+# constraint. Every warning while the SDC is read stops the stage.
+proc read_constraints {sdc} {
+  capture messages { read_sdc $sdc }
+  puts -nonewline $messages
+  set warnings [regexp -all -line {^\[WARNING STA-\d+\]} $messages]
+  if {$warnings > 0} {
+    utl::error FLW 40 "$warnings warnings while reading [file tail $sdc]"
+  }
+}
+
+# Scan inputs stay open from the flop swap until the chains are stitched
+# after global placement. Only those may be untimed.
+proc check_constrained {} {
+  capture report { check_setup -verbose -unconstrained_endpoints -no_clock }
+  set untimed {}
+  set open_scan 0
+  foreach line [split $report \n] {
+    if {![regexp {^  (\S+)$} $line -> name]} { continue }
+    if {[string match */SI $name] && [[sta::find_pin $name] net] eq "NULL"} {
+      incr open_scan
+      continue
+    }
+    lappend untimed $name
+  }
+  if {[llength $untimed] > 0} {
+    puts [string trimright $report]
+    utl::error FLW 41 "[llength $untimed] endpoints or register clocks untimed: [lrange $untimed 0 4]"
+  }
+  puts "every endpoint constrained, $open_scan scan inputs not yet stitched"
+}
+
+# every supply pin on a net
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    utl::error FLW 42 "[llength $open] supply pins unconnected: [lrange $open 0 4]"
+  }
+  puts "every supply pin connected"
 }

@@ -32,5 +32,20 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} -halo {2 2 2 2}
 add_pdn_connect -grid macros -layers {M4 M5}
 
-pdngen
+# A via that pdngen cannot fit is only a warning, and the strap then misses
+# that macro or row.
+capture messages { pdngen }
+puts -nonewline $messages
+set dropped [regexp -all -line {^\[WARNING PDN-0110\]} $messages]
+if {$dropped > 0} {
+  utl::error FLW 43 "$dropped power vias not inserted"
+}
+
+# grid connectivity
+# Only the macros and the straps exist yet, so the cells are left out.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+check_supplies
+
 write_db $run_dir/2_4_pdn.odb

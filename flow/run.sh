@@ -9,12 +9,43 @@ mkdir -p "$out"
 export NUM_CORES=8
 export FLOW_RUN_DIR=$out
 
+dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 orfs=(make -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk"
   WORK_HOME="$out" RESULTS_DIR="$out" LOG_DIR="$out/logs"
   REPORTS_DIR="$out/reports" OBJECTS_DIR="$out/objects" NUM_CORES=$NUM_CORES
-  "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*")
+  "DONT_USE_CELLS=$dont_use")
 
-stages=(floorplan macros pins pdn taps scan_swap global_place scan_stitch detail_place)
+stages=(synth floorplan macros pins pdn taps scan_swap global_place scan_stitch resize repair_timing global_route)
+declare -A database=(
+  [synth]=1_synth.odb [floorplan]=2_1_floorplan.odb [macros]=2_2_macros.odb
+  [pins]=2_3_pins.odb [pdn]=2_4_pdn.odb [taps]=2_5_taps.odb [scan_swap]=2_6_scan.odb
+  [global_place]=3_1_global_place.odb [scan_stitch]=3_2_scan_stitch.odb
+  [resize]=3_3_resized.odb [repair_timing]=3_3_placed.odb [global_route]=3_4_global_route.odb)
+
+# A stage is redone only when the content of its inputs changes, because a
+# fresh checkout gives every file a new date. Synthesis hashes the RTL and
+# design.json, and every later stage the hash of the stage before, so an RTL
+# change still reaches them all. Each stage adds the flow settings, the SDC
+# and its own scripts.
+stage_hash() {
+  local stage=$1 previous=$2
+  cd "$root"
+  {
+    sha256sum flow/config.mk constraints/func.sdc
+    echo "DONT_USE_CELLS=$dont_use"
+    if [[ $stage == synth ]]; then
+      sha256sum design.json $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+    else
+      sha256sum flow/open.tcl "flow/$stage.tcl"
+      if [[ -f $out/${database[$previous]}.sha256 ]]; then
+        cat "$out/${database[$previous]}.sha256"
+      else
+        # a netlist brought in from another run counts by its content
+        sha256sum < "$out/${database[$previous]}"
+      fi
+    fi
+  } | sha256sum | cut -d' ' -f1
+}
 
 flow_settings() {
   "${orfs[@]}" -s print-LIB_FILES print-DONT_USE_CELLS print-PLATFORM_DIR print-TAP_CELL_NAME \
@@ -22,28 +53,60 @@ flow_settings() {
 }
 
 run_stage() {
-  local stage=$1
+  local stage=$1 previous=$2 hash record
+  hash=$(stage_hash "$stage" "$previous")
+  record=$out/${database[$stage]}.sha256
+  if [[ -f $out/${database[$stage]} && -f $record && $(< "$record") == "$hash" ]]; then
+    echo "$stage: up to date"
+    return
+  fi
+  rm -f "$record"
+  echo "$stage: running"
   if [[ $stage == synth ]]; then
     "${orfs[@]}" synth 2>&1 | tee "$out/synth.log"
     flow_settings
+  else
+    [[ -f $out/settings.sh ]] || flow_settings
+    source "$out/settings.sh"
+    # No stage may hang a landing: the slowest, setup repair, bounds its own
+    # passes, and this stops any stage after 45 minutes.
+    timeout 45m openroad -exit -no_init -threads $NUM_CORES -log "$out/$stage.log" "$root/flow/$stage.tcl"
+  fi
+  echo "$hash" > "$record"
+}
+
+# Synthesis runs only when asked for. Later stages start from whatever
+# netlist the run folder holds.
+run_through() {
+  local last=$1 previous=synth
+  if [[ $last == synth ]]; then
+    run_stage synth none
     return
   fi
-  [[ -f $out/settings.sh ]] || flow_settings
-  source "$out/settings.sh"
-  openroad -exit -no_init -threads $NUM_CORES -log "$out/$stage.log" "$root/flow/$stage.tcl"
+  for stage in "${stages[@]:1}"; do
+    run_stage "$stage" "$previous"
+    [[ $stage == "$last" ]] && return
+    previous=$stage
+  done
+  echo "unknown stage $last" >&2
+  exit 1
 }
 
 case ${1:?usage: flow/run.sh synth|STAGE|place|check [DB]|picture DB PNG [CONGESTION]} in
   place)
-    for stage in "${stages[@]}"; do run_stage "$stage"; done ;;
+    run_through repair_timing ;;
   check)
     export CHECK_DB=${2:-3_3_placed.odb}
-    run_stage check_floorplan ;;
+    [[ -f $out/settings.sh ]] || flow_settings
+    source "$out/settings.sh"
+    openroad -exit -no_init -threads $NUM_CORES -log "$out/check_floorplan.log" "$root/flow/check_floorplan.tcl" ;;
   picture)
     export PICTURE_DB=$2 PICTURE_BOXES=$out/picture.txt
-    run_stage picture
+    [[ -f $out/settings.sh ]] || flow_settings
+    source "$out/settings.sh"
+    openroad -exit -no_init -threads $NUM_CORES -log "$out/picture.log" "$root/flow/picture.tcl"
     klayout -zz -r "$root/flow/picture.py" -rd boxes="$PICTURE_BOXES" \
       -rd congestion="${4:-}" -rd png="$(realpath -m "$3")" ;;
   *)
-    run_stage "$1" ;;
+    run_through "$1" ;;
 esac

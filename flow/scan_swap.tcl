@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 global_connect
+check_supplies
 puts "swapped $swapped flops to SDFH"
 
 write_db $run_dir/2_6_scan.odb

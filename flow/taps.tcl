@@ -7,5 +7,6 @@ open_stage 2_4_pdn.odb 0
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x 2 -halo_width_y 2
 global_connect
+check_supplies
 
 write_db $run_dir/2_5_taps.odb
