@@ -1,0 +1,123 @@
+Runs
+====
+
+Every run of the flow at full size so far, at the slow corner (SS, 0.63 V,
+100 C) with ideal clocks, 5% OCV and the clock uncertainties. Timing comes from
+placement estimates unless the stage is global route. A dash marks a figure
+that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - trial synthesis, 32 queues (`synth_trial.rst`_)
+     - a259abd
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 39,871 (223,255 cells)
+   * - synthesis with kept hierarchy (`synth_trial.rst`_)
+     - 90a46c4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 40,042 (213,539 cells)
+   * - ``base``, first placement (`place_trial.rst`_)
+     - a259abd
+     - detailed placement
+     - -932.4
+     - -8,863
+     - not run
+     - \-
+     - \-
+     - 43,751
+   * - ``base``, ABC buffers removed (`place_trial.rst`_)
+     - a259abd
+     - detailed placement
+     - -1210.0
+     - -14,408
+     - not run
+     - \-
+     - \-
+     - 43,117
+   * - ``base``, test pins free (`place_trial.rst`_)
+     - a259abd
+     - detailed placement
+     - -932.3
+     - -8,793
+     - not run
+     - \-
+     - \-
+     - 43,956
+   * - ``base``, global route (`route_trial.rst`_)
+     - a259abd
+     - global route
+     - -1251.4
+     - -12,765
+     - not run
+     - 36
+     - not run
+     - 43,956
+   * - ``lead24``, 24 queues
+     - 9900866
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 38,866 (202,564 cells)
+   * - ``f2``, placement of ``lead24`` (`place_repair.rst`_)
+     - 9900866, flow 640ce6a
+     - detailed placement
+     - -990.5
+     - -5,247
+     - not run
+     - \-
+     - \-
+     - 43,170
+   * - ``f3``, placement of ``lead24`` before setup repair (`place_repair.rst`_)
+     - 9900866, flow 8251538
+     - electrical repair
+     - -976.7
+     - -5,364
+     - not run
+     - \-
+     - \-
+     - 43,266
+   * - ``f3``, after setup repair (`place_repair.rst`_)
+     - 9900866, flow 8251538
+     - setup repair
+     - -514.0
+     - -1,743
+     - not run
+     - \-
+     - \-
+     - 43,295
+
+The commit is that of the RTL that was synthesized. The ``base`` runs placed
+the trial netlist with the flow of their time. ``lead24`` is a synthesis of
+commit 9900866 with ``NUM_QUEUES`` at 24, and the ``f`` runs place that
+netlist. Routing, the clock tree and hold repair have not been run on any
+netlist yet. The flow's checks were each seen to fail once on a broken copy of
+the checkout (`flow_checks.rst`_).
+
+.. _synth_trial.rst: synth_trial.rst
+.. _place_trial.rst: place_trial.rst
+.. _route_trial.rst: route_trial.rst
+.. _place_repair.rst: place_repair.rst
+.. _flow_checks.rst: flow_checks.rst
