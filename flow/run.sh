@@ -68,8 +68,8 @@ run_stage() {
   else
     [[ -f $out/settings.sh ]] || flow_settings
     source "$out/settings.sh"
-    # No stage may hang a landing: the slowest, setup repair, bounds its own
-    # passes, and this stops any stage after 45 minutes.
+    # Setup repair bounds its own work. The timeout stops any stage that
+    # hangs, so that a landing always ends.
     timeout 45m openroad -exit -no_init -threads $NUM_CORES -log "$out/$stage.log" "$root/flow/$stage.tcl"
   fi
   echo "$hash" > "$record"

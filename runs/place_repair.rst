@@ -20,7 +20,8 @@ chains' wires and the buffer trees of the fanout are in place when the slack is
 estimated. Both repairs use placement parasitics. The core is 334.152 um by
 238.680 um and the channels 42.10 um wide. The floorplan check passes all 20
 items on ``3_3_placed.odb`` at 52.37% utilization (54.28% with the repair
-buffers).
+buffers). In ``placed_lead24.png`` the macros are blue and the cell density is
+grey. The placer leaves the north-east and south-east corners at low density.
 
 Setup repair
 ------------
@@ -167,5 +168,7 @@ total                                          32 min 49 s
 =============================================  ===============
 
 This is 13 minutes over the 20 that CI aims at, and setup repair is most of the
-excess. Skipped stages cost only their hash. Not run: hold repair, the clock
+excess. The steps ran one after another on an otherwise quiet share of the
+machine. CI also runs the bench beside the flow, which was not measured here.
+A stage whose hash matches its record costs well under a second. Not run: hold repair, the clock
 tree, global and detailed routing, and timing at the fast corner.
