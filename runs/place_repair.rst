@@ -168,7 +168,7 @@ total                                          32 min 49 s
 =============================================  ===============
 
 This is 13 minutes over the 20 that CI aims at, and setup repair is most of the
-excess. The steps ran one after another, while other jobs shared the
-machine. CI also runs the bench beside the flow, which was not measured here.
-A stage whose hash matches its record costs well under a second. Not run: hold repair, the clock
-tree, global and detailed routing, and timing at the fast corner.
+excess. The steps ran one after another, while other jobs shared the machine. CI
+also runs the bench beside the flow, which was not measured here. A stage whose
+hash matches its record costs well under a second. Not run: hold repair, the
+clock tree, global and detailed routing, and timing at the fast corner.
