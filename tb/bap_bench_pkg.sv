@@ -1344,6 +1344,25 @@ package bap_bench_pkg;
       latency_on = 1'b0;
       $display("FIGURE first_beat_cycles %0d", latency_max);
       check_outcomes("latency");
+
+      // cut-through through every queue
+      for (int q = 0; q < num_queues; q++) begin
+        standard_queue(q / 4, q % 4);
+        for (int i = 0; i < NUM_LINKS; i++) begin
+          if (i == q / 4) continue;
+          connect(i, 16 + q % 4, rid_of(q / 4), q);
+        end
+        for (int i = 0; i < NUM_LINKS; i++) begin
+          if (i == q / 4) continue;
+          packet = make_packet(i, 16 + q % 4, rid_of(q / 4), 1500);
+          send(packet);
+          wait_quiet(8, 3000, "latency per queue");
+          if (packet.delivered && packet.out_first_cycle - packet.accept_cycle > LATENCY_LIMIT)
+            fail($sformatf("%s left tx%0d from queue %0d %0d cycles after its first beat was accepted",
+                           packet.describe(), q / 4, q, packet.out_first_cycle - packet.accept_cycle));
+        end
+      end
+      check_outcomes("latency per queue");
     endtask
 
     // random gaps on all twelve ports
@@ -1491,6 +1510,8 @@ package bap_bench_pkg;
     // credit and descriptor exhaustion
 
     int from_links [3] = '{0, 1, 5};
+    int grants [3] = '{1, 1, 2};
+    int queued [24] = '{default: 0};
 
     task test_credit();
       bap_packet packet;
@@ -1533,6 +1554,24 @@ package bap_bench_pkg;
       wait_quiet(100, 10000, "queue drain after feedback");
       check_outcomes("zero credit under parent traffic");
 
+      // two queues share one link and channel
+      set_queue(1, 2, 6, 7, 256);
+      connect(1, 3, rid_of(2), 1);
+      set_credit(2, 6, 0);
+      for (int i = 0; i < 8; i++) send(make_packet(i % 2, 3, rid_of(2), 64));
+      wait_sent(100);
+      foreach (grants[i]) begin
+        sent_before = tx_delivered[2];
+        set_credit(2, 6, grants[i]);
+        wait_cycles(300);
+        if (tx_delivered[2] - sent_before != grants[i])
+          fail($sformatf("credit of %0d cells shared by two queues let %0d single-cell packets leave tx2",
+                         grants[i], tx_delivered[2] - sent_before));
+      end
+      set_credit(2, 6, 4095);
+      wait_quiet(100, 4000, "shared channel drain");
+      check_outcomes("shared channel credit");
+
       // descriptors run out over many queues
       for (int q = 0; q < 24; q++) begin
         link = 2 + q / 8;
@@ -1550,7 +1589,9 @@ package bap_bench_pkg;
       for (int i = 0; i < held - 1; i++) begin
         packet = make_packet(from_links[i % 3], i % 8, rid_of(2 + (i / 8) % 3), 64);
         send(packet);
+        queued[8 * ((i / 8) % 3) + i % 8]++;
       end
+      queued[13]++;
       wait_sent(100);
 
       reg_expect(REG_FREE_DESC, 1, 32'hFF, "FREE_DESC with one descriptor left");
@@ -1563,7 +1604,20 @@ package bap_bench_pkg;
       end
       reg_expect(REG_FREE_DESC, 0, 32'hFF, "FREE_DESC with every descriptor held");
       reg_expect(REG_DROP_ADMIT, 2, 32'hFFFF, "DROP_ADMIT[0] after the last descriptor");
-      for (int q = 0; q < 24; q++) set_credit(2 + q / 8, q % 8, 4095);
+
+      // release the queues one at a time
+      for (int q = 0; q < 24; q++) begin
+        sent_before = tx_delivered[2 + q / 8];
+        // the write takes effect a few cycles before its response, so the credit is open until then
+        model.credit_forget(2 + q / 8, q % 8, cycle);
+        set_credit(2 + q / 8, q % 8, 4095);
+        for (int t = 0; t < 1000 && tx_delivered[2 + q / 8] - sent_before < queued[q]; t++)
+          @(posedge vif.core_clk);
+        wait_cycles(20);
+        if (tx_delivered[2 + q / 8] - sent_before != queued[q])
+          fail($sformatf("credit on tx%0d channel %0d let %0d packets of queue %0d leave, %0d were queued",
+                         2 + q / 8, q % 8, tx_delivered[2 + q / 8] - sent_before, q, queued[q]));
+      end
       wait_quiet(100, 10000, "drain of many queues");
       check_outcomes("descriptor exhaustion");
     endtask
