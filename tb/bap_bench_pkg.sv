@@ -1447,6 +1447,7 @@ package bap_bench_pkg;
       longint start;
       logic [31:0] admit;
       logic [31:0] abort;
+      logic [31:0] free_value;
       int drops;
 
       standard_routes();
@@ -1503,6 +1504,40 @@ package bap_bench_pkg;
       wait_quiet(100, 20000, "traffic after the jumbo packets");
       default_outcome = OUTCOME_MAY_DROP;
       check_outcomes("jumbo packets without credit");
+
+      // packets on tx4 refused a start with the pool empty, then aborted, behind a held one
+      default_outcome = OUTCOME_DELIVER;
+      reg_write(REG_RESERVE, 0);
+      standard_queue(4, 1);
+      set_credit(4, 8 + 1 + 4, 4095);
+      connect(5, 2, rid_of(4), 4 * 4 + 1);
+      standard_queue(4, 0);
+      set_credit(4, 8 + 4, 4095);
+      connect(4, 2, rid_of(4), 4 * 4);
+      tx_ready_percent[4] = 0;
+      send(make_packet(4, 2, rid_of(4), 64));
+      set_credit(2, 8 + 1 + 2, 0);
+      set_credit(3, 8 + 1 + 3, 0);
+      send(make_packet(0, 2, rid_of(2), 15000));
+      send(make_packet(1, 2, rid_of(3), 15000));
+      wait_sent(40);
+      for (int i = 0; i < 60; i++) begin
+        reg_read(REG_FREE_CELLS, free_value);
+        if (free_value[8:0] == 0) break;
+        send(make_packet(i % 2, 2, rid_of(2 + i % 2), 64));
+        wait_sent(10);
+      end
+      default_outcome = OUTCOME_MAY_DROP;
+      for (int i = 0; i < 3; i++) begin
+        send(make_packet(5, 2, rid_of(4), 1500));
+        wait_sent(60);
+      end
+      tx_ready_percent[4] = 100;
+      reg_write(REG_RESERVE, 16);
+      set_credit(2, 8 + 1 + 2, 4095);
+      set_credit(3, 8 + 1 + 3, 4095);
+      wait_quiet(100, 20000, "aborts on tx4 with the pool empty");
+      check_outcomes("aborts on tx4 with the pool empty");
       default_outcome = OUTCOME_DELIVER;
       abort_possible = 1'b0;
     endtask
