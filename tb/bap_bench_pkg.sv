@@ -1505,7 +1505,7 @@ package bap_bench_pkg;
       default_outcome = OUTCOME_MAY_DROP;
       check_outcomes("jumbo packets without credit");
 
-      // packets on tx4 refused a start with the pool empty, then aborted, behind a held one
+      // packets refused a start with the pool empty, then aborted, on tx4 behind a held one and on tx0
       default_outcome = OUTCOME_DELIVER;
       reg_write(REG_RESERVE, 0);
       standard_queue(4, 1);
@@ -1514,6 +1514,7 @@ package bap_bench_pkg;
       standard_queue(4, 0);
       set_credit(4, 8 + 4, 4095);
       connect(4, 2, rid_of(4), 4 * 4);
+      connect(5, 3, rid_of(0), 0);
       tx_ready_percent[4] = 0;
       send(make_packet(4, 2, rid_of(4), 64));
       set_credit(2, 8 + 1 + 2, 0);
@@ -1532,12 +1533,23 @@ package bap_bench_pkg;
         send(make_packet(5, 2, rid_of(4), 1500));
         wait_sent(60);
       end
+      for (int i = 0; i < 6; i++) begin
+        send(make_packet(5, 3, rid_of(0), 1500));
+        wait_sent(60);
+      end
       tx_ready_percent[4] = 100;
       reg_write(REG_RESERVE, 16);
       set_credit(2, 8 + 1 + 2, 4095);
       set_credit(3, 8 + 1 + 3, 4095);
-      wait_quiet(100, 20000, "aborts on tx4 with the pool empty");
-      check_outcomes("aborts on tx4 with the pool empty");
+      wait_quiet(100, 20000, "aborts with the pool empty");
+      check_outcomes("aborts with the pool empty");
+
+      // tx0 at full rate after the aborts
+      default_outcome = OUTCOME_DELIVER;
+      for (int k = 1; k <= 4; k++)
+        for (int j = 0; j < 3; j++) send_data(k, 1, rid_of(0), 1500);
+      wait_quiet(100, 20000, "tx0 after the aborts");
+      check_outcomes("tx0 after the aborts");
       default_outcome = OUTCOME_DELIVER;
       abort_possible = 1'b0;
     endtask
