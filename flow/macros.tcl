@@ -48,20 +48,24 @@ foreach key {link desc} {
 # A mesh strap on M5 (VSS 0.3 um and VDD 0.492 um from the core edge, 0.12 um
 # wide, every 5.4 um) that ends half over a macro's M4 supply pins leaves too
 # little overlap for a via, and pdngen drops it with PDN-0110. Such a macro
-# moves east by whole sites until both ends of its pins, 0.048 um inside its
-# edges, are clear of every strap.
+# moves by whole sites until both ends of its pins, 0.048 um inside its
+# edges, are clear of every strap. The nearest such site is taken, east or
+# west, and the shifts don't add up along the row.
 proc clear_of_straps {x width} {
   global core_lx
   for {set step 0} {$step < 20} {incr step} {
-    set clear 1
-    foreach end [list [expr {$x + 0.048}] [expr {$x + $width - 0.048}]] {
-      set phase [expr {fmod($end - $core_lx, 5.4)}]
-      foreach centre {0.3 0.492} {
-        if {abs($phase - $centre) < 0.06} { set clear 0 }
+    foreach sign {1 -1} {
+      set trial [snap_x [expr {$x + $sign * $step * 0.054}]]
+      if {$trial < $core_lx} { continue }
+      set clear 1
+      foreach end [list [expr {$trial + 0.048}] [expr {$trial + $width - 0.048}]] {
+        set phase [expr {fmod($end - $core_lx, 5.4)}]
+        foreach centre {0.3 0.492} {
+          if {abs($phase - $centre) < 0.06} { set clear 0 }
+        }
       }
+      if {$clear} { return $trial }
     }
-    if {$clear} { return $x }
-    set x [snap_x [expr {$x + 0.054}]]
   }
   utl::error FLW 6 "no strap-clear position near x = $x"
 }
@@ -89,15 +93,19 @@ set channel [expr {($core_ux - $core_lx - 2 * $column - 8 * $bank_width - 3 * $p
 puts [format "bank row y %.3f to %.3f, channels %.3f um" $bank_y [expr {$bank_y + $bank_height}] $channel]
 
 # B0 MY, channel 0, B1 R0, 2 um, B2 MY, channel 1, B3 R0, ...
-set x [expr {$core_lx + $column}]
+# B0 and every R0 bank start from their own nominal x, and each bank behind a
+# 2 um gap follows its partner.
 foreach index {0 1 2 3 4 5 6 7} {
-  set x [clear_of_straps [snap_x $x] $bank_width]
+  if {$index == 0 || $index % 2 == 1} {
+    set x [expr {$core_lx + $column + $index * $bank_width + (($index + 1) / 2) * $channel + ($index / 2) * $pair_gap}]
+  } else {
+    set x [expr {$x + $bank_width + $pair_gap}]
+  }
+  set x [clear_of_straps $x $bank_width]
   if {$index % 2 == 0} {
     place $bank($index) $x $bank_y MY
-    set x [expr {$x + $bank_width + $channel}]
   } else {
     place $bank($index) $x $bank_y R0
-    set x [expr {$x + $bank_width + $pair_gap}]
   }
 }
 
