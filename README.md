@@ -32,7 +32,7 @@ its planned size; both are open.
 | pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | `f3` | met at placement |
 | SLVT at most 25% of cells | 11.9% at synthesis | `lead24` | met at synthesis |
 | static IR drop at most 3% | not run | | open |
-| mutants 85% and 70% | 20 of 30 and 11 of 20 | f7af2e0 tree | open (signoff/pending) |
+| mutants 85% and 70% | 18 of 30 and 12 of 20 | f7af2e0 | open (signoff/pending) |
 | both revisions signed off | no routed database yet; the ECO is not started | | open |
 
 
