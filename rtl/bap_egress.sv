@@ -2,7 +2,7 @@ module bap_egress
   import bap_pkg::*;
 #(
   parameter int LINK = 0,
-  parameter int BUFFER_WORDS = 6,
+  parameter int BUFFER_WORDS = 8,
   parameter int PACKET_SLOTS = 4
 ) (
   input  logic                clk,
@@ -54,28 +54,43 @@ module bap_egress
     keep_mask = 8'hFF >> (4'd8 - bytes);
   endfunction
 
-  // read buffer, on a clock that runs only when a word arrives
-  logic                            buffer_clk;
-  logic [BUFFER_WORDS-1:0][WORD_W-1:0] words;
+  // read buffer, each word on a clock that runs only when that word is written, so no word needs a hold mux
+  logic [WORD_W-1:0]               words [BUFFER_WORDS];
   logic [WP-1:0]                   write_ptr;
   logic [WP-1:0]                   read_ptr;
   logic [WP:0]                     word_count;
   logic                            word_pop;
   logic [WORD_W-1:0]               head_word;
 
-  bap_clock_gate u_gate (
-    .clk     (clk),
-    .enable  (rst || rd_valid),
-    .scan_en (scan_en),
-    .gclk    (buffer_clk)
-  );
+  for (genvar w = 0; w < BUFFER_WORDS; w++) begin : g_word
+    logic              word_clk;
+    logic              word_load;
+    logic [WORD_W-1:0] word;
 
-  always_ff @(posedge buffer_clk) begin
+    assign word_load = rst || (rd_valid && write_ptr == WP'(w));
+
+    bap_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (word_load),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (rst) begin
+        word <= '0;
+      end else begin
+        word <= rd_data;
+      end
+    end
+
+    assign words[w] = word;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      words <= '0;
       write_ptr <= '0;
     end else if (rd_valid) begin
-      words[write_ptr] <= rd_data;
       write_ptr <= (32'(write_ptr) == BUFFER_WORDS - 1) ? '0 : write_ptr + 1'b1;
     end
   end
@@ -115,6 +130,36 @@ module bap_egress
     slot_step = (32'(slot) == PACKET_SLOTS - 1) ? '0 : slot + 1'b1;
   endfunction
 
+  // next contents of the slots
+  logic [PACKET_SLOTS-1:0]             n_drop;
+  logic [PACKET_SLOTS-1:0][RID_W-1:0]  n_rid;
+  logic [PACKET_SLOTS-1:0][CHAN_W-1:0] n_chan;
+  logic [PACKET_SLOTS-1:0]             n_known;
+  logic [PACKET_SLOTS-1:0][14:0]       n_length;
+  logic [PP:0]                         count_begun;
+  logic [PP-1:0]                       read_next;
+
+  always_comb begin
+    n_drop = pk_drop;
+    n_rid = pk_rid;
+    n_chan = pk_chan;
+    n_known = pk_known;
+    n_length = pk_length;
+    if (eg_begin) begin
+      n_drop[pk_write] = eg_drop;
+      n_rid[pk_write] = eg_rid;
+      n_chan[pk_write] = eg_chan;
+      n_known[pk_write] = eg_drop;
+      n_length[pk_write] = {4'b0, eg_drop_words};
+    end
+    if (eg_end) begin
+      n_known[pk_open] = 1'b1;
+      n_length[pk_open] = eg_length;
+    end
+    count_begun = pk_count + (PP + 1)'(eg_begin);
+    read_next = slot_step(pk_read);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pk_drop <= '0;
@@ -129,25 +174,21 @@ module bap_egress
       eg_packet_free <= 1'b0;
       drop_free_late <= 1'b0;
     end else begin
+      pk_drop <= n_drop;
+      pk_rid <= n_rid;
+      pk_chan <= n_chan;
+      pk_known <= n_known;
+      pk_length <= n_length;
       if (eg_begin) begin
-        pk_drop[pk_write] <= eg_drop;
-        pk_rid[pk_write] <= eg_rid;
-        pk_chan[pk_write] <= eg_chan;
-        pk_known[pk_write] <= eg_drop;
-        pk_length[pk_write] <= {4'b0, eg_drop_words};
         pk_write <= slot_step(pk_write);
-      end
-      if (eg_end) begin
-        pk_known[pk_open] <= 1'b1;
-        pk_length[pk_open] <= eg_length;
       end
       if (eg_end || (eg_begin && eg_drop)) begin
         pk_open <= slot_step(pk_open);
       end
       if (pk_pop) begin
-        pk_read <= slot_step(pk_read);
+        pk_read <= read_next;
       end
-      pk_count <= pk_count + (PP + 1)'(eg_begin) - (PP + 1)'(pk_pop);
+      pk_count <= count_begun - (PP + 1)'(pk_pop);
       // a data packet's slot goes back when its last beat is taken; a dropped one at once,
       // a cycle late if both meet
       eg_packet_free <= (tx_tvalid && tx_tready && out_data_last) || drop_free || drop_free_late;
@@ -155,7 +196,8 @@ module bap_egress
     end
   end
 
-  // head packet
+  // head packet, registered from the next slot contents; the late pop only picks between the two
+  // candidate slots
   logic              head_valid;
   logic              head_drop;
   logic              head_known;
@@ -164,23 +206,32 @@ module bap_egress
   logic [CHAN_W-1:0] head_chan;
   logic [14:0]       head_floor;
 
-  // an announcement that finds no packet waiting is used in the same cycle
-  always_comb begin
-    if (pk_count == '0) begin
-      head_valid = eg_begin;
-      head_drop = eg_drop;
-      head_known = eg_drop;
-      head_length = {4'b0, eg_drop_words};
-      head_rid = eg_rid;
-      head_chan = eg_chan;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_drop <= 1'b0;
+      head_known <= 1'b0;
+      head_length <= '0;
+      head_rid <= '0;
+      head_chan <= '0;
+    end else if (pk_pop) begin
+      head_valid <= count_begun > (PP + 1)'(1);
+      head_drop <= n_drop[read_next];
+      head_known <= n_known[read_next];
+      head_length <= n_length[read_next];
+      head_rid <= n_rid[read_next];
+      head_chan <= n_chan[read_next];
     end else begin
-      head_valid = 1'b1;
-      head_drop = pk_drop[pk_read];
-      head_known = pk_known[pk_read];
-      head_length = pk_length[pk_read];
-      head_rid = pk_rid[pk_read];
-      head_chan = pk_chan[pk_read];
+      head_valid <= count_begun != '0;
+      head_drop <= n_drop[pk_read];
+      head_known <= n_known[pk_read];
+      head_length <= n_length[pk_read];
+      head_rid <= n_rid[pk_read];
+      head_chan <= n_chan[pk_read];
     end
+  end
+
+  always_comb begin
     if (head_known) begin
       head_floor = head_length;
     end else if (eg_full_valid && pk_open == pk_read) begin
@@ -397,6 +448,10 @@ module bap_egress
   end
 
   // formatter state
+  (* keep *) logic [11:0] beat_step;
+
+  assign beat_step = beat + 12'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       beat <= '0;
@@ -405,7 +460,7 @@ module bap_egress
       if (pk_pop) begin
         beat <= '0;
       end else if (send_data || drop_pop) begin
-        beat <= beat + 12'd1;
+        beat <= beat_step;
       end
       if (send_data && odd_beat) begin
         carry <= head_word[127:104];

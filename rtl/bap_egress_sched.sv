@@ -3,7 +3,7 @@ module bap_egress_sched
 #(
   parameter int LINK = 0,
   parameter int NUM_QUEUES = 32,
-  parameter int BUFFER_WORDS = 6,
+  parameter int BUFFER_WORDS = 8,
   parameter int PACKET_SLOTS = 4,
   parameter int AHEAD = 16
 ) (
@@ -91,6 +91,7 @@ module bap_egress_sched
   logic [SLOTS-1:0]               ctx_pushed;
   logic [SLOTS-1:0][1:0]          ctx_age;
   logic [SLOTS-1:0][1:0]          ctx_gone;
+  logic [SLOTS-1:0]               ctx_abort_seen;
   logic [SLOTS-1:0]               ctx_checked;
   logic [SLOTS-1:0]               ctx_dropped;
   logic [SLOTS-1:0]               ctx_begun;
@@ -127,6 +128,7 @@ module bap_egress_sched
 
   // dequeue request
   logic              dq_pending;
+  logic              dq_remap;
   logic [QID_W-1:0]  rr_remap;
   logic [QID_W-1:0]  rr_normal;
 
@@ -197,40 +199,44 @@ module bap_egress_sched
                                              ctx_ent_valid[0], ctx_ent_last[0], ctx_ent_bytes[0][6:4]);
   end
 
-  // start check of the oldest unchecked slot: a packet still in progress is safe once its ingress shows it
-  // started; one that has left its ingress is safe once a possible abort has reached desc_aborted
-  logic             check_found;
-  logic [1:0]       check_slot;
-  logic             check_aborted;
-  logic             check_started;
-  logic             check_gone;
-  logic             check_ok;
-  logic             check_drop;
+  // start check of each slot: a packet still in progress is safe once its ingress shows it started;
+  // one that has left its ingress is safe once a possible abort has reached desc_aborted
+  logic [SLOTS-1:0] slot_started;
+  logic [SLOTS-1:0] slot_ok;
+  logic [SLOTS-1:0] slot_drop;
+  logic [SLOTS-1:0] slot_retry;
+  logic [SLOTS-1:0] abort_lookup;
   logic             retry_now;
-  logic [LINK_W-1:0] check_ilink;
+  logic [1:0]       retry_slot;
 
   always_comb begin
-    check_found = 1'b0;
-    check_slot = '0;
+    retry_now = 1'b0;
+    retry_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (ctx_valid[s] && !ctx_checked[s] && !ctx_dropped[s]) begin
-        check_found = 1'b1;
-        check_slot = 2'(s);
+      logic open;
+      logic gone;
+      open = ctx_valid[s] && !ctx_checked[s] && !ctx_dropped[s] && settled[s];
+      gone = !in_progress[s] && ctx_gone[s] == 2'd2;
+      slot_started[s] = 1'b0;
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        if (ctx_ilink[s] == LINK_W'(i)) begin
+          slot_started[s] = ip_started[i];
+        end
+      end
+      abort_lookup[s] = desc_aborted[ctx_desc[s]];
+      slot_ok[s] = open && ((in_progress[s] && slot_started[s]) || (gone && !ctx_abort_seen[s]));
+      slot_drop[s] = open && gone && ctx_abort_seen[s];
+      // a refused start is asked again until the ingress takes it or the packet leaves
+      slot_retry[s] = open && in_progress[s] && !slot_started[s] && ctx_age[s] == 2'd2;
+      if (slot_retry[s]) begin
+        retry_now = 1'b1;
+        retry_slot = 2'(s);
       end
     end
-    check_ilink = ctx_ilink[check_slot];
-    check_aborted = desc_aborted[ctx_desc[check_slot]];
-    check_started = in_progress[check_slot] && ip_started[check_ilink];
-    check_gone = !in_progress[check_slot] && ctx_gone[check_slot] == 2'd2;
-    check_ok = check_found && settled[check_slot] && (check_started || (check_gone && !check_aborted));
-    check_drop = check_found && settled[check_slot] && check_gone && check_aborted;
-    // a refused start is asked again until the ingress takes it or the packet leaves
-    retry_now = check_found && settled[check_slot] && in_progress[check_slot] && !ip_started[check_ilink]
-                && ctx_age[check_slot] == 2'd2;
   end
 
   logic drop_now;
-  assign drop_now = check_drop && check_slot == 2'd0;
+  assign drop_now = slot_drop[0];
 
   // cell steps of slot 0
   logic cell_switch;
@@ -310,7 +316,7 @@ module bap_egress_sched
     end else begin
       credit_ok = cr_nonzero[commit_chan];
     end
-    commit_now = commit_found && (ctx_checked[commit_slot] || (check_ok && check_slot == commit_slot)) && !drop_token;
+    commit_now = commit_found && (ctx_checked[commit_slot] || slot_ok[commit_slot]) && !drop_token;
     if (ctx_valid[0] && ctx_dropped[0] && !drop_sent && next_word != '0) begin
       commit_now = 1'b0;
     end
@@ -384,7 +390,7 @@ module bap_egress_sched
     rd_keep = rd_req && !rd_gnt && !drop_now;
     rd_withdraw = rd_req && !rd_gnt && drop_now;
     rd_offset = rd_gnt ? offset[2:0] + 3'd1 : offset[2:0];
-    first_ok = ctx_valid[1] && !ctx_silent[1] && !ctx_dropped[1] && !(check_drop && check_slot == 2'd1)
+    first_ok = ctx_valid[1] && !ctx_silent[1] && !ctx_dropped[1] && !slot_drop[1]
                && word_readable(11'd0, 4'd0, in_progress[1], settled[1], written[1],
                                 ctx_ent_valid[1], ctx_ent_last[1], ctx_ent_bytes[1][6:4]);
     switch_ok = word_readable(word_after, 4'd0, in_progress[0], settled[0], written[0],
@@ -397,6 +403,9 @@ module bap_egress_sched
       rd_load = !rd_keep && (rd_gnt ? word_after_ok : word_ok) && buffer_credit != '0 && !drop_now;
     end
   end
+
+  logic [3:0] credit_back;
+  assign credit_back = buffer_credit + 4'(eg_free) + 4'(rd_withdraw);
 
   // next state of the slots
   logic [SLOTS-1:0]               n_valid;
@@ -477,9 +486,11 @@ module bap_egress_sched
         n_gone[s] = ctx_gone[s] + 2'd1;
       end
     end
-    if (check_ok || check_drop) begin
-      n_checked[check_slot] = 1'b1;
-      n_dropped[check_slot] = check_drop;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_ok[s] || slot_drop[s]) begin
+        n_checked[s] = 1'b1;
+        n_dropped[s] = slot_drop[s];
+      end
     end
     if (commit_now) begin
       n_begun[commit_slot] = 1'b1;
@@ -609,20 +620,22 @@ module bap_egress_sched
     end
   end
 
-  // link entry fetches decide on the ingress state of the last cycle, which only errs toward waiting
-
+  // link entry fetches and the abort check decide on the state of the last cycle, which only errs toward waiting
   always_ff @(posedge clk) begin
     if (rst) begin
       seen_progress <= '1;
       seen_written <= '0;
+      ctx_abort_seen <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         if (shift && s < SLOTS - 1) begin
           seen_progress[s] <= in_progress[s + 1];
           seen_written[s] <= written[s + 1];
+          ctx_abort_seen[s] <= abort_lookup[s + 1];
         end else begin
           seen_progress[s] <= in_progress[s];
           seen_written[s] <= written[s];
+          ctx_abort_seen[s] <= abort_lookup[s];
         end
         // a slot loaded now waits a cycle before its ingress state counts
         if (take && load_slot == 2'(s)) begin
@@ -741,7 +754,12 @@ module bap_egress_sched
       end else if (rd_req && rd_gnt) begin
         offset <= offset + 4'd1;
       end
-      buffer_credit <= buffer_credit + 4'(eg_free) - 4'(rd_load) + 4'(rd_withdraw);
+      // the late load only picks between two sums made ahead of it
+      if (rd_load) begin
+        buffer_credit <= credit_back - 4'd1;
+      end else begin
+        buffer_credit <= credit_back;
+      end
       free_valid <= cell_switch || (packet_done && !ctx_dropped[0]);
       free_cell <= ctx_cell[0];
       cf_valid <= cell_switch || (packet_done && !ctx_dropped[0]);
@@ -753,17 +771,33 @@ module bap_egress_sched
   logic [10:0] full_next;
   logic [10:0] cell_end;
 
+  logic [10:0] full_written;
+  logic [10:0] full_linked;
+  logic        written_ok;
+  logic        linked_ok;
+  logic        written_over;
+  logic        linked_over;
+  logic        written_first;
+
+  // the three bounds are compared side by side, not in a chain
   always_comb begin
     cell_end = {({1'b0, ctx_index[0]} + 8'd1), 3'b000};
+    full_written = written[0] - 11'd1;
+    written_ok = in_progress[0];
+    linked_ok = ctx_ent_valid[0] && !ctx_ent_last[0];
+    if (ahead_valid && !ahead_last) begin
+      full_linked = cell_end + 11'd8;
+    end else begin
+      full_linked = cell_end;
+    end
+    written_over = written[0] > full_count + 11'd1;
+    linked_over = full_linked > full_count;
+    written_first = !linked_ok || written[0] > full_linked + 11'd1;
     full_next = full_count;
-    if (in_progress[0] && written[0] > full_next + 11'd1) begin
-      full_next = written[0] - 11'd1;
-    end
-    if (ctx_ent_valid[0] && !ctx_ent_last[0] && cell_end > full_next) begin
-      full_next = cell_end;
-    end
-    if (ctx_ent_valid[0] && !ctx_ent_last[0] && ahead_valid && !ahead_last && cell_end + 11'd8 > full_next) begin
-      full_next = cell_end + 11'd8;
+    if (written_ok && written_over && written_first) begin
+      full_next = full_written;
+    end else if (linked_ok && linked_over) begin
+      full_next = full_linked;
     end
   end
 
@@ -831,8 +865,8 @@ module bap_egress_sched
         st_link <= dr_ilink;
         st_desc <= dr_desc;
       end else begin
-        st_link <= check_ilink;
-        st_desc <= ctx_desc[check_slot];
+        st_link <= ctx_ilink[retry_slot];
+        st_desc <= ctx_desc[retry_slot];
       end
 
       df_valid <= shift;
@@ -893,7 +927,7 @@ module bap_egress_sched
       packet_words = {({1'b0, ctx_index[0]} + 8'd1), 3'b000} + 11'(ahead_bytes[6:4]) + 11'd1;
     end
     // a second held packet counts with its whole length, which its first link entry gives for one cell
-    second_known = ctx_ent_valid[1] && ctx_ent_last[1];
+    second_known = ctx_valid[1] && ctx_ent_valid[1] && ctx_ent_last[1];
     second_words = second_known ? 11'(ctx_ent_bytes[1][6:4]) + 11'd1 : '0;
     words_ahead = 11'(BUFFER_WORDS) - 11'(buffer_credit) + packet_words - next_word + second_words;
     // a packet still arriving drains at the link rate, so the next one may be prepared behind it
@@ -971,18 +1005,24 @@ module bap_egress_sched
       rr_remap <= '0;
       rr_normal <= '0;
       push_ok <= 1'b0;
+      dq_remap <= 1'b0;
       busy <= '0;
     end else begin
+      // the choice loads whenever no request is held, and the pointer moves at the answer, so the late ask
+      // only sets the request flag; the queue just answered is no longer offered in the answer cycle
+      if (!dq_pending || answered) begin
+        dq_queue <= any_remap ? chosen_remap : chosen_normal;
+        dq_remap <= any_remap;
+      end
+      if (answered && dq_remap) begin
+        rr_remap <= (32'(dq_queue) == NQ - 1) ? '0 : dq_queue + 1'b1;
+      end
+      if (answered && !dq_remap) begin
+        rr_normal <= (32'(dq_queue) == NQ - 1) ? '0 : dq_queue + 1'b1;
+      end
       if (ask) begin
         dq_req <= 1'b1;
         dq_pending <= 1'b1;
-        if (any_remap) begin
-          dq_queue <= chosen_remap;
-          rr_remap <= (32'(chosen_remap) == NQ - 1) ? '0 : chosen_remap + 1'b1;
-        end else begin
-          dq_queue <= chosen_normal;
-          rr_normal <= (32'(chosen_normal) == NQ - 1) ? '0 : chosen_normal + 1'b1;
-        end
       end else if (answered) begin
         dq_req <= 1'b0;
         dq_pending <= 1'b0;
