@@ -91,7 +91,6 @@ module bap_egress_sched
   logic [SLOTS-1:0]               ctx_pushed;
   logic [SLOTS-1:0][1:0]          ctx_age;
   logic [SLOTS-1:0][1:0]          ctx_gone;
-  logic [SLOTS-1:0]               ctx_abort_seen;
   logic [SLOTS-1:0]               ctx_checked;
   logic [SLOTS-1:0]               ctx_dropped;
   logic [SLOTS-1:0]               ctx_begun;
@@ -199,15 +198,35 @@ module bap_egress_sched
                                              ctx_ent_valid[0], ctx_ent_last[0], ctx_ent_bytes[0][6:4]);
   end
 
-  // start check of each slot: a packet still in progress is safe once its ingress shows it started;
-  // one that has left its ingress is safe once a possible abort has reached desc_aborted
-  logic [SLOTS-1:0] slot_started;
-  logic [SLOTS-1:0] slot_ok;
-  logic [SLOTS-1:0] slot_drop;
-  logic [SLOTS-1:0] slot_retry;
-  logic [SLOTS-1:0] abort_lookup;
-  logic             retry_now;
-  logic [1:0]       retry_slot;
+  // start check: a packet still in progress is safe once its ingress shows it started; one that has left
+  // its ingress is safe once a possible abort has reached desc_aborted, which is looked up for the oldest
+  // unchecked slot only and registered with the descriptor it belongs to
+  logic [SLOTS-1:0]  slot_started;
+  logic [SLOTS-1:0]  slot_ok;
+  logic [SLOTS-1:0]  slot_drop;
+  logic [SLOTS-1:0]  slot_retry;
+  logic              retry_now;
+  logic [1:0]        retry_slot;
+  logic              oldest_found;
+  logic [1:0]        oldest_slot;
+  logic [DESC_W-1:0] oldest_desc;
+  logic              sample_valid;
+  logic [DESC_W-1:0] sample_desc;
+  logic              sample_aborted;
+  logic [SLOTS-1:0]  sample_fits;
+
+  always_comb begin
+    oldest_found = 1'b0;
+    oldest_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (ctx_valid[s] && !ctx_checked[s] && !ctx_dropped[s]) begin
+        oldest_found = 1'b1;
+        oldest_slot = 2'(s);
+      end
+      sample_fits[s] = sample_valid && sample_desc == ctx_desc[s];
+    end
+    oldest_desc = ctx_desc[oldest_slot];
+  end
 
   always_comb begin
     retry_now = 1'b0;
@@ -216,22 +235,33 @@ module bap_egress_sched
       logic open;
       logic gone;
       open = ctx_valid[s] && !ctx_checked[s] && !ctx_dropped[s] && settled[s];
-      gone = !in_progress[s] && ctx_gone[s] == 2'd2;
+      gone = !in_progress[s] && ctx_gone[s] == 2'd2 && oldest_slot == 2'(s) && sample_fits[s];
       slot_started[s] = 1'b0;
       for (int i = 0; i < NUM_LINKS; i++) begin
         if (ctx_ilink[s] == LINK_W'(i)) begin
           slot_started[s] = ip_started[i];
         end
       end
-      abort_lookup[s] = desc_aborted[ctx_desc[s]];
-      slot_ok[s] = open && ((in_progress[s] && slot_started[s]) || (gone && !ctx_abort_seen[s]));
-      slot_drop[s] = open && gone && ctx_abort_seen[s];
+      slot_ok[s] = open && ((in_progress[s] && slot_started[s]) || (gone && !sample_aborted));
+      slot_drop[s] = open && gone && sample_aborted;
       // a refused start is asked again until the ingress takes it or the packet leaves
       slot_retry[s] = open && in_progress[s] && !slot_started[s] && ctx_age[s] == 2'd2;
       if (slot_retry[s]) begin
         retry_now = 1'b1;
         retry_slot = 2'(s);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_valid <= 1'b0;
+      sample_desc <= '0;
+      sample_aborted <= 1'b0;
+    end else begin
+      sample_valid <= oldest_found;
+      sample_desc <= oldest_desc;
+      sample_aborted <= desc_aborted[oldest_desc];
     end
   end
 
@@ -620,22 +650,19 @@ module bap_egress_sched
     end
   end
 
-  // link entry fetches and the abort check decide on the state of the last cycle, which only errs toward waiting
+  // link entry fetches decide on the ingress state of the last cycle, which only errs toward waiting
   always_ff @(posedge clk) begin
     if (rst) begin
       seen_progress <= '1;
       seen_written <= '0;
-      ctx_abort_seen <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         if (shift && s < SLOTS - 1) begin
           seen_progress[s] <= in_progress[s + 1];
           seen_written[s] <= written[s + 1];
-          ctx_abort_seen[s] <= abort_lookup[s + 1];
         end else begin
           seen_progress[s] <= in_progress[s];
           seen_written[s] <= written[s];
-          ctx_abort_seen[s] <= abort_lookup[s];
         end
         // a slot loaded now waits a cycle before its ingress state counts
         if (take && load_slot == 2'(s)) begin
