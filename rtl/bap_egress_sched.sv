@@ -1024,6 +1024,26 @@ module bap_egress_sched
     end
   end
 
+  // queues of every packet held or still being sent, one decoder per packet
+  logic [NQ-1:0] held_mask;
+
+  always_comb begin
+    held_mask = '0;
+    if (take) begin
+      held_mask = held_mask | (NQ'(1) << dr_queue);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (ctx_valid[s]) begin
+        held_mask = held_mask | (NQ'(1) << ctx_queue[s]);
+      end
+    end
+    for (int i = 0; i < PACKET_SLOTS; i++) begin
+      if (i < 32'(sent_count)) begin
+        held_mask = held_mask | (NQ'(1) << sent_queue[i]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       dq_req <= 1'b0;
@@ -1055,19 +1075,7 @@ module bap_egress_sched
         dq_pending <= 1'b0;
       end
       push_ok <= count_next == 2'd0 && !ask && (!dq_pending || answered);
-      for (int q = 0; q < NQ; q++) begin
-        busy[q] <= take && dr_queue == QID_W'(q);
-        for (int s = 0; s < SLOTS; s++) begin
-          if (ctx_valid[s] && ctx_queue[s] == QID_W'(q)) begin
-            busy[q] <= 1'b1;
-          end
-        end
-        for (int i = 0; i < PACKET_SLOTS; i++) begin
-          if (i < 32'(sent_count) && sent_queue[i] == QID_W'(q)) begin
-            busy[q] <= 1'b1;
-          end
-        end
-      end
+      busy <= held_mask;
     end
   end
 
