@@ -108,8 +108,17 @@ that the stage does not give.
      - \-
      - \-
      - 43,295
+   * - ``ci``, CI landing run (`place_repair.rst`_ gives the stages)
+     - c13082e
+     - setup repair
+     - -311.3
+     - -803
+     - not run
+     - \-
+     - \-
+     - 39,281 at synthesis (201,398 cells)
 
-The commit is that of the RTL that was synthesized. The ``base`` runs placed
+The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
 commit 9900866 with ``NUM_QUEUES`` at 24, and the ``f`` runs place that
 netlist. Routing, the clock tree and hold repair have not been run on any

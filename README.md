@@ -21,18 +21,18 @@ its planned size; both are open.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | placed WNS -514.0 ps, TNS -1,743 ns after setup repair (the issue's placement bar is -47 ps) | `f3`, RTL 9900866, flow 8251538 (runs/place_repair.rst) | open |
+| core clock 943 ps at SS, 0.63 V, 100 C | placed WNS -311.3 ps, TNS -803 ns after setup repair (the placement bar is -47 ps) | `ci`, c13082e (runs/README.rst) | open |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | `base` trial placement (runs/place_trial.rst) | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100.00% | bench test=workload, 0d17c30 | met |
 | 72-byte PDUs at full rate | 100.00% | bench test=size72, 0d17c30 | met |
 | first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, 1003b36 | met |
-| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 202,564 synthesized cells at NUM_QUEUES = 24 (223,255 at 32) | `lead24`, 9900866 (runs/README.rst) | open; NUM_QUEUES set to 24 |
+| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 201,398 synthesized cells at NUM_QUEUES = 24 (223,255 at 32) | `ci`, c13082e; trial at a259abd (runs/README.rst) | open; NUM_QUEUES set to 24 |
 | outline 1.4 to 1 | core 334.152 um by 238.680 um | `f3` | met |
-| utilization 52% | 52.37% (54.28% with repair buffers) | `f3`, floorplan check | met |
-| pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | `f3` | met at placement |
-| SLVT at most 25% of cells | 11.9% at synthesis | `lead24` | met at synthesis |
+| utilization 52% | 52.36% (54.19% with repair buffers) | `ci`, floorplan check | met |
+| pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | `ci`, c13082e | met at placement |
+| SLVT at most 25% of cells | 13.6% at synthesis | `ci`, c13082e | met at synthesis |
 | static IR drop at most 3% | not run | | open |
-| mutants 85% and 70% | 18 of 30 and 12 of 20 | f7af2e0 | open (signoff/pending) |
+| mutants 85% and 70% | 21 of 30 and 13 of 20 | c13082e | open (signoff/pending) |
 | both revisions signed off | no routed database yet; the ECO is not started | | open |
 
 
@@ -43,7 +43,7 @@ Open items, besides the misses in the table:
   and the buffer manager (about 17,000). Their storage and data muxes, not
   address decoding, take the cells; the next reductions need changes of
   structure, which are not made yet.
-- Placed timing misses by about 500 ps. The worst paths are logic depth in the
+- Placed timing misses by about 310 ps. The worst paths are logic depth in the
   schedulers, the queue manager, the lookup's table address and the ingress, and
   the synchronous reset's buffer tree (runs/place_repair.rst).
 - Not run yet: clock tree, hold repair, routing, GDS, the whole sign-off, power
