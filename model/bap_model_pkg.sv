@@ -586,9 +586,11 @@ package bap_model_pkg;
 
     // credits of child links
 
-    function void credit_write(int link, int channel, int value);
+    // the value holds from settle_cycle on; a start before it may have seen the old one
+    function void credit_write(int link, int channel, int value, longint settle_cycle);
       credit[link][channel] = value;
       credit_known[link][channel] = 1;
+      credit_settle[link][channel] = settle_cycle;
     endfunction
 
     function void credit_forget(int link, int channel, longint until_cycle);

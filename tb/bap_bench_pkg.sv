@@ -88,6 +88,7 @@ package bap_bench_pkg;
     bit idle_watch = 1'b0;
     longint tx_ready_idle [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle_inside [NUM_LINKS] = '{default: 0};
+    longint tx_ready_idle_arriving [NUM_LINKS] = '{default: 0};
     logic [15:0] tx_valid_history [NUM_LINKS] = '{default: '0};
     logic [15:0] tx_ready_history [NUM_LINKS] = '{default: '0};
     longint tx_last_activity = 0;
@@ -230,8 +231,7 @@ package bap_bench_pkg;
           if (credit_busy_until[fb_pend_link[i]][fb_pend_channel[i]] >= fb_pend_first[i])
             model.credit_forget(fb_pend_link[i], fb_pend_channel[i], now);
           else begin
-            model.credit_write(fb_pend_link[i], fb_pend_channel[i], fb_pend_value[i]);
-            model.credit_settle[fb_pend_link[i]][fb_pend_channel[i]] = now;
+            model.credit_write(fb_pend_link[i], fb_pend_channel[i], fb_pend_value[i], now);
           end
           fb_pend_link.delete(i);
           fb_pend_channel.delete(i);
@@ -385,6 +385,7 @@ package bap_bench_pkg;
     endfunction
 
     function void tx_step(int k, longint now);
+      bit arriving;
       if (!monitor_on) return;
       if (core_in_reset) begin
         tx_in_packet[k] = 1'b0;
@@ -414,11 +415,18 @@ package bap_bench_pkg;
         end
       end else begin
         tx_held[k] = 1'b0;
-        if (idle_watch && vif.tx_tready[k] && backlog(k, now)) begin
+        // tvalid may fall only inside a packet whose words are still arriving (cut-through)
+        arriving = 1'b0;
+        if (tx_in_packet[k] && tx_packet[k] != null) arriving = !stored(tx_packet[k], now);
+        if (idle_watch && vif.tx_tready[k] && arriving) tx_ready_idle_arriving[k]++;
+        if (idle_watch && vif.tx_tready[k] && !arriving &&
+            (backlog(k, now) || (tx_in_packet[k] && tx_packet[k] != null))) begin
           if (tx_ready_idle[k] == 0)
-            note($sformatf("tx%0d tvalid low with tready high and a backlog, %0d bytes into %s; last 16 cycles, newest right: tvalid %b tready %b",
+            note($sformatf("tx%0d tvalid low with tready high and stored packets, %0d bytes into %s; last 16 cycles, newest right: tvalid %b tready %b",
                            k, tx_offset[k], tx_in_packet[k] && tx_packet[k] != null ?
-                           tx_packet[k].describe() : "no packet",
+                           $sformatf("%s, received in cycles %0d to %0d", tx_packet[k].describe(),
+                                     tx_packet[k].accept_cycle, tx_packet[k].end_cycle) :
+                           "no packet",
                            {tx_valid_history[k][14:0], 1'b0}, {tx_ready_history[k][14:0], 1'b1}));
           tx_ready_idle[k]++;
           if (tx_in_packet[k]) tx_ready_idle_inside[k]++;
@@ -428,12 +436,16 @@ package bap_bench_pkg;
       tx_ready_history[k] = {tx_ready_history[k][14:0], vif.tx_tready[k] === 1'b1};
     endfunction
 
-    // a packet for link k received completely a while ago and not yet shown
+    // every word of a packet is in the buffer a while after its last beat was taken
+    function bit stored(bap_packet packet, longint now);
+      return packet.end_cycle != 0 && now - packet.end_cycle > 2 * LATENCY_LIMIT;
+    endfunction
+
+    // a packet for link k that is stored and not yet shown
     function bit backlog(int k, longint now);
       foreach (test_packets[i])
         if (test_packets[i].kind == KIND_DATA && test_packets[i].normal_link == k &&
-            !test_packets[i].presented && test_packets[i].end_cycle != 0 &&
-            now - test_packets[i].end_cycle > 2 * LATENCY_LIMIT)
+            !test_packets[i].presented && stored(test_packets[i], now))
           return 1'b1;
       return 1'b0;
     endfunction
@@ -800,6 +812,12 @@ package bap_bench_pkg;
       int index;
       longint from_cycle;
       previous = link_state;
+      // the write takes effect in some core cycle between its address phase and the end of its
+      // data phase, so a credit is open from here until the response
+      if (address >= REG_CREDIT && address < REG_CREDIT + 4 * 96) begin
+        index = (address - REG_CREDIT) / 4;
+        model.credit_forget(2 + index / 32, index % 32, cycle);
+      end
       ahb_access(1'b1, address, value, 3'd2, unused, error, aborted);
       if (error || aborted) begin
         fail($sformatf("write of %08h to %04h ended with %s", value, address,
@@ -836,8 +854,7 @@ package bap_bench_pkg;
         model.write_queue_cfg((address - REG_QUEUE_CFG) / 4, value);
       if (address >= REG_CREDIT && address < REG_CREDIT + 4 * 96) begin
         index = (address - REG_CREDIT) / 4;
-        model.credit_write(2 + index / 32, index % 32, int'(value[11:0]));
-        model.credit_settle[2 + index / 32][index % 32] = cycle;
+        model.credit_write(2 + index / 32, index % 32, int'(value[11:0]), cycle);
       end
       if (address >= REG_ROUTE && address < REG_ROUTE + 16'h0800)
         model.write_route((address - REG_ROUTE) / 8, ((address - REG_ROUTE) / 4) % 2, value);
@@ -1391,6 +1408,28 @@ package bap_bench_pkg;
       end
     endtask
 
+    task idle_watch_start();
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        tx_ready_idle[k] = 0;
+        tx_ready_idle_inside[k] = 0;
+        tx_ready_idle_arriving[k] = 0;
+      end
+      idle_watch = 1'b1;
+    endtask
+
+    task idle_watch_end(string what);
+      idle_watch = 1'b0;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        if (tx_ready_idle[k] != 0)
+          fail($sformatf("%s: tx%0d left tvalid low in %0d cycles (%0d inside a stored packet, %0d between packets) with tready high and stored packets for it",
+                         what, k, tx_ready_idle[k], tx_ready_idle_inside[k],
+                         tx_ready_idle[k] - tx_ready_idle_inside[k]));
+        if (tx_ready_idle_arriving[k] != 0)
+          note($sformatf("%s: tx%0d tvalid low in %0d cycles with tready high inside packets still arriving",
+                         what, k, tx_ready_idle_arriving[k]));
+      end
+    endtask
+
     task test_gaps();
       standard_routes();
       for (int e = 0; e < NUM_LINKS; e++) begin
@@ -1399,7 +1438,10 @@ package bap_bench_pkg;
       end
       child_credit_all(4095);
 
+      // cut-through packets with gaps inside, stored packets queued behind them
+      idle_watch_start();
       gaps_phase("tvalid gaps", 35, 1'b1, 0, 100, 1'b0, 14);
+      idle_watch_end("tvalid gaps");
       for (int k = 0; k < NUM_LINKS; k++)
         if (rx_stalls[k] != 0)
           fail($sformatf("rx%0d held tready low for %0d cycles with beats offered at light load", k,
@@ -1409,20 +1451,13 @@ package bap_bench_pkg;
       // random tready against a backlog on every egress, which the buffer holds
       for (int k = 0; k < NUM_LINKS; k++) begin
         tx_ready_percent[k] = 70;
-        tx_ready_idle[k] = 0;
-        tx_ready_idle_inside[k] = 0;
         for (int i = 0; i < 40; i++)
           send_data(k, (k + 2) % NUM_LINKS, rid_of((k + 2) % NUM_LINKS), rng.range(64, 300));
       end
       wait_cycles(500);
-      idle_watch = 1'b1;
+      idle_watch_start();
       wait_cycles(500);
-      idle_watch = 1'b0;
-      for (int k = 0; k < NUM_LINKS; k++)
-        if (tx_ready_idle[k] != 0)
-          fail($sformatf("tx%0d left tvalid low in %0d cycles (%0d inside a packet, %0d between packets) with tready high while its queue held packets",
-                         k, tx_ready_idle[k], tx_ready_idle_inside[k],
-                         tx_ready_idle[k] - tx_ready_idle_inside[k]));
+      idle_watch_end("tready gaps");
       wait_quiet(60, 20000, "tready gaps");
       for (int k = 0; k < NUM_LINKS; k++) tx_ready_percent[k] = 100;
       check_outcomes("tready gaps");
@@ -1655,8 +1690,6 @@ package bap_bench_pkg;
       // release the queues one at a time
       for (int q = 0; q < 24; q++) begin
         sent_before = tx_delivered[2 + q / 8];
-        // the write takes effect a few cycles before its response, so the credit is open until then
-        model.credit_forget(2 + q / 8, q % 8, cycle);
         set_credit(2 + q / 8, q % 8, 4095);
         for (int t = 0; t < 1000 && tx_delivered[2 + q / 8] - sent_before < queued[q]; t++)
           @(posedge vif.core_clk);
