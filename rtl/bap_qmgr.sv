@@ -126,11 +126,33 @@ module bap_qmgr
     child_link = (link >= 3'd2) && (link <= 3'd4);
   endfunction
 
-  // local reset copy
-  logic rst_q;
+  // reset copies, one for each group of registers
+  // Each copy is kept apart, because synthesis would otherwise merge equal
+  // registers across the design into one flop that drives every reset.
+  logic rst_config;
+  logic rst_desc;
+  logic rst_queue;
+  logic rst_head;
+  logic rst_credit;
 
-  always_ff @(posedge clk) begin
-    rst_q <= rst;
+  (* keep *) always_ff @(posedge clk) begin
+    rst_config <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_desc <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_queue <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_head <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    rst_credit <= rst;
   end
 
   // register bus capture
@@ -158,7 +180,7 @@ module bap_qmgr
   logic group_credit;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_config) begin
       group_scalar <= 1'b0;
       group_free_cells <= 1'b0;
       group_cfg <= 1'b0;
@@ -174,7 +196,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_config) begin
       bus_valid <= 1'b0;
       bus_write <= 1'b0;
       bus_addr <= '0;
@@ -239,7 +261,7 @@ module bap_qmgr
   logic [NQ-1:0][8:0]            cfg_limit;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_config) begin
       own_addr <= '0;
       reserve <= 9'd16;
       fb_period <= '0;
@@ -297,7 +319,7 @@ module bap_qmgr
   logic [7:0] link_up_event;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_config) begin
       link_up <= 6'h3F;
       link_before <= 6'h3F;
     end else begin
@@ -372,7 +394,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_desc) begin
       for (int d = 0; d < NUM_DESC; d++) begin
         desc_free[d] <= (d >= NQ);
       end
@@ -505,7 +527,7 @@ module bap_qmgr
   logic              lq_range;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_desc) begin
       lq_select <= '0;
       lq_range <= 1'b0;
       lq_valid <= 1'b0;
@@ -549,7 +571,7 @@ module bap_qmgr
   // free_cells already lacks the replacement first cell the ingress took for this packet, so a
   // pool equal to the reserve still admits
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_desc) begin
       pool_ok <= 1'b0;
     end else begin
       pool_ok <= free_cells >= reserve;
@@ -604,7 +626,7 @@ module bap_qmgr
   logic [NQ-1:0]                   grant_hit;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_desc) begin
       dq_queue_q <= '0;
       grant_hit <= '0;
     end else begin
@@ -688,7 +710,7 @@ module bap_qmgr
 
   // answer to the schedulers
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_desc) begin
       dq_last <= '0;
       dq_answered <= '0;
       grant_pick <= '0;
@@ -789,7 +811,7 @@ module bap_qmgr
   assign ram_raddr = grant_next;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_desc) begin
       ram_wen <= 1'b0;
       ram_waddr <= '0;
       ram_wdata <= '0;
@@ -844,7 +866,7 @@ module bap_qmgr
   logic [NQ-1:0]                    abort_select;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_desc) begin
       ingress_queue <= '0;
       ingress_desc <= '0;
     end else if (admit) begin
@@ -866,7 +888,7 @@ module bap_qmgr
   logic [10:0]                     abort_less;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_queue) begin
       alloc_seen <= 1'b0;
       alloc_queue <= '0;
       abort_seen <= 1'b0;
@@ -906,7 +928,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_desc) begin
       desc_aborted <= '0;
     end else begin
       for (int d = 0; d < NUM_DESC; d++) begin
@@ -967,16 +989,12 @@ module bap_qmgr
     end
   end
 
+  // head packet of each queue
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_head) begin
       for (int q = 0; q < NQ; q++) begin
         head_desc[q] <= DESC_W'(q);
-        tail_desc[q] <= DESC_W'(q);
       end
-      packets <= '0;
-      push_able <= '0;
-      cells <= '0;
-      under_limit <= '1;
       head_valid <= '0;
       head_c0 <= '0;
       head_b0 <= '0;
@@ -985,23 +1003,8 @@ module bap_qmgr
       head_alt_valid <= '0;
       head_ilink <= '0;
       head_next <= '0;
-      remapped <= '0;
-      returning <= '0;
-      return_left <= '0;
-      drain_left <= '0;
     end else begin
       for (int q = 0; q < NQ; q++) begin
-        packets[q] <= packets_next[q];
-        // a push now keeps its scheduler from a second one before its push_ok falls
-        push_able[q] <= normal_ready[q] && packets[q] == 7'd0 && push_ready[cfg_egress[q]] && !enqueue[q]
-                        && !(push && in_egress == cfg_egress[q]);
-        cells[q] <= cells_next[q];
-        under_limit[q] <= cell_taken[q] ? limit_more[q] : limit_base[q];
-
-        if (admit && in_select[q]) begin
-          tail_desc[q] <= spare_desc;
-        end
-
         if (bypass[q]) begin
           head_valid[q] <= 1'b1;
           head_desc[q] <= in_tail;
@@ -1028,6 +1031,36 @@ module bap_qmgr
 
         if (push && in_select[q]) begin
           head_desc[q] <= spare_desc;
+        end
+      end
+    end
+  end
+
+  // counts and marks of each queue
+  always_ff @(posedge clk) begin
+    if (rst_queue) begin
+      for (int q = 0; q < NQ; q++) begin
+        tail_desc[q] <= DESC_W'(q);
+      end
+      packets <= '0;
+      push_able <= '0;
+      cells <= '0;
+      under_limit <= '1;
+      remapped <= '0;
+      returning <= '0;
+      return_left <= '0;
+      drain_left <= '0;
+    end else begin
+      for (int q = 0; q < NQ; q++) begin
+        packets[q] <= packets_next[q];
+        // a push now keeps its scheduler from a second one before its push_ok falls
+        push_able[q] <= normal_ready[q] && packets[q] == 7'd0 && push_ready[cfg_egress[q]] && !enqueue[q]
+                        && !(push && in_egress == cfg_egress[q]);
+        cells[q] <= cells_next[q];
+        under_limit[q] <= cell_taken[q] ? limit_more[q] : limit_base[q];
+
+        if (admit && in_select[q]) begin
+          tail_desc[q] <= spare_desc;
         end
 
         // remap, return and drain marks
@@ -1059,7 +1092,7 @@ module bap_qmgr
   // eligibility offered to the schedulers; a packet that lands in an empty normal queue is offered at once
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_queue) begin
       qe_valid <= '0;
       qe_remap <= '0;
       qe_silent <= '0;
@@ -1083,7 +1116,7 @@ module bap_qmgr
 
   // admission answer
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_desc) begin
       adm_valid <= '0;
       adm_accept <= 1'b0;
       adm_desc <= '0;
@@ -1119,7 +1152,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_credit) begin
       for (int j = 0; j < 3; j++) begin
         for (int c = 0; c < 32; c++) begin
           credit[j][c] <= '0;
@@ -1175,7 +1208,7 @@ module bap_qmgr
   logic [NUM_LINKS-1:0][DESC_W-1:0] freed_desc;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_desc) begin
       freed_silent <= '0;
       freed_desc <= '0;
     end else begin
@@ -1193,7 +1226,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_desc) begin
       held_silent <= '0;
       held_count <= '0;
     end else begin
@@ -1226,7 +1259,7 @@ module bap_qmgr
   logic [2:0]             discard_events;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_config) begin
       for (int g = 0; g < 5; g++) begin
         for (int k = 0; k < NUM_LINKS; k++) begin
           counter[g][k] <= '0;
@@ -1281,7 +1314,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_config) begin
       drain_running <= '0;
       drain_low <= '0;
       drain_high <= '0;
@@ -1345,7 +1378,7 @@ module bap_qmgr
   logic [3:0][4:0]  fb_count_half;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_config) begin
       fb_count_half <= '0;
       fb_count_low <= '0;
       fb_count_high <= '0;
@@ -1380,7 +1413,7 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_config) begin
       fb_timer <= '0;
       fb_entries <= '0;
       fb_share <= '0;
@@ -1484,7 +1517,7 @@ module bap_qmgr
   assign read_data = ({32{group_scalar}} & read_scalar) | read_table;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_config) begin
       reg_ready <= 1'b0;
       reg_rdata <= '0;
     end else begin
