@@ -1018,6 +1018,11 @@ package bap_bench_pkg;
       wait_cycles(quiet);
     endtask
 
+    task wait_link_sent(int k, int quiet);
+      while (rx_pending[k].size() != 0 || rx_current[k] != null) @(posedge vif.core_clk);
+      wait_cycles(quiet);
+    endtask
+
     // one packet, looked up before the next table write
     task send_one(int ingress, int channel, logic [19:0] rid, int pdu_bytes);
       bap_packet packet;
@@ -1025,6 +1030,19 @@ package bap_bench_pkg;
       send(packet);
       wait_accepted(packet, 500, "single packet");
       wait_cycles(LATENCY_LIMIT + 5);
+    endtask
+
+    task wait_accepted_first(bap_packet packet, int timeout, string what);
+      longint start;
+      start = cycle;
+      while (!packet.accepted) begin
+        @(posedge vif.core_clk);
+        if (cycle - start > timeout) begin
+          fail($sformatf("%s: rx%0d did not take the first beat of %s within %0d cycles", what,
+                         packet.ingress, packet.describe(), timeout));
+          break;
+        end
+      end
     endtask
 
     task wait_accepted(bap_packet packet, int timeout, string what);
@@ -1585,6 +1603,44 @@ package bap_bench_pkg;
         for (int j = 0; j < 3; j++) send_data(k, 1, rid_of(0), 1500);
       wait_quiet(100, 20000, "tx0 after the aborts");
       check_outcomes("tx0 after the aborts");
+
+      // with one started packet stalled in progress (R = 1) and FREE_CELLS at 1, a packet is
+      // admitted but its ingress gets no new first cell, so the next packet there is dropped
+      reg_write(REG_RESERVE, 0);
+      set_credit(3, 8 + 1 + 3, 0);
+      tx_ready_percent[0] = 0;
+      packet = make_packet(5, 3, rid_of(0), 3000);
+      send(packet);
+      wait_accepted_first(packet, 200, "packet to be stalled");
+      while (rx_offset[5] < 400) @(posedge vif.core_clk);
+      rx_inner_gaps[5] = 1'b1;
+      rx_gap_percent[5] = 100;
+      wait_cycles(60);
+      default_outcome = OUTCOME_MAY_DROP;
+      for (int i = 0; i < 80; i++) begin
+        reg_read(REG_FREE_CELLS, free_value);
+        if (free_value[8:0] <= 1) break;
+        send(make_packet(2, 2, rid_of(3), free_value[8:0] > 16 ? 1500 : 64));
+        wait_link_sent(2, 30);
+      end
+      if (free_value[8:0] != 1)
+        fail($sformatf("bench setup: FREE_CELLS is %0d, not 1, with one started packet stalled",
+                       free_value[8:0]));
+      for (int i = 0; i < 2; i++) begin
+        packet = make_packet(2, 2, rid_of(3), 64);
+        packet.outcome_fixed = 1'b1;
+        packet.outcome = i == 0 ? OUTCOME_DELIVER : OUTCOME_DROP;
+        send(packet);
+      end
+      wait_link_sent(2, 40);
+      reg_expect(REG_FREE_CELLS, 1, 32'h1FF, "FREE_CELLS after a refused first cell");
+      rx_gap_percent[5] = 0;
+      rx_inner_gaps[5] = 1'b0;
+      tx_ready_percent[0] = 100;
+      reg_write(REG_RESERVE, 16);
+      set_credit(3, 8 + 1 + 3, 4095);
+      wait_quiet(100, 20000, "drop for want of a first cell");
+      check_outcomes("drop for want of a first cell");
       default_outcome = OUTCOME_DELIVER;
       abort_possible = 1'b0;
     endtask
@@ -1766,6 +1822,20 @@ package bap_bench_pkg;
         if (feedback_count[k] < expected - 1 || feedback_count[k] > expected + 1)
           fail($sformatf("%0d own feedback PDUs on tx%0d in 3000 idle cycles with FB_PERIOD 300",
                          feedback_count[k], k));
+
+      // 34 channels reported, so each share is shifted by 6
+      reg_write(REG_FB_MASK0, 32'hFFFF_FFFF);
+      reg_write(REG_FB_MASK1, 32'h4000_0002);
+      wait_cycles(800);
+      feedback_count[0] = 0;
+      feedback_count[1] = 0;
+      wait_cycles(700);
+      if (feedback_count[0] == 0 || feedback_count[1] == 0)
+        fail($sformatf("own feedback PDUs with 34 channels reported: %0d on tx0, %0d on tx1",
+                       feedback_count[0], feedback_count[1]));
+      reg_write(REG_FB_MASK0, 32'h0000_80F3);
+      reg_write(REG_FB_MASK1, 32'h8000_0001);
+      wait_cycles(800);
 
       // a write to FB_PERIOD restarts the period
       previous = feedback_count[0];
@@ -2007,13 +2077,14 @@ package bap_bench_pkg;
       longint fail_cycle;
       int on_tx1;
 
-      // q0 to link 0 with link 1 as alternate, q4 the other way
+      // q0 and the last queue to link 0 with link 1 as alternate, q4 the other way
       standard_routes();
       set_queue(0, 0, 3, 4, 256);
       set_queue(4, 1, 5, 6, 256);
+      set_queue(num_queues - 1, 0, 3, 4, 256);
       connect(2, 1, rid_of(0), 0);
       connect(3, 1, rid_of(1), 4);
-      connect(4, 1, rid_of(0), 0);
+      connect(4, 1, rid_of(0), num_queues - 1);
       connect(5, 1, rid_of(1), 4);
       reg_write(REG_IRQ_ENABLE, 32'h0000_0101);
 
@@ -2317,6 +2388,50 @@ package bap_bench_pkg;
       wait_cycles(60);
       reg_expect(REG_LINK_UP, 32'h3F, 32'h3F, "LINK_UP after link events on other links");
       reg_expect(REG_IRQ_STATUS, 32'h0000, 32'h003F, "IRQ_STATUS after ignored link events");
+
+      // long control PDUs: others are discarded at one beat a cycle, and a link event acts
+      // before its last beat
+      for (int k = 0; k < NUM_LINKS; k++) rx_stalls[k] = 0;
+      body.delete();
+      for (int i = 0; i < 60; i++) body.push_back(8'(rng.next()));
+      send(control_pdu(0, 4'b0011, body, 3'b000, 4));
+      send(control_pdu(3, TYPE_RLF, body, 3'b000, 5));
+      channels.delete();
+      amounts.delete();
+      for (int c = 0; c < 6; c++) begin
+        channels.push_back(c);
+        amounts.push_back(50 * 128);
+      end
+      send_feedback(5, channels, amounts);
+      body.delete();
+      for (int i = 0; i < 299; i++) body.push_back(8'(rng.next()));
+      packet = control_pdu(1, TYPE_RLF, body, 3'b000, 6);
+      send(packet);
+      wait_accepted_first(packet, 200, "long BH RLF indication");
+      wait_cycles(4);
+      reg_read(REG_LINK_UP, value);
+      if (packet.end_cycle != 0)
+        fail("bench setup: the long BH RLF indication ended before LINK_UP was read");
+      if (value[5:0] != 6'h3D)
+        fail($sformatf("LINK_UP reads %02h before the last beat of a BH RLF indication on rx1",
+                       value[5:0]));
+      packet = control_pdu(1, TYPE_RECOVERY, body, 3'b000, 6);
+      send(packet);
+      wait_accepted_first(packet, 200, "long BH RLF recovery indication");
+      wait_cycles(4);
+      reg_read(REG_LINK_UP, value);
+      if (packet.end_cycle != 0)
+        fail("bench setup: the long recovery indication ended before LINK_UP was read");
+      if (value[5:0] != 6'h3F)
+        fail($sformatf("LINK_UP reads %02h before the last beat of a recovery indication on rx1",
+                       value[5:0]));
+      wait_sent(20);
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (rx_stalls[k] != 0)
+          fail($sformatf("rx%0d held tready low for %0d cycles while it discarded control PDUs",
+                         k, rx_stalls[k]));
+      expect_credit(2, 3, 9);
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
 
       // a child link taken down by register goes to its alternate
       set_credit(3, 3, 100);
@@ -2654,6 +2769,8 @@ package bap_bench_pkg;
       packet = make_packet(2, 1, rid_of(0), MAX_PAYLOAD + 3 + 200);
       connect(2, 1, rid_of(0), 0);
       send(packet);
+      // an oversize PDU that misses its route still counts as malformed
+      send_data(3, 30, rid_of(0) ^ 20'h00F00, MAX_PAYLOAD + 3 + 40);
       wait_quiet(40, 6000, "short and oversize PDUs");
       check_outcomes("short and oversize PDUs");
     endtask
