@@ -3,14 +3,17 @@ RUN ?= base
 FLOW := build/flow/$(RUN)
 JOBS ?= 8
 
-.PHONY: help bench mutants model synth place groute picture early check-floorplan ci signoff
+.PHONY: help bench coverage mutants model synth place route feed picture early check-floorplan ci signoff
 
 help:
-	@echo "targets: bench mutants model synth place groute picture early check-floorplan ci signoff"
+	@echo "targets: bench coverage mutants model synth place route feed picture early check-floorplan ci signoff"
 
 # function
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+coverage:
+	signoff run $(CONFIG) --only lock,design,coverage --out build/signoff/coverage -j $(JOBS)
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(JOBS)
@@ -27,8 +30,13 @@ synth:
 place: synth
 	RUN=$(RUN) flow/run.sh place
 
-groute: place
-	RUN=$(RUN) flow/run.sh global_route
+# clock tree, global and detailed route, fill and GDS
+route: place
+	RUN=$(RUN) flow/run.sh route
+
+# feed points of the IR analysis, from the routed grid
+feed: route
+	RUN=$(RUN) flow/run.sh feed $(FLOW)/6_final.odb signoff/feed_points.toml
 
 picture:
 	RUN=$(RUN) flow/run.sh picture $(FLOW)/3_3_placed.odb $(FLOW)/placed.png
@@ -42,6 +50,7 @@ check-floorplan:
 ci:
 	bash .ci/run
 
-signoff:
-	@echo "make signoff: the routed flow is not written yet" >&2
-	@exit 1
+# Every result from the sources: the layout, the whole sign-off in both modes,
+# and the project's own checks of the targets that sign-off does not measure.
+signoff: route
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)

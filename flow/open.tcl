@@ -1,39 +1,58 @@
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 set run_dir $::env(FLOW_RUN_DIR)
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
-proc open_stage {database {timing 1}} {
+proc open_stage {database {timing 1} {corners slow}} {
   if {$timing} {
     source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-    foreach lib $::env(LIB_FILES) {
-      read_liberty $lib
-    }
+    read_corners $corners
   }
   if {![file exists $database]} {
     set database $::run_dir/$database
   }
   read_db $database
   if {$timing} {
-    read_constraints $::project_root/constraints/func.sdc
-    # Sign-off holds the test pins by case analysis in each mode. The flow
-    # leaves them free, so scan_en gets a buffer tree and shift paths are
-    # repaired too. They switch only in shift, whose clocks run at 10 ns, so
-    # here they get a bound of ten core periods, which also overrides the
-    # crossing bound on the way to hclk flops.
-    set test_pins [get_ports {scan_en test_mode}]
-    unset_case_analysis $test_pins
-    set_input_delay 0 -clock core_clk $test_pins
-    set_max_delay 9430 -from $test_pins
-
-    # The timer applies the resets' set_max_delay only from a port that has
-    # an arrival, so the flow gives both an arrival of 0.
-    set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-    set_input_delay 0 -clock hclk [get_ports hresetn]
-
+    apply_constraints
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
     check_constrained
   }
+}
+
+# The fast corner takes the kit's FF views of the same cells. The macros have
+# a typical view only, which serves both corners under the SDC's derates.
+proc read_corners {corners} {
+  if {$corners eq "slow"} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+  }
+}
+
+proc apply_constraints {} {
+  read_constraints $::project_root/constraints/func.sdc
+  # Sign-off holds the test pins by case analysis in each mode. The flow
+  # leaves them free, so scan_en gets a buffer tree and shift paths are
+  # repaired too. They switch only in shift, whose clocks run at 10 ns, so
+  # here they get a bound of ten core periods, which also overrides the
+  # crossing bound on the way to hclk flops.
+  # Like every port budget, their arrival counts from the mean clock arrival
+  # at the registers once the tree is built.
+  set test_pins [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_pins
+  set_input_delay 0 {*}[at_mean_arrival core_clk] $test_pins
+  set_max_delay 9430 -from $test_pins
+
+  # The timer applies the resets' set_max_delay only from a port that has
+  # an arrival, so the flow gives both an arrival of 0.
+  set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports core_rst_n]
+  set_input_delay 0 {*}[at_mean_arrival hclk] [get_ports hresetn]
 }
 
 # Run a script and keep its messages for a check. Unlike

@@ -15,12 +15,18 @@ orfs=(make -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk"
   REPORTS_DIR="$out/reports" OBJECTS_DIR="$out/objects" NUM_CORES=$NUM_CORES
   "DONT_USE_CELLS=$dont_use")
 
-stages=(synth floorplan macros pins pdn taps scan_swap global_place scan_stitch resize repair_timing global_route)
+stages=(synth floorplan macros pins pdn taps scan_swap global_place scan_stitch resize repair_timing
+  cts global_route detail_route final)
 declare -A database=(
   [synth]=1_synth.odb [floorplan]=2_1_floorplan.odb [macros]=2_2_macros.odb
   [pins]=2_3_pins.odb [pdn]=2_4_pdn.odb [taps]=2_5_taps.odb [scan_swap]=2_6_scan.odb
   [global_place]=3_1_global_place.odb [scan_stitch]=3_2_scan_stitch.odb
-  [resize]=3_3_resized.odb [repair_timing]=3_3_placed.odb [global_route]=3_4_global_route.odb)
+  [resize]=3_3_resized.odb [repair_timing]=3_3_placed.odb [cts]=4_cts.odb
+  [global_route]=5_1_grt.odb [detail_route]=5_2_route.odb [final]=6_final.odb)
+
+# Setup repair bounds its own work, and the timeouts stop any stage that
+# hangs, so that a landing always ends.
+declare -A timeout=([cts]=90m [global_route]=90m [detail_route]=300m [final]=60m)
 
 # A stage is redone only when the content of its inputs changes, because a
 # fresh checkout gives every file a new date. Synthesis hashes the RTL and
@@ -68,9 +74,12 @@ run_stage() {
   else
     [[ -f $out/settings.sh ]] || flow_settings
     source "$out/settings.sh"
-    # Setup repair bounds its own work. The timeout stops any stage that
-    # hangs, so that a landing always ends.
-    timeout 45m openroad -exit -no_init -threads $NUM_CORES -log "$out/$stage.log" "$root/flow/$stage.tcl"
+    timeout "${timeout[$stage]:-45m}" openroad -exit -no_init -threads $NUM_CORES -log "$out/$stage.log" "$root/flow/$stage.tcl"
+    if [[ $stage == final ]]; then
+      # The fakeregfile has no layout, so its cell stays empty in the GDS.
+      "${orfs[@]}" do-gds GDS_ALLOW_EMPTY='fake.*' 2>&1 | tee "$out/gds.log"
+      [[ -s $out/6_final.gds ]]
+    fi
   fi
   echo "$hash" > "$record"
 }
@@ -92,14 +101,21 @@ run_through() {
   exit 1
 }
 
-case ${1:?usage: flow/run.sh synth|STAGE|place|check [DB]|picture DB PNG [CONGESTION]} in
+case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|feed DB TOML|picture DB PNG [CONGESTION]} in
   place)
     run_through repair_timing ;;
+  route)
+    run_through final ;;
   check)
     export CHECK_DB=${2:-3_3_placed.odb}
     [[ -f $out/settings.sh ]] || flow_settings
     source "$out/settings.sh"
     openroad -exit -no_init -threads $NUM_CORES -log "$out/check_floorplan.log" "$root/flow/check_floorplan.tcl" ;;
+  feed)
+    export FEED_DB=$2 FEED_TOML=$(realpath -m "$3")
+    [[ -f $out/settings.sh ]] || flow_settings
+    source "$out/settings.sh"
+    openroad -exit -no_init -threads $NUM_CORES -log "$out/feed_points.log" "$root/flow/feed_points.tcl" ;;
   picture)
     export PICTURE_DB=$2 PICTURE_BOXES=$out/picture.txt
     [[ -f $out/settings.sh ]] || flow_settings

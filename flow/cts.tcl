@@ -1,0 +1,177 @@
+source [file join [file dirname [info script]] open.tcl]
+open_stage 3_3_placed.odb 1 {slow fast}
+set block [ord::get_db_block]
+
+# macro clock pins off the net
+# The tree builder would put the SRAMs on a macro tree of their own, far from
+# the flops' arrival. Their clock pins are taken off before the tree is built
+# and each macro gets a leaf buffer of its own afterwards.
+set macro_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      dict lappend macro_pins [$inst getName] $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "clock pins of [dict size $macro_pins] macros taken off the clock net"
+
+# clock trees
+# M5 carries the trunks, whose resistance the platform's default overstates.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+
+# leaf buffers for the macros
+# A clock net is gated when a clock gate drives it or any net above it. Its
+# root is the clock port at the top of the tree.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc clock_source {net} {
+  set name [$net getName]
+  if {[dict exists $::clock_sources $name]} {
+    return [dict get $::clock_sources $name]
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    set result {0 none}
+    foreach bterm [$net getBTerms] {
+      set result [list 0 [$bterm getName]]
+    }
+  } else {
+    set inst [$driver getInst]
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    set result {0 none}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      if {$gate && [[$iterm getMTerm] getName] ne "CLK"} { continue }
+      set result [clock_source [$iterm getNet]]
+    }
+    if {$gate} {
+      lset result 0 1
+    }
+  }
+  dict set ::clock_sources $name $result
+  return $result
+}
+
+set ::clock_sources [dict create]
+set registers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { continue }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [clock_source $net] ne {0 core_clk}} { continue }
+  set box [$inst getBBox]
+  lappend registers [list [$box xMin] [$box yMin] $inst $net]
+}
+puts "[llength $registers] core_clk registers on ungated leaves"
+
+# Each macro's buffer copies the leaf buffer that clocks most of the 32
+# ungated registers nearest its clock pin, and hangs on that buffer's input
+# net, so the macro is clocked at the level of its neighbours' leaves.
+set macro_leaves {}
+dict for {name iterms} $macro_pins {
+  set inst [$block findInst $name]
+  set pin_box [[lindex $iterms 0] getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set near {}
+  foreach register $registers {
+    lassign $register x y
+    lappend near [list [expr {abs($x - $px) + abs($y - $py)}] {*}$register]
+  }
+  set near [lrange [lsort -integer -index 0 $near] 0 31]
+  set votes [dict create]
+  foreach register $near {
+    dict incr votes [[lindex $register 4] getName]
+  }
+  set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  set leaf [[driver_of [$block findNet $leaf_net]] getInst]
+  set input_net NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+  }
+  set buffer_name "clkbuf_macro_[string map {. _} $name]"
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $buffer_name]
+  set output_net [odb::dbNet_create $block "${buffer_name}_clk"]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  foreach iterm $iterms {
+    $iterm connect $output_net
+  }
+  # beside the pin, in the channel or band next to the macro's west or east edge
+  set macro_box [$inst getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  if {$px <= [$macro_box xMin] + $micron} {
+    set bx [expr {[$macro_box xMin] - 3 * $micron}]
+  } else {
+    set bx [expr {[$macro_box xMax] + 3 * $micron}]
+  }
+  $buffer setLocation $bx $py
+  $buffer setPlacementStatus PLACED
+  lappend macro_leaves [list $name [$leaf getName] [lmap register $near { [lindex $register 3] getName }]]
+}
+
+# legalize before the tree is timed
+detailed_placement
+check_placement -verbose
+
+# constraints again, now with the tree's latencies in the port budgets
+set ::clock_tree_built 1
+apply_constraints
+estimate_parasitics -placement
+report_clock_skew
+
+# bank to flop skew
+# The macro's clock arrival against the mean arrival at the registers that
+# chose its leaf.
+set skew_report [open $run_dir/reports/macro_clock_skew.txt w]
+puts $skew_report "macro leaf_copied macro_arrival_ps registers_mean_ps skew_ps"
+foreach entry $macro_leaves {
+  lassign $entry name leaf registers
+  set pin [get_pins -of_objects [get_cells $name] -filter "name =~ *clk"]
+  set macro_arrival [get_property [lindex $pin 0] arrival_max_rise]
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [get_property [get_pins $register/CLK] arrival_max_rise]}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+  puts $skew_report [format "%s %s %.1f %.1f %.1f" $name $leaf $macro_arrival $mean [expr {$macro_arrival - $mean}]]
+}
+close $skew_report
+puts [exec cat $run_dir/reports/macro_clock_skew.txt]
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair after the tree
+# Setup first, on the worst 1% of failing endpoints as in placement, then hold
+# at both corners.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -max_passes 5 -repair_tns 1
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $run_dir/4_cts.odb

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] open.tcl]
+open_stage 5_1_grt.odb 0
+
+# detailed route
+file mkdir $run_dir/reports
+detailed_route -output_drc $run_dir/reports/route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# The kit's technology LEF gives no antenna rules, so this finds nothing to
+# repair. It runs so that a rule added later is not missed.
+check_antennas
+
+# The router reports what it leaves. Every violation stops the stage.
+set violations 0
+if {[file exists $run_dir/reports/route_drc.rpt]} {
+  set violations [regexp -all -line {^violation type} [exec cat $run_dir/reports/route_drc.rpt]]
+}
+report_design_area
+write_db $run_dir/5_2_route.odb
+if {$violations > 0} {
+  utl::error FLW 52 "detailed routing leaves $violations violations"
+}
