@@ -1141,12 +1141,63 @@ module bap_qmgr
   assign cr_nonzero = credit_nonzero;
   assign cr_multiple = credit_multiple;
 
+  // feedback entries, registered as they arrive
+  // An entry is applied a cycle after it arrives. A spend on its channel in
+  // either cycle is taken off it, and a CREDIT write in either cycle wins.
+  logic [2:0]               fb_seen;
+  logic [2:0][CHAN_W-1:0]   fb_seen_chan;
+  logic [2:0][CREDIT_W-1:0] fb_seen_cells;
+  logic [2:0][CREDIT_W-1:0] fb_seen_less;
+  logic [2:0]               fb_seen_nonzero;
+  logic [2:0]               fb_seen_less_nonzero;
+  logic [2:0]               fb_seen_multiple;
+  logic [2:0]               fb_seen_less_multiple;
+  logic [2:0]               feedback_nonzero;
+  logic [2:0]               feedback_multiple;
+
+  always_ff @(posedge clk) begin
+    if (rst_credit) begin
+      fb_seen <= '0;
+      fb_seen_chan <= '0;
+      fb_seen_cells <= '0;
+      fb_seen_less <= '0;
+      fb_seen_nonzero <= '0;
+      fb_seen_less_nonzero <= '0;
+      fb_seen_multiple <= '0;
+      fb_seen_less_multiple <= '0;
+    end else begin
+      // the value less one and less two are formed side by side, and the spend only selects
+      for (int j = 0; j < 3; j++) begin
+        logic                spent;
+        logic [CREDIT_W-1:0] cells;
+        logic [CREDIT_W-1:0] one_less;
+        logic [CREDIT_W-1:0] two_less;
+        spent = sp_valid[j + 2] && sp_chan[j + 2] == fb_chan[j + 2];
+        cells = fb_cells[j + 2];
+        one_less = (cells > CREDIT_W'(0)) ? cells - CREDIT_W'(1) : '0;
+        two_less = (cells > CREDIT_W'(1)) ? cells - CREDIT_W'(2) : '0;
+        fb_seen[j] <= fb_valid[j + 2] && !(wr_credit && bus_addr[6:5] == 2'(j) && bus_addr[4:0] == fb_chan[j + 2]);
+        fb_seen_chan[j] <= fb_chan[j + 2];
+        fb_seen_cells[j] <= spent ? one_less : cells;
+        fb_seen_less[j] <= spent ? two_less : one_less;
+        fb_seen_nonzero[j] <= spent ? cells > CREDIT_W'(1) : cells > CREDIT_W'(0);
+        fb_seen_less_nonzero[j] <= spent ? cells > CREDIT_W'(2) : cells > CREDIT_W'(1);
+        fb_seen_multiple[j] <= spent ? cells > CREDIT_W'(2) : cells > CREDIT_W'(1);
+        fb_seen_less_multiple[j] <= spent ? cells > CREDIT_W'(3) : cells > CREDIT_W'(2);
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      if (sp_valid[j + 2] && sp_chan[j + 2] == fb_chan[j + 2] && fb_cells[j + 2] != '0) begin
-        feedback_value[j] = fb_cells[j + 2] - 1'b1;
+      if (sp_valid[j + 2] && sp_chan[j + 2] == fb_seen_chan[j]) begin
+        feedback_value[j] = fb_seen_less[j];
+        feedback_nonzero[j] = fb_seen_less_nonzero[j];
+        feedback_multiple[j] = fb_seen_less_multiple[j];
       end else begin
-        feedback_value[j] = fb_cells[j + 2];
+        feedback_value[j] = fb_seen_cells[j];
+        feedback_nonzero[j] = fb_seen_nonzero[j];
+        feedback_multiple[j] = fb_seen_multiple[j];
       end
     end
   end
@@ -1167,10 +1218,10 @@ module bap_qmgr
             credit[j][c] <= write_value;
             credit_nonzero[32 * j + c] <= write_value != '0;
             credit_multiple[32 * j + c] <= write_value[CREDIT_W-1:1] != '0;
-          end else if (fb_valid[j + 2] && fb_chan[j + 2] == CHAN_W'(c)) begin
+          end else if (fb_seen[j] && fb_seen_chan[j] == CHAN_W'(c)) begin
             credit[j][c] <= feedback_value[j];
-            credit_nonzero[32 * j + c] <= feedback_value[j] != '0;
-            credit_multiple[32 * j + c] <= feedback_value[j] > CREDIT_W'(1);
+            credit_nonzero[32 * j + c] <= feedback_nonzero[j];
+            credit_multiple[32 * j + c] <= feedback_multiple[j];
           end else if (sp_valid[j + 2] && sp_chan[j + 2] == CHAN_W'(c) && credit_nonzero[32 * j + c]) begin
             credit[j][c] <= credit[j][c] - 1'b1;
             credit_nonzero[32 * j + c] <= credit_multiple[32 * j + c];
