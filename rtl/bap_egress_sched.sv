@@ -165,8 +165,7 @@ module bap_egress_sched
     entry_allowed = progress ? (words > needed) : aged;
   endfunction
 
-  // words of slot 0
-  logic        reading;
+  // words of the packet being read
   logic        packet_read;
   logic        word_ok;
   logic        word_after_ok;
@@ -187,15 +186,58 @@ module bap_egress_sched
     word_readable = !place[3] && ((progress && words > word) || (!progress && aged && in_packet));
   endfunction
 
+  // The grant of a cell's or a packet's last word only moves the read on, and
+  // slot 0 takes the step a cycle later. The read grant comes late through the
+  // bank arbiters, so it must not reach every slot register. In that cycle the
+  // reads follow slot 0's next cell or slot 1.
+  logic              cell_pending;
+  logic              done_pending;
+  logic              view_reading;
+  logic              view_progress;
+  logic              view_settled;
+  logic [10:0]       view_written;
+  logic              view_ent_valid;
+  logic              view_ent_last;
+  logic [2:0]        view_ent_words;
+  logic [BANK_W-1:0] view_b0;
+  logic [CELL_W-1:0] view_row;
+  logic              view_drain;
+  logic              view_drop;
+
+  always_comb begin
+    if (done_pending) begin
+      view_reading = ctx_valid[1] && !ctx_silent[1] && !ctx_dropped[1];
+      view_progress = in_progress[1];
+      view_settled = settled[1];
+      view_written = written[1];
+      view_ent_valid = ctx_ent_valid[1];
+      view_ent_last = ctx_ent_last[1];
+      view_ent_words = ctx_ent_bytes[1][6:4];
+      view_b0 = ctx_b0[1];
+      view_row = ctx_cell[1];
+      view_drain = ctx_drain[1];
+    end else begin
+      view_reading = ctx_valid[0] && !ctx_silent[0] && !ctx_dropped[0];
+      view_progress = in_progress[0];
+      view_settled = settled[0];
+      view_written = written[0];
+      view_ent_valid = cell_pending ? ahead_valid : ctx_ent_valid[0];
+      view_ent_last = cell_pending ? ahead_last : ctx_ent_last[0];
+      view_ent_words = cell_pending ? ahead_bytes[6:4] : ctx_ent_bytes[0][6:4];
+      view_b0 = ctx_b0[0];
+      view_row = cell_pending ? ctx_ent_next[0] : ctx_cell[0];
+      view_drain = ctx_drain[0];
+    end
+  end
+
   // offset counts the words of the current cell already granted, so the end tests stay narrow
   always_comb begin
-    reading = ctx_valid[0] && !ctx_silent[0] && !ctx_dropped[0];
     packet_read = ctx_ent_valid[0] && ctx_ent_last[0] && offset == {1'b0, ctx_ent_bytes[0][6:4]} + 4'd1;
     word_after = next_word + 11'd1;
-    word_ok = reading && word_readable(next_word, offset, in_progress[0], settled[0], written[0],
-                                       ctx_ent_valid[0], ctx_ent_last[0], ctx_ent_bytes[0][6:4]);
-    word_after_ok = reading && word_readable(word_after, offset + 4'd1, in_progress[0], settled[0], written[0],
-                                             ctx_ent_valid[0], ctx_ent_last[0], ctx_ent_bytes[0][6:4]);
+    word_ok = view_reading && word_readable(next_word, offset, view_progress, view_settled, view_written,
+                                            view_ent_valid, view_ent_last, view_ent_words);
+    word_after_ok = view_reading && word_readable(word_after, offset + 4'd1, view_progress, view_settled, view_written,
+                                                  view_ent_valid, view_ent_last, view_ent_words);
   end
 
   // start check: a packet still in progress is safe once its ingress shows it started; one that has left
@@ -265,30 +307,39 @@ module bap_egress_sched
     end
   end
 
-  logic drop_now;
-  assign drop_now = slot_drop[0];
+  assign view_drop = done_pending ? slot_drop[1] : slot_drop[0];
+
+  // last word of a cell or of the packet, should the request held now be granted
+  logic read_steady;
+  logic grant_last;
+  logic grant_cell;
+
+  always_comb begin
+    read_steady = rd_req && !cell_pending && !done_pending && ctx_valid[0] && ctx_begun[0] && !ctx_dropped[0]
+                  && !ctx_silent[0] && ctx_ent_valid[0];
+    grant_last = read_steady && ctx_ent_last[0] && offset == {1'b0, ctx_ent_bytes[0][6:4]};
+    grant_cell = read_steady && !ctx_ent_last[0] && offset == 4'd7 && ahead_valid;
+  end
 
   // cell steps of slot 0
   logic cell_switch;
-  logic switch_early;
   logic packet_done;
   logic spend_cell;
 
   always_comb begin
     cell_switch = 1'b0;
-    switch_early = 1'b0;
     packet_done = 1'b0;
-    if (ctx_valid[0] && ctx_begun[0] && !ctx_dropped[0] && ctx_ent_valid[0]) begin
+    if (done_pending) begin
+      packet_done = 1'b1;
+    end else if (cell_pending) begin
+      cell_switch = 1'b1;
+    end else if (ctx_valid[0] && ctx_begun[0] && !ctx_dropped[0] && ctx_ent_valid[0]) begin
       if (ctx_silent[0]) begin
         cell_switch = !ctx_ent_last[0];
         packet_done = ctx_ent_last[0];
       end else if (!rd_req) begin
         cell_switch = !ctx_ent_last[0] && offset[3];
         packet_done = packet_read;
-      end else begin
-        packet_done = ctx_ent_last[0] && rd_gnt && offset == {1'b0, ctx_ent_bytes[0][6:4]};
-        cell_switch = !ctx_ent_last[0] && rd_gnt && offset == 4'd7 && ahead_valid;
-        switch_early = cell_switch;
       end
     end
     spend_cell = CHILD && cell_switch && !ctx_silent[0];
@@ -408,34 +459,100 @@ module bap_egress_sched
     end
   end
 
-  // read request
-  logic rd_keep;
-  logic rd_load;
-  logic rd_withdraw;
-  logic first_ok;
-  logic switch_ok;
-  logic [2:0]  rd_offset;
+  // read request, prepared for both answers so that the grant only selects
+  logic              first_ok;
+  logic              switch_ok;
+  logic              shift_plain;
+  logic              load_hold;
+  logic              load_grant;
+  logic [BANK_W-1:0] bank_hold;
+  logic [BANK_W-1:0] bank_grant;
+  logic [CELL_W-1:0] row_hold;
+  logic [CELL_W-1:0] row_grant;
+  logic              drain_hold;
+  logic              drain_grant;
+  (* keep *) logic [10:0] word_hold;
+  (* keep *) logic [10:0] word_grant;
+  (* keep *) logic [3:0]  offset_hold;
+  (* keep *) logic [3:0]  offset_grant;
 
   always_comb begin
-    rd_keep = rd_req && !rd_gnt && !drop_now;
-    rd_withdraw = rd_req && !rd_gnt && drop_now;
-    rd_offset = rd_gnt ? offset[2:0] + 3'd1 : offset[2:0];
     first_ok = ctx_valid[1] && !ctx_silent[1] && !ctx_dropped[1] && !slot_drop[1]
                && word_readable(11'd0, 4'd0, in_progress[1], settled[1], written[1],
                                 ctx_ent_valid[1], ctx_ent_last[1], ctx_ent_bytes[1][6:4]);
     switch_ok = word_readable(word_after, 4'd0, in_progress[0], settled[0], written[0],
                               ahead_valid, ahead_last, ahead_bytes[6:4]);
-    if (shift) begin
-      rd_load = !rd_keep && first_ok && buffer_credit != '0;
-    end else if (switch_early) begin
-      rd_load = switch_ok && buffer_credit != '0;
+
+    // no grant: hold the request, or load the next word or the next packet's first
+    shift_plain = shift && !done_pending;
+    if (shift_plain) begin
+      load_hold = !(rd_req && !view_drop) && first_ok;
+      bank_hold = ctx_b0[1];
+      row_hold = ctx_cell[1];
+      drain_hold = ctx_drain[1];
+      word_hold = '0;
+      offset_hold = '0;
     end else begin
-      rd_load = !rd_keep && (rd_gnt ? word_after_ok : word_ok) && buffer_credit != '0 && !drop_now;
+      load_hold = !(rd_req && !view_drop) && word_ok && !view_drop;
+      bank_hold = view_b0 + offset[2:0];
+      row_hold = view_row;
+      drain_hold = view_drain;
+      word_hold = next_word;
+      offset_hold = (cell_switch && !cell_pending) ? '0 : offset;
+    end
+
+    // grant: step to the next word, to the next cell or to slot 1
+    if (grant_last) begin
+      load_grant = first_ok;
+      bank_grant = ctx_b0[1];
+      row_grant = ctx_cell[1];
+      drain_grant = ctx_drain[1];
+      word_grant = '0;
+      offset_grant = '0;
+    end else if (grant_cell) begin
+      load_grant = switch_ok;
+      bank_grant = ctx_b0[0];
+      row_grant = ctx_ent_next[0];
+      drain_grant = ctx_drain[0];
+      word_grant = word_after;
+      offset_grant = '0;
+    end else begin
+      load_grant = word_after_ok && !view_drop;
+      bank_grant = view_b0 + offset[2:0] + 3'd1;
+      row_grant = view_row;
+      drain_grant = view_drain;
+      word_grant = word_after;
+      offset_grant = offset + 4'd1;
     end
   end
 
-  logic [3:0] credit_back;
-  assign credit_back = buffer_credit + 4'(eg_free) + 4'(rd_withdraw);
+  // register values for either answer, kept as nets so that the grant is the last select
+  logic                         space;
+  (* keep *) logic              req_hold;
+  (* keep *) logic              req_grant;
+  (* keep *) logic [BANK_W-1:0] bank_next_hold;
+  (* keep *) logic [BANK_W-1:0] bank_next_grant;
+  (* keep *) logic [CELL_W-1:0] row_next_hold;
+  (* keep *) logic [CELL_W-1:0] row_next_grant;
+  (* keep *) logic              drain_next_hold;
+  (* keep *) logic              drain_next_grant;
+  (* keep *) logic [3:0]        credit_hold;
+  (* keep *) logic [3:0]        credit_grant;
+
+  always_comb begin
+    space = buffer_credit != '0;
+    // a request of a slot being dropped is withdrawn and its word reserved back
+    req_hold = (rd_req && !view_drop) || (load_hold && space);
+    req_grant = load_grant && space;
+    bank_next_hold = (load_hold && space) ? bank_hold : rd_bank;
+    bank_next_grant = req_grant ? bank_grant : rd_bank;
+    row_next_hold = (load_hold && space) ? row_hold : rd_row;
+    row_next_grant = req_grant ? row_grant : rd_row;
+    drain_next_hold = (load_hold && space) ? drain_hold : rd_drain;
+    drain_next_grant = req_grant ? drain_grant : rd_drain;
+    credit_hold = buffer_credit + 4'(eg_free) + 4'(rd_req && view_drop) - 4'(load_hold && space);
+    credit_grant = buffer_credit + 4'(eg_free) - 4'(req_grant);
+  end
 
   // next state of the slots
   logic [SLOTS-1:0]               n_valid;
@@ -533,14 +650,8 @@ module bap_egress_sched
     if (entry_write) begin
       if (entry_ahead) begin
         n_ahead_valid = 1'b1;
-        n_ahead_last = lr_entry[8];
-        n_ahead_bytes = lr_entry[15:9];
-        n_ahead_next = lr_entry[7:0];
       end else begin
         n_ent_valid[entry_slot] = 1'b1;
-        n_ent_last[entry_slot] = lr_entry[8];
-        n_ent_bytes[entry_slot] = lr_entry[15:9];
-        n_ent_next[entry_slot] = lr_entry[7:0];
       end
     end
 
@@ -610,6 +721,30 @@ module bap_egress_sched
       n_ent_bytes[load_slot] = '0;
       n_ent_next[load_slot] = '0;
       count_next = count_next + 2'd1;
+    end
+
+    // The link ram's read data arrives late, so it is written last, where it
+    // passes one select into the register that the step above makes its place.
+    if (entry_write && entry_ahead) begin
+      n_ahead_last = lr_entry[8];
+      n_ahead_bytes = lr_entry[15:9];
+      n_ahead_next = lr_entry[7:0];
+      if (cell_switch) begin
+        n_ent_last[0] = lr_entry[8];
+        n_ent_bytes[0] = lr_entry[15:9];
+        n_ent_next[0] = lr_entry[7:0];
+      end
+    end
+    if (entry_write && !entry_ahead) begin
+      if (!shift && !(cell_switch && entry_slot == 2'd0)) begin
+        n_ent_last[entry_slot] = lr_entry[8];
+        n_ent_bytes[entry_slot] = lr_entry[15:9];
+        n_ent_next[entry_slot] = lr_entry[7:0];
+      end else if (shift && entry_slot != 2'd0) begin
+        n_ent_last[entry_slot - 2'd1] = lr_entry[8];
+        n_ent_bytes[entry_slot - 2'd1] = lr_entry[15:9];
+        n_ent_next[entry_slot - 2'd1] = lr_entry[7:0];
+      end
     end
 
     // fetch tracking
@@ -746,6 +881,8 @@ module bap_egress_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_req <= 1'b0;
+      cell_pending <= 1'b0;
+      done_pending <= 1'b0;
       rd_bank <= '0;
       rd_row <= '0;
       rd_drain <= 1'b0;
@@ -757,36 +894,15 @@ module bap_egress_sched
       cf_valid <= 1'b0;
       cf_queue <= '0;
     end else begin
-      rd_req <= rd_keep || rd_load;
-      if (rd_load && shift) begin
-        rd_bank <= ctx_b0[1];
-        rd_row <= ctx_cell[1];
-        rd_drain <= ctx_drain[1];
-      end else if (rd_load && switch_early) begin
-        rd_bank <= ctx_b0[0];
-        rd_row <= ctx_ent_next[0];
-        rd_drain <= ctx_drain[0];
-      end else if (rd_load) begin
-        rd_bank <= ctx_b0[0] + rd_offset;
-        rd_row <= ctx_cell[0];
-        rd_drain <= ctx_drain[0];
-      end
-      if (shift) begin
-        next_word <= '0;
-      end else if (rd_req && rd_gnt) begin
-        next_word <= word_after;
-      end
-      if (shift || cell_switch) begin
-        offset <= '0;
-      end else if (rd_req && rd_gnt) begin
-        offset <= offset + 4'd1;
-      end
-      // the late load only picks between two sums made ahead of it
-      if (rd_load) begin
-        buffer_credit <= credit_back - 4'd1;
-      end else begin
-        buffer_credit <= credit_back;
-      end
+      rd_req <= rd_gnt ? req_grant : req_hold;
+      rd_bank <= rd_gnt ? bank_next_grant : bank_next_hold;
+      rd_row <= rd_gnt ? row_next_grant : row_next_hold;
+      rd_drain <= rd_gnt ? drain_next_grant : drain_next_hold;
+      next_word <= rd_gnt ? word_grant : word_hold;
+      offset <= rd_gnt ? offset_grant : offset_hold;
+      cell_pending <= rd_gnt && grant_cell;
+      done_pending <= rd_gnt && grant_last;
+      buffer_credit <= rd_gnt ? credit_grant : credit_hold;
       free_valid <= cell_switch || (packet_done && !ctx_dropped[0]);
       free_cell <= ctx_cell[0];
       cf_valid <= cell_switch || (packet_done && !ctx_dropped[0]);
