@@ -372,13 +372,18 @@ module bap_egress_sched
   end
 
   // commit of the oldest unstarted slot
-  logic [SLOTS-1:0] commit_candidate;
-  logic [1:0]       commit_slot;
-  logic             commit_found;
-  logic             commit_now;
-  logic             commit_silent;
-  logic             credit_ok;
+  // Every condition is formed for each slot at once, and the oldest candidate
+  // only selects, so the credit lookup does not wait for the choice of slot.
+  logic [SLOTS-1:0]  commit_candidate;
+  logic [SLOTS-1:0]  commit_pick;
+  logic [1:0]        commit_slot;
+  logic              commit_found;
+  logic              commit_now;
+  logic              commit_silent;
+  logic              commit_block;
   logic [CHAN_W-1:0] commit_chan;
+  logic [SLOTS-1:0]  slot_credit;
+  logic [SLOTS-1:0]  slot_ready;
 
   always_comb begin
     commit_found = 1'b0;
@@ -390,25 +395,26 @@ module bap_egress_sched
         commit_slot = 2'(s);
       end
     end
+    for (int s = 0; s < SLOTS; s++) begin
+      commit_pick[s] = commit_candidate[s];
+      for (int t = 0; t < s; t++) begin
+        commit_pick[s] = commit_pick[s] && !commit_candidate[t];
+      end
+    end
     commit_chan = ctx_chan[commit_slot];
     commit_silent = ctx_silent[commit_slot];
-    if (sp_valid && sp_chan == commit_chan) begin
-      credit_ok = cr_multiple[commit_chan];
-    end else begin
-      credit_ok = cr_nonzero[commit_chan];
-    end
-    commit_now = commit_found && (ctx_checked[commit_slot] || slot_ok[commit_slot]) && !drop_token;
-    if (ctx_valid[0] && ctx_dropped[0] && !drop_sent && next_word != '0) begin
-      commit_now = 1'b0;
-    end
-    if (!commit_silent) begin
-      if (packet_credit == '0) begin
-        commit_now = 1'b0;
+    commit_block = drop_token || (ctx_valid[0] && ctx_dropped[0] && !drop_sent && next_word != '0);
+    for (int s = 0; s < SLOTS; s++) begin
+      // the spend of the last cycle is not yet in the credit shown
+      if (sp_valid && sp_chan == ctx_chan[s]) begin
+        slot_credit[s] = cr_multiple[ctx_chan[s]];
+      end else begin
+        slot_credit[s] = cr_nonzero[ctx_chan[s]];
       end
-      if (CHILD && (!credit_ok || spend_cell)) begin
-        commit_now = 1'b0;
-      end
+      slot_ready[s] = (ctx_checked[s] || slot_ok[s])
+                      && (ctx_silent[s] || (packet_credit != '0 && (!CHILD || (slot_credit[s] && !spend_cell))));
     end
+    commit_now = !commit_block && ((commit_pick & slot_ready) != '0);
   end
 
   // slot 0 leaves
@@ -970,12 +976,10 @@ module bap_egress_sched
     end else begin
       eg_begin <= (commit_now && !commit_silent) || drop_token;
       eg_drop <= drop_token;
-      if (drop_token) begin
-        eg_drop_words <= next_word;
-      end else if (commit_now) begin
-        eg_rid <= ctx_rid[commit_slot];
-        eg_chan <= ctx_chan[commit_slot];
-      end
+      // the fields count only with eg_begin, so they load in every cycle
+      eg_drop_words <= next_word;
+      eg_rid <= ctx_rid[commit_slot];
+      eg_chan <= commit_chan;
       eg_end <= end_now;
       if (end_now) begin
         eg_length <= end_length;
@@ -1036,12 +1040,13 @@ module bap_egress_sched
         end
         filled = filled - 4'd1;
       end
-      if ((commit_now && !commit_silent) || drop_token) begin
-        for (int i = 0; i < PACKET_SLOTS; i++) begin
-          if (4'(i) == filled) begin
-            sent_queue[i] <= drop_token ? ctx_queue[0] : ctx_queue[commit_slot];
-          end
+      // the place after the last entry holds nothing yet, so it loads in every cycle
+      for (int i = 0; i < PACKET_SLOTS; i++) begin
+        if (4'(i) == filled) begin
+          sent_queue[i] <= drop_token ? ctx_queue[0] : ctx_queue[commit_slot];
         end
+      end
+      if ((commit_now && !commit_silent) || drop_token) begin
         filled = filled + 4'd1;
       end
       sent_count <= filled;
