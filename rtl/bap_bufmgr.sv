@@ -97,12 +97,19 @@ module bap_bufmgr
   endfunction
 
   // local reset copies, each loads a few hundred flops at most
+  // keep stops synthesis from merging the equal copies
   localparam int RESETS = 8;
 
   logic [RESETS-1:0] rst_q;
 
-  always_ff @(posedge clk) begin
-    rst_q <= {RESETS{rst}};
+  for (genvar i = 0; i < RESETS; i++) begin : g_reset
+    logic copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      copy <= rst;
+    end
+
+    assign rst_q[i] = copy;
   end
 
   // bank phase

@@ -99,12 +99,19 @@ module bap_ingress
   } word_tag_t;
 
   // local reset copies, each loads a few hundred flops at most
+  // keep stops synthesis from merging the equal copies
   localparam int RESETS = 3 + (SLOTS + 1) / 2;
 
   logic [RESETS-1:0] rst_q;
 
-  always_ff @(posedge clk) begin
-    rst_q <= {RESETS{rst}};
+  for (genvar i = 0; i < RESETS; i++) begin : g_reset
+    logic copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      copy <= rst;
+    end
+
+    assign rst_q[i] = copy;
   end
 
   // boundary register and skid, on the free-running clock

@@ -1,20 +1,32 @@
-module bap_reset_sync (
-  input  logic clk,
-  input  logic rst_n_in,
-  input  logic test_mode,
-  output logic rst
+module bap_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n_in,
+  input  logic              test_mode,
+  output logic [COPIES-1:0] rst
 );
 
   logic stage1;
-  logic stage2;
 
   // the pin is asynchronous, so both edges of the reset pass two flops
   always_ff @(posedge clk) begin
     stage1 <= ~rst_n_in;
-    stage2 <= stage1;
   end
 
-  // scan shift must never see a reset
-  assign rst = stage2 & ~test_mode;
+  // second stage, one copy for each unit
+  // Each copy is placed near its unit by its loads, and keep stops synthesis
+  // from merging the copies into one flop. They all sample the first stage,
+  // which has a whole cycle to settle, so they agree as one flop would.
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    logic stage2;
+
+    (* keep *) always_ff @(posedge clk) begin
+      stage2 <= stage1;
+    end
+
+    // scan shift must never see a reset
+    assign rst[i] = stage2 & ~test_mode;
+  end
 
 endmodule

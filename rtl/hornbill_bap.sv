@@ -115,10 +115,21 @@ module hornbill_bap
   output logic [15:0]  scan_out
 );
 
-  // core reset
-  logic rst;
+  // core reset, one synchronized copy for each unit
+  localparam int RST_AHB = 0;
+  localparam int RST_LOOKUP = 1;
+  localparam int RST_BUFMGR = 2;
+  localparam int RST_QMGR = 3;
+  localparam int RST_INGRESS = 4;
+  localparam int RST_SCHED = RST_INGRESS + NUM_LINKS;
+  localparam int RST_EGRESS = RST_SCHED + NUM_LINKS;
+  localparam int RST_COPIES = RST_EGRESS + NUM_LINKS;
 
-  bap_reset_sync u_reset_sync (
+  logic [RST_COPIES-1:0] rst;
+
+  bap_reset_sync #(
+    .COPIES (RST_COPIES)
+  ) u_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
@@ -300,7 +311,7 @@ module hornbill_bap
     .ahb_hresp     (ahb_hresp),
     .ahb_irq       (ahb_irq),
     .clk           (core_clk),
-    .rst           (rst),
+    .rst           (rst[RST_AHB]),
     .irq           (irq),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
@@ -312,7 +323,7 @@ module hornbill_bap
 
   bap_regs u_regs (
     .clk       (core_clk),
-    .rst       (rst),
+    .rst       (rst[RST_AHB]),
     .reg_valid (reg_valid),
     .reg_addr  (reg_addr),
     .reg_ready (decode_ready),
@@ -327,7 +338,7 @@ module hornbill_bap
     .LINK (0)
   ) u_ingress0 (
     .clk          (core_clk),
-    .rst          (rst),
+    .rst          (rst[RST_INGRESS + 0]),
     .scan_en      (scan_en),
 
     .rx_tdata     (rx0_tdata),
@@ -391,7 +402,7 @@ module hornbill_bap
     .LINK (1)
   ) u_ingress1 (
     .clk          (core_clk),
-    .rst          (rst),
+    .rst          (rst[RST_INGRESS + 1]),
     .scan_en      (scan_en),
 
     .rx_tdata     (rx1_tdata),
@@ -455,7 +466,7 @@ module hornbill_bap
     .LINK (2)
   ) u_ingress2 (
     .clk          (core_clk),
-    .rst          (rst),
+    .rst          (rst[RST_INGRESS + 2]),
     .scan_en      (scan_en),
 
     .rx_tdata     (rx2_tdata),
@@ -519,7 +530,7 @@ module hornbill_bap
     .LINK (3)
   ) u_ingress3 (
     .clk          (core_clk),
-    .rst          (rst),
+    .rst          (rst[RST_INGRESS + 3]),
     .scan_en      (scan_en),
 
     .rx_tdata     (rx3_tdata),
@@ -583,7 +594,7 @@ module hornbill_bap
     .LINK (4)
   ) u_ingress4 (
     .clk          (core_clk),
-    .rst          (rst),
+    .rst          (rst[RST_INGRESS + 4]),
     .scan_en      (scan_en),
 
     .rx_tdata     (rx4_tdata),
@@ -647,7 +658,7 @@ module hornbill_bap
     .LINK (5)
   ) u_ingress5 (
     .clk          (core_clk),
-    .rst          (rst),
+    .rst          (rst[RST_INGRESS + 5]),
     .scan_en      (scan_en),
 
     .rx_tdata     (rx5_tdata),
@@ -710,7 +721,7 @@ module hornbill_bap
   // lookup
   bap_lookup u_lookup (
     .clk          (core_clk),
-    .rst          (rst),
+    .rst          (rst[RST_LOOKUP]),
     .lk_req       (lk_req),
     .lk_rid       (lk_rid),
     .lk_chan      (lk_chan),
@@ -741,7 +752,7 @@ module hornbill_bap
   // buffer
   bap_bufmgr u_bufmgr (
     .clk           (core_clk),
-    .rst           (rst),
+    .rst           (rst[RST_BUFMGR]),
     .scan_en       (scan_en),
     .wr_req        (wr_req),
     .wr_bank       (wr_bank),
@@ -793,7 +804,7 @@ module hornbill_bap
     .NUM_QUEUES (NUM_QUEUES)
   ) u_qmgr (
     .clk           (core_clk),
-    .rst           (rst),
+    .rst           (rst[RST_QMGR]),
     .lr_valid      (route_valid),
     .lr_link       (route_link),
     .lr_hit        (route_hit),
@@ -876,7 +887,7 @@ module hornbill_bap
     .NUM_QUEUES (NUM_QUEUES)
   ) u_sched0 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_SCHED + 0]),
 
     .rd_req         (rd_req[0]),
     .rd_bank        (rd_bank[0]),
@@ -946,7 +957,7 @@ module hornbill_bap
     .LINK (0)
   ) u_egress0 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_EGRESS + 0]),
     .scan_en        (scan_en),
     .rd_valid       (rd_valid[0]),
     .rd_data        (rd_data[0]),
@@ -981,7 +992,7 @@ module hornbill_bap
     .NUM_QUEUES (NUM_QUEUES)
   ) u_sched1 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_SCHED + 1]),
 
     .rd_req         (rd_req[1]),
     .rd_bank        (rd_bank[1]),
@@ -1051,7 +1062,7 @@ module hornbill_bap
     .LINK (1)
   ) u_egress1 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_EGRESS + 1]),
     .scan_en        (scan_en),
     .rd_valid       (rd_valid[1]),
     .rd_data        (rd_data[1]),
@@ -1086,7 +1097,7 @@ module hornbill_bap
     .NUM_QUEUES (NUM_QUEUES)
   ) u_sched2 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_SCHED + 2]),
 
     .rd_req         (rd_req[2]),
     .rd_bank        (rd_bank[2]),
@@ -1156,7 +1167,7 @@ module hornbill_bap
     .LINK (2)
   ) u_egress2 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_EGRESS + 2]),
     .scan_en        (scan_en),
     .rd_valid       (rd_valid[2]),
     .rd_data        (rd_data[2]),
@@ -1191,7 +1202,7 @@ module hornbill_bap
     .NUM_QUEUES (NUM_QUEUES)
   ) u_sched3 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_SCHED + 3]),
 
     .rd_req         (rd_req[3]),
     .rd_bank        (rd_bank[3]),
@@ -1261,7 +1272,7 @@ module hornbill_bap
     .LINK (3)
   ) u_egress3 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_EGRESS + 3]),
     .scan_en        (scan_en),
     .rd_valid       (rd_valid[3]),
     .rd_data        (rd_data[3]),
@@ -1296,7 +1307,7 @@ module hornbill_bap
     .NUM_QUEUES (NUM_QUEUES)
   ) u_sched4 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_SCHED + 4]),
 
     .rd_req         (rd_req[4]),
     .rd_bank        (rd_bank[4]),
@@ -1366,7 +1377,7 @@ module hornbill_bap
     .LINK (4)
   ) u_egress4 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_EGRESS + 4]),
     .scan_en        (scan_en),
     .rd_valid       (rd_valid[4]),
     .rd_data        (rd_data[4]),
@@ -1401,7 +1412,7 @@ module hornbill_bap
     .NUM_QUEUES (NUM_QUEUES)
   ) u_sched5 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_SCHED + 5]),
 
     .rd_req         (rd_req[5]),
     .rd_bank        (rd_bank[5]),
@@ -1471,7 +1482,7 @@ module hornbill_bap
     .LINK (5)
   ) u_egress5 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst[RST_EGRESS + 5]),
     .scan_en        (scan_en),
     .rd_valid       (rd_valid[5]),
     .rd_data        (rd_data[5]),
