@@ -59,7 +59,7 @@ module bap_egress
   logic [WP-1:0]                   write_ptr;
   logic [WP-1:0]                   read_ptr;
   logic [WP:0]                     word_count;
-  logic                            word_pop;
+  (* keep *) logic                 word_pop;
   logic [WORD_W-1:0]               head_word;
 
   for (genvar w = 0; w < BUFFER_WORDS; w++) begin : g_word
@@ -97,16 +97,20 @@ module bap_egress
 
   assign head_word = words[read_ptr];
 
+  logic [WP-1:0] read_step;
+  logic [WP:0]   count_written;
+
+  assign read_step = (32'(read_ptr) == BUFFER_WORDS - 1) ? '0 : read_ptr + 1'b1;
+  assign count_written = word_count + (WP + 1)'(rd_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_ptr <= '0;
       word_count <= '0;
       eg_free <= 1'b0;
     end else begin
-      if (word_pop) begin
-        read_ptr <= (32'(read_ptr) == BUFFER_WORDS - 1) ? '0 : read_ptr + 1'b1;
-      end
-      word_count <= word_count + (WP + 1)'(rd_valid) - (WP + 1)'(word_pop);
+      read_ptr <= word_pop ? read_step : read_ptr;
+      word_count <= word_pop ? count_written - 1'b1 : count_written;
       eg_free <= word_pop;
     end
   end
@@ -121,7 +125,7 @@ module bap_egress
   logic [PP-1:0]                       pk_read;
   logic [PP-1:0]                       pk_open;
   logic [PP:0]                         pk_count;
-  logic                                pk_pop;
+  (* keep *) logic                     pk_pop;
   logic                                drop_free;
   logic                                drop_free_late;
   logic                                out_data_last;
@@ -185,10 +189,8 @@ module bap_egress
       if (eg_end || (eg_begin && eg_drop)) begin
         pk_open <= slot_step(pk_open);
       end
-      if (pk_pop) begin
-        pk_read <= read_next;
-      end
-      pk_count <= count_begun - (PP + 1)'(pk_pop);
+      pk_read <= pk_pop ? read_next : pk_read;
+      pk_count <= pk_pop ? count_begun - 1'b1 : count_begun;
       // a data packet's slot goes back when its last beat is taken; a dropped one at once,
       // a cycle late if both meet
       eg_packet_free <= (tx_tvalid && tx_tready && out_data_last) || drop_free || drop_free_late;
@@ -197,14 +199,23 @@ module bap_egress
   end
 
   // head packet, registered from the next slot contents; the late pop only picks between the two
-  // candidate slots
-  logic              head_valid;
-  logic              head_drop;
-  logic              head_known;
-  logic [14:0]       head_length;
-  logic [RID_W-1:0]  head_rid;
-  logic [CHAN_W-1:0] head_chan;
-  logic [14:0]       head_floor;
+  // candidate slots, kept as nets so that synthesis leaves the pick last
+  localparam int HEAD_W = 1 + 1 + 1 + 15 + RID_W + CHAN_W;
+
+  logic                         head_valid;
+  logic                         head_drop;
+  logic                         head_known;
+  logic [14:0]                  head_length;
+  logic [RID_W-1:0]             head_rid;
+  logic [CHAN_W-1:0]            head_chan;
+  logic [14:0]                  head_floor;
+  (* keep *) logic [HEAD_W-1:0] head_popped;
+  (* keep *) logic [HEAD_W-1:0] head_kept;
+
+  assign head_popped = {count_begun > (PP + 1)'(1), n_drop[read_next], n_known[read_next], n_length[read_next],
+                        n_rid[read_next], n_chan[read_next]};
+  assign head_kept = {count_begun != '0, n_drop[pk_read], n_known[pk_read], n_length[pk_read],
+                      n_rid[pk_read], n_chan[pk_read]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,20 +225,8 @@ module bap_egress
       head_length <= '0;
       head_rid <= '0;
       head_chan <= '0;
-    end else if (pk_pop) begin
-      head_valid <= count_begun > (PP + 1)'(1);
-      head_drop <= n_drop[read_next];
-      head_known <= n_known[read_next];
-      head_length <= n_length[read_next];
-      head_rid <= n_rid[read_next];
-      head_chan <= n_chan[read_next];
     end else begin
-      head_valid <= count_begun != '0;
-      head_drop <= n_drop[pk_read];
-      head_known <= n_known[pk_read];
-      head_length <= n_length[pk_read];
-      head_rid <= n_rid[pk_read];
-      head_chan <= n_chan[pk_read];
+      {head_valid, head_drop, head_known, head_length, head_rid, head_chan} <= pk_pop ? head_popped : head_kept;
     end
   end
 
@@ -403,20 +402,41 @@ module bap_egress
   end
 
   // output register, loaded whenever the sink takes the beat or none is shown
-  logic        load;
-  logic        send_data;
-  logic        send_fb;
-  logic        drop_pop;
-  logic [63:0] data_clean;
+  // tx_tready arrives late from the pin and drives the load of every register
+  // behind it, so each step is formed with the beat taken and with it held,
+  // and tx_tready only selects between the two
+  logic                   load;
+  (* keep *) logic        send_data;
+  (* keep *) logic        send_fb;
+  (* keep *) logic        beat_move;
+  logic                   drop_pop;
+  logic                   data_next;
+  logic                   data_held;
+  (* keep *) logic        word_taken;
+  (* keep *) logic        word_held;
+  (* keep *) logic        pop_taken;
+  (* keep *) logic        pop_held;
+  (* keep *) logic        move_taken;
+  (* keep *) logic        move_held;
+  logic [63:0]            data_clean;
 
   always_comb begin
     load = tx_tready || !tx_tvalid;
-    send_fb = load && fb_active;
-    send_data = load && !fb_active && !fb_begin && data_ready;
+    data_next = !fb_active && !fb_begin && data_ready;
+    data_held = !tx_tvalid && data_next;
     drop_pop = head_valid && head_drop && word_count != '0 && 15'(beat) < head_length;
-    word_pop = drop_pop || (send_data && data_needs_word && (odd_beat || data_last));
     drop_free = head_valid && head_drop && 15'(beat) >= head_length;
-    pk_pop = (send_data && data_last) || drop_free;
+    word_taken = drop_pop || (data_next && data_needs_word && (odd_beat || data_last));
+    word_held = drop_pop || (data_held && data_needs_word && (odd_beat || data_last));
+    pop_taken = (data_next && data_last) || drop_free;
+    pop_held = (data_held && data_last) || drop_free;
+    move_taken = data_next || drop_pop;
+    move_held = data_held || drop_pop;
+    send_fb = tx_tready ? fb_active : !tx_tvalid && fb_active;
+    send_data = tx_tready ? data_next : data_held;
+    word_pop = tx_tready ? word_taken : word_held;
+    pk_pop = tx_tready ? pop_taken : pop_held;
+    beat_move = tx_tready ? move_taken : move_held;
     for (int b = 0; b < 8; b++) begin
       data_clean[8*b +: 8] = data_keep[b] ? data_beat[8*b +: 8] : 8'h00;
     end
@@ -431,8 +451,8 @@ module bap_egress
       tx_tlast <= 1'b0;
       tx_tuser <= '0;
     end else if (load) begin
-      tx_tvalid <= fb_active || send_data;
-      out_data_last <= !fb_active && send_data && data_last;
+      tx_tvalid <= fb_active || data_next;
+      out_data_last <= !fb_active && data_next && data_last;
       if (fb_active) begin
         tx_tdata <= fb_data;
         tx_tkeep <= fb_keep;
@@ -459,7 +479,7 @@ module bap_egress
     end else begin
       if (pk_pop) begin
         beat <= '0;
-      end else if (send_data || drop_pop) begin
+      end else if (beat_move) begin
         beat <= beat_step;
       end
       if (send_data && odd_beat) begin
