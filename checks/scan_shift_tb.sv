@@ -92,8 +92,8 @@ module scan_shift_tb;
       end
     end
     failures++;
-    expected = length[chain] > 0 ? $sformatf("%0d flops, %0s", length[chain], inverted[chain] ? "inverted" : "true")
-                                 : "length unknown";
+    expected = "length unknown";
+    if (length[chain] > 0) expected = $sformatf("%0d flops, %0s", length[chain], inverted[chain] ? "inverted" : "true");
     if (seen_delay < 0) begin
       $display("FAIL %s: chain %0d (%0s) never shows scan_in at scan_out", phase, chain, expected);
     end else begin
@@ -134,8 +134,11 @@ module scan_shift_tb;
     test_mode = 1'b1;
     longest_core = 0;
     for (int i = 0; i < 16; i++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", i), length[i])) $fatal(1, "no length for chain %0d", i);
-      if (!$value$plusargs($sformatf("inverted%0d=%%d", i), inverted[i])) $fatal(1, "no polarity for chain %0d", i);
+      int value;
+      if (!$value$plusargs($sformatf("length%0d=%%d", i), value)) $fatal(1, "no length for chain %0d", i);
+      length[i] = value;
+      if (!$value$plusargs($sformatf("inverted%0d=%%d", i), value)) $fatal(1, "no polarity for chain %0d", i);
+      inverted[i] = value;
       if (i < 15 && length[i] > longest_core) longest_core = length[i];
     end
     if (longest_core == 0) longest_core = DEPTH - 2 * WINDOW;
