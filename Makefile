@@ -3,10 +3,10 @@ RUN ?= base
 FLOW := build/flow/$(RUN)
 JOBS ?= 8
 
-.PHONY: help bench coverage mutants model synth place route feed picture early check-floorplan ci signoff
+.PHONY: help bench coverage mutants model synth place route feed picture early check-floorplan checks ci signoff
 
 help:
-	@echo "targets: bench coverage mutants model synth place route feed picture early check-floorplan ci signoff"
+	@echo "targets: bench coverage mutants model synth place route feed picture early check-floorplan checks ci signoff"
 
 # function
 bench:
@@ -47,10 +47,19 @@ early:
 check-floorplan:
 	RUN=$(RUN) flow/run.sh check $(FLOW)/3_3_placed.odb
 
+# targets that sign-off does not measure
+checks: route
+	checks/reset_x.sh
+	checks/scan_shift.sh $(FLOW)/6_final.odb
+	checks/layout_targets.sh $(FLOW)/6_final.odb
+
 ci:
 	bash .ci/run
 
 # Every result from the sources: the layout, the whole sign-off in both modes,
 # and the project's own checks of the targets that sign-off does not measure.
 signoff: route
-	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS)
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -123,10 +123,13 @@ the trial netlist with the flow of their time. ``lead24`` is a synthesis of
 commit 9900866 with ``NUM_QUEUES`` at 24, and the ``f`` runs place that
 netlist. Routing, the clock tree and hold repair have not been run on any
 netlist yet. The flow's checks were each seen to fail once on a broken copy of
-the checkout (`flow_checks.rst`_).
+the checkout (`flow_checks.rst`_). The project's own checks of the targets that
+sign-off does not measure, with their runs on broken inputs, are recorded in
+`checks.rst`_.
 
 .. _synth_trial.rst: synth_trial.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst
 .. _place_repair.rst: place_repair.rst
 .. _flow_checks.rst: flow_checks.rst
+.. _checks.rst: checks.rst

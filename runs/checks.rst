@@ -31,7 +31,7 @@ runs, and every tool ran on at most 4 threads.
      - PASS
      - 5 s
 
-The broken inputs are made by the scripts in ``checks/tests/`` and were kept
+The broken inputs are made by the scripts in ``tests/cases/checks/`` and were kept
 in ``build/chk/bad/`` only.
 
 Scan shift
@@ -109,8 +109,8 @@ whole run, so the check uses Verilator.
        ``FAIL core_clk alone: chain 3 (2255 flops, inverted) never shows scan_in at scan_out``,
        ``FAIL hclk alone: chain 15 (95 flops, inverted) never shows scan_in at scan_out``
 
-The netlists come from ``checks/tests/broken_chain.sh`` and the databases
-from ``checks/tests/sync_last.tcl`` and ``checks/tests/cross_domain.tcl``.
+The netlists come from ``tests/cases/checks/broken_chain.sh`` and the databases
+from ``tests/cases/checks/sync_last.tcl`` and ``tests/cases/checks/cross_domain.tcl``.
 With both clocks running, each of the two chains is one cycle short. Where a
 chain passes from a ``core_clk`` flop to an ``hclk`` flop, the ``hclk`` flop
 takes the bit that the other loaded 3 ns earlier in the same cycle. The gate case is the one that
@@ -144,7 +144,7 @@ is the case of DR-9.
     RESET X PASS (order fabric, tx tready 0)
     RESET X PASS
 
-``checks/tests/unreset_flop.sh`` copies the sources and deletes the reset
+``tests/cases/checks/unreset_flop.sh`` copies the sources and deletes the reset
 value of the AHB slave's ready flop (``bus_ready <= 1'b1;`` in the reset
 branch of ``bap_ahb``). Both runs fail::
 
@@ -203,7 +203,7 @@ cell fails.
 
 The core is 80,841.7 um2, the macros 13,202.1 um2 and the macros with their
 halos 16,663.2 um2. The check failed on ``slvt_swapped.odb``, a copy written by
-``checks/tests/swap_slvt.tcl`` with every second standard cell swapped to
+``tests/cases/checks/swap_slvt.tcl`` with every second standard cell swapped to
 SLVT (``SLVT share of standard cells 56.97% (119496) at most 25% FAIL``), on
 the placed database with ``--slvt-limit 10`` (``13.95% (29256) at most 10%
 FAIL``), and on ``2_6_scan.odb``, whose cells are not placed

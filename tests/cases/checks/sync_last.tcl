@@ -1,4 +1,4 @@
-# usage: IN=DATABASE.odb OUT=COPY.odb openroad -exit -no_init checks/tests/sync_last.tcl
+# usage: IN=DATABASE.odb OUT=COPY.odb openroad -exit -no_init tests/cases/checks/sync_last.tcl
 # Writes a copy of a database in which chain 15 ends on the first stage of the
 # acknowledge synchronizer. Its last flop and that stage trade places in the
 # chain, so the chain stays whole and only its end is wrong.

@@ -1,4 +1,4 @@
-# usage: IN=DATABASE.odb OUT=COPY.odb openroad -exit -no_init checks/tests/swap_slvt.tcl
+# usage: IN=DATABASE.odb OUT=COPY.odb openroad -exit -no_init tests/cases/checks/swap_slvt.tcl
 # Writes a copy of a database with every second standard cell swapped to its
 # SLVT twin, far over the 25% that checks/layout_targets.sh allows.
 read_db $::env(IN)

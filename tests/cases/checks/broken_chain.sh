@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: checks/tests/broken_chain.sh NETLIST.v OUT_FOLDER
+# usage: tests/cases/checks/broken_chain.sh NETLIST.v OUT_FOLDER
 # Writes two broken copies of a netlist that checks/scan_shift.sh must fail:
 # chain_open.v, where the scan input of the 1000th scan flop is tied low, and
 # gate_test_low.v, where the test enable of the first clock gate is tied low,

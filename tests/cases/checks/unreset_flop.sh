@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# usage: checks/tests/unreset_flop.sh OUT_FOLDER
+# usage: tests/cases/checks/unreset_flop.sh OUT_FOLDER
 # Writes a copy of the sources in which the AHB slave's ready flop keeps no
 # reset value, so ahb_hreadyout stays unknown from power-up. checks/reset_x.sh
 # must fail on it.
 set -euo pipefail
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
+root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$1
 rm -rf "$out"
 mkdir -p "$out/tb"

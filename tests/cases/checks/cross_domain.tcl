@@ -1,4 +1,4 @@
-# usage: IN=DATABASE.odb OUT=COPY.odb openroad -exit -no_init checks/tests/cross_domain.tcl
+# usage: IN=DATABASE.odb OUT=COPY.odb openroad -exit -no_init tests/cases/checks/cross_domain.tcl
 # Writes a copy of a database in which the 50th flop of chain 15 (hclk) and
 # the 1000th flop of chain 3 (core_clk) trade places, so both chains cross
 # domains while every chain stays whole.
