@@ -11,10 +11,6 @@ package bap_bench_pkg;
     localparam int RESET_SETTLE = 5;
     localparam int LATENCY_LIMIT = 15;
 
-    // packets of one queue start in order; on two different links the first
-    // beats may appear in the other order by up to the start-to-beat pipeline
-    localparam int ORDER_SLACK = 8;
-
     localparam int MODE_IGNORE = 0;
     localparam int MODE_DATA = 1;
     localparam int MODE_FEEDBACK = 2;
@@ -630,19 +626,24 @@ package bap_bench_pkg;
       tx_delivered[k]++;
     endfunction
 
-    // packets of one flow start in the order they arrived
+    // packets of one flow start in the order they arrived, and after a change of link the
+    // first packet on the new link starts only after the last beat on the old one
     function void order_check();
       foreach (presented_now[i]) begin
         bap_packet packet;
+        bap_packet leader;
         packet = presented_now[i];
-        if (packet.flow < 0) continue;
-        if (flow_max.exists(packet.flow) && packet.flow_seq < flow_max[packet.flow] &&
-            (flow_leader[packet.flow].out_link == packet.out_link ||
-             packet.present_cycle - flow_leader[packet.flow].present_cycle > ORDER_SLACK))
+        if (packet.flow < 0 || !flow_max.exists(packet.flow)) continue;
+        leader = flow_leader[packet.flow];
+        if (packet.flow_seq < flow_max[packet.flow])
           fail($sformatf("%s (number %0d of its flow) shown on tx%0d at cycle %0d, after %s (number %0d) on tx%0d at cycle %0d",
                          packet.describe(), packet.flow_seq, packet.out_link, packet.present_cycle,
-                         flow_leader[packet.flow].describe(), flow_max[packet.flow],
-                         flow_leader[packet.flow].out_link, flow_leader[packet.flow].present_cycle));
+                         leader.describe(), flow_max[packet.flow], leader.out_link,
+                         leader.present_cycle));
+        else if (leader.out_link != packet.out_link && !leader.delivered)
+          fail($sformatf("%s shown on tx%0d at cycle %0d before the last beat of %s, an earlier packet of its queue, on tx%0d",
+                         packet.describe(), packet.out_link, packet.present_cycle, leader.describe(),
+                         leader.out_link));
       end
       foreach (presented_now[i]) begin
         bap_packet packet;
@@ -1280,6 +1281,29 @@ package bap_bench_pkg;
       set_route(rid_of(5), 0, 5, 0, 1'b0);
     endtask
 
+    // three more routes to each egress, so that the rebuilt headers differ on every link
+    logic [19:0] extra_rid [NUM_LINKS][3];
+
+    task extra_routes();
+      bit used [256];
+      logic [19:0] rid;
+      for (int s = 0; s < 256; s++) used[s] = 1'b0;
+      for (int e = 0; e < NUM_LINKS; e++)
+        for (int j = 0; j < 3; j++) begin
+          rid = rid_of(e) ^ {10'(3 * j + 1), 10'(8 * j + 8 + e)};
+          while (used[route_set(rid)] || rid[19:10] == model.own_addr) rid = rid + 20'h00401;
+          used[route_set(rid)] = 1'b1;
+          extra_rid[e][j] = rid;
+          set_route(rid, 1, e, e < 2 ? 1 - e : 0, e < 2);
+        end
+    endtask
+
+    function logic [19:0] any_rid(int egress);
+      int pick;
+      pick = rng.range(0, 3);
+      return pick == 3 ? rid_of(egress) : extra_rid[egress][pick];
+    endfunction
+
     task standard_queue(int egress, int slot);
       set_queue(4 * egress + slot, egress, 8 + slot + egress, 16 + slot + egress, 256);
     endtask
@@ -1303,6 +1327,7 @@ package bap_bench_pkg;
       real lowest;
       int lowest_port;
       standard_routes();
+      extra_routes();
       for (int k = 0; k < NUM_LINKS; k++) begin
         egress = (k + 1) % NUM_LINKS;
         standard_queue(egress, 0);
@@ -1320,7 +1345,7 @@ package bap_bench_pkg;
         for (int i = 0; i < per_link; i++) begin
           bap_packet packet;
           channel = 2 * k + int'(rng.chance(50));
-          packet = make_packet(k, channel, rid_of(egress), pdu_bytes);
+          packet = make_packet(k, channel, any_rid(egress), pdu_bytes);
           packet.send_at = start;
           send(packet);
         end
@@ -1609,12 +1634,12 @@ package bap_bench_pkg;
       reg_write(REG_RESERVE, 0);
       set_credit(3, 8 + 1 + 3, 0);
       tx_ready_percent[0] = 0;
-      packet = make_packet(5, 3, rid_of(0), 3000);
+      packet = make_packet(1, 1, rid_of(0), 3000);
       send(packet);
       wait_accepted_first(packet, 200, "packet to be stalled");
-      while (rx_offset[5] < 400) @(posedge vif.core_clk);
-      rx_inner_gaps[5] = 1'b1;
-      rx_gap_percent[5] = 100;
+      while (rx_offset[1] < 400) @(posedge vif.core_clk);
+      rx_inner_gaps[1] = 1'b1;
+      rx_gap_percent[1] = 100;
       wait_cycles(60);
       default_outcome = OUTCOME_MAY_DROP;
       for (int i = 0; i < 80; i++) begin
@@ -1634,8 +1659,18 @@ package bap_bench_pkg;
       end
       wait_link_sent(2, 40);
       reg_expect(REG_FREE_CELLS, 1, 32'h1FF, "FREE_CELLS after a refused first cell");
-      rx_gap_percent[5] = 0;
-      rx_inner_gaps[5] = 1'b0;
+
+      // the started packet then gets only the cells that its own egress frees
+      rx_stalls[1] = 0;
+      rx_gap_percent[1] = 0;
+      rx_inner_gaps[1] = 1'b0;
+      tx_ready_percent[0] = 30;
+      wait_link_sent(1, 20);
+      if (rx_stalls[1] == 0)
+        fail("rx1 never held tready low while its started packet waited for cells");
+      reg_read(REG_FREE_CELLS, free_value);
+      if (free_value[8:0] > 8)
+        fail($sformatf("bench setup: FREE_CELLS is %0d while the started packet ran", free_value[8:0]));
       tx_ready_percent[0] = 100;
       reg_write(REG_RESERVE, 16);
       set_credit(3, 8 + 1 + 3, 4095);
@@ -2200,6 +2235,34 @@ package bap_bench_pkg;
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
       reg_write(REG_IRQ_ENABLE, 0);
       check_outcomes("return with the alternate down");
+
+      // every queue in turn: link 1 recovers while the alternate still holds the queue's packets
+      for (int q = 0; q < num_queues; q++) begin
+        set_queue(q, 1, 5, 6, 256);
+        set_map(2, 7, 1, q, 1'b1);
+        reg_write(REG_LINK_UP, 32'h3D);
+        tx_ready_percent[0] = 0;
+        flow.delete();
+        for (int i = 0; i < 6; i++) begin
+          packet = make_packet(2, 7, rid_of(1), 100);
+          flow.push_back(packet);
+          if (i < 4) send(packet);
+        end
+        wait_accepted(flow[3], 1000, "packets held on the alternate");
+        wait_cycles(30);
+        reg_write(REG_LINK_UP, 32'h3F);
+        send(flow[4]);
+        send(flow[5]);
+        wait_link_sent(2, 30);
+        tx_ready_percent[0] = 100;
+        wait_quiet(40, 3000, "return with packets held on the alternate");
+        foreach (flow[i])
+          if (flow[i].out_link != (i < 4 ? 0 : 1))
+            fail($sformatf("%s of queue %0d left on tx%0d, expected tx%0d", flow[i].describe(), q,
+                           flow[i].out_link, i < 4 ? 0 : 1));
+      end
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("return of every queue");
     endtask
 
     // control PDUs
