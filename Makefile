@@ -3,10 +3,10 @@ RUN ?= base
 FLOW := build/flow/$(RUN)
 JOBS ?= 8
 
-.PHONY: help bench coverage mutants model synth place route feed picture early check-floorplan checks ci signoff
+.PHONY: help bench coverage mutants model synth place route views feed picture early check-floorplan checks ci signoff
 
 help:
-	@echo "targets: bench coverage mutants model synth place route feed picture early check-floorplan checks ci signoff"
+	@echo "targets: bench coverage mutants model synth place route views feed picture early check-floorplan checks ci signoff"
 
 # function
 bench:
@@ -34,6 +34,10 @@ place: synth
 route: place
 	RUN=$(RUN) flow/run.sh route
 
+# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+views: route
+	RUN=$(RUN) flow/run.sh views
+
 # feed points of the IR analysis, from the routed grid
 feed: route
 	RUN=$(RUN) flow/run.sh feed $(FLOW)/6_final.odb signoff/feed_points.toml
@@ -58,7 +62,7 @@ ci:
 
 # Every result from the sources: the layout, the whole sign-off in both modes,
 # and the project's own checks of the targets that sign-off does not measure.
-signoff: route
+signoff: route views
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) || status=1; \
 	$(MAKE) checks || status=1; \

@@ -22,9 +22,9 @@ proc open_stage {database {timing 1} {corners slow}} {
 # The fast corner takes the kit's FF views of the same cells. The macros have
 # a typical view only, which serves both corners under the SDC's derates.
 proc read_corners {corners} {
-  if {$corners eq "slow"} {
+  if {[llength $corners] == 1} {
     foreach lib $::env(LIB_FILES) {
-      read_liberty $lib
+      read_liberty [expr {$corners eq "fast" ? [string map {_SS_ _FF_} $lib] : $lib}]
     }
     return
   }

@@ -101,7 +101,7 @@ run_through() {
   exit 1
 }
 
-case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|feed DB TOML|picture DB PNG [CONGESTION]} in
+case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|views|feed DB TOML|picture DB PNG [CONGESTION]} in
   place)
     run_through repair_timing ;;
   route)
@@ -111,6 +111,12 @@ case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|feed DB TOML|pic
     [[ -f $out/settings.sh ]] || flow_settings
     source "$out/settings.sh"
     openroad -exit -no_init -threads $NUM_CORES -log "$out/check_floorplan.log" "$root/flow/check_floorplan.tcl" ;;
+  views)
+    [[ -f $out/settings.sh ]] || flow_settings
+    source "$out/settings.sh"
+    for corner in slow fast; do
+      VIEW_CORNER=$corner openroad -exit -no_init -threads $NUM_CORES -log "$out/views_$corner.log" "$root/flow/views.tcl"
+    done ;;
   feed)
     export FEED_DB=$2 FEED_TOML=$(realpath -m "$3")
     [[ -f $out/settings.sh ]] || flow_settings
