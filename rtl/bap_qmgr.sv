@@ -214,6 +214,43 @@ module bap_qmgr
   logic bus_store;
   assign bus_store = bus_valid && bus_write;
 
+  // table and counter selects
+  // They are decoded as the access arrives, so the read multiplexers and the
+  // write enables of the tables start from registered selects.
+  logic [NQ-1:0]                 select_queue;
+  logic [2:0]                    select_credit_link;
+  logic [31:0]                   select_credit_chan;
+  logic [5*NUM_LINKS-1:0]        select_counter;
+  logic [NUM_LINKS-1:0]          select_drain;
+
+  always_ff @(posedge clk) begin
+    if (rst_config) begin
+      select_queue <= '0;
+      select_credit_link <= '0;
+      select_credit_chan <= '0;
+      select_counter <= '0;
+      select_drain <= '0;
+    end else if (reg_valid) begin
+      for (int q = 0; q < NQ; q++) begin
+        select_queue[q] <= reg_addr[7:2] == 6'(q);
+      end
+      for (int j = 0; j < 3; j++) begin
+        select_credit_link[j] <= reg_addr[8:7] == 2'(j);
+      end
+      for (int c = 0; c < 32; c++) begin
+        select_credit_chan[c] <= reg_addr[6:2] == 5'(c);
+      end
+      for (int g = 0; g < 5; g++) begin
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          select_counter[NUM_LINKS * g + k] <= reg_addr[7:2] == 6'(8 * (g + 3) + k);
+        end
+      end
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        select_drain[k] <= reg_addr[7:2] == 6'(8'h10 + k);
+      end
+    end
+  end
+
   // word address groups
   logic       wr_own;
   logic       wr_link_up;
@@ -225,8 +262,6 @@ module bap_qmgr
   logic       wr_irq_status;
   logic       wr_irq_enable;
   logic       wr_discard;
-  logic [4:0] wr_counter_group;
-  logic [2:0] wr_counter_link;
   logic       wr_counter;
   logic       wr_queue_cfg;
   logic       wr_credit;
@@ -242,9 +277,7 @@ module bap_qmgr
     wr_irq_status = bus_store && bus_addr == 14'h0008;
     wr_irq_enable = bus_store && bus_addr == 14'h0009;
     wr_discard = bus_store && bus_addr == 14'h000D;
-    wr_counter = bus_store && bus_addr[13:6] == 8'h00 && bus_addr[5:3] >= 3'd3 && bus_addr[2:0] <= 3'd5;
-    wr_counter_group = 5'b00001 << (bus_addr[5:3] - 3'd3);
-    wr_counter_link = bus_addr[2:0];
+    wr_counter = bus_store && bus_addr[13:6] == 8'h00;
     wr_queue_cfg = bus_store && bus_addr[13:7] == 7'h02 && bus_addr[6] == 1'b0 && 32'(bus_addr[5:0]) < NQ;
     wr_credit = bus_store && bus_addr[13:8] == 6'h02 && bus_addr[7:5] <= 3'd2;
   end
@@ -299,7 +332,7 @@ module bap_qmgr
         irq_enable_high <= bus_wdata[13:8];
       end
       for (int q = 0; q < NQ; q++) begin
-        if (wr_queue_cfg && bus_addr[5:0] == 6'(q)) begin
+        if (wr_queue_cfg && select_queue[q]) begin
           cfg_egress[q] <= bus_wdata[2:0];
           cfg_chan[q] <= bus_wdata[7:3];
           cfg_alt_chan[q] <= bus_wdata[12:8];
@@ -348,15 +381,21 @@ module bap_qmgr
   logic [DESC_W-1:0]   desc_lowest_index;
   logic                desc_any;
   logic                spare_take;
+  logic                spare_valid_next;
   logic                spare_load;
   logic [2:0]          desc_released;
   logic [2:0]          released_count;
 
   // lowest free descriptor, searched as a tree of pairs
+  // The search runs on the next free list and its result is registered, so the
+  // spare load and the free list take a registered index.
+  logic              found_any;
+  logic [DESC_W-1:0] found_index;
+
   always_comb begin
     logic [NUM_DESC-1:0]             found;
     logic [NUM_DESC-1:0][DESC_W-1:0] index;
-    found = desc_free;
+    found = desc_free_next;
     index = '0;
     for (int level = 0; level < DESC_W; level++) begin
       for (int i = 0; i < (NUM_DESC >> (level + 1)); i++) begin
@@ -370,14 +409,28 @@ module bap_qmgr
         index[i] = low_found ? low_index : high_index;
       end
     end
-    desc_any = found[0];
-    desc_lowest_index = index[0];
+    found_any = found[0];
+    found_index = index[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_desc) begin
+      desc_any <= NQ < NUM_DESC;
+      desc_lowest_index <= DESC_W'(NQ);
+    end else begin
+      desc_any <= found_any;
+      desc_lowest_index <= found_index;
+    end
+  end
+
+  always_comb begin
     for (int d = 0; d < NUM_DESC; d++) begin
       desc_lowest[d] = desc_any && desc_lowest_index == DESC_W'(d);
     end
   end
 
   assign spare_load = (!spare_valid || spare_take) && desc_any;
+  assign spare_valid_next = spare_load || (spare_valid && !spare_take);
 
   always_comb begin
     desc_free_next = desc_free;
@@ -559,44 +612,35 @@ module bap_qmgr
   end
 
   // admission
+  // The admission and the push reach most registers of the unit, so both are
+  // decided a cycle ahead, from the lookup result and the next state of the
+  // queue, the free list and the dequeue pick, and leave registers.
   logic [NQ-1:0]       in_select;
   logic                in_range;
-  logic                in_under_limit;
-  logic                in_push_able;
   logic [DESC_W-1:0]   in_tail;
   logic [LINK_W-1:0]   in_egress;
   logic [CHAN_W-1:0]   in_chan;
-  logic                pool_ok;
-
-  // free_cells already lacks the replacement first cell the ingress took for this packet, so a
-  // pool equal to the reserve still admits
-  always_ff @(posedge clk) begin
-    if (rst_desc) begin
-      pool_ok <= 1'b0;
-    end else begin
-      pool_ok <= free_cells >= reserve;
-    end
-  end
+  logic [NQ-1:0]       limit_base;
+  logic [NQ-1:0]       limit_more;
+  logic [NQ-1:0]       under_limit_next;
+  logic [NQ-1:0]       push_able_next;
   logic                admit;
+  logic                admit_next;
+  logic                push;
   logic                drop_miss;
   logic                drop_admit;
 
   always_comb begin
     in_range = lq_range;
-    in_under_limit = 1'b0;
-    in_push_able = 1'b0;
     in_tail = '0;
     in_egress = '0;
     in_chan = '0;
     for (int q = 0; q < NQ; q++) begin
       in_select[q] = lq_select[q];
-      in_under_limit = in_under_limit | (in_select[q] & under_limit[q]);
-      in_push_able = in_push_able | (in_select[q] & push_able[q]);
       in_tail = in_tail | ({DESC_W{in_select[q]}} & tail_desc[q]);
       in_egress = in_egress | ({LINK_W{in_select[q]}} & cfg_egress[q]);
       in_chan = in_chan | ({CHAN_W{in_select[q]}} & cfg_chan[q]);
     end
-    admit = lq_valid && in_range && in_under_limit && pool_ok && spare_valid && lq_c0_valid;
     drop_miss = lq_valid && !in_range;
     drop_admit = lq_valid && in_range && !admit;
   end
@@ -669,10 +713,41 @@ module bap_qmgr
     end
   end
 
-  // a packet that finds its queue empty and its scheduler idle goes straight to the scheduler
-  logic push;
+  // a packet that finds its queue empty and its scheduler idle goes straight to the scheduler,
+  // decided with the admission
+  always_comb begin
+    logic limit_base_ok;
+    logic limit_more_ok;
+    limit_base_ok = 1'b0;
+    limit_more_ok = 1'b0;
+    for (int q = 0; q < NQ; q++) begin
+      limit_base_ok = limit_base_ok | (lr_queue == QID_W'(q) && limit_base[q]);
+      limit_more_ok = limit_more_ok | (lr_queue == QID_W'(q) && limit_more[q]);
+    end
+    // free_cells already lacks the replacement first cell the ingress took for this packet, so a
+    // pool equal to the reserve still admits
+    admit_next = lr_valid && lr_hit && 32'(lr_queue) < NQ && free_cells >= reserve && spare_valid_next && lr_c0_valid
+                 && ((admit && lr_queue == lq_queue) ? limit_more_ok : limit_base_ok);
+  end
 
-  assign push = admit && !grant_any && in_push_able;
+  always_ff @(posedge clk) begin
+    if (rst_desc) begin
+      admit <= 1'b0;
+    end else begin
+      admit <= admit_next;
+    end
+  end
+
+  logic in_push_able;
+
+  always_comb begin
+    in_push_able = 1'b0;
+    for (int q = 0; q < NQ; q++) begin
+      in_push_able = in_push_able | (lq_select[q] & push_able[q]);
+    end
+    push = admit && !grant_any && in_push_able;
+  end
+
 
   // fields of the granted head
   logic [DESC_W-1:0] grant_desc;
@@ -951,8 +1026,6 @@ module bap_qmgr
   // the admission arrives late in the cycle, so it only selects between values prepared from flops
   logic [NQ-1:0][6:0]        packets_left;
   logic [NQ-1:0]             cell_taken;
-  logic [NQ-1:0]             limit_base;
-  logic [NQ-1:0]             limit_more;
   logic [NQ-1:0][8:0]        cells_base;
   logic [NQ-1:0][8:0]        cells_up;
 
@@ -984,6 +1057,10 @@ module bap_qmgr
         packets_next[q] = packets_left[q];
       end
       cells_next[q] = cell_taken[q] ? cells_up[q] : cells_base[q];
+      under_limit_next[q] = cell_taken[q] ? limit_more[q] : limit_base[q];
+      // a push now keeps its scheduler from a second one before its push_ok falls
+      push_able_next[q] = normal_ready[q] && packets[q] == 7'd0 && push_ready[cfg_egress[q]] && !enqueue[q]
+                          && !(push && in_egress == cfg_egress[q]);
       return_wait[q] = returning[q] && return_left[q] == 7'd0;
       return_now[q] = ((kind_hold[q] && head_valid[q]) || return_wait[q]) && !queue_busy[q];
     end
@@ -1053,11 +1130,9 @@ module bap_qmgr
     end else begin
       for (int q = 0; q < NQ; q++) begin
         packets[q] <= packets_next[q];
-        // a push now keeps its scheduler from a second one before its push_ok falls
-        push_able[q] <= normal_ready[q] && packets[q] == 7'd0 && push_ready[cfg_egress[q]] && !enqueue[q]
-                        && !(push && in_egress == cfg_egress[q]);
+        push_able[q] <= push_able_next[q];
         cells[q] <= cells_next[q];
-        under_limit[q] <= cell_taken[q] ? limit_more[q] : limit_base[q];
+        under_limit[q] <= under_limit_next[q];
 
         if (admit && in_select[q]) begin
           tail_desc[q] <= spare_desc;
@@ -1214,7 +1289,7 @@ module bap_qmgr
     end else begin
       for (int j = 0; j < 3; j++) begin
         for (int c = 0; c < 32; c++) begin
-          if (wr_credit && bus_addr[6:5] == 2'(j) && bus_addr[4:0] == CHAN_W'(c)) begin
+          if (wr_credit && select_credit_link[j] && select_credit_chan[c]) begin
             credit[j][c] <= write_value;
             credit_nonzero[32 * j + c] <= write_value != '0;
             credit_multiple[32 * j + c] <= write_value[CREDIT_W-1:1] != '0;
@@ -1326,7 +1401,7 @@ module bap_qmgr
       for (int g = 0; g < 5; g++) begin
         for (int k = 0; k < NUM_LINKS; k++) begin
           counter[g][k] <= count_step(counter[g][k], counter_seen[NUM_LINKS * g + k],
-                                      wr_counter && wr_counter_group[g] && wr_counter_link == 3'(k));
+                                      wr_counter && select_counter[NUM_LINKS * g + k]);
         end
       end
       discard_events <= count6(discard_seen);
@@ -1511,43 +1586,30 @@ module bap_qmgr
       default: read_scalar = '0;
     endcase
     for (int k = 0; k < NUM_LINKS; k++) begin
-      if (bus_addr[5:0] == 6'(8'h10 + k)) begin
-        read_scalar = drain_time[k];
-      end
+      read_scalar = read_scalar | ({32{select_drain[k]}} & drain_time[k]);
     end
     for (int g = 0; g < 5; g++) begin
       for (int k = 0; k < NUM_LINKS; k++) begin
-        if (bus_addr[5:0] == 6'(8 * (g + 3) + k)) begin
-          read_scalar = {16'b0, counter[g][k]};
-        end
+        read_scalar = read_scalar | ({32{select_counter[NUM_LINKS * g + k]}} & {16'b0, counter[g][k]});
       end
     end
   end
 
-  logic [5:0]          read_queue;
-  logic [6:0]          read_credit;
   logic [31:0]         read_cfg;
   logic [31:0]         read_stat;
   logic [CREDIT_W-1:0] read_credit_value;
-
-  assign read_queue = bus_addr[5:0];
-  assign read_credit = bus_addr[6:0];
 
   always_comb begin
     read_cfg = '0;
     read_stat = '0;
     for (int q = 0; q < NQ; q++) begin
-      logic hit;
-      hit = read_queue == 6'(q);
-      read_cfg = read_cfg | ({32{hit}} & {7'b0, cfg_limit[q], 3'b0, cfg_alt_chan[q], cfg_chan[q], cfg_egress[q]});
-      read_stat = read_stat | ({32{hit}} & {6'b0, returning[q], remapped[q], 7'b0, cells[q], 1'b0, packets[q]});
+      read_cfg = read_cfg | ({32{select_queue[q]}} & {7'b0, cfg_limit[q], 3'b0, cfg_alt_chan[q], cfg_chan[q], cfg_egress[q]});
+      read_stat = read_stat | ({32{select_queue[q]}} & {6'b0, returning[q], remapped[q], 7'b0, cells[q], 1'b0, packets[q]});
     end
     read_credit_value = '0;
     for (int j = 0; j < 3; j++) begin
       for (int c = 0; c < 32; c++) begin
-        logic hit;
-        hit = read_credit == 7'(32 * j + c);
-        read_credit_value = read_credit_value | ({CREDIT_W{hit}} & credit[j][c]);
+        read_credit_value = read_credit_value | ({CREDIT_W{select_credit_link[j] && select_credit_chan[c]}} & credit[j][c]);
       end
     end
     read_table = '0;
