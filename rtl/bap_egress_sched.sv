@@ -397,8 +397,10 @@ module bap_egress_sched
     end
     for (int s = 0; s < SLOTS; s++) begin
       commit_pick[s] = commit_candidate[s];
-      for (int t = 0; t < s; t++) begin
-        commit_pick[s] = commit_pick[s] && !commit_candidate[t];
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t < s && commit_candidate[t]) begin
+          commit_pick[s] = 1'b0;
+        end
       end
     end
     commit_chan = ctx_chan[commit_slot];
