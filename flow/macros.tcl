@@ -50,11 +50,13 @@ foreach key {link desc} {
 # little overlap for a via, and pdngen drops it with PDN-0110. Such a macro
 # moves by whole sites until both ends of its pins, 0.048 um inside its
 # edges, are clear of every strap. The nearest such site is taken, east or
-# west, and the shifts don't add up along the row.
-proc clear_of_straps {x width} {
+# west, and the shifts don't add up along the row. A bank that follows its
+# partner behind the 2 um gap may only move east, since a move west would put
+# it inside its partner's halo.
+proc clear_of_straps {x width {signs {1 -1}}} {
   global core_lx
   for {set step 0} {$step < 20} {incr step} {
-    foreach sign {1 -1} {
+    foreach sign $signs {
       set trial [snap_x [expr {$x + $sign * $step * 0.054}]]
       if {$trial < $core_lx} { continue }
       set clear 1
@@ -98,10 +100,10 @@ puts [format "bank row y %.3f to %.3f, channels %.3f um" $bank_y [expr {$bank_y 
 foreach index {0 1 2 3 4 5 6 7} {
   if {$index == 0 || $index % 2 == 1} {
     set x [expr {$core_lx + $column + $index * $bank_width + (($index + 1) / 2) * $channel + ($index / 2) * $pair_gap}]
+    set x [clear_of_straps $x $bank_width]
   } else {
-    set x [expr {$x + $bank_width + $pair_gap}]
+    set x [clear_of_straps [expr {$x + $bank_width + $pair_gap}] $bank_width {1}]
   }
-  set x [clear_of_straps $x $bank_width]
   if {$index % 2 == 0} {
     place $bank($index) $x $bank_y MY
   } else {
