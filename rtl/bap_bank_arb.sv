@@ -5,10 +5,8 @@ module bap_bank_arb
 ) (
   input  logic                                clk,
   input  logic                                rst,
-  input  logic                                phase,
 
   input  logic [NUM_LINKS-1:0]                wr_req,
-  input  logic [NUM_LINKS-1:0][BANK_W-1:0]    wr_bank,
   input  logic [NUM_LINKS-1:0][CELL_W-1:0]    wr_row,
   input  logic [NUM_LINKS-1:0][3:0]           wr_level,
   output logic [NUM_LINKS-1:0]                wr_gnt,
@@ -25,57 +23,84 @@ module bap_bank_arb
   output logic [CELL_W-1:0]                   sram_addr
 );
 
-  // lowest request above the last winner, else the lowest request
-  function automatic logic [NUM_LINKS-1:0] round_robin(
+  // lowest set bit
+  function automatic logic [NUM_LINKS-1:0] lowest(input logic [NUM_LINKS-1:0] bits);
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      lowest[i] = bits[i] && !below;
+      below = below || bits[i];
+    end
+  endfunction
+
+  // first of the preferred requests above the last winner, then of the preferred ones,
+  // then of all requests above the last winner, then of all requests
+  function automatic logic [NUM_LINKS-1:0] pick_first(
+    input logic [NUM_LINKS-1:0] preferred,
     input logic [NUM_LINKS-1:0] request,
-    input logic [NUM_LINKS-1:0] last
+    input logic [NUM_LINKS-1:0] above
   );
-    logic [NUM_LINKS-1:0] above;
-    logic [NUM_LINKS-1:0] pool;
-    above = request & ~(last | (last - 1'b1));
-    pool = (above != '0) ? above : request;
-    round_robin = pool & (~pool + 1'b1);
+    logic [NUM_LINKS-1:0] preferred_above;
+    logic [NUM_LINKS-1:0] request_above;
+    preferred_above = preferred & above;
+    request_above = request & above;
+    if (preferred_above != '0) begin
+      pick_first = lowest(preferred_above);
+    end else if (preferred != '0) begin
+      pick_first = lowest(preferred);
+    end else if (request_above != '0) begin
+      pick_first = lowest(request_above);
+    end else begin
+      pick_first = lowest(request);
+    end
+  endfunction
+
+  // links above the winner
+  function automatic logic [NUM_LINKS-1:0] above_of(input logic [NUM_LINKS-1:0] winner);
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      above_of[i] = below;
+      below = below || winner[i];
+    end
   endfunction
 
   logic                 write_cycle;
   logic [NUM_LINKS-1:0] wr_match;
-  logic [NUM_LINKS-1:0] wr_urgent;
+  logic [NUM_LINKS-1:0] wr_first;
   logic [NUM_LINKS-1:0] wr_pick;
-  logic [NUM_LINKS-1:0] wr_last;
+  logic [NUM_LINKS-1:0] wr_above;
   logic [NUM_LINKS-1:0] rd_match;
   logic [NUM_LINKS-1:0] rd_drains;
   logic [NUM_LINKS-1:0] rd_pick;
-  logic [NUM_LINKS-1:0] rd_last;
+  logic [NUM_LINKS-1:0] rd_above;
 
-  assign write_cycle = (phase == BANK[0]);
+  // write cycle of this bank, in a flop of its own
+  // Even banks write while the buffer manager's phase is 0 and odd banks while
+  // it is 1. The copy is kept apart so that every request gate sees a local flop
+  // instead of one phase flop that fans out to all eight arbiters.
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      write_cycle <= !BANK[0];
+    end else begin
+      write_cycle <= !write_cycle;
+    end
+  end
 
   // candidates
+  // the round robin pointers are kept as the set of links above the last winner, so no pick waits on a subtraction
   always_comb begin
     for (int i = 0; i < NUM_LINKS; i++) begin
-      wr_match[i] = wr_req[i] && (wr_bank[i] == BANK_W'(BANK));
-      wr_urgent[i] = wr_match[i] && (wr_level[i] >= 4'(GATHER_DEPTH - 1));
-      rd_match[i] = rd_req[i] && (rd_bank[i] == BANK_W'(BANK));
+      wr_match[i] = write_cycle && wr_req[i];
+      wr_first[i] = write_cycle && wr_req[i] && (wr_level[i] >= 4'(GATHER_DEPTH - 1));
+      rd_match[i] = !write_cycle && rd_req[i] && (rd_bank[i] == BANK_W'(BANK));
       rd_drains[i] = rd_match[i] && rd_drain[i];
     end
   end
 
   // pick one access
-  // both write picks are formed at once and chosen late, to keep the level compare off the pointer logic
-  logic [NUM_LINKS-1:0] wr_urgent_pick;
-  logic [NUM_LINKS-1:0] wr_match_pick;
-
-  assign wr_urgent_pick = round_robin(wr_urgent, wr_last);
-  assign wr_match_pick = round_robin(wr_match, wr_last);
-
-  always_comb begin
-    wr_pick = '0;
-    rd_pick = '0;
-    if (write_cycle) begin
-      wr_pick = (wr_urgent != '0) ? wr_urgent_pick : wr_match_pick;
-    end else begin
-      rd_pick = round_robin((rd_drains != '0) ? rd_drains : rd_match, rd_last);
-    end
-  end
+  assign wr_pick = pick_first(wr_first, wr_match, wr_above);
+  assign rd_pick = pick_first(rd_drains, rd_match, rd_above);
 
   assign wr_gnt = wr_pick;
   assign rd_gnt = rd_pick;
@@ -93,15 +118,15 @@ module bap_bank_arb
   // pointers and read select
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_last <= '0;
-      rd_last <= '0;
+      wr_above <= '0;
+      rd_above <= '0;
       rd_sel <= '0;
     end else begin
       if (wr_pick != '0) begin
-        wr_last <= wr_pick;
+        wr_above <= above_of(wr_pick);
       end
       if (rd_pick != '0) begin
-        rd_last <= rd_pick;
+        rd_above <= above_of(rd_pick);
       end
       rd_sel <= rd_pick;
     end

@@ -5,11 +5,10 @@ module bap_bufmgr
   input  logic                                rst,
   input  logic                                scan_en,
 
-  input  logic [NUM_LINKS-1:0]                wr_req,
-  input  logic [NUM_LINKS-1:0][BANK_W-1:0]    wr_bank,
+  input  logic [NUM_LINKS-1:0][NUM_BANKS-1:0] wr_bank_req,
+  input  logic [NUM_LINKS-1:0][3:0]           wr_level,
   input  logic [NUM_LINKS-1:0][CELL_W-1:0]    wr_row,
   input  logic [NUM_LINKS-1:0][WORD_W-1:0]    wr_data,
-  input  logic [NUM_LINKS-1:0][3:0]           wr_level,
   output logic [NUM_LINKS-1:0]                wr_gnt,
 
   input  logic [NUM_LINKS-1:0]                lw_req,
@@ -57,15 +56,45 @@ module bap_bufmgr
   output logic [7:0]                          ab_cells
 );
 
+  // lowest request above the last winner, else the lowest request
+  // each pointer is kept as the set of links above its last winner, so no pick waits on a subtraction
+  function automatic logic [NUM_LINKS-1:0] lowest(input logic [NUM_LINKS-1:0] bits);
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      lowest[i] = bits[i] && !below;
+      below = below || bits[i];
+    end
+  endfunction
+
   function automatic logic [NUM_LINKS-1:0] round_robin(
     input logic [NUM_LINKS-1:0] request,
-    input logic [NUM_LINKS-1:0] last
+    input logic [NUM_LINKS-1:0] above
   );
-    logic [NUM_LINKS-1:0] above;
-    logic [NUM_LINKS-1:0] pool;
-    above = request & ~(last | (last - 1'b1));
-    pool = (above != '0) ? above : request;
-    round_robin = pool & (~pool + 1'b1);
+    round_robin = ((request & above) != '0) ? lowest(request & above) : lowest(request);
+  endfunction
+
+  // cell of the lowest request, through a tree of selects that does not wait for the pick
+  function automatic logic [CELL_W-1:0] lowest_cell(
+    input logic [NUM_LINKS-1:0]             request,
+    input logic [NUM_LINKS-1:0][CELL_W-1:0] cells
+  );
+    logic [NUM_LINKS/2-1:0][CELL_W-1:0] pair_cell;
+    logic [NUM_LINKS/2-1:0]             pair_any;
+    for (int p = 0; p < NUM_LINKS / 2; p++) begin
+      pair_cell[p] = request[2*p] ? cells[2*p] : cells[2*p+1];
+      pair_any[p] = request[2*p] || request[2*p+1];
+    end
+    lowest_cell = pair_any[0] ? pair_cell[0] : (pair_any[1] ? pair_cell[1] : pair_cell[2]);
+  endfunction
+
+  function automatic logic [NUM_LINKS-1:0] above_of(input logic [NUM_LINKS-1:0] winner);
+    logic below;
+    below = 1'b0;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      above_of[i] = below;
+      below = below || winner[i];
+    end
   endfunction
 
   function automatic logic [LINK_W-1:0] link_index(input logic [NUM_LINKS-1:0] onehot);
@@ -129,62 +158,69 @@ module bap_bufmgr
   logic [NUM_BANKS-1:0][CELL_W-1:0]       bank_addr;
   logic [NUM_BANKS/2-1:0][WORD_W-1:0]     pair_wdata;
   logic [NUM_BANKS-1:0][WORD_W-1:0]       bank_rdata;
+  logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_wr_req;
   logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_wr_gnt;
   logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_rd_gnt;
   logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_rd_sel;
 
+  for (genvar j = 0; j < NUM_BANKS; j++) begin : g_bank_req
+    for (genvar i = 0; i < NUM_LINKS; i++) begin : g_link
+      assign bank_wr_req[j][i] = wr_bank_req[i][j];
+    end
+  end
+
   bap_bank_arb #(.BANK(0)) u_arb0 (
-    .clk(clk), .rst(rst_q[0]), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[0]),
+    .clk(clk), .rst(rst_q[0]),
+    .wr_req(bank_wr_req[0]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[0]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[0]), .rd_sel(bank_rd_sel[0]),
     .sram_ce(bank_ce[0]), .sram_we(bank_we[0]), .sram_addr(bank_addr[0])
   );
 
   bap_bank_arb #(.BANK(1)) u_arb1 (
-    .clk(clk), .rst(rst_q[0]), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[1]),
+    .clk(clk), .rst(rst_q[0]),
+    .wr_req(bank_wr_req[1]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[1]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[1]), .rd_sel(bank_rd_sel[1]),
     .sram_ce(bank_ce[1]), .sram_we(bank_we[1]), .sram_addr(bank_addr[1])
   );
 
   bap_bank_arb #(.BANK(2)) u_arb2 (
-    .clk(clk), .rst(rst_q[0]), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[2]),
+    .clk(clk), .rst(rst_q[0]),
+    .wr_req(bank_wr_req[2]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[2]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[2]), .rd_sel(bank_rd_sel[2]),
     .sram_ce(bank_ce[2]), .sram_we(bank_we[2]), .sram_addr(bank_addr[2])
   );
 
   bap_bank_arb #(.BANK(3)) u_arb3 (
-    .clk(clk), .rst(rst_q[0]), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[3]),
+    .clk(clk), .rst(rst_q[0]),
+    .wr_req(bank_wr_req[3]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[3]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[3]), .rd_sel(bank_rd_sel[3]),
     .sram_ce(bank_ce[3]), .sram_we(bank_we[3]), .sram_addr(bank_addr[3])
   );
 
   bap_bank_arb #(.BANK(4)) u_arb4 (
-    .clk(clk), .rst(rst_q[0]), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[4]),
+    .clk(clk), .rst(rst_q[0]),
+    .wr_req(bank_wr_req[4]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[4]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[4]), .rd_sel(bank_rd_sel[4]),
     .sram_ce(bank_ce[4]), .sram_we(bank_we[4]), .sram_addr(bank_addr[4])
   );
 
   bap_bank_arb #(.BANK(5)) u_arb5 (
-    .clk(clk), .rst(rst_q[0]), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[5]),
+    .clk(clk), .rst(rst_q[0]),
+    .wr_req(bank_wr_req[5]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[5]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[5]), .rd_sel(bank_rd_sel[5]),
     .sram_ce(bank_ce[5]), .sram_we(bank_we[5]), .sram_addr(bank_addr[5])
   );
 
   bap_bank_arb #(.BANK(6)) u_arb6 (
-    .clk(clk), .rst(rst_q[0]), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[6]),
+    .clk(clk), .rst(rst_q[0]),
+    .wr_req(bank_wr_req[6]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[6]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[6]), .rd_sel(bank_rd_sel[6]),
     .sram_ce(bank_ce[6]), .sram_we(bank_we[6]), .sram_addr(bank_addr[6])
   );
 
   bap_bank_arb #(.BANK(7)) u_arb7 (
-    .clk(clk), .rst(rst_q[0]), .phase(phase),
-    .wr_req(wr_req), .wr_bank(wr_bank), .wr_row(wr_row), .wr_level(wr_level), .wr_gnt(bank_wr_gnt[7]),
+    .clk(clk), .rst(rst_q[0]),
+    .wr_req(bank_wr_req[7]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[7]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[7]), .rd_sel(bank_rd_sel[7]),
     .sram_ce(bank_ce[7]), .sram_we(bank_we[7]), .sram_addr(bank_addr[7])
   );
@@ -229,9 +265,9 @@ module bap_bufmgr
   end
 
   // cell link ram
-  logic [NUM_LINKS-1:0] lw_last;
+  logic [NUM_LINKS-1:0] lw_above;
   logic [NUM_LINKS-1:0] lw_pick;
-  logic [NUM_LINKS-1:0] lr_last;
+  logic [NUM_LINKS-1:0] lr_above;
   logic [NUM_LINKS-1:0] lr_pick;
   logic [CELL_W-1:0]    lw_pick_cell;
   logic [31:0]          lw_pick_entry;
@@ -246,28 +282,27 @@ module bap_bufmgr
   logic                 link_rhalf;
   logic                 link_rhalf_next;
 
-  assign lw_pick = round_robin(lw_req, lw_last);
-  assign lr_pick = round_robin(lr_req, lr_last);
+  assign lw_pick = round_robin(lw_req, lw_above);
+  assign lr_pick = round_robin(lr_req, lr_above);
   assign lw_gnt = lw_pick;
   assign lr_gnt = lr_pick;
 
   always_comb begin
-    logic [CELL_W-1:0] link_cell;
     lw_pick_cell = '0;
     lw_pick_entry = '0;
-    link_ren = (lr_pick != '0);
-    link_raddr = '0;
-    link_rhalf_next = 1'b0;
     for (int i = 0; i < NUM_LINKS; i++) begin
       lw_pick_cell = lw_pick_cell | ({CELL_W{lw_pick[i]}} & lw_cell[i]);
       lw_pick_entry = lw_pick_entry | ({32{lw_pick[i]}} & lw_entry[i]);
-      link_cell = lr_cell[i];
-      if (lr_pick[i]) begin
-        link_raddr = link_cell[7:1];
-        link_rhalf_next = link_cell[0];
-      end
     end
   end
+
+  // the read address is selected straight from the requests, beside the pick
+  logic [CELL_W-1:0] link_rcell;
+
+  assign link_rcell = ((lr_req & lr_above) != '0) ? lowest_cell(lr_req & lr_above, lr_cell) : lowest_cell(lr_req, lr_cell);
+  assign link_ren = (lr_req != '0);
+  assign link_raddr = link_rcell[7:1];
+  assign link_rhalf_next = link_rcell[0];
 
   // the write is made one cycle after its grant, still ahead of any read that the grant allows
   always_ff @(posedge clk) begin
@@ -300,16 +335,16 @@ module bap_bufmgr
 
   always_ff @(posedge clk) begin
     if (rst_q[0]) begin
-      lw_last <= '0;
-      lr_last <= '0;
+      lw_above <= '0;
+      lr_above <= '0;
       lr_valid <= '0;
       link_rhalf <= 1'b0;
     end else begin
       if (lw_pick != '0) begin
-        lw_last <= lw_pick;
+        lw_above <= above_of(lw_pick);
       end
       if (lr_pick != '0) begin
-        lr_last <= lr_pick;
+        lr_above <= above_of(lr_pick);
         link_rhalf <= link_rhalf_next;
       end
       lr_valid <= lr_pick;
@@ -361,9 +396,9 @@ module bap_bufmgr
   // allocation and start acceptance
   logic [NUM_LINKS-1:0] started_req;
   logic [NUM_LINKS-1:0] other_req;
-  logic [NUM_LINKS-1:0] started_last;
-  logic [NUM_LINKS-1:0] other_last;
-  logic [NUM_LINKS-1:0] start_last;
+  logic [NUM_LINKS-1:0] started_above;
+  logic [NUM_LINKS-1:0] other_above;
+  logic [NUM_LINKS-1:0] start_above;
   logic [NUM_LINKS-1:0] started_pick;
   logic [NUM_LINKS-1:0] other_pick;
   logic [NUM_LINKS-1:0] start_pick;
@@ -387,9 +422,9 @@ module bap_bufmgr
 
   assign started_req = al_req & ~al_replace & al_started;
   assign other_req = al_req & ~started_req;
-  assign started_pick = round_robin(started_req, started_last);
-  assign other_pick = round_robin(other_req, other_last);
-  assign start_pick = round_robin(st_req, start_last);
+  assign started_pick = round_robin(started_req, started_above);
+  assign other_pick = round_robin(other_req, other_above);
+  assign start_pick = round_robin(st_req, start_above);
 
   // R from registered flags plus the starts accepted in the last cycle, which the flags do not show yet
   // an ending packet leaves R one cycle late, which only errs towards refusing
@@ -544,9 +579,9 @@ module bap_bufmgr
       spare_valid <= 1'b0;
       spare_cell <= '0;
       clear_valid <= 1'b0;
-      started_last <= '0;
-      other_last <= '0;
-      start_last <= '0;
+      started_above <= '0;
+      other_above <= '0;
+      start_above <= '0;
     end else begin
       free_map <= free_map_next;
       free_count <= free_count_next_value;
@@ -561,13 +596,13 @@ module bap_bufmgr
         spare_valid <= 1'b0;
       end
       if (started_grant) begin
-        started_last <= started_pick;
+        started_above <= above_of(started_pick);
       end
       if ((al_gnt | al_abort) != '0 && started_req == '0) begin
-        other_last <= other_pick;
+        other_above <= above_of(other_pick);
       end
       if (start_accept) begin
-        start_last <= start_pick;
+        start_above <= above_of(start_pick);
       end
     end
   end

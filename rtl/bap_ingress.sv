@@ -16,6 +16,7 @@ module bap_ingress
 
   output logic                              lk_req,
   output logic [RID_W-1:0]                  lk_rid,
+  output logic [7:0]                        lk_set,
   output logic [CHAN_W-1:0]                 lk_chan,
   output logic [CELL_W-1:0]                 lk_c0,
   output logic [BANK_W-1:0]                 lk_b0,
@@ -34,11 +35,10 @@ module bap_ingress
   output logic                              rlf_down,
   output logic                              rlf_up,
 
-  output logic                              wr_req,
-  output logic [BANK_W-1:0]                 wr_bank,
+  output logic [NUM_BANKS-1:0]              wr_bank_req,
+  output logic [3:0]                        wr_level,
   output logic [CELL_W-1:0]                 wr_row,
   output logic [WORD_W-1:0]                 wr_data,
-  output logic [3:0]                        wr_level,
   input  logic                              wr_gnt,
 
   output logic                              lw_req,
@@ -69,6 +69,11 @@ module bap_ingress
   input  logic [NUM_LINKS-1:0][DESC_W-1:0]  st_desc
 );
 
+  // set of the route table, formed here so that the lookup's grant leads straight to the table address
+  function automatic logic [7:0] route_set(input logic [RID_W-1:0] rid);
+    route_set = rid[7:0] ^ rid[15:8] ^ {4'b0, rid[19:16]};
+  endfunction
+
   localparam bit CHILD = (LINK >= 2) && (LINK <= 4);
   localparam bit PARENT = (LINK <= 1);
   localparam int SLOTS = GATHER_DEPTH - 1;
@@ -98,9 +103,11 @@ module bap_ingress
     logic [6:0]        tail_bytes;
   } word_tag_t;
 
-  // local reset copies, each loads a few hundred flops at most
+  // local reset copies, each loads a few hundred gates at most
   // keep stops synthesis from merging the equal copies
-  localparam int RESETS = 3 + (SLOTS + 1) / 2;
+  // The gather slots share one copy, because all slots load the same word and a
+  // shared reset lets them share its reset gates too.
+  localparam int RESETS = 4;
 
   logic [RESETS-1:0] rst_q;
 
@@ -260,12 +267,10 @@ module bap_ingress
 
   assign space = !slot_full;
 
-  // tag of the oldest stored word, kept in a register to shorten the load decision
-  word_tag_t         head_tag_q;
-  word_tag_t         head_tag_next;
   logic [SLOT_W-1:0] slot_rptr_next;
 
   // writer state, for the packet whose words are being loaded
+  logic              wr_req;
   logic [1:0]        wstate;
   logic [CELL_W-1:0] cur_cell;
   logic [CELL_W-1:0] next_cell;
@@ -283,7 +288,9 @@ module bap_ingress
   logic              closing_entry_done;
   logic [WCNT_W-1:0] closing_words;
 
-  // the one packet with a lookup issued and not yet finished
+  // lookup request up, and the one packet with a lookup issued and not yet finished
+  logic              lk_up;
+  logic              lk_up_next;
   logic              admitted;
   logic              started;
   logic              lk_pending;
@@ -309,7 +316,7 @@ module bap_ingress
   logic refused;
   logic refuse_drop;
 
-  assign context_free = !lk_pending && !lk_req;
+  assign context_free = !lk_pending && !lk_up;
   assign start_ok = (wstate == W_IDLE) && (store_count != 2'd0) && context_free;
   assign start_hdr = hdr_valid && start_ok;
   assign hdr_free = (hdr_count != 2'd2);
@@ -410,6 +417,7 @@ module bap_ingress
   assign issue_at_start = start && !closing && (ans_count < 2'd2);
   assign issue_later = lk_pending && (wstate == W_ACTIVE) && !closing && (ans_count < 2'd2);
   assign issue = issue_at_start || issue_later;
+  assign lk_up_next = issue || refuse_drop || (lk_up && !lk_gnt);
 
   // word and tag of the beat, formed whether or not the beat is taken
   logic beat_data;
@@ -479,13 +487,15 @@ module bap_ingress
   word_tag_t    head_tag;
 
   assign head_word_valid = (slot_count != 4'd0);
+  // the head is read from its slot, so a word pushed this cycle never reaches the load decision
   always_comb begin
     head_word = '0;
+    head_tag = '0;
     for (int i = 0; i < SLOTS; i++) begin
       head_word = head_word | ({WORD_W{slot_rsel[i]}} & slot_word[i]);
+      head_tag = head_tag | ({$bits(word_tag_t){slot_rsel[i]}} & slot_tag[i]);
     end
   end
-  assign head_tag = head_tag_q;
 
   // writer decisions
   logic wr_free;
@@ -540,27 +550,36 @@ module bap_ingress
   assign kill_parser = (pstate == P_DATA) && ((kill_cur && !hdr_valid) || (refuse_drop && hdr_latest));
   assign void_needed = kill_parser && !(take_data && (head.last || cut));
 
-  assign load = (wstate == W_ACTIVE) && head_word_valid && !head_tag.empty && wr_free
-                && (!head_tag.new_cell || (next_valid && link_ready))
-                && (!head_tag.last || (lw_free && !lk_pending));
+  // the bank grant comes last, so it only completes a load that is otherwise ready
+  logic load_ready;
+
+  assign load_ready = (wstate == W_ACTIVE) && head_word_valid && !head_tag.empty
+                      && (!head_tag.new_cell || (next_valid && link_ready))
+                      && (!head_tag.last || (lw_free && !lk_pending));
+  assign load = load_ready && wr_free;
   assign load_last = load && head_tag.last;
   assign discard_pop = (wstate == W_DISCARD) && head_word_valid;
   assign pop = load || discard_pop;
   assign store_in = push;
   assign store_out = pop;
-  assign slot_count_next = slot_count + 4'(store_in) - 4'(store_out);
   assign slot_rptr_next = (slot_rptr == SLOT_W'(SLOTS - 1)) ? '0 : slot_rptr + 1'b1;
 
-  always_comb begin
-    head_tag_next = head_tag_q;
-    if (store_out) begin
-      head_tag_next = (store_in && slot_wptr == slot_rptr_next) ? push_tag : slot_tag[slot_rptr_next];
-    end else if (store_in && slot_count == 4'd0) begin
-      head_tag_next = push_tag;
-    end
-  end
+  // counts for each outcome are formed ahead, and the push and pop only select
+  logic [3:0] count_up;
+  logic [3:0] count_down;
+
+  assign count_up = slot_count + 4'd1;
+  assign count_down = slot_count - 4'd1;
+  assign slot_count_next = (store_in == store_out) ? slot_count : (store_in ? count_up : count_down);
 
   assign wr_req_next = (kill_cur || (drop_closing && closing_word && !wr_gnt)) ? 1'b0 : (load || (wr_req && !wr_gnt));
+
+  // level of the gather buffer, request register included
+  // a load moves a word from the storage to the request register and leaves the level alone
+  // the level ignores a kill in this cycle, so it reads one word high for a cycle at most
+  logic [3:0] wr_level_next;
+
+  assign wr_level_next = slot_count + 4'(store_in) + 4'(wr_req && !wr_gnt) - 4'(discard_pop);
 
   always_comb begin
     start_hit = 1'b0;
@@ -775,13 +794,13 @@ module bap_ingress
 
     bap_clock_gate u_clock_gate (
       .clk     (gclk),
-      .enable  (rst_q[3 + i / 2] || (slot_wsel[i] && !slot_full)),
+      .enable  (rst_q[3] || (slot_wsel[i] && !slot_full)),
       .scan_en (scan_en),
       .gclk    (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      if (rst_q[3 + i / 2]) begin
+      if (rst_q[3]) begin
         word <= '0;
         tag <= '0;
       end else begin
@@ -802,14 +821,12 @@ module bap_ingress
       slot_rsel <= SLOTS'(1);
       slot_count <= '0;
       slot_full <= 1'b0;
-      head_tag_q <= '0;
     end else begin
-      head_tag_q <= head_tag_next;
       if (store_in) begin
         slot_wptr <= (slot_wptr == SLOT_W'(SLOTS - 1)) ? '0 : slot_wptr + 1'b1;
         slot_wsel <= {slot_wsel[SLOTS-2:0], slot_wsel[SLOTS-1]};
       end
-      slot_full <= (slot_count_next == 4'(SLOTS));
+      slot_full <= (store_in == store_out) ? slot_full : (store_in && slot_count == 4'(SLOTS - 1));
       if (store_out) begin
         slot_rptr <= slot_rptr_next;
         slot_rsel <= {slot_rsel[SLOTS-2:0], slot_rsel[SLOTS-1]};
@@ -818,7 +835,7 @@ module bap_ingress
     end
   end
 
-  // request word, loaded through its own clock gate
+  // request word and row, loaded through their own clock gate
   logic word_clk;
 
   bap_clock_gate u_word_gate (
@@ -831,8 +848,10 @@ module bap_ingress
   always_ff @(posedge word_clk) begin
     if (rst_q[2]) begin
       wr_data <= '0;
+      wr_row <= '0;
     end else begin
       wr_data <= head_word;
+      wr_row <= head_tag.new_cell ? next_cell : cur_cell;
     end
   end
 
@@ -858,15 +877,15 @@ module bap_ingress
       ip_active <= 1'b0;
       ip_desc <= '0;
       wr_req <= 1'b0;
-      wr_bank <= '0;
-      wr_row <= '0;
+      wr_bank_req <= '0;
       wr_level <= '0;
       lw_req <= 1'b0;
       lw_cell <= '0;
       lw_entry <= '0;
       lw_is_last <= 1'b0;
-      lk_req <= 1'b0;
+      lk_up <= 1'b0;
       lk_rid <= '0;
+      lk_set <= '0;
       lk_chan <= '0;
       lk_c0 <= '0;
       lk_b0 <= '0;
@@ -883,10 +902,12 @@ module bap_ingress
       pk_end <= 1'b0;
 
       // lookup request
+      // the fields change only while no request is up, so they hold through the cycle after the grant, where the lookup reads them
       if (start) begin
         lk_c0 <= store_cell[0];
         lk_c0_valid <= 1'b1;
         lk_rid <= hdr_rid[0];
+        lk_set <= route_set(hdr_rid[0]);
         lk_chan <= hdr_chan[0];
         lk_b0 <= hdr_b0[0];
         lk_pending <= !issue_at_start;
@@ -895,30 +916,23 @@ module bap_ingress
       end
       if (refuse_drop) begin
         lk_rid <= hdr_rid[0];
+        lk_set <= route_set(hdr_rid[0]);
         lk_chan <= hdr_chan[0];
         lk_b0 <= hdr_b0[0];
         lk_c0 <= '0;
         lk_c0_valid <= 1'b0;
       end
+      lk_up <= lk_up_next;
       if (issue) begin
-        lk_req <= 1'b1;
         admitted <= 1'b0;
         started <= 1'b0;
-      end else if (refuse_drop) begin
-        lk_req <= 1'b1;
-      end else if (lk_gnt) begin
-        lk_req <= 1'b0;
       end
 
       // bank word request
-      // a load moves a word from the storage to the request register and leaves the level alone
-      // the level ignores a kill in this cycle, so it reads one word high for a cycle at most
+      // the request is also kept as one bit a bank, so each bank arbiter reads a flop of its own
       wr_req <= wr_req_next;
-      wr_level <= slot_count + 4'(store_in) + 4'(wr_req && !wr_gnt) - 4'(discard_pop);
-      if (load) begin
-        wr_bank <= head_tag.bank;
-        wr_row <= head_tag.new_cell ? next_cell : cur_cell;
-      end
+      wr_bank_req <= {NUM_BANKS{wr_req_next}} & (load ? NUM_BANKS'(1) << head_tag.bank : wr_bank_req);
+      wr_level <= wr_level_next;
       if (wr_req && wr_gnt) begin
         if (closing_word) begin
           closing_word_done <= 1'b1;
@@ -1053,6 +1067,15 @@ module bap_ingress
     end
   end
 
+  // lookup request, in a flop of its own for the lookup so that the local decisions stay off its long wire
+  (* keep *) always_ff @(posedge gclk) begin
+    if (rst_q[2]) begin
+      lk_req <= 1'b0;
+    end else begin
+      lk_req <= lk_up_next;
+    end
+  end
+
   // first cells and admission bookkeeping
   logic [1:0]             store_count_next;
   logic [1:0][CELL_W-1:0] store_cell_next;
@@ -1128,7 +1151,7 @@ module bap_ingress
   assign ip_started = started;
 
   // the gate stays open in reset and whenever anything is pending
-  assign gate_enable = (rst_q != '0) || head_valid || (pstate != P_IDLE) || tail_pending || hdr_valid || lk_req || lk_pending
+  assign gate_enable = (rst_q != '0) || head_valid || (pstate != P_IDLE) || tail_pending || hdr_valid || lk_up || lk_pending
                        || (wstate != W_IDLE) || closing || (slot_count != 4'd0) || wr_req || lw_req || al_req
                        || (ans_count != 2'd0) || (store_count != 2'd1)
                        || ev_ctrl || ev_malformed || fb_valid || rlf_down || rlf_up || pk_begin || pk_end;

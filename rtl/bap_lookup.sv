@@ -6,6 +6,7 @@ module bap_lookup
 
   input  logic [NUM_LINKS-1:0]            lk_req,
   input  logic [NUM_LINKS-1:0][RID_W-1:0] lk_rid,
+  input  logic [NUM_LINKS-1:0][7:0]       lk_set,
   input  logic [NUM_LINKS-1:0][CHAN_W-1:0] lk_chan,
   input  logic [NUM_LINKS-1:0][CELL_W-1:0] lk_c0,
   input  logic [NUM_LINKS-1:0][BANK_W-1:0] lk_b0,
@@ -129,7 +130,16 @@ module bap_lookup
   assign grant_allowed = clear_done && !access_read && !access_write;
   assign masked_req = lk_req & priority_mask;
   assign pick_from = (masked_req != '0) ? masked_req : lk_req;
-  assign grant = grant_allowed ? (pick_from & (~pick_from + 1'b1)) : '0;
+
+  always_comb begin
+    logic below;
+    below = 1'b0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      grant[link] = grant_allowed && pick_from[link] && !below;
+      below = below || pick_from[link];
+    end
+  end
+
   assign lk_gnt = grant;
 
   always_comb begin
@@ -149,14 +159,20 @@ module bap_lookup
     end
   end
 
-  // table addresses of the granted request
-  logic [RID_W-1:0]  grant_rid;
+  // table addresses of the granted request, selected by the grant itself
+  // the ingress hashes the routing ID into its set ahead
   logic [CHAN_W-1:0] grant_chan;
   logic [7:0]        route_set;
 
-  assign grant_rid = lk_rid[grant_link];
-  assign grant_chan = lk_chan[grant_link];
-  assign route_set = grant_rid[7:0] ^ grant_rid[15:8] ^ {4'b0, grant_rid[19:16]};
+  always_comb begin
+    route_set = '0;
+    grant_chan = '0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      route_set = route_set | ({8{grant[link]}} & lk_set[link]);
+      grant_chan = grant_chan | ({CHAN_W{grant[link]}} & lk_chan[link]);
+    end
+  end
+
 
   // table ports
   logic        route_enable;
@@ -228,36 +244,44 @@ module bap_lookup
     .read_data  (map_read_data)
   );
 
-  // request registered while its tables are read
-  logic              read_valid;
-  logic [LINK_W-1:0] read_link;
-  logic [RID_W-1:0]  read_rid;
-  logic [CELL_W-1:0] read_c0;
-  logic [BANK_W-1:0] read_b0;
-  logic              read_c0_valid;
-  logic              read_own;
+  // request whose tables are being read
+  // An ingress holds its request fields until the cycle after its grant, so they
+  // are selected there by the registered grant instead of on the grant path.
+  logic                 read_valid;
+  logic [NUM_LINKS-1:0] read_grant;
+  logic [LINK_W-1:0]    read_link;
+  logic [RID_W-1:0]     read_rid;
+  logic [CELL_W-1:0]    read_c0;
+  logic [BANK_W-1:0]    read_b0;
+  logic                 read_c0_valid;
+  logic                 read_own;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
-      read_link <= '0;
-      read_rid <= '0;
-      read_c0 <= '0;
-      read_b0 <= '0;
-      read_c0_valid <= 1'b0;
-      read_own <= 1'b0;
+      read_grant <= '0;
     end else begin
       read_valid <= lookup_start;
-      if (lookup_start) begin
-        read_link <= grant_link;
-        read_rid <= grant_rid;
-        read_c0 <= lk_c0[grant_link];
-        read_b0 <= lk_b0[grant_link];
-        read_c0_valid <= lk_c0_valid[grant_link];
-        read_own <= grant_rid[19:10] == own_addr;
-      end
+      read_grant <= grant;
     end
   end
+
+  always_comb begin
+    read_link = '0;
+    read_rid = '0;
+    read_c0 = '0;
+    read_b0 = '0;
+    read_c0_valid = 1'b0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      read_link = read_link | ({LINK_W{read_grant[link]}} & LINK_W'(link));
+      read_rid = read_rid | ({RID_W{read_grant[link]}} & lk_rid[link]);
+      read_c0 = read_c0 | ({CELL_W{read_grant[link]}} & lk_c0[link]);
+      read_b0 = read_b0 | ({BANK_W{read_grant[link]}} & lk_b0[link]);
+      read_c0_valid = read_c0_valid || (read_grant[link] && lk_c0_valid[link]);
+    end
+  end
+
+  assign read_own = read_rid[19:10] == own_addr;
 
   // way compare
   logic [31:0] way0;

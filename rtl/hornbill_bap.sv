@@ -139,6 +139,7 @@ module hornbill_bap
   // lookup requests and results
   logic [NUM_LINKS-1:0]                         lk_req;
   logic [NUM_LINKS-1:0][RID_W-1:0]              lk_rid;
+  logic [NUM_LINKS-1:0][7:0]                    lk_set;
   logic [NUM_LINKS-1:0][CHAN_W-1:0]             lk_chan;
   logic [NUM_LINKS-1:0][CELL_W-1:0]             lk_c0;
   logic [NUM_LINKS-1:0][BANK_W-1:0]             lk_b0;
@@ -170,11 +171,10 @@ module hornbill_bap
   logic [NUM_LINKS-1:0]                         rlf_up;
 
   // bank writes, link writes and cell allocation
-  logic [NUM_LINKS-1:0]                         wr_req;
-  logic [NUM_LINKS-1:0][BANK_W-1:0]             wr_bank;
+  logic [NUM_LINKS-1:0][NUM_BANKS-1:0]          wr_bank_req;
+  logic [NUM_LINKS-1:0][3:0]                    wr_level;
   logic [NUM_LINKS-1:0][CELL_W-1:0]             wr_row;
   logic [NUM_LINKS-1:0][WORD_W-1:0]             wr_data;
-  logic [NUM_LINKS-1:0][3:0]                    wr_level;
   logic [NUM_LINKS-1:0]                         wr_gnt;
   logic [NUM_LINKS-1:0]                         lw_req;
   logic [NUM_LINKS-1:0][CELL_W-1:0]             lw_cell;
@@ -350,6 +350,7 @@ module hornbill_bap
 
     .lk_req       (lk_req[0]),
     .lk_rid       (lk_rid[0]),
+    .lk_set       (lk_set[0]),
     .lk_chan      (lk_chan[0]),
     .lk_c0        (lk_c0[0]),
     .lk_b0        (lk_b0[0]),
@@ -367,11 +368,10 @@ module hornbill_bap
     .rlf_down     (rlf_down[0]),
     .rlf_up       (rlf_up[0]),
 
-    .wr_req       (wr_req[0]),
-    .wr_bank      (wr_bank[0]),
+    .wr_bank_req  (wr_bank_req[0]),
+    .wr_level     (wr_level[0]),
     .wr_row       (wr_row[0]),
     .wr_data      (wr_data[0]),
-    .wr_level     (wr_level[0]),
     .wr_gnt       (wr_gnt[0]),
     .lw_req       (lw_req[0]),
     .lw_cell      (lw_cell[0]),
@@ -414,6 +414,7 @@ module hornbill_bap
 
     .lk_req       (lk_req[1]),
     .lk_rid       (lk_rid[1]),
+    .lk_set       (lk_set[1]),
     .lk_chan      (lk_chan[1]),
     .lk_c0        (lk_c0[1]),
     .lk_b0        (lk_b0[1]),
@@ -431,11 +432,10 @@ module hornbill_bap
     .rlf_down     (rlf_down[1]),
     .rlf_up       (rlf_up[1]),
 
-    .wr_req       (wr_req[1]),
-    .wr_bank      (wr_bank[1]),
+    .wr_bank_req  (wr_bank_req[1]),
+    .wr_level     (wr_level[1]),
     .wr_row       (wr_row[1]),
     .wr_data      (wr_data[1]),
-    .wr_level     (wr_level[1]),
     .wr_gnt       (wr_gnt[1]),
     .lw_req       (lw_req[1]),
     .lw_cell      (lw_cell[1]),
@@ -478,6 +478,7 @@ module hornbill_bap
 
     .lk_req       (lk_req[2]),
     .lk_rid       (lk_rid[2]),
+    .lk_set       (lk_set[2]),
     .lk_chan      (lk_chan[2]),
     .lk_c0        (lk_c0[2]),
     .lk_b0        (lk_b0[2]),
@@ -495,11 +496,10 @@ module hornbill_bap
     .rlf_down     (rlf_down[2]),
     .rlf_up       (rlf_up[2]),
 
-    .wr_req       (wr_req[2]),
-    .wr_bank      (wr_bank[2]),
+    .wr_bank_req  (wr_bank_req[2]),
+    .wr_level     (wr_level[2]),
     .wr_row       (wr_row[2]),
     .wr_data      (wr_data[2]),
-    .wr_level     (wr_level[2]),
     .wr_gnt       (wr_gnt[2]),
     .lw_req       (lw_req[2]),
     .lw_cell      (lw_cell[2]),
@@ -542,6 +542,7 @@ module hornbill_bap
 
     .lk_req       (lk_req[3]),
     .lk_rid       (lk_rid[3]),
+    .lk_set       (lk_set[3]),
     .lk_chan      (lk_chan[3]),
     .lk_c0        (lk_c0[3]),
     .lk_b0        (lk_b0[3]),
@@ -559,11 +560,10 @@ module hornbill_bap
     .rlf_down     (rlf_down[3]),
     .rlf_up       (rlf_up[3]),
 
-    .wr_req       (wr_req[3]),
-    .wr_bank      (wr_bank[3]),
+    .wr_bank_req  (wr_bank_req[3]),
+    .wr_level     (wr_level[3]),
     .wr_row       (wr_row[3]),
     .wr_data      (wr_data[3]),
-    .wr_level     (wr_level[3]),
     .wr_gnt       (wr_gnt[3]),
     .lw_req       (lw_req[3]),
     .lw_cell      (lw_cell[3]),
@@ -606,6 +606,7 @@ module hornbill_bap
 
     .lk_req       (lk_req[4]),
     .lk_rid       (lk_rid[4]),
+    .lk_set       (lk_set[4]),
     .lk_chan      (lk_chan[4]),
     .lk_c0        (lk_c0[4]),
     .lk_b0        (lk_b0[4]),
@@ -623,11 +624,10 @@ module hornbill_bap
     .rlf_down     (rlf_down[4]),
     .rlf_up       (rlf_up[4]),
 
-    .wr_req       (wr_req[4]),
-    .wr_bank      (wr_bank[4]),
+    .wr_bank_req  (wr_bank_req[4]),
+    .wr_level     (wr_level[4]),
     .wr_row       (wr_row[4]),
     .wr_data      (wr_data[4]),
-    .wr_level     (wr_level[4]),
     .wr_gnt       (wr_gnt[4]),
     .lw_req       (lw_req[4]),
     .lw_cell      (lw_cell[4]),
@@ -670,6 +670,7 @@ module hornbill_bap
 
     .lk_req       (lk_req[5]),
     .lk_rid       (lk_rid[5]),
+    .lk_set       (lk_set[5]),
     .lk_chan      (lk_chan[5]),
     .lk_c0        (lk_c0[5]),
     .lk_b0        (lk_b0[5]),
@@ -687,11 +688,10 @@ module hornbill_bap
     .rlf_down     (rlf_down[5]),
     .rlf_up       (rlf_up[5]),
 
-    .wr_req       (wr_req[5]),
-    .wr_bank      (wr_bank[5]),
+    .wr_bank_req  (wr_bank_req[5]),
+    .wr_level     (wr_level[5]),
     .wr_row       (wr_row[5]),
     .wr_data      (wr_data[5]),
-    .wr_level     (wr_level[5]),
     .wr_gnt       (wr_gnt[5]),
     .lw_req       (lw_req[5]),
     .lw_cell      (lw_cell[5]),
@@ -724,6 +724,7 @@ module hornbill_bap
     .rst          (rst[RST_LOOKUP]),
     .lk_req       (lk_req),
     .lk_rid       (lk_rid),
+    .lk_set       (lk_set),
     .lk_chan      (lk_chan),
     .lk_c0        (lk_c0),
     .lk_b0        (lk_b0),
@@ -754,11 +755,10 @@ module hornbill_bap
     .clk           (core_clk),
     .rst           (rst[RST_BUFMGR]),
     .scan_en       (scan_en),
-    .wr_req        (wr_req),
-    .wr_bank       (wr_bank),
+    .wr_bank_req   (wr_bank_req),
+    .wr_level     (wr_level),
     .wr_row        (wr_row),
     .wr_data       (wr_data),
-    .wr_level      (wr_level),
     .wr_gnt        (wr_gnt),
     .lw_req        (lw_req),
     .lw_cell       (lw_cell),

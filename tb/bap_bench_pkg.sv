@@ -1380,6 +1380,9 @@ package bap_bench_pkg;
 
     task test_latency();
       bap_packet packet;
+      bap_packet second;
+      int first_ingress;
+      int second_ingress;
       int sizes [3] = '{64, 72, 1500};
       standard_routes();
       for (int e = 0; e < NUM_LINKS; e++) begin
@@ -1421,6 +1424,30 @@ package bap_bench_pkg;
             fail($sformatf("%s left tx%0d from queue %0d %0d cycles after its first beat was accepted",
                            packet.describe(), q / 4, q, packet.out_first_cycle - packet.accept_cycle));
         end
+
+        // a second packet of the queue, still arriving slowly when the first ends, follows at
+        // once and catches up with its ingress
+        second_ingress = q % NUM_LINKS == q / 4 ? (q + 1) % NUM_LINKS : q % NUM_LINKS;
+        first_ingress = (second_ingress + 1) % NUM_LINKS;
+        if (first_ingress == q / 4) first_ingress = (first_ingress + 1) % NUM_LINKS;
+        packet = make_packet(first_ingress, 16 + q % 4, rid_of(q / 4), 300);
+        packet.send_at = cycle + 2;
+        send(packet);
+        second = make_packet(second_ingress, 16 + q % 4, rid_of(q / 4), 600);
+        second.send_at = cycle + 6;
+        send(second);
+        rx_gap_percent[second_ingress] = 50;
+        rx_inner_gaps[second_ingress] = 1'b1;
+        wait_quiet(8, 3000, "latency behind a packet");
+        rx_gap_percent[second_ingress] = 0;
+        rx_inner_gaps[second_ingress] = 1'b0;
+        if (second.delivered && second.out_first_cycle > packet.out_last_cycle + LATENCY_LIMIT)
+          fail($sformatf("%s left tx%0d %0d cycles after %s of the same queue ended",
+                         second.describe(), q / 4, second.out_first_cycle - packet.out_last_cycle,
+                         packet.describe()));
+        if (second.delivered && second.out_first_cycle > second.end_cycle)
+          fail($sformatf("bench setup: %s had arrived completely before it left tx%0d",
+                         second.describe(), q / 4));
       end
       check_outcomes("latency per queue");
     endtask
@@ -2263,6 +2290,47 @@ package bap_bench_pkg;
       end
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
       check_outcomes("return of every queue");
+
+      // three queues remapped from link 2 to link 5 share it in round robin
+      for (int j = 0; j < 3; j++) set_queue(8 + j, 2, 1 + j, 4 + j, 256);
+      set_route(rid_of(2), 0, 2, 5, 1'b1);
+      for (int j = 0; j < 3; j++) connect(1 + j, 8, rid_of(2), 8 + j);
+      reg_write(REG_LINK_UP, 32'h3B);
+      tx_ready_percent[5] = 0;
+      flow.delete();
+      for (int i = 0; i < 15; i++) begin
+        packet = make_packet(1 + i % 3, 8, rid_of(2), 100);
+        flow.push_back(packet);
+        send(packet);
+      end
+      for (int j = 0; j < 3; j++) wait_link_sent(1 + j, 10);
+      tx_ready_percent[5] = 100;
+      wait_quiet(40, 3000, "remapped queues on link 5");
+      begin
+        int left [3];
+        int waited [3];
+        int longest;
+        bap_packet order [$];
+        order = flow;
+        order.sort() with (item.out_first_cycle);
+        left = '{5, 5, 5};
+        waited = '{0, 0, 0};
+        longest = 0;
+        foreach (order[i]) begin
+          if (left[0] == 0 || left[1] == 0 || left[2] == 0) break;
+          for (int j = 0; j < 3; j++) begin
+            waited[j] = j == order[i].queue - 8 ? 0 : waited[j] + 1;
+            if (waited[j] > longest) longest = waited[j];
+          end
+          left[order[i].queue - 8]--;
+        end
+        if (longest > 3)
+          fail($sformatf("remapped queues 8 to 10 on tx5: a queue waited for %0d packets of the others",
+                         longest));
+      end
+      reg_write(REG_LINK_UP, 32'h3F);
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("remapped queues in round robin");
     endtask
 
     // control PDUs
