@@ -6,7 +6,8 @@ run=${RUN:-base}
 out=$root/build/flow/$run
 mkdir -p "$out"
 
-export NUM_CORES=8
+# the thread count is pinned, since runs repeat exactly only at a fixed count
+export NUM_CORES=${FLOW_THREADS:-8}
 export FLOW_RUN_DIR=$out
 
 dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
