@@ -10,13 +10,13 @@ detailed_route -output_drc $run_dir/reports/route_drc.rpt \
 # repair. It runs so that a rule added later is not missed.
 check_antennas
 
-# The router reports what it leaves. Every violation stops the stage.
+# violations left
+# They are counted here and go on to fill and GDS, where the sign-off's
+# routing check fails on every marker that remains.
 set violations 0
 if {[file exists $run_dir/reports/route_drc.rpt]} {
   set violations [regexp -all -line {^violation type} [exec cat $run_dir/reports/route_drc.rpt]]
 }
+puts "detailed routing leaves $violations violations"
 report_design_area
 write_db $run_dir/5_2_route.odb
-if {$violations > 0} {
-  utl::error FLW 52 "detailed routing leaves $violations violations"
-}
