@@ -50,17 +50,20 @@ foreach key {link desc} {
 # little overlap for a via, and pdngen drops it with PDN-0110. Such a macro
 # moves by whole sites until both ends of its pins, 0.048 um inside its
 # edges, are clear of every strap. The nearest such site is taken, east or
-# west, and the shifts don't add up along the row. A bank that follows its
-# partner behind the 2 um gap may only move east, since a move west would put
-# it inside its partner's halo.
-proc clear_of_straps {x width {signs {1 -1}}} {
+# west, and the shifts don't add up along the row. A bank pair moves as one,
+# with both banks clear, so its 2 um gap stays exact.
+proc clear_of_straps {x width {partner_offset {}}} {
   global core_lx
-  for {set step 0} {$step < 20} {incr step} {
-    foreach sign $signs {
+  for {set step 0} {$step < 50} {incr step} {
+    foreach sign {1 -1} {
       set trial [snap_x [expr {$x + $sign * $step * 0.054}]]
       if {$trial < $core_lx} { continue }
+      set ends [list [expr {$trial + 0.048}] [expr {$trial + $width - 0.048}]]
+      if {$partner_offset ne ""} {
+        lappend ends [expr {$trial + $partner_offset + 0.048}] [expr {$trial + $partner_offset + $width - 0.048}]
+      }
       set clear 1
-      foreach end [list [expr {$trial + 0.048}] [expr {$trial + $width - 0.048}]] {
+      foreach end $ends {
         set phase [expr {fmod($end - $core_lx, 5.4)}]
         foreach centre {0.3 0.492} {
           if {abs($phase - $centre) < 0.06} { set clear 0 }
@@ -95,14 +98,18 @@ set channel [expr {($core_ux - $core_lx - 2 * $column - 8 * $bank_width - 3 * $p
 puts [format "bank row y %.3f to %.3f, channels %.3f um" $bank_y [expr {$bank_y + $bank_height}] $channel]
 
 # B0 MY, channel 0, B1 R0, 2 um, B2 MY, channel 1, B3 R0, ...
-# B0 and every R0 bank start from their own nominal x, and each bank behind a
-# 2 um gap follows its partner.
+# B0, B7 and each pair start from their own nominal x, so no shift adds up.
+# the partner's offset, on the site grid and no closer than the gap
+set pair_offset [expr {ceil(($bank_width + $pair_gap) / 0.054 - 1e-6) * 0.054}]
 foreach index {0 1 2 3 4 5 6 7} {
-  if {$index == 0 || $index % 2 == 1} {
+  if {$index == 0 || $index == 7} {
     set x [expr {$core_lx + $column + $index * $bank_width + (($index + 1) / 2) * $channel + ($index / 2) * $pair_gap}]
     set x [clear_of_straps $x $bank_width]
+  } elseif {$index % 2 == 1} {
+    set x [expr {$core_lx + $column + $index * $bank_width + (($index + 1) / 2) * $channel + ($index / 2) * $pair_gap}]
+    set x [clear_of_straps $x $bank_width $pair_offset]
   } else {
-    set x [clear_of_straps [expr {$x + $bank_width + $pair_gap}] $bank_width {1}]
+    set x [snap_x [expr {$x + $pair_offset}]]
   }
   if {$index % 2 == 0} {
     place $bank($index) $x $bank_y MY
