@@ -183,7 +183,9 @@ Bank phases
 Each bank does one access a cycle and alternates between a write cycle and a read
 cycle. A phase flop toggles every core cycle and is 0 after reset. Bank j is in
 its write cycle when the phase equals bit 0 of j, and in its read cycle
-otherwise.
+otherwise. Each bank arbiter keeps a copy of the phase in a flop of its own,
+which resets to its bank's write cycle, so no single phase flop fans out along
+the bank row.
 
 Odd and even banks are in opposite phases because consecutive words of a packet
 go to consecutive banks. A link can then write word w in one cycle and word w + 1
@@ -881,6 +883,13 @@ which also drive the load enables of their link's boundary registers.
 SLVT cells are at most 25% of all cells, for the thermal budget of the tower
 enclosure. Signal routing stays within M1 to M7. The router uses M2 to M7 for
 signals and M4 to M7 for clocks.
+
+Sign-off level
+--------------
+
+The block is closed flat, as a single level, and its timing is signed off on
+the whole routed netlist in both modes (``func`` and ``shift``). No partition
+boundary lies inside it, so no flat-timing script across a hierarchy is needed.
 
 Revisions
 ---------
