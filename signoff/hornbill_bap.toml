@@ -60,3 +60,35 @@ name = "h*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# inputs that the register map leaves undecoded
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "word registers ignore the byte offset, and SEQ and NONSEQ transfers are taken alike"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the core reset pin is asynchronous and reaches the core registers through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "the fabric releases hresetn on an hclk edge, as AMBA requires, so it resets the fabric registers directly; the SDC bounds it by a maximum delay, which makes it look asynchronous here"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ack", "u_ahb.core_down", "u_ahb.fabric_down", "u_ahb.irq_c", "u_ahb.req"]
+reason = "request, acknowledge, reset-state and interrupt levels of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.fabric_write", "u_ahb.fabric_wdata", "u_ahb.fabric_addr"]
+reason = "held stable while the request is high, and taken by the core on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.core_rdata"]
+reason = "held stable while the acknowledge is high, and taken by the fabric on its synchronized acknowledge"
