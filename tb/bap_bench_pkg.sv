@@ -1540,6 +1540,8 @@ package bap_bench_pkg;
 
     // many links into one egress
 
+    int probe_from [4] = '{3, 4, 5, 0};
+
     task test_incast();
       int sizes [4] = '{1500, 9000, 1500, 1500};
       int from [4] = '{0, 1, 2, 3};
@@ -1554,6 +1556,8 @@ package bap_bench_pkg;
       logic [31:0] abort;
       logic [31:0] free_value;
       int drops;
+      int aborts;
+      int aborts_before;
 
       standard_routes();
       standard_queue(0, 0);
@@ -1686,6 +1690,51 @@ package bap_bench_pkg;
       end
       wait_link_sent(2, 40);
       reg_expect(REG_FREE_CELLS, 1, 32'h1FF, "FREE_CELLS after a refused first cell");
+
+      // with FREE_CELLS at R, a packet at the head of an idle egress is refused its start and is
+      // then aborted at its first next cell, before its scheduler may commit it. Two such packets
+      // start together, so that the lookup order moves one of them by a cycle.
+      for (int e = 1; e < NUM_LINKS; e++) begin
+        standard_queue(e, 2);
+        if (e >= 2 && e <= 4) set_credit(e, 10 + e, 4095);
+        foreach (probe_from[i])
+          if (probe_from[i] != e) connect(probe_from[i], 20 + e, rid_of(e), 4 * e + 2);
+      end
+      foreach (probe_from[i]) begin
+        rx_gap_percent[probe_from[i]] = 20;
+        rx_inner_gaps[probe_from[i]] = 1'b1;
+      end
+      aborts_before = 0;
+      foreach (probe_from[i]) begin
+        reg_read(REG_DROP_ABORT + 16'(4 * probe_from[i]), abort);
+        aborts_before += int'(abort[15:0]);
+      end
+      for (int round = 0; round < 4; round++)
+        for (int e = 1; e < NUM_LINKS; e++) begin
+          int pair [2];
+          int senders [$];
+          pair = '{e, e % 5 + 1};
+          senders = probe_from.find(x) with (x != pair[0] && x != pair[1]);
+          for (int p = 0; p < 2; p++) begin
+            packet = make_packet(senders[p], 20 + pair[p], rid_of(pair[p]), 300);
+            packet.outcome_fixed = 1'b1;
+            packet.outcome = OUTCOME_MAY_DROP;
+            packet.send_at = cycle + 4;
+            send(packet);
+          end
+          wait_link_sent(senders[0], 0);
+          wait_link_sent(senders[1], 30);
+        end
+      aborts = 0;
+      foreach (probe_from[i]) begin
+        reg_read(REG_DROP_ABORT + 16'(4 * probe_from[i]), abort);
+        aborts += int'(abort[15:0]);
+        rx_gap_percent[probe_from[i]] = 0;
+        rx_inner_gaps[probe_from[i]] = 1'b0;
+      end
+      if (aborts - aborts_before < 10)
+        fail($sformatf("bench setup: %0d of 40 packets refused a start were aborted",
+                       aborts - aborts_before));
 
       // the started packet then gets only the cells that its own egress frees
       rx_stalls[1] = 0;
@@ -2331,6 +2380,70 @@ package bap_bench_pkg;
       reg_write(REG_LINK_UP, 32'h3F);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
       check_outcomes("remapped queues in round robin");
+
+      // every queue in turn on tx5, first on its own link and then remapped from link 2
+      for (int q = 0; q < num_queues; q++) begin
+        logic [63:0] entry;
+        entry = model.map[32 * turn_from[q % 4] + 10 + q / 4];
+        entry = model.map_with(entry, 5, 1'b1, q);
+        entry = model.map_with(entry, 2, 1'b1, q);
+        set_map_entry(turn_from[q % 4], 10 + q / 4, entry);
+        set_queue(q, 5, q % 32, (q + 7) % 32, 256);
+      end
+      turn_traffic(rid_of(5), "queues of tx5");
+      for (int q = 0; q < num_queues; q++) set_queue(q, 2, q % 32, (q + 7) % 32, 256);
+      reg_write(REG_LINK_UP, 32'h3B);
+      turn_traffic(rid_of(2), "queues of link 2 remapped to tx5");
+      reg_write(REG_LINK_UP, 32'h3F);
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("every queue in round robin");
+    endtask
+
+    int turn_from [4] = '{0, 1, 3, 4};
+
+    // three packets of every queue wait for tx5, which then sends them
+    task turn_traffic(logic [19:0] rid, string what);
+      bap_packet flow [$];
+      bap_packet order [$];
+      bap_packet packet;
+      int left [int];
+      int waited [int];
+      int longest;
+      int queue;
+      tx_ready_percent[5] = 0;
+      for (int i = 0; i < 3 * num_queues; i++) begin
+        queue = i % num_queues;
+        packet = make_packet(turn_from[queue % 4], 10 + queue / 4, rid, 100);
+        flow.push_back(packet);
+        send(packet);
+      end
+      wait_sent(30);
+      tx_ready_percent[5] = 100;
+      wait_quiet(40, 4000, what);
+      foreach (flow[i]) begin
+        left[flow[i].queue] = left.exists(flow[i].queue) ? left[flow[i].queue] + 1 : 1;
+        waited[flow[i].queue] = 0;
+      end
+      order = flow;
+      order.sort() with (item.out_first_cycle);
+      longest = 0;
+      foreach (order[i]) begin
+        bit drained;
+        drained = 1'b0;
+        foreach (left[q]) drained |= left[q] == 0;
+        if (drained) break;
+        foreach (waited[q]) begin
+          waited[q] = q == order[i].queue ? 0 : waited[q] + 1;
+          if (waited[q] > longest) longest = waited[q];
+        end
+        left[order[i].queue]--;
+      end
+      if (left.num() != num_queues)
+        fail($sformatf("bench setup: %s: the packets went to %0d queues", what, left.num()));
+      // the scheduler may hold three packets taken in arrival order before every queue was filled
+      if (longest > num_queues + 2)
+        fail($sformatf("%s: a queue waited for %0d packets of the other %0d", what, longest,
+                       num_queues - 1));
     endtask
 
     // control PDUs
@@ -2606,6 +2719,20 @@ package bap_bench_pkg;
       reg_write(REG_IRQ_ENABLE, 0);
       check_outcomes("no usable link");
       discard_possible = 1'b0;
+
+      // a CREDIT write after a feedback entry for the same channel holds, on every child channel
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        list.delete();
+        for (int k = 2; k <= 4; k++) begin
+          send_credit(k, c, 40 + c + k);
+          list.push_back(rx_pending[k].at(rx_pending[k].size() - 1));
+        end
+        foreach (list[i]) wait_accepted(list[i], 100, "feedback before a CREDIT write");
+        wait_cycles(FEEDBACK_SETTLE);
+        for (int k = 2; k <= 4; k++) set_credit(k, c, 100 + 2 * c + k);
+        for (int k = 2; k <= 4; k++) expect_credit(k, c, 100 + 2 * c + k);
+      end
+      check_outcomes("CREDIT writes after feedback");
     endtask
 
     // tables, admission limits and the register map
@@ -2692,6 +2819,24 @@ package bap_bench_pkg;
       reg_write(REG_MAP + 16'h0108, 0);
       reg_write(REG_MAP + 16'h010C, 0);
       model.own_addr = 10'h155;
+
+      // a write to one table leaves the word of the same index in the other table alone
+      reg_write(REG_ROUTE + 16'h0040, 32'h1357_9BD0);
+      reg_write(REG_ROUTE + 16'h0044, 32'h2468_ACE0);
+      reg_write(REG_MAP + 16'h0040, 32'h0F1E_2D3C);
+      reg_write(REG_MAP + 16'h0044, 32'h0000_02A5);
+      reg_write(REG_ROUTE + 16'h0044, 32'h8642_0CA0);
+      reg_expect(REG_ROUTE + 16'h0040, 32'h1357_9BD0, 32'hFFFF_FFF0,
+                 "ROUTE way 0 of set 8 after MAP entry 8 was written");
+      reg_expect(REG_ROUTE + 16'h0044, 32'h8642_0CA0, 32'hFFFF_FFF0, "ROUTE way 1 of set 8");
+      reg_expect(REG_MAP + 16'h0040, 32'h0F1E_2D3C, 32'hFFFF_FFFF,
+                 "MAP word 0 of entry 8 after ROUTE set 8 was written");
+      reg_expect(REG_MAP + 16'h0044, 32'h0000_02A5, 32'h0000_03FF,
+                 "MAP word 1 of entry 8 after ROUTE set 8 was written");
+      reg_write(REG_ROUTE + 16'h0040, 0);
+      reg_write(REG_ROUTE + 16'h0044, 0);
+      reg_write(REG_MAP + 16'h0040, 0);
+      reg_write(REG_MAP + 16'h0044, 0);
 
       // read only and read to clear
       reg_write(REG_ID, 0);
@@ -2904,6 +3049,19 @@ package bap_bench_pkg;
       send_data(3, 30, rid_of(0) ^ 20'h00F00, MAX_PAYLOAD + 3 + 40);
       wait_quiet(40, 6000, "short and oversize PDUs");
       check_outcomes("short and oversize PDUs");
+
+      // back-to-back PDUs of one to three words on all links at once. Every second one has no
+      // route, so its drop can be answered while the next one, of two words or more, is written.
+      for (int k = 0; k < NUM_LINKS; k++)
+        connect(k, 13, rid_of((k + 1) % NUM_LINKS), 4 * ((k + 1) % NUM_LINKS));
+      for (int i = 0; i < 300; i++) begin
+        int size;
+        size = i % 2 == 0 ? rng.range(7, 45) : rng.range(20, 45);
+        for (int k = 0; k < NUM_LINKS; k++)
+          send_data(k, 13, rid_of((k + 1) % NUM_LINKS) ^ (i % 2 == 0 ? 20'h00F00 : 20'h0), size);
+      end
+      wait_quiet(40, 6000, "short PDUs with drops");
+      check_outcomes("short PDUs with drops");
     endtask
 
     function new(virtual bap_tb_if bus);
