@@ -384,7 +384,7 @@ its link and channel is at least 1. This holds for an aborted head too, which is
 dropped only once its scheduler has taken it. Such a head can hold its queue but
 cannot deadlock the block, because feedback is never blocked.
 
-Each egress has a read buffer of 6 words and room for 4 announced packets. A
+Each egress has a read buffer of 8 words and room for 4 announced packets. A
 beat leaves only once the bytes after it are known to exist or the packet's
 length is known, so ``tlast`` and ``tkeep`` are exact. Own feedback PDUs are sent
 at one beat a cycle between data packets.
