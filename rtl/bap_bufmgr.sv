@@ -403,10 +403,11 @@ module bap_bufmgr
   logic [NUM_LINKS-1:0] other_pick;
   logic [NUM_LINKS-1:0] start_pick;
   logic [2:0]           started_count;
-  logic [2:0]           started_count_q;
   logic [2:0]           accepted_count;
-  logic [2:0]           accepted_count_q;
-  logic [3:0]           reserve_count;
+  logic [3:0]           reserve_next;
+  logic [12:0]          reserve_hot;
+  logic [19:0]          free_above;
+  logic [19:0]          free_above_next;
   logic [8:0]           freed_count_q;
   logic                 room;
   logic                 room_after_grant;
@@ -437,10 +438,13 @@ module bap_bufmgr
     end
   end
 
-  assign reserve_count = 4'(started_count_q) + 4'(accepted_count_q);
-  assign room = ({1'b0, free_count} > 10'(reserve_count));
-  assign room_after_grant = ({1'b0, free_count} > 10'(reserve_count) + 10'd1);
-  assign room_wide = ({1'b0, free_count} > 10'(reserve_count) + 10'(NUM_LINKS + 1));
+  // FREE_CELLS against R, R + 1 and R + 7, from a registered one-hot R and a
+  // registered compare of FREE_CELLS with each value R + 7 can take, so the
+  // grants no longer wait on an adder and a magnitude compare
+  assign reserve_next = 4'(started_count) + 4'(accepted_count);
+  assign room = (free_above[12:0] & reserve_hot) != '0;
+  assign room_after_grant = (free_above[13:1] & reserve_hot) != '0;
+  assign room_wide = (free_above[19:7] & reserve_hot) != '0;
 
   // a started request needs only the spare cell, a start and the other requests need FREE_CELLS > R
   // near the reserve one start is accepted a cycle and takes the cycle from unstarted and replacement cells
@@ -569,13 +573,19 @@ module bap_bufmgr
   assign free_count_taken = free_count_kept - 9'd1;
   assign free_count_next_value = grant_any ? free_count_taken : free_count_kept;
 
+  always_comb begin
+    for (int j = 0; j < 20; j++) begin
+      free_above_next[j] = grant_any ? (free_count_kept > 9'(j + 1)) : (free_count_kept > 9'(j));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_q[1]) begin
       free_map <= '1;
       free_count <= 9'(NUM_CELLS);
       freed_count_q <= '0;
-      started_count_q <= '0;
-      accepted_count_q <= '0;
+      reserve_hot <= 13'd1;
+      free_above <= '1;
       spare_valid <= 1'b0;
       spare_cell <= '0;
       clear_valid <= 1'b0;
@@ -586,8 +596,8 @@ module bap_bufmgr
       free_map <= free_map_next;
       free_count <= free_count_next_value;
       freed_count_q <= freed_count;
-      started_count_q <= started_count;
-      accepted_count_q <= accepted_count;
+      reserve_hot <= 13'd1 << reserve_next;
+      free_above <= free_above_next;
       clear_valid <= spare_load;
       if (spare_load) begin
         spare_valid <= 1'b1;

@@ -245,6 +245,7 @@ module bap_egress_sched
   // unchecked slot only and registered with the descriptor it belongs to
   logic [SLOTS-1:0]  slot_started;
   logic [SLOTS-1:0]  slot_ok;
+  logic [SLOTS-1:0]  slot_ok_started;
   logic [SLOTS-1:0]  slot_drop;
   logic [SLOTS-1:0]  slot_retry;
   logic              retry_now;
@@ -252,6 +253,8 @@ module bap_egress_sched
   logic              oldest_found;
   logic [1:0]        oldest_slot;
   logic [DESC_W-1:0] oldest_desc;
+  logic              probe_valid;
+  logic [DESC_W-1:0] probe_desc;
   logic              sample_valid;
   logic [DESC_W-1:0] sample_desc;
   logic              sample_aborted;
@@ -284,7 +287,8 @@ module bap_egress_sched
           slot_started[s] = ip_started[i];
         end
       end
-      slot_ok[s] = open && ((in_progress[s] && slot_started[s]) || (gone && !sample_aborted));
+      slot_ok_started[s] = open && in_progress[s] && slot_started[s];
+      slot_ok[s] = slot_ok_started[s] || (open && gone && !sample_aborted);
       slot_drop[s] = open && gone && sample_aborted;
       // a refused start is asked again until the ingress takes it or the packet leaves
       slot_retry[s] = open && in_progress[s] && !slot_started[s] && ctx_age[s] == 2'd2;
@@ -295,15 +299,20 @@ module bap_egress_sched
     end
   end
 
+  // the oldest descriptor is registered before its abort flag is looked up, since the flags come from afar
   always_ff @(posedge clk) begin
     if (rst) begin
+      probe_valid <= 1'b0;
+      probe_desc <= '0;
       sample_valid <= 1'b0;
       sample_desc <= '0;
       sample_aborted <= 1'b0;
     end else begin
-      sample_valid <= oldest_found;
-      sample_desc <= oldest_desc;
-      sample_aborted <= desc_aborted[oldest_desc];
+      probe_valid <= oldest_found;
+      probe_desc <= oldest_desc;
+      sample_valid <= probe_valid;
+      sample_desc <= probe_desc;
+      sample_aborted <= desc_aborted[probe_desc];
     end
   end
 
@@ -371,6 +380,23 @@ module bap_egress_sched
     drop_leave = ctx_valid[0] && ctx_dropped[0] && !rd_req && (next_word == '0 || drop_sent || drop_token);
   end
 
+  // credit that a commit may use on each channel
+  // The spend of the last cycle is not yet in the credit shown, so its channel
+  // needs two. Its channel is kept as a mask, in flops apart from the spend
+  // itself, so that each slot's credit is one select from flops.
+  logic [31:0] spent_cell_mask;
+  logic [31:0] spent_commit_mask;
+  logic        spent_commit;
+  logic [31:0] credit_usable;
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      logic spent;
+      spent = spent_cell_mask[c] || (spent_commit && spent_commit_mask[c]);
+      credit_usable[c] = spent ? cr_multiple[c] : cr_nonzero[c];
+    end
+  end
+
   // commit of the oldest unstarted slot
   // Every condition is formed for each slot at once, and the oldest candidate
   // only selects, so the credit lookup does not wait for the choice of slot.
@@ -407,13 +433,9 @@ module bap_egress_sched
     commit_silent = ctx_silent[commit_slot];
     commit_block = drop_token || (ctx_valid[0] && ctx_dropped[0] && !drop_sent && next_word != '0);
     for (int s = 0; s < SLOTS; s++) begin
-      // the spend of the last cycle is not yet in the credit shown
-      if (sp_valid && sp_chan == ctx_chan[s]) begin
-        slot_credit[s] = cr_multiple[ctx_chan[s]];
-      end else begin
-        slot_credit[s] = cr_nonzero[ctx_chan[s]];
-      end
-      slot_ready[s] = (ctx_checked[s] || slot_ok[s])
+      slot_credit[s] = credit_usable[ctx_chan[s]];
+      // a slot found safe through the abort sample commits a cycle after the check, off the sample's path
+      slot_ready[s] = (ctx_checked[s] || slot_ok_started[s])
                       && (ctx_silent[s] || (packet_credit != '0 && (!CHILD || (slot_credit[s] && !spend_cell))));
     end
     commit_now = !commit_block && ((commit_pick & slot_ready) != '0);
@@ -952,6 +974,13 @@ module bap_egress_sched
     end
   end
 
+  // both packet credits are formed ahead, and the commit only selects
+  logic [3:0] credit_kept;
+  logic [3:0] credit_spent;
+
+  assign credit_kept = packet_credit + 4'(eg_packet_free);
+  assign credit_spent = packet_credit + 4'(eg_packet_free) - 4'd1;
+
   // tokens to the egress, credit spends, start requests and descriptor frees
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -970,6 +999,9 @@ module bap_egress_sched
       packet_credit <= 4'(PACKET_SLOTS);
       sp_valid <= 1'b0;
       sp_chan <= '0;
+      spent_cell_mask <= '0;
+      spent_commit_mask <= '0;
+      spent_commit <= 1'b0;
       st_valid <= 1'b0;
       st_link <= '0;
       st_desc <= '0;
@@ -986,7 +1018,7 @@ module bap_egress_sched
       if (end_now) begin
         eg_length <= end_length;
       end
-      packet_credit <= packet_credit + 4'(eg_packet_free) - 4'((commit_now && !commit_silent) || drop_token);
+      packet_credit <= ((commit_now && !commit_silent) || drop_token) ? credit_spent : credit_kept;
 
       if (shift || !ctx_valid[0]) begin
         end_sent <= 1'b0;
@@ -1008,6 +1040,9 @@ module bap_egress_sched
 
       sp_valid <= CHILD && ((commit_now && !commit_silent) || spend_cell);
       sp_chan <= spend_cell ? ctx_chan[0] : commit_chan;
+      spent_cell_mask <= (CHILD && spend_cell) ? 32'(1) << ctx_chan[0] : '0;
+      spent_commit_mask <= 32'(1) << commit_chan;
+      spent_commit <= CHILD && commit_now && !commit_silent && !spend_cell;
 
       st_valid <= take || retry_now;
       if (take) begin

@@ -855,6 +855,41 @@ module bap_ingress
     end
   end
 
+  // word counts of the packet being loaded and of the closing packet
+  // The schedulers read the count of the packet in progress from a register, so the
+  // counts are formed as next values here.
+  logic              word_granted;
+  logic              load_close;
+  logic [WCNT_W-1:0] word_count_next;
+  logic [WCNT_W-1:0] closing_words_next;
+  logic              closing_next;
+
+  assign word_granted = wr_req && wr_gnt;
+  assign load_close = (wstate == W_ACTIVE) && !kill_cur && load_last;
+
+  always_comb begin
+    word_count_next = word_count;
+    closing_words_next = closing_words;
+    closing_next = closing;
+    if (word_granted && closing_word) begin
+      if (closing_words != {WCNT_W{1'b1}}) begin
+        closing_words_next = closing_words + 1'b1;
+      end
+    end else if (word_granted && word_count != {WCNT_W{1'b1}}) begin
+      word_count_next = word_count + 1'b1;
+    end
+    if (closing_finish || drop_closing) begin
+      closing_next = 1'b0;
+    end
+    if (start) begin
+      word_count_next = '0;
+    end
+    if (load_close) begin
+      closing_next = 1'b1;
+      closing_words_next = word_count + WCNT_W'(word_granted && word_count != {WCNT_W{1'b1}});
+    end
+  end
+
   // writer
   always_ff @(posedge gclk) begin
     if (rst_q[2]) begin
@@ -867,6 +902,7 @@ module bap_ingress
       final_known <= 1'b0;
       packet_end_half <= '0;
       word_count <= '0;
+      ip_words <= '0;
       closing <= 1'b0;
       closing_word_done <= 1'b0;
       closing_entry_done <= 1'b0;
@@ -881,7 +917,6 @@ module bap_ingress
       wr_level <= '0;
       lw_req <= 1'b0;
       lw_cell <= '0;
-      lw_entry <= '0;
       lw_is_last <= 1'b0;
       lk_up <= 1'b0;
       lk_rid <= '0;
@@ -933,16 +968,13 @@ module bap_ingress
       wr_req <= wr_req_next;
       wr_bank_req <= {NUM_BANKS{wr_req_next}} & (load ? NUM_BANKS'(1) << head_tag.bank : wr_bank_req);
       wr_level <= wr_level_next;
-      if (wr_req && wr_gnt) begin
-        if (closing_word) begin
-          closing_word_done <= 1'b1;
-          if (closing_words != {WCNT_W{1'b1}}) begin
-            closing_words <= closing_words + 1'b1;
-          end
-        end else if (word_count != {WCNT_W{1'b1}}) begin
-          word_count <= word_count + 1'b1;
-        end
+      if (wr_req && wr_gnt && closing_word) begin
+        closing_word_done <= 1'b1;
       end
+      word_count <= word_count_next;
+      closing <= closing_next;
+      closing_words <= closing_words_next;
+      ip_words <= closing_next ? closing_words_next : word_count_next;
 
       // cell chain
       if (lw_req && lw_gnt) begin
@@ -958,7 +990,6 @@ module bap_ingress
         next_valid <= 1'b1;
         lw_req <= 1'b1;
         lw_cell <= cur_cell;
-        lw_entry <= {24'b0, al_cell};
         lw_is_last <= 1'b0;
       end
       if (load && head_tag.new_cell) begin
@@ -1005,7 +1036,6 @@ module bap_ingress
 
       // end of the closing packet
       if (closing_finish || drop_closing) begin
-        closing <= 1'b0;
         ip_active <= 1'b0;
         admitted <= 1'b0;
         started <= 1'b0;
@@ -1025,7 +1055,6 @@ module bap_ingress
             link_done <= 1'b0;
             cell_index <= '0;
             final_known <= 1'b0;
-            word_count <= '0;
           end else if (refuse_drop) begin
             wstate <= W_DISCARD;
           end
@@ -1041,13 +1070,10 @@ module bap_ingress
             lw_req <= 1'b0;
           end else if (load_last) begin
             wstate <= W_IDLE;
-            closing <= 1'b1;
             closing_word_done <= 1'b0;
             closing_entry_done <= 1'b0;
-            closing_words <= word_count + WCNT_W'(wr_req && wr_gnt && word_count != {WCNT_W{1'b1}});
             lw_req <= 1'b1;
             lw_cell <= head_tag.new_cell ? next_cell : cur_cell;
-            lw_entry <= {16'b0, head_tag.tail_bytes, 1'b1, 8'b0};
             lw_is_last <= 1'b1;
           end
         end
@@ -1066,6 +1092,24 @@ module bap_ingress
       end
     end
   end
+
+  // link entry fields
+  // Both fields load whenever no entry waits, and the kind flag picks one, so the
+  // allocation and bank grants only reach the flag.
+  logic [CELL_W-1:0] lw_next_cell;
+  logic [6:0]        lw_tail_bytes;
+
+  always_ff @(posedge gclk) begin
+    if (rst_q[2]) begin
+      lw_next_cell <= '0;
+      lw_tail_bytes <= '0;
+    end else if (lw_free) begin
+      lw_next_cell <= al_cell;
+      lw_tail_bytes <= head_tag.tail_bytes;
+    end
+  end
+
+  assign lw_entry = {16'b0, lw_is_last ? lw_tail_bytes : 7'b0, lw_is_last, lw_is_last ? 8'b0 : lw_next_cell};
 
   // lookup request, in a flop of its own for the lookup so that the local decisions stay off its long wire
   (* keep *) always_ff @(posedge gclk) begin
@@ -1147,7 +1191,6 @@ module bap_ingress
   end
 
   assign al_started = started && !al_replace;
-  assign ip_words = closing ? closing_words : word_count;
   assign ip_started = started;
 
   // the gate stays open in reset and whenever anything is pending

@@ -494,32 +494,46 @@ module bap_qmgr
   logic [NQ-1:0]               kind_hold;
   logic [NQ-1:0]               kind_discard;
   logic [NQ-1:0][LINK_W-1:0]   target_link;
-  logic [NQ-1:0][CHAN_W-1:0]   target_chan;
+  logic [NQ-1:0]               credit_egress;
+  logic [NQ-1:0]               credit_alt;
   logic [NQ-1:0]               credit_ok;
   logic [NQ-1:0]               ready;
   logic [NQ-1:0]               return_wait;
   logic [NQ-1:0]               usable;
   logic [NQ-1:0]               busy_elsewhere;
 
+  function automatic logic credit_at(
+    input logic [2:0][31:0]    nonzero,
+    input logic [LINK_W-1:0]   link,
+    input logic [CHAN_W-1:0]   chan
+  );
+    logic [2:0] chan_credit;
+    // the channel selects first, so the link decode drives one select and not 32
+    chan_credit[0] = nonzero[0][chan];
+    chan_credit[1] = nonzero[1][chan];
+    chan_credit[2] = nonzero[2][chan];
+    case (link)
+      3'd2: credit_at = chan_credit[0];
+      3'd3: credit_at = chan_credit[1];
+      3'd4: credit_at = chan_credit[2];
+      default: credit_at = 1'b1;
+    endcase
+  endfunction
+
+  // the credit of both targets is looked up at once, and the link state only selects
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      logic        alt_usable;
-      logic        egress_usable;
-      logic [31:0] link_credit;
+      logic alt_usable;
+      logic egress_usable;
       alt_usable = head_alt_valid[q] && link_live[head_alt[q]];
       egress_usable = link_live[cfg_egress[q]];
       kind_alt[q] = remapped[q] && alt_usable;
       kind_hold[q] = remapped[q] && !alt_usable && egress_usable;
       kind_discard[q] = remapped[q] && !alt_usable && !egress_usable;
       target_link[q] = kind_alt[q] ? head_alt[q] : cfg_egress[q];
-      target_chan[q] = kind_alt[q] ? cfg_alt_chan[q] : cfg_chan[q];
-      case (target_link[q])
-        3'd2: link_credit = cr_nonzero[0];
-        3'd3: link_credit = cr_nonzero[1];
-        3'd4: link_credit = cr_nonzero[2];
-        default: link_credit = '1;
-      endcase
-      credit_ok[q] = kind_discard[q] || link_credit[target_chan[q]];
+      credit_egress[q] = credit_at(cr_nonzero, cfg_egress[q], cfg_chan[q]);
+      credit_alt[q] = credit_at(cr_nonzero, head_alt[q], cfg_alt_chan[q]);
+      credit_ok[q] = kind_discard[q] || (kind_alt[q] ? credit_alt[q] : credit_egress[q]);
       usable[q] = remapped[q] || egress_usable;
     end
   end
@@ -534,14 +548,22 @@ module bap_qmgr
 
   assign busy_flat = busy;
 
+  // busy away from either target, selected by the link state as the credit is
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      queue_busy[q] = last_pop_valid && last_pop_queue == QID_W'(q);
-      busy_elsewhere[q] = queue_busy[q] && last_pop_link != target_link[q];
+      logic last_busy;
+      logic off_egress;
+      logic off_alt;
+      last_busy = last_pop_valid && last_pop_queue == QID_W'(q);
+      queue_busy[q] = last_busy;
+      off_egress = last_busy && last_pop_link != cfg_egress[q];
+      off_alt = last_busy && last_pop_link != head_alt[q];
       for (int e = 0; e < NUM_LINKS; e++) begin
         queue_busy[q] = queue_busy[q] | busy_flat[NQ * e + q];
-        busy_elsewhere[q] = busy_elsewhere[q] | (busy_flat[NQ * e + q] && target_link[q] != LINK_W'(e));
+        off_egress = off_egress | (busy_flat[NQ * e + q] && cfg_egress[q] != LINK_W'(e));
+        off_alt = off_alt | (busy_flat[NQ * e + q] && head_alt[q] != LINK_W'(e));
       end
+      busy_elsewhere[q] = kind_alt[q] ? off_alt : off_egress;
     end
   end
 
@@ -561,7 +583,7 @@ module bap_qmgr
 
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      normal_ready[q] = !remapped[q] && link_live[cfg_egress[q]] && credit_ok[q];
+      normal_ready[q] = !remapped[q] && link_live[cfg_egress[q]] && credit_egress[q];
     end
   end
 
@@ -626,6 +648,7 @@ module bap_qmgr
   logic [NQ-1:0]       push_able_next;
   logic                admit;
   logic                admit_next;
+  logic [NQ-1:0]       admit_queue;
   logic                push;
   logic                drop_miss;
   logic                drop_admit;
@@ -664,6 +687,7 @@ module bap_qmgr
   // one answered last cycle, still show their old requests
   logic [NUM_LINKS-1:0] dq_answered;
   logic [NUM_LINKS-1:0] grant_pick;
+  logic [LINK_W-1:0]    pick_link;
 
   // a request is held until answered, so its queue is read from a local copy and decoded at the pick
   logic [NUM_LINKS-1:0][QID_W-1:0] dq_queue_q;
@@ -696,12 +720,13 @@ module bap_qmgr
         dq_pick[e] = dq_pick[e] && !dq_pool[f];
       end
     end
-    grant_any = (grant_pick != '0);
-    grant_link = '0;
+    pick_link = '0;
     grant_queue = '0;
     for (int e = 0; e < NUM_LINKS; e++) begin
+      if (dq_pick[e]) begin
+        pick_link = pick_link | LINK_W'(e);
+      end
       if (grant_pick[e]) begin
-        grant_link = grant_link | LINK_W'(e);
         grant_queue = grant_queue | dq_queue_q[e];
       end
     end
@@ -730,22 +755,21 @@ module bap_qmgr
                  && ((admit && lr_queue == lq_queue) ? limit_more_ok : limit_base_ok);
   end
 
+  // each queue keeps its own copy of the admission, so the admission and the push leave local flops
   always_ff @(posedge clk) begin
     if (rst_desc) begin
       admit <= 1'b0;
+      admit_queue <= '0;
     end else begin
       admit <= admit_next;
+      for (int q = 0; q < NQ; q++) begin
+        admit_queue[q] <= admit_next && lr_queue == QID_W'(q);
+      end
     end
   end
 
-  logic in_push_able;
-
   always_comb begin
-    in_push_able = 1'b0;
-    for (int q = 0; q < NQ; q++) begin
-      in_push_able = in_push_able | (lq_select[q] & push_able[q]);
-    end
-    push = admit && !grant_any && in_push_able;
+    push = !grant_any && ((admit_queue & push_able) != '0);
   end
 
 
@@ -789,6 +813,8 @@ module bap_qmgr
       dq_last <= '0;
       dq_answered <= '0;
       grant_pick <= '0;
+      grant_any <= 1'b0;
+      grant_link <= '0;
       dr_valid <= 1'b0;
       dr_link <= '0;
       dr_accept <= 1'b0;
@@ -810,7 +836,10 @@ module bap_qmgr
       if (dq_open != '0) begin
         dq_last <= ~(dq_pick | (dq_pick - 1'b1));
       end
+      // the grant's flag and link are kept apart from the pick, since every queue's pop reads them
       grant_pick <= dq_pick;
+      grant_any <= (dq_pick != '0);
+      grant_link <= pick_link;
       dq_answered <= grant_pick;
       dr_valid <= grant_any || push;
       dr_push <= push;
@@ -960,7 +989,7 @@ module bap_qmgr
   logic [NUM_LINKS-1:0][QID_W-1:0] freed_queue;
   logic [NQ-1:0][3:0]              cell_change;
   logic [NQ-1:0]                   abort_hit;
-  logic [10:0]                     abort_less;
+  logic [10:0]                     abort_less [4];
 
   always_ff @(posedge clk) begin
     if (rst_queue) begin
@@ -973,7 +1002,6 @@ module bap_qmgr
       freed_queue <= '0;
       cell_change <= '0;
       abort_hit <= '0;
-      abort_less <= '0;
     end else begin
       alloc_seen <= al_event;
       alloc_queue <= ingress_queue[al_event_link];
@@ -982,7 +1010,6 @@ module bap_qmgr
       abort_cells <= ab_cells;
       freed_seen <= cf_valid;
       freed_queue <= cf_queue;
-      abort_less <= 11'd0 - 11'(abort_cells);
       for (int q = 0; q < NQ; q++) begin
         logic [3:0] freed;
         freed = '0;
@@ -993,6 +1020,21 @@ module bap_qmgr
         abort_hit[q] <= abort_select[q];
       end
     end
+  end
+
+  // the aborted cell count reaches every queue's limit test, so it is kept in four copies
+  for (genvar i = 0; i < 4; i++) begin : g_abort_less
+    logic [10:0] copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst_queue) begin
+        copy <= '0;
+      end else begin
+        copy <= 11'd0 - 11'(abort_cells);
+      end
+    end
+
+    assign abort_less[i] = copy;
   end
 
   always_comb begin
@@ -1037,7 +1079,7 @@ module bap_qmgr
       logic [10:0] limit_gap;
       change = cell_change[q];
       cell_step = {{7{change[3]}}, change};
-      cell_drop = abort_hit[q] ? abort_less : '0;
+      cell_drop = abort_hit[q] ? abort_less[q % 4] : '0;
       cells_base[q] = cells[q] + cell_step[8:0] + cell_drop[8:0];
       cells_up[q] = cells[q] + cell_step[8:0] + cell_drop[8:0] + 9'd1;
       limit_gap = 11'(cells[q]) + cell_step + cell_drop + ~11'(cfg_limit[q]) + 11'd1;
@@ -1045,8 +1087,8 @@ module bap_qmgr
       limit_more[q] = limit_gap[10] && limit_gap != '1;
       packets_left[q] = pop[q] ? packets[q] - 7'd1 : packets[q];
 
-      cell_taken[q] = admit && in_select[q];
-      enqueue[q] = enqueue_write && in_select[q];
+      cell_taken[q] = admit_queue[q];
+      enqueue[q] = admit_queue[q] && (grant_any || !push_able[q]);
       bypass[q] = enqueue[q] && packets[q] == 7'd0;
       fill_late[q] = enqueue[q] && packets[q] == 7'd1 && pop[q];
       if (enqueue[q] && !pop[q]) begin
@@ -1106,7 +1148,7 @@ module bap_qmgr
           head_desc[q] <= head_next[q];
         end
 
-        if (push && in_select[q]) begin
+        if (admit_queue[q] && !grant_any && push_able[q]) begin
           head_desc[q] <= spare_desc;
         end
       end
@@ -1134,7 +1176,7 @@ module bap_qmgr
         cells[q] <= cells_next[q];
         under_limit[q] <= under_limit_next[q];
 
-        if (admit && in_select[q]) begin
+        if (admit_queue[q]) begin
           tail_desc[q] <= spare_desc;
         end
 
@@ -1173,18 +1215,13 @@ module bap_qmgr
       qe_silent <= '0;
       qe_link <= '0;
     end else begin
+      // a bypass is offered only to a queue that is not remapped, whose target is its own egress,
+      // so the target, remap and discard flags need no select on the bypass
       for (int q = 0; q < NQ; q++) begin
-        if (bypass[q] && packets[q] == 7'd0) begin
-          qe_valid[q] <= normal_ready[q];
-          qe_remap[q] <= 1'b0;
-          qe_silent[q] <= 1'b0;
-          qe_link[q] <= cfg_egress[q];
-        end else begin
-          qe_valid[q] <= ready[q] && !pop[q];
-          qe_remap[q] <= remapped[q];
-          qe_silent[q] <= kind_discard[q];
-          qe_link[q] <= target_link[q];
-        end
+        qe_valid[q] <= bypass[q] ? normal_ready[q] : ready[q] && !pop[q];
+        qe_remap[q] <= remapped[q];
+        qe_silent[q] <= kind_discard[q];
+        qe_link[q] <= target_link[q];
       end
     end
   end
