@@ -3,10 +3,10 @@ RUN ?= base
 FLOW := build/flow/$(RUN)
 JOBS ?= 8
 
-.PHONY: help bench coverage mutants model synth place route views feed picture early check-floorplan checks ci signoff
+.PHONY: help bench coverage mutants model synth place route views clocks feed picture early check-floorplan checks ci signoff
 
 help:
-	@echo "targets: bench coverage mutants model synth place route views feed picture early check-floorplan checks ci signoff"
+	@echo "targets: bench coverage mutants model synth place route views clocks feed picture early check-floorplan checks ci signoff"
 
 # function
 bench:
@@ -38,6 +38,10 @@ route: place
 views: route
 	RUN=$(RUN) flow/run.sh views
 
+# clock insertion, port-register skew and hold buffers in the channels
+clocks: route
+	RUN=$(RUN) flow/run.sh clocks
+
 # feed points of the IR analysis, from the routed grid
 feed: route
 	RUN=$(RUN) flow/run.sh feed $(FLOW)/6_final.odb signoff/feed_points.toml
@@ -62,7 +66,7 @@ ci:
 
 # Every result from the sources: the layout, the whole sign-off in both modes,
 # and the project's own checks of the targets that sign-off does not measure.
-signoff: route views
+signoff: route views clocks
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) || status=1; \
 	$(MAKE) checks || status=1; \

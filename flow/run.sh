@@ -102,7 +102,7 @@ run_through() {
   exit 1
 }
 
-case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|views|feed DB TOML|picture DB PNG [CONGESTION]} in
+case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|views|clocks [DB]|feed DB TOML|picture DB PNG [CONGESTION]} in
   place)
     run_through repair_timing ;;
   route)
@@ -117,6 +117,17 @@ case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|views|feed DB TO
     source "$out/settings.sh"
     for corner in slow fast; do
       VIEW_CORNER=$corner openroad -exit -no_init -threads $NUM_CORES -log "$out/views_$corner.log" "$root/flow/views.tcl"
+    done ;;
+  clocks)
+    # insertion, port registers and hold buffers in the channels, a corner a session
+    export REPORT_DB=${2:-6_final.odb}
+    [[ -f $out/settings.sh ]] || flow_settings
+    source "$out/settings.sh"
+    for corner in slow fast; do
+      if [[ $REPORT_DB == 6_final.odb ]]; then
+        export REPORT_SPEF=$out/6_final_$corner.spef
+      fi
+      REPORT_CORNER=$corner openroad -exit -no_init -threads $NUM_CORES -log "$out/clock_report_$corner.log" "$root/flow/clock_report.tcl"
     done ;;
   feed)
     export FEED_DB=$2 FEED_TOML=$(realpath -m "$3")
