@@ -112,10 +112,10 @@ First review
      - The write muxes of each pair stand in the north band above its channel, so
        about 340 wires enter. The four small macros stand at the west ends of the
        bands, outside the bus corridors.
-     - trial placement and global route (runs/), channel congestion map and
-       overflow. The trial route gives 36 gcells over by one track, none inside
-       the channels, but at the trial size the channels are 42.85 um wide, so the
-       18 um case is still open.
+     - global route of runs ``h0`` and ``e1`` (runs/route_first.rst), channel
+       congestion and overflow. Both end with no overflow on any layer, with
+       the channels 43.34 um wide at the present size. The 18 um case of the
+       plan no longer arises.
    * - DR-11
      - SRAM clock pins joined to the register tree after it is built put 25 fF on
        a leaf sized for flops, about 40 ps of skew and about four hold buffers on
@@ -124,8 +124,10 @@ First review
      - Each bank gets a leaf buffer of its own at the level of its channel's
        register leaves. Bank-to-flop skew is measured, and hold at a macro input
        is budgeted at 50 + 10 ps plus that skew.
-     - post-tree run (runs/), bank skew and hold buffers in the channels.
-       Pending until the first clock-tree run.
+     - clock tree of run ``h0`` (runs/route_first.rst): bank-to-flop skew 0
+       to 24 ps, and 1,602, 2,458, 134 and 1,190 hold buffers in channels 0
+       to 3. Hold at the macro inputs is judged at sign-off, which has not
+       been run on a routed database yet.
    * - DR-12
      - Control PDUs have a 1-byte header. Stripping 3 bytes from every PDU cuts
        the first channel ID of each feedback PDU.

@@ -117,12 +117,76 @@ that the stage does not give.
      - \-
      - \-
      - 39,281 at synthesis (201,398 cells)
+   * - ``h0``, first pass (`route_first.rst`_)
+     - e49e9a8
+     - setup repair at placement
+     - -121.9
+     - -31.9
+     - not run
+     - \-
+     - \-
+     - 44,477 (207,894 cells at synthesis)
+   * - ``h0``, clock tree (`route_first.rst`_)
+     - e49e9a8
+     - clock tree, repair at both corners
+     - -121.8
+     - -25.5
+     - -130.3 (18,646 hold buffers)
+     - \-
+     - \-
+     - 47,150
+   * - ``h0``, global route (`route_first.rst`_)
+     - e49e9a8
+     - global route; stage limit reached in hold repair
+     - -348.6 after setup repair (-798.0 before)
+     - -1,529 before repair
+     - -367.1
+     - 0
+     - not run
+     - \-
+   * - ``p2`` (`place_timing.rst`_)
+     - 0cc5344
+     - setup repair at placement
+     - -80.4
+     - -10.1
+     - not run
+     - \-
+     - \-
+     - 43,905 (202,473 cells at synthesis)
+   * - ``e1``, nets bounded at 150 um (`route_first.rst`_)
+     - d726768, flow 14e1776
+     - setup repair at placement
+     - -59.7
+     - -0.99
+     - not run
+     - \-
+     - \-
+     - 44,589 (216,673 placed cells)
+   * - ``e1``, clock tree (`route_first.rst`_)
+     - d726768, flow 14e1776
+     - clock tree, repair at both corners
+     - -149.2
+     - -8.1
+     - -115.0 (18,269 hold buffers)
+     - \-
+     - \-
+     - 47,235
+   * - ``e1``, global route (`route_first.rst`_)
+     - d726768, flow 14e1776
+     - global route, before repair
+     - -480.5
+     - -272
+     - -221.1
+     - 0
+     - not run
+     - \-
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
 commit 9900866 with ``NUM_QUEUES`` at 24, and the ``f`` runs place that
-netlist. Routing, the clock tree and hold repair have not been run on any
-netlist yet. The flow's checks were each seen to fail once on a broken copy of
+netlist. The ``p`` runs measure RTL changes at placement. ``h0`` and ``e1`` went
+on through the clock tree and global route. Detailed routing, fill and GDS have
+not been run on any netlist yet. The flow's checks were each seen to fail once on a broken copy of
 the checkout (`flow_checks.rst`_). The project's own checks of the targets that
 sign-off does not measure, with their runs on broken inputs, are recorded in
 `checks.rst`_.
@@ -133,3 +197,5 @@ sign-off does not measure, with their runs on broken inputs, are recorded in
 .. _place_repair.rst: place_repair.rst
 .. _flow_checks.rst: flow_checks.rst
 .. _checks.rst: checks.rst
+.. _route_first.rst: route_first.rst
+.. _place_timing.rst: place_timing.rst

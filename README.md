@@ -8,49 +8,59 @@ link-failure remap, and carries the 512-bit cache link of its two neighbours
 from north to south through two register stages. Control is AHB-Lite on its own
 clock. The block is closed flat on ASAP7 at 1.06 GHz.
 
-![Placement at 24 queues](runs/placed_lead24.png)
+![Placement after the clock tree](runs/h0_cts.png)
 
-The picture is the placement of run `f3` (macros in blue, cell density in grey).
+The picture is the placement of run `h0` after the clock tree and its repair
+(macros in blue, cell density in grey).
 
 ## Status
 
 The design is not signed off. The RTL, testbench, reference model, protocol
-models, constraints and the flow through placement and global route exist at
-full size. Timing after placement is far from met and the design is well over
-its planned size; both are open.
+models, constraints and the flow through the clock tree and global route exist
+at full size. Detailed routing, GDS and the whole sign-off have not been run
+yet. Placed timing is still short of its bar, the clock tree is not balanced,
+and the design is about four times its planned size.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | placed WNS -311.3 ps, TNS -803 ns after setup repair (the placement bar is -47 ps) | `ci`, c13082e (runs/README.rst) | open |
-| fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | `base` trial placement (runs/place_trial.rst) | constraints only |
-| port throughput 100% (six links, 64-byte PDUs) | 100.00% | bench test=workload, 0d17c30 | met |
-| 72-byte PDUs at full rate | 100.00% | bench test=size72, 0d17c30 | met |
-| first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, 1003b36 | met |
-| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 201,398 synthesized cells at NUM_QUEUES = 24 (223,255 at 32) | `ci`, c13082e; trial at a259abd (runs/README.rst) | open; NUM_QUEUES set to 24 |
-| outline 1.4 to 1 | core 334.152 um by 238.680 um | `f3` | met |
-| utilization 52% | 52.36% (54.19% with repair buffers) | `ci`, floorplan check | met |
-| pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | `ci`, c13082e | met at placement |
-| SLVT at most 25% of cells | 13.6% at synthesis | `ci`, c13082e | met at synthesis |
+| core clock 943 ps at SS, 0.63 V, 100 C | placed WNS -59.7 ps, TNS -1.04 ns (bar at placement -47 ps); after the tree -149.2 ps, hold -115.0 ps; routed parasitics before repair -480.5 ps | `p4` and `e1`, d726768 (runs/README.rst) | open |
+| fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
+| port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
+| 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
+| first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, CI at d726768 | met |
+| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 206,809 synthesized and 216,673 placed cells at NUM_QUEUES = 24 | `p4`, `e1`, d726768 | open; NUM_QUEUES set to 24 |
+| outline 1.4 to 1 | core 339.120 um by 242.190 um | `h0` | met |
+| utilization 52% | 52.33% (54.29% with repair buffers) | `e1`, checks/layout_targets.sh | met |
+| pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | CI at d726768 | met at placement |
+| SLVT at most 25% of cells | 12.90% | `e1`, checks/layout_targets.sh | met at placement |
+| bank-to-flop clock skew (DR-11) | 0 to 24 ps | `h0` (runs/route_first.rst) | measured |
+| global route overflow in the channels (DR-10) | 0 on every layer | `h0`, `e1` | met at global route |
 | static IR drop at most 3% | not run | | open |
-| mutants 85% and 70% | 21 of 30 and 13 of 20 | c13082e | open (signoff/pending) |
+| mutants 85% and 70% | 27 of 30 and 18 of 20 (draw of 0cc5344) | bench at 6848e8a; CI at d726768 passes | met |
+| coverage 90% of lines and branches | passes | CI at d726768 | met |
 | both revisions signed off | no routed database yet; the ECO is not started | | open |
 
-
-Open items, besides the misses in the table:
+Open items, besides the misses in the table and the rows of signoff/pending:
 
 - The design is about four times its planned size. The largest units are the
-  queue manager (about 44,000 cells), the six ingress units (about 7,000 each)
-  and the buffer manager (about 17,000). Their storage and data muxes, not
-  address decoding, take the cells; the next reductions need changes of
-  structure, which are not made yet.
-- Placed timing misses by about 310 ps. The worst paths are logic depth in the
-  schedulers, the queue manager, the lookup's table address and the ingress, and
-  the synchronous reset's buffer tree (runs/place_repair.rst).
-- Not run yet: clock tree, hold repair, routing, GDS, the whole sign-off, power
-  and IR drop, the scan shift simulation, the four-state reset simulation and
-  coverage.
-- CI takes about 33 minutes for the flow through placement at this size, over
-  its 20-minute aim, and the mutants run beside it for about 27 minutes.
+  queue manager, the six ingress units and the buffer manager. Their storage
+  and data muxes, not address decoding, take the cells.
+- The clock tree spreads the registers' clock arrival over about 260 ps, and
+  the link clock gates sit about 380 ps above their leaves because they drive
+  further gates, so their enables miss by up to 222 ps. Scan paths between
+  neighbouring registers of different leaves miss hold by up to 200 ps
+  (runs/route_first.rst).
+- With routed parasitics the local reset copies, which drive hundreds of flops
+  each, are the worst paths (-480.5 ps in `e1`).
+- The egress can drop `tvalid` inside a stored packet under read contention in
+  some seeds of the gaps run; the register handshake's first access after a
+  staggered reset release can exceed its specified bound; the reset
+  synchronizer's first stage feeds more than one flop (signoff/pending).
+- RTL freeze is not declared: the runs above still call for RTL changes.
+- Not run yet: detailed routing, GDS, the whole sign-off in both modes, power,
+  IR drop, and the scan shift simulation on a routed database.
+- CI takes about 45 minutes (the flow through placement at this size), over its
+  20-minute aim. The bench, coverage and mutants run beside the flow.
 
 ## Layout of the repository
 
@@ -79,7 +89,9 @@ command, which judges every result. Only SIGNOFF PASS from `signoff` is a sign-o
 |---|---|
 | `make bench` | `signoff run signoff/hornbill_bap.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
-| `make synth`, `make place`, `make groute` | the flow in `build/flow/base/` |
+| `make synth`, `make place`, `make route` | the flow in `build/flow/base/` |
+| `make views`, `make clocks` | hand-off views, and the clock report at both corners |
+| `make signoff` | every result from the sources, then `signoff run` and the project's own checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan check on the placed database |
 | `make ci` | what CI runs: `.ci/run` |
