@@ -4,8 +4,9 @@ Placed setup timing at 943 ps
 These runs take the RTL through synthesis and placement, with scan flops, clock
 gates, 5% OCV and the clock uncertainties, and read the slow corner at the end of
 ``repair_timing`` with placement parasitics. The aim at placement is a worst
-slack of -47 ps or better. Run ``p2`` used the flow of 9c4ee61, and the later
-runs the flow of f6793fe, which moves each bank pair to clear the M5 straps.
+slack of -47 ps or better. Run ``p2`` used the flow of 9c4ee61, ``p3`` to ``p6`` the flow of f6793fe, which
+moves each bank pair to clear the M5 straps, and ``p7`` the flow of 6239e4d,
+which also cuts every net at 150 um in electrical repair.
 Each run took 4 threads, about 10 minutes for synthesis and 20 for placement.
 
 Cause and fix
@@ -59,6 +60,13 @@ placement. At ``p6`` the worst path is again the word count, from
 ``u_ingress4.ip_words[0]`` to ``u_sched5.rd_bank[0]`` (-164.1 ps), with weak
 cells that setup repair did not reach, since it works on 1% of the failing
 endpoints.
+
+``p7`` changed only the scheduler of ``p4``: its word reads now decide on the
+ingress state of the last cycle, as its link entry fetches already did. The
+ingress to scheduler paths no longer fail, and TNS fell to -0.57 ns on 60
+endpoints, but the worst path moved to the dequeue answer,
+``u_qmgr.dr_push`` to ``u_sched1.dq_req`` (-95.8 ps), and the first beat takes
+14 cycles. It was not committed, since the worst slack got worse.
 
 Results
 -------
@@ -119,11 +127,19 @@ The first line is the end of setup repair at ``p2`` and the second at ``p4``::
      - -343.5
      - 44,603
      - 14
+   * - ``p7``
+     - d726768 with the scheduler's word reads on the ingress state of the last cycle
+     - -95.8
+     - -0.57
+     - 60
+     - -344.2
+     - 44,607
+     - 14
 
 Still open
 ----------
 
-The best result is ``p4`` (d726768), 12.7 ps short of the aim. Its failing
+The best worst slack is that of ``p4`` (d726768), 12.7 ps short of the aim. Its failing
 endpoints by unit pair are:
 
 .. list-table:: Failing endpoints at ``p4`` by unit pair
@@ -165,7 +181,9 @@ of the slot's ingress at 349 ps. The count's own input has 23.4 ps of slack, bec
 so the register cannot move much closer to the schedulers. A copy for each
 scheduler (``p5``) did not help. Reading the count a cycle late would take the
 ingress's wire out of the read decision, at one more cycle for a word read right
-behind its write, and has not been tried. The credit path runs from the queue
+behind its write. ``p7`` did this and cleared the pair, while the dequeue
+answer from the queue manager to the schedulers (``dr_push`` to ``dq_req`` and
+``push_ok``) failed by 95.8 ps. The credit path runs from the queue
 manager's credit flags through each slot's 32-way select into the commit.
 Letting every slot commit a cycle after its start check, as in ``p6``, shortens
 the commit's other input and costs a cycle of first-beat latency (14 of the 15
