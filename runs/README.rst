@@ -153,6 +153,51 @@ that the stage does not give.
      - \-
      - \-
      - 43,905 (202,473 cells at synthesis)
+   * - ``p3`` (`place_timing.rst`_)
+     - part of d726768, not committed
+     - setup repair at placement
+     - -131.7
+     - -10.5
+     - not run
+     - \-
+     - \-
+     - 44,324
+   * - ``p4`` (`place_timing.rst`_)
+     - d726768
+     - setup repair at placement
+     - -59.7
+     - -1.04
+     - not run
+     - \-
+     - \-
+     - 44,415 (206,809 cells at synthesis)
+   * - ``p5`` (`place_timing.rst`_)
+     - d726768 and a word count copy a scheduler, not committed
+     - setup repair at placement
+     - -94.0
+     - -27.1
+     - not run
+     - \-
+     - \-
+     - \-
+   * - ``p6`` (`place_timing.rst`_)
+     - d726768 and a later slot commit, not committed
+     - setup repair at placement
+     - -164.1
+     - -45.8
+     - not run
+     - \-
+     - \-
+     - \-
+   * - ``p7`` (`place_timing.rst`_)
+     - d726768 and word reads a cycle late, not committed
+     - setup repair at placement
+     - -95.8
+     - -0.57
+     - not run
+     - \-
+     - \-
+     - 44,607
    * - ``e1``, nets bounded at 150 um (`route_first.rst`_)
      - d726768, flow 14e1776
      - setup repair at placement
