@@ -11,6 +11,14 @@ report_tns
 # -max_iterations would be tighter, but the resizer aborts when it reaches it.
 repair_timing -setup -setup_margin 0 -max_passes 5 -repair_tns 1 -verbose
 
+# Once few endpoints fail, 1% of them is a single path, so the rest get a pass
+# of their own.
+set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 3000 -endpoint_path_count 1]]
+puts "$failing failing endpoints after the first setup repair"
+if {$failing > 0 && $failing < 3000} {
+  repair_timing -setup -setup_margin 0 -max_passes 5 -repair_tns 100 -verbose
+}
+
 # The setup moves leave some nets over the slew limit.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
