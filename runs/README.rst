@@ -207,6 +207,15 @@ that the stage does not give.
      - \-
      - \-
      - 44,589 (216,673 placed cells)
+   * - ``e2``, second repair pass (`place_timing.rst`_)
+     - d726768, flow a2e79a8
+     - setup repair at placement
+     - -19.6
+     - -0.06
+     - not run
+     - \-
+     - \-
+     - 44,594
    * - ``e1``, clock tree (`route_first.rst`_)
      - d726768, flow 14e1776
      - clock tree, repair at both corners

@@ -191,6 +191,40 @@ allowed). The ``tx{k}_tready``
 paths feed the load enables of their link's boundary registers, as the
 architecture requires.
 
+Second repair pass
+------------------
+
+The ``INVx1`` at the head of the word count path is a sizing miss. Setup repair
+works on the worst 1% of the failing endpoints, which suits the thousands of
+the first placements, but at ``p4`` that is one endpoint of 104, so the other
+paths keep their weak cells. The stage now counts the failing endpoints after
+the first pass and, below 3,000, repairs all of them in a second pass. Run
+``e2`` repeated the repair on the ``e1`` placement of d726768 (nets bounded at
+150 um, flow of a2e79a8)::
+
+    final | 0 | 1472 | 25 | 0 | 10 | +0.0% | -59.742 | -4872.2 | -989.6 | 99 | u_sched5.rd_row\[4\]$_SDFFE_PP0P_/D
+    99 failing endpoints after the first setup repair
+    final | 0 |   88 | 40 | 0 |  2 | +0.0% | -19.571 | -3790.3 |  -56.7 |  3 | u_sched5.rd_row\[4\]$_SDFFE_PP0P_/D
+
+.. list-table:: ``e2``, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - Pass
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+   * - first (worst 1%)
+     - -59.7
+     - -0.99
+     - 99
+   * - second (all failing)
+     - -19.6
+     - -0.06
+     - 3
+
+Placed timing is now within 5% of the period (-47 ps). The second pass added
+40 buffers and resized 88 cells.
+
 Not run: hold, the clock tree, routing and the fast corner. The bank and table
 paths rest on the macros' typical-only view and are estimates. No run placed
 0cc5344 on the present floorplan, so the part of the gain from ``p2`` to ``p4``

@@ -18,12 +18,13 @@ The picture is the placement of run `h0` after the clock tree and its repair
 The design is not signed off. The RTL, testbench, reference model, protocol
 models, constraints and the flow through the clock tree and global route exist
 at full size. Detailed routing, GDS and the whole sign-off have not been run
-yet. Placed timing is still short of its bar, the clock tree is not balanced,
-and the design is about four times its planned size.
+yet. Placed timing meets its bar, but the clock tree is not balanced, timing
+after the tree and with routed parasitics is far from met, and the design is
+about four times its planned size.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | placed WNS -59.7 ps, TNS -1.04 ns (bar at placement -47 ps); after the tree -149.2 ps, hold -115.0 ps; routed parasitics before repair -480.5 ps | `p4` and `e1`, d726768 (runs/README.rst) | open |
+| core clock 943 ps at SS, 0.63 V, 100 C | placed WNS -19.6 ps, TNS -0.06 ns (bar at placement -47 ps); after the tree -149.2 ps, hold -115.0 ps (before the second repair pass); routed parasitics before repair -480.5 ps | `e2` and `e1`, RTL d726768, flow a2e79a8 and 14e1776 (runs/README.rst) | met at placement; open after the tree |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
