@@ -24,7 +24,7 @@ about four times its planned size.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | placed WNS -19.6 ps, TNS -0.06 ns (bar at placement -47 ps); after the tree -149.2 ps, hold -115.0 ps (before the second repair pass); routed parasitics before repair -480.5 ps | `e2` and `e1`, RTL d726768, flow a2e79a8 and 14e1776 (runs/README.rst) | met at placement; open after the tree |
+| core clock 943 ps at SS, 0.63 V, 100 C | placed WNS -19.6 ps, TNS -0.06 ns (bar at placement -47 ps); after the tree -149.2 ps, hold -115.0 ps (before the second repair pass); routed parasitics before repair -480.5 ps | `e2` and `e1`, RTL d726768, flow a2e79a8 and 14e1776; CI at a2e79a8 places at the same -19.57 ps (runs/README.rst) | met at placement; open after the tree |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
@@ -60,8 +60,9 @@ Open items, besides the misses in the table and the rows of signoff/pending:
 - RTL freeze is not declared: the runs above still call for RTL changes.
 - Not run yet: detailed routing, GDS, the whole sign-off in both modes, power,
   IR drop, and the scan shift simulation on a routed database.
-- CI takes about 45 minutes (the flow through placement at this size), over its
-  20-minute aim. The bench, coverage and mutants run beside the flow.
+- CI took 27.5 minutes on a clean clone at a2e79a8 (the flow through placement
+  at this size), over its 20-minute aim. The bench, coverage and mutants run
+  beside the flow.
 
 ## Layout of the repository
 
