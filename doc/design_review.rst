@@ -258,3 +258,31 @@ that covers it.
        start of the cycle is accepted, by a counting argument that the model
        does not cover.
      - ``bap_messages.m``, test=incast
+   * - CR-4
+     - Each ingress's link clock gate drives its nine slot gates and its word
+       gate. The tree builder puts every gate on a tree of its own near the
+       root, so the link gate's clock arrives about 380 ps before its
+       registers' and its enable, formed from leaf registers, misses by up to
+       222 ps after the tree. The buffer manager's owned-cell gates and the
+       first feedthrough stage behave alike.
+     - serious
+     - Open. Every gate is to hang on the ungated tree, with the link enable
+       folded into the enables of the slot and word gates, so that no gate
+       drives another.
+     - clock tree of runs ``h0`` and ``e1`` (runs/route_first.rst)
+   * - CR-5
+     - Each unit's local reset copy drives a buffer tree of several hundred
+       flops. With routed parasitics these are the worst paths, -480.5 ps.
+     - serious
+     - Open. More kept copies, each near its own flops.
+     - global route of run ``e1`` (runs/route_first.rst)
+   * - CR-6
+     - An egress that falls behind competes for the bank's read cycles in plain
+       round robin with egresses whose read buffers are nearly full, and can
+       drop ``tvalid`` inside a packet that is already stored whole.
+     - serious
+     - Open. Read priority, after drain reads, for an egress holding at most
+       four words cleared gaps seeds 1 to 24 in a trial copy and is not in the
+       design.
+     - test=gaps with seeds 4, 11, 14, 17, 18 and 21 (outside the bench's run
+       list; signoff/pending)
