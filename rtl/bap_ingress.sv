@@ -787,14 +787,17 @@ module bap_ingress
   end
 
   // gather storage, one clock gate a slot so the slot flops need no hold mux
+  // Each slot gate sits on the free clock with the datapath gate's enable
+  // folded into its own, since a gate behind a gate sits a whole subtree
+  // above its registers and loses that time on its enable path.
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic              slot_clk;
     logic [WORD_W-1:0] word;
     word_tag_t         tag;
 
     bap_clock_gate u_clock_gate (
-      .clk     (gclk),
-      .enable  (rst_q[3] || (slot_wsel[i] && !slot_full)),
+      .clk     (clk),
+      .enable  (gate_enable && (rst_q[3] || (slot_wsel[i] && !slot_full))),
       .scan_en (scan_en),
       .gclk    (slot_clk)
     );
@@ -838,9 +841,10 @@ module bap_ingress
   // request word and row, loaded through their own clock gate
   logic word_clk;
 
+  // on the free clock too, with the datapath gate's enable folded in
   bap_clock_gate u_word_gate (
-    .clk     (gclk),
-    .enable  (rst_q[2] || load),
+    .clk     (clk),
+    .enable  (gate_enable && (rst_q[2] || load)),
     .scan_en (scan_en),
     .gclk    (word_clk)
   );
