@@ -37,7 +37,14 @@ if {$overflow == 0} {
   repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -max_passes 5 -repair_tns 1
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  # Hold repair here reroutes every net it touches as it goes, and in run h0
+  # it had not ended after 75 minutes at a bound of 10% of the cells. Most
+  # hold buffers go in after the tree; here a bound of 1% of the cells takes
+  # the worst misses that the routed estimate adds, and the stage goes on
+  # with what it inserted when the bound stops it (RSZ-0060).
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
+    puts "hold repair stopped: $message"
+  }
   detailed_placement
   capture messages { global_route -end_incremental -verbose }
   puts -nonewline $messages
