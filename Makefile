@@ -66,7 +66,7 @@ ci:
 
 # Every result from the sources: the layout, the whole sign-off in both modes,
 # and the project's own checks of the targets that sign-off does not measure.
-signoff: route views clocks
+signoff: route views clocks feed
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) || status=1; \
 	$(MAKE) checks || status=1; \

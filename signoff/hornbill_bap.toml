@@ -1,4 +1,4 @@
-include = "signoff/hornbill_bap.limits.toml"
+include = ["signoff/hornbill_bap.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 4
 
