@@ -75,7 +75,11 @@ run_stage() {
   else
     [[ -f $out/settings.sh ]] || flow_settings
     source "$out/settings.sh"
-    timeout "${timeout[$stage]:-45m}" openroad -exit -no_init -threads $NUM_CORES -log "$out/$stage.log" "$root/flow/$stage.tcl"
+    # Detailed routing is the one stage that spreads over many threads, so it
+    # gets 12 of the machine's 15 cores; its count is pinned like the rest.
+    local threads=$NUM_CORES
+    [[ $stage == detail_route ]] && threads=${ROUTE_THREADS:-12}
+    FLOW_THREADS=$threads timeout "${timeout[$stage]:-45m}" openroad -exit -no_init -threads $threads -log "$out/$stage.log" "$root/flow/$stage.tcl"
     if [[ $stage == final ]]; then
       # The fakeregfile has no layout, so its cell stays empty in the GDS.
       "${orfs[@]}" do-gds GDS_ALLOW_EMPTY='fake.*' 2>&1 | tee "$out/gds.log"
