@@ -46,6 +46,62 @@ proc prune {net} {
   foreach input [lsort -unique $inputs] { prune $input }
 }
 
+# A chain's last flop drives scan_out in every mode, so it must capture
+# nothing from another domain: neither a synchronizer's first stage nor the
+# capture flop of a qualified crossing. Its D pin's sources are the
+# registers, macros and ports that the combinational fan-in cone reaches.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}]
+}
+
+proc domain_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(CLK|clk|rclk|wclk)$} [[$iterm getMTerm] getName]]} {
+      return [clock_root [$iterm getNet]]
+    }
+  }
+  return ""
+}
+
+proc port_domain {name} {
+  switch -glob -- $name {
+    rx* - tx* - ft_* { return core_clk }
+    ahb_* - hresetn { return hclk }
+    scan_en - test_mode - scan_in* { return test }
+    default { return async }
+  }
+}
+
+# 1 when every source of the flop's D pin lies in its own domain or is a
+# test pin; 0 when one does not, or the cone is too large to trace.
+proc captures_own_domain {inst domain} {
+  set seen {}
+  set pending [list [[$inst findITerm D] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net]} { continue }
+    dict set seen $net 1
+    if {[dict size $seen] > 5000} { return 0 }
+    foreach bterm [$net getBTerms] {
+      if {[port_domain [$bterm getName]] ni [list $domain test]} { return 0 }
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} { continue }
+      set source [$driver getInst]
+      if {[sequential $source]} {
+        if {[domain_of $source] ne $domain} { return 0 }
+        continue
+      }
+      foreach input [$source getITerms] {
+        if {[$input isInputSignal]} { lappend pending [$input getNet] }
+      }
+    }
+  }
+  return 1
+}
+
 # scan flops by domain
 set flops [dict create core_clk {} hclk {}]
 foreach inst [$block getInsts] {
@@ -75,12 +131,15 @@ foreach {domain first count} {core_clk 0 15 hclk 15 1} {
     foreach member [concat $up $down] { lappend order [lindex $member 0] }
 
     # The last flop drives scan_out in every mode, so it must not be the
-    # first stage of a synchronizer, whose output can be metastable.
+    # first stage of a synchronizer, whose output can be metastable, nor take
+    # anything else from another domain.
     set last [expr {[llength $order] - 1}]
     for {set j $last} {$j >= 0} {incr j -1} {
-      if {![regexp {(^|\.)stage1(\\|\[|\$|$)} [[lindex $order $j] getName]]} { break }
+      set candidate [lindex $order $j]
+      if {[regexp {(^|\.)stage1(\\|\[|\$|$)} [$candidate getName]]} { continue }
+      if {[captures_own_domain $candidate $domain]} { break }
     }
-    if {$j < 0} { utl::error FLW 31 "chain [expr {$first + $c}] holds only synchronizer stages" }
+    if {$j < 0} { utl::error FLW 31 "chain [expr {$first + $c}] has no flop that captures only its own domain" }
     set keep [lindex $order $j]
     lset order $j [lindex $order $last]
     lset order $last $keep
