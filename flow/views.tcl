@@ -14,7 +14,7 @@ write_timing_model -library_name hornbill_bap_$corner $run_dir/views/hornbill_ba
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $run_dir/views/hornbill_bap.lef
-  write_verilog -remove_cells [find_physical_only_masters] $run_dir/views/hornbill_bap.v
+  file copy -force $run_dir/6_final.v $run_dir/views/hornbill_bap.v
   file copy -force $run_dir/6_final_slow.spef $run_dir/views/hornbill_bap_slow.spef
   file copy -force $run_dir/6_final_fast.spef $run_dir/views/hornbill_bap_fast.spef
   file copy -force $run_dir/6_final.gds $run_dir/views/hornbill_bap.gds
