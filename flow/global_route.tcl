@@ -32,34 +32,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# repair on global-route parasitics
-if {$overflow == 0} {
-  repair_design -slew_margin 10 -cap_margin 10
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -max_passes 5 -repair_tns 1
-  # Hold repair here reroutes every net it touches as it goes, and in run h0
-  # it had not ended after 75 minutes at a bound of 10% of the cells. Most
-  # hold buffers go in after the tree; here a bound of 1% of the cells takes
-  # the worst misses that the routed estimate adds, and the stage goes on
-  # with what it inserted when the bound stops it (RSZ-0060).
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
-    puts "hold repair stopped: $message"
-  }
-  detailed_placement
-  capture messages { global_route -end_incremental -verbose }
-  puts -nonewline $messages
-  set overflow [total_overflow $messages]
-  check_placement -verbose
-  global_connect
-  check_supplies
-}
+# No repair on global-route parasitics. At this size it does not fit in the
+# stage: in run h0 setup repair and hold repair had not ended after 75
+# minutes, and in run f1 electrical repair alone ran for 35 minutes without
+# a first report. Timing is repaired after the tree at both corners, and the
+# misses that routing adds are left to an ECO on the routed database.
 
-estimate_parasitics -global_routing
 report_design_area
 report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 write_db $run_dir/5_1_grt.odb
