@@ -3,8 +3,10 @@ open_stage 5_1_grt.odb 0
 
 # detailed route
 file mkdir $run_dir/reports
-detailed_route -output_drc $run_dir/reports/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+# The layers are the floorplan's: the router no longer takes them as options
+# (DRT-0509).
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $run_dir/reports/route_drc.rpt -verbose 1
 
 # The kit's technology LEF gives no antenna rules, so this finds nothing to
 # repair. It runs so that a rule added later is not missed.
