@@ -112,10 +112,13 @@ First review
      - The write muxes of each pair stand in the north band above its channel, so
        about 340 wires enter. The four small macros stand at the west ends of the
        bands, outside the bus corridors.
-     - global route of runs ``h0`` and ``e1`` (runs/route_first.rst), channel
-       congestion and overflow. Both end with no overflow on any layer, with
-       the channels 43.34 um wide at the present size. The 18 um case of the
-       plan no longer arises.
+     - global route of runs ``h0`` and ``e1`` (runs/route_first.rst) and of
+       run ``f1``, the frozen RTL (runs/route_full.rst), channel congestion
+       and overflow. All end with no overflow on any layer (``f1``: M2 at
+       50.2% of its resources, M3 at 43.6%), with the channels 43.34 um wide
+       at the present size. The 18 um case of the plan no longer arises.
+       Detailed routing, which would show the channels' real wiring, stopped
+       for memory in ``f1``.
    * - DR-11
      - SRAM clock pins joined to the register tree after it is built put 25 fF on
        a leaf sized for flops, about 40 ps of skew and about four hold buffers on
@@ -126,8 +129,11 @@ First review
        is budgeted at 50 + 10 ps plus that skew.
      - clock tree of run ``h0`` (runs/route_first.rst): bank-to-flop skew 0
        to 24 ps, and 1,602, 2,458, 134 and 1,190 hold buffers in channels 0
-       to 3. Hold at the macro inputs is judged at sign-off, which has not
-       been run on a routed database yet.
+       to 3. Clock tree of run ``f1`` on the frozen RTL
+       (runs/route_full.rst): bank-to-flop skew -8.6 to 32.4 ps for the
+       twelve macros, with 16,174 hold buffers in all. Hold at the macro
+       inputs is judged at sign-off, which has not been run on a routed
+       database yet: ``f1`` did not finish detailed routing.
    * - DR-12
      - Control PDUs have a 1-byte header. Stripping 3 bytes from every PDU cuts
        the first channel ID of each feedback PDU.
@@ -266,16 +272,26 @@ that covers it.
        222 ps after the tree. The buffer manager's owned-cell gates and the
        first feedthrough stage behave alike.
      - serious
-     - Open. Every gate is to hang on the ungated tree, with the link enable
-       folded into the enables of the slot and word gates, so that no gate
-       drives another.
-     - clock tree of runs ``h0`` and ``e1`` (runs/route_first.rst)
+     - Partly closed. Since 85d69e5 every gate hangs on the ungated tree, with
+       the link enable folded into the enables of the slot and word gates, so
+       that no gate drives another. After the tree of run ``f1`` the worst
+       slot gate enable misses by 41.69 ps and the feedthrough's first stage
+       by 60.85 ps, against 222 ps before. Open: the tree builder still puts
+       each gate near the root, about 380 ps above its registers.
+     - clock tree of runs ``h0`` and ``e1`` (runs/route_first.rst) and
+       ``f1`` (runs/route_full.rst)
    * - CR-5
      - Each unit's local reset copy drives a buffer tree of several hundred
        flops. With routed parasitics these are the worst paths, -480.5 ps.
      - serious
-     - Open. More kept copies, each near its own flops.
-     - global route of run ``e1`` (runs/route_first.rst)
+     - Open. In run ``f1`` the worst path at global route (-320.59 ps) is
+       still a reset copy's tree, of BUFx2 cells driving 43 to 54 fF each: an
+       electrical miss that repair on routed parasitics is meant to take. The
+       global-route stage no longer repairs (its repair did not fit in the
+       stage), so more kept copies in the RTL or repair by ECO on the routed
+       database remain to be chosen.
+     - global route of runs ``e1`` (runs/route_first.rst) and ``f1``
+       (runs/route_full.rst)
    * - CR-6
      - An egress that falls behind competes for the bank's read cycles in plain
        round robin with egresses whose read buffers are nearly full, and can
@@ -286,3 +302,14 @@ that covers it.
        design.
      - test=gaps with seeds 4, 11, 14, 17, 18 and 21 (outside the bench's run
        list; signoff/pending)
+   * - CR-7
+     - At about 240,000 cells the detailed router's memory grows with the
+       share of the block that is routed: 22 to 24 GB at 10% of its first
+       iteration at 4, 8 or 12 threads and with either allocator, and 46.7 GB
+       at 60%, where the kernel stopped it. The machine has 47 GB.
+     - serious
+     - Open. The block is about four times its planned cell count; bringing
+       it nearer that count is the fix this points to. Fewer threads and
+       another allocator were tried and do not help.
+     - detailed route of run ``f1`` and two probes from its global-route
+       database (runs/route_full.rst)

@@ -234,13 +234,50 @@ that the stage does not give.
      - 0
      - not run
      - \-
+   * - ``f1``, first full pass, placement (`route_full.rst`_)
+     - 85d69e5, flow ad855b7
+     - detailed placement
+     - -99.75
+     - -0.16
+     - not run
+     - \-
+     - \-
+     - 44,643
+   * - ``f1``, clock tree (`route_full.rst`_)
+     - 85d69e5, flow ad855b7
+     - clock tree, repair at both corners
+     - -79.84
+     - -0.32
+     - -79.55 (16,174 hold buffers)
+     - \-
+     - \-
+     - 47,128
+   * - ``f1``, global route (`route_full.rst`_)
+     - 85d69e5, flow c109582
+     - global route, no repair
+     - -320.59
+     - -113.4
+     - -154.46
+     - 0
+     - not run
+     - 47,128
+   * - ``f1``, detailed route (`route_full.rst`_)
+     - 85d69e5, flow 030df97
+     - killed for memory at 60% of the first iteration (46.7 GB)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 57,427 open at 60%
+     - \-
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
 commit 9900866 with ``NUM_QUEUES`` at 24, and the ``f`` runs place that
 netlist. The ``p`` runs measure RTL changes at placement. ``h0`` and ``e1`` went
-on through the clock tree and global route. Detailed routing, fill and GDS have
-not been run on any netlist yet. The flow's checks were each seen to fail once on a broken copy of
+on through the clock tree and global route, and ``f1`` (the frozen RTL) into
+detailed routing, which the kernel stopped for memory. Detailed routing, fill
+and GDS have not been completed on any netlist yet. The flow's checks were each seen to fail once on a broken copy of
 the checkout (`flow_checks.rst`_). The project's own checks of the targets that
 sign-off does not measure, with their runs on broken inputs, are recorded in
 `checks.rst`_.
@@ -253,3 +290,4 @@ sign-off does not measure, with their runs on broken inputs, are recorded in
 .. _checks.rst: checks.rst
 .. _route_first.rst: route_first.rst
 .. _place_timing.rst: place_timing.rst
+.. _route_full.rst: route_full.rst

@@ -8,59 +8,73 @@ link-failure remap, and carries the 512-bit cache link of its two neighbours
 from north to south through two register stages. Control is AHB-Lite on its own
 clock. The block is closed flat on ASAP7 at 1.06 GHz.
 
-![Placement after the clock tree](runs/h0_cts.png)
+![Placement after global route](runs/f1_groute.png)
 
-The picture is the placement of run `h0` after the clock tree and its repair
-(macros in blue, cell density in grey).
+The picture is run `f1`, the first full pass of the frozen RTL, after global
+route (macros in blue, cell density in grey, no congested gcell).
 
 ## Status
 
-The design is not signed off. The RTL, testbench, reference model, protocol
-models, constraints and the flow through the clock tree and global route exist
-at full size. Detailed routing, GDS and the whole sign-off have not been run
-yet. Placed timing meets its bar, but the clock tree is not balanced, timing
-after the tree and with routed parasitics is far from met, and the design is
-about four times its planned size.
+The design is not signed off. The RTL (frozen at 85d69e5), testbench, reference
+model, protocol models, constraints and the flow through the clock tree and
+global route exist at full size. Run `f1` took the frozen RTL through global
+route with no overflow and into detailed routing, where the kernel stopped the
+router for memory at 60% of its first iteration (46.7 GB of 47 GB). The
+router's memory grows with the share of the block that is routed, alike at 4,
+8 and 12 threads and with another allocator, so the flat block at its present
+size, about four times the planned cell count, does not detail-route on this
+machine (runs/route_full.rst). Fill, GDS, the whole sign-off in both modes,
+power, IR drop and the scan shift simulation on a routed database have
+therefore not been run. Timing after the tree and with global-route
+parasitics is far from met.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | placed WNS -19.6 ps, TNS -0.06 ns (bar at placement -47 ps); after the tree -149.2 ps, hold -115.0 ps (before the second repair pass); routed parasitics before repair -480.5 ps | `e2` and `e1`, RTL d726768, flow a2e79a8 and 14e1776; CI at a2e79a8 places at the same -19.57 ps (runs/README.rst) | met at placement; open after the tree |
+| core clock 943 ps at SS, 0.63 V, 100 C | frozen RTL: placed WNS -99.75 ps, TNS -0.16 ns (bar at placement -47 ps); after the tree and its repair -79.84 ps, hold -79.55 ps; global-route parasitics, no repair, -320.59 ps, TNS -113.4 ns, hold -154.46 ps. Before the freeze: placed -19.6 ps (`e2`, RTL d726768) | `f1`, RTL 85d69e5, flow ad855b7 and c109582; CI at ad855b7 places at the same -99.75 ps (runs/README.rst) | open |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
 | first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, CI at d726768 | met |
-| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 206,809 synthesized and 216,673 placed cells at NUM_QUEUES = 24 | `p4`, `e1`, d726768 | open; NUM_QUEUES set to 24 |
+| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 206,938 synthesized cells (183,254 logic cells and 34,569 registers by sign-off's count, against at most 150,000) at NUM_QUEUES = 24; 216,673 placed cells in `e1` | `f1`, 85d69e5; `e1`, d726768 | open (signoff/pending); NUM_QUEUES set to 24; the size keeps the block from detailed routing on this machine |
 | outline 1.4 to 1 | core 339.120 um by 242.190 um | `h0` | met |
 | utilization 52% | 52.33% (54.29% with repair buffers) | `e1`, checks/layout_targets.sh | met |
 | pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | CI at d726768 | met at placement |
 | SLVT at most 25% of cells | 12.90% | `e1`, checks/layout_targets.sh | met at placement |
-| bank-to-flop clock skew (DR-11) | 0 to 24 ps | `h0` (runs/route_first.rst) | measured |
-| global route overflow in the channels (DR-10) | 0 on every layer | `h0`, `e1` | met at global route |
-| static IR drop at most 3% | not run | | open |
+| bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
+| global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
+| static IR drop at most 3% | not run: no routed database; the feed points are in signoff/feed_points.toml | | open |
 | mutants 85% and 70% | 27 of 30 and 18 of 20 (draw of 0cc5344) | bench at 6848e8a; CI at d726768 passes | met |
 | coverage 90% of lines and branches | passes | CI at d726768 | met |
-| both revisions signed off | no routed database yet; the ECO is not started | | open |
+| both revisions signed off | detailed routing stopped for memory; the ECO is not started | `f1` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
 
 - The design is about four times its planned size. The largest units are the
   queue manager, the six ingress units and the buffer manager. Their storage
-  and data muxes, not address decoding, take the cells.
-- The clock tree spreads the registers' clock arrival over about 260 ps, and
-  the link clock gates sit about 380 ps above their leaves because they drive
-  further gates, so their enables miss by up to 222 ps. Scan paths between
-  neighbouring registers of different leaves miss hold by up to 200 ps
-  (runs/route_first.rst).
-- With routed parasitics the local reset copies, which drive hundreds of flops
-  each, are the worst paths (-480.5 ps in `e1`).
+  and data muxes, not address decoding, take the cells. At this size the
+  detailed router does not fit in the machine's 47 GB (run `f1`), so the size
+  now blocks the routed pass as well as the cell-count target.
+- The clock tree is not balanced between gated and free branches: a clock
+  gate's clock pin arrives up to about 380 ps before its ingress's registers
+  (`f1` at global route). With the ingress gates no longer nested (85d69e5),
+  the worst gate enable after the tree is -60.85 ps (the feedthrough's first
+  stage) against -222 ps before. Scan inputs behind the feedthrough's gates
+  miss hold by up to about 125 ps after the tree, and 3,993 of the 5,659
+  endpoints that fail hold at global route are scan inputs.
+- With global-route parasitics the local reset copies' buffer trees, of BUFx2
+  cells driving 43 to 54 fF, give the worst path (-320.59 ps in `f1`); the
+  global-route stage no longer repairs, since its repair did not fit in the
+  stage at this size, so these wait for an ECO on a routed database.
 - The egress can drop `tvalid` inside a stored packet under read contention in
   some seeds of the gaps run; the register handshake's first access after a
   staggered reset release can exceed its specified bound; the reset
-  synchronizer's first stage feeds more than one flop (signoff/pending).
-- RTL freeze is not declared: the runs above still call for RTL changes.
-- Not run yet: detailed routing, GDS, the whole sign-off in both modes, power,
-  IR drop, and the scan shift simulation on a routed database.
-- CI took 27.5 minutes on a clean clone at a2e79a8 (the flow through placement
+  synchronizer's first stage feeds more than one flop (signoff/pending). These
+  are the open reasons for RTL changes after the freeze.
+- RTL freeze is declared at 85d69e5 (doc/plan.rst, section "RTL freeze").
+- Not run yet: detailed routing to the end, fill, GDS, the whole sign-off in
+  both modes, power, IR drop, and the scan shift simulation on a routed
+  database; `make signoff` therefore stops in detailed routing.
+- CI took 27 minutes on a clean clone at ad855b7 (the flow through placement
   at this size), over its 20-minute aim. The bench, coverage and mutants run
   beside the flow.
 
