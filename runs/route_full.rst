@@ -110,6 +110,24 @@ feedthrough's clock gates (-124.7 ps at ``u_ft.ft_out_data[488]/SI`` in the
 separate session), and on the route table's address pins (-114.6 ps at
 ``u_lookup.u_route.u_macro/addr_in[3]``).
 
+Scan and layout targets on the tree's database
+----------------------------------------------
+
+``checks/scan_shift.sh`` on the database after the tree (7 minutes) traces 16
+chains, 2,298 or 2,299 core flops each in chains 0 to 14 and the 95 fabric
+flops in chain 15, every one of the 34,569 scan flops on a chain, with no
+structural failure; chain 15 now ends on ``u_ahb.fabric_write``. Its
+simulation of the netlist (cell models without delays, so it shows the
+chains' connectivity, not their hold timing) shifts a pattern through every
+chain with both clocks and each clock alone: ``SCAN SHIFT PASS``. The same
+check on this run's first placement had failed the structure of chain 15.
+
+``checks/layout_targets.sh`` on the same database gives 52.38% utilization
+(57.38% with repair and tree cells), an SLVT share of 11.94% of 238,609 placed
+cells, of which 53,862 are buffers and 31,406 came from repair and the tree:
+``LAYOUT TARGETS PASS``, with the cell count shown at 4.77 times the
+estimate.
+
 Timing at global route
 ----------------------
 

@@ -37,9 +37,9 @@ parasitics is far from met.
 | first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, CI at d726768 | met |
 | about 50,000 placed cells, NUM_QUEUES 24 to 40 | 206,938 synthesized cells (183,254 logic cells and 34,569 registers by sign-off's count, against at most 150,000) at NUM_QUEUES = 24; 216,673 placed cells in `e1` | `f1`, 85d69e5; `e1`, d726768 | open (signoff/pending); NUM_QUEUES set to 24; the size keeps the block from detailed routing on this machine |
 | outline 1.4 to 1 | core 339.120 um by 242.190 um | `h0` | met |
-| utilization 52% | 52.33% (54.29% with repair buffers) | `e1`, checks/layout_targets.sh | met |
+| utilization 52% | 52.38% (57.38% with repair and tree cells) after the tree | `f1`, checks/layout_targets.sh on its tree database | met |
 | pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | CI at d726768 | met at placement |
-| SLVT at most 25% of cells | 12.90% | `e1`, checks/layout_targets.sh | met at placement |
+| SLVT at most 25% of cells | 11.94% of 238,609 placed cells after the tree | `f1`, checks/layout_targets.sh on its tree database | met after the tree |
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | not run: no routed database; the feed points are in signoff/feed_points.toml | | open |
@@ -73,7 +73,9 @@ Open items, besides the misses in the table and the rows of signoff/pending:
 - RTL freeze is declared at 85d69e5 (doc/plan.rst, section "RTL freeze").
 - Not run yet: detailed routing to the end, fill, GDS, the whole sign-off in
   both modes, power, IR drop, and the scan shift simulation on a routed
-  database; `make signoff` therefore stops in detailed routing.
+  database; `make signoff` therefore stops in detailed routing. The scan
+  shift simulation passes on the database after the tree of `f1`, without
+  cell delays (runs/route_full.rst).
 - CI took 27 minutes on a clean clone at ad855b7 (the flow through placement
   at this size), over its 20-minute aim. The bench, coverage and mutants run
   beside the flow.
