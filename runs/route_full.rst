@@ -141,32 +141,33 @@ Router memory
 -------------
 
 Two probes restarted the router from the same global-route database, each
-stopped by hand once its figures were in. The resident size of the router
-process was sampled every 30 seconds:
+stopped by hand once its figures were in. The table gives the router's own
+memory figure at 10% of its first iteration and, for the probes, the
+process's resident size sampled every 30 seconds, which runs above the
+router's figure:
 
 .. list-table::
    :header-rows: 1
 
    * - Threads, allocator
      - Pin access
-     - Memory at the start of the first iteration
-     - Memory at 10% of the first iteration
-     - Growth after that
+     - Router's figure at 10% of the first iteration
+     - Resident size
    * - 12, glibc (run ``f1``)
      - 5.5 min
-     - 5.9 GB
      - 24.1 GB after 2.4 min
-     - to 40.5 GB at 20%, 46.7 GB at 60%, then killed by the kernel
+     - router's figure 40.5 GB at 20%, 45.6 GB at 50%, 46.7 GB at 60%;
+       killed by the kernel at about 48 GB
    * - 4, glibc
      - about 15 min
-     - 5.2 GB
      - 22.6 GB after 7.0 min
-     - about 2.5 GB a minute, 37.0 GB 8 minutes in; stopped
+     - 17.5 GB half a minute into the iteration, then about 2.5 GB a
+       minute, 37.0 GB after 8 minutes; stopped
    * - 8, jemalloc (``LD_PRELOAD``)
      - about 7 min
-     - 3.8 GB
      - 22.2 GB after 3.6 min
-     - about 5 GB a minute, 37.8 GB 6 minutes in; stopped
+     - 11.5 GB half a minute into the iteration, then about 5 GB a minute,
+       37.8 GB after 6 minutes; stopped
 
 The memory grows with the share of the block that is routed, not with the
 number of workers, and a different allocator does not change it, so neither
