@@ -308,8 +308,10 @@ that covers it.
        iteration at 4, 8 or 12 threads and with either allocator, and 46.7 GB
        at 60%, where the kernel stopped it. The machine has 47 GB.
      - serious
-     - Open. The block is about four times its planned cell count; bringing
-       it nearer that count is the fix this points to. Fewer threads and
-       another allocator were tried and do not help.
-     - detailed route of run ``f1`` and two probes from its global-route
+     - Open. Fewer threads and another allocator do not help. Gcells of twice
+       the global router's pitch for the router halve the memory's growth
+       (27.8 GB at 30% of the first iteration, then flat), and the stage now
+       uses them; a whole route on them is still to be run. The block's size,
+       about four times its planned cell count, remains the cause.
+     - detailed route of run ``f1`` and four probes from its global-route
        database (runs/route_full.rst)

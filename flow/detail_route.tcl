@@ -6,6 +6,23 @@ file mkdir $run_dir/reports
 # The layers are the floorplan's: the router no longer takes them as options
 # (DRT-0509).
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Coarser gcells for the router. With the global router's 0.57 um gcells the
+# router's memory grew by about 17 GB over the first 10% of its first
+# iteration and the kernel stopped it at 46.7 GB (run f1). From the same
+# database, gcells of twice that pitch grew it by about 5.5 GB over the same
+# share and of three times by about 2.5 GB, each worker then covering a
+# larger area and taking longer (runs/route_full.rst). Twice the pitch is
+# the choice; the guides keep their shapes and are read on this grid.
+set block [ord::get_db_block]
+set grid [$block getGCellGrid]
+set pitch [expr {2 * ([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0])}]
+set die [$block getDieArea]
+$grid resetGrid
+$grid addGridPatternX [$die xMin] [expr {[$die dx] / $pitch + 1}] $pitch
+$grid addGridPatternY [$die yMin] [expr {[$die dy] / $pitch + 1}] $pitch
+puts "router gcells [llength [$grid getGridX]] by [llength [$grid getGridY]], pitch $pitch"
+
 detailed_route -output_drc $run_dir/reports/route_drc.rpt -verbose 1
 
 # The kit's technology LEF gives no antenna rules, so this finds nothing to

@@ -270,6 +270,15 @@ that the stage does not give.
      - \-
      - 57,427 open at 60%
      - \-
+   * - ``f1`` probes, router gcells of 1.14 and 1.71 um (`route_full.rst`_)
+     - 85d69e5
+     - first iteration to 40% and 20%, stopped by hand (27.8 and 22 GB)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23,924 open at 40% (1.14 um)
+     - \-
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of

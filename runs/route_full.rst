@@ -177,6 +177,44 @@ the closing notes of the sign-off tool's help, which give 19 GB for a flat
 that. The block's size, four times the requirements' estimate, is thus the
 cause, not a setting of the stage.
 
+Coarser gcells
+--------------
+
+The router reads its gcell grid from the database, where global route left
+gcells of 0.57 um (621 by 443). Two more probes reset that grid before the
+router started, from the same global-route database, and were stopped by
+hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gcell pitch, threads
+     - Resident size at the start of the first iteration
+     - Router's figure at 10% / 20%
+     - Growth of the resident size to 20%
+   * - 0.57 um (run ``f1``), 12
+     - about 6 GB
+     - 24.1 GB after 2.4 min / 40.5 GB after 5.4 min
+     - about 35 GB
+   * - 1.14 um (311 by 222), 6
+     - 8.4 GB
+     - 13.3 GB after 8.4 min / 22.5 GB after 19.0 min
+     - about 16 GB; then the router's figure 27.1 GB at 30% after 24.1 min
+       with 23,924 violations and 26.8 GB at 40% after 37.3 min, the
+       resident size flat at 27.8 GB from 22 to 38 minutes into the
+       iteration
+   * - 1.71 um (208 by 148), 8
+     - 11.4 GB
+     - 13.1 GB after 10.6 min / 20.1 GB after 23.5 min
+     - about 10 GB
+
+No probe reported a violation by 20% (the grid of ``f1`` had 24,036 there).
+The detailed-route stage (``flow/detail_route.tcl``) now routes on gcells of
+twice the global router's pitch. Whether a whole route then fits in 47 GB is not
+shown yet: the grid of ``f1`` grew much less after 20% than before (46.7 GB
+at 60%), and the probe at twice the pitch stopped growing at about 30%, but
+no probe ran to the end of the first iteration, let alone the later ones.
+
 Failing paths at global route
 -----------------------------
 
@@ -196,10 +234,12 @@ parasitics is meant to take.
 What the run decided
 --------------------
 
-- The flat block does not detail-route in this machine's memory, whatever the
-  thread count or allocator (next section). The cause is the block's size.
-  Getting the design nearer its planned cell count is the fix this points to;
-  it is listed as open.
+- The flat block does not detail-route in this machine's memory on the global
+  router's gcells, whatever the thread count or allocator. Coarser gcells
+  for the router cut the memory's growth by half or more, and the stage now
+  uses gcells of twice the pitch; a whole route on them is still to be run.
+  The block's size, four times its planned cell count, is what makes the
+  memory so tight, and stays open.
 - Repair on global-route parasitics does not fit in a stage at this size, so
   the stage no longer repairs (c109582); what routing adds is for an ECO on the
   routed database.

@@ -21,9 +21,10 @@ global route exist at full size. Run `f1` took the frozen RTL through global
 route with no overflow and into detailed routing, where the kernel stopped the
 router for memory at 60% of its first iteration (46.7 GB of 47 GB). The
 router's memory grows with the share of the block that is routed, alike at 4,
-8 and 12 threads and with another allocator, so the flat block at its present
-size, about four times the planned cell count, does not detail-route on this
-machine (runs/route_full.rst). Fill, GDS, the whole sign-off in both modes,
+8 and 12 threads and with another allocator. Probes with coarser router gcells
+grew about half as much (27.8 GB at 30%, then flat), so the detailed-route
+stage now uses gcells of twice the global router's pitch; a whole route on
+them has not been run yet (runs/route_full.rst). Fill, GDS, the whole sign-off in both modes,
 power, IR drop and the scan shift simulation on a routed database have
 therefore not been run. Timing after the tree and with global-route
 parasitics is far from met.
@@ -52,8 +53,9 @@ Open items, besides the misses in the table and the rows of signoff/pending:
 - The design is about four times its planned size. The largest units are the
   queue manager, the six ingress units and the buffer manager. Their storage
   and data muxes, not address decoding, take the cells. At this size the
-  detailed router does not fit in the machine's 47 GB (run `f1`), so the size
-  now blocks the routed pass as well as the cell-count target.
+  detailed router did not fit in the machine's 47 GB on the global router's
+  gcells (run `f1`); whether it fits on the coarser gcells is still to be
+  shown.
 - The clock tree is not balanced between gated and free branches: a clock
   gate's clock pin arrives up to about 380 ps before its ingress's registers
   (`f1` at global route). With the ingress gates no longer nested (85d69e5),
