@@ -310,7 +310,7 @@ that covers it.
      - serious
      - Open. Fewer threads and another allocator do not help. Gcells of twice
        the global router's pitch for the router halve the memory's growth
-       (27.8 GB at 30% of the first iteration, then flat), and the stage now
+       (30.6 GB at 60% of the first iteration against 46.7 GB), and the stage now
        uses them; a whole route on them is still to be run. The block's size,
        about four times its planned cell count, remains the cause.
      - detailed route of run ``f1`` and four probes from its global-route

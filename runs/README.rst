@@ -272,12 +272,12 @@ that the stage does not give.
      - \-
    * - ``f1`` probes, router gcells of 1.14 and 1.71 um (`route_full.rst`_)
      - 85d69e5
-     - first iteration to 40% and 20%, stopped by hand (27.8 and 22 GB)
+     - first iteration to 60% and 20%, stopped by hand (31.9 and 22 GB)
      - \-
      - \-
      - \-
      - \-
-     - 23,924 open at 40% (1.14 um)
+     - 48,277 open at 60% (1.14 um)
      - \-
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed

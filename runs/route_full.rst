@@ -200,9 +200,9 @@ hand:
      - 8.4 GB
      - 13.3 GB after 8.4 min / 22.5 GB after 19.0 min
      - about 16 GB; then the router's figure 27.1 GB at 30% after 24.1 min
-       with 23,924 violations and 26.8 GB at 40% after 37.3 min, the
-       resident size flat at 27.8 GB from 22 to 38 minutes into the
-       iteration
+       with 23,924 violations, 26.8 GB at 40% after 37.3 min, 29.5 GB at 50%
+       after 46.0 min and 30.6 GB at 60% after 57.0 min with 48,277
+       violations (resident size 31.9 GB), where ``f1`` held 46.7 GB
    * - 1.71 um (208 by 148), 8
      - 11.4 GB
      - 13.1 GB after 10.6 min / 20.1 GB after 23.5 min
@@ -212,8 +212,9 @@ No probe reported a violation by 20% (the grid of ``f1`` had 24,036 there).
 The detailed-route stage (``flow/detail_route.tcl``) now routes on gcells of
 twice the global router's pitch. Whether a whole route then fits in 47 GB is not
 shown yet: the grid of ``f1`` grew much less after 20% than before (46.7 GB
-at 60%), and the probe at twice the pitch stopped growing at about 30%, but
-no probe ran to the end of the first iteration, let alone the later ones.
+at 60%), and the probe at twice the pitch held 16 GB less than ``f1`` at
+60%, but no probe ran to the end of the first iteration, let alone the later
+ones, where the violations are repaired.
 
 Failing paths at global route
 -----------------------------

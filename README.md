@@ -21,8 +21,8 @@ global route exist at full size. Run `f1` took the frozen RTL through global
 route with no overflow and into detailed routing, where the kernel stopped the
 router for memory at 60% of its first iteration (46.7 GB of 47 GB). The
 router's memory grows with the share of the block that is routed, alike at 4,
-8 and 12 threads and with another allocator. Probes with coarser router gcells
-grew about half as much (27.8 GB at 30%, then flat), so the detailed-route
+8 and 12 threads and with another allocator. A probe with router gcells of twice
+the pitch held 16 GB less at 60% of the first iteration (30.6 GB), so the detailed-route
 stage now uses gcells of twice the global router's pitch; a whole route on
 them has not been run yet (runs/route_full.rst). Fill, GDS, the whole sign-off in both modes,
 power, IR drop and the scan shift simulation on a routed database have
