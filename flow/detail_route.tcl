@@ -23,7 +23,12 @@ $grid addGridPatternX [$die xMin] [expr {[$die dx] / $pitch + 1}] $pitch
 $grid addGridPatternY [$die yMin] [expr {[$die dy] / $pitch + 1}] $pitch
 puts "router gcells [llength [$grid getGridX]] by [llength [$grid getGridY]], pitch $pitch"
 
-detailed_route -output_drc $run_dir/reports/route_drc.rpt -verbose 1
+# The router's iterations are bounded so that the stage ends in the machine's
+# time. In run f1 the first iteration alone took 50 minutes at 12 threads and
+# left 135,454 violations, and each of the next two rips up every net again.
+# What the fifth iteration leaves goes on to the ECO on the routed database.
+detailed_route -output_drc $run_dir/reports/route_drc.rpt -verbose 1 \
+  -droute_end_iter 5 -drc_report_iter_step 1
 
 # The kit's technology LEF gives no antenna rules, so this finds nothing to
 # repair. It runs so that a rule added later is not missed.
