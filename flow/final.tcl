@@ -44,6 +44,11 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 # read the same parasitics.
 write_spef $run_dir/6_final_slow.spef
 file copy -force $run_dir/6_final_slow.spef $run_dir/6_final_fast.spef
+# The timer does not take the extracted network by itself, so the reports
+# below read the SPEF back. Without it run f1 reported +150.89 ps on wires of
+# no load.
+read_spef -corner slow $run_dir/6_final_slow.spef
+read_spef -corner fast $run_dir/6_final_fast.spef
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
