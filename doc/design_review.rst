@@ -308,10 +308,12 @@ that covers it.
        iteration at 4, 8 or 12 threads and with either allocator, and 46.7 GB
        at 60%, where the kernel stopped it. The machine has 47 GB.
      - serious
-     - Open. Fewer threads and another allocator do not help. Gcells of twice
-       the global router's pitch for the router halve the memory's growth
-       (30.6 GB at 60% of the first iteration against 46.7 GB), and the stage now
-       uses them; a whole route on them is still to be run. The block's size,
-       about four times its planned cell count, remains the cause.
-     - detailed route of run ``f1`` and four probes from its global-route
+     - Partly closed. Fewer threads and another allocator do not help. On
+       gcells of twice the global router's pitch, with the repair iterations
+       bounded at five, the block routes in 2 h 54 min to 13 violations, with
+       a router's peak of 44.1 GB and up to 2.9 GB in a swap file while a
+       testbench build ran beside it. The block's size, about four times its
+       planned cell count, remains the cause, and the route has no margin on
+       this machine.
+     - detailed routes of run ``f1`` and four probes from its global-route
        database (runs/route_full.rst)

@@ -279,14 +279,33 @@ that the stage does not give.
      - \-
      - 48,277 open at 60% (1.14 um)
      - \-
+   * - ``f1``, detailed route, second try (`route_full.rst`_)
+     - 85d69e5, flow 6b46d4e
+     - detailed route, iterations 0 to 5 (2 h 54 min, 44.1 GB)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13 router violations
+     - 47,128
+   * - ``f1``, GDS and whole sign-off (`route_full.rst`_)
+     - 85d69e5, flow 6b46d4e
+     - fill, GDS, views, sign-off in both modes
+     - -439.46
+     - -266.1
+     - -146.57 at SS, -140.31 at FF
+     - \-
+     - deck clean on 188 of 936 windows; 1 short
+     - 47,128
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
 commit 9900866 with ``NUM_QUEUES`` at 24, and the ``f`` runs place that
 netlist. The ``p`` runs measure RTL changes at placement. ``h0`` and ``e1`` went
-on through the clock tree and global route, and ``f1`` (the frozen RTL) into
-detailed routing, which the kernel stopped for memory. Detailed routing, fill
-and GDS have not been completed on any netlist yet. The flow's checks were each seen to fail once on a broken copy of
+on through the clock tree and global route, and ``f1`` (the frozen RTL) to GDS
+and the whole sign-off, after its first detailed route had been stopped by the
+kernel for memory. Slack in the ``f1`` sign-off row is sign-off's, at the slow
+corner unless stated, with extracted parasitics. The flow's checks were each seen to fail once on a broken copy of
 the checkout (`flow_checks.rst`_). The project's own checks of the targets that
 sign-off does not measure, with their runs on broken inputs, are recorded in
 `checks.rst`_.

@@ -10,11 +10,13 @@ ran at 8 threads, detailed routing at 12, in a worktree with its own build
 folder. ``f1`` is not one of the ``f2``/``f3`` placement runs of the
 ``lead24`` netlist in the run table; the letters only happen to match.
 
-Detailed routing did not finish. The kernel killed the router 29 minutes in,
-at 60% of its first iteration, when it held 46.7 GB of the machine's 47 GB
-(no swap). Fill, GDS, extraction, the whole sign-off in both modes, power, IR
-drop and the scan shift simulation on a routed database have therefore still
-not been run on any netlist.
+The first detailed route did not finish. The kernel killed the router 29
+minutes in, at 60% of its first iteration, when it held 46.7 GB of the
+machine's 47 GB (no swap). A second route from the same global-route
+database, on router gcells of twice the pitch and bounded at five repair
+iterations (flow commit 6b46d4e), ended with 13 violations after 2 h 54 min,
+and the run went on to fill, GDS, hand-off views and the whole sign-off
+(section "Detailed route, fill and sign-off" below).
 
 .. list-table:: Stage times and results, slow corner unless stated
    :header-rows: 1
@@ -57,6 +59,16 @@ not been run on any netlist.
        iteration at 10% after 2.4 min with 24.1 GB, 20% with 40.5 GB and
        24,036 violations, 60% after 19.4 min with 46.7 GB and 57,427
        violations; then killed for memory
+   * - detailed route, second try
+     - 6b46d4e, 12 threads, 24 GB swap file
+     - 2 h 54 min
+     - gcells of 1.14 um; six iterations (0 to 5); 13 violations left;
+       2,447,368 um of wire and 3,014,475 vias; router's peak 44.1 GB
+   * - fill, extraction, GDS
+     - 6b46d4e
+     - 8 min
+     - 314,746 fill and decap cells; 2,508,183 RC segments on 239,690 nets;
+       GDS of 378 MB
 
 Two earlier tries of the detailed-route stage stopped at once: the stage script
 used the router's old layer options (DRT-0509, fixed in 030df97), and the global
@@ -232,15 +244,176 @@ cells that each drive 43 to 54 fF (234 and 320 ps for two of its stages)
 into ``u_sched2.probe_desc[1]``: an electrical miss that repair on routed
 parasitics is meant to take.
 
+Detailed route, fill and sign-off
+---------------------------------
+
+The second route ran the stage of 6b46d4e from the global-route database of
+this run: router gcells of 1.14 um (311 by 222), 12 threads, and the router's
+iterations bounded at five. The machine had a swap file of 24 GB for this
+route. The router's repair iterations went as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations after it
+     - Router's peak memory
+   * - 0
+     - 49.7 min
+     - 135,454
+     - 37.8 GB
+   * - 1
+     - 44.8 min
+     - 25,848
+     - 44.1 GB
+   * - 2
+     - 44.6 min
+     - 23,638
+     - 44.1 GB
+   * - 3
+     - 19.5 min
+     - 1,034
+     - 44.1 GB
+   * - 4
+     - 5.8 min
+     - 125
+     - 44.1 GB
+   * - 5
+     - 3.3 min
+     - 13
+     - 44.1 GB
+
+Pin access took 4.8 minutes. The machine's used memory, sampled each minute,
+reached 47.97 GB once during the second iteration, when a testbench build ran
+beside the router, and at most 2.9 GB went to swap. Without the swap file the
+route would likely have been killed again, so the route fits this machine
+only with swap or with nothing else running. The first three iterations rip
+up every net and take most of the time; the next three only repair around
+violations, and the count was still falling when the bound stopped it.
+
+The 13 violations lie at six places::
+
+    Lef58CutSpacingTable  _000997_ / _100210_          V3 at (50.81, 69.62)
+    Lef58SpacingEndOfLine _099445_ / _099510_          M2 at (68.62, 74.90), with 3 EOL keep-outs
+    Lef58SpacingEndOfLine _178654_ / u_bufmgr.u_bank6.rdata[45]
+                                                       M2 at (283.54, 93.26), with 3 EOL keep-outs
+    Metal Spacing         u_bufmgr.g_owned[2].owned_clk / VSS   M3 at (196.91, 226.24)
+    Metal Spacing         _086547_ / clknet_0_u_bufmgr.g_owned[3].owned_clk
+                                                       M3 at (200.14, 225.93)
+    Metal Spacing         _164838_ / VSS               M3 at (250.91, 71.80)
+    Short                 _086527_ / _088166_          M2 at (200.01, 226.13)
+
+Two of them are on the clock nets of the buffer manager's owned-cell gates,
+next to one another. They are left for the ECO on the routed database, which
+must route its repairs again in any case.
+
+The final stage placed 314,746 fill and decap cells, extracted 2,508,183 RC
+segments and wrote the database, netlist, SPEF and GDS in 8 minutes. Its own
+timing report (+150.89 ps setup) read no parasitics: the stage did not read
+the SPEF back, which flow commit 302102d adds. The clock report of
+``flow/run.sh clocks`` reads the SPEF at each corner in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - worst setup slack, routed parasitics
+     - -439.46 ps
+     - -15.71 ps
+   * - core_clk insertion at 34,486 registers (min / mean / max)
+     - 428.3 / 505.3 / 673.4 ps
+     - 263.5 / 315.2 / 459.6 ps
+   * - hclk insertion at 95 registers
+     - 91.1 / 94.8 / 98.1 ps
+     - 48.3 / 52.1 / 55.3 ps
+   * - core_clk port registers (21) about their mean
+     - -30.9 to +62.9 ps
+     - -26.9 to +57.3 ps
+   * - hold buffers by channel 0 to 3 (16,174 in all)
+     - 1,671, 1,579, 86, 950
+     - same
+
+On the final database ``checks/scan_shift.sh`` passes (16 chains, shift
+simulation without cell delays, 7 minutes), ``checks/layout_targets.sh``
+gives the same 52.38% utilization and 11.94% SLVT of 238,609 placed cells as
+after the tree, and ``checks/reset_x.sh`` passes. ``flow/run.sh views`` wrote
+the hand-off views (GDS, LEF, netlist, SPEF, Liberty at each corner in a
+session of its own, and the SDC of both modes). ``f1_routed.png`` is the final
+database: the fill and decap cells close every row, so it shows the macros
+and the outline only.
+
+The whole sign-off, ``signoff run signoff/hornbill_bap.toml`` with every
+check at -j 8 on the final database and GDS of this run, had not ended when
+this record was written, 83 minutes in; its results so far, from its
+console output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - lock, design, bench, coverage, structure, placement, corners,
+       parasitics, equiv, rtl, power, drc, mutants
+     - pass
+     - bench 15 of 15; equiv and rtl compared with scan_en and test_mode at 0;
+       drc on 188 of the die's 936 windows, with 94,474 markers in the 17
+       rules that stock blocks break too; mutants pass with five survivors
+       (below)
+   * - frozen, rebuilt, antenna
+     - not applicable
+     - nothing frozen, no rebuilt view listed, no antenna rules in the kit
+   * - size
+     - fail, pending
+     - 183,254 cells against at most 150,000
+   * - crossings
+     - fail, pending
+     - the reset synchronizer's first stage feeds 22 copies
+   * - slack
+     - fail, 27 of 36 items pass
+     - setup -439.46 ps at SS (4,696 endpoints, TNS -266.1 ns), -86.39 ps at
+       TT, -15.71 ps at FF; hold -146.57 ps at SS, -138.88 ps at TT,
+       -140.31 ps at FF (1,976, 3,159 and 5,286 endpoints), in both modes
+   * - electrical
+     - fail, 1 of 13 items pass
+     - 3,862 pins over the slew limit at SS (worst 0.689 ns against 0.32 ns),
+       124 to 126 over the capacitance limit at each corner
+   * - lvs
+     - fail, 6 of 7 items pass
+     - one short, ``_086527_`` to ``_088166_``, the router's short on M2
+   * - grid, macros, routing, ir, gatesim, clocks, sdc, constrained,
+       exceptions, levels, goals, faults, record
+     - not finished
+     - the run was still timing the shift mode's audit at the slow corner;
+       the gate-level bench had run all 44 runs on each netlist without a
+       failure in their logs, but the check had not reported
+
+The worst setup path is the one named at global route: the reset copy
+``u_reset_sync.g_copy[12].stage2`` through its BUFx2 tree into
+``u_sched2.probe_desc[1]``. The worst hold paths are scan shifts between the
+gather buffers of ingress 4 and ingress 5
+(``u_ingress4.g_slot[4].word[116]`` to ``u_ingress5.g_slot[3].word[106]/SI``).
+Both are for the ECO's repair on routed parasitics, since the flow repairs
+nothing after the tree. The mutant survivors are in the egress scheduler
+(lines 843 and 451), the queue manager (line 1087), a bank's write enable and
+the ingress (line 1055); each still needs a test that catches it.
+
+
 What the run decided
 --------------------
 
 - The flat block does not detail-route in this machine's memory on the global
-  router's gcells, whatever the thread count or allocator. Coarser gcells
-  for the router cut the memory's growth by half or more, and the stage now
-  uses gcells of twice the pitch; a whole route on them is still to be run.
-  The block's size, four times its planned cell count, is what makes the
-  memory so tight, and stays open.
+  router's gcells, whatever the thread count or allocator. On gcells of twice
+  the pitch, bounded at five repair iterations, it routes in 2 h 54 min to 13
+  violations with a router's peak of 44.1 GB, and used up to 2.9 GB of the
+  swap file when a testbench build ran beside it. The block's size, four times its
+  planned cell count, is what makes the memory so tight, and stays open.
+- Routed timing without repair misses setup by 439.46 ps and hold by
+  146.57 ps at the slow corner, with 3,862 slew misses: an ECO stage that
+  repairs on routed parasitics and routes again is the next step.
 - Repair on global-route parasitics does not fit in a stage at this size, so
   the stage no longer repairs (c109582); what routing adds is for an ECO on the
   routed database.

@@ -15,47 +15,42 @@ route (macros in blue, cell density in grey, no congested gcell).
 
 ## Status
 
-The design is not signed off. The RTL (frozen at 85d69e5), testbench, reference
-model, protocol models, constraints and the flow through the clock tree and
-global route exist at full size. Run `f1` took the frozen RTL through global
-route with no overflow and into detailed routing, where the kernel stopped the
-router for memory at 60% of its first iteration (46.7 GB of 47 GB). The
-router's memory grows with the share of the block that is routed, alike at 4,
-8 and 12 threads and with another allocator. A probe with router gcells of twice
-the pitch held 16 GB less at 60% of the first iteration (30.6 GB), so the detailed-route
-stage now uses gcells of twice the global router's pitch; a whole route on
-them has not been run yet (runs/route_full.rst). Fill, GDS, the whole sign-off in both modes,
-power, IR drop and the scan shift simulation on a routed database have
-therefore not been run. Timing after the tree and with global-route
-parasitics is far from met.
+The design is not signed off. Run `f1` took the frozen RTL (85d69e5) from
+synthesis to GDS and hand-off views, and through the whole sign-off in both
+modes (runs/route_full.rst). Detailed routing, on router gcells of twice the
+global router's pitch and bounded at five repair iterations, left 13
+violations, one of them a short. No timing repair has been run on routed
+parasitics yet, and sign-off fails setup by 439.46 ps and hold by 146.57 ps at
+the slow corner, with 3,862 pins over the slew limit. Every miss stands in
+signoff/pending with its figure. The next stage is an ECO on the routed
+database that repairs slew, setup and hold and routes the repairs again.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | frozen RTL: placed WNS -99.75 ps, TNS -0.16 ns (bar at placement -47 ps); after the tree and its repair -79.84 ps, hold -79.55 ps; global-route parasitics, no repair, -320.59 ps, TNS -113.4 ns, hold -154.46 ps. Before the freeze: placed -19.6 ps (`e2`, RTL d726768) | `f1`, RTL 85d69e5, flow ad855b7 and c109582; CI at ad855b7 places at the same -99.75 ps (runs/README.rst) | open |
+| core clock 943 ps at SS, 0.63 V, 100 C | sign-off after routing, no repair on routed parasitics: setup -439.46 ps (4,696 endpoints, TNS -266.1 ns), hold -146.57 ps at SS and -140.31 ps at FF; 3,862 pins over the slew limit. Earlier stages: placed -99.75 ps; after the tree and its repair -79.84 ps, hold -79.55 ps; global-route parasitics -320.59 ps | `f1`, RTL 85d69e5, flow 6b46d4e (runs/route_full.rst) | open (signoff/pending) |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
 | first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, CI at d726768 | met |
-| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 206,938 synthesized cells (183,254 logic cells and 34,569 registers by sign-off's count, against at most 150,000) at NUM_QUEUES = 24; 216,673 placed cells in `e1` | `f1`, 85d69e5; `e1`, d726768 | open (signoff/pending); NUM_QUEUES set to 24; the size keeps the block from detailed routing on this machine |
+| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 206,938 synthesized cells (183,254 logic cells and 34,569 registers by sign-off's count, against at most 150,000) at NUM_QUEUES = 24; 238,609 placed cells, 4.77 times the estimate | `f1`, 85d69e5 | open (signoff/pending); NUM_QUEUES set to 24; at this size detailed routing needs 44 GB of the machine's 47 |
 | outline 1.4 to 1 | core 339.120 um by 242.190 um | `h0` | met |
 | utilization 52% | 52.38% (57.38% with repair and tree cells) after the tree | `f1`, checks/layout_targets.sh on its tree database | met |
 | pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | CI at d726768 | met at placement |
 | SLVT at most 25% of cells | 11.94% of 238,609 placed cells after the tree | `f1`, checks/layout_targets.sh on its tree database | met after the tree |
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
-| static IR drop at most 3% | not run: no routed database; the feed points are in signoff/feed_points.toml | | open |
-| mutants 85% and 70% | 27 of 30 and 18 of 20 (draw of 0cc5344) | bench at 6848e8a; CI at d726768 passes | met |
+| static IR drop at most 3% | not reached: the whole sign-off of `f1` had not come to it when this table was written; the feed points are in signoff/feed_points.toml | `f1` | open |
+| mutants 85% and 70% | passes with five survivors, each still without a test that catches it (runs/route_full.rst) | whole sign-off of `f1` | met, survivors open |
 | coverage 90% of lines and branches | passes | CI at d726768 | met |
-| both revisions signed off | detailed routing stopped for memory; the ECO is not started | `f1` | open |
+| both revisions signed off | base revision: whole sign-off fails on slack, slew and capacitance, one short, the cell count and the reset synchronizer (signoff/pending); the ECO is not started | `f1` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
 
 - The design is about four times its planned size. The largest units are the
   queue manager, the six ingress units and the buffer manager. Their storage
   and data muxes, not address decoding, take the cells. At this size the
-  detailed router did not fit in the machine's 47 GB on the global router's
-  gcells (run `f1`); whether it fits on the coarser gcells is still to be
-  shown.
+  detailed router needs about 44 GB and three hours on this machine (run
+  `f1`, with a swap file beside the 47 GB of memory).
 - The clock tree is not balanced between gated and free branches: a clock
   gate's clock pin arrives up to about 380 ps before its ingress's registers
   (`f1` at global route). With the ingress gates no longer nested (85d69e5),
@@ -63,21 +58,22 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   stage) against -222 ps before. Scan inputs behind the feedthrough's gates
   miss hold by up to about 125 ps after the tree, and 3,993 of the 5,659
   endpoints that fail hold at global route are scan inputs.
-- With global-route parasitics the local reset copies' buffer trees, of BUFx2
-  cells driving 43 to 54 fF, give the worst path (-320.59 ps in `f1`); the
-  global-route stage no longer repairs, since its repair did not fit in the
-  stage at this size, so these wait for an ECO on a routed database.
+- The local reset copies' buffer trees, of BUFx2 cells driving 43 to 54 fF,
+  give the worst setup path at global route (-320.59 ps) and after routing
+  (-439.46 ps in sign-off of `f1`). The flow repairs nothing after the tree,
+  since repair on global-route parasitics did not fit in a stage at this
+  size, so slew, setup and hold wait for an ECO on the routed database.
 - The egress can drop `tvalid` inside a stored packet under read contention in
   some seeds of the gaps run; the register handshake's first access after a
   staggered reset release can exceed its specified bound; the reset
   synchronizer's first stage feeds more than one flop (signoff/pending). These
   are the open reasons for RTL changes after the freeze.
 - RTL freeze is declared at 85d69e5 (doc/plan.rst, section "RTL freeze").
-- Not run yet: detailed routing to the end, fill, GDS, the whole sign-off in
-  both modes, power, IR drop, and the scan shift simulation on a routed
-  database; `make signoff` therefore stops in detailed routing. The scan
-  shift simulation passes on the database after the tree of `f1`, without
-  cell delays (runs/route_full.rst).
+- The scan shift simulation passes on the final database of `f1`, without
+  cell delays, and so do the layout targets and the reset X check
+  (runs/route_full.rst). `make signoff` from a clean checkout has not been
+  run to the end; `f1` ran its stages in a worktree from the stages' saved
+  databases.
 - CI took 27 minutes on a clean clone at ad855b7 (the flow through placement
   at this size), over its 20-minute aim. The bench, coverage and mutants run
   beside the flow.
