@@ -61,6 +61,7 @@
       "+test=size72",
       "+test=latency",
       "+test=gaps",
+      "+test=gaps +seed=11",
       "+test=incast",
       "+test=credit",
       "+test=local",

@@ -297,11 +297,17 @@ that covers it.
        round robin with egresses whose read buffers are nearly full, and can
        drop ``tvalid`` inside a packet that is already stored whole.
      - serious
-     - Open. Read priority, after drain reads, for an egress holding at most
-       four words cleared gaps seeds 1 to 24 in a trial copy and is not in the
-       design.
-     - test=gaps with seeds 4, 11, 14, 17, 18 and 21 (outside the bench's run
-       list; signoff/pending)
+     - Partly closed. A read is urgent while its egress holds at most four
+       words, and urgent reads go after drain reads and ahead of round robin.
+       Of gaps seeds 1 to 24 only seed 4 still fails (six before), and of
+       seeds 1 to 300, 25 fail (70 before), two of them in the backlog phase.
+       Open: in the light-load phase every egress holds at most four
+       words, so egresses that reach one bank together are served in round
+       robin again. Seed 4 fails on a packet whose ingress wrote its last
+       word 24 cycles after the last beat, while the testbench counts a
+       packet as stored 30 cycles after it.
+     - test=gaps and test=gaps with seed 11 (failed before the change); seeds
+       1 to 300 outside the run list (signoff/pending)
    * - CR-7
      - At about 240,000 cells the detailed router's memory grows with the
        share of the block that is routed: 22 to 24 GB at 10% of its first

@@ -335,7 +335,11 @@ Once ``tx{k}_tvalid`` is high, it stays high with the beat unchanged until
 at once and cuts a packet in progress. Between beats ``tvalid`` may fall, also
 inside a packet, while the egress waits for words of a packet that is still
 arriving (cut-through). While the egress link's queues hold complete packets for
-it, ``tvalid`` is high in every cycle in which ``tready`` is high.
+it, ``tvalid`` is high in every cycle in which ``tready`` is high. A packet is
+complete once its ingress has written its last word and the link entry of its
+last cell. Under bank contention that can be more than 20 cycles after its last
+beat, because the ingress writes the words still held in its gather buffer one
+bank write cycle at a time.
 ``tx{k}_tuser`` gives the queue's channel on that link (``QUEUE_CFG`` field
 CHANNEL), or the queue's alternate channel (field ALT_CHANNEL) when the packet
 is sent remapped, and ``FB_CHANNEL`` for the block's own feedback PDUs.
@@ -831,7 +835,8 @@ resource in one cycle.
        robin decides among several such writers or among the others. The loser
        retries in the bank's next write cycle.
    * - two readers on one bank in one read cycle
-     - A drain read wins, else round robin.
+     - A drain read wins, then the read of an egress that holds at most 4
+       words (the requested one included), else round robin.
    * - drain read against a write on one bank (base revision)
      - They never meet, because a bank's write and read cycles alternate. Drain
        reads win only among reads.

@@ -261,9 +261,15 @@ entry write before the next word can go. The last four words cover these cases.
 In front of the gather buffer each ingress has a boundary register and one skid
 register, and two header slots hold parsed PDUs whose words have not started.
 
-Each egress scheduler presents at most one read request at a time. In a bank's
-read cycle the arbiter grants drain reads (reads for a remapped queue) first and
-serves the others in round robin.
+Each egress scheduler presents at most one read request at a time. The request
+is marked urgent while its egress holds at most 4 words in its read buffer and
+on their way to it, the requested word included. In a bank's read cycle the
+arbiter grants drain reads (reads for a remapped queue) first, then urgent
+reads, then the others, with round robin on the bank's read pointer within
+each class. Without the urgent class an egress that has fallen behind loses
+the bank's read cycles in turn to egresses whose read buffers are nearly full,
+and ``tvalid`` falls inside a packet that is already stored. The urgent mark
+only orders reads among themselves and never takes a write cycle.
 
 The arbiter turns the registered requests into the bank's address, chip enable
 and write enable in the same cycle, because the order of words in a queue
@@ -899,7 +905,10 @@ above. The drain-priority revision changes ``bap_bank_arb`` alone. In a write
 cycle, a pending drain read takes the bank unless a writer's gather buffer would
 overflow in the next cycle. One flop for each bank keeps a write cycle from being
 taken twice in a row. Both inputs already reach each arbiter's boundary in the
-base design, so the change needs no new signal from outside the arbiter.
+base design, so the change needs no new signal from outside the arbiter. The
+revision does not use the urgent mark of reads. A drain read that takes a
+write cycle is chosen among the drain reads alone, and a read cycle keeps the
+base order of drain, urgent and other reads.
 
 The change is made as an ECO script on the routed base database. Macros, power
 grid and clock tree stay as they are, at most 150 cells are added or moved, and

@@ -15,6 +15,7 @@ module bap_bank_arb
   input  logic [NUM_LINKS-1:0][BANK_W-1:0]    rd_bank,
   input  logic [NUM_LINKS-1:0][CELL_W-1:0]    rd_row,
   input  logic [NUM_LINKS-1:0]                rd_drain,
+  input  logic [NUM_LINKS-1:0]                rd_urgent,
   output logic [NUM_LINKS-1:0]                rd_gnt,
   output logic [NUM_LINKS-1:0]                rd_sel,
 
@@ -72,6 +73,8 @@ module bap_bank_arb
   logic [NUM_LINKS-1:0] wr_above;
   logic [NUM_LINKS-1:0] rd_match;
   logic [NUM_LINKS-1:0] rd_drains;
+  logic [NUM_LINKS-1:0] rd_urgents;
+  logic [NUM_LINKS-1:0] rd_first;
   logic [NUM_LINKS-1:0] rd_pick;
   logic [NUM_LINKS-1:0] rd_above;
 
@@ -95,12 +98,16 @@ module bap_bank_arb
       wr_first[i] = write_cycle && wr_req[i] && (wr_level[i] >= 4'(GATHER_DEPTH - 1));
       rd_match[i] = !write_cycle && rd_req[i] && (rd_bank[i] == BANK_W'(BANK));
       rd_drains[i] = rd_match[i] && rd_drain[i];
+      rd_urgents[i] = rd_match[i] && rd_urgent[i];
     end
   end
 
+  // drain reads first, then reads of egresses holding few words
+  assign rd_first = (rd_drains != '0) ? rd_drains : rd_urgents;
+
   // pick one access
   assign wr_pick = pick_first(wr_first, wr_match, wr_above);
-  assign rd_pick = pick_first(rd_drains, rd_match, rd_above);
+  assign rd_pick = pick_first(rd_first, rd_match, rd_above);
 
   assign wr_gnt = wr_pick;
   assign rd_gnt = rd_pick;

@@ -35,6 +35,7 @@ module bap_bufmgr
   input  logic [NUM_LINKS-1:0][BANK_W-1:0]    rd_bank,
   input  logic [NUM_LINKS-1:0][CELL_W-1:0]    rd_row,
   input  logic [NUM_LINKS-1:0]                rd_drain,
+  input  logic [NUM_LINKS-1:0]                rd_urgent,
   output logic [NUM_LINKS-1:0]                rd_gnt,
   output logic [NUM_LINKS-1:0]                rd_valid,
   output logic [NUM_LINKS-1:0][WORD_W-1:0]    rd_data,
@@ -172,56 +173,56 @@ module bap_bufmgr
   bap_bank_arb #(.BANK(0)) u_arb0 (
     .clk(clk), .rst(rst_q[0]),
     .wr_req(bank_wr_req[0]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[0]),
-    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[0]), .rd_sel(bank_rd_sel[0]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[0]), .rd_sel(bank_rd_sel[0]),
     .sram_ce(bank_ce[0]), .sram_we(bank_we[0]), .sram_addr(bank_addr[0])
   );
 
   bap_bank_arb #(.BANK(1)) u_arb1 (
     .clk(clk), .rst(rst_q[0]),
     .wr_req(bank_wr_req[1]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[1]),
-    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[1]), .rd_sel(bank_rd_sel[1]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[1]), .rd_sel(bank_rd_sel[1]),
     .sram_ce(bank_ce[1]), .sram_we(bank_we[1]), .sram_addr(bank_addr[1])
   );
 
   bap_bank_arb #(.BANK(2)) u_arb2 (
     .clk(clk), .rst(rst_q[0]),
     .wr_req(bank_wr_req[2]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[2]),
-    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[2]), .rd_sel(bank_rd_sel[2]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[2]), .rd_sel(bank_rd_sel[2]),
     .sram_ce(bank_ce[2]), .sram_we(bank_we[2]), .sram_addr(bank_addr[2])
   );
 
   bap_bank_arb #(.BANK(3)) u_arb3 (
     .clk(clk), .rst(rst_q[0]),
     .wr_req(bank_wr_req[3]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[3]),
-    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[3]), .rd_sel(bank_rd_sel[3]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[3]), .rd_sel(bank_rd_sel[3]),
     .sram_ce(bank_ce[3]), .sram_we(bank_we[3]), .sram_addr(bank_addr[3])
   );
 
   bap_bank_arb #(.BANK(4)) u_arb4 (
     .clk(clk), .rst(rst_q[0]),
     .wr_req(bank_wr_req[4]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[4]),
-    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[4]), .rd_sel(bank_rd_sel[4]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[4]), .rd_sel(bank_rd_sel[4]),
     .sram_ce(bank_ce[4]), .sram_we(bank_we[4]), .sram_addr(bank_addr[4])
   );
 
   bap_bank_arb #(.BANK(5)) u_arb5 (
     .clk(clk), .rst(rst_q[0]),
     .wr_req(bank_wr_req[5]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[5]),
-    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[5]), .rd_sel(bank_rd_sel[5]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[5]), .rd_sel(bank_rd_sel[5]),
     .sram_ce(bank_ce[5]), .sram_we(bank_we[5]), .sram_addr(bank_addr[5])
   );
 
   bap_bank_arb #(.BANK(6)) u_arb6 (
     .clk(clk), .rst(rst_q[0]),
     .wr_req(bank_wr_req[6]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[6]),
-    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[6]), .rd_sel(bank_rd_sel[6]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[6]), .rd_sel(bank_rd_sel[6]),
     .sram_ce(bank_ce[6]), .sram_we(bank_we[6]), .sram_addr(bank_addr[6])
   );
 
   bap_bank_arb #(.BANK(7)) u_arb7 (
     .clk(clk), .rst(rst_q[0]),
     .wr_req(bank_wr_req[7]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[7]),
-    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_gnt(bank_rd_gnt[7]), .rd_sel(bank_rd_sel[7]),
+    .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[7]), .rd_sel(bank_rd_sel[7]),
     .sram_ce(bank_ce[7]), .sram_we(bank_we[7]), .sram_addr(bank_addr[7])
   );
 

@@ -14,6 +14,7 @@ module bap_egress_sched
   output logic [BANK_W-1:0]                    rd_bank,
   output logic [CELL_W-1:0]                    rd_row,
   output logic                                 rd_drain,
+  output logic                                 rd_urgent,
   input  logic                                 rd_gnt,
   output logic                                 lr_req,
   output logic [CELL_W-1:0]                    lr_cell,
@@ -77,6 +78,9 @@ module bap_egress_sched
   localparam int NQ = NUM_QUEUES;
   localparam int SLOTS = 3;
   localparam bit CHILD = (LINK >= 2) && (LINK <= 4);
+
+  // a read goes ahead of plain round robin while the egress holds this many words or fewer, the requested one included
+  localparam int URGENT_WORDS = 4;
 
   // packet contexts, slot 0 is the one being read
   logic [SLOTS-1:0]               ctx_valid;
@@ -568,6 +572,8 @@ module bap_egress_sched
   (* keep *) logic              drain_next_grant;
   (* keep *) logic [3:0]        credit_hold;
   (* keep *) logic [3:0]        credit_grant;
+  (* keep *) logic              urgent_hold;
+  (* keep *) logic              urgent_grant;
 
   always_comb begin
     space = buffer_credit != '0;
@@ -582,6 +588,8 @@ module bap_egress_sched
     drain_next_grant = req_grant ? drain_grant : rd_drain;
     credit_hold = buffer_credit + 4'(eg_free) + 4'(rd_req && view_drop) - 4'(load_hold && space);
     credit_grant = buffer_credit + 4'(eg_free) - 4'(req_grant);
+    urgent_hold = credit_hold >= 4'(BUFFER_WORDS - URGENT_WORDS);
+    urgent_grant = credit_grant >= 4'(BUFFER_WORDS - URGENT_WORDS);
   end
 
   // next state of the slots
@@ -916,6 +924,7 @@ module bap_egress_sched
       rd_bank <= '0;
       rd_row <= '0;
       rd_drain <= 1'b0;
+      rd_urgent <= 1'b0;
       next_word <= '0;
       offset <= '0;
       buffer_credit <= 4'(BUFFER_WORDS);
@@ -928,6 +937,7 @@ module bap_egress_sched
       rd_bank <= rd_gnt ? bank_next_grant : bank_next_hold;
       rd_row <= rd_gnt ? row_next_grant : row_next_hold;
       rd_drain <= rd_gnt ? drain_next_grant : drain_next_hold;
+      rd_urgent <= rd_gnt ? urgent_grant : urgent_hold;
       next_word <= rd_gnt ? word_grant : word_hold;
       offset <= rd_gnt ? offset_grant : offset_hold;
       cell_pending <= rd_gnt && grant_cell;

@@ -212,6 +212,7 @@ module hornbill_bap
   logic [NUM_LINKS-1:0][BANK_W-1:0]             rd_bank;
   logic [NUM_LINKS-1:0][CELL_W-1:0]             rd_row;
   logic [NUM_LINKS-1:0]                         rd_drain;
+  logic [NUM_LINKS-1:0]                         rd_urgent;
   logic [NUM_LINKS-1:0]                         rd_gnt;
   logic [NUM_LINKS-1:0]                         rd_valid;
   logic [NUM_LINKS-1:0][WORD_W-1:0]             rd_data;
@@ -781,6 +782,7 @@ module hornbill_bap
     .rd_bank       (rd_bank),
     .rd_row        (rd_row),
     .rd_drain      (rd_drain),
+    .rd_urgent     (rd_urgent),
     .rd_gnt        (rd_gnt),
     .rd_valid      (rd_valid),
     .rd_data       (rd_data),
@@ -893,6 +895,7 @@ module hornbill_bap
     .rd_bank        (rd_bank[0]),
     .rd_row         (rd_row[0]),
     .rd_drain       (rd_drain[0]),
+    .rd_urgent      (rd_urgent[0]),
     .rd_gnt         (rd_gnt[0]),
     .lr_req         (link_rd_req[0]),
     .lr_cell        (link_rd_cell[0]),
@@ -998,6 +1001,7 @@ module hornbill_bap
     .rd_bank        (rd_bank[1]),
     .rd_row         (rd_row[1]),
     .rd_drain       (rd_drain[1]),
+    .rd_urgent      (rd_urgent[1]),
     .rd_gnt         (rd_gnt[1]),
     .lr_req         (link_rd_req[1]),
     .lr_cell        (link_rd_cell[1]),
@@ -1103,6 +1107,7 @@ module hornbill_bap
     .rd_bank        (rd_bank[2]),
     .rd_row         (rd_row[2]),
     .rd_drain       (rd_drain[2]),
+    .rd_urgent      (rd_urgent[2]),
     .rd_gnt         (rd_gnt[2]),
     .lr_req         (link_rd_req[2]),
     .lr_cell        (link_rd_cell[2]),
@@ -1208,6 +1213,7 @@ module hornbill_bap
     .rd_bank        (rd_bank[3]),
     .rd_row         (rd_row[3]),
     .rd_drain       (rd_drain[3]),
+    .rd_urgent      (rd_urgent[3]),
     .rd_gnt         (rd_gnt[3]),
     .lr_req         (link_rd_req[3]),
     .lr_cell        (link_rd_cell[3]),
@@ -1313,6 +1319,7 @@ module hornbill_bap
     .rd_bank        (rd_bank[4]),
     .rd_row         (rd_row[4]),
     .rd_drain       (rd_drain[4]),
+    .rd_urgent      (rd_urgent[4]),
     .rd_gnt         (rd_gnt[4]),
     .lr_req         (link_rd_req[4]),
     .lr_cell        (link_rd_cell[4]),
@@ -1418,6 +1425,7 @@ module hornbill_bap
     .rd_bank        (rd_bank[5]),
     .rd_row         (rd_row[5]),
     .rd_drain       (rd_drain[5]),
+    .rd_urgent      (rd_urgent[5]),
     .rd_gnt         (rd_gnt[5]),
     .lr_req         (link_rd_req[5]),
     .lr_cell        (link_rd_cell[5]),
