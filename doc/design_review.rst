@@ -321,3 +321,21 @@ that covers it.
        about four times its planned cell count, remains the cause.
      - detailed route of run ``f1`` and four probes from its global-route
        database (runs/route_full.rst)
+   * - CR-8
+     - ``hresetn`` is released shortly before ``core_rst_n``. The fabric side's
+       answer, high in reset, falls for a cycle while its synchronizer fills,
+       and the core side, which samples the answer only after its own reset,
+       waits for it to rise again. At 9 of 33 release offsets a read sampled
+       up to 12.40 ns after ``core_rst_n`` rises still ends with ERROR,
+       against 3 ``core_clk`` plus 3 ``hclk`` cycles (10.33 ns).
+     - serious
+     - The core side samples the answer during its reset as well, counts it
+       only from the second core cycle after ``core_down`` rose and keeps it
+       once seen, so ``core_down`` falls in the first cycle after the reset.
+       A core reset of one or two cycles asserted after ``hresetn`` rises
+       was found to be seen before the change as well. One asserted while
+       ``hresetn`` is low can end unseen in either version, and the fabric
+       reset covers it.
+     - test=resets, 33 release offsets from -6 to 6 ns, each with a core reset
+       of one cycle 0.2 to 9.8 ns after ``hresetn`` rises that must end a table
+       read in progress with ERROR

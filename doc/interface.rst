@@ -526,14 +526,19 @@ The core reset reaches the fabric side through a synchronizer, and its end
 through a handshake. The core side leaves its reset state once ``core_rst_n`` has
 passed the two-flop reset synchronizer and the fabric side has acknowledged the
 reset, and the fabric side then sees the end through another two flops on
-``hclk``. Every access in that time ends with ERROR, so an access in the first
-``hclk`` cycle after ``core_rst_n`` is released always gets ERROR. The fabric
-side sees the start of a core reset about 2 ``hclk`` cycles after it is asserted.
-For a reset that lasts longer than the round trip, it sees the end at most 3
-``core_clk`` cycles and 3 ``hclk`` cycles, about 4 to 5 ``hclk`` cycles, after
-``core_rst_n`` is released. A core reset of any length, down to one core cycle,
-is seen. An access in progress when the core reset reaches the fabric side ends
-with ERROR at once.
+``hclk``. A fabric side in reset acknowledges at once, and an acknowledgement
+counts only when it was sampled after the core reset began. Every access in that
+time ends with ERROR, so an access in the first ``hclk`` cycle after
+``core_rst_n`` is released always gets ERROR. The fabric side sees the start of a
+core reset about 2 ``hclk`` cycles after it is asserted. For a reset that lasts
+longer than the round trip, it sees the end at most 3 ``core_clk`` cycles and 3
+``hclk`` cycles, about 4 to 5 ``hclk`` cycles, after ``core_rst_n`` is released,
+whatever the order of the releases of ``core_rst_n`` and ``hresetn`` and the
+time between them. A core reset of any length, down to one core cycle, that is
+asserted after ``hresetn`` is released is seen, and an access in progress when
+it reaches the fabric side ends with ERROR at once. A core reset that is asserted
+while ``hresetn`` is low can end before the fabric side has sampled it, and the
+fabric reset has then already returned the fabric side to idle.
 
 Register map
 ------------

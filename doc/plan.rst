@@ -565,6 +565,19 @@ crossing path is bounded by 943 ps. The crossing flops in each domain are reset
 by either reset, synchronized into that domain, so a reset of one domain returns
 both sides to idle and no access is replayed or invented.
 
+A core reset sets the level ``core_down``, which the fabric side synchronizes and
+answers with ``fabric_down``, also high while the fabric domain is in reset. The
+core side clears ``core_down`` once the reset has ended and an answer has been
+seen that was sampled at least two core cycles after ``core_down`` rose, so that
+it cannot come from before this reset. An answer once seen is kept, because
+``fabric_down`` falls for a cycle after ``hresetn`` is released while the fabric
+side's synchronizer fills. The synchronizer of ``fabric_down`` and the flops that
+judge the answer take no core reset, so the answer of a long core reset has
+arrived when it ends and ``core_down`` falls in the next cycle, for any order of
+the two releases. At the nominal clocks ``core_down`` stays high for at least
+three core cycles, longer than one ``hclk`` cycle, so a core reset asserted after
+``hresetn`` rises is always sampled by the fabric side.
+
 Resets
 ~~~~~~
 

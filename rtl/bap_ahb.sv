@@ -39,19 +39,33 @@ module bap_ahb (
   assign hrst = ~hresetn & ~test_mode;
 
   // reset handshake between the domains
-  // the core holds core_down until the fabric has seen it, so a short core reset cannot be missed
-  // the synchronizers take their own domain's reset only, and the flops they feed take both
+  // the core holds core_down until the fabric has answered, so a short core reset cannot be missed
+  // the other synchronizers take their own domain's reset only, and the flops they feed take both
   logic core_down;
   logic core_down_h;
   logic fabric_down;
   logic fabric_down_c;
+  logic [1:0] down_age;
+  logic down_answered;
+  logic answer_fresh;
   logic xrst_h;
   logic xrst_c;
+
+  // An answer counts once core_down has been high for two core edges, when the
+  // synchronizer holds a sample taken after this reset began. It is kept until
+  // core_down falls, because fabric_down drops for a cycle after hresetn rises.
+  assign answer_fresh = down_age[1] && fabric_down_c;
+
+  // no core reset here, so that an answer during a long core reset ends core_down in its first cycle
+  always_ff @(posedge clk) begin
+    down_age <= core_down ? {down_age[0], 1'b1} : 2'b00;
+    down_answered <= core_down && (down_answered || answer_fresh);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       core_down <= 1'b1;
-    end else if (fabric_down_c) begin
+    end else if (down_answered || answer_fresh) begin
       core_down <= 1'b0;
     end
   end
@@ -73,9 +87,10 @@ module bap_ahb (
     end
   end
 
+  // the answer must pass during a core reset, so this synchronizer has no reset
   bap_sync u_sync_fabric_down (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (fabric_down),
     .q   (fabric_down_c)
   );

@@ -11,6 +11,10 @@ package bap_bench_pkg;
     localparam int RESET_SETTLE = 5;
     localparam int LATENCY_LIMIT = 15;
 
+    // the fabric side sees the end of a long core reset within this many cycles of each clock
+    localparam int CORE_END_CORE_CYCLES = 3;
+    localparam int CORE_END_HCLK_CYCLES = 3;
+
     localparam int MODE_IGNORE = 0;
     localparam int MODE_DATA = 1;
     localparam int MODE_FEEDBACK = 2;
@@ -143,6 +147,7 @@ package bap_bench_pkg;
     logic irq_sampled = 1'b0;
     bap_packet release_packet;
     longint ahb_address_cycle = 0;
+    realtime ahb_address_time = 0;
     bit ahb_background = 1'b0;
     int ahb_background_errors = 0;
     int ahb_background_okays = 0;
@@ -695,6 +700,7 @@ package bap_bench_pkg;
           vif.ahb_hsize_next = ahb_op_size;
           vif.other_slave_wait_next = ahb_op_hold_off;
           ahb_address_cycle = cycle;
+          ahb_address_time = $realtime;
           ahb_phase = 1;
         end
         1: begin
@@ -2176,6 +2182,83 @@ package bap_bench_pkg;
       if (irq_sampled !== 1'b0) fail("ahb_irq stayed high after IRQ_STATUS was cleared");
       for (int k = 0; k < NUM_LINKS; k++) rx_idle_max[k] = 0;
       check_outcomes("fabric reset");
+
+      release_offsets();
+    endtask
+
+    // Both resets are released at offsets of -6 to 6 ns from each other. The
+    // first read sampled at the bound after core_rst_n rises, and in the second
+    // cycle after hresetn rises or later, must end with OKAY. Then hresetn is
+    // pulsed and released with a table read in the first cycle, which waits for
+    // the table clear, and a core reset of one core cycle 0.2 to 9.8 ns after
+    // the release must end that read with ERROR.
+    task release_offsets();
+      realtime start;
+      realtime core_release;
+      realtime bound;
+      realtime offset;
+      realtime delay;
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+
+      bound = CORE_END_CORE_CYCLES * core_period + CORE_END_HCLK_CYCLES * 2.5;
+      for (int step = 0; step <= 32; step++) begin
+        offset = -6.0 + 0.375 * step;
+        delay = 0.2 + 0.3 * step;
+
+        // both resets, released on an hclk edge and at the offset
+        @(posedge vif.hclk);
+        #0.3;
+        core_reset_begin();
+        vif.hresetn = 1'b0;
+        repeat (12) @(posedge vif.hclk);
+        start = $realtime;
+        core_release = start + 7.6 + offset;
+        fork
+          begin
+            #(7.6 + offset);
+            core_reset_end();
+          end
+          begin
+            #7.6;
+            vif.hresetn = 1'b1;
+          end
+        join_none
+        forever begin
+          @(posedge vif.hclk);
+          if ($realtime >= start + 7.49 && $realtime + 5.0 >= core_release + bound - 0.01) break;
+        end
+        #0.5;
+        ahb_access(1'b0, REG_ID, 0, 3'd2, value, error, aborted);
+        if (aborted || error || value != ID_VALUE)
+          fail($sformatf("resets released %0.3f ns apart: a read sampled %0.2f ns after core_rst_n rose ended with %s, %08h",
+                         offset, ahb_address_time + 2.5 - core_release, aborted ? "no response" :
+                         (error ? "ERROR" : "OKAY"), value));
+
+        // a core reset of one cycle while a table read waits
+        @(posedge vif.hclk);
+        #0.3;
+        vif.hresetn = 1'b0;
+        repeat (3) @(posedge vif.hclk);
+        fork
+          begin
+            @(posedge vif.hresetn);
+            #(delay);
+            core_reset_begin();
+            #(core_period);
+            core_reset_end();
+          end
+        join_none
+        ahb_run(OP_TRANSFER, 1'b1, 2'b10, 1'b0, 1'b0, REG_ROUTE, 0, 3'd2, value, error, aborted);
+        if (aborted || !error)
+          fail($sformatf("a core reset of one cycle %0.2f ns after hresetn rose did not end the table read in progress with ERROR (%s)",
+                         delay, aborted ? "no response" : "OKAY"));
+      end
+      note($sformatf("staggered resets: reads at %0.2f ns after core_rst_n ended with OKAY, core resets of one cycle after hresetn ended reads with ERROR",
+                     bound));
+      wait_table_clear();
+      reg_expect(REG_OWN_ADDR, 0, 32'h3FF, "OWN_ADDR after the staggered resets");
     endtask
 
     // link failure, remap and return
