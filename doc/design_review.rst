@@ -299,13 +299,13 @@ that covers it.
      - serious
      - Partly closed. A read is urgent while its egress holds at most four
        words, and urgent reads go after drain reads and ahead of round robin.
-       Of gaps seeds 1 to 24 only seed 4 still fails (six before), and of
-       seeds 1 to 300, 25 fail (70 before), two of them in the backlog phase.
-       Open: in the light-load phase every egress holds at most four
-       words, so egresses that reach one bank together are served in round
-       robin again. Seed 4 fails on a packet whose ingress wrote its last
-       word 24 cycles after the last beat, while the testbench counts a
-       packet as stored 30 cycles after it.
+       With the third reset stage of CR-9 as well, gaps seeds 1 to 24 pass
+       (six failed before), and 16 of seeds 1 to 300 fail (70 before), none
+       in the backlog phase. Open: in the light-load phase every egress
+       holds at most four words, so egresses that reach one bank together
+       are served in round robin again. The testbench counts a packet as
+       stored 30 cycles after its last beat, while a packet's ingress can
+       write its last word 24 cycles after it (seed 4 before CR-9).
      - test=gaps and test=gaps with seed 11 (failed before the change); seeds
        1 to 300 outside the run list (signoff/pending)
    * - CR-7
@@ -338,4 +338,18 @@ that covers it.
        reset covers it.
      - test=resets, 33 release offsets from -6 to 6 ns, each with a core reset
        of one cycle 0.2 to 9.8 ns after ``hresetn`` rises that must end a table
-       read in progress with ERROR
+       read in progress with ERROR. The bound is 4 ``core_clk`` plus 3 ``hclk``
+       cycles since CR-9.
+   * - CR-9
+     - The core reset synchronizer's first stage drives the 22 kept copies of
+       its second stage, one for each unit, spread over the block, so the
+       flop that can go metastable has 22 loads and long wires before the
+       stage that must resolve it.
+     - serious
+     - Two flops in series, then a kept third stage for each unit, fed by
+       the second flop. Reset assertion and release reach the units one core
+       cycle later, and the fabric side sees the end of a core reset within
+       4 ``core_clk`` plus 3 ``hclk`` cycles (11.27 ns) instead of 3 plus 3.
+     - sign-off crossings and structure checks on the next placement (not
+       run yet); test=resets, and test=gaps, whose default seed failed with
+       the third stage before the urgent reads of CR-6

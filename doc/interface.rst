@@ -295,13 +295,13 @@ Every port moves one beat a cycle, all twelve at once, for back-to-back packets 
 Ingress
 ~~~~~~~
 
-``core_rst_n`` reaches the links through the two-flop reset synchronizer and a
-local reset stage, so ``rx{k}_tready`` and ``tx{k}_tvalid`` fall within five
-``core_clk`` edges after ``core_rst_n`` is asserted, and ``rx{k}_tready`` rises
-again four or five edges after it is released. After a core reset the first beat
-that an ingress accepts starts a PDU, so the sender must restart at a packet
-boundary. ``rx{k}_tready`` is high except in the
-cases below.
+``core_rst_n`` reaches the links through the reset synchronizer (two flops and a
+third stage for each unit) and a local reset stage, so ``rx{k}_tready`` and
+``tx{k}_tvalid`` fall within six ``core_clk`` edges after ``core_rst_n`` is
+asserted, and ``rx{k}_tready`` rises again five or six edges after it is
+released. After a core reset the first beat that an ingress accepts starts a
+PDU, so the sender must restart at a packet boundary. ``rx{k}_tready`` is high
+except in the cases below.
 
 .. list-table::
    :header-rows: 1
@@ -524,14 +524,14 @@ released.
 
 The core reset reaches the fabric side through a synchronizer, and its end
 through a handshake. The core side leaves its reset state once ``core_rst_n`` has
-passed the two-flop reset synchronizer and the fabric side has acknowledged the
+passed the reset synchronizer and the fabric side has acknowledged the
 reset, and the fabric side then sees the end through another two flops on
 ``hclk``. A fabric side in reset acknowledges at once, and an acknowledgement
 counts only when it was sampled after the core reset began. Every access in that
 time ends with ERROR, so an access in the first ``hclk`` cycle after
 ``core_rst_n`` is released always gets ERROR. The fabric side sees the start of a
 core reset about 2 ``hclk`` cycles after it is asserted. For a reset that lasts
-longer than the round trip, it sees the end at most 3 ``core_clk`` cycles and 3
+longer than the round trip, it sees the end at most 4 ``core_clk`` cycles and 3
 ``hclk`` cycles, about 4 to 5 ``hclk`` cycles, after ``core_rst_n`` is released,
 whatever the order of the releases of ``core_rst_n`` and ``hresetn`` and the
 time between them. A core reset of any length, down to one core cycle, that is

@@ -582,7 +582,10 @@ Resets
 ~~~~~~
 
 ``core_rst_n`` and ``hresetn`` are active low and asserted asynchronously.
-``core_rst_n`` is synchronized by ``bap_reset_sync`` (two flops on ``core_clk``).
+``core_rst_n`` is synchronized by ``bap_reset_sync``, two flops on ``core_clk``
+followed by a third stage for each unit, kept apart in synthesis so that each
+copy stands near its unit. Only the second flop drives the copies, so the first
+stage has a single load.
 ``hresetn`` is released on an ``hclk`` edge, as AMBA requires, and resets the
 fabric registers directly. ``test_mode`` forces both inactive. Every register
 resets synchronously from its domain's reset, because ASAP7 has no scan flop with

@@ -8,25 +8,27 @@ module bap_reset_sync #(
 );
 
   logic stage1;
+  logic stage2;
 
   // the pin is asynchronous, so both edges of the reset pass two flops
   always_ff @(posedge clk) begin
     stage1 <= ~rst_n_in;
+    stage2 <= stage1;
   end
 
-  // second stage, one copy for each unit
+  // third stage, one copy for each unit
   // Each copy is placed near its unit by its loads, and keep stops synthesis
-  // from merging the copies into one flop. They all sample the first stage,
-  // which has a whole cycle to settle, so they agree as one flop would.
+  // from merging the copies into one flop. They sample the second stage, so
+  // the first stage drives one flop alone and settles within its own cycle.
   for (genvar i = 0; i < COPIES; i++) begin : g_copy
-    logic stage2;
+    logic stage3;
 
     (* keep *) always_ff @(posedge clk) begin
-      stage2 <= stage1;
+      stage3 <= stage2;
     end
 
     // scan shift must never see a reset
-    assign rst[i] = stage2 & ~test_mode;
+    assign rst[i] = stage3 & ~test_mode;
   end
 
 endmodule

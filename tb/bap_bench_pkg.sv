@@ -12,7 +12,7 @@ package bap_bench_pkg;
     localparam int LATENCY_LIMIT = 15;
 
     // the fabric side sees the end of a long core reset within this many cycles of each clock
-    localparam int CORE_END_CORE_CYCLES = 3;
+    localparam int CORE_END_CORE_CYCLES = 4;
     localparam int CORE_END_HCLK_CYCLES = 3;
 
     localparam int MODE_IGNORE = 0;
