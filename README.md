@@ -67,11 +67,13 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   cells driving 43 to 54 fF, give the worst path (-320.59 ps in `f1`); the
   global-route stage no longer repairs, since its repair did not fit in the
   stage at this size, so these wait for an ECO on a routed database.
-- The egress can drop `tvalid` inside a stored packet under read contention in
-  some seeds of the gaps run; the register handshake's first access after a
-  staggered reset release can exceed its specified bound; the reset
-  synchronizer's first stage feeds more than one flop (signoff/pending). These
-  are the open reasons for RTL changes after the freeze.
+- Three RTL changes were made after the freeze: urgent reads in the bank
+  arbiters, the register handshake's reset answer and a third reset stage for
+  each unit (doc/plan.rst, section "RTL freeze"). The egress can still drop
+  `tvalid` inside a stored packet under light load in 16 of 300 gaps seeds,
+  and the crossings check of the new reset synchronizer waits for a placement
+  of the changed RTL (signoff/pending). The runs recorded in runs/ are of the
+  netlist before these changes.
 - RTL freeze is declared at 85d69e5 (doc/plan.rst, section "RTL freeze").
 - Not run yet: detailed routing to the end, fill, GDS, the whole sign-off in
   both modes, power, IR drop, and the scan shift simulation on a routed
