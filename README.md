@@ -44,8 +44,8 @@ parasitics is far from met.
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | not run: no routed database; the feed points are in signoff/feed_points.toml | | open |
-| mutants 85% and 70% | 27 of 30 and 18 of 20 (draw of 0cc5344) | bench at 6848e8a; CI at d726768 passes | met |
-| coverage 90% of lines and branches | passes | CI at d726768 | met |
+| mutants 85% and 70% | 27 of 30 and 18 of 20 | bench at 0bb7a09 | met |
+| coverage 90% of lines and branches | 99.73% of lines, 99.48% of branches | bench at 0bb7a09 | met |
 | both revisions signed off | detailed routing stopped for memory; the ECO is not started | `f1` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
