@@ -297,11 +297,17 @@ that covers it.
        round robin with egresses whose read buffers are nearly full, and can
        drop ``tvalid`` inside a packet that is already stored whole.
      - serious
-     - Open. Read priority, after drain reads, for an egress holding at most
-       four words cleared gaps seeds 1 to 24 in a trial copy and is not in the
-       design.
-     - test=gaps with seeds 4, 11, 14, 17, 18 and 21 (outside the bench's run
-       list; signoff/pending)
+     - Partly closed. A read is urgent while its egress holds at most four
+       words, and urgent reads go after drain reads and ahead of round robin.
+       With the third reset stage of CR-9 as well, gaps seeds 1 to 24 pass
+       (six failed before), and 16 of seeds 1 to 300 fail (70 before), none
+       in the backlog phase. Open: in the light-load phase every egress
+       holds at most four words, so egresses that reach one bank together
+       are served in round robin again. The testbench counts a packet as
+       stored 30 cycles after its last beat, while a packet's ingress can
+       write its last word 24 cycles after it (seed 4 before CR-9).
+     - test=gaps and test=gaps with seed 11 (failed before the change); seeds
+       1 to 300 outside the run list (signoff/pending)
    * - CR-7
      - At about 240,000 cells the detailed router's memory grows with the
        share of the block that is routed: 22 to 24 GB at 10% of its first
@@ -317,3 +323,35 @@ that covers it.
        this machine.
      - detailed routes of run ``f1`` and four probes from its global-route
        database (runs/route_full.rst)
+   * - CR-8
+     - ``hresetn`` is released shortly before ``core_rst_n``. The fabric side's
+       answer, high in reset, falls for a cycle while its synchronizer fills,
+       and the core side, which samples the answer only after its own reset,
+       waits for it to rise again. At 9 of 33 release offsets a read sampled
+       up to 12.40 ns after ``core_rst_n`` rises still ends with ERROR,
+       against 3 ``core_clk`` plus 3 ``hclk`` cycles (10.33 ns).
+     - serious
+     - The core side samples the answer during its reset as well, counts it
+       only from the second core cycle after ``core_down`` rose and keeps it
+       once seen, so ``core_down`` falls in the first cycle after the reset.
+       A core reset of one or two cycles asserted after ``hresetn`` rises
+       was found to be seen before the change as well. One asserted while
+       ``hresetn`` is low can end unseen in either version, and the fabric
+       reset covers it.
+     - test=resets, 33 release offsets from -6 to 6 ns, each with a core reset
+       of one cycle 0.2 to 9.8 ns after ``hresetn`` rises that must end a table
+       read in progress with ERROR. The bound is 4 ``core_clk`` plus 3 ``hclk``
+       cycles since CR-9.
+   * - CR-9
+     - The core reset synchronizer's first stage drives the 22 kept copies of
+       its second stage, one for each unit, spread over the block, so the
+       flop that can go metastable has 22 loads and long wires before the
+       stage that must resolve it.
+     - serious
+     - Two flops in series, then a kept third stage for each unit, fed by
+       the second flop. Reset assertion and release reach the units one core
+       cycle later, and the fabric side sees the end of a core reset within
+       4 ``core_clk`` plus 3 ``hclk`` cycles (11.27 ns) instead of 3 plus 3.
+     - sign-off crossings and structure checks on the next placement (not
+       run yet); test=resets, and test=gaps, whose default seed failed with
+       the third stage before the urgent reads of CR-6

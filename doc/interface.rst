@@ -295,13 +295,13 @@ Every port moves one beat a cycle, all twelve at once, for back-to-back packets 
 Ingress
 ~~~~~~~
 
-``core_rst_n`` reaches the links through the two-flop reset synchronizer and a
-local reset stage, so ``rx{k}_tready`` and ``tx{k}_tvalid`` fall within five
-``core_clk`` edges after ``core_rst_n`` is asserted, and ``rx{k}_tready`` rises
-again four or five edges after it is released. After a core reset the first beat
-that an ingress accepts starts a PDU, so the sender must restart at a packet
-boundary. ``rx{k}_tready`` is high except in the
-cases below.
+``core_rst_n`` reaches the links through the reset synchronizer (two flops and a
+third stage for each unit) and a local reset stage, so ``rx{k}_tready`` and
+``tx{k}_tvalid`` fall within six ``core_clk`` edges after ``core_rst_n`` is
+asserted, and ``rx{k}_tready`` rises again five or six edges after it is
+released. After a core reset the first beat that an ingress accepts starts a
+PDU, so the sender must restart at a packet boundary. ``rx{k}_tready`` is high
+except in the cases below.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +335,11 @@ Once ``tx{k}_tvalid`` is high, it stays high with the beat unchanged until
 at once and cuts a packet in progress. Between beats ``tvalid`` may fall, also
 inside a packet, while the egress waits for words of a packet that is still
 arriving (cut-through). While the egress link's queues hold complete packets for
-it, ``tvalid`` is high in every cycle in which ``tready`` is high.
+it, ``tvalid`` is high in every cycle in which ``tready`` is high. A packet is
+complete once its ingress has written its last word and the link entry of its
+last cell. Under bank contention that can be more than 20 cycles after its last
+beat, because the ingress writes the words still held in its gather buffer one
+bank write cycle at a time.
 ``tx{k}_tuser`` gives the queue's channel on that link (``QUEUE_CFG`` field
 CHANNEL), or the queue's alternate channel (field ALT_CHANNEL) when the packet
 is sent remapped, and ``FB_CHANNEL`` for the block's own feedback PDUs.
@@ -520,16 +524,21 @@ released.
 
 The core reset reaches the fabric side through a synchronizer, and its end
 through a handshake. The core side leaves its reset state once ``core_rst_n`` has
-passed the two-flop reset synchronizer and the fabric side has acknowledged the
+passed the reset synchronizer and the fabric side has acknowledged the
 reset, and the fabric side then sees the end through another two flops on
-``hclk``. Every access in that time ends with ERROR, so an access in the first
-``hclk`` cycle after ``core_rst_n`` is released always gets ERROR. The fabric
-side sees the start of a core reset about 2 ``hclk`` cycles after it is asserted.
-For a reset that lasts longer than the round trip, it sees the end at most 3
-``core_clk`` cycles and 3 ``hclk`` cycles, about 4 to 5 ``hclk`` cycles, after
-``core_rst_n`` is released. A core reset of any length, down to one core cycle,
-is seen. An access in progress when the core reset reaches the fabric side ends
-with ERROR at once.
+``hclk``. A fabric side in reset acknowledges at once, and an acknowledgement
+counts only when it was sampled after the core reset began. Every access in that
+time ends with ERROR, so an access in the first ``hclk`` cycle after
+``core_rst_n`` is released always gets ERROR. The fabric side sees the start of a
+core reset about 2 ``hclk`` cycles after it is asserted. For a reset that lasts
+longer than the round trip, it sees the end at most 4 ``core_clk`` cycles and 3
+``hclk`` cycles, about 4 to 5 ``hclk`` cycles, after ``core_rst_n`` is released,
+whatever the order of the releases of ``core_rst_n`` and ``hresetn`` and the
+time between them. A core reset of any length, down to one core cycle, that is
+asserted after ``hresetn`` is released is seen, and an access in progress when
+it reaches the fabric side ends with ERROR at once. A core reset that is asserted
+while ``hresetn`` is low can end before the fabric side has sampled it, and the
+fabric reset has then already returned the fabric side to idle.
 
 Register map
 ------------
@@ -831,7 +840,8 @@ resource in one cycle.
        robin decides among several such writers or among the others. The loser
        retries in the bank's next write cycle.
    * - two readers on one bank in one read cycle
-     - A drain read wins, else round robin.
+     - A drain read wins, then the read of an egress that holds at most 4
+       words (the requested one included), else round robin.
    * - drain read against a write on one bank (base revision)
      - They never meet, because a bank's write and read cycles alternate. Drain
        reads win only among reads.

@@ -261,9 +261,15 @@ entry write before the next word can go. The last four words cover these cases.
 In front of the gather buffer each ingress has a boundary register and one skid
 register, and two header slots hold parsed PDUs whose words have not started.
 
-Each egress scheduler presents at most one read request at a time. In a bank's
-read cycle the arbiter grants drain reads (reads for a remapped queue) first and
-serves the others in round robin.
+Each egress scheduler presents at most one read request at a time. The request
+is marked urgent while its egress holds at most 4 words in its read buffer and
+on their way to it, the requested word included. In a bank's read cycle the
+arbiter grants drain reads (reads for a remapped queue) first, then urgent
+reads, then the others, with round robin on the bank's read pointer within
+each class. Without the urgent class an egress that has fallen behind loses
+the bank's read cycles in turn to egresses whose read buffers are nearly full,
+and ``tvalid`` falls inside a packet that is already stored. The urgent mark
+only orders reads among themselves and never takes a write cycle.
 
 The arbiter turns the registered requests into the bank's address, chip enable
 and write enable in the same cycle, because the order of words in a queue
@@ -559,11 +565,27 @@ crossing path is bounded by 943 ps. The crossing flops in each domain are reset
 by either reset, synchronized into that domain, so a reset of one domain returns
 both sides to idle and no access is replayed or invented.
 
+A core reset sets the level ``core_down``, which the fabric side synchronizes and
+answers with ``fabric_down``, also high while the fabric domain is in reset. The
+core side clears ``core_down`` once the reset has ended and an answer has been
+seen that was sampled at least two core cycles after ``core_down`` rose, so that
+it cannot come from before this reset. An answer once seen is kept, because
+``fabric_down`` falls for a cycle after ``hresetn`` is released while the fabric
+side's synchronizer fills. The synchronizer of ``fabric_down`` and the flops that
+judge the answer take no core reset, so the answer of a long core reset has
+arrived when it ends and ``core_down`` falls in the next cycle, for any order of
+the two releases. At the nominal clocks ``core_down`` stays high for at least
+three core cycles, longer than one ``hclk`` cycle, so a core reset asserted after
+``hresetn`` rises is always sampled by the fabric side.
+
 Resets
 ~~~~~~
 
 ``core_rst_n`` and ``hresetn`` are active low and asserted asynchronously.
-``core_rst_n`` is synchronized by ``bap_reset_sync`` (two flops on ``core_clk``).
+``core_rst_n`` is synchronized by ``bap_reset_sync``, two flops on ``core_clk``
+followed by a third stage for each unit, kept apart in synthesis so that each
+copy stands near its unit. Only the second flop drives the copies, so the first
+stage has a single load.
 ``hresetn`` is released on an ``hclk`` edge, as AMBA requires, and resets the
 fabric registers directly. ``test_mode`` forces both inactive. Every register
 resets synchronously from its domain's reset, because ASAP7 has no scan flop with
@@ -899,7 +921,10 @@ above. The drain-priority revision changes ``bap_bank_arb`` alone. In a write
 cycle, a pending drain read takes the bank unless a writer's gather buffer would
 overflow in the next cycle. One flop for each bank keeps a write cycle from being
 taken twice in a row. Both inputs already reach each arbiter's boundary in the
-base design, so the change needs no new signal from outside the arbiter.
+base design, so the change needs no new signal from outside the arbiter. The
+revision does not use the urgent mark of reads. A drain read that takes a
+write cycle is chosen among the drain reads alone, and a read cycle keeps the
+base order of drain, urgent and other reads.
 
 The change is made as an ECO script on the routed base database. Macros, power
 grid and clock tree stay as they are, at most 150 cells are added or moved, and
@@ -913,11 +938,12 @@ RTL freeze
 The RTL is frozen at commit 85d69e5, the first full pass's netlist: the files
 that ``design.json`` lists do not change after it without a reason from a
 report, a review finding or a failing test, written in the commit that makes
-the change. Three such reasons are already open and listed in the sign-off's
-pending rows: the egress ``tvalid`` gap under read contention (a failing gaps
-seed), the reset synchronizer's first stage that feeds every unit's copy (the
-crossings check), and the register handshake after a staggered reset release
-(a bench sweep). The drain-priority revision is an ECO on the routed base
+the change. Three such changes have been made: urgent reads in the bank
+arbiters for the egress ``tvalid`` gap under read contention (failing gaps
+seeds, review row CR-6), the register handshake's answer after a staggered reset
+release (a bench sweep, CR-8) and a third reset stage for every unit's copy (the
+crossings check, CR-9). They change the netlist of the first full pass, which
+must be rebuilt. The drain-priority revision is an ECO on the routed base
 database, as described under Revisions, and is not an RTL change to the base.
 
 Protocol model

@@ -40,8 +40,8 @@ database that repairs slew, setup and hold and routes the repairs again.
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | not reached: the whole sign-off of `f1` had not come to it when this table was written; the feed points are in signoff/feed_points.toml | `f1` | open |
-| mutants 85% and 70% | passes with five survivors, each still without a test that catches it (runs/route_full.rst) | whole sign-off of `f1` | met, survivors open |
-| coverage 90% of lines and branches | passes | CI at d726768 | met |
+| mutants 85% and 70% | 27 of 30 and 18 of 20 on the RTL after the three changes past the freeze; the whole sign-off of `f1`, on the frozen RTL, passed with five survivors (runs/route_full.rst) | bench at 0bb7a09; `f1` | met, survivors open |
+| coverage 90% of lines and branches | 99.73% of lines, 99.48% of branches | bench at 0bb7a09 | met |
 | both revisions signed off | base revision: whole sign-off fails on slack, slew and capacitance, one short, the cell count and the reset synchronizer (signoff/pending); the ECO is not started | `f1` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
@@ -63,11 +63,13 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   (-439.46 ps in sign-off of `f1`). The flow repairs nothing after the tree,
   since repair on global-route parasitics did not fit in a stage at this
   size, so slew, setup and hold wait for an ECO on the routed database.
-- The egress can drop `tvalid` inside a stored packet under read contention in
-  some seeds of the gaps run; the register handshake's first access after a
-  staggered reset release can exceed its specified bound; the reset
-  synchronizer's first stage feeds more than one flop (signoff/pending). These
-  are the open reasons for RTL changes after the freeze.
+- Three RTL changes were made after the freeze: urgent reads in the bank
+  arbiters, the register handshake's reset answer and a third reset stage for
+  each unit (doc/plan.rst, section "RTL freeze"). The egress can still drop
+  `tvalid` inside a stored packet under light load in 16 of 300 gaps seeds,
+  and the crossings check of the new reset synchronizer waits for a placement
+  of the changed RTL (signoff/pending). The runs recorded in runs/ are of the
+  netlist before these changes.
 - RTL freeze is declared at 85d69e5 (doc/plan.rst, section "RTL freeze").
 - The scan shift simulation passes on the final database of `f1`, without
   cell delays, and so do the layout targets and the reset X check
