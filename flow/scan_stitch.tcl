@@ -114,21 +114,90 @@ foreach inst [$block getInsts] {
   dict lappend flops $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the clock gate or clock port nearest above a flop's clock pin
+proc clock_branch {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# A strip's flops in one serpentine: north up the west half, south down the
+# east half, so both ends lie near the south edge.
+proc serpentine {members} {
+  set members [lsort -integer -index 1 $members]
+  set half [expr {[llength $members] / 2}]
+  set up [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+  return [concat $up $down]
+}
+
 # Chains 0 to 14 take the core flops and chain 15 the fabric flops, each
 # domain balanced to within one flop. The domain is cut into strips of equal
-# count from west to east. A chain runs north up the west half of its strip
-# and back south down the east half, so both its ends lie near the south edge.
+# count from west to east, and each strip is one chain.
+# Within a strip the chain visits the flops of one clock branch (a clock gate,
+# or the ungated tree) before the next, branches in the order of their mean x,
+# each in a serpentine of its own. Each branch gets a balanced subtree of its
+# own, and branches arrive up to a few hundred picoseconds apart. In run f1,
+# whose chains ran through the strip in one serpentine across branches, 3,993
+# of the 5,659 endpoints that missed hold at global route were scan inputs,
+# and the worst hold miss after routing was a scan input between two ingress
+# units' gather buffers; a hop between branches now comes once per branch.
 set chains {}
 foreach {domain first count} {core_clk 0 15 hclk 15 1} {
   set members [lsort -integer -index 1 [dict get $flops $domain]]
   set total [llength $members]
   for {set c 0} {$c < $count} {incr c} {
     set strip [lrange $members [expr {$c * $total / $count}] [expr {($c + 1) * $total / $count - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set branches [dict create]
+    foreach member $strip {
+      dict lappend branches [clock_branch [[[lindex $member 0] findITerm CLK] getNet]] $member
+    }
+    # The scan ports lie on the south edge, and a chain's first and last
+    # flops are timed against them at the core clock. So the branch whose
+    # flops lie furthest south comes first and the next one last; in between,
+    # branches follow their mean x. (With branches in order of mean x alone, a
+    # chain began in the north band, and scan_in[4] missed setup by 354 ps on
+    # the wire to it after the tree.)
+    set ranked {}
+    dict for {branch group} $branches {
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+      }
+      lappend ranked [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $branch]
+    }
+    set by_y [lsort -integer -index 1 $ranked]
+    set first_branch [lindex $by_y 0 2]
+    set last_branch [expr {[llength $by_y] > 1 ? [lindex $by_y 1 2] : ""}]
+    set middle {}
+    foreach entry [lsort -integer -index 0 $ranked] {
+      if {[lindex $entry 2] ni [list $first_branch $last_branch]} { lappend middle [lindex $entry 2] }
+    }
     set order {}
-    foreach member [concat $up $down] { lappend order [lindex $member 0] }
+    foreach branch [concat [list $first_branch] $middle [expr {$last_branch eq "" ? {} : [list $last_branch]}]] {
+      foreach member [serpentine [dict get $branches $branch]] {
+        lappend order [lindex $member 0]
+      }
+    }
+    puts "chain [expr {$first + $c}]: [dict size $branches] clock branches"
 
     # The last flop drives scan_out in every mode, so it must not be the
     # first stage of a synchronizer, whose output can be metastable, nor take
