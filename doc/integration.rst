@@ -129,10 +129,14 @@ The block's supply pins are its M7 straps of VDD and VSS, 0.544 um wide and
 running north to south over the whole core. A VDD and a VSS strap, 0.32 um
 apart, repeat every 10.8 um, which gives about 22 pairs on the first floorplan's
 core. Nothing above M7 is used by the block, so M8 and higher belong to the
-parent. The parent's M8 straps cross every one of the block's M7 supply straps
-along the block's north and south edges, and these crossings are the feed
-points. The static IR analysis of the block assumes exactly these feed points,
-with 3 mW for each 256x128 bank and 2 mW for each other macro.
+parent. The parent's M8 straps must run east to west over the whole block, a
+VDD and a VSS strap every 21.6 um (VDD 5.4 um and VSS 16.2 um above the core's
+south edge, then every 21.6 um), with a via stack on every crossing with a
+block strap of the same net. These crossings are the feed points. The static IR
+analysis of the block assumes exactly these feed points, with 3 mW for each
+256x128 bank and 2 mW for each other macro. Fed only along its north and south
+edges, the block's grid dropped about 15% of the supply at the middle of the
+core (run ``f1``).
 
 The block's own static drop is held to 3% of the supply on each rail (21 mV at
 the nominal 0.70 V). The drops of the levels add, so the parent must keep its
