@@ -2996,6 +2996,68 @@ package bap_bench_pkg;
                        free_cells[8:0], model.reserve, free_desc[7:0]));
     endtask
 
+    // A long packet and two short ones, offered together a given number of cycles after it, go to
+    // one queue whose CELL_LIMIT is 2 and whose credit is 0, so nothing leaves. The long packet
+    // holds a cell from its admission, so at most one of the short ones may be admitted.
+    int limit_senders [3] = '{0, 1, 5};
+
+    task limit_trial(int queue, int egress, int offset, output bit admitted);
+      bap_packet long_packet;
+      bap_packet pair [2];
+      longint start;
+      start = cycle + 4;
+      long_packet = make_packet(limit_senders[0], 25, rid_of(egress), 160);
+      long_packet.send_at = start;
+      send(long_packet);
+      for (int i = 0; i < 2; i++) begin
+        pair[i] = make_packet(limit_senders[i + 1], 25, rid_of(egress), 64);
+        pair[i].outcome_fixed = 1'b1;
+        pair[i].outcome = OUTCOME_MAY_DROP;
+        pair[i].send_at = start + offset;
+        send(pair[i]);
+      end
+      wait_sent(40);
+      set_credit(egress, model.queue_channel[queue], 4095);
+      wait_quiet(20, 2000, "cell limit against admissions in consecutive cycles");
+      set_credit(egress, model.queue_channel[queue], 0);
+      if (pair[0].delivered && pair[1].delivered)
+        fail($sformatf("queue %0d with CELL_LIMIT 2 admitted both %s and %s, %0d cycles behind %s",
+                       queue, pair[0].describe(), pair[1].describe(), offset,
+                       long_packet.describe()));
+      admitted = pair[0].delivered || pair[1].delivered;
+    endtask
+
+    // The short ones are admitted at small offsets and refused once the long packet has its second
+    // cell. The search ends on the last offset at which one still fits, where the second cell can
+    // be taken in the cycle between the two admissions.
+    task limit_search(int queue);
+      logic [31:0] saved;
+      int egress;
+      int low;
+      int high;
+      int middle;
+      bit admitted;
+      egress = 2 + queue % 3;
+      saved = queue_cfg_word(model.queue_egress[queue], model.queue_channel[queue],
+                             model.queue_alt_channel[queue], model.queue_limit[queue]);
+      set_queue(queue, egress, 24 + queue % 8, 24 + queue % 8, 2);
+      set_credit(egress, 24 + queue % 8, 0);
+      foreach (limit_senders[i]) connect(limit_senders[i], 25, rid_of(egress), queue);
+      low = 4;
+      high = 36;
+      limit_trial(queue, egress, low, admitted);
+      if (!admitted)
+        fail($sformatf("bench setup: queue %0d refused a short packet %0d cycles behind the long one",
+                       queue, low));
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        limit_trial(queue, egress, middle, admitted);
+        if (admitted) low = middle;
+        else high = middle;
+      end
+      reg_write(REG_QUEUE_CFG + 16'(4 * queue), saved);
+    endtask
+
     task test_tables();
       logic [19:0] rid_a;
       logic [19:0] rid_b;
@@ -3119,6 +3181,10 @@ package bap_bench_pkg;
       set_credit(4, 9, 4095);
       wait_quiet(30, 2000, "reserve drain");
       check_outcomes("reserve");
+
+      // cell limit against admissions in consecutive cycles, on every queue
+      for (int q = 0; q < num_queues; q++) limit_search(q);
+      check_outcomes("cell limit against admissions in consecutive cycles");
 
       // short, malformed and oversize PDUs
       for (int bytes = 1; bytes <= 7; bytes++) send_data(0, 11, rid_of(4), bytes);
