@@ -387,6 +387,7 @@ package bap_bench_pkg;
 
     function void tx_step(int k, longint now);
       bit arriving;
+      string where;
       if (!monitor_on) return;
       if (core_in_reset) begin
         tx_in_packet[k] = 1'b0;
@@ -422,13 +423,17 @@ package bap_bench_pkg;
         if (idle_watch && vif.tx_tready[k] && arriving) tx_ready_idle_arriving[k]++;
         if (idle_watch && vif.tx_tready[k] && !arriving &&
             (backlog(k, now) || (tx_in_packet[k] && tx_packet[k] != null))) begin
-          if (tx_ready_idle[k] == 0)
+          if (tx_ready_idle[k] == 0) begin
+            // described inside an if, because the simulator evaluates both arms of a conditional
+            // that calls a method, also on a null packet
+            where = "no packet";
+            if (tx_in_packet[k] && tx_packet[k] != null)
+              where = $sformatf("%s, received in cycles %0d to %0d", tx_packet[k].describe(),
+                                tx_packet[k].accept_cycle, tx_packet[k].end_cycle);
             note($sformatf("tx%0d tvalid low with tready high and stored packets, %0d bytes into %s; last 16 cycles, newest right: tvalid %b tready %b",
-                           k, tx_offset[k], tx_in_packet[k] && tx_packet[k] != null ?
-                           $sformatf("%s, received in cycles %0d to %0d", tx_packet[k].describe(),
-                                     tx_packet[k].accept_cycle, tx_packet[k].end_cycle) :
-                           "no packet",
-                           {tx_valid_history[k][14:0], 1'b0}, {tx_ready_history[k][14:0], 1'b1}));
+                           k, tx_offset[k], where, {tx_valid_history[k][14:0], 1'b0},
+                           {tx_ready_history[k][14:0], 1'b1}));
+          end
           tx_ready_idle[k]++;
           if (tx_in_packet[k]) tx_ready_idle_inside[k]++;
         end
