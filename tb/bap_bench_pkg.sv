@@ -86,6 +86,8 @@ package bap_bench_pkg;
     logic tx_held_last [NUM_LINKS] = '{default: 1'b0};
     logic [4:0] tx_held_user [NUM_LINKS] = '{default: '0};
     bit idle_watch = 1'b0;
+    bit remap_watch = 1'b0;
+    longint remap_idle [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle_inside [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle_arriving [NUM_LINKS] = '{default: 0};
@@ -421,6 +423,14 @@ package bap_bench_pkg;
         arriving = 1'b0;
         if (tx_in_packet[k] && tx_packet[k] != null) arriving = !stored(tx_packet[k], now);
         if (idle_watch && vif.tx_tready[k] && arriving) tx_ready_idle_arriving[k]++;
+        if (remap_watch && vif.tx_tready[k] && !arriving && tx_in_packet[k] && tx_packet[k] != null &&
+            tx_packet[k].out_link != tx_packet[k].normal_link) begin
+          if (remap_idle[k] == 0)
+            note($sformatf("tx%0d tvalid low with tready high, %0d bytes into %s sent remapped, received in cycles %0d to %0d",
+                           k, tx_offset[k], tx_packet[k].describe(), tx_packet[k].accept_cycle,
+                           tx_packet[k].end_cycle));
+          remap_idle[k]++;
+        end
         if (idle_watch && vif.tx_tready[k] && !arriving &&
             (backlog(k, now) || (tx_in_packet[k] && tx_packet[k] != null))) begin
           if (tx_ready_idle[k] == 0) begin
@@ -2485,6 +2495,17 @@ package bap_bench_pkg;
       reg_write(REG_LINK_UP, 32'h3F);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
       check_outcomes("every queue in round robin");
+
+      // drain reads against reads of egresses that hold few words
+      standard_routes();
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        standard_queue(e, 0);
+        for (int i = 0; i < NUM_LINKS; i++) if (i != e) connect(i, e, rid_of(e), 4 * e);
+      end
+      child_credit_all(4095);
+      foreach (drain_failed[r]) drain_round(drain_failed[r], drain_alternate[r]);
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("drain reads ahead of cut-through reads");
     endtask
 
     int turn_from [4] = '{0, 1, 3, 4};
@@ -2532,6 +2553,46 @@ package bap_bench_pkg;
       if (longest > num_queues + 2)
         fail($sformatf("%s: a queue waited for %0d packets of the other %0d", what, longest,
                        num_queues - 1));
+    endtask
+
+    // Two ingresses fill the queue of the failed link, which is remapped to the alternate, while
+    // the other four links carry cut-through traffic with gaps. Those egresses hold few words, so
+    // their reads are urgent, but drain reads still go first, and a stored packet of the remapped
+    // queue leaves the alternate without a gap. Every link is the alternate once.
+    int drain_failed [NUM_LINKS] = '{2, 3, 4, 5, 0, 1};
+    int drain_alternate [NUM_LINKS] = '{5, 0, 1, 2, 3, 4};
+
+    task drain_round(int failed, int alternate);
+      int others [$];
+      int target [NUM_LINKS];
+      for (int k = 0; k < NUM_LINKS; k++) if (k != failed && k != alternate) others.push_back(k);
+      target[others[0]] = failed;
+      target[others[1]] = failed;
+      target[failed] = others[2];
+      target[alternate] = others[3];
+      target[others[2]] = others[0];
+      target[others[3]] = others[1];
+      set_route(rid_of(failed), 0, failed, alternate, 1'b1);
+      if (alternate >= 2 && alternate <= 4) set_credit(alternate, 16 + failed, 4095);
+      reg_write(REG_LINK_UP, 32'h3F & ~(32'h1 << failed));
+      remap_idle[alternate] = 0;
+      remap_watch = 1'b1;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        rx_gap_percent[k] = 35;
+        rx_inner_gaps[k] = 1'b1;
+        for (int i = 0; i < 24; i++) send_data(k, target[k], rid_of(target[k]), rng.range(64, 300));
+      end
+      wait_quiet(60, 20000, "drain reads ahead of cut-through reads");
+      remap_watch = 1'b0;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        rx_gap_percent[k] = 0;
+        rx_inner_gaps[k] = 1'b0;
+      end
+      if (remap_idle[alternate] != 0)
+        fail($sformatf("tx%0d left tvalid low in %0d cycles with tready high inside stored packets of a queue remapped from link %0d",
+                       alternate, remap_idle[alternate], failed));
+      reg_write(REG_LINK_UP, 32'h3F);
+      set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
     endtask
 
     // control PDUs
