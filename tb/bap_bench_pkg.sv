@@ -86,6 +86,8 @@ package bap_bench_pkg;
     logic tx_held_last [NUM_LINKS] = '{default: 1'b0};
     logic [4:0] tx_held_user [NUM_LINKS] = '{default: '0};
     bit idle_watch = 1'b0;
+    bit remap_watch = 1'b0;
+    longint remap_idle [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle_inside [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle_arriving [NUM_LINKS] = '{default: 0};
@@ -387,6 +389,7 @@ package bap_bench_pkg;
 
     function void tx_step(int k, longint now);
       bit arriving;
+      string where;
       if (!monitor_on) return;
       if (core_in_reset) begin
         tx_in_packet[k] = 1'b0;
@@ -420,15 +423,27 @@ package bap_bench_pkg;
         arriving = 1'b0;
         if (tx_in_packet[k] && tx_packet[k] != null) arriving = !stored(tx_packet[k], now);
         if (idle_watch && vif.tx_tready[k] && arriving) tx_ready_idle_arriving[k]++;
+        if (remap_watch && vif.tx_tready[k] && !arriving && tx_in_packet[k] && tx_packet[k] != null &&
+            tx_packet[k].out_link != tx_packet[k].normal_link) begin
+          if (remap_idle[k] == 0)
+            note($sformatf("tx%0d tvalid low with tready high, %0d bytes into %s sent remapped, received in cycles %0d to %0d",
+                           k, tx_offset[k], tx_packet[k].describe(), tx_packet[k].accept_cycle,
+                           tx_packet[k].end_cycle));
+          remap_idle[k]++;
+        end
         if (idle_watch && vif.tx_tready[k] && !arriving &&
             (backlog(k, now) || (tx_in_packet[k] && tx_packet[k] != null))) begin
-          if (tx_ready_idle[k] == 0)
+          if (tx_ready_idle[k] == 0) begin
+            // described inside an if, because the simulator evaluates both arms of a conditional
+            // that calls a method, also on a null packet
+            where = "no packet";
+            if (tx_in_packet[k] && tx_packet[k] != null)
+              where = $sformatf("%s, received in cycles %0d to %0d", tx_packet[k].describe(),
+                                tx_packet[k].accept_cycle, tx_packet[k].end_cycle);
             note($sformatf("tx%0d tvalid low with tready high and stored packets, %0d bytes into %s; last 16 cycles, newest right: tvalid %b tready %b",
-                           k, tx_offset[k], tx_in_packet[k] && tx_packet[k] != null ?
-                           $sformatf("%s, received in cycles %0d to %0d", tx_packet[k].describe(),
-                                     tx_packet[k].accept_cycle, tx_packet[k].end_cycle) :
-                           "no packet",
-                           {tx_valid_history[k][14:0], 1'b0}, {tx_ready_history[k][14:0], 1'b1}));
+                           k, tx_offset[k], where, {tx_valid_history[k][14:0], 1'b0},
+                           {tx_ready_history[k][14:0], 1'b1}));
+          end
           tx_ready_idle[k]++;
           if (tx_in_packet[k]) tx_ready_idle_inside[k]++;
         end
@@ -2480,6 +2495,17 @@ package bap_bench_pkg;
       reg_write(REG_LINK_UP, 32'h3F);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
       check_outcomes("every queue in round robin");
+
+      // drain reads against reads of egresses that hold few words
+      standard_routes();
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        standard_queue(e, 0);
+        for (int i = 0; i < NUM_LINKS; i++) if (i != e) connect(i, e, rid_of(e), 4 * e);
+      end
+      child_credit_all(4095);
+      foreach (drain_failed[r]) drain_round(drain_failed[r], drain_alternate[r]);
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("drain reads ahead of cut-through reads");
     endtask
 
     int turn_from [4] = '{0, 1, 3, 4};
@@ -2527,6 +2553,46 @@ package bap_bench_pkg;
       if (longest > num_queues + 2)
         fail($sformatf("%s: a queue waited for %0d packets of the other %0d", what, longest,
                        num_queues - 1));
+    endtask
+
+    // Two ingresses fill the queue of the failed link, which is remapped to the alternate, while
+    // the other four links carry cut-through traffic with gaps. Those egresses hold few words, so
+    // their reads are urgent, but drain reads still go first, and a stored packet of the remapped
+    // queue leaves the alternate without a gap. Every link is the alternate once.
+    int drain_failed [NUM_LINKS] = '{2, 3, 4, 5, 0, 1};
+    int drain_alternate [NUM_LINKS] = '{5, 0, 1, 2, 3, 4};
+
+    task drain_round(int failed, int alternate);
+      int others [$];
+      int target [NUM_LINKS];
+      for (int k = 0; k < NUM_LINKS; k++) if (k != failed && k != alternate) others.push_back(k);
+      target[others[0]] = failed;
+      target[others[1]] = failed;
+      target[failed] = others[2];
+      target[alternate] = others[3];
+      target[others[2]] = others[0];
+      target[others[3]] = others[1];
+      set_route(rid_of(failed), 0, failed, alternate, 1'b1);
+      if (alternate >= 2 && alternate <= 4) set_credit(alternate, 16 + failed, 4095);
+      reg_write(REG_LINK_UP, 32'h3F & ~(32'h1 << failed));
+      remap_idle[alternate] = 0;
+      remap_watch = 1'b1;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        rx_gap_percent[k] = 35;
+        rx_inner_gaps[k] = 1'b1;
+        for (int i = 0; i < 24; i++) send_data(k, target[k], rid_of(target[k]), rng.range(64, 300));
+      end
+      wait_quiet(60, 20000, "drain reads ahead of cut-through reads");
+      remap_watch = 1'b0;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        rx_gap_percent[k] = 0;
+        rx_inner_gaps[k] = 1'b0;
+      end
+      if (remap_idle[alternate] != 0)
+        fail($sformatf("tx%0d left tvalid low in %0d cycles with tready high inside stored packets of a queue remapped from link %0d",
+                       alternate, remap_idle[alternate], failed));
+      reg_write(REG_LINK_UP, 32'h3F);
+      set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
     endtask
 
     // control PDUs
@@ -2996,6 +3062,68 @@ package bap_bench_pkg;
                        free_cells[8:0], model.reserve, free_desc[7:0]));
     endtask
 
+    // A long packet and two short ones, offered together a given number of cycles after it, go to
+    // one queue whose CELL_LIMIT is 2 and whose credit is 0, so nothing leaves. The long packet
+    // holds a cell from its admission, so at most one of the short ones may be admitted.
+    int limit_senders [3] = '{0, 1, 5};
+
+    task limit_trial(int queue, int egress, int offset, output bit admitted);
+      bap_packet long_packet;
+      bap_packet pair [2];
+      longint start;
+      start = cycle + 4;
+      long_packet = make_packet(limit_senders[0], 25, rid_of(egress), 160);
+      long_packet.send_at = start;
+      send(long_packet);
+      for (int i = 0; i < 2; i++) begin
+        pair[i] = make_packet(limit_senders[i + 1], 25, rid_of(egress), 64);
+        pair[i].outcome_fixed = 1'b1;
+        pair[i].outcome = OUTCOME_MAY_DROP;
+        pair[i].send_at = start + offset;
+        send(pair[i]);
+      end
+      wait_sent(40);
+      set_credit(egress, model.queue_channel[queue], 4095);
+      wait_quiet(20, 2000, "cell limit against admissions in consecutive cycles");
+      set_credit(egress, model.queue_channel[queue], 0);
+      if (pair[0].delivered && pair[1].delivered)
+        fail($sformatf("queue %0d with CELL_LIMIT 2 admitted both %s and %s, %0d cycles behind %s",
+                       queue, pair[0].describe(), pair[1].describe(), offset,
+                       long_packet.describe()));
+      admitted = pair[0].delivered || pair[1].delivered;
+    endtask
+
+    // The short ones are admitted at small offsets and refused once the long packet has its second
+    // cell. The search ends on the last offset at which one still fits, where the second cell can
+    // be taken in the cycle between the two admissions.
+    task limit_search(int queue);
+      logic [31:0] saved;
+      int egress;
+      int low;
+      int high;
+      int middle;
+      bit admitted;
+      egress = 2 + queue % 3;
+      saved = queue_cfg_word(model.queue_egress[queue], model.queue_channel[queue],
+                             model.queue_alt_channel[queue], model.queue_limit[queue]);
+      set_queue(queue, egress, 24 + queue % 8, 24 + queue % 8, 2);
+      set_credit(egress, 24 + queue % 8, 0);
+      foreach (limit_senders[i]) connect(limit_senders[i], 25, rid_of(egress), queue);
+      low = 4;
+      high = 36;
+      limit_trial(queue, egress, low, admitted);
+      if (!admitted)
+        fail($sformatf("bench setup: queue %0d refused a short packet %0d cycles behind the long one",
+                       queue, low));
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        limit_trial(queue, egress, middle, admitted);
+        if (admitted) low = middle;
+        else high = middle;
+      end
+      reg_write(REG_QUEUE_CFG + 16'(4 * queue), saved);
+    endtask
+
     task test_tables();
       logic [19:0] rid_a;
       logic [19:0] rid_b;
@@ -3119,6 +3247,10 @@ package bap_bench_pkg;
       set_credit(4, 9, 4095);
       wait_quiet(30, 2000, "reserve drain");
       check_outcomes("reserve");
+
+      // cell limit against admissions in consecutive cycles, on every queue
+      for (int q = 0; q < num_queues; q++) limit_search(q);
+      check_outcomes("cell limit against admissions in consecutive cycles");
 
       // short, malformed and oversize PDUs
       for (int bytes = 1; bytes <= 7; bytes++) send_data(0, 11, rid_of(4), bytes);
