@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
-open_stage 5_1_grt.odb 0
+open_stage 5_1_repaired.odb 0
 
 # detailed route
 file mkdir $run_dir/reports

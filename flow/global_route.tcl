@@ -32,11 +32,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# No repair on global-route parasitics. At this size it does not fit in the
-# stage: in run h0 setup repair and hold repair had not ended after 75
-# minutes, and in run f1 electrical repair alone ran for 35 minutes without
-# a first report. Timing is repaired after the tree at both corners, and the
-# misses that routing adds are left to an ECO on the routed database.
+# Repair on these parasitics is the next stage, repair_route.tcl.
 
 report_design_area
 report_clock_skew

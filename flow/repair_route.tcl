@@ -1,0 +1,104 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+open_stage 5_1_grt.odb 1 {slow fast}
+set block [ord::get_db_block]
+file mkdir $run_dir/reports
+
+proc report_state {label} {
+  puts "== $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  capture report { report_check_types -max_slew -violators }
+  puts "slew violators: [regexp -all {\(VIOLATED\)} $report]"
+  capture report { report_check_types -max_capacitance -violators }
+  puts "capacitance violators: [regexp -all {\(VIOLATED\)} $report]"
+}
+
+# global-route parasitics
+# The estimate from the saved guides is written out and read back at both
+# corners, and the nets that repair changes take the placement estimate.
+# Repair on the global router's own estimate, with every changed net routed
+# again as it goes, did not fit in a stage at this size (run f1: electrical
+# repair alone ran 35 minutes without a first report). In the same session
+# as the global route, that estimate was also far milder than the one from
+# the guides (trial t2b: -65.44 ps after repair, and -496.12 ps read back).
+estimate_parasitics -global_routing -spef_file $run_dir/5_1_grt.spef
+set spef_files [glob -nocomplain $run_dir/5_1_grt*.spef]
+if {[llength $spef_files] == 0} {
+  utl::error FLW 53 "no SPEF written from the global-route estimate"
+}
+puts "global-route estimate in [lmap file $spef_files { file tail $file }]"
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set spef [lsearch -inline $spef_files *$corner*]
+  if {$spef eq ""} { set spef [lindex $spef_files 0] }
+  read_spef -corner $corner $spef
+}
+report_state "global route, before repair"
+
+# repair
+# Long nets are cut at 150 um as in placement. Setup works on the worst 1% of
+# the failing endpoints first, then on every one once few fail.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
+report_state "after electrical repair"
+
+repair_timing -setup -setup_margin 10 -max_passes 5 -repair_tns 1 -skip_last_gasp
+set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 3000 -endpoint_path_count 1]]
+puts "$failing failing endpoints after the first setup repair"
+if {$failing > 0 && $failing < 3000} {
+  repair_timing -setup -setup_margin 10 -max_passes 5 -repair_tns 100 -skip_last_gasp
+}
+report_state "after setup repair"
+
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+  puts "hold repair stopped: $message"
+}
+report_state "after hold repair"
+foreach file $spef_files { file delete $file }
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# global route again
+# Every net is routed again, so that the new and changed nets get guides on
+# the same grid as the rest. Detailed routing starts only from a result
+# without overflow. One round only: on trial t2c it took setup from -447.71
+# to -219.86 ps on the new routes, and a second round on that result ended
+# at -347.12 ps (trial t2d), since the global router's new routes move the
+# parasitics of many nets that repair had left alone.
+foreach net [$block getNets] {
+  $net clearGuides
+}
+set_global_routing_layer_adjustment M2-M7 0.25
+capture messages {
+  global_route -allow_congestion -verbose -congestion_iterations 30 \
+    -congestion_report_file $run_dir/reports/congestion_repaired.rpt
+}
+puts -nonewline $messages
+set overflow -1
+foreach line [split $messages \n] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> value]} {
+    set overflow $value
+  }
+}
+if {$overflow < 0} {
+  utl::error FLW 54 "no overflow total in the global router's report"
+}
+
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance
+
+write_db $run_dir/5_1_repaired.odb
+if {$overflow > 0} {
+  utl::error FLW 55 "global route after repair leaves $overflow overflowing edges"
+}
