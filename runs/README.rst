@@ -297,6 +297,60 @@ that the stage does not give.
      - \-
      - deck clean on 188 of 936 windows; 1 short
      - 47,128
+   * - ``f1e``, repair on the routed database of ``f1`` (`route_eco.rst`_)
+     - 85d69e5, scratch stage
+     - repair and global route of 39,524 nets; detailed route stopped at 30% of its first iteration
+     - -49.19 (stage's extraction)
+     - -0.41
+     - -78.59
+     - 0
+     - 3,161,020 at 30%
+     - \-
+   * - ``t1``, scan by clock branch (`trials_f1.rst`_)
+     - 85d69e5, flow 8b6175d and stitch
+     - global route
+     - -359.20
+     - \-
+     - -89.24
+     - 0
+     - \-
+     - 46,280 after the tree
+   * - ``t2``, scan by branch, south first (`trials_f1.rst`_)
+     - 85d69e5, flow 902958b
+     - global route
+     - -457.38
+     - -159.2
+     - -96.72
+     - 0
+     - \-
+     - 46,260 after the tree
+   * - ``t2c``, repair after global route on ``t2`` (`trials_f1.rst`_)
+     - 85d69e5, flow 3d6f053
+     - repair and a new global route
+     - -219.86
+     - -90.7
+     - -85.21
+     - 0
+     - \-
+     - 46,930
+   * - ``t2d``, second round on ``t2c`` (`trials_f1.rst`_)
+     - 85d69e5
+     - repair and a new global route
+     - -347.12
+     - -116.6
+     - -66.11
+     - 0
+     - \-
+     - \-
+   * - ``t3``, feedthrough fences (`trials_f1.rst`_)
+     - 85d69e5, flow 840abbd
+     - global route
+     - -349.90
+     - -137.7
+     - -89.06
+     - 0
+     - \-
+     - 46,293 after the tree
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -305,7 +359,9 @@ netlist. The ``p`` runs measure RTL changes at placement. ``h0`` and ``e1`` went
 on through the clock tree and global route, and ``f1`` (the frozen RTL) to GDS
 and the whole sign-off, after its first detailed route had been stopped by the
 kernel for memory. Slack in the ``f1`` sign-off row is sign-off's, at the slow
-corner unless stated, with extracted parasitics. The flow's checks were each seen to fail once on a broken copy of
+corner unless stated, with extracted parasitics. ``f1e`` and the ``t`` trials
+start from databases of ``f1``; their timing is at global route unless
+stated. The flow's checks were each seen to fail once on a broken copy of
 the checkout (`flow_checks.rst`_). The project's own checks of the targets that
 sign-off does not measure, with their runs on broken inputs, are recorded in
 `checks.rst`_.
@@ -319,3 +375,5 @@ sign-off does not measure, with their runs on broken inputs, are recorded in
 .. _route_first.rst: route_first.rst
 .. _place_timing.rst: place_timing.rst
 .. _route_full.rst: route_full.rst
+.. _route_eco.rst: route_eco.rst
+.. _trials_f1.rst: trials_f1.rst

@@ -422,3 +422,24 @@ What the run decided
 - The scan stitch now keeps chain ends off every flop that captures from
   another domain (ad855b7); the project's scan check had failed chain 15 on
   the first placement of this run.
+
+Rest of the whole sign-off
+--------------------------
+
+The checks that the first whole run of ``f1`` had not reached were run on the
+same final database with ``signoff run --only`` (macros in one run, then ir,
+routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
+record in another). macros, sdc, constrained and exceptions pass, and levels
+and faults have nothing to judge. The IR check first ran with the feed points
+along the north and south edges only::
+
+    fail drop/VDD: 15.112 % (at most 3), 106 mV at clkbuf_3_2_0_core_clk_regs (118.638, 129.87)
+    fail drop/VSS: 15.379 % (at most 3), 108 mV at clkbuf_0_core_clk_regs (197.478, 124.2)
+
+With the parent's M8 straps over the whole block every 21.6 um (commit
+cfe0032, 352 feed points a rail) it passes at 2.28% on VSS and 2.01% on VDD.
+clocks fails on port skew (79.3 ps against 47.15 ps at SS) and on clock slew
+at TT (442.78 ps against 60 ps), and routing on the router's eight markers
+and the one short. goals and record gave an error in this partial run: the
+first needs the bench's figures from the same run, and the second a row in
+runs/signoff.csv, which only a whole run with ``--record`` writes.

@@ -15,15 +15,18 @@ route (macros in blue, cell density in grey, no congested gcell).
 
 ## Status
 
-The design is not signed off. Run `f1` took the frozen RTL (85d69e5) from
-synthesis to GDS and hand-off views, and through the whole sign-off in both
-modes (runs/route_full.rst). Detailed routing, on router gcells of twice the
-global router's pitch and bounded at five repair iterations, left 13
-violations, one of them a short. No timing repair has been run on routed
-parasitics yet, and sign-off fails setup by 439.46 ps and hold by 146.57 ps at
-the slow corner, with 3,862 pins over the slew limit. Every miss stands in
-signoff/pending with its figure. The next stage is an ECO on the routed
-database that repairs slew, setup and hold and routes the repairs again.
+The design is not signed off. Run `f1` took the frozen RTL (85d69e5) to GDS,
+and its whole sign-off in both modes is now complete (runs/route_full.rst):
+it fails slack, slew, capacitance, clock skew and slew at port registers, one
+short and the cell count, each with its row in signoff/pending. Repair on the
+routed database of `f1` reached -49.19 ps setup (run `f1e`,
+runs/route_eco.rst), but on this router a routed-database ECO reroutes the
+whole block, so the flow now repairs after global route instead. Trials on the
+`f1` netlist (runs/trials_f1.rst) moved the scan stitch to clock branches
+(hold buffers after the tree 3,350 instead of 16,174), fenced the
+feedthrough stages to their edges, and added that repair stage. None of these
+has yet been routed in detail, and `make signoff` from a clean checkout, with
+the RTL changes after the freeze, has not been run to the end.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
@@ -39,8 +42,8 @@ database that repairs slew, setup and hold and routes the repairs again.
 | SLVT at most 25% of cells | 11.94% of 238,609 placed cells after the tree | `f1`, checks/layout_targets.sh on its tree database | met after the tree |
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
-| static IR drop at most 3% | not reached: the whole sign-off of `f1` had not come to it when this table was written; the feed points are in signoff/feed_points.toml | `f1` | open |
-| mutants 85% and 70% | 27 of 30 and 18 of 20 on the RTL after the three changes past the freeze; the whole sign-off of `f1`, on the frozen RTL, passed with five survivors (runs/route_full.rst) | bench at 0bb7a09; `f1` | met, survivors open |
+| static IR drop at most 3% | 2.28% on VSS (15.98 mV), 2.01% on VDD, fed where the parent's M8 straps cross the block every 21.6 um (15.1% and 15.4% when fed at the north and south edges only) | `f1`, signoff run --only ir with the feed points of cfe0032 | met |
+| mutants 85% and 70% | 29 of 30 and 18 of 20; three survivors have no test at the ports (bank 4 written on a read cycle, a state of ingress 1 that cannot be reached, the round-robin pointer after a handover, which the specification leaves free) | bench at b6c808a | met, survivors open |
 | coverage 90% of lines and branches | 99.73% of lines, 99.48% of branches | bench at 0bb7a09 | met |
 | both revisions signed off | base revision: whole sign-off fails on slack, slew and capacitance, one short, the cell count and the reset synchronizer (signoff/pending); the ECO is not started | `f1` | open |
 
