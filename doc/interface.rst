@@ -349,7 +349,42 @@ are 0.
 The packets of one queue leave in the order in which they were admitted. When a
 queue changes link at a failure or a recovery, its first packet on the new link
 starts only after the last beat of every packet of it already started on the old
-link. Packets of different queues are not ordered.
+link.
+
+Packets of different queues leave a link in the order in which its scheduler
+takes them. The scheduler serves remapped queues (``QUEUE_STAT`` bit REMAPPED)
+first, and takes turns by queue number among the queues of each kind, remapped
+or not. Each kind has a pointer of its own, which is 0 after a core reset. A
+packet is taken in one of two ways, and only a dequeue request moves a pointer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Way
+     - Packet taken and pointer
+   * - dequeue request
+     - Among the queues of the kind served that hold a packet which the
+       scheduler may start when it asks, the head of the first queue at or above
+       the pointer is taken, or of the lowest queue if none is at or above it.
+       The pointer then moves to the next queue number, and from
+       ``NUM_QUEUES`` - 1 to 0. It moves in the same way when the chosen queue
+       can no longer start its head by the time the request is answered,
+       because its credit was spent or a link changed state, and that packet
+       waits for the queue's next turn.
+   * - handover at admission
+     - A packet admitted into an empty queue that is not remapped goes straight
+       to the scheduler if the scheduler may start it, holds no packet and has
+       no queue with a packet that it may start, and no dequeue request of any
+       link is answered in the same cycle. Neither pointer moves.
+
+A scheduler holds a packet from the moment it takes it until every word of it
+has been read from the buffer, and asks for the next one while the packet ahead
+is still being read or sent. The time of each choice is therefore not seen at
+the ports, and a packet queued after the scheduler has asked waits for the next
+turn. On an idle block, with nothing queued, held or being sent on any link, a
+packet that its link may start and whose queue is not remapped is always handed
+over.
 
 Links 0 to 4 send each data PDU with a rebuilt 3-byte header and the payload as
 received. Link 5 sends the payload alone. Own feedback PDUs are sent on links 0
@@ -879,6 +914,11 @@ resource in one cycle.
      - One write and one read are made a cycle, each in round robin.
    * - dequeue requests of several schedulers
      - One is answered a cycle, in round robin.
+   * - packets of several queues for one egress link
+     - Remapped queues first, then turns by queue number, as given for the
+       egress.
+   * - handover at admission and a dequeue answer in one cycle
+     - The answer is given, and the admitted packet is queued.
    * - own feedback PDU due and a data packet waiting on one parent link
      - The feedback PDU is sent first, after the packet in progress.
    * - ``LINK_UP`` write and an RLF PDU for the same link

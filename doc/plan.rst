@@ -374,8 +374,11 @@ six schedulers, because the descriptor RAM has one read port for the head
 refills. A refill read is issued in the dequeue cycle and loads the head cache
 in the next, so one queue starts at most one packet every second cycle. A packet
 admitted into an empty queue while its scheduler holds nothing is handed over at
-once, without a request. A packet is dequeued when its scheduler first sends the
-start request, and its descriptor word is not read again after that. Each
+once, without a request. The scheduler's round-robin pointers move only when a
+dequeue request is answered, so a handover leaves them where they are
+(Hornbill-BAP interface specification, section Egress). A packet is dequeued
+when its scheduler first sends the start request, and its descriptor word is not
+read again after that. Each
 scheduler holds up to three packets, one being read and two prepared (start
 request, commit and first link entry), and presents one read request at a time.
 
