@@ -1890,6 +1890,50 @@ package bap_bench_pkg;
       check_outcomes("descriptor exhaustion");
     endtask
 
+    // Turns among queues 4e to 4e + 3 of each egress e, all fed from rx3. Eight packets for queue
+    // 4e + 2 against a stopped link leave some waiting in the queue, so the last dequeue on link e
+    // serves queue 4e + 2. A long packet for queue 4e on the idle block is then handed over and
+    // holds the stopped link while a packet for queue 4e + 3 and then one for 4e + 1 are queued.
+    // The handover moves no pointer, so queue 4e + 3 comes first. It also comes first if the
+    // scheduler asks before the second packet arrives, so the check does not depend on when it asks.
+    task queue_turns();
+      bap_packet held;
+      bap_packet upper;
+      bap_packet lower;
+      for (int e = 0; e < NUM_LINKS; e++)
+        for (int slot = 0; slot < 4; slot++) begin
+          standard_queue(e, slot);
+          connect(3, 24 + slot, rid_of(e), 4 * e + slot);
+        end
+      child_credit_all(4095);
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        tx_ready_percent[e] = 0;
+        for (int i = 0; i < 8; i++) send_data(3, 26, rid_of(e), 64);
+        wait_link_sent(3, 40);
+        tx_ready_percent[e] = 100;
+        wait_quiet(40, 3000, $sformatf("packets of queue %0d", 4 * e + 2));
+
+        tx_ready_percent[e] = 0;
+        held = make_packet(3, 24, rid_of(e), 1500);
+        send(held);
+        wait_link_sent(3, 40);
+        upper = make_packet(3, 27, rid_of(e), 64);
+        send(upper);
+        wait_link_sent(3, 20);
+        lower = make_packet(3, 25, rid_of(e), 64);
+        send(lower);
+        wait_link_sent(3, 20);
+        tx_ready_percent[e] = 100;
+        wait_quiet(40, 3000, $sformatf("turns on tx%0d", e));
+        if (held.present_cycle > upper.present_cycle || held.present_cycle > lower.present_cycle)
+          fail($sformatf("%s, handed over on the idle tx%0d, did not leave first", held.describe(), e));
+        if (lower.present_cycle < upper.present_cycle)
+          fail($sformatf("%s left tx%0d before %s, though the last dequeue there served queue %0d and a handover moves no pointer",
+                         lower.describe(), e, upper.describe(), 4 * e + 2));
+      end
+      check_outcomes("turns among queues");
+    endtask
+
     // local delivery and uplink with own feedback
 
     task test_local();
@@ -1903,6 +1947,7 @@ package bap_bench_pkg;
       standard_queue(5, 0);
       standard_queue(0, 0);
       standard_queue(1, 0);
+      queue_turns();
       reg_write(REG_OWN_ADDR, 32'(rid_of(4) >> 10));
       connect(0, 1, rid_of(4), 20);
       connect(1, 1, rid_of(5), 20);
