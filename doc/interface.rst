@@ -367,11 +367,11 @@ packet is taken in one of two ways, and only a dequeue request moves a pointer.
      - Among the queues of the kind served that hold a packet which the
        scheduler may start when it asks, the head of the first queue at or above
        the pointer is taken, or of the lowest queue if none is at or above it.
-       The pointer then moves to the next queue number, and from
-       ``NUM_QUEUES`` - 1 to 0. It moves in the same way when the chosen queue
-       can no longer start its head by the time the request is answered,
-       because its credit was spent or a link changed state, and that packet
-       waits for the queue's next turn.
+       The pointer then moves to the queue after the chosen one, which is
+       queue 0 after ``NUM_QUEUES`` - 1. It moves in the same way when the
+       chosen queue can no longer start its head by the time the request is
+       answered, because its credit was spent or a link changed state, and
+       that packet waits for the queue's next turn.
    * - handover at admission
      - A packet admitted into an empty queue that is not remapped goes straight
        to the scheduler if the scheduler may start it, holds no packet and has
@@ -381,10 +381,10 @@ packet is taken in one of two ways, and only a dequeue request moves a pointer.
 A scheduler holds a packet from the moment it takes it until every word of it
 has been read from the buffer, and asks for the next one while the packet ahead
 is still being read or sent. The time of each choice is therefore not seen at
-the ports, and a packet queued after the scheduler has asked waits for the next
-turn. On an idle block, with nothing queued, held or being sent on any link, a
-packet that its link may start and whose queue is not remapped is always handed
-over.
+the ports, and a packet queued after the scheduler has asked waits for a later
+choice. On an idle block, with nothing queued, held or being sent on any link, a
+packet that the scheduler may start and whose queue is not remapped is always
+handed over.
 
 Links 0 to 4 send each data PDU with a rebuilt 3-byte header and the payload as
 received. Link 5 sends the payload alone. Own feedback PDUs are sent on links 0
