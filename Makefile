@@ -2,6 +2,8 @@ CONFIG := signoff/hornbill_bap.toml
 RUN ?= base
 FLOW := build/flow/$(RUN)
 JOBS ?= 8
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run (a release run)
+SIGNOFF_ARGS ?=
 
 .PHONY: help bench coverage mutants model synth place route views clocks feed picture early check-floorplan checks ci signoff
 
@@ -68,6 +70,6 @@ ci:
 # and the project's own checks of the targets that sign-off does not measure.
 signoff: route views clocks feed
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
