@@ -68,12 +68,12 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   size, so slew, setup and hold wait for an ECO on the routed database.
 - Three RTL changes were made after the freeze: urgent reads in the bank
   arbiters, the register handshake's reset answer and a third reset stage for
-  each unit (doc/plan.rst, section "RTL freeze"). The egress can still drop
+  each unit (design specification, section "RTL freeze"). The egress can still drop
   `tvalid` inside a stored packet under light load in 16 of 300 gaps seeds,
   and the crossings check of the new reset synchronizer waits for a placement
   of the changed RTL (signoff/pending). The runs recorded in runs/ are of the
   netlist before these changes.
-- RTL freeze is declared at 85d69e5 (doc/plan.rst, section "RTL freeze").
+- RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
 - The scan shift simulation passes on the final database of `f1`, without
   cell delays, and so do the layout targets and the reset X check
   (runs/route_full.rst). `make signoff` from a clean checkout has not been
