@@ -342,6 +342,24 @@ that the stage does not give.
      - 0
      - \-
      - \-
+   * - ``t5``, changed nets routed again on an empty grid (`trials_f1.rst`_)
+     - 85d69e5
+     - repair and an incremental global route
+     - -178.41, not usable
+     - -23.2
+     - -52.10
+     - not judged
+     - \-
+     - \-
+   * - ``t6``, changed nets routed again after a whole route (`trials_f1.rst`_)
+     - 85d69e5
+     - repair and an incremental global route
+     - -425.19
+     - -601.0
+     - -160.36
+     - 0
+     - \-
+     - \-
    * - ``t3``, feedthrough fences (`trials_f1.rst`_)
      - 85d69e5, flow 840abbd
      - global route

@@ -119,6 +119,68 @@ is the flow's ``repair_route`` stage (27 minutes). A second round made setup
 worse, so the stage runs once. ``t3`` tried the incremental variant in the
 global-route stage itself and was not read again.
 
+Incremental route after repair
+------------------------------
+
+Two more trials on the global-route database of ``t2`` kept every route that
+repair had not touched and routed only the changed nets again
+(``global_route -start_incremental`` before repair, ``-end_incremental``
+after it), with the flow's ``repair_route.tcl`` otherwise unchanged. Repair
+itself gave the same figures as ``t2c`` in both (-65.44 / +5.00 ps inside the
+stage), and the router took up 20,167 nets. The change to the stage in
+``t6``, ahead of the placement estimate and in place of its last route::
+
+   set_global_routing_layer_adjustment M2-M7 0.25
+   global_route -allow_congestion -congestion_iterations 30
+   global_route -start_incremental
+   ...
+   global_route -end_incremental -verbose \
+     -congestion_report_file $run_dir/reports/congestion_repaired.rpt
+
+``t5`` had only the last two commands.
+
+In ``t5`` the router held no routes of its own when the incremental route
+began, and its report counts only the changed nets' usage::
+
+   Total         11674423        540922            4.63%             0 /  0 /  0
+
+The changed nets were thus routed as if alone, which makes the figure after
+them (-178.41 ps) worthless. It resembles ``t2b`` (20,164 nets routed incrementally), whose
+routes read again in a new session gave -496.12 ps. ``t6`` first routed the whole
+block again in the stage (11 minutes), so that the incremental route met
+every other net's usage (37.25%, no overflow). It ended at -425.19 ps setup,
+-160.36 ps hold and TNS -601.0 ns, against -219.86 ps, -85.21 ps and
+-90.7 ns for ``t2c``, with a core clock insertion of 718.56 ps at the worst
+ingress register against 672.88 ps.
+
+.. list-table:: Changed nets only against every net routed again, slow corner
+   :header-rows: 1
+
+   * - Run
+     - Route after repair
+     - Setup / hold (ps)
+     - TNS (ns)
+     - Stage time
+   * - ``t2c``
+     - every net
+     - -219.86 / -85.21
+     - -90.7
+     - 27 min
+   * - ``t5``
+     - 20,167 changed nets, router grid empty
+     - -178.41 / -52.10, not usable
+     - -23.2
+     - 22 min
+   * - ``t6``
+     - 20,167 changed nets, after a whole route in the stage
+     - -425.19 / -160.36
+     - -601.0
+     - 36 min
+
+The cause of ``t6``'s loss was not traced: the figures are the in-stage
+estimate, and neither run was read again in a new session or routed in
+detail. The flow keeps the ``t2c`` stage, which routes every net again.
+
 Slew misses left after repair are mostly clock nets, which electrical repair
 leaves alone. The worst are the leaf buffers of the ingress 5 link gate
 (``clkbuf_leaf_5_u_ingress5.gclk/A`` 670.48 ps against 320 ps on the guides of
