@@ -24,11 +24,13 @@ $grid addGridPatternY [$die yMin] [expr {[$die dy] / $pitch + 1}] $pitch
 puts "router gcells [llength [$grid getGridX]] by [llength [$grid getGridY]], pitch $pitch"
 
 # The router's iterations are bounded so that the stage ends in the machine's
-# time. In run f1 the first iteration alone took 50 minutes at 12 threads and
-# left 135,454 violations, and each of the next two rips up every net again.
-# What the fifth iteration leaves goes on to the ECO on the routed database.
+# time. In run f1 the first three took 50, 45 and 45 minutes at 12 threads,
+# and the later ones work only where violations remain: the fourth took
+# 19 minutes, the fifth 6 and the sixth 3, leaving 1,034, 125 and 13. That
+# bound of six left 13 violations for sign-off. Twelve costs at most about
+# 20 minutes more at that rate.
 detailed_route -output_drc $run_dir/reports/route_drc.rpt -verbose 1 \
-  -droute_end_iter 5 -drc_report_iter_step 1
+  -droute_end_iter 12 -drc_report_iter_step 1
 
 # The kit's technology LEF gives no antenna rules, so this finds nothing to
 # repair. It runs so that a rule added later is not missed.
