@@ -840,8 +840,9 @@ resource in one cycle.
        robin decides among several such writers or among the others. The loser
        retries in the bank's next write cycle.
    * - two readers on one bank in one read cycle
-     - A drain read wins, then the read of an egress that holds at most 4
-       words (the requested one included), else round robin.
+     - A drain read wins, then a read of a packet that is no longer in
+       progress on its ingress by an egress that holds at most 4 words (the
+       requested one included), else round robin.
    * - drain read against a write on one bank (base revision)
      - They never meet, because a bank's write and read cycles alternate. Drain
        reads win only among reads.

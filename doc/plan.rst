@@ -262,14 +262,20 @@ In front of the gather buffer each ingress has a boundary register and one skid
 register, and two header slots hold parsed PDUs whose words have not started.
 
 Each egress scheduler presents at most one read request at a time. The request
-is marked urgent while its egress holds at most 4 words in its read buffer and
-on their way to it, the requested word included. In a bank's read cycle the
+is marked urgent while it reads a stored packet, one that is no longer in
+progress on its ingress, and its egress holds at most 4 words in its read buffer
+and on their way to it, the requested word included. In a bank's read cycle the
 arbiter grants drain reads (reads for a remapped queue) first, then urgent
 reads, then the others, with round robin on the bank's read pointer within
 each class. Without the urgent class an egress that has fallen behind loses
 the bank's read cycles in turn to egresses whose read buffers are nearly full,
-and ``tvalid`` falls inside a packet that is already stored. The urgent mark
-only orders reads among themselves and never takes a write cycle.
+and ``tvalid`` falls inside a packet that is already stored. A read of a packet
+still in progress is never urgent, because its egress may pause for the ingress
+anyway. Under light load every egress holds few words, and an urgent mark by
+level alone would leave a stored packet in round robin with the cut-through
+reads of the other egresses. The urgent mark only orders reads among themselves
+and never takes a write cycle. The scheduler forms it and registers it with the
+request.
 
 The arbiter turns the registered requests into the bank's address, chip enable
 and write enable in the same cycle, because the order of words in a queue

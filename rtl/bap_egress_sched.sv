@@ -79,7 +79,8 @@ module bap_egress_sched
   localparam int SLOTS = 3;
   localparam bit CHILD = (LINK >= 2) && (LINK <= 4);
 
-  // a read goes ahead of plain round robin while the egress holds this many words or fewer, the requested one included
+  // a read of a stored packet goes ahead of plain round robin while the egress holds this many words or fewer,
+  // the requested one included
   localparam int URGENT_WORDS = 4;
 
   // packet contexts, slot 0 is the one being read
@@ -574,6 +575,8 @@ module bap_egress_sched
   (* keep *) logic [3:0]        credit_grant;
   (* keep *) logic              urgent_hold;
   (* keep *) logic              urgent_grant;
+  logic                         stored_hold;
+  logic                         stored_grant;
 
   always_comb begin
     space = buffer_credit != '0;
@@ -588,8 +591,10 @@ module bap_egress_sched
     drain_next_grant = req_grant ? drain_grant : rd_drain;
     credit_hold = buffer_credit + 4'(eg_free) + 4'(rd_req && view_drop) - 4'(load_hold && space);
     credit_grant = buffer_credit + 4'(eg_free) - 4'(req_grant);
-    urgent_hold = credit_hold >= 4'(BUFFER_WORDS - URGENT_WORDS);
-    urgent_grant = credit_grant >= 4'(BUFFER_WORDS - URGENT_WORDS);
+    stored_hold = shift_plain ? !in_progress[1] : !view_progress;
+    stored_grant = grant_last ? !in_progress[1] : !view_progress;
+    urgent_hold = stored_hold && credit_hold >= 4'(BUFFER_WORDS - URGENT_WORDS);
+    urgent_grant = stored_grant && credit_grant >= 4'(BUFFER_WORDS - URGENT_WORDS);
   end
 
   // next state of the slots
