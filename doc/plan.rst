@@ -384,6 +384,10 @@ once, without a request. A packet is dequeued when its scheduler first sends the
 start request, and its descriptor word is not read again after that. Each
 scheduler holds up to three packets, one being read and two prepared (start
 request, commit and first link entry), and presents one read request at a time.
+A scheduler finds each next cell of a packet in the link entry of the cell
+before it, and the last cell's entry gives the length. Every cell of a packet
+holds at least one word, so the first word of a cell is read as soon as the
+cell is known, without waiting for that cell's own link entry.
 
 A packet's cell is freed when the read of its last word is granted and the
 cell's link entry has been read. A packet discarded at the head of a remapped

@@ -187,7 +187,8 @@ module bap_egress_sched
     input logic [2:0]  entry_words
   );
     logic in_packet;
-    in_packet = entry_valid && (!entry_last || place <= {1'b0, entry_words});
+    // an ingress links a cell only once a word goes into it, so a cell's first word needs no entry
+    in_packet = place == '0 || (entry_valid && (!entry_last || place <= {1'b0, entry_words}));
     word_readable = !place[3] && ((progress && words > word) || (!progress && aged && in_packet));
   endfunction
 
