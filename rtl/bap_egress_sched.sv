@@ -1049,9 +1049,10 @@ module bap_egress_sched
         end
         full_count <= full_next;
       end
-      // the report stays valid in the cycle the length reaches the egress, so the two meet
+      // the report stays valid in the cycle the length reaches the egress, so the two meet, and this
+      // holds also when slot 0 leaves in the cycle that finds its length
       eg_full_valid <= ctx_valid[0] && (ctx_begun[0] || (commit_now && commit_slot == 2'd0)) && !ctx_silent[0]
-                       && !end_sent && !shift;
+                       && !end_sent && (!shift || end_now);
       eg_full <= full_next;
 
       sp_valid <= CHILD && ((commit_now && !commit_silent) || spend_cell);
