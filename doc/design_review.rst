@@ -297,17 +297,23 @@ that covers it.
        round robin with egresses whose read buffers are nearly full, and can
        drop ``tvalid`` inside a packet that is already stored whole.
      - serious
-     - Partly closed. A read is urgent while its egress holds at most four
+     - Partly closed. A read is urgent while it reads a packet that is no
+       longer in progress on its ingress and its egress holds at most four
        words, and urgent reads go after drain reads and ahead of round robin.
-       With the third reset stage of CR-9 as well, gaps seeds 1 to 24 pass
-       (six failed before), and 16 of seeds 1 to 300 fail (70 before), none
-       in the backlog phase. Open: in the light-load phase every egress
-       holds at most four words, so egresses that reach one bank together
-       are served in round robin again. The testbench counts a packet as
-       stored 30 cycles after its last beat, while a packet's ingress can
-       write its last word 24 cycles after it (seed 4 before CR-9).
+       The scheduler reads the first word of a cell before that cell's link
+       entry and keeps its full-word report valid until the length reaches the
+       egress. Of gaps seeds 1 to 300 one fails (16 before), and of seeds 301
+       to 600 none (10 before). Open: an egress that follows a packet by
+       cut-through holds no words when the packet becomes complete, and then
+       waits for the last cell's link entry and for its reads, which meet on
+       one bank with the urgent reads of other egresses whose packets became
+       complete at the same time. In seed 110 the gaps fall 5 to 11 cycles
+       after the packet became complete. The interface specification gives
+       no time for this change from cut-through to stored, and the testbench
+       counts a packet as stored 30 cycles after its last beat, while its
+       ingress can write the last word 26 cycles after it (seed 110).
      - test=gaps and test=gaps with seed 11 (failed before the change); seeds
-       1 to 300 outside the run list (signoff/pending)
+       1 to 600 outside the run list (signoff/pending)
    * - CR-7
      - At about 240,000 cells the detailed router's memory grows with the
        share of the block that is routed: 22 to 24 GB at 10% of its first

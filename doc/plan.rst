@@ -948,12 +948,16 @@ RTL freeze
 The RTL is frozen at commit 85d69e5, the first full pass's netlist: the files
 that ``design.json`` lists do not change after it without a reason from a
 report, a review finding or a failing test, written in the commit that makes
-the change. Three such changes have been made: urgent reads in the bank
+the change. Four such changes have been made: urgent reads in the bank
 arbiters for the egress ``tvalid`` gap under read contention (failing gaps
 seeds, review row CR-6), the register handshake's answer after a staggered reset
-release (a bench sweep, CR-8) and a third reset stage for every unit's copy (the
-crossings check, CR-9). They change the netlist of the first full pass, which
-must be rebuilt. The drain-priority revision is an ECO on the routed base
+release (a bench sweep, CR-8), a third reset stage for every unit's copy (the
+crossings check, CR-9) and three steps in the egress scheduler for the same
+``tvalid`` gap under light load (failing gaps seeds, CR-6). The scheduler marks
+a read urgent only for a packet that is no longer in progress, reads the first
+word of a cell before that cell's link entry, and keeps its full-word report
+valid until the packet's length has reached the egress. These changes alter the
+netlist of the first full pass, which must be rebuilt. The drain-priority revision is an ECO on the routed base
 database, as described under Revisions, and is not an RTL change to the base.
 
 Protocol model

@@ -63,11 +63,12 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   (-439.46 ps in sign-off of `f1`). The flow repairs nothing after the tree,
   since repair on global-route parasitics did not fit in a stage at this
   size, so slew, setup and hold wait for an ECO on the routed database.
-- Three RTL changes were made after the freeze: urgent reads in the bank
-  arbiters, the register handshake's reset answer and a third reset stage for
-  each unit (doc/plan.rst, section "RTL freeze"). The egress can still drop
-  `tvalid` inside a stored packet under light load in 16 of 300 gaps seeds,
-  and the crossings check of the new reset synchronizer waits for a placement
+- Four RTL changes were made after the freeze: urgent reads in the bank
+  arbiters, the register handshake's reset answer, a third reset stage for
+  each unit and three steps in the egress scheduler for the same `tvalid` gap
+  (doc/plan.rst, section "RTL freeze"). The egress can still drop `tvalid`
+  under light load inside a packet that has just become complete, in 1 of
+  gaps seeds 1 to 300 and none of 301 to 600, and the crossings check of the new reset synchronizer waits for a placement
   of the changed RTL (signoff/pending). The runs recorded in runs/ are of the
   netlist before these changes.
 - RTL freeze is declared at 85d69e5 (doc/plan.rst, section "RTL freeze").
