@@ -40,8 +40,8 @@ database that repairs slew, setup and hold and routes the repairs again.
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | not reached: the whole sign-off of `f1` had not come to it when this table was written; the feed points are in signoff/feed_points.toml | `f1` | open |
-| mutants 85% and 70% | 27 of 30 and 18 of 20 on the RTL after the three changes past the freeze; the whole sign-off of `f1`, on the frozen RTL, passed with five survivors (runs/route_full.rst) | bench at 0bb7a09; `f1` | met, survivors open |
-| coverage 90% of lines and branches | 99.73% of lines, 99.48% of branches | bench at 0bb7a09 | met |
+| mutants 85% and 70% | 28 of 30 and 18 of 20 on the RTL after the changes past the freeze. The drain mark of scheduler 5 (caught by test=failover before the scheduler's urgent mark was limited to stored packets) survives, because that test's other links carry only cut-through reads, which are no longer urgent. The whole sign-off of `f1`, on the frozen RTL, passed with five survivors (runs/route_full.rst) | bench at 923ee9f; `f1` | met, survivors open |
+| coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 923ee9f | met |
 | both revisions signed off | base revision: whole sign-off fails on slack, slew and capacitance, one short, the cell count and the reset synchronizer (signoff/pending); the ECO is not started | `f1` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
