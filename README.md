@@ -15,15 +15,18 @@ route (macros in blue, cell density in grey, no congested gcell).
 
 ## Status
 
-The design is not signed off. Run `f1` took the frozen RTL (85d69e5) from
-synthesis to GDS and hand-off views, and through the whole sign-off in both
-modes (runs/route_full.rst). Detailed routing, on router gcells of twice the
-global router's pitch and bounded at five repair iterations, left 13
-violations, one of them a short. No timing repair has been run on routed
-parasitics yet, and sign-off fails setup by 439.46 ps and hold by 146.57 ps at
-the slow corner, with 3,862 pins over the slew limit. Every miss stands in
-signoff/pending with its figure. The next stage is an ECO on the routed
-database that repairs slew, setup and hold and routes the repairs again.
+The design is not signed off. Run `f1` took the frozen RTL (85d69e5) to GDS,
+and its whole sign-off in both modes is now complete (runs/route_full.rst):
+it fails slack, slew, capacitance, clock skew and slew at port registers, one
+short and the cell count, each with its row in signoff/pending. Repair on the
+routed database of `f1` reached -49.19 ps setup (run `f1e`,
+runs/route_eco.rst), but on this router a routed-database ECO reroutes the
+whole block, so the flow now repairs after global route instead. Trials on the
+`f1` netlist (runs/trials_f1.rst) moved the scan stitch to clock branches
+(hold buffers after the tree 3,350 instead of 16,174), fenced the
+feedthrough stages to their edges, and added that repair stage. None of these
+has yet been routed in detail, and `make signoff` from a clean checkout, with
+the RTL changes after the freeze, has not been run to the end.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
@@ -39,7 +42,7 @@ database that repairs slew, setup and hold and routes the repairs again.
 | SLVT at most 25% of cells | 11.94% of 238,609 placed cells after the tree | `f1`, checks/layout_targets.sh on its tree database | met after the tree |
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
-| static IR drop at most 3% | not reached: the whole sign-off of `f1` had not come to it when this table was written; the feed points are in signoff/feed_points.toml | `f1` | open |
+| static IR drop at most 3% | 2.28% on VSS (15.98 mV), 2.01% on VDD, fed where the parent's M8 straps cross the block every 21.6 um (15.1% and 15.4% when fed at the north and south edges only) | `f1`, signoff run --only ir with the feed points of cfe0032 | met |
 | mutants 85% and 70% | 28 of 30 and 18 of 20 on the RTL after the changes past the freeze. The drain mark of scheduler 5 (caught by test=failover before the scheduler's urgent mark was limited to stored packets) survives, because that test's other links carry only cut-through reads, which are no longer urgent. The whole sign-off of `f1`, on the frozen RTL, passed with five survivors (runs/route_full.rst) | bench at 923ee9f; `f1` | met, survivors open |
 | coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 923ee9f | met |
 | both revisions signed off | base revision: whole sign-off fails on slack, slew and capacitance, one short, the cell count and the reset synchronizer (signoff/pending); the ECO is not started | `f1` | open |
@@ -66,12 +69,13 @@ Open items, besides the misses in the table and the rows of signoff/pending:
 - Four RTL changes were made after the freeze: urgent reads in the bank
   arbiters, the register handshake's reset answer, a third reset stage for
   each unit and three steps in the egress scheduler for the same `tvalid` gap
-  (doc/plan.rst, section "RTL freeze"). The egress can still drop `tvalid`
-  under light load inside a packet that has just become complete, in 1 of
-  gaps seeds 1 to 300 and none of 301 to 600, and the crossings check of the new reset synchronizer waits for a placement
-  of the changed RTL (signoff/pending). The runs recorded in runs/ are of the
-  netlist before these changes.
-- RTL freeze is declared at 85d69e5 (doc/plan.rst, section "RTL freeze").
+  (design specification, section "RTL freeze"). The egress can still drop
+  `tvalid` under light load inside a packet that has just become complete, in
+  1 of gaps seeds 1 to 300 and none of 301 to 600, and the crossings check of
+  the new reset synchronizer waits for a placement of the changed RTL
+  (signoff/pending). The runs recorded in runs/ are of the netlist before
+  these changes.
+- RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
 - The scan shift simulation passes on the final database of `f1`, without
   cell delays, and so do the layout targets and the reset X check
   (runs/route_full.rst). `make signoff` from a clean checkout has not been
