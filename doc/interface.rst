@@ -351,6 +351,12 @@ queue changes link at a failure or a recovery, its first packet on the new link
 starts only after the last beat of every packet of it already started on the old
 link.
 
+Reads for a remapped queue go ahead of every other read of a bank (section
+Concurrent requests). Once a complete packet of a remapped queue has started on
+its alternate link, ``tvalid`` is therefore high in every cycle in which
+``tready`` is high until its last beat, also while other egresses start stored
+packets at the same time and read from the same banks.
+
 Packets of different queues leave a link in the order in which its scheduler
 takes them. The scheduler serves remapped queues (``QUEUE_STAT`` bit REMAPPED)
 first, and takes turns by queue number among the queues of each kind, remapped

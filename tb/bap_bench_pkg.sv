@@ -87,7 +87,10 @@ package bap_bench_pkg;
     logic [4:0] tx_held_user [NUM_LINKS] = '{default: '0};
     bit idle_watch = 1'b0;
     bit remap_watch = 1'b0;
+    int remap_from = -1;
+    int remap_to = -1;
     longint remap_idle [NUM_LINKS] = '{default: 0};
+    longint remap_wait [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle_inside [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle_arriving [NUM_LINKS] = '{default: 0};
@@ -431,6 +434,13 @@ package bap_bench_pkg;
                            tx_packet[k].end_cycle));
           remap_idle[k]++;
         end
+        if (remap_watch && k == remap_to && vif.tx_tready[k] && !tx_in_packet[k] &&
+            remap_backlog(k, now)) begin
+          if (remap_wait[k] == 0)
+            note($sformatf("tx%0d tvalid low with tready high between packets while a stored packet remapped from link %0d waits",
+                           k, remap_from));
+          remap_wait[k]++;
+        end
         if (idle_watch && vif.tx_tready[k] && !arriving &&
             (backlog(k, now) || (tx_in_packet[k] && tx_packet[k] != null))) begin
           if (tx_ready_idle[k] == 0) begin
@@ -462,6 +472,16 @@ package bap_bench_pkg;
       foreach (test_packets[i])
         if (test_packets[i].kind == KIND_DATA && test_packets[i].normal_link == k &&
             !test_packets[i].presented && stored(test_packets[i], now))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // a stored packet of a queue remapped from link remap_from to link k, not yet shown
+    function bit remap_backlog(int k, longint now);
+      foreach (test_packets[i])
+        if (test_packets[i].kind == KIND_DATA && test_packets[i].normal_link == remap_from &&
+            test_packets[i].alt_link == k && !test_packets[i].presented &&
+            stored(test_packets[i], now))
           return 1'b1;
       return 1'b0;
     endfunction
@@ -2550,7 +2570,10 @@ package bap_bench_pkg;
       child_credit_all(4095);
       foreach (drain_failed[r]) drain_round(drain_failed[r], drain_alternate[r]);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
-      check_outcomes("drain reads ahead of cut-through reads");
+      check_outcomes("drain reads against cut-through reads");
+      foreach (drain_failed[r]) drain_race(drain_failed[r], drain_alternate[r]);
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("drain reads against urgent reads");
     endtask
 
     int turn_from [4] = '{0, 1, 3, 4};
@@ -2601,9 +2624,10 @@ package bap_bench_pkg;
     endtask
 
     // Two ingresses fill the queue of the failed link, which is remapped to the alternate, while
-    // the other four links carry cut-through traffic with gaps. Those egresses hold few words, so
-    // their reads are urgent, but drain reads still go first, and a stored packet of the remapped
-    // queue leaves the alternate without a gap. Every link is the alternate once.
+    // the other four links carry packets with gaps that their egresses follow by cut-through.
+    // Those reads are not urgent, so this round checks the drain of packets that arrive with gaps
+    // and not the drain mark against urgent reads, which drain_race does. Every link is the
+    // alternate once.
     int drain_failed [NUM_LINKS] = '{2, 3, 4, 5, 0, 1};
     int drain_alternate [NUM_LINKS] = '{5, 0, 1, 2, 3, 4};
 
@@ -2620,24 +2644,96 @@ package bap_bench_pkg;
       set_route(rid_of(failed), 0, failed, alternate, 1'b1);
       if (alternate >= 2 && alternate <= 4) set_credit(alternate, 16 + failed, 4095);
       reg_write(REG_LINK_UP, 32'h3F & ~(32'h1 << failed));
-      remap_idle[alternate] = 0;
-      remap_watch = 1'b1;
+      remap_watch_start(failed, alternate);
       for (int k = 0; k < NUM_LINKS; k++) begin
         rx_gap_percent[k] = 35;
         rx_inner_gaps[k] = 1'b1;
         for (int i = 0; i < 24; i++) send_data(k, target[k], rid_of(target[k]), rng.range(64, 300));
       end
-      wait_quiet(60, 20000, "drain reads ahead of cut-through reads");
-      remap_watch = 1'b0;
+      wait_quiet(60, 20000, "drain reads against cut-through reads");
       for (int k = 0; k < NUM_LINKS; k++) begin
         rx_gap_percent[k] = 0;
         rx_inner_gaps[k] = 1'b0;
       end
+      remap_watch_end(failed, alternate);
+      reg_write(REG_LINK_UP, 32'h3F);
+      set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
+    endtask
+
+    // Five egresses finish cut-through packets at about the same time and then start stored
+    // packets that one ingress wrote, so they hold few words and their reads are urgent. One of
+    // them is the alternate, whose stored packet belongs to the remapped queue. Its drain reads
+    // must go first, so it sends that packet without a pause once it has started. Which reads
+    // meet on a bank depends on the sizes, so a fixed list of sizes is used in every run. The
+    // other egresses, and the alternate before the stored packet starts, can pause here, which
+    // the interface specification does not allow and which is listed as open, so those cycles
+    // are reported and not judged.
+    int race_sizes [8] = '{1000, 1400, 1300, 1450, 1100, 1250, 1050, 1350};
+
+    task drain_race(int failed, int alternate);
+      int others [$];
+      int writer;
+      int from;
+      int egress;
+      longint start;
+      longint paused [NUM_LINKS];
+      for (int k = 0; k < NUM_LINKS; k++) if (k != failed && k != alternate) others.push_back(k);
+      writer = others[3];
+      set_route(rid_of(failed), 0, failed, alternate, 1'b1);
+      if (alternate >= 2 && alternate <= 4) set_credit(alternate, 16 + failed, 4095);
+      reg_write(REG_LINK_UP, 32'h3F & ~(32'h1 << failed));
+      remap_watch_start(failed, alternate);
+      idle_watch_start();
+      for (int round = 0; round < 16; round++) begin
+        start = cycle + 10;
+
+        // cut-through packets into the alternate, the writer's egress and three others
+        for (int i = 0; i < 5; i++) begin
+          from = i == 0 ? alternate : i == 1 ? failed : others[i - 2];
+          egress = i == 0 ? failed : i == 1 ? writer : others[(i - 1) % 3];
+          race_packet(from, egress, race_sizes[round % 8], start);
+        end
+
+        // stored packets behind them, complete well before the cut-through packets end
+        for (int i = 0; i < 4; i++) begin
+          egress = (i + round) % 4 == 3 ? failed : others[(i + round) % 4];
+          race_packet(writer, egress, egress == failed ? 259 : 131, start + 10);
+        end
+        wait_quiet(30, 5000, "drain reads against urgent reads");
+      end
+      idle_watch = 1'b0;
+      for (int k = 0; k < NUM_LINKS; k++)
+        paused[k] = k == failed ? 0 : k == alternate ? remap_wait[k] : tx_ready_idle[k];
+      note($sformatf("drain reads from link %0d on tx%0d against urgent reads: tvalid low with tready high and stored packets waiting in %0d, %0d, %0d, %0d, %0d and %0d cycles on tx0 to tx5",
+                     failed, alternate, paused[0], paused[1], paused[2], paused[3], paused[4],
+                     paused[5]));
+      remap_watch_end(failed, alternate);
+      reg_write(REG_LINK_UP, 32'h3F);
+      set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
+    endtask
+
+    task race_packet(int ingress, int queue_link, int pdu_bytes, longint send_at);
+      bap_packet packet;
+      packet = make_packet(ingress, queue_link, rid_of(queue_link), pdu_bytes);
+      packet.send_at = send_at;
+      send(packet);
+    endtask
+
+    task remap_watch_start(int failed, int alternate);
+      remap_from = failed;
+      remap_to = alternate;
+      remap_idle[alternate] = 0;
+      remap_wait[alternate] = 0;
+      remap_watch = 1'b1;
+    endtask
+
+    task remap_watch_end(int failed, int alternate);
+      remap_watch = 1'b0;
+      remap_from = -1;
+      remap_to = -1;
       if (remap_idle[alternate] != 0)
         fail($sformatf("tx%0d left tvalid low in %0d cycles with tready high inside stored packets of a queue remapped from link %0d",
                        alternate, remap_idle[alternate], failed));
-      reg_write(REG_LINK_UP, 32'h3F);
-      set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
     endtask
 
     // control PDUs
