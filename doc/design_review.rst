@@ -311,9 +311,15 @@ that covers it.
        after the packet became complete. The interface specification gives
        no time for this change from cut-through to stored, and the testbench
        counts a packet as stored 30 cycles after its last beat, while its
-       ingress can write the last word 26 cycles after it (seed 110).
+       ingress can write the last word 26 cycles after it (seed 110). Also
+       open: the scheduler learns that a cut-through packet has ended only
+       from its last cell's link entry, so the stored packet behind it can
+       start 1 or 2 cycles late, and egresses that start stored packets
+       together with few words lose reads to each other and to drain reads.
+       Only a started packet of a remapped queue is sure to keep ``tvalid``
+       high there (test=failover, drain rounds against urgent reads).
      - test=gaps and test=gaps with seed 11 (failed before the change); seeds
-       1 to 600 outside the run list (signoff/pending)
+       1 to 600 outside the run list; test=failover (signoff/pending)
    * - CR-7
      - At about 240,000 cells the detailed router's memory grows with the
        share of the block that is routed: 22 to 24 GB at 10% of its first
