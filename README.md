@@ -43,8 +43,8 @@ the RTL changes after the freeze, has not been run to the end.
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | 2.28% on VSS (15.98 mV), 2.01% on VDD, fed where the parent's M8 straps cross the block every 21.6 um (15.1% and 15.4% when fed at the north and south edges only) | `f1`, signoff run --only ir with the feed points of cfe0032 | met |
-| mutants 85% and 70% | 28 of 30 and 18 of 20 on the RTL after the changes past the freeze. The drain mark of scheduler 5 (caught by test=failover before the scheduler's urgent mark was limited to stored packets) survives, because that test's other links carry only cut-through reads, which are no longer urgent. The whole sign-off of `f1`, on the frozen RTL, passed with five survivors (runs/route_full.rst) | bench at 923ee9f; `f1` | met, survivors open |
-| coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 923ee9f | met |
+| mutants 85% and 70% | 29 of 30 and 19 of 20. The drain mark of scheduler 5 is caught again, by test=failover's drain rounds against urgent reads. Two survivors have no test at the ports (bank 4 written on a read cycle, a state of ingress 1 that cannot be reached). The whole sign-off of `f1`, on the frozen RTL, passed with five survivors (runs/route_full.rst) | bench at 2ccd435; `f1` | met, survivors open |
+| coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 2ccd435 | met |
 | both revisions signed off | base revision: whole sign-off fails on slack, slew and capacitance, one short, the cell count and the reset synchronizer (signoff/pending); the ECO is not started | `f1` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
@@ -70,11 +70,13 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   arbiters, the register handshake's reset answer, a third reset stage for
   each unit and three steps in the egress scheduler for the same `tvalid` gap
   (design specification, section "RTL freeze"). The egress can still drop
-  `tvalid` under light load inside a packet that has just become complete, in
-  1 of gaps seeds 1 to 300 and none of 301 to 600, and the crossings check of
-  the new reset synchronizer waits for a placement of the changed RTL
-  (signoff/pending). The runs recorded in runs/ are of the netlist before
-  these changes.
+  `tvalid` while complete packets wait: inside a packet that has just become
+  complete (1 of gaps seeds 1 to 300, none of 301 to 600), for 1 or 2 cycles
+  between a cut-through packet and the stored packet behind it, and when
+  several egresses start stored packets together (test=failover counts these
+  and does not judge them). The crossings check of the new reset synchronizer
+  waits for a placement of the changed RTL (signoff/pending). The runs
+  recorded in runs/ are of the netlist before these changes.
 - RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
 - The scan shift simulation passes on the final database of `f1`, without
   cell delays, and so do the layout targets and the reset X check
