@@ -351,6 +351,12 @@ queue changes link at a failure or a recovery, its first packet on the new link
 starts only after the last beat of every packet of it already started on the old
 link.
 
+Reads for a remapped queue go ahead of every other read of a bank (section
+Concurrent requests). Once a complete packet of a remapped queue has started on
+its alternate link, ``tvalid`` is therefore high in every cycle in which
+``tready`` is high until its last beat, also while other egresses start stored
+packets at the same time and read from the same banks.
+
 Packets of different queues leave a link in the order in which its scheduler
 takes them. The scheduler serves remapped queues (``QUEUE_STAT`` bit REMAPPED)
 first, and takes turns by queue number among the queues of each kind, remapped
@@ -875,8 +881,9 @@ resource in one cycle.
        robin decides among several such writers or among the others. The loser
        retries in the bank's next write cycle.
    * - two readers on one bank in one read cycle
-     - A drain read wins, then the read of an egress that holds at most 4
-       words (the requested one included), else round robin.
+     - A drain read wins, then a read of a packet that is no longer in
+       progress on its ingress by an egress that holds at most 4 words (the
+       requested one included), else round robin.
    * - drain read against a write on one bank (base revision)
      - They never meet, because a bank's write and read cycles alternate. Drain
        reads win only among reads.

@@ -262,14 +262,20 @@ In front of the gather buffer each ingress has a boundary register and one skid
 register, and two header slots hold parsed PDUs whose words have not started.
 
 Each egress scheduler presents at most one read request at a time. The request
-is marked urgent while its egress holds at most 4 words in its read buffer and
-on their way to it, the requested word included. In a bank's read cycle the
+is marked urgent while it reads a stored packet, one that is no longer in
+progress on its ingress, and its egress holds at most 4 words in its read buffer
+and on their way to it, the requested word included. In a bank's read cycle the
 arbiter grants drain reads (reads for a remapped queue) first, then urgent
 reads, then the others, with round robin on the bank's read pointer within
 each class. Without the urgent class an egress that has fallen behind loses
 the bank's read cycles in turn to egresses whose read buffers are nearly full,
-and ``tvalid`` falls inside a packet that is already stored. The urgent mark
-only orders reads among themselves and never takes a write cycle.
+and ``tvalid`` falls inside a packet that is already stored. A read of a packet
+still in progress is never urgent, because its egress may pause for the ingress
+anyway. Under light load every egress holds few words, and an urgent mark by
+level alone would leave a stored packet in round robin with the cut-through
+reads of the other egresses. The urgent mark only orders reads among themselves
+and never takes a write cycle. The scheduler forms it and registers it with the
+request.
 
 The arbiter turns the registered requests into the bank's address, chip enable
 and write enable in the same cycle, because the order of words in a queue
@@ -381,6 +387,10 @@ when its scheduler first sends the start request, and its descriptor word is not
 read again after that. Each
 scheduler holds up to three packets, one being read and two prepared (start
 request, commit and first link entry), and presents one read request at a time.
+A scheduler finds each next cell of a packet in the link entry of the cell
+before it, and the last cell's entry gives the length. Every cell of a packet
+holds at least one word, so the first word of a cell is read as soon as the
+cell is known, without waiting for that cell's own link entry.
 
 A packet's cell is freed when the read of its last word is granted and the
 cell's link entry has been read. A packet discarded at the head of a remapped
@@ -941,13 +951,18 @@ RTL freeze
 The RTL is frozen at commit 85d69e5, the first full pass's netlist: the files
 that ``design.json`` lists do not change after it without a reason from a
 report, a review finding or a failing test, written in the commit that makes
-the change. Three such changes have been made: urgent reads in the bank
+the change. Four such changes have been made: urgent reads in the bank
 arbiters for the egress ``tvalid`` gap under read contention (failing gaps
 seeds, review row CR-6), the register handshake's answer after a staggered reset
-release (a bench sweep, CR-8) and a third reset stage for every unit's copy (the
-crossings check, CR-9). They change the netlist of the first full pass, which
-must be rebuilt. The drain-priority revision is an ECO on the routed base
-database, as described under Revisions, and is not an RTL change to the base.
+release (a bench sweep, CR-8), a third reset stage for every unit's copy (the
+crossings check, CR-9) and three steps in the egress scheduler for the same
+``tvalid`` gap under light load (failing gaps seeds, CR-6). The scheduler marks
+a read urgent only for a packet that is no longer in progress, reads the first
+word of a cell before that cell's link entry, and keeps its full-word report
+valid until the packet's length has reached the egress. These changes alter the
+netlist of the first full pass, which must be rebuilt. The drain-priority
+revision is an ECO on the routed base database, as described under Revisions,
+and is not an RTL change to the base.
 
 Protocol model
 --------------
