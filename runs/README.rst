@@ -360,6 +360,24 @@ that the stage does not give.
      - 0
      - \-
      - \-
+   * - ``c1``, wide gated leaves clustered (`trials_clock_slew.rst`_)
+     - 85d69e5, flow 60dd025
+     - global route
+     - -388.50
+     - -239.2
+     - -84.97
+     - 0
+     - \-
+     - 46,395 after the tree
+   * - ``c2``, every leaf of such a gate clustered (`trials_clock_slew.rst`_)
+     - 85d69e5
+     - global route
+     - -440.51
+     - -237.4
+     - -164.42
+     - 0
+     - \-
+     - 46,624 after the tree
    * - ``t3``, feedthrough fences (`trials_f1.rst`_)
      - 85d69e5, flow 840abbd
      - global route
@@ -395,3 +413,4 @@ sign-off does not measure, with their runs on broken inputs, are recorded in
 .. _route_full.rst: route_full.rst
 .. _route_eco.rst: route_eco.rst
 .. _trials_f1.rst: trials_f1.rst
+.. _trials_clock_slew.rst: trials_clock_slew.rst
