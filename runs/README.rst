@@ -36,6 +36,15 @@ that the stage does not give.
      - \-
      - \-
      - 40,042 (213,539 cells)
+   * - size study, three reductions on branch size-study (`size_study.rst`_)
+     - 54e9af3 to 380f6d4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 195,394 cells (172,388 logic cells, against 184,305 at 54e9af3)
    * - ``base``, first placement (`place_trial.rst`_)
      - a259abd
      - detailed placement
@@ -414,3 +423,4 @@ sign-off does not measure, with their runs on broken inputs, are recorded in
 .. _route_eco.rst: route_eco.rst
 .. _trials_f1.rst: trials_f1.rst
 .. _trials_clock_slew.rst: trials_clock_slew.rst
+.. _size_study.rst: size_study.rst
