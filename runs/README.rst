@@ -315,6 +315,15 @@ that the stage does not give.
      - 0
      - 3,161,020 at 30%
      - \-
+   * - ``r1``, make signoff from a clean clone (`release_r1.rst`_)
+     - 54e9af3, route at 3623c48
+     - detailed route (fill, GDS and sign-off still running)
+     - -214.40 at global route after repair
+     - -55.8
+     - -82.35
+     - 0
+     - 0 (router)
+     - 46,765
    * - ``t1``, scan by clock branch (`trials_f1.rst`_)
      - 85d69e5, flow 8b6175d and stitch
      - global route
@@ -424,3 +433,4 @@ sign-off does not measure, with their runs on broken inputs, are recorded in
 .. _trials_f1.rst: trials_f1.rst
 .. _trials_clock_slew.rst: trials_clock_slew.rst
 .. _size_study.rst: size_study.rst
+.. _release_r1.rst: release_r1.rst

@@ -16,26 +16,31 @@ route (macros in blue, cell density in grey, no congested gcell).
 ## Status
 
 The design is not signed off. Run `f1` took the frozen RTL (85d69e5) to GDS,
-and its whole sign-off in both modes is now complete (runs/route_full.rst):
-it fails slack, slew, capacitance, clock skew and slew at port registers, one
-short and the cell count, each with its row in signoff/pending. Repair on the
-routed database of `f1` reached -49.19 ps setup (run `f1e`,
-runs/route_eco.rst), but on this router a routed-database ECO reroutes the
-whole block, so the flow now repairs after global route instead. Trials on the
-`f1` netlist (runs/trials_f1.rst) moved the scan stitch to clock branches
-(hold buffers after the tree 3,350 instead of 16,174), fenced the
-feedthrough stages to their edges, and added that repair stage. None of these
-has yet been routed in detail, and `make signoff` from a clean checkout, with
-the RTL changes after the freeze, has not been run to the end.
+and its whole sign-off in both modes is complete (runs/route_full.rst): it
+fails slack, slew, capacitance, clock skew and slew at port registers, one
+short and the cell count, each with its row in signoff/pending.
+
+Run `r1` (runs/release_r1.rst) is `make signoff` from a clean clone of
+54e9af3, the RTL changed after the freeze with the flow's scan stitch by clock
+branch, feedthrough fences and repair after global route. Its detailed route
+ended with no violation (bound of 12 iterations, 3623c48), at -214.40 ps setup
+and -82.35 ps hold on the global routes after repair. Fill, GDS, views and the
+whole sign-off of `r1` had not finished at this record, so its routed timing
+is not yet known. The egress scheduler's changes against the `tvalid` gaps
+came after `r1` (2c4b67f). Trials of an incremental route after repair
+(runs/trials_f1.rst) and of clustered gated clock leaves
+(runs/trials_clock_slew.rst) lost setup at global route and are not in the
+flow. Three RTL reductions of the cell count (runs/size_study.rst) wait on a
+branch.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | sign-off after routing, no repair on routed parasitics: setup -439.46 ps (4,696 endpoints, TNS -266.1 ns), hold -146.57 ps at SS and -140.31 ps at FF; 3,862 pins over the slew limit. Earlier stages: placed -99.75 ps; after the tree and its repair -79.84 ps, hold -79.55 ps; global-route parasitics -320.59 ps | `f1`, RTL 85d69e5, flow 6b46d4e (runs/route_full.rst) | open (signoff/pending) |
+| core clock 943 ps at SS, 0.63 V, 100 C | sign-off after routing, no repair on routed parasitics: setup -439.46 ps (4,696 endpoints, TNS -266.1 ns), hold -146.57 ps at SS and -140.31 ps at FF; 3,862 pins over the slew limit. Earlier stages: placed -99.75 ps; after the tree and its repair -79.84 ps, hold -79.55 ps; global-route parasitics -320.59 ps | `f1`, RTL 85d69e5, flow 6b46d4e (runs/route_full.rst); `r1` at global route after repair: -214.40 ps, hold -82.35 ps (runs/release_r1.rst) | open (signoff/pending) |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
 | first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, CI at d726768 | met |
-| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 206,938 synthesized cells (183,254 logic cells and 34,569 registers by sign-off's count, against at most 150,000) at NUM_QUEUES = 24; 238,609 placed cells, 4.77 times the estimate | `f1`, 85d69e5 | open (signoff/pending); NUM_QUEUES set to 24; at this size detailed routing needs 44 GB of the machine's 47 |
+| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 206,938 synthesized cells (183,254 logic cells and 34,569 registers by sign-off's count, against at most 150,000) at NUM_QUEUES = 24; 238,609 placed cells, 4.77 times the estimate; 184,305 logic cells at 54e9af3 and 172,388 with three reductions on branch size-study | `f1`, 85d69e5; size study (runs/size_study.rst) | open (signoff/pending); NUM_QUEUES set to 24; at this size detailed routing needs 44 GB of the machine's 47 |
 | outline 1.4 to 1 | core 339.120 um by 242.190 um | `h0` | met |
 | utilization 52% | 52.38% (57.38% with repair and tree cells) after the tree | `f1`, checks/layout_targets.sh on its tree database | met |
 | pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | CI at d726768 | met at placement |
