@@ -56,6 +56,12 @@ stopped after iteration 5 with 13 violations and one short. Here iteration 5
 left 29, and four more took 7 minutes and left none, so the bound of 12 was
 not reached.
 
+The picture is the routed database (``flow/run.sh picture`` on
+``5_2_route.odb``): macros in blue, cell density in grey, and no congested
+gcell. The feedthrough bands lie along the north and south edges.
+
+.. image:: r1_routed.png
+
 Not yet run
 -----------
 
