@@ -318,9 +318,9 @@ that the stage does not give.
    * - ``r1``, make signoff from a clean clone (`release_r1.rst`_)
      - 54e9af3, route at 3623c48
      - detailed route (fill, GDS and sign-off still running)
-     - -214.40 at global route after repair
-     - -55.8
-     - -82.35
+     - -295.89 (final stage's extraction); -214.40 at global route after repair
+     - -149.4
+     - -77.74
      - 0
      - 0 (router)
      - 46,765

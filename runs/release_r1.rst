@@ -62,12 +62,22 @@ gcell. The feedthrough bands lie along the north and south edges.
 
 .. image:: r1_routed.png
 
+The final stage's own extraction of the routed wires (OpenRCX with the
+platform's rules, slow corner, in ``final.log``) gives::
+
+   worst slack max -295.89
+   worst slack min -77.74
+   tns max -149350.66
+
+That is 81 ps worse than the estimate on the global routes after repair, and
+better than ``f1``'s -439.46 ps at sign-off, which is not the same
+measurement. The final report lists 1,643 lines marked VIOLATED (slew,
+capacitance and slack together).
+
 Not yet run
 -----------
 
-The run was still in its fill and GDS stage when the session's records were
-written. Hand-off views, the clock report, the feed points and the whole
-sign-off with ``--record`` follow in the same build folder, so
-runs/signoff.csv has no row yet. Timing on the routed parasitics is not yet
-known. The figures above are the flow's own estimates, and the slack at
-global route after repair (-214.40 ps) is the latest.
+The run was still in its fill and GDS stage when these records were written.
+Hand-off views, the clock report, the feed points and the whole sign-off with
+``--record`` follow in the same build folder, so runs/signoff.csv has no row
+yet and no figure of sign-off exists for ``r1``.
