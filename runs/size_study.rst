@@ -200,8 +200,11 @@ Results
 -------
 
 The three changes are kept on the branch ``size-study`` and are not yet in
-main, since mutants, coverage, equivalence and placed timing have not been run
-on them.
+main, since coverage, equivalence and placed timing have not been run on them.
+A mutants run on the branch (acc317d, ``--only lock,design,bench,mutants``)
+caught 29 of 30 and 18 of 20, the figures of its base 54e9af3, whose bench
+does not yet have the drain rounds of test=failover that main gained in
+2c4b67f.
 
 .. list-table::
    :header-rows: 1
