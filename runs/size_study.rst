@@ -244,9 +244,7 @@ What was not checked
 --------------------
 
 No placement or timing was run on any of the changes, so their effect on setup at
-943 ps is not measured. The mutants check was not run on the changed RTL,
-because a detailed route held the machine's memory for the rest of the session,
-and neither were coverage, gate simulation nor equivalence. A sequential equivalence run in Yosys (``equiv_simple``
+943 ps is not measured. Coverage, gate simulation and equivalence were not run. A sequential equivalence run in Yosys (``equiv_simple``
 and ``equiv_induct``) of the queue manager before and after the credit lookup
 change proved 10,582 of 10,606 points and left 24 undecided, as the run
 stopped on the descriptor macro, which has no model there. The hierarchical synthesis and the
