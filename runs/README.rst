@@ -317,7 +317,7 @@ that the stage does not give.
      - \-
    * - ``r1``, make signoff from a clean clone (`release_r1.rst`_)
      - 54e9af3, route at 3623c48
-     - detailed route (fill, GDS and sign-off still running)
+     - GDS (views and sign-off still running)
      - -295.89 (final stage's extraction); -214.40 at global route after repair
      - -149.4
      - -77.74

@@ -77,7 +77,7 @@ capacitance and slack together).
 Not yet run
 -----------
 
-The run was still in its fill and GDS stage when these records were written.
-Hand-off views, the clock report, the feed points and the whole sign-off with
+The final stage wrote ``6_final.odb`` and the GDS (381 MB) 13 minutes after
+the detailed route. Hand-off views, the clock report, the feed points and the whole sign-off with
 ``--record`` follow in the same build folder, so runs/signoff.csv has no row
 yet and no figure of sign-off exists for ``r1``.

@@ -25,7 +25,7 @@ Run `r1` (runs/release_r1.rst) is `make signoff` from a clean clone of
 branch, feedthrough fences and repair after global route. Its detailed route
 ended with no violation (bound of 12 iterations, 3623c48), at -214.40 ps setup
 and -82.35 ps hold on the global routes after repair, and -295.89 ps and
--77.74 ps on the flow's extraction of the routed wires. Fill, GDS, views and the
+-77.74 ps on the flow's extraction of the routed wires. It reached GDS. Views and the
 whole sign-off of `r1` had not finished at this record, so sign-off's figures
 for it are not yet known. The egress scheduler's changes against the `tvalid` gaps
 came after `r1` (2c4b67f). Trials of an incremental route after repair
