@@ -418,7 +418,8 @@ start from databases of ``f1``; their timing is at global route unless
 stated. The flow's checks were each seen to fail once on a broken copy of
 the checkout (`flow_checks.rst`_). The project's own checks of the targets that
 sign-off does not measure, with their runs on broken inputs, are recorded in
-`checks.rst`_.
+`checks.rst`_. The stage that repairs a routed database and routes only the
+changed nets has been tried on ORFS's gcd alone (`trials_eco_route.rst`_).
 
 .. _synth_trial.rst: synth_trial.rst
 .. _place_trial.rst: place_trial.rst
@@ -434,3 +435,4 @@ sign-off does not measure, with their runs on broken inputs, are recorded in
 .. _trials_clock_slew.rst: trials_clock_slew.rst
 .. _size_study.rst: size_study.rst
 .. _release_r1.rst: release_r1.rst
+.. _trials_eco_route.rst: trials_eco_route.rst
