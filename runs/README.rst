@@ -324,6 +324,15 @@ that the stage does not give.
      - 0
      - 0 (router)
      - 46,765
+   * - ``r2``, make signoff from a clean clone (`release_r2.rst`_)
+     - dde51c3
+     - detailed route, no violation (fill, GDS and sign-off still running)
+     - -311.48 at global route after repair
+     - -190.3
+     - -59.66
+     - 0
+     - 0 (router)
+     - 46,930
    * - ``t1``, scan by clock branch (`trials_f1.rst`_)
      - 85d69e5, flow 8b6175d and stitch
      - global route
@@ -435,4 +444,5 @@ changed nets has been tried on ORFS's gcd alone (`trials_eco_route.rst`_).
 .. _trials_clock_slew.rst: trials_clock_slew.rst
 .. _size_study.rst: size_study.rst
 .. _release_r1.rst: release_r1.rst
+.. _release_r2.rst: release_r2.rst
 .. _trials_eco_route.rst: trials_eco_route.rst

@@ -81,3 +81,10 @@ The final stage wrote ``6_final.odb`` and the GDS (381 MB) 13 minutes after
 the detailed route. Hand-off views, the clock report, the feed points and the whole sign-off with
 ``--record`` follow in the same build folder, so runs/signoff.csv has no row
 yet and no figure of sign-off exists for ``r1``.
+
+They never ran. The session stopped while the views were being written, and
+the machine that held the build folder was replaced before the next one, so
+the folder and its GDS are gone. The next release run, ``r2``
+(`release_r2.rst`_), started again from an empty build folder.
+
+.. _release_r2.rst: release_r2.rst

@@ -199,8 +199,10 @@ study with placed timing, since several of those structures were added to meet
 Results
 -------
 
-The three changes are kept on the branch ``size-study`` and are not yet in
-main, since coverage, equivalence and placed timing have not been run on them.
+The three changes were kept on the branch ``size-study`` and not merged,
+since coverage, equivalence and placed timing had not been run on them. The
+branch lived in a worktree on a machine that was later replaced, and its
+commits are lost, so the changes must be written again from this record.
 A mutants run on the branch (acc317d, ``--only lock,design,bench,mutants``)
 caught 29 of 30 and 18 of 20, the figures of its base 54e9af3, whose bench
 does not yet have the drain rounds of test=failover that main gained in

@@ -190,8 +190,8 @@ post-tree electrical repair are left over the limit::
     70.3 u_ingress2.g_reset[3].copy$_DFF_P_/CLK net clknet_7_63__leaf_core_clk_regs driver BUFx12f_ASAP7_75t_L
     68.8 u_ingress2.ip_words[8]$_SDFF_PP0_/CLK net net10235 driver BUFx16f_ASAP7_75t_SL
 
-The change of ``c1`` is kept on the branch ``clock-slew`` (60dd025) and is
-not in the flow, because it costs setup, TNS and hold buffers at global
+The change of ``c1`` was kept on the branch ``clock-slew`` (60dd025), which
+was lost with the machine that held its worktree. It is not in the flow, because it costs setup, TNS and hold buffers at global
 route and was not routed in detail. ``c2`` gains little slew for four times
 the buffers and a worse hold result.
 

@@ -20,19 +20,22 @@ and its whole sign-off in both modes is complete (runs/route_full.rst): it
 fails slack, slew, capacitance, clock skew and slew at port registers, one
 short and the cell count, each with its row in signoff/pending.
 
-Run `r1` (runs/release_r1.rst) is `make signoff` from a clean clone of
-54e9af3, the RTL changed after the freeze with the flow's scan stitch by clock
-branch, feedthrough fences and repair after global route. Its detailed route
-ended with no violation (bound of 12 iterations, 3623c48), at -214.40 ps setup
-and -82.35 ps hold on the global routes after repair, and -295.89 ps and
--77.74 ps on the flow's extraction of the routed wires. It reached GDS. Views and the
-whole sign-off of `r1` had not finished at this record, so sign-off's figures
-for it are not yet known. The egress scheduler's changes against the `tvalid` gaps
-came after `r1` (2c4b67f). Trials of an incremental route after repair
+Run `r1` (runs/release_r1.rst), `make signoff` from a clean clone of
+54e9af3, reached GDS, but its build folder was lost with the machine before
+its views and sign-off ran. Run `r2` (runs/release_r2.rst) is `make signoff`
+from a clean clone of dde51c3, the current RTL and flow. Its detailed route
+ended with no violation after the router's last allowed iteration (4 h 7 min),
+at -311.48 ps setup and -59.66 ps hold on the global routes after repair.
+Fill, GDS, the hand-off views and the whole sign-off had not run at this
+record, so sign-off's figures for the current RTL are not yet known. Trials of an incremental route after repair
 (runs/trials_f1.rst) and of clustered gated clock leaves
 (runs/trials_clock_slew.rst) lost setup at global route and are not in the
-flow. Three RTL reductions of the cell count (runs/size_study.rst) wait on a
-branch.
+flow. The branches of the clock-slew trial and of three RTL reductions of
+the cell count (runs/size_study.rst) lived in worktrees on the replaced
+machine and are gone; their records describe the changes. A stage that
+repairs timing on the routed database and routes only the changed nets
+(flow/eco_route.tcl) has been tried on ORFS's gcd alone
+(runs/trials_eco_route.rst) and is not yet in the flow.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
@@ -41,7 +44,7 @@ branch.
 | port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
 | first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, CI at d726768 | met |
-| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 206,938 synthesized cells (183,254 logic cells and 34,569 registers by sign-off's count, against at most 150,000) at NUM_QUEUES = 24; 238,609 placed cells, 4.77 times the estimate; 184,305 logic cells at 54e9af3 and 172,388 with three reductions on branch size-study | `f1`, 85d69e5; size study (runs/size_study.rst) | open (signoff/pending); NUM_QUEUES set to 24; at this size detailed routing needs 44 GB of the machine's 47 |
+| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 206,938 synthesized cells (183,254 logic cells and 34,569 registers by sign-off's count, against at most 150,000) at NUM_QUEUES = 24; 238,609 placed cells, 4.77 times the estimate; 184,305 logic cells at 54e9af3 and 172,388 with three reductions on a branch since lost (runs/size_study.rst) | `f1`, 85d69e5; size study (runs/size_study.rst) | open (signoff/pending); NUM_QUEUES set to 24; at this size detailed routing needs 44 GB of the machine's 47 |
 | outline 1.4 to 1 | core 339.120 um by 242.190 um | `h0` | met |
 | utilization 52% | 52.38% (57.38% with repair and tree cells) after the tree | `f1`, checks/layout_targets.sh on its tree database | met |
 | pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | CI at d726768 | met at placement |
