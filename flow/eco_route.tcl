@@ -2,6 +2,10 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 open_stage 5_2_route.odb 1 {slow fast}
 set block [ord::get_db_block]
+# the detailed route stage's gcells, put back before the router runs
+set grid [$block getGCellGrid]
+set route_grid_x [$grid getGridX]
+set route_grid_y [$grid getGridY]
 file mkdir $run_dir/reports
 
 proc report_state {label} {
@@ -51,7 +55,16 @@ foreach {net copy} $saved_wires {
 }
 puts "[expr {[llength $saved_wires] / 2}] routed wires restored after extraction"
 
-# Nets that repair changes take the placement estimate.
+# Repair runs without the incremental global router. On the routed database
+# of run r2, the router read the saved guides as missing 777 nets' pins
+# (EST-0026), with the detailed route stage's gcells and with its own, and
+# repair stopped in its callbacks (RSZ-0074 on an estimate from the global
+# routes, GRT-0703 on a moved pin). grt::have_routes also needs a guide on
+# every net, so the new nets of a repair cannot be loaded after it. The
+# changed nets get guides of their own below.
+
+# Nets that repair changes take the placement estimate, and every other net
+# keeps the extracted parasitics.
 estimate_parasitics -placement
 read_spef -corner slow $run_dir/5_2_route_slow.spef
 read_spef -corner fast $run_dir/5_2_route_fast.spef
@@ -72,25 +85,17 @@ foreach net [$block getNets] {
     dict set wired [$net getName] 1
   }
 }
-set grid [$block getGCellGrid]
-set route_grid_x [$grid getGridX]
-set route_grid_y [$grid getGridY]
 
 # repair
-# grt::have_routes loads the saved guides into the global router. Without that
-# call, repair after -start_incremental stopped with RSZ-0074, and repair
-# ahead of it crashed in the global router's callback (addDirtyNet).
-if {![grt::have_routes]} {
-  utl::error FLW 60 "5_2_route.odb holds no global route guides"
-}
-global_route -start_incremental
-
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 report_state "after electrical repair"
 
 # With -max_passes 5 and -repair_tns 100, as in repair_route.tcl, gcd ended
-# 24 ps worse after rerouting than before repair. The defaults gained 1 ps.
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+# 24 ps worse after rerouting than before repair, and the defaults gained
+# 1 ps; but on this block the defaults' passes over 4,000 failing endpoints
+# have no bound in time. The worst paths go first, as in repair_route.tcl.
+repair_timing -setup -setup_margin 10 -max_passes 5 -repair_tns 1 -skip_last_gasp
+repair_timing -setup -setup_margin 10 -max_passes 5 -repair_tns 100 -skip_last_gasp
 report_state "after setup repair"
 
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
@@ -163,8 +168,67 @@ set list [open $run_dir/reports/eco_nets.txt w]
 puts $list [join [lsort [dict keys $reroute]] \n]
 close $list
 
-global_route -end_incremental -verbose \
-  -congestion_report_file $run_dir/reports/congestion_eco.rpt
+# Guides of the changed nets: each pin's gcell on its own layer, and the
+# pins' bounding box, one gcell wider on each side, on M2 to M6. The detailed
+# router searches only inside a net's guides; the unchanged nets keep the
+# guides and wires of the detailed route stage.
+set tech [[ord::get_db] getTech]
+set layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend layers [$tech findLayer $name] }
+set gx $route_grid_x
+set gy $route_grid_y
+set pitch_x [expr {[lindex $gx 1] - [lindex $gx 0]}]
+set pitch_y [expr {[lindex $gy 1] - [lindex $gy 0]}]
+set die [$block getDieArea]
+proc snap_box {x0 y0 x1 y1 margin} {
+  global pitch_x pitch_y die gx gy
+  set ox [lindex $gx 0]
+  set oy [lindex $gy 0]
+  set x0 [expr {$ox + (($x0 - $ox) / $pitch_x - $margin) * $pitch_x}]
+  set y0 [expr {$oy + (($y0 - $oy) / $pitch_y - $margin) * $pitch_y}]
+  set x1 [expr {$ox + (($x1 - $ox) / $pitch_x + 1 + $margin) * $pitch_x}]
+  set y1 [expr {$oy + (($y1 - $oy) / $pitch_y + 1 + $margin) * $pitch_y}]
+  return [odb::new_Rect [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] \
+    [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}]]
+}
+set guided 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+    lappend boxes [$iterm getBBox] $layer
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [lindex [$bpin getBoxes] 0]
+      lappend boxes $box [$box getTechLayer]
+    }
+  }
+  if {[llength $boxes] < 4} { continue }
+  set x0 [[lindex $boxes 0] xMin]; set y0 [[lindex $boxes 0] yMin]
+  set x1 [[lindex $boxes 0] xMax]; set y1 [[lindex $boxes 0] yMax]
+  foreach {box layer} $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+    set above [lindex $layers [expr {min([lsearch $layers $layer] + 1, 6)}]]
+    set guide [odb::dbGuide_create $net $layer $above \
+      [snap_box [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0] 0]
+    $guide setIsConnectedToTerm 1
+  }
+  set area [snap_box $x0 $y0 $x1 $y1 1]
+  foreach i {1 2 3 4 5} {
+    odb::dbGuide_create $net [lindex $layers $i] [lindex $layers [expr {$i + 1}]] $area 0
+  }
+  incr guided
+}
+puts "$guided changed nets given guides"
+# the repaired, legalized and guided database, from which the route below
+# can be run again alone
+write_db $run_dir/5_3_eco_guided.odb
 
 # detailed route
 set_routing_layers -signal M2-M7 -clock M4-M7
