@@ -117,8 +117,9 @@ First review
        and overflow. All end with no overflow on any layer (``f1``: M2 at
        50.2% of its resources, M3 at 43.6%), with the channels 43.34 um wide
        at the present size. The 18 um case of the plan no longer arises.
-       Detailed routing, which would show the channels' real wiring, stopped
-       for memory in ``f1``.
+       Release run ``r2`` (runs/release_r2.rst): global route with no
+       overflow (38.13% usage), and detailed routing with no violation after
+       its twelfth iteration.
    * - DR-11
      - SRAM clock pins joined to the register tree after it is built put 25 fF on
        a leaf sized for flops, about 40 ps of skew and about four hold buffers on
@@ -131,9 +132,13 @@ First review
        to 24 ps, and 1,602, 2,458, 134 and 1,190 hold buffers in channels 0
        to 3. Clock tree of run ``f1`` on the frozen RTL
        (runs/route_full.rst): bank-to-flop skew -8.6 to 32.4 ps for the
-       twelve macros, with 16,174 hold buffers in all. Hold at the macro
-       inputs is judged at sign-off, which has not been run on a routed
-       database yet: ``f1`` did not finish detailed routing.
+       twelve macros, with 16,174 hold buffers in all. Release run ``r2``
+       (runs/release_r2.rst): bank-to-flop skew 3.5 to 24.6 ps after the
+       tree, 9,612 hold buffers in all on the final database (420, 51, 49
+       and 42 in channels 0 to 3). Its whole sign-off still misses hold at
+       the macro inputs at TT and FF (worst -55.02 ps at FF, from
+       ``u_ingress3.wr_data[110]`` into bank 3's write data), listed in
+       signoff/pending.
    * - DR-12
      - Control PDUs have a 1-byte header. Stripping 3 bytes from every PDU cuts
        the first channel ID of each feedback PDU.

@@ -326,13 +326,14 @@ that the stage does not give.
      - 46,765
    * - ``r2``, make signoff from a clean clone (`release_r2.rst`_)
      - dde51c3
-     - detailed route, no violation (fill, GDS and sign-off still running)
-     - -311.48 at global route after repair
-     - -190.3
-     - -59.66
+     - whole sign-off, both modes: SIGNOFF FAIL; open: size, slack,
+       clocks, electrical (runs/signoff.csv)
+     - -431.67 at SS (sign-off); -311.48 at global route after repair
+     - -444.5
+     - -55.02 at FF (sign-off)
      - 0
-     - 0 (router)
-     - 46,930
+     - 0 (router); sign-off's routing and lvs find no miss
+     - 46,930 at global route
    * - ``t1``, scan by clock branch (`trials_f1.rst`_)
      - 85d69e5, flow 8b6175d and stitch
      - global route

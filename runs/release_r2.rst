@@ -112,13 +112,104 @@ south-west corner and the bank row across the middle.
 
 .. image:: r2_routed.png
 
-Not yet run
------------
+Final stage, views and whole sign-off
+-------------------------------------
 
-The final stage (fill, extraction, netlist and GDS) started at the end of
-the detailed route, and the hand-off views, the clock report, the feed
-points, the whole sign-off with ``--record`` and the project's own checks
-follow it in the same build folder. None of them had finished at this
-record, so ``r2`` has no figure of routed timing or sign-off yet. The build
-folder keeps each stage's database with the hash of its inputs, so
-``make signoff`` run again there starts at the final stage.
+The final stage, the views, the clock report, the feed points, the whole
+sign-off with ``--record`` and the project's own checks ran in the same build
+folder in a later session, from the saved ``5_2_route.odb`` (main at 2d20d04,
+whose stage hashes equal those of dde51c3). The final stage (fill,
+extraction, netlist and GDS) took 11 minutes; the whole sign-off 3 h 31 min
+at ``-j 8``, most of it in the timing audits at SS (about an hour a mode) and
+the routing check.
+
+Sign-off verdict::
+
+   SIGNOFF FAIL hornbill_bap (not signed off): 20 passed; failed: crossings,
+   routing, lvs, record; open: size, slack, clocks, electrical; not
+   applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The four failed stages fail only on pending rows that no longer match a
+miss: the core reset synchronizer's crossings, the one short and the rule
+markers of ``f1``, and the missing record row. ``r2`` has none of these
+misses, and the rows are removed from signoff/pending after this run. The
+lock stage is not applicable in the clone, which has no locked limits beside
+it; the limits in signoff/ are the locked ones (CI's lock stage compares
+them). The open stages, with their figures (also in signoff/pending):
+
+.. list-table:: Misses of the whole sign-off of r2
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - -431.67 ps, 6,494 of 70,708 endpoints, TNS -444.5 ns
+     - -201.68 ps, 495
+     - -71.03 ps, 17
+   * - hold, func and shift
+     - -11.13 ps, 16 of 70,703
+     - -35.01 ps, 165
+     - -55.02 ps, 384
+   * - slew, both modes
+     - 1,771 pins, worst 0.981 ns
+     - 763
+     - 616
+   * - capacitance, both modes
+     - 1 pin, 57.51 fF against 46.08 fF
+     - 1
+     - 1
+   * - port skew, core_clk
+     - 91.4 ps against 47.15 ps, 1,139 of 3,046
+     - 81.0 ps, 815
+     - 74.7 ps, 675
+   * - clock slew
+     - \-
+     - 114.86 ps against 60 ps, 24 of 34,579 clock pins
+     - \-
+
+Size: 183,930 logic cells, buffers and ties aside, against at most 150,000.
+Passed, among others: design, bench, coverage, equiv, gatesim, drc (188 of
+936 windows, as the command draws them), mutants (two survivors, below),
+rtl, parasitics, corners, power (146.11 mW), exceptions, constrained, sdc,
+grid, ir (1.99% on VDD, 2.26% on VSS), macros and goals.
+
+The worst setup path runs from ``u_qmgr.bus_addr[5]`` through a chain of
+decode buffers into the credit registers, with two buffers of about 200 and
+250 ps on long wires::
+
+   616.91 ^ u_qmgr.bus_addr[5]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+   969.98 v _302981_/Y (BUFx5_ASAP7_75t_SL)
+  1168.85 v _302982_/Y (BUFx3_ASAP7_75t_SL)
+  1464.76 v _302983_/Y (BUFx6f_ASAP7_75t_SL)
+  1882.06 v u_qmgr.credit[0][93]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+  -431.67   slack (VIOLATED)
+
+Of the 6,494 setup misses at SS (a timing session of its own on sign-off's
+database and SS parasitics), 1,625 end inside the queue manager, 649 run
+from ingress 5 into the banks' write data, 2,859 from the buffer manager
+into the six egresses, 654 end on macro pins and 27 on clock gate enables.
+
+Mutant survivors, which need better tests (not yet written):
+
+- survivor 12: ``rtl/bap_sram_bank.sv`` line 10, bank 4's write enable stuck
+  at 1 at the macro;
+- survivor 92: ``rtl/bap_ingress.sv`` line 1055, ``if (start)`` inverted in
+  the logic of ``u_ingress1.next_valid``.
+
+The project's checks after the sign-off, on ``6_final.odb``: reset X pass
+(512 feedthrough data bits stay unknown after reset, as the check allows
+for data outputs); scan shift pass, 16 chains (15 of 2,298 or 2,299 flops on
+``core_clk``, one of 95 on ``hclk``), every one of 34,579 scan flops on a
+chain; layout targets pass: utilization 52.39% (57.02% with repair and tree
+cells), SLVT 13.45% of 233,786 placed cells, 4.68 times the estimate of
+50,000. The clock report at SS: core_clk insertion 410.5 to 657.4 ps (mean
+544.6 ps), hclk 101.5 to 107.9 ps; 9,612 hold buffers in all, 420, 51, 49
+and 42 in channels 0 to 3.
+
+``make signoff`` rewrote signoff/feed_points.toml with the same points and a
+header that names ``6_final.odb`` as its source; that header is committed.
+runs/signoff.csv is the record that this run wrote.
+
+.. _release_r1.rst: release_r1.rst

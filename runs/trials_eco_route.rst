@@ -162,7 +162,79 @@ the message names and route again, at most twice) has never run. A second
 ``detailed_route`` in one session, after a wire had been dropped, routed it
 with no violation left.
 
-Nothing has run on Hornbill-BAP. Untested there are the router's time and
+Until the trial below, nothing had run on Hornbill-BAP. Untested there were the router's time and
 memory with tens of thousands of changed cells on the coarse gcells, the
 memory for the copy of every wire during extraction, the project's own
 ``open.tcl`` (the SDC with test pins, ``check_constrained``), and the macros.
+
+Trial on r2's routed database
+-----------------------------
+
+``flow/eco_route.tcl`` ran on a copy of ``5_2_route.odb`` of release run
+``r2`` (runs/release_r2.rst) at 6 threads, beside that run's whole sign-off,
+outside the build folder and outside ``make``. Four attempts, each with a
+change to the stage (committed in 1f8eb34 and after):
+
+1. With the incremental global route's estimate for the changed nets,
+   electrical repair stopped on the first net (RSZ-0074): the saved guides
+   loaded by ``grt::have_routes`` miss 777 nets' pins (EST-0026), for
+   instance a scan input whose gcell has an M2 guide but none on its own
+   layer. The estimate went back to the placement estimate.
+2. Setup repair then stopped in the global router's callback for a moved
+   pin (GRT-0703), on the same guides. Putting back the global router's own
+   gcells did not change the missing pins (a timing session of its own,
+   1,001 warnings either way). ``grt::have_routes`` also reports no routes
+   once any net lacks guides, so the new nets of a repair cannot be loaded
+   after it. The stage now repairs without the global router and gives each
+   changed net guides of its own: its pins' gcells on their layers, and the
+   pins' bounding box, one gcell wider, on M2 to M6.
+3. A guide for a port's pin used a method that ``dbBox`` does not have; the
+   stage stopped after repair. Fixed, and the repaired, guided database is
+   now written before the route (``5_3_eco_guided.odb``).
+4. Repair and guides ran through; the route was run alone on the guided
+   database, twice, and both times the kernel's OOM killer stopped the
+   router in its first iteration, at 34 to 35 GB, while the sign-off's
+   timing audit and routing check held the rest of the memory and swap.
+
+Figures of attempt 4, slow and fast corner in one session, routed
+parasitics for kept nets and placement estimates for changed ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - WNS setup (ps)
+     - TNS setup (ns)
+     - WNS hold (ps)
+     - Slew misses
+   * - routed, before repair
+     - -431.67
+     - -441.1
+     - -55.02
+     - 1,774
+   * - after electrical repair (582 buffers, 38 resized)
+     - -431.67
+     - -389.0
+     - -60.51
+     - \-
+   * - after setup repair (111 buffers, 1,483 resized, 53 removed)
+     - -44.71
+     - -0.24
+     - -60.51
+     - 172
+   * - after hold repair (633 buffers)
+     - -44.71
+     - -1.70
+     - +5.01
+     - 169
+
+Legalization moved 234 cells; 4,880 cells were added, resized or moved, and
+9,882 nets lost their wires and got guides (9,880 with pins). The router's
+pin access took 5 min 27 s and its first iteration reported 0 violations at
+10% and 20% of the die, and 27,003 at 30%, before it was stopped, at 24, 31
+and 35 GB. It also reported DRT-1231 (a pin without access point, a scan
+enable of ``u_ingress5``) in that first iteration, so the retry of the stage
+will run. The router holds every kept wire in its queries, so at this size
+the stage needs the whole machine, as the detailed route stage does; it has
+not been run to its end, and its routed slack is unknown. The stage is not
+in ``flow/run.sh``.

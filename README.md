@@ -15,46 +15,49 @@ route (macros in blue, cell density in grey, no congested gcell).
 
 ## Status
 
-The design is not signed off. Run `f1` took the frozen RTL (85d69e5) to GDS,
-and its whole sign-off in both modes is complete (runs/route_full.rst): it
-fails slack, slew, capacitance, clock skew and slew at port registers, one
-short and the cell count, each with its row in signoff/pending.
+The design is not signed off. Release run `r2` (runs/release_r2.rst) is
+`make signoff` from a clean clone of dde51c3, the current RTL (923ee9f) and
+flow, run to its end in one build folder over two sessions: GDS, the
+hand-off views, the whole sign-off in both modes with `--record`
+(runs/signoff.csv) and the project's own checks. Its verdict is SIGNOFF FAIL:
+slack, slew, capacitance, clock port skew and slew and the cell count stay
+open, each with its row in signoff/pending; crossings, routing, lvs and
+record failed only on pending rows of run `f1` that `r2` no longer misses,
+and those rows are removed. The scan shift simulation, the layout targets
+and the reset X check pass on its final database.
 
-Run `r1` (runs/release_r1.rst), `make signoff` from a clean clone of
-54e9af3, reached GDS, but its build folder was lost with the machine before
-its views and sign-off ran. Run `r2` (runs/release_r2.rst) is `make signoff`
-from a clean clone of dde51c3, the current RTL and flow. Its detailed route
-ended with no violation after the router's last allowed iteration (4 h 7 min),
-at -311.48 ps setup and -59.66 ps hold on the global routes after repair.
-Fill, GDS, the hand-off views and the whole sign-off had not run at this
-record, so sign-off's figures for the current RTL are not yet known. Trials of an incremental route after repair
-(runs/trials_f1.rst) and of clustered gated clock leaves
+The flow repairs nothing on routed parasitics. A stage that repairs the
+routed database and routes only the changed nets (flow/eco_route.tcl,
+runs/trials_eco_route.rst) took `r2`'s setup from -431.67 ps to -44.71 ps
+and hold to +5.01 ps before its reroute, on placement estimates for the
+changed nets; its detailed route needs the whole machine's memory and was
+stopped twice by the OOM killer beside the sign-off, so it has no routed
+figure and is not in the flow. Run `r1` (runs/release_r1.rst) reached GDS,
+but its build folder was lost with the machine. Trials of an incremental
+route after repair (runs/trials_f1.rst) and of clustered gated clock leaves
 (runs/trials_clock_slew.rst) lost setup at global route and are not in the
-flow. The branches of the clock-slew trial and of three RTL reductions of
-the cell count (runs/size_study.rst) lived in worktrees on the replaced
-machine and are gone; their records describe the changes. A stage that
-repairs timing on the routed database and routes only the changed nets
-(flow/eco_route.tcl) has been tried on ORFS's gcd alone
-(runs/trials_eco_route.rst) and is not yet in the flow.
+flow; the branches of the clock-slew trial and of three RTL reductions of
+the cell count (runs/size_study.rst) were lost with the machine, and their
+records describe the changes.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | sign-off after routing, no repair on routed parasitics: setup -439.46 ps (4,696 endpoints, TNS -266.1 ns), hold -146.57 ps at SS and -140.31 ps at FF; 3,862 pins over the slew limit. Earlier stages: placed -99.75 ps; after the tree and its repair -79.84 ps, hold -79.55 ps; global-route parasitics -320.59 ps | `f1`, RTL 85d69e5, flow 6b46d4e (runs/route_full.rst); `r1` at global route after repair: -214.40 ps, hold -82.35 ps (runs/release_r1.rst) | open (signoff/pending) |
+| core clock 943 ps at SS, 0.63 V, 100 C | sign-off after routing, no repair on routed parasitics: setup -431.67 ps at SS (6,494 endpoints, TNS -444.5 ns), -201.68 ps at TT, -71.03 ps at FF; hold -11.13 ps at SS, -55.02 ps at FF; 1,771 pins over the slew limit at SS. Earlier stages: placed -0.96 ps; after the tree -52.79 ps; global route after repair -311.48 ps | `r2`, dde51c3 (runs/release_r2.rst, runs/signoff.csv) | open (signoff/pending) |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
 | first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, CI at d726768 | met |
-| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 206,938 synthesized cells (183,254 logic cells and 34,569 registers by sign-off's count, against at most 150,000) at NUM_QUEUES = 24; 238,609 placed cells, 4.77 times the estimate; 184,305 logic cells at 54e9af3 and 172,388 with three reductions on a branch since lost (runs/size_study.rst) | `f1`, 85d69e5; size study (runs/size_study.rst) | open (signoff/pending); NUM_QUEUES set to 24; at this size detailed routing needs 44 GB of the machine's 47 |
+| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 207,733 synthesized cells (183,930 logic cells by sign-off's count, against at most 150,000) at NUM_QUEUES = 24; 233,786 placed cells, 4.68 times the estimate; 172,388 logic cells with three reductions on a branch since lost (runs/size_study.rst) | `r2`; size study (runs/size_study.rst) | open (signoff/pending); NUM_QUEUES set to 24; at this size detailed routing needs about 45 GB of the machine's 47 |
 | outline 1.4 to 1 | core 339.120 um by 242.190 um | `h0` | met |
-| utilization 52% | 52.38% (57.38% with repair and tree cells) after the tree | `f1`, checks/layout_targets.sh on its tree database | met |
+| utilization 52% | 52.39% (57.02% with repair and tree cells) on the final database | `r2`, checks/layout_targets.sh | met |
 | pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | CI at d726768 | met at placement |
-| SLVT at most 25% of cells | 11.94% of 238,609 placed cells after the tree | `f1`, checks/layout_targets.sh on its tree database | met after the tree |
+| SLVT at most 25% of cells | 13.45% of 233,786 placed cells on the final database | `r2`, checks/layout_targets.sh | met |
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
-| static IR drop at most 3% | 2.28% on VSS (15.98 mV), 2.01% on VDD, fed where the parent's M8 straps cross the block every 21.6 um (15.1% and 15.4% when fed at the north and south edges only) | `f1`, signoff run --only ir with the feed points of cfe0032 | met |
-| mutants 85% and 70% | 29 of 30 and 19 of 20. The drain mark of scheduler 5 is caught again, by test=failover's drain rounds against urgent reads. Two survivors have no test at the ports (bank 4 written on a read cycle, a state of ingress 1 that cannot be reached). The whole sign-off of `f1`, on the frozen RTL, passed with five survivors (runs/route_full.rst) | bench at 2ccd435; `f1` | met, survivors open |
+| static IR drop at most 3% | 2.26% on VSS, 1.99% on VDD, fed at the 352 points where the parent's M8 straps cross the block (15.1% and 15.4% in `f1` when fed at the north and south edges only) | `r2`, whole sign-off | met |
+| mutants 85% and 70% | 29 of 30 and 19 of 20. The drain mark of scheduler 5 is caught again, by test=failover's drain rounds against urgent reads. Two survivors have no test at the ports (bank 4 written on a read cycle, a state of ingress 1 that cannot be reached). The whole sign-off of `r2` passed mutants with two survivors: bank 4's write enable stuck at 1 at its macro, and `if (start)` inverted in ingress 1's `next_valid`; neither has a better test yet (runs/release_r2.rst) | bench at 2ccd435; `r2` | met, survivors open |
 | coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 2ccd435 | met |
-| both revisions signed off | base revision: whole sign-off fails on slack, slew and capacitance, one short, the cell count and the reset synchronizer (signoff/pending); the ECO is not started | `f1` | open |
+| both revisions signed off | base revision: whole sign-off fails on slack, slew, capacitance, clock port skew and slew and the cell count (signoff/pending); the ECO revision is not started | `r2` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
 
@@ -70,11 +73,12 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   stage) against -222 ps before. Scan inputs behind the feedthrough's gates
   miss hold by up to about 125 ps after the tree, and 3,993 of the 5,659
   endpoints that fail hold at global route are scan inputs.
-- The local reset copies' buffer trees, of BUFx2 cells driving 43 to 54 fF,
-  give the worst setup path at global route (-320.59 ps) and after routing
-  (-439.46 ps in sign-off of `f1`). The flow repairs nothing after the tree,
-  since repair on global-route parasitics did not fit in a stage at this
-  size, so slew, setup and hold wait for an ECO on the routed database.
+- The worst setup path of `r2`'s sign-off runs from the queue manager's
+  register-bus address through a chain of decode buffers on long wires into
+  its credit registers (-431.67 ps at SS); 2,859 of the 6,494 misses run from
+  the buffer manager into the egresses. The flow repairs nothing after the
+  detailed route, so slew, setup and hold wait for the routed-database stage
+  (flow/eco_route.tcl), whose route needs the machine to itself.
 - Four RTL changes were made after the freeze: urgent reads in the bank
   arbiters, the register handshake's reset answer, a third reset stage for
   each unit and three steps in the egress scheduler for the same `tvalid` gap
@@ -84,14 +88,13 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   between a cut-through packet and the stored packet behind it, and when
   several egresses start stored packets together (test=failover counts these
   and does not judge them). The crossings check of the new reset synchronizer
-  waits for a placement of the changed RTL (signoff/pending). The runs
-  recorded in runs/ are of the netlist before these changes.
+  passes in the whole sign-off of `r2`, which is the first run of the changed
+  RTL to reach sign-off.
 - RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
-- The scan shift simulation passes on the final database of `f1`, without
-  cell delays, and so do the layout targets and the reset X check
-  (runs/route_full.rst). `make signoff` from a clean checkout has not been
-  run to the end; `f1` ran its stages in a worktree from the stages' saved
-  databases.
+- The scan shift simulation, the layout targets and the reset X check pass on
+  the final database of `r2`. `make signoff` from a clean checkout ran to its
+  end in `r2`, in about 9 hours over two sessions (detailed route 4 h 15 min,
+  whole sign-off 3 h 31 min), longer than one session's landing window.
 - CI took 27 minutes on a clean clone at ad855b7 (the flow through placement
   at this size), over its 20-minute aim. The bench, coverage and mutants run
   beside the flow.
