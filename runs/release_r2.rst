@@ -191,7 +191,8 @@ database and SS parasitics), 1,625 end inside the queue manager, 649 run
 from ingress 5 into the banks' write data, 2,859 from the buffer manager
 into the six egresses, 654 end on macro pins and 27 on clock gate enables.
 
-Mutant survivors, which need better tests (not yet written):
+Mutant survivors, which needed better tests (what followed is in
+`mutant_survivors.rst`_):
 
 - survivor 12: ``rtl/bap_sram_bank.sv`` line 10, bank 4's write enable stuck
   at 1 at the macro;
@@ -213,3 +214,4 @@ header that names ``6_final.odb`` as its source; that header is committed.
 runs/signoff.csv is the record that this run wrote.
 
 .. _release_r1.rst: release_r1.rst
+.. _mutant_survivors.rst: mutant_survivors.rst

@@ -1793,8 +1793,66 @@ package bap_bench_pkg;
       set_credit(3, 8 + 1 + 3, 4095);
       wait_quiet(100, 20000, "drop for want of a first cell");
       check_outcomes("drop for want of a first cell");
+
+      // heads aborted on child links without credit, taken only after packets held on tx0 reused their cells
+      connect(0, 3, rid_of(0), 0);
+      connect(4, 3, rid_of(0), 0);
+      reg_write(REG_RESERVE, 0);
+      for (int round = 0; round < 3; round++) reuse_round(round);
+      reg_write(REG_RESERVE, 16);
       default_outcome = OUTCOME_DELIVER;
       abort_possible = 1'b0;
+    endtask
+
+    // packets held on tx0 take the pool down to the target
+    task fill_pool(int target, string what);
+      logic [31:0] free_value;
+      int senders [3] = '{0, 4, 5};
+      for (int i = 0; i < 200; i++) begin
+        reg_read(REG_FREE_CELLS, free_value);
+        if (int'(free_value[8:0]) <= target) return;
+        foreach (senders[j])
+          send(make_packet(senders[j], 3, rid_of(0), int'(free_value[8:0]) > target + 40 ? 1500 : 100));
+        wait_sent(10);
+      end
+      fail($sformatf("bench setup: %s: FREE_CELLS stays at %0d", what, free_value[8:0]));
+    endtask
+
+    task reuse_round(int round);
+      int held_from [3] = '{1, 2, 3};
+      int held_to [3] = '{3, 3, 2};
+      bap_packet held [3];
+      set_credit(2, 8 + 1 + 2, 0);
+      set_credit(3, 8 + 1 + 3, 0);
+      tx_ready_percent[0] = 0;
+      default_outcome = OUTCOME_MAY_DROP;
+      fill_pool(12, "before the packets to be aborted");
+
+      // a one-word packet moves each bank pointer, so later rounds abort first words in other banks
+      if (round > 0) begin
+        foreach (held_from[i]) send(make_packet(held_from[i], 1, rid_of(0), 3 + 16));
+        wait_sent(10);
+      end
+
+      // unstarted, they cannot get the 71 cells they need
+      foreach (held_from[i]) begin
+        held[i] = make_packet(held_from[i], 2, rid_of(held_to[i]), 9000);
+        send(held[i]);
+      end
+      foreach (held[i]) wait_accepted(held[i], 3000, "packets to be aborted");
+      fill_pool(0, "cells of the aborted packets");
+
+      // credit back, the schedulers take and drop the aborted heads
+      set_credit(2, 8 + 1 + 2, 4095);
+      set_credit(3, 8 + 1 + 3, 4095);
+      wait_cycles(100);
+      tx_ready_percent[0] = 100;
+      wait_quiet(100, 20000, "packets in the cells of aborted heads");
+      foreach (held[i])
+        if (held[i].delivered)
+          fail($sformatf("%s left, although it could not be stored unstarted", held[i].describe()));
+      default_outcome = OUTCOME_DELIVER;
+      check_outcomes("packets in the cells of aborted heads");
     endtask
 
     // credit and descriptor exhaustion

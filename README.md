@@ -55,7 +55,7 @@ records describe the changes.
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | 2.26% on VSS, 1.99% on VDD, fed at the 352 points where the parent's M8 straps cross the block (15.1% and 15.4% in `f1` when fed at the north and south edges only) | `r2`, whole sign-off | met |
-| mutants 85% and 70% | 29 of 30 and 19 of 20. The drain mark of scheduler 5 is caught again, by test=failover's drain rounds against urgent reads. Two survivors have no test at the ports (bank 4 written on a read cycle, a state of ingress 1 that cannot be reached). The whole sign-off of `r2` passed mutants with two survivors: bank 4's write enable stuck at 1 at its macro, and `if (start)` inverted in ingress 1's `next_valid`; neither has a better test yet (runs/release_r2.rst) | bench at 2ccd435; `r2` | met, survivors open |
+| mutants 85% and 70% | 29 of 30 and 19 of 20 at 2ccd435; the whole sign-off of `r2` passed mutants with two survivors. Bank 4's write enable stuck at 1 is now killed by test=incast's reuse rounds; `if (start)` inverted in ingress 1's `next_valid` is argued equivalent but its proof did not finish (bounded to 32 steps); a third survivor (ingress 2's store count) has neither test nor proof (runs/mutant_survivors.rst) | bench at 2ccd435; `r2`; mutant runs on 923ee9f | met, one survivor open and one unproved |
 | coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 2ccd435 | met |
 | both revisions signed off | base revision: whole sign-off fails on slack, slew, capacitance, clock port skew and slew and the cell count (signoff/pending); the ECO revision is not started | `r2` | open |
 
