@@ -5,10 +5,10 @@ JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run (a release run)
 SIGNOFF_ARGS ?=
 
-.PHONY: help bench coverage mutants model synth place route views clocks feed picture early check-floorplan checks ci signoff
+.PHONY: help bench coverage mutants model formal synth place route views clocks feed picture early check-floorplan checks ci signoff
 
 help:
-	@echo "targets: bench coverage mutants model synth place route views clocks feed picture early check-floorplan checks ci signoff"
+	@echo "targets: bench coverage mutants model formal synth place route views clocks feed picture early check-floorplan checks ci signoff"
 
 # function
 bench:
@@ -24,6 +24,10 @@ mutants:
 model:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	model/murphi/run.sh
+
+# ingress invariants in sby, outside CI
+formal:
+	formal/run.sh
 
 # flow
 synth:

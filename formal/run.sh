@@ -1,0 +1,43 @@
+#!/bin/bash
+# usage: formal/run.sh [store|next|cover ...]   (default: all three)
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/.." && pwd)
+build=${FORMAL_BUILD:-$root/build/formal}
+limit=${FORMAL_TIME_LIMIT:-1800}
+
+if ! command -v sby > /dev/null; then
+  echo "sby not found" >&2
+  exit 2
+fi
+
+if [ $# -eq 0 ]; then
+  set -- store next cover
+fi
+mkdir -p "$build"
+
+# sby reads the listed files relative to the working folder
+cd "$here"
+
+failed=0
+for task in "$@"; do
+  log=$build/$task.log
+  start=$(date +%s)
+  timeout "$limit" sby -f -d "$build/$task" ingress.sby "$task" > "$log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+
+  if [ $status -eq 124 ]; then
+    echo "$task: FAIL (not finished in ${limit} s, see $log)"
+    failed=1
+  elif grep -q 'DONE (PASS' "$log"; then
+    echo "$task: pass (${seconds} s)"
+  else
+    reason=$(grep -E 'failed assertion|DONE' "$log" | head -1 | sed 's/.*summary: *//; s/.*\] *//')
+    echo "$task: FAIL (${reason:-exit $status}, ${seconds} s, see $log)"
+    failed=1
+  fi
+done
+
+exit $failed

@@ -55,7 +55,7 @@ records describe the changes.
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | 2.26% on VSS, 1.99% on VDD, fed at the 352 points where the parent's M8 straps cross the block (15.1% and 15.4% in `f1` when fed at the north and south edges only) | `r2`, whole sign-off | met |
-| mutants 85% and 70% | 29 of 30 and 19 of 20 at 2ccd435; the whole sign-off of `r2` passed mutants with two survivors. Bank 4's write enable stuck at 1 is now killed by test=incast's reuse rounds; `if (start)` inverted in ingress 1's `next_valid` is argued equivalent but its proof did not finish (bounded to 32 steps); a third survivor (ingress 2's store count) has neither test nor proof (runs/mutant_survivors.rst) | bench at 2ccd435; `r2`; mutant runs on 923ee9f | met, one survivor open and one unproved |
+| mutants 85% and 70% | 29 of 30 and 19 of 20 at 2ccd435; the whole sign-off of `r2` passed mutants with two survivors. Bank 4's write enable stuck at 1 is now killed by test=incast's reuse rounds; `if (start)` inverted in ingress 1's `next_valid` and a third survivor (ingress 2's store count) are proved equivalent by k-induction in `formal/` (runs/mutant_survivors.rst) | bench at 2ccd435; `r2`; mutant runs on 923ee9f; `make formal` | met |
 | coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 2ccd435 | met |
 | both revisions signed off | base revision: whole sign-off fails on slack, slew, capacitance, clock port skew and slew and the cell count (signoff/pending); the ECO revision is not started | `r2` | open |
 
@@ -106,6 +106,7 @@ Open items, besides the misses in the table and the rows of signoff/pending:
 | `rtl/` | SystemVerilog RTL, one module per file, top `hornbill_bap` |
 | `tb/` | self-checking top-level testbench and the macro simulation models |
 | `model/` | transaction-level reference model; `model/murphi/` protocol models |
+| `formal/` | sby proofs of ingress invariants |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `signoff/` | sign-off configuration and its locked limits |
@@ -119,6 +120,7 @@ The project needs OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
 `read_slang`, Verilator, KLayout, Python 3, and `signoff`, the machine's sign-off
 command, which judges every result. Only SIGNOFF PASS from `signoff` is a sign-off.
 `make model` also needs Debian's `rumur`, which it installs when it is missing.
+`make formal` needs SymbiYosys (`sby`) with Yices.
 
 ## Use
 
@@ -126,6 +128,7 @@ command, which judges every result. Only SIGNOFF PASS from `signoff` is a sign-o
 |---|---|
 | `make bench` | `signoff run signoff/hornbill_bap.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
+| `make formal` | the ingress proofs and their covers (outside CI, about 5 minutes) |
 | `make synth`, `make place`, `make route` | the flow in `build/flow/base/` |
 | `make views`, `make clocks` | hand-off views, and the clock report at both corners |
 | `make signoff` | every result from the sources, then `signoff run` and the project's own checks |
