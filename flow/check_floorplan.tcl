@@ -28,6 +28,14 @@ proc near {value target tolerance} {
   return [expr {abs($value - $target) <= $tolerance}]
 }
 
+# outline
+# fixed at RTL freeze, 1.4 wide to 1 high
+set outline_ok [expr {[$die xMin] == 0 && [$die yMin] == 0 &&
+  [um [$die xMax]] == 354.564 && [um [$die yMax]] == 253.260 &&
+  [um [$core dx]] == 339.444 && [um [$core dy]] == 242.460}]
+verdict outline $outline_ok [format "die %.3f x %.3f um, core %.3f x %.3f um" \
+  [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+
 # utilization
 # The floorplan target counts the scan netlist, taps and macros. Buffers and
 # resized cells of the placer's electrical repair come on top and are shown.

@@ -26,22 +26,20 @@ if {$macro_count != 12} {
   utl::error FLW 1 "expected 12 macros, found $macro_count"
 }
 
-# core 1.4 wide to 1 high at 52% utilization
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / 0.52}]
-set core_height [expr {round(sqrt($core_area / 1.4) / $row_height) * $row_height}]
-set core_width [expr {round(1.4 * $core_height / (2 * $site_width)) * 2 * $site_width}]
+# outline
+# The outline was fixed at RTL freeze from the frozen netlist at 52%
+# utilization, 1.4 wide to 1 high. Later netlists are placed in it, so the
+# area computed above is only reported.
+set core_width 339.444
+set core_height 242.460
+set die_width 354.564
+set die_height 253.260
+set margin_x [expr {($die_width - $core_width) / 2}]
+set margin_y [expr {($die_height - $core_height) / 2}]
 
-# Margins are whole rows on north and south and 1.4 times that on east and
-# west, so the die keeps the core's ratio and rows and tracks stay aligned.
-set margin_y [expr {20 * $row_height}]
-set margin_x [expr {1.4 * $margin_y}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-puts [format "scan netlist %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "scan netlist %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.2f%% used), die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

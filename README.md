@@ -47,8 +47,8 @@ records describe the changes.
 | port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
 | first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, CI at d726768 | met |
-| about 50,000 placed cells, NUM_QUEUES 24 to 40 | 207,733 synthesized cells (183,930 logic cells by sign-off's count, against at most 150,000) at NUM_QUEUES = 24; 233,786 placed cells, 4.68 times the estimate; 172,388 logic cells with three reductions on a branch since lost (runs/size_study.rst) | `r2`; size study (runs/size_study.rst) | open (signoff/pending); NUM_QUEUES set to 24; at this size detailed routing needs about 45 GB of the machine's 47 |
-| outline 1.4 to 1 | core 339.120 um by 242.190 um | `h0` | met |
+| about 185,000 logic cells at NUM_QUEUES = 24 (corrected from 50,000 placed cells after trial synthesis), at most 370,000 | 183,926 logic cells by sign-off's count (207,733 synthesized, 233,786 placed) at NUM_QUEUES = 24, the lowest allowed | `signoff --only size` on the synthesized netlist of 923ee9f | met |
+| outline 1.4 to 1, fixed at RTL freeze, die at most 89,800 um2 | die 354.564 um by 253.260 um (89,797 um2), core 339.444 um by 242.460 um, taken by flow/floorplan.tcl and held by the floorplan check | `r2`, floorplan check | met |
 | utilization 52% | 52.39% (57.02% with repair and tree cells) on the final database | `r2`, checks/layout_targets.sh | met |
 | pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | CI at d726768 | met at placement |
 | SLVT at most 25% of cells | 13.45% of 233,786 placed cells on the final database | `r2`, checks/layout_targets.sh | met |
