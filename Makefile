@@ -5,10 +5,10 @@ JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run (a release run)
 SIGNOFF_ARGS ?=
 
-.PHONY: help bench coverage mutants model formal synth place route views clocks feed picture early check-floorplan checks ci signoff
+.PHONY: help bench coverage mutants model formal synth place route views clocks feed picture unit-picture unit-placement early check-floorplan checks ci signoff
 
 help:
-	@echo "targets: bench coverage mutants model formal synth place route views clocks feed picture early check-floorplan checks ci signoff"
+	@echo "targets: bench coverage mutants model formal synth place route views clocks feed picture unit-picture unit-placement early check-floorplan checks ci signoff"
 
 # function
 bench:
@@ -54,6 +54,13 @@ feed: route
 
 picture:
 	RUN=$(RUN) flow/run.sh picture $(FLOW)/3_3_placed.odb $(FLOW)/placed.png
+
+# placement coloured by unit, and each unit against its region of the floorplan
+unit-picture:
+	RUN=$(RUN) flow/run.sh unit-picture $(FLOW)/3_3_placed.odb $(FLOW)/placed_units.png
+
+unit-placement:
+	RUN=$(RUN) flow/run.sh unit-placement $(FLOW)/3_3_placed.odb
 
 early:
 	signoff run $(CONFIG) --early $(FLOW)/3_3_placed.odb --out build/signoff/early -j $(JOBS)

@@ -106,7 +106,7 @@ run_through() {
   exit 1
 }
 
-case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|views|clocks [DB]|feed DB TOML|picture DB PNG [CONGESTION]} in
+case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|views|clocks [DB]|feed DB TOML|picture DB PNG [CONGESTION]|unit-picture DB PNG|unit-placement DB} in
   place)
     run_through repair_timing ;;
   route)
@@ -145,6 +145,17 @@ case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|views|clocks [DB
     openroad -exit -no_init -threads $NUM_CORES -log "$out/picture.log" "$root/flow/picture.tcl"
     klayout -zz -r "$root/flow/picture.py" -rd boxes="$PICTURE_BOXES" \
       -rd congestion="${4:-}" -rd png="$(realpath -m "$3")" ;;
+  unit-picture)
+    export PICTURE_DB=$2 PICTURE_BOXES=$out/units.txt
+    [[ -f $out/settings.sh ]] || flow_settings
+    source "$out/settings.sh"
+    openroad -exit -no_init -threads $NUM_CORES -log "$out/unit_picture.log" "$root/flow/unit_picture.tcl"
+    klayout -zz -r "$root/flow/unit_picture.py" -rd boxes="$PICTURE_BOXES" -rd png="$(realpath -m "$3")" ;;
+  unit-placement)
+    export UNIT_DB=$2
+    [[ -f $out/settings.sh ]] || flow_settings
+    source "$out/settings.sh"
+    openroad -exit -no_init -threads $NUM_CORES -log "$out/unit_placement.log" "$root/flow/unit_placement.tcl" ;;
   *)
     run_through "$1" ;;
 esac
