@@ -415,6 +415,24 @@ that the stage does not give.
      - 0
      - \-
      - 46,293 after the tree
+   * - ``u1``, arbiters fenced in whole channels (`unit_placement.rst`_)
+     - 923ee9f, flow 2af667b
+     - global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``u2``, arbiters in boxes at the channels' north ends (`unit_placement.rst`_)
+     - 923ee9f, flow 2af667b
+     - global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -430,6 +448,9 @@ the checkout (`flow_checks.rst`_). The project's own checks of the targets that
 sign-off does not measure, with their runs on broken inputs, are recorded in
 `checks.rst`_. The stage that repairs a routed database and routes only the
 changed nets has been tried on ORFS's gcd alone (`trials_eco_route.rst`_).
+The ``u`` trials place the scan netlist of ``base`` with regions for the bank
+arbiters and are measured unit by unit against the floorplan
+(`unit_placement.rst`_).
 
 .. _synth_trial.rst: synth_trial.rst
 .. _place_trial.rst: place_trial.rst
@@ -447,3 +468,4 @@ changed nets has been tried on ORFS's gcd alone (`trials_eco_route.rst`_).
 .. _release_r1.rst: release_r1.rst
 .. _release_r2.rst: release_r2.rst
 .. _trials_eco_route.rst: trials_eco_route.rst
+.. _unit_placement.rst: unit_placement.rst

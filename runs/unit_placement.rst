@@ -262,16 +262,152 @@ to 172 um, so read data from bank 0 crosses about 280 um to reach them.
 Several of these departures follow from size, not from the placer. The plan
 was drawn for 50,000 cells, and the schedulers and egress alone (10,868 um2)
 need 87% of the free area of the south band's east half, against a target
-density of 60%.
+density of 60%. The bands and side columns cannot hold the whole design
+either. With the channels taken out in trial ``u1`` below, the placer found a
+minimum feasible density of 0.63 and warned that 0.60 was too low
+(GPL-0302), so some logic other than the arbiters must lie in the channels.
 The plan also lists write-data and address registers of both banks in the
 channels, but the RTL has none. The write registers are the ingress's own
 ``wr_*`` flops, and the read data goes straight from the bank mux into the
 egress read buffers.
 
+Regions for the arbiters
+------------------------
+
+``flow/unit_regions.tcl`` holds the proposal. Its proc ``unit_regions`` finds
+the arbiters' cells with the same labelling, including the logic that drives
+each bank's address and enables, and puts each pair in a region at the north
+end of its channel, beside those pins. The box spans the channel between the
+halos, and its height is that of a 30% fill of the pair's cells, about 6.5
+um. ``global_place.tcl`` would call it before ``global_placement``.
+
+Two trials ran the stage's script on ``2_6_scan.odb`` of run ``base`` at four
+threads, with the regions applied. ``u1`` used the whole channels with region
+type ``INCLUSIVE``. ``u2`` used the boxes above with type ``SUGGESTED``. A run
+of the unchanged script at four threads gave exactly the result of ``base``
+(638 iterations, HPWL 1,836,887 um), so the figures compare.
+
+The global placer ignores the region type. Both trials took the regions'
+area out of the free area of the rest of the design (GPL-1003, 63,945 um2
+without regions, 51,413 with whole channels, 62,890 with the boxes). A
+legalization of ``u2`` (``detailed_placement``) then left no movable cell
+inside a box except the group's own, exactly as in the exclusive feedthrough
+fences, so the legalizer treats ``SUGGESTED`` as exclusive too. The proc
+therefore declares the regions exclusive. On the same database it gives the
+four boxes and the 2,627 member cells of ``u2`` exactly. Repair buffers and the cells of the
+late change stay outside the boxes unless they are added to the group.
+
+.. list-table:: Global placement of ``base`` with and without arbiter regions
+   :header-rows: 1
+
+   * - Figure
+     - ``base``
+     - ``u1``, whole channels
+     - ``u2``, boxes
+   * - Iterations
+     - 638
+     - 1,175
+     - 2,052
+   * - HPWL (um)
+     - 1,836,887
+     - 2,156,149
+     - 2,209,066
+   * - Routability inflation
+     - 0%
+     - 56.0%
+     - 54.8%
+   * - Final weighted congestion
+     - 1.0850
+     - 1.1001
+     - 1.1492
+   * - Arbiters in their channel
+     - 0.0% to 53.1%
+     - 100%
+     - 100%
+   * - Queue manager in region
+     - 63.0%
+     - 97.7%
+     - 86.1%
+   * - Schedulers in region
+     - 57.6%
+     - 57.2%
+     - 17.1%
+   * - Egress in region
+     - 45.1%
+     - 73.6%
+     - 51.1%
+   * - Queue credits in region
+     - 8.6%
+     - 99.6%
+     - 63.1%
+   * - Run time
+     - 4 min 4 s
+     - 5 min 46 s
+     - 9 min 48 s
+
+.. list-table:: Arbiter centroid x against the address pins of its bank (um)
+   :header-rows: 1
+
+   * - Arbiter
+     - Pin edge
+     - ``base``
+     - ``u2``
+   * - 0
+     - 37.3
+     - 223.3
+     - 64.4
+   * - 1
+     - 80.7
+     - 223.0
+     - 69.2
+   * - 2
+     - 116.2
+     - 218.7
+     - 132.2
+   * - 3
+     - 159.6
+     - 223.2
+     - 148.4
+   * - 4
+     - 195.0
+     - 223.9
+     - 205.4
+   * - 5
+     - 238.4
+     - 228.7
+     - 219.3
+   * - 6
+     - 273.9
+     - 232.6
+     - 285.5
+   * - 7
+     - 317.3
+     - 231.3
+     - 291.2
+
+The regions do what they are for. Every arbiter ends within 27 um of its
+bank's pins, against up to 186 um before. The cost is large, though. With
+any arbiter region the placer's routability loop no longer settles at its
+first pass. It inflated cells by 55% and ended with 17% (``u1``) and 20%
+(``u2``) more wire than ``base``, with higher congestion, and the other units
+moved around the new boxes (in ``u2`` the schedulers left the south band).
+``placed_units_u2.png`` shows ``u2``. Legalizing ``u2`` moved cells by at
+most 19.5 um and added 1% of wire.
+
+The regions are therefore not hooked in. What is open is whether the shorter
+arbiter wires outweigh the longer wire elsewhere in timing and in global
+route. Neither trial went on to timing repair or routing, so no slack or
+overflow was measured. No region is proposed for the queue manager or the
+egress links 0 to 2, because their planned regions cannot hold them at this
+size. A fence around them would only push the overflow elsewhere.
+
 Checks
 ------
 
-``plan_regions`` stops with FLW-70 unless it finds eight banks, and
+``unit_regions`` stops with FLW-73 when a pair's group lacks the flops of
+either arbiter. It was seen to fail on ``2_6_scan.odb`` with the 17 flops of
+arbiter 3 renamed in memory (``arbiter pair 1 holds flops of 1 arbiters,
+not 2``). ``plan_regions`` stops with FLW-70 unless it finds eight banks, and
 ``unit_placement.tcl`` with FLW-71 or FLW-72 when a unit or group has no
 cells. Two runs of ``make unit-placement`` on the same database gave the same
 figures.
