@@ -9,6 +9,9 @@ source [file join [file dirname [info script]] units.tcl]
 # as tall as a 30% fill of its cells needs. A box of the whole channel took
 # 12,600 um2 from the rest of the design. Cells added later, by repair or an
 # ECO, stay outside unless they join the group.
+# The boxes stretch every requester's same-cycle request and grant loop
+# across the bank row. In trial u2 setup after repair fell from -1 ps to
+# -608 ps, so global_place.tcl does not call this.
 proc unit_regions {block} {
   set regions [plan_regions $block]
   set labels [label_blocks $block]

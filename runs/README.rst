@@ -426,13 +426,13 @@ that the stage does not give.
      - \-
    * - ``u2``, arbiters in boxes at the channels' north ends (`unit_placement.rst`_)
      - 923ee9f, flow 2af667b
-     - global placement
+     - detailed placement
+     - -608.1
+     - -1,021.4
+     - not run
      - \-
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 45,236
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of

@@ -16,7 +16,9 @@ a bank's address, chip enable or write enable belong to that bank's arbiter,
 and the other macro inputs count for the macro's unit. A cell that drives no
 named cell takes the unit of the nearest named cell that drives it. On this
 database 260 of 217,156 cells reach no named cell at all. With the reset
-synchronizers they make up ``other``.
+synchronizers they make up ``other``. Logic is counted by where its outputs
+go, not by its RTL module. The bank read mux therefore counts as egress, and
+the write mux of each bank pair as buffer manager.
 
 Regions
 -------
@@ -294,8 +296,9 @@ legalization of ``u2`` (``detailed_placement``) then left no movable cell
 inside a box except the group's own, exactly as in the exclusive feedthrough
 fences, so the legalizer treats ``SUGGESTED`` as exclusive too. The proc
 therefore declares the regions exclusive. On the same database it gives the
-four boxes and the 2,627 member cells of ``u2`` exactly. Repair buffers and the cells of the
-late change stay outside the boxes unless they are added to the group.
+four boxes and the 2,627 member cells of ``u2`` exactly. Repair buffers and
+the cells of the late change stay outside the boxes unless they are added to
+the group.
 
 .. list-table:: Global placement of ``base`` with and without arbiter regions
    :header-rows: 1
@@ -394,12 +397,68 @@ moved around the new boxes (in ``u2`` the schedulers left the south band).
 ``placed_units_u2.png`` shows ``u2``. Legalizing ``u2`` moved cells by at
 most 19.5 um and added 1% of wire.
 
-The regions are therefore not hooked in. What is open is whether the shorter
-arbiter wires outweigh the longer wire elsewhere in timing and in global
-route. Neither trial went on to timing repair or routing, so no slack or
-overflow was measured. No region is proposed for the queue manager or the
-egress links 0 to 2, because their planned regions cannot hold them at this
-size. A fence around them would only push the overflow elsewhere.
+``u2`` then went on through the stages ``scan_stitch``, ``resize`` and
+``repair_timing`` of the flow, unchanged, at four threads. The regions stay
+in the database, and after setup repair every member was still in its box
+and no other cell was, repair buffers included.
+
+.. list-table:: Placement with setup repair, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - ``base``
+     - ``u2``
+   * - WNS after ``resize`` (ps)
+     - -315.43
+     - -886.23
+   * - TNS after ``resize`` (ns)
+     - -281.8
+     - -1,424.8
+   * - Endpoints failing after the first repair
+     - 937
+     - 3,000 or more
+   * - WNS after ``repair_timing`` (ps)
+     - -0.96
+     - -608.07
+   * - TNS after ``repair_timing`` (ns)
+     - -0.002
+     - -1,021.4
+   * - Design area (um2)
+     - 44,660
+     - 45,236
+
+The worst path of ``u2`` is the request and grant loop of the bank read
+slots. It starts at ``u_sched2.rd_bank[1]`` near (270, 190), runs west
+along the north edge of the bank row to the box of arbiters 0 and 1 in
+channel 0, through the grant logic of arbiter 0 at x = 58 um, and back east
+to ``u_sched2.rd_row[7]``::
+
+    Startpoint: u_sched2.rd_bank[1]$_SDFFE_PP0P_
+    Endpoint: u_sched2.rd_row[7]$_SDFFE_PP0P_
+      65.61 v u_sched2.rd_bank[1]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+     641.94 ^ _224638_/Y (OR4x1_ASAP7_75t_SL)
+     911.87 ^ _224695_/Y (AO22x1_ASAP7_75t_SL)
+    1485.60 ^ u_sched2.rd_row[7]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+    -608.07   slack (VIOLATED)
+
+``_224638_`` and ``_224695_`` belong to arbiter 0 and lie at x = 78 and 60
+um. Sixteen wire buffers carry the path across the row.
+
+Each scheduler can read any bank, and the grant returns in the same cycle.
+With one arbiter pair in each channel, every requester's loop spans the
+whole bank row, about 200 um each way. ``base`` clusters all eight arbiters
+beside the schedulers and ingress, which keeps those loops short. The
+plan's placement of the arbiters in the channels is therefore in conflict
+with its own same-cycle arbitration. This is a weakness of the plan, not of
+the placement.
+
+The regions are not hooked in. No region is proposed for the queue manager
+or the egress links 0 to 2, because their planned regions cannot hold them
+at this size, and a fence around them would only push the overflow
+elsewhere. The figures of ``base`` come from its own run at eight threads.
+Only global placement was shown to repeat exactly at four threads, so the
+repair figures compare only roughly, but the gap is far larger than any such
+difference. Neither trial was routed, so no overflow was measured.
 
 Checks
 ------
