@@ -394,8 +394,8 @@ any arbiter region the placer's routability loop no longer settles at its
 first pass. It inflated cells by 55% and ended with 17% (``u1``) and 20%
 (``u2``) more wire than ``base``, with higher congestion, and the other units
 moved around the new boxes (in ``u2`` the schedulers left the south band).
-``placed_units_u2.png`` shows ``u2``. Legalizing ``u2`` moved cells by at
-most 19.5 um and added 1% of wire.
+``placed_units_u2.png`` shows ``u2`` after global placement. Legalizing
+``u2`` moved cells by at most 19.5 um and added 1% of wire.
 
 ``u2`` then went on through the stages ``scan_stitch``, ``resize`` and
 ``repair_timing`` of the flow, unchanged, at four threads. The regions stay
