@@ -5,10 +5,10 @@ JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run (a release run)
 SIGNOFF_ARGS ?=
 
-.PHONY: help bench coverage mutants model formal synth place route views clocks feed picture early check-floorplan checks ci signoff
+.PHONY: help bench coverage mutants model formal synth place route views clocks feed picture early check-floorplan checks compare compare-test ci signoff
 
 help:
-	@echo "targets: bench coverage mutants model formal synth place route views clocks feed picture early check-floorplan checks ci signoff"
+	@echo "targets: bench coverage mutants model formal synth place route views clocks feed picture early check-floorplan checks compare compare-test ci signoff"
 
 # function
 bench:
@@ -66,6 +66,28 @@ checks: route
 	checks/reset_x.sh
 	checks/scan_shift.sh $(FLOW)/6_final.odb
 	checks/layout_targets.sh $(FLOW)/6_final.odb
+
+# base and ECO netlists compared by connectivity
+BASE ?= build/flow/base/6_final.v
+ECO ?= build/flow/eco/6_final.v
+LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+
+compare:
+	mkdir -p build/compare
+	python3 checks/compare_netlists.py $(BASE) $(ECO) --lef $(LEFS) --report build/compare/report.txt
+
+# the comparison on changed copies of a placed netlist
+PLACED_DB ?= $(FLOW)/3_3_placed.odb
+
+build/compare/placed.v: $(PLACED_DB)
+	mkdir -p build/compare
+	PLACED_DB=$(abspath $(PLACED_DB)) PLACED_NETLIST=$(abspath $@) \
+	  openroad -exit -no_init -threads 3 -log build/compare/placed_netlist.log tests/cases/compare/placed_netlist.tcl
+
+compare-test: build/compare/placed.v
+	tests/cases/compare/run.sh build/compare/placed.v build/compare/cases $(LEFS)
 
 ci:
 	bash .ci/run
