@@ -148,7 +148,9 @@ def inside(netlist):
     stitched = [cell for cell in arbiter if bare(cell["pins"]["QN"]) in scanned and "write_cycle" not in cell["name"]]
     if not stitched:
         sys.exit("no scan chain runs through the arbiter of bank 3; the case needs a netlist with scan")
-    previous = stitched[0]
+    # a successor outside the arbiters puts another unit's register into the change
+    foreign = [cell for cell in stitched if not scanned[bare(cell["pins"]["QN"])]["name"].startswith("u_bufmgr.u_arb")]
+    previous = (foreign or stitched)[0]
     successor = scanned[bare(previous["pins"]["QN"])]
     turn = next(cell for cell in arbiter if "write_cycle" in cell["name"])
     held = next(cell for cell in arbiter if cell is not previous and cell is not successor and cell is not turn)
