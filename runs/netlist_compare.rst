@@ -1,0 +1,186 @@
+Comparison of base and ECO netlists
+===================================
+
+The block ships in two revisions, and the ECO may change only the bank
+arbiters (``bap_bank_arb``, instances ``u_bufmgr.u_arb0`` to ``u_arb7``), their
+scan stitching and their clock leaves. ``checks/compare_netlists.py`` compares
+the two flat netlists that the flow writes and judges every change against that
+rule. It uses the Python standard library only and reads the pin directions of
+every master from the kit's LEF files.
+
+Method
+------
+
+Names are not a stable identity between two netlists of the same circuit. The
+placement, repair and clock tools name their cells and nets by counters
+(``_326140_``, ``net9101``), so the same wire can carry another name in the
+ECO netlist. "Comparing revisions", section "Why rename detection matters",
+shows why a comparison by name then reports a renamed net as one net deleted
+and one added, while a comparison of connectivity reports it as a rename. The
+note on naming noise in netlists, section "What happened", found that renaming
+every cell and net of a netlist changed every routed result it tried, while the
+order of the lines changed none. The same section gives every cell and net a
+name drawn from the structure of the cell and net graph alone, so that the
+result depends on the circuit only. The comparison below follows that
+principle.
+
+The comparison therefore pairs cells and nets by connectivity:
+
+1. Port bits and constants are paired by name. Macros and registers are
+   paired by name where the name and the master agree, since synthesis names
+   them from the RTL and the ECO keeps them.
+2. Every paired net proposes the unpaired cells on it, grouped by master and
+   pin. A group of one on each side is a candidate pair. Larger groups are
+   split by the paired nets on the cells' other pins. Groups of more than 64
+   (clock, scan enable, reset, constants) are left to the cells' other pins.
+3. Candidates are taken in order of the number of pins that already agree and
+   are accepted when more pins agree than disagree. A pair of cells pairs the
+   nets on its outputs. It pairs the nets on its inputs only when their
+   drivers can match, so a gate inserted in front of a load leaves the old net
+   with its old driver.
+4. Groups that no neighbour tells apart, and islands that reach no port (a tie
+   cell and the buffers of kept wires), are paired one at a time, by name
+   where the name is shared, and step 2 goes on from there.
+
+A paired cell whose master or pin connections differ is changed. A paired net
+whose pins differ is changed, with the pins it gained and lost, written
+``+[cell.pin] -[cell.pin]`` as in "Comparing revisions", section "Read the
+change taxonomy". Unpaired cells are added or removed, unpaired nets new or
+deleted. Renames are counted and not listed. Cells without a signal pin (taps,
+fillers, decaps) are left out.
+
+Judgement
+---------
+
+A cell belongs to the arbiters when its name lies in ``u_bufmgr.u_arb<n>.``,
+when it drives a net named there, or when it is combinational and drives only
+cells of the arbiters. The last rule gives the arbiters their unnamed gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Change
+     - Inside the arbiters when
+   * - added or removed cell
+     - it belongs to the arbiters, or each of its pins lies on a net of the
+       arbiters (named there, driven by an arbiter cell, or loading only
+       arbiter cells and other allowed added or removed cells), on a scan net of an
+       arbiter flop through ``SI`` or ``SE``, or on a clock net of an arbiter
+       flop through ``CLK``
+   * - changed cell
+     - it belongs to the arbiters, or it changed only in ``SI``, ``SE`` or
+       ``CLK`` and both the old and the new net are such scan or clock nets
+   * - new, deleted or changed net
+     - every pin it gained or lost is on an allowed cell, and the net is a net
+       of the arbiters or, for that pin, a scan or clock net of an arbiter flop
+
+A port that appears or disappears is always outside. The script ends with a
+verdict line and exits with 0 when every change is inside, 1 when one is
+outside and 2 when it cannot run (a missing file, a master or pin missing from
+the LEF files, a statement it cannot parse).
+
+Test cases
+----------
+
+``make compare-test`` writes the placed netlist of ``PLACED_DB`` with
+``write_verilog`` and makes four changed copies with
+``tests/cases/compare/make_cases.py``. Each case is checked for its exit code
+and for exactly the list of changes that the generator planted. It was run at
+commit 82eaaf8 on ``3_3_placed.odb`` of the base run, whose netlist holds
+217,168 cells with signal pins and 9,842 tap cells, as
+``make compare-test PLACED_DB=.../build/flow/base/3_3_placed.odb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 16 12
+
+   * - Case
+     - Planted
+     - Expected
+     - Result
+     - Time
+   * - renamed
+     - every cell and internal net renamed at random, cells and wires shuffled
+     - no change
+     - PASS, 0 changes
+     - 40.9 s
+   * - inside
+     - in the arbiter of bank 3, a new scan flop, a NOR2, an INV and an AND2
+       in front of ``rd_above[1]``, the chain re-stitched through the new flop
+       in front of ``u_qmgr.desc_free[35]``
+     - pass
+     - PASS, 15 changes as planted
+     - 30.9 s
+   * - outside
+     - in the queue manager, a NOR2 in front of a register turned into a
+       NAND2 and an input of another gate moved to a register output
+     - fail
+     - FAIL, 4 of 4 outside
+     - 35.0 s
+   * - leak
+     - an OR2 named in the arbiter of bank 3, fed by two of its flops, driving
+       an input of a queue manager gate
+     - fail
+     - FAIL, 3 of 6 outside
+     - 34.8 s
+
+The outside and leak cases are the check seen failing on bad input. The leak
+case shows that a name in the arbiter hierarchy does not carry a change that
+reaches other logic. ``runs/netlist_compare_inside.txt`` holds the inside
+report and the end of the outside report from this run. The inside case
+lists::
+
+    Cells: +4  -0  ~2
+    Nets:  new 4  deleted 0  changed 5  unchanged 219499
+      [inside]  u_qmgr.desc_free[35]$_SDFF_PP1_: SI: _002736_ -> eco_drain_turn_n
+      [inside]  core_clk: +[u_bufmgr.u_arb3.drain_turn.CLK] -[]
+    verdict: PASS, every change lies inside the bank arbiters, their scan stitching and clock leaves
+
+The test harness was itself seen failing on an earlier version of step 3,
+which paired nets through loads without looking at their drivers. It paired
+the register's old ``D`` net with the new one across the inserted AND2 and
+listed the gate in front as changed instead of the register.
+
+The renamed case was also run on the synthesized netlist
+(``1_2_yosys.v``, 207,745 cells with the macros, bus concatenations and
+constants on pins) at commit 07c81fc. It reported no change in 39.8 s. The
+other cases need a netlist with scan chains.
+
+Run time
+--------
+
+A comparison of two netlists of about 217,000 cells takes 31 to 47 s on one
+core and holds 840 MB at its peak (``/usr/bin/time -v`` on the renamed case),
+of which reading the two files takes most. Other jobs shared the machine.
+
+Not run
+-------
+
+The ECO layout script is not written, so ``build/flow/eco/6_final.v`` does not
+exist and the comparison of the real revisions has not run. ``make compare``
+compares ``BASE`` and ``ECO``, by default ``build/flow/base/6_final.v`` and
+``build/flow/eco/6_final.v``, and writes ``build/compare/report.txt``. With
+neither file present it stops with ``error: build/flow/base/6_final.v: No such
+file or directory`` and exit code 2.
+
+The cases were made from a placed netlist, before the clock tree, so every
+flop clock is the ``core_clk`` port net. The rule for a clock leaf of the
+arbiters has been tried on that net only, not on a leaf buffer's net of the
+routed design.
+
+Limits
+------
+
+* A gate inserted in front of a load with the same master as the gate that
+  drove the load is ambiguous. Either gate can be paired with the old driver,
+  and the list then names the other one as added.
+* A gate whose inputs are swapped between twin pins (``A`` and ``B`` of a
+  NAND2) is reported as removed and added, though its function is the same.
+* A new load on a net that enters the arbiters from another unit is outside,
+  and so is a buffer inserted between an arbiter output and a bank macro,
+  because the macros are not arbiter cells. Both change the timing of logic
+  outside the arbiters, and the report names them for review.
+* A register renamed by the ECO is paired by connectivity, and one given the
+  name of another register of the same master is paired by that name and
+  reported as changed.
