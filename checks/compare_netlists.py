@@ -521,8 +521,24 @@ class Matcher:
     def run(self):
         self.anchor()
         self.propagate()
-        while self.break_ties() or self.seed_island():
+        while self.break_ties() or self.pair_drivers() or self.seed_island():
             pass
+
+    # the drivers of two paired nets, when no pin of theirs agrees enough
+    # to pair them, such as a gate with its inputs swapped
+    def pair_drivers(self):
+        progress = False
+        for net_a, net_b in enumerate(self.net_a):
+            if net_b == -1:
+                continue
+            driver_a = self.driver_a[net_a]
+            driver_b = self.driver_b[net_b]
+            if (driver_a and driver_b and self.cell_a[driver_a[0]] == -1 and self.cell_b[driver_b[0]] == -1
+                    and driver_a[1] == driver_b[1] and self.a.cell_master[driver_a[0]] == self.b.cell_master[driver_b[0]]):
+                self.pair_cells(driver_a[0], driver_b[0])
+                progress = True
+        self.propagate()
+        return progress
 
     # Symmetric logic leaves groups of equal cells that no neighbour tells
     # apart. One pair of each group is fixed and matching goes on from it.

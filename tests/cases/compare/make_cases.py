@@ -221,9 +221,19 @@ def leak(netlist):
             f"net changed {old}", f"net changed {bare(first['pins']['QN'])}", f"net changed {bare(second['pins']['QN'])}"]
 
 
+def swapped(netlist):
+    queue = flops(netlist, "u_qmgr.")
+    driver = drivers(netlist)
+    gate = next(driver[bare(cell["pins"]["D"])] for cell in queue
+                if bare(cell["pins"]["D"]) in driver and driver[bare(cell["pins"]["D"])]["master"].startswith("NAND2x1")
+                and bare(driver[bare(cell["pins"]["D"])]["pins"]["A"]) != bare(driver[bare(cell["pins"]["D"])]["pins"]["B"]))
+    gate["pins"]["A"], gate["pins"]["B"] = gate["pins"]["B"], gate["pins"]["A"]
+    return [f"cell changed {gate['name']}", f"net changed {bare(gate['pins']['A'])}", f"net changed {bare(gate['pins']['B'])}"]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a changed copy of a flat netlist and the changes expected.")
-    parser.add_argument("case", choices=["renamed", "inside", "outside", "leak"])
+    parser.add_argument("case", choices=["renamed", "inside", "outside", "leak", "swapped"])
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("expected")
@@ -241,8 +251,11 @@ def main():
     elif args.case == "outside":
         expected = outside(netlist)
         netlist.write(args.out)
-    else:
+    elif args.case == "leak":
         expected = leak(netlist)
+        netlist.write(args.out)
+    else:
+        expected = swapped(netlist)
         netlist.write(args.out)
     Path(args.expected).write_text("".join(line + "\n" for line in sorted(expected)))
 
