@@ -38,9 +38,11 @@ The comparison therefore pairs cells and nets by connectivity:
    nets on its outputs. It pairs the nets on its inputs only when their
    drivers can match, so a gate inserted in front of a load leaves the old net
    with its old driver.
-4. Groups that no neighbour tells apart, and islands that reach no port (a tie
-   cell and the buffers of kept wires), are paired one at a time, by name
-   where the name is shared, and step 2 goes on from there.
+4. Groups that no neighbour tells apart are paired one at a time, and step 2
+   goes on from there. The drivers of two paired nets that are still unpaired
+   are then paired when their masters agree, which keeps a gate with swapped
+   inputs as one changed cell. Islands that reach no port (a tie cell and the
+   buffers of kept wires) are paired last, by name where the name is shared.
 
 A paired cell whose master or pin connections differ is changed. A paired net
 whose pins differ is changed, with the pins it gained and lost, written
@@ -84,10 +86,10 @@ Test cases
 ----------
 
 ``make compare-test`` writes the placed netlist of ``PLACED_DB`` with
-``write_verilog`` and makes four changed copies with
+``write_verilog`` and makes five changed copies with
 ``tests/cases/compare/make_cases.py``. Each case is checked for its exit code
 and for exactly the list of changes that the generator planted. It was run at
-commit 82eaaf8 on ``3_3_placed.odb`` of the base run, whose netlist holds
+commit 5319fda on ``3_3_placed.odb`` of the base run, whose netlist holds
 217,168 cells with signal pins and 9,842 tap cells, as
 ``make compare-test PLACED_DB=.../build/flow/base/3_3_placed.odb``.
 
@@ -104,26 +106,32 @@ commit 82eaaf8 on ``3_3_placed.odb`` of the base run, whose netlist holds
      - every cell and internal net renamed at random, cells and wires shuffled
      - no change
      - PASS, 0 changes
-     - 40.9 s
+     - 31.1 s
    * - inside
      - in the arbiter of bank 3, a new scan flop, a NOR2, an INV and an AND2
        in front of ``rd_above[1]``, the chain re-stitched through the new flop
        in front of ``u_qmgr.desc_free[35]``
      - pass
      - PASS, 15 changes as planted
-     - 30.9 s
+     - 27.7 s
    * - outside
      - in the queue manager, a NOR2 in front of a register turned into a
        NAND2 and an input of another gate moved to a register output
      - fail
      - FAIL, 4 of 4 outside
-     - 35.0 s
+     - 28.2 s
    * - leak
      - an OR2 named in the arbiter of bank 3, fed by two of its flops, driving
        an input of a queue manager gate
      - fail
      - FAIL, 3 of 6 outside
-     - 34.8 s
+     - 32.3 s
+   * - swapped
+     - in the queue manager, the inputs ``A`` and ``B`` of a NAND2 in front of
+       a register swapped
+     - fail
+     - FAIL, 3 of 3 outside
+     - 33.7 s
 
 The outside and leak cases are the check seen failing on bad input. The leak
 case shows that a name in the arbiter hierarchy does not carry a change that
@@ -144,15 +152,15 @@ listed the gate in front as changed instead of the register.
 
 The renamed case was also run on the synthesized netlist
 (``1_2_yosys.v``, 207,745 cells with the macros, bus concatenations and
-constants on pins) at commit 07c81fc. It reported no change in 39.8 s. The
-other cases need a netlist with scan chains.
+constants on pins) at commit 5319fda. It reported no change in 31.2 s. The
+inside case needs a netlist with scan chains.
 
 Run time
 --------
 
-A comparison of two netlists of about 217,000 cells takes 31 to 47 s on one
-core and holds 840 MB at its peak (``/usr/bin/time -v`` on the renamed case),
-of which reading the two files takes most. Other jobs shared the machine.
+A comparison of two netlists of about 217,000 cells takes 28 to 34 s on one
+core and holds 834 MB at its peak (``/usr/bin/time -v`` on the renamed case,
+35.2 s of wall time). Other jobs shared the machine, at a load of 11 to 14.
 
 Not run
 -------
@@ -173,13 +181,15 @@ Limits
 ------
 
 * A gate inserted in front of a load with the same master as the gate that
-  drove the load is ambiguous. Either gate can be paired with the old driver,
-  and the list then names the other one as added.
-* A gate whose inputs are swapped between twin pins (``A`` and ``B`` of a
-  NAND2) is reported as removed and added, though its function is the same.
-* A new load on a net that enters the arbiters from another unit is outside,
-  and so is a buffer inserted between an arbiter output and a bank macro,
-  because the macros are not arbiter cells. Both change the timing of logic
+  drove the load is ambiguous. The new gate can be paired with the old driver
+  before the driver's inputs are paired, and the list then names the old
+  driver as added and the new gate as the changed old one. An AND2 planted
+  in front of a queue manager register in this way was listed so.
+* Function is not compared. A gate whose inputs are swapped between twin pins
+  (``A`` and ``B`` of a NAND2) is a changed cell, as the swapped case shows.
+* A new load on a net that enters the arbiters and also feeds other logic is
+  outside, and so is a buffer inserted between an arbiter output and a bank
+  macro, because the macros are not arbiter cells. Both change the timing of logic
   outside the arbiters, and the report names them for review.
 * A register renamed by the ECO is paired by connectivity, and one given the
   name of another register of the same master is paired by that name and
