@@ -78,15 +78,14 @@ compare:
 	mkdir -p build/compare
 	python3 checks/compare_netlists.py $(BASE) $(ECO) --lef $(LEFS) --report build/compare/report.txt
 
-# the comparison on changed copies of a placed netlist
+# the comparison on changed copies of a placed netlist, written afresh each
+# time because PLACED_DB may name another run's database
 PLACED_DB ?= $(FLOW)/3_3_placed.odb
 
-build/compare/placed.v: $(PLACED_DB)
+compare-test:
 	mkdir -p build/compare
-	PLACED_DB=$(abspath $(PLACED_DB)) PLACED_NETLIST=$(abspath $@) \
+	PLACED_DB=$(abspath $(PLACED_DB)) PLACED_NETLIST=$(abspath build/compare/placed.v) \
 	  openroad -exit -no_init -threads 3 -log build/compare/placed_netlist.log tests/cases/compare/placed_netlist.tcl
-
-compare-test: build/compare/placed.v
 	tests/cases/compare/run.sh build/compare/placed.v build/compare/cases $(LEFS)
 
 ci:

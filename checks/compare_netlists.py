@@ -648,8 +648,19 @@ class Judge:
             if cell_b != -1 and (arbiter_a[cell_a] or arbiter_b[cell_b]):
                 arbiter_a[cell_a] = arbiter_b[cell_b] = True
         self.arbiter = (arbiter_a, arbiter_b)
-        self.scan = (scan_nets(a, arbiter_a), scan_nets(b, arbiter_b))
-        self.clock = (clock_leaves(a, arbiter_a), clock_leaves(b, arbiter_b))
+        # Scan and clock nets of the arbiters are those of the base, so that a
+        # new flop does not make its own clock net a leaf of the arbiters.
+        # A scan net that only the ECO has is judged in the ECO.
+        scan_a = scan_nets(a, arbiter_a)
+        scan_b = scan_nets(b, arbiter_b)
+        clock_a = clock_leaves(a, arbiter_a)
+        clock_b = [False] * len(b.net_name)
+        for net_b, net_a in enumerate(m.net_b):
+            if net_a != -1:
+                scan_b[net_b] = scan_a[net_a]
+                clock_b[net_b] = clock_a[net_a]
+        self.scan = (scan_a, scan_b)
+        self.clock = (clock_a, clock_b)
 
         # Each change starts allowed and is dropped once it touches logic
         # outside the arbiters. Changes that only feed one another stay.

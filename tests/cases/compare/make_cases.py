@@ -142,7 +142,13 @@ def drivers(netlist):
     return table
 
 
-def inside(netlist):
+def foreign_clock(netlist):
+    arbiter_clocks = {bare(cell["pins"]["CLK"]) for cell in flops(netlist, "u_bufmgr.u_arb")}
+    candidates = flops(netlist, "u_qmgr.") + flops(netlist, "")
+    return next(cell["pins"]["CLK"] for cell in candidates if bare(cell["pins"]["CLK"]) not in arbiter_clocks)
+
+
+def inside(netlist, clock=None):
     arbiter = flops(netlist, "u_bufmgr.u_arb3.")
     scanned = {bare(cell["pins"]["SI"]): cell for cell in netlist.instances if "SI" in cell["pins"]}
     stitched = [cell for cell in arbiter if bare(cell["pins"]["QN"]) in scanned and "write_cycle" not in cell["name"]]
@@ -156,8 +162,9 @@ def inside(netlist):
     held = next(cell for cell in arbiter if cell is not previous and cell is not successor and cell is not turn)
     gate_vt = "R"
 
+    clock = clock or previous["pins"]["CLK"]
     flop = {"master": previous["master"], "name": "u_bufmgr.u_arb3.drain_turn",
-            "pins": {"CLK": previous["pins"]["CLK"], "D": "eco_drain_next", "QN": "eco_drain_turn_n",
+            "pins": {"CLK": clock, "D": "eco_drain_next", "QN": "eco_drain_turn_n",
                      "SE": previous["pins"]["SE"], "SI": previous["pins"]["QN"]}}
     nor = {"master": f"NOR2x1_ASAP7_75t_{gate_vt}", "name": "eco_drain_nor",
            "pins": {"A": turn["pins"]["QN"], "B": "eco_drain_turn_n", "Y": "eco_drain_next"}}
@@ -165,7 +172,7 @@ def inside(netlist):
                 "pins": {"A": "eco_drain_turn_n", "Y": "eco_drain_turn"}}
     gate = {"master": f"AND2x2_ASAP7_75t_{gate_vt}", "name": "eco_drain_and",
             "pins": {"A": held["pins"]["D"], "B": "eco_drain_turn", "Y": "eco_held_next"}}
-    changed_nets = [bare(previous["pins"]["QN"]), bare(turn["pins"]["QN"]), bare(previous["pins"]["CLK"]),
+    changed_nets = [bare(previous["pins"]["QN"]), bare(turn["pins"]["QN"]), bare(clock),
                     bare(previous["pins"]["SE"]), bare(held["pins"]["D"])]
     successor["pins"]["SI"] = "eco_drain_turn_n"
     held["pins"]["D"] = "eco_held_next"
@@ -233,7 +240,7 @@ def swapped(netlist):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a changed copy of a flat netlist and the changes expected.")
-    parser.add_argument("case", choices=["renamed", "inside", "outside", "leak", "swapped"])
+    parser.add_argument("case", choices=["renamed", "inside", "outside", "leak", "swapped", "clock"])
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("expected")
@@ -247,6 +254,9 @@ def main():
         expected = []
     elif args.case == "inside":
         expected = inside(netlist)
+        netlist.write(args.out)
+    elif args.case == "clock":
+        expected = inside(netlist, foreign_clock(netlist))
         netlist.write(args.out)
     elif args.case == "outside":
         expected = outside(netlist)

@@ -11,7 +11,7 @@ mkdir -p "$out"
 # case, exit code expected of the comparison
 passed=0
 failed=0
-for entry in renamed:0 inside:0 outside:1 leak:1 swapped:1; do
+for entry in renamed:0 inside:0 outside:1 leak:1 swapped:1 clock:1; do
   case=${entry%:*}
   expected_status=${entry#*:}
   if ! python3 "$root/tests/cases/compare/make_cases.py" "$case" "$netlist" "$out/$case.v" "$out/$case.expected"; then
