@@ -85,82 +85,108 @@ the LEF files, a statement it cannot parse).
 Test cases
 ----------
 
-``make compare-test`` writes the placed netlist of ``PLACED_DB`` with
-``write_verilog`` and makes five changed copies with
+``make compare-test`` writes the netlist of ``PLACED_DB`` with
+``write_verilog`` and makes six changed copies with
 ``tests/cases/compare/make_cases.py``. Each case is checked for its exit code
 and for exactly the list of changes that the generator planted. It was run at
-commit 5319fda on ``3_3_placed.odb`` of the base run, whose netlist holds
-217,168 cells with signal pins and 9,842 tap cells, as
-``make compare-test PLACED_DB=.../build/flow/base/3_3_placed.odb``.
+commit c43c2dc on two databases of the base run, as
+``make compare-test PLACED_DB=.../build/flow/base/NAME.odb``:
+``3_3_placed.odb`` (217,168 cells with signal pins and 9,842 tap cells,
+before the clock tree) and ``5_1_repaired.odb`` (233,799 cells, after the
+clock tree and repair at global route). Both gave 6 passed, 0 failed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 12 16 12
+   :widths: 10 46 10 16 9 9
 
    * - Case
      - Planted
      - Expected
      - Result
-     - Time
+     - Placed
+     - Repaired
    * - renamed
      - every cell and internal net renamed at random, cells and wires shuffled
      - no change
      - PASS, 0 changes
-     - 31.1 s
+     - 36.9 s
+     - 39.3 s
    * - inside
-     - in the arbiter of bank 3, a new scan flop, a NOR2, an INV and an AND2
-       in front of ``rd_above[1]``, the chain re-stitched through the new flop
-       in front of ``u_qmgr.desc_free[35]``
+     - in the arbiter of bank 3, a new scan flop on the clock net of its
+       flops, a NOR2, an INV and an AND2 in front of ``rd_above[1]``, the chain
+       re-stitched through the new flop in front of ``u_qmgr.desc_free[35]``
      - pass
      - PASS, 15 changes as planted
-     - 27.7 s
+     - 30.7 s
+     - 35.3 s
+   * - clock
+     - the inside case with the new flop on a clock net that clocks no
+       arbiter flop (``hclk`` before the clock tree,
+       ``clknet_leaf_36_core_clk_regs`` after it)
+     - fail
+     - FAIL, 1 of 15 outside
+     - 37.2 s
+     - 34.7 s
    * - outside
      - in the queue manager, a NOR2 in front of a register turned into a
        NAND2 and an input of another gate moved to a register output
      - fail
      - FAIL, 4 of 4 outside
-     - 28.2 s
+     - 34.6 s
+     - 33.6 s
    * - leak
      - an OR2 named in the arbiter of bank 3, fed by two of its flops, driving
        an input of a queue manager gate
      - fail
      - FAIL, 3 of 6 outside
-     - 32.3 s
+     - 30.6 s
+     - 33.6 s
    * - swapped
      - in the queue manager, the inputs ``A`` and ``B`` of a NAND2 in front of
        a register swapped
      - fail
      - FAIL, 3 of 3 outside
-     - 33.7 s
+     - 37.4 s
+     - 37.3 s
 
-The outside and leak cases are the check seen failing on bad input. The leak
-case shows that a name in the arbiter hierarchy does not carry a change that
-reaches other logic. ``runs/netlist_compare_inside.txt`` holds the inside
-report and the end of the outside report from this run. The inside case
-lists::
+The outside, leak and clock cases are the check seen failing on bad input.
+The leak case shows that a name in the arbiter hierarchy does not carry a
+change that reaches other logic. After the clock tree, the inside case puts
+the new flop on ``clknet_leaf_410_core_clk_regs``, the leaf of the arbiter's
+flops, and the clock case on a leaf of other flops:
 
-    Cells: +4  -0  ~2
-    Nets:  new 4  deleted 0  changed 5  unchanged 219499
+::
+
       [inside]  u_qmgr.desc_free[35]$_SDFF_PP1_: SI: _002736_ -> eco_drain_turn_n
-      [inside]  core_clk: +[u_bufmgr.u_arb3.drain_turn.CLK] -[]
+      [inside]  clknet_leaf_410_core_clk_regs: +[u_bufmgr.u_arb3.drain_turn.CLK] -[]
     verdict: PASS, every change lies inside the bank arbiters, their scan stitching and clock leaves
 
-The test harness was itself seen failing on an earlier version of step 3,
-which paired nets through loads without looking at their drivers. It paired
-the register's old ``D`` net with the new one across the inserted AND2 and
-listed the gate in front as changed instead of the register.
+      [outside] clknet_leaf_36_core_clk_regs: +[u_bufmgr.u_arb3.drain_turn.CLK] -[]
+    verdict: FAIL, 1 of 15 changes lie outside the bank arbiters
+
+``runs/netlist_compare_inside.txt`` holds the inside report and the end of
+the clock report from the run after the clock tree.
+
+Two faults of the comparison were found by these cases and fixed. An early
+version of step 3 paired nets through loads without looking at their
+drivers. It paired the register's old ``D`` net with the new one across the
+inserted AND2 and listed the gate in front as changed instead of the
+register, so the inside case failed on its list. Up to commit 5319fda the
+clock leaves of the arbiters were found in each revision, so the new flop
+made its own clock net a leaf, and that version passes the clock case.
 
 The renamed case was also run on the synthesized netlist
 (``1_2_yosys.v``, 207,745 cells with the macros, bus concatenations and
-constants on pins) at commit 5319fda. It reported no change in 31.2 s. The
+constants on pins) at commit c43c2dc. It reported no change in 36.1 s. The
 inside case needs a netlist with scan chains.
 
 Run time
 --------
 
-A comparison of two netlists of about 217,000 cells takes 28 to 34 s on one
-core and holds 834 MB at its peak (``/usr/bin/time -v`` on the renamed case,
-35.2 s of wall time). Other jobs shared the machine, at a load of 11 to 14.
+A comparison of two netlists of about 234,000 cells takes 34 to 40 s on one
+core and holds 875 MB at its peak (``/usr/bin/time -v`` on the renamed case
+after the clock tree, 39.9 s of wall time). Other jobs shared the machine, at
+a load of 11 to 14.
 
 Not run
 -------
@@ -170,12 +196,9 @@ exist and the comparison of the real revisions has not run. ``make compare``
 compares ``BASE`` and ``ECO``, by default ``build/flow/base/6_final.v`` and
 ``build/flow/eco/6_final.v``, and writes ``build/compare/report.txt``. With
 neither file present it stops with ``error: build/flow/base/6_final.v: No such
-file or directory`` and exit code 2.
-
-The cases were made from a placed netlist, before the clock tree, so every
-flop clock is the ``core_clk`` port net. The rule for a clock leaf of the
-arbiters has been tried on that net only, not on a leaf buffer's net of the
-routed design.
+file or directory`` and exit code 2. No routed netlist (``6_final.v``) of the
+base was at hand either, so the cases ran on the placed and the repaired
+databases, whose netlists the flow does not write as files.
 
 Limits
 ------
