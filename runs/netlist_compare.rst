@@ -183,9 +183,10 @@ inside case needs a netlist with scan chains.
 Run time
 --------
 
-A comparison of two netlists of about 234,000 cells takes 34 to 40 s on one
-core and holds 875 MB at its peak (``/usr/bin/time -v`` on the renamed case
-after the clock tree, 39.9 s of wall time). Other jobs shared the machine, at
+A comparison takes 31 to 37 s on one core for the placed netlists (217,168
+cells) and 34 to 39 s for those after the clock tree (233,799 cells). It holds
+875 MB at its peak (``/usr/bin/time -v`` on the renamed case after the clock
+tree, 39.9 s of wall time). Other jobs shared the machine, at
 a load of 11 to 14.
 
 Not run
