@@ -642,11 +642,13 @@ class Judge:
     def __init__(self, comparison):
         self.c = comparison
         a, b, m = comparison.a, comparison.b, comparison.m
+        # A cell of both revisions belongs to the arbiters as it did in the
+        # base, so that a gate rewired to feed only the arbiters does not join them.
         arbiter_a = arbiter_cells(a)
         arbiter_b = arbiter_cells(b)
         for cell_a, cell_b in enumerate(m.cell_a):
-            if cell_b != -1 and (arbiter_a[cell_a] or arbiter_b[cell_b]):
-                arbiter_a[cell_a] = arbiter_b[cell_b] = True
+            if cell_b != -1:
+                arbiter_b[cell_b] = arbiter_a[cell_a]
         self.arbiter = (arbiter_a, arbiter_b)
         # Scan and clock nets of the arbiters are those of the base, so that a
         # new flop does not make its own clock net a leaf of the arbiters.
