@@ -93,7 +93,10 @@ commit c43c2dc on two databases of the base run, as
 ``make compare-test PLACED_DB=.../build/flow/base/NAME.odb``:
 ``3_3_placed.odb`` (217,168 cells with signal pins and 9,842 tap cells,
 before the clock tree) and ``5_1_repaired.odb`` (233,799 cells, after the
-clock tree and repair at global route). Both gave 6 passed, 0 failed.
+clock tree and repair at global route). Both gave 6 passed, 0 failed. At
+commit 3f1b040, where a cell of both revisions belongs to the arbiters only as it
+did in the base, both databases gave the same verdicts and lists again, in
+32.3 to 43.7 s a case.
 
 .. list-table::
    :header-rows: 1
