@@ -57,6 +57,10 @@ Judgement
 A cell belongs to the arbiters when its name lies in ``u_bufmgr.u_arb<n>.``,
 when it drives a net named there, or when it is combinational and drives only
 cells of the arbiters. The last rule gives the arbiters their unnamed gates.
+A cell of both revisions belongs to the arbiters as it did in the base, and an
+added cell as it does in the ECO. The scan and clock nets of the arbiters are
+also taken from the base, so a new flop cannot make its own clock net a leaf
+of the arbiters.
 
 .. list-table::
    :header-rows: 1
