@@ -76,6 +76,7 @@ LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a
 
 compare:
 	mkdir -p build/compare
+	rm -f build/compare/report.txt
 	python3 checks/compare_netlists.py $(BASE) $(ECO) --lef $(LEFS) --report build/compare/report.txt
 
 # the comparison on changed copies of a placed netlist, written afresh each
