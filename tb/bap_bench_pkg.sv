@@ -11,6 +11,11 @@ package bap_bench_pkg;
     localparam int RESET_SETTLE = 5;
     localparam int LATENCY_LIMIT = 15;
 
+    // longest tvalid gaps allowed on an egress, in cycles
+    localparam int GAP_READ_BOUND = 20;
+    localparam int GAP_FINISH_BOUND = 70;
+    localparam int GAP_NEXT_BOUND = 23;
+
     // the fabric side sees the end of a long core reset within this many cycles of each clock
     localparam int CORE_END_CORE_CYCLES = 4;
     localparam int CORE_END_HCLK_CYCLES = 3;
@@ -98,6 +103,23 @@ package bap_bench_pkg;
     logic [15:0] tx_ready_history [NUM_LINKS] = '{default: '0};
     longint tx_last_activity = 0;
     int tx_delivered [NUM_LINKS] = '{default: 0};
+
+    // tvalid gap bounds
+    int gap_run [NUM_LINKS] = '{default: 0};
+    bit gap_after_beat [NUM_LINKS] = '{default: 1'b0};
+    longint gap_last_out [NUM_LINKS] = '{default: 0};
+    bit gap_credit_plenty [NUM_LINKS] = '{default: 1'b0};
+    bit gap_log = 1'b0;
+    int gap_read = GAP_READ_BOUND;
+    int gap_finish = GAP_FINISH_BOUND;
+    int gap_next = GAP_NEXT_BOUND;
+    int gap_inside_max = 0;
+    int gap_inside_any_max = 0;
+    int gap_inside_late_max = 0;
+    int gap_between_max = 0;
+    int gap_inside_judged = 0;
+    int gap_between_judged = 0;
+    int gap_misses = 0;
     int latency_max = 0;
     bit latency_on = 1'b0;
 
@@ -397,6 +419,8 @@ package bap_bench_pkg;
       if (core_in_reset) begin
         tx_in_packet[k] = 1'b0;
         tx_held[k] = 1'b0;
+        gap_run[k] = 0;
+        gap_after_beat[k] = 1'b0;
         return;
       end
       if (tx_held[k]) begin
@@ -408,7 +432,12 @@ package bap_bench_pkg;
       end
       if (vif.tx_tvalid[k] === 1'b1) begin
         tx_last_activity = now;
-        if (!tx_in_packet[k]) tx_first(k, now);
+        if (tx_in_packet[k] && gap_run[k] > 0) gap_inside(k, now);
+        if (!tx_in_packet[k]) begin
+          tx_first(k, now);
+          if (gap_after_beat[k]) gap_between(k, now);
+        end
+        gap_run[k] = 0;
         if (vif.tx_tready[k]) begin
           moved[NUM_LINKS + k] = 1'b1;
           tx_accept(k, now);
@@ -422,6 +451,7 @@ package bap_bench_pkg;
         end
       end else begin
         tx_held[k] = 1'b0;
+        gap_run[k]++;
         // tvalid may fall only inside a packet whose words are still arriving (cut-through)
         arriving = 1'b0;
         if (tx_in_packet[k] && tx_packet[k] != null) arriving = !stored(tx_packet[k], now);
@@ -502,6 +532,7 @@ package bap_bench_pkg;
       tx_in_packet[k] = 1'b1;
       tx_started[k] = 1'b0;
       tx_user[k] = vif.tx_tuser[k];
+      gap_credit_plenty[k] = 1'b0;
       if (k < 5 && first[0][7] == 1'b0) begin
         if (k < 2) begin
           tx_mode[k] = MODE_FEEDBACK;
@@ -547,6 +578,10 @@ package bap_bench_pkg;
         if (vif.tx_tuser[k] != 5'(channel))
           fail($sformatf("%s on tx%0d carries TUSER %0d, expected %0d", packet.describe(), k,
                          vif.tx_tuser[k], channel));
+        gap_credit_plenty[k] = k < 2 || k > 4 ||
+                               (model.credit_known[k][channel] &&
+                                now > model.credit_settle[k][channel] + START_WINDOW + gap_finish &&
+                                model.credit[k][channel] >= packet.cells() + 16);
         if (k >= 2 && k <= 4) begin
           if (!model.credit_start(k, channel, packet.cells(), now))
             fail($sformatf("%s started on tx%0d channel %0d without credit", packet.describe(),
@@ -616,6 +651,8 @@ package bap_bench_pkg;
       end
       tx_started[k] = 1'b1;
       if (vif.tx_tlast[k]) begin
+        gap_after_beat[k] = 1'b1;
+        gap_last_out[k] = now;
         if (tx_mode[k] == MODE_FEEDBACK) own_feedback_end(k, now);
         if (tx_mode[k] == MODE_SHORT) short_end(k, now);
         tx_in_packet[k] = 1'b0;
@@ -694,6 +731,103 @@ package bap_bench_pkg;
           flow_leader[packet.flow] = packet;
         end
       end
+    endfunction
+
+    // tvalid gap bounds of the egresses
+
+    // a run of cycles with tvalid low inside a data packet ends now
+    function void gap_inside(int k, longint now);
+      bap_packet packet;
+      longint first_low;
+      longint last_low;
+      if (tx_mode[k] != MODE_DATA || tx_packet[k] == null) return;
+      packet = tx_packet[k];
+      if (packet.end_cycle == 0) return;
+      first_low = now - gap_run[k];
+      last_low = now - 1;
+      if (!gap_links_ok(first_low - gap_finish, now)) return;
+      gap_inside_judged++;
+      if (gap_log)
+        note($sformatf("gap inside tx%0d %0d cycles, from %0d to %0d after the last beat entered, %s",
+                       k, gap_run[k], first_low - packet.end_cycle, last_low - packet.end_cycle,
+                       packet.describe()));
+      if (first_low > packet.end_cycle + gap_finish && gap_run[k] > gap_inside_max)
+        gap_inside_max = gap_run[k];
+      if (gap_run[k] > gap_inside_any_max) begin
+        gap_inside_any_max = gap_run[k];
+        gap_inside_late_max = int'(last_low - packet.end_cycle);
+      end
+      if (gap_run[k] > gap_read && last_low > packet.end_cycle + gap_finish) begin
+        gap_misses++;
+        fail($sformatf("tx%0d tvalid low for %0d cycles inside %s, up to %0d cycles after its last beat entered (bounds %0d cycles, or until %0d cycles after the last beat)",
+                       k, gap_run[k], packet.describe(), last_low - packet.end_cycle, gap_read,
+                       gap_finish));
+      end
+    endfunction
+
+    // the state of a link did not change, or may not have, between the two cycles
+    function bit link_steady(int link, longint from_cycle, longint to_cycle);
+      if (link < 0) return 1'b1;
+      return !(model.link_could_be(link, 1'b0, from_cycle, to_cycle) &&
+               model.link_could_be(link, 1'b1, from_cycle, to_cycle));
+    endfunction
+
+    // the bounds are given for at most one link down at a time
+    function bit gap_links_ok(longint from_cycle, longint to_cycle);
+      int down;
+      down = 0;
+      for (int l = 0; l < NUM_LINKS; l++) down += int'(model.link_could_be(l, 1'b0, from_cycle, to_cycle));
+      return down <= 1;
+    endfunction
+
+    // an earlier packet that could have gone ahead on link k, or that holds the queue on another link
+    function bit gap_waited_on(int k, bap_packet packet);
+      foreach (test_packets[i]) begin
+        bap_packet other;
+        other = test_packets[i];
+        if (other == packet || other.kind != KIND_DATA) continue;
+        if (!other.presented && other.accept_cycle < packet.accept_cycle &&
+            (other.normal_link == k || other.alt_link == k || other.second_link == k))
+          return 1'b1;
+        if (other.presented && other.queue == packet.queue && other.out_link != k &&
+            (!other.delivered || other.out_last_cycle >= packet.accept_cycle))
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // a data packet starts now, after the last beat of the packet before it on the same link
+    function void gap_between(int k, longint now);
+      bap_packet packet;
+      int gap;
+      longint from_cycle;
+      if (tx_mode[k] != MODE_DATA || tx_packet[k] == null) return;
+      packet = tx_packet[k];
+      gap = int'(now - gap_last_out[k] - 1);
+      if (packet.end_cycle == 0 || packet.end_cycle + gap_finish > gap_last_out[k]) return;
+      if (!gap_credit_plenty[k] || packet.second_link >= 0) return;
+      from_cycle = packet.accept_cycle - START_WINDOW;
+      if (!link_steady(k, from_cycle, now) || !link_steady(packet.normal_link, from_cycle, now) ||
+          !link_steady(packet.alt_link, from_cycle, now) || !gap_links_ok(from_cycle, now))
+        return;
+      if (gap_waited_on(k, packet)) return;
+      gap_between_judged++;
+      if (gap_log)
+        note($sformatf("gap between on tx%0d %0d cycles before %s, stored %0d cycles before the last beat",
+                       k, gap, packet.describe(), gap_last_out[k] - packet.end_cycle));
+      if (gap > gap_between_max) gap_between_max = gap;
+      if (gap > gap_next) begin
+        gap_misses++;
+        fail($sformatf("tx%0d tvalid low for %0d cycles before %s, whose last beat entered %0d cycles before the packet ahead of it ended (bound %0d cycles)",
+                       k, gap, packet.describe(), gap_last_out[k] - packet.end_cycle, gap_next));
+      end
+    endfunction
+
+    function void gap_summary();
+      note($sformatf("gap bounds: %0d runs inside and %0d between packets judged; inside after completion longest %0d cycles (bound %0d); inside longest %0d cycles, ending %0d cycles after the last beat entered (bound %0d, or until %0d); between longest %0d cycles (bound %0d); %0d misses",
+                     gap_inside_judged, gap_between_judged, gap_inside_max, gap_read,
+                     gap_inside_any_max, gap_inside_late_max, gap_read, gap_finish,
+                     gap_between_max, gap_next, gap_misses));
     endfunction
 
     // bus master
@@ -3491,6 +3625,14 @@ package bap_bench_pkg;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("period_ns=%f", core_period));
+      gap_log = $test$plusargs("gap_log");
+      // a bound may be set tighter, never looser, to see the check fail
+      void'($value$plusargs("gap_read=%d", gap_read));
+      void'($value$plusargs("gap_finish=%d", gap_finish));
+      void'($value$plusargs("gap_next=%d", gap_next));
+      if (gap_read > GAP_READ_BOUND) gap_read = GAP_READ_BOUND;
+      if (gap_finish > GAP_FINISH_BOUND) gap_finish = GAP_FINISH_BOUND;
+      if (gap_next > GAP_NEXT_BOUND) gap_next = GAP_NEXT_BOUND;
       rng = new(seed ^ 32'(test_name.len() * 7919));
       model = new();
       for (int k = 0; k < NUM_LINKS; k++)
@@ -3511,6 +3653,7 @@ package bap_bench_pkg;
         "tables": test_tables();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
+      gap_summary();
       finish_run();
     endtask
 
