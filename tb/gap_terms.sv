@@ -13,6 +13,7 @@ module gap_terms;
   int word_write_wait [LINKS];
   longint last_beat_cycle [LINKS];
   bit last_beat_open [LINKS];
+  bit cell_waited [LINKS];
 
   int read_wait_max = 0;
   int urgent_wait_max = 0;
@@ -21,6 +22,7 @@ module gap_terms;
   int entry_write_wait_max = 0;
   int word_write_wait_max = 0;
   int finish_max = 0;
+  int finish_cells_max = 0;
   int drain_links_max = 0;
   longint cycle = 0;
 
@@ -79,17 +81,20 @@ module gap_terms;
           && tb_hornbill_bap.dut.ip_active[i]) begin
         last_beat_cycle[i] = cycle;
         last_beat_open[i] = 1'b1;
+        cell_waited[i] = 1'b0;
       end else if (last_beat_open[i] && !tb_hornbill_bap.dut.ip_active[i]) begin
-        if (cycle - last_beat_cycle[i] > finish_max) finish_max = int'(cycle - last_beat_cycle[i]);
+        if (!cell_waited[i] && cycle - last_beat_cycle[i] > finish_max) finish_max = int'(cycle - last_beat_cycle[i]);
+        if (cell_waited[i] && cycle - last_beat_cycle[i] > finish_cells_max) finish_cells_max = int'(cycle - last_beat_cycle[i]);
         last_beat_open[i] = 1'b0;
       end
+      if (last_beat_open[i] && tb_hornbill_bap.dut.al_req[i] && !tb_hornbill_bap.dut.al_gnt[i]) cell_waited[i] = 1'b1;
     end
   end
 
   final begin
-    $display("gap terms: read wait %0d, urgent read wait %0d, urgent read wait with drain reads %0d, drain links %0d, entry read wait %0d, entry write wait %0d, word write wait %0d, last beat to end on ingress %0d",
+    $display("gap terms: read wait %0d, urgent read wait %0d, urgent read wait with drain reads %0d, drain links %0d, entry read wait %0d, entry write wait %0d, word write wait %0d, last beat to end on ingress %0d, the same with a wait for a cell %0d",
              read_wait_max, urgent_wait_max, urgent_wait_drain_max, drain_links_max, entry_read_wait_max,
-             entry_write_wait_max, word_write_wait_max, finish_max);
+             entry_write_wait_max, word_write_wait_max, finish_max, finish_cells_max);
   end
 
 endmodule
