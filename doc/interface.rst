@@ -333,13 +333,7 @@ Egress
 Once ``tx{k}_tvalid`` is high, it stays high with the beat unchanged until
 ``tx{k}_tready`` is high, except during a core reset, which sets ``tvalid`` low
 at once and cuts a packet in progress. Between beats ``tvalid`` may fall, also
-inside a packet, while the egress waits for words of a packet that is still
-arriving (cut-through). While the egress link's queues hold complete packets for
-it, ``tvalid`` is high in every cycle in which ``tready`` is high. A packet is
-complete once its ingress has written its last word and the link entry of its
-last cell. Under bank contention that can be more than 20 cycles after its last
-beat, because the ingress writes the words still held in its gather buffer one
-bank write cycle at a time.
+inside a packet, within the bounds given under Gaps in ``tvalid``.
 ``tx{k}_tuser`` gives the queue's channel on that link (``QUEUE_CFG`` field
 CHANNEL), or the queue's alternate channel (field ALT_CHANNEL) when the packet
 is sent remapped, and ``FB_CHANNEL`` for the block's own feedback PDUs.
@@ -395,6 +389,118 @@ handed over.
 Links 0 to 4 send each data PDU with a rebuilt 3-byte header and the payload as
 received. Link 5 sends the payload alone. Own feedback PDUs are sent on links 0
 and 1 only. No control PDU is ever sent on links 2 to 5.
+
+Gaps in ``tvalid``
+~~~~~~~~~~~~~~~~~~
+
+A gap is a run of cycles in which ``tx{k}_tvalid`` is low. An egress that
+follows a packet while it is still arriving (cut-through) sends each beat once
+its word is in the buffer, so a gap inside such a packet can last as long as the
+sender's own pauses. Once the packet's last beat has been accepted on its
+ingress, in cycle E, the gaps are bounded as the table gives. A packet is
+complete once its ingress has written its last word and the link entry of its
+last cell. The ingress writes the words still held in its gather buffer one bank
+write cycle at a time, so under bank contention this can take more than 20
+cycles after E.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Case
+     - Bound
+     - Reason
+   * - inside a packet, a gap that ends later than E + 70
+     - 20 cycles
+     - The packet is complete, and a read of a complete packet is urgent once
+       its egress holds at most 4 words. The egress asks for the next word in
+       the cycle after a grant, and an urgent read is granted within 21 cycles,
+       so the next word's first beat follows the last beat of the word before
+       after at most 20 cycles with ``tvalid`` low.
+   * - inside a packet, a longer gap
+     - ends by E + 70
+     - The ingress ends the packet by E + 44, and the egress then needs the last
+       cell's link entry (21 cycles with its length) or the last word
+       (25 cycles, since that read turns urgent only when the packet ends).
+   * - between two packets on one link, when the second one's last beat was
+       accepted at least 70 cycles before the first one's last beat left and it
+       can start at once
+     - 23 cycles
+     - The scheduler asks for the second packet's first word one cycle after
+       the grant of the first packet's last word or after that packet's last
+       link entry, whichever shows its end, and the read is urgent. That gives
+       21 cycles with ``tvalid`` low, and the bound keeps two cycles more for
+       registered steps that this count does not time exactly.
+
+A packet can start at once when neither its link nor the normal or alternate
+link of its queue changes state from its first beat on, a child link's credit
+for its channel covers it, no packet queued earlier for the link is still
+unsent (held, dropped, aborted or discarded), and no earlier packet of its queue
+is still being sent on another link. The bounds hold with every egress reading
+at once, as when several egresses start stored packets together, and with at
+most one link down. No bound is given while two or more links are down.
+
+The bounds are the sums of the terms below, in core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Term
+     - Cycles
+     - Reason
+   * - wait of an urgent read from its request to its grant
+     - 21
+     - A bank has a read cycle every other cycle, and at most ten reads go
+       first (1 + 2 x 10), two of each other egress: one in its round-robin
+       turn and one more after a drain read has moved the shared pointer, or
+       after a packet boundary has brought that egress back to the bank.
+   * - grant of a read to the beat at the port
+     - 3
+     - The bank is read in the grant cycle, the word enters the read buffer in
+       the next and the output register takes the beat in the one after.
+   * - last beat to the last word in the gather buffer
+     - 3
+     - header realignment and packing of beat pairs
+   * - words still to be written after the last beat
+     - 10
+     - the gather buffer, request register included
+   * - wait of the first of those writes
+     - 21
+     - as for reads, two writes of each other ingress, one in its round-robin
+       turn and one after a writer about to overflow went first
+   * - each later write
+     - 2
+     - Every ingress writes its words to the banks in turn, one bank further
+       each time. A writer that went first at one bank reaches the following
+       banks first as well, so each later write waits at most for its bank's
+       next write cycle.
+   * - end of the packet on its ingress after its last write
+     - 2
+     - The last link entry is requested with the last word and written while
+       that word waits.
+   * - last link entry at the egress after the end on the ingress
+     - 17
+     - registered ingress state 1, request 1, round robin over six egresses 5,
+       answer 1, entry registered 1, and 8 more behind a fetch already started
+       for a later packet
+   * - length from the link entry to the egress
+     - 4
+     - end token, length register, head register and output register
+
+So the ingress ends the packet by E + 3 + 21 + 9 x 2 + 2 = E + 44. The egress
+then has the length by 17 + 4 = 21 cycles later and the last word's first beat
+by 1 + 21 + 3 = 25 cycles later, since that read turns urgent only in the cycle
+after the packet ends, which gives E + 69, rounded to 70. The bound on the end
+of a packet assumes that its ingress holds a cell for every word by E. A
+started packet whose ingress still waits for a freed cell after its last beat
+(section Ingress) ends that much later.
+
+The count of two turns for each other egress or ingress is an argument from the
+arbiters' rules, not a proof. A drain read can move the shared pointer more
+than once in one wait when the drain egress crosses a packet boundary on that
+bank, so the count is not exact in that case. All three bounds are checked in
+simulation on every testbench run.
 
 PDU formats
 -----------
