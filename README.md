@@ -47,6 +47,7 @@ records describe the changes.
 | port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
 | first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, CI at d726768 | met |
+| egress `tvalid` gaps within the interface bounds (20 cycles inside a packet after its last beat entered + 70, longer gaps ending by then, 23 cycles before a stored packet) | longest 10, 17 ending by + 35, and 14 cycles; no miss in 1,210 seeded runs | `tb/seed_sweep.sh` at bba4c4f (runs/tvalid_bound.rst) | met in simulation; gaps seed 110 misses the gaps test's stricter rule |
 | about 185,000 logic cells at NUM_QUEUES = 24 (corrected from 50,000 placed cells after trial synthesis), at most 370,000 | 183,926 logic cells by sign-off's count (207,733 synthesized, 233,786 placed) at NUM_QUEUES = 24, the lowest allowed | `signoff --only size` on the synthesized netlist of 923ee9f | met |
 | outline 1.4 to 1, fixed at RTL freeze, die at most 89,800 um2 | die 354.564 um by 253.260 um (89,797 um2), core 339.444 um by 242.460 um, taken by flow/floorplan.tcl and held by the floorplan check | `r2`, floorplan check | met |
 | utilization 52% | 52.39% (57.02% with repair and tree cells) on the final database | `r2`, checks/layout_targets.sh | met |
@@ -84,12 +85,20 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   each unit and three steps in the egress scheduler for the same `tvalid` gap
   (design specification, section "RTL freeze"). The egress can still drop
   `tvalid` while complete packets wait: inside a packet that has just become
-  complete (1 of gaps seeds 1 to 300, none of 301 to 600), for 1 or 2 cycles
-  between a cut-through packet and the stored packet behind it, and when
-  several egresses start stored packets together (test=failover counts these
-  and does not judge them). The crossings check of the new reset synchronizer
+  complete, between a cut-through packet and the stored packet behind it, and
+  when several egresses start stored packets together. The interface
+  specification now bounds these gaps (section "Gaps in `tvalid`"), and the
+  bench judges the bounds on every run, with no miss in 1,210 seeded runs
+  (runs/tvalid_bound.rst). The bounds rest on an argued, not proved, count of
+  the arbiters' turns, and none is given with two or more links down. The
+  gaps test's own stricter rule of no gap once a packet is stored still fails
+  on gaps seed 110. The crossings check of the new reset synchronizer
   passes in the whole sign-off of `r2`, which is the first run of the changed
   RTL to reach sign-off.
+- Listed misses, run by `tb/listed_misses.sh` from
+  `tests/cases/listed_misses.txt`: gaps seed 110 (the rule above) and failover
+  seed 149, whose double-failure phase shows a packet on tx1 after the bench
+  takes link 1 as down, on the bench before the gap check as well.
 - RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
 - The scan shift simulation, the layout targets and the reset X check pass on
   the final database of `r2`. `make signoff` from a clean checkout ran to its
@@ -129,6 +138,8 @@ command, which judges every result. Only SIGNOFF PASS from `signoff` is a sign-o
 | `make bench` | `signoff run signoff/hornbill_bap.toml --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
 | `make formal` | the ingress proofs and their covers (outside CI, about 5 minutes) |
+| `tb/seed_sweep.sh TEST FIRST LAST 3` | one bench test on a range of seeds, three at a time, with the longest `tvalid` gaps |
+| `tb/listed_misses.sh` | the listed failing seeds, which must still fail |
 | `make synth`, `make place`, `make route` | the flow in `build/flow/base/` |
 | `make views`, `make clocks` | hand-off views, and the clock report at both corners |
 | `make signoff` | every result from the sources, then `signoff run` and the project's own checks |
