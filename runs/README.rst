@@ -452,6 +452,9 @@ The ``u`` trials place the scan netlist of ``base`` with regions for the bank
 arbiters and are measured unit by unit against the floorplan
 (`unit_placement.rst`_).
 
+The egress ``tvalid`` gap bounds and the seed sweeps of the testbench that check
+them are recorded in `tvalid_bound.rst`_.
+
 .. _synth_trial.rst: synth_trial.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst
@@ -469,3 +472,4 @@ arbiters and are measured unit by unit against the floorplan
 .. _release_r2.rst: release_r2.rst
 .. _trials_eco_route.rst: trials_eco_route.rst
 .. _unit_placement.rst: unit_placement.rst
+.. _tvalid_bound.rst: tvalid_bound.rst
