@@ -5,10 +5,11 @@ JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run (a release run)
 SIGNOFF_ARGS ?=
 
-.PHONY: help bench coverage mutants model formal synth place route views clocks feed picture early check-floorplan checks ci signoff
+.PHONY: help bench coverage mutants model formal synth place route views clocks feed picture early check-floorplan checks ci signoff eco-rtl eco-base eco-bench eco-base-bench eco-coverage eco-mutants
 
 help:
 	@echo "targets: bench coverage mutants model formal synth place route views clocks feed picture early check-floorplan checks ci signoff"
+	@echo "drain-priority revision: eco-rtl eco-base eco-bench eco-base-bench eco-coverage eco-mutants"
 
 # function
 bench:
@@ -19,6 +20,40 @@ coverage:
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(JOBS)
+
+# drain-priority revision
+# The revision lives in eco/ as patches, applied to a copy of the base sources in
+# build/eco/src, so that the base still builds from rtl/ and tb/ unchanged.
+# build/eco/base takes the revision's bench alone, on the base RTL, for the base drain time.
+ECO_SOURCES := rtl tb model design.json
+ECO_CONFIG := signoff/hornbill_bap_eco.toml
+
+eco-rtl:
+	rm -rf build/eco/src
+	mkdir -p build/eco/src
+	cp -r $(ECO_SOURCES) build/eco/src
+	patch -d build/eco/src -p1 --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch
+	patch -d build/eco/src -p1 --fuzz=0 --no-backup-if-mismatch < eco/tb.patch
+	sed -i 's#"\(rtl\|tb\|model\)/#"build/eco/src/\1/#' build/eco/src/design.json
+
+eco-base:
+	rm -rf build/eco/base
+	mkdir -p build/eco/base
+	cp -r $(ECO_SOURCES) build/eco/base
+	patch -d build/eco/base -p1 --fuzz=0 --no-backup-if-mismatch < eco/tb.patch
+	sed -i 's#"\(rtl\|tb\|model\)/#"build/eco/base/\1/#' build/eco/base/design.json
+
+eco-bench: eco-rtl
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco-bench -j $(JOBS)
+
+eco-base-bench: eco-base
+	signoff run $(ECO_CONFIG) -D tree=base --only lock,design,bench --out build/signoff/eco-base-bench -j $(JOBS)
+
+eco-coverage: eco-rtl
+	signoff run $(ECO_CONFIG) --only lock,design,coverage --out build/signoff/eco-coverage -j $(JOBS)
+
+eco-mutants: eco-rtl
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff/eco-mutants -j $(JOBS)
 
 # rumur comes from Debian's packages
 model:

@@ -1,0 +1,94 @@
+# The drain-priority revision, built by make eco-rtl from the base sources and eco/.
+# tree=base runs the revision's bench on the base RTL (make eco-base).
+include = ["signoff/hornbill_bap.limits.toml"]
+design = "build/eco/$tree/design.json"
+patience = 4
+
+[vars]
+tree = "src"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/$tree/tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/$tree/tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/eco/$tree/tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+# ports that the locked limits leave out of the functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "h*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# inputs that the register map leaves undecoded
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "word registers ignore the byte offset, and SEQ and NONSEQ transfers are taken alike"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the core reset pin is asynchronous and reaches the core registers through the two-flop reset synchronizer and a third stage for each unit"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "the fabric releases hresetn on an hclk edge, as AMBA requires, so it resets the fabric registers directly; the SDC bounds it by a maximum delay, which makes it look asynchronous here"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ack", "u_ahb.core_down", "u_ahb.fabric_down", "u_ahb.irq_c", "u_ahb.req"]
+reason = "request, acknowledge, reset-state and interrupt levels of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.fabric_write", "u_ahb.fabric_wdata", "u_ahb.fabric_addr"]
+reason = "held stable while the request is high, and taken by the core on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.core_rdata"]
+reason = "held stable while the acknowledge is high, and taken by the fabric on its synchronized acknowledge"
