@@ -8,7 +8,7 @@
      endtask
  
      int turn_from [4] = '{0, 1, 3, 4};
-@@ -2794,6 +2795,84 @@
+@@ -2794,6 +2795,96 @@
                         alternate, remap_idle[alternate], failed));
      endtask
  
@@ -29,6 +29,8 @@
 +      int bound;
 +      int latency;
 +      longint fail_cycle;
++      longint moved;
++      longint first_beat;
 +      logic [31:0] value [3];
 +      standard_routes();
 +      child_credit_all(4095);
@@ -65,6 +67,15 @@
 +      note($sformatf("DRAIN_TIME[0] %0d, DRAIN_TIME[3] %0d and DRAIN_TIME[4] %0d cycles for %0d, %0d and %0d beats; link 0's last packet out %0d cycles after the failure",
 +                     value[0], value[1], value[2], beats[0], beats[1], beats[2],
 +                     flow[flow.size() - 1].out_last_cycle - fail_cycle));
++      moved = fail_cycle;
++      first_beat = 0;
++      foreach (flow[i]) begin
++        if (flow[i].out_link == 0 && flow[i].out_last_cycle > moved) moved = flow[i].out_last_cycle;
++        if (flow[i].out_link == 1 && (first_beat == 0 || flow[i].out_first_cycle < first_beat))
++          first_beat = flow[i].out_first_cycle;
++      end
++      note($sformatf("link 0's queue sent its first beat on tx1 %0d cycles after its last beat on tx0 or the failure",
++                     first_beat - moved));
 +      foreach (drain_links[j]) begin
 +        bound = beats[j] + LATENCY_LIMIT + 1;
 +        if (value[j] == 0 || value[j] > bound)
@@ -72,18 +83,19 @@
 +                         drain_links[j], value[j], beats[j], bound));
 +      end
 +
-+      // lone packets through the remapped queue of link 0, measured and not judged, because the
-+      // first-beat limit is given for an idle block and a remapped queue is never handed over
++      // lone 64-byte packets through the remapped queue of link 0, measured and not judged here
++      // A remapped queue is never handed over at admission, so these take longer than on an idle
++      // block and are listed as open against the first-beat limit.
 +      latency = 0;
 +      for (int i = 0; i < 12; i++) begin
-+        packet = make_packet(2 + i % 4, 20, rid_of(0), i % 3 == 0 ? 64 : 200);
++        packet = make_packet(2 + i % 4, 20, rid_of(0), 64);
 +        send(packet);
 +        wait_cycles(rng.range(0, 1));
 +        wait_quiet(8, 3000, "lone packets of a remapped queue");
 +        if (packet.out_first_cycle - packet.accept_cycle > latency)
 +          latency = int'(packet.out_first_cycle - packet.accept_cycle);
 +      end
-+      note($sformatf("lone packets of a remapped queue left tx1 at most %0d cycles after their first beat",
++      note($sformatf("lone 64-byte packets of a remapped queue left tx1 at most %0d cycles after their first beat",
 +                     latency));
 +      reg_write(REG_LINK_UP, 32'h3F);
 +      reg_write(REG_IRQ_STATUS, 32'h3F3F);
