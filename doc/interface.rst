@@ -890,7 +890,8 @@ resource in one cycle.
    * - drain read against a write on one bank (drain-priority revision)
      - In a write cycle the drain read takes the bank unless a writer's gather
        buffer would overflow next cycle. A bank's write cycle is never taken by a
-       read twice in a row.
+       read twice in a row. Section Drain reads in the two revisions gives
+       every case.
    * - AHB table access against a lookup
      - The table access takes the port first, and the lookup is granted in the
        next free cycle. A lookup granted before the write cycle of a table write
@@ -937,3 +938,74 @@ resource in one cycle.
    * - AHB access while either domain enters reset
      - The access ends, with ERROR if the core side did not complete it. A write
        may or may not have been performed. No access is replayed or invented.
+
+Drain reads in the two revisions
+--------------------------------
+
+A drain read is a read for a remapped queue. In the base revision a bank serves
+reads in its read cycles only. In the drain-priority revision a drain read can
+also take the bank's write cycle. The table gives the outcome on one bank in one
+cycle. An urgent writer is a writer whose gather buffer would overflow next cycle
+(9 of its 10 words held), and "taken" means that a drain read was granted in the
+bank's previous write cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Cycle
+     - Requests on the bank
+     - Base revision
+     - Drain-priority revision
+   * - write
+     - drain reads and writers, none urgent, not taken
+     - A writer is granted. The drain reads wait for the read cycle.
+     - A drain read is granted. The writers retry in the next write cycle.
+   * - write
+     - drain reads and writers, none urgent, taken
+     - A writer is granted. The drain reads wait for the read cycle.
+     - A writer is granted. The drain reads wait for the read cycle.
+   * - write
+     - drain reads and an urgent writer
+     - An urgent writer is granted. The drain reads wait for the read cycle.
+     - An urgent writer is granted. The drain reads wait for the read cycle.
+   * - write
+     - drain reads and no writer, not taken
+     - Nothing is granted.
+     - A drain read is granted.
+   * - write
+     - drain reads and no writer, taken
+     - Nothing is granted.
+     - Nothing is granted.
+   * - write
+     - drain reads and other reads, no urgent writer, not taken
+     - No read is granted.
+     - A drain read is granted. The other reads wait for the read cycle.
+   * - write
+     - several drain reads, no urgent writer, not taken
+     - No read is granted.
+     - One drain read is granted, in round robin on the bank's read pointer.
+   * - write
+     - other reads only
+     - No read is granted.
+     - No read is granted.
+   * - read
+     - drain reads and other reads
+     - A drain read is granted, in round robin among the drain reads.
+     - A drain read is granted, in round robin among the drain reads.
+   * - read
+     - writers and any reads
+     - No writer is granted.
+     - No writer is granted.
+
+Every bank makes at most one access a cycle, a write only in its write cycle. A
+read granted in a write cycle moves the bank's read pointer as any read grant
+does, and its data reaches the egress in the next cycle, as in a read cycle. The
+taken mark is cleared by the next write cycle that no drain read takes, and a
+core reset clears it. Writes are delayed and never lost. An ingress whose writes
+lose to drain reads holds ``rx{k}_tready`` low when its gather buffer is full, as
+in the base revision.
+
+``DRAIN_TIME[k]`` obeys the same bound in both revisions (design specification,
+section Drain time), and the revisions differ at the ports only in the cycle of
+individual beats.

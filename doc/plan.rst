@@ -937,13 +937,93 @@ taken twice in a row. Both inputs already reach each arbiter's boundary in the
 base design, so the change needs no new signal from outside the arbiter. The
 revision does not use the urgent mark of reads. A drain read that takes a
 write cycle is chosen among the drain reads alone, and a read cycle keeps the
-base order of drain, urgent and other reads.
+base order of drain, urgent and other reads. Interface specification, section
+Drain reads in the two revisions, gives the outcome of every case.
+
+The revision's RTL and bench changes are kept as patches in ``eco/``, so that
+the base sources stay as they are. ``make eco-rtl`` applies both to a copy of
+the sources in ``build/eco/src``, and ``signoff/hornbill_bap_eco.toml`` runs the
+function checks on that copy. ``make eco-base`` applies the bench patch alone to
+a copy of the base, so that the same bench measures the base revision's drain
+time (``-D tree=base``).
 
 The change is made as an ECO script on the routed base database. Macros, power
 grid and clock tree stay as they are, at most 150 cells are added or moved, and
 the new flops join the arbiter's existing clock leaf and scan chain. The
 arbiter's channel keeps spare placement room for about 150 cells for this
-purpose.
+purpose. Mapped alone to the kit's RVT cells, one arbiter grows from 301 to 314
+cells (one flop and 12 gates), so the eight banks add about 104 cells
+(``eco/arbiter_size.sh``).
+
+Drain time
+~~~~~~~~~~
+
+Take a queue that link L's failure remaps while it holds packets of B beats in
+all, counted as they leave (with the rebuilt header on links 0 to 4). Its
+alternate link A has ``tready`` high and credit for the packets, no other
+remapped queue sends on A, and A is sending a packet with R beats left when L
+fails (0 if A is idle). Then
+
+   ``DRAIN_TIME[L]`` <= R + B + 16 cycles
+
+in both revisions. The bound follows in four steps.
+
+1. The remap takes effect in the cycle after the failure.
+2. The queue's packets already started on L finish there at one beat a cycle,
+   because the RLC entity keeps accepting beats on a failed link, and the queue
+   moves to A after their last beat.
+3. The scheduler of A serves remapped queues first and takes the queue's next
+   packet when the queue moves. Its first beat follows the R beats left on A,
+   or leaves at most 15 cycles after the move on an idle A. The 15 cycles are
+   the time from enqueue to first beat of a lone packet in a remapped queue,
+   which is never handed over at admission (19 cycles from its first beat, less
+   the 4 cycles of decode, lookup and enqueue).
+4. Every later packet is complete and stored, so A sends it at one beat a cycle
+   without a pause (interface specification, section Egress). The count stops
+   when the scheduler takes the last marked packet, which is no later than its
+   first beat.
+
+Bank arbitration does not enter the bound in either revision. A drain read needs
+one word every two cycles to keep its link busy. In the base revision it wins
+every read cycle of its bank against the other reads and waits at most one cycle
+for that read cycle, and against other drain reads it waits its turn in round
+robin. Even three alternates draining at once need 1.5 reads a cycle against the
+4 read cycles that the eight banks give, and the 8-word read buffer of an egress
+(16 beats) covers each wait. The base revision's drain is therefore already paced
+by the links. The drain-priority revision removes the wait for the read cycle
+when a drain read meets its bank's write cycle, which can bring a beat on A
+forward by a cycle and leaves the bound unchanged.
+
+The revision's bench measures this in test=failover, where links 0, 3 and 4 fail
+together with 16 stored 256-byte packets (512 beats) queued for each while all
+six ingresses write into the same queues at full rate. The results are in the
+run record "ECO revision function checks".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Measure
+     - Bound
+     - Base revision
+     - Drain-priority revision
+   * - ``DRAIN_TIME[0]``, 512 beats, R = 0
+     - 528
+     - 478
+     - 476
+   * - move to first beat on link 1
+     - 15
+     - 15
+     - 15
+
+The cost falls on the writes. A drain read takes at most every other write
+cycle of a bank and none while a writer is urgent, so a writer that loses to it
+retries in the bank's next write cycle and its gather buffer never overflows.
+Each draining alternate reads at most 0.5 words a cycle, so three of them take
+at most 1.5 of the 4 write cycles a cycle. Under full load of 72-byte packets
+(3.33 writes a cycle) that leaves too few write cycles, so writers become urgent
+and keep their cycles, and ``rx{k}_tready`` can fall for a few cycles while a
+queue drains. The bench has no run of that case.
 
 RTL freeze
 ----------
