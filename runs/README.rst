@@ -430,6 +430,8 @@ the checkout (`flow_checks.rst`_). The project's own checks of the targets that
 sign-off does not measure, with their runs on broken inputs, are recorded in
 `checks.rst`_. The stage that repairs a routed database and routes only the
 changed nets has been tried on ORFS's gcd alone (`trials_eco_route.rst`_).
+The function checks of the drain-priority revision, and its drain time against
+the base's, are in `eco_function.rst`_.
 
 .. _synth_trial.rst: synth_trial.rst
 .. _place_trial.rst: place_trial.rst
@@ -447,3 +449,4 @@ changed nets has been tried on ORFS's gcd alone (`trials_eco_route.rst`_).
 .. _release_r1.rst: release_r1.rst
 .. _release_r2.rst: release_r2.rst
 .. _trials_eco_route.rst: trials_eco_route.rst
+.. _eco_function.rst: eco_function.rst
