@@ -455,6 +455,9 @@ arbiters and are measured unit by unit against the floorplan
 The egress ``tvalid`` gap bounds and the seed sweeps of the testbench that check
 them are recorded in `tvalid_bound.rst`_.
 
+The function checks of the drain-priority revision, and its drain time against
+the base's, are in `eco_function.rst`_.
+
 .. _synth_trial.rst: synth_trial.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst
@@ -473,3 +476,4 @@ them are recorded in `tvalid_bound.rst`_.
 .. _trials_eco_route.rst: trials_eco_route.rst
 .. _unit_placement.rst: unit_placement.rst
 .. _tvalid_bound.rst: tvalid_bound.rst
+.. _eco_function.rst: eco_function.rst
