@@ -964,6 +964,24 @@ netlist of the first full pass, which must be rebuilt. The drain-priority
 revision is an ECO on the routed base database, as described under Revisions,
 and is not an RTL change to the base.
 
+The timing of release run r2 at global route (RTL of 923ee9f, 943 ps at the slow
+corner, runs/release_r2.rst) calls for the changes below, because no placement
+closes the paths that they cut. Of the 6,419 failing endpoints at that stage,
+1,730 start and end in the queue manager, 2,481 run from the banks' read data
+into the egress read buffers and 606 from ingress 5 into the banks. The
+sign-off of r2 has its worst path in the queue manager (-431.67 ps), and 2,859
+of its 6,494 misses run from the buffer manager into the egresses.
+
+The queue manager's 1,152 credit flops and their 192 flags were reset by one
+flop and written through a decode of the registered bus address. At global
+route the reset reached 914 failing endpoints through a chain of six buffers
+(worst -680.6 ps), and the bus address and data reached 441 (worst
+-533.8 ps). The credit reset now has a copy for each link's feedback entry and
+one for each eight channels of a link. Each ``CREDIT`` write strobe, and a copy
+of the written value for each link, are registered from the request beside the
+bus capture, so a write still takes effect in the cycle after the access
+arrives and nothing changes at the AHB port.
+
 Protocol model
 --------------
 

@@ -133,7 +133,6 @@ module bap_qmgr
   logic rst_desc;
   logic rst_queue;
   logic rst_head;
-  logic rst_credit;
 
   (* keep *) always_ff @(posedge clk) begin
     rst_config <= rst;
@@ -149,10 +148,6 @@ module bap_qmgr
 
   (* keep *) always_ff @(posedge clk) begin
     rst_head <= rst;
-  end
-
-  (* keep *) always_ff @(posedge clk) begin
-    rst_credit <= rst;
   end
 
   // register bus capture
@@ -264,7 +259,6 @@ module bap_qmgr
   logic       wr_discard;
   logic       wr_counter;
   logic       wr_queue_cfg;
-  logic       wr_credit;
 
   always_comb begin
     wr_own = bus_store && bus_addr == 14'h0001;
@@ -279,7 +273,6 @@ module bap_qmgr
     wr_discard = bus_store && bus_addr == 14'h000D;
     wr_counter = bus_store && bus_addr[13:6] == 8'h00;
     wr_queue_cfg = bus_store && bus_addr[13:7] == 7'h02 && bus_addr[6] == 1'b0 && 32'(bus_addr[5:0]) < NQ;
-    wr_credit = bus_store && bus_addr[13:8] == 6'h02 && bus_addr[7:5] <= 3'd2;
   end
 
   // configuration
@@ -1247,11 +1240,82 @@ module bap_qmgr
   logic [95:0]              credit_nonzero;
   logic [95:0]              credit_multiple;
   logic [2:0][CREDIT_W-1:0] feedback_value;
-  logic [CREDIT_W-1:0]      write_value;
 
-  assign write_value = bus_wdata[CREDIT_W-1:0];
   assign cr_nonzero = credit_nonzero;
   assign cr_multiple = credit_multiple;
+
+  // credit reset copies, one for each link's feedback entry and one for each eight channels of a link
+  logic [2:0]      rst_feedback;
+  logic [2:0][3:0] rst_credit;
+
+  for (genvar j = 0; j < 3; j++) begin : g_credit_reset
+    logic feedback_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      feedback_copy <= rst;
+    end
+
+    assign rst_feedback[j] = feedback_copy;
+
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      logic copy;
+
+      (* keep *) always_ff @(posedge clk) begin
+        copy <= rst;
+      end
+
+      assign rst_credit[j][g] = copy;
+    end
+  end
+
+  // CREDIT write strobes and value, decoded as the access arrives
+  // Each strobe is registered beside bus_valid, so a write still takes effect
+  // in the cycle after the access arrives, and each credit entry is enabled by
+  // a flop of its own instead of a decode of bus_addr.
+  logic [2:0][31:0]         credit_write;
+  logic [2:0]               credit_write_link;
+  logic [2:0][CREDIT_W-1:0] credit_value;
+  logic [2:0]               credit_value_nonzero;
+  logic [2:0]               credit_value_multiple;
+
+  always_ff @(posedge clk) begin
+    if (rst_config) begin
+      credit_write <= '0;
+      credit_write_link <= '0;
+    end else begin
+      for (int j = 0; j < 3; j++) begin
+        logic hit;
+        hit = reg_valid && reg_write && reg_addr[15:10] == 6'h02 && reg_addr[9:7] == 3'(j);
+        credit_write_link[j] <= hit;
+        for (int c = 0; c < 32; c++) begin
+          credit_write[j][c] <= hit && reg_addr[6:2] == 5'(c);
+        end
+      end
+    end
+  end
+
+  // one copy of the written value for each link
+  for (genvar j = 0; j < 3; j++) begin : g_credit_value
+    logic [CREDIT_W-1:0] value;
+    logic                nonzero;
+    logic                multiple;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst_config) begin
+        value <= '0;
+        nonzero <= 1'b0;
+        multiple <= 1'b0;
+      end else if (reg_valid) begin
+        value <= reg_wdata[CREDIT_W-1:0];
+        nonzero <= reg_wdata[CREDIT_W-1:0] != '0;
+        multiple <= reg_wdata[CREDIT_W-1:1] != '0;
+      end
+    end
+
+    assign credit_value[j] = value;
+    assign credit_value_nonzero[j] = nonzero;
+    assign credit_value_multiple[j] = multiple;
+  end
 
   // feedback entries, registered as they arrive
   // An entry is applied a cycle after it arrives. A spend on its channel in
@@ -1267,28 +1331,28 @@ module bap_qmgr
   logic [2:0]               feedback_nonzero;
   logic [2:0]               feedback_multiple;
 
+  // the value less one and less two are formed side by side, and the spend only selects
   always_ff @(posedge clk) begin
-    if (rst_credit) begin
-      fb_seen <= '0;
-      fb_seen_chan <= '0;
-      fb_seen_cells <= '0;
-      fb_seen_less <= '0;
-      fb_seen_nonzero <= '0;
-      fb_seen_less_nonzero <= '0;
-      fb_seen_multiple <= '0;
-      fb_seen_less_multiple <= '0;
-    end else begin
-      // the value less one and less two are formed side by side, and the spend only selects
-      for (int j = 0; j < 3; j++) begin
-        logic                spent;
-        logic [CREDIT_W-1:0] cells;
-        logic [CREDIT_W-1:0] one_less;
-        logic [CREDIT_W-1:0] two_less;
-        spent = sp_valid[j + 2] && sp_chan[j + 2] == fb_chan[j + 2];
-        cells = fb_cells[j + 2];
-        one_less = (cells > CREDIT_W'(0)) ? cells - CREDIT_W'(1) : '0;
-        two_less = (cells > CREDIT_W'(1)) ? cells - CREDIT_W'(2) : '0;
-        fb_seen[j] <= fb_valid[j + 2] && !(wr_credit && bus_addr[6:5] == 2'(j) && bus_addr[4:0] == fb_chan[j + 2]);
+    for (int j = 0; j < 3; j++) begin
+      logic                spent;
+      logic [CREDIT_W-1:0] cells;
+      logic [CREDIT_W-1:0] one_less;
+      logic [CREDIT_W-1:0] two_less;
+      spent = sp_valid[j + 2] && sp_chan[j + 2] == fb_chan[j + 2];
+      cells = fb_cells[j + 2];
+      one_less = (cells > CREDIT_W'(0)) ? cells - CREDIT_W'(1) : '0;
+      two_less = (cells > CREDIT_W'(1)) ? cells - CREDIT_W'(2) : '0;
+      if (rst_feedback[j]) begin
+        fb_seen[j] <= 1'b0;
+        fb_seen_chan[j] <= '0;
+        fb_seen_cells[j] <= '0;
+        fb_seen_less[j] <= '0;
+        fb_seen_nonzero[j] <= 1'b0;
+        fb_seen_less_nonzero[j] <= 1'b0;
+        fb_seen_multiple[j] <= 1'b0;
+        fb_seen_less_multiple[j] <= 1'b0;
+      end else begin
+        fb_seen[j] <= fb_valid[j + 2] && !(credit_write_link[j] && bus_addr[4:0] == fb_chan[j + 2]);
         fb_seen_chan[j] <= fb_chan[j + 2];
         fb_seen_cells[j] <= spent ? one_less : cells;
         fb_seen_less[j] <= spent ? two_less : one_less;
@@ -1315,30 +1379,24 @@ module bap_qmgr
   end
 
   always_ff @(posedge clk) begin
-    if (rst_credit) begin
-      for (int j = 0; j < 3; j++) begin
-        for (int c = 0; c < 32; c++) begin
+    for (int j = 0; j < 3; j++) begin
+      for (int c = 0; c < 32; c++) begin
+        if (rst_credit[j][c / 8]) begin
           credit[j][c] <= '0;
-        end
-      end
-      credit_nonzero <= '0;
-      credit_multiple <= '0;
-    end else begin
-      for (int j = 0; j < 3; j++) begin
-        for (int c = 0; c < 32; c++) begin
-          if (wr_credit && select_credit_link[j] && select_credit_chan[c]) begin
-            credit[j][c] <= write_value;
-            credit_nonzero[32 * j + c] <= write_value != '0;
-            credit_multiple[32 * j + c] <= write_value[CREDIT_W-1:1] != '0;
-          end else if (fb_seen[j] && fb_seen_chan[j] == CHAN_W'(c)) begin
-            credit[j][c] <= feedback_value[j];
-            credit_nonzero[32 * j + c] <= feedback_nonzero[j];
-            credit_multiple[32 * j + c] <= feedback_multiple[j];
-          end else if (sp_valid[j + 2] && sp_chan[j + 2] == CHAN_W'(c) && credit_nonzero[32 * j + c]) begin
-            credit[j][c] <= credit[j][c] - 1'b1;
-            credit_nonzero[32 * j + c] <= credit_multiple[32 * j + c];
-            credit_multiple[32 * j + c] <= credit[j][c] > CREDIT_W'(2);
-          end
+          credit_nonzero[32 * j + c] <= 1'b0;
+          credit_multiple[32 * j + c] <= 1'b0;
+        end else if (credit_write[j][c]) begin
+          credit[j][c] <= credit_value[j];
+          credit_nonzero[32 * j + c] <= credit_value_nonzero[j];
+          credit_multiple[32 * j + c] <= credit_value_multiple[j];
+        end else if (fb_seen[j] && fb_seen_chan[j] == CHAN_W'(c)) begin
+          credit[j][c] <= feedback_value[j];
+          credit_nonzero[32 * j + c] <= feedback_nonzero[j];
+          credit_multiple[32 * j + c] <= feedback_multiple[j];
+        end else if (sp_valid[j + 2] && sp_chan[j + 2] == CHAN_W'(c) && credit_nonzero[32 * j + c]) begin
+          credit[j][c] <= credit[j][c] - 1'b1;
+          credit_nonzero[32 * j + c] <= credit_multiple[32 * j + c];
+          credit_multiple[32 * j + c] <= credit[j][c] > CREDIT_W'(2);
         end
       end
     end
