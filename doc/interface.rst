@@ -346,6 +346,11 @@ is sent remapped, and ``FB_CHANNEL`` for the block's own feedback PDUs.
 ``tkeep`` follows the same rule as on the ingress, and bytes outside ``tkeep``
 are 0.
 
+On an idle block, the first beat of a lone data PDU is presented on
+``tx{k}`` at most 15 ``core_clk`` cycles after the edge that accepts its first
+beat on the ingress. One of these cycles is spent in a register that read data
+passes between the banks and the egress read buffer.
+
 The packets of one queue leave in the order in which they were admitted. When a
 queue changes link at a failure or a recovery, its first packet on the new link
 starts only after the last beat of every packet of it already started on the old

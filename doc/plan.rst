@@ -281,7 +281,10 @@ The arbiter turns the registered requests into the bank's address, chip enable
 and write enable in the same cycle, because the order of words in a queue
 depends on the grant. Read data of a grant in cycle t is on the bank output in
 cycle t + 1, crosses the read mux (selected by registered grant information) and
-is captured in the egress read buffer at the end of that cycle.
+is captured at the end of that cycle in its egress's first read-data buffer, a
+128-bit register in the buffer manager. It reaches the egress read buffer at the
+end of cycle t + 2, so the wire from the channels to the egresses has a cycle of
+its own.
 
 Descriptors
 ~~~~~~~~~~~
@@ -511,14 +514,19 @@ cycles from the edge that accepts its first beat.
    * - 6 to 7
      - read request and bank read slot
    * - 8
-     - read data in the egress read buffer
+     - read data in the first read-data buffer
    * - 9
-     - header rebuilt
+     - read data in the egress read buffer
    * - 10
+     - header rebuilt
+   * - 11
      - first beat presented on ``tx{k}``
 
-The limit is 15 cycles, which leaves 5 cycles of margin for arbitration waits at
-the lookup, the banks and the scheduler. The first packet after a core reset
+The limit is 15 cycles, which leaves 4 cycles of margin for arbitration waits at
+the lookup, the banks and the scheduler. The RTL takes 3 cycles more than these
+steps, because every word passes through the gather storage and a packet starts
+from its header slot (review row CR-2), so a lone packet's first beat leaves 14
+cycles after its first beat is accepted. The first packet after a core reset
 also waits for the table clear of 256 cycles, and is outside this limit.
 
 Clocks and resets
@@ -551,7 +559,8 @@ to ``scan_en``. One gate serves the internal datapath registers of each ingress
 link and one those of each egress link, and each feedthrough data stage has a
 gate enabled by the valid bit of its input. Inside the ingress, each gather slot
 and the bank request word load through a gate of their own, as do the egress
-read buffer and the owned-cell bitmap of each ingress in the buffer manager, so
+read buffer, and the first read-data buffer of each egress and the owned-cell
+bitmap of each ingress in the buffer manager, so
 that these wide registers need no hold multiplexer. The boundary registers at
 the pins are on the ungated clock. Every gate is enabled while its domain is in reset,
 because every register resets synchronously and would otherwise see no edge.
@@ -905,8 +914,10 @@ SS to TT ratio of about 1.47, and are estimates.
      - 2500 - 75 - 1250 = 1175 ps
    * - request flops to SRAM address and enables
      - 943 - 28 - 74 (setup, estimate) = about 840 ps
-   * - SRAM read through the bank mux to the read buffer
+   * - SRAM read through the bank mux to the first read-data buffer
      - 943 - 28 - 320 (clock to output, estimate) - setup = about 570 ps
+   * - first read-data buffer to the egress read buffer
+     - 943 - 28 - setup
    * - hold at a macro input
      - 50 + 10 ps plus the measured bank-to-flop skew
 
@@ -981,6 +992,15 @@ one for each eight channels of a link. Each ``CREDIT`` write strobe, and a copy
 of the written value for each link, are registered from the request beside the
 bus capture, so a write still takes effect in the cycle after the access
 arrives and nothing changes at the AHB port.
+
+Read data crossed the bank mux and about 450 ps of wire from the channels to
+the egresses, then the egress's word select, all in the access cycle. At global
+route 2,481 endpoints in the egress read buffers failed (worst -286.0 ps, from
+bank 0's output into egress 1). Read data still crosses the bank mux in the
+access cycle, and is now captured there in a first read-data buffer for each
+egress, which the egress read buffer takes a cycle later. A lone packet's first
+beat leaves one cycle later, 14 cycles after its first beat is accepted, within
+the limit of 15.
 
 Protocol model
 --------------

@@ -247,22 +247,64 @@ module bap_bufmgr
     end
   end
 
-  // grants and read crossbar
+  // grants
   always_comb begin
-    logic [NUM_LINKS-1:0] select;
     wr_gnt = '0;
     rd_gnt = '0;
-    rd_valid = '0;
-    rd_data = '0;
     for (int j = 0; j < NUM_BANKS; j++) begin
-      select = bank_rd_sel[j];
       wr_gnt = wr_gnt | bank_wr_gnt[j];
       rd_gnt = rd_gnt | bank_rd_gnt[j];
-      rd_valid = rd_valid | select;
+    end
+  end
+
+  // read crossbar into the first read-data buffers
+  // Read data crosses the bank mux in the access cycle and is registered there,
+  // so the long wire to the egress read buffers has a cycle of its own. Each
+  // buffer loads through a gate of its own, so it needs no hold multiplexer.
+  logic [NUM_LINKS-1:0]             read_select;
+  logic [NUM_LINKS-1:0][WORD_W-1:0] read_word;
+
+  always_comb begin
+    logic [NUM_LINKS-1:0] select;
+    read_select = '0;
+    read_word = '0;
+    for (int j = 0; j < NUM_BANKS; j++) begin
+      select = bank_rd_sel[j];
+      read_select = read_select | select;
       for (int e = 0; e < NUM_LINKS; e++) begin
-        rd_data[e] = rd_data[e] | ({WORD_W{select[e]}} & bank_rdata[j]);
+        read_word[e] = read_word[e] | ({WORD_W{select[e]}} & bank_rdata[j]);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q[0]) begin
+      rd_valid <= '0;
+    end else begin
+      rd_valid <= read_select;
+    end
+  end
+
+  for (genvar e = 0; e < NUM_LINKS; e++) begin : g_read
+    logic              read_clk;
+    logic [WORD_W-1:0] word;
+
+    bap_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rst_q[0] || read_select[e]),
+      .scan_en (scan_en),
+      .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      if (rst_q[0]) begin
+        word <= '0;
+      end else begin
+        word <= read_word[e];
+      end
+    end
+
+    assign rd_data[e] = word;
   end
 
   // cell link ram
