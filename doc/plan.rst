@@ -250,7 +250,11 @@ bank's write cycle its arbiter grants one of the writers that name it. A writer
 whose gather buffer would overflow in the next cycle (a level of at least
 ``GATHER_DEPTH`` - 1) goes first, and the others are served in round robin, with a
 pointer for each bank that moves past the winner. A loser retries in the bank's
-next write cycle.
+next write cycle. Each ingress compares its next level with ``GATHER_DEPTH`` - 1
+a cycle ahead and registers the result beside its request, one bit for each
+bank, so the arbiter compares no level in the write cycle. The arbiter still
+receives a 4-bit level for each writer, all ones when the writer is urgent and 0
+otherwise.
 
 ``GATHER_DEPTH`` is 10 words, the request register included, so a writer is
 urgent at 9. A writer that loses its bank to the five others waits five write
@@ -1001,6 +1005,15 @@ access cycle, and is now captured there in a first read-data buffer for each
 egress, which the egress read buffer takes a cycle later. A lone packet's first
 beat leaves one cycle later, 14 cycles after its first beat is accepted, within
 the limit of 15.
+
+The write data of each bank pair was selected by a grant that waited on a
+comparison of every writer's gather level in the write cycle. At global route
+604 endpoints on the banks' write-data pins failed from ingress 5's level
+register (worst -399.1 ps into bank 1, through about ten levels of logic and
+fanout buffers). Each ingress now registers its urgent request for each bank a
+cycle ahead, from its next level, and the buffer manager gives it to each bank
+arbiter as the writer's level, so ``bap_bank_arb`` and its ports stay as they
+are and the grants are the same in every cycle.
 
 Protocol model
 --------------

@@ -67,7 +67,7 @@ module ingress_proof
     .rlf_down     (),
     .rlf_up       (),
     .wr_bank_req  (),
-    .wr_level     (),
+    .wr_bank_urgent (),
     .wr_row       (),
     .wr_data      (),
     .wr_gnt       (wr_gnt),

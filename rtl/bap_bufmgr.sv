@@ -6,7 +6,7 @@ module bap_bufmgr
   input  logic                                scan_en,
 
   input  logic [NUM_LINKS-1:0][NUM_BANKS-1:0] wr_bank_req,
-  input  logic [NUM_LINKS-1:0][3:0]           wr_level,
+  input  logic [NUM_LINKS-1:0][NUM_BANKS-1:0] wr_bank_urgent,
   input  logic [NUM_LINKS-1:0][CELL_W-1:0]    wr_row,
   input  logic [NUM_LINKS-1:0][WORD_W-1:0]    wr_data,
   output logic [NUM_LINKS-1:0]                wr_gnt,
@@ -160,68 +160,72 @@ module bap_bufmgr
   logic [NUM_BANKS/2-1:0][WORD_W-1:0]     pair_wdata;
   logic [NUM_BANKS-1:0][WORD_W-1:0]       bank_rdata;
   logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_wr_req;
+  logic [NUM_BANKS-1:0][NUM_LINKS-1:0][3:0] bank_wr_level;
   logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_wr_gnt;
   logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_rd_gnt;
   logic [NUM_BANKS-1:0][NUM_LINKS-1:0]    bank_rd_sel;
 
+  // each arbiter sees an urgent writer's level as all ones and any other as 0, so its
+  // comparison with GATHER_DEPTH - 1 reduces to the writer's registered urgent bit
   for (genvar j = 0; j < NUM_BANKS; j++) begin : g_bank_req
     for (genvar i = 0; i < NUM_LINKS; i++) begin : g_link
       assign bank_wr_req[j][i] = wr_bank_req[i][j];
+      assign bank_wr_level[j][i] = {4{wr_bank_urgent[i][j]}};
     end
   end
 
   bap_bank_arb #(.BANK(0)) u_arb0 (
     .clk(clk), .rst(rst_q[0]),
-    .wr_req(bank_wr_req[0]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[0]),
+    .wr_req(bank_wr_req[0]), .wr_level(bank_wr_level[0]), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[0]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[0]), .rd_sel(bank_rd_sel[0]),
     .sram_ce(bank_ce[0]), .sram_we(bank_we[0]), .sram_addr(bank_addr[0])
   );
 
   bap_bank_arb #(.BANK(1)) u_arb1 (
     .clk(clk), .rst(rst_q[0]),
-    .wr_req(bank_wr_req[1]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[1]),
+    .wr_req(bank_wr_req[1]), .wr_level(bank_wr_level[1]), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[1]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[1]), .rd_sel(bank_rd_sel[1]),
     .sram_ce(bank_ce[1]), .sram_we(bank_we[1]), .sram_addr(bank_addr[1])
   );
 
   bap_bank_arb #(.BANK(2)) u_arb2 (
     .clk(clk), .rst(rst_q[0]),
-    .wr_req(bank_wr_req[2]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[2]),
+    .wr_req(bank_wr_req[2]), .wr_level(bank_wr_level[2]), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[2]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[2]), .rd_sel(bank_rd_sel[2]),
     .sram_ce(bank_ce[2]), .sram_we(bank_we[2]), .sram_addr(bank_addr[2])
   );
 
   bap_bank_arb #(.BANK(3)) u_arb3 (
     .clk(clk), .rst(rst_q[0]),
-    .wr_req(bank_wr_req[3]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[3]),
+    .wr_req(bank_wr_req[3]), .wr_level(bank_wr_level[3]), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[3]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[3]), .rd_sel(bank_rd_sel[3]),
     .sram_ce(bank_ce[3]), .sram_we(bank_we[3]), .sram_addr(bank_addr[3])
   );
 
   bap_bank_arb #(.BANK(4)) u_arb4 (
     .clk(clk), .rst(rst_q[0]),
-    .wr_req(bank_wr_req[4]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[4]),
+    .wr_req(bank_wr_req[4]), .wr_level(bank_wr_level[4]), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[4]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[4]), .rd_sel(bank_rd_sel[4]),
     .sram_ce(bank_ce[4]), .sram_we(bank_we[4]), .sram_addr(bank_addr[4])
   );
 
   bap_bank_arb #(.BANK(5)) u_arb5 (
     .clk(clk), .rst(rst_q[0]),
-    .wr_req(bank_wr_req[5]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[5]),
+    .wr_req(bank_wr_req[5]), .wr_level(bank_wr_level[5]), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[5]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[5]), .rd_sel(bank_rd_sel[5]),
     .sram_ce(bank_ce[5]), .sram_we(bank_we[5]), .sram_addr(bank_addr[5])
   );
 
   bap_bank_arb #(.BANK(6)) u_arb6 (
     .clk(clk), .rst(rst_q[0]),
-    .wr_req(bank_wr_req[6]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[6]),
+    .wr_req(bank_wr_req[6]), .wr_level(bank_wr_level[6]), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[6]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[6]), .rd_sel(bank_rd_sel[6]),
     .sram_ce(bank_ce[6]), .sram_we(bank_we[6]), .sram_addr(bank_addr[6])
   );
 
   bap_bank_arb #(.BANK(7)) u_arb7 (
     .clk(clk), .rst(rst_q[0]),
-    .wr_req(bank_wr_req[7]), .wr_level(wr_level), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[7]),
+    .wr_req(bank_wr_req[7]), .wr_level(bank_wr_level[7]), .wr_row(wr_row), .wr_gnt(bank_wr_gnt[7]),
     .rd_req(rd_req), .rd_bank(rd_bank), .rd_row(rd_row), .rd_drain(rd_drain), .rd_urgent(rd_urgent), .rd_gnt(bank_rd_gnt[7]), .rd_sel(bank_rd_sel[7]),
     .sram_ce(bank_ce[7]), .sram_we(bank_we[7]), .sram_addr(bank_addr[7])
   );

@@ -36,7 +36,7 @@ module bap_ingress
   output logic                              rlf_up,
 
   output logic [NUM_BANKS-1:0]              wr_bank_req,
-  output logic [3:0]                        wr_level,
+  output logic [NUM_BANKS-1:0]              wr_bank_urgent,
   output logic [CELL_W-1:0]                 wr_row,
   output logic [WORD_W-1:0]                 wr_data,
   input  logic                              wr_gnt,
@@ -526,6 +526,7 @@ module bap_ingress
   logic release_spare;
   logic [3:0] slot_count_next;
   logic wr_req_next;
+  logic [NUM_BANKS-1:0] wr_bank_req_next;
 
   assign wr_free = !wr_req || wr_gnt;
   assign lw_free = !lw_req || lw_gnt;
@@ -573,13 +574,20 @@ module bap_ingress
   assign slot_count_next = (store_in == store_out) ? slot_count : (store_in ? count_up : count_down);
 
   assign wr_req_next = (kill_cur || (drop_closing && closing_word && !wr_gnt)) ? 1'b0 : (load || (wr_req && !wr_gnt));
+  assign wr_bank_req_next = {NUM_BANKS{wr_req_next}} & (load ? NUM_BANKS'(1) << head_tag.bank : wr_bank_req);
 
   // level of the gather buffer, request register included
   // a load moves a word from the storage to the request register and leaves the level alone
   // the level ignores a kill in this cycle, so it reads one word high for a cycle at most
-  logic [3:0] wr_level_next;
+  logic [3:0] level_granted;
+  logic [3:0] level_held;
+  logic       urgent_next;
 
-  assign wr_level_next = slot_count + 4'(store_in) + 4'(wr_req && !wr_gnt) - 4'(discard_pop);
+  // urgent when the buffer would overflow next cycle, registered a cycle ahead so the
+  // bank arbiters compare no level in the access cycle; the grant arrives last and only selects
+  assign level_granted = slot_count + 4'(store_in) - 4'(discard_pop);
+  assign level_held = level_granted + 4'(wr_req);
+  assign urgent_next = wr_gnt ? (level_granted >= 4'(GATHER_DEPTH - 1)) : (level_held >= 4'(GATHER_DEPTH - 1));
 
   always_comb begin
     start_hit = 1'b0;
@@ -918,7 +926,7 @@ module bap_ingress
       ip_desc <= '0;
       wr_req <= 1'b0;
       wr_bank_req <= '0;
-      wr_level <= '0;
+      wr_bank_urgent <= '0;
       lw_req <= 1'b0;
       lw_cell <= '0;
       lw_is_last <= 1'b0;
@@ -968,10 +976,10 @@ module bap_ingress
       end
 
       // bank word request
-      // the request is also kept as one bit a bank, so each bank arbiter reads a flop of its own
+      // the request and its urgency are also kept as one bit a bank, so each bank arbiter reads flops of its own
       wr_req <= wr_req_next;
-      wr_bank_req <= {NUM_BANKS{wr_req_next}} & (load ? NUM_BANKS'(1) << head_tag.bank : wr_bank_req);
-      wr_level <= wr_level_next;
+      wr_bank_req <= wr_bank_req_next;
+      wr_bank_urgent <= {NUM_BANKS{urgent_next}} & wr_bank_req_next;
       if (wr_req && wr_gnt && closing_word) begin
         closing_word_done <= 1'b1;
       end

@@ -172,7 +172,7 @@ module hornbill_bap
 
   // bank writes, link writes and cell allocation
   logic [NUM_LINKS-1:0][NUM_BANKS-1:0]          wr_bank_req;
-  logic [NUM_LINKS-1:0][3:0]                    wr_level;
+  logic [NUM_LINKS-1:0][NUM_BANKS-1:0]          wr_bank_urgent;
   logic [NUM_LINKS-1:0][CELL_W-1:0]             wr_row;
   logic [NUM_LINKS-1:0][WORD_W-1:0]             wr_data;
   logic [NUM_LINKS-1:0]                         wr_gnt;
@@ -370,7 +370,7 @@ module hornbill_bap
     .rlf_up       (rlf_up[0]),
 
     .wr_bank_req  (wr_bank_req[0]),
-    .wr_level     (wr_level[0]),
+    .wr_bank_urgent (wr_bank_urgent[0]),
     .wr_row       (wr_row[0]),
     .wr_data      (wr_data[0]),
     .wr_gnt       (wr_gnt[0]),
@@ -434,7 +434,7 @@ module hornbill_bap
     .rlf_up       (rlf_up[1]),
 
     .wr_bank_req  (wr_bank_req[1]),
-    .wr_level     (wr_level[1]),
+    .wr_bank_urgent (wr_bank_urgent[1]),
     .wr_row       (wr_row[1]),
     .wr_data      (wr_data[1]),
     .wr_gnt       (wr_gnt[1]),
@@ -498,7 +498,7 @@ module hornbill_bap
     .rlf_up       (rlf_up[2]),
 
     .wr_bank_req  (wr_bank_req[2]),
-    .wr_level     (wr_level[2]),
+    .wr_bank_urgent (wr_bank_urgent[2]),
     .wr_row       (wr_row[2]),
     .wr_data      (wr_data[2]),
     .wr_gnt       (wr_gnt[2]),
@@ -562,7 +562,7 @@ module hornbill_bap
     .rlf_up       (rlf_up[3]),
 
     .wr_bank_req  (wr_bank_req[3]),
-    .wr_level     (wr_level[3]),
+    .wr_bank_urgent (wr_bank_urgent[3]),
     .wr_row       (wr_row[3]),
     .wr_data      (wr_data[3]),
     .wr_gnt       (wr_gnt[3]),
@@ -626,7 +626,7 @@ module hornbill_bap
     .rlf_up       (rlf_up[4]),
 
     .wr_bank_req  (wr_bank_req[4]),
-    .wr_level     (wr_level[4]),
+    .wr_bank_urgent (wr_bank_urgent[4]),
     .wr_row       (wr_row[4]),
     .wr_data      (wr_data[4]),
     .wr_gnt       (wr_gnt[4]),
@@ -690,7 +690,7 @@ module hornbill_bap
     .rlf_up       (rlf_up[5]),
 
     .wr_bank_req  (wr_bank_req[5]),
-    .wr_level     (wr_level[5]),
+    .wr_bank_urgent (wr_bank_urgent[5]),
     .wr_row       (wr_row[5]),
     .wr_data      (wr_data[5]),
     .wr_gnt       (wr_gnt[5]),
@@ -757,7 +757,7 @@ module hornbill_bap
     .rst           (rst[RST_BUFMGR]),
     .scan_en       (scan_en),
     .wr_bank_req   (wr_bank_req),
-    .wr_level     (wr_level),
+    .wr_bank_urgent (wr_bank_urgent),
     .wr_row        (wr_row),
     .wr_data       (wr_data),
     .wr_gnt        (wr_gnt),
