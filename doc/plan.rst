@@ -1015,6 +1015,15 @@ cycle ahead, from its next level, and the buffer manager gives it to each bank
 arbiter as the writer's level, so ``bap_bank_arb`` and its ports stay as they
 are and the grants are the same in every cycle.
 
+Each queue looked up the credit flag of its own egress and of its alternate
+next hop, 48 lookups on the 96 credit flags at 24 queues. At global route the
+flags started 136 failing paths (worst -317.1 ps into ``qe_valid``), because
+each flag fed 48 channel selects through a buffer tree with 360 ps of slew. Each
+queue now makes one lookup, aimed by its remap flag, as the size study found
+possible without a change of function (runs/size_study.rst). A remapped queue
+that cannot use its alternate either holds its head, which reads no credit, or
+discards it, which needs none.
+
 Protocol model
 --------------
 

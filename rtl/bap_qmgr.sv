@@ -487,8 +487,7 @@ module bap_qmgr
   logic [NQ-1:0]               kind_hold;
   logic [NQ-1:0]               kind_discard;
   logic [NQ-1:0][LINK_W-1:0]   target_link;
-  logic [NQ-1:0]               credit_egress;
-  logic [NQ-1:0]               credit_alt;
+  logic [NQ-1:0]               credit_target;
   logic [NQ-1:0]               credit_ok;
   logic [NQ-1:0]               ready;
   logic [NQ-1:0]               return_wait;
@@ -513,20 +512,26 @@ module bap_qmgr
     endcase
   endfunction
 
-  // the credit of both targets is looked up at once, and the link state only selects
+  // one credit lookup a queue, aimed by the remap flag
+  // A remapped queue that cannot use its alternate either holds its head, which
+  // reads no credit, or discards it, which needs none, so the alternate's credit
+  // serves every remapped queue and the egress credit every other.
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      logic alt_usable;
-      logic egress_usable;
+      logic              alt_usable;
+      logic              egress_usable;
+      logic [LINK_W-1:0] credit_link;
+      logic [CHAN_W-1:0] credit_chan;
       alt_usable = head_alt_valid[q] && link_live[head_alt[q]];
       egress_usable = link_live[cfg_egress[q]];
       kind_alt[q] = remapped[q] && alt_usable;
       kind_hold[q] = remapped[q] && !alt_usable && egress_usable;
       kind_discard[q] = remapped[q] && !alt_usable && !egress_usable;
       target_link[q] = kind_alt[q] ? head_alt[q] : cfg_egress[q];
-      credit_egress[q] = credit_at(cr_nonzero, cfg_egress[q], cfg_chan[q]);
-      credit_alt[q] = credit_at(cr_nonzero, head_alt[q], cfg_alt_chan[q]);
-      credit_ok[q] = kind_discard[q] || (kind_alt[q] ? credit_alt[q] : credit_egress[q]);
+      credit_link = remapped[q] ? head_alt[q] : cfg_egress[q];
+      credit_chan = remapped[q] ? cfg_alt_chan[q] : cfg_chan[q];
+      credit_target[q] = credit_at(cr_nonzero, credit_link, credit_chan);
+      credit_ok[q] = kind_discard[q] || credit_target[q];
       usable[q] = remapped[q] || egress_usable;
     end
   end
@@ -576,7 +581,7 @@ module bap_qmgr
 
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      normal_ready[q] = !remapped[q] && link_live[cfg_egress[q]] && credit_egress[q];
+      normal_ready[q] = !remapped[q] && link_live[cfg_egress[q]] && credit_target[q];
     end
   end
 
