@@ -3468,7 +3468,7 @@ package bap_bench_pkg;
       // route, so its drop can be answered while the next one, of two words or more, is written.
       for (int k = 0; k < NUM_LINKS; k++)
         connect(k, 13, rid_of((k + 1) % NUM_LINKS), 4 * ((k + 1) % NUM_LINKS));
-      for (int i = 0; i < 300; i++) begin
+      for (int i = 0; i < 900; i++) begin
         int size;
         size = i % 2 == 0 ? rng.range(7, 45) : rng.range(20, 45);
         for (int k = 0; k < NUM_LINKS; k++)
