@@ -45,6 +45,15 @@ that the stage does not give.
      - \-
      - \-
      - 195,394 cells (172,388 logic cells, against 184,305 at 54e9af3)
+   * - RTL changes for the global-route misses of r2 (`rtl_timing.rst`_)
+     - 308260b
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 39,904 (205,051 cells, 182,083 logic cells)
    * - ``base``, first placement (`place_trial.rst`_)
      - a259abd
      - detailed placement
@@ -447,3 +456,4 @@ changed nets has been tried on ORFS's gcd alone (`trials_eco_route.rst`_).
 .. _release_r1.rst: release_r1.rst
 .. _release_r2.rst: release_r2.rst
 .. _trials_eco_route.rst: trials_eco_route.rst
+.. _rtl_timing.rst: rtl_timing.rst

@@ -171,3 +171,14 @@ ingress ask for a replacement with two packets waiting gives a start with
 ``store_count`` = 3 at step 11. Letting the writer load a new-cell word without
 its grant and link entry gives a next-cell grant in W_IDLE at step 23, with the
 inputs held to a steady stream to shorten the search.
+
+After the first read-data buffers
+---------------------------------
+
+The cycle that the first read-data buffers (2059b0e) add to every read moved
+the scenarios that caught three mutants. Survivor 12 (bank 4's write enable)
+and a new survivor 1 (scheduler 5's drain mark held at 0) have no test yet,
+and survivor 18 (ingress 0's ``closing_word``) is caught again by a longer
+test=tables. The analysis and the runs are in `rtl_timing.rst`_.
+
+.. _rtl_timing.rst: rtl_timing.rst

@@ -46,7 +46,7 @@ records describe the changes.
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
-| first beat of a lone packet within 15 cycles | 13 cycles | bench test=latency, CI at d726768 | met |
+| first beat of a lone packet within 15 cycles | 14 cycles, one more since the first read-data buffers (2059b0e) | bench test=latency at 7483012 | met |
 | about 185,000 logic cells at NUM_QUEUES = 24 (corrected from 50,000 placed cells after trial synthesis), at most 370,000 | 183,926 logic cells by sign-off's count (207,733 synthesized, 233,786 placed) at NUM_QUEUES = 24, the lowest allowed | `signoff --only size` on the synthesized netlist of 923ee9f | met |
 | outline 1.4 to 1, fixed at RTL freeze, die at most 89,800 um2 | die 354.564 um by 253.260 um (89,797 um2), core 339.444 um by 242.460 um, taken by flow/floorplan.tcl and held by the floorplan check | `r2`, floorplan check | met |
 | utilization 52% | 52.39% (57.02% with repair and tree cells) on the final database | `r2`, checks/layout_targets.sh | met |
@@ -55,8 +55,8 @@ records describe the changes.
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | 2.26% on VSS, 1.99% on VDD, fed at the 352 points where the parent's M8 straps cross the block (15.1% and 15.4% in `f1` when fed at the north and south edges only) | `r2`, whole sign-off | met |
-| mutants 85% and 70% | 29 of 30 and 19 of 20 at 2ccd435; the whole sign-off of `r2` passed mutants with two survivors. Bank 4's write enable stuck at 1 is now killed by test=incast's reuse rounds; `if (start)` inverted in ingress 1's `next_valid` and a third survivor (ingress 2's store count) are proved equivalent by k-induction in `formal/` (runs/mutant_survivors.rst) | bench at 2ccd435; `r2`; mutant runs on 923ee9f; `make formal` | met |
-| coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 2ccd435 | met |
+| mutants 85% and 70% | 28 of 30 and 18 of 20 at 7483012. Since the first read-data buffers (2059b0e) bank 4's write enable stuck at 1 and scheduler 5's drain mark held at 0 survive again, with no test yet (runs/rtl_timing.rst); `if (start)` inverted in ingress 1's `next_valid` and ingress 2's store count are proved equivalent by k-induction in `formal/` (runs/mutant_survivors.rst) | mutant run at 7483012; `make formal` | met |
+| coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 7483012 | met |
 | both revisions signed off | base revision: whole sign-off fails on slack, slew, capacitance, clock port skew and slew and the cell count (signoff/pending); the ECO revision is not started | `r2` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
