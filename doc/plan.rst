@@ -250,7 +250,11 @@ bank's write cycle its arbiter grants one of the writers that name it. A writer
 whose gather buffer would overflow in the next cycle (a level of at least
 ``GATHER_DEPTH`` - 1) goes first, and the others are served in round robin, with a
 pointer for each bank that moves past the winner. A loser retries in the bank's
-next write cycle.
+next write cycle. Each ingress compares its next level with ``GATHER_DEPTH`` - 1
+a cycle ahead and registers the result beside its request, one bit for each
+bank, so the arbiter compares no level in the write cycle. The arbiter still
+receives a 4-bit level for each writer, all ones when the writer is urgent and 0
+otherwise.
 
 ``GATHER_DEPTH`` is 10 words, the request register included, so a writer is
 urgent at 9. A writer that loses its bank to the five others waits five write
@@ -281,7 +285,10 @@ The arbiter turns the registered requests into the bank's address, chip enable
 and write enable in the same cycle, because the order of words in a queue
 depends on the grant. Read data of a grant in cycle t is on the bank output in
 cycle t + 1, crosses the read mux (selected by registered grant information) and
-is captured in the egress read buffer at the end of that cycle.
+is captured at the end of that cycle in its egress's first read-data buffer, a
+128-bit register in the buffer manager. It reaches the egress read buffer at the
+end of cycle t + 2, so the wire from the channels to the egresses has a cycle of
+its own.
 
 Descriptors
 ~~~~~~~~~~~
@@ -511,14 +518,19 @@ cycles from the edge that accepts its first beat.
    * - 6 to 7
      - read request and bank read slot
    * - 8
-     - read data in the egress read buffer
+     - read data in the first read-data buffer
    * - 9
-     - header rebuilt
+     - read data in the egress read buffer
    * - 10
+     - header rebuilt
+   * - 11
      - first beat presented on ``tx{k}``
 
-The limit is 15 cycles, which leaves 5 cycles of margin for arbitration waits at
-the lookup, the banks and the scheduler. The first packet after a core reset
+The limit is 15 cycles, which leaves 4 cycles of margin for arbitration waits at
+the lookup, the banks and the scheduler. The RTL takes 3 cycles more than these
+steps, because every word passes through the gather storage and a packet starts
+from its header slot (review row CR-2), so a lone packet's first beat leaves 14
+cycles after its first beat is accepted. The first packet after a core reset
 also waits for the table clear of 256 cycles, and is outside this limit.
 
 Clocks and resets
@@ -551,7 +563,8 @@ to ``scan_en``. One gate serves the internal datapath registers of each ingress
 link and one those of each egress link, and each feedthrough data stage has a
 gate enabled by the valid bit of its input. Inside the ingress, each gather slot
 and the bank request word load through a gate of their own, as do the egress
-read buffer and the owned-cell bitmap of each ingress in the buffer manager, so
+read buffer, and the first read-data buffer of each egress and the owned-cell
+bitmap of each ingress in the buffer manager, so
 that these wide registers need no hold multiplexer. The boundary registers at
 the pins are on the ungated clock. Every gate is enabled while its domain is in reset,
 because every register resets synchronously and would otherwise see no edge.
@@ -905,8 +918,10 @@ SS to TT ratio of about 1.47, and are estimates.
      - 2500 - 75 - 1250 = 1175 ps
    * - request flops to SRAM address and enables
      - 943 - 28 - 74 (setup, estimate) = about 840 ps
-   * - SRAM read through the bank mux to the read buffer
+   * - SRAM read through the bank mux to the first read-data buffer
      - 943 - 28 - 320 (clock to output, estimate) - setup = about 570 ps
+   * - first read-data buffer to the egress read buffer
+     - 943 - 28 - setup
    * - hold at a macro input
      - 50 + 10 ps plus the measured bank-to-flop skew
 
@@ -1043,6 +1058,51 @@ valid until the packet's length has reached the egress. These changes alter the
 netlist of the first full pass, which must be rebuilt. The drain-priority
 revision is an ECO on the routed base database, as described under Revisions,
 and is not an RTL change to the base.
+
+The timing of release run r2 at global route (RTL of 923ee9f, 943 ps at the slow
+corner, runs/release_r2.rst) calls for the changes below, because no placement
+closes the paths that they cut. Of the 6,419 failing endpoints at that stage,
+1,730 start and end in the queue manager, 2,481 run from the banks' read data
+into the egress read buffers and 606 from ingress 5 into the banks. The
+sign-off of r2 has its worst path in the queue manager (-431.67 ps), and 2,859
+of its 6,494 misses run from the buffer manager into the egresses.
+
+The queue manager's 1,152 credit flops and their 192 flags were reset by one
+flop and written through a decode of the registered bus address. At global
+route the reset reached 914 failing endpoints through a chain of six buffers
+(worst -680.6 ps), and the bus address and data reached 441 (worst
+-533.8 ps). The credit reset now has a copy for each link's feedback entry and
+one for each eight channels of a link. Each ``CREDIT`` write strobe, and a copy
+of the written value for each link, are registered from the request beside the
+bus capture, so a write still takes effect in the cycle after the access
+arrives and nothing changes at the AHB port.
+
+Read data crossed the bank mux and about 450 ps of wire from the channels to
+the egresses, then the egress's word select, all in the access cycle. At global
+route 2,481 endpoints in the egress read buffers failed (worst -286.0 ps, from
+bank 0's output into egress 1). Read data still crosses the bank mux in the
+access cycle, and is now captured there in a first read-data buffer for each
+egress, which the egress read buffer takes a cycle later. A lone packet's first
+beat leaves one cycle later, 14 cycles after its first beat is accepted, within
+the limit of 15.
+
+The write data of each bank pair was selected by a grant that waited on a
+comparison of every writer's gather level in the write cycle. At global route
+604 endpoints on the banks' write-data pins failed from ingress 5's level
+register (worst -399.1 ps into bank 1, through about ten levels of logic and
+fanout buffers). Each ingress now registers its urgent request for each bank a
+cycle ahead, from its next level, and the buffer manager gives it to each bank
+arbiter as the writer's level, so ``bap_bank_arb`` and its ports stay as they
+are and the grants are the same in every cycle.
+
+Each queue looked up the credit flag of its own egress and of its alternate
+next hop, 48 lookups on the 96 credit flags at 24 queues. At global route the
+flags started 136 failing paths (worst -317.1 ps into ``qe_valid``), because
+each flag fed 48 channel selects through a buffer tree with 360 ps of slew. Each
+queue now makes one lookup, aimed by its remap flag, as the size study found
+possible without a change of function (runs/size_study.rst). A remapped queue
+that cannot use its alternate either holds its head, which reads no credit, or
+discards it, which needs none.
 
 Protocol model
 --------------

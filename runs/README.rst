@@ -45,6 +45,15 @@ that the stage does not give.
      - \-
      - \-
      - 195,394 cells (172,388 logic cells, against 184,305 at 54e9af3)
+   * - RTL changes for the global-route misses of r2 (`rtl_timing.rst`_)
+     - 308260b
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 39,904 (205,051 cells, 182,083 logic cells)
    * - ``base``, first placement (`place_trial.rst`_)
      - a259abd
      - detailed placement
@@ -477,3 +486,4 @@ the base's, are in `eco_function.rst`_.
 .. _unit_placement.rst: unit_placement.rst
 .. _tvalid_bound.rst: tvalid_bound.rst
 .. _eco_function.rst: eco_function.rst
+.. _rtl_timing.rst: rtl_timing.rst
