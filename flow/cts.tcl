@@ -46,6 +46,75 @@ foreach port {core_clk hclk} {
   }
 }
 
+# clock gates at the leaves
+# A gate that clocks registers spread over the core gets a tree of its own,
+# which starts at the top tree's sinks and so ends late and unbalanced against
+# the free leaves (up to 400 ps of setup skew on an enable). Each gate is
+# cloned instead, one copy for each group of at most 12 loads within 30 um,
+# placed at the group's centre, so that every gated leaf hangs on the top tree
+# like a free one. The copies share the gate's enable, test enable and clock.
+# The tree builder gets the root nets only, so it builds no tree below a copy.
+# The timer's clock skew report crashed on such a tree after global route
+# (trial c3), so the later stages leave it out and clock_report.tcl reads the
+# arrivals instead.
+proc split_loads {loads limit span} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && $width + $height <= $span} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_loads [lrange $sorted $half end] $limit $span]]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} { continue }
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $loads] < 2} { continue }
+  set groups [split_loads $loads 12 [expr {30 * $micron}]]
+  set number 0
+  foreach group $groups {
+    set xs [lmap load $group { lindex $load 1 }]
+    set ys [lmap load $group { lindex $load 2 }]
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    if {$number == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf$number"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_leaf$number"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+      }
+      incr gate_copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr number
+  }
+}
+puts "$gate_copies clock gate copies at the leaves"
+detailed_placement
+
 # clock trees
 # M5 carries the trunks, whose resistance the platform's default overstates.
 # Leaf clusters of at most 12 sinks within 30 um keep any leaf from the load
@@ -53,7 +122,7 @@ foreach port {core_clk hclk} {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
-  -repair_clock_nets
+  -repair_clock_nets -clk_nets [list [[[$block findBTerm core_clk] getNet] getName] [[[$block findBTerm hclk] getNet] getName]]
 
 # leaf buffers for the macros
 # A clock net is gated when a clock gate drives it or any net above it. Its

@@ -49,7 +49,6 @@ file copy -force $run_dir/6_final_slow.spef $run_dir/6_final_fast.spef
 # no load.
 read_spef -corner slow $run_dir/6_final_slow.spef
 read_spef -corner fast $run_dir/6_final_fast.spef
-report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns

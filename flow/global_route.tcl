@@ -6,9 +6,13 @@ open_stage 4_cts.odb 1 {slow fast}
 # Detailed routing starts only from a result without overflow, so the stage
 # saves its database and then stops on any.
 file mkdir $run_dir/reports
+# Layers are assigned by wire resistance, so that long nets climb to M6
+# and M7. Assigned by congestion alone, they stayed low and the stage read
+# -680.65 ps against -52.79 ps after the tree; with resistance-aware
+# assignment it read -56.92 ps on the same tree (trial g1).
 set_global_routing_layer_adjustment M2-M7 0.25
 capture messages {
-  global_route -allow_congestion -verbose -congestion_iterations 30 \
+  global_route -resistance_aware -allow_congestion -verbose -congestion_iterations 30 \
     -congestion_report_file $run_dir/reports/congestion.rpt
 }
 puts -nonewline $messages
@@ -35,7 +39,6 @@ report_tns
 # Repair on these parasitics is the next stage, repair_route.tcl.
 
 report_design_area
-report_clock_skew
 report_check_types -max_slew -max_capacitance -violators
 
 write_db $run_dir/5_1_grt.odb

@@ -15,6 +15,9 @@ proc open_stage {database {timing 1} {corners slow}} {
     apply_constraints
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
+    # SDF* is barred so that synthesis maps no scan flop. Once the flops are
+    # swapped, repair may size them and swap their Vt.
+    unset_dont_use [get_lib_cells */SDFHx*]
     check_constrained
   }
 }

@@ -29,6 +29,19 @@ if {[llength $spef_files] == 0} {
   utl::error FLW 53 "no SPEF written from the global-route estimate"
 }
 puts "global-route estimate in [lmap file $spef_files { file tail $file }]"
+
+# The global router is run again, deterministically, so that it holds every
+# route and its congestion when the changed nets are routed at the end. Loaded
+# from the saved guides, it held none, and the changed nets were routed as if
+# the rest of the layout were empty.
+foreach net [$block getNets] {
+  $net clearGuides
+}
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -resistance_aware -allow_congestion -congestion_iterations 30
+estimate_parasitics -global_routing
+report_state "global route again, in the session"
+
 estimate_parasitics -placement
 foreach corner {slow fast} {
   set spef [lsearch -inline $spef_files *$corner*]
@@ -36,6 +49,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 report_state "global route, before repair"
+
+# The global router follows every change from here on, so that only the
+# nets that repair touches are routed again at the end. Routing every net
+# again undid the repair (-45.30 ps in the stage, -311.48 ps on the new
+# routes in r2).
+global_route -start_incremental -resistance_aware
 
 # repair
 # Long nets are cut at 150 um as in placement. Setup works on the worst 1% of
@@ -58,26 +77,16 @@ report_state "after hold repair"
 foreach file $spef_files { file delete $file }
 
 # legalize
+# Mirroring is left out here, because the router does not see a mirrored
+# cell's pins move and would keep its old guides.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies
 
-# global route again
-# Every net is routed again, so that the new and changed nets get guides on
-# the same grid as the rest. Detailed routing starts only from a result
-# without overflow. One round only: on trial t2c it took setup from -447.71
-# to -219.86 ps on the new routes, and a second round on that result ended
-# at -347.12 ps (trial t2d), since the global router's new routes move the
-# parasitics of many nets that repair had left alone.
-foreach net [$block getNets] {
-  $net clearGuides
-}
-set_global_routing_layer_adjustment M2-M7 0.25
+# changed nets routed again
 capture messages {
-  global_route -allow_congestion -verbose -congestion_iterations 30 \
-    -congestion_report_file $run_dir/reports/congestion_repaired.rpt
+  global_route -end_incremental -resistance_aware -verbose -congestion_report_file $run_dir/reports/congestion_repaired.rpt
 }
 puts -nonewline $messages
 set overflow -1
@@ -92,7 +101,6 @@ if {$overflow < 0} {
 
 estimate_parasitics -global_routing
 report_design_area
-report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
