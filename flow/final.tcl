@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
-open_stage 5_2_route.odb 1 {slow fast}
+open_stage 5_3_eco.odb 1 {slow fast}
 
 # fill
 # Filler and decap cells close every row gap. The placer fills a gap with
