@@ -372,3 +372,38 @@ that covers it.
      - sign-off crossings and structure checks on the next placement (not
        run yet); test=resets, and test=gaps, whose default seed failed with
        the third stage before the urgent reads of CR-6
+   * - CR-10
+     - The timing changes after the freeze (replicated credit reset and
+       registered CREDIT write strobes, first read-data buffers after the bank
+       mux, each ingress's urgent request registered a cycle ahead, one credit
+       lookup a queue) were worked through cycle by cycle, and no functional
+       fault was shown. The plan's latency text still gave 4 cycles of margin,
+       while the first beat now leaves after 14 of the 15 cycles, and a lone
+       packet's latency can take two values a cycle apart, with the phase of
+       its bank.
+     - minor
+     - The latency text states the 1-cycle margin and the phase dependence.
+       The 15 reset copies and the three copies of the written value must
+       survive synthesis.
+     - test=latency, still to be extended to every link at both arrival
+       parities; synthesis of 308260b kept the reset copies and strobes
+       (205,051 cells); global route of run ``n1``
+   * - CR-11
+     - In the drain-priority revision a drain read yields a write cycle only
+       to a writer already at 9 words. Three writers at 8 words waiting on one
+       bank become urgent together after the drain takes the write cycle, and
+       the third reaches 11 words, one more than the gather buffer holds, where
+       the base revision serves it at 10. In the plan's six-writer sizing case
+       the last writer ends at 10 words instead of 6, and the write cycles
+       left to writers during a drain fall below the full-load need at every
+       packet size, so ``rx{k}_tready`` can fall during a drain.
+     - serious
+     - Open. The requirements give the rule (a drain read takes priority unless
+       a gather buffer would overflow in the next cycle), and the revision
+       keeps it. Either the drain takes a write cycle only when no writer
+       requests the bank, or the port-rate cost during a drain is stated in
+       the plan and the interface specification and accepted. Until one is
+       decided, the miss is listed in signoff/pending.
+     - A bench test of the three-writer case and full-load failover runs at 64
+       and 1,500 bytes that judge ``rx{k}_tready`` during a drain, with a
+       gather-level assertion (not yet written)

@@ -526,11 +526,14 @@ cycles from the edge that accepts its first beat.
    * - 11
      - first beat presented on ``tx{k}``
 
-The limit is 15 cycles, which leaves 4 cycles of margin for arbitration waits at
-the lookup, the banks and the scheduler. The RTL takes 3 cycles more than these
-steps, because every word passes through the gather storage and a packet starts
-from its header slot (review row CR-2), so a lone packet's first beat leaves 14
-cycles after its first beat is accepted. The first packet after a core reset
+The limit is 15 cycles. The RTL takes 3 cycles more than these steps, because
+every word passes through the gather storage and a packet starts from its
+header slot (review row CR-2), so a lone packet's first beat leaves 14 cycles
+after its first beat is accepted (test=latency). That leaves 1 cycle for
+arbitration waits at the lookup, the banks and the scheduler. A lone packet
+still meets its bank's write and read phases, whose parity depends on the
+cycle of its arrival, so its latency can take two values a cycle apart
+(review row CR-10). The first packet after a core reset
 also waits for the table clear of 256 cycles, and is outside this limit.
 
 Clocks and resets
