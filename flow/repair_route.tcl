@@ -30,18 +30,6 @@ if {[llength $spef_files] == 0} {
 }
 puts "global-route estimate in [lmap file $spef_files { file tail $file }]"
 
-# The global router is run again, deterministically, so that it holds every
-# route and its congestion when the changed nets are routed at the end. Loaded
-# from the saved guides, it held none, and the changed nets were routed as if
-# the rest of the layout were empty.
-foreach net [$block getNets] {
-  $net clearGuides
-}
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -resistance_aware -allow_congestion -congestion_iterations 30
-estimate_parasitics -global_routing
-report_state "global route again, in the session"
-
 estimate_parasitics -placement
 foreach corner {slow fast} {
   set spef [lsearch -inline $spef_files *$corner*]
@@ -53,7 +41,14 @@ report_state "global route, before repair"
 # The global router follows every change from here on, so that only the
 # nets that repair touches are routed again at the end. Routing every net
 # again undid the repair (-45.30 ps in the stage, -311.48 ps on the new
-# routes in r2).
+# routes in r2). Loaded from the saved guides, the router holds no route of
+# the unchanged nets, so the changed ones are routed without their congestion
+# and the overflow below counts the changed nets alone (5,461 nets and 2.19%
+# of the capacity in trial rr). With the router run again in the session
+# first, it routed 77,105 nets again after a repair of about 2,000 cells and
+# lost 113 ps (trial k3, which also had cloned clock gates and sized scan
+# flops, so the cause is not settled).
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental -resistance_aware
 
 # repair
