@@ -77,3 +77,17 @@ signoff: route views clocks feed
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# Layout of the drain-priority revision: a script on the base's routed
+# database, written to build/flow/eco. ECO_DETAILED_ROUTE=0 stops after the
+# incremental global route, for a base database that is only globally routed.
+ECO_BASE_DB ?= build/flow/base/5_2_route.odb
+
+.PHONY: eco-layout eco-equivalence
+
+eco-layout:
+	FLOW_THREADS=4 eco/layout.sh $(ECO_BASE_DB)
+
+# the revision's database against a synthesis of the patched RTL
+eco-equivalence:
+	eco/equivalence.sh build/flow/eco/6_final.odb
