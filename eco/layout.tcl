@@ -13,9 +13,33 @@ foreach inst [$block getInsts] {
 # The final stage fills the rows again.
 remove_fillers
 
+# The saved guides are loaded into the global router first, so that the
+# changed nets are routed around the demand of the others. The database's
+# gcells are kept for the detailed route, since -end_incremental puts the
+# global router's own back.
+set grid [$block getGCellGrid]
+set route_grid_x [$grid getGridX]
+set route_grid_y [$grid getGridY]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+if {![grt::have_routes]} {
+  utl::error FLW 81 "the base database has no global routes to start from"
+}
 global_route -start_incremental
+
+# arbiter timing before the change, from each write_cycle flop
+proc report_arbiters {} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  foreach k {0 1 2 3 4 5 6 7} {
+    report_checks -path_delay max -from [get_cells u_bufmgr.u_arb$k.write_cycle\$*] -format end
+  }
+}
+if {$::env(ECO_DETAILED_ROUTE) != 1} {
+  report_arbiters
+}
 
 set added {}
 set touched [dict create]
@@ -166,6 +190,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
 puts "scan chains of [lsort -integer [dict values $chain_length]] flops"
 
 # decoded read requests
+# The gates of the drain take are SLVT and of the larger sizes, since they now
+# come ahead of the whole grant logic, which read a flop output before.
 # A drain read for bank k is rd_req, rd_drain and rd_bank == k of one link.
 # Each link's request and drain mark are decoded once with the top bank bit,
 # for banks 0 to 3 and for banks 4 to 7; each arbiter adds the two lower bits.
@@ -178,15 +204,15 @@ for {set i 0} {$i < 6} {incr i} {
     set bank_low($i,$bit) [inverted "u_sched$i.rd_bank\[$bit\]"]
     set bank_high($i,$bit) [true_output "u_sched$i.rd_bank\[$bit\]" u_bufmgr.read_bank${i}_bit$bit]
   }
-  set drain_read($i,0) [add_gate u_bufmgr.drain_read${i}_lower NOR3x1_ASAP7_75t_R \
+  set drain_read($i,0) [add_gate u_bufmgr.drain_read${i}_lower NOR3x2_ASAP7_75t_SL \
     [list A $request B $drain C $bank_high($i,2)]]
-  set drain_read($i,1) [add_gate u_bufmgr.drain_read${i}_upper NOR3x1_ASAP7_75t_R \
+  set drain_read($i,1) [add_gate u_bufmgr.drain_read${i}_upper NOR3x2_ASAP7_75t_SL \
     [list A $request B $drain C $bank_low($i,2)]]
   set level {}
   for {set bit 0} {$bit < 4} {incr bit} {
     lappend level [inverted "u_ingress$i.wr_level\[$bit\]"]
   }
-  set below_mark($i) [add_gate u_bufmgr.below_mark$i AO31x2_ASAP7_75t_R \
+  set below_mark($i) [add_gate u_bufmgr.below_mark$i AO31x2_ASAP7_75t_SL \
     [list A1 [lindex $level 0] A2 [lindex $level 1] A3 [lindex $level 2] B [lindex $level 3]]]
 }
 
@@ -251,11 +277,11 @@ for {set k 0} {$k < 8} {incr k} {
     }
     lappend terms $drain_read($i,[expr {$k >> 2}]) {*}$bits
   }
-  set drain_lower [add_gate $prefix.drain_lower AO333x1_ASAP7_75t_R \
+  set drain_lower [add_gate $prefix.drain_lower AO333x2_ASAP7_75t_SL \
     [list A1 [lindex $terms 0] A2 [lindex $terms 1] A3 [lindex $terms 2] \
       B1 [lindex $terms 3] B2 [lindex $terms 4] B3 [lindex $terms 5] \
       C1 [lindex $terms 6] C2 [lindex $terms 7] C3 [lindex $terms 8]]]
-  set drain_upper [add_gate $prefix.drain_upper AO333x1_ASAP7_75t_R \
+  set drain_upper [add_gate $prefix.drain_upper AO333x2_ASAP7_75t_SL \
     [list A1 [lindex $terms 9] A2 [lindex $terms 10] A3 [lindex $terms 11] \
       B1 [lindex $terms 12] B2 [lindex $terms 13] B3 [lindex $terms 14] \
       C1 [lindex $terms 15] C2 [lindex $terms 16] C3 [lindex $terms 17]]]
@@ -265,15 +291,15 @@ for {set k 0} {$k < 8} {incr k} {
     foreach pin {A B C} i [list $first [expr {$first + 1}] [expr {$first + 2}]] {
       lappend inputs ${pin}1 [inverted "u_ingress$i.wr_bank_req\[$k\]"] ${pin}2 $below_mark($i)
     }
-    lappend calm [add_gate $prefix.$name OA222x2_ASAP7_75t_R $inputs]
+    lappend calm [add_gate $prefix.$name OA222x2_ASAP7_75t_SL $inputs]
   }
 
   set taken_flop_name "$prefix.write_taken\$_SDFFE_PP0P_"
   set taken_n [odb::dbNet_create $block $prefix.write_taken]
   touch $taken_n
-  set take_enable [add_gate $prefix.take_enable AND4x1_ASAP7_75t_R \
+  set take_enable [add_gate $prefix.take_enable AND4x2_ASAP7_75t_SL \
     [list A $cycle_true B $taken_n C [lindex $calm 0] D [lindex $calm 1]]]
-  set drain_takes_n [add_gate $prefix.drain_takes_n OAI21x1_ASAP7_75t_R \
+  set drain_takes_n [add_gate $prefix.drain_takes_n OAI21x1_ASAP7_75t_SL \
     [list A1 $drain_lower A2 $drain_upper B $take_enable]]
 
   # write_taken flop
@@ -323,7 +349,7 @@ for {set k 0} {$k < 8} {incr k} {
       incr moved
     }
   }
-  foreach {net cell parity} [list $cycle_n_effective NAND2x2_ASAP7_75t_R 0 $cycle_effective AND2x2_ASAP7_75t_R 1] {
+  foreach {net cell parity} [list $cycle_n_effective NAND2x2_ASAP7_75t_SL 0 $cycle_effective AND2x4_ASAP7_75t_SL 1] {
     if {[llength [$net getITerms]] == 0} {
       odb::dbNet_destroy $net
       continue
@@ -485,26 +511,28 @@ puts "[dict size $touched] nets to route again"
 
 global_route -end_incremental -verbose \
   -congestion_report_file $run_dir/reports/eco_congestion.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 if {$::env(ECO_DETAILED_ROUTE) != 1} {
+  # timing on the global routes, over the whole block and through the new gates
+  report_arbiters
+  foreach k {0 1 2 3 4 5 6 7} {
+    foreach net [list u_bufmgr.u_arb$k.drain_takes_n u_bufmgr.u_arb$k.write_taken] {
+      report_checks -path_delay max -through [get_nets $net] -format end
+      report_checks -path_delay min -through [get_nets $net] -format end
+    }
+  }
+  report_checks -path_delay max -through [get_nets u_bufmgr.u_arb*.drain_takes_n] -fields {slew cap fanout}
   write_db $run_dir/5_1_eco_grt.odb
   puts "detailed route left out; the patched database after the incremental global route is 5_1_eco_grt.odb"
   exit 0
 }
 
 # detailed route
-# The router works on the detailed route stage's coarser gcells, for the same
-# memory bound.
-set grid [$block getGCellGrid]
-set pitch [expr {2 * ([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0])}]
-set die [$block getDieArea]
 $grid resetGrid
-$grid addGridPatternX [$die xMin] [expr {[$die dx] / $pitch + 1}] $pitch
-$grid addGridPatternY [$die yMin] [expr {[$die dy] / $pitch + 1}] $pitch
+$grid addGridPatternX [lindex $route_grid_x 0] [llength $route_grid_x] \
+  [expr {[lindex $route_grid_x 1] - [lindex $route_grid_x 0]}]
+$grid addGridPatternY [lindex $route_grid_y 0] [llength $route_grid_y] \
+  [expr {[lindex $route_grid_y 1] - [lindex $route_grid_y 0]}]
 
 # A pin of an untouched net can lose its access point beside a new cell, and
 # the router then stops with DRT-1231. The nets named there lose their wires
