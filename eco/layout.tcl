@@ -66,12 +66,13 @@ proc pin_net {inst pin} {
   return $net
 }
 
-# a new cell and its output net, both under the given name
+# A new net of the given name and the cell that drives it. The cell's name
+# ends in _gate, since Verilator stops on a cell and a net of one name.
 proc add_gate {name cell inputs {output Y}} {
-  if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
+  if {[$::block findInst ${name}_gate] ne "NULL" || [$::block findNet $name] ne "NULL"} {
     utl::error FLW 72 "$name exists already, so the base database is not the base revision"
   }
-  set inst [odb::dbInst_create $::block [master $cell] $name]
+  set inst [odb::dbInst_create $::block [master $cell] ${name}_gate]
   foreach {pin net} $inputs {
     [$inst findITerm $pin] connect $net
     touch $net
@@ -121,6 +122,7 @@ proc register {name} {
   return [dict get $::registers $name]
 }
 
+# The scan flops have QN alone, so every register is read inverted.
 proc inverted {name} {
   return [pin_net [register $name] QN]
 }
@@ -190,13 +192,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
 puts "scan chains of [lsort -integer [dict values $chain_length]] flops"
 
 # decoded read requests
-# The gates of the drain take are SLVT and of the larger sizes, since they now
-# come ahead of the whole grant logic, which read a flop output before.
 # A drain read for bank k is rd_req, rd_drain and rd_bank == k of one link.
 # Each link's request and drain mark are decoded once with the top bank bit,
 # for banks 0 to 3 and for banks 4 to 7; each arbiter adds the two lower bits.
 # A writer is urgent from a gather level of 9 words (GATHER_DEPTH - 1), and
-# below_mark is the complement of that compare.
+# below_mark is the complement of that compare. The gates of the drain take
+# are SLVT and of the larger sizes, since they now come ahead of the whole
+# grant logic, which read a flop output before.
 for {set i 0} {$i < 6} {incr i} {
   set request [inverted u_sched$i.rd_req]
   set drain [inverted u_sched$i.rd_drain]
@@ -295,7 +297,7 @@ for {set k 0} {$k < 8} {incr k} {
   }
 
   set taken_flop_name "$prefix.write_taken\$_SDFFE_PP0P_"
-  set taken_n [odb::dbNet_create $block $prefix.write_taken]
+  set taken_n [odb::dbNet_create $block $prefix.write_taken_n]
   touch $taken_n
   set take_enable [add_gate $prefix.take_enable AND4x2_ASAP7_75t_SL \
     [list A $cycle_true B $taken_n C [lindex $calm 0] D [lindex $calm 1]]]
@@ -355,7 +357,7 @@ for {set k 0} {$k < 8} {incr k} {
       continue
     }
     set name [$net getName]
-    set inst [odb::dbInst_create $block [master $cell] $name]
+    set inst [odb::dbInst_create $block [master $cell] ${name}_gate]
     [$inst findITerm A] connect $cycle_true
     [$inst findITerm B] connect $drain_takes_n
     [$inst findITerm Y] connect $net
@@ -365,11 +367,10 @@ for {set k 0} {$k < 8} {incr k} {
   puts "$prefix: $moved loads of write_cycle moved to the effective write cycle"
 }
 
-
 # scan and clock
 # Each write_taken flop takes the clock leaf of its arbiter's write_cycle flop,
 # and enters the chain after a flop of that leaf, on the shortest chain that
-# passes there, so that the chains stay balanced.
+# passes there, to keep the chains as even as the leaf allows.
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -516,7 +517,7 @@ if {$::env(ECO_DETAILED_ROUTE) != 1} {
   # timing on the global routes, over the whole block and through the new gates
   report_arbiters
   foreach k {0 1 2 3 4 5 6 7} {
-    foreach net [list u_bufmgr.u_arb$k.drain_takes_n u_bufmgr.u_arb$k.write_taken] {
+    foreach net [list u_bufmgr.u_arb$k.drain_takes_n u_bufmgr.u_arb$k.write_taken_n] {
       report_checks -path_delay max -through [get_nets $net] -format end
       report_checks -path_delay min -through [get_nets $net] -format end
     }

@@ -415,6 +415,15 @@ that the stage does not give.
      - 0
      - \-
      - 46,293 after the tree
+   * - ``eco``, drain-priority revision on a copy of ``base``'s global routes (`eco_layout.rst`_)
+     - 2af667b with eco/rtl.patch of ccd67e7
+     - incremental global route
+     - -385.14
+     - -679.6
+     - -75.50
+     - 0
+     - \-
+     - 106 cells added, none moved
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -430,6 +439,8 @@ the checkout (`flow_checks.rst`_). The project's own checks of the targets that
 sign-off does not measure, with their runs on broken inputs, are recorded in
 `checks.rst`_. The stage that repairs a routed database and routes only the
 changed nets has been tried on ORFS's gcd alone (`trials_eco_route.rst`_).
+The ``eco`` run is the layout script of the drain-priority revision, stopped
+after its incremental global route, since no detail-routed base exists yet.
 
 .. _synth_trial.rst: synth_trial.rst
 .. _place_trial.rst: place_trial.rst
@@ -447,3 +458,4 @@ changed nets has been tried on ORFS's gcd alone (`trials_eco_route.rst`_).
 .. _release_r1.rst: release_r1.rst
 .. _release_r2.rst: release_r2.rst
 .. _trials_eco_route.rst: trials_eco_route.rst
+.. _eco_layout.rst: eco_layout.rst
