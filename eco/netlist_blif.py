@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Write a flat ASAP7 gate netlist as a combinational BLIF for ABC's cec.
-
-usage: netlist_blif.py NETLIST.v OUT.blif LIBERTY...
-
-Registers, clock gates and macros are cut. A register's QN becomes an input
-and its D pin an output, both named after the register's RTL name (the
-instance name without the synthesis suffix), so the two revisions pair up
-register by register. The scan input and scan enable are left out, since the
-comparison is in functional mode. Clock pins are not compared.
-"""
+# usage: netlist_blif.py NETLIST.v OUT.blif LIBERTY...
 
 import gzip
 import re
@@ -146,6 +137,11 @@ def main():
     inputs = set(ports["input"])
 
     # cut points
+    # A register's QN becomes an input and its D pin an output, both named after
+    # the register's RTL name (the instance name without the synthesis suffix),
+    # so that two netlists pair up register by register. Clock gates and macros
+    # are cut at their pins alike. Scan inputs and enables are left out, since
+    # the comparison is in functional mode, and clock pins are not compared.
     register_names = {}
     for cell, name, pins in instances:
         if SEQUENTIAL.match(cell):

@@ -104,7 +104,7 @@ gate then had the name of its output net. The gates now end in ``_gate``, and
 the check passes: every one of the 34,587 scan flops is on a chain, chains 8
 and 9 show their ``scan_in`` after 2,302 and 2,304 cycles with both clocks
 and with ``core_clk`` alone, and each stopped domain's ``scan_out`` holds
-(SCAN SHIFT PASS, 490 s). The same name clash would have stopped sign-off's
+(SCAN SHIFT PASS, 473 s). The same name clash would have stopped sign-off's
 gate-level simulation, which also builds the netlist in Verilator.
 
 Route and timing
