@@ -442,6 +442,15 @@ that the stage does not give.
      - \-
      - \-
      - 45,236
+   * - ``eco``, drain-priority revision on a copy of ``base``'s global routes (`eco_layout.rst`_)
+     - 2af667b with eco/rtl.patch of ccd67e7
+     - incremental global route
+     - -385.14
+     - -679.6
+     - -75.50
+     - 0
+     - \-
+     - 106 cells added, none moved
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -467,6 +476,9 @@ them are recorded in `tvalid_bound.rst`_.
 The function checks of the drain-priority revision, and its drain time against
 the base's, are in `eco_function.rst`_.
 
+The ``eco`` run is the layout script of the drain-priority revision, stopped
+after its incremental global route, since no detail-routed base exists yet.
+
 .. _synth_trial.rst: synth_trial.rst
 .. _place_trial.rst: place_trial.rst
 .. _route_trial.rst: route_trial.rst
@@ -487,3 +499,4 @@ the base's, are in `eco_function.rst`_.
 .. _tvalid_bound.rst: tvalid_bound.rst
 .. _eco_function.rst: eco_function.rst
 .. _rtl_timing.rst: rtl_timing.rst
+.. _eco_layout.rst: eco_layout.rst
