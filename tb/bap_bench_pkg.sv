@@ -1935,18 +1935,83 @@ package bap_bench_pkg;
       for (int round = 0; round < 3; round++) reuse_round(round);
       reg_write(REG_RESERVE, 16);
       default_outcome = OUTCOME_DELIVER;
+
+      for (int round = 0; round < 2; round++) stale_round(round);
       abort_possible = 1'b0;
     endtask
 
+    // After a core reset the bank pointer of ingress k is k, and every word moves it one bank on.
+    // Heads aborted on child links without credit then have their first words in known banks, four
+    // in each round and each bank once. Packets held on tx0 take the freed cells and write every
+    // word of them, and credit returns before tx0 is released. The schedulers read the first words
+    // of the aborted heads again, so a bank that also wrote on that read would corrupt a held
+    // packet.
+    task stale_round(int round);
+      int aborted_to [4] = '{2, 3, 2, 3};
+      bap_packet aborted [4];
+      @(posedge vif.core_clk);
+      #0.3;
+      core_reset_begin();
+      wait_cycles(8);
+      core_reset_end();
+      wait_cycles(8);
+      wait_table_clear();
+      standard_routes();
+      standard_queue(0, 0);
+      standard_queue(2, 1);
+      standard_queue(3, 1);
+      for (int k = 0; k < NUM_LINKS; k++) connect(k, 3, rid_of(0), 0);
+      for (int k = 0; k < 4; k++) begin
+        connect(k, 2, rid_of(aborted_to[k]), 4 * aborted_to[k] + 1);
+        connect(k, 1, rid_of(0), 0);
+      end
+      reg_write(REG_RESERVE, 0);
+      tx_ready_percent[0] = 100;
+      default_outcome = OUTCOME_DELIVER;
+
+      // four words from each of ingresses 0 to 3 put their pointers on banks 4 to 7
+      if (round == 0) begin
+        for (int k = 0; k < 4; k++) send(make_packet(k, 1, rid_of(0), 3 + 16 * 4));
+        wait_quiet(30, 2000, "packets that set the bank pointers");
+      end
+
+      tx_ready_percent[0] = 0;
+      default_outcome = OUTCOME_MAY_DROP;
+      fill_pool(12, "before the packets to be aborted", 131, 4);
+      foreach (aborted[k]) begin
+        aborted[k] = make_packet(k, 2, rid_of(aborted_to[k]), 9000);
+        send(aborted[k]);
+      end
+      foreach (aborted[k]) wait_accepted(aborted[k], 3000, "packets to be aborted");
+      fill_pool(0, "cells of the aborted packets", 131, 0);
+      set_credit(2, 8 + 1 + 2, 4095);
+      set_credit(3, 8 + 1 + 3, 4095);
+      wait_cycles(100);
+      tx_ready_percent[0] = 100;
+      wait_quiet(100, 20000, "packets in the cells of aborted heads in known banks");
+      foreach (aborted[k])
+        if (aborted[k].delivered)
+          fail($sformatf("%s left, although it could not be stored unstarted",
+                         aborted[k].describe()));
+      default_outcome = OUTCOME_DELIVER;
+      check_outcomes("packets in the cells of aborted heads in known banks");
+      reg_write(REG_RESERVE, 16);
+    endtask
+
     // packets held on tx0 take the pool down to the target
-    task fill_pool(int target, string what);
+    task fill_pool(int target, string what, int short_bytes = 100, int first_sender = -1);
       logic [31:0] free_value;
-      int senders [3] = '{0, 4, 5};
+      int senders [$] = '{0, 4, 5};
+      if (first_sender >= 0) begin
+        senders.delete();
+        for (int k = first_sender; k < NUM_LINKS; k++) senders.push_back(k);
+      end
       for (int i = 0; i < 200; i++) begin
         reg_read(REG_FREE_CELLS, free_value);
         if (int'(free_value[8:0]) <= target) return;
         foreach (senders[j])
-          send(make_packet(senders[j], 3, rid_of(0), int'(free_value[8:0]) > target + 40 ? 1500 : 100));
+          send(make_packet(senders[j], 3, rid_of(0),
+                           int'(free_value[8:0]) > target + 40 ? 1500 : short_bytes));
         wait_sent(10);
       end
       fail($sformatf("bench setup: %s: FREE_CELLS stays at %0d", what, free_value[8:0]));
