@@ -10,6 +10,7 @@ package bap_bench_pkg;
     localparam int FEEDBACK_SETTLE = 24;
     localparam int RESET_SETTLE = 5;
     localparam int LATENCY_LIMIT = 15;
+    localparam int MOVE_LIMIT = 15;
 
     // longest tvalid gaps allowed on an egress, in cycles
     localparam int GAP_READ_BOUND = 20;
@@ -2828,6 +2829,9 @@ package bap_bench_pkg;
       foreach (drain_failed[r]) drain_round(drain_failed[r], drain_alternate[r]);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
       check_outcomes("drain reads against cut-through reads");
+      drain_move();
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("first remapped packet against urgent reads");
       foreach (drain_failed[r]) drain_race(drain_failed[r], drain_alternate[r]);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
       check_outcomes("drain reads against urgent reads");
@@ -2967,6 +2971,58 @@ package bap_bench_pkg;
       remap_watch_end(failed, alternate);
       reg_write(REG_LINK_UP, 32'h3F);
       set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
+    endtask
+
+    // Link 0 fails while a cut-through packet of its queue is on tx0, and the queue moves to tx5
+    // after that packet's last beat. A stored packet of the queue then starts on tx5 while tx1, tx3
+    // and tx4 finish cut-through packets and start stored packets. One ingress writes all the
+    // stored packets in multiples of eight words, so their first words lie in the same bank, and
+    // the cut-through packets grow by a beat each round, so that their ends sweep past the move.
+    // The drain read wins that bank, so the first beat on tx5 leaves at most 15 cycles after the
+    // move (design specification, section Drain time). The move comes after the last beat on
+    // tx0, so the check counts from that beat.
+    task drain_move();
+      bap_packet head;
+      bap_packet moved;
+      int from [4] = '{1, 3, 4, 5};
+      int to [4] = '{0, 1, 3, 4};
+      int writer;
+      int latency;
+      int latency_max;
+      longint start;
+      writer = 2;
+      latency_max = 0;
+      set_route(rid_of(0), 0, 0, 5, 1'b1);
+      for (int round = 0; round < 16; round++) begin
+        start = cycle + 10;
+        foreach (to[i]) begin
+          bap_packet packet;
+          packet = make_packet(from[i], to[i], rid_of(to[i]),
+                               race_sizes[round % 8] + (i == 0 ? 0 : 8 * round));
+          packet.send_at = start;
+          send(packet);
+          if (i == 0) head = packet;
+        end
+        while (!head.presented) @(posedge vif.core_clk);
+        reg_write(REG_LINK_UP, 32'h3E);
+        moved = make_packet(writer, 0, rid_of(0), 259);
+        send(moved);
+        for (int i = 1; i < 4; i++) send(make_packet(writer, to[i], rid_of(to[i]), 131));
+        wait_quiet(30, 5000, "first remapped packet against urgent reads");
+        if (head.out_link != 0 || moved.out_link != 5)
+          fail($sformatf("bench setup: %s left on tx%0d and %s on tx%0d, expected tx0 and tx5",
+                         head.describe(), head.out_link, moved.describe(), moved.out_link));
+        latency = int'(moved.out_first_cycle - head.out_last_cycle);
+        note($sformatf("round %0d: first beat on tx5 %0d cycles after the move", round, latency));
+        if (latency > latency_max) latency_max = latency;
+        if (latency > MOVE_LIMIT)
+          fail($sformatf("%s sent its first beat on tx5 %0d cycles after the last beat of %s on tx0, which moved its queue (bound %0d)",
+                         moved.describe(), latency, head.describe(), MOVE_LIMIT));
+        reg_write(REG_LINK_UP, 32'h3F);
+        wait_cycles(20);
+      end
+      note($sformatf("first remapped packet on tx5 at most %0d cycles after the move", latency_max));
+      set_route(rid_of(0), 0, 0, 1, 1'b1);
     endtask
 
     task race_packet(int ingress, int queue_link, int pdu_bytes, longint send_at);
