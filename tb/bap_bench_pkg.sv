@@ -2973,6 +2973,67 @@ package bap_bench_pkg;
       set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
     endtask
 
+    // a listed miss, outside the sign-off's runs
+    task test_remap_start();
+      standard_routes();
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        standard_queue(e, 0);
+        for (int i = 0; i < NUM_LINKS; i++) if (i != e) connect(i, e, rid_of(e), 4 * e);
+      end
+      child_credit_all(4095);
+      drain_bound();
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("drain time against stored packets on four links");
+    endtask
+
+    // Link 2 fails with 32 short stored packets in its queue, which has no credit, so none of them
+    // has started, and tx5 drains them while tx0, tx1, tx3 and tx4 start their own stored packets.
+    // DRAIN_TIME[2] must stay within R + B + 16 cycles (design specification, section Drain time),
+    // with R = 0 because tx5 is idle at the failure, and no remapped packet may pause on tx5.
+    task drain_bound();
+      bap_packet flow [$];
+      bap_packet packet;
+      int busy [4] = '{0, 1, 3, 4};
+      int beats;
+      int bound;
+      longint fail_cycle;
+      logic [31:0] value;
+      set_route(rid_of(2), 0, 2, 5, 1'b1);
+      set_credit(2, 10, 0);
+      foreach (busy[i]) tx_ready_percent[busy[i]] = 0;
+      beats = 0;
+      for (int i = 0; i < 32; i++) begin
+        packet = make_packet(i % 2 == 0 ? 1 : 3, 2, rid_of(2), 64);
+        flow.push_back(packet);
+        send(packet);
+        beats += packet.out_beats(5);
+      end
+      foreach (busy[i])
+        for (int j = 0; j < 6; j++) begin
+          packet = make_packet((busy[i] + 1 + j % 5) % NUM_LINKS, busy[i], rid_of(busy[i]),
+                               64 + 72 * j);
+          send(packet);
+        end
+      wait_sent(60);
+      reg_write(REG_LINK_UP, 32'h3B);
+      fail_cycle = ahb_address_cycle;
+      foreach (busy[i]) tx_ready_percent[busy[i]] = 100;
+      remap_watch_start(2, 5);
+      wait_quiet(60, 5000, "drain of link 2 against stored packets on four links");
+      remap_watch_end(2, 5);
+      reg_read(REG_DRAIN_TIME + 16'(4 * 2), value);
+      bound = beats + 16;
+      note($sformatf("DRAIN_TIME[2] %0d cycles for %0d beats on tx5 (bound %0d), its last packet out %0d cycles after the failure, tx5 idle between packets in %0d cycles",
+                     value, beats, bound, flow[flow.size() - 1].out_last_cycle - fail_cycle,
+                     remap_wait[5]));
+      if (value == 0 || value > bound)
+        fail($sformatf("DRAIN_TIME[2] is %0d cycles, the bound for %0d beats is %0d", value, beats,
+                       bound));
+      reg_write(REG_LINK_UP, 32'h3F);
+      set_route(rid_of(2), 0, 2, 0, 1'b0);
+      set_credit(2, 10, 4095);
+    endtask
+
     // Link 0 fails while a cut-through packet of its queue is on tx0, and the queue moves to tx5
     // after that packet's last beat. A stored packet of the queue then starts on tx5 while tx1, tx3
     // and tx4 finish cut-through packets and start stored packets. One ingress writes all the
@@ -3772,6 +3833,7 @@ package bap_bench_pkg;
         "failover": test_failover();
         "control": test_control();
         "tables": test_tables();
+        "remap_start": test_remap_start();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
