@@ -96,9 +96,15 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   passes in the whole sign-off of `r2`, which is the first run of the changed
   RTL to reach sign-off.
 - Listed misses, run by `tb/listed_misses.sh` from
-  `tests/cases/listed_misses.txt`: gaps seed 110 (the rule above) and failover
-  seed 149, whose double-failure phase shows a packet on tx1 after the bench
-  takes link 1 as down, on the bench before the gap check as well.
+  `tests/cases/listed_misses.txt`: gaps seed 110 (the rule above) and
+  test=remap_start, in which a stored packet remapped from link 2 pauses for 2
+  cycles on tx5 while four other egresses start stored packets, which the
+  interface specification (section Egress) does not allow
+  (runs/mutant_survivors.rst). Failover seed 149, whose double-failure phase
+  showed a packet on tx1 after the bench took link 1 as down, passes at
+  6380e0d and was taken off the list, so signoff/pending's row
+  failover_start_on_down_link has no failing run left. Why it passes now was
+  not traced.
 - RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
 - The scan shift simulation, the layout targets and the reset X check pass on
   the final database of `r2`. `make signoff` from a clean checkout ran to its
