@@ -3,9 +3,10 @@ Mutant survivors of the whole sign-off
 
 The whole sign-off of release run ``r2`` passed its mutant bars with two
 survivors, and a later mutant run on the same RTL (923ee9f, bench of
-e875d6f) left a third. Each was applied by hand to a scratch copy of the RTL
-and run through the bench with the simulator and options of the sign-off's
-bench check.
+e875d6f) left a third. The first read-data buffers (2059b0e) then brought
+survivor 12 back and added survivor 1. Each was applied by hand to a scratch
+copy of the RTL and run through the bench with the simulator and options of
+the sign-off's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -13,9 +14,13 @@ bench check.
    * - Survivor
      - Mutation
      - State
+   * - 1
+     - ``rtl/bap_egress_sched.sv`` line 857, scheduler 5's ``ctx_drain`` held
+       at 0 outside reset, so link 5 marks no drain read
+     - killed by test=failover (first remapped packet against urgent reads)
    * - 12
      - ``rtl/bap_sram_bank.sv`` line 10, bank 4's write enable stuck at 1
-     - killed by test=incast (reuse rounds)
+     - killed by test=incast (stale reads in known banks)
    * - 92
      - ``rtl/bap_ingress.sv`` line 1055, ``if (start)`` inverted in
        ingress 1's ``next_valid``
@@ -54,6 +59,131 @@ and without it (``+signoff_mutant=150``) it ends ``BENCH PASS``. A copy of the
 RTL with ``u_bank4.we`` tied to 1 fails at the same cycle. The twelve bench
 runs took 34.9 s together at ``-j 4`` (28.8 s before), test=incast 6.9 s
 against 3.2 s.
+
+Stale reads in known banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first read-data buffers (2059b0e) added a cycle to every read, and the
+reuse rounds no longer read bank 4 twice. Their aborted first words follow bank
+pointers that every earlier phase of the run has moved, so test=incast now
+ends with two rounds that set the pointers instead. Each round begins with a
+core reset, after which ingress k's pointer is bank k. In the first round a
+four-word packet from each of ingresses 0 to 3 moves them to banks 4 to 7, and
+in the second they stay on banks 0 to 3. Ingresses 4 and 5 then take the pool
+down to 12 with packets held on tx0, and ingresses 0 to 3 send 9,000-byte
+packets to tx2 and tx3, which have no credit, so all four are aborted with
+their first words in known banks. Packets held on tx0 from all six ingresses
+take the pool to 0 in 131-byte PDUs, which fill every word of a cell, and
+credit returns before tx0 is released.
+
+.. list-table:: Bench with one bank's write enable stuck at 1 (scratch copy, test=incast, seed 1)
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bank
+     - Caught in
+     - First error
+   * - 0
+     - second stale round
+     - cycle 91652, packet 427 on tx0 byte 67 is 00, expected ca
+   * - 1
+     - reuse rounds
+     - cycle 68706, tx0 sent a packet that no ingress offered
+   * - 2
+     - second stale round
+     - cycle 91576, tx0 sent a packet that no ingress offered
+   * - 3
+     - second stale round
+     - cycle 91671, packet 428 on tx0 byte 83 is 00, expected fd
+   * - 4
+     - first stale round
+     - cycle 80265, packet 370 on tx0 byte 35 is 00, expected 66
+   * - 5
+     - reuse rounds
+     - cycle 50291, packet 188 on tx0 byte 35 is 00, expected 31
+   * - 6
+     - first stale round
+     - cycle 80241, packet 368 on tx0 byte 115 is 00, expected 5d
+   * - 7
+     - reuse rounds
+     - cycle 64803, packet 307 on tx0 byte 19 is 00, expected be
+
+The copy that selects the bank by a plusarg was built once for the table. A
+copy with ``u_bank4.we`` tied to 1 fails in the same way at cycle 80265 (3
+errors), and the bench passes without a mutation. test=incast takes 7.3 s
+against 5.2 s, and the twelve runs 35.3 s together (``build/signoff/b1``).
+
+Scheduler 5's drain mark
+------------------------
+
+Without its drain mark, a read of link 5 for a remapped queue is served like
+any other read, urgent or not, in round robin. Nothing is lost and the order
+of packets is kept, so the mutant shows only in the timing of tx5 when its
+reads meet reads of other egresses on one bank. In test=failover's drain race
+the stored packets on tx5 waited 8 cycles to start against 1 without the
+mutant. That wait is between packets, and the interface specification
+bounds it only at 23 cycles.
+
+The design specification (section Drain time) gives a bound that the mutant
+can break. The first beat of a queue that has moved to its alternate leaves at
+most 15 cycles after the move, because its reads go ahead of every other read.
+test=failover now has 16 rounds in which link 0 fails while a cut-through packet
+of its queue is on tx0. The queue moves to tx5 after that packet's last beat,
+and a stored packet of it starts on tx5. At the same time tx1, tx3 and tx4 end
+cut-through packets and start stored packets. One ingress writes every stored
+packet in multiples of eight words, so all their first words lie in one bank,
+and the cut-through packets to tx1, tx3 and tx4 grow by one beat each round, so
+that their ends sweep past the move. The bench counts from the last beat on
+tx0, which the move follows.
+
+.. list-table:: First beat on tx5 after the last beat on tx0 (test=failover, seed 1)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rounds
+     - Real RTL (cycles)
+     - Mutant 1 by hand (cycles)
+   * - 0 to 8
+     - 14
+     - 14
+   * - 9
+     - 14
+     - 15
+   * - 10
+     - 14
+     - 16 (fails, bound 15)
+   * - 11
+     - 14
+     - 14
+   * - 12
+     - 14
+     - 15
+   * - 13 to 15
+     - 14
+     - 14
+
+With ``ctx_drain`` held at 0 in scheduler 5 of a scratch copy, the run fails::
+
+   ERROR 47496.6 ns cycle 50367: packet 1514 rx2 ch0 rid 10011 len 259 q0 sent its first beat on tx5 16 cycles after the last beat of packet 1510 rx1 ch0 rid 10011 len 1300 q0 on tx0, which moved its queue (bound 15)
+
+and the drain race that follows finds a pause of 3 cycles inside a remapped
+packet on tx5 (cycle 58074). The real RTL takes 14 cycles in every round, so
+the check has one cycle of margin. test=failover takes 7.2 s against 6.3 s.
+
+A first attempt judged ``DRAIN_TIME[2]`` against its bound R + B + 16 while
+tx5 drained 32 stored 64-byte packets and tx0, tx1, tx3 and tx4 started stored
+packets of their own. It does not catch the mutant (262 cycles against 264
+without it, bound 272), because the drain count stops when the last marked
+packet is taken, and tx5's read buffer covers the lost reads between packets.
+The same run shows a pause inside a remapped stored packet on tx5 on the real
+RTL, which the interface specification (section Egress) does not allow. The
+run is kept as test=remap_start, outside the sign-off's runs, and listed in
+``tests/cases/listed_misses.txt``::
+
+   ERROR 2903.0 ns cycle 3078: tx5 left tvalid low in 2 cycles with tready high inside stored packets of a queue remapped from link 2
+
+The pause falls 16 bytes into packet 8, the eighth packet of the remapped
+queue. Its cause was not traced.
 
 Ingress proofs
 --------------
@@ -176,9 +306,36 @@ After the first read-data buffers
 ---------------------------------
 
 The cycle that the first read-data buffers (2059b0e) add to every read moved
-the scenarios that caught three mutants. Survivor 12 (bank 4's write enable)
-and a new survivor 1 (scheduler 5's drain mark held at 0) have no test yet,
-and survivor 18 (ingress 0's ``closing_word``) is caught again by a longer
-test=tables. The analysis and the runs are in `rtl_timing.rst`_.
+the scenarios that caught three mutants. Survivor 18 (ingress 0's
+``closing_word``) is caught again by a longer test=tables, as
+`rtl_timing.rst`_ records, and survivors 12 and 1 by the tests above.
+
+.. list-table:: Function checks at 5a66a19
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - bench
+     - 16 of 16, runs 35.3 s together (29.8 s before)
+   * - coverage, lines and branches
+     - 99.73% (2,963 of 2,971) and 99.49% (981 of 986), as before
+   * - mutants, all and control draws
+     - 30 of 30 and 18 of 20. Mutant 1 is caught by test=failover at cycle
+       50367 and mutant 12 by test=incast at cycle 80265 (byte 35 of packet
+       370), as by hand. Survivors 92 and 102 are the ingress states proved
+       above.
+   * - bench of the drain-priority revision (``make eco-bench``)
+     - 16 of 16. Its first remapped packet leaves tx5 at most 14 cycles after
+       the move, and ``DRAIN_TIME[0]`` is 479 cycles (476 before the new
+       rounds, bound 528).
+
+Commands: ``signoff run signoff/hornbill_bap.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/mut -j 3`` (24 min; the
+mutants check 1,267 s), ``signoff run signoff/hornbill_bap.toml --only
+lock,design,bench --out build/signoff/b1 -j 3``, ``make eco-bench JOBS=3`` and
+``tb/listed_misses.sh``. The scratch copies were built with the sign-off's
+Verilator command and run as its bench runs are, from the project's root with
+``+verilator+seed+1 +period_ns=0.943``.
 
 .. _rtl_timing.rst: rtl_timing.rst
