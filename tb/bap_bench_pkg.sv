@@ -10,6 +10,7 @@ package bap_bench_pkg;
     localparam int FEEDBACK_SETTLE = 24;
     localparam int RESET_SETTLE = 5;
     localparam int LATENCY_LIMIT = 15;
+    localparam int MOVE_LIMIT = 15;
 
     // longest tvalid gaps allowed on an egress, in cycles
     localparam int GAP_READ_BOUND = 20;
@@ -1935,18 +1936,83 @@ package bap_bench_pkg;
       for (int round = 0; round < 3; round++) reuse_round(round);
       reg_write(REG_RESERVE, 16);
       default_outcome = OUTCOME_DELIVER;
+
+      for (int round = 0; round < 2; round++) stale_round(round);
       abort_possible = 1'b0;
     endtask
 
+    // After a core reset the bank pointer of ingress k is k, and every word moves it one bank on.
+    // Heads aborted on child links without credit then have their first words in known banks, four
+    // in each round and each bank once. Packets held on tx0 take the freed cells and write every
+    // word of them, and credit returns before tx0 is released. The schedulers read the first words
+    // of the aborted heads again, so a bank that also wrote on that read would corrupt a held
+    // packet.
+    task stale_round(int round);
+      int aborted_to [4] = '{2, 3, 2, 3};
+      bap_packet aborted [4];
+      @(posedge vif.core_clk);
+      #0.3;
+      core_reset_begin();
+      wait_cycles(8);
+      core_reset_end();
+      wait_cycles(8);
+      wait_table_clear();
+      standard_routes();
+      standard_queue(0, 0);
+      standard_queue(2, 1);
+      standard_queue(3, 1);
+      for (int k = 0; k < NUM_LINKS; k++) connect(k, 3, rid_of(0), 0);
+      for (int k = 0; k < 4; k++) begin
+        connect(k, 2, rid_of(aborted_to[k]), 4 * aborted_to[k] + 1);
+        connect(k, 1, rid_of(0), 0);
+      end
+      reg_write(REG_RESERVE, 0);
+      tx_ready_percent[0] = 100;
+      default_outcome = OUTCOME_DELIVER;
+
+      // four words from each of ingresses 0 to 3 put their pointers on banks 4 to 7
+      if (round == 0) begin
+        for (int k = 0; k < 4; k++) send(make_packet(k, 1, rid_of(0), 3 + 16 * 4));
+        wait_quiet(30, 2000, "packets that set the bank pointers");
+      end
+
+      tx_ready_percent[0] = 0;
+      default_outcome = OUTCOME_MAY_DROP;
+      fill_pool(12, "before the packets to be aborted", 131, 4);
+      foreach (aborted[k]) begin
+        aborted[k] = make_packet(k, 2, rid_of(aborted_to[k]), 9000);
+        send(aborted[k]);
+      end
+      foreach (aborted[k]) wait_accepted(aborted[k], 3000, "packets to be aborted");
+      fill_pool(0, "cells of the aborted packets", 131, 0);
+      set_credit(2, 8 + 1 + 2, 4095);
+      set_credit(3, 8 + 1 + 3, 4095);
+      wait_cycles(100);
+      tx_ready_percent[0] = 100;
+      wait_quiet(100, 20000, "packets in the cells of aborted heads in known banks");
+      foreach (aborted[k])
+        if (aborted[k].delivered)
+          fail($sformatf("%s left, although it could not be stored unstarted",
+                         aborted[k].describe()));
+      default_outcome = OUTCOME_DELIVER;
+      check_outcomes("packets in the cells of aborted heads in known banks");
+      reg_write(REG_RESERVE, 16);
+    endtask
+
     // packets held on tx0 take the pool down to the target
-    task fill_pool(int target, string what);
+    task fill_pool(int target, string what, int short_bytes = 100, int first_sender = -1);
       logic [31:0] free_value;
-      int senders [3] = '{0, 4, 5};
+      int senders [$] = '{0, 4, 5};
+      if (first_sender >= 0) begin
+        senders.delete();
+        for (int k = first_sender; k < NUM_LINKS; k++) senders.push_back(k);
+      end
       for (int i = 0; i < 200; i++) begin
         reg_read(REG_FREE_CELLS, free_value);
         if (int'(free_value[8:0]) <= target) return;
         foreach (senders[j])
-          send(make_packet(senders[j], 3, rid_of(0), int'(free_value[8:0]) > target + 40 ? 1500 : 100));
+          send(make_packet(senders[j], 3, rid_of(0),
+                           int'(free_value[8:0]) > target + 40 ? 1500 : short_bytes));
         wait_sent(10);
       end
       fail($sformatf("bench setup: %s: FREE_CELLS stays at %0d", what, free_value[8:0]));
@@ -2763,6 +2829,9 @@ package bap_bench_pkg;
       foreach (drain_failed[r]) drain_round(drain_failed[r], drain_alternate[r]);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
       check_outcomes("drain reads against cut-through reads");
+      drain_move();
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("first remapped packet against urgent reads");
       foreach (drain_failed[r]) drain_race(drain_failed[r], drain_alternate[r]);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
       check_outcomes("drain reads against urgent reads");
@@ -2902,6 +2971,119 @@ package bap_bench_pkg;
       remap_watch_end(failed, alternate);
       reg_write(REG_LINK_UP, 32'h3F);
       set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
+    endtask
+
+    // a listed miss, outside the sign-off's runs
+    task test_remap_start();
+      standard_routes();
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        standard_queue(e, 0);
+        for (int i = 0; i < NUM_LINKS; i++) if (i != e) connect(i, e, rid_of(e), 4 * e);
+      end
+      child_credit_all(4095);
+      drain_bound();
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("drain time against stored packets on four links");
+    endtask
+
+    // Link 2 fails with 32 short stored packets in its queue, which has no credit, so none of them
+    // has started, and tx5 drains them while tx0, tx1, tx3 and tx4 start their own stored packets.
+    // DRAIN_TIME[2] must stay within R + B + 16 cycles (design specification, section Drain time),
+    // with R = 0 because tx5 is idle at the failure, and no remapped packet may pause on tx5.
+    task drain_bound();
+      bap_packet flow [$];
+      bap_packet packet;
+      int busy [4] = '{0, 1, 3, 4};
+      int beats;
+      int bound;
+      longint fail_cycle;
+      logic [31:0] value;
+      set_route(rid_of(2), 0, 2, 5, 1'b1);
+      set_credit(2, 10, 0);
+      foreach (busy[i]) tx_ready_percent[busy[i]] = 0;
+      beats = 0;
+      for (int i = 0; i < 32; i++) begin
+        packet = make_packet(i % 2 == 0 ? 1 : 3, 2, rid_of(2), 64);
+        flow.push_back(packet);
+        send(packet);
+        beats += packet.out_beats(5);
+      end
+      foreach (busy[i])
+        for (int j = 0; j < 6; j++) begin
+          packet = make_packet((busy[i] + 1 + j % 5) % NUM_LINKS, busy[i], rid_of(busy[i]),
+                               64 + 72 * j);
+          send(packet);
+        end
+      wait_sent(60);
+      reg_write(REG_LINK_UP, 32'h3B);
+      fail_cycle = ahb_address_cycle;
+      foreach (busy[i]) tx_ready_percent[busy[i]] = 100;
+      remap_watch_start(2, 5);
+      wait_quiet(60, 5000, "drain of link 2 against stored packets on four links");
+      remap_watch_end(2, 5);
+      reg_read(REG_DRAIN_TIME + 16'(4 * 2), value);
+      bound = beats + 16;
+      note($sformatf("DRAIN_TIME[2] %0d cycles for %0d beats on tx5 (bound %0d), its last packet out %0d cycles after the failure, tx5 idle between packets in %0d cycles",
+                     value, beats, bound, flow[flow.size() - 1].out_last_cycle - fail_cycle,
+                     remap_wait[5]));
+      if (value == 0 || value > bound)
+        fail($sformatf("DRAIN_TIME[2] is %0d cycles, the bound for %0d beats is %0d", value, beats,
+                       bound));
+      reg_write(REG_LINK_UP, 32'h3F);
+      set_route(rid_of(2), 0, 2, 0, 1'b0);
+      set_credit(2, 10, 4095);
+    endtask
+
+    // Link 0 fails while a cut-through packet of its queue is on tx0, and the queue moves to tx5
+    // after that packet's last beat. A stored packet of the queue then starts on tx5 while tx1, tx3
+    // and tx4 finish cut-through packets and start stored packets. One ingress writes all the
+    // stored packets in multiples of eight words, so their first words lie in the same bank, and
+    // the cut-through packets grow by a beat each round, so that their ends sweep past the move.
+    // The drain read wins that bank, so the first beat on tx5 leaves at most 15 cycles after the
+    // move (design specification, section Drain time). The move comes after the last beat on
+    // tx0, so the check counts from that beat.
+    task drain_move();
+      bap_packet head;
+      bap_packet moved;
+      int from [4] = '{1, 3, 4, 5};
+      int to [4] = '{0, 1, 3, 4};
+      int writer;
+      int latency;
+      int latency_max;
+      longint start;
+      writer = 2;
+      latency_max = 0;
+      set_route(rid_of(0), 0, 0, 5, 1'b1);
+      for (int round = 0; round < 16; round++) begin
+        start = cycle + 10;
+        foreach (to[i]) begin
+          bap_packet packet;
+          packet = make_packet(from[i], to[i], rid_of(to[i]),
+                               race_sizes[round % 8] + (i == 0 ? 0 : 8 * round));
+          packet.send_at = start;
+          send(packet);
+          if (i == 0) head = packet;
+        end
+        while (!head.presented) @(posedge vif.core_clk);
+        reg_write(REG_LINK_UP, 32'h3E);
+        moved = make_packet(writer, 0, rid_of(0), 259);
+        send(moved);
+        for (int i = 1; i < 4; i++) send(make_packet(writer, to[i], rid_of(to[i]), 131));
+        wait_quiet(30, 5000, "first remapped packet against urgent reads");
+        if (head.out_link != 0 || moved.out_link != 5)
+          fail($sformatf("bench setup: %s left on tx%0d and %s on tx%0d, expected tx0 and tx5",
+                         head.describe(), head.out_link, moved.describe(), moved.out_link));
+        latency = int'(moved.out_first_cycle - head.out_last_cycle);
+        note($sformatf("round %0d: first beat on tx5 %0d cycles after the move", round, latency));
+        if (latency > latency_max) latency_max = latency;
+        if (latency > MOVE_LIMIT)
+          fail($sformatf("%s sent its first beat on tx5 %0d cycles after the last beat of %s on tx0, which moved its queue (bound %0d)",
+                         moved.describe(), latency, head.describe(), MOVE_LIMIT));
+        reg_write(REG_LINK_UP, 32'h3F);
+        wait_cycles(20);
+      end
+      note($sformatf("first remapped packet on tx5 at most %0d cycles after the move", latency_max));
+      set_route(rid_of(0), 0, 0, 1, 1'b1);
     endtask
 
     task race_packet(int ingress, int queue_link, int pdu_bytes, longint send_at);
@@ -3651,6 +3833,7 @@ package bap_bench_pkg;
         "failover": test_failover();
         "control": test_control();
         "tables": test_tables();
+        "remap_start": test_remap_start();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();

@@ -56,8 +56,8 @@ records describe the changes.
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | 2.26% on VSS, 1.99% on VDD, fed at the 352 points where the parent's M8 straps cross the block (15.1% and 15.4% in `f1` when fed at the north and south edges only) | `r2`, whole sign-off | met |
-| mutants 85% and 70% | 28 of 30 and 18 of 20 at 7483012. Since the first read-data buffers (2059b0e) bank 4's write enable stuck at 1 and scheduler 5's drain mark held at 0 survive again, with no test yet (runs/rtl_timing.rst); `if (start)` inverted in ingress 1's `next_valid` and ingress 2's store count are proved equivalent by k-induction in `formal/` (runs/mutant_survivors.rst) | mutant run at 7483012; `make formal` | met |
-| coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 7483012 | met |
+| mutants 85% and 70% | 30 of 30 and 18 of 20 at 5a66a19. Bank 4's write enable stuck at 1 is caught by test=incast's stale-read rounds and scheduler 5's drain mark held at 0 by test=failover's first remapped packet on tx5 (runs/mutant_survivors.rst); `if (start)` inverted in ingress 1's `next_valid` and ingress 2's store count are proved equivalent by k-induction in `formal/` | mutant run at 5a66a19; `make formal` | met |
+| coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 5a66a19 | met |
 | both revisions signed off | base revision: whole sign-off fails on slack, slew, capacitance, clock port skew and slew and the cell count (signoff/pending); the ECO revision is not started | `r2` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
@@ -96,9 +96,15 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   passes in the whole sign-off of `r2`, which is the first run of the changed
   RTL to reach sign-off.
 - Listed misses, run by `tb/listed_misses.sh` from
-  `tests/cases/listed_misses.txt`: gaps seed 110 (the rule above) and failover
-  seed 149, whose double-failure phase shows a packet on tx1 after the bench
-  takes link 1 as down, on the bench before the gap check as well.
+  `tests/cases/listed_misses.txt`: gaps seed 110 (the rule above) and
+  test=remap_start, in which a stored packet remapped from link 2 pauses for 2
+  cycles on tx5 while four other egresses start stored packets, which the
+  interface specification (section Egress) does not allow
+  (runs/mutant_survivors.rst). Failover seed 149, whose double-failure phase
+  showed a packet on tx1 after the bench took link 1 as down, passes at
+  6380e0d and was taken off the list, so signoff/pending's row
+  failover_start_on_down_link has no failing run left. Why it passes now was
+  not traced.
 - RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
 - The scan shift simulation, the layout targets and the reset X check pass on
   the final database of `r2`. `make signoff` from a clean checkout ran to its
