@@ -145,7 +145,7 @@ signoff: route views clocks feed
 # Layout of the drain-priority revision: a script on the base's routed
 # database, written to build/flow/eco. ECO_DETAILED_ROUTE=0 stops after the
 # incremental global route, for a base database that is only globally routed.
-ECO_BASE_DB ?= build/flow/base/5_2_route.odb
+ECO_BASE_DB ?= build/flow/base/5_3_repaired.odb
 
 .PHONY: eco-layout eco-equivalence
 

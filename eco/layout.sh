@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-base=$(realpath -m "${1:-$root/build/flow/base/5_2_route.odb}")
+base=$(realpath -m "${1:-$root/build/flow/base/5_3_repaired.odb}")
 out=$root/build/flow/eco
 threads=${FLOW_THREADS:-4}
 [[ -f $base ]] || { echo "no base database $base" >&2; exit 1; }
@@ -34,7 +34,7 @@ fi
 [[ -s $out/5_2_route.odb ]]
 
 # fill, extraction, netlist and GDS, as in the base's final stage
-openroad -exit -no_init -threads "$threads" -log "$out/final.log" "$root/flow/final.tcl"
+FINAL_DB=5_2_route.odb openroad -exit -no_init -threads "$threads" -log "$out/final.log" "$root/flow/final.tcl"
 # The fakeregfile has no layout, so its cell stays empty in the GDS.
 make -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk" \
   WORK_HOME="$out" RESULTS_DIR="$out" LOG_DIR="$out/logs" REPORTS_DIR="$out/reports" \

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
-open_stage 5_3_eco.odb 1 {slow fast}
+# the base's repaired route, or another revision's route
+open_stage [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "5_3_repaired.odb"}] 1 {slow fast}
 
 # fill
 # Filler and decap cells close every row gap. The placer fills a gap with

@@ -228,7 +228,7 @@ foreach name [dict keys $reroute] {
 puts "$guided changed nets given guides"
 # the repaired, legalized and guided database, from which the route below
 # can be run again alone
-write_db $run_dir/5_3_eco_guided.odb
+write_db $run_dir/5_3_repaired_guided.odb
 
 # detailed route
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -293,13 +293,13 @@ if {[file exists $run_dir/reports/eco_drc.rpt]} {
 }
 puts "detailed routing of the repair leaves $violations violations"
 report_design_area
-write_db $run_dir/5_3_eco.odb
+write_db $run_dir/5_3_repaired.odb
 
 # timing on the new wires
 # The database is written first, since extraction rewrites its wires.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $run_dir/5_3_eco_slow.spef
-file copy -force $run_dir/5_3_eco_slow.spef $run_dir/5_3_eco_fast.spef
-read_spef -corner slow $run_dir/5_3_eco_slow.spef
-read_spef -corner fast $run_dir/5_3_eco_fast.spef
+write_spef $run_dir/5_3_repaired_slow.spef
+file copy -force $run_dir/5_3_repaired_slow.spef $run_dir/5_3_repaired_fast.spef
+read_spef -corner slow $run_dir/5_3_repaired_slow.spef
+read_spef -corner fast $run_dir/5_3_repaired_fast.spef
 report_state "rerouted"
