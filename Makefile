@@ -140,6 +140,22 @@ signoff: route views clocks feed
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+# The drain-priority revision from the base's routed database: its layout,
+# views, clock report, the equivalence with the patched RTL (whose synthesis
+# is the configuration's files.synth), its sign-off and the project's checks.
+eco-signoff: route eco-rtl
+	$(MAKE) eco-layout
+	RUN=eco flow/run.sh views
+	RUN=eco flow/run.sh clocks
+	status=0; \
+	$(MAKE) eco-equivalence || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff/eco-full -j $(JOBS) || status=1; \
+	checks/scan_shift.sh build/flow/eco/6_final.odb || status=1; \
+	checks/layout_targets.sh build/flow/eco/6_final.odb || status=1; \
+	$(MAKE) compare || status=1; \
 	exit $$status
 
 # Layout of the drain-priority revision: a script on the base's routed
@@ -147,7 +163,7 @@ signoff: route views clocks feed
 # incremental global route, for a base database that is only globally routed.
 ECO_BASE_DB ?= build/flow/base/5_3_repaired.odb
 
-.PHONY: eco-layout eco-equivalence
+.PHONY: eco-layout eco-equivalence eco-signoff
 
 eco-layout:
 	FLOW_THREADS=4 eco/layout.sh $(ECO_BASE_DB)

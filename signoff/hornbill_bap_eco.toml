@@ -1,11 +1,33 @@
 # The drain-priority revision, built by make eco-rtl from the base sources and eco/.
 # tree=base runs the revision's bench on the base RTL (make eco-base).
-include = ["signoff/hornbill_bap.limits.toml"]
+include = ["signoff/hornbill_bap.limits.toml", "signoff/feed_points.toml"]
 design = "build/eco/$tree/design.json"
 patience = 4
 
 [vars]
 tree = "src"
+
+# patched RTL synthesized as the base is (eco/equivalence.sh), and the layout of make eco-layout
+[files]
+synth = "build/flow/eco/equivalence/synth/1_2_yosys.v"
+odb = "build/flow/eco/6_final.odb"
+gds = "build/flow/eco/6_final.gds"
+
+[frozen]
+start = "build/flow/base/5_3_repaired.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["*write_taken*"]
+reason = "the eight write_taken flops join their arbiters' existing clock leaves"
+
+# at most 150 cells added or moved, and the drain bound of the failover test
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 150
+
+[[goal]]
+figure = "bench_drain_cycles"
+max = 528
 
 [[mode]]
 name = "func"
