@@ -1251,7 +1251,7 @@ module bap_qmgr
 
   // credit reset copies, one for each link's feedback entry and one for each eight channels of a link
   logic [2:0]      rst_feedback;
-  logic [2:0][3:0] rst_credit;
+  logic [11:0]     rst_credit;
 
   for (genvar j = 0; j < 3; j++) begin : g_credit_reset
     logic feedback_copy;
@@ -1269,7 +1269,7 @@ module bap_qmgr
         copy <= rst;
       end
 
-      assign rst_credit[j][g] = copy;
+      assign rst_credit[4 * j + g] = copy;
     end
   end
 
@@ -1277,7 +1277,7 @@ module bap_qmgr
   // Each strobe is registered beside bus_valid, so a write still takes effect
   // in the cycle after the access arrives, and each credit entry is enabled by
   // a flop of its own instead of a decode of bus_addr.
-  logic [2:0][31:0]         credit_write;
+  logic [95:0]              credit_write;
   logic [2:0]               credit_write_link;
   logic [2:0][CREDIT_W-1:0] credit_value;
   logic [2:0]               credit_value_nonzero;
@@ -1293,7 +1293,7 @@ module bap_qmgr
         hit = reg_valid && reg_write && reg_addr[15:10] == 6'h02 && reg_addr[9:7] == 3'(j);
         credit_write_link[j] <= hit;
         for (int c = 0; c < 32; c++) begin
-          credit_write[j][c] <= hit && reg_addr[6:2] == 5'(c);
+          credit_write[32 * j + c] <= hit && reg_addr[6:2] == 5'(c);
         end
       end
     end
@@ -1386,11 +1386,11 @@ module bap_qmgr
   always_ff @(posedge clk) begin
     for (int j = 0; j < 3; j++) begin
       for (int c = 0; c < 32; c++) begin
-        if (rst_credit[j][c / 8]) begin
+        if (rst_credit[4 * j + c / 8]) begin
           credit[j][c] <= '0;
           credit_nonzero[32 * j + c] <= 1'b0;
           credit_multiple[32 * j + c] <= 1'b0;
-        end else if (credit_write[j][c]) begin
+        end else if (credit_write[32 * j + c]) begin
           credit[j][c] <= credit_value[j];
           credit_nonzero[32 * j + c] <= credit_value_nonzero[j];
           credit_multiple[32 * j + c] <= credit_value_multiple[j];
