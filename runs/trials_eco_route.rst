@@ -2,8 +2,9 @@ Repair on the routed database: trials of the ECO stage on gcd
 =============================================================
 
 The stage ``flow/eco_route.tcl`` repairs timing on ``5_2_route.odb`` and
-routes again only what the repair changed, writing ``5_3_eco.odb``. It is not
-yet in ``flow/run.sh`` or the Makefile. It was tried on ORFS's own ``gcd`` for
+routes again only what the repair changed, writing ``5_3_eco.odb``. Since
+9b865f7 it is the flow's stage ``route_repair`` (``flow/route_repair.tcl``,
+writing ``5_3_repaired.odb``), which no run has reached yet. It was tried on ORFS's own ``gcd`` for
 ASAP7 only, the one ORFS design for the kit that is installed here (402 cells,
 411 nets). ORFS built it through global route at the slow corner
 (``CORNER=WC``) with a 1,100 ps clock, 70 ps of hold uncertainty and no timing
