@@ -452,6 +452,66 @@ that the stage does not give.
      - \-
      - 106 cells added, none moved
 
+   * - ``g1``, ``r2``'s tree routed with layers by resistance (`trials_correlation.rst`_)
+     - 923ee9f, flow 2af667b
+     - global route
+     - -56.92
+     - -6.32
+     - -2.21
+     - 0
+     - \-
+     - \-
+
+   * - ``rr``, repair after ``g1`` with incremental route of the changed nets (`trials_correlation.rst`_)
+     - 923ee9f, repair stage of 6113893 with mirroring
+     - repaired global route
+     - -21.35
+     - -0.07
+     - -3.77
+     - \-
+     - \-
+     - 46,529 (57%)
+
+   * - ``k3``, cloned clock gates on the root nets (`trials_correlation.rst`_)
+     - 923ee9f, flow of 6380e0d
+     - repaired global route
+     - -117.45
+     - -7.67
+     - -1.02
+     - 0
+     - \-
+     - \-
+
+   * - ``tp1``, timing-driven global placement (`run_n1.rst`_)
+     - 923ee9f, flow 2af667b and resistance-aware route
+     - global route
+     - -59.29
+     - -6.48
+     - -61.21
+     - 0
+     - \-
+     - 45,067 (placed)
+
+   * - ``n1``, timing RTL, cloned gates, routed repair (`run_n1.rst`_)
+     - 6380e0d, repair stage of 6113893
+     - repaired global route
+     - -22.69
+     - -0.22
+     - -13.77
+     - 0
+     - \-
+     - 46,987 (57%)
+
+   * - ``n1b``, ``n1`` with ``r2``'s tree (`run_n1.rst`_)
+     - 6380e0d, tree of 2af667b
+     - repaired global route
+     - -78.17
+     - -0.61
+     - -14.03
+     - \-
+     - \-
+     - \-
+
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
 commit 9900866 with ``NUM_QUEUES`` at 24, and the ``f`` runs place that
@@ -475,6 +535,10 @@ them are recorded in `tvalid_bound.rst`_.
 
 The function checks of the drain-priority revision, and its drain time against
 the base's, are in `eco_function.rst`_.
+
+The ``g1``, ``rr`` and ``k3`` trials follow the worst paths and the clock
+arrivals through the stages (`trials_correlation.rst`_), and run ``n1`` takes
+the changed flow and RTL to the repaired global route (`run_n1.rst`_).
 
 The ``eco`` run is the layout script of the drain-priority revision, stopped
 after its incremental global route, since no detail-routed base exists yet.
@@ -500,3 +564,5 @@ after its incremental global route, since no detail-routed base exists yet.
 .. _eco_function.rst: eco_function.rst
 .. _rtl_timing.rst: rtl_timing.rst
 .. _eco_layout.rst: eco_layout.rst
+.. _trials_correlation.rst: trials_correlation.rst
+.. _run_n1.rst: run_n1.rst

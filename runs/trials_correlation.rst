@@ -116,16 +116,21 @@ had left alone and gave -311.48 ps. Trial ``rr`` ran the changed stage on
    [INFO GRT-0009] rerouting 5461 nets.
    worst slack max -21.35   worst slack min -3.77   tns max -65.86
 
-Repair and the new routes now agree within 7 ps. Two faults of this trial
-were found in its log and fixed in the stage before any further run. The
-router, loaded from the saved guides, held no route of the unchanged nets
-(its congestion report after the incremental route counted 2.19% of the
-capacity, the changed nets alone), so the changed nets were routed as if
-the rest of the layout were empty. The stage now runs the global router
-once more at its start, which gives the same routes as the global route
-stage, so that it holds every route. And ``optimize_mirroring`` mirrored
-80,347 cells whose pins the router does not see move; the stage no longer
-mirrors.
+Repair and the new routes now agree within 7 ps. Two weaknesses of this
+trial were found in its log. The router, loaded from the saved guides, held
+no route of the unchanged nets (its congestion report after the incremental
+route counted 2.19% of the capacity, the changed nets alone), so the changed
+nets were routed as if the rest of the layout were empty. And
+``optimize_mirroring`` mirrored 80,347 cells whose pins the router does not
+see move; the stage no longer mirrors. Running the global router once more at
+the stage's start, so that it held every route, was tried on ``k3``'s tree:
+the stage then routed 77,105 nets again after a repair of about 2,000 cells
+and went from -4.02 ps in the stage to -117.45 ps (TNS -7.67 ns) on the new
+routes. The stage went back to the router loaded from the saved guides
+(6113893). Run ``n1`` (run_n1.rst) still routed 76,521 nets again that way,
+since legalizing the hold buffers moved their neighbours, and ended 27 ps
+below its own estimate, so the overflow that its router reports counts only
+the rerouted nets, and detailed routing remains the test of the rest.
 
 Clock gates
 -----------
@@ -179,14 +184,14 @@ their registers (the copy's delay into its 12 loads), which costs the enable
 paths that time: the tree stage reported a setup skew of 170.55 ps on
 ``u_ingress5.u_word_gate.u_icg_leaf16``. That, and the enable nets, which
 now reach about 20 copies each, account for the lower TNS at global route.
-The flow takes ``k3``'s tree (6380e0d); run ``n1`` measures it with repair
-and on the RTL of the timing changes, beside ``n1b`` with ``r2``'s tree.
+The flow takes ``k3``'s tree (6380e0d). Run ``n1`` measured it with repair
+and on the RTL of the timing changes, beside ``n1b`` with ``r2``'s tree, and
+ended 55 ps better than ``n1b`` on the repaired global route (run_n1.rst).
 
 What was not run
 ----------------
 
 Detailed routing and sign-off's extraction of any of these trials, the
 clock slew at TT and the port-register skew of ``k3`` at every corner (the
-flow's clock report reads them on ``n1``), and the timing-driven global
-placement (trial ``tp1``), whose first timing-driven iteration was still in
-the resizer after 75 minutes.
+flow's clock report reads them on ``n1``), while the timing-driven
+global placement of trial ``tp1`` is recorded in run_n1.rst.

@@ -1,0 +1,179 @@
+Run n1: the changed flow and RTL to the repaired global route
+=============================================================
+
+Run ``n1`` is ``flow/run.sh`` at 8 threads from synthesis to the repair after
+global route, on main at 6380e0d: the RTL with the timing changes after the
+freeze (the credit reset copies and registered CREDIT strobes, the first
+read-data buffers, the ingress urgency a cycle ahead, one credit lookup a
+queue), the outline fixed at RTL freeze, scan flops free for sizing and Vt
+swaps, cloned clock gates with the tree built on the root nets only, global
+routes with layers assigned by resistance, and the repair stage of 6113893,
+which routes only the changed nets. Run ``n1b`` took ``n1``'s placed
+database through the tree stage of 2af667b (the tree of ``r2``) and the same
+global route and repair, at 6 threads beside it. Neither was detail-routed.
+
+Stages
+------
+
+.. list-table:: Slow corner, both corners in the repair stage; stage times at 8 threads beside other runs
+   :header-rows: 1
+
+   * - Stage
+     - ``n1`` WNS (ps)
+     - ``n1`` TNS (ns)
+     - ``n1`` hold (ps)
+     - ``n1b`` WNS (ps)
+     - ``n1b`` TNS (ns)
+     - ``n1b`` hold (ps)
+     - ``n1`` time
+   * - synthesis (205,051 cells)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9 min
+   * - electrical repair after placement
+     - -466.14
+     - -284.24
+     - \-
+     - \-
+     - \-
+     - \-
+     - 42 min
+   * - setup repair after placement
+     - -30.96
+     - -0.27
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19 min
+   * - after the tree and its repair
+     - -63.35
+     - -6.21
+     - -2.09
+     - -88.08
+     - -6.29
+     - -0.95
+     - 28 min
+   * - global route
+     - -42.35
+     - -8.58
+     - -11.76
+     - -74.72
+     - -7.70
+     - -18.71
+     - 23 min
+   * - repair, in the stage
+     - +4.82
+     - 0.00
+     - +5.00
+     - -15.74
+     - -0.07
+     - +5.00
+     - \-
+   * - repair, on the new routes
+     - -22.69
+     - -0.22
+     - -13.77
+     - -78.17
+     - -0.61
+     - -14.03
+     - 26 min
+
+Each stage now predicts the next within about 35 ps, against 628 ps from
+the tree to global route and 266 ps across the reroute in ``r2``. Global route
+reads 21 ps better than the tree stage, because the placement estimate's
+average wire is slower than the M6 and M7 that long nets now take. The
+repair's own estimate is still optimistic by 27 ps on setup and 19 ps on
+hold: the stage routed 76,521 nets again (74,783 in ``n1b``), not only the
+nets of the 1,143 hold buffers, 499 repair buffers and 1,371 resized cells,
+since legalizing the new buffers moved their neighbours. Global route had no
+overflow (36.01% of the capacity used, 2,901,195 um of wire).
+
+``n1``'s cloned tree (2,570 gate copies) ends 55 ps better than ``n1b`` at
+every stage after the tree, so the flow keeps it. It needed 9,563 hold
+buffers after the tree against 1,865 with ``r2``'s tree; ``r2`` itself had
+9,612. Electrical repair after placement took 42 minutes against 3 in ``r2``,
+with the machine loaded by four other runs; whether the freed scan flop sizes
+add to it was not measured.
+
+Clock figures
+-------------
+
+The flow's clock report (``flow/run.sh clocks`` on ``5_1_repaired.odb``,
+one corner a session, global-route parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``n1``, slow
+     - ``n1``, fast
+     - ``g1`` (``r2``'s tree), slow
+   * - core_clk register arrivals, min, mean, max (ps)
+     - 392.5, 450.5, 539.3
+     - 232.3, 267.0, 339.8
+     - 442.7, 553.0, 623.7
+   * - port registers of the flow's count, spread about their mean (ps)
+     - -18.2 to 22.6 (20 registers)
+     - -15.0 to 19.3
+     - -12.6 to 10.4 (17 registers)
+   * - hold buffers
+     - 10,706 (394 in channel 3)
+     - \-
+     - 4,688
+
+The flow's clock report counts as port registers only the flops that a port
+reaches through buffers, 20 of them, while sign-off's port skew judged 3,046
+in ``r2``; sign-off's figure and the clock slew at TT wait for a routed run.
+The mean insertion fell by 103 ps and the spread of register arrivals from
+181 to 147 ps. The spread that is left is mostly the gate copies' own delay
+into their loads.
+
+Placement by the data flow
+--------------------------
+
+Trial ``tp1`` ran the placement with ``-timing_driven`` on ``r2``'s netlist and
+took it to global route with layers assigned by resistance. The global
+placement alone took 2 h 29 min on the loaded machine (4 min without the
+option), and the result was no better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``tp1``, timing-driven (ps)
+     - ``g1``, routability-driven (ps)
+   * - after electrical repair
+     - -367.04
+     - -315.43
+   * - after setup repair
+     - -20.07
+     - -0.96
+   * - after the tree
+     - -46.97
+     - -52.79
+   * - global route (TNS)
+     - -59.29 (-6.48 ns)
+     - -56.92 (-6.32 ns)
+   * - global route wire
+     - 3,163,950 um
+     - 2,981,904 um
+
+Global placement stays routability-driven. The unit picture and the regions
+of the bank arbiters are in unit_placement.rst.
+
+The picture is ``n1``'s repaired global route (``flow/run.sh picture``).
+
+.. image:: n1_repaired.png
+
+What was not run
+----------------
+
+Detailed route, the routed-database repair stage, the final stage, the views
+and sign-off of ``n1``, and so sign-off's own clock slew, port skew, slew
+and capacitance figures. The bench, coverage and mutants ran on the RTL of
+``n1`` (runs/rtl_timing.rst, runs/mutant_survivors.rst).

@@ -8,41 +8,45 @@ link-failure remap, and carries the 512-bit cache link of its two neighbours
 from north to south through two register stages. Control is AHB-Lite on its own
 clock. The block is closed flat on ASAP7 at 1.06 GHz.
 
-![Placement after global route](runs/f1_groute.png)
+![Routed layout of release run r2](runs/r2_routed.png)
 
-The picture is run `f1`, the first full pass of the frozen RTL, after global
-route (macros in blue, cell density in grey, no congested gcell).
+The picture is the routed database of release run `r2`, the newest release
+run (macros in blue, cell density in grey, no congested gcell).
 
 ## Status
 
-The design is not signed off. Release run `r2` (runs/release_r2.rst) is
-`make signoff` from a clean clone of dde51c3, the current RTL (923ee9f) and
-flow, run to its end in one build folder over two sessions: GDS, the
-hand-off views, the whole sign-off in both modes with `--record`
-(runs/signoff.csv) and the project's own checks. Its verdict is SIGNOFF FAIL:
-slack, slew, capacitance, clock port skew and slew and the cell count stay
-open, each with its row in signoff/pending; crossings, routing, lvs and
-record failed only on pending rows of run `f1` that `r2` no longer misses,
-and those rows are removed. The scan shift simulation, the layout targets
-and the reset X check pass on its final database.
+Neither revision is signed off. The newest release run is still `r2`
+(runs/release_r2.rst): `make signoff` from a clean clone of dde51c3, RTL
+923ee9f, whose verdict was SIGNOFF FAIL on slack, slew, capacitance and clock
+port skew and slew. Its rows in signoff/pending keep its figures until the
+next release run.
 
-The flow repairs nothing on routed parasitics. A stage that repairs the
-routed database and routes only the changed nets (flow/eco_route.tcl,
-runs/trials_eco_route.rst) took `r2`'s setup from -431.67 ps to -44.71 ps
-and hold to +5.01 ps before its reroute, on placement estimates for the
-changed nets; its detailed route needs the whole machine's memory and was
-stopped twice by the OOM killer beside the sign-off, so it has no routed
-figure and is not in the flow. Run `r1` (runs/release_r1.rst) reached GDS,
-but its build folder was lost with the machine. Trials of an incremental
-route after repair (runs/trials_f1.rst) and of clustered gated clock leaves
-(runs/trials_clock_slew.rst) lost setup at global route and are not in the
-flow; the branches of the clock-slew trial and of three RTL reductions of
-the cell count (runs/size_study.rst) were lost with the machine, and their
-records describe the changes.
+Since then the flow and the RTL have changed, and run `n1` (runs/run_n1.rst)
+took them from synthesis to the repaired global route, at 6380e0d, without a
+detailed route. The global router now assigns layers by resistance, which
+took `r2`'s tree at global route from -680.65 ps to -56.92 ps
+(runs/trials_correlation.rst). The repair after global route routes only the
+changed nets, and a repair stage on the routed database (flow/route_repair.tcl)
+sits between the detailed route and the final stage. Each clock gate is
+cloned for every 12 of its loads and the tree is built on the root nets only.
+Four timing changes to the RTL were made after the freeze (runs/rtl_timing.rst,
+review row CR-10). `n1` reads -63.35 ps after the tree, -42.35 ps at global
+route, +4.82 ps inside the repair and -22.69 ps setup, -13.77 ps hold on the
+repaired routes. The routed-database repair stage has not yet run on this
+design, and no sign-off figure of the changed flow exists.
+
+The drain-priority revision is built as patches in eco/ with its own sign-off
+configuration (signoff/hornbill_bap_eco.toml). Its bench, coverage and mutants
+pass (runs/eco_function.rst), and its layout script ran on a copy of the
+base's global routes, adding 106 cells and moving none, proved equivalent to a
+synthesis of the patched RTL (runs/eco_layout.rst). Its detailed route,
+sign-off, views and netlist comparison wait for a routed base. A review of
+the change found that a drain read can take a third urgent writer past its
+gather buffer (review row CR-11, signoff/pending).
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | sign-off after routing, no repair on routed parasitics: setup -431.67 ps at SS (6,494 endpoints, TNS -444.5 ns), -201.68 ps at TT, -71.03 ps at FF; hold -11.13 ps at SS, -55.02 ps at FF; 1,771 pins over the slew limit at SS. Earlier stages: placed -0.96 ps; after the tree -52.79 ps; global route after repair -311.48 ps | `r2`, dde51c3 (runs/release_r2.rst, runs/signoff.csv) | open (signoff/pending) |
+| core clock 943 ps at SS, 0.63 V, 100 C | sign-off of `r2`: setup -431.67 ps at SS (6,494 endpoints, TNS -444.5 ns), -201.68 ps at TT, -71.03 ps at FF; hold -11.13 ps at SS, -55.02 ps at FF; 1,771 pins over the slew limit at SS. Changed flow and RTL, repaired global route of `n1`: setup -22.69 ps (TNS -0.22 ns), hold -13.77 ps, no sign-off yet | `r2`, dde51c3 (runs/release_r2.rst, runs/signoff.csv); `n1`, 6380e0d (runs/run_n1.rst) | open (signoff/pending) |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
@@ -58,7 +62,10 @@ records describe the changes.
 | static IR drop at most 3% | 2.26% on VSS, 1.99% on VDD, fed at the 352 points where the parent's M8 straps cross the block (15.1% and 15.4% in `f1` when fed at the north and south edges only) | `r2`, whole sign-off | met |
 | mutants 85% and 70% | 30 of 30 and 18 of 20 at 5a66a19. Bank 4's write enable stuck at 1 is caught by test=incast's stale-read rounds and scheduler 5's drain mark held at 0 by test=failover's first remapped packet on tx5 (runs/mutant_survivors.rst); `if (start)` inverted in ingress 1's `next_valid` and ingress 2's store count are proved equivalent by k-induction in `formal/` | mutant run at 5a66a19; `make formal` | met |
 | coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 5a66a19 | met |
-| both revisions signed off | base revision: whole sign-off fails on slack, slew, capacitance, clock port skew and slew and the cell count (signoff/pending); the ECO revision is not started | `r2` | open |
+| clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | `n1` at global route: register arrivals 392.5 to 539.3 ps (mean 450.5) at SS against 442.7 to 623.7 ps (mean 553.0) with `r2`'s tree; sign-off's port skew and clock slew not yet measured on the changed tree | `n1`, 6380e0d (runs/run_n1.rst) | open (signoff/pending) |
+| drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 106 cells added, none moved, write_taken flops on their arbiters' write_cycle leaves and chains, equivalence and scan shift pass, on a copy of the base's global routes | `eco` (runs/eco_layout.rst) | measured before routing |
+| drain time of a remapped queue | 479 cycles in the drain-priority revision, 478 in the base (earlier bench), bound 528 | bench test=failover of the revision's bench at 8180f40 | met in simulation |
+| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the changed flow has reached the repaired global route only (`n1`). Drain-priority revision: function checks pass, layout before detailed route only | `r2`, `n1`, `eco` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
 
@@ -67,19 +74,22 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   and data muxes, not address decoding, take the cells. At this size the
   detailed router needs about 44 GB and three hours on this machine (run
   `f1`, with a swap file beside the 47 GB of memory).
-- The clock tree is not balanced between gated and free branches: a clock
-  gate's clock pin arrives up to about 380 ps before its ingress's registers
-  (`f1` at global route). With the ingress gates no longer nested (85d69e5),
-  the worst gate enable after the tree is -60.85 ps (the feedthrough's first
-  stage) against -222 ps before. Scan inputs behind the feedthrough's gates
-  miss hold by up to about 125 ps after the tree, and 3,993 of the 5,659
-  endpoints that fail hold at global route are scan inputs.
-- The worst setup path of `r2`'s sign-off runs from the queue manager's
-  register-bus address through a chain of decode buffers on long wires into
-  its credit registers (-431.67 ps at SS); 2,859 of the 6,494 misses run from
-  the buffer manager into the egresses. The flow repairs nothing after the
-  detailed route, so slew, setup and hold wait for the routed-database stage
-  (flow/eco_route.tcl), whose route needs the machine to itself.
+- The cloned clock gates arrive about 170 ps before their registers, which
+  the enable paths pay, and the tree stage of `n1` inserted 9,563 hold
+  buffers (1,865 with `r2`'s tree on the same placement), 394 of them in
+  channel 3 after the repair.
+- The repair after global route routed 76,521 nets again in `n1`, not only
+  those of its changes, and ended 27 ps below its own estimate. Its router is
+  loaded from the saved guides without the unchanged nets' routes, so the
+  overflow it reports counts the rerouted nets alone.
+- The routed-database repair stage (flow/route_repair.tcl) has not run on
+  this design; on `r2` it stopped in the detailed route beside the sign-off.
+- Electrical repair after placement took 42 minutes in `n1` against 3 in
+  `r2`, on a loaded machine; timing-driven global placement took 2 h 29 min
+  and gave no gain at global route (trial `tp1`), so placement stays
+  routability-driven.
+- The drain-priority revision's gates cost about 77 ps of setup on the base's
+  global routes, before any repair (runs/eco_layout.rst).
 - Four RTL changes were made after the freeze: urgent reads in the bank
   arbiters, the register handshake's reset answer, a third reset stage for
   each unit and three steps in the egress scheduler for the same `tvalid` gap
@@ -102,9 +112,8 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   interface specification (section Egress) does not allow
   (runs/mutant_survivors.rst). Failover seed 149, whose double-failure phase
   showed a packet on tx1 after the bench took link 1 as down, passes at
-  6380e0d and was taken off the list, so signoff/pending's row
-  failover_start_on_down_link has no failing run left. Why it passes now was
-  not traced.
+  6380e0d and was taken off the list with its pending row. Why it passes
+  now was not traced.
 - RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
 - The scan shift simulation, the layout targets and the reset X check pass on
   the final database of `r2`. `make signoff` from a clean checkout ran to its
@@ -151,6 +160,11 @@ command, which judges every result. Only SIGNOFF PASS from `signoff` is a sign-o
 | `make signoff` | every result from the sources, then `signoff run` and the project's own checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan check on the placed database |
+| `make eco-bench`, `make eco-coverage`, `make eco-mutants` | function checks of the drain-priority revision on the patched copy in `build/eco/src` |
+| `make eco-layout`, `make eco-equivalence` | the revision's layout from the base's routed database, and its equivalence with the patched RTL |
+| `make eco-signoff` | the revision's layout, views, sign-off, checks and the netlist comparison (part of `make signoff`) |
+| `make compare`, `make compare-test` | connectivity comparison of the base and revision netlists, and its planted cases |
+| `make unit-picture`, `make unit-placement` | placement coloured by unit, and each unit against its planned region |
 | `make ci` | what CI runs: `.ci/run` |
 
 The test command of the project is `make ci`.
