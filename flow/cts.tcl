@@ -253,6 +253,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+free_scan_flops
+
 # repair after the tree
 # Setup first, on the worst 1% of failing endpoints as in placement, then hold
 # at both corners.

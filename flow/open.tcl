@@ -15,9 +15,6 @@ proc open_stage {database {timing 1} {corners slow}} {
     apply_constraints
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
-    # SDF* is barred so that synthesis maps no scan flop. Once the flops are
-    # swapped, repair may size them and swap their Vt.
-    unset_dont_use [get_lib_cells */SDFHx*]
     check_constrained
   }
 }
@@ -118,4 +115,12 @@ proc check_supplies {} {
     utl::error FLW 42 "[llength $open] supply pins unconnected: [lrange $open 0 4]"
   }
   puts "every supply pin connected"
+}
+
+# SDF* is barred so that synthesis maps no scan flop. Once the flops are
+# swapped, timing repair may size them and swap their Vt. Electrical repair
+# after placement keeps them barred: with them free it took 42 minutes
+# instead of about 2 (run n1).
+proc free_scan_flops {} {
+  unset_dont_use [get_lib_cells */SDFHx*]
 }

@@ -51,6 +51,8 @@ report_state "global route, before repair"
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental -resistance_aware
 
+free_scan_flops
+
 # repair
 # Long nets are cut at 150 um as in placement. Setup works on the worst 1% of
 # the failing endpoints first, then on every one once few fail.

@@ -4,6 +4,7 @@ open_stage 3_3_resized.odb
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+free_scan_flops
 
 # setup repair
 # Repair works on the worst 1% of the failing endpoints with five passes each,

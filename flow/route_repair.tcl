@@ -86,6 +86,8 @@ foreach net [$block getNets] {
   }
 }
 
+free_scan_flops
+
 # repair
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 report_state "after electrical repair"
