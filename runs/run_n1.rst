@@ -96,9 +96,10 @@ overflow (36.01% of the capacity used, 2,901,195 um of wire).
 ``n1``'s cloned tree (2,570 gate copies) ends 55 ps better than ``n1b`` at
 every stage after the tree, so the flow keeps it. It needed 9,563 hold
 buffers after the tree against 1,865 with ``r2``'s tree; ``r2`` itself had
-9,612. Electrical repair after placement took 42 minutes against 3 in ``r2``,
-with the machine loaded by four other runs; whether the freed scan flop sizes
-add to it was not measured.
+9,612. Electrical repair after placement took 42 minutes against 3 in ``r2``.
+Trial ``tp1``'s same stage, without the freed scan flop sizes and on the same
+loaded machine, took 2 minutes, so the flow now frees the scan flops in the
+timing repairs only.
 
 Clock figures
 -------------

@@ -84,10 +84,12 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   overflow it reports counts the rerouted nets alone.
 - The routed-database repair stage (flow/route_repair.tcl) has not run on
   this design; on `r2` it stopped in the detailed route beside the sign-off.
-- Electrical repair after placement took 42 minutes in `n1` against 3 in
-  `r2`, on a loaded machine; timing-driven global placement took 2 h 29 min
-  and gave no gain at global route (trial `tp1`), so placement stays
-  routability-driven.
+- Electrical repair after placement took 42 minutes in `n1` with the scan
+  flops free, against 2 minutes for trial `tp1` without them on the same
+  machine load, so that stage keeps them barred since 2d272ea;
+  the flow with that change has not run past CI's placement. Timing-driven
+  global placement took 2 h 29 min and gave no gain at global route (trial
+  `tp1`), so placement stays routability-driven.
 - The drain-priority revision's gates cost about 77 ps of setup on the base's
   global routes, before any repair (runs/eco_layout.rst).
 - Four RTL changes were made after the freeze: urgent reads in the bank
