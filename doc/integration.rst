@@ -178,3 +178,19 @@ of the base and ECO netlists by connectivity, which shows every change inside th
 arbiter, its scan stitching and its clock leaves. Timing in the Liberty views
 that passes through an SRAM rests on the macros' typical-only models and is an
 estimate.
+
+Differences between the revisions
+---------------------------------
+
+The drain-priority revision adds one ``write_taken`` flop and about 12 gates
+to each of the eight bank arbiters, with 18 gates shared by them: 106 cells in
+all, none of the base's cells moved (run ``eco`` on a copy of the base's global
+routes, runs/eco_layout.rst). Each new flop hangs on the clock leaf of its
+arbiter's ``write_cycle`` flop and joins the scan chain through that leaf, so
+two chains grow by four flops each. Ports, pin order, clock insertion at the
+ports and the power grid are the same. What an integrator sees differ is the
+timing of the bank grant inside the block and the drain time of a remapped
+queue, 479 cycles against 478 in the failover test of the revision's bench
+(bound 528 cycles, design specification, section "Drain time"). While a
+queue drains, ``rx{k}_tready`` can fall where the base keeps it high (review
+row CR-11).
