@@ -190,7 +190,7 @@ arbiter's ``write_cycle`` flop and joins the scan chain through that leaf, so
 two chains grow by four flops each. Ports, pin order, clock insertion at the
 ports and the power grid are the same. What an integrator sees differ is the
 timing of the bank grant inside the block and the drain time of a remapped
-queue, 479 cycles against 478 in the failover test of the revision's bench
+queue, 479 cycles in the failover test of the revision's bench against 478 for the base, measured before the first read-data buffers
 (bound 528 cycles, design specification, section "Drain time"). While a
 queue drains, ``rx{k}_tready`` can fall where the base keeps it high (review
 row CR-11).
