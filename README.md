@@ -121,9 +121,9 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   the final database of `r2`. `make signoff` from a clean checkout ran to its
   end in `r2`, in about 9 hours over two sessions (detailed route 4 h 15 min,
   whole sign-off 3 h 31 min), longer than one session's landing window.
-- CI took 27 minutes on a clean clone at ad855b7 (the flow through placement
-  at this size), over its 20-minute aim. The bench, coverage and mutants run
-  beside the flow.
+- CI took 31 minutes on a clean clone at 2d272ea (6 of 6 steps passed; the
+  flow through placement at this size read -39.46 ps), over its 20-minute
+  aim. The bench, coverage and mutants run beside the flow.
 
 ## Layout of the repository
 
