@@ -113,6 +113,21 @@ foreach gate [$block getInsts] {
   }
 }
 puts "$gate_copies clock gate copies at the leaves"
+
+# Each gate drives its registers directly. As ICGx1, the gates of run n1 took
+# 67 ps on average from CLK to their registers at the slow corner, with
+# register clock slews up to 184 ps; as ICGx3, 42 ps and 66 ps on the same
+# routes, which brings the gated registers nearer the free ones and keeps
+# their slew at the typical corner under the clock slew limit.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set resized_gates 0
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && [$gate getMaster] ne $gate_master} {
+    $gate swapMaster $gate_master
+    incr resized_gates
+  }
+}
+puts "$resized_gates clock gates resized to [$gate_master getName]"
 detailed_placement
 
 # clock trees
@@ -219,6 +234,214 @@ dict for {name iterms} $macro_pins {
   $buffer setPlacementStatus PLACED
   lappend macro_leaves [list $name [$leaf getName] [lmap register $near { [lindex $register 3] getName }]]
 }
+
+# registers on branch nets
+# The tree builder leaves the odd register on a net that also drives clock
+# buffers, up to 90 um from its driver, where its clock slew at the typical
+# corner went over the limit in trial t1 (66.6 ps). Each such register moves
+# to the nearest leaf net of its own clock, one whose buffer drives only
+# registers and gates. Dummy loads, whose outputs drive nothing, count as
+# neither.
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { continue }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} { return 1 }
+  }
+  return 0
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} { continue }
+  if {[drives_buffer $net]} { continue }
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+  }
+  if {$macro} { continue }
+  set box [[$driver getInst] getBBox]
+  lappend leaf_nets [list $net [lindex [clock_source $net] 1] \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![drives_buffer $net]} { continue }
+  set root [lindex [clock_source $net] 1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { continue }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best NULL
+    foreach entry $leaf_nets {
+      lassign $entry leaf leaf_root lx ly
+      if {$leaf_root ne $root} { continue }
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} { continue }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_registers
+  }
+}
+puts "$moved_registers registers moved from branch nets to leaf nets"
+
+# scan chains by clock leaf
+# Chains were stitched by clock gate at placement, before gate copies and
+# leaf clusters existed, so most neighbours in a chain now sit on different
+# leaves whose arrivals differ by more than a shift path's delay (5,006 of
+# the 9,563 hold buffers of run n1 ended on scan inputs). Each chain keeps
+# its flops, first and last, and now visits one leaf's flops before the
+# next, leaves and flops each in nearest-neighbour order.
+proc scan_successor {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth < 64} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set next [scan_successor [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        if {$next ne "NULL"} { return $next }
+      }
+    }
+  }
+  return NULL
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_order {items start} {
+  # items: {name x y ...}; returns names from the one nearest to start
+  lassign $start x y
+  set order {}
+  set left $items
+  while {[llength $left]} {
+    set best -1
+    set best_distance 0
+    for {set i 0} {$i < [llength $left]} {incr i} {
+      lassign [lindex $left $i] name ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $left $best] name x y
+    lappend order $name
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+set leaf_hops_before 0
+set leaf_hops_after 0
+set length_before 0
+set length_after 0
+set restitched 0
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set chain {}
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  while {[set flop [scan_successor $net 0]] ne "NULL"} {
+    lappend chain $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[llength $chain] < 3} {
+    utl::error FLW 62 "scan chain $index traced to [llength $chain] flops"
+  }
+  set first [lindex $chain 0]
+  set last [lindex $chain end]
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    if {[[[lindex $chain $i] findITerm CLK] getNet] ne [[[lindex $chain [expr {$i - 1}]] findITerm CLK] getNet]} {
+      incr leaf_hops_before
+    }
+    lassign [centre [lindex $chain $i]] x y
+    lassign [centre [lindex $chain [expr {$i - 1}]]] px py
+    incr length_before [expr {abs($x - $px) + abs($y - $py)}]
+  }
+
+  set groups [dict create]
+  foreach flop [lrange $chain 1 end-1] {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set first_leaf [[[$first findITerm CLK] getNet] getName]
+  set last_leaf [[[$last findITerm CLK] getNet] getName]
+  set centres {}
+  dict for {leaf flops} $groups {
+    if {$leaf in [list $first_leaf $last_leaf]} { continue }
+    set sx 0
+    set sy 0
+    foreach flop $flops {
+      lassign [centre $flop] x y
+      incr sx $x
+      incr sy $y
+    }
+    lappend centres [list $leaf [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}]]
+  }
+  set leaves [nearest_order $centres [centre $first]]
+  if {[dict exists $groups $first_leaf]} { set leaves [linsert $leaves 0 $first_leaf] }
+  if {$last_leaf ne $first_leaf && [dict exists $groups $last_leaf]} { lappend leaves $last_leaf }
+
+  set order [list $first]
+  foreach leaf $leaves {
+    set items {}
+    foreach flop [dict get $groups $leaf] {
+      lappend items [list $flop {*}[centre $flop]]
+    }
+    lappend order {*}[nearest_order $items [centre [lindex $order end]]]
+  }
+  lappend order $last
+  if {[llength $order] != [llength $chain] || [llength [lsort -unique $order]] != [llength $chain]} {
+    utl::error FLW 63 "scan chain $index reordered to [llength $order] flops from [llength $chain]"
+  }
+
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set flop [lindex $order $i]
+    set previous [[[lindex $order [expr {$i - 1}]] findITerm QN] getNet]
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne $previous} {
+      $si disconnect
+      $si connect $previous
+      incr restitched
+    }
+    if {[[$flop findITerm CLK] getNet] ne [[[lindex $order [expr {$i - 1}]] findITerm CLK] getNet]} {
+      incr leaf_hops_after
+    }
+    lassign [centre $flop] x y
+    lassign [centre [lindex $order [expr {$i - 1}]]] px py
+    incr length_after [expr {abs($x - $px) + abs($y - $py)}]
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+puts "scan chains by leaf: $index chains, $restitched scan inputs moved, leaf changes $leaf_hops_before before and $leaf_hops_after after"
+puts [format "scan chain length %.0f um before and %.0f um after" [expr {double($length_before) / $micron}] [expr {double($length_after) / $micron}]]
+
+# buffers left driving nothing
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { continue }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} { continue }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr removed
+  }
+}
+
 
 # legalize before the tree is timed
 detailed_placement
