@@ -2,7 +2,19 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 # One corner a session, so that no latency mixes the corners.
 set corner $::env(REPORT_CORNER)
-open_stage $::env(REPORT_DB) 1 $corner
+if {$corner eq "typical"} {
+  # sign-off judges clock slew at the typical corner, whose views the flow
+  # does not otherwise load
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lib $::env(LIB_FILES) {
+    read_liberty [string map {_SS_ _TT_} $lib]
+  }
+  open_stage $::env(REPORT_DB) 0
+  apply_constraints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  open_stage $::env(REPORT_DB) 1 $corner
+}
 if {[info exists ::env(REPORT_SPEF)]} {
   read_spef $::env(REPORT_SPEF)
 } elseif {[grt::have_routes]} {
@@ -20,41 +32,93 @@ proc mean {values} {
 }
 
 # insertion delay
-# Arrival of the rising edge at every register clock pin, by clock. Port
-# registers are the flops that a port reaches through buffers only, at its
-# input or its output.
-proc port_flops {net depth} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF)} $master]} {
-      if {[[$iterm getMTerm] getName] in {D Q QN}} {
-        dict set ::port_registers [$inst getName] 1
+# Port registers are those that a data input reaches, or that reach an
+# output, through any logic. Sign-off holds each within 5% of the period of
+# the mean arrival at all the clock's registers. Counting only the flops that
+# a port reaches through buffers found 20 of them, against sign-off's 3,046.
+set inputs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL"
+      && [$bterm getName] ni {core_clk hclk core_rst_n hresetn scan_en test_mode}} {
+    lappend inputs [$bterm getNet]
+  }
+}
+set outputs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT"} { lappend outputs [$bterm getNet] }
+}
+proc register {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+set ::port_registers [dict create]
+set front $inputs
+set seen [dict create]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    if {$net eq "NULL" || [dict exists $seen $net]} { continue }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} { continue }
+      if {[register $inst]} {
+        if {[[$iterm getMTerm] getName] in {D SI}} { dict set ::port_registers [$inst getName] 1 }
+        continue
       }
-    } elseif {[regexp {^(BUF|INV)} $master] && $depth < 4} {
       foreach other [$inst getITerms] {
-        if {$other ne $iterm && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
-          port_flops [$other getNet] [expr {$depth + 1}]
+        if {[$other isOutputSignal]} { lappend next [$other getNet] }
+      }
+    }
+  }
+  set front $next
+}
+set front $outputs
+set seen [dict create]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    if {$net eq "NULL" || [dict exists $seen $net]} { continue }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock]} { continue }
+      if {[register $inst]} {
+        dict set ::port_registers [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+          lappend next [$other getNet]
         }
       }
     }
   }
+  set front $next
 }
-set ::port_registers [dict create]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk hclk}} { continue }
-  port_flops [$bterm getNet] 0
-}
+
+# arrivals by clock
+# Names from the timer carry escapes that the database's do not, so each
+# register is looked up by its database instance.
 set arrivals [dict create]
 set port_arrivals [dict create]
+set slew_limit 60.0
+set slow_pins 0
+set worst_slew 0.0
+set worst_slew_pin ""
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} { continue }
   set clock [get_name $clocks]
   set value [get_property $pin arrival_max_rise]
   dict lappend arrivals $clock $value
-  if {[dict exists $::port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+  if {[dict exists $::port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
     dict lappend port_arrivals $clock $value
+  }
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $slew_limit} { incr slow_pins }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
   }
 }
 dict for {clock values} $arrivals {
@@ -63,11 +127,19 @@ dict for {clock values} $arrivals {
     [llength $values] [lindex $values 0] [mean $values] [lindex $values end]]
 }
 dict for {clock values} $port_arrivals {
+  set average [mean [dict get $arrivals $clock]]
+  set bound [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  set beyond 0
   set values [lsort -real $values]
-  set average [mean $values]
-  puts [format "port registers %s %s: %d, mean %.1f, spread %.1f to %.1f ps about the mean" $corner $clock \
-    [llength $values] $average [expr {[lindex $values 0] - $average}] [expr {[lindex $values end] - $average}]]
+  foreach value $values {
+    if {abs($value - $average) > $bound} { incr beyond }
+  }
+  puts [format "port registers %s %s: %d, %.1f to %.1f ps about the mean of all registers, %d beyond %.2f ps" \
+    $corner $clock [llength $values] [expr {[lindex $values 0] - $average}] \
+    [expr {[lindex $values end] - $average}] $beyond $bound]
 }
+puts [format "register clock slew %s: worst %.1f ps at %s, %d pins over %.0f ps" $corner $worst_slew \
+  $worst_slew_pin $slow_pins $slew_limit]
 
 # hold buffers in the channels
 # A channel lies between the two banks of a pair, over the bank row's height.

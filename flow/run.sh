@@ -128,9 +128,11 @@ case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|views|clocks [DB
     export REPORT_DB=${2:-6_final.odb}
     [[ -f $out/settings.sh ]] || flow_settings
     source "$out/settings.sh"
-    for corner in slow fast; do
+    # The kit has one set of extraction rules, so the typical corner reads
+    # the slow corner's parasitics.
+    for corner in slow fast typical; do
       if [[ $REPORT_DB == 6_final.odb ]]; then
-        export REPORT_SPEF=$out/6_final_$corner.spef
+        export REPORT_SPEF=$out/6_final_${corner/typical/slow}.spef
       fi
       REPORT_CORNER=$corner openroad -exit -no_init -threads $NUM_CORES -log "$out/clock_report_$corner.log" "$root/flow/clock_report.tcl"
     done ;;
