@@ -53,6 +53,13 @@ global_route -start_incremental -resistance_aware
 
 free_scan_flops
 
+# cells as placed, before repair
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # repair
 # Long nets are cut at 150 um as in placement. Setup works on the worst 1% of
 # the failing endpoints first, then on every one once few fail.
@@ -75,8 +82,27 @@ foreach file $spef_files { file delete $file }
 
 # legalize
 # Mirroring is left out here, because the router does not see a mirrored
-# cell's pins move and would keep its old guides.
+# cell's pins move and would keep its old guides. Cells that repair left as
+# they were are locked meanwhile, so that only new and resized cells move:
+# with every cell free, the legalizer moved enough neighbours that 75,523
+# nets were routed again after repair, and trial t1 went from -3.44 ps in
+# the stage to -74.94 ps on the new routes.
+set unchanged 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr unchanged
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "[expr {[llength [$block getInsts]] - $unchanged}] new or resized cells legalized, $unchanged held"
 check_placement -verbose
 global_connect
 check_supplies
