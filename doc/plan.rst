@@ -572,6 +572,14 @@ that these wide registers need no hold multiplexer. The boundary registers at
 the pins are on the ungated clock. Every gate is enabled while its domain is in reset,
 because every register resets synchronously and would otherwise see no edge.
 
+Before the tree is built, each gate is copied for every group of at most 12
+registers within 30 um, and each copy is placed among its registers. The tree
+is then built on the two root nets, so that every gate copy is a sink at leaf
+level and drives its registers directly. Every gate is an ICGx3, whose stage
+takes about 42 ps at the slow corner and keeps the gated registers' clock
+slew under the typical-corner limit, where an ICGx1 took 67 ps and reached
+116 ps of slew at the typical corner.
+
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
@@ -650,7 +658,10 @@ Scan uses SDFH flops, swapped in for every DFFHQN by the project's own script
 (scan replacement fails on ASAP7) and stitched by location after global
 placement. Chains 0 to 14 hold the core flops and chain 15 the fabric flops, and
 the chains of each domain are balanced. No chain crosses domains, and none ends
-on the first stage of a synchronizer. In the ``shift`` mode ``scan_en`` and
+on the first stage of a synchronizer. Once the clock tree is built, each chain
+is reordered by clock leaf, keeping its flops and its first and last flop, so
+that a shift path crosses between leaves only where a chain moves on to the
+next leaf. In the ``shift`` mode ``scan_en`` and
 ``test_mode`` are held at 1.
 
 Floorplan

@@ -512,6 +512,26 @@ that the stage does not give.
      - \-
      - \-
 
+   * - ``t1``, ``n1``'s placement, gates as ICGx3, scan chains by leaf (`run_t1.rst`_)
+     - 6380e0d, tree stage of 2b730ed without the branch-net move
+     - repaired global route
+     - -74.94
+     - -0.72
+     - -1.11
+     - 0
+     - \-
+     - 46,635 (57%)
+
+   * - ``t1b``, ``t1``'s global route, unchanged cells locked in repair (`run_t1.rst`_)
+     - 6380e0d, repair stage of 306263b
+     - repaired global route
+     - -4.53
+     - -0.01
+     - +0.79
+     - 0
+     - \-
+     - 46,635 (57%)
+
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
 commit 9900866 with ``NUM_QUEUES`` at 24, and the ``f`` runs place that
@@ -539,6 +559,8 @@ the base's, are in `eco_function.rst`_.
 The ``g1``, ``rr`` and ``k3`` trials follow the worst paths and the clock
 arrivals through the stages (`trials_correlation.rst`_), and run ``n1`` takes
 the changed flow and RTL to the repaired global route (`run_n1.rst`_).
+Trials ``t1`` and ``t1b`` change the tree stage and the repair after global
+route on ``n1``'s placement (`run_t1.rst`_).
 
 The ``eco`` run is the layout script of the drain-priority revision, stopped
 after its incremental global route, since no detail-routed base exists yet.
@@ -566,3 +588,4 @@ after its incremental global route, since no detail-routed base exists yet.
 .. _eco_layout.rst: eco_layout.rst
 .. _trials_correlation.rst: trials_correlation.rst
 .. _run_n1.rst: run_n1.rst
+.. _run_t1.rst: run_t1.rst
