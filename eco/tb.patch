@@ -27,7 +27,7 @@
      endtask
  
      int turn_from [4] = '{0, 1, 3, 4};
-@@ -3110,6 +3116,244 @@
+@@ -3110,6 +3116,243 @@
                         alternate, remap_idle[alternate], failed));
      endtask
  
@@ -208,8 +208,6 @@
 +      wait_quiet(60, 20000, what);
 +      ready_judge(what, start, cycle);
 +      reg_write(REG_LINK_UP, 32'h3F);
-+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
-+      check_outcomes(what);
 +    endtask
 +
 +    // After a core reset the bank pointer of link k is k, so a packet of 8 - k words brings every
@@ -244,7 +242,6 @@
 +      end
 +      for (int k = 1; k < NUM_LINKS; k++) send_data(k, 0, rid_of(0), 3 + 16 * (8 - k));
 +      wait_quiet(30, 2000, "bank pointers brought to bank 0");
-+      check_outcomes("bank pointers brought to bank 0");
 +
 +      reg_write(REG_LINK_UP, 32'h26);
 +      fail_cycle = ahb_address_cycle;
@@ -266,6 +263,8 @@
 +      full_load_drain(64, 12, 16);
 +      full_load_drain(72, 12, 16);
 +      full_load_drain(1500, 2, 2);
++      reg_write(REG_IRQ_STATUS, 32'h3F3F);
++      check_outcomes("full-load drains");
 +      $display("FIGURE drain_ready_low_cycles %0d", ready_longest);
 +    endtask
 +
