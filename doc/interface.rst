@@ -323,7 +323,9 @@ except in the cases below.
      - low until there is room, for a few cycles
 
 At full rate with packets of 64 bytes and more these stalls never bring a link
-below one beat a cycle on average. A data PDU that is dropped at admission,
+below one beat a cycle on average. In the drain-priority revision the last case
+also arises while queues drain at full load, for at most 10 cycles at a time
+(section Drain reads in the two revisions). A data PDU that is dropped at admission,
 aborted, malformed or cut as oversize still has every beat accepted, so the link
 keeps moving. Nothing of a dropped or aborted packet leaves the block.
 
@@ -999,10 +1001,10 @@ resource in one cycle.
      - They never meet, because a bank's write and read cycles alternate. Drain
        reads win only among reads.
    * - drain read against a write on one bank (drain-priority revision)
-     - In a write cycle the drain read takes the bank unless a writer's gather
-       buffer would overflow next cycle. A bank's write cycle is never taken by a
-       read twice in a row. Section Drain reads in the two revisions gives
-       every case.
+     - In a write cycle the drain read takes the bank only while at most one
+       writer waits on it and that writer is not urgent. A bank's write cycle
+       is never taken by a read twice in a row. Section Drain reads in the two
+       revisions gives every case.
    * - AHB table access against a lookup
      - The table access takes the port first, and the lookup is granted in the
        next free cycle. A lookup granted before the write cycle of a table write
@@ -1055,10 +1057,22 @@ Drain reads in the two revisions
 
 A drain read is a read for a remapped queue. In the base revision a bank serves
 reads in its read cycles only. In the drain-priority revision a drain read can
-also take the bank's write cycle. The table gives the outcome on one bank in one
-cycle. An urgent writer is a writer whose gather buffer would overflow next cycle
-(9 of its 10 words held), and "taken" means that a drain read was granted in the
-bank's previous write cycle.
+also take the bank's write cycle, but only while at most one writer waits on
+the bank, that writer is not urgent, and no drain read took the bank's previous
+write cycle. An urgent writer is a writer whose gather buffer would overflow
+next cycle (9 of its 10 words held).
+
+The limit of one writer follows from the bank's rate. A bank serves one writer
+in each of its write cycles, which come every second core cycle, and an ingress
+adds at most one word a cycle to its gather buffer. A buffer therefore gains one
+word between two write cycles of a bank, or two where a PDU ends. When a drain
+read takes a write cycle, the n-th writer then waiting is served n write cycles
+later and can gain n + 1 words meanwhile. A writer that is not urgent holds at
+most 8 words, so the first one ends with at most 10, and a second one could be
+asked for 11.
+
+The table gives the outcome on one bank in one cycle. "Taken" means that a
+drain read was granted in the bank's previous write cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1069,11 +1083,15 @@ bank's previous write cycle.
      - Base revision
      - Drain-priority revision
    * - write
-     - drain reads and writers, none urgent, not taken
-     - A writer is granted. The drain reads wait for the read cycle.
-     - A drain read is granted. The writers retry in the next write cycle.
+     - drain reads and one writer, not urgent, not taken
+     - The writer is granted. The drain reads wait for the read cycle.
+     - A drain read is granted. The writer retries in the next write cycle.
    * - write
-     - drain reads and writers, none urgent, taken
+     - drain reads and one writer, not urgent, taken
+     - The writer is granted. The drain reads wait for the read cycle.
+     - The writer is granted. The drain reads wait for the read cycle.
+   * - write
+     - drain reads and two or more writers, none urgent
      - A writer is granted. The drain reads wait for the read cycle.
      - A writer is granted. The drain reads wait for the read cycle.
    * - write
@@ -1089,11 +1107,12 @@ bank's previous write cycle.
      - Nothing is granted.
      - Nothing is granted.
    * - write
-     - drain reads and other reads, no urgent writer, not taken
+     - drain reads and other reads, at most one writer and none urgent, not
+       taken
      - No read is granted.
      - A drain read is granted. The other reads wait for the read cycle.
    * - write
-     - several drain reads, no urgent writer, not taken
+     - several drain reads, at most one writer and none urgent, not taken
      - No read is granted.
      - One drain read is granted, in round robin on the bank's read pointer.
    * - write
@@ -1113,10 +1132,24 @@ Every bank makes at most one access a cycle, a write only in its write cycle. A
 read granted in a write cycle moves the bank's read pointer as any read grant
 does, and its data reaches the egress in the next cycle, as in a read cycle. The
 taken mark is cleared by the next write cycle that no drain read takes, and a
-core reset clears it. Writes are delayed and never lost. An ingress whose writes
-lose to drain reads holds ``rx{k}_tready`` low when its gather buffer is full, as
-in the base revision.
+core reset clears it. Writes are delayed and never lost.
+
+The rule covers the writers that wait on a bank when a drain read takes it. A
+writer that reaches the bank in a later write cycle finds the writes ahead of it
+one write cycle late, and the bank cannot see it coming. At full load, with
+several queues draining, these delays add up. A gather buffer can then fill, or
+a PDU can wait for the last writes of the PDU ahead of it, and the ingress holds
+``rx{k}_tready`` low (section Ingress). The drain-priority revision thus costs
+write cycles at full load, and ``rx{k}_tready`` can fall during a drain where
+the base revision keeps it high. It stays low for at most 10 cycles at a time.
+For a full gather buffer this follows from the arbitration: the writer is
+urgent, so drain reads yield to it, and it waits at most for the five other
+ingresses, one write cycle each. For a PDU that waits for the PDU ahead, the
+bound is checked in simulation only. In the testbench, with three queues
+draining while all six ingresses send at one beat a cycle, ``rx{k}_tready``
+fell for at most 1 cycle at a time (72-byte PDUs, 9 cycles in 457), and not at
+all with 64-byte or 1,500-byte PDUs or while six writers met on one bank.
 
 ``DRAIN_TIME[k]`` obeys the same bound in both revisions (design specification,
-section Drain time), and the revisions differ at the ports only in the cycle of
-individual beats.
+section Drain time). The revisions differ at the ports in the cycle of
+individual beats and in ``rx{k}_tready`` during a drain at full load.

@@ -958,6 +958,16 @@ write cycle is chosen among the drain reads alone, and a read cycle keeps the
 base order of drain, urgent and other reads. Interface specification, section
 Drain reads in the two revisions, gives the outcome of every case.
 
+An urgent mark alone does not decide that overflow, because the bank serves one
+writer a write cycle. A take makes the n-th waiting writer wait n write cycles
+(2n core cycles), in which its gather buffer can gain n + 1 words, one a cycle
+at most and two between write cycles only where a PDU ends. A writer below the
+urgent mark holds at most 8 words, so only the first waiting writer is sure to
+stay within 10. Three writers at 8 words, for example, would all turn urgent
+after a take, and the third would need 11 (review row CR-11). A drain read
+therefore takes a write cycle only while at most one writer waits on the bank
+and that writer is not urgent.
+
 The revision's RTL and bench changes are kept as patches in ``eco/``, so that
 the base sources stay as they are. ``make eco-rtl`` applies both to a copy of
 the sources in ``build/eco/src``, and ``signoff/hornbill_bap_eco.toml`` runs the
@@ -969,8 +979,8 @@ The change is made as an ECO script on the routed base database. Macros, power
 grid and clock tree stay as they are, at most 150 cells are added or moved, and
 the new flops join the arbiter's existing clock leaf and scan chain. The
 arbiter's channel keeps spare placement room for about 150 cells for this
-purpose. Mapped alone to the kit's RVT cells, one arbiter grows from 301 to 314
-cells (one flop and 12 gates), so the eight banks add about 104 cells
+purpose. Mapped alone to the kit's RVT cells, one arbiter grows from 301 to 316
+cells (one flop and 14 gates), so the eight banks add about 120 cells
 (``eco/arbiter_size.sh``).
 
 Drain time
@@ -1015,7 +1025,8 @@ forward by a cycle and leaves the bound unchanged.
 The revision's bench measures this in test=failover, where links 0, 3 and 4 fail
 together with 16 stored 256-byte packets (512 beats) queued for each while all
 six ingresses write into the same queues at full rate. The results are in the
-run record "ECO revision function checks".
+run records "ECO revision function checks" and "ECO revision: drain reads
+against waiting writers", which gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -1027,21 +1038,27 @@ run record "ECO revision function checks".
      - Drain-priority revision
    * - ``DRAIN_TIME[0]``, 512 beats, R = 0
      - 528
-     - 478
-     - 476
+     - 479
+     - 479
    * - move to first beat on link 1
      - 15
      - 15
      - 15
 
 The cost falls on the writes. A drain read takes at most every other write
-cycle of a bank and none while a writer is urgent, so a writer that loses to it
-retries in the bank's next write cycle and its gather buffer never overflows.
-Each draining alternate reads at most 0.5 words a cycle, so three of them take
-at most 1.5 of the 4 write cycles a cycle. Under full load of 72-byte packets
-(3.33 writes a cycle) that leaves too few write cycles, so writers become urgent
-and keep their cycles, and ``rx{k}_tready`` can fall for a few cycles while a
-queue drains. The bench has no run of that case.
+cycle of a bank, none while a writer is urgent and none while two writers wait,
+so the writer that waits when it takes the bank holds at most 10 words by the
+bank's next write cycle. Writers that reach the bank later find its
+writes a write cycle behind, and no rule on one bank sees them coming. Each
+draining alternate reads at most 0.5 words a cycle, so three of them can take
+up to 1.5 of the 4 write cycles a cycle, and under full load (3 writes a cycle
+at 64 bytes, 3.33 at 72 bytes) the delays add up until writers turn urgent and
+keep their cycles. ``rx{k}_tready`` can then fall during a drain, for at most 10
+cycles at a time (interface specification, section Drain reads in the two
+revisions). The revision's bench judges every drain against that bound. With
+three queues draining and six ingresses at one beat a cycle it measured at most
+1 cycle at a time, at 72 bytes, none at 64 and 1,500 bytes, and none in the
+base revision.
 
 RTL freeze
 ----------
