@@ -27,13 +27,11 @@
      endtask
  
      int turn_from [4] = '{0, 1, 3, 4};
-@@ -3110,6 +3116,243 @@
+@@ -3110,6 +3116,241 @@
                         alternate, remap_idle[alternate], failed));
      endtask
  
 +    // rx_tready while queues drain
-+    // Each run of cycles with tvalid high and tready low is kept with its first cycle, so that
-+    // the runs inside a drain can be picked out once DRAIN_TIME has given its end.
 +    bit ready_watch = 1'b0;
 +    int ready_run [NUM_LINKS] = '{default: 0};
 +    int low_link [$];
