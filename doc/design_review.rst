@@ -389,8 +389,8 @@ that covers it.
        parities; synthesis of 308260b kept the reset copies and strobes
        (205,051 cells); global route of run ``n1``
    * - CR-11
-     - In the drain-priority revision a drain read yields a write cycle only
-       to a writer already at 9 words. Three writers at 8 words waiting on one
+     - In the drain-priority revision a drain read yields a write cycle only to
+       a writer already at 9 words. Three writers at 8 words waiting on one
        bank become urgent together after the drain takes the write cycle, and
        the third reaches 11 words, one more than the gather buffer holds, where
        the base revision serves it at 10. In the plan's six-writer sizing case
@@ -398,12 +398,18 @@ that covers it.
        left to writers during a drain fall below the full-load need at every
        packet size, so ``rx{k}_tready`` can fall during a drain.
      - serious
-     - Open. The requirements give the rule (a drain read takes priority unless
-       a gather buffer would overflow in the next cycle), and the revision
-       keeps it. Either the drain takes a write cycle only when no writer
-       requests the bank, or the port-rate cost during a drain is stated in
-       the plan and the interface specification and accepted. Until one is
-       decided, the miss is listed in signoff/pending.
-     - A bench test of the three-writer case and full-load failover runs at 64
-       and 1,500 bytes that judge ``rx{k}_tready`` during a drain, with a
-       gather-level assertion (not yet written)
+     - Closed in the RTL patch and bench. A take makes the n-th waiting
+       writer wait n write cycles and gain up to n + 1 words, so a drain read
+       now takes a write cycle only while at most one writer waits on the
+       bank and that writer is not urgent. Writers that reach the bank after a take are still delayed by
+       it, so at full load ``rx{k}_tready`` can fall during a drain. The
+       interface specification states that cost, at most 10 cycles at a
+       time, and the plan derives the rule.
+     - test=failover of the revision's bench: six writers on one bank
+       sequence against three drains (``rx_tready`` low for 2 cycles with the
+       earlier rule, never with the new one), full-load drains of 64, 72 and
+       1,500-byte PDUs and the 512-byte drain, all judged against 10 cycles
+       (1 cycle measured, at 72 bytes); the arbiter's assertion that no drain
+       read takes a write cycle with a second or an urgent writer waiting
+       (run record "ECO revision: drain reads against waiting writers"). The
+       layout script still builds the earlier rule.

@@ -187,10 +187,15 @@ to each of the eight bank arbiters, with 18 gates shared by them: 106 cells in
 all, none of the base's cells moved (run ``eco`` on a copy of the base's global
 routes, runs/eco_layout.rst). Each new flop hangs on the clock leaf of its
 arbiter's ``write_cycle`` flop and joins the scan chain through that leaf, so
-two chains grow by four flops each. Ports, pin order, clock insertion at the
-ports and the power grid are the same. What an integrator sees differ is the
-timing of the bank grant inside the block and the drain time of a remapped
-queue, 479 cycles in the failover test of the revision's bench against 478 for the base, measured before the first read-data buffers
-(bound 528 cycles, design specification, section "Drain time"). While a
-queue drains, ``rx{k}_tready`` can fall where the base keeps it high (review
-row CR-11).
+two chains grow by four flops each. That layout has the take rule from before
+review row CR-11. The present rule, which lets a drain read take a write cycle
+only while at most one writer waits on the bank, has 2 more cells in each
+arbiter mapped alone, and its layout has not been run. Ports, pin order, clock
+insertion at the ports and the power grid are the same. What an integrator
+sees differ is the timing of the bank grant inside the block and the drain
+time of a remapped queue, 479 cycles in the failover test of the revision's
+bench, as for the base, measured before the first read-data buffers
+(bound 528 cycles, design specification, section "Drain time"). While queues
+drain at full load, ``rx{k}_tready`` can fall for at most 10 cycles at a time
+where the base keeps it high (interface specification, section "Drain reads in
+the two revisions").

@@ -452,6 +452,16 @@ that the stage does not give.
      - \-
      - 106 cells added, none moved
 
+   * - ``cr11``, take rule of the drain-priority revision (`eco_cr11.rst`_)
+     - 276eeba
+     - RTL bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 316 cells for one arbiter mapped alone
+
    * - ``g1``, ``r2``'s tree routed with layers by resistance (`trials_correlation.rst`_)
      - 923ee9f, flow 2af667b
      - global route
@@ -534,7 +544,8 @@ The egress ``tvalid`` gap bounds and the seed sweeps of the testbench that check
 them are recorded in `tvalid_bound.rst`_.
 
 The function checks of the drain-priority revision, and its drain time against
-the base's, are in `eco_function.rst`_.
+the base's, are in `eco_function.rst`_. The take rule that answers review row
+CR-11, with the revision's bench before and after it, is in `eco_cr11.rst`_.
 
 The ``g1``, ``rr`` and ``k3`` trials follow the worst paths and the clock
 arrivals through the stages (`trials_correlation.rst`_), and run ``n1`` takes
@@ -562,6 +573,7 @@ after its incremental global route, since no detail-routed base exists yet.
 .. _unit_placement.rst: unit_placement.rst
 .. _tvalid_bound.rst: tvalid_bound.rst
 .. _eco_function.rst: eco_function.rst
+.. _eco_cr11.rst: eco_cr11.rst
 .. _rtl_timing.rst: rtl_timing.rst
 .. _eco_layout.rst: eco_layout.rst
 .. _trials_correlation.rst: trials_correlation.rst
