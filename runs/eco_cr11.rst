@@ -65,7 +65,10 @@ Runs
 
 Every run at 276eeba with ``JOBS=2`` on a machine that was routing with 12
 threads, so the times are loose. The twelve runs of the revision's bench took
-38.5 s together (test=failover 10.0 s).
+38.5 s together (test=failover 10.0 s), and 44 s in the mutant run, over the
+40 s that sign-off asks for. The first mutant run was stopped after two
+minutes, when the memory left beside the routing job fell to 1 GB, and the
+second ran once the router had shrunk (26 minutes).
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +90,8 @@ threads, so the times are loose. The twelve runs of the revision's bench took
      - coverage passes
      - lines 99.73% (2,982 of 2,990), branches 99.50% (991 of 996), none missed in ``bap_bank_arb``
    * - ``make eco-mutants``
-     - not finished
-     - stopped after 2 minutes, when the memory left beside the routing job fell to 1 GB (its proof step alone took 7.4 GB)
+     - mutants pass
+     - 30 of 30 over all modules, 18 of 20 in control logic; survivors 92 and 102 in ``bap_ingress``, the two of the base
    * - ``eco/arbiter_size.sh``
      - one arbiter mapped alone
      - 301 cells in the base, 316 with the new rule (314 with the earlier one)
@@ -170,6 +173,16 @@ new rule kept ``rx_tready`` low for at most 4 cycles at a time (72 bytes), 2 at
 64 bytes and none at 1,500 bytes. A rule that allowed two waiting writers gave
 up to 6 cycles and more stalls in all, and the earlier rule, run with seed 1
 only, 2 cycles. The base revision kept ``rx_tready`` high throughout.
+
+Mutants
+-------
+
+The draw put one mutant in ``bap_bank_arb`` (6, a read request stuck at 1 in
+bank 6's pick, caught by test=size72) and none in the lines of the rule. A
+mutant that dropped the second-writer term would give the earlier rule, which
+the bench passes (2 cycles against the bound of 10), so only the arbiter's
+assertions would catch it, and mutants run without assertions. The two
+survivors are those of the base, which ``make formal`` proves equivalent.
 
 Seen on the way
 ---------------

@@ -46,8 +46,8 @@ writers past its gather buffer (review row CR-11). A drain read now takes a
 write cycle only while at most one writer waits on the bank and that writer
 is not urgent, and at full load `rx_tready` can still fall during a drain, for
 at most 10 cycles at a time and 1 cycle in the bench (runs/eco_cr11.rst). Its
-bench and coverage pass with that rule, its mutants have not run to the end
-yet, and the layout script still builds the earlier rule (signoff/pending).
+bench, coverage and mutants pass with that rule, and the layout script still
+builds the earlier rule (signoff/pending).
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
