@@ -108,10 +108,14 @@ proc holds_kept {net kept} {
 }
 
 # registers by their RTL name, without the synthesis suffix and escapes
+proc rtl_name {inst} {
+  return [string map {\\ {}} [regsub {\$.*$} [$inst getName] {}]]
+}
+
 set registers [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    dict set registers [string map {\\ {}} [regsub {\$.*$} [$inst getName] {}]] $inst
+    dict set registers [rtl_name $inst] $inst
   }
 }
 
@@ -120,6 +124,28 @@ proc register {name} {
     utl::error FLW 73 "no register $name in the base database"
   }
   return [dict get $::registers $name]
+}
+
+# the register that drives a net through buffers, and 1 if the path inverts
+proc driving_register {net} {
+  set parity 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 83 "[$net getName] has no driving cell"
+    }
+    if {![is_buffer $driver]} {
+      if {![regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+        utl::error FLW 84 "[$net getName] comes from [$driver getName], not from a register"
+      }
+      return [list $driver $parity]
+    }
+    set parity [expr {$parity ^ [is_inverter $driver]}]
+    set net [pin_net $driver A]
+  }
 }
 
 # The scan flops have QN alone, so every register is read inverted.
@@ -195,10 +221,8 @@ puts "scan chains of [lsort -integer [dict values $chain_length]] flops"
 # A drain read for bank k is rd_req, rd_drain and rd_bank == k of one link.
 # Each link's request and drain mark are decoded once with the top bank bit,
 # for banks 0 to 3 and for banks 4 to 7; each arbiter adds the two lower bits.
-# A writer is urgent from a gather level of 9 words (GATHER_DEPTH - 1), and
-# below_mark is the complement of that compare. The gates of the drain take
-# are SLVT and of the larger sizes, since they now come ahead of the whole
-# grant logic, which read a flop output before.
+# The gates of the drain take are SLVT and of the larger sizes, since they now
+# come ahead of the whole grant logic, which read a flop output before.
 for {set i 0} {$i < 6} {incr i} {
   set request [inverted u_sched$i.rd_req]
   set drain [inverted u_sched$i.rd_drain]
@@ -210,12 +234,6 @@ for {set i 0} {$i < 6} {incr i} {
     [list A $request B $drain C $bank_high($i,2)]]
   set drain_read($i,1) [add_gate u_bufmgr.drain_read${i}_upper NOR3x2_ASAP7_75t_SL \
     [list A $request B $drain C $bank_low($i,2)]]
-  set level {}
-  for {set bit 0} {$bit < 4} {incr bit} {
-    lappend level [inverted "u_ingress$i.wr_level\[$bit\]"]
-  }
-  set below_mark($i) [add_gate u_bufmgr.below_mark$i AO31x2_ASAP7_75t_SL \
-    [list A1 [lindex $level 0] A2 [lindex $level 1] A3 [lindex $level 2] B [lindex $level 3]]]
 }
 
 # bank arbiters
@@ -268,9 +286,19 @@ for {set k 0} {$k < 8} {incr k} {
     utl::error FLW 75 "the toggle of $prefix.write_cycle has no reset input"
   }
 
+  # reset of the new flop
+  # Its reset gate shares the toggle's reset input, so that input has to be
+  # the arbiter's reset copy inverted, as the AND2 below expects.
+  lassign [driving_register $reset_n] reset_flop reset_parity
+  if {[rtl_name $reset_flop] ne "u_bufmgr.g_reset\[0\].copy" || $reset_parity != 0} {
+    utl::error FLW 82 "the toggle of $prefix.write_cycle does not read the inverted arbiter reset"
+  }
+
   # drain take
-  # drain_takes_n is low when a drain read for this bank waits in a write
-  # cycle, no writer is urgent and the last write cycle was not taken.
+  # drain_takes_n is low when a drain read for this bank waits, at most one
+  # writer waits, that writer is below the urgent mark and the last write
+  # cycle was not taken. The write cycle itself enters through the effective
+  # write cycle and the write_taken gates, which also keeps it off this path.
   set terms {}
   for {set i 0} {$i < 6} {incr i} {
     set bits {}
@@ -287,27 +315,44 @@ for {set k 0} {$k < 8} {incr k} {
     [list A1 [lindex $terms 9] A2 [lindex $terms 10] A3 [lindex $terms 11] \
       B1 [lindex $terms 12] B2 [lindex $terms 13] B3 [lindex $terms 14] \
       C1 [lindex $terms 15] C2 [lindex $terms 16] C3 [lindex $terms 17]]]
-  set calm {}
-  foreach {name first} {calm_lower 0 calm_upper 3} {
-    set inputs {}
+
+  # waiting writers
+  # Links 0 to 2 and 3 to 5 are taken in halves. A half is calm when none of
+  # its writers is urgent and single when at most one of them waits, which is
+  # the majority of the inverted requests. Both halves single and one of them
+  # idle leave at most one writer on the bank.
+  set idle {}
+  foreach {half first} {lower 0 upper 3} {
+    set waiting {}
+    set calm_inputs {}
     foreach pin {A B C} i [list $first [expr {$first + 1}] [expr {$first + 2}]] {
-      lappend inputs ${pin}1 [inverted "u_ingress$i.wr_bank_req\[$k\]"] ${pin}2 $below_mark($i)
+      set request_n [inverted "u_ingress$i.wr_bank_req\[$k\]"]
+      lappend waiting $request_n
+      lappend calm_inputs ${pin}1 $request_n ${pin}2 [inverted "u_ingress$i.wr_bank_urgent\[$k\]"]
     }
-    lappend calm [add_gate $prefix.$name OA222x2_ASAP7_75t_SL $inputs]
+    set calm($half) [add_gate $prefix.calm_$half OA222x2_ASAP7_75t_SL $calm_inputs]
+    set single($half) [add_gate $prefix.single_$half MAJx2_ASAP7_75t_SL \
+      [list A [lindex $waiting 0] B [lindex $waiting 1] C [lindex $waiting 2]]]
+    lappend idle {*}$waiting
   }
+  set half_idle [add_gate $prefix.half_idle AO33x2_ASAP7_75t_SL \
+    [list A1 [lindex $idle 0] A2 [lindex $idle 1] A3 [lindex $idle 2] \
+      B1 [lindex $idle 3] B2 [lindex $idle 4] B3 [lindex $idle 5]]]
+  set lone_writer [add_gate $prefix.lone_writer AND3x2_ASAP7_75t_SL \
+    [list A $single(lower) B $single(upper) C $half_idle]]
 
   set taken_flop_name "$prefix.write_taken\$_SDFFE_PP0P_"
   set taken_n [odb::dbNet_create $block $prefix.write_taken_n]
   touch $taken_n
   set take_enable [add_gate $prefix.take_enable AND4x2_ASAP7_75t_SL \
-    [list A $cycle_true B $taken_n C [lindex $calm 0] D [lindex $calm 1]]]
+    [list A $taken_n B $calm(lower) C $calm(upper) D $lone_writer]]
   set drain_takes_n [add_gate $prefix.drain_takes_n OAI21x1_ASAP7_75t_SL \
     [list A1 $drain_lower A2 $drain_upper B $take_enable]]
 
   # write_taken flop
-  # It loads drain_takes in a write cycle and holds in a read cycle, reset low.
-  set taken_hold [add_gate $prefix.write_taken_next OAI21x1_ASAP7_75t_R \
-    [list A1 $cycle_true A2 $taken_n B $drain_takes_n]]
+  # It loads the drain take in a write cycle and holds in a read cycle, reset low.
+  set taken_hold [add_gate $prefix.write_taken_next AOI22x1_ASAP7_75t_R \
+    [list A1 $cycle_true A2 $drain_takes_n B1 $cycle_n B2 $taken_n]]
   set taken_d [add_gate $prefix.write_taken_reset AND2x2_ASAP7_75t_R \
     [list A $reset_n B $taken_hold]]
   set taken_flop [odb::dbInst_create $block [master SDFHx1_ASAP7_75t_L] $taken_flop_name]
