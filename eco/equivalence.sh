@@ -68,10 +68,11 @@ libraries=()
 for lib in $LIB_FILES; do
   [[ $lib == *fakeram* || $lib == *fakeregfile* ]] || libraries+=("$lib")
 done
-python3 "$root/eco/netlist_blif.py" "$synth/1_2_yosys.v" "$work/synthesis.blif" "${libraries[@]}" \
-  || fail "the synthesized netlist could not be converted"
+# The layout goes first, since the synthesis takes the tree stage's clock gate copies from it.
 python3 "$root/eco/netlist_blif.py" "$netlist" "$work/layout.blif" "${libraries[@]}" \
   || fail "the layout netlist could not be converted"
+python3 "$root/eco/netlist_blif.py" --copies "$work/layout.blif.copies" "$synth/1_2_yosys.v" "$work/synthesis.blif" "${libraries[@]}" \
+  || fail "the synthesized netlist could not be converted"
 for side in synthesis layout; do
   sed -n 's/^\.inputs //p' "$work/$side.blif" | tr ' ' '\n' | sort > "$work/$side.inputs"
   sed -n 's/^\.outputs //p' "$work/$side.blif" | tr ' ' '\n' | sort > "$work/$side.outputs"
@@ -92,5 +93,6 @@ grep -q '^Networks are equivalent' "$work/cec.log" || {
 }
 grep -m1 '^Networks are equivalent' "$work/cec.log"
 echo "$(wc -l < "$work/layout.outputs") outputs compared: ports, register next states, clock gate enables and macro inputs"
+echo "$(wc -l < "$work/layout.blif.copies") clock gate copies of the tree stage, each proved against its original's enable"
 echo "EQUIVALENCE PASS"
 echo "time: $((SECONDS - start)) s"

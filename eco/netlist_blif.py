@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: netlist_blif.py NETLIST.v OUT.blif LIBERTY...
+# usage: netlist_blif.py [--copies LIST] NETLIST.v OUT.blif LIBERTY...
 
 import gzip
 import re
@@ -131,10 +131,34 @@ def parse(path):
 
 
 def main():
-    netlist, out, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
+    arguments = sys.argv[1:]
+    listed_copies = {}
+    if arguments[0] == "--copies":
+        with open(arguments[1]) as listing:
+            for line in listing:
+                copy, original = line.split()
+                listed_copies[copy] = original
+        arguments = arguments[2:]
+    netlist, out, libraries = arguments[0], arguments[1], arguments[2:]
     functions = read_functions(libraries)
     ports, instances = parse(netlist)
     inputs = set(ports["input"])
+
+    # clock gate copies
+    # The tree stage clones a clock gate as NAME_leafN for each group of its
+    # loads. A copy's gated clock is read as the original's, and its enable
+    # becomes an output of its own. The copies are written to OUT.copies, and
+    # the other netlist, given them with --copies, drives those outputs from
+    # the original's enable, so that every copy is proved against the RTL.
+    clock_gates = {name: pins for cell, name, pins in instances if cell.startswith("ICG")}
+    copies = {}
+    for name in clock_gates:
+        match = re.fullmatch(r"(.*)_leaf\d+", name)
+        if match and match.group(1) in clock_gates:
+            copies[name] = match.group(1)
+    with open(out + ".copies", "w") as listing:
+        for copy in sorted(copies):
+            listing.write(f"{copy} {copies[copy]}\n")
 
     # cut points
     # A register's QN becomes an input and its D pin an output, both named after
@@ -152,6 +176,12 @@ def main():
     driven = {}
     cut_inputs = []
     cut_outputs = []
+    for copy, original in sorted(listed_copies.items()):
+        if copy in clock_gates or original not in clock_gates:
+            sys.exit(f"{netlist}: the clock gate copy {copy} of {original} does not fit this netlist")
+        for pin, nets in clock_gates[original].items():
+            if pin not in CLOCK_PINS and pin not in OUTPUT_PINS and pin != "SE":
+                cut_outputs.append((label(f"{copy}/{pin}"), nets[0]))
     gates = []
     for cell, name, pins in instances:
         if not pins:
@@ -163,7 +193,9 @@ def main():
                     continue
                 for index, net in enumerate(nets):
                     point = label(f"{key}/{pin}" + (f"[{index}]" if len(nets) > 1 else ""))
-                    if pin in OUTPUT_PINS:
+                    if pin in OUTPUT_PINS and name in copies:
+                        driven[net] = label(f"{copies[name]}/{pin}")
+                    elif pin in OUTPUT_PINS:
                         driven[net] = point
                         cut_inputs.append(point)
                     else:
