@@ -458,6 +458,8 @@ puts "scan chains of [lsort -integer [dict values $chain_length]] flops"
 # placement
 # Each new cell starts at the centre of the cells that it connects to, and each
 # flop at its write_cycle flop. The legalizer then moves new cells alone.
+# A flop's reset gate starts at the flop too, since the many pins of the reset
+# net would pull it tens of microns away.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -466,10 +468,12 @@ proc centre {inst} {
 set start [dict create]
 foreach {k taken_flop cycle_flop} $new_flops {
   dict set start $taken_flop [centre $cycle_flop]
+  dict set start [$block findInst u_bufmgr.u_arb$k.write_taken_reset_gate] [centre $cycle_flop]
 }
+set anchored [dict keys $start]
 foreach pass {1 2} {
   foreach inst $added {
-    if {[dict exists $start $inst] && [string match SDF* [[$inst getMaster] getName]]} { continue }
+    if {[lsearch -exact $anchored $inst] >= 0} { continue }
     set sum_x 0
     set sum_y 0
     set count 0
