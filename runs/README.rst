@@ -462,6 +462,16 @@ that the stage does not give.
      - \-
      - 316 cells for one arbiter mapped alone
 
+   * - ``eco2``, drain-priority revision with the take rule of CR-11 on ``n1``'s repaired global routes (`eco_layout.rst`_)
+     - 6380e0d with eco/rtl.patch of 276eeba
+     - incremental global route
+     - -448.02
+     - -624.4
+     - -13.77
+     - 0
+     - \-
+     - 134 cells added, none moved
+
    * - ``g1``, ``r2``'s tree routed with layers by resistance (`trials_correlation.rst`_)
      - 923ee9f, flow 2af667b
      - global route
@@ -551,8 +561,10 @@ The ``g1``, ``rr`` and ``k3`` trials follow the worst paths and the clock
 arrivals through the stages (`trials_correlation.rst`_), and run ``n1`` takes
 the changed flow and RTL to the repaired global route (`run_n1.rst`_).
 
-The ``eco`` run is the layout script of the drain-priority revision, stopped
-after its incremental global route, since no detail-routed base exists yet.
+The ``eco`` and ``eco2`` runs are the layout script of the drain-priority
+revision, stopped after its incremental global route, since no detail-routed
+base exists yet. ``eco`` built the take rule from before review row CR-11 on
+the base of 2af667b, and ``eco2`` builds the present rule on ``n1``.
 
 .. _synth_trial.rst: synth_trial.rst
 .. _place_trial.rst: place_trial.rst

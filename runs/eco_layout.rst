@@ -10,32 +10,53 @@ flop on its arbiter's clock leaf and scan chain, and routes only the nets that
 the change touched. The final stage of the base (``flow/final.tcl``) and the
 GDS step of ``flow/run.sh`` then follow.
 
-No routed base database exists yet, so the stage ran on a copy of the base's
-``5_1_repaired.odb`` (global routes after repair, commit 2af667b) with
-``ECO_DETAILED_ROUTE=0``, which stops after the incremental global route and
-writes ``5_1_eco_grt.odb``. The patched RTL is main's ``rtl/`` with
-``eco/rtl.patch`` as it stood at ccd67e7.
+No detail-routed base of the present flow exists, so the script ran on run
+``n1``'s ``5_1_repaired.odb`` (global routes after repair, RTL of 6380e0d)
+with ``ECO_DETAILED_ROUTE=0`` and two threads, as run ``eco2``. It stops after the incremental global
+route and writes ``5_1_eco_grt.odb``. The patched RTL is this branch's
+``rtl/`` with ``eco/rtl.patch`` of 276eeba. That ``rtl/`` differs from
+6380e0d only in the flat indices of two queue manager vectors (8180f40), with
+the same flops and logic.
+
+Cause
+-----
+
+The script had been written for the base of 2af667b and the take rule from
+before review row CR-11, and was stale in two ways. It read the urgent mark
+from the ``wr_level`` registers of the ingress units, which 2d3f615 replaced by
+``wr_bank_urgent``. Each ingress now registers its urgent write request for
+each bank a cycle ahead, and the buffer manager gives each arbiter a level of
+all ones or 0, so the script stopped at its register lookup. It also built the
+earlier rule, in which a drain read yields a write cycle only to an urgent
+writer. The patch now lets a drain read take a write cycle only while at most
+one writer waits on the bank and that writer is below the urgent mark.
+
+Fix
+---
+
+An arbiter's urgent writer is now ``wr_bank_req[k]`` and ``wr_bank_urgent[k]``
+of one ingress, both registers, so the shared ``below_mark`` gates are gone and
+each arbiter reads both registers directly. The links are taken in halves of
+three. A half is calm when none of its writers is urgent (OA222 of the inverted
+registers), and single when at most one of its writers waits, which is the
+majority of the inverted requests (MAJ). At most one writer waits on the bank
+when both halves are single and one of them is idle (AO33, then AND3).
+
+The write cycle no longer enters the drain take. It is applied by the two gates
+of the effective write cycle, ``write_cycle & !drain_takes``, and by the
+``write_taken`` next state, an AOI22 that loads the take in a write cycle and
+holds in a read cycle. The new flop's reset gate shares the reset input of the
+``write_cycle`` toggle, and the script now follows that input back to the
+arbiter's reset copy (``u_bufmgr.g_reset[0].copy``) and stops unless it is
+that register's inverted output.
+
+Each new reset gate also starts at its flop before legalization. In the first
+run of the fixed script it started at the centre of its pins, and the many
+pins of the reset net pulled the gates of arbiters 0, 2 and 6 between 54 and
+66 um away from their flops.
 
 Gate-level patch
 ----------------
-
-No tool computes a functional patch, so the script builds it from the
-arbiter's boundary registers, found by name: ``rd_req``, ``rd_drain`` and
-``rd_bank`` of the six schedulers, ``wr_bank_req`` and ``wr_level`` of the six
-ingress units, and ``write_cycle`` of each arbiter. Flat synthesis kept one
-``write_cycle`` flop for each arbiter (it is marked ``keep``), so no merged
-register had to be split.
-
-The drain take of bank k is low-active (``drain_takes_n``). It is 0 in a write
-cycle when a drain read for bank k waits, no writer is urgent (gather level of
-9 words or more) and the last write cycle was not taken. Every load of
-``write_cycle`` in the arbiter's grant and bank-pin logic is moved to an
-effective write cycle, ``write_cycle & !drain_takes``, in both polarities. In
-that logic the read candidates then see a read cycle whenever the drain takes
-the bank, and the write candidates see none. The urgent writers need no
-change, since a take implies that there are none. The flop's toggle, the
-inverter that gives its true output to the new gates, and the scan inputs
-stay on the flop.
 
 Each new gate is named after the net that it drives, with ``_gate`` added.
 
@@ -48,19 +69,25 @@ Each new gate is named after the net that it drives, with ``_gate`` added.
    * - ``u_bufmgr.drain_read{i}_lower``, ``_upper`` (NOR3)
      - 12
      - rd_req, rd_drain and the top bank bit of link i, for banks 0 to 3 and 4 to 7
-   * - ``u_bufmgr.below_mark{i}`` (AO31)
-     - 6
-     - gather level of link i below 9 words
+   * - ``u_bufmgr.read_bank{0,1}_bit2`` (INV)
+     - 2
+     - true ``rd_bank[2]`` of links 0 and 1, which had no inverter in ``n1``
    * - ``u_arb{k}.drain_lower``, ``drain_upper`` (AO333)
      - 16
      - a drain read for bank k from links 0 to 2 and 3 to 5
    * - ``u_arb{k}.calm_lower``, ``calm_upper`` (OA222)
      - 16
      - no urgent writer for bank k among links 0 to 2 and 3 to 5
+   * - ``u_arb{k}.single_lower``, ``single_upper`` (MAJ)
+     - 16
+     - at most one writer for bank k among links 0 to 2 and 3 to 5
+   * - ``u_arb{k}.half_idle`` (AO33), ``lone_writer`` (AND3)
+     - 16
+     - at most one writer for bank k
    * - ``u_arb{k}.take_enable`` (AND4), ``drain_takes_n`` (OAI21)
      - 16
-     - the drain take
-   * - ``u_arb{k}.write_taken_next`` (OAI21), ``write_taken_reset`` (AND2)
+     - the drain take, without the write cycle
+   * - ``u_arb{k}.write_taken_next`` (AOI22), ``write_taken_reset`` (AND2)
      - 16
      - load in a write cycle, hold in a read cycle, synchronous reset
    * - ``u_arb{k}.write_taken_n``, from ``u_arb{k}.write_taken$_SDFFE_PP0P_`` (SDFHx1, LVT)
@@ -70,50 +97,38 @@ Each new gate is named after the net that it drives, with ``_gate`` added.
      - 16
      - effective write cycle
    * - total
-     - 106
+     - 134
      - against at most 150
 
-The true outputs of the ``rd_bank`` bits came from inverters that the base
-netlist already had, so no inverter was added. The decode and the gather mark
-are shared by the arbiters, as synthesis shares such terms. Between 19 and 34
-loads of ``write_cycle`` moved in each arbiter.
+Against the 106 cells of the earlier rule, the ``below_mark`` gates (6) are
+gone, the second-writer term adds 4 cells to each arbiter (32) and the two
+inverters are new.
 
 Placement, clock and scan
 -------------------------
 
 Each new cell starts at the centre of the cells that it connects to, and each
-flop at its arbiter's ``write_cycle`` flop. With every other cell ``LOCKED``,
-``detailed_placement`` moved only the new cells, by at most 2.86 um, and
-``check_placement`` passed. The base placer had put the registers of all
-eight arbiters at the north mouth of channel 2 (x 216 to 231 um, y 163 to
-184 um), not in their own channels, so the new cells lie there too (x 144.5 to
-240.7 um, y 131.6 to 214.8 um).
+flop and its reset gate at the arbiter's ``write_cycle`` flop. With every other
+cell ``LOCKED``, ``detailed_placement`` moved only the new cells, by at most
+3.94 um (22.05 um in the first run, a reset gate), and ``check_placement``
+passed. The new cells lie at x 221.0 to 241.5 um and y 107.6 to 186.2 um,
+beside the arbiters' registers at the north mouth of channel 2.
 
 Each ``write_taken`` flop is on the clock leaf of its ``write_cycle`` flop
-(``clknet_leaf_410``, 411, 416, 417, 418 and 422 of ``core_clk_regs``), and
-enters the chain after a flop of that leaf, on the shortest chain that passes
-there. Only chains 8 and 9 pass through those leaves, so they grew from 2,299
-to 2,302 and 2,304 flops, and the 15 core chains now span 2,298 to 2,304
-flops instead of 2,298 to 2,299. The floorplan check's rule of one flop is
-therefore no longer met; a balanced result would need flops moved between
-chains outside the arbiters.
-
-``checks/scan_shift.sh build/flow/eco/5_1_eco_grt.odb`` first stopped in the
-Verilator build (``Instance has the same name as variable``), since each new
-gate then had the name of its output net. The gates now end in ``_gate``, and
-the check passes: every one of the 34,587 scan flops is on a chain, chains 8
-and 9 show their ``scan_in`` after 2,302 and 2,304 cycles with both clocks
-and with ``core_clk`` alone, and each stopped domain's ``scan_out`` holds
-(SCAN SHIFT PASS, 473 s). The same name clash would have stopped sign-off's
-gate-level simulation, which also builds the netlist in Verilator.
+(``clknet_leaf_591``, 589, 592, 426, 603 for arbiters 4 to 6, and 429 of
+``core_clk_regs``) and enters the chain after a flop of that leaf, on the
+shortest chain that passes there. Chain 9 takes five flops and chain 8 three,
+so the 15 core chains span 2,361 to 2,366 flops instead of 2,361 to 2,362. The
+floorplan check's rule of one flop is therefore not met, as in the earlier
+layout.
 
 Route and timing
 ----------------
 
-The script loads the saved guides into the global router
-(``grt::have_routes``) before ``global_route -start_incremental``, drops the
-wires of the 270 nets whose pins changed, and routes them with
-``global_route -end_incremental``. There was no overflow on any layer.
+The script loads the saved guides into the global router before
+``global_route -start_incremental``, drops the wires of the 321 nets whose pins
+changed and routes them with ``global_route -end_incremental``. There was no
+overflow on any layer.
 
 .. list-table:: Global-route estimate, worst of the slow and fast corners (eco_layout.log)
    :header-rows: 1
@@ -123,40 +138,44 @@ wires of the 270 nets whose pins changed, and routes them with
      - Setup TNS (ns)
      - Hold WNS (ps)
      - Worst path from a write_cycle flop (ps)
-   * - base, before the change
-     - -307.89
-     - -270.26
-     - -75.50
-     - -77.69
-   * - ECO, RVT gates of size 1
-     - -508.66
-     - -976.37
-     - -75.50
-     - -322.69
-   * - ECO, SLVT gates of size 2 (the script)
-     - -385.14
-     - -679.55
-     - -75.50
-     - -236.35
-   * - ECO, SLVT only up to ``take_enable``
-     - -445.27
-     - -788.97
-     - -75.50
-     - -293.00
+   * - ``n1``, before the change
+     - -22.69
+     - -0.22
+     - -13.77
+     - -2.27 (arbiter 3)
+   * - ECO, first run (reset gates at the centre of their pins)
+     - -446.94
+     - -624.69
+     - -13.77
+     - -114.10 (arbiter 7)
+   * - ECO, reset gates at their flops
+     - -448.02
+     - -624.36
+     - -13.77
+     - -112.99 (arbiter 7)
 
 The grant logic read a flop output before the change, and it now waits for
-the drain take, four to five gates behind the boundary registers. The worst path
-of the revision (-385.14 ps) runs from ``u_sched0.rd_bank[2]`` through a base
-inverter, ``drain_read0_lower``, arbiter 3's ``drain_lower``,
-``drain_takes_n`` and effective write cycle (27 loads) into the write grant
-and on to ``u_ingress2.ip_words[0]``. Its capture clock arrives 166 ps before
-its launch clock. With RVT gates of size 1 the worst path ran from
-``u_ingress5.wr_level[3]`` through ``below_mark5`` (161 ps of slew at 8
-loads) and ``calm_upper`` into the write data of bank 1. The SLVT
-gates also made two new hold misses: ``we_in`` of bank 0 by 10.09 ps and
-``write_taken`` of bank 7 by 9.28 ps. Setup of the revision is open, and a
-timing repair of the patched database (``flow/eco_route.tcl``) has not been
-run on it.
+the drain take, four gates behind the boundary registers, and the effective
+write cycle. The worst path of the revision runs from ``u_sched3.rd_bank[2]``
+through a base buffer and a base inverter, ``drain_read3_lower``, arbiter 3's
+``drain_upper``, ``drain_takes_n`` and ``write_cycle_effective_n`` (32 loads)
+into the write grant and on to ``u_ingress3.closing_word_done``::
+
+     2   13.19  210.44  118.31  709.88 ^ _363921_/Y (INVx1_ASAP7_75t_R)
+     4    5.56   95.90   75.98  785.86 v u_bufmgr.drain_read3_lower_gate/Y (NOR3x2_ASAP7_75t_SL)
+     1    5.33   42.46   67.86  853.72 v u_bufmgr.u_arb3.drain_upper_gate/Y (AO333x2_ASAP7_75t_SL)
+     3    6.13   72.45   41.71  895.43 ^ u_bufmgr.u_arb3.drain_takes_n_gate/Y (OAI21x1_ASAP7_75t_SL)
+    32   30.53  122.97   61.26  956.69 v u_bufmgr.u_arb3.write_cycle_effective_n_gate/Y (NAND2x2_ASAP7_75t_SL)
+                               -448.02   slack (VIOLATED)
+
+The effective write cycle arrives 422.6 ps after the output of the
+``rd_bank[2]`` flop that starts the path, and the worst slack fell by
+425.33 ps. The base inverter of ``rd_bank[2]``, an RVT
+cell of size 1 that now drives the decode as well, takes 118 ps of it. The
+worst paths through each arbiter's drain take lie between -233.85 ps
+(arbiter 4) and -448.02 ps (arbiter 3). Every ``write_taken`` D pin meets hold,
+by 54.47 ps at least. Setup of the revision is open, and no timing repair
+has run on the patched database.
 
 Checks
 ------
@@ -164,7 +183,19 @@ Checks
 ``eco/equivalence.sh`` synthesizes the patched RTL with the flow's own
 settings, writes the netlist of the database, cuts both at registers, clock
 gates and macros (``eco/netlist_blif.py``, registers paired by their RTL
-names, scan pins held out) and proves the two equal with ABC's ``cec``.
+names, scan pins held out) and proves the two equal with ABC's ``cec``. On
+``n1``'s layout it first stopped before ``cec``, because the tree stage of
+6380e0d clones each clock gate for every group of 12 loads, as
+``NAME_leafN``, and the 2,570 copies gave the layout inputs and outputs that
+the synthesis lacks::
+
+   > u_bufmgr.g_owned[0].u_clock_gate.u_icg_leaf1/GCLK
+   EQUIVALENCE FAIL: the two netlists differ in their inputs (registers, clock gates, macro pins or ports)
+
+A copy's gated clock is now read as its original's, and its enable becomes an
+output of its own. The layout's list of copies is given to the conversion of
+the synthesis, which drives those outputs from the original's enable, so each
+copy's enable is proved against the RTL.
 
 .. list-table:: Checks and their runs on bad inputs
    :header-rows: 1
@@ -173,58 +204,41 @@ names, scan pins held out) and proves the two equal with ABC's ``cec``.
      - Input
      - Result
    * - ``eco/equivalence.sh``
-     - ``5_1_eco_grt.odb``
-     - EQUIVALENCE PASS, 37,277 outputs, cec 123 s, 178 s in all with the synthesis kept
+     - ``5_1_eco_grt.odb``, before the clock gate copies were handled
+     - EQUIVALENCE FAIL, 2,570 inputs that the synthesis lacks (589 s with the synthesis)
    * - ``eco/equivalence.sh``
-     - its netlist with ``A3`` of ``u_arb3.drain_lower`` on the net of ``A2``
-     - EQUIVALENCE FAIL, ``u_bufmgr.u_bank2.u_macro/wd_in[0]`` differs
-   * - ``netlist_blif.py`` and ``cec``
-     - base ``5_1_repaired.odb`` against main's base synthesis
-     - equivalent, 1.06 s
-   * - ``netlist_blif.py`` and ``cec``
-     - the same, one cube of one gate changed in the BLIF
-     - verification failed on ``u_qmgr.qe_valid[6]/D``
-   * - ``eco/count_changes.tcl``
-     - ``5_1_eco_grt.odb`` against the base
-     - PASS, 106 cells added, 0 moved, resized or removed
-   * - ``eco/count_changes.tcl``
-     - a copy with 200 NAND2 cells moved by one site
-     - FAIL, 306 cells added or moved, more than 150
-   * - ``eco/count_changes.tcl``
-     - a database that does not exist
-     - FAIL, no database
-   * - ``checks/scan_shift.sh``
-     - ``5_1_eco_grt.odb`` with each gate named as its net
-     - SCAN SHIFT FAIL, Verilator build
-   * - ``checks/scan_shift.sh``
+     - ``5_1_eco_grt.odb`` of the first run
+     - EQUIVALENCE PASS, 40,794 outputs, cec 126 s, 176 s in all with the synthesis kept
+   * - ``eco/equivalence.sh``
      - ``5_1_eco_grt.odb``
-     - SCAN SHIFT PASS
+     - EQUIVALENCE PASS, 40,794 outputs with the enables of 2,570 clock gate copies, cec 113 s, 160 s in all with the synthesis kept
+   * - ``eco/equivalence.sh``
+     - its netlist with ``C`` of arbiter 3's ``lone_writer`` on ``single_upper``, so two writers in different halves allow a take
+     - EQUIVALENCE FAIL, ``u_bufmgr.u_bank2.u_macro/wd_in[102]`` differs, 96 s
+   * - ``eco/count_changes.tcl``
+     - ``5_1_eco_grt.odb`` against ``n1``'s ``5_1_repaired.odb``
+     - PASS, 134 cells added, 0 moved, resized or removed
 
-The count takes signal cells by name. Fillers, decaps and taps have no signal
-pin and are left out, since the final stage fills the rows again.
+The cell count script is unchanged since the earlier layout, where it failed on
+a copy with 200 cells moved and on a database that does not exist. The
+conversion of the clock gate copies was also seen to fail, on a small netlist
+whose copy had its enable on another net.
 
 Limits of the script
 --------------------
 
-The six links, the eight banks and the urgent level of 9 words are written
-into the script, as is the name that synthesis gives the new register. A
-change of any of them in the RTL needs the script changed too, and the
-equivalence check then fails until it is. The script stops with an error when
-a register it reads is missing, when a ``write_cycle`` flop has no toggle gate
-or reset input, or when a base cell moves.
+The six links, the eight banks, the halves of three links and the name of the
+arbiters' reset copy are written into the script, as is the name that
+synthesis gives the new register. A change of any of them in the RTL needs the
+script changed too, and the equivalence check then fails until it is. The
+script stops with an error when a register it reads is missing, when a
+``write_cycle`` flop has no toggle gate or its toggle does not read the
+inverted reset, or when a base cell moves.
 
 Not run
 -------
 
-The detailed route, the final stage and the GDS were not run, because there
-is no detail-routed base yet and a detailed route of the whole block from
-``5_1_repaired.odb`` needs about 44 GB and three hours. On a routed base the
-script destroys the wires of the changed nets and calls ``detailed_route`` on
-the input database's own gcells, with the retry for DRT-1231 that
-``flow/eco_route.tcl`` uses; neither has run on this design. The trial of
-``flow/eco_route.tcl`` on the routed database of run ``r2``
-(`trials_eco_route.rst`_) found guides that miss 777 nets' pins, which may
-stop ``global_route -start_incremental`` there as well. The sign-off of the
-revision, and its ``frozen`` check, have not run.
-
-.. _trials_eco_route.rst: trials_eco_route.rst
+The detailed route, the final stage and the GDS were not run, because no
+detail-routed base of the present flow exists. ``checks/scan_shift.sh``
+needs a final database and was not run, nor were the sign-off of the revision,
+its ``frozen`` check and a timing repair of the patched database.
