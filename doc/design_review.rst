@@ -412,4 +412,6 @@ that covers it.
        (1 cycle measured, at 72 bytes); the arbiter's assertion that no drain
        read takes a write cycle with a second or an urgent writer waiting
        (run record "ECO revision: drain reads against waiting writers"). The
-       layout script still builds the earlier rule.
+       layout script builds the rule, proved equivalent to the patched RTL
+       on run ``n1``'s global routes (run record "ECO revision: layout of
+       the drain-priority change").

@@ -182,15 +182,15 @@ estimate.
 Differences between the revisions
 ---------------------------------
 
-The drain-priority revision adds one ``write_taken`` flop and about 12 gates
-to each of the eight bank arbiters, with 18 gates shared by them: 106 cells in
-all, none of the base's cells moved (run ``eco`` on a copy of the base's global
-routes, runs/eco_layout.rst). Each new flop hangs on the clock leaf of its
-arbiter's ``write_cycle`` flop and joins the scan chain through that leaf, so
-two chains grow by four flops each. That layout has the take rule from before
-review row CR-11. The present rule, which lets a drain read take a write cycle
-only while at most one writer waits on the bank, has 2 more cells in each
-arbiter mapped alone, and its layout has not been run. Ports, pin order, clock
+The drain-priority revision adds one ``write_taken`` flop and 14 gates to
+each of the eight bank arbiters, with 14 gates shared by them: 134 cells in
+all, none of the base's cells moved (run ``eco2`` on the repaired global routes
+of run ``n1``, run record "ECO revision: layout of the drain-priority change").
+Each new flop hangs on the clock leaf of its arbiter's ``write_cycle`` flop and
+joins the scan chain through that leaf, so one chain grows by five flops and
+another by three. The layout builds the present take rule, which lets a drain
+read take a write cycle only while at most one writer waits on the bank, and
+is proved equivalent to the patched RTL. Ports, pin order, clock
 insertion at the ports and the power grid are the same. What an integrator
 sees differ is the timing of the bank grant inside the block and the drain
 time of a remapped queue, 479 cycles in the failover test of the revision's

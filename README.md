@@ -37,17 +37,20 @@ design, and no sign-off figure of the changed flow exists.
 
 The drain-priority revision is built as patches in eco/ with its own sign-off
 configuration (signoff/hornbill_bap_eco.toml). Its bench, coverage and mutants
-pass (runs/eco_function.rst), and its layout script ran on a copy of the
-base's global routes, adding 106 cells and moving none, proved equivalent to a
-synthesis of the patched RTL (runs/eco_layout.rst). Its detailed route,
-sign-off, views and netlist comparison wait for a routed base. A review of
+pass (runs/eco_function.rst). Its layout script builds the take rule below on
+the repaired global routes of `n1`, adding 134 cells and moving none, and the
+result is proved equivalent to a synthesis of the patched RTL. There the new
+gates cost about 420 ps of setup (-448.02 ps against -22.69 ps for the base),
+which no repair has addressed yet (run record "ECO revision: layout of the
+drain-priority change"). Its detailed route, sign-off, views and netlist
+comparison wait for a routed base. A review of
 the change found that a drain read could push the third of three waiting
 writers past its gather buffer (review row CR-11). A drain read now takes a
 write cycle only while at most one writer waits on the bank and that writer
 is not urgent, and at full load `rx_tready` can still fall during a drain, for
 at most 10 cycles at a time and 1 cycle in the bench (runs/eco_cr11.rst). Its
-bench and coverage pass with that rule, its mutants have not run to the end
-yet, and the layout script still builds the earlier rule (signoff/pending).
+bench and coverage pass with that rule, and its mutants have not run to the
+end yet.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
@@ -68,9 +71,9 @@ yet, and the layout script still builds the earlier rule (signoff/pending).
 | mutants 85% and 70% | 30 of 30 and 18 of 20 at 5a66a19. Bank 4's write enable stuck at 1 is caught by test=incast's stale-read rounds and scheduler 5's drain mark held at 0 by test=failover's first remapped packet on tx5 (runs/mutant_survivors.rst); `if (start)` inverted in ingress 1's `next_valid` and ingress 2's store count are proved equivalent by k-induction in `formal/` | mutant run at 5a66a19; `make formal` | met |
 | coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 5a66a19 | met |
 | clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | `n1` at global route: register arrivals 392.5 to 539.3 ps (mean 450.5) at SS against 442.7 to 623.7 ps (mean 553.0) with `r2`'s tree; sign-off's port skew and clock slew not yet measured on the changed tree | `n1`, 6380e0d (runs/run_n1.rst) | open (signoff/pending) |
-| drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 106 cells added, none moved, write_taken flops on their arbiters' write_cycle leaves and chains, equivalence and scan shift pass, on a copy of the base's global routes, for the take rule before review row CR-11; the present rule has 2 more cells in each arbiter mapped alone, and the layout script does not build it yet | `eco` (runs/eco_layout.rst); `cr11` (runs/eco_cr11.rst) | measured before routing, earlier rule |
+| drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 134 cells added, none moved, write_taken flops on their arbiters' write_cycle leaves and chains, equivalence passes, on the repaired global routes of `n1` with the present take rule; setup there -448.02 ps against -22.69 ps for the base | `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
 | drain time of a remapped queue | 479 cycles in both revisions, bound 528 | bench test=failover of the revision's bench at 276eeba, on both RTLs | met in simulation |
-| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the changed flow has reached the repaired global route only (`n1`). Drain-priority revision: function checks pass, layout before detailed route only | `r2`, `n1`, `eco` | open |
+| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the changed flow has reached the repaired global route only (`n1`). Drain-priority revision: function checks pass, layout before detailed route only | `r2`, `n1`, `eco2` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
 
