@@ -552,6 +552,16 @@ that the stage does not give.
      - \-
      - 46,635 (57%)
 
+   * - ``t2``, main's tree stage with late port gates one level up (`run_t1.rst`_)
+     - 6380e0d, flow of b1a9aa8 with c47c883 (not merged)
+     - repaired global route
+     - -2.48
+     - -0.02
+     - +0.59
+     - 0
+     - \-
+     - \-
+
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
 commit 9900866 with ``NUM_QUEUES`` at 24, and the ``f`` runs place that
@@ -580,7 +590,7 @@ CR-11, with the revision's bench before and after it, is in `eco_cr11.rst`_.
 The ``g1``, ``rr`` and ``k3`` trials follow the worst paths and the clock
 arrivals through the stages (`trials_correlation.rst`_), and run ``n1`` takes
 the changed flow and RTL to the repaired global route (`run_n1.rst`_).
-Trials ``t1`` and ``t1b`` change the tree stage and the repair after global
+Trials ``t1``, ``t1b`` and ``t2`` change the tree stage and the repair after global
 route on ``n1``'s placement (`run_t1.rst`_).
 
 The ``eco`` and ``eco2`` runs are the layout script of the drain-priority

@@ -155,10 +155,58 @@ One pin stays over the slew limit on the estimate in ``t1`` and ``t1b``
 (``_284152_/A2``, 473.7 ps against 320 ps), on a net that the repair did not
 change.
 
+Trial t2: late port gates one level up
+--------------------------------------
+
+Trial ``t2`` ran the tree stage of main at b1a9aa8's flow (gates as ICGx3,
+registers moved off branch nets, chains by leaf) with one more step on branch
+port-skew (c47c883, not merged): every gate whose port registers arrived more
+than 25 ps after the mean on the placement estimate was clocked from the net
+one level up. Then global route and the repair with locked legalization, at
+3 threads beside ``n1``'s detailed route::
+
+  2 registers moved from branch nets to leaf nets
+  68 gates of late port registers clocked one level up (mean arrival 441.9 ps)
+
+.. list-table:: Slow corner unless stated; clock figures from the flow's clock report on the repaired global routes
+   :header-rows: 1
+
+   * - Figure
+     - ``t1``
+     - ``t2``
+   * - setup after the tree (TNS), hold buffers
+     - -44.55 ps (-1.20 ns), 5,276
+     - -44.55 ps (-1.14 ns), 5,650
+   * - global route setup, hold
+     - -45.17 ps, -4.75 ps
+     - -35.91 ps, -9.76 ps
+   * - repair, in the stage and on the new routes (nets routed again)
+     - -3.44 ps; -4.53 ps in ``t1b`` (2,018)
+     - +4.13 ps; -2.48 ps, TNS -0.02 ns, hold +0.59 ps (2,393)
+   * - register clock pins over 60 ps at TT
+     - 1, worst 66.6 ps
+     - 0, worst 42.2 ps
+   * - port registers beyond 47.15 ps of the mean, TT
+     - 33, worst +56.2 ps
+     - 305, worst +90.4 ps
+   * - the same at SS
+     - 33, worst +56.1 ps
+     - 328, worst +91.5 ps
+   * - core_clk register arrivals at SS, min, mean, max
+     - \-
+     - 367.0, 428.8, 520.3 ps
+
+The move of registers off branch nets cleared the last clock pin over the slew
+limit. Clocking the late gates one level up made the port skew far worse: the
+moved gates hang on branch nets far from their drivers, and every leaf on
+those nets arrived later. The step is not in the flow. The port skew of
+``t1`` (33 registers, +56 ps) remains the best figure, and the feedthrough's
+output registers at the south edge remain the cause.
+
 What was not run
 ----------------
 
-Neither trial was detail-routed or signed off. The port skew and clock slew
+No trial was detail-routed or signed off. The port skew and clock slew
 figures come from timing sessions of their own on global-route estimates,
 not from sign-off's extraction. The single clock pin over the slew limit at
 TT and the 33 late port registers remain.
