@@ -23,14 +23,16 @@ $grid addGridPatternX [$die xMin] [expr {[$die dx] / $pitch + 1}] $pitch
 $grid addGridPatternY [$die yMin] [expr {[$die dy] / $pitch + 1}] $pitch
 puts "router gcells [llength [$grid getGridX]] by [llength [$grid getGridY]], pitch $pitch"
 
-# The router's iterations are bounded so that the stage ends in the machine's
-# time. In run f1 the first three took 50, 45 and 45 minutes at 12 threads,
-# and the later ones work only where violations remain: the fourth took
-# 19 minutes, the fifth 6 and the sixth 3, leaving 1,034, 125 and 13. That
-# bound of six left 13 violations for sign-off. Twelve costs at most about
-# 20 minutes more at that rate.
+# The router's iterations are bounded so that the stage ends within its
+# timeout. In run n1 (6380e0d) the iterations took 57, 46, 45, 25, 13, 11, 9
+# and 15 minutes at 12 threads, with other runs on the machine, and left
+# 117,403, 20,099, 18,045, 2,887, 2,063, 1,779, 1,632 and 1,564 violations.
+# The later ones worked only on a cluster over banks 1 and 2 and gained about
+# 100 violations each, and the twelve iterations that were asked for met the
+# stage's 300-minute timeout in the eleventh, so nothing was written. Eight
+# iterations end within about four hours.
 detailed_route -output_drc $run_dir/reports/route_drc.rpt -verbose 1 \
-  -droute_end_iter 12 -drc_report_iter_step 1
+  -droute_end_iter 8 -drc_report_iter_step 1
 
 # The kit's technology LEF gives no antenna rules, so this finds nothing to
 # repair. It runs so that a rule added later is not missed.

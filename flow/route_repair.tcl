@@ -251,7 +251,7 @@ for {set round 1} {1} {incr round} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $run_dir/reports/eco_drc.rpt -verbose 1 \
-      -droute_end_iter 12 -drc_report_iter_step 1
+      -droute_end_iter 8 -drc_report_iter_step 1
   } message]
   set log [utl::teeStringEnd]
   if {!$failed} { break }
