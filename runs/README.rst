@@ -514,7 +514,7 @@ that the stage does not give.
 
    * - ``n1``, timing RTL, cloned gates, routed repair (`run_n1.rst`_)
      - 6380e0d, repair stage of 6113893
-     - repaired global route
+     - repaired global route; detailed route stopped by its timeout at 1,387 violations
      - -22.69
      - -0.22
      - -13.77

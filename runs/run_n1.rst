@@ -1,5 +1,5 @@
-Run n1: the changed flow and RTL to the repaired global route
-=============================================================
+Run n1: the changed flow and RTL to the detailed route
+======================================================
 
 Run ``n1`` is ``flow/run.sh`` at 8 threads from synthesis to the repair after
 global route, on main at 6380e0d: the RTL with the timing changes after the
@@ -171,10 +171,83 @@ The picture is ``n1``'s repaired global route (``flow/run.sh picture``).
 
 .. image:: n1_repaired.png
 
+Detailed route
+--------------
+
+``n1``'s repaired global route went into the detailed route stage of 7aff5f5
+(twelve iterations, the stage's 300-minute timeout, 12 threads), from 22:43
+on 2026-12-24. From 23:46 trials ``t1``, ``t1b`` and ``t2`` (`run_t1.rst`_),
+helpers' simulations and a CI run shared the machine, and the swap file held
+up to 10 GB. Pin access took 5 minutes. The router peaked at 45.5 GB.
+
+.. list-table:: Violations after each iteration
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Minutes
+   * - 0
+     - 117,403
+     - 57
+   * - 1
+     - 20,099
+     - 46
+   * - 2
+     - 18,045
+     - 45
+   * - 3
+     - 2,887
+     - 25
+   * - 4
+     - 2,063
+     - 13
+   * - 5
+     - 1,779
+     - 11
+   * - 6
+     - 1,632
+     - 9
+   * - 7
+     - 1,564
+     - 15
+   * - 8
+     - 1,508
+     - 16
+   * - 9
+     - 1,420
+     - 37
+   * - 10
+     - 1,387 at 40%, stopped
+     - \-
+
+The timeout stopped the router in its eleventh iteration, and no database
+was written, so the routed repair, the final stage and sign-off did not run.
+The flow now stops the router after eight iterations (1745e8e).
+
+From the fourth iteration on, nearly all violations lay over banks 1 and 2
+(x 80.7 to 116.2 um, y 100 to 160 um). After the seventh iteration
+(route_drc.rpt-6.rpt)::
+
+  820 Short on M6
+  225 Lef58EolKeepOut on M6
+  150 Lef58CutSpacingTable on V5
+   86 Metal Spacing on M4
+   78 Lef58EolKeepOut on M5
+
+and the instances named most often were banks 1 and 2 (45 each), with nets
+of bank 1's read data among the nets named most. The SRAMs obstruct M1 to M4,
+and the grid has M5 and M6 straps at a 5.4 um pitch across them, so over the
+bank row M6 carries all horizontal routing. Global route reported no overflow
+there. Its M6 capacity over banks 1 and 2 is therefore overstated, or the
+pair's pins, which face away from each other, draw more wires over the pair
+than the global router placed there. Neither was checked.
+
 What was not run
 ----------------
 
-Detailed route, the routed-database repair stage, the final stage, the views
-and sign-off of ``n1``, and so sign-off's own clock slew, port skew, slew
-and capacitance figures. The bench, coverage and mutants ran on the RTL of
+The routed-database repair stage, the final stage, the views and sign-off of
+``n1``, and so sign-off's own clock slew, port skew, slew and capacitance
+figures. The bench, coverage and mutants ran on the RTL of
 ``n1`` (runs/rtl_timing.rst, runs/mutant_survivors.rst).
+
+.. _run_t1.rst: run_t1.rst
