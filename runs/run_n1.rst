@@ -238,9 +238,39 @@ and the instances named most often were banks 1 and 2 (45 each), with nets
 of bank 1's read data among the nets named most. The SRAMs obstruct M1 to M4,
 and the grid has M5 and M6 straps at a 5.4 um pitch across them, so over the
 bank row M6 carries all horizontal routing. Global route reported no overflow
-there. Its M6 capacity over banks 1 and 2 is therefore overstated, or the
-pair's pins, which face away from each other, draw more wires over the pair
-than the global router placed there. Neither was checked.
+there, yet its M6 guides over the pair are far denser than over the other
+pairs (a query of the guides in ``5_1_repaired.odb``, y 80 to 164 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Over
+     - Nets with M6 guides
+     - M6 guide length (um)
+     - Width (um)
+     - Full crossings
+   * - banks 1 and 2
+     - 1,341
+     - 37,376
+     - 35.5
+     - about 1,050
+   * - banks 3 and 4
+     - 1,032
+     - 23,420
+     - 35.4
+     - about 660
+   * - banks 5 and 6
+     - 882
+     - 22,097
+     - 35.5
+     - about 620
+
+The pair's 84 um height holds 1,312 M6 tracks at the 0.064 um pitch, less
+about a tenth for the straps, so the guides over banks 1 and 2 ask for about
+nine tenths of M6 there, against about half over the other pairs. The M5 and
+M6 straps' vias take more tracks than that share near each strap. The global
+router's adjustment, which is the same over the banks as elsewhere, does not
+see this.
 
 What was not run
 ----------------
