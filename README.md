@@ -22,18 +22,33 @@ port skew and slew. Its rows in signoff/pending keep its figures until the
 next release run.
 
 Since then the flow and the RTL have changed, and run `n1` (runs/run_n1.rst)
-took them from synthesis to the repaired global route, at 6380e0d, without a
-detailed route. The global router now assigns layers by resistance, which
-took `r2`'s tree at global route from -680.65 ps to -56.92 ps
-(runs/trials_correlation.rst). The repair after global route routes only the
-changed nets, and a repair stage on the routed database (flow/route_repair.tcl)
-sits between the detailed route and the final stage. Each clock gate is
-cloned for every 12 of its loads and the tree is built on the root nets only.
-Four timing changes to the RTL were made after the freeze (runs/rtl_timing.rst,
-review row CR-10). `n1` reads -63.35 ps after the tree, -42.35 ps at global
-route, +4.82 ps inside the repair and -22.69 ps setup, -13.77 ps hold on the
-repaired routes. The routed-database repair stage has not yet run on this
-design, and no sign-off figure of the changed flow exists.
+took them from synthesis to the repaired global route, at 6380e0d. The global
+router now assigns layers by resistance, which took `r2`'s tree at global
+route from -680.65 ps to -56.92 ps (runs/trials_correlation.rst). Four timing
+changes to the RTL were made after the freeze (runs/rtl_timing.rst, review row
+CR-10). Each clock gate is cloned for every 12 of its loads and the tree is
+built on the root nets only. `n1` reads -63.35 ps after the tree, -42.35 ps at
+global route and -22.69 ps setup, -13.77 ps hold on the repaired routes.
+Its detailed route reached 1,387 violations in its eleventh iteration and was
+stopped by the stage's 300-minute timeout before it wrote a database, so the
+changed flow still has no routed database, routed repair or sign-off figure.
+Its last violations lay over SRAM banks 1 and 2, where the global routes ask
+for about nine tenths of M6. The router now stops after eight iterations.
+
+Trials on `n1`'s placement then changed the tree stage and the repair after
+global route (runs/run_t1.rst). Every gate is now an ICGx3, registers that the
+tree builder left on branch nets move to a leaf, each scan chain is reordered
+by clock leaf once the tree is built, and the repair after global route locks
+the cells it left unchanged while it legalizes. On the repaired global routes
+trial `t2` (the present tree stage plus one step that was not kept) reads
+-2.48 ps setup and +0.59 ps hold with 2,393 nets routed again, against
+-22.69 ps and 76,521 nets in `n1`. Gated registers' clock slew at the typical
+corner, 116.4 ps in `n1` with 17,630 pins over the 60 ps limit, is 42.2 ps
+with none over, and the tree stage's hold buffers fell from 9,563 to 5,276
+(`t1`). The port registers' skew is still over its bound: 33 of 3,047
+registers lie more than 47.15 ps from the mean arrival in `t1`, all of them
+feedthrough output registers behind gates at the south edge. None of these
+figures is sign-off's, and no release run of the present flow exists.
 
 The drain-priority revision is built as patches in eco/ with its own sign-off
 configuration (signoff/hornbill_bap_eco.toml). Its bench, coverage and mutants
@@ -69,10 +84,10 @@ bench, coverage and mutants pass with that rule.
 | static IR drop at most 3% | 2.26% on VSS, 1.99% on VDD, fed at the 352 points where the parent's M8 straps cross the block (15.1% and 15.4% in `f1` when fed at the north and south edges only) | `r2`, whole sign-off | met |
 | mutants 85% and 70% | 30 of 30 and 18 of 20 at 5a66a19. Bank 4's write enable stuck at 1 is caught by test=incast's stale-read rounds and scheduler 5's drain mark held at 0 by test=failover's first remapped packet on tx5 (runs/mutant_survivors.rst); `if (start)` inverted in ingress 1's `next_valid` and ingress 2's store count are proved equivalent by k-induction in `formal/` | mutant run at 5a66a19; `make formal` | met |
 | coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 5a66a19 | met |
-| clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | `n1` at global route: register arrivals 392.5 to 539.3 ps (mean 450.5) at SS against 442.7 to 623.7 ps (mean 553.0) with `r2`'s tree; sign-off's port skew and clock slew not yet measured on the changed tree | `n1`, 6380e0d (runs/run_n1.rst) | open (signoff/pending) |
+| clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | trial `t2` at global route: register clock slew at TT 42.2 ps, none over 60 ps (116.4 ps and 17,630 over in `n1`); trial `t1`: 33 of 3,047 port registers beyond 47.15 ps, worst +56.1 ps at SS (49 and +67.7 ps in `n1`); flow clock report, not sign-off | `t1`, `t2` (runs/run_t1.rst), tree stage of d42ea4b | port skew open (signoff/pending) |
 | drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 134 cells added, none moved, write_taken flops on their arbiters' write_cycle leaves and chains, equivalence passes, on the repaired global routes of `n1` with the present take rule; setup there -448.02 ps against -22.69 ps for the base | `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
 | drain time of a remapped queue | 479 cycles in both revisions, bound 528 | bench test=failover of the revision's bench at 276eeba, on both RTLs | met in simulation |
-| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the changed flow has reached the repaired global route only (`n1`). Drain-priority revision: function checks pass, layout before detailed route only | `r2`, `n1`, `eco2` | open |
+| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the changed flow has reached the repaired global route only (`n1`, whose detailed route was stopped by its timeout; `t2`). Drain-priority revision: function checks pass, layout before detailed route only | `r2`, `n1`, `t2`, `eco2` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
 
@@ -81,16 +96,22 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   and data muxes, not address decoding, take the cells. At this size the
   detailed router needs about 44 GB and three hours on this machine (run
   `f1`, with a swap file beside the 47 GB of memory).
-- The cloned clock gates arrive about 170 ps before their registers, which
-  the enable paths pay, and the tree stage of `n1` inserted 9,563 hold
-  buffers (1,865 with `r2`'s tree on the same placement), 394 of them in
-  channel 3 after the repair.
-- The repair after global route routed 76,521 nets again in `n1`, not only
-  those of its changes, and ended 27 ps below its own estimate. Its router is
-  loaded from the saved guides without the unchanged nets' routes, so the
-  overflow it reports counts the rerouted nets alone.
+- Each gate copy drives its registers directly, and as an ICGx3 its stage
+  takes about 42 ps at SS on the global routes. The tree stage still inserts
+  5,276 to 5,650 hold buffers (`t1`, `t2`), of which 1,158 chains end on data
+  inputs and 1,362 on scan inputs, against 9,563 in `n1`.
+- The repair after global route now locks the cells that it left unchanged
+  while it legalizes, and routes 2,018 to 2,393 nets again (`t1b`, `t2`)
+  instead of about 76,000. Its router is loaded from the saved guides without
+  the unchanged nets' routes, so the overflow it reports counts the rerouted
+  nets alone.
 - The routed-database repair stage (flow/route_repair.tcl) has not run on
-  this design; on `r2` it stopped in the detailed route beside the sign-off.
+  this design; on `r2` it stopped in the detailed route beside the sign-off,
+  and `n1`'s detailed route wrote no database (runs/run_n1.rst).
+- Detailed routing leaves violations over SRAM banks 1 and 2 (820 M6 shorts
+  after the seventh iteration in `n1`), where the global router, which
+  reported no overflow, put about 1,050 crossings' worth of M6 guides against
+  620 to 660 over the other bank pairs.
 - Electrical repair after placement took 42 minutes in `n1` with the scan
   flops free, against 2 minutes for trial `tp1` without them on the same
   machine load, so that stage keeps them barred since 2d272ea;
@@ -128,9 +149,12 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   the final database of `r2`. `make signoff` from a clean checkout ran to its
   end in `r2`, in about 9 hours over two sessions (detailed route 4 h 15 min,
   whole sign-off 3 h 31 min), longer than one session's landing window.
-- CI took 31 minutes on a clean clone at 2d272ea (6 of 6 steps passed; the
-  flow through placement at this size read -39.46 ps), over its 20-minute
-  aim. The bench, coverage and mutants run beside the flow.
+- CI runs the flow through global placement and its legalizing electrical
+  repair since aa9894f, and leaves the timing repair after placement to
+  make's runs. It took 22.4 minutes on a clean clone at aa9894f (6 of 6 steps
+  passed) while a detailed route and a trial ran on the same machine, over
+  its 20-minute aim. The mutants, beside the flow, are now the longest step
+  (22 minutes).
 
 ## Layout of the repository
 
