@@ -203,6 +203,11 @@ those nets arrived later. The step is not in the flow. The port skew of
 ``t1`` (33 registers, +56 ps) remains the best figure, and the feedthrough's
 output registers at the south edge remain the cause.
 
+The picture is ``t2``'s repaired global route (``flow/run.sh picture``): macros
+in blue, cell density in grey, no congested gcell.
+
+.. image:: t2_repaired.png
+
 What was not run
 ----------------
 
