@@ -553,7 +553,7 @@ that the stage does not give.
      - 46,635 (57%)
 
    * - ``t2``, main's tree stage with late port gates one level up (`run_t1.rst`_)
-     - 6380e0d, flow of b1a9aa8 with c47c883 (not merged)
+     - 6380e0d, flow of d42ea4b with one step more (not kept)
      - repaired global route
      - -2.48
      - -0.02

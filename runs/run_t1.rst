@@ -158,11 +158,10 @@ change.
 Trial t2: late port gates one level up
 --------------------------------------
 
-Trial ``t2`` ran the tree stage of main at b1a9aa8's flow (gates as ICGx3,
-registers moved off branch nets, chains by leaf) with one more step on branch
-port-skew (c47c883, not merged): every gate whose port registers arrived more
-than 25 ps after the mean on the placement estimate was clocked from the net
-one level up. Then global route and the repair with locked legalization, at
+Trial ``t2`` ran the tree stage of d42ea4b (gates as ICGx3, registers moved
+off branch nets, chains by leaf) with one more step, which is not kept in the
+flow: every gate whose port registers arrived more than 25 ps after the mean
+on the placement estimate was clocked from the net one level up. Then global route and the repair with locked legalization, at
 3 threads beside ``n1``'s detailed route::
 
   2 registers moved from branch nets to leaf nets
