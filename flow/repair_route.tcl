@@ -60,6 +60,19 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# late clock branches
+# Where the clock reaches registers more than 20 ps after the mean of all
+# core_clk registers, their clock cells are swapped to SLVT from the leaf up
+# (clock_balance.tcl). On trial t1's repaired global routes this took the
+# registers from -39.4 to +66.8 ps about the mean to -38.7 to +21.0 ps, and
+# the port registers from +56.1 ps (33 beyond the port skew bound) to
+# +19.8 ps, with 344 cells swapped; hold went from -1.11 ps to -34.48 ps
+# before the hold repair below. The swapped cells count as resized, so their
+# nets are routed again.
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_late_clocks core_clk 20
+report_state "after the late clock branches"
+
 # repair
 # Long nets are cut at 150 um as in placement. Setup works on the worst 1% of
 # the failing endpoints first, then on every one once few fail.

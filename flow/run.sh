@@ -44,6 +44,11 @@ stage_hash() {
       sha256sum design.json $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
     else
       sha256sum flow/open.tcl "flow/$stage.tcl"
+      # and the project's scripts that the stage sources
+      local helper
+      for helper in $(sed -n 's/^ *source .*\] \([a-z_]*\.tcl\)\]$/\1/p' "flow/$stage.tcl"); do
+        [[ $helper == open.tcl ]] || sha256sum "flow/$helper"
+      done
       if [[ -f $out/${database[$previous]}.sha256 ]]; then
         cat "$out/${database[$previous]}.sha256"
       else
