@@ -30,31 +30,18 @@ if {[llength $spef_files] == 0} {
 }
 puts "global-route estimate in [lmap file $spef_files { file tail $file }]"
 
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  set spef [lsearch -inline $spef_files *$corner*]
-  if {$spef eq ""} { set spef [lindex $spef_files 0] }
-  read_spef -corner $corner $spef
+proc read_global_route_parasitics {spef_files} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set spef [lsearch -inline $spef_files *$corner*]
+    if {$spef eq ""} { set spef [lindex $spef_files 0] }
+    read_spef -corner $corner $spef
+  }
 }
+read_global_route_parasitics $spef_files
 report_state "global route, before repair"
 
-# The global router follows every change from here on, so that only the
-# nets that repair touches are routed again at the end. Routing every net
-# again undid the repair (-45.30 ps in the stage, -311.48 ps on the new
-# routes in r2). Loaded from the saved guides, the router holds no route of
-# the unchanged nets, so the changed ones are routed without their congestion
-# and the overflow below counts the changed nets alone (5,461 nets and 2.19%
-# of the capacity in trial rr). With the router run again in the session
-# first, it routed 77,105 nets again after a repair of about 2,000 cells and
-# lost 113 ps (trial k3, which also had cloned clock gates and sized scan
-# flops, so the cause is not settled).
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental -resistance_aware
-
-free_scan_flops
-
 # cells as placed, before repair
-set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -71,7 +58,27 @@ foreach inst [$block getInsts] {
 # nets are routed again.
 source [file join [file dirname [info script]] clock_balance.tcl]
 balance_late_clocks core_clk 20
+# A swapped master leaves the swapped cells' nets without parasitics, and
+# repair_design then stopped with EST-0104 (inconsistent parasitics state),
+# so the estimate is read again.
+read_global_route_parasitics $spef_files
 report_state "after the late clock branches"
+
+
+# The global router follows every change from here on, so that only the
+# nets that repair touches are routed again at the end. Routing every net
+# again undid the repair (-45.30 ps in the stage, -311.48 ps on the new
+# routes in r2). Loaded from the saved guides, the router holds no route of
+# the unchanged nets, so the changed ones are routed without their congestion
+# and the overflow below counts the changed nets alone (5,461 nets and 2.19%
+# of the capacity in trial rr). With the router run again in the session
+# first, it routed 77,105 nets again after a repair of about 2,000 cells and
+# lost 113 ps (trial k3, which also had cloned clock gates and sized scan
+# flops, so the cause is not settled).
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental -resistance_aware
+
+free_scan_flops
 
 # repair
 # Long nets are cut at 150 um as in placement. Setup works on the worst 1% of
