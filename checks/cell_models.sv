@@ -44,3 +44,46 @@ module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
 
   assign GCLK = CLK && (open === 1'b1);
 endmodule
+
+// The tree stage swaps every gate to ICGx3, and the repair after global
+// route swaps late ones to their SLVT twins; the other sizes are the same gate.
+
+module ICGx2_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open;
+
+  always_latch begin
+    if (!CLK) open = ENA || SE;
+  end
+
+  assign GCLK = CLK && (open === 1'b1);
+endmodule
+
+module ICGx3_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open;
+
+  always_latch begin
+    if (!CLK) open = ENA || SE;
+  end
+
+  assign GCLK = CLK && (open === 1'b1);
+endmodule
+
+module ICGx4_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open;
+
+  always_latch begin
+    if (!CLK) open = ENA || SE;
+  end
+
+  assign GCLK = CLK && (open === 1'b1);
+endmodule
+
+module ICGx5_ASAP7_75t_R (output logic GCLK, input logic ENA, SE, CLK);
+  logic open;
+
+  always_latch begin
+    if (!CLK) open = ENA || SE;
+  end
+
+  assign GCLK = CLK && (open === 1'b1);
+endmodule
