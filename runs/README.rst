@@ -561,6 +561,24 @@ that the stage does not give.
      - 0
      - \-
      - \-
+   * - ``t1c``, ``t1``'s repaired global route, late clock branches on SLVT cells (`run_t1.rst`_)
+     - 6380e0d, flow of 7d945b4
+     - timing session
+     - -74.94
+     - \-
+     - -34.48
+     - \-
+     - \-
+     - \-
+   * - ``r3``, make signoff from a clean clone (`release_r3.rst`_)
+     - 8180f40, flow to 58daa00
+     - repaired global route; detailed route running at landing
+     - -7.68
+     - \-
+     - +1.84
+     - 0
+     - \-
+     - 46,550 after the tree
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -623,3 +641,4 @@ the base of 2af667b, and ``eco2`` builds the present rule on ``n1``.
 .. _trials_correlation.rst: trials_correlation.rst
 .. _run_n1.rst: run_n1.rst
 .. _run_t1.rst: run_t1.rst
+.. _release_r3.rst: release_r3.rst

@@ -207,6 +207,72 @@ in blue, cell density in grey, no congested gcell.
 
 .. image:: t2_repaired.png
 
+Trial t1c: late clock branches on SLVT cells
+--------------------------------------------
+
+Trial ``t1c`` is a timing session on ``t1``'s repaired global routes
+(``5_1_repaired.odb``, slow and fast corners, global-route estimate), which
+traced the clock of the late port registers and then tried the step that is
+now ``flow/clock_balance.tcl``. Its scripts stayed outside the repository.
+
+The tree builder gives the registers and the clock gates trees of their own
+under one root buffer (``core_clk_regs`` and ``core_clk``). At SS the gated
+and the free registers arrive at the same mean (428.2 and 428.3 ps over
+20,996 and 14,524 registers), since the gates' clock pins arrive 43.6 ps
+earlier on average (384.6 ps). The gates' tree is unbalanced at the south
+edge, though: gated registers below y = 60 um arrived at 461.8 to 471.0 ps
+on average against about 425 ps elsewhere, and the gates' clock pins there
+up to 444.4 ps. The path to ``u_ft.ft_out_data[506]``, arrival at each cell's
+clock input::
+
+  clkbuf_6_42_0_core_clk      BUFx12f_L  (336.9, 115.0)  301.7 ps
+  clkbuf_leaf_640_core_clk    BUFx12f_L  (326.5,   7.8)  399.1 ps
+  u_ft.u_gate_stage2.u_icg_leaf63  ICGx3_R  (333.0, 7.6)  444.3 ps
+  u_ft.ft_out_data[506]       SDFHx1_L   (330.7,   6.2)  485.1 ps
+
+The last branch of the gates' tree runs 107 um from a level-6 buffer in the
+bank row to a leaf buffer at the south edge and takes 97 ps, against about
+30 ps for the branches above it.
+
+The step swaps clock buffers and gates to their SLVT twins, which have the
+same footprint and pins, where every register below the cell arrives more
+than 20 ps after the mean of the core_clk registers:
+
+.. list-table:: ``t1c``, slow corner, port registers as in the clock report (3,047)
+   :header-rows: 1
+
+   * - State
+     - Cells swapped
+     - Registers about the mean
+     - Port registers about the mean
+     - Beyond 47.15 ps
+     - Setup, hold
+   * - ``t1`` as repaired
+     - 0
+     - -39.4 to +66.8 ps (mean 429.1 ps)
+     - -28.8 to +56.1 ps
+     - 33
+     - -74.94 ps, -1.11 ps
+   * - every such level at once
+     - 315, then 51
+     - up to +26.3 ps
+     - -51.6 to +25.4 ps
+     - 33 (early ones)
+     - -84.77 ps, -47.77 ps
+   * - one level a round from the leaf (the flow's step)
+     - 259, 47, 37, 1 in four rounds
+     - -38.7 to +21.0 ps (mean 424.5 ps)
+     - -31.8 to +19.8 ps
+     - 0
+     - -74.94 ps, -34.48 ps
+
+Swapping every level at once sped the late branches by up to 75 ps, which
+took registers just past the threshold far ahead of the mean. One level a
+round keeps each register near the threshold. The step took 57 s. Hold fell
+by about 33 ps, since the sped-up registers launch earlier into registers
+whose clock did not move; the stage's hold repair follows. ``t1``'s figures
+here are on the routes before the locked legalization of ``t1b``.
+
 What was not run
 ----------------
 
