@@ -224,6 +224,23 @@ a copy with 200 cells moved and on a database that does not exist. The
 conversion of the clock gate copies was also seen to fail, on a small netlist
 whose copy had its enable on another net.
 
+Where the setup goes
+--------------------
+
+The patch gates the arbiter's ``write_cycle`` flop output with the drain take
+and sends the result to all 32 loads of that flop, so every pick of the
+arbiter now waits for the take. A write grant is a write pick of the base
+with the take's inverse as one more input, since a take needs no urgent
+writer. A read grant is the base's read pick without the write-cycle gate,
+gated by ``!write_cycle | drain_takes``. Gating the six write and six read
+picks of each bank at their outputs would leave the base's picks on the
+``write_cycle`` flop and put the take one gate ahead of the grants, the
+write enable, the chip enable and the address. That is 96 gates more over the
+eight banks, and the read side also needs the base's write-cycle input to
+each read match removed, so it does not fit in the 150 cells as it stands.
+Neither structure has been built or timed. Sizing and buffering the present
+patch within the 16 cells that remain has not been tried either.
+
 Limits of the script
 --------------------
 

@@ -15,40 +15,44 @@ run (macros in blue, cell density in grey, no congested gcell).
 
 ## Status
 
-Neither revision is signed off. The newest release run is still `r2`
-(runs/release_r2.rst): `make signoff` from a clean clone of dde51c3, RTL
-923ee9f, whose verdict was SIGNOFF FAIL on slack, slew, capacitance and clock
-port skew and slew. Its rows in signoff/pending keep its figures until the
-next release run.
+Neither revision is signed off. The newest release run with a verdict is
+still `r2` (runs/release_r2.rst): `make signoff` from a clean clone of
+dde51c3, RTL 923ee9f, whose verdict was SIGNOFF FAIL on slack, slew,
+capacitance and clock port skew and slew. Its rows in signoff/pending keep
+its figures until the next release run ends.
 
-Since then the flow and the RTL have changed, and run `n1` (runs/run_n1.rst)
-took them from synthesis to the repaired global route, at 6380e0d. The global
-router now assigns layers by resistance, which took `r2`'s tree at global
-route from -680.65 ps to -56.92 ps (runs/trials_correlation.rst). Four timing
-changes to the RTL were made after the freeze (runs/rtl_timing.rst, review row
-CR-10). Each clock gate is cloned for every 12 of its loads and the tree is
-built on the root nets only. `n1` reads -63.35 ps after the tree, -42.35 ps at
-global route and -22.69 ps setup, -13.77 ps hold on the repaired routes.
-Its detailed route reached 1,387 violations in its eleventh iteration and was
-stopped by the stage's 300-minute timeout before it wrote a database, so the
-changed flow still has no routed database, routed repair or sign-off figure.
-Its last violations lay over SRAM banks 1 and 2, where the global routes ask
-for about nine tenths of M6. The router now stops after eight iterations.
+Since then the flow and the RTL have changed. Release run `r3`
+(runs/release_r3.rst) is `make signoff` from a clean clone of the present
+flow, over two sessions, since a session ends every run: synthesis to the
+repaired global route ran at 860d6ce to 7d58c26, and its detailed route
+started at 58daa00 with the router bounded to twelve iterations. On its
+repaired global routes `r3` reads -7.68 ps setup and +1.84 ps hold, with no
+overflow, and the flow's clock report puts every one of the 3,047 port
+registers within 47.15 ps of the mean arrival at SS, TT and FF (worst
++41.8 ps at FF) and every register clock pin under 60 ps at TT (40.6 ps).
+These are flow figures on global-route estimates, not sign-off's.
 
-Trials on `n1`'s placement then changed the tree stage and the repair after
-global route (runs/run_t1.rst). Every gate is now an ICGx3, registers that the
-tree builder left on branch nets move to a leaf, each scan chain is reordered
-by clock leaf once the tree is built, and the repair after global route locks
-the cells it left unchanged while it legalizes. On the repaired global routes
-trial `t2` (the present tree stage plus one step that was not kept) reads
--2.48 ps setup and +0.59 ps hold with 2,393 nets routed again, against
--22.69 ps and 76,521 nets in `n1`. Gated registers' clock slew at the typical
-corner, 116.4 ps in `n1` with 17,630 pins over the 60 ps limit, is 42.2 ps
-with none over, and the tree stage's hold buffers fell from 9,563 to 5,276
-(`t1`). The port registers' skew is still over its bound: 33 of 3,047
-registers lie more than 47.15 ps from the mean arrival in `t1`, all of them
-feedthrough output registers behind gates at the south edge. None of these
-figures is sign-off's, and no release run of the present flow exists.
+The changes that brought those figures, each with its trial record:
+
+- The global router assigns layers by resistance, which took `r2`'s tree
+  at global route from -680.65 ps to -56.92 ps
+  (runs/trials_correlation.rst).
+- Four timing changes to the RTL after the freeze (runs/rtl_timing.rst,
+  review row CR-10).
+- Each clock gate is cloned for every 12 of its loads as an ICGx3, and the
+  tree is built on the root nets only. Registers that the tree builder left
+  on branch nets move to a leaf, and each scan chain is reordered by clock
+  leaf (runs/run_n1.rst, runs/run_t1.rst).
+- The repair after global route locks the cells it left unchanged while it
+  legalizes, so that it routes about 2,000 nets again instead of about
+  76,000 (trial `t1b`). Run `n1`'s full reroute had also piled M6 over
+  SRAM banks 1 and 2, where its detailed route was still working when its
+  timeout stopped it (runs/run_n1.rst).
+- Before that repair, the clock cells above registers that arrive more than
+  20 ps after the mean are swapped to SLVT, one level a round from the leaf
+  (trial `t1c`). This brought the feedthrough's output registers at the
+  south edge, behind a 107 um leaf branch of the gates' tree, from +56.1 ps
+  to within the port skew bound.
 
 The drain-priority revision is built as patches in eco/ with its own sign-off
 configuration (signoff/hornbill_bap_eco.toml). Its bench, coverage and mutants
@@ -108,18 +112,23 @@ Open items, besides the misses in the table and the rows of signoff/pending:
 - The routed-database repair stage (flow/route_repair.tcl) has not run on
   this design; on `r2` it stopped in the detailed route beside the sign-off,
   and `n1`'s detailed route wrote no database (runs/run_n1.rst).
-- Detailed routing leaves violations over SRAM banks 1 and 2 (820 M6 shorts
-  after the seventh iteration in `n1`), where the global router, which
-  reported no overflow, put about 1,050 crossings' worth of M6 guides against
-  620 to 660 over the other bank pairs.
+- Banks 1 and 2 still carry about 1.8 times the M6 of the other bank pairs
+  in `r3`'s global route (26,399 um of guides against 14,607 and 14,332 um),
+  because the queue manager lies in the channels on both sides of the pair.
+  `n1`'s detailed route left 820 M6 shorts there after its seventh iteration,
+  on repaired routes with 37,376 um. A placement region for the queue manager
+  has not been tried.
 - Electrical repair after placement took 42 minutes in `n1` with the scan
   flops free, against 2 minutes for trial `tp1` without them on the same
   machine load, so that stage keeps them barred since 2d272ea;
   the flow with that change has not run past CI's placement. Timing-driven
   global placement took 2 h 29 min and gave no gain at global route (trial
   `tp1`), so placement stays routability-driven.
-- The drain-priority revision's gates cost about 77 ps of setup on the base's
-  global routes, before any repair (runs/eco_layout.rst).
+- The drain-priority revision's gates put the drain take ahead of every pick
+  of the bank arbiters and cost about 420 ps of setup on `n1`'s repaired
+  global routes, before any repair. Gating the picks at their outputs instead
+  would take about 96 more gates than the 150-cell limit leaves
+  (runs/eco_layout.rst).
 - Four RTL changes were made after the freeze: urgent reads in the bank
   arbiters, the register handshake's reset answer, a third reset stage for
   each unit and three steps in the egress scheduler for the same `tvalid` gap
