@@ -127,7 +127,7 @@ Open items, besides the misses in the table and the rows of signoff/pending:
 - The drain-priority revision's gates put the drain take ahead of every pick
   of the bank arbiters and cost about 420 ps of setup on `n1`'s repaired
   global routes, before any repair. Gating the picks at their outputs instead
-  would take about 96 more gates than the 150-cell limit leaves
+  would take about 96 gates more, where the 150-cell limit leaves 16
   (runs/eco_layout.rst).
 - Four RTL changes were made after the freeze: urgent reads in the bank
   arbiters, the register handshake's reset answer, a third reset stage for
