@@ -396,6 +396,9 @@ package bap_model_pkg;
     endfunction
   endclass
 
+  // last cycle of a change window that is still open
+  localparam longint LINK_OPEN = 64'h7FFF_FFFF_FFFF_FFFF;
+
   // link-state changes, each with the window in which it may take effect
   class link_history;
     bit initial_state;
@@ -414,6 +417,11 @@ package bap_model_pkg;
       change_from.push_back(from_cycle);
       change_to.push_back(to_cycle);
       change_state.push_back(state);
+    endfunction
+
+    function void close(longint to_cycle);
+      foreach (change_to[i])
+        if (change_to[i] == LINK_OPEN) change_to[i] = to_cycle;
     endfunction
 
     function bit could_be(bit state, longint from_cycle, longint to_cycle);
@@ -559,6 +567,10 @@ package bap_model_pkg;
 
     function void link_change(int link, bit state, longint from_cycle, longint to_cycle);
       history[link].add(state, from_cycle, to_cycle);
+    endfunction
+
+    function void link_settle(int link, longint to_cycle);
+      history[link].close(to_cycle);
     endfunction
 
     function bit link_could_be(int link, bit state, longint from_cycle, longint to_cycle);

@@ -45,6 +45,7 @@ package bap_bench_pkg;
     int idle_free = 250;
     int unsigned next_serial = 1;
     logic [5:0] link_state = 6'h3F;
+    logic [5:0] link_write_open = '0;
 
     // checks armed once the core reset has acted
     bit monitor_on = 1'b0;
@@ -858,6 +859,8 @@ package bap_bench_pkg;
           end
           if (ahb_op == OP_TRANSFER && !ahb_op_release && ready !== 1'b1)
             fail("ahb_hreadyout is low with no transfer in progress");
+          if (ahb_op == OP_TRANSFER && ahb_op_write && ahb_op_address == REG_LINK_UP)
+            link_write_start(ahb_op_wdata[5:0]);
           if (ahb_op_release) begin
             vif.hresetn_release = 1'b1;
             if (release_packet != null) rx_pending[release_packet.ingress].push_first(release_packet);
@@ -928,6 +931,15 @@ package bap_bench_pkg;
       endcase
     endfunction
 
+    // a LINK_UP write can take effect in any core cycle of its data phase, so each change stays
+    // open from the address phase until the response
+    function void link_write_start(logic [5:0] value);
+      link_write_open = link_state ^ value;
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (link_write_open[k]) model.link_change(k, value[k], cycle, LINK_OPEN);
+      link_state = value;
+    endfunction
+
     function void ahb_finish();
       ahb_op = OP_NONE;
       ahb_phase = 0;
@@ -985,10 +997,7 @@ package bap_bench_pkg;
       bit error;
       bit aborted;
       logic [31:0] unused;
-      logic [5:0] previous;
       int index;
-      longint from_cycle;
-      previous = link_state;
       // the write takes effect in some core cycle between its address phase and the end of its
       // data phase, so a credit is open from here until the response
       if (address >= REG_CREDIT && address < REG_CREDIT + 4 * 96) begin
@@ -996,12 +1005,14 @@ package bap_bench_pkg;
         model.credit_forget(2 + index / 32, index % 32, cycle);
       end
       ahb_access(1'b1, address, value, 3'd2, unused, error, aborted);
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (link_write_open[k]) model.link_settle(k, cycle + 2);
+      link_write_open = '0;
       if (error || aborted) begin
         fail($sformatf("write of %08h to %04h ended with %s", value, address,
                        aborted ? "no response" : "ERROR"));
         return;
       end
-      from_cycle = ahb_address_cycle;
       case (address)
         REG_OWN_ADDR: model.own_addr = value[9:0];
         REG_RESERVE: begin
@@ -1019,11 +1030,6 @@ package bap_bench_pkg;
         REG_FB_MASK0, REG_FB_MASK1: begin
           fb_allowed_until = cycle + 2 * model.fb_period + 200;
           model.fb_mask[address == REG_FB_MASK1] = value;
-        end
-        REG_LINK_UP: begin
-          link_state = value[5:0];
-          for (int k = 0; k < NUM_LINKS; k++)
-            if (previous[k] != value[k]) model.link_change(k, value[k], from_cycle, cycle + 2);
         end
         default: ;
       endcase
