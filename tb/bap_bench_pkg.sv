@@ -3800,6 +3800,64 @@ package bap_bench_pkg;
       check_outcomes("short PDUs with drops");
     endtask
 
+    // a listed miss, outside the sign-off's runs
+    task test_failover_taken();
+      standard_routes();
+      set_queue(0, 0, 3, 4, 256);
+      connect(2, 1, rid_of(0), 0);
+      reg_write(REG_IRQ_ENABLE, 32'h0000_0101);
+      foreach (taken_left[r]) taken_round(taken_left[r]);
+      reg_write(REG_IRQ_ENABLE, 0);
+      check_outcomes("failure behind a stalled packet");
+    endtask
+
+    // Stored packets of one queue wait behind a 1,500-byte packet that tx0 stops taking with this
+    // many bytes left. Link 0 then fails, and tx0 takes beats again only well after the failure.
+    // The long packet has started and finishes on tx0. Nothing behind it has sent a beat, so every
+    // one of them must leave on the alternate tx1, after the long packet's last beat.
+    int taken_left [6] = '{24, 48, 96, 160, 224, 320};
+
+    task taken_round(int left);
+      bap_packet flow [$];
+      longint start;
+      tx_ready_percent[0] = 0;
+      flow.push_back(make_packet(2, 1, rid_of(0), 1500));
+      for (int i = 0; i < 3; i++) flow.push_back(make_packet(2, 1, rid_of(0), rng.range(64, 200)));
+      foreach (flow[i]) send(flow[i]);
+      wait_accepted(flow[3], 3000, "packets behind the long packet");
+      wait_cycles(2 * LATENCY_LIMIT + 10);
+
+      // stop tx0 near the end of the long packet
+      tx_ready_percent[0] = 100;
+      start = cycle;
+      while (!(tx_packet[0] == flow[0] && tx_offset[0] >= flow[0].out_length(0) - left)) begin
+        @(posedge vif.core_clk);
+        if (cycle - start > 1000) begin
+          fail($sformatf("bench setup: %s did not reach %0d bytes before its end on tx0",
+                         flow[0].describe(), left));
+          break;
+        end
+      end
+      tx_ready_percent[0] = 0;
+      wait_cycles(60);
+      if (flow[0].delivered) fail("bench setup: the long packet ended before the failure");
+
+      reg_write(REG_LINK_UP, 32'h3E);
+      wait_cycles(2 * START_WINDOW);
+      tx_ready_percent[0] = 100;
+      wait_quiet(60, 4000, "failure behind a stalled packet");
+      if (flow[0].out_link != 0)
+        fail($sformatf("%s, started before link 0 failed, left on tx%0d", flow[0].describe(),
+                       flow[0].out_link));
+      for (int i = 1; i < flow.size(); i++)
+        if (flow[i].out_link != 1)
+          fail($sformatf("%s, unstarted when link 0 failed with %0d bytes of the packet ahead left, left on tx%0d instead of tx1",
+                         flow[i].describe(), left, flow[i].out_link));
+      reg_write(REG_LINK_UP, 32'h3F);
+      wait_cycles(30);
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+    endtask
+
     function new(virtual bap_tb_if bus);
       vif = bus;
       for (int k = 0; k < NUM_LINKS; k++) begin
@@ -3840,6 +3898,7 @@ package bap_bench_pkg;
         "control": test_control();
         "tables": test_tables();
         "remap_start": test_remap_start();
+        "failover_taken": test_failover_taken();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
