@@ -145,11 +145,18 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   passes in the whole sign-off of `r2`, which is the first run of the changed
   RTL to reach sign-off.
 - Listed misses, run by `tb/listed_misses.sh` from
-  `tests/cases/listed_misses.txt`: gaps seed 110 (the rule above) and
+  `tests/cases/listed_misses.txt`: gaps seed 110 (the rule above);
   test=remap_start, in which a stored packet remapped from link 2 pauses for 2
   cycles on tx5 while four other egresses start stored packets, which the
   interface specification (section Egress) does not allow
-  (runs/mutant_survivors.rst). Failover seed 149, whose double-failure phase
+  (runs/mutant_survivors.rst); test=failover_taken, in which packets that a
+  failed link's scheduler had taken before the failure, without sending a
+  beat, leave on the failed link; and failover seed 114, whose first beat
+  after a move comes 16 cycles after the last one, against 15. An RTL fix for
+  the taken packets is on branch `failover-taken` and not merged, since it
+  restarts the layout flow; it cures 15 of 40 seeds, and the rest need a
+  decision on when a packet that the egress has read in full counts as
+  started (runs/failover_taken.rst). Failover seed 149, whose double-failure phase
   showed a packet on tx1 after the bench took link 1 as down, passes at
   6380e0d and was taken off the list with its pending row. Why it passes
   now was not traced.
