@@ -572,7 +572,7 @@ that the stage does not give.
      - \-
    * - ``r3``, make signoff from a clean clone (`release_r3.rst`_)
      - 8180f40, flow to 58daa00
-     - repaired global route; detailed route running at landing
+     - repaired global route; the machine was shut down in the detailed route's second iteration and the run's databases were lost
      - -7.68
      - \-
      - +1.84

@@ -241,6 +241,89 @@ each read match removed, so it does not fit in the 150 cells as it stands.
 Neither structure has been built or timed. Sizing and buffering the present
 patch within the 16 cells that remain has not been tried either.
 
+On the repaired global routes of release run r4
+-----------------------------------------------
+
+The script ran again, unchanged, on ``5_1_repaired.odb`` of release run
+``r4`` (main at 27336d8, RTL of 8180f40; release_r4.rst), with
+``ECO_DETAILED_ROUTE=0`` and two threads, beside that run's detailed route,
+as run ``eco4``. It added 132 cells and moved none (the count check
+passes); the two extra inverters of ``eco2`` were not needed, since that
+base already had inverters on ``rd_bank[2]`` of links 0 and 1. Before the
+patch the base read -13.48 ps (TNS -0.04 ns); after it -357.17 ps (TNS
+-501.99 ns, 2,133 failing endpoints). The worst path::
+
+   401.41  u_sched4.rd_bank[2] CLK (SDFHx1, SLVT)
+   497.74  v  QN, 96.33 ps (5 loads)
+   547.09  v  _219017_ BUFx3 (base)
+   619.05  ^  _219018_ INVx2, RVT (base), 71.96 ps
+   684.69  v  drain_read4_lower NOR3x2
+   762.49  v  u_arb3.drain_upper AO333x2
+   804.90  ^  u_arb3.drain_takes_n OAI21x1
+   857.03  v  u_arb3.write_cycle_effective_n NAND2x2 (22 loads)
+  1083.01  ^  _202331_ AOI22x1, end of the write pick
+  1557.36  v  u_ingress4.u_word_gate.u_icg_leaf2/ENA, required 1200.19: -357.17 ps
+
+The take adds 359.3 ps between the ``rd_bank`` flop's output and the
+effective write cycle, and the base path from the ``write_cycle`` flop to
+the same clock gate had no slack to spare, so the slack falls by about the
+take's whole delay.
+
+Attempts to close the revision's setup
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Cells added or changed
+     - Setup (global route, SS)
+     - Run
+   * - gate patch with the take ahead of every pick, SLVT gates of size 2
+     - 134 added (``n1``), 132 added (``r4``)
+     - -448.02 ps on ``n1``, -357.17 ps on ``r4``
+     - ``eco2``, ``eco4``
+   * - the same, then ``repair_timing -setup -setup_margin 0 -max_passes 10
+       -repair_tns 1 -skip_last_gasp`` with every cell free to change and
+       the scan flops allowed, on the global-route estimate; a measure of
+       what sizing and buffering can give without the cell limit
+     - 132 added, then 49 more and 881 resized
+     - -220.14 ps (TNS -191.57 ns); the worst path is the write grant's
+       loop back into ``u_sched4.rd_bank[0]``; the clock gate path above
+       reads -157.91 ps, with the effective write cycle at 719.8 ps instead of 857.0 ps
+     - ``eco4b``, a timing session on ``eco4``'s database, not kept as a
+       stage
+   * - the take at the picks' outputs (six write and six read grants of
+       each bank gated after the base's picks)
+     - about 96 more than the patch, over the 150 allowed
+     - not built; estimated below
+     - \-
+
+Repair without a budget used 930 cells, six times the 150 that the
+specification allows, and still left -220.14 ps. Sizing within the 16 cells
+that the patch leaves is not expected to close what 930 changes did not, so
+that attempt
+was not built on its own.
+
+Gating the picks at their outputs keeps the take off the pick logic, which
+on the repaired path above takes 184.8 ps from the effective write cycle to
+the end of the write pick (719.8 to 904.6 ps). On that path the pick's
+output has to arrive by about 746.7 ps (the required 1200.19 ps less the
+453.5 ps after the pick), and the repaired take reaches ``drain_takes_n``
+at 677.9 ps, so one more gate of about 35 ps would leave it inside that
+time on this path. Other paths were not estimated, and the structure needs
+about 96 cells more than the present patch before any repair, which breaks
+the cell limit. This is an estimate from the path above, not a run.
+
+The cause lies in the base: every write pick of an arbiter feeds
+same-cycle logic in the ingress units (here the gather buffer's word clock
+gate, about 450 ps after the pick on the routed estimate) and the
+schedulers' next bank, with no slack left, and a drain read's request,
+drain mark and bank reach the arbiters from six schedulers spread over the
+south band and channels. Any rule that lets a read decide a write cycle in
+the same cycle puts the read request's path ahead of the write grant's. The
+revision's setup stays open in signoff/pending (``eco_layout_setup``).
+
 Limits of the script
 --------------------
 

@@ -155,9 +155,19 @@ half (and ``t4`` M2 to 0.5 as well) on ``t1``'s tree. The router had not
 finished either after 36 minutes, twice its usual time, and both were
 stopped once ``r3``'s figures above were read, so they give no result.
 
+End of the run
+--------------
+
+The machine that ran ``r3`` was shut down while the detailed route was in
+its second iteration, about 1 h 30 min after the route started (pin access
+took 4.7 minutes and iteration 0 took 43 minutes, with 116,486 violations
+and 40.5 GB at its peak). The build folder was lost with the machine, so
+no database of ``r3`` after its start exists. Release run ``r4``
+(release_r4.rst) repeats the run from a clean clone.
+
 What was not run
 ----------------
 
-Everything after the detailed route: the repair on routed parasitics, the
+The rest of the detailed route and everything after it: the repair on routed parasitics, the
 final stage, the views, the clock report on the final database, sign-off,
 the project's checks and the ECO revision.

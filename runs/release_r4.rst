@@ -1,0 +1,68 @@
+Release run r4: make signoff from a clean clone of 27336d8
+==========================================================
+
+Run ``r4`` is ``make signoff JOBS=8 SIGNOFF_ARGS=--record`` in a fresh clone
+of main at 27336d8, whose build folder (a link to a folder outside the
+checkout) started empty. It was started at 07:29 on 2026-12-25, on a new
+machine, because the one that ran ``r3`` had been shut down with its build
+folder (release_r3.rst). The RTL is that of 8180f40, the last commit to
+change it, and the flow files are those of ``r3``'s stages. Stages ran at 8
+threads and the detailed route at 12.
+
+.. list-table:: Stage times and results, slow corner unless stated, against r3
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - r4
+     - r3
+   * - synthesis
+     - 7 min
+     - \-
+     - \-
+   * - floorplan to global placement
+     - 3 min
+     - \-
+     - \-
+   * - scan stitch, electrical and setup repair
+     - 11 min
+     - WNS -385.23 ps after electrical repair, -39.46 ps after setup
+       repair, TNS -0.08 ns; 44,740 um2 (54%)
+     - the same
+   * - clock tree and its repair
+     - 16 min
+     - WNS -70.66 ps, TNS -5.11 ns, hold -1.75 ps, 4,625 hold buffers
+     - the same
+   * - global route
+     - 15 min
+     - no overflow (35.28% usage, 2,840,989 um); WNS -46.45 ps, TNS
+       -10.07 ns, hold -4.25 ps
+     - no overflow (35.32%); -46.17 ps, -11.47 ns, hold -3.80 ps
+   * - repair after global route
+     - 11 min
+     - before repair -37.83 ps, hold -4.35 ps; 243 clock cells swapped to
+       SLVT in six rounds; in the stage -10.59 ps and hold +5.00 ps; on the
+       new routes of the changed nets -13.48 ps (TNS -0.05 ns) and hold
+       +5.23 ps, no overflow, one pin over the slew limit (416.67 ps
+       against 320 ps at ``_283355_/A2``); 11,955 new or resized cells
+     - -34.30 ps before repair; -2.66 ps in the stage; -7.68 ps and hold
+       +1.84 ps on the new routes
+   * - detailed route
+     - started at 08:32 (pin access 4.3 minutes)
+     - see below
+     - stopped with the machine in iteration 1
+
+Synthesis, placement and the clock tree repeat ``r3`` to the figure. The
+global route does not: at the same thread count its usage and slack differ
+slightly from ``r3``'s (35.28% against 35.32%, -46.45 ps against
+-46.17 ps), and the repair after it ends 5.8 ps worse. The global router at
+8 threads therefore does not repeat exactly on this design, and a figure
+after global route compares between runs only to within a few picoseconds.
+
+The late clock branches swapped 243 cells (``r3``: 235) and left the
+registers at -44.9 to +35.1 ps about the mean of 421.7 ps, as in ``r3``.
+
+Detailed route
+--------------
+
+(filled in as the run goes on)
