@@ -472,6 +472,26 @@ that the stage does not give.
      - \-
      - 134 cells added, none moved
 
+   * - ``eco4``, drain-priority revision on ``r4``'s repaired global routes (`eco_layout.rst`_)
+     - 8180f40 with eco/rtl.patch of 27336d8
+     - incremental global route
+     - -357.17
+     - -501.99
+     - +1.22
+     - 0
+     - \-
+     - 132 cells added, none moved
+
+   * - ``eco4b``, ``eco4`` after setup repair with no cell budget, a timing session (`eco_layout.rst`_)
+     - as ``eco4``
+     - timing session
+     - -220.14
+     - -191.57
+     - \-
+     - \-
+     - \-
+     - 49 cells added and 881 resized after the patch
+
    * - ``g1``, ``r2``'s tree routed with layers by resistance (`trials_correlation.rst`_)
      - 923ee9f, flow 2af667b
      - global route
@@ -579,6 +599,15 @@ that the stage does not give.
      - 0
      - \-
      - 46,550 after the tree
+   * - ``r4``, make signoff from a clean clone of 27336d8 (`release_r4.rst`_)
+     - 8180f40, flow of 27336d8
+     - repaired global route; detailed route running at landing
+     - -13.48
+     - -0.05
+     - +5.23
+     - 0
+     - \-
+     - 46,666 after the repair
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -614,7 +643,8 @@ route on ``n1``'s placement (`run_t1.rst`_).
 The ``eco`` and ``eco2`` runs are the layout script of the drain-priority
 revision, stopped after its incremental global route, since no detail-routed
 base exists yet. ``eco`` built the take rule from before review row CR-11 on
-the base of 2af667b, and ``eco2`` builds the present rule on ``n1``.
+the base of 2af667b, and ``eco2`` builds the present rule on ``n1``, ``eco4`` the same rule on
+``r4``.
 
 .. _synth_trial.rst: synth_trial.rst
 .. _place_trial.rst: place_trial.rst
@@ -642,3 +672,4 @@ the base of 2af667b, and ``eco2`` builds the present rule on ``n1``.
 .. _run_n1.rst: run_n1.rst
 .. _run_t1.rst: run_t1.rst
 .. _release_r3.rst: release_r3.rst
+.. _release_r4.rst: release_r4.rst

@@ -22,15 +22,17 @@ capacitance and clock port skew and slew. Its rows in signoff/pending keep
 its figures until the next release run ends.
 
 Since then the flow and the RTL have changed. Release run `r3`
-(runs/release_r3.rst) is `make signoff` from a clean clone of the present
-flow, over two sessions, since a session ends every run: synthesis to the
-repaired global route ran at 860d6ce to 7d58c26, and its detailed route
-started at 58daa00 with the router bounded to twelve iterations. On its
-repaired global routes `r3` reads -7.68 ps setup and +1.84 ps hold, with no
-overflow, and the flow's clock report puts every one of the 3,047 port
+(runs/release_r3.rst) ran the present flow from a clean clone over two
+sessions, and ended in its detailed route when its machine was shut down,
+with its databases. Release run `r4` (runs/release_r4.rst) is `make signoff`
+from a clean clone of 27336d8 (RTL 8180f40), started on a new machine. On
+its repaired global routes it reads -13.48 ps setup (TNS -0.05 ns) and
++5.23 ps hold, with no overflow and one pin over the slew limit, and its
+detailed route was running at landing. These are flow figures on
+global-route estimates, not sign-off's. On `r3`'s repaired global routes,
+with the same flow, the flow's clock report put every one of the 3,047 port
 registers within 47.15 ps of the mean arrival at SS, TT and FF (worst
 +41.8 ps at FF) and every register clock pin under 60 ps at TT (40.6 ps).
-These are flow figures on global-route estimates, not sign-off's.
 
 The changes that brought those figures, each with its trial record:
 
@@ -57,10 +59,11 @@ The changes that brought those figures, each with its trial record:
 The drain-priority revision is built as patches in eco/ with its own sign-off
 configuration (signoff/hornbill_bap_eco.toml). Its bench, coverage and mutants
 pass (runs/eco_function.rst). Its layout script builds the take rule below on
-the repaired global routes of `n1`, adding 134 cells and moving none, and the
-result is proved equivalent to a synthesis of the patched RTL. There the new
-gates cost about 420 ps of setup (-448.02 ps against -22.69 ps for the base),
-which no repair has addressed yet (run record "ECO revision: layout of the
+the repaired global routes of `r4`, adding 132 cells and moving none (run
+`eco4`); on `n1` the result was proved equivalent to a synthesis of the
+patched RTL. The new gates cost setup: -357.17 ps against -13.48 ps for the
+base on `r4`, and a timing repair with no cell budget still leaves
+-220.14 ps after changing 930 cells (run record "ECO revision: layout of the
 drain-priority change"). Its detailed route, sign-off, views and netlist
 comparison wait for a routed base. A review of
 the change found that a drain read could push the third of three waiting
@@ -89,7 +92,7 @@ bench, coverage and mutants pass with that rule.
 | mutants 85% and 70% | 30 of 30 and 18 of 20 at 5a66a19. Bank 4's write enable stuck at 1 is caught by test=incast's stale-read rounds and scheduler 5's drain mark held at 0 by test=failover's first remapped packet on tx5 (runs/mutant_survivors.rst); `if (start)` inverted in ingress 1's `next_valid` and ingress 2's store count are proved equivalent by k-induction in `formal/` | mutant run at 5a66a19; `make formal` | met |
 | coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 5a66a19 | met |
 | clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | trial `t2` at global route: register clock slew at TT 42.2 ps, none over 60 ps (116.4 ps and 17,630 over in `n1`); trial `t1`: 33 of 3,047 port registers beyond 47.15 ps, worst +56.1 ps at SS (49 and +67.7 ps in `n1`); flow clock report, not sign-off | `t1`, `t2` (runs/run_t1.rst), tree stage of d42ea4b | port skew open (signoff/pending) |
-| drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 134 cells added, none moved, write_taken flops on their arbiters' write_cycle leaves and chains, equivalence passes, on the repaired global routes of `n1` with the present take rule; setup there -448.02 ps against -22.69 ps for the base | `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
+| drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`; write_taken flops on their arbiters' write_cycle leaves and chains and equivalence passing on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget | `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
 | drain time of a remapped queue | 479 cycles in both revisions, bound 528 | bench test=failover of the revision's bench at 276eeba, on both RTLs | met in simulation |
 | both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the changed flow has reached the repaired global route only (`n1`, whose detailed route was stopped by its timeout; `t2`). Drain-priority revision: function checks pass, layout before detailed route only | `r2`, `n1`, `t2`, `eco2` | open |
 
@@ -124,10 +127,15 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   the flow with that change has not run past CI's placement. Timing-driven
   global placement took 2 h 29 min and gave no gain at global route (trial
   `tp1`), so placement stays routability-driven.
-- The drain-priority revision's gates put the drain take ahead of every pick
-  of the bank arbiters and cost about 420 ps of setup on `n1`'s repaired
-  global routes, before any repair. Gating the picks at their outputs instead
-  would take about 96 gates more, where the 150-cell limit leaves 16
+- The drain-priority revision misses setup after three attempts: the gate
+  patch (-357.17 ps on `r4`'s repaired global routes, -448.02 ps on `n1`'s),
+  the patch with a timing repair that may change any cell (-220.14 ps with
+  930 cells changed, six times the 150 allowed), and the take at the picks'
+  outputs, which needs about 96 cells more than the patch and was estimated,
+  not built. The cause is in the base: each arbiter's write pick feeds
+  same-cycle logic in the ingress units and the schedulers with no slack to
+  spare, and any rule that lets a read request decide a write cycle in the
+  same cycle puts the request's path from the schedulers ahead of it
   (runs/eco_layout.rst).
 - Four RTL changes were made after the freeze: urgent reads in the bank
   arbiters, the register handshake's reset answer, a third reset stage for
