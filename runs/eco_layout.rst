@@ -269,6 +269,12 @@ effective write cycle, and the base path from the ``write_cycle`` flop to
 the same clock gate had no slack to spare, so the slack falls by about the
 take's whole delay.
 
+``eco/equivalence.sh`` on ``eco4``'s ``5_1_eco_grt.odb`` passed: 40,893
+outputs compared (ports, register next states, clock gate enables and macro
+inputs), with 2,669 clock gate copies of the tree stage each proved against
+its original's enable; ``cec`` took 97 s and the whole check 656 s, beside
+the detailed route of ``r4``.
+
 Attempts to close the revision's setup
 --------------------------------------
 

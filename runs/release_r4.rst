@@ -62,6 +62,38 @@ after global route compares between runs only to within a few picoseconds.
 The late clock branches swapped 243 cells (``r3``: 235) and left the
 registers at -44.9 to +35.1 ps about the mean of 421.7 ps, as in ``r3``.
 
+The flow's clock report on the repaired global routes (``flow/run.sh clocks``
+on ``r4``'s ``5_1_repaired.odb``, a corner a session, global-route estimate,
+run beside the detailed route at two threads):
+
+.. list-table:: core_clk, 3,047 port registers of 35,437
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, min to max (mean)
+     - Port registers about the mean
+     - Beyond 47.15 ps
+     - Worst register clock slew
+   * - SS
+     - 378.5 to 461.8 ps (423.8 ps)
+     - -40.0 to +35.5 ps
+     - 0
+     - 62.3 ps (63 pins over 60 ps)
+   * - TT
+     - 279.9 to 351.0 ps (314.0 ps)
+     - -29.2 to +35.2 ps
+     - 0
+     - 40.6 ps (limit 60 ps at TT)
+   * - FF
+     - 225.8 to 296.9 ps (254.0 ps)
+     - -23.3 to +41.6 ps
+     - 0
+     - 30.2 ps
+
+These are within 0.2 ps of ``r3``'s. The report counts 4,805 hold buffers.
+The nearest to the port skew bound is still the late side at FF (5.55 ps
+left) and the early side at SS (7.15 ps left).
+
 Detailed route
 --------------
 

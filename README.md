@@ -60,8 +60,8 @@ The drain-priority revision is built as patches in eco/ with its own sign-off
 configuration (signoff/hornbill_bap_eco.toml). Its bench, coverage and mutants
 pass (runs/eco_function.rst). Its layout script builds the take rule below on
 the repaired global routes of `r4`, adding 132 cells and moving none (run
-`eco4`); on `n1` the result was proved equivalent to a synthesis of the
-patched RTL. The new gates cost setup: -357.17 ps against -13.48 ps for the
+`eco4`), and the result is proved equivalent to a synthesis of the patched
+RTL. The new gates cost setup: -357.17 ps against -13.48 ps for the
 base on `r4`, and a timing repair with no cell budget still leaves
 -220.14 ps after changing 930 cells (run record "ECO revision: layout of the
 drain-priority change"). Its detailed route, sign-off, views and netlist
@@ -92,7 +92,7 @@ bench, coverage and mutants pass with that rule.
 | mutants 85% and 70% | 30 of 30 and 18 of 20 at 5a66a19. Bank 4's write enable stuck at 1 is caught by test=incast's stale-read rounds and scheduler 5's drain mark held at 0 by test=failover's first remapped packet on tx5 (runs/mutant_survivors.rst); `if (start)` inverted in ingress 1's `next_valid` and ingress 2's store count are proved equivalent by k-induction in `formal/` | mutant run at 5a66a19; `make formal` | met |
 | coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 5a66a19 | met |
 | clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | trial `t2` at global route: register clock slew at TT 42.2 ps, none over 60 ps (116.4 ps and 17,630 over in `n1`); trial `t1`: 33 of 3,047 port registers beyond 47.15 ps, worst +56.1 ps at SS (49 and +67.7 ps in `n1`); flow clock report, not sign-off | `t1`, `t2` (runs/run_t1.rst), tree stage of d42ea4b | port skew open (signoff/pending) |
-| drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`; write_taken flops on their arbiters' write_cycle leaves and chains and equivalence passing on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget | `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
+| drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`, equivalence passes; write_taken flops on their arbiters' write_cycle leaves and chains on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget | `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
 | drain time of a remapped queue | 479 cycles in both revisions, bound 528 | bench test=failover of the revision's bench at 276eeba, on both RTLs | met in simulation |
 | both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the changed flow has reached the repaired global route only (`n1`, whose detailed route was stopped by its timeout; `t2`). Drain-priority revision: function checks pass, layout before detailed route only | `r2`, `n1`, `t2`, `eco2` | open |
 
