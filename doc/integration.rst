@@ -183,12 +183,14 @@ Differences between the revisions
 ---------------------------------
 
 The drain-priority revision adds one ``write_taken`` flop and 14 gates to
-each of the eight bank arbiters, with 14 gates shared by them: 134 cells in
-all, none of the base's cells moved (run ``eco2`` on the repaired global routes
-of run ``n1``, run record "ECO revision: layout of the drain-priority change").
+each of the eight bank arbiters, with 12 gates shared by them: 132 cells in
+all, none of the base's cells moved (run ``eco4`` on the repaired global
+routes of release run ``r4``, run record "ECO revision: layout of the
+drain-priority change"). Where the base lacks an inverter on a scheduler's
+top bank bit, the script adds one, as it did for two links of run ``n1``.
 Each new flop hangs on the clock leaf of its arbiter's ``write_cycle`` flop and
-joins the scan chain through that leaf, so one chain grows by five flops and
-another by three. The layout builds the present take rule, which lets a drain
+joins a scan chain through that leaf; in ``eco4`` one chain grows by seven
+flops and another by one. The layout builds the present take rule, which lets a drain
 read take a write cycle only while at most one writer waits on the bank, and
 is proved equivalent to the patched RTL. Ports, pin order, clock
 insertion at the ports and the power grid are the same. What an integrator
@@ -199,3 +201,8 @@ bench, as for the base, measured before the first read-data buffers
 drain at full load, ``rx{k}_tready`` can fall for at most 10 cycles at a time
 where the base keeps it high (interface specification, section "Drain reads in
 the two revisions").
+
+The revision does not meet setup yet. On the same global routes its take
+logic lies ahead of every write pick and costs about 340 ps (-357.17 ps
+against -13.48 ps for the base), and its detailed route and sign-off have
+not run, so its views are not delivered in a closed state.
