@@ -97,4 +97,59 @@ left) and the early side at SS (7.15 ps left).
 Detailed route
 --------------
 
-(filled in as the run goes on)
+The router ran at 12 threads with the twelve-iteration bound of 58daa00.
+Pin access took 4.3 minutes and iteration 0 took 40.4 minutes, peaking at
+39.6 GB (``r3``: 43 minutes, 116,486 violations, 40.5 GB). The violations
+after each iteration, from the router's report of each iteration
+(``reports/route_drc.rpt-N.rpt``, written at the time given):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 115,751
+     - 20,921
+     - 20,095
+     - 1,542
+     - 914
+     - 880
+   * - Report written
+     - \-
+     - 09:49
+     - 10:21
+     - 10:38
+     - 10:48
+     - 10:57
+
+ITERATIONS_LATER
+
+From iteration 3 on, the violations gather over banks 1 and 2, as in run
+``n1``: after iteration 5, 875 of the 880 lie at x 80 to 120 um and y 110
+to 140 um, over the bank pair (x 80.7 to 116.1 um), and 637 of them are on
+M6, mostly shorts (428 of all 880). M6 is the only horizontal layer above
+the banks that the block routes on, since the banks block M1 to M4 and M7
+runs north to south, so a net that joins the channels on either side of a
+pair crosses it on M6 unless it detours through a band. The queue manager's credit registers lie on both
+sides of this pair: in ``r4``'s placed database 712 of its credit cells stand
+in channel 0 and 539 in channel 1, all in the bank row.
+
+Trial ``q1`` gave the queue manager a region of two boxes, the north and
+south bands, to keep it off the bank row as the plan places it. Global
+placement stopped at once::
+
+   [INFO GPL-0017] Fixed instances area:        66716.039 um^2
+   [ERROR GPL-0301] Utilization 195.138 % exceeds 100%.
+
+The placer counts a region's area as blocked for every cell outside it, so a
+region is a fence whatever its type, and one that covers both bands leaves
+the rest of the design the bank row alone. Keeping the credit registers to
+one channel needs a fence of that channel's own size, which also moves the
+bank pair's own registers out of it, or a change of the placer's
+net weights; neither has been tried.

@@ -115,12 +115,18 @@ Open items, besides the misses in the table and the rows of signoff/pending:
 - The routed-database repair stage (flow/route_repair.tcl) has not run on
   this design; on `r2` it stopped in the detailed route beside the sign-off,
   and `n1`'s detailed route wrote no database (runs/run_n1.rst).
-- Banks 1 and 2 still carry about 1.8 times the M6 of the other bank pairs
-  in `r3`'s global route (26,399 um of guides against 14,607 and 14,332 um),
-  because the queue manager lies in the channels on both sides of the pair.
-  `n1`'s detailed route left 820 M6 shorts there after its seventh iteration,
-  on repaired routes with 37,376 um. A placement region for the queue manager
-  has not been tried.
+- Banks 1 and 2 carry about 1.8 times the M6 of the other bank pairs in
+  `r3`'s global route (26,399 um of guides against 14,607 and 14,332 um),
+  because the queue manager's credit registers lie in the channels on both
+  sides of the pair (712 of its credit cells in channel 0 and 539 in
+  channel 1 in `r4`'s placement), and M6 is the only horizontal layer over
+  the banks. `r4`'s detailed route stalls there as `n1`'s did: from 1,542
+  violations after iteration 3 to 798 after iteration 8, nearly all of
+  them at y 110 to 140 um over the pair, most on M6 (runs/release_r4.rst).
+  A region for the queue manager over both bands stopped global placement
+  (trial `q1`, GPL-0301), since the placer blocks a region's area for every
+  other cell; a fence of one channel for the credit registers has not been
+  tried.
 - Electrical repair after placement took 42 minutes in `n1` with the scan
   flops free, against 2 minutes for trial `tp1` without them on the same
   machine load, so that stage keeps them barred since 2d272ea;
@@ -172,7 +178,14 @@ Open items, besides the misses in the table and the rows of signoff/pending:
 - The scan shift simulation, the layout targets and the reset X check pass on
   the final database of `r2`. `make signoff` from a clean checkout ran to its
   end in `r2`, in about 9 hours over two sessions (detailed route 4 h 15 min,
-  whole sign-off 3 h 31 min), longer than one session's landing window.
+  whole sign-off 3 h 31 min). The target of 6.5 hours is not met. In `r4`
+  the stages before the detailed route took 63 minutes and the detailed
+  route over three hours at 12 threads. The base's sign-off took 3 h 31 min
+  at `-j 8` in `r2`, and make then signs off the drain-priority revision
+  after it, which has not yet run. A release run therefore takes longer
+  than a session and is carried across sessions by the stages' content
+  hashes, which needs the build folder to survive between sessions; it did
+  not for `r3`.
 - CI runs the flow through global placement and its legalizing electrical
   repair since aa9894f, and leaves the timing repair after placement to
   make's runs. It took 22.4 minutes on a clean clone at aa9894f (6 of 6 steps
