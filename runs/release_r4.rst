@@ -113,6 +113,9 @@ after each iteration, from the router's report of each iteration
      - 3
      - 4
      - 5
+     - 6
+     - 7
+     - 8
    * - Violations
      - 115,751
      - 20,921
@@ -120,6 +123,9 @@ after each iteration, from the router's report of each iteration
      - 1,542
      - 914
      - 880
+     - 852
+     - 826
+     - 798
    * - Report written
      - \-
      - 09:49
@@ -127,8 +133,13 @@ after each iteration, from the router's report of each iteration
      - 10:38
      - 10:48
      - 10:57
+     - 11:07
+     - 11:27
+     - 11:40
 
-ITERATIONS_LATER
+From iteration 3 the count falls by about 30 an iteration, and each
+iteration takes 10 to 20 minutes. The route was still running at landing,
+with iterations 9 to 11 left before the bound.
 
 From iteration 3 on, the violations gather over banks 1 and 2, as in run
 ``n1``: after iteration 5, 875 of the 880 lie at x 80 to 120 um and y 110
