@@ -151,6 +151,11 @@ pair crosses it on M6 unless it detours through a band. The queue manager's cred
 sides of this pair: in ``r4``'s placed database 712 of its credit cells stand
 in channel 0 and 539 in channel 1, all in the bank row.
 
+This contradicts the comment in ``flow/detail_route.tcl`` that puts ``n1``'s
+cluster down to the full reroute of its repair stage. The comment stays as
+it is until that stage changes for another reason, because any edit of the
+file makes the stage's hash differ and ``r4``'s detailed route run again.
+
 Trial ``q1`` gave the queue manager a region of two boxes, the north and
 south bands, to keep it off the bank row as the plan places it. Global
 placement stopped at once::
