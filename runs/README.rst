@@ -601,7 +601,7 @@ that the stage does not give.
      - 46,550 after the tree
    * - ``r4``, make signoff from a clean clone of 27336d8 (`release_r4.rst`_)
      - 8180f40, flow of 27336d8
-     - repaired global route; detailed route running at landing
+     - repaired global route; detailed route at 790 violations after iteration 9, still running at landing
      - -13.48
      - -0.05
      - +5.23

@@ -116,6 +116,7 @@ after each iteration, from the router's report of each iteration
      - 6
      - 7
      - 8
+     - 9
    * - Violations
      - 115,751
      - 20,921
@@ -126,6 +127,7 @@ after each iteration, from the router's report of each iteration
      - 852
      - 826
      - 798
+     - 790
    * - Report written
      - \-
      - 09:49
@@ -136,10 +138,14 @@ after each iteration, from the router's report of each iteration
      - 11:07
      - 11:27
      - 11:40
+     - 12:09
 
-From iteration 3 the count falls by about 30 an iteration, and each
-iteration takes 10 to 20 minutes. The route was still running at landing,
-with iterations 9 to 11 left before the bound.
+From iteration 3 the count falls by 8 to 30 an iteration, while the
+iterations grow longer (10 minutes for iteration 5, 29 for iteration 9).
+Iteration 10 had run for 50 minutes at landing, which ends the run, and the
+stage's 300-minute timeout would have fallen at 13:32, before iteration 11
+could end. No ``5_2_route.odb`` of ``r4`` was written, so the repair on
+routed parasitics, the final stage and the sign-off did not run.
 
 From iteration 3 on, the violations gather over banks 1 and 2, as in run
 ``n1``: after iteration 5, 875 of the 880 lie at x 80 to 120 um and y 110

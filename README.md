@@ -28,7 +28,8 @@ with its databases. Release run `r4` (runs/release_r4.rst) is `make signoff`
 from a clean clone of 27336d8 (RTL 8180f40), started on a new machine. On
 its repaired global routes it reads -13.48 ps setup (TNS -0.05 ns) and
 +5.23 ps hold, with no overflow and one pin over the slew limit, and its
-detailed route was running at landing. These are flow figures on
+detailed route was still running at landing, with 790 violations after
+its tenth pass (iteration 9) over banks 1 and 2. These are flow figures on
 global-route estimates, not sign-off's. On `r3`'s repaired global routes,
 with the same flow, the flow's clock report put every one of the 3,047 port
 registers within 47.15 ps of the mean arrival at SS, TT and FF (worst
@@ -121,8 +122,9 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   sides of the pair (712 of its credit cells in channel 0 and 539 in
   channel 1 in `r4`'s placement), and M6 is the only horizontal layer over
   the banks. `r4`'s detailed route stalls there as `n1`'s did: from 1,542
-  violations after iteration 3 to 798 after iteration 8, nearly all of
-  them at y 110 to 140 um over the pair, most on M6 (runs/release_r4.rst).
+  violations after iteration 3 to 790 after iteration 9, nearly all of
+  them at y 110 to 140 um over the pair, most on M6, and it was still in
+  its tenth iteration, 50 minutes long, at landing (runs/release_r4.rst).
   A region for the queue manager over both bands stopped global placement
   (trial `q1`, GPL-0301), since the placer blocks a region's area for every
   other cell; a fence of one channel for the credit registers has not been
