@@ -583,11 +583,16 @@ types below and ignores every other type.
      - flow-control feedback per BH RLC channel
      - On a child link k (2 to 4), sets credit[k][c] for each entry. On any other
        link, ignored.
-   * - 0101
+   * - 0011
      - BH RLF indication
      - On a parent link k (0 or 1), declares link k down. On any other link,
        ignored.
    * - 0100
+     - BH RLF detection indication
+     - Ignored on every link. TS 38.340 lets a node treat the parent link as
+       unavailable after it, and the block keeps the link up until a BH RLF
+       indication or a ``LINK_UP`` write takes it down.
+   * - 0101
      - BH RLF recovery indication
      - On a parent link k, declares link k up. On any other link, ignored.
 

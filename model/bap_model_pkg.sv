@@ -44,8 +44,9 @@ package bap_model_pkg;
 
   // control PDU types
   localparam logic [3:0] TYPE_FEEDBACK = 4'b0000;
-  localparam logic [3:0] TYPE_RECOVERY = 4'b0100;
-  localparam logic [3:0] TYPE_RLF = 4'b0101;
+  localparam logic [3:0] TYPE_RLF = 4'b0011;
+  localparam logic [3:0] TYPE_DETECTION = 4'b0100;
+  localparam logic [3:0] TYPE_RECOVERY = 4'b0101;
 
   typedef enum int {
     KIND_DATA,

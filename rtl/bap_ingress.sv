@@ -727,8 +727,8 @@ module bap_ingress
                 ctrl_end <= head.last;
                 pstate <= P_CTRL;
               end else begin
-                rlf_down <= PARENT && (head_type == 4'b0101);
-                rlf_up <= PARENT && (head_type == 4'b0100);
+                rlf_down <= PARENT && (head_type == 4'b0011);
+                rlf_up <= PARENT && (head_type == 4'b0101);
                 if (!head.last) begin
                   pstate <= P_DISCARD;
                 end

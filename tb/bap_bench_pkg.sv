@@ -3263,6 +3263,12 @@ package bap_bench_pkg;
       foreach (list[i])
         if (list[i].out_link != 1)
           fail($sformatf("%s left on tx%0d with link 0 down", list[i].describe(), list[i].out_link));
+
+      // a detection indication changes neither a down nor an up parent
+      send_link_event(0, TYPE_DETECTION);
+      send_link_event(1, TYPE_DETECTION);
+      wait_cycles(40);
+      reg_expect(REG_LINK_UP, 32'h3E, 32'h3F, "LINK_UP after BH RLF detection indications on rx0 and rx1");
       reg_write(REG_IRQ_STATUS, 32'h0001);
       reg_expect(REG_IRQ_STATUS, 32'h0100, 32'h3F3F, "IRQ_STATUS after a write of 1 to bit 0");
       repeat (6) @(posedge vif.hclk);
@@ -3308,7 +3314,7 @@ package bap_bench_pkg;
       for (int k = 0; k < NUM_LINKS; k++) rx_stalls[k] = 0;
       body.delete();
       for (int i = 0; i < 60; i++) body.push_back(8'(rng.next()));
-      send(control_pdu(0, 4'b0011, body, 3'b000, 4));
+      send(control_pdu(0, TYPE_DETECTION, body, 3'b000, 4));
       send(control_pdu(3, TYPE_RLF, body, 3'b000, 5));
       channels.delete();
       amounts.delete();
