@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=failover",
       "+test=control",
-      "+test=tables"
+      "+test=tables",
+      "+test=feedback_stall"
     ],
     "timescale": "1ns/1ps"
   },

@@ -408,6 +408,7 @@ module bap_egress
   logic                   load;
   (* keep *) logic        send_data;
   (* keep *) logic        send_fb;
+  (* keep *) logic        fb_load;
   (* keep *) logic        beat_move;
   logic                   drop_pop;
   logic                   data_next;
@@ -433,6 +434,9 @@ module bap_egress
     move_taken = data_next || drop_pop;
     move_held = data_held || drop_pop;
     send_fb = tx_tready ? fb_active : !tx_tvalid && fb_active;
+    // a waiting pdu starts only as the output register loads, so it still counts as waiting
+    // while the previous beat is held
+    fb_load = tx_tready ? fb_begin : !tx_tvalid && fb_begin;
     send_data = tx_tready ? data_next : data_held;
     word_pop = tx_tready ? word_taken : word_held;
     pk_pop = tx_tready ? pop_taken : pop_held;
@@ -508,7 +512,7 @@ module bap_egress
       if (fb_start) begin
         fb_pending <= 1'b1;
       end
-      if (fb_begin) begin
+      if (fb_load) begin
         fb_pending <= fb_start;
         fb_active <= fb_count_seen != '0;
         fb_first <= start_pick[4:0];

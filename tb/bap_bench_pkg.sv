@@ -127,6 +127,7 @@ package bap_bench_pkg;
 
     // own feedback seen on the parent links
     int feedback_count [2] = '{default: 0};
+    int feedback_started [2] = '{default: 0};
     longint feedback_start [2] = '{default: 0};
     int fb_free_high = 256;
     int fb_free_low = 0;
@@ -539,6 +540,7 @@ package bap_bench_pkg;
         if (k < 2) begin
           tx_mode[k] = MODE_FEEDBACK;
           feedback_start[k] = now;
+          feedback_started[k]++;
           if (!link_state[k] && model.link_settled_down(k, now))
             fail($sformatf("own feedback PDU on tx%0d while link %0d is down", k, k));
         end
@@ -2340,6 +2342,58 @@ package bap_bench_pkg;
       check_outcomes("own feedback");
     endtask
 
+    // A one-entry PDU on tx0 is held by tready low for five and a half periods. The PDU
+    // that starts in the stall is shown until tready returns, and exactly one more falls due
+    // and waits meanwhile, so one PDU starts between the release and the next due time.
+    task test_feedback_stall();
+      int periods [$];
+      int period;
+      int channel;
+      int seen;
+      int after;
+      longint first;
+      longint stall_end;
+      longint next_due;
+
+      periods.push_back(40);
+      periods.push_back(rng.range(41, 399));
+      periods.push_back(400);
+      fb_free_low = idle_free;
+      foreach (periods[i]) begin
+        period = periods[i];
+        channel = rng.range(0, 31);
+        reg_write(REG_FB_MASK1, 0);
+        reg_write(REG_FB_MASK0, 32'h1 << channel);
+        reg_write(REG_FB_PERIOD, period);
+
+        // stall from two cycles after a start, once the period has settled
+        wait_cycles(2 * period + 250);
+        seen = feedback_started[0];
+        while (feedback_started[0] == seen) @(posedge vif.core_clk);
+        first = feedback_start[0];
+        while (cycle < first + 2) @(posedge vif.core_clk);
+        tx_ready_percent[0] = 0;
+        stall_end = first + 2 + (11 * period) / 2;
+        next_due = first + 6 * period;
+        while (cycle < stall_end) @(posedge vif.core_clk);
+        seen = feedback_started[0];
+        tx_ready_percent[0] = 100;
+
+        // count the starts before the next due time
+        while (cycle < next_due - 2) @(posedge vif.core_clk);
+        after = feedback_started[0] - seen;
+        if (after != 1)
+          fail($sformatf("%0d own feedback PDUs started on tx0 between the end of a stall of 5.5 periods at cycle %0d and the next due time at cycle %0d, FB_PERIOD %0d; expected 1",
+                         after, stall_end, next_due, period));
+        note($sformatf("FB_PERIOD %0d, channel %0d: %0d own feedback PDU after the stall",
+                       period, channel, after));
+      end
+      reg_write(REG_FB_PERIOD, 0);
+      reg_write(REG_FB_MASK0, 0);
+      wait_cycles(100);
+      fb_free_low = 0;
+    endtask
+
     // resets of one domain alone
 
     task traffic_burst(int count, int pdu_bytes, int skip);
@@ -3905,6 +3959,7 @@ package bap_bench_pkg;
         "tables": test_tables();
         "remap_start": test_remap_start();
         "failover_taken": test_failover_taken();
+        "feedback_stall": test_feedback_stall();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
