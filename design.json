@@ -69,7 +69,8 @@
       "+test=failover",
       "+test=control",
       "+test=tables",
-      "+test=feedback_stall"
+      "+test=feedback_stall",
+      "+test=reset_pulse"
     ],
     "timescale": "1ns/1ps"
   },

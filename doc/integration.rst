@@ -72,8 +72,10 @@ Clocks and resets
      - The fabric clock of the AHB-Lite master, asynchronous to ``core_clk``.
    * - ``core_rst_n``
      - active low
-     - May be asserted and released asynchronously. It is synchronized inside the
-       block by two ``core_clk`` flops.
+     - May be asserted and released asynchronously, and may be as short as one
+       ``core_clk`` cycle. It is synchronized inside the block by two ``core_clk``
+       flops and reaches the core registers through one or two more stages, and
+       every core unit is in reset together for at least one cycle.
    * - ``hresetn``
      - active low
      - Asserted asynchronously and released on an ``hclk`` edge, as AMBA requires.

@@ -295,13 +295,14 @@ Every port moves one beat a cycle, all twelve at once, for back-to-back packets 
 Ingress
 ~~~~~~~
 
-``core_rst_n`` reaches the links through the reset synchronizer (two flops and a
-third stage for each unit) and a local reset stage, so ``rx{k}_tready`` and
-``tx{k}_tvalid`` fall within six ``core_clk`` edges after ``core_rst_n`` is
-asserted, and ``rx{k}_tready`` rises again five or six edges after it is
-released. After a core reset the first beat that an ingress accepts starts a
-PDU, so the sender must restart at a packet boundary. ``rx{k}_tready`` is high
-except in the cases below.
+``core_rst_n`` reaches the egresses through the reset synchronizer (two flops,
+whose output is held for at least two cycles, then a third stage for each unit),
+and the ingresses through a local reset stage after that. ``rx{k}_tready`` and
+``tx{k}_tvalid`` therefore fall within six ``core_clk`` edges after
+``core_rst_n`` is asserted, and ``rx{k}_tready`` rises again five or six edges
+after it is released. After a core reset the first beat that an ingress accepts
+starts a PDU, so the sender must restart at a packet boundary.
+``rx{k}_tready`` is high except in the cases below.
 
 .. list-table::
    :header-rows: 1

@@ -622,7 +622,12 @@ Resets
 ``core_rst_n`` is synchronized by ``bap_reset_sync``, two flops on ``core_clk``
 followed by a third stage for each unit, kept apart in synthesis so that each
 copy stands near its unit. Only the second flop drives the copies, so the first
-stage has a single load.
+stage has a single load. The ingresses, the buffer manager and the queue manager
+take their reset from local copies one stage further on, so they enter and
+leave reset a cycle after the lookup, the schedulers, the egresses and the core
+side of the register crossing. The synchronizer therefore holds its output for
+at least two cycles, so that a pulse of one cycle still puts every core unit in
+reset together for one cycle. The end of a longer reset is not delayed.
 ``hresetn`` is released on an ``hclk`` edge, as AMBA requires, and resets the
 fabric registers directly. ``test_mode`` forces both inactive. Every register
 resets synchronously from its domain's reset, because ASAP7 has no scan flop with

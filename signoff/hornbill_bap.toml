@@ -71,7 +71,7 @@ reason = "word registers ignore the byte offset, and SEQ and NONSEQ transfers ar
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-reason = "the core reset pin is asynchronous and reaches the core registers through the two-flop reset synchronizer and a third stage for each unit"
+reason = "the core reset pin is asynchronous and reaches the core registers through the two-flop reset synchronizer, which holds its output for at least two cycles, a third stage for each unit, and a local stage in the ingresses, the buffer manager and the queue manager"
 
 [[crossing]]
 scheme = "other"

@@ -50,6 +50,7 @@ package bap_bench_pkg;
     // checks armed once the core reset has acted
     bit monitor_on = 1'b0;
     bit core_in_reset = 1'b1;
+    bit core_pulse_passing = 1'b0;
     longint core_reset_from = 0;
 
     // scoreboard
@@ -419,7 +420,7 @@ package bap_bench_pkg;
       bit arriving;
       string where;
       if (!monitor_on) return;
-      if (core_in_reset) begin
+      if (core_in_reset || core_pulse_passing) begin
         tx_in_packet[k] = 1'b0;
         tx_held[k] = 1'b0;
         gap_run[k] = 0;
@@ -2659,6 +2660,72 @@ package bap_bench_pkg;
       reg_expect(REG_OWN_ADDR, 0, 32'h3FF, "OWN_ADDR after the staggered resets");
     endtask
 
+    // A core reset of one core cycle, asserted at eight phases of core_clk in the middle of
+    // traffic on all six links. Nothing received before it may leave after it, also once the
+    // block is configured again and carries new traffic.
+    task test_reset_pulse();
+      realtime phase;
+      int egress;
+      for (int round = 0; round < 8; round++) begin
+        phase = core_period * (round + 0.5) / 8.0;
+        reset_topology();
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          tx_ready_percent[k] = 80;
+          rx_idle_max[k] = 4;
+          egress = (k + 1) % NUM_LINKS;
+          for (int i = 0; i < 24; i++) send_data(k, egress, rid_of(egress), rng.range(19, 600));
+        end
+        for (int i = 0; i < 8; i++) send_data(2, 3, rid_of(3), rng.range(19, 600));
+        wait_cycles(rng.range(200, 700));
+        core_pulse(phase);
+
+        // configured again, with new traffic
+        repeat (8) @(posedge vif.hclk);
+        wait_table_clear();
+        reset_topology();
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          tx_ready_percent[k] = 100;
+          egress = (k + 1) % NUM_LINKS;
+          for (int i = 0; i < 12; i++) send_data(k, egress, rid_of(egress), rng.range(19, 600));
+        end
+        wait_quiet(100, 8000, $sformatf("traffic after a core reset of one cycle at %0.3f ns after an edge", phase));
+        check_outcomes($sformatf("core reset of one cycle at %0.3f ns after an edge", phase));
+      end
+      for (int k = 0; k < NUM_LINKS; k++) rx_idle_max[k] = 0;
+    endtask
+
+    // core_rst_n low for exactly one core period, from the given time after an edge; the
+    // egresses are judged again once the pulse has passed the synchronizer
+    task core_pulse(realtime phase);
+      bit valid_fell [NUM_LINKS];
+      bit ready_fell [NUM_LINKS];
+      @(posedge vif.core_clk);
+      #(phase);
+      core_reset_begin();
+      core_pulse_passing = 1'b1;
+      #(core_period);
+      vif.core_rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      note($sformatf("core reset of one cycle from %0.3f ns after an edge", phase));
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        valid_fell[k] = 1'b0;
+        ready_fell[k] = 1'b0;
+      end
+      repeat (12) begin
+        @(posedge vif.core_clk);
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          if (vif.tx_tvalid[k] === 1'b0) valid_fell[k] = 1'b1;
+          if (vif.rx_tready[k] === 1'b0) ready_fell[k] = 1'b1;
+        end
+      end
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        if (!valid_fell[k]) fail($sformatf("tx%0d_tvalid stayed high through a core reset of one cycle", k));
+        if (!ready_fell[k]) fail($sformatf("rx%0d_tready stayed high through a core reset of one cycle", k));
+      end
+      core_pulse_passing = 1'b0;
+      core_reset_end();
+    endtask
+
     // link failure, remap and return
 
     task test_failover();
@@ -3960,6 +4027,7 @@ package bap_bench_pkg;
         "remap_start": test_remap_start();
         "failover_taken": test_failover_taken();
         "feedback_stall": test_feedback_stall();
+        "reset_pulse": test_reset_pulse();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
