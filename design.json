@@ -68,9 +68,7 @@
       "+test=resets",
       "+test=failover",
       "+test=control",
-      "+test=tables",
-      "+test=feedback_stall",
-      "+test=reset_pulse"
+      "+test=tables"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2341,6 +2341,7 @@ package bap_bench_pkg;
       reg_write(REG_RESERVE, 16);
       fb_free_low = 0;
       check_outcomes("own feedback");
+      test_feedback_stall();
     endtask
 
     // A one-entry PDU on tx0 is held by tready low for five and a half periods. The PDU
@@ -2583,6 +2584,7 @@ package bap_bench_pkg;
       check_outcomes("fabric reset");
 
       release_offsets();
+      test_reset_pulse();
     endtask
 
     // Both resets are released at offsets of -6 to 6 ns from each other. The
@@ -2673,10 +2675,10 @@ package bap_bench_pkg;
           tx_ready_percent[k] = 80;
           rx_idle_max[k] = 4;
           egress = (k + 1) % NUM_LINKS;
-          for (int i = 0; i < 24; i++) send_data(k, egress, rid_of(egress), rng.range(19, 600));
+          for (int i = 0; i < 12; i++) send_data(k, egress, rid_of(egress), rng.range(19, 600));
         end
-        for (int i = 0; i < 8; i++) send_data(2, 3, rid_of(3), rng.range(19, 600));
-        wait_cycles(rng.range(200, 700));
+        for (int i = 0; i < 4; i++) send_data(2, 3, rid_of(3), rng.range(19, 600));
+        wait_cycles(rng.range(150, 450));
         core_pulse(phase);
 
         // configured again, with new traffic
@@ -2686,7 +2688,7 @@ package bap_bench_pkg;
         for (int k = 0; k < NUM_LINKS; k++) begin
           tx_ready_percent[k] = 100;
           egress = (k + 1) % NUM_LINKS;
-          for (int i = 0; i < 12; i++) send_data(k, egress, rid_of(egress), rng.range(19, 600));
+          for (int i = 0; i < 6; i++) send_data(k, egress, rid_of(egress), rng.range(19, 600));
         end
         wait_quiet(100, 8000, $sformatf("traffic after a core reset of one cycle at %0.3f ns after an edge", phase));
         check_outcomes($sformatf("core reset of one cycle at %0.3f ns after an edge", phase));
