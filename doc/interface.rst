@@ -295,13 +295,14 @@ Every port moves one beat a cycle, all twelve at once, for back-to-back packets 
 Ingress
 ~~~~~~~
 
-``core_rst_n`` reaches the links through the reset synchronizer (two flops and a
-third stage for each unit) and a local reset stage, so ``rx{k}_tready`` and
-``tx{k}_tvalid`` fall within six ``core_clk`` edges after ``core_rst_n`` is
-asserted, and ``rx{k}_tready`` rises again five or six edges after it is
-released. After a core reset the first beat that an ingress accepts starts a
-PDU, so the sender must restart at a packet boundary. ``rx{k}_tready`` is high
-except in the cases below.
+``core_rst_n`` reaches the egresses through the reset synchronizer (two flops,
+whose output is held for at least two cycles, then a third stage for each unit),
+and the ingresses through a local reset stage after that. ``rx{k}_tready`` and
+``tx{k}_tvalid`` therefore fall within six ``core_clk`` edges after
+``core_rst_n`` is asserted, and ``rx{k}_tready`` rises again five or six edges
+after it is released. After a core reset the first beat that an ingress accepts
+starts a PDU, so the sender must restart at a packet boundary.
+``rx{k}_tready`` is high except in the cases below.
 
 .. list-table::
    :header-rows: 1
@@ -583,11 +584,16 @@ types below and ignores every other type.
      - flow-control feedback per BH RLC channel
      - On a child link k (2 to 4), sets credit[k][c] for each entry. On any other
        link, ignored.
-   * - 0101
+   * - 0011
      - BH RLF indication
      - On a parent link k (0 or 1), declares link k down. On any other link,
        ignored.
    * - 0100
+     - BH RLF detection indication
+     - Ignored on every link. TS 38.340 lets a node treat the parent link as
+       unavailable after it, and the block keeps the link up until a BH RLF
+       indication or a ``LINK_UP`` write takes it down.
+   * - 0101
      - BH RLF recovery indication
      - On a parent link k, declares link k up. On any other link, ignored.
 

@@ -50,6 +50,7 @@ package bap_bench_pkg;
     // checks armed once the core reset has acted
     bit monitor_on = 1'b0;
     bit core_in_reset = 1'b1;
+    bit core_pulse_passing = 1'b0;
     longint core_reset_from = 0;
 
     // scoreboard
@@ -127,6 +128,7 @@ package bap_bench_pkg;
 
     // own feedback seen on the parent links
     int feedback_count [2] = '{default: 0};
+    int feedback_started [2] = '{default: 0};
     longint feedback_start [2] = '{default: 0};
     int fb_free_high = 256;
     int fb_free_low = 0;
@@ -418,7 +420,7 @@ package bap_bench_pkg;
       bit arriving;
       string where;
       if (!monitor_on) return;
-      if (core_in_reset) begin
+      if (core_in_reset || core_pulse_passing) begin
         tx_in_packet[k] = 1'b0;
         tx_held[k] = 1'b0;
         gap_run[k] = 0;
@@ -539,6 +541,7 @@ package bap_bench_pkg;
         if (k < 2) begin
           tx_mode[k] = MODE_FEEDBACK;
           feedback_start[k] = now;
+          feedback_started[k]++;
           if (!link_state[k] && model.link_settled_down(k, now))
             fail($sformatf("own feedback PDU on tx%0d while link %0d is down", k, k));
         end
@@ -2338,6 +2341,59 @@ package bap_bench_pkg;
       reg_write(REG_RESERVE, 16);
       fb_free_low = 0;
       check_outcomes("own feedback");
+      test_feedback_stall();
+    endtask
+
+    // A one-entry PDU on tx0 is held by tready low for five and a half periods. The PDU
+    // that starts in the stall is shown until tready returns, and exactly one more falls due
+    // and waits meanwhile, so one PDU starts between the release and the next due time.
+    task test_feedback_stall();
+      int periods [$];
+      int period;
+      int channel;
+      int seen;
+      int after;
+      longint first;
+      longint stall_end;
+      longint next_due;
+
+      periods.push_back(40);
+      periods.push_back(rng.range(41, 399));
+      periods.push_back(400);
+      fb_free_low = idle_free;
+      foreach (periods[i]) begin
+        period = periods[i];
+        channel = rng.range(0, 31);
+        reg_write(REG_FB_MASK1, 0);
+        reg_write(REG_FB_MASK0, 32'h1 << channel);
+        reg_write(REG_FB_PERIOD, period);
+
+        // stall from two cycles after a start, once the period has settled
+        wait_cycles(2 * period + 250);
+        seen = feedback_started[0];
+        while (feedback_started[0] == seen) @(posedge vif.core_clk);
+        first = feedback_start[0];
+        while (cycle < first + 2) @(posedge vif.core_clk);
+        tx_ready_percent[0] = 0;
+        stall_end = first + 2 + (11 * period) / 2;
+        next_due = first + 6 * period;
+        while (cycle < stall_end) @(posedge vif.core_clk);
+        seen = feedback_started[0];
+        tx_ready_percent[0] = 100;
+
+        // count the starts before the next due time
+        while (cycle < next_due - 2) @(posedge vif.core_clk);
+        after = feedback_started[0] - seen;
+        if (after != 1)
+          fail($sformatf("%0d own feedback PDUs started on tx0 between the end of a stall of 5.5 periods at cycle %0d and the next due time at cycle %0d, FB_PERIOD %0d; expected 1",
+                         after, stall_end, next_due, period));
+        note($sformatf("FB_PERIOD %0d, channel %0d: %0d own feedback PDU after the stall",
+                       period, channel, after));
+      end
+      reg_write(REG_FB_PERIOD, 0);
+      reg_write(REG_FB_MASK0, 0);
+      wait_cycles(100);
+      fb_free_low = 0;
     endtask
 
     // resets of one domain alone
@@ -2528,6 +2584,7 @@ package bap_bench_pkg;
       check_outcomes("fabric reset");
 
       release_offsets();
+      test_reset_pulse();
     endtask
 
     // Both resets are released at offsets of -6 to 6 ns from each other. The
@@ -2603,6 +2660,72 @@ package bap_bench_pkg;
                      bound));
       wait_table_clear();
       reg_expect(REG_OWN_ADDR, 0, 32'h3FF, "OWN_ADDR after the staggered resets");
+    endtask
+
+    // A core reset of one core cycle, asserted at eight phases of core_clk in the middle of
+    // traffic on all six links. Nothing received before it may leave after it, also once the
+    // block is configured again and carries new traffic.
+    task test_reset_pulse();
+      realtime phase;
+      int egress;
+      for (int round = 0; round < 8; round++) begin
+        phase = core_period * (round + 0.5) / 8.0;
+        reset_topology();
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          tx_ready_percent[k] = 80;
+          rx_idle_max[k] = 4;
+          egress = (k + 1) % NUM_LINKS;
+          for (int i = 0; i < 12; i++) send_data(k, egress, rid_of(egress), rng.range(19, 600));
+        end
+        for (int i = 0; i < 4; i++) send_data(2, 3, rid_of(3), rng.range(19, 600));
+        wait_cycles(rng.range(150, 450));
+        core_pulse(phase);
+
+        // configured again, with new traffic
+        repeat (8) @(posedge vif.hclk);
+        wait_table_clear();
+        reset_topology();
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          tx_ready_percent[k] = 100;
+          egress = (k + 1) % NUM_LINKS;
+          for (int i = 0; i < 6; i++) send_data(k, egress, rid_of(egress), rng.range(19, 600));
+        end
+        wait_quiet(100, 8000, $sformatf("traffic after a core reset of one cycle at %0.3f ns after an edge", phase));
+        check_outcomes($sformatf("core reset of one cycle at %0.3f ns after an edge", phase));
+      end
+      for (int k = 0; k < NUM_LINKS; k++) rx_idle_max[k] = 0;
+    endtask
+
+    // core_rst_n low for exactly one core period, from the given time after an edge; the
+    // egresses are judged again once the pulse has passed the synchronizer
+    task core_pulse(realtime phase);
+      bit valid_fell [NUM_LINKS];
+      bit ready_fell [NUM_LINKS];
+      @(posedge vif.core_clk);
+      #(phase);
+      core_reset_begin();
+      core_pulse_passing = 1'b1;
+      #(core_period);
+      vif.core_rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      note($sformatf("core reset of one cycle from %0.3f ns after an edge", phase));
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        valid_fell[k] = 1'b0;
+        ready_fell[k] = 1'b0;
+      end
+      repeat (12) begin
+        @(posedge vif.core_clk);
+        for (int k = 0; k < NUM_LINKS; k++) begin
+          if (vif.tx_tvalid[k] === 1'b0) valid_fell[k] = 1'b1;
+          if (vif.rx_tready[k] === 1'b0) ready_fell[k] = 1'b1;
+        end
+      end
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        if (!valid_fell[k]) fail($sformatf("tx%0d_tvalid stayed high through a core reset of one cycle", k));
+        if (!ready_fell[k]) fail($sformatf("rx%0d_tready stayed high through a core reset of one cycle", k));
+      end
+      core_pulse_passing = 1'b0;
+      core_reset_end();
     endtask
 
     // link failure, remap and return
@@ -3263,6 +3386,12 @@ package bap_bench_pkg;
       foreach (list[i])
         if (list[i].out_link != 1)
           fail($sformatf("%s left on tx%0d with link 0 down", list[i].describe(), list[i].out_link));
+
+      // a detection indication changes neither a down nor an up parent
+      send_link_event(0, TYPE_DETECTION);
+      send_link_event(1, TYPE_DETECTION);
+      wait_cycles(40);
+      reg_expect(REG_LINK_UP, 32'h3E, 32'h3F, "LINK_UP after BH RLF detection indications on rx0 and rx1");
       reg_write(REG_IRQ_STATUS, 32'h0001);
       reg_expect(REG_IRQ_STATUS, 32'h0100, 32'h3F3F, "IRQ_STATUS after a write of 1 to bit 0");
       repeat (6) @(posedge vif.hclk);
@@ -3308,7 +3437,7 @@ package bap_bench_pkg;
       for (int k = 0; k < NUM_LINKS; k++) rx_stalls[k] = 0;
       body.delete();
       for (int i = 0; i < 60; i++) body.push_back(8'(rng.next()));
-      send(control_pdu(0, 4'b0011, body, 3'b000, 4));
+      send(control_pdu(0, TYPE_DETECTION, body, 3'b000, 4));
       send(control_pdu(3, TYPE_RLF, body, 3'b000, 5));
       channels.delete();
       amounts.delete();
@@ -3899,6 +4028,8 @@ package bap_bench_pkg;
         "tables": test_tables();
         "remap_start": test_remap_start();
         "failover_taken": test_failover_taken();
+        "feedback_stall": test_feedback_stall();
+        "reset_pulse": test_reset_pulse();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
