@@ -257,10 +257,10 @@ module bap_ahb (
     end
   end
 
+  // loaded only as the acknowledge rises, and kept through a core reset, because
+  // the fabric side can take it for two hclk edges before it sees core_down
   always_ff @(posedge clk) begin
-    if (rst) begin
-      core_rdata <= '0;
-    end else if (serving && reg_ready) begin
+    if (serving && reg_ready && !xrst_c) begin
       core_rdata <= reg_rdata;
     end
   end

@@ -2528,6 +2528,7 @@ package bap_bench_pkg;
       check_outcomes("fabric reset");
 
       release_offsets();
+      test_read_reset();
     endtask
 
     // Both resets are released at offsets of -6 to 6 ns from each other. The
@@ -3858,6 +3859,50 @@ package bap_bench_pkg;
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
     endtask
 
+    // a read of RESERVE met by a core reset of 2 to 6 core cycles, asserted 6.4 ns after the edge
+    // that samples the read's address phase; hclk drifts against core_clk from round to round
+    task test_read_reset();
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      int length;
+      int okays;
+      int refusals;
+      okays = 0;
+      refusals = 0;
+      for (int round = 0; round < 40; round++) begin
+        length = 2 + round % 5;
+        reg_write(REG_RESERVE, 32'h19F);
+        repeat (round % 3) @(posedge vif.core_clk);
+        fork
+          ahb_access(1'b0, REG_RESERVE, '0, 3'd2, value, error, aborted);
+          begin
+            do begin
+              @(posedge vif.hclk);
+              #0.01;
+            end while (ahb_phase == 0);
+            #(ahb_address_time + 2.5 + 6.4 - $realtime);
+            core_reset_begin();
+            #(length * core_period);
+            core_reset_end();
+          end
+        join
+        if (aborted)
+          fail($sformatf("read of RESERVE met by a core reset of %0d cycles got no response", length));
+        else if (error)
+          refusals++;
+        else if (value !== 32'h19F)
+          fail($sformatf("read of RESERVE met by a core reset of %0d cycles ended with OKAY and %08h, expected ERROR or 0000019f",
+                         length, value));
+        else
+          okays++;
+        repeat (8) @(posedge vif.hclk);
+        wait_table_clear();
+      end
+      note($sformatf("reads of RESERVE met by a core reset: %0d ERROR, %0d OKAY", refusals, okays));
+      check_outcomes("reads met by a core reset");
+    endtask
+
     function new(virtual bap_tb_if bus);
       vif = bus;
       for (int k = 0; k < NUM_LINKS; k++) begin
@@ -3899,6 +3944,7 @@ package bap_bench_pkg;
         "tables": test_tables();
         "remap_start": test_remap_start();
         "failover_taken": test_failover_taken();
+        "read_reset": test_read_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
