@@ -102,8 +102,12 @@ module bap_ahb (
   logic        bus_ready;
   logic        accept;
   logic        bad_access;
+  logic        access_write;
+  logic [15:2] access_addr;
   logic        req;
+  logic        raise;
   logic        ack_h;
+  logic [1:0]  ack_hold;
   logic        fabric_write;
   logic [15:2] fabric_addr;
   logic [31:0] fabric_wdata;
@@ -118,12 +122,9 @@ module bap_ahb (
   assign bad_access = ahb_hsize != 3'b010 || core_down_h;
 
   always_ff @(posedge hclk) begin
-    if (hrst) begin
-      fabric_write <= 1'b0;
-      fabric_addr <= '0;
-    end else if (accept) begin
-      fabric_write <= ahb_hwrite;
-      fabric_addr <= ahb_haddr[15:2];
+    if (accept) begin
+      access_write <= ahb_hwrite;
+      access_addr <= ahb_haddr[15:2];
     end
   end
 
@@ -169,29 +170,43 @@ module bap_ahb (
 
   assign ahb_hreadyout = bus_ready;
 
-  // write data, held while the request is up
-  always_ff @(posedge hclk) begin
-    if (hrst) begin
-      fabric_wdata <= '0;
-    end else if (bus_state == BUS_DATA) begin
-      fabric_wdata <= ahb_hwdata;
-    end
-  end
-
   // request level, raised only after the last acknowledge has fallen
+  assign raise = !xrst_h && bus_state == BUS_DATA && !ack_h;
+
   always_ff @(posedge hclk) begin
     if (xrst_h) begin
       req <= 1'b0;
-    end else if (bus_state == BUS_DATA && !ack_h) begin
+    end else if (raise) begin
       req <= 1'b1;
     end else if (bus_state == BUS_REQUEST && ack_h) begin
       req <= 1'b0;
     end
   end
 
+  // Loaded only as the request rises, and never reset, because the core side can
+  // still issue on its synchronized request for three core cycles after hresetn.
+  always_ff @(posedge hclk) begin
+    if (raise) begin
+      fabric_write <= access_write;
+      fabric_addr <= access_addr;
+      fabric_wdata <= ahb_hwdata;
+    end
+  end
+
+  // An acknowledge to a request that hresetn cut can rise, or stay high, for up
+  // to four core cycles after the reset edge. Its synchronizer is held clear
+  // for two more hclk edges, so that the next request never takes it.
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      ack_hold <= 2'b11;
+    end else begin
+      ack_hold <= {ack_hold[0], 1'b0};
+    end
+  end
+
   bap_sync u_sync_ack (
     .clk (hclk),
-    .rst (hrst),
+    .rst (hrst | ack_hold[1]),
     .d   (ack),
     .q   (ack_h)
   );
