@@ -596,11 +596,19 @@ Register crossing
 ~~~~~~~~~~~~~~~~~
 
 The AHB slave reaches the core registers through a four-phase request and
-acknowledge handshake. Address, write data and direction are held stable while
-the request is high, each level passes a two-flop ``bap_sync``, and every
-crossing path is bounded by 943 ps. The crossing flops in each domain are reset
+acknowledge handshake. Each level passes a two-flop ``bap_sync``, and every
+crossing path is bounded by 943 ps. The handshake flops in each domain are reset
 by either reset, synchronized into that domain, so a reset of one domain returns
 both sides to idle and no access is replayed or invented.
+
+Address, write data and direction are loaded only at the ``hclk`` edge that
+raises the request, and the read data only at the core edge that raises the
+acknowledge. Neither takes a reset, because the other side can still act on
+its synchronized copy of the qualifier for a few cycles after a reset cuts the
+handshake. Both therefore stay stable until the next request or acknowledge
+rises. After ``hresetn`` is released, the fabric side holds its acknowledge
+synchronizer clear for two ``hclk`` edges, so that an acknowledge to a request
+that the reset cut is never taken for the next request.
 
 A core reset sets the level ``core_down``, which the fabric side synchronizes and
 answers with ``fabric_down``, also high while the fabric domain is in reset. The

@@ -93,7 +93,7 @@ reason = "word registers ignore the byte offset, and SEQ and NONSEQ transfers ar
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-reason = "the core reset pin is asynchronous and reaches the core registers through the two-flop reset synchronizer and a third stage for each unit"
+reason = "the core reset pin is asynchronous and reaches the core registers through the two-flop reset synchronizer, which holds its output for at least two cycles, a third stage for each unit, and a local stage in the ingresses, the buffer manager and the queue manager"
 
 [[crossing]]
 scheme = "other"
@@ -102,15 +102,21 @@ reason = "the fabric releases hresetn on an hclk edge, as AMBA requires, so it r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.ack", "u_ahb.core_down", "u_ahb.fabric_down", "u_ahb.irq_c", "u_ahb.req"]
-reason = "request, acknowledge, reset-state and interrupt levels of the register handshake, each through a two-flop synchronizer"
+from = ["u_ahb.core_down", "u_ahb.fabric_down", "u_ahb.irq_c", "u_ahb.req"]
+reason = "request, reset-state and interrupt levels of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ack"]
+gated_by = ["u_ahb.ack_hold"]
+reason = "acknowledge level of the register handshake through a two-flop synchronizer, which is also held clear for two hclk edges after hresetn so that an acknowledge to a request cut by that reset is never taken for the next request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.fabric_write", "u_ahb.fabric_wdata", "u_ahb.fabric_addr"]
-reason = "held stable while the request is high, and taken by the core on its synchronized request"
+reason = "loaded only at the hclk edge that raises the request and never reset, so they stay stable until the next request rises, at least two hclk cycles after this one falls, also when hresetn cut it; the core takes them on its synchronized request, which it can act on for at most three core cycles after the request falls, and never while it is in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.core_rdata"]
-reason = "held stable while the acknowledge is high, and taken by the fabric on its synchronized acknowledge"
+reason = "loaded only at the core edge that raises the acknowledge and never reset, so it stays stable until the core answers the next request, which the fabric raises only after it has seen this acknowledge fall; the fabric takes it on its synchronized acknowledge, also in the two hclk edges before it sees a core reset"
