@@ -1589,6 +1589,7 @@ package bap_bench_pkg;
       latency_on = 1'b0;
       $display("FIGURE first_beat_cycles %0d", latency_max);
       check_outcomes("latency");
+      latency_sizes();
 
       // cut-through through every queue
       for (int q = 0; q < num_queues; q++) begin
@@ -1632,6 +1633,57 @@ package bap_bench_pkg;
                          second.describe(), q / 4));
       end
       check_outcomes("latency per queue");
+    endtask
+
+    // lone packets of every size up to a little over one cell. Sizes up to 32 bytes, whose
+    // payload ends in the first two words, go over every pair of links, the longer ones over
+    // one pair each in turn. The cycle parity of the first beat alternates with pair and size,
+    // since the banks alternate between writes and reads.
+    task latency_sizes();
+      localparam int SHORT_MAX = 32;
+      localparam int SIZE_MAX = 136;
+      bap_packet packet;
+      int pair;
+      int waited;
+      int size_low [SIZE_MAX + 1];
+      int size_high [SIZE_MAX + 1];
+      int first;
+      pair = 1;
+      for (int size = 1; size <= SIZE_MAX; size++) begin
+        size_low[size] = 0;
+        size_high[size] = 0;
+        for (int i = 0; i < NUM_LINKS; i++)
+          for (int e = 0; e < NUM_LINKS; e++) begin
+            if (i == e) continue;
+            if (size > SHORT_MAX && i * NUM_LINKS + e != pair) continue;
+            while (cycle % 2 != longint'((i + e + size) % 2)) @(posedge vif.core_clk);
+            packet = make_packet(i, e, rid_of(e), size);
+            send(packet);
+            wait_quiet(8, 3000, "latency by size");
+            if (!packet.delivered) continue;
+            // the bench sees a beat at the edge after the one that presents it
+            waited = int'(packet.present_cycle - 1 - packet.accept_cycle);
+            if (size_low[size] == 0 || waited < size_low[size]) size_low[size] = waited;
+            if (waited > size_high[size]) size_high[size] = waited;
+            if (waited > LATENCY_LIMIT)
+              fail($sformatf("%s was presented on tx%0d %0d cycles after the edge that accepted its first beat",
+                             packet.describe(), e, waited));
+          end
+        if (size > SHORT_MAX) begin
+          pair = (pair + 1) % (NUM_LINKS * NUM_LINKS);
+          while (pair / NUM_LINKS == pair % NUM_LINKS) pair = (pair + 1) % (NUM_LINKS * NUM_LINKS);
+        end
+      end
+
+      // runs of sizes with the same range
+      first = 4;
+      for (int size = 5; size <= SIZE_MAX + 1; size++)
+        if (size > SIZE_MAX || size_low[size] != size_low[first] || size_high[size] != size_high[first]) begin
+          note($sformatf("first beat of %0d to %0d bytes after %0d to %0d cycles", first, size - 1,
+                         size_low[first], size_high[first]));
+          first = size;
+        end
+      check_outcomes("latency by size");
     endtask
 
     // random gaps on all twelve ports
