@@ -362,13 +362,14 @@ module bap_egress_sched
 
   // end of the packet toward the egress, as soon as the last cell's entry is known
   logic        end_now;
+  logic        end_ready;
   logic        end_ahead;
   logic [14:0] end_length;
 
   always_comb begin
     end_ahead = ctx_ent_valid[0] && !ctx_ent_last[0] && ahead_valid && ahead_last;
-    end_now = ctx_valid[0] && ctx_begun[0] && !ctx_silent[0] && !ctx_dropped[0] && !end_sent
-              && ((ctx_ent_valid[0] && ctx_ent_last[0]) || end_ahead);
+    end_ready = ctx_valid[0] && !ctx_silent[0] && !ctx_dropped[0] && !end_sent
+                && ((ctx_ent_valid[0] && ctx_ent_last[0]) || end_ahead);
     if (end_ahead) begin
       end_length = {ctx_index[0] + 7'd1, 7'b0} + 15'(ahead_bytes) + 15'd1;
     end else begin
@@ -990,6 +991,10 @@ module bap_egress_sched
     end
   end
 
+  // A packet whose last entry is in by its commit sends its end with its begin,
+  // so that a packet of one or two words has its length in the egress with it.
+  assign end_now = end_ready && (ctx_begun[0] || (commit_now && commit_slot == 2'd0));
+
   // both packet credits are formed ahead, and the commit only selects
   logic [3:0] credit_kept;
   logic [3:0] credit_spent;
@@ -1031,7 +1036,7 @@ module bap_egress_sched
       eg_rid <= ctx_rid[commit_slot];
       eg_chan <= commit_chan;
       eg_end <= end_now;
-      if (end_now) begin
+      if (end_ready) begin
         eg_length <= end_length;
       end
       packet_credit <= ((commit_now && !commit_silent) || drop_token) ? credit_spent : credit_kept;
