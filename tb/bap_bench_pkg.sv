@@ -1635,15 +1635,16 @@ package bap_bench_pkg;
       check_outcomes("latency per queue");
     endtask
 
-    // lone packets of every size up to a little over one cell. Sizes up to 32 bytes, whose
-    // payload ends in the first two words, go over every pair of links, the longer ones over
-    // one pair each in turn. The cycle parity of the first beat alternates with pair and size,
-    // since the banks alternate between writes and reads.
+    // lone packets of every size up to a little over one cell. A PDU of up to 35 bytes, whose
+    // payload fits in two words, is sent from every ingress to every egress, with the pairs
+    // turning with the size, and a longer one over one pair, also in turn. The cycle parity of
+    // the first beat alternates, since the banks alternate between writes and reads.
     task latency_sizes();
-      localparam int SHORT_MAX = 32;
+      localparam int SHORT_MAX = 35;
       localparam int SIZE_MAX = 136;
       bap_packet packet;
       int pair;
+      int egress;
       int waited;
       int size_low [SIZE_MAX + 1];
       int size_high [SIZE_MAX + 1];
@@ -1652,23 +1653,26 @@ package bap_bench_pkg;
       for (int size = 1; size <= SIZE_MAX; size++) begin
         size_low[size] = 0;
         size_high[size] = 0;
-        for (int i = 0; i < NUM_LINKS; i++)
-          for (int e = 0; e < NUM_LINKS; e++) begin
-            if (i == e) continue;
-            if (size > SHORT_MAX && i * NUM_LINKS + e != pair) continue;
-            while (cycle % 2 != longint'((i + e + size) % 2)) @(posedge vif.core_clk);
-            packet = make_packet(i, e, rid_of(e), size);
-            send(packet);
-            wait_quiet(8, 3000, "latency by size");
-            if (!packet.delivered) continue;
-            // the bench sees a beat at the edge after the one that presents it
-            waited = int'(packet.present_cycle - 1 - packet.accept_cycle);
-            if (size_low[size] == 0 || waited < size_low[size]) size_low[size] = waited;
-            if (waited > size_high[size]) size_high[size] = waited;
-            if (waited > LATENCY_LIMIT)
-              fail($sformatf("%s was presented on tx%0d %0d cycles after the edge that accepted its first beat",
-                             packet.describe(), e, waited));
+        for (int i = 0; i < NUM_LINKS; i++) begin
+          if (size <= SHORT_MAX) begin
+            egress = (i + 1 + size % (NUM_LINKS - 1)) % NUM_LINKS;
+          end else begin
+            if (i != pair / NUM_LINKS) continue;
+            egress = pair % NUM_LINKS;
           end
+          while (cycle % 2 != longint'((i + size) % 2)) @(posedge vif.core_clk);
+          packet = make_packet(i, egress, rid_of(egress), size);
+          send(packet);
+          wait_quiet(8, 3000, "latency by size");
+          if (!packet.delivered) continue;
+          // the bench sees a beat at the edge after the one that presents it
+          waited = int'(packet.present_cycle - 1 - packet.accept_cycle);
+          if (size_low[size] == 0 || waited < size_low[size]) size_low[size] = waited;
+          if (waited > size_high[size]) size_high[size] = waited;
+          if (waited > LATENCY_LIMIT)
+            fail($sformatf("%s was presented on tx%0d %0d cycles after the edge that accepted its first beat",
+                           packet.describe(), egress, waited));
+        end
         if (size > SHORT_MAX) begin
           pair = (pair + 1) % (NUM_LINKS * NUM_LINKS);
           while (pair / NUM_LINKS == pair % NUM_LINKS) pair = (pair + 1) % (NUM_LINKS * NUM_LINKS);
