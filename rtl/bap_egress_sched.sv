@@ -993,7 +993,8 @@ module bap_egress_sched
 
   // A packet whose last entry is in by its commit sends its end with its begin,
   // so that a packet of one or two words has its length in the egress with it.
-  assign end_now = end_ready && (ctx_begun[0] || (commit_now && commit_slot == 2'd0));
+  // Slot 0 is the oldest candidate while it has not begun, so any commit is its own.
+  assign end_now = end_ready && (ctx_begun[0] || commit_now);
 
   // both packet credits are formed ahead, and the commit only selects
   logic [3:0] credit_kept;
