@@ -652,9 +652,12 @@ Every register is in the core domain, so every performed access crosses into it.
 The data phase is extended by wait states until the core side has answered. A
 wait state is a data-phase cycle with ``ahb_hreadyout`` low. The count depends
 on the phase of the two clocks and is not fixed. At the nominal clocks a
-register access has 5 or 6 wait states and a table access 6. A table access also
-waits while the tables are being cleared after a core reset, for up to 256 core
-cycles. ``ahb_htrans[0]`` is not decoded.
+register access has 5 or 6 wait states and a table access 6, when at least one
+idle ``hclk`` cycle separates its address phase from the data phase of the
+access before. Without that idle cycle either kind can take up to 8, because the
+request of an access rises only once the acknowledge of the one before has
+fallen. A table access also waits while the tables are being cleared after a
+core reset, for up to 256 core cycles. ``ahb_htrans[0]`` is not decoded.
 
 .. list-table::
    :header-rows: 1
@@ -669,7 +672,9 @@ cycles. ``ahb_htrans[0]`` is not decoded.
    * - ``ahb_hsize`` other than 2
      - ERROR (two cycles), nothing performed
    * - any access while the core domain is in reset
-     - ERROR (two cycles) at once, without a request to the core
+     - ERROR (two cycles) without a request to the core, at once, or after up
+       to two wait states when its address phase is in the first two ``hclk``
+       cycles after ``hresetn`` is released
    * - any transfer while ``hresetn`` is low
      - not accepted, ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0
 
