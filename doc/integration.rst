@@ -70,6 +70,15 @@ Clocks and resets
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - The fabric clock of the AHB-Lite master, asynchronous to ``core_clk``.
+       Any frequency up to 400 MHz is accepted, and ``hclk`` may stop while the
+       core runs. Forwarding goes on without it, and accesses and ``ahb_irq``
+       resume once it runs again. The wait-state counts (interface
+       specification, section AHB-Lite slave) hold at 2.5 ns. A core reset
+       that starts less than about three ``hclk`` cycles after the previous
+       one has ended can pass unseen by the fabric side when the ``hclk``
+       period is above three ``core_clk`` cycles (2.83 ns) or ``hclk`` stops
+       in between. An access in the first ``hclk`` cycle after it then ends
+       with OKAY.
    * - ``core_rst_n``
      - active low
      - May be asserted and released asynchronously. It is synchronized inside the
