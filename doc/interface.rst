@@ -625,7 +625,13 @@ after the write. A write to a mask does not restart it. A PDU that falls due is
 sent as soon as the data packet in progress on that link has ended, ahead of the
 next data packet, so it is never sent inside one and is delayed by at most one
 data packet. At most one PDU waits on each link, and one that falls due while
-another still waits is not sent twice. ``FREE_CELLS``, ``RESERVE``, the masks
+another still waits is not sent twice. A PDU that waits when ``FB_PERIOD`` is
+written 0 is still sent, and one whose mask is 0 when it would start is not
+sent. A PDU takes one cycle more than its ceil((1 + 5 n) / 8) beats on its link
+while ``tready`` is high, so a non-zero ``FB_PERIOD`` must be at least
+ceil((1 + 5 n) / 8) + 2 for the n channels of either mask. With a shorter period
+the PDUs follow each other without a break and no data packet leaves that link.
+``FREE_CELLS``, ``RESERVE``, the masks
 and ``FB_CHANNEL`` are sampled when the PDU starts. No feedback PDU is sent on a
 parent link that is down in ``LINK_UP``.
 
