@@ -352,6 +352,15 @@ queue changes link at a failure or a recovery, its first packet on the new link
 starts only after the last beat of every packet of it already started on the old
 link.
 
+Packets of one ingress are admitted in the order of their first beats. Packets of
+different ingresses are admitted in the order in which their lookups are granted,
+and a lookup waits until the PDUs ahead of it on its own ingress have been written
+to the buffer, which has no upper bound while the buffer is full. Their order in a
+queue is therefore free in general. Once the tables are cleared, a PDU whose
+ingress holds no earlier PDU and has its first cell (section Ingress) is admitted
+5 to 12 cycles after the edge that accepts its first beat. Of two such PDUs of one
+queue whose first beats are at least 8 cycles apart, the earlier one leaves first.
+
 Reads for a remapped queue go ahead of every other read of a bank (section
 Concurrent requests). Once a complete packet of a remapped queue has started on
 its alternate link, ``tvalid`` is therefore high in every cycle in which
