@@ -871,6 +871,12 @@ queue, sent or discarded. It then holds its value, and it saturates at
 
 The conditions b to e of ``DROP_ADMIT`` are the admission conditions of the
 design specification (queue cell limit, reserve, free descriptor, first cell).
+Condition c holds when ``FREE_CELLS`` is at least ``RESERVE`` in the cycle before
+the packet is admitted or dropped. ``FREE_CELLS`` then still counts as free the
+replacement first cells not yet granted, at most one for each ingress, the
+packet's own included. A lone packet's own replacement is granted by then, so
+for a lone packet the condition is ``FREE_CELLS`` above ``RESERVE`` as read
+before it arrives.
 
 .. list-table:: ``QUEUE_CFG[q]``
    :header-rows: 1
