@@ -452,7 +452,11 @@ A packet can start at once when neither its link nor the normal or alternate
 link of its queue changes state from its first beat on, a child link's credit
 for its channel covers it, no packet queued earlier for the link is still
 unsent (held, dropped, aborted or discarded), and no earlier packet of its queue
-is still being sent on another link. The bounds hold with every egress reading
+is still being sent on another link. Each condition holds from the packet's first
+beat on, except the one on packets queued earlier for the link, which holds from
+the last beat of the packet ahead of it. The first packet of a queue after the
+queue has changed link is bounded by the move instead (design specification,
+section Drain time). The bounds hold with every egress reading
 at once, as when several egresses start stored packets together, and with at
 most one link down. No bound is given while two or more links are down.
 
