@@ -615,6 +615,14 @@ most significant byte first. For an entry with channel ID c below 32, the credit
 of link k and channel c is set to min(size / 128, 4095) cells, rounded down.
 Entries with an ID of 32 or more, and a trailing partial entry, are ignored.
 
+A packet starts on a child link only while the credit of its link and channel is
+at least 1, and each cell that it begins to send, the first included, takes one
+from the credit, down to 0. A started packet is sent whole, and the scheduler of
+a link can hold up to three started packets, of which only the oldest is being
+sent. The cells sent on a link and channel can therefore exceed its credit by at
+most the cells not yet begun of the packets that the scheduler holds when it
+starts one.
+
 Own feedback PDU
 ~~~~~~~~~~~~~~~~
 
