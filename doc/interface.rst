@@ -1046,7 +1046,9 @@ resource in one cycle.
    * - AHB table access against a lookup
      - The table access takes the port first, and the lookup is granted in the
        next free cycle. A lookup granted before the write cycle of a table write
-       reads the old entry, and one granted after it reads the new entry.
+       reads the old entry, and one granted after it reads the new entry. The
+       write cycle comes before the access's OKAY, so the lookup of a PDU whose
+       first beat is accepted after the OKAY reads the new entry.
    * - feedback entry against a credit spend on one link and channel
      - credit := max(feedback value - 1, 0)
    * - ``CREDIT`` write against a feedback entry on one link and channel
