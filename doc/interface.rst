@@ -287,7 +287,9 @@ AXI4-Stream links
 A beat is transferred at a rising edge of ``core_clk`` at which ``tvalid`` and
 ``tready`` are both high. Byte i of a beat is ``tdata[8i+7:8i]``, and byte 0 of a
 PDU is byte 0 of its first beat. ``tkeep`` must be all ones on every beat but the
-last, and on the last beat its ones must be contiguous from byte 0. ``tuser``
+last, and on the last beat its ones must be contiguous from byte 0. A last beat
+with no ``tkeep`` bit set ends the PDU with the bytes of the beats before it, and
+a PDU of that beat alone is malformed (section Data PDU). ``tuser``
 carries the BH RLC channel on that link and is taken from the first beat of a PDU.
 Every port moves one beat a cycle, all twelve at once, for back-to-back packets of
 64 bytes and more, 72-byte packets included.
