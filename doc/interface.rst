@@ -287,7 +287,9 @@ AXI4-Stream links
 A beat is transferred at a rising edge of ``core_clk`` at which ``tvalid`` and
 ``tready`` are both high. Byte i of a beat is ``tdata[8i+7:8i]``, and byte 0 of a
 PDU is byte 0 of its first beat. ``tkeep`` must be all ones on every beat but the
-last, and on the last beat its ones must be contiguous from byte 0. ``tuser``
+last, and on the last beat its ones must be contiguous from byte 0. A last beat
+with no ``tkeep`` bit set ends the PDU with the bytes of the beats before it, and
+a PDU of that beat alone is malformed (section Data PDU). ``tuser``
 carries the BH RLC channel on that link and is taken from the first beat of a PDU.
 Every port moves one beat a cycle, all twelve at once, for back-to-back packets of
 64 bytes and more, 72-byte packets included.
@@ -352,6 +354,15 @@ The packets of one queue leave in the order in which they were admitted. When a
 queue changes link at a failure or a recovery, its first packet on the new link
 starts only after the last beat of every packet of it already started on the old
 link.
+
+Packets of one ingress are admitted in the order of their first beats. Packets of
+different ingresses are admitted in the order in which their lookups are granted,
+and a lookup waits until the PDUs ahead of it on its own ingress have been written
+to the buffer, which has no upper bound while the buffer is full. Their order in a
+queue is therefore free in general. Once the tables are cleared, a PDU whose
+ingress holds no earlier PDU and has its first cell (section Ingress) is admitted
+5 to 12 cycles after the edge that accepts its first beat. Of two such PDUs of one
+queue whose first beats are at least 8 cycles apart, the earlier one leaves first.
 
 Reads for a remapped queue go ahead of every other read of a bank (section
 Concurrent requests). Once a complete packet of a remapped queue has started on
@@ -444,7 +455,11 @@ A packet can start at once when neither its link nor the normal or alternate
 link of its queue changes state from its first beat on, a child link's credit
 for its channel covers it, no packet queued earlier for the link is still
 unsent (held, dropped, aborted or discarded), and no earlier packet of its queue
-is still being sent on another link. The bounds hold with every egress reading
+is still being sent on another link. Each condition holds from the packet's first
+beat on, except the one on packets queued earlier for the link, which holds from
+the last beat of the packet ahead of it. The first packet of a queue after the
+queue has changed link is bounded by the move instead (design specification,
+section Drain time). The bounds hold with every egress reading
 at once, as when several egresses start stored packets together, and with at
 most one link down. No bound is given while two or more links are down.
 
@@ -608,6 +623,14 @@ most significant byte first. For an entry with channel ID c below 32, the credit
 of link k and channel c is set to min(size / 128, 4095) cells, rounded down.
 Entries with an ID of 32 or more, and a trailing partial entry, are ignored.
 
+A packet starts on a child link only while the credit of its link and channel is
+at least 1, and each cell that it begins to send, the first included, takes one
+from the credit, down to 0. A started packet is sent whole, and the scheduler of
+a link can hold up to three started packets, of which only the oldest is being
+sent. The cells sent on a link and channel can therefore exceed its credit by at
+most the cells not yet begun of the packets that the scheduler holds when it
+starts one.
+
 Own feedback PDU
 ~~~~~~~~~~~~~~~~
 
@@ -631,7 +654,13 @@ after the write. A write to a mask does not restart it. A PDU that falls due is
 sent as soon as the data packet in progress on that link has ended, ahead of the
 next data packet, so it is never sent inside one and is delayed by at most one
 data packet. At most one PDU waits on each link, and one that falls due while
-another still waits is not sent twice. ``FREE_CELLS``, ``RESERVE``, the masks
+another still waits is not sent twice. A PDU that waits when ``FB_PERIOD`` is
+written 0 is still sent, and one whose mask is 0 when it would start is not
+sent. A PDU takes one cycle more than its ceil((1 + 5 n) / 8) beats on its link
+while ``tready`` is high, so a non-zero ``FB_PERIOD`` must be at least
+ceil((1 + 5 n) / 8) + 2 for the n channels of either mask. With a shorter period
+the PDUs follow each other without a break and no data packet leaves that link.
+``FREE_CELLS``, ``RESERVE``, the masks
 and ``FB_CHANNEL`` are sampled when the PDU starts. No feedback PDU is sent on a
 parent link that is down in ``LINK_UP``.
 
@@ -658,9 +687,12 @@ Every register is in the core domain, so every performed access crosses into it.
 The data phase is extended by wait states until the core side has answered. A
 wait state is a data-phase cycle with ``ahb_hreadyout`` low. The count depends
 on the phase of the two clocks and is not fixed. At the nominal clocks a
-register access has 5 or 6 wait states and a table access 6. A table access also
-waits while the tables are being cleared after a core reset, for up to 256 core
-cycles. ``ahb_htrans[0]`` is not decoded.
+register access has 5 or 6 wait states and a table access 6, when at least one
+idle ``hclk`` cycle separates its address phase from the data phase of the
+access before. Without that idle cycle either kind can take up to 8, because the
+request of an access rises only once the acknowledge of the one before has
+fallen. A table access also waits while the tables are being cleared after a
+core reset, for up to 256 core cycles. ``ahb_htrans[0]`` is not decoded.
 
 .. list-table::
    :header-rows: 1
@@ -675,7 +707,9 @@ cycles. ``ahb_htrans[0]`` is not decoded.
    * - ``ahb_hsize`` other than 2
      - ERROR (two cycles), nothing performed
    * - any access while the core domain is in reset
-     - ERROR (two cycles) at once, without a request to the core
+     - ERROR (two cycles) without a request to the core, at once, or after up
+       to two wait states when its address phase is in the first two ``hclk``
+       cycles after ``hresetn`` is released
    * - any transfer while ``hresetn`` is low
      - not accepted, ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0
 
@@ -857,6 +891,12 @@ queue, sent or discarded. It then holds its value, and it saturates at
 
 The conditions b to e of ``DROP_ADMIT`` are the admission conditions of the
 design specification (queue cell limit, reserve, free descriptor, first cell).
+Condition c holds when ``FREE_CELLS`` is at least ``RESERVE`` in the cycle before
+the packet is admitted or dropped. ``FREE_CELLS`` then still counts as free the
+replacement first cells not yet granted, at most one for each ingress, the
+packet's own included. A lone packet's own replacement is granted by then, so
+for a lone packet the condition is ``FREE_CELLS`` above ``RESERVE`` as read
+before it arrives.
 
 .. list-table:: ``QUEUE_CFG[q]``
    :header-rows: 1
@@ -1014,7 +1054,9 @@ resource in one cycle.
    * - AHB table access against a lookup
      - The table access takes the port first, and the lookup is granted in the
        next free cycle. A lookup granted before the write cycle of a table write
-       reads the old entry, and one granted after it reads the new entry.
+       reads the old entry, and one granted after it reads the new entry. The
+       write cycle comes before the access's OKAY, so the lookup of a PDU whose
+       first beat is accepted after the OKAY reads the new entry.
    * - feedback entry against a credit spend on one link and channel
      - credit := max(feedback value - 1, 0)
    * - ``CREDIT`` write against a feedback entry on one link and channel
