@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=failover",
       "+test=control",
-      "+test=tables"
+      "+test=tables",
+      "+test=started_pair"
     ],
     "timescale": "1ns/1ps"
   },

@@ -48,6 +48,7 @@ module bap_bufmgr
 
   input  logic [NUM_LINKS-1:0]                free_valid,
   input  logic [NUM_LINKS-1:0][CELL_W-1:0]    free_cell,
+  input  logic [NUM_LINKS-1:0][NUM_LINKS-1:0] free_source,
 
   output logic [8:0]                          free_cells,
   output logic                                al_event,
@@ -442,15 +443,18 @@ module bap_bufmgr
 
   // allocation and start acceptance
   logic [NUM_LINKS-1:0] started_req;
+  logic [NUM_LINKS-1:0] reserved_req;
   logic [NUM_LINKS-1:0] other_req;
   logic [NUM_LINKS-1:0] started_above;
   logic [NUM_LINKS-1:0] other_above;
   logic [NUM_LINKS-1:0] start_above;
+  logic [NUM_LINKS-1:0] reserved_pick;
   logic [NUM_LINKS-1:0] started_pick;
   logic [NUM_LINKS-1:0] other_pick;
   logic [NUM_LINKS-1:0] start_pick;
   logic [2:0]           started_count;
   logic [2:0]           accepted_count;
+  logic [2:0]           held_count;
   logic [3:0]           reserve_next;
   logic [12:0]          reserve_hot;
   logic [19:0]          free_above;
@@ -459,7 +463,7 @@ module bap_bufmgr
   logic                 room;
   logic                 room_after_grant;
   logic                 room_wide;
-  logic                 started_grant;
+  logic                 reserved_grant;
   logic                 start_accept;
   logic                 start_all;
   logic [8:0]           free_count_next_value;
@@ -468,55 +472,81 @@ module bap_bufmgr
   logic [NUM_LINKS-1:0] abort_pick;
   logic [NUM_LINKS-1:0] release_pick;
 
+  // cells held back for started packets
+  // A started packet may take one cell after its start, and one for each cell
+  // that its egress frees while reading it. No other request may take these,
+  // because the egress that reads a packet frees nothing more until the packet
+  // gets its next cell.
+  logic [NUM_LINKS-1:0][NUM_LINKS-1:0] source_q;
+  logic [NUM_LINKS-1:0]                reading;
+  logic [NUM_LINKS-1:0]                reader_freed;
+  logic [NUM_LINKS-1:0]                held;
+  logic [NUM_LINKS-1:0]                start_taken;
+
+  always_comb begin
+    reading = '0;
+    reader_freed = '0;
+    for (int e = 0; e < NUM_LINKS; e++) begin
+      reading = reading | source_q[e];
+      reader_freed = reader_freed | ({NUM_LINKS{free_valid[e]}} & source_q[e]);
+    end
+    reading = reading & ip_active & ip_started;
+  end
+
   assign started_req = al_req & ~al_replace & al_started;
+  assign reserved_req = started_req & (~start_taken | held);
   assign other_req = al_req & ~started_req;
+  assign reserved_pick = round_robin(reserved_req, started_above);
   assign started_pick = round_robin(started_req, started_above);
   assign other_pick = round_robin(other_req, other_above);
   assign start_pick = round_robin(st_req, start_above);
 
-  // R from registered flags plus the starts accepted in the last cycle, which the flags do not show yet
+  // R from registered flags and held cells plus the starts accepted in the last cycle, which the flags do not show yet
   // an ending packet leaves R one cycle late, which only errs towards refusing
   always_comb begin
     started_count = '0;
     accepted_count = '0;
+    held_count = '0;
     for (int i = 0; i < NUM_LINKS; i++) begin
       started_count = started_count + 3'(ip_active[i] & ip_started[i]);
       accepted_count = accepted_count + 3'(st_gnt[i]);
+      held_count = held_count + 3'(held[i]);
     end
   end
 
   // FREE_CELLS against R, R + 1 and R + 7, from a registered one-hot R and a
   // registered compare of FREE_CELLS with each value R + 7 can take, so the
   // grants no longer wait on an adder and a magnitude compare
-  assign reserve_next = 4'(started_count) + 4'(accepted_count);
+  assign reserve_next = 4'(started_count) + 4'(accepted_count) + 4'(held_count);
   assign room = (free_above[12:0] & reserve_hot) != '0;
   assign room_after_grant = (free_above[13:1] & reserve_hot) != '0;
   assign room_wide = (free_above[19:7] & reserve_hot) != '0;
 
-  // a started request needs only the spare cell, a start and the other requests need FREE_CELLS > R
-  // near the reserve one start is accepted a cycle and takes the cycle from unstarted and replacement cells
-  // with more than R + 7 cells free every start and grant of the cycle keeps a cell for each started packet
+  // a request with a cell held back needs only the spare cell, a start and every other request need FREE_CELLS > R
+  // near the reserve one start is accepted a cycle and takes the cycle from the requests without a held cell
+  // with more than R + 7 cells free every start and grant of the cycle leaves the held cells in the pool
+  // a started packet without a held cell waits for room, and the aborts and refusals go on meanwhile
   always_comb begin
     al_gnt = '0;
     al_abort = '0;
     st_gnt = '0;
-    started_grant = (started_req != '0) && spare_valid;
+    reserved_grant = (reserved_req != '0) && spare_valid;
     start_all = room_wide;
-    start_accept = !start_all && (st_req != '0) && (started_grant ? room_after_grant : room);
+    start_accept = !start_all && (st_req != '0) && (reserved_grant ? room_after_grant : room);
     if (start_all) begin
       st_gnt = st_req;
     end else if (start_accept) begin
       st_gnt = start_pick;
     end
-    if (started_grant) begin
-      al_gnt = started_pick;
+    if (reserved_grant) begin
+      al_gnt = reserved_pick;
     end else if (start_accept) begin
       al_gnt = '0;
-    end else if (started_req == '0 && other_req != '0) begin
+    end else if (reserved_req == '0) begin
       if (!room) begin
         al_abort = other_pick;
       end else if (spare_valid) begin
-        al_gnt = other_pick;
+        al_gnt = (started_req != '0) ? started_pick : other_pick;
       end
     end
   end
@@ -639,6 +669,9 @@ module bap_bufmgr
       started_above <= '0;
       other_above <= '0;
       start_above <= '0;
+      source_q <= '0;
+      held <= '0;
+      start_taken <= '0;
     end else begin
       free_map <= free_map_next;
       free_count <= free_count_next_value;
@@ -652,12 +685,16 @@ module bap_bufmgr
       end else if (grant_any) begin
         spare_valid <= 1'b0;
       end
-      if (started_grant) begin
-        started_above <= above_of(started_pick);
+      if ((al_gnt & started_req) != '0) begin
+        started_above <= above_of(reserved_grant ? reserved_pick : started_pick);
       end
-      if ((al_gnt | al_abort) != '0 && started_req == '0) begin
+      if (((al_gnt | al_abort) & other_req) != '0) begin
         other_above <= above_of(other_pick);
       end
+      // the source is registered so that it lines up with the free that the scheduler registers
+      source_q <= free_source;
+      held <= reading & ((held & ~(al_gnt & started_req)) | reader_freed);
+      start_taken <= ip_started & (start_taken | (al_gnt & started_req));
       if (start_accept) begin
         start_above <= above_of(start_pick);
       end

@@ -23,6 +23,7 @@ module bap_egress_sched
   input  logic [31:0]                          lr_entry,
   output logic                                 free_valid,
   output logic [CELL_W-1:0]                    free_cell,
+  output logic [NUM_LINKS-1:0]                 free_source,
 
   output logic                                 st_valid,
   output logic [LINK_W-1:0]                    st_link,
@@ -158,6 +159,9 @@ module bap_egress_sched
       settled[s] = !ctx_pushed[s] || ctx_age[s] == 2'd2;
     end
   end
+
+  // ingress whose packet in progress the frees of the next cycle belong to
+  assign free_source = in_progress[0] ? NUM_LINKS'(1) << ctx_ilink[0] : '0;
 
   function automatic logic entry_allowed(
     input logic        progress,

@@ -223,6 +223,7 @@ module hornbill_bap
   logic [31:0]                                  link_rd_entry;
   logic [NUM_LINKS-1:0]                         free_valid;
   logic [NUM_LINKS-1:0][CELL_W-1:0]             free_cell;
+  logic [NUM_LINKS-1:0][NUM_LINKS-1:0]          free_source;
 
   // queue heads and dequeue
   logic [NUM_QUEUES-1:0]                        qe_valid;
@@ -793,6 +794,7 @@ module hornbill_bap
     .lr_entry      (link_rd_entry),
     .free_valid    (free_valid),
     .free_cell     (free_cell),
+    .free_source   (free_source),
     .free_cells    (free_cells),
     .al_event      (al_event),
     .al_event_link (al_event_link),
@@ -904,6 +906,7 @@ module hornbill_bap
     .lr_entry       (link_rd_entry),
     .free_valid     (free_valid[0]),
     .free_cell      (free_cell[0]),
+    .free_source    (free_source[0]),
 
     .st_valid       (st_valid[0]),
     .st_link        (st_link[0]),
@@ -1010,6 +1013,7 @@ module hornbill_bap
     .lr_entry       (link_rd_entry),
     .free_valid     (free_valid[1]),
     .free_cell      (free_cell[1]),
+    .free_source    (free_source[1]),
 
     .st_valid       (st_valid[1]),
     .st_link        (st_link[1]),
@@ -1116,6 +1120,7 @@ module hornbill_bap
     .lr_entry       (link_rd_entry),
     .free_valid     (free_valid[2]),
     .free_cell      (free_cell[2]),
+    .free_source    (free_source[2]),
 
     .st_valid       (st_valid[2]),
     .st_link        (st_link[2]),
@@ -1222,6 +1227,7 @@ module hornbill_bap
     .lr_entry       (link_rd_entry),
     .free_valid     (free_valid[3]),
     .free_cell      (free_cell[3]),
+    .free_source    (free_source[3]),
 
     .st_valid       (st_valid[3]),
     .st_link        (st_link[3]),
@@ -1328,6 +1334,7 @@ module hornbill_bap
     .lr_entry       (link_rd_entry),
     .free_valid     (free_valid[4]),
     .free_cell      (free_cell[4]),
+    .free_source    (free_source[4]),
 
     .st_valid       (st_valid[4]),
     .st_link        (st_link[4]),
@@ -1434,6 +1441,7 @@ module hornbill_bap
     .lr_entry       (link_rd_entry),
     .free_valid     (free_valid[5]),
     .free_cell      (free_cell[5]),
+    .free_source    (free_source[5]),
 
     .st_valid       (st_valid[5]),
     .st_link        (st_link[5]),

@@ -2061,6 +2061,157 @@ package bap_bench_pkg;
       check_outcomes("packets in the cells of aborted heads");
     endtask
 
+    // Two 9,000-byte packets for one stalled egress are both started while they arrive, on a
+    // buffer nearly filled by packets held for a child link without credit. The first one comes
+    // from that child, with the feedback that returns its credit behind it. Once the egress takes
+    // beats again, the packet that it reads must get the cells that it frees and finish, then the
+    // second, and the feedback must get through.
+    int pair_reserve [2] = '{16, 0};
+    int pair_egress [3] = '{0, 1, 5};
+
+    task test_started_pair();
+      standard_routes();
+      foreach (pair_reserve[r]) begin
+        started_pair_round(2 + (seed + r) % 3, pair_egress[(seed + 2 * r) % 3],
+                           pair_reserve[(seed + r) % 2]);
+        if (errors != 0) return;
+      end
+      stalled_neighbour_round(2 + seed % 3, pair_egress[seed % 3], pair_egress[(seed + 1) % 3],
+                              pair_reserve[seed % 2]);
+    endtask
+
+    // the pool brought down to about 60 cells by packets held for a child link without credit
+    task pool_held_by_child(int child, int reserve);
+      logic [31:0] free_value;
+      int senders [$];
+      standard_queue(child, 0);
+      set_credit(child, 8 + child, 0);
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (k != child) begin
+          senders.push_back(k);
+          connect(k, 3, rid_of(child), 4 * child);
+        end
+      reg_write(REG_RESERVE, 60);
+      default_outcome = OUTCOME_MAY_DROP;
+      for (int i = 0; i < 40; i++)
+        send(make_packet(senders[i % senders.size()], 3, rid_of(child), rng.range(600, 1500)));
+      wait_sent(40);
+      reg_read(REG_FREE_CELLS, free_value);
+      // admissions on several ingresses at once may overshoot, but the large packets that follow
+      // must be admitted and must not fit together
+      if (free_value[8:0] < 24 || free_value[8:0] > 61)
+        fail($sformatf("bench setup: FREE_CELLS is %0d after filling to a reserve of 60",
+                       free_value[8:0]));
+      reg_write(REG_RESERVE, reserve);
+      default_outcome = OUTCOME_DELIVER;
+    endtask
+
+    task started_pair_round(int child, int egress, int reserve);
+      bap_packet first;
+      bap_packet second;
+      bap_packet feedback_packet;
+      int second_from;
+      longint start;
+      logic [31:0] free_value;
+
+      note($sformatf("started pair: child %0d, egress %0d, RESERVE %0d", child, egress, reserve));
+      pool_held_by_child(child, reserve);
+      standard_queue(egress, 0);
+      second_from = egress == 0 ? 1 : 0;
+      connect(child, 2, rid_of(egress), 4 * egress);
+      connect(second_from, 2, rid_of(egress), 4 * egress);
+
+      // both arrive together against the stalled egress
+      tx_ready_percent[egress] = 0;
+      first = make_packet(child, 2, rid_of(egress), 9000);
+      second = make_packet(second_from, 2, rid_of(egress), 9000);
+      send(first);
+      send_credit(child, 8 + child, 4095);
+      feedback_packet = rx_pending[child].at(rx_pending[child].size() - 1);
+      wait_accepted_first(first, 200, "first packet for the stalled egress");
+      wait_cycles(20);
+      send(second);
+      wait_accepted_first(second, 200, "second packet for the stalled egress");
+      wait_cycles(2000);
+      tx_ready_percent[egress] = 100;
+
+      start = cycle;
+      while (!first.delivered && cycle - start < 6000) @(posedge vif.core_clk);
+      if (!first.delivered) begin
+        reg_read(REG_FREE_CELLS, free_value);
+        fail($sformatf("%s, read first on tx%0d, did not finish within 6000 cycles of tready with %s started behind it (FREE_CELLS %0d, RESERVE %0d)",
+                       first.describe(), egress, second.describe(), free_value[8:0], reserve));
+        return;
+      end
+      while (!second.delivered && cycle - start < 12000) @(posedge vif.core_clk);
+      if (!second.delivered) begin
+        fail($sformatf("%s did not finish on tx%0d within 12000 cycles of tready", second.describe(),
+                       egress));
+        return;
+      end
+      if (second.out_first_cycle < first.out_last_cycle)
+        fail($sformatf("%s began on tx%0d before %s ended", second.describe(), egress,
+                       first.describe()));
+      wait_accepted(feedback_packet, 2000, "feedback behind the first packet");
+      wait_quiet(100, 20000, "held packets after the feedback");
+      check_outcomes("two started packets on one egress");
+      reg_write(REG_RESERVE, 16);
+    endtask
+
+    // Three 9,000-byte packets for one egress and two for another are sent together on the same
+    // pool. The second egress stays stalled, and the first must still finish the two that it has
+    // started with the cells that it frees. Its third packet is not started while it arrives, so
+    // it may be aborted.
+    task stalled_neighbour_round(int child, int egress, int stalled, int reserve);
+      bap_packet packets [5];
+      int senders [$];
+      longint start;
+      logic [31:0] free_value;
+
+      note($sformatf("stalled neighbour: child %0d, egress %0d, stalled egress %0d, RESERVE %0d",
+                     child, egress, stalled, reserve));
+      pool_held_by_child(child, reserve);
+      standard_queue(egress, 1);
+      standard_queue(stalled, 1);
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (k != child) senders.push_back(k);
+      foreach (packets[i]) begin
+        int to;
+        to = i % 2 == 0 ? egress : stalled;
+        connect(senders[i], 1, rid_of(to), 4 * to + 1);
+        packets[i] = make_packet(senders[i], 1, rid_of(to), 9000);
+      end
+      packets[4].outcome = OUTCOME_MAY_DROP;
+      packets[4].outcome_fixed = 1'b1;
+      abort_possible = 1'b1;
+      tx_ready_percent[egress] = 0;
+      tx_ready_percent[stalled] = 0;
+      foreach (packets[i]) begin
+        send(packets[i]);
+        wait_accepted_first(packets[i], 200, "packets for the two stalled egresses");
+        wait_cycles(4);
+      end
+      wait_cycles(2000);
+      tx_ready_percent[egress] = 100;
+
+      start = cycle;
+      for (int i = 0; i < 4; i += 2) begin
+        while (!packets[i].delivered && cycle - start < 20000) @(posedge vif.core_clk);
+        if (!packets[i].delivered) begin
+          reg_read(REG_FREE_CELLS, free_value);
+          fail($sformatf("%s did not finish on tx%0d within 20000 cycles of tready while tx%0d stayed stalled (FREE_CELLS %0d, RESERVE %0d)",
+                         packets[i].describe(), egress, stalled, free_value[8:0], reserve));
+          return;
+        end
+      end
+      tx_ready_percent[stalled] = 100;
+      set_credit(child, 8 + child, 4095);
+      wait_quiet(100, 20000, "packets after the stalled egress resumed");
+      check_outcomes("a stalled egress beside one that reads");
+      abort_possible = 1'b0;
+      reg_write(REG_RESERVE, 16);
+    endtask
+
     // credit and descriptor exhaustion
 
     int from_links [3] = '{0, 1, 5};
@@ -3899,6 +4050,7 @@ package bap_bench_pkg;
         "tables": test_tables();
         "remap_start": test_remap_start();
         "failover_taken": test_failover_taken();
+        "started_pair": test_started_pair();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
