@@ -352,18 +352,42 @@ Cell allocation
 ---------------
 
 Every ingress holds one free cell for its next packet, which becomes that
-packet's first cell. The ingress then asks for a replacement. The free-cell list
-makes one allocation a cycle, in this order:
+packet's first cell. The ingress then asks for a replacement.
 
-1. The next cell of a packet that an egress has already started, in round robin
-   among such packets.
-2. Any other request (the next cell of an unstarted packet, or a replacement
-   first cell), in round robin, and only while ``FREE_CELLS`` is greater than R,
-   the number of ingresses whose packet in progress has been started.
+A packet in progress is started once the buffer manager has accepted the start
+request of its egress (below). A started packet is never aborted, and free
+cells are held back for it. After its start it may take one cell from the pool
+(its start cell). While an egress reads a started packet, which is the oldest
+packet that the egress's scheduler holds, each cell that the egress frees is
+held back for that packet until the packet's next cell is granted, but never
+more than one cell at a time. R is the number of started packets plus the number
+of cells held back for reading egresses, so it is at most 12. A started packet
+counts in R whether or not it has taken its start cell, which only errs towards
+refusing.
 
-This keeps one cell reserved for each started packet. A started packet is never
-aborted and never waits for credit, so the cells that its egress frees always
-let it finish. It may hold ``rx_tready`` low while it waits for a cell.
+The free-cell list makes one allocation a cycle, in this order:
+
+1. The next cell of a started packet that has its start cell or a held-back cell
+   left, in round robin among such packets. It needs only a free cell.
+2. The next cell of any other started packet, in round robin, only while
+   ``FREE_CELLS`` is greater than R. Otherwise it waits.
+3. Any other request (the next cell of an unstarted packet, or a replacement
+   first cell), in round robin, only while ``FREE_CELLS`` is greater than R.
+   Otherwise it is refused, even while a started packet waits in step 2.
+
+A start request is accepted only while ``FREE_CELLS`` is greater than R. Starts
+and the grants of steps 2 and 3 therefore never take a held-back cell, and a
+held-back cell goes only to its own packet, so the free cells never fall below
+the cells held back. An egress frees a cell once it has read the cell's last
+word and link entry, and the ingress writes that entry only when the next cell
+has been granted or the packet ends. A started packet that its egress reads and
+that asks for a cell thus has its start cell, a held-back cell, or an earlier
+cell that the egress will free without any further allocation. The cells that
+an egress frees therefore always let the packet that it reads finish, once the
+egress has committed it and as long as the egress takes beats, whatever other
+started packets wait on that egress or on others. A started packet that its
+egress does not read yet gets cells only above R, and otherwise holds
+``rx_tready`` low until the packets ahead of it on that egress have finished.
 
 An admitted packet that has not been started and whose next-cell request finds
 ``FREE_CELLS`` at or below R is aborted. All of its cells are freed at once, its
@@ -407,8 +431,17 @@ of its own, so several cells can be freed in one cycle.
 
 A queue's head is offered to a scheduler on a child link only while the credit of
 its link and channel is at least 1. This holds for an aborted head too, which is
-dropped only once its scheduler has taken it. Such a head can hold its queue but
-cannot deadlock the block, because feedback is never blocked.
+dropped only once its scheduler has taken it. A head without credit is therefore
+never started. If it is still in progress, its ingress gets cells for it only
+above R and otherwise aborts it (section Cell allocation), so the head can hold
+its queue but never its ingress, and feedback behind it on that ingress gets
+through. A packet taken while the credit is at least 1 can still wait for credit
+at its commit, when a packet ahead of it on the same link and channel spends the
+last of it first. If it is still in progress and started, its egress frees none
+of its cells while it waits, and its ingress stops once the pool is down to R,
+until feedback for that link and channel arrives on the child link's own
+ingress. A packet routed from a child link back to that same link can therefore
+stop that ingress until ``CREDIT`` is written.
 
 Each egress has a read buffer of 8 words and room for 4 announced packets. A
 beat leaves only once the bytes after it are known to exist or the packet's
