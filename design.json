@@ -68,8 +68,7 @@
       "+test=resets",
       "+test=failover",
       "+test=control",
-      "+test=tables",
-      "+test=started_pair"
+      "+test=tables"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2065,11 +2065,11 @@ package bap_bench_pkg;
     // buffer nearly filled by packets held for a child link without credit. The first one comes
     // from that child, with the feedback that returns its credit behind it. Once the egress takes
     // beats again, the packet that it reads must get the cells that it frees and finish, then the
-    // second, and the feedback must get through.
+    // second, and the feedback must get through. The credit test ends with these rounds.
     int pair_reserve [2] = '{16, 0};
     int pair_egress [3] = '{0, 1, 5};
 
-    task test_started_pair();
+    task started_pair_rounds();
       standard_routes();
       foreach (pair_reserve[r]) begin
         started_pair_round(2 + (seed + r) % 3, pair_egress[(seed + 2 * r) % 3],
@@ -2323,6 +2323,8 @@ package bap_bench_pkg;
       end
       wait_quiet(100, 10000, "drain of many queues");
       check_outcomes("descriptor exhaustion");
+
+      started_pair_rounds();
     endtask
 
     // Turns among queues 4e to 4e + 3 of each egress e, all fed from rx3. Eight packets for queue
@@ -4050,7 +4052,7 @@ package bap_bench_pkg;
         "tables": test_tables();
         "remap_start": test_remap_start();
         "failover_taken": test_failover_taken();
-        "started_pair": test_started_pair();
+        "started_pair": started_pair_rounds();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
