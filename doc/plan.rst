@@ -376,18 +376,19 @@ The free-cell list makes one allocation a cycle, in this order:
    Otherwise it is refused, even while a started packet waits in step 2.
 
 A start request is accepted only while ``FREE_CELLS`` is greater than R. Starts
-and the grants of steps 2 and 3 therefore never take a held-back cell, and a
-held-back cell goes only to its own packet, so the free cells never fall below
-the cells held back. An egress frees a cell once it has read the cell's last
-word and link entry, and the ingress writes that entry only when the next cell
-has been granted or the packet ends. A started packet that its egress reads and
-that asks for a cell thus has its start cell, a held-back cell, or an earlier
-cell that the egress will free without any further allocation. The cells that
-an egress frees therefore always let the packet that it reads finish, once the
-egress has committed it and as long as the egress takes beats, whatever other
-started packets wait on that egress or on others. A started packet that its
-egress does not read yet gets cells only above R, and otherwise holds
-``rx_tready`` low until the packets ahead of it on that egress have finished.
+and the grants of steps 2 and 3 therefore never take a start cell or a held-back
+cell, and these go only to their own packets, so the pool always holds them. An
+egress frees a cell once it has read the cell's last word and link entry, and
+the ingress writes that entry only when the next cell has been granted or the
+packet ends. A started packet that its egress reads and that asks for a cell
+thus has its start cell left, a held-back cell, or, once a next cell has been
+granted to it, an earlier cell that the egress will free without any further
+allocation. The cells that an egress frees therefore always let the packet that
+it reads finish, once the egress has committed it and as long as the egress
+takes beats, whatever other started packets wait on that egress or on others. A
+started packet that its egress does not read yet gets cells only above R, and
+otherwise holds ``rx_tready`` low until the packets ahead of it on that egress
+have finished.
 
 An admitted packet that has not been started and whose next-cell request finds
 ``FREE_CELLS`` at or below R is aborted. All of its cells are freed at once, its
