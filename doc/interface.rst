@@ -1070,14 +1070,16 @@ resource in one cycle.
      - The start uses the state before the change, and the packet is finished
        on that link.
    * - started packet against a new or unstarted packet for a freed cell
-     - The started packet gets the cell.
+     - The started packet gets the cell, first if a cell is held back for it
+       (design specification, section Cell allocation).
    * - egress start against an abort of the same packet
      - The abort wins, and the egress frees the descriptor without sending.
    * - lookup requests of several ingresses
      - One is granted a cycle, in round robin.
    * - cell requests of several ingresses
-     - One is granted a cycle. Next cells of started packets go first, in round
-       robin, then every other request in round robin.
+     - One is granted a cycle. Next cells of started packets that have a cell
+       held back go first, then next cells of other started packets, then every
+       other request, each in round robin.
    * - link entry writes of several ingresses, or link entry reads of several
        egresses
      - One write and one read are made a cycle, each in round robin.
