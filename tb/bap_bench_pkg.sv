@@ -3858,6 +3858,140 @@ package bap_bench_pkg;
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
     endtask
 
+    // rated load with the writers in step
+
+    // After a core reset the bank pointer of link k is k, so a first PDU of (8 - k) mod 8 words
+    // brings every ingress to bank 0, or of a random 0 to 7 words to a random bank. All six
+    // ingresses then send back-to-back PDUs of one size in the same cycle, each to its own egress.
+    // Every egress must send one beat a cycle over the window, and nothing may be dropped.
+    task step_phase(int pdu_bytes, bit random_offsets, int window);
+      int egress;
+      int words;
+      int per_link;
+      int slowest;
+      longint start;
+      string what;
+      if (random_offsets) what = $sformatf("%0d-byte PDUs from writers at random bank offsets", pdu_bytes);
+      else what = $sformatf("%0d-byte PDUs from writers in step", pdu_bytes);
+      @(posedge vif.core_clk);
+      #0.3;
+      core_reset_begin();
+      wait_cycles(4);
+      core_reset_end();
+      repeat (8) @(posedge vif.hclk);
+      wait_table_clear();
+      standard_routes();
+      extra_routes();
+      child_credit_all(4095);
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        egress = (k + 1) % NUM_LINKS;
+        standard_queue(egress, 0);
+        connect(k, 0, rid_of(egress), 4 * egress);
+      end
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        words = random_offsets ? rng.range(0, 7) : (8 - k) % 8;
+        if (words > 0) send_data(k, 0, rid_of((k + 1) % NUM_LINKS), 3 + 16 * words);
+      end
+      wait_quiet(30, 2000, $sformatf("%s: bank offsets", what));
+      check_outcomes($sformatf("%s: bank offsets", what));
+
+      per_link = (200 + window + 100) / ((pdu_bytes + 7) / 8);
+      start = cycle + 10;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        bap_packet packet;
+        egress = (k + 1) % NUM_LINKS;
+        for (int i = 0; i < per_link; i++) begin
+          packet = make_packet(k, 0, any_rid(egress), pdu_bytes);
+          packet.send_at = start;
+          send(packet);
+        end
+      end
+      wait_cycles(210);
+      measure_cycles = 0;
+      for (int i = 0; i < 2 * NUM_LINKS; i++) measure_beats[i] = 0;
+      measure_on = 1'b1;
+      wait_cycles(window);
+      measure_on = 1'b0;
+      slowest = NUM_LINKS;
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (slowest == NUM_LINKS || measure_beats[NUM_LINKS + k] < measure_beats[NUM_LINKS + slowest])
+          slowest = k;
+      note($sformatf("%s: tx%0d sent %0d beats in %0d cycles, the fewest of the six egresses", what,
+                     slowest, measure_beats[NUM_LINKS + slowest], measure_cycles));
+      // link 5 sends no header, so it needs fewer beats than its ingress took, one PDU's worth of slack
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        int source;
+        int expected;
+        source = (k + NUM_LINKS - 1) % NUM_LINKS;
+        expected = int'(measure_cycles);
+        if (k == 5) expected = int'(measure_beats[source]) * 8 * ((pdu_bytes - 3 + 7) / 8) / (8 * ((pdu_bytes + 7) / 8))
+                               - (pdu_bytes - 3 + 7) / 8;
+        if (int'(measure_beats[NUM_LINKS + k]) < expected)
+          fail($sformatf("%s: tx%0d sent %0d beats in %0d cycles, rx%0d took %0d", what, k,
+                         measure_beats[NUM_LINKS + k], measure_cycles, source, measure_beats[source]));
+      end
+      wait_quiet(60, 8000, what);
+      check_outcomes(what);
+    endtask
+
+    task test_step_load();
+      int sizes [4] = '{64, 67, 131, 259};
+      foreach (sizes[i]) step_phase(sizes[i], 1'b0, 600);
+    endtask
+
+    // Five ingresses send 64-byte PDUs at one beat a cycle to one egress and the sixth to another.
+    // The first egress has a backlog of stored packets throughout, so it must send one beat a cycle,
+    // while the admission drops what does not fit.
+    task test_incast_backlog();
+      int target;
+      int single;
+      int per_link;
+      int window;
+      longint start;
+      bap_packet packet;
+      target = rng.range(0, NUM_LINKS - 1);
+      single = (target + 1 + rng.range(0, NUM_LINKS - 2)) % NUM_LINKS;
+      window = 1000;
+      standard_routes();
+      extra_routes();
+      child_credit_all(4095);
+      // the incast queue is held to 48 cells, so that it leaves descriptors for the other flow
+      set_queue(4 * target, target, 8 + target, 16 + target, 48);
+      standard_queue(single, 0);
+      for (int k = 0; k < NUM_LINKS; k++)
+        connect(k, 0, rid_of(k == target ? single : target), 4 * (k == target ? single : target));
+      per_link = (300 + window + 100) / 8;
+      start = cycle + 10;
+      for (int k = 0; k < NUM_LINKS; k++)
+        for (int i = 0; i < per_link; i++) begin
+          packet = make_packet(k, 0, any_rid(k == target ? single : target), 64);
+          packet.send_at = start;
+          if (k != target) begin
+            packet.outcome = OUTCOME_MAY_DROP;
+            packet.outcome_fixed = 1'b1;
+          end
+          send(packet);
+        end
+      wait_cycles(310);
+      measure_cycles = 0;
+      for (int i = 0; i < 2 * NUM_LINKS; i++) measure_beats[i] = 0;
+      measure_on = 1'b1;
+      wait_cycles(window);
+      measure_on = 1'b0;
+      note($sformatf("incast of five ingresses into tx%0d: %0d beats in %0d cycles; tx%0d %0d beats",
+                     target, measure_beats[NUM_LINKS + target], measure_cycles, single,
+                     measure_beats[NUM_LINKS + single]));
+      if (measure_beats[NUM_LINKS + target] != measure_cycles)
+        fail($sformatf("incast into tx%0d with stored packets waiting: %0d beats in %0d cycles",
+                       target, measure_beats[NUM_LINKS + target], measure_cycles));
+      if (measure_beats[NUM_LINKS + single] != measure_cycles)
+        fail($sformatf("tx%0d beside the incast: %0d beats in %0d cycles, rx%0d took %0d", single,
+                       measure_beats[NUM_LINKS + single], measure_cycles, target,
+                       measure_beats[target]));
+      wait_quiet(60, 20000, "incast with a backlog");
+      check_outcomes("incast with a backlog");
+    endtask
+
     function new(virtual bap_tb_if bus);
       vif = bus;
       for (int k = 0; k < NUM_LINKS; k++) begin
@@ -3899,6 +4033,9 @@ package bap_bench_pkg;
         "tables": test_tables();
         "remap_start": test_remap_start();
         "failover_taken": test_failover_taken();
+        "step_load": test_step_load();
+        "step_offsets": step_phase(64, 1'b1, 3000);
+        "incast_backlog": test_incast_backlog();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
