@@ -350,7 +350,12 @@ passes between the banks and the egress read buffer.
 The packets of one queue leave in the order in which they were admitted. When a
 queue changes link at a failure or a recovery, its first packet on the new link
 starts only after the last beat of every packet of it already started on the old
-link.
+link. A packet has started on a link once its first beat has been presented
+there. When link k fails, the packet that has started on ``tx{k}``, if any, is
+finished there, and ``tx{k}`` presents no other data packet while the link is
+down. Every other packet of the link's queues leaves on its alternate, or is
+discarded where the alternate is down or not valid, also one that the link's
+scheduler had already taken.
 
 Reads for a remapped queue go ahead of every other read of a bank (section
 Concurrent requests). Once a complete packet of a remapped queue has started on
@@ -386,8 +391,10 @@ packet is taken in one of two ways, and only a dequeue request moves a pointer.
        link is answered in the same cycle. Neither pointer moves.
 
 A scheduler holds a packet from the moment it takes it until every word of it
-has been read from the buffer, and asks for the next one while the packet ahead
-is still being read or sent. The time of each choice is therefore not seen at
+has been read from the buffer and its first beat has been presented, and asks
+for the next one while the packets ahead are still being read or sent. It holds
+up to three packets and one more that has been read in full, besides those
+that its egress is sending. The time of each choice is therefore not seen at
 the ports, and a packet queued after the scheduler has asked waits for a later
 choice. On an idle block, with nothing queued, held or being sent on any link, a
 packet that the scheduler may start and whose queue is not remapped is always
@@ -845,8 +852,10 @@ is freed.
 
 ``DRAIN_TIME[k]`` restarts from 0 at every failure of link k and counts core
 cycles until the last packet queued for link k before that failure has left its
-queue, sent or discarded. It then holds its value, and it saturates at
-0xFFFF_FFFF. If no queue of link k holds a packet when the link fails,
+queue, sent or discarded. A packet that link k's scheduler had taken without
+presenting a beat counts as queued, since it goes back to its queue. The count
+then holds its value, and it saturates at 0xFFFF_FFFF. If no queue of link k
+holds a packet and its scheduler holds none unstarted when the link fails,
 ``DRAIN_TIME[k]`` stays 0 and ``IRQ_STATUS`` bit 8 + k is set at once.
 
 The conditions b to e of ``DROP_ADMIT`` are the admission conditions of the
@@ -1019,8 +1028,10 @@ resource in one cycle.
    * - two packets for the last free descriptor
      - Cannot meet, because one packet is admitted a cycle.
    * - link-state change against a packet start on that link
-     - The start uses the state before the change, and the packet is finished
-       on that link.
+     - A packet whose first beat is presented before the egress sees the
+       failure, at most three cycles after the ``LINK_UP`` change, is finished
+       on that link. Every other packet goes to its alternate, or is discarded
+       as a queued packet would be.
    * - started packet against a new or unstarted packet for a freed cell
      - The started packet gets the cell.
    * - egress start against an abort of the same packet

@@ -390,20 +390,34 @@ admitted into an empty queue while its scheduler holds nothing is handed over at
 once, without a request. The scheduler's round-robin pointers move only when a
 dequeue request is answered, so a handover leaves them where they are
 (Hornbill-BAP interface specification, section Egress). A packet is dequeued
-when its scheduler first sends the start request, and its descriptor word is not
-read again after that. Each
-scheduler holds up to three packets, one being read and two prepared (start
-request, commit and first link entry), and presents one read request at a time.
-A scheduler finds each next cell of a packet in the link entry of the cell
-before it, and the last cell's entry gives the length. Every cell of a packet
-holds at least one word, so the first word of a cell is read as soon as the
-cell is known, without waiting for that cell's own link entry.
+when its scheduler first sends the start request, and its descriptor word is
+read again only if the packet is given back at a link failure (section Link
+failure). Each scheduler holds up to three packets, one being read and two
+prepared (start request, commit and first link entry), and presents one read
+request at a time. It asks for the next packet whenever it holds fewer than
+three, so a packet is prepared while the two ahead of it are read and sent. A
+one-cell packet of 64 bytes takes 8 beats on the link, and its successor's
+dequeue answer, start check and first link entry, each shared in round robin
+with the other schedulers, take about as long. In series with the reads they
+would leave no margin for a lost bank read cycle. A scheduler finds each next
+cell of a packet in the link entry of the cell before it, and the last cell's
+entry gives the length. Every cell of a packet holds at least one word, so the
+first word of a cell is read as soon as the cell is known, without waiting for
+that cell's own link entry.
 
-A packet's cell is freed when the read of its last word is granted and the
-cell's link entry has been read. A packet discarded at the head of a remapped
-queue is not read, and each of its cells is freed once its link entry has been
-read. The descriptor is freed with the last cell. Every egress has a free port
-of its own, so several cells can be freed in one cycle.
+A packet is started on a link once its first beat has been presented there
+(``tx{k}_tvalid`` high). The egress reports this to its scheduler. A packet's
+cell is freed when the read of its last word is granted, the cell's link entry
+has been read and the packet has started. Until a packet has started, it is
+read only within its first cell, because the read of a cell's last word would
+free that cell. A one-cell packet read in full before it starts leaves the
+scheduler into a parking register, which keeps its last cell and its
+descriptor until its first beat is presented. The parking register holds one
+packet, so the next packet's last word waits until the parked one has started.
+A packet discarded at the head of a remapped queue is not read, and each of its
+cells is freed once its link entry has been read. The descriptor is freed with
+the last cell. Every egress has a free port of its own, so several cells can be
+freed in one cycle.
 
 A queue's head is offered to a scheduler on a child link only while the credit of
 its link and channel is at least 1. This holds for an aborted head too, which is
@@ -413,7 +427,8 @@ cannot deadlock the block, because feedback is never blocked.
 Each egress has a read buffer of 8 words and room for 4 announced packets. A
 beat leaves only once the bytes after it are known to exist or the packet's
 length is known, so ``tlast`` and ``tkeep`` are exact. Own feedback PDUs are sent
-at one beat a cycle between data packets.
+at one beat a cycle between data packets. While its link is down, an egress
+presents no first beat of a data packet.
 
 Flow control
 ------------
@@ -438,6 +453,10 @@ are shared by every queue that currently sends on that link and channel.
      - decremented, saturating at 0
    * - spend and feedback entry in the same cycle
      - set to max(feedback value - 1, 0)
+   * - packet announced on link k for channel c and given back to its queue at
+       a failure of link k
+     - incremented, saturating at 4095, unless a feedback entry or a
+       ``CREDIT`` write for the channel sets it in the same cycle
 
 Credit is checked only when a packet starts. A started packet is sent to its end
 whatever its credit becomes. Packets on the parent links and on link 5 are paced
@@ -461,7 +480,7 @@ queue in the cycle after it.
 When link L goes down, every queue whose egress is L becomes remapped and its
 return mark is cleared. If the queue is not empty, its drain mark is set on its
 tail packet. ``DRAIN_TIME[L]`` restarts from 0 and counts core cycles until no
-queue of L has a drain mark left.
+queue of L has a drain mark left and L's scheduler holds no unstarted packet.
 
 The lookup still chooses queues by the route's next hop, so the new packets of a
 flow join the same queue behind its older ones, and one FIFO keeps the order. A
@@ -472,12 +491,30 @@ A packet sent remapped carries the queue's alternate channel in ``TUSER``.
 
 A packet already started on a link that goes down is finished there, because the
 RLC entity keeps accepting beats on a failed link, and it is not sent again. A
-packet is started once a scheduler has dequeued it, and finished once its last
-beat has left on ``tx``. A queue changes link, at a failure, at a recovery or in
-the return of case 1 below, only while none of its packets is started and
-unfinished. Until its started packets have sent their last beat, it starts
-nothing on another link. The packets of a queue therefore leave in order even
-when the queue changes link.
+packet is started once its first beat has been presented on ``tx``, and
+finished once its last beat has left. A packet sent into a failed link would be
+lost, so every other packet that the link's scheduler holds goes back to its
+queue, also one that has been read or announced to the egress. The scheduler
+sees the failure two cycles after the ``LINK_UP`` change, and its egress a cycle
+later. From then on the egress presents no new packet, and the scheduler
+commits, reads and asks for nothing new except for a started packet and for
+discards. Once the started packet, if any, has been read and its last beat has
+left, and no read, start report or dequeue answer is on its way, the egress
+drops its read buffer and its list of announced packets. The scheduler then
+gives its unstarted packets back one at a time, newest first, the parked packet
+last. The queue manager takes one give-back a cycle in place of a dequeue
+answer. The packet becomes the head of its queue again, with its fields read
+back from its descriptor and its next descriptor set to the head that it goes
+in front of. It counts in ``QUEUE_STAT`` PACKETS, in the drain mark and in the
+return mark. No cell of a given-back packet has been freed, and one that was
+announced on a child link gets back its cell of credit. It is then offered to
+the alternate, or discarded, by the rules below, like any queued packet.
+
+A queue changes link, at a failure, at a recovery or in the return of case 1
+below, only while no scheduler holds a packet of it. Until its started packets
+have sent their last beat and its unstarted ones are back in the queue, it
+starts nothing on another link. The packets of a queue therefore leave in order
+even when the queue changes link.
 
 The remaining cases are resolved in this order for a remapped queue:
 
@@ -491,7 +528,8 @@ The remaining cases are resolved in this order for a remapped queue:
 
 When link L comes up, every remapped queue of L marks its last packet and returns
 to normal once that packet has finished sending. An empty queue returns at once. A
-scheduler of L starts no new packet while L is down.
+scheduler of L starts no new packet while L is down. A discard is taken by it
+like any other packet, but nothing of it is read or sent.
 
 Latency
 -------
@@ -998,19 +1036,24 @@ Drain time
 ~~~~~~~~~~
 
 Take a queue that link L's failure remaps while it holds packets of B beats in
-all, counted as they leave (with the rebuilt header on links 0 to 4). Its
-alternate link A has ``tready`` high and credit for the packets, no other
-remapped queue sends on A, and A is sending a packet with R beats left when L
-fails (0 if A is idle). Then
+all, counted as they leave (with the rebuilt header on links 0 to 4), those
+that L's scheduler holds unstarted included. Its alternate link A has
+``tready`` high and credit for the packets, no other remapped queue sends on A,
+and A still has R beats to send of the packets that its scheduler has taken
+when the queue moves (0 if A is idle). Then
 
-   ``DRAIN_TIME[L]`` <= R + B + 16 cycles
+   ``DRAIN_TIME[L]`` <= R + B + G + 16 cycles
 
-in both revisions. The bound follows in four steps.
+in both revisions. G is 0 if L's scheduler holds no unstarted packet when L
+fails, and otherwise at most 12 + 2n cycles for the n packets that it gives
+back (at most four). The bound follows in four steps.
 
 1. The remap takes effect in the cycle after the failure.
 2. The queue's packets already started on L finish there at one beat a cycle,
-   because the RLC entity keeps accepting beats on a failed link, and the queue
-   moves to A after their last beat.
+   because the RLC entity keeps accepting beats on a failed link. L's scheduler
+   then gives its unstarted packets back, one every two cycles, and the queue
+   moves to A once none of its packets is held on L, at most G cycles after
+   the later of the failure and the last beat on L.
 3. The scheduler of A serves remapped queues first and takes the queue's next
    packet when the queue moves. Its first beat follows the R beats left on A,
    or leaves at most 15 cycles after the move on an idle A. The 15 cycles are

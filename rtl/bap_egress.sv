@@ -29,6 +29,10 @@ module bap_egress
   input  logic [10:0]         eg_full,
   output logic                eg_free,
   output logic                eg_packet_free,
+  input  logic                eg_hold,
+  input  logic                eg_flush,
+  output logic                eg_started,
+  output logic                eg_quiet,
 
   input  logic                fb_start,
   input  logic [8:0]          fb_share,
@@ -108,6 +112,10 @@ module bap_egress
       read_ptr <= '0;
       word_count <= '0;
       eg_free <= 1'b0;
+    end else if (eg_flush) begin
+      read_ptr <= write_ptr;
+      word_count <= '0;
+      eg_free <= 1'b0;
     end else begin
       read_ptr <= word_pop ? read_step : read_ptr;
       word_count <= word_pop ? count_written - 1'b1 : count_written;
@@ -183,14 +191,20 @@ module bap_egress
       pk_chan <= n_chan;
       pk_known <= n_known;
       pk_length <= n_length;
-      if (eg_begin) begin
-        pk_write <= slot_step(pk_write);
+      if (eg_flush) begin
+        pk_open <= pk_write;
+        pk_read <= pk_write;
+        pk_count <= '0;
+      end else begin
+        if (eg_begin) begin
+          pk_write <= slot_step(pk_write);
+        end
+        if (eg_end || (eg_begin && eg_drop)) begin
+          pk_open <= slot_step(pk_open);
+        end
+        pk_read <= pk_pop ? read_next : pk_read;
+        pk_count <= pk_pop ? count_begun - 1'b1 : count_begun;
       end
-      if (eg_end || (eg_begin && eg_drop)) begin
-        pk_open <= slot_step(pk_open);
-      end
-      pk_read <= pk_pop ? read_next : pk_read;
-      pk_count <= pk_pop ? count_begun - 1'b1 : count_begun;
       // a data packet's slot goes back when its last beat is taken; a dropped one at once,
       // a cycle late if both meet
       eg_packet_free <= (tx_tvalid && tx_tready && out_data_last) || drop_free || drop_free_late;
@@ -225,6 +239,8 @@ module bap_egress
       head_length <= '0;
       head_rid <= '0;
       head_chan <= '0;
+    end else if (eg_flush) begin
+      head_valid <= 1'b0;
     end else begin
       {head_valid, head_drop, head_known, head_length, head_rid, head_chan} <= pk_pop ? head_popped : head_kept;
     end
@@ -422,7 +438,7 @@ module bap_egress
 
   always_comb begin
     load = tx_tready || !tx_tvalid;
-    data_next = !fb_active && !fb_begin && data_ready;
+    data_next = !fb_active && !fb_begin && data_ready && !(eg_hold && beat == '0);
     data_held = !tx_tvalid && data_next;
     drop_pop = head_valid && head_drop && word_count != '0 && 15'(beat) < head_length;
     drop_free = head_valid && head_drop && 15'(beat) >= head_length;
@@ -464,6 +480,21 @@ module bap_egress
         tx_tlast <= data_last;
         tx_tuser <= head_chan;
       end
+    end
+  end
+
+  // A packet has started once its first beat is in the output register. While
+  // held, the egress is quiet once nothing more can leave the buffer or the
+  // list, and the last beat of the started packet has been taken, since its
+  // slot goes back only then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eg_started <= 1'b0;
+      eg_quiet <= 1'b0;
+    end else begin
+      eg_started <= send_data && beat == '0;
+      eg_quiet <= eg_hold && !drop_free_late && !(tx_tvalid && out_data_last)
+                  && (!head_valid || (!head_drop && beat == '0));
     end
   end
 

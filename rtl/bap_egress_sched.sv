@@ -4,8 +4,7 @@ module bap_egress_sched
   parameter int LINK = 0,
   parameter int NUM_QUEUES = 32,
   parameter int BUFFER_WORDS = 8,
-  parameter int PACKET_SLOTS = 4,
-  parameter int AHEAD = 16
+  parameter int PACKET_SLOTS = 4
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
@@ -58,9 +57,18 @@ module bap_egress_sched
   output logic [CHAN_W-1:0]                    sp_chan,
   output logic                                 df_valid,
   output logic [DESC_W-1:0]                    df_desc,
+  output logic                                 df_silent,
   output logic                                 cf_valid,
   output logic [QID_W-1:0]                     cf_queue,
   output logic [NUM_QUEUES-1:0]                busy,
+  input  logic                                 link_down,
+  output logic                                 gb_req,
+  output logic [QID_W-1:0]                     gb_queue,
+  output logic [DESC_W-1:0]                    gb_desc,
+  input  logic                                 gb_ack,
+  output logic                                 gb_pending,
+  output logic                                 rf_valid,
+  output logic [CHAN_W-1:0]                    rf_chan,
 
   output logic                                 eg_begin,
   output logic                                 eg_drop,
@@ -72,7 +80,11 @@ module bap_egress_sched
   output logic                                 eg_full_valid,
   output logic [10:0]                          eg_full,
   input  logic                                 eg_free,
-  input  logic                                 eg_packet_free
+  input  logic                                 eg_packet_free,
+  output logic                                 eg_hold,
+  output logic                                 eg_flush,
+  input  logic                                 eg_started,
+  input  logic                                 eg_quiet
 );
 
   localparam int NQ = NUM_QUEUES;
@@ -105,6 +117,49 @@ module bap_egress_sched
   logic [SLOTS-1:0]               ctx_ent_last;
   logic [SLOTS-1:0][6:0]          ctx_ent_bytes;
   logic [SLOTS-1:0][CELL_W-1:0]   ctx_ent_next;
+  logic [SLOTS-1:0]               ctx_return;
+  logic [SLOTS-1:0]               ctx_gave;
+  logic [SLOTS-1:0]               ctx_spent;
+
+  // A packet is started once its first beat has been presented. Until then
+  // none of its cells is freed, so that it can still go back to its queue if
+  // the link fails. A packet read in full before it starts waits in the
+  // parking register with its frees, and reads stay within the first cell.
+  logic              head_started;
+  logic              park_valid;
+  logic              park_started;
+  logic              park_return;
+  logic              park_spent;
+  logic [CELL_W-1:0] park_cell;
+  logic [DESC_W-1:0] park_desc;
+  logic [QID_W-1:0]  park_queue;
+  logic [CHAN_W-1:0] park_chan;
+  logic              started_park;
+  logic              started_head;
+  logic              head_started_now;
+
+  always_comb begin
+    started_park = eg_started && park_valid && !park_started;
+    started_head = eg_started && !(park_valid && !park_started);
+    head_started_now = head_started || started_head;
+  end
+
+  // link failure: nothing new starts, and what has not started goes back to its queues
+  logic              down;
+  logic [1:0]        down_age;
+  logic [1:0]        read_idle;
+  logic              gb_phase;
+  logic              need_flush;
+  logic              flush_now;
+  logic [SLOTS-1:0]  return_open;
+  logic              park_open;
+  logic              gb_found;
+  logic [1:0]        gb_pick;
+  logic              gb_pick_park;
+  logic              gb_from_park;
+  logic [1:0]        gb_slot;
+  logic              gb_spent;
+  logic [CHAN_W-1:0] gb_chan;
 
   // read state of slot 0
   logic [10:0]       next_word;
@@ -184,12 +239,18 @@ module bap_egress_sched
     input logic [10:0] words,
     input logic        entry_valid,
     input logic        entry_last,
-    input logic [2:0]  entry_words
+    input logic [2:0]  entry_words,
+    input logic        started,
+    input logic        park_free
   );
     logic in_packet;
+    logic last_cell;
+    logic held;
     // an ingress links a cell only once a word goes into it, so a cell's first word needs no entry
     in_packet = place == '0 || (entry_valid && (!entry_last || place <= {1'b0, entry_words}));
-    word_readable = !place[3] && ((progress && words > word) || (!progress && aged && in_packet));
+    last_cell = entry_valid && entry_last;
+    held = !started && ((place == 4'd7 && !last_cell) || (!park_free && last_cell && place == {1'b0, entry_words}));
+    word_readable = !place[3] && !held && ((progress && words > word) || (!progress && aged && in_packet));
   endfunction
 
   // The grant of a cell's or a packet's last word only moves the read on, and
@@ -209,6 +270,8 @@ module bap_egress_sched
   logic [CELL_W-1:0] view_row;
   logic              view_drain;
   logic              view_drop;
+  logic              view_started;
+  logic              view_park_free;
 
   always_comb begin
     if (done_pending) begin
@@ -222,6 +285,8 @@ module bap_egress_sched
       view_b0 = ctx_b0[1];
       view_row = ctx_cell[1];
       view_drain = ctx_drain[1];
+      view_started = 1'b0;
+      view_park_free = 1'b0;
     end else begin
       view_reading = ctx_valid[0] && !ctx_silent[0] && !ctx_dropped[0];
       view_progress = in_progress[0];
@@ -233,6 +298,8 @@ module bap_egress_sched
       view_b0 = ctx_b0[0];
       view_row = cell_pending ? ctx_ent_next[0] : ctx_cell[0];
       view_drain = ctx_drain[0];
+      view_started = head_started;
+      view_park_free = !park_valid;
     end
   end
 
@@ -241,9 +308,10 @@ module bap_egress_sched
     packet_read = ctx_ent_valid[0] && ctx_ent_last[0] && offset == {1'b0, ctx_ent_bytes[0][6:4]} + 4'd1;
     word_after = next_word + 11'd1;
     word_ok = view_reading && word_readable(next_word, offset, view_progress, view_settled, view_written,
-                                            view_ent_valid, view_ent_last, view_ent_words);
+                                            view_ent_valid, view_ent_last, view_ent_words, view_started, view_park_free);
     word_after_ok = view_reading && word_readable(word_after, offset + 4'd1, view_progress, view_settled, view_written,
-                                                  view_ent_valid, view_ent_last, view_ent_words);
+                                                  view_ent_valid, view_ent_last, view_ent_words, view_started,
+                                                  view_park_free);
   end
 
   // start check: a packet still in progress is safe once its ingress shows it started; one that has left
@@ -350,11 +418,11 @@ module bap_egress_sched
       cell_switch = 1'b1;
     end else if (ctx_valid[0] && ctx_begun[0] && !ctx_dropped[0] && ctx_ent_valid[0]) begin
       if (ctx_silent[0]) begin
-        cell_switch = !ctx_ent_last[0];
-        packet_done = ctx_ent_last[0];
+        cell_switch = !ctx_ent_last[0] && !gb_phase;
+        packet_done = ctx_ent_last[0] && !gb_phase;
       end else if (!rd_req) begin
         cell_switch = !ctx_ent_last[0] && offset[3];
-        packet_done = packet_read;
+        packet_done = packet_read && (head_started || !park_valid);
       end
     end
     spend_cell = CHILD && cell_switch && !ctx_silent[0];
@@ -367,8 +435,14 @@ module bap_egress_sched
 
   always_comb begin
     end_ahead = ctx_ent_valid[0] && !ctx_ent_last[0] && ahead_valid && ahead_last;
+    // An egress starts a stored packet on its length, and the second word is
+    // read only once the first link entry has arrived. The length therefore
+    // waits until that word has been asked for, so that it arrives before the
+    // third beat needs it.
     end_now = ctx_valid[0] && ctx_begun[0] && !ctx_silent[0] && !ctx_dropped[0] && !end_sent
-              && ((ctx_ent_valid[0] && ctx_ent_last[0]) || end_ahead);
+              && ((ctx_ent_valid[0] && ctx_ent_last[0]) || end_ahead)
+              && (ctx_index[0] != '0 || end_ahead || next_word > 11'd1 || (rd_req && next_word == 11'd1) || done_pending
+                  || ctx_ent_bytes[0][6:4] == 3'd0);
     if (end_ahead) begin
       end_length = {ctx_index[0] + 7'd1, 7'b0} + 15'(ahead_bytes) + 15'd1;
     end else begin
@@ -382,8 +456,8 @@ module bap_egress_sched
 
   always_comb begin
     drop_token = ctx_valid[0] && ctx_dropped[0] && !rd_req && next_word != '0 && !drop_sent
-                 && packet_credit != '0;
-    drop_leave = ctx_valid[0] && ctx_dropped[0] && !rd_req && (next_word == '0 || drop_sent || drop_token);
+                 && packet_credit != '0 && !down;
+    drop_leave = ctx_valid[0] && ctx_dropped[0] && !rd_req && (next_word == '0 || drop_sent || drop_token) && !gb_phase;
   end
 
   // credit that a commit may use on each channel
@@ -444,12 +518,23 @@ module bap_egress_sched
       slot_ready[s] = (ctx_checked[s] || slot_ok_started[s])
                       && (ctx_silent[s] || (packet_credit != '0 && (!CHILD || (slot_credit[s] && !spend_cell))));
     end
-    commit_now = !commit_block && ((commit_pick & slot_ready) != '0);
+    commit_now = !commit_block && ((commit_pick & slot_ready) != '0) && (!down || commit_silent);
   end
 
-  // slot 0 leaves
+  // slot 0 leaves; an unstarted packet parks its frees, the parked ones go when it starts
   logic shift;
-  assign shift = packet_done || drop_leave;
+  logic leave_unstarted;
+  logic cell_free_now;
+  logic desc_free_now;
+  logic park_release;
+
+  always_comb begin
+    shift = packet_done || drop_leave;
+    leave_unstarted = packet_done && !ctx_silent[0] && !ctx_dropped[0] && !head_started_now;
+    cell_free_now = cell_switch || (packet_done && !ctx_dropped[0] && !leave_unstarted);
+    desc_free_now = shift && !leave_unstarted && !ctx_return[0] && !ctx_gave[0];
+    park_release = park_valid && (park_started || started_park) && !park_return && !cell_free_now && !desc_free_now;
+  end
 
   // answer from the queue manager
   logic take;
@@ -515,31 +600,31 @@ module bap_egress_sched
   always_comb begin
     first_ok = ctx_valid[1] && !ctx_silent[1] && !ctx_dropped[1] && !slot_drop[1]
                && word_readable(11'd0, 4'd0, in_progress[1], settled[1], written[1],
-                                ctx_ent_valid[1], ctx_ent_last[1], ctx_ent_bytes[1][6:4]);
+                                ctx_ent_valid[1], ctx_ent_last[1], ctx_ent_bytes[1][6:4], 1'b0, 1'b0);
     switch_ok = word_readable(word_after, 4'd0, in_progress[0], settled[0], written[0],
-                              ahead_valid, ahead_last, ahead_bytes[6:4]);
+                              ahead_valid, ahead_last, ahead_bytes[6:4], 1'b1, 1'b1);
 
     // no grant: hold the request, or load the next word or the next packet's first
     shift_plain = shift && !done_pending;
     if (shift_plain) begin
-      load_hold = !(rd_req && !view_drop) && first_ok;
+      load_hold = !(rd_req && !view_drop) && first_ok && !down;
       bank_hold = ctx_b0[1];
       row_hold = ctx_cell[1];
       drain_hold = ctx_drain[1];
       word_hold = '0;
       offset_hold = '0;
     end else begin
-      load_hold = !(rd_req && !view_drop) && word_ok && !view_drop;
+      load_hold = !(rd_req && !view_drop) && word_ok && !view_drop && (!down || view_started);
       bank_hold = view_b0 + offset[2:0];
       row_hold = view_row;
       drain_hold = view_drain;
-      word_hold = next_word;
-      offset_hold = (cell_switch && !cell_pending) ? '0 : offset;
+      word_hold = flush_now ? '0 : next_word;
+      offset_hold = (flush_now || (cell_switch && !cell_pending)) ? '0 : offset;
     end
 
     // grant: step to the next word, to the next cell or to slot 1
     if (grant_last) begin
-      load_grant = first_ok;
+      load_grant = first_ok && !down;
       bank_grant = ctx_b0[1];
       row_grant = ctx_cell[1];
       drain_grant = ctx_drain[1];
@@ -553,7 +638,7 @@ module bap_egress_sched
       word_grant = word_after;
       offset_grant = '0;
     end else begin
-      load_grant = word_after_ok && !view_drop;
+      load_grant = word_after_ok && !view_drop && (!down || view_started);
       bank_grant = view_b0 + offset[2:0] + 3'd1;
       row_grant = view_row;
       drain_grant = view_drain;
@@ -590,7 +675,7 @@ module bap_egress_sched
     row_next_grant = req_grant ? row_grant : rd_row;
     drain_next_hold = (load_hold && space) ? drain_hold : rd_drain;
     drain_next_grant = req_grant ? drain_grant : rd_drain;
-    credit_hold = buffer_credit + 4'(eg_free) + 4'(rd_req && view_drop) - 4'(load_hold && space);
+    credit_hold = flush_now ? 4'(BUFFER_WORDS) : buffer_credit + 4'(eg_free) + 4'(rd_req && view_drop) - 4'(load_hold && space);
     credit_grant = buffer_credit + 4'(eg_free) - 4'(req_grant);
     stored_hold = shift_plain ? !in_progress[1] : !view_progress;
     stored_grant = grant_last ? !in_progress[1] : !view_progress;
@@ -620,6 +705,9 @@ module bap_egress_sched
   logic [SLOTS-1:0]               n_ent_last;
   logic [SLOTS-1:0][6:0]          n_ent_bytes;
   logic [SLOTS-1:0][CELL_W-1:0]   n_ent_next;
+  logic [SLOTS-1:0]               n_return;
+  logic [SLOTS-1:0]               n_gave;
+  logic [SLOTS-1:0]               n_spent;
   logic [1:0]                     count;
   logic [1:0]                     count_next;
   logic [1:0]                     load_slot;
@@ -663,6 +751,9 @@ module bap_egress_sched
     n_ent_last = ctx_ent_last;
     n_ent_bytes = ctx_ent_bytes;
     n_ent_next = ctx_ent_next;
+    n_return = ctx_return;
+    n_gave = ctx_gave;
+    n_spent = ctx_spent;
     n_ahead_valid = ahead_valid;
     n_ahead_last = ahead_last;
     n_ahead_bytes = ahead_bytes;
@@ -685,6 +776,23 @@ module bap_egress_sched
     end
     if (commit_now) begin
       n_begun[commit_slot] = 1'b1;
+    end
+
+    // at the flush every packet that has not started is marked for its queue, and leaves unread
+    if (flush_now) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (ctx_valid[s] && !ctx_silent[s] && !ctx_dropped[s]) begin
+          n_return[s] = 1'b1;
+          n_dropped[s] = 1'b1;
+          n_checked[s] = 1'b1;
+          n_begun[s] = 1'b0;
+          n_spent[s] = ctx_begun[s] && !ctx_silent[s];
+        end
+      end
+    end
+    if (gb_ack && !gb_from_park) begin
+      n_return[gb_slot] = 1'b0;
+      n_gave[gb_slot] = 1'b1;
     end
 
     // link ram answer
@@ -734,8 +842,14 @@ module bap_egress_sched
         n_ent_last[s] = n_ent_last[s + 1];
         n_ent_bytes[s] = n_ent_bytes[s + 1];
         n_ent_next[s] = n_ent_next[s + 1];
+        n_return[s] = n_return[s + 1];
+        n_gave[s] = n_gave[s + 1];
+        n_spent[s] = n_spent[s + 1];
       end
       n_valid[SLOTS - 1] = 1'b0;
+      n_return[SLOTS - 1] = 1'b0;
+      n_gave[SLOTS - 1] = 1'b0;
+      n_spent[SLOTS - 1] = 1'b0;
       n_ahead_valid = 1'b0;
     end
 
@@ -764,6 +878,9 @@ module bap_egress_sched
       n_ent_last[load_slot] = 1'b0;
       n_ent_bytes[load_slot] = '0;
       n_ent_next[load_slot] = '0;
+      n_return[load_slot] = 1'b0;
+      n_gave[load_slot] = 1'b0;
+      n_spent[load_slot] = 1'b0;
       count_next = count_next + 2'd1;
     end
 
@@ -876,6 +993,9 @@ module bap_egress_sched
       ctx_ent_last <= '0;
       ctx_ent_bytes <= '0;
       ctx_ent_next <= '0;
+      ctx_return <= '0;
+      ctx_gave <= '0;
+      ctx_spent <= '0;
       ahead_valid <= 1'b0;
       ahead_last <= 1'b0;
       ahead_bytes <= '0;
@@ -908,6 +1028,9 @@ module bap_egress_sched
       ctx_ent_last <= n_ent_last;
       ctx_ent_bytes <= n_ent_bytes;
       ctx_ent_next <= n_ent_next;
+      ctx_return <= n_return;
+      ctx_gave <= n_gave;
+      ctx_spent <= n_spent;
       ahead_valid <= n_ahead_valid;
       ahead_last <= n_ahead_last;
       ahead_bytes <= n_ahead_bytes;
@@ -949,10 +1072,10 @@ module bap_egress_sched
       cell_pending <= rd_gnt && grant_cell;
       done_pending <= rd_gnt && grant_last;
       buffer_credit <= rd_gnt ? credit_grant : credit_hold;
-      free_valid <= cell_switch || (packet_done && !ctx_dropped[0]);
-      free_cell <= ctx_cell[0];
-      cf_valid <= cell_switch || (packet_done && !ctx_dropped[0]);
-      cf_queue <= ctx_queue[0];
+      free_valid <= cell_free_now || park_release;
+      free_cell <= cell_free_now ? ctx_cell[0] : park_cell;
+      cf_valid <= cell_free_now || park_release;
+      cf_queue <= cell_free_now ? ctx_queue[0] : park_queue;
     end
   end
 
@@ -1023,6 +1146,7 @@ module bap_egress_sched
       st_desc <= '0;
       df_valid <= 1'b0;
       df_desc <= '0;
+      df_silent <= 1'b0;
     end else begin
       eg_begin <= (commit_now && !commit_silent) || drop_token;
       eg_drop <= drop_token;
@@ -1034,9 +1158,13 @@ module bap_egress_sched
       if (end_now) begin
         eg_length <= end_length;
       end
-      packet_credit <= ((commit_now && !commit_silent) || drop_token) ? credit_spent : credit_kept;
+      if (flush_now) begin
+        packet_credit <= 4'(PACKET_SLOTS);
+      end else begin
+        packet_credit <= ((commit_now && !commit_silent) || drop_token) ? credit_spent : credit_kept;
+      end
 
-      if (shift || !ctx_valid[0]) begin
+      if (shift || !ctx_valid[0] || flush_now) begin
         end_sent <= 1'b0;
         drop_sent <= 1'b0;
         full_count <= '0;
@@ -1070,8 +1198,9 @@ module bap_egress_sched
         st_desc <= ctx_desc[retry_slot];
       end
 
-      df_valid <= shift;
-      df_desc <= ctx_desc[0];
+      df_valid <= desc_free_now || park_release;
+      df_desc <= desc_free_now ? ctx_desc[0] : park_desc;
+      df_silent <= desc_free_now && ctx_silent[0];
     end
   end
 
@@ -1103,38 +1232,8 @@ module bap_egress_sched
       if ((commit_now && !commit_silent) || drop_token) begin
         filled = filled + 4'd1;
       end
-      sent_count <= filled;
+      sent_count <= flush_now ? '0 : filled;
     end
-  end
-
-  // a new packet is asked for only while little work is ahead of it, so it starts soon after it is
-  // dequeued: the read buffer's words and what remains of the packet being read, once its length is known
-  localparam int AHEAD_WORDS = AHEAD;
-
-  logic [10:0] packet_words;
-  logic        packet_known;
-  logic [10:0] words_ahead;
-  logic        short_ahead;
-  logic        second_known;
-  logic [10:0] second_words;
-
-  always_comb begin
-    packet_known = 1'b0;
-    packet_words = '0;
-    if (ctx_ent_valid[0] && ctx_ent_last[0]) begin
-      packet_known = 1'b1;
-      packet_words = {1'b0, ctx_index[0], 3'b000} + 11'(ctx_ent_bytes[0][6:4]) + 11'd1;
-    end else if (end_ahead) begin
-      packet_known = 1'b1;
-      packet_words = {({1'b0, ctx_index[0]} + 8'd1), 3'b000} + 11'(ahead_bytes[6:4]) + 11'd1;
-    end
-    // a second held packet counts with its whole length, which its first link entry gives for one cell
-    second_known = ctx_valid[1] && ctx_ent_valid[1] && ctx_ent_last[1];
-    second_words = second_known ? 11'(ctx_ent_bytes[1][6:4]) + 11'd1 : '0;
-    words_ahead = 11'(BUFFER_WORDS) - 11'(buffer_credit) + packet_words - next_word + second_words;
-    // a packet still arriving drains at the link rate, so the next one may be prepared behind it
-    short_ahead = ctx_silent[0] || ctx_dropped[0] || (in_progress[0] && !packet_known && count == 2'd1)
-                  || (packet_known && (count == 2'd1 || second_known) && words_ahead <= 11'(AHEAD_WORDS));
   end
 
   // queue choice, remapped queues first
@@ -1194,7 +1293,7 @@ module bap_egress_sched
     chosen_remap = round_robin(pick_remap, rr_remap);
     chosen_normal = round_robin(pick_normal, rr_normal);
     ask = (!dq_pending || answered) && (any_remap || any_normal);
-    if (take || count == 2'd3 || (count != 2'd0 && !short_ahead)) begin
+    if (take || count == 2'd3 || gb_phase || (down && (((ctx_valid & ~ctx_silent) != '0) || park_valid))) begin
       ask = 1'b0;
     end
   end
@@ -1216,6 +1315,9 @@ module bap_egress_sched
       if (i < 32'(sent_count)) begin
         held_mask = held_mask | (NQ'(1) << sent_queue[i]);
       end
+    end
+    if (park_valid) begin
+      held_mask = held_mask | (NQ'(1) << park_queue);
     end
   end
 
@@ -1249,8 +1351,131 @@ module bap_egress_sched
         dq_req <= 1'b0;
         dq_pending <= 1'b0;
       end
-      push_ok <= count_next == 2'd0 && !ask && (!dq_pending || answered);
+      push_ok <= count_next == 2'd0 && !park_valid && !leave_unstarted && !ask && (!dq_pending || answered);
       busy <= held_mask;
+    end
+  end
+
+  // link failure
+  // The egress starts no packet while the link is down. Once the packet that
+  // has started is read and sent, and no read or start is on its way, the
+  // egress drops its buffer and list, and every packet held here that has not
+  // started goes back to the head of its queue, newest first.
+  always_comb begin
+    need_flush = ((ctx_valid & ~ctx_silent & ~ctx_dropped) != '0) || (park_valid && !park_started)
+                 || buffer_credit != 4'(BUFFER_WORDS) || packet_credit != 4'(PACKET_SLOTS);
+    flush_now = down && down_age == 2'd3 && need_flush && !gb_phase && !rd_req && read_idle == 2'd3
+                && !cell_pending && !done_pending && !head_started && eg_quiet && !eg_free && !eg_packet_free
+                && !dq_pending;
+    return_open = ctx_return;
+    park_open = park_return;
+    if (gb_ack && gb_from_park) begin
+      park_open = 1'b0;
+    end else if (gb_ack) begin
+      return_open[gb_slot] = 1'b0;
+    end
+    gb_found = 1'b0;
+    gb_pick = '0;
+    gb_pick_park = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (return_open[s]) begin
+        gb_found = 1'b1;
+        gb_pick = 2'(s);
+      end
+    end
+    if (!gb_found && park_open) begin
+      gb_found = 1'b1;
+      gb_pick_park = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      down <= 1'b0;
+      down_age <= '0;
+      read_idle <= '0;
+      head_started <= 1'b0;
+      park_valid <= 1'b0;
+      park_started <= 1'b0;
+      park_return <= 1'b0;
+      park_spent <= 1'b0;
+      park_cell <= '0;
+      park_desc <= '0;
+      park_queue <= '0;
+      park_chan <= '0;
+      gb_phase <= 1'b0;
+      gb_req <= 1'b0;
+      gb_queue <= '0;
+      gb_desc <= '0;
+      gb_from_park <= 1'b0;
+      gb_slot <= '0;
+      gb_spent <= 1'b0;
+      gb_chan <= '0;
+      gb_pending <= 1'b0;
+      rf_valid <= 1'b0;
+      rf_chan <= '0;
+      eg_hold <= 1'b0;
+      eg_flush <= 1'b0;
+    end else begin
+      down <= link_down;
+      if (!down) begin
+        down_age <= '0;
+      end else if (down_age != 2'd3) begin
+        down_age <= down_age + 2'd1;
+      end
+      if (rd_req) begin
+        read_idle <= '0;
+      end else if (read_idle != 2'd3) begin
+        read_idle <= read_idle + 2'd1;
+      end
+      eg_hold <= down;
+      eg_flush <= flush_now;
+
+      // started packets
+      if (shift) begin
+        head_started <= 1'b0;
+      end else if (started_head) begin
+        head_started <= 1'b1;
+      end
+
+      // parking register
+      if (leave_unstarted) begin
+        park_valid <= 1'b1;
+        park_started <= 1'b0;
+        park_cell <= ctx_cell[0];
+        park_desc <= ctx_desc[0];
+        park_queue <= ctx_queue[0];
+        park_chan <= ctx_chan[0];
+        park_spent <= CHILD;
+      end else if (park_release || (gb_ack && gb_from_park)) begin
+        park_valid <= 1'b0;
+        park_started <= 1'b0;
+        park_return <= 1'b0;
+      end else begin
+        if (started_park) begin
+          park_started <= 1'b1;
+        end
+        if (flush_now && park_valid && !park_started) begin
+          park_return <= 1'b1;
+        end
+      end
+
+      // give-back, one packet at a time
+      if (flush_now) begin
+        gb_phase <= 1'b1;
+      end else if (gb_phase && (!gb_req || gb_ack)) begin
+        gb_req <= gb_found;
+        gb_phase <= gb_found;
+        gb_queue <= gb_pick_park ? park_queue : ctx_queue[gb_pick];
+        gb_desc <= gb_pick_park ? park_desc : ctx_desc[gb_pick];
+        gb_from_park <= gb_pick_park;
+        gb_slot <= gb_pick;
+        gb_spent <= gb_pick_park ? park_spent : ctx_spent[gb_pick];
+        gb_chan <= gb_pick_park ? park_chan : ctx_chan[gb_pick];
+      end
+      rf_valid <= CHILD && gb_ack && gb_spent;
+      rf_chan <= gb_chan;
+      gb_pending <= ((ctx_valid & ~ctx_silent & ~ctx_dropped) != '0) || (park_valid && !park_started) || gb_phase;
     end
   end
 
@@ -1261,6 +1486,9 @@ module bap_egress_sched
     end
     if (!rst && take) begin
       assert (count_next != 2'd0 && !(count == 2'd3 && !shift));
+    end
+    if (!rst && leave_unstarted) begin
+      assert (!park_valid);
     end
   end
 

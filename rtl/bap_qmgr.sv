@@ -65,9 +65,18 @@ module bap_qmgr
   input  logic [NUM_LINKS-1:0][CHAN_W-1:0]      sp_chan,
   input  logic [NUM_LINKS-1:0]                  df_valid,
   input  logic [NUM_LINKS-1:0][DESC_W-1:0]      df_desc,
+  input  logic [NUM_LINKS-1:0]                  df_silent,
   input  logic [NUM_LINKS-1:0]                  cf_valid,
   input  logic [NUM_LINKS-1:0][QID_W-1:0]       cf_queue,
   input  logic [NUM_LINKS-1:0][NUM_QUEUES-1:0]  busy,
+  output logic [NUM_LINKS-1:0]                  link_down,
+  input  logic [NUM_LINKS-1:0]                  gb_req,
+  input  logic [NUM_LINKS-1:0][QID_W-1:0]       gb_queue,
+  input  logic [NUM_LINKS-1:0][DESC_W-1:0]      gb_desc,
+  output logic [NUM_LINKS-1:0]                  gb_ack,
+  input  logic [NUM_LINKS-1:0]                  gb_pending,
+  input  logic [NUM_LINKS-1:0]                  rf_valid,
+  input  logic [NUM_LINKS-1:0][CHAN_W-1:0]      rf_chan,
 
   output logic [1:0]                            fb_start,
   output logic [8:0]                            fb_share,
@@ -348,8 +357,10 @@ module bap_qmgr
     if (rst_config) begin
       link_up <= 6'h3F;
       link_before <= 6'h3F;
+      link_down <= '0;
     end else begin
       link_before <= link_up;
+      link_down <= ~link_up;
       if (wr_link_up) begin
         link_up <= bus_wdata[5:0];
       end else begin
@@ -668,6 +679,62 @@ module bap_qmgr
 
   assign spare_take = admit;
 
+  // packets given back by the scheduler of a failed link, one a cycle, in place of a dequeue answer
+  // A given-back packet becomes the head of its queue again. Its fields are
+  // read back from its descriptor, and its next descriptor is the head that it
+  // goes in front of, so packets that went on meanwhile are skipped.
+  logic [NUM_LINKS-1:0] gb_open;
+  logic [NUM_LINKS-1:0] gb_pick;
+  logic                 gb_any;
+  logic [QID_W-1:0]     gb_pick_queue;
+  logic [DESC_W-1:0]    gb_pick_desc;
+  logic                 gb_run;
+  logic [DESC_W-1:0]    gb_run_desc;
+  logic [QID_W-1:0]     gb_run_queue;
+  logic [NQ-1:0]        gb_run_select;
+  logic [DESC_W-1:0]    gb_run_next;
+  logic                 refill_give;
+  logic [DESC_W-1:0]    refill_next;
+
+  always_comb begin
+    gb_open = gb_req & ~gb_ack;
+    gb_any = gb_open != '0;
+    gb_pick_queue = '0;
+    gb_pick_desc = '0;
+    for (int e = 0; e < NUM_LINKS; e++) begin
+      gb_pick[e] = gb_open[e];
+      for (int f = 0; f < e; f++) begin
+        gb_pick[e] = gb_pick[e] && !gb_open[f];
+      end
+      if (gb_pick[e]) begin
+        gb_pick_queue = gb_pick_queue | gb_queue[e];
+        gb_pick_desc = gb_pick_desc | gb_desc[e];
+      end
+    end
+    gb_run_next = '0;
+    for (int q = 0; q < NQ; q++) begin
+      gb_run_next = gb_run_next | ({DESC_W{gb_run_select[q]}} & head_desc[q]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_desc) begin
+      gb_ack <= '0;
+      gb_run <= 1'b0;
+      gb_run_desc <= '0;
+      gb_run_queue <= '0;
+      gb_run_select <= '0;
+    end else begin
+      gb_ack <= gb_pick;
+      gb_run <= gb_any;
+      gb_run_desc <= gb_pick_desc;
+      gb_run_queue <= gb_pick_queue;
+      for (int q = 0; q < NQ; q++) begin
+        gb_run_select[q] <= gb_any && gb_pick_queue == QID_W'(q);
+      end
+    end
+  end
+
   // dequeue requests, one answered a cycle
   logic [NUM_LINKS-1:0] dq_open;
   logic [NUM_LINKS-1:0] dq_last;
@@ -709,7 +776,7 @@ module bap_qmgr
   end
 
   always_comb begin
-    dq_open = dq_req & ~dq_answered & ~grant_pick;
+    dq_open = dq_req & ~dq_answered & ~grant_pick & {NUM_LINKS{!gb_any}};
     dq_above = dq_open & dq_last;
     dq_pool = (dq_above != '0) ? dq_above : dq_open;
     for (int e = 0; e < NUM_LINKS; e++) begin
@@ -901,7 +968,7 @@ module bap_qmgr
   logic [NQ-1:0] next_written;
   logic [NQ-1:0] queue_deep;
 
-  assign enqueue_write = admit && !push;
+  assign enqueue_write = admit;
 
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
@@ -909,8 +976,8 @@ module bap_qmgr
       queue_deep[q] = packets[q] >= 7'd2;
     end
   end
-  assign ram_ren = (pop & queue_deep) != '0;
-  assign ram_raddr = grant_next;
+  assign ram_ren = ((pop & queue_deep) != '0) || gb_run;
+  assign ram_raddr = gb_run ? gb_run_desc : grant_next;
 
   always_ff @(posedge clk) begin
     if (rst_desc) begin
@@ -922,6 +989,8 @@ module bap_qmgr
       refill_valid <= 1'b0;
       refill_late <= 1'b0;
       refill_queue <= '0;
+      refill_give <= 1'b0;
+      refill_next <= '0;
     end else begin
       ram_wen <= enqueue_write;
       if (enqueue_write) begin
@@ -940,7 +1009,11 @@ module bap_qmgr
       forward_data <= ram_wdata;
       refill_valid <= ram_ren || (fill_late != '0);
       refill_late <= !ram_ren;
-      if (ram_ren || (fill_late != '0)) begin
+      refill_give <= gb_run;
+      refill_next <= gb_run_next;
+      if (gb_run) begin
+        refill_queue <= gb_run_queue;
+      end else if (ram_ren || (fill_late != '0)) begin
         refill_queue <= grant_queue;
       end
     end
@@ -1087,7 +1160,7 @@ module bap_qmgr
 
       cell_taken[q] = admit_queue[q];
       enqueue[q] = admit_queue[q] && (grant_any || !push_able[q]);
-      bypass[q] = enqueue[q] && packets[q] == 7'd0;
+      bypass[q] = enqueue[q] && packets[q] == 7'd0 && !gb_run_select[q];
       fill_late[q] = enqueue[q] && packets[q] == 7'd1 && pop[q];
       if (enqueue[q] && !pop[q]) begin
         packets_next[q] = packets[q] + 7'd1;
@@ -1096,6 +1169,7 @@ module bap_qmgr
       end else begin
         packets_next[q] = packets_left[q];
       end
+      packets_next[q] = packets_next[q] + 7'(gb_run_select[q]);
       cells_next[q] = cell_taken[q] ? cells_up[q] : cells_base[q];
       under_limit_next[q] = cell_taken[q] ? limit_more[q] : limit_base[q];
       // a push now keeps its scheduler from a second one before its push_ok falls
@@ -1122,7 +1196,10 @@ module bap_qmgr
       head_next <= '0;
     end else begin
       for (int q = 0; q < NQ; q++) begin
-        if (bypass[q]) begin
+        if (gb_run_select[q]) begin
+          head_valid[q] <= 1'b0;
+          head_desc[q] <= gb_run_desc;
+        end else if (bypass[q]) begin
           head_valid[q] <= 1'b1;
           head_desc[q] <= in_tail;
           head_c0[q] <= lq_c0;
@@ -1140,7 +1217,7 @@ module bap_qmgr
           head_alt[q] <= refill_word[F_ALT +: LINK_W];
           head_alt_valid[q] <= refill_word[F_ALT_VALID];
           head_ilink[q] <= refill_word[F_ILINK +: LINK_W];
-          head_next[q] <= refill_word[F_NEXT +: DESC_W];
+          head_next[q] <= refill_give ? refill_next : refill_word[F_NEXT +: DESC_W];
         end else if (pop[q]) begin
           head_valid[q] <= 1'b0;
           head_desc[q] <= head_next[q];
@@ -1178,15 +1255,17 @@ module bap_qmgr
           tail_desc[q] <= spare_desc;
         end
 
-        // remap, return and drain marks
+        // remap, return and drain marks, which a given-back packet goes ahead of
         if (link_down_event[cfg_egress[q]]) begin
           remapped[q] <= 1'b1;
           returning[q] <= 1'b0;
           return_left[q] <= '0;
-          drain_left[q] <= packets_left[q];
+          drain_left[q] <= packets_left[q] + 7'(gb_run_select[q]);
         end else begin
           if (pop[q] && drain_left[q] != 7'd0) begin
             drain_left[q] <= drain_left[q] - 7'd1;
+          end else if (gb_run_select[q] && remapped[q]) begin
+            drain_left[q] <= drain_left[q] + 7'd1;
           end
           // the queue returns once its marked packet has left and no packet of it is unfinished
           if (link_up_event[cfg_egress[q]] && remapped[q]) begin
@@ -1198,6 +1277,8 @@ module bap_qmgr
             return_left[q] <= '0;
           end else if (returning[q] && pop[q] && return_left[q] != 7'd0) begin
             return_left[q] <= return_left[q] - 7'd1;
+          end else if (returning[q] && gb_run_select[q]) begin
+            return_left[q] <= return_left[q] + 7'd1;
           end
         end
       end
@@ -1216,7 +1297,7 @@ module bap_qmgr
       // a bypass is offered only to a queue that is not remapped, whose target is its own egress,
       // so the target, remap and discard flags need no select on the bypass
       for (int q = 0; q < NQ; q++) begin
-        qe_valid[q] <= bypass[q] ? normal_ready[q] : ready[q] && !pop[q];
+        qe_valid[q] <= bypass[q] ? normal_ready[q] : ready[q] && !pop[q] && !gb_run_select[q];
         qe_remap[q] <= remapped[q];
         qe_silent[q] <= kind_discard[q];
         qe_link[q] <= target_link[q];
@@ -1402,6 +1483,10 @@ module bap_qmgr
           credit[j][c] <= credit[j][c] - 1'b1;
           credit_nonzero[32 * j + c] <= credit_multiple[32 * j + c];
           credit_multiple[32 * j + c] <= credit[j][c] > CREDIT_W'(2);
+        end else if (rf_valid[j + 2] && rf_chan[j + 2] == CHAN_W'(c) && credit[j][c] != '1) begin
+          credit[j][c] <= credit[j][c] + 1'b1;
+          credit_nonzero[32 * j + c] <= 1'b1;
+          credit_multiple[32 * j + c] <= credit_nonzero[32 * j + c];
         end
       end
     end
@@ -1423,13 +1508,9 @@ module bap_qmgr
     end
   end
 
-  // packets held by each scheduler, oldest first, with their discard flag; the scheduler returns
-  // descriptors in the order it took the packets, and an aborted discard counts only in DROP_ABORT
-  logic [3*NUM_LINKS-1:0] held_silent;
-  logic [2*NUM_LINKS-1:0] held_count;
-  logic [NUM_LINKS-1:0]   discarded;
-
-  // the aborted mark is read a cycle after the free, before the descriptor can be allocated again
+  // a discarded packet counts in DISCARD unless it was aborted; the aborted mark is read a cycle after
+  // the free, before the descriptor can be allocated again
+  logic [NUM_LINKS-1:0]             discarded;
   logic [NUM_LINKS-1:0]             freed_silent;
   logic [NUM_LINKS-1:0][DESC_W-1:0] freed_desc;
 
@@ -1439,7 +1520,7 @@ module bap_qmgr
       freed_desc <= '0;
     end else begin
       for (int e = 0; e < NUM_LINKS; e++) begin
-        freed_silent[e] <= df_valid[e] && held_silent[3 * e];
+        freed_silent[e] <= df_valid[e] && df_silent[e];
         freed_desc[e] <= df_desc[e];
       end
     end
@@ -1448,34 +1529,6 @@ module bap_qmgr
   always_comb begin
     for (int e = 0; e < NUM_LINKS; e++) begin
       discarded[e] = freed_silent[e] && !desc_aborted[freed_desc[e]];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_desc) begin
-      held_silent <= '0;
-      held_count <= '0;
-    end else begin
-      for (int e = 0; e < NUM_LINKS; e++) begin
-        logic       taken;
-        logic       flag;
-        logic [1:0] count;
-        logic [2:0] flags;
-        taken = (grant_ok && grant_link == LINK_W'(e)) || (push && in_egress == LINK_W'(e));
-        flag = grant_ok && grant_discard;
-        count = held_count[2 * e +: 2];
-        flags = held_silent[3 * e +: 3];
-        if (df_valid[e] && count != 2'd0) begin
-          flags = {1'b0, flags[2:1]};
-          count = count - 2'd1;
-        end
-        if (taken) begin
-          flags[count] = flag;
-          count = count + 2'd1;
-        end
-        held_silent[3 * e +: 3] <= flags;
-        held_count[2 * e +: 2] <= count;
-      end
     end
   end
 
@@ -1518,6 +1571,8 @@ module bap_qmgr
   logic [5:0][31:0]  drain_time;
   logic [5:0]        drain_marked;
   logic [5:0]        drain_done;
+  logic [5:0]        drain_taken;
+  logic [5:0]        drain_taken_late;
   logic [5:0]        irq_down;
   logic [5:0]        irq_drained;
 
@@ -1536,12 +1591,19 @@ module bap_qmgr
         end
       end
     end
-    drain_done = drain_running & ~drain_marked & ~link_went_down;
+    // while the link is down, the count also waits for the packets that its scheduler holds unstarted, which
+    // it reports two cycles after it takes them
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      drain_taken[k] = dr_valid && dr_accept && dr_link == LINK_W'(k);
+    end
+    drain_done = drain_running & ~drain_marked & ~link_went_down
+                 & ~(~link_up & (gb_pending | drain_taken | drain_taken_late));
   end
 
   always_ff @(posedge clk) begin
     if (rst_config) begin
       drain_running <= '0;
+      drain_taken_late <= '0;
       drain_low <= '0;
       drain_high <= '0;
       drain_carry <= '0;
@@ -1550,6 +1612,7 @@ module bap_qmgr
       irq_drained <= '0;
       irq <= 1'b0;
     end else begin
+      drain_taken_late <= drain_taken;
       // wrap and saturation flagged a cycle ahead
       for (int k = 0; k < NUM_LINKS; k++) begin
         if (link_went_down[k]) begin

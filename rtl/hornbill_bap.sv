@@ -258,6 +258,19 @@ module hornbill_bap
   logic [NUM_LINKS-1:0]                         cf_valid;
   logic [NUM_LINKS-1:0][QID_W-1:0]              cf_queue;
   logic [NUM_LINKS-1:0][NUM_QUEUES-1:0]         busy;
+  logic [NUM_LINKS-1:0]                         df_silent;
+  logic [NUM_LINKS-1:0]                         link_down;
+  logic [NUM_LINKS-1:0]                         gb_req;
+  logic [NUM_LINKS-1:0][QID_W-1:0]              gb_queue;
+  logic [NUM_LINKS-1:0][DESC_W-1:0]             gb_desc;
+  logic [NUM_LINKS-1:0]                         gb_ack;
+  logic [NUM_LINKS-1:0]                         gb_pending;
+  logic [NUM_LINKS-1:0]                         rf_valid;
+  logic [NUM_LINKS-1:0][CHAN_W-1:0]             rf_chan;
+  logic [NUM_LINKS-1:0]                         eg_hold;
+  logic [NUM_LINKS-1:0]                         eg_flush;
+  logic [NUM_LINKS-1:0]                         eg_started;
+  logic [NUM_LINKS-1:0]                         eg_quiet;
 
   // own feedback
   logic [1:0]                                   fb_start;
@@ -862,9 +875,18 @@ module hornbill_bap
     .sp_chan       (sp_chan),
     .df_valid      (df_valid),
     .df_desc       (df_desc),
+    .df_silent     (df_silent),
     .cf_valid      (cf_valid),
     .cf_queue      (cf_queue),
     .busy          (busy),
+    .link_down     (link_down),
+    .gb_req        (gb_req),
+    .gb_queue      (gb_queue),
+    .gb_desc       (gb_desc),
+    .gb_ack        (gb_ack),
+    .gb_pending    (gb_pending),
+    .rf_valid      (rf_valid),
+    .rf_chan       (rf_chan),
     .fb_start      (fb_start),
     .fb_share      (fb_share),
     .fb_channel    (fb_channel),
@@ -939,9 +961,18 @@ module hornbill_bap
     .sp_chan        (sp_chan[0]),
     .df_valid       (df_valid[0]),
     .df_desc        (df_desc[0]),
+    .df_silent      (df_silent[0]),
     .cf_valid       (cf_valid[0]),
     .cf_queue       (cf_queue[0]),
     .busy           (busy[0]),
+    .link_down      (link_down[0]),
+    .gb_req         (gb_req[0]),
+    .gb_queue       (gb_queue[0]),
+    .gb_desc        (gb_desc[0]),
+    .gb_ack         (gb_ack[0]),
+    .gb_pending     (gb_pending[0]),
+    .rf_valid       (rf_valid[0]),
+    .rf_chan        (rf_chan[0]),
 
     .eg_begin       (eg_begin[0]),
     .eg_drop        (eg_drop[0]),
@@ -953,7 +984,11 @@ module hornbill_bap
     .eg_full_valid  (eg_full_valid[0]),
     .eg_full        (eg_full[0]),
     .eg_free        (eg_free[0]),
-    .eg_packet_free (eg_packet_free[0])
+    .eg_packet_free (eg_packet_free[0]),
+    .eg_hold        (eg_hold[0]),
+    .eg_flush       (eg_flush[0]),
+    .eg_started     (eg_started[0]),
+    .eg_quiet       (eg_quiet[0])
   );
 
   bap_egress #(
@@ -983,6 +1018,10 @@ module hornbill_bap
     .eg_full        (eg_full[0]),
     .eg_free        (eg_free[0]),
     .eg_packet_free (eg_packet_free[0]),
+    .eg_hold        (eg_hold[0]),
+    .eg_flush       (eg_flush[0]),
+    .eg_started     (eg_started[0]),
+    .eg_quiet       (eg_quiet[0]),
 
     .fb_start       (link_fb_start[0]),
     .fb_share       (fb_share),
@@ -1045,9 +1084,18 @@ module hornbill_bap
     .sp_chan        (sp_chan[1]),
     .df_valid       (df_valid[1]),
     .df_desc        (df_desc[1]),
+    .df_silent      (df_silent[1]),
     .cf_valid       (cf_valid[1]),
     .cf_queue       (cf_queue[1]),
     .busy           (busy[1]),
+    .link_down      (link_down[1]),
+    .gb_req         (gb_req[1]),
+    .gb_queue       (gb_queue[1]),
+    .gb_desc        (gb_desc[1]),
+    .gb_ack         (gb_ack[1]),
+    .gb_pending     (gb_pending[1]),
+    .rf_valid       (rf_valid[1]),
+    .rf_chan        (rf_chan[1]),
 
     .eg_begin       (eg_begin[1]),
     .eg_drop        (eg_drop[1]),
@@ -1059,7 +1107,11 @@ module hornbill_bap
     .eg_full_valid  (eg_full_valid[1]),
     .eg_full        (eg_full[1]),
     .eg_free        (eg_free[1]),
-    .eg_packet_free (eg_packet_free[1])
+    .eg_packet_free (eg_packet_free[1]),
+    .eg_hold        (eg_hold[1]),
+    .eg_flush       (eg_flush[1]),
+    .eg_started     (eg_started[1]),
+    .eg_quiet       (eg_quiet[1])
   );
 
   bap_egress #(
@@ -1089,6 +1141,10 @@ module hornbill_bap
     .eg_full        (eg_full[1]),
     .eg_free        (eg_free[1]),
     .eg_packet_free (eg_packet_free[1]),
+    .eg_hold        (eg_hold[1]),
+    .eg_flush       (eg_flush[1]),
+    .eg_started     (eg_started[1]),
+    .eg_quiet       (eg_quiet[1]),
 
     .fb_start       (link_fb_start[1]),
     .fb_share       (fb_share),
@@ -1151,9 +1207,18 @@ module hornbill_bap
     .sp_chan        (sp_chan[2]),
     .df_valid       (df_valid[2]),
     .df_desc        (df_desc[2]),
+    .df_silent      (df_silent[2]),
     .cf_valid       (cf_valid[2]),
     .cf_queue       (cf_queue[2]),
     .busy           (busy[2]),
+    .link_down      (link_down[2]),
+    .gb_req         (gb_req[2]),
+    .gb_queue       (gb_queue[2]),
+    .gb_desc        (gb_desc[2]),
+    .gb_ack         (gb_ack[2]),
+    .gb_pending     (gb_pending[2]),
+    .rf_valid       (rf_valid[2]),
+    .rf_chan        (rf_chan[2]),
 
     .eg_begin       (eg_begin[2]),
     .eg_drop        (eg_drop[2]),
@@ -1165,7 +1230,11 @@ module hornbill_bap
     .eg_full_valid  (eg_full_valid[2]),
     .eg_full        (eg_full[2]),
     .eg_free        (eg_free[2]),
-    .eg_packet_free (eg_packet_free[2])
+    .eg_packet_free (eg_packet_free[2]),
+    .eg_hold        (eg_hold[2]),
+    .eg_flush       (eg_flush[2]),
+    .eg_started     (eg_started[2]),
+    .eg_quiet       (eg_quiet[2])
   );
 
   bap_egress #(
@@ -1195,6 +1264,10 @@ module hornbill_bap
     .eg_full        (eg_full[2]),
     .eg_free        (eg_free[2]),
     .eg_packet_free (eg_packet_free[2]),
+    .eg_hold        (eg_hold[2]),
+    .eg_flush       (eg_flush[2]),
+    .eg_started     (eg_started[2]),
+    .eg_quiet       (eg_quiet[2]),
 
     .fb_start       (link_fb_start[2]),
     .fb_share       (fb_share),
@@ -1257,9 +1330,18 @@ module hornbill_bap
     .sp_chan        (sp_chan[3]),
     .df_valid       (df_valid[3]),
     .df_desc        (df_desc[3]),
+    .df_silent      (df_silent[3]),
     .cf_valid       (cf_valid[3]),
     .cf_queue       (cf_queue[3]),
     .busy           (busy[3]),
+    .link_down      (link_down[3]),
+    .gb_req         (gb_req[3]),
+    .gb_queue       (gb_queue[3]),
+    .gb_desc        (gb_desc[3]),
+    .gb_ack         (gb_ack[3]),
+    .gb_pending     (gb_pending[3]),
+    .rf_valid       (rf_valid[3]),
+    .rf_chan        (rf_chan[3]),
 
     .eg_begin       (eg_begin[3]),
     .eg_drop        (eg_drop[3]),
@@ -1271,7 +1353,11 @@ module hornbill_bap
     .eg_full_valid  (eg_full_valid[3]),
     .eg_full        (eg_full[3]),
     .eg_free        (eg_free[3]),
-    .eg_packet_free (eg_packet_free[3])
+    .eg_packet_free (eg_packet_free[3]),
+    .eg_hold        (eg_hold[3]),
+    .eg_flush       (eg_flush[3]),
+    .eg_started     (eg_started[3]),
+    .eg_quiet       (eg_quiet[3])
   );
 
   bap_egress #(
@@ -1301,6 +1387,10 @@ module hornbill_bap
     .eg_full        (eg_full[3]),
     .eg_free        (eg_free[3]),
     .eg_packet_free (eg_packet_free[3]),
+    .eg_hold        (eg_hold[3]),
+    .eg_flush       (eg_flush[3]),
+    .eg_started     (eg_started[3]),
+    .eg_quiet       (eg_quiet[3]),
 
     .fb_start       (link_fb_start[3]),
     .fb_share       (fb_share),
@@ -1363,9 +1453,18 @@ module hornbill_bap
     .sp_chan        (sp_chan[4]),
     .df_valid       (df_valid[4]),
     .df_desc        (df_desc[4]),
+    .df_silent      (df_silent[4]),
     .cf_valid       (cf_valid[4]),
     .cf_queue       (cf_queue[4]),
     .busy           (busy[4]),
+    .link_down      (link_down[4]),
+    .gb_req         (gb_req[4]),
+    .gb_queue       (gb_queue[4]),
+    .gb_desc        (gb_desc[4]),
+    .gb_ack         (gb_ack[4]),
+    .gb_pending     (gb_pending[4]),
+    .rf_valid       (rf_valid[4]),
+    .rf_chan        (rf_chan[4]),
 
     .eg_begin       (eg_begin[4]),
     .eg_drop        (eg_drop[4]),
@@ -1377,7 +1476,11 @@ module hornbill_bap
     .eg_full_valid  (eg_full_valid[4]),
     .eg_full        (eg_full[4]),
     .eg_free        (eg_free[4]),
-    .eg_packet_free (eg_packet_free[4])
+    .eg_packet_free (eg_packet_free[4]),
+    .eg_hold        (eg_hold[4]),
+    .eg_flush       (eg_flush[4]),
+    .eg_started     (eg_started[4]),
+    .eg_quiet       (eg_quiet[4])
   );
 
   bap_egress #(
@@ -1407,6 +1510,10 @@ module hornbill_bap
     .eg_full        (eg_full[4]),
     .eg_free        (eg_free[4]),
     .eg_packet_free (eg_packet_free[4]),
+    .eg_hold        (eg_hold[4]),
+    .eg_flush       (eg_flush[4]),
+    .eg_started     (eg_started[4]),
+    .eg_quiet       (eg_quiet[4]),
 
     .fb_start       (link_fb_start[4]),
     .fb_share       (fb_share),
@@ -1469,9 +1576,18 @@ module hornbill_bap
     .sp_chan        (sp_chan[5]),
     .df_valid       (df_valid[5]),
     .df_desc        (df_desc[5]),
+    .df_silent      (df_silent[5]),
     .cf_valid       (cf_valid[5]),
     .cf_queue       (cf_queue[5]),
     .busy           (busy[5]),
+    .link_down      (link_down[5]),
+    .gb_req         (gb_req[5]),
+    .gb_queue       (gb_queue[5]),
+    .gb_desc        (gb_desc[5]),
+    .gb_ack         (gb_ack[5]),
+    .gb_pending     (gb_pending[5]),
+    .rf_valid       (rf_valid[5]),
+    .rf_chan        (rf_chan[5]),
 
     .eg_begin       (eg_begin[5]),
     .eg_drop        (eg_drop[5]),
@@ -1483,7 +1599,11 @@ module hornbill_bap
     .eg_full_valid  (eg_full_valid[5]),
     .eg_full        (eg_full[5]),
     .eg_free        (eg_free[5]),
-    .eg_packet_free (eg_packet_free[5])
+    .eg_packet_free (eg_packet_free[5]),
+    .eg_hold        (eg_hold[5]),
+    .eg_flush       (eg_flush[5]),
+    .eg_started     (eg_started[5]),
+    .eg_quiet       (eg_quiet[5])
   );
 
   bap_egress #(
@@ -1513,6 +1633,10 @@ module hornbill_bap
     .eg_full        (eg_full[5]),
     .eg_free        (eg_free[5]),
     .eg_packet_free (eg_packet_free[5]),
+    .eg_hold        (eg_hold[5]),
+    .eg_flush       (eg_flush[5]),
+    .eg_started     (eg_started[5]),
+    .eg_quiet       (eg_quiet[5]),
 
     .fb_start       (link_fb_start[5]),
     .fb_share       (fb_share),

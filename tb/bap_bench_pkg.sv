@@ -2800,7 +2800,8 @@ package bap_bench_pkg;
           end
           left[order[i].queue - 8]--;
         end
-        if (longest > 3)
+        // tx5 presents one packet and its scheduler takes three more in arrival order while tready is low
+        if (longest > 4)
           fail($sformatf("remapped queues 8 to 10 on tx5: a queue waited for %0d packets of the others",
                          longest));
       end
@@ -3806,53 +3807,80 @@ package bap_bench_pkg;
       set_queue(0, 0, 3, 4, 256);
       connect(2, 1, rid_of(0), 0);
       reg_write(REG_IRQ_ENABLE, 32'h0000_0101);
-      foreach (taken_left[r]) taken_round(taken_left[r]);
+      foreach (taken_left[r]) taken_round(taken_left[r], 0, 1);
       reg_write(REG_IRQ_ENABLE, 0);
       check_outcomes("failure behind a stalled packet");
+    endtask
+
+    // The same on child link 2, whose alternate is link 5. Every packet announced on link 2 spent a
+    // cell of credit, and those that go to link 5 instead must give it back, so the credit afterwards
+    // is its value before less the cells of the packet that finished on tx2.
+    task test_failover_taken_child();
+      logic [31:0] value;
+      standard_routes();
+      set_route(rid_of(2), 0, 2, 5, 1'b1);
+      set_queue(8, 2, 3, 4, 256);
+      connect(1, 1, rid_of(2), 8);
+      foreach (taken_left[r]) begin
+        set_credit(2, 3, 200);
+        taken_round(taken_left[r], 2, 5);
+        reg_read(REG_CREDIT + 16'(4 * 3), value);
+        if (value[11:0] != 12'(200 - taken_long.cells()))
+          fail($sformatf("CREDIT[2][3] is %0d after %s finished on tx2 and the packets behind it went to tx5, expected %0d",
+                         value[11:0], taken_long.describe(), 200 - taken_long.cells()));
+      end
+      check_outcomes("failure of a child link behind a stalled packet");
     endtask
 
     // Stored packets of one queue wait behind a 1,500-byte packet that tx0 stops taking with this
     // many bytes left. Link 0 then fails, and tx0 takes beats again only well after the failure.
     // The long packet has started and finishes on tx0. Nothing behind it has sent a beat, so every
     // one of them must leave on the alternate tx1, after the long packet's last beat.
-    int taken_left [6] = '{24, 48, 96, 160, 224, 320};
+    int taken_left [7] = '{16, 24, 48, 96, 160, 224, 320};
 
-    task taken_round(int left);
+    bap_packet taken_long;
+
+    task taken_round(int left, int link, int alternate);
       bap_packet flow [$];
       longint start;
-      tx_ready_percent[0] = 0;
-      flow.push_back(make_packet(2, 1, rid_of(0), 1500));
-      for (int i = 0; i < 3; i++) flow.push_back(make_packet(2, 1, rid_of(0), rng.range(64, 200)));
+      int ingress;
+      ingress = link == 0 ? 2 : 1;
+      tx_ready_percent[link] = 0;
+      flow.push_back(make_packet(ingress, 1, rid_of(link), 1500));
+      for (int i = 0; i < 3; i++) flow.push_back(make_packet(ingress, 1, rid_of(link), rng.range(64, 200)));
+      taken_long = flow[0];
       foreach (flow[i]) send(flow[i]);
       wait_accepted(flow[3], 3000, "packets behind the long packet");
       wait_cycles(2 * LATENCY_LIMIT + 10);
 
-      // stop tx0 near the end of the long packet
-      tx_ready_percent[0] = 100;
+      // stop the link near the end of the long packet
+      tx_ready_percent[link] = 100;
       start = cycle;
-      while (!(tx_packet[0] == flow[0] && tx_offset[0] >= flow[0].out_length(0) - left)) begin
+      while (!(tx_packet[link] == flow[0] && tx_offset[link] >= flow[0].out_length(link) - left)) begin
         @(posedge vif.core_clk);
         if (cycle - start > 1000) begin
-          fail($sformatf("bench setup: %s did not reach %0d bytes before its end on tx0",
-                         flow[0].describe(), left));
+          fail($sformatf("bench setup: %s did not reach %0d bytes before its end on tx%0d",
+                         flow[0].describe(), left, link));
           break;
         end
       end
-      tx_ready_percent[0] = 0;
+      tx_ready_percent[link] = 0;
       wait_cycles(60);
       if (flow[0].delivered) fail("bench setup: the long packet ended before the failure");
 
-      reg_write(REG_LINK_UP, 32'h3E);
+      reg_write(REG_LINK_UP, 32'h3F & ~(32'h1 << link));
       wait_cycles(2 * START_WINDOW);
-      tx_ready_percent[0] = 100;
+      tx_ready_percent[link] = 100;
       wait_quiet(60, 4000, "failure behind a stalled packet");
-      if (flow[0].out_link != 0)
-        fail($sformatf("%s, started before link 0 failed, left on tx%0d", flow[0].describe(),
+      if (flow[0].out_link != link)
+        fail($sformatf("%s, started before link %0d failed, left on tx%0d", flow[0].describe(), link,
                        flow[0].out_link));
       for (int i = 1; i < flow.size(); i++)
-        if (flow[i].out_link != 1)
-          fail($sformatf("%s, unstarted when link 0 failed with %0d bytes of the packet ahead left, left on tx%0d instead of tx1",
-                         flow[i].describe(), left, flow[i].out_link));
+        if (flow[i].out_link != alternate)
+          fail($sformatf("%s, unstarted when link %0d failed with %0d bytes of the packet ahead left, left on tx%0d instead of tx%0d",
+                         flow[i].describe(), link, left, flow[i].out_link, alternate));
+      note($sformatf("the first packet behind it left tx%0d %0d cycles after the last beat on tx%0d", alternate,
+                     flow[1].out_first_cycle - flow[0].out_last_cycle, link));
       reg_write(REG_LINK_UP, 32'h3F);
       wait_cycles(30);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
@@ -3861,18 +3889,17 @@ package bap_bench_pkg;
     // rated load with the writers in step
 
     // After a core reset the bank pointer of link k is k, so a first PDU of (8 - k) mod 8 words
-    // brings every ingress to bank 0, or of a random 0 to 7 words to a random bank. All six
-    // ingresses then send back-to-back PDUs of one size in the same cycle, each to its own egress.
-    // Every egress must send one beat a cycle over the window, and nothing may be dropped.
-    task step_phase(int pdu_bytes, bit random_offsets, int window);
+    // brings every ingress to bank 0, and other first PDUs to other banks. All six ingresses then
+    // send back-to-back PDUs of one size in the same cycle, each to its own egress. Every egress
+    // must send one beat a cycle over the window, and nothing may be dropped.
+    task step_phase(int pdu_bytes, int offsets [NUM_LINKS], string how, int window);
       int egress;
-      int words;
       int per_link;
       int slowest;
       longint start;
       string what;
-      if (random_offsets) what = $sformatf("%0d-byte PDUs from writers at random bank offsets", pdu_bytes);
-      else what = $sformatf("%0d-byte PDUs from writers in step", pdu_bytes);
+      what = $sformatf("%0d-byte PDUs from writers %s (first PDUs of %0d, %0d, %0d, %0d, %0d and %0d words)",
+                       pdu_bytes, how, offsets[0], offsets[1], offsets[2], offsets[3], offsets[4], offsets[5]);
       @(posedge vif.core_clk);
       #0.3;
       core_reset_begin();
@@ -3888,10 +3915,8 @@ package bap_bench_pkg;
         standard_queue(egress, 0);
         connect(k, 0, rid_of(egress), 4 * egress);
       end
-      for (int k = 0; k < NUM_LINKS; k++) begin
-        words = random_offsets ? rng.range(0, 7) : (8 - k) % 8;
-        if (words > 0) send_data(k, 0, rid_of((k + 1) % NUM_LINKS), 3 + 16 * words);
-      end
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (offsets[k] > 0) send_data(k, 0, rid_of((k + 1) % NUM_LINKS), 3 + 16 * offsets[k]);
       wait_quiet(30, 2000, $sformatf("%s: bank offsets", what));
       check_outcomes($sformatf("%s: bank offsets", what));
 
@@ -3936,7 +3961,22 @@ package bap_bench_pkg;
 
     task test_step_load();
       int sizes [4] = '{64, 67, 131, 259};
-      foreach (sizes[i]) step_phase(sizes[i], 1'b0, 600);
+      int offsets [NUM_LINKS];
+      for (int k = 0; k < NUM_LINKS; k++) offsets[k] = (8 - k) % 8;
+      foreach (sizes[i]) step_phase(sizes[i], offsets, "in step", 600);
+    endtask
+
+    task test_step_offsets();
+      int offsets [NUM_LINKS];
+      for (int k = 0; k < NUM_LINKS; k++) offsets[k] = rng.range(0, 7);
+      step_phase(64, offsets, "at random bank offsets", 3000);
+    endtask
+
+    // one draw of test=step_offsets that fell short while each scheduler prepared its next packet behind
+    // the reads of the one ahead
+    task test_step_uneven();
+      int offsets [NUM_LINKS] = '{3, 4, 0, 3, 5, 4};
+      step_phase(64, offsets, "at uneven bank offsets", 3000);
     endtask
 
     // Five ingresses send 64-byte PDUs at one beat a cycle to one egress and the sixth to another.
@@ -4020,21 +4060,34 @@ package bap_bench_pkg;
       note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
       power_up();
       case (test_name)
-        "workload": test_throughput(64, 2400, "port_throughput_pct");
+        "workload": begin
+          test_throughput(64, 2400, "port_throughput_pct");
+          test_step_load();
+          test_step_uneven();
+        end
         "size72": test_throughput(72, 1200, "port_throughput_72_pct");
         "latency": test_latency();
         "gaps": test_gaps();
-        "incast": test_incast();
+        "incast": begin
+          test_incast();
+          test_incast_backlog();
+        end
         "credit": test_credit();
         "local": test_local();
         "resets": test_resets();
-        "failover": test_failover();
+        "failover": begin
+          test_failover();
+          test_remap_start();
+          test_failover_taken();
+          test_failover_taken_child();
+        end
         "control": test_control();
         "tables": test_tables();
         "remap_start": test_remap_start();
         "failover_taken": test_failover_taken();
+        "failover_taken_child": test_failover_taken_child();
         "step_load": test_step_load();
-        "step_offsets": step_phase(64, 1'b1, 3000);
+        "step_offsets": test_step_offsets();
         "incast_backlog": test_incast_backlog();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
