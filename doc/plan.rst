@@ -1078,9 +1078,10 @@ forward by a cycle and leaves the bound unchanged.
 
 The revision's bench measures this in test=failover, where links 0, 3 and 4 fail
 together with 16 stored 256-byte packets (512 beats) queued for each while all
-six ingresses write into the same queues at full rate. The results are in the
-run records "ECO revision function checks" and "ECO revision: drain reads
-against waiting writers", which gives the figures below.
+six ingresses write into the same queues at full rate. Link 0 holds its first
+packet presented with ``tready`` low, so the packets that its scheduler has
+taken behind it are given back. The test gives the figures below
+(``make eco-bench`` and ``make eco-base-bench``).
 
 .. list-table::
    :header-rows: 1
@@ -1091,13 +1092,14 @@ against waiting writers", which gives the figures below.
      - Base revision
      - Drain-priority revision
    * - ``DRAIN_TIME[0]``, 512 beats, R = 0
-     - 528
-     - 479
-     - 479
-   * - move to first beat on link 1
-     - 15
-     - 15
-     - 15
+     - 528 + G
+     - 440
+     - 439
+   * - first beat on link 1 after the later of the failure and the last beat on
+       link 0
+     - G + 15
+     - 22
+     - 22
 
 The cost falls on the writes. A drain read takes at most every other write
 cycle of a bank, none while a writer is urgent and none while two writers wait,

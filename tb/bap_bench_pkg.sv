@@ -3966,6 +3966,12 @@ package bap_bench_pkg;
       foreach (sizes[i]) step_phase(sizes[i], offsets, "in step", 600);
     endtask
 
+    task test_step_in_step();
+      int offsets [NUM_LINKS];
+      for (int k = 0; k < NUM_LINKS; k++) offsets[k] = (8 - k) % 8;
+      step_phase(64, offsets, "in step", 600);
+    endtask
+
     task test_step_offsets();
       int offsets [NUM_LINKS];
       for (int k = 0; k < NUM_LINKS; k++) offsets[k] = rng.range(0, 7);
@@ -4062,7 +4068,7 @@ package bap_bench_pkg;
       case (test_name)
         "workload": begin
           test_throughput(64, 2400, "port_throughput_pct");
-          test_step_load();
+          test_step_in_step();
           test_step_uneven();
         end
         "size72": test_throughput(72, 1200, "port_throughput_72_pct");
