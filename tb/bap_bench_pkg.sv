@@ -3804,10 +3804,14 @@ package bap_bench_pkg;
     // a listed miss, outside the sign-off's runs
     task test_failover_taken();
       standard_routes();
-      set_queue(0, 0, 3, 4, 256);
-      connect(2, 1, rid_of(0), 0);
+      for (int q = 0; q < 3; q++) begin
+        set_queue(q, 0, 3 + 2 * q, 4 + 2 * q, 256);
+        connect(2, 1 + q, rid_of(0), q);
+      end
       reg_write(REG_IRQ_ENABLE, 32'h0000_0101);
-      foreach (taken_left[r]) taken_round(taken_left[r], 0, 1);
+      foreach (taken_left[r]) taken_round(taken_left[r], 0, 1, 1, 3);
+      // seven packets of three queues behind the long one, each queue in order on tx1
+      foreach (taken_left[r]) if (r % 3 == 0) taken_round(taken_left[r], 0, 1, 3, 7);
       reg_write(REG_IRQ_ENABLE, 0);
       check_outcomes("failure behind a stalled packet");
     endtask
@@ -3823,7 +3827,7 @@ package bap_bench_pkg;
       connect(1, 1, rid_of(2), 8);
       foreach (taken_left[r]) begin
         set_credit(2, 3, 200);
-        taken_round(taken_left[r], 2, 5);
+        taken_round(taken_left[r], 2, 5, 1, 3);
         reg_read(REG_CREDIT + 16'(4 * 3), value);
         if (value[11:0] != 12'(200 - taken_long.cells()))
           fail($sformatf("CREDIT[2][3] is %0d after %s finished on tx2 and the packets behind it went to tx5, expected %0d",
@@ -3840,17 +3844,18 @@ package bap_bench_pkg;
 
     bap_packet taken_long;
 
-    task taken_round(int left, int link, int alternate);
+    task taken_round(int left, int link, int alternate, int queues, int behind);
       bap_packet flow [$];
       longint start;
       int ingress;
       ingress = link == 0 ? 2 : 1;
       tx_ready_percent[link] = 0;
       flow.push_back(make_packet(ingress, 1, rid_of(link), 1500));
-      for (int i = 0; i < 3; i++) flow.push_back(make_packet(ingress, 1, rid_of(link), rng.range(64, 200)));
+      for (int i = 0; i < behind; i++)
+        flow.push_back(make_packet(ingress, 1 + i % queues, rid_of(link), rng.range(64, 200)));
       taken_long = flow[0];
       foreach (flow[i]) send(flow[i]);
-      wait_accepted(flow[3], 3000, "packets behind the long packet");
+      wait_accepted(flow[behind], 3000, "packets behind the long packet");
       wait_cycles(2 * LATENCY_LIMIT + 10);
 
       // stop the link near the end of the long packet
