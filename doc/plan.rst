@@ -1046,7 +1046,8 @@ when the queue moves (0 if A is idle). Then
 
 in both revisions. G is 0 if L's scheduler holds no unstarted packet when L
 fails, and otherwise at most 12 + 2n cycles for the n packets that it gives
-back (at most four). The bound follows in four steps.
+back (at most four), while no other scheduler gives packets back. The bound
+follows in four steps.
 
 1. The remap takes effect in the cycle after the failure.
 2. The queue's packets already started on L finish there at one beat a cycle,
