@@ -3133,7 +3133,8 @@ package bap_bench_pkg;
           end
           left[order[i].queue - 8]--;
         end
-        if (longest > 3)
+        // tx5 presents one packet and its scheduler takes three more in arrival order while tready is low
+        if (longest > 4)
           fail($sformatf("remapped queues 8 to 10 on tx5: a queue waited for %0d packets of the others",
                          longest));
       end
@@ -4142,56 +4143,88 @@ package bap_bench_pkg;
     // a listed miss, outside the sign-off's runs
     task test_failover_taken();
       standard_routes();
-      set_queue(0, 0, 3, 4, 256);
-      connect(2, 1, rid_of(0), 0);
+      for (int q = 0; q < 3; q++) begin
+        set_queue(q, 0, 3 + 2 * q, 4 + 2 * q, 256);
+        connect(2, 1 + q, rid_of(0), q);
+      end
       reg_write(REG_IRQ_ENABLE, 32'h0000_0101);
-      foreach (taken_left[r]) taken_round(taken_left[r]);
+      foreach (taken_left[r]) taken_round(taken_left[r], 0, 1, 1, 3);
+      // seven packets of three queues behind the long one, each queue in order on tx1
+      foreach (taken_left[r]) if (r % 3 == 0) taken_round(taken_left[r], 0, 1, 3, 7);
       reg_write(REG_IRQ_ENABLE, 0);
       check_outcomes("failure behind a stalled packet");
+    endtask
+
+    // The same on child link 2, whose alternate is link 5. Every packet announced on link 2 spent a
+    // cell of credit, and those that go to link 5 instead must give it back, so the credit afterwards
+    // is its value before less the cells of the packet that finished on tx2.
+    task test_failover_taken_child();
+      logic [31:0] value;
+      standard_routes();
+      set_route(rid_of(2), 0, 2, 5, 1'b1);
+      set_queue(8, 2, 3, 4, 256);
+      connect(1, 1, rid_of(2), 8);
+      foreach (taken_left[r]) begin
+        set_credit(2, 3, 200);
+        taken_round(taken_left[r], 2, 5, 1, 3);
+        reg_read(REG_CREDIT + 16'(4 * 3), value);
+        if (value[11:0] != 12'(200 - taken_long.cells()))
+          fail($sformatf("CREDIT[2][3] is %0d after %s finished on tx2 and the packets behind it went to tx5, expected %0d",
+                         value[11:0], taken_long.describe(), 200 - taken_long.cells()));
+      end
+      check_outcomes("failure of a child link behind a stalled packet");
     endtask
 
     // Stored packets of one queue wait behind a 1,500-byte packet that tx0 stops taking with this
     // many bytes left. Link 0 then fails, and tx0 takes beats again only well after the failure.
     // The long packet has started and finishes on tx0. Nothing behind it has sent a beat, so every
     // one of them must leave on the alternate tx1, after the long packet's last beat.
-    int taken_left [6] = '{24, 48, 96, 160, 224, 320};
+    int taken_left [7] = '{16, 24, 48, 96, 160, 224, 320};
 
-    task taken_round(int left);
+    bap_packet taken_long;
+
+    task taken_round(int left, int link, int alternate, int queues, int behind);
       bap_packet flow [$];
       longint start;
-      tx_ready_percent[0] = 0;
-      flow.push_back(make_packet(2, 1, rid_of(0), 1500));
-      for (int i = 0; i < 3; i++) flow.push_back(make_packet(2, 1, rid_of(0), rng.range(64, 200)));
+      int ingress;
+      ingress = link == 0 ? 2 : 1;
+      tx_ready_percent[link] = 0;
+      flow.push_back(make_packet(ingress, 1, rid_of(link), 1500));
+      for (int i = 0; i < behind; i++)
+        flow.push_back(make_packet(ingress, 1 + i % queues, rid_of(link), rng.range(64, 200)));
+      taken_long = flow[0];
       foreach (flow[i]) send(flow[i]);
-      wait_accepted(flow[3], 3000, "packets behind the long packet");
+      wait_accepted(flow[behind], 3000, "packets behind the long packet");
       wait_cycles(2 * LATENCY_LIMIT + 10);
 
-      // stop tx0 near the end of the long packet
-      tx_ready_percent[0] = 100;
+      // stop the link near the end of the long packet
+      tx_ready_percent[link] = 100;
       start = cycle;
-      while (!(tx_packet[0] == flow[0] && tx_offset[0] >= flow[0].out_length(0) - left)) begin
+      while (!(tx_packet[link] == flow[0] && tx_offset[link] >= flow[0].out_length(link) - left)) begin
         @(posedge vif.core_clk);
         if (cycle - start > 1000) begin
-          fail($sformatf("bench setup: %s did not reach %0d bytes before its end on tx0",
-                         flow[0].describe(), left));
+          fail($sformatf("bench setup: %s did not reach %0d bytes before its end on tx%0d",
+                         flow[0].describe(), left, link));
           break;
         end
       end
-      tx_ready_percent[0] = 0;
+      tx_ready_percent[link] = 0;
       wait_cycles(60);
       if (flow[0].delivered) fail("bench setup: the long packet ended before the failure");
 
-      reg_write(REG_LINK_UP, 32'h3E);
+      reg_write(REG_LINK_UP, 32'h3F & ~(32'h1 << link));
       wait_cycles(2 * START_WINDOW);
-      tx_ready_percent[0] = 100;
+      tx_ready_percent[link] = 100;
       wait_quiet(60, 4000, "failure behind a stalled packet");
-      if (flow[0].out_link != 0)
-        fail($sformatf("%s, started before link 0 failed, left on tx%0d", flow[0].describe(),
+      if (flow[0].out_link != link)
+        fail($sformatf("%s, started before link %0d failed, left on tx%0d", flow[0].describe(), link,
                        flow[0].out_link));
       for (int i = 1; i < flow.size(); i++)
-        if (flow[i].out_link != 1)
-          fail($sformatf("%s, unstarted when link 0 failed with %0d bytes of the packet ahead left, left on tx%0d instead of tx1",
-                         flow[i].describe(), left, flow[i].out_link));
+        if (flow[i].out_link != alternate)
+          fail($sformatf("%s, unstarted when link %0d failed with %0d bytes of the packet ahead left, left on tx%0d instead of tx%0d",
+                         flow[i].describe(), link, left, flow[i].out_link, alternate));
+      note($sformatf("the first packet behind it left tx%0d %0d cycles after the last beat on tx%0d", alternate,
+                     flow[1].out_first_cycle - flow[0].out_last_cycle, link));
       reg_write(REG_LINK_UP, 32'h3F);
       wait_cycles(30);
       reg_write(REG_IRQ_STATUS, 32'h3F3F);
@@ -4241,6 +4274,158 @@ package bap_bench_pkg;
       check_outcomes("reads met by a core reset");
     endtask
 
+    // rated load with the writers in step
+
+    // After a core reset the bank pointer of link k is k, so a first PDU of (8 - k) mod 8 words
+    // brings every ingress to bank 0, and other first PDUs to other banks. All six ingresses then
+    // send back-to-back PDUs of one size in the same cycle, each to its own egress. Every egress
+    // must send one beat a cycle over the window, and nothing may be dropped.
+    task step_phase(int pdu_bytes, int offsets [NUM_LINKS], string how, int window);
+      int egress;
+      int per_link;
+      int slowest;
+      longint start;
+      string what;
+      what = $sformatf("%0d-byte PDUs from writers %s (first PDUs of %0d, %0d, %0d, %0d, %0d and %0d words)",
+                       pdu_bytes, how, offsets[0], offsets[1], offsets[2], offsets[3], offsets[4], offsets[5]);
+      @(posedge vif.core_clk);
+      #0.3;
+      core_reset_begin();
+      wait_cycles(4);
+      core_reset_end();
+      repeat (8) @(posedge vif.hclk);
+      wait_table_clear();
+      standard_routes();
+      extra_routes();
+      child_credit_all(4095);
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        egress = (k + 1) % NUM_LINKS;
+        standard_queue(egress, 0);
+        connect(k, 0, rid_of(egress), 4 * egress);
+      end
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (offsets[k] > 0) send_data(k, 0, rid_of((k + 1) % NUM_LINKS), 3 + 16 * offsets[k]);
+      wait_quiet(30, 2000, $sformatf("%s: bank offsets", what));
+      check_outcomes($sformatf("%s: bank offsets", what));
+
+      per_link = (200 + window + 100) / ((pdu_bytes + 7) / 8);
+      start = cycle + 10;
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        bap_packet packet;
+        egress = (k + 1) % NUM_LINKS;
+        for (int i = 0; i < per_link; i++) begin
+          packet = make_packet(k, 0, any_rid(egress), pdu_bytes);
+          packet.send_at = start;
+          send(packet);
+        end
+      end
+      wait_cycles(210);
+      measure_cycles = 0;
+      for (int i = 0; i < 2 * NUM_LINKS; i++) measure_beats[i] = 0;
+      measure_on = 1'b1;
+      wait_cycles(window);
+      measure_on = 1'b0;
+      slowest = NUM_LINKS;
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (slowest == NUM_LINKS || measure_beats[NUM_LINKS + k] < measure_beats[NUM_LINKS + slowest])
+          slowest = k;
+      note($sformatf("%s: tx%0d sent %0d beats in %0d cycles, the fewest of the six egresses", what,
+                     slowest, measure_beats[NUM_LINKS + slowest], measure_cycles));
+      // link 5 sends no header, so it needs fewer beats than its ingress took, one PDU's worth of slack
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        int source;
+        int expected;
+        source = (k + NUM_LINKS - 1) % NUM_LINKS;
+        expected = int'(measure_cycles);
+        if (k == 5) expected = int'(measure_beats[source]) * 8 * ((pdu_bytes - 3 + 7) / 8) / (8 * ((pdu_bytes + 7) / 8))
+                               - (pdu_bytes - 3 + 7) / 8;
+        if (int'(measure_beats[NUM_LINKS + k]) < expected)
+          fail($sformatf("%s: tx%0d sent %0d beats in %0d cycles, rx%0d took %0d", what, k,
+                         measure_beats[NUM_LINKS + k], measure_cycles, source, measure_beats[source]));
+      end
+      wait_quiet(60, 8000, what);
+      check_outcomes(what);
+    endtask
+
+    task test_step_load();
+      int sizes [4] = '{64, 67, 131, 259};
+      int offsets [NUM_LINKS];
+      for (int k = 0; k < NUM_LINKS; k++) offsets[k] = (8 - k) % 8;
+      foreach (sizes[i]) step_phase(sizes[i], offsets, "in step", 600);
+    endtask
+
+    task test_step_in_step();
+      int offsets [NUM_LINKS];
+      for (int k = 0; k < NUM_LINKS; k++) offsets[k] = (8 - k) % 8;
+      step_phase(64, offsets, "in step", 600);
+    endtask
+
+    task test_step_offsets();
+      int offsets [NUM_LINKS];
+      for (int k = 0; k < NUM_LINKS; k++) offsets[k] = rng.range(0, 7);
+      step_phase(64, offsets, "at random bank offsets", 3000);
+    endtask
+
+    // one draw of test=step_offsets that fell short while each scheduler prepared its next packet behind
+    // the reads of the one ahead
+    task test_step_uneven();
+      int offsets [NUM_LINKS] = '{3, 4, 0, 3, 5, 4};
+      step_phase(64, offsets, "at uneven bank offsets", 3000);
+    endtask
+
+    // Five ingresses send 64-byte PDUs at one beat a cycle to one egress and the sixth to another.
+    // The first egress has a backlog of stored packets throughout, so it must send one beat a cycle,
+    // while the admission drops what does not fit.
+    task test_incast_backlog();
+      int target;
+      int single;
+      int per_link;
+      int window;
+      longint start;
+      bap_packet packet;
+      target = rng.range(0, NUM_LINKS - 1);
+      single = (target + 1 + rng.range(0, NUM_LINKS - 2)) % NUM_LINKS;
+      window = 1000;
+      standard_routes();
+      extra_routes();
+      child_credit_all(4095);
+      // the incast queue is held to 48 cells, so that it leaves descriptors for the other flow
+      set_queue(4 * target, target, 8 + target, 16 + target, 48);
+      standard_queue(single, 0);
+      for (int k = 0; k < NUM_LINKS; k++)
+        connect(k, 0, rid_of(k == target ? single : target), 4 * (k == target ? single : target));
+      per_link = (300 + window + 100) / 8;
+      start = cycle + 10;
+      for (int k = 0; k < NUM_LINKS; k++)
+        for (int i = 0; i < per_link; i++) begin
+          packet = make_packet(k, 0, any_rid(k == target ? single : target), 64);
+          packet.send_at = start;
+          if (k != target) begin
+            packet.outcome = OUTCOME_MAY_DROP;
+            packet.outcome_fixed = 1'b1;
+          end
+          send(packet);
+        end
+      wait_cycles(310);
+      measure_cycles = 0;
+      for (int i = 0; i < 2 * NUM_LINKS; i++) measure_beats[i] = 0;
+      measure_on = 1'b1;
+      wait_cycles(window);
+      measure_on = 1'b0;
+      note($sformatf("incast of five ingresses into tx%0d: %0d beats in %0d cycles; tx%0d %0d beats",
+                     target, measure_beats[NUM_LINKS + target], measure_cycles, single,
+                     measure_beats[NUM_LINKS + single]));
+      if (measure_beats[NUM_LINKS + target] != measure_cycles)
+        fail($sformatf("incast into tx%0d with stored packets waiting: %0d beats in %0d cycles",
+                       target, measure_beats[NUM_LINKS + target], measure_cycles));
+      if (measure_beats[NUM_LINKS + single] != measure_cycles)
+        fail($sformatf("tx%0d beside the incast: %0d beats in %0d cycles, rx%0d took %0d", single,
+                       measure_beats[NUM_LINKS + single], measure_cycles, target,
+                       measure_beats[target]));
+      wait_quiet(60, 20000, "incast with a backlog");
+      check_outcomes("incast with a backlog");
+    endtask
+
     function new(virtual bap_tb_if bus);
       vif = bus;
       for (int k = 0; k < NUM_LINKS; k++) begin
@@ -4269,15 +4454,27 @@ package bap_bench_pkg;
       note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
       power_up();
       case (test_name)
-        "workload": test_throughput(64, 2400, "port_throughput_pct");
+        "workload": begin
+          test_throughput(64, 2400, "port_throughput_pct");
+          test_step_in_step();
+          test_step_uneven();
+        end
         "size72": test_throughput(72, 1200, "port_throughput_72_pct");
         "latency": test_latency();
         "gaps": test_gaps();
-        "incast": test_incast();
+        "incast": begin
+          test_incast();
+          test_incast_backlog();
+        end
         "credit": test_credit();
         "local": test_local();
         "resets": test_resets();
-        "failover": test_failover();
+        "failover": begin
+          test_failover();
+          test_remap_start();
+          test_failover_taken();
+          test_failover_taken_child();
+        end
         "control": test_control();
         "tables": test_tables();
         "remap_start": test_remap_start();
@@ -4286,6 +4483,10 @@ package bap_bench_pkg;
         "reset_pulse": test_reset_pulse();
         "read_reset": test_read_reset();
         "started_pair": started_pair_rounds();
+        "failover_taken_child": test_failover_taken_child();
+        "step_load": test_step_load();
+        "step_offsets": test_step_offsets();
+        "incast_backlog": test_incast_backlog();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
