@@ -317,7 +317,8 @@ starts a PDU, so the sender must restart at a packet boundary.
    * - feedback PDU being decoded on a child link
      - may drop, because entries are decoded at one a cycle, so such a PDU is
        taken at about one beat in 1.6 cycles
-   * - a packet already started by its egress waits for a free cell
+   * - a packet already claimed by its egress (design specification, section
+       Cell allocation) waits for a free cell
      - low until the cell is granted
    * - first packet after a core reset, while the tables are being cleared
      - low for up to 256 cycles
@@ -523,7 +524,7 @@ then has the length by 17 + 4 = 21 cycles later and the last word's first beat
 by 1 + 21 + 3 = 25 cycles later, since that read turns urgent only in the cycle
 after the packet ends, which gives E + 69, rounded to 70. The bound on the end
 of a packet assumes that its ingress holds a cell for every word by E. A
-started packet whose ingress still waits for a freed cell after its last beat
+claimed packet whose ingress still waits for a freed cell after its last beat
 (section Ingress) ends that much later.
 
 The count of two turns for each other egress or ingress is an argument from the
@@ -630,13 +631,14 @@ most significant byte first. For an entry with channel ID c below 32, the credit
 of link k and channel c is set to min(size / 128, 4095) cells, rounded down.
 Entries with an ID of 32 or more, and a trailing partial entry, are ignored.
 
-A packet starts on a child link only while the credit of its link and channel is
-at least 1, and each cell that it begins to send, the first included, takes one
-from the credit, down to 0. A started packet is sent whole, and the scheduler of
-a link can hold up to three started packets, of which only the oldest is being
-sent. The cells sent on a link and channel can therefore exceed its credit by at
-most the cells not yet begun of the packets that the scheduler holds when it
-starts one.
+A packet is announced to the egress of a child link only while the credit of its
+link and channel is at least 1, and each cell that it begins to send, the first
+included, takes one from the credit, down to 0. An announced packet is sent
+whole unless its link fails before its first beat, and the scheduler of a link
+can hold up to three announced packets, of which only the oldest is being sent.
+The cells sent on a link and channel can therefore exceed its credit by at most
+the cells not yet begun of the packets that the scheduler holds when it
+announces one.
 
 Own feedback PDU
 ~~~~~~~~~~~~~~~~
@@ -848,7 +850,7 @@ and the addresses of higher queues are unmapped.
      - ``DROP_ABORT[k]``
      - RC
      - 0
-     - admitted, unstarted packets of ingress k aborted for want of a cell
+     - admitted, unclaimed packets of ingress k aborted for want of a cell
    * - 0x00C0 + 4k
      - ``CTRL_RX[k]``
      - RC
@@ -1080,16 +1082,16 @@ resource in one cycle.
        failure, at most three cycles after the ``LINK_UP`` change, is finished
        on that link. Every other packet goes to its alternate, or is discarded
        as a queued packet would be.
-   * - started packet against a new or unstarted packet for a freed cell
-     - The started packet gets the cell, first if a cell is held back for it
+   * - claimed packet against a new or unclaimed packet for a freed cell
+     - The claimed packet gets the cell, first if a cell is held back for it
        (design specification, section Cell allocation).
    * - egress start against an abort of the same packet
      - The abort wins, and the egress frees the descriptor without sending.
    * - lookup requests of several ingresses
      - One is granted a cycle, in round robin.
    * - cell requests of several ingresses
-     - One is granted a cycle. Next cells of started packets that have a cell
-       held back go first, then next cells of other started packets, then every
+     - One is granted a cycle. Next cells of claimed packets that have a cell
+       held back go first, then next cells of other claimed packets, then every
        other request, each in round robin.
    * - link entry writes of several ingresses, or link entry reads of several
        egresses

@@ -354,46 +354,46 @@ Cell allocation
 Every ingress holds one free cell for its next packet, which becomes that
 packet's first cell. The ingress then asks for a replacement.
 
-A packet in progress is started once the buffer manager has accepted the start
-request of its egress (below). A started packet is never aborted, and free
-cells are held back for it. After its start it may take one cell from the pool
-(its start cell). While an egress reads a started packet, which is the oldest
+A packet in progress is claimed once the buffer manager has accepted the start
+request of its egress (below). A claimed packet is never aborted, and free
+cells are held back for it. Once claimed, it may take one cell from the pool
+(its start cell). While an egress reads a claimed packet, which is the oldest
 packet that the egress's scheduler holds, each cell that the egress frees is
 held back for that packet until the packet's next cell is granted, but never
-more than one cell at a time. R is the number of started packets plus the number
-of cells held back for reading egresses, so it is at most 12. A started packet
+more than one cell at a time. R is the number of claimed packets plus the number
+of cells held back for reading egresses, so it is at most 12. A claimed packet
 counts in R whether or not it has taken its start cell, which only errs towards
 refusing.
 
 The free-cell list makes one allocation a cycle, in this order:
 
-1. The next cell of a started packet that has its start cell or a held-back cell
+1. The next cell of a claimed packet that has its start cell or a held-back cell
    left, in round robin among such packets. It needs only a free cell.
-2. The next cell of any other started packet, in round robin, only while
+2. The next cell of any other claimed packet, in round robin, only while
    ``FREE_CELLS`` is greater than R. Otherwise it waits.
-3. Any other request (the next cell of an unstarted packet, or a replacement
+3. Any other request (the next cell of an unclaimed packet, or a replacement
    first cell), in round robin, only while ``FREE_CELLS`` is greater than R.
-   Otherwise it is refused, even while a started packet waits in step 2.
+   Otherwise it is refused, even while a claimed packet waits in step 2.
 
-A start request is accepted only while ``FREE_CELLS`` is greater than R. Starts
+A start request is accepted only while ``FREE_CELLS`` is greater than R. Claims
 and the grants of steps 2 and 3 therefore never take a start cell or a held-back
 cell, and these go only to their own packets, so the pool always holds them. An
 egress frees a cell once it has read the cell's last word and link entry, and
 the ingress writes that entry only when the next cell has been granted or the
-packet ends. A started packet that its egress reads and that asks for a cell
+packet ends. A claimed packet that its egress reads and that asks for a cell
 thus has its start cell left, a held-back cell, or, once a next cell has been
 granted to it, an earlier cell that the egress will free without any further
 allocation. The cells that an egress frees therefore always let the packet that
 it reads finish, once the egress has committed it and as long as the egress
-takes beats, whatever other started packets wait on that egress or on others. A
-started packet that its egress does not read yet gets cells only above R, and
+takes beats, whatever other claimed packets wait on that egress or on others. A
+claimed packet that its egress does not read yet gets cells only above R, and
 otherwise holds ``rx_tready`` low until the packets ahead of it on that egress
 have finished.
 
-An admitted packet that has not been started and whose next-cell request finds
+An admitted packet that has not been claimed and whose next-cell request finds
 ``FREE_CELLS`` at or below R is aborted. All of its cells are freed at once, its
 remaining beats are accepted and discarded, ``DROP_ABORT`` counts it and its
-descriptor is marked aborted. When an egress starts a packet that is still being
+descriptor is marked aborted. When a scheduler takes a packet that is still being
 written, it sends a start request to the ingress. If the abort happens in the
 same cycle, the abort wins. The scheduler then reads the aborted mark, once any
 abort of that cycle has reached it, and commits the packet. An aborted packet
@@ -447,12 +447,12 @@ freed in one cycle.
 A queue's head is offered to a scheduler on a child link only while the credit of
 its link and channel is at least 1. This holds for an aborted head too, which is
 dropped only once its scheduler has taken it. A head without credit is therefore
-never started. If it is still in progress, its ingress gets cells for it only
+never taken. If it is still in progress, its ingress gets cells for it only
 above R and otherwise aborts it (section Cell allocation), so the head can hold
 its queue but never its ingress, and feedback behind it on that ingress gets
 through. A packet taken while the credit is at least 1 can still wait for credit
 at its commit, when a packet ahead of it on the same link and channel spends the
-last of it first. If it is still in progress and started, its egress frees none
+last of it first. If it is still in progress and claimed, its egress frees none
 of its cells while it waits, and its ingress stops once the pool is down to R,
 until feedback for that link and channel arrives on the child link's own
 ingress. A packet routed from a child link back to that same link can therefore
@@ -481,7 +481,7 @@ are shared by every queue that currently sends on that link and channel.
      - set to min(size / 128, 4095) cells, size in bytes rounded down
    * - ``CREDIT`` register write
      - set to the value written (wins over a feedback entry in the same cycle)
-   * - packet start on link k for channel c
+   * - packet announced on link k for channel c
      - allowed only while the credit is at least 1
    * - each cell that a packet begins to send, the first included
      - decremented, saturating at 0
@@ -492,8 +492,9 @@ are shared by every queue that currently sends on that link and channel.
      - incremented, saturating at 4095, unless a feedback entry or a
        ``CREDIT`` write for the channel sets it in the same cycle
 
-Credit is checked only when a packet starts. A started packet is sent to its end
-whatever its credit becomes. Packets on the parent links and on link 5 are paced
+Credit is checked only when a packet is announced to the egress. An announced
+packet is sent to its end whatever its credit becomes, unless its link fails
+before its first beat. Packets on the parent links and on link 5 are paced
 by ``tready`` alone.
 
 The queue manager reports its own free buffer upstream on the parent links 0 and
