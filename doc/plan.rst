@@ -599,14 +599,18 @@ cycles from the edge that accepts its first beat.
    * - 11
      - first beat presented on ``tx{k}``
 
-The limit is 15 cycles. The RTL takes 3 cycles more than these steps, because
-every word passes through the gather storage and a packet starts from its
-header slot (review row CR-2), so a lone packet's first beat leaves 14 cycles
-after its first beat is accepted (test=latency). That leaves 1 cycle for
-arbitration waits at the lookup, the banks and the scheduler. A lone packet
-still meets its bank's write and read phases, whose parity depends on the
-cycle of its arrival, so its latency can take two values a cycle apart
-(review row CR-10). The first packet after a core reset
+The limit is 15 cycles. A lone 64-byte packet's first beat is presented 12 or
+13 cycles after the edge that accepts its first beat. Every word passes through
+the gather storage and a packet starts from its header slot (review row CR-2),
+and the parity of its bank's write and read phases, which depends on the cycle
+of its arrival, adds a cycle in half the cases (review row CR-10). A packet whose
+payload ends in its first two words (up to 35 bytes) has usually left its
+ingress before it is admitted, so the egress waits for its length from its last
+link entry. Its first beat is presented after exactly 15 cycles, and one of 36
+to 50 bytes after 13 or 15. The latency test sends lone PDUs of every size from
+4 to 136 bytes, spread over all pairs of ingress and egress, and judges each
+against the limit. Its figure ``first_beat_cycles`` counts to the edge at which the
+beat is taken, one cycle later. The first packet after a core reset
 also waits for the table clear of 256 cycles, and is outside this limit.
 
 Clocks and resets
