@@ -112,7 +112,7 @@ run_through() {
   exit 1
 }
 
-case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|views|clocks [DB]|feed DB TOML|picture DB PNG [CONGESTION]|unit-picture DB PNG|unit-placement DB} in
+case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|views|clocks [DB]|banks [DB]|feed DB TOML|picture DB PNG [CONGESTION]|unit-picture DB PNG|unit-placement DB} in
   place)
     run_through repair_timing ;;
   route)
@@ -146,6 +146,12 @@ case ${1:?usage: flow/run.sh synth|STAGE|place|route|check [DB]|views|clocks [DB
     [[ -f $out/settings.sh ]] || flow_settings
     source "$out/settings.sh"
     openroad -exit -no_init -threads $NUM_CORES -log "$out/feed_points.log" "$root/flow/feed_points.tcl" ;;
+  banks)
+    # nets that cross each bank pair in the bank row, and M6 guides over it
+    export REPORT_DB=${2:-5_1_grt.odb}
+    [[ -f $out/settings.sh ]] || flow_settings
+    source "$out/settings.sh"
+    openroad -exit -no_init -threads $NUM_CORES -log "$out/bank_report.log" "$root/flow/bank_report.tcl" ;;
   picture)
     export PICTURE_DB=$2 PICTURE_BOXES=$out/picture.txt
     [[ -f $out/settings.sh ]] || flow_settings

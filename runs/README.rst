@@ -608,6 +608,24 @@ that the stage does not give.
      - 0
      - \-
      - 46,666 after the repair
+   * - ``b0``, ``r4``'s flow again at 8 threads to global route (`bank_m6.rst`_)
+     - 8180f40, flow of 9d56aa8
+     - global route (4 threads)
+     - -45.42
+     - -10.77
+     - -3.80
+     - 0
+     - \-
+     - 44,740 after the timing repair
+   * - ``bf2``, ``b0`` with the credit block fenced in channel 1 (`bank_m6.rst`_)
+     - 8180f40, flow of 9d56aa8
+     - timing repair after placement
+     - -179.98
+     - -2.53
+     - \-
+     - \-
+     - \-
+     - 45,061
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -639,6 +657,10 @@ arrivals through the stages (`trials_correlation.rst`_), and run ``n1`` takes
 the changed flow and RTL to the repaired global route (`run_n1.rst`_).
 Trials ``t1``, ``t1b`` and ``t2`` change the tree stage and the repair after global
 route on ``n1``'s placement (`run_t1.rst`_).
+
+Run ``b0`` and the ``bf`` and ``ba`` trials look for the cause of the M6
+cluster over banks 1 and 2 and try a fence and a reduced M6 capacity against it
+(`bank_m6.rst`_).
 
 The ``eco`` and ``eco2`` runs are the layout script of the drain-priority
 revision, stopped after its incremental global route, since no detail-routed
@@ -673,3 +695,4 @@ the base of 2af667b, and ``eco2`` builds the present rule on ``n1``, ``eco4`` th
 .. _run_t1.rst: run_t1.rst
 .. _release_r3.rst: release_r3.rst
 .. _release_r4.rst: release_r4.rst
+.. _bank_m6.rst: bank_m6.rst
