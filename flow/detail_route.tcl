@@ -24,18 +24,12 @@ $grid addGridPatternY [$die yMin] [expr {[$die dy] / $pitch + 1}] $pitch
 puts "router gcells [llength [$grid getGridX]] by [llength [$grid getGridY]], pitch $pitch"
 
 # The router's iterations are bounded so that the stage ends within its
-# timeout. In run n1 (6380e0d) the iterations took 57, 46, 45, 25, 13, 11, 9
-# and 15 minutes at 12 threads, with other runs on the machine, and left
-# 117,403, 20,099, 18,045, 2,887, 2,063, 1,779, 1,632 and 1,564 violations.
-# The later ones worked only on a cluster over banks 1 and 2, and the twelve
-# iterations that were asked for met the stage's 300-minute timeout in the
-# eleventh, so nothing was written. That cluster came from the repair after
-# global route, which then routed 75,523 nets again without the congestion
-# of the others; since 306263b it routes about 2,000 (trial t1b), and the M6
-# guides over banks 1 and 2 in release run r3's global route are 26,399 um
-# against 37,376 um in n1's repaired routes. Release run r2, without that
-# cluster, needed all twelve iterations (28 violations after the eighth, none
-# after the twelfth, 4 h 7 min), so the bound is twelve again.
+# timeout. Release run r2 needed all twelve (28 violations after the eighth,
+# none after the twelfth, 4 h 7 min). In runs n1 and r4 the iterations from
+# the fourth on worked only on M6 shorts over banks 1 and 2, where the queue
+# manager's credit block stands on both sides of the pair, and grew longer
+# (r4: 790 violations after the tenth, 29 minutes for it), so neither wrote a
+# database within the timeout.
 detailed_route -output_drc $run_dir/reports/route_drc.rpt -verbose 1 \
   -droute_end_iter 12 -drc_report_iter_step 1
 
