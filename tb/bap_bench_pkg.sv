@@ -2271,6 +2271,66 @@ package bap_bench_pkg;
       reg_write(REG_RESERVE, 16);
     endtask
 
+    // A child link sends two packets back to itself through two queues that share one channel,
+    // on a pool held low: a short one, stored, and then a 9,000-byte one with feedback for that
+    // channel behind it. A credit of 1 lets the scheduler take both, and the short one, in the
+    // lower queue, is announced first and spends it. The long one then waits for credit, but must
+    // not hold its ingress while it waits, so the feedback must be taken, and the long one is
+    // then delivered or aborted.
+    task hairpin_round(int child);
+      bap_packet ahead;
+      bap_packet behind;
+      bap_packet feedback_packet;
+      int channel;
+      logic [31:0] abort;
+      logic [31:0] free_value;
+
+      note($sformatf("hairpin: child %0d, RESERVE 16", child));
+      pool_held_by_child(child, 16);
+      channel = 8 + 2 + child;
+      set_queue(4 * child + 1, child, channel, 16 + 2 + child, 256);
+      standard_queue(child, 2);
+      connect(child, 1, rid_of(child), 4 * child + 1);
+      connect(child, 2, rid_of(child), 4 * child + 2);
+      set_credit(child, channel, 0);
+      tx_ready_percent[child] = 100;
+      abort_possible = 1'b1;
+
+      ahead = make_packet(child, 1, rid_of(child), 200);
+      send(ahead);
+      wait_accepted(ahead, 400, "short packet sent back to its own link");
+      behind = make_packet(child, 2, rid_of(child), 9000);
+      behind.outcome = OUTCOME_MAY_DROP;
+      behind.outcome_fixed = 1'b1;
+      send(behind);
+      send_credit(child, channel, 4095);
+      feedback_packet = rx_pending[child].at(rx_pending[child].size() - 1);
+      wait_accepted_first(behind, 200, "long packet sent back to its own link");
+      wait_cycles(20);
+      set_credit(child, channel, 1);
+      wait_accepted(feedback_packet, 6000, "feedback behind a packet that waits for its credit");
+      if (errors != 0) begin
+        reg_read(REG_FREE_CELLS, free_value);
+        note($sformatf("hairpin: FREE_CELLS %0d, %s", free_value[8:0], behind.describe()));
+        return;
+      end
+
+      set_credit(child, 8 + child, 4095);
+      wait_quiet(100, 20000, "packets after the feedback");
+      reg_read(REG_DROP_ABORT + 16'(4 * child), abort);
+      if (!behind.delivered && abort[15:0] != 1)
+        fail($sformatf("%s neither left tx%0d nor was counted in DROP_ABORT[%0d] (%0d)",
+                       behind.describe(), child, child, abort[15:0]));
+      check_outcomes("a packet sent back to its own link behind its credit");
+      abort_possible = 1'b0;
+      reg_write(REG_RESERVE, 16);
+    endtask
+
+    task test_hairpin();
+      standard_routes();
+      hairpin_round(2 + seed % 3);
+    endtask
+
     // credit and descriptor exhaustion
 
     int from_links [3] = '{0, 1, 5};
@@ -2384,6 +2444,7 @@ package bap_bench_pkg;
       check_outcomes("descriptor exhaustion");
 
       started_pair_rounds();
+      if (errors == 0) hairpin_round(2 + (seed + 1) % 3);
     endtask
 
     // Turns among queues 4e to 4e + 3 of each egress e, all fed from rx3. Eight packets for queue
@@ -4483,6 +4544,7 @@ package bap_bench_pkg;
         "reset_pulse": test_reset_pulse();
         "read_reset": test_read_reset();
         "started_pair": started_pair_rounds();
+        "hairpin": test_hairpin();
         "failover_taken_child": test_failover_taken_child();
         "step_load": test_step_load();
         "step_offsets": test_step_offsets();
