@@ -631,14 +631,18 @@ most significant byte first. For an entry with channel ID c below 32, the credit
 of link k and channel c is set to min(size / 128, 4095) cells, rounded down.
 Entries with an ID of 32 or more, and a trailing partial entry, are ignored.
 
-A packet is announced to the egress of a child link only while the credit of its
-link and channel is at least 1, and each cell that it begins to send, the first
-included, takes one from the credit, down to 0. An announced packet is sent
-whole unless its link fails before its first beat, and the scheduler of a link
-can hold up to three announced packets, of which only the oldest is being sent.
-The cells sent on a link and channel can therefore exceed its credit by at most
-the cells not yet begun of the packets that the scheduler holds when it
-announces one.
+A packet is announced to the egress of a child link only after a check that
+finds the credit of its link and channel at least 1. The check is made once for
+each packet, while it is the oldest packet that the scheduler holds and has not
+announced, and a packet still arriving on its ingress is checked before its
+egress claims it (design specification, section Cell allocation). A packet that
+waits for credit therefore never holds its ingress. Each cell that an announced
+packet begins to send, the first included, takes one from the credit, down to 0.
+An announced packet is sent whole unless its link fails before its first beat,
+and the scheduler of a link can hold up to three packets, of which only the
+oldest is being sent. The cells sent on a link and channel can therefore exceed
+its credit by at most the cells not yet begun of the packets that the scheduler
+holds when it checks one.
 
 Own feedback PDU
 ~~~~~~~~~~~~~~~~

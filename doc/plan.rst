@@ -393,13 +393,14 @@ have finished.
 An admitted packet that has not been claimed and whose next-cell request finds
 ``FREE_CELLS`` at or below R is aborted. All of its cells are freed at once, its
 remaining beats are accepted and discarded, ``DROP_ABORT`` counts it and its
-descriptor is marked aborted. When a scheduler takes a packet that is still being
-written, it sends a start request to the ingress. If the abort happens in the
-same cycle, the abort wins. The scheduler then reads the aborted mark, once any
-abort of that cycle has reached it, and commits the packet. An aborted packet
-frees its descriptor, sends nothing and spends no credit. Reads may begin before
-the commit, within the first cell, but cells are freed, credit is spent and beats
-are sent only after it.
+descriptor is marked aborted. When a scheduler takes a packet that is still
+being written, it sends a start request to the ingress, on a child link only
+once the packet has passed its credit check (section Scheduling and egress). If
+the abort happens in the same cycle, the abort wins. The scheduler then reads
+the aborted mark, once any abort of that cycle has reached it, and commits the
+packet. An aborted packet frees its descriptor, sends nothing and spends no
+credit. Reads may begin before the commit, within the first cell, but cells are
+freed, credit is spent and beats are sent only after it.
 
 An egress may read word w of a packet once that packet is no longer in progress
 on its ingress or once the ingress has written more than w words.
@@ -444,19 +445,20 @@ cells is freed once its link entry has been read. The descriptor is freed with
 the last cell. Every egress has a free port of its own, so several cells can be
 freed in one cycle.
 
-A queue's head is offered to a scheduler on a child link only while the credit of
-its link and channel is at least 1. This holds for an aborted head too, which is
-dropped only once its scheduler has taken it. A head without credit is therefore
-never taken. If it is still in progress, its ingress gets cells for it only
-above R and otherwise aborts it (section Cell allocation), so the head can hold
-its queue but never its ingress, and feedback behind it on that ingress gets
-through. A packet taken while the credit is at least 1 can still wait for credit
-at its commit, when a packet ahead of it on the same link and channel spends the
-last of it first. If it is still in progress and claimed, its egress frees none
-of its cells while it waits, and its ingress stops once the pool is down to R,
-until feedback for that link and channel arrives on the child link's own
-ingress. A packet routed from a child link back to that same link can therefore
-stop that ingress until ``CREDIT`` is written.
+A queue's head is offered to a scheduler on a child link only while the credit
+of its link and channel is at least 1. This holds for an aborted head too, which
+is dropped only once its scheduler has taken it. A head without credit is
+therefore never taken. If it is still in progress, its ingress gets cells for it
+only above R and otherwise aborts it (section Cell allocation), so the head can
+hold its queue but never its ingress, and feedback behind it on that ingress
+gets through. A packet ahead of a taken packet on the same link and channel can
+still spend the last of the credit first, so the credit is checked again when
+the taken packet is the oldest one that its scheduler holds and has not
+announced. A packet still being written gets its start request only after it has
+passed the check, and a packet that has passed it is announced without another
+check. A claimed packet therefore never waits for credit. One that waits stays
+unclaimed, so like a head without credit it can hold its queue but never its
+ingress, also when it was routed from a child link back to that same link.
 
 Each egress has a read buffer of 8 words and room for 4 announced packets. A
 beat leaves only once the bytes after it are known to exist or the packet's
@@ -481,8 +483,8 @@ are shared by every queue that currently sends on that link and channel.
      - set to min(size / 128, 4095) cells, size in bytes rounded down
    * - ``CREDIT`` register write
      - set to the value written (wins over a feedback entry in the same cycle)
-   * - packet announced on link k for channel c
-     - allowed only while the credit is at least 1
+   * - credit check of a packet for link k and channel c
+     - passes only while the credit is at least 1
    * - each cell that a packet begins to send, the first included
      - decremented, saturating at 0
    * - spend and feedback entry in the same cycle
@@ -492,10 +494,10 @@ are shared by every queue that currently sends on that link and channel.
      - incremented, saturating at 4095, unless a feedback entry or a
        ``CREDIT`` write for the channel sets it in the same cycle
 
-Credit is checked only when a packet is announced to the egress. An announced
-packet is sent to its end whatever its credit becomes, unless its link fails
-before its first beat. Packets on the parent links and on link 5 are paced
-by ``tready`` alone.
+A scheduler checks the credit of a packet once, before it announces the packet
+to the egress (section Scheduling and egress). An announced packet is sent to
+its end whatever its credit becomes, unless its link fails before its first
+beat. Packets on the parent links and on link 5 are paced by ``tready`` alone.
 
 The queue manager reports its own free buffer upstream on the parent links 0 and
 1 only, as one share for each reported ingress channel. The share is

@@ -121,6 +121,7 @@ module bap_egress_sched
   logic [SLOTS-1:0]               ctx_return;
   logic [SLOTS-1:0]               ctx_gave;
   logic [SLOTS-1:0]               ctx_spent;
+  logic [SLOTS-1:0]               ctx_cleared;
 
   // A packet is started once its first beat has been presented. Until then
   // none of its cells is freed, so that it can still go back to its queue if
@@ -369,7 +370,7 @@ module bap_egress_sched
       slot_ok[s] = slot_ok_started[s] || (open && gone && !sample_aborted);
       slot_drop[s] = open && gone && sample_aborted;
       // a refused start is asked again until the ingress takes it or the packet leaves
-      slot_retry[s] = open && in_progress[s] && !slot_started[s] && ctx_age[s] == 2'd2;
+      slot_retry[s] = open && in_progress[s] && !slot_started[s] && ctx_age[s] == 2'd2 && ctx_cleared[s];
       if (slot_retry[s]) begin
         retry_now = 1'b1;
         retry_slot = 2'(s);
@@ -496,6 +497,8 @@ module bap_egress_sched
   logic [CHAN_W-1:0] commit_chan;
   logic [SLOTS-1:0]  slot_credit;
   logic [SLOTS-1:0]  slot_ready;
+  logic [SLOTS-1:0]  clear_now;
+  logic              take_clear;
 
   always_comb begin
     commit_found = 1'b0;
@@ -522,9 +525,19 @@ module bap_egress_sched
       slot_credit[s] = credit_usable[ctx_chan[s]];
       // a slot found safe through the abort sample commits a cycle after the check, off the sample's path
       slot_ready[s] = (ctx_checked[s] || slot_ok_started[s])
-                      && (ctx_silent[s] || (packet_credit != '0 && (!CHILD || (slot_credit[s] && !spend_cell))));
+                      && (ctx_silent[s] || (packet_credit != '0
+                                            && (!CHILD || ((ctx_cleared[s] || slot_credit[s]) && !spend_cell))));
     end
     commit_now = !commit_block && ((commit_pick & slot_ready) != '0) && (!down || commit_silent);
+
+    // A packet still being written is claimed only after its credit check, and
+    // then commits without another, so that a claimed packet never holds its
+    // ingress while it waits for feedback that may have to come through it.
+    // Only the oldest uncommitted packet is checked.
+    for (int s = 0; s < SLOTS; s++) begin
+      clear_now[s] = commit_pick[s] && !ctx_cleared[s] && slot_credit[s] && !spend_cell;
+    end
+    take_clear = !CHILD || dr_silent || (!commit_found && credit_usable[dr_chan] && !spend_cell);
   end
 
   // slot 0 leaves; an unstarted packet parks its frees, the parked ones go when it starts
@@ -714,6 +727,7 @@ module bap_egress_sched
   logic [SLOTS-1:0]               n_return;
   logic [SLOTS-1:0]               n_gave;
   logic [SLOTS-1:0]               n_spent;
+  logic [SLOTS-1:0]               n_cleared;
   logic [1:0]                     count;
   logic [1:0]                     count_next;
   logic [1:0]                     load_slot;
@@ -760,6 +774,7 @@ module bap_egress_sched
     n_return = ctx_return;
     n_gave = ctx_gave;
     n_spent = ctx_spent;
+    n_cleared = ctx_cleared;
     n_ahead_valid = ahead_valid;
     n_ahead_last = ahead_last;
     n_ahead_bytes = ahead_bytes;
@@ -775,6 +790,9 @@ module bap_egress_sched
       end
     end
     for (int s = 0; s < SLOTS; s++) begin
+      if (clear_now[s]) begin
+        n_cleared[s] = 1'b1;
+      end
       if (slot_ok[s] || slot_drop[s]) begin
         n_checked[s] = 1'b1;
         n_dropped[s] = slot_drop[s];
@@ -851,11 +869,13 @@ module bap_egress_sched
         n_return[s] = n_return[s + 1];
         n_gave[s] = n_gave[s + 1];
         n_spent[s] = n_spent[s + 1];
+        n_cleared[s] = n_cleared[s + 1];
       end
       n_valid[SLOTS - 1] = 1'b0;
       n_return[SLOTS - 1] = 1'b0;
       n_gave[SLOTS - 1] = 1'b0;
       n_spent[SLOTS - 1] = 1'b0;
+      n_cleared[SLOTS - 1] = 1'b0;
       n_ahead_valid = 1'b0;
     end
 
@@ -887,6 +907,7 @@ module bap_egress_sched
       n_return[load_slot] = 1'b0;
       n_gave[load_slot] = 1'b0;
       n_spent[load_slot] = 1'b0;
+      n_cleared[load_slot] = take_clear;
       count_next = count_next + 2'd1;
     end
 
@@ -1002,6 +1023,7 @@ module bap_egress_sched
       ctx_return <= '0;
       ctx_gave <= '0;
       ctx_spent <= '0;
+      ctx_cleared <= '0;
       ahead_valid <= 1'b0;
       ahead_last <= 1'b0;
       ahead_bytes <= '0;
@@ -1037,6 +1059,7 @@ module bap_egress_sched
       ctx_return <= n_return;
       ctx_gave <= n_gave;
       ctx_spent <= n_spent;
+      ctx_cleared <= n_cleared;
       ahead_valid <= n_ahead_valid;
       ahead_last <= n_ahead_last;
       ahead_bytes <= n_ahead_bytes;
@@ -1200,8 +1223,8 @@ module bap_egress_sched
       spent_commit_mask <= 32'(1) << commit_chan;
       spent_commit <= CHILD && commit_now && !commit_silent && !spend_cell;
 
-      st_valid <= take || retry_now;
-      if (take) begin
+      st_valid <= (take && take_clear) || retry_now;
+      if (take && take_clear) begin
         st_link <= dr_ilink;
         st_desc <= dr_desc;
       end else begin
