@@ -100,12 +100,13 @@ Fixes tried
      - ``b0``'s tree, global route with M6 reduced by 0.5 over every bank
        (0.25 elsewhere)
      - as ``b0``
-     - no result after 70 minutes at 8 threads, against 22 minutes for ``b0`` at
+     - no result after 52 minutes at 8 threads, against 22 minutes for ``b0`` at
        4; stopped
    * - ``ba2``
      - as ``ba1`` with 0.4
      - as ``b0``
-     - no result after 45 minutes at 8 threads; stopped
+     - no result after 58 minutes at 8 threads, beside the bench and a release
+       run's synthesis and placement; stopped
 
 Repair buffers that land in a fence join no group, so ``bf2``'s stages after
 global placement added every ungrouped cell inside the box to its group before
