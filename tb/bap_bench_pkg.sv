@@ -2457,6 +2457,8 @@ package bap_bench_pkg;
       bap_packet held;
       bap_packet upper;
       bap_packet lower;
+      bap_packet filler [$];
+      int failed;
       for (int e = 0; e < NUM_LINKS; e++)
         for (int slot = 0; slot < 4; slot++) begin
           standard_queue(e, slot);
@@ -2474,14 +2476,36 @@ package bap_bench_pkg;
         held = make_packet(3, 24, rid_of(e), 1500);
         send(held);
         wait_link_sent(3, 40);
-        upper = make_packet(3, 27, rid_of(e), 64);
-        send(upper);
+
+        // Two packets of a queue remapped from the failed link fill the scheduler, so that lower
+        // and upper wait for one choice. Remapped queues take turns on a pointer of their own.
+        failed = e == 0 ? 1 : 0;
+        if (e >= 2) begin
+          set_route(rid_of(failed), 0, failed, e, 1'b1);
+          if (e <= 4) set_credit(e, 17 + failed, 4095);
+        end
+        reg_write(REG_LINK_UP, 32'h3F & ~(32'h1 << failed));
+        filler.delete();
+        for (int i = 0; i < 2; i++) begin
+          filler.push_back(make_packet(3, 25, rid_of(failed), 64));
+          send(filler[i]);
+        end
         wait_link_sent(3, 20);
         lower = make_packet(3, 25, rid_of(e), 64);
         send(lower);
+        wait_link_sent(3, 10);
+        upper = make_packet(3, 27, rid_of(e), 64);
+        send(upper);
         wait_link_sent(3, 20);
         tx_ready_percent[e] = 100;
         wait_quiet(40, 3000, $sformatf("turns on tx%0d", e));
+        reg_write(REG_LINK_UP, 32'h3F);
+        reg_write(REG_IRQ_STATUS, 32'h3F3F);
+        if (e >= 2) set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
+        foreach (filler[i])
+          if (filler[i].out_link != e)
+            fail($sformatf("bench setup: %s of a queue remapped from link %0d to link %0d left on tx%0d",
+                           filler[i].describe(), failed, e, filler[i].out_link));
         if (held.present_cycle > upper.present_cycle || held.present_cycle > lower.present_cycle)
           fail($sformatf("%s, handed over on the idle tx%0d, did not leave first", held.describe(), e));
         if (lower.present_cycle < upper.present_cycle)
@@ -4529,6 +4553,10 @@ package bap_bench_pkg;
         end
         "credit": test_credit();
         "local": test_local();
+        "queue_turns": begin
+          standard_routes();
+          queue_turns();
+        end
         "resets": test_resets();
         "failover": begin
           test_failover();
