@@ -338,4 +338,107 @@ lock,design,bench --out build/signoff/b1 -j 3``, ``make eco-bench JOBS=3`` and
 Verilator command and run as its bench runs are, from the project's root with
 ``+verilator+seed+1 +period_ns=0.943``.
 
+Handover turns and the give-back flush
+--------------------------------------
+
+The mutant run on 9d48ea7 left three survivors in the schedulers besides the
+two ingress states proved above (92, and 106, which is 102 of the earlier
+draw). Each was applied by hand to a scratch copy for one scheduler, and the
+copies of 20 and 95 pass all twelve bench runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - State
+   * - 108
+     - ``rtl/bap_egress_sched.sv`` line 561, ``!dr_push`` stuck at 1 in
+       scheduler 1's ``answered``, so a handover counts as a dequeue answer
+     - killed by test=local (queue turns)
+   * - 20
+     - line 1402, scheduler 2's ``flush_now`` without its ``!head_started``
+       term
+     - survives, differs only in states that the RTL does not reach (argued,
+       not proved)
+   * - 95
+     - line 807, scheduler 2's ``flush_now`` held at 1 for ``n_spent`` alone
+     - survives, equivalent at the scheduler's ports
+
+Queue turns after a handover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With mutant 108 a handover moves the normal pointer to the queue after
+``dq_queue``. On an idle link that register holds the choice among no queues,
+queue 0, so the pointer goes to 1. The queue turns of test=local already
+looked for this, but they sent the upper packet and then the lower one while
+the scheduler held only the handed-over packet, so each was taken on arrival
+and the pointer never chose between them.
+
+Each round now fails a second link before the two packets arrive, and two
+packets of that link's queue, remapped to the egress under test, fill its
+scheduler behind the held packet. Remapped queues take turns on a pointer of
+their own, so the normal pointer still stands after the last dequeue. The
+lower packet is sent first, so the upper one leaves first only by the pointer.
+On links 2 to 5 the route's alternate is set to that link for the round.
+
+With the mutant (``+test=local +signoff_mutant=108``, seed 1) the run fails::
+
+   ERROR 4024.1 ns cycle 4267: packet 25 rx3 ch25 rid 1946c len 64 q5 left tx1 before packet 26 rx3 ch27 rid 1946c len 64 q7, though the last dequeue there served queue 6 and a handover moves no pointer
+
+and a scratch copy with the change in scheduler 1 fails in the same way
+(``+test=queue_turns``, cycle 4198). test=local runs to 33.6 us of simulated
+time against 32.9 us.
+
+The flush of a failed link
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scheduler flushes only when its egress is quiet, which needs the head of the
+egress list at its first beat, no last beat held and three cycles without a
+read request. ``head_started`` is set when the egress reports the first beat
+of the packet in slot 0 and cleared when that packet leaves slot 0, which it
+does in the cycle after the grant of its last word, or in the first cycle
+without a read request once the last link entry shows every word granted.
+The last word reaches the egress at least two cycles after its grant, so the
+egress is still inside the packet while ``head_started`` is high. The egress starts only
+the oldest announced packet, which is the packet in slot 0 or the parked one,
+and a packet in a later slot gets neither its length nor its known words while
+a silent or dropped packet is in slot 0, so no start is credited to the wrong
+packet. By this argument mutant 20 flushes in the same cycles as the RTL, but
+it was not proved. A probe of
+the twelve bench runs and of seven seeds of test=failover never found the rest
+of the flush condition with ``head_started`` high. A formal cover of scheduler
+2 and egress 2 with free inputs reached it only through an ingress that
+reported more words written than the packet's last link entry gives.
+
+``ctx_spent`` is read only when a packet is given back, and only for slots
+that a flush marked. The flush marks every slot that is neither silent nor
+dropped and sets its flag from ``ctx_begun``, as the mutant does, and a marked
+slot is dropped, so neither changes the flag afterwards. The flags of mutant
+95 differ only in slots that are never given back, so the credit returned at a
+give-back (``rf_valid``) is the same. A k-induction run on scheduler 2 alone,
+with free inputs, a give-back acknowledged only while it is requested and a
+checker that models the mutant's flags, proved ``rf_valid`` equal at k = 3. Its
+harness is not in the tree.
+
+.. list-table:: Mutant check at fix-mutants (9d48ea7 with the queue turns above)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Draw
+     - 9d48ea7
+     - With the queue turns
+   * - all
+     - 29 of 30, survivor 20
+     - 29 of 30, survivor 20
+   * - control
+     - 16 of 20, survivors 92, 95, 106, 108
+     - 17 of 20, survivors 92, 95, 106
+
+In both runs mutant 18 of the all draw was proved equivalent by the sign-off
+and mutant 28 hung in test=control. Command: ``signoff run
+signoff/hornbill_bap.toml --only lock,design,bench,mutants --out
+build/signoff/mutants -j 3`` (the mutants check 1,764 s, the bench runs 65 s
+together on a loaded machine).
+
 .. _rtl_timing.rst: rtl_timing.rst
