@@ -403,7 +403,7 @@ module bap_egress_sched
   logic grant_cell;
 
   always_comb begin
-    read_steady = rd_req && !cell_pending && !done_pending && ctx_valid[0] && ctx_begun[0] && !ctx_dropped[0]
+    read_steady = !cell_pending && !done_pending && ctx_valid[0] && ctx_begun[0] && !ctx_dropped[0]
                   && !ctx_silent[0] && ctx_ent_valid[0];
     grant_last = read_steady && ctx_ent_last[0] && offset == {1'b0, ctx_ent_bytes[0][6:4]};
     grant_cell = read_steady && !ctx_ent_last[0] && offset == 4'd7 && ahead_valid;
@@ -682,24 +682,32 @@ module bap_egress_sched
   (* keep *) logic              urgent_grant;
   logic                         stored_hold;
   logic                         stored_grant;
+  logic [3:0]                   room_kept;
+  logic [3:0]                   room_freed;
 
   always_comb begin
     space = buffer_credit != '0;
     // a request of a slot being dropped is withdrawn and its word reserved back
     req_hold = (rd_req && !view_drop) || (load_hold && space);
     req_grant = load_grant && space;
-    bank_next_hold = (load_hold && space) ? bank_hold : rd_bank;
-    bank_next_grant = req_grant ? bank_grant : rd_bank;
-    row_next_hold = (load_hold && space) ? row_hold : rd_row;
-    row_next_grant = req_grant ? row_grant : rd_row;
-    drain_next_hold = (load_hold && space) ? drain_hold : rd_drain;
-    drain_next_grant = req_grant ? drain_grant : rd_drain;
+    // Bank, row, drain and urgency are used only with a request, so they load
+    // whenever no request is held, whether or not one follows. This keeps the
+    // read permission off their paths.
+    bank_next_hold = (rd_req && !view_drop) ? rd_bank : bank_hold;
+    bank_next_grant = bank_grant;
+    row_next_hold = (rd_req && !view_drop) ? rd_row : row_hold;
+    row_next_grant = row_grant;
+    drain_next_hold = (rd_req && !view_drop) ? rd_drain : drain_hold;
+    drain_next_grant = drain_grant;
     credit_hold = flush_now ? 4'(BUFFER_WORDS) : buffer_credit + 4'(eg_free) + 4'(rd_req && view_drop) - 4'(load_hold && space);
     credit_grant = buffer_credit + 4'(eg_free) - 4'(req_grant);
     stored_hold = shift_plain ? !in_progress[1] : !view_progress;
     stored_grant = grant_last ? !in_progress[1] : !view_progress;
-    urgent_hold = stored_hold && credit_hold >= 4'(BUFFER_WORDS - URGENT_WORDS);
-    urgent_grant = stored_grant && credit_grant >= 4'(BUFFER_WORDS - URGENT_WORDS);
+    room_kept = buffer_credit + 4'(eg_free) + 4'(rd_req && view_drop);
+    room_freed = buffer_credit + 4'(eg_free);
+    urgent_hold = stored_hold && (flush_now || ((rd_req && !view_drop) ? room_kept : room_kept - 4'd1)
+                                               >= 4'(BUFFER_WORDS - URGENT_WORDS));
+    urgent_grant = stored_grant && room_freed - 4'd1 >= 4'(BUFFER_WORDS - URGENT_WORDS);
   end
 
   // next state of the slots
