@@ -626,6 +626,15 @@ that the stage does not give.
      - \-
      - \-
      - 45,061
+   * - ``r5``, make signoff from a clean clone of 9d48ea7, stopped after the global route (`release_r5.rst`_)
+     - 9d48ea7
+     - global route
+     - -135.44
+     - -11.85
+     - -2.08
+     - 0
+     - \-
+     - 47,601 after the tree
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -696,3 +705,4 @@ the base of 2af667b, and ``eco2`` builds the present rule on ``n1``, ``eco4`` th
 .. _release_r3.rst: release_r3.rst
 .. _release_r4.rst: release_r4.rst
 .. _bank_m6.rst: bank_m6.rst
+.. _release_r5.rst: release_r5.rst
