@@ -1177,7 +1177,7 @@ RTL freeze
 The RTL is frozen at commit 85d69e5, the first full pass's netlist: the files
 that ``design.json`` lists do not change after it without a reason from a
 report, a review finding or a failing test, written in the commit that makes
-the change. Four such changes have been made: urgent reads in the bank
+the change. Four such changes were made first: urgent reads in the bank
 arbiters for the egress ``tvalid`` gap under read contention (failing gaps
 seeds, review row CR-6), the register handshake's answer after a staggered reset
 release (a bench sweep, CR-8), a third reset stage for every unit's copy (the
@@ -1235,12 +1235,27 @@ possible without a change of function (runs/size_study.rst). A remapped queue
 that cannot use its alternate either holds its head, which reads no credit, or
 discards it, which needs none.
 
+Function faults seen at the ports against the requirements, 3GPP TS 38.340 and
+the interface specification were then mended in one change set, each with a
+bench test that fails without it: the BH RLF types, the reset synchronizer's
+hold for a one-cycle pulse, the cells held back for a packet that its egress
+reads, the credit check ahead of a claim, the two packets that each scheduler
+prepares, the give-back of unstarted packets at a link failure, the end of a
+short packet sent with its begin, the start of a waiting feedback PDU, and the
+register crossing's registers at either reset. Release run r5 then read
+-194.8 ps after placement on the schedulers' read requests from the ingresses'
+live word counts (runs/release_r5.rst), so a scheduler's read row, bank, drain
+and urgency now load their candidates whether or not a read follows. Their
+values while a request is held, and so every read, are unchanged.
+
 Protocol model
 --------------
 
 The buffer, credit, order and link-failure rules are model-checked in Murphi at
 the smallest size at which requests collide. ``make model`` runs both models with
-rumur, each within a limit of 300 s.
+rumur, each within a limit of 300 s. The models follow the rules from before the
+change set of section RTL freeze: they have neither the cells held back for a
+reading egress nor the give-back of unstarted packets at a link failure.
 
 .. list-table::
    :header-rows: 1
