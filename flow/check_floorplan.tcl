@@ -8,12 +8,30 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set passed 0
 set failed 0
+set open 0
+
+# A target that is not met yet has a row 'floorplan:NAME' in signoff/pending,
+# and is printed as open. A listed target that passes fails, so the list stays true.
+set listed {}
+set pending [open $::project_root/signoff/pending]
+foreach line [split [read $pending] \n] {
+  if {[regexp {^floorplan:(\S+)} $line -> key]} { lappend listed $key }
+}
+close $pending
 
 proc verdict {name ok {detail ""}} {
-  global passed failed
-  if {$ok} {
+  global passed failed open listed
+  set key [string map {" " _} $name]
+  set on_list [expr {$key in $listed}]
+  if {$ok && $on_list} {
+    incr failed
+    puts "FAIL $name: passes, but signoff/pending lists it as floorplan:$key"
+  } elseif {$ok} {
     incr passed
     puts "PASS $name"
+  } elseif {$on_list} {
+    incr open
+    puts "OPEN $name: $detail (signoff/pending, floorplan:$key)"
   } else {
     incr failed
     puts "FAIL $name: $detail"
@@ -354,7 +372,7 @@ foreach net [$block getNets] {
 }
 verdict "nothing above M7" [expr {[llength $bad] == 0}] [lrange [lsort -unique $bad] 0 4]
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $open open, $failed failed"
 if {$failed > 0} {
   exit 1
 }
