@@ -441,4 +441,8 @@ signoff/hornbill_bap.toml --only lock,design,bench,mutants --out
 build/signoff/mutants -j 3`` (the mutants check 1,764 s, the bench runs 65 s
 together on a loaded machine).
 
+On main at 03d457d, which adds the cut of the schedulers' read paths, the same
+check gave 29 of 30 (survivor 20) and 18 of 20, with survivors 92 and 95 and
+mutant 106 set aside, at ``-j 4`` (the mutants check 1,552 s).
+
 .. _rtl_timing.rst: rtl_timing.rst

@@ -21,7 +21,49 @@ dde51c3, RTL 923ee9f, whose verdict was SIGNOFF FAIL on slack, slew,
 capacitance and clock port skew and slew. Its rows in signoff/pending keep
 its figures until the next release run ends.
 
-Since then the flow and the RTL have changed. Release run `r3`
+The RTL has since been changed once more, as one change set for both
+revisions (merged at 9d48ea7, with a timing change at 03d457d), to mend
+function faults seen at the ports:
+
+- The BH RLF control PDU types follow 3GPP TS 38.340: 0011 is the indication,
+  0101 the recovery, and 0100 (detection) is ignored.
+- A core reset of one cycle puts every core unit in reset together, because
+  the reset synchronizer holds its output for at least two cycles.
+- The cells that an egress frees are held back for the claimed packet that
+  it reads, and a child link's packet still being written is claimed only
+  after its credit check. Neither two claimed packets on one egress nor a
+  packet sent back to its own child link can then stop an ingress and the
+  feedback behind it.
+- Each scheduler prepares two packets ahead of the one being read, so stored
+  64-byte packets keep one beat a cycle with the writers in step and in an
+  incast, and a drained packet does not pause.
+- A packet is started once its first beat is presented. A failed link's
+  scheduler gives back every packet that has not started, and these leave on
+  the alternate link in queue order.
+- A lone PDU of any size presents its first beat within 15 cycles.
+- A feedback PDU that waits begins only when the output register loads, so a
+  stall gives one PDU after it.
+- The register crossing's address, data and direction registers load only
+  with their qualifier and take no reset. A read met by a core reset returns
+  ERROR or the register's value, and a write met by a fabric reset is
+  performed as issued or not at all.
+
+Each mend has a bench test that fails on the RTL before it (the merge
+commits give the failures), and `tb/ahb_reset.sh` tests the AHB slave alone
+with wire delays inside the crossing bound. The drain-priority patches apply
+to the changed RTL unchanged. No layout of this RTL has been finished yet.
+Release run `r5` (runs/release_r5.rst), `make signoff` from a clean clone of
+9d48ea7, read -194.76 ps after the setup repair on the placed database and
+-244.09 ps after the tree, all on the schedulers' read requests, against
+-39.46 and -70.66 ps for `r4`, and -135.44 ps at global route. It was
+stopped after its global route, and the schedulers' read row, bank, drain
+and urgency were taken off the ingresses' live word counts without a change
+at the ports (03d457d). On `r5`'s global route banks 1 and 2 carry 1.2 times
+the M6 of the next pair, against 1.8 times on the RTL of `r4`. Release run `r6`,
+`make signoff` from a clean clone of 03d457d, started at 02:17 and
+STAGE_AT_LANDING.
+
+Before that change set, the flow and the RTL had changed. Release run `r3`
 (runs/release_r3.rst) ran the present flow from a clean clone over two
 sessions, and ended in its detailed route when its machine was shut down,
 with its databases. Release run `r4` (runs/release_r4.rst) is `make signoff`
@@ -78,24 +120,24 @@ bench, coverage and mutants pass with that rule.
 |---|---|---|---|
 | core clock 943 ps at SS, 0.63 V, 100 C | sign-off of `r2`: setup -431.67 ps at SS (6,494 endpoints, TNS -444.5 ns), -201.68 ps at TT, -71.03 ps at FF; hold -11.13 ps at SS, -55.02 ps at FF; 1,771 pins over the slew limit at SS. Changed flow and RTL, repaired global route of `n1`: setup -22.69 ps (TNS -0.22 ns), hold -13.77 ps, no sign-off yet | `r2`, dde51c3 (runs/release_r2.rst, runs/signoff.csv); `n1`, 6380e0d (runs/run_n1.rst) | open (signoff/pending) |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
-| port throughput 100% (six links, 64-byte PDUs) | 100% | bench test=workload, CI at d726768 | met |
+| port throughput 100% (six links, 64-byte PDUs) | 100%, also with the six writers in step on one bank after a core reset and at random bank offsets; one beat a cycle on an incast's egress that has a backlog | bench test=workload and test=incast at 9d48ea7 | met in simulation |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
-| first beat of a lone packet within 15 cycles | 14 cycles, one more since the first read-data buffers (2059b0e) | bench test=latency at 7483012 | met |
-| egress `tvalid` gaps within the interface bounds (20 cycles inside a packet after its last beat entered + 70, longer gaps ending by then, 23 cycles before a stored packet) | longest 10, 17 ending by + 35, and 14 cycles; no miss in 1,210 seeded runs | `tb/seed_sweep.sh` at bba4c4f (runs/tvalid_bound.rst) | met in simulation; gaps seed 110 misses the gaps test's stricter rule |
+| first beat of a lone packet within 15 cycles | every size from 4 to 136 bytes within 15 cycles: exactly 15 up to 35 bytes, 13 or 15 from 36 to 50, 12 or 13 above (counted to the edge that presents the beat; the bench figure, to the edge that takes it, is 14 at 64 bytes); a lone packet of a remapped queue 20 cycles (signoff/pending) | bench test=latency at 9d48ea7 | met, except for a remapped queue |
+| egress `tvalid` gaps within the interface bounds (20 cycles inside a packet after its last beat entered + 70, longer gaps ending by then, 23 cycles before a stored packet) | longest 10, 17 ending by + 35, and 14 cycles; no miss in 1,210 seeded runs at bba4c4f. At 9d48ea7, test=failover seeds 1 to 120: longest 9 inside a complete packet, longest 16 inside one still arriving, every such gap ended by + 36, 13 between packets, no miss of the bounds in 295,456 judged runs | `tb/seed_sweep.sh` at bba4c4f (runs/tvalid_bound.rst) and at 9d48ea7 | met in simulation; gaps seed 110 misses the gaps test's stricter rule |
 | about 185,000 logic cells at NUM_QUEUES = 24 (corrected from 50,000 placed cells after trial synthesis), at most 370,000 | 183,926 logic cells by sign-off's count (207,733 synthesized, 233,786 placed) at NUM_QUEUES = 24, the lowest allowed | `signoff --only size` on the synthesized netlist of 923ee9f | met |
 | outline 1.4 to 1, fixed at RTL freeze, die at most 89,800 um2 | die 354.564 um by 253.260 um (89,797 um2), core 339.444 um by 242.460 um, taken by flow/floorplan.tcl and held by the floorplan check | `r2`, floorplan check | met |
-| utilization 52% | 52.39% (57.02% with repair and tree cells) on the final database | `r2`, checks/layout_targets.sh | met |
+| utilization 52% | 53.65% of the scan netlist, taps and macros on the legalized placement of 03d457d (52.39% on `r2`'s final database, RTL of 923ee9f); the die is at its limit and NUM_QUEUES at 24, and the port-fault mends added 2.3% of synthesized area | `r6`, flow/check_floorplan.tcl | open (signoff/pending) |
 | pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | CI at d726768 | met at placement |
 | SLVT at most 25% of cells | 13.45% of 233,786 placed cells on the final database | `r2`, checks/layout_targets.sh | met |
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | 2.26% on VSS, 1.99% on VDD, fed at the 352 points where the parent's M8 straps cross the block (15.1% and 15.4% in `f1` when fed at the north and south edges only) | `r2`, whole sign-off | met |
-| mutants 85% and 70% | 30 of 30 and 18 of 20 at 5a66a19. Bank 4's write enable stuck at 1 is caught by test=incast's stale-read rounds and scheduler 5's drain mark held at 0 by test=failover's first remapped packet on tx5 (runs/mutant_survivors.rst); `if (start)` inverted in ingress 1's `next_valid` and ingress 2's store count are proved equivalent by k-induction in `formal/` | mutant run at 5a66a19; `make formal` | met |
-| coverage 90% of lines and branches | 99.73% of lines, 99.49% of branches | bench at 5a66a19 | met |
+| mutants 85% and 70% | 29 of 30 and 18 of 20 (one set aside) on the RTL of 03d457d. Mutant 108 (a handover that moves a scheduler's round-robin pointer) is caught by test=local's queue_turns rounds. Survivors: 92 and 106, in the ingress, are proved equivalent by k-induction in `formal/`; 95, in a scheduler's give-back, was proved equivalent by a k-induction run outside the repository; 20, in the same give-back, is argued to be unobservable and was not caught by any run (runs/mutant_survivors.rst) | mutant run at 03d457d | met by the bars, survivors 20 and 95 open |
+| coverage 90% of lines and branches | 99.69% of lines, 99.43% of branches | bench at 03d457d | met |
 | clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | trial `t2` at global route: register clock slew at TT 42.2 ps, none over 60 ps (116.4 ps and 17,630 over in `n1`); trial `t1`: 33 of 3,047 port registers beyond 47.15 ps, worst +56.1 ps at SS (49 and +67.7 ps in `n1`); flow clock report, not sign-off | `t1`, `t2` (runs/run_t1.rst), tree stage of d42ea4b | port skew open (signoff/pending) |
 | drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`, equivalence passes; write_taken flops on their arbiters' write_cycle leaves and chains on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget | `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
-| drain time of a remapped queue | 479 cycles in both revisions, bound 528 | bench test=failover of the revision's bench at 276eeba, on both RTLs | met in simulation |
-| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the changed flow has reached the repaired global route only (`n1`, whose detailed route was stopped by its timeout; `t2`). Drain-priority revision: function checks pass, layout before detailed route only | `r2`, `n1`, `t2`, `eco2` | open |
+| drain time of a remapped queue | 440 cycles in the base, 439 in the drain-priority revision, bound 528 | bench test=failover of the revision's bench at 4e10a9b (RTL of 9d48ea7), on both RTLs | met in simulation |
+| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the RTL of 03d457d has not been laid out past release run `r6`'s STAGE_SHORT. Drain-priority revision: function checks pass, layout before detailed route only (`eco4`, on earlier RTL) | `r2`, `r5`, `eco4` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
 
@@ -116,19 +158,21 @@ Open items, besides the misses in the table and the rows of signoff/pending:
 - The routed-database repair stage (flow/route_repair.tcl) has not run on
   this design; on `r2` it stopped in the detailed route beside the sign-off,
   and `n1`'s detailed route wrote no database (runs/run_n1.rst).
-- Banks 1 and 2 carry about 1.8 times the M6 of the other bank pairs in
-  `r3`'s global route (26,399 um of guides against 14,607 and 14,332 um),
-  because the queue manager's credit registers lie in the channels on both
-  sides of the pair (712 of its credit cells in channel 0 and 539 in
-  channel 1 in `r4`'s placement), and M6 is the only horizontal layer over
-  the banks. `r4`'s detailed route stalls there as `n1`'s did: from 1,542
-  violations after iteration 3 to 790 after iteration 9, nearly all of
-  them at y 110 to 140 um over the pair, most on M6, and it was still in
-  its tenth iteration, 50 minutes long, at landing (runs/release_r4.rst).
-  A region for the queue manager over both bands stopped global placement
-  (trial `q1`, GPL-0301), since the placer blocks a region's area for every
-  other cell; a fence of one channel for the credit registers has not been
-  tried.
+- Banks 1 and 2 carry about 1.8 times the M6 of the other bank pairs at
+  global route (26,295 um of guides against 14,427 and 14,137 um in run
+  `b0`, which repeats `r4`'s placement), because the queue manager's credit
+  block stands in the channels on both sides of the pair, and M6 is the only
+  horizontal layer over the banks. `r4`'s detailed route stalled there as
+  `n1`'s did, at 790 violations after its tenth iteration. A fence for the
+  credit block in channel 1 cut the nets across the pair from 976 to 187
+  but cost -179.98 ps after the timing repair against -39.46 ps (trial
+  `bf2`), and less M6 over the banks left the global route without a result
+  (trials `ba1` and `ba2`), so neither is in the flow (runs/bank_m6.rst).
+  The M6 guides over the pair fill 43 to 72% of the raw tracks everywhere,
+  and are not peaked where the violations were, so the cause of the stall
+  inside the router is not known. With the changed RTL, `r5`'s global route
+  has 19,311 um of M6 over banks 1 and 2 against 16,191 and 13,800 um over
+  the other pairs; no detailed route of it has run.
 - Electrical repair after placement took 42 minutes in `n1` with the scan
   flops free, against 2 minutes for trial `tp1` without them on the same
   machine load, so that stage keeps them barred since 2d272ea;
@@ -161,21 +205,30 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   passes in the whole sign-off of `r2`, which is the first run of the changed
   RTL to reach sign-off.
 - Listed misses, run by `tb/listed_misses.sh` from
-  `tests/cases/listed_misses.txt`: gaps seed 110 (the rule above);
-  test=remap_start, in which a stored packet remapped from link 2 pauses for 2
-  cycles on tx5 while four other egresses start stored packets, which the
-  interface specification (section Egress) does not allow
-  (runs/mutant_survivors.rst); test=failover_taken, in which packets that a
-  failed link's scheduler had taken before the failure, without sending a
-  beat, leave on the failed link; and failover seed 114, whose first beat
-  after a move comes 16 cycles after the last one, against 15. An RTL fix for
-  the taken packets is on branch `failover-taken` and not merged, since it
-  restarts the layout flow; it cures 15 of 40 seeds, and the rest need a
-  decision on when a packet that the egress has read in full counts as
-  started (runs/failover_taken.rst). Failover seed 149, whose double-failure phase
-  showed a packet on tx1 after the bench took link 1 as down, passes at
-  6380e0d and was taken off the list with its pending row. Why it passes
-  now was not traced.
+  `tests/cases/listed_misses.txt`: gaps seed 110 (the rule above, 3 cycles
+  on tx0) and failover seed 78, whose first beat after a move comes 16
+  cycles after the last one, against 15. The second moved from seed 114 to
+  87 and then to 78 as the RTL changed, and its cause is not traced.
+  test=remap_start and test=failover_taken, listed before the change set,
+  now pass and run inside test=failover.
+- A short core reset that starts within about three `hclk` cycles of the
+  end of the one before can pass unseen by the fabric side when `hclk` is
+  slower than three core cycles (2.83 ns) or stops in between. The
+  integration notes give this limit. The interface specification's AHB-Lite
+  slave section states that every core reset is seen, which holds at the
+  nominal 2.5 ns.
+- A packet that has passed its credit check on a child link is announced
+  without a second check, so cells spent by the packet ahead of it, or a
+  feedback entry or `CREDIT` write that lowers the credit in between, can
+  let a channel receive more than its credit, within the interface
+  specification's bound (section Control PDU).
+- The Murphi models (`make model`) still describe the allocation and the
+  link failure of the RTL before the change set: they have neither the
+  held-back cells nor the give-back of unstarted packets. The design review's
+  rows describe the design as it was reviewed.
+- The change set's new logic (the give-back, the two prepared packets, the
+  credit refunds on the credit registers and the held-back cells) has not
+  been timed yet; `r5` is its first synthesis and layout.
 - RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
 - The scan shift simulation, the layout targets and the reset X check pass on
   the final database of `r2`. `make signoff` from a clean checkout ran to its
