@@ -635,6 +635,15 @@ that the stage does not give.
      - 0
      - \-
      - 47,601 after the tree
+   * - ``r6``, make signoff from a clean clone of 03d457d, running at landing (`release_r6.rst`_)
+     - 03d457d
+     - global route
+     - -35.38
+     - -7.02
+     - -15.17
+     - 0
+     - \-
+     - 47,676 after the tree
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -706,3 +715,4 @@ the base of 2af667b, and ``eco2`` builds the present rule on ``n1``, ``eco4`` th
 .. _release_r4.rst: release_r4.rst
 .. _bank_m6.rst: bank_m6.rst
 .. _release_r5.rst: release_r5.rst
+.. _release_r6.rst: release_r6.rst

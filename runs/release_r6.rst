@@ -1,0 +1,65 @@
+Release run r6: make signoff from a clean clone of 03d457d
+==========================================================
+
+Run ``r6`` is ``make signoff JOBS=8 SIGNOFF_ARGS=--record`` in a fresh clone
+of main at 03d457d, whose build folder started empty. It was started at 02:17
+on 2026-12-26. Its RTL is that of ``r5`` (runs/release_r5.rst) with the
+schedulers' read row, bank, drain and urgency taken off the ingresses' live
+word counts, and its flow is ``r5``'s. Stages ran at 8 threads, beside a
+mutant check for the first 35 minutes.
+
+.. list-table:: Stage times and results, slow corner unless stated
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - r6
+     - r5
+     - r4
+   * - synthesis
+     - 12 min
+     - 214,574 cells, 40,941 um2
+     - 213,966 cells, 40,890 um2
+     - 205,739 cells, 39,983 um2
+   * - floorplan to global placement
+     - 5 min
+     - HPWL about 1.92e6 um
+     - 1.87e6 um
+     - 1.80e6 um
+   * - scan stitch, electrical and setup repair
+     - 17 min
+     - WNS -246.06 ps after electrical repair, -2.45 ps after setup repair,
+       TNS -0.002 ns; 45,824 um2 (56%)
+     - -438.39 ps, then -194.76 ps, TNS -0.77 ns
+     - -385.23 ps, then -39.46 ps, TNS -0.08 ns
+   * - clock tree and its repair
+     - 21 min
+     - WNS -21.70 ps, TNS -0.80 ns, hold -5.71 ps, 5,311 hold buffers;
+       47,676 um2
+     - -244.09 ps, TNS -6.90 ns, hold -3.34 ps, 5,165 hold buffers
+     - -70.66 ps, TNS -5.11 ns, hold -1.75 ps, 4,625 hold buffers
+   * - global route
+     - 26 min
+     - no overflow (36.91% usage); WNS -35.38 ps, TNS -7.02 ns, hold
+       -15.17 ps
+     - no overflow (36.02%); -135.44 ps, TNS -11.85 ns, hold -2.08 ps
+     - no overflow (35.28%); -46.45 ps, TNS -10.07 ns, hold -4.25 ps
+The cut removed the paths that set ``r5``'s clock: after the setup repair on
+the placed database ``r6`` misses by 2.45 ps, against 194.76 ps for ``r5`` and
+39.46 ps for ``r4``, the RTL from before the change set. The floorplan check
+(flow/check_floorplan.tcl) on the legalized placement passes 20 of its 21
+items and lists utilization as open: 53.65% of the scan netlist, taps and
+macros against 52%, with the die at its limit (signoff/pending). The early
+sign-off on the same database passes sdc (23 of 23), constrained (19 of 19),
+exceptions (3 of 3) and placement.
+
+On ``r6``'s global route (``flow/run.sh banks``) banks 1 and 2 carry
+23,070 um of M6 guides, against 17,271 and 15,692 um over the other pairs
+(``r5``: 19,311, 16,191 and 13,800 um; ``b0``, the RTL of ``r4``: 26,295,
+14,427 and 14,137 um).
+
+The run was still going at landing, which ends it: its repair after global route
+had started, and no detailed route of this RTL exists. Its build folder holds
+its stages through the global route if the machine is kept, and a later
+``make signoff`` in the same clone starts from there, since the stages are
+redone only when their inputs' content changes.

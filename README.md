@@ -61,7 +61,9 @@ and urgency were taken off the ingresses' live word counts without a change
 at the ports (03d457d). On `r5`'s global route banks 1 and 2 carry 1.2 times
 the M6 of the next pair, against 1.8 times on the RTL of `r4`. Release run `r6`,
 `make signoff` from a clean clone of 03d457d, started at 02:17 and
-STAGE_AT_LANDING.
+read -2.45 ps after the setup repair on the placed database, -21.70 ps
+after the tree and -35.38 ps at global route with no overflow, and was in
+the repair after global route at landing (runs/release_r6.rst).
 
 Before that change set, the flow and the RTL had changed. Release run `r3`
 (runs/release_r3.rst) ran the present flow from a clean clone over two
@@ -69,9 +71,10 @@ sessions, and ended in its detailed route when its machine was shut down,
 with its databases. Release run `r4` (runs/release_r4.rst) is `make signoff`
 from a clean clone of 27336d8 (RTL 8180f40), started on a new machine. On
 its repaired global routes it reads -13.48 ps setup (TNS -0.05 ns) and
-+5.23 ps hold, with no overflow and one pin over the slew limit, and its
-detailed route was still running at landing, with 790 violations after
-its tenth pass (iteration 9) over banks 1 and 2. These are flow figures on
++5.23 ps hold, with no overflow and one pin over the slew limit. Its
+detailed route had 790 violations over banks 1 and 2 after its tenth pass
+(iteration 9) when its session ended it, and the machine was then replaced
+with its build folder. These are flow figures on
 global-route estimates, not sign-off's. On `r3`'s repaired global routes,
 with the same flow, the flow's clock report put every one of the 3,047 port
 registers within 47.15 ps of the mean arrival at SS, TT and FF (worst
@@ -137,7 +140,7 @@ bench, coverage and mutants pass with that rule.
 | clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | trial `t2` at global route: register clock slew at TT 42.2 ps, none over 60 ps (116.4 ps and 17,630 over in `n1`); trial `t1`: 33 of 3,047 port registers beyond 47.15 ps, worst +56.1 ps at SS (49 and +67.7 ps in `n1`); flow clock report, not sign-off | `t1`, `t2` (runs/run_t1.rst), tree stage of d42ea4b | port skew open (signoff/pending) |
 | drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`, equivalence passes; write_taken flops on their arbiters' write_cycle leaves and chains on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget | `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
 | drain time of a remapped queue | 440 cycles in the base, 439 in the drain-priority revision, bound 528 | bench test=failover of the revision's bench at 4e10a9b (RTL of 9d48ea7), on both RTLs | met in simulation |
-| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the RTL of 03d457d has not been laid out past release run `r6`'s STAGE_SHORT. Drain-priority revision: function checks pass, layout before detailed route only (`eco4`, on earlier RTL) | `r2`, `r5`, `eco4` | open |
+| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the RTL of 03d457d has not been laid out past release run `r6`'s global route. Drain-priority revision: function checks pass, layout before detailed route only (`eco4`, on earlier RTL) | `r2`, `r5`, `eco4` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
 
@@ -172,7 +175,8 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   and are not peaked where the violations were, so the cause of the stall
   inside the router is not known. With the changed RTL, `r5`'s global route
   has 19,311 um of M6 over banks 1 and 2 against 16,191 and 13,800 um over
-  the other pairs; no detailed route of it has run.
+  the other pairs, and `r6`'s 23,070 um against 17,271 and 15,692 um; no
+detailed route of either has run.
 - Electrical repair after placement took 42 minutes in `n1` with the scan
   flops free, against 2 minutes for trial `tp1` without them on the same
   machine load, so that stage keeps them barred since 2d272ea;
