@@ -77,6 +77,9 @@ for side in synthesis layout; do
   sed -n 's/^\.inputs //p' "$work/$side.blif" | tr ' ' '\n' | sort > "$work/$side.inputs"
   sed -n 's/^\.outputs //p' "$work/$side.blif" | tr ' ' '\n' | sort > "$work/$side.outputs"
 done
+python3 "$root/eco/pair_registers.py" "$work" || fail "registers could not be paired"
+sort -o "$work/synthesis.inputs" "$work/synthesis.inputs"
+sort -o "$work/synthesis.outputs" "$work/synthesis.outputs"
 for kind in inputs outputs; do
   if ! cmp -s "$work/synthesis.$kind" "$work/layout.$kind"; then
     diff "$work/synthesis.$kind" "$work/layout.$kind" | head -20

@@ -492,6 +492,36 @@ that the stage does not give.
      - \-
      - 49 cells added and 881 resized after the patch
 
+   * - ``eco6``, drain-priority revision on ``r6``'s repaired global routes (`eco_layout.rst`_)
+     - 03d457d with eco/rtl.patch of c4334b2
+     - incremental global route
+     - -472.11
+     - -682.60
+     - -4.05
+     - 0
+     - \-
+     - 132 cells added, none moved
+
+   * - ``ua1``, ``r6``'s RTL synthesized with ABC's area script (`utilization_trials.rst`_)
+     - 03d457d, flow of c4334b2
+     - electrical repair and legalization
+     - -402.75
+     - -420.03
+     - \-
+     - \-
+     - \-
+     - 40,564 synthesized, 53.20% utilization
+
+   * - ``ua2``, ``r6``'s RTL synthesized with the kit's small cells free (`utilization_trials.rst`_)
+     - 03d457d, flow of c4334b2
+     - setup repair after placement
+     - -520.37
+     - -1,050.70
+     - \-
+     - \-
+     - \-
+     - 35,928 synthesized, 47.79% utilization
+
    * - ``g1``, ``r2``'s tree routed with layers by resistance (`trials_correlation.rst`_)
      - 923ee9f, flow 2af667b
      - global route
@@ -684,7 +714,8 @@ The ``eco`` and ``eco2`` runs are the layout script of the drain-priority
 revision, stopped after its incremental global route, since no detail-routed
 base exists yet. ``eco`` built the take rule from before review row CR-11 on
 the base of 2af667b, and ``eco2`` builds the present rule on ``n1``, ``eco4`` the same rule on
-``r4``.
+``r4`` and ``eco6`` on ``r6``. The ``ua`` trials synthesize ``r6``'s RTL for
+less area (`utilization_trials.rst`_).
 
 .. _synth_trial.rst: synth_trial.rst
 .. _place_trial.rst: place_trial.rst
@@ -716,3 +747,4 @@ the base of 2af667b, and ``eco2`` builds the present rule on ``n1``, ``eco4`` th
 .. _bank_m6.rst: bank_m6.rst
 .. _release_r5.rst: release_r5.rst
 .. _release_r6.rst: release_r6.rst
+.. _utilization_trials.rst: utilization_trials.rst

@@ -275,6 +275,40 @@ inputs), with 2,669 clock gate copies of the tree stage each proved against
 its original's enable; ``cec`` took 97 s and the whole check 656 s, beside
 the detailed route of ``r4``.
 
+On the repaired global routes of release run r6
+-----------------------------------------------
+
+The script ran again, unchanged, on ``5_1_repaired.odb`` of release run
+``r6`` (RTL of 03d457d, with the change set that mends the port faults;
+release_r6.rst), with ``ECO_DETAILED_ROUTE=0`` and two threads beside that
+run's detailed route, as run ``eco6``, in a clone of c4334b2. It added 132
+cells and moved none (the count check passes). Before the patch the base read
+-13.86 ps (TNS -0.29 ns); after it -472.11 ps (TNS -682.60 ns). The worst
+path has the same shape as on ``r4``, from scheduler 3's ``rd_bank[2]``
+through arbiter 2's take and effective write cycle (25 loads) into the write
+pick and on to ``u_ingress3.ip_words[7]``::
+
+   401.93  u_sched3.rd_bank[2] CLK (SDFHx1, LVT)
+   526.15  v  QN, 124.22 ps (4 loads)
+   788.52  v  drain_read3_lower NOR3x2
+   912.16  ^  u_arb2.drain_takes_n OAI21x1
+   966.73  v  u_arb2.write_cycle_effective_n NAND2x2 (25 loads)
+  1755.88  ^  u_ingress3.ip_words[7] D, required 1283.77: -472.11 ps
+
+The first equivalence check of ``eco6`` stopped before ``cec``: the
+synthesis of the patched RTL named scheduler 2's merged request register
+``dq_pending``, and the base's synthesis named the same register ``dq_req``
+(the two have equal next states, so synthesis keeps one). The check now pairs
+a unit's one unmatched register on each side before it compares the input
+lists (``eco/pair_registers.py``), and ``cec`` then compares the pair's next
+states as one output, so a wrong pairing fails. With it, ``eco6`` passes:
+41,402 outputs, 2,636 clock gate copies each proved against its original's
+enable, ``cec`` 245 s, 317 s in all with the synthesis kept. On a copy of
+the layout netlist in which ``dq_req`` took the name of scheduler 2's
+``push_ok`` register and ``push_ok`` a new name, the pairing joined
+``dq_pending`` to the renamed ``push_ok`` and the check failed, with
+``u_sched2.push_ok/D`` differing (110 s).
+
 Attempts to close the revision's setup
 --------------------------------------
 
@@ -287,8 +321,8 @@ Attempts to close the revision's setup
      - Run
    * - gate patch with the take ahead of every pick, SLVT gates of size 2
      - 134 added (``n1``), 132 added (``r4``)
-     - -448.02 ps on ``n1``, -357.17 ps on ``r4``
-     - ``eco2``, ``eco4``
+     - -448.02 ps on ``n1``, -357.17 ps on ``r4``, -472.11 ps on ``r6``
+     - ``eco2``, ``eco4``, ``eco6``
    * - the same, then ``repair_timing -setup -setup_margin 0 -max_passes 10
        -repair_tns 1 -skip_last_gasp`` with every cell free to change and
        the scan flops allowed, on the global-route estimate; a measure of
