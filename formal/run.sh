@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: formal/run.sh [store|next|cover ...]   (default: all three)
+# usage: formal/run.sh [store|next|cover|spent|spent_cover ...]   (default: all five)
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -13,7 +13,7 @@ if ! command -v sby > /dev/null; then
 fi
 
 if [ $# -eq 0 ]; then
-  set -- store next cover
+  set -- store next cover spent spent_cover
 fi
 mkdir -p "$build"
 
@@ -22,9 +22,14 @@ cd "$here"
 
 failed=0
 for task in "$@"; do
+  case $task in
+    spent|spent_cover) config=sched.sby ;;
+    *) config=ingress.sby ;;
+  esac
+
   log=$build/$task.log
   start=$(date +%s)
-  timeout "$limit" sby -f -d "$build/$task" ingress.sby "$task" > "$log" 2>&1
+  timeout "$limit" sby -f -d "$build/$task" "$config" "$task" > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
 
