@@ -363,7 +363,7 @@ copies of 20 and 95 pass all twelve bench runs.
        not proved)
    * - 95
      - line 807, scheduler 2's ``flush_now`` held at 1 for ``n_spent`` alone
-     - survives, equivalent at the scheduler's ports
+     - survives, ``rf_valid`` proved equal by k-induction (``formal/``)
 
 Queue turns after a handover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,10 +416,69 @@ that a flush marked. The flush marks every slot that is neither silent nor
 dropped and sets its flag from ``ctx_begun``, as the mutant does, and a marked
 slot is dropped, so neither changes the flag afterwards. The flags of mutant
 95 differ only in slots that are never given back, so the credit returned at a
-give-back (``rf_valid``) is the same. A k-induction run on scheduler 2 alone,
-with free inputs, a give-back acknowledged only while it is requested and a
-checker that models the mutant's flags, proved ``rf_valid`` equal at k = 3. Its
-harness is not in the tree.
+give-back (``rf_valid``) is the same.
+
+``formal/sched.sby`` proves this for ``rf_valid``, and ``formal/run.sh`` runs its
+two tasks with the ingress tasks by default. The proof reads
+``rtl/bap_egress_sched.sv`` unchanged and binds ``formal/sched_check.sv`` into
+it, which keeps the mutant's flags beside the real ones. The flags reach only
+``gb_spent`` and ``rf_valid``, so the mutant shares every other register with
+the scheduler. The proof rests on these assumptions:
+
+- scheduler 2 alone (``LINK`` = 2, ``NUM_QUEUES`` = 24), with every input free;
+- reset high in the first cycle and in any later cycle that the solver picks;
+- ``gb_ack`` high only while ``gb_req`` is high.
+
+The scheduler's own three assertions are removed from the model, because one of
+them expects the ingress to hold a started packet and ``ip_started`` is free
+here. Induction needs these lemmas, all proved with it:
+
+- a slot marked for give-back is valid, dropped and not silent, and its flag
+  equals the mutant's;
+- valid slots fill from slot 0, and ``count`` matches them;
+- ``gb_req`` is high only in the give-back phase, and then ``gb_spent`` equals
+  the mutant's.
+
+.. list-table:: Scheduler proof on the RTL of 494eef4 (scheduler last changed in 3553cb9)
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Result
+     - Time
+   * - ``spent``
+     - smtbmc yices, k-induction, depth 12
+     - pass
+     - 2 s
+   * - ``spent_cover``
+     - smtbmc yices, cover, depth 16
+     - every cover reached
+     - 3 s
+
+Induction succeeds at depth 3 as well. Depth 12 lets the base case reach the
+first refund, so a wrong model fails there with a trace. The covers reach
+flags that differ from the mutant's (step 4), a give-back acknowledged without
+a refund (step 7) and ``rf_valid`` (step 9).
+
+Only ``rf_valid`` is compared. That no other output depends on the flags is
+read from the RTL and not proved, and the queue manager and the other
+schedulers are not in the model.
+
+Copies outside the tree show that the check fails on a wrong model. A checker
+whose mutant sets to 1 the flag of every slot that is neither silent nor
+dropped, and so refunds credit for packets that never started, fails the
+marked-slot lemma at step 6::
+
+   spent: FAIL (failed assertion sched_proof._witness_.check_2203 at sched_check.sv:88.9-88.68 step 6, 2 s, ...)
+
+With the two flag lemmas also removed, it fails on ``rf_valid`` at step 8, where
+the give-back of an unstarted packet is acknowledged and the model refunds its
+credit while the RTL does not::
+
+   spent: FAIL (failed assertion sched_proof._witness_.check_2222 at sched_check.sv:97.7-97.44 step 8, 2 s, ...)
+
+A copy of the RTL whose flush sets every marked flag to 1 fails the marked-slot
+lemma at step 6 in the same way.
 
 .. list-table:: Mutant check at fix-mutants (9d48ea7 with the queue turns above)
    :header-rows: 1
