@@ -44,6 +44,12 @@ mutant check for the first 35 minutes.
        -15.17 ps
      - no overflow (36.02%); -135.44 ps, TNS -11.85 ns, hold -2.08 ps
      - no overflow (35.28%); -46.45 ps, TNS -10.07 ns, hold -4.25 ps
+   * - repair after global route
+     - 20 min
+     - WNS -13.86 ps, TNS -0.29 ns, hold +5.13 ps after 2,007 nets were
+       routed again, no overflow; one pin over the slew limit; 47,784 um2
+     - \-
+     - -13.48 ps, TNS -0.05 ns, hold +5.23 ps
 The cut removed the paths that set ``r5``'s clock: after the setup repair on
 the placed database ``r6`` misses by 2.45 ps, against 194.76 ps for ``r5`` and
 39.46 ps for ``r4``, the RTL from before the change set. The floorplan check
@@ -58,8 +64,18 @@ On ``r6``'s global route (``flow/run.sh banks``) banks 1 and 2 carry
 (``r5``: 19,311, 16,191 and 13,800 um; ``b0``, the RTL of ``r4``: 26,295,
 14,427 and 14,137 um).
 
-The run was still going at landing, which ends it: its repair after global route
-had started, and no detailed route of this RTL exists. Its build folder holds
-its stages through the global route if the machine is kept, and a later
-``make signoff`` in the same clone starts from there, since the stages are
-redone only when their inputs' content changes.
+The first session ended the run in its repair after global route. The next
+session found the build folder kept and ran ``make signoff JOBS=8
+SIGNOFF_ARGS=--record`` again in the same clone, pulled to c4334b2, whose
+changes after 03d457d touch no stage's inputs: every stage through the global
+route was up to date by its hash, and the repair after global route started
+at 04:06. It swapped 369 clock cells above late registers to SLVT, added
+468 buffers for slew and capacitance (2,105 pins over the slew limit before),
+resized 953 cells and added 18 buffers for setup (+9.21 ps on the estimate),
+added 154 hold buffers, legalized the 11,944 new or resized cells with the
+other 234,027 held, and routed 2,007 nets again.
+
+The detailed route started at 04:26 at 12 threads. Iteration 0 took
+68 minutes, beside two synthesis trials and an ECO trial for most of it, and
+left 123,243 violations at a peak of 41.0 GB (``r4``: 40.4 minutes, 115,751,
+39.6 GB).
