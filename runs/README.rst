@@ -694,7 +694,8 @@ arbiters and are measured unit by unit against the floorplan
 (`unit_placement.rst`_).
 
 The egress ``tvalid`` gap bounds and the seed sweeps of the testbench that check
-them are recorded in `tvalid_bound.rst`_.
+them are recorded in `tvalid_bound.rst`_. Failover seed 78's late first beat after a move is traced in
+`failover_move_78.rst`_.
 
 The function checks of the drain-priority revision, and its drain time against
 the base's, are in `eco_function.rst`_. The take rule that answers review row
@@ -748,3 +749,4 @@ less area (`utilization_trials.rst`_).
 .. _release_r5.rst: release_r5.rst
 .. _release_r6.rst: release_r6.rst
 .. _utilization_trials.rst: utilization_trials.rst
+.. _failover_move_78.rst: failover_move_78.rst
