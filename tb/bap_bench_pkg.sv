@@ -98,6 +98,7 @@ package bap_bench_pkg;
     int remap_from = -1;
     int remap_to = -1;
     longint remap_idle [NUM_LINKS] = '{default: 0};
+    bit remap_paused [NUM_LINKS] = '{default: 1'b0};
     longint remap_wait [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle [NUM_LINKS] = '{default: 0};
     longint tx_ready_idle_inside [NUM_LINKS] = '{default: 0};
@@ -436,6 +437,7 @@ package bap_bench_pkg;
       end
       if (vif.tx_tvalid[k] === 1'b1) begin
         tx_last_activity = now;
+        remap_paused[k] = 1'b0;
         if (tx_in_packet[k] && gap_run[k] > 0) gap_inside(k, now);
         if (!tx_in_packet[k]) begin
           tx_first(k, now);
@@ -456,6 +458,12 @@ package bap_bench_pkg;
       end else begin
         tx_held[k] = 1'b0;
         gap_run[k]++;
+        if (vif.tx_tready[k] && tx_in_packet[k] && tx_mode[k] == MODE_DATA && tx_packet[k] != null &&
+            !remap_paused[k] && remapped_whole(tx_packet[k], k) && one_alternate(k, now)) begin
+          remap_paused[k] = 1'b1;
+          fail($sformatf("tx%0d tvalid low with tready high %0d bytes into %s, complete at its first beat in cycle %0d and sent on the alternate link of its remapped queue",
+                         k, tx_offset[k], tx_packet[k].describe(), tx_packet[k].present_cycle));
+        end
         // tvalid may fall only inside a packet whose words are still arriving (cut-through)
         arriving = 1'b0;
         if (tx_in_packet[k] && tx_packet[k] != null) arriving = !stored(tx_packet[k], now);
@@ -499,6 +507,27 @@ package bap_bench_pkg;
     // every word of a packet is in the buffer a while after its last beat was taken
     function bit stored(bap_packet packet, longint now);
       return packet.end_cycle != 0 && now - packet.end_cycle > 2 * LATENCY_LIMIT;
+    endfunction
+
+    // The ingress has written every word and link entry of a packet by 44 cycles after its last
+    // beat, so a packet shown later than that was complete when it started.
+    localparam int COMPLETE_AFTER = 44;
+
+    function bit remapped_whole(bap_packet packet, int k);
+      return packet.out_link == k && k == packet.alt_link && k != packet.normal_link &&
+             packet.end_cycle != 0 && packet.present_cycle > packet.end_cycle + COMPLETE_AFTER;
+    endfunction
+
+    // reads for remapped queues of two alternates take turns on a bank, so the rule needs one alternate
+    function bit one_alternate(int k, longint now);
+      foreach (test_packets[i]) begin
+        bap_packet other;
+        other = test_packets[i];
+        if (other.kind == KIND_DATA && other.accepted && !other.delivered && other.alternate_valid &&
+            other.alt_link != k && model.link_could_be(other.normal_link, 1'b0, now - START_WINDOW, now))
+          return 1'b0;
+      end
+      return 1'b1;
     endfunction
 
     // a packet for link k that is stored and not yet shown
