@@ -371,10 +371,15 @@ ingress holds no earlier PDU and has its first cell (section Ingress) is admitte
 queue whose first beats are at least 8 cycles apart, the earlier one leaves first.
 
 Reads for a remapped queue go ahead of every other read of a bank (section
-Concurrent requests). Once a complete packet of a remapped queue has started on
-its alternate link, ``tvalid`` is therefore high in every cycle in which
-``tready`` is high until its last beat, also while other egresses start stored
-packets at the same time and read from the same banks.
+Concurrent requests), and an egress starts a complete packet of a remapped queue
+only once its second word is sure to arrive before the two beats of its first
+word have left. Once a complete packet of a remapped queue has started on its
+alternate link, ``tvalid`` is therefore high in every cycle in which ``tready``
+is high until its last beat, also while other egresses read link entries or
+start stored packets at the same time and read from the same banks. Reads for
+two remapped queues take turns in round robin where they meet on a bank, so the
+rule is given only while every packet waiting in a remapped queue has the same
+alternate link.
 
 Packets of different queues leave a link in the order in which its scheduler
 takes them. The scheduler serves remapped queues (``QUEUE_STAT`` bit REMAPPED)

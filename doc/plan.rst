@@ -429,7 +429,9 @@ would leave no margin for a lost bank read cycle. A scheduler finds each next
 cell of a packet in the link entry of the cell before it, and the last cell's
 entry gives the length. Every cell of a packet holds at least one word, so the
 first word of a cell is read as soon as the cell is known, without waiting for
-that cell's own link entry.
+that cell's own link entry. The scheduler looks up the ingress state of a packet
+from the dequeue answer itself, so a packet that has left its ingress requests
+its first link entry in the cycle after the answer.
 
 A packet is started on a link once its first beat has been presented there
 (``tx{k}_tvalid`` high). The egress reports this to its scheduler. A packet's
@@ -462,9 +464,16 @@ ingress, also when it was routed from a child link back to that same link.
 
 Each egress has a read buffer of 8 words and room for 4 announced packets. A
 beat leaves only once the bytes after it are known to exist or the packet's
-length is known, so ``tlast`` and ``tkeep`` are exact. Own feedback PDUs are sent
-at one beat a cycle between data packets. While its link is down, an egress
-presents no first beat of a data packet.
+length is known, so ``tlast`` and ``tkeep`` are exact. For a packet that has
+left its ingress, the scheduler counts the words of each cell that has a
+successor as known, eight at a time from the cell's link entry. The second word
+of a cell is read only once that entry is in, so the words of a packet's first
+cell count only from the cycle in which the read of its second word is granted.
+The second word then reaches the egress before the two beats of the first have
+left, and a complete packet keeps one beat a cycle from its first beat while its
+reads win their banks (Hornbill-BAP interface specification, section Egress).
+Own feedback PDUs are sent at one beat a cycle between data packets. While its
+link is down, an egress presents no first beat of a data packet.
 
 Flow control
 ------------
@@ -1149,7 +1158,7 @@ taken behind it are given back. The test gives the figures below
    * - ``DRAIN_TIME[0]``, 512 beats, R = 0
      - 528 + G
      - 440
-     - 439
+     - 438
    * - first beat on link 1 after the later of the failure and the last beat on
        link 0
      - G + 15

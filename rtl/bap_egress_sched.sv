@@ -561,6 +561,27 @@ module bap_egress_sched
   assign answered = dr_valid && dr_link == LINK_W'(LINK) && !dr_push;
   assign take = dr_valid && dr_link == LINK_W'(LINK) && dr_accept;
 
+  // ingress state of the answered packet
+  logic        take_progress;
+  logic [10:0] take_written;
+
+  always_comb begin
+    take_progress = 1'b0;
+    take_written = '0;
+    for (int i = 0; i < NUM_LINKS; i++) begin
+      if (dr_ilink == LINK_W'(i)) begin
+        take_progress = ip_active[i] && ip_desc[i] == dr_desc;
+        take_written = {1'b0, ip_words[i]};
+      end
+    end
+  end
+
+  logic [1:0] count;
+
+  always_comb begin
+    count = 2'(ctx_valid[0]) + 2'(ctx_valid[1]) + 2'(ctx_valid[2]);
+  end
+
   // link ram fetch choice
   logic              fetch_start;
   logic [1:0]        fetch_start_slot;
@@ -595,6 +616,13 @@ module bap_egress_sched
           fetch_start_ahead = 1'b1;
           fetch_start_cell = ctx_ent_next[0];
         end
+      end
+
+      // a packet taken after it has left its ingress fetches its first entry at once
+      if (!fetch_start && take && !dr_push && !take_progress) begin
+        fetch_start = 1'b1;
+        fetch_start_slot = count;
+        fetch_start_cell = dr_c0;
       end
     end
   end
@@ -736,7 +764,6 @@ module bap_egress_sched
   logic [SLOTS-1:0]               n_gave;
   logic [SLOTS-1:0]               n_spent;
   logic [SLOTS-1:0]               n_cleared;
-  logic [1:0]                     count;
   logic [1:0]                     count_next;
   logic [1:0]                     load_slot;
   logic                           n_ahead_valid;
@@ -752,10 +779,6 @@ module bap_egress_sched
   logic                           entry_write;
   logic [1:0]                     entry_slot;
   logic                           entry_ahead;
-
-  always_comb begin
-    count = 2'(ctx_valid[0]) + 2'(ctx_valid[1]) + 2'(ctx_valid[2]);
-  end
 
   always_comb begin
     n_valid = ctx_valid;
@@ -995,10 +1018,10 @@ module bap_egress_sched
           seen_progress[s] <= in_progress[s];
           seen_written[s] <= written[s];
         end
-        // a slot loaded now waits a cycle before its ingress state counts
+        // a slot loaded now starts from the ingress state of the answer
         if (take && load_slot == 2'(s)) begin
-          seen_progress[s] <= 1'b1;
-          seen_written[s] <= '0;
+          seen_progress[s] <= take_progress;
+          seen_written[s] <= take_written;
         end
       end
     end
@@ -1127,6 +1150,9 @@ module bap_egress_sched
   logic        written_over;
   logic        linked_over;
   logic        written_first;
+  logic [10:0] full_unlinked;
+  logic        link_wait;
+  logic        second_granted;
 
   // the three bounds are compared side by side, not in a chain
   always_comb begin
@@ -1148,6 +1174,14 @@ module bap_egress_sched
     end else if (linked_ok && linked_over) begin
       full_next = full_linked;
     end
+    full_unlinked = (written_ok && written_over) ? full_written : full_count;
+
+    // The first cell's link entry shows its eight words at once, but its second
+    // word is read only after that entry. Its words therefore count only from
+    // the grant of the second word, which then reaches the egress before the
+    // two beats of the first word have left. The grant selects last.
+    link_wait = ctx_index[0] == '0 && next_word[10:1] == '0;
+    second_granted = rd_req && next_word == 11'd1 && rd_gnt;
   end
 
   // A packet whose last entry is in by its commit sends its end with its begin,
@@ -1217,13 +1251,13 @@ module bap_egress_sched
         if (drop_token) begin
           drop_sent <= 1'b1;
         end
-        full_count <= full_next;
+        full_count <= link_wait ? full_unlinked : full_next;
       end
       // the report stays valid in the cycle the length reaches the egress, so the two meet, and this
       // holds also when slot 0 leaves in the cycle that finds its length
       eg_full_valid <= ctx_valid[0] && (ctx_begun[0] || (commit_now && commit_slot == 2'd0)) && !ctx_silent[0]
                        && !end_sent && (!shift || end_now);
-      eg_full <= full_next;
+      eg_full <= (link_wait && !second_granted) ? full_unlinked : full_next;
 
       sp_valid <= CHILD && ((commit_now && !commit_silent) || spend_cell);
       sp_chan <= spend_cell ? ctx_chan[0] : commit_chan;
