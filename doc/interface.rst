@@ -1219,7 +1219,7 @@ urgent, so drain reads yield to it, and it waits at most for the five other
 ingresses, one write cycle each. For a PDU that waits for the PDU ahead, the
 bound is checked in simulation only. In the testbench, with three queues
 draining while all six ingresses send at one beat a cycle, ``rx{k}_tready``
-fell for at most 1 cycle at a time (72-byte PDUs, 9 cycles in 457), and not at
+fell for at most 2 cycles at a time (72-byte PDUs, 9 cycles in 457), and not at
 all with 64-byte or 1,500-byte PDUs or while six writers met on one bank.
 
 ``DRAIN_TIME[k]`` obeys the same bound in both revisions (design specification,

@@ -1177,7 +1177,7 @@ keep their cycles. ``rx{k}_tready`` can then fall during a drain, for at most 10
 cycles at a time (interface specification, section Drain reads in the two
 revisions). The revision's bench judges every drain against that bound. With
 three queues draining and six ingresses at one beat a cycle it measured at most
-1 cycle at a time, at 72 bytes, none at 64 and 1,500 bytes, and none in the
+2 cycles at a time, at 72 bytes, none at 64 and 1,500 bytes, and none in the
 base revision.
 
 RTL freeze

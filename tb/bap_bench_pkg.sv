@@ -3427,7 +3427,7 @@ package bap_bench_pkg;
       set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
     endtask
 
-    // a listed miss, outside the sign-off's runs
+    // run inside test=failover
     task test_remap_start();
       standard_routes();
       for (int e = 0; e < NUM_LINKS; e++) begin
@@ -4254,7 +4254,7 @@ package bap_bench_pkg;
       check_outcomes("short PDUs with drops");
     endtask
 
-    // a listed miss, outside the sign-off's runs
+    // run inside test=failover
     task test_failover_taken();
       standard_routes();
       for (int q = 0; q < 3; q++) begin

@@ -116,7 +116,7 @@ the change found that a drain read could push the third of three waiting
 writers past its gather buffer (review row CR-11). A drain read now takes a
 write cycle only while at most one writer waits on the bank and that writer
 is not urgent, and at full load `rx_tready` can still fall during a drain, for
-at most 10 cycles at a time and 1 cycle in the bench (runs/eco_cr11.rst). Its
+at most 10 cycles at a time and 2 cycles in the bench (runs/eco_cr11.rst, and c648a04). Its
 bench, coverage and mutants pass with that rule.
 
 | target (specification) | measured | run, commit | state |
@@ -139,7 +139,7 @@ bench, coverage and mutants pass with that rule.
 | coverage 90% of lines and branches | 99.69% of lines, 99.43% of branches | bench at 03d457d | met |
 | clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | trial `t2` at global route: register clock slew at TT 42.2 ps, none over 60 ps (116.4 ps and 17,630 over in `n1`); trial `t1`: 33 of 3,047 port registers beyond 47.15 ps, worst +56.1 ps at SS (49 and +67.7 ps in `n1`); flow clock report, not sign-off | `t1`, `t2` (runs/run_t1.rst), tree stage of d42ea4b | port skew open (signoff/pending) |
 | drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`, equivalence passes; write_taken flops on their arbiters' write_cycle leaves and chains on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget | `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
-| drain time of a remapped queue | 440 cycles in the base, 439 in the drain-priority revision, bound 528 | bench test=failover of the revision's bench at 4e10a9b (RTL of 9d48ea7), on both RTLs | met in simulation |
+| drain time of a remapped queue | 440 cycles in the base, 438 in the drain-priority revision, bound 528 | bench test=failover of the revision's bench at c648a04, on both RTLs | met in simulation |
 | both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the RTL of 03d457d has not been laid out past release run `r6`'s global route. Drain-priority revision: function checks pass, layout before detailed route only (`eco4`, on earlier RTL) | `r2`, `r5`, `eco4` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
