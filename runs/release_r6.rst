@@ -75,7 +75,59 @@ resized 953 cells and added 18 buffers for setup (+9.21 ps on the estimate),
 added 154 hold buffers, legalized the 11,944 new or resized cells with the
 other 234,027 held, and routed 2,007 nets again.
 
-The detailed route started at 04:26 at 12 threads. Iteration 0 took
-68 minutes, beside two synthesis trials and an ECO trial for most of it, and
-left 123,243 violations at a peak of 41.0 GB (``r4``: 40.4 minutes, 115,751,
-39.6 GB).
+The detailed route started at 04:26 at 12 threads and ended at 08:01 with no
+violation, the first detailed route of the present flow to do so. Pin access
+took 10 minutes. Iteration 0 ran beside two synthesis trials and an ECO trial
+for most of its time. The router's count after each iteration
+(``reports/route_drc.rpt-N.rpt`` and the log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Violations
+     - 123,243
+     - 24,520
+     - 22,767
+     - 971
+     - 106
+     - 16
+     - 6
+     - 6
+     - 0
+   * - Time (min)
+     - 68
+     - 57
+     - 51
+     - 18
+     - 5
+     - 2
+     - 0.5
+     - 0.4
+     - 3
+   * - ``r4``
+     - 115,751
+     - 20,921
+     - 20,095
+     - 1,542
+     - 914
+     - 880
+     - 852
+     - 826
+     - 798
+
+The peak was 45.0 GB. ``check_antennas`` found no net or pin violation. The
+971 violations after iteration 3 were spread over the die, with the largest
+group (579) at x 280 to 320 um, and none gathered over banks 1 and 2, where
+``r4`` kept 875 of its 880 after iteration 5. The cut of the credit block
+across that pair and the schedulers' shorter read paths had already brought the
+pair's M6 guides down to 1.3 times the next pair's.
