@@ -504,4 +504,11 @@ On main at 03d457d, which adds the cut of the schedulers' read paths, the same
 check gave 29 of 30 (survivor 20) and 18 of 20, with survivors 92 and 95 and
 mutant 106 set aside, at ``-j 4`` (the mutants check 1,552 s).
 
+On main at a012519 (RTL of b93c4ff, with the egress start mend) the check gave
+the same result, 29 of 30 (survivor 20, with mutant 18 proved equivalent) and
+18 of 20 (survivors 92 and 95, one set aside), at ``-j 3`` beside two layout
+runs (the mutants check 1,757 s). Survivor 95 now sits at line 838 of
+``rtl/bap_egress_sched.sv``, the same mutation of ``flush_now`` in the logic of
+``n_spent``.
+
 .. _rtl_timing.rst: rtl_timing.rst

@@ -1,0 +1,46 @@
+Release run r7: the change set with the egress start mend
+=========================================================
+
+Run ``r7`` lays out the RTL of b93c4ff, which adds the egress start mend (a
+complete packet of a remapped queue no longer pauses after its second beat)
+to the change set of ``r6`` (release_r6.rst). Its clone was taken from branch
+fix-drain-pause at c648a04, whose RTL and ``design.json`` equal those of main
+from b93c4ff on, and synthesis and placement ran there by ``flow/run.sh synth``
+and ``flow/run.sh place`` at four threads, beside ``r6``'s detailed route.
+The clone was then moved to main at 51d463a, and ``FLOW_THREADS=4 make
+signoff JOBS=4 SIGNOFF_ARGS=--record`` found every stage through the setup
+repair on the placed database up to date by its hash and went on from the
+clock tree. Stages run at four threads and the detailed routes at 12, since
+``r6``'s routed repair and sign-off share the machine.
+
+.. list-table:: Stage results, slow corner, placement estimate unless stated
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - r7
+     - r6
+   * - synthesis
+     - 12 min
+     - 215,176 cells, 41,005 um2
+     - 214,574 cells, 40,941 um2
+   * - floorplan to scan stitch
+     - 6 min
+     - \-
+     - \-
+   * - electrical repair and legalization
+     - 3 min
+     - WNS -304.26 ps; utilization 53.73% of the scan netlist, taps and
+       macros (floorplan check 20 passed, 1 open)
+     - -246.06 ps; 53.65%
+   * - setup repair
+     - 25 min
+     - WNS -33.89 ps, TNS -0.03 ns, 1,048 endpoints failing after the first
+       pass; 45,861 um2
+     - -2.45 ps, TNS -0.002 ns; 45,824 um2
+
+After the setup repair one endpoint fails: scheduler 3's ``rd_urgent``, from
+its own ``rd_bank[0]`` through bank 0's read pick and the urgent-read
+selection (-33.89 ps, a timing session of its own on ``3_3_placed.odb``).
+Every other core_clk endpoint has slack of 0 or more, the next being bank 0's
+chip enable at -0.07 ps.

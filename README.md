@@ -8,22 +8,21 @@ link-failure remap, and carries the 512-bit cache link of its two neighbours
 from north to south through two register stages. Control is AHB-Lite on its own
 clock. The block is closed flat on ASAP7 at 1.06 GHz.
 
-![Routed layout of release run r2](runs/r2_routed.png)
+![Routed layout of release run r6](runs/r6_routed.png)
 
-The picture is the routed database of release run `r2`, the newest release
-run (macros in blue, cell density in grey, no congested gcell).
+The picture is the detail-routed database of release run `r6` (RTL of
+03d457d; macros in blue, cell density in grey, no congested gcell).
 
 ## Status
 
 Neither revision is signed off. The newest release run with a verdict is
-still `r2` (runs/release_r2.rst): `make signoff` from a clean clone of
-dde51c3, RTL 923ee9f, whose verdict was SIGNOFF FAIL on slack, slew,
-capacitance and clock port skew and slew. Its rows in signoff/pending keep
-its figures until the next release run ends.
+still `r2` (runs/release_r2.rst), whose verdict was SIGNOFF FAIL on slack,
+slew, capacitance and clock port skew and slew. Its rows in signoff/pending
+keep its figures until a newer release run ends.
 
-The RTL has since been changed once more, as one change set for both
-revisions (merged at 9d48ea7, with a timing change at 03d457d), to mend
-function faults seen at the ports:
+The RTL has since been changed as one change set for both revisions (merged
+at 9d48ea7, with a timing change at 03d457d and a mend of the egress start at
+b93c4ff), to mend function faults seen at the ports:
 
 - The BH RLF control PDU types follow 3GPP TS 38.340: 0011 is the indication,
   0101 the recovery, and 0100 (detection) is ignored.
@@ -36,7 +35,11 @@ function faults seen at the ports:
   feedback behind it.
 - Each scheduler prepares two packets ahead of the one being read, so stored
   64-byte packets keep one beat a cycle with the writers in step and in an
-  incast, and a drained packet does not pause.
+  incast.
+- A complete packet of a remapped queue starts on its alternate link only once
+  its second word is sure to follow the first in time, so it keeps one beat a
+  cycle also while other egresses read link entries (b93c4ff). The bench
+  judges this in every test.
 - A packet is started once its first beat is presented. A failed link's
   scheduler gives back every packet that has not started, and these leave on
   the alternate link in queue order.
@@ -51,36 +54,36 @@ function faults seen at the ports:
 Each mend has a bench test that fails on the RTL before it (the merge
 commits give the failures), and `tb/ahb_reset.sh` tests the AHB slave alone
 with wire delays inside the crossing bound. The drain-priority patches apply
-to the changed RTL unchanged. No layout of this RTL has been finished yet.
-Release run `r5` (runs/release_r5.rst), `make signoff` from a clean clone of
-9d48ea7, read -194.76 ps after the setup repair on the placed database and
--244.09 ps after the tree, all on the schedulers' read requests, against
--39.46 and -70.66 ps for `r4`, and -135.44 ps at global route. It was
-stopped after its global route, and the schedulers' read row, bank, drain
-and urgency were taken off the ingresses' live word counts without a change
-at the ports (03d457d). On `r5`'s global route banks 1 and 2 carry 1.2 times
-the M6 of the next pair, against 1.8 times on the RTL of `r4`. Release run `r6`,
-`make signoff` from a clean clone of 03d457d, started at 02:17 and
-read -2.45 ps after the setup repair on the placed database, -21.70 ps
-after the tree and -35.38 ps at global route with no overflow, and was in
-the repair after global route at landing (runs/release_r6.rst).
+to the changed RTL unchanged. On the RTL of b93c4ff the sign-off bench passes
+(16 of 16), coverage is 99.69% of lines and 99.44% of branches, and the
+mutant check catches 29 of 30 and 18 of 20 (survivors 20, 92 and 95).
 
-Before that change set, the flow and the RTL had changed. Release run `r3`
-(runs/release_r3.rst) ran the present flow from a clean clone over two
-sessions, and ended in its detailed route when its machine was shut down,
-with its databases. Release run `r4` (runs/release_r4.rst) is `make signoff`
-from a clean clone of 27336d8 (RTL 8180f40), started on a new machine. On
-its repaired global routes it reads -13.48 ps setup (TNS -0.05 ns) and
-+5.23 ps hold, with no overflow and one pin over the slew limit. Its
-detailed route had 790 violations over banks 1 and 2 after its tenth pass
-(iteration 9) when its session ended it, and the machine was then replaced
-with its build folder. These are flow figures on
-global-route estimates, not sign-off's. On `r3`'s repaired global routes,
-with the same flow, the flow's clock report put every one of the 3,047 port
-registers within 47.15 ps of the mean arrival at SS, TT and FF (worst
-+41.8 ps at FF) and every register clock pin under 60 ps at TT (40.6 ps).
+Layout of the change set:
 
-The changes that brought those figures, each with its trial record:
+- Release run `r6` (runs/release_r6.rst), `make signoff` from a clean clone
+  of 03d457d, the change set without the egress start mend, is the first run
+  of the present flow whose detailed route ended clean: no violation and no
+  antenna violation after its ninth iteration (3 h 36 min at 12 threads,
+  peak 45.0 GB). The cluster over banks 1 and 2 that stopped `r4` did not
+  form. Its setup read -2.45 ps after the repair on the placed database,
+  -35.38 ps at global route and -13.86 ps (hold +5.13 ps) after the repair
+  there. On the extracted parasitics of its detailed route it read -142.51 ps
+  (TNS -25.59 ns), hold -11.11 ps and 699 pins over the slew limit before the
+  repair on the routed database, and +4.47 ps, hold +5.01 ps and 326 pins
+  over the slew limit after it, before the changed nets were routed again.
+  Its later stages are given in its record.
+- Release run `r7` is `make signoff` of main at 51d463a (RTL of b93c4ff),
+  at four threads a stage and 12 for the detailed routes. Its setup reads
+  -33.89 ps after the repair on the placed database, on a single endpoint
+  (scheduler 3's `rd_urgent` from its own `rd_bank`), and its placement is at
+  53.73% utilization. It was in its later stages at landing; see its record.
+- The drain-priority revision's gate patch on `r6`'s repaired global routes
+  (run `eco6`) reads -472.11 ps against -13.86 ps for the base, so its setup
+  stays open after three attempts (below). The equivalence with the patched
+  RTL passes there, after the check learned to pair a register that
+  synthesis named differently after merging two equal ones.
+
+The flow changes since `r2`, each with its trial record:
 
 - The global router assigns layers by resistance, which took `r2`'s tree
   at global route from -680.65 ps to -56.92 ps
@@ -105,10 +108,10 @@ The changes that brought those figures, each with its trial record:
 The drain-priority revision is built as patches in eco/ with its own sign-off
 configuration (signoff/hornbill_bap_eco.toml). Its bench, coverage and mutants
 pass (runs/eco_function.rst). Its layout script builds the take rule below on
-the repaired global routes of `r4`, adding 132 cells and moving none (run
-`eco4`), and the result is proved equivalent to a synthesis of the patched
-RTL. The new gates cost setup: -357.17 ps against -13.48 ps for the
-base on `r4`, and a timing repair with no cell budget still leaves
+the repaired global routes of `r4` and `r6`, adding 132 cells and moving none
+(runs `eco4` and `eco6`), and the result is proved equivalent to a synthesis
+of the patched RTL. The new gates cost setup: -357.17 ps against -13.48 ps
+for the base on `r4`, -472.11 ps against -13.86 ps on `r6`, and a timing repair with no cell budget still leaves
 -220.14 ps after changing 930 cells (run record "ECO revision: layout of the
 drain-priority change"). Its detailed route, sign-off, views and netlist
 comparison wait for a routed base. A review of
@@ -121,7 +124,7 @@ bench, coverage and mutants pass with that rule.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | sign-off of `r2`: setup -431.67 ps at SS (6,494 endpoints, TNS -444.5 ns), -201.68 ps at TT, -71.03 ps at FF; hold -11.13 ps at SS, -55.02 ps at FF; 1,771 pins over the slew limit at SS. Changed flow and RTL, repaired global route of `n1`: setup -22.69 ps (TNS -0.22 ns), hold -13.77 ps, no sign-off yet | `r2`, dde51c3 (runs/release_r2.rst, runs/signoff.csv); `n1`, 6380e0d (runs/run_n1.rst) | open (signoff/pending) |
+| core clock 943 ps at SS, 0.63 V, 100 C | sign-off of `r2`: setup -431.67 ps at SS (6,494 endpoints, TNS -444.5 ns), -201.68 ps at TT, -71.03 ps at FF; hold -11.13 ps at SS, -55.02 ps at FF; 1,771 pins over the slew limit at SS. Change set without the egress start mend, `r6`: -142.51 ps (TNS -25.59 ns), hold -11.11 ps on the extracted parasitics of its clean detailed route before the repair on the routed database, +4.47 ps and hold +5.01 ps after it on the same parasitics, flow figures, no sign-off yet | `r2`, dde51c3 (runs/release_r2.rst, runs/signoff.csv); `r6`, 03d457d (runs/release_r6.rst) | open (signoff/pending) |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100%, also with the six writers in step on one bank after a core reset and at random bank offsets; one beat a cycle on an incast's egress that has a backlog | bench test=workload and test=incast at 9d48ea7 | met in simulation |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
@@ -129,18 +132,18 @@ bench, coverage and mutants pass with that rule.
 | egress `tvalid` gaps within the interface bounds (20 cycles inside a packet after its last beat entered + 70, longer gaps ending by then, 23 cycles before a stored packet) | longest 10, 17 ending by + 35, and 14 cycles; no miss in 1,210 seeded runs at bba4c4f. At 9d48ea7, test=failover seeds 1 to 120: longest 9 inside a complete packet, longest 16 inside one still arriving, every such gap ended by + 36, 13 between packets, no miss of the bounds in 295,456 judged runs | `tb/seed_sweep.sh` at bba4c4f (runs/tvalid_bound.rst) and at 9d48ea7 | met in simulation; gaps seed 110 misses the gaps test's stricter rule |
 | about 185,000 logic cells at NUM_QUEUES = 24 (corrected from 50,000 placed cells after trial synthesis), at most 370,000 | 183,926 logic cells by sign-off's count (207,733 synthesized, 233,786 placed) at NUM_QUEUES = 24, the lowest allowed | `signoff --only size` on the synthesized netlist of 923ee9f | met |
 | outline 1.4 to 1, fixed at RTL freeze, die at most 89,800 um2 | die 354.564 um by 253.260 um (89,797 um2), core 339.444 um by 242.460 um, taken by flow/floorplan.tcl and held by the floorplan check | `r2`, floorplan check | met |
-| utilization 52% | 53.65% of the scan netlist, taps and macros on the legalized placement of 03d457d (52.39% on `r2`'s final database, RTL of 923ee9f); the die is at its limit and NUM_QUEUES at 24, and the port-fault mends added 2.3% of synthesized area | `r6`, flow/check_floorplan.tcl | open (signoff/pending) |
+| utilization 52% | 53.73% of the scan netlist, taps and macros on the legalized placement of b93c4ff (53.65% for 03d457d, 52.39% on `r2`'s final database, RTL of 923ee9f); the die is at its limit and NUM_QUEUES at 24, and the port-fault mends added 2.3% of synthesized area. ABC's area script gave 53.20% and 157 ps less slack, and the kit's small cells 47.79% at -520.37 ps after the placement's setup repair (runs/utilization_trials.rst) | `r7`, `r6`, trials `ua1` and `ua2`, flow/check_floorplan.tcl | open (signoff/pending) |
 | pins by side and order, macros, halos, layers M1 to M7 | floorplan check 20 of 20 | CI at d726768 | met at placement |
 | SLVT at most 25% of cells | 13.45% of 233,786 placed cells on the final database | `r2`, checks/layout_targets.sh | met |
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | 2.26% on VSS, 1.99% on VDD, fed at the 352 points where the parent's M8 straps cross the block (15.1% and 15.4% in `f1` when fed at the north and south edges only) | `r2`, whole sign-off | met |
-| mutants 85% and 70% | 29 of 30 and 18 of 20 (one set aside) on the RTL of 03d457d. Mutant 108 (a handover that moves a scheduler's round-robin pointer) is caught by test=local's queue_turns rounds. Survivors: 92 and 106, in the ingress, are proved equivalent by k-induction in `formal/`; 95, in a scheduler's give-back, is proved by k-induction in `formal/` (task spent, 494eef4) to leave scheduler 2's refund `rf_valid` unchanged, with free inputs and a give-back acknowledged only while requested; 20, in the same give-back, is argued to be unobservable and was not caught by any run (runs/mutant_survivors.rst) | mutant run at 03d457d | met by the bars, survivor 20 open |
-| coverage 90% of lines and branches | 99.69% of lines, 99.43% of branches | bench at 03d457d | met |
+| mutants 85% and 70% | 29 of 30 and 18 of 20 (one set aside) on the RTL of b93c4ff, as on 03d457d. Mutant 108 (a handover that moves a scheduler's round-robin pointer) is caught by test=local's queue_turns rounds. Survivors: 92 and 106, in the ingress, are proved equivalent by k-induction in `formal/`; 95, in a scheduler's give-back, is proved by k-induction in `formal/` (task spent, 494eef4) to leave scheduler 2's refund `rf_valid` unchanged, with free inputs and a give-back acknowledged only while requested; 20, in the same give-back, is argued to be unobservable and was not caught by any run (runs/mutant_survivors.rst) | mutant run at b93c4ff (main at a012519) | met by the bars, survivor 20 open |
+| coverage 90% of lines and branches | 99.69% of lines, 99.44% of branches | bench at b93c4ff | met |
 | clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | trial `t2` at global route: register clock slew at TT 42.2 ps, none over 60 ps (116.4 ps and 17,630 over in `n1`); trial `t1`: 33 of 3,047 port registers beyond 47.15 ps, worst +56.1 ps at SS (49 and +67.7 ps in `n1`); flow clock report, not sign-off | `t1`, `t2` (runs/run_t1.rst), tree stage of d42ea4b | port skew open (signoff/pending) |
-| drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`, equivalence passes; write_taken flops on their arbiters' write_cycle leaves and chains on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget | `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
+| drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`, equivalence passes; write_taken flops on their arbiters' write_cycle leaves and chains on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget; on `r6` 132 cells added, none moved, equivalence passes, setup -472.11 ps against -13.86 ps | `eco6` (c4334b2), `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
 | drain time of a remapped queue | 440 cycles in the base, 438 in the drain-priority revision, bound 528 | bench test=failover of the revision's bench at c648a04, on both RTLs | met in simulation |
-| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); the RTL of 03d457d has not been laid out past release run `r6`'s global route. Drain-priority revision: function checks pass, layout before detailed route only (`eco4`, on earlier RTL) | `r2`, `r5`, `eco4` | open |
+| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); `r6` (RTL of 03d457d) routed clean, its sign-off not reached at landing; `r7` (RTL of b93c4ff) under way. Drain-priority revision: function checks pass, layout before detailed route only (`eco6`) | `r2`, `r6`, `r7`, `eco6` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
 
@@ -158,25 +161,18 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   instead of about 76,000. Its router is loaded from the saved guides without
   the unchanged nets' routes, so the overflow it reports counts the rerouted
   nets alone.
-- The routed-database repair stage (flow/route_repair.tcl) has not run on
-  this design; on `r2` it stopped in the detailed route beside the sign-off,
-  and `n1`'s detailed route wrote no database (runs/run_n1.rst).
-- Banks 1 and 2 carry about 1.8 times the M6 of the other bank pairs at
-  global route (26,295 um of guides against 14,427 and 14,137 um in run
-  `b0`, which repeats `r4`'s placement), because the queue manager's credit
-  block stands in the channels on both sides of the pair, and M6 is the only
-  horizontal layer over the banks. `r4`'s detailed route stalled there as
-  `n1`'s did, at 790 violations after its tenth iteration. A fence for the
-  credit block in channel 1 cut the nets across the pair from 976 to 187
-  but cost -179.98 ps after the timing repair against -39.46 ps (trial
-  `bf2`), and less M6 over the banks left the global route without a result
-  (trials `ba1` and `ba2`), so neither is in the flow (runs/bank_m6.rst).
-  The M6 guides over the pair fill 43 to 72% of the raw tracks everywhere,
-  and are not peaked where the violations were, so the cause of the stall
-  inside the router is not known. With the changed RTL, `r5`'s global route
-  has 19,311 um of M6 over banks 1 and 2 against 16,191 and 13,800 um over
-  the other pairs, and `r6`'s 23,070 um against 17,271 and 15,692 um; no
-detailed route of either has run.
+- The routed-database repair stage (flow/route_repair.tcl) ran for the first
+  time in `r6`. It routed 6,694 nets again after changing 3,022 cells, and
+  the router stopped once on a pin without access (DRT-1231), which the stage
+  handles by dropping that net's wires and routing again.
+- Banks 1 and 2 carried about 1.8 times the M6 of the other bank pairs at
+  global route on the RTL of `r4`, whose detailed route stalled there at 790
+  violations, because the queue manager's credit block stood in the channels
+  on both sides of the pair (runs/bank_m6.rst). On the changed RTL the pair
+  carries 1.3 times the next pair's M6 in `r6`, whose detailed route ended
+  with no violation, the largest group after its fourth iteration lying
+  elsewhere. Neither the fence nor the M6 reduction tried against the
+  cluster is in the flow.
 - Electrical repair after placement took 42 minutes in `n1` with the scan
   flops free, against 2 minutes for trial `tp1` without them on the same
   machine load, so that stage keeps them barred since 2d272ea;
@@ -210,11 +206,19 @@ detailed route of either has run.
   RTL to reach sign-off.
 - Listed misses, run by `tb/listed_misses.sh` from
   `tests/cases/listed_misses.txt`: gaps seed 110 (the rule above, 3 cycles
-  on tx0) and failover seed 78, whose first beat after a move comes 16
-  cycles after the last one, against 15. The second moved from seed 114 to
-  87 and then to 78 as the RTL changed, and its cause is not traced.
-  test=remap_start and test=failover_taken, listed before the change set,
-  now pass and run inside test=failover.
+  on tx0) and test=failover seeds 5, 14, 29, 38, 39, 106, 107 and 108 of 1 to
+  120, whose first beat after a move comes 16 cycles after the last one on the
+  old link, against 15. The cause was traced on seed 78, which failed the
+  same way before the egress start mend and passes since: the moved packet's
+  first link entry read loses two turns of the link RAM's round robin to
+  other egresses, and the design specification's bound (section Drain time)
+  leaves such waits out, so the bound is not what the design guarantees
+  (runs/failover_move_78.rst, signoff/pending row failover_move_bound).
+- The interface specification gives one beat a cycle for a started complete
+  packet of a remapped queue only while every waiting packet of a remapped
+  queue has the same alternate link, since reads of two remapped queues take
+  turns on a bank. The bench's watch follows that limit. The case with two
+  alternates was reasoned, not seen.
 - A short core reset that starts within about three `hclk` cycles of the
   end of the one before can pass unseen by the fabric side when `hclk` is
   slower than three core cycles (2.83 ns) or stops in between. The
@@ -230,9 +234,8 @@ detailed route of either has run.
   link failure of the RTL before the change set: they have neither the
   held-back cells nor the give-back of unstarted packets. The design review's
   rows describe the design as it was reviewed.
-- The change set's new logic (the give-back, the two prepared packets, the
-  credit refunds on the credit registers and the held-back cells) has not
-  been timed yet; `r5` is its first synthesis and layout.
+- The change set's new logic was first timed in `r5` and `r6`. The egress
+  start mend of b93c4ff is first timed in `r7`.
 - RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
 - The scan shift simulation, the layout targets and the reset X check pass on
   the final database of `r2`. `make signoff` from a clean checkout ran to its
