@@ -92,6 +92,10 @@ free_scan_flops
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 report_state "after electrical repair"
 
+# pins that the repair left over the slew limit, for the record
+capture report { report_check_types -max_slew -violators }
+puts [join [lrange [split $report \n] 0 40] \n]
+
 # With -max_passes 5 and -repair_tns 100, as in repair_route.tcl, gcd ended
 # 24 ps worse after rerouting than before repair, and the defaults gained
 # 1 ps; but on this block the defaults' passes over 4,000 failing endpoints
@@ -246,7 +250,8 @@ $grid addGridPatternY [lindex $route_grid_y 0] [llength $route_grid_y] \
 
 # A pin of an untouched net can lose its access point next to a new cell, and
 # the router then stops with DRT-1231. The nets named there lose their wires
-# too and the route runs again, at most twice.
+# too and the route runs again, at most five times. In r6 the second run named
+# two other pins, and each run that stops costs its pin access, about 15 minutes.
 for {set round 1} {1} {incr round} {
   utl::teeStringBegin
   set failed [catch {
@@ -255,7 +260,7 @@ for {set round 1} {1} {incr round} {
   } message]
   set log [utl::teeStringEnd]
   if {!$failed} { break }
-  if {$round > 2 || ![string match *DRT-1231* $message]} {
+  if {$round > 5 || ![string match *DRT-1231* $message]} {
     error $message
   }
   set nets {}
