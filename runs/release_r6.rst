@@ -131,3 +131,63 @@ group (579) at x 280 to 320 um, and none gathered over banks 1 and 2, where
 ``r4`` kept 875 of its 880 after iteration 5. The cut of the credit block
 across that pair and the schedulers' shorter read paths had already brought the
 pair's M6 guides down to 1.3 times the next pair's.
+
+Repair on the routed database
+-----------------------------
+
+The stage ``route_repair`` (flow/route_repair.tcl) ran for the first time on
+this design at 08:01, at 12 threads. On the extracted parasitics of the
+detailed route, setup read -142.51 ps (TNS -25.59 ns), far below the
+-13.86 ps of the global-route estimate, with hold at -11.11 ps and 699 pins
+over the slew limit.
+
+.. list-table:: Routed repair of r6, both corners loaded, extracted parasitics
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Pins over the slew limit
+     - Cells
+   * - before repair
+     - -142.51 ps
+     - -25.59 ns
+     - -11.11 ps
+     - 699
+     - \-
+   * - electrical repair
+     - -142.51 ps
+     - -22.13 ns
+     - -11.11 ps
+     - 327
+     - 507 buffers in 458 nets, 33 resized
+   * - setup repair
+     - +4.47 ps
+     - 0
+     - -39.01 ps
+     - 326
+     - 15 buffers, 1,604 resized (1,467 of them to another Vt)
+   * - hold repair
+     - +4.47 ps
+     - 0
+     - +5.01 ps
+     - 326
+     - 790 hold buffers
+
+Legalization with the unchanged cells held moved 108 cells, and 6,694 nets
+(3,022 cells added, resized or moved) lost their wires and got guides for the
+router. The route then stopped twice on a pin without an access point
+(DRT-1231), each time after its pin access, about 15 minutes in:
+``u_egress2.pk_known[2]/SE`` in the first run, and
+``u_bufmgr.g_owned[4].cells[128]/SE`` and ``u_bufmgr.g_owned[1].cells[90]/SE``
+in the second. The stage dropped the wires of those nets and started the route
+again each time, as written. The third run passed its pin access and had
+58,508 violations at 90% of its iteration 0 (42.4 GB) when the landing ended
+it. The stage allowed three runs, so a fourth stop would have failed it;
+fd6dd42 allows six, and prints the pins left over the slew limit.
+
+Not run in ``r6``: the rest of the routed repair, the final stage, the views,
+the sign-off and the drain-priority revision's layout. The 326 pins still over
+the slew limit after the electrical repair were not listed, so their cause is
+not known.
