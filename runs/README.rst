@@ -665,15 +665,24 @@ that the stage does not give.
      - 0
      - \-
      - 47,601 after the tree
-   * - ``r6``, make signoff from a clean clone of 03d457d, running at landing (`release_r6.rst`_)
+   * - ``r6``, make signoff from a clean clone of 03d457d, over two sessions (`release_r6.rst`_)
      - 03d457d
-     - global route
-     - -35.38
-     - -7.02
-     - -15.17
+     - detailed route clean; repair on the routed database, in its route at landing
+     - -142.51 routed before repair, +4.47 after it (extracted, before its route)
+     - -25.59 before repair, 0 after it
+     - +5.01 after repair
      - 0
+     - 0 after the detailed route
+     - 47,784 after the repair at global route
+   * - ``r7``, make signoff of main at 51d463a, synthesis and placement in a clone of c648a04 (`release_r7.rst`_)
+     - b93c4ff
+     - global route, running at landing
+     - -49.14 after the tree
+     - -5.15
+     - -4.70
      - \-
-     - 47,676 after the tree
+     - \-
+     - 47,682 after the tree
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -748,5 +757,6 @@ less area (`utilization_trials.rst`_).
 .. _bank_m6.rst: bank_m6.rst
 .. _release_r5.rst: release_r5.rst
 .. _release_r6.rst: release_r6.rst
+.. _release_r7.rst: release_r7.rst
 .. _utilization_trials.rst: utilization_trials.rst
 .. _failover_move_78.rst: failover_move_78.rst

@@ -38,9 +38,19 @@ clock tree. Stages run at four threads and the detailed routes at 12, since
      - WNS -33.89 ps, TNS -0.03 ns, 1,048 endpoints failing after the first
        pass; 45,861 um2
      - -2.45 ps, TNS -0.002 ns; 45,824 um2
+   * - clock tree and its repair
+     - 37 min
+     - WNS -49.14 ps, TNS -5.15 ns, hold -4.70 ps, 3,354 hold buffers;
+       47,682 um2
+     - -21.70 ps, TNS -0.80 ns, hold -5.71 ps, 5,311 hold buffers;
+       47,676 um2
 
 After the setup repair one endpoint fails: scheduler 3's ``rd_urgent``, from
 its own ``rd_bank[0]`` through bank 0's read pick and the urgent-read
 selection (-33.89 ps, a timing session of its own on ``3_3_placed.odb``).
 Every other core_clk endpoint has slack of 0 or more, the next being bank 0's
 chip enable at -0.07 ps.
+
+The tree stage took 37 minutes at four threads beside ``r6``'s routed repair
+(``r6``: 21 minutes at eight). Its hold repair inserted 3,354 buffers against
+5,311 in ``r6``, and its setup ends 27 ps lower.
