@@ -250,8 +250,8 @@ $grid addGridPatternY [lindex $route_grid_y 0] [llength $route_grid_y] \
 
 # A pin of an untouched net can lose its access point next to a new cell, and
 # the router then stops with DRT-1231. The nets named there lose their wires
-# too and the route runs again, at most five times. In r6 the second run named
-# two other pins, and each run that stops costs its pin access, about 15 minutes.
+# too and the route runs again, at most five times. In r6 each run named other
+# scan enable pins, and a run that stops has spent up to half an hour.
 for {set round 1} {1} {incr round} {
   utl::teeStringBegin
   set failed [catch {

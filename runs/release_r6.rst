@@ -178,16 +178,22 @@ over the slew limit.
 Legalization with the unchanged cells held moved 108 cells, and 6,694 nets
 (3,022 cells added, resized or moved) lost their wires and got guides for the
 router. The route then stopped twice on a pin without an access point
-(DRT-1231), each time after its pin access, about 15 minutes in:
+(DRT-1231), each time inside its iteration 0:
 ``u_egress2.pk_known[2]/SE`` in the first run, and
 ``u_bufmgr.g_owned[4].cells[128]/SE`` and ``u_bufmgr.g_owned[1].cells[90]/SE``
 in the second. The stage dropped the wires of those nets and started the route
-again each time, as written. The third run passed its pin access and had
-58,508 violations at 90% of its iteration 0 (42.4 GB) when the landing ended
-it. The stage allowed three runs, so a fourth stop would have failed it;
-fd6dd42 allows six, and prints the pins left over the slew limit.
+again each time, as written. The third run stopped near the end of its
+iteration 0 (58,508 violations at 90%, 20.8 minutes,
+42.4 GB), again on DRT-1231, at ``u_egress5.beat[11]/SE`` and
+``u_bufmgr.g_read[1].word[11]/SE``. The stage allowed three runs, so it
+failed (``route_repair.tcl, 288 DRT-1231``) and make stopped at 09:44. Every
+pin named in the three stops is the scan enable of a scan flop, and a new one
+came up in each run, so more runs (fd6dd42 allows six) may not end it; each
+costs up to half an hour. The guided database before the route
+(``5_3_repaired_guided.odb``) is kept in the run's build folder for a trial of
+the route alone.
 
-Not run in ``r6``: the rest of the routed repair, the final stage, the views,
+Not run in ``r6``: the end of the routed repair, the final stage, the views,
 the sign-off and the drain-priority revision's layout. The 326 pins still over
 the slew limit after the electrical repair were not listed, so their cause is
 not known.
