@@ -162,9 +162,12 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   the unchanged nets' routes, so the overflow it reports counts the rerouted
   nets alone.
 - The routed-database repair stage (flow/route_repair.tcl) ran for the first
-  time in `r6`. It routed 6,694 nets again after changing 3,022 cells, and
-  the router stopped once on a pin without access (DRT-1231), which the stage
-  handles by dropping that net's wires and routing again.
+  time in `r6` and failed. After changing 3,022 cells it routes 6,694 nets
+  again, and the router stopped three times inside its first iteration on a
+  scan flop's scan enable pin without an access point (DRT-1231), a new pin
+  each time. The stage drops those nets' wires and routes again, now up to
+  six times, but the cause is not known and each stop costs up to half an
+  hour, so `r6` has no final database or sign-off.
 - Banks 1 and 2 carried about 1.8 times the M6 of the other bank pairs at
   global route on the RTL of `r4`, whose detailed route stalled there at 790
   violations, because the queue manager's credit block stood in the channels
