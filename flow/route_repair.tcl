@@ -163,6 +163,24 @@ foreach net [$block getNets] {
     incr dropped
   }
 }
+
+# scan enable nets
+# In r6 the route of the repair stopped three times on DRT-1231, at five scan
+# enable pins of unchanged scan flops whose nets had kept their wires. The scan
+# enable nets are therefore routed again as a whole.
+set scan_enable 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $reroute [$net getName]]} { continue }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      dict set reroute [$net getName] 1
+      incr scan_enable
+      break
+    }
+  }
+}
+puts "$scan_enable scan enable nets routed again as a whole"
+
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
