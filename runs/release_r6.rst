@@ -193,6 +193,13 @@ costs up to half an hour. The guided database before the route
 (``5_3_repaired_guided.odb``) is kept in the run's build folder for a trial of
 the route alone.
 
+None of the five flops, nor the cells beside them in their rows, changed in
+the repair (a comparison of ``5_2_route.odb`` with the guided database). The
+scan enable nets of the last four had kept their wires, and the first was
+named by its own stop. 4ec3448 therefore routes every scan enable net again
+with the changed nets (687 nets with 38,961 pins on the guided database). That
+change has not run on a full route.
+
 Not run in ``r6``: the end of the routed repair, the final stage, the views,
 the sign-off and the drain-priority revision's layout. The 326 pins still over
 the slew limit after the electrical repair were not listed, so their cause is
