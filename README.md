@@ -71,12 +71,14 @@ Layout of the change set:
   (TNS -25.59 ns), hold -11.11 ps and 699 pins over the slew limit before the
   repair on the routed database, and +4.47 ps, hold +5.01 ps and 326 pins
   over the slew limit after it, before the changed nets were routed again.
-  Its later stages are given in its record.
+  The route of that repair then stopped three times on DRT-1231 and the stage
+  failed, so `r6` has no final database or sign-off.
 - Release run `r7` is `make signoff` of main at 51d463a (RTL of b93c4ff),
   at four threads a stage and 12 for the detailed routes. Its setup reads
   -33.89 ps after the repair on the placed database, on a single endpoint
   (scheduler 3's `rd_urgent` from its own `rd_bank`), and its placement is at
-  53.73% utilization. It was in its later stages at landing; see its record.
+  53.73% utilization. After the tree it reads -49.14 ps and hold -4.70 ps,
+  and it was in its global route at landing (runs/release_r7.rst).
 - The drain-priority revision's gate patch on `r6`'s repaired global routes
   (run `eco6`) reads -472.11 ps against -13.86 ps for the base, so its setup
   stays open after three attempts (below). The equivalence with the patched
