@@ -676,11 +676,11 @@ that the stage does not give.
      - 47,784 after the repair at global route
    * - ``r7``, make signoff of main at 51d463a, synthesis and placement in a clone of c648a04 (`release_r7.rst`_)
      - b93c4ff
-     - global route, running at landing
-     - -49.14 after the tree
-     - -5.15
-     - -4.70
-     - \-
+     - global route; its repair running at landing
+     - -46.32
+     - -11.20
+     - -6.57
+     - 0
      - \-
      - 47,682 after the tree
 

@@ -44,6 +44,11 @@ clock tree. Stages run at four threads and the detailed routes at 12, since
        47,682 um2
      - -21.70 ps, TNS -0.80 ns, hold -5.71 ps, 5,311 hold buffers;
        47,676 um2
+   * - global route
+     - 21 min
+     - no overflow (36.70% usage); WNS -46.32 ps, TNS -11.20 ns, hold
+       -6.57 ps
+     - no overflow (36.91%); -35.38 ps, TNS -7.02 ns, hold -15.17 ps
 
 After the setup repair one endpoint fails: scheduler 3's ``rd_urgent``, from
 its own ``rd_bank[0]`` through bank 0's read pick and the urgent-read
@@ -54,3 +59,7 @@ chip enable at -0.07 ps.
 The tree stage took 37 minutes at four threads beside ``r6``'s routed repair
 (``r6``: 21 minutes at eight). Its hold repair inserted 3,354 buffers against
 5,311 in ``r6``, and its setup ends 27 ps lower.
+
+The global route ended at 09:48, and the repair after it was running at
+landing, which ends the run. The build folder holds every stage through the
+global route.

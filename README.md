@@ -78,7 +78,9 @@ Layout of the change set:
   -33.89 ps after the repair on the placed database, on a single endpoint
   (scheduler 3's `rd_urgent` from its own `rd_bank`), and its placement is at
   53.73% utilization. After the tree it reads -49.14 ps and hold -4.70 ps,
-  and it was in its global route at landing (runs/release_r7.rst).
+  and at global route -46.32 ps (TNS -11.20 ns) and hold -6.57 ps with no
+  overflow. It was in the repair after global route at landing
+  (runs/release_r7.rst).
 - The drain-priority revision's gate patch on `r6`'s repaired global routes
   (run `eco6`) reads -472.11 ps against -13.86 ps for the base, so its setup
   stays open after three attempts (below). The equivalence with the patched
