@@ -91,6 +91,9 @@ free_scan_flops
 # repair
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 report_state "after electrical repair"
+source [file join [file dirname [info script]] slew_split.tcl]
+split_slow_nets BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+report_state "after the slew split"
 
 # pins that the repair left over the slew limit, for the record
 capture report { report_check_types -max_slew -violators }
@@ -111,15 +114,30 @@ report_state "after hold repair"
 file delete $run_dir/5_2_route_slow.spef $run_dir/5_2_route_fast.spef
 
 # legalize new and resized cells
+# A cell swapped to another threshold keeps its layout, pins and wires, so
+# it stays in place and its nets keep their routes. In r6 such swaps were
+# 1,467 of the 3,022 changed cells.
+proc layout_of {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
+  return $stem
+}
 set changed {}
+set threshold_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name] || [layout_of [dict get $masters $name]] ne [layout_of $master]} {
     lappend changed $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  if {[dict get $masters $name] ne $master} {
+    incr threshold_swaps
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+puts "$threshold_swaps cells swapped to another threshold in place"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
