@@ -43,8 +43,8 @@ threads and the detailed route at 12.
      - before repair -37.83 ps, hold -4.35 ps; 243 clock cells swapped to
        SLVT in six rounds; in the stage -10.59 ps and hold +5.00 ps; on the
        new routes of the changed nets -13.48 ps (TNS -0.05 ns) and hold
-       +5.23 ps, no overflow, one pin over the slew limit (416.67 ps
-       against 320 ps at ``_283355_/A2``); 11,955 new or resized cells
+       +5.23 ps, no overflow, worst slew 416.67 ps against 320 ps at
+       ``_283355_/A2`` (the report names the worst pin only); 11,955 new or resized cells
      - -34.30 ps before repair; -2.66 ps in the stage; -7.68 ps and hold
        +1.84 ps on the new routes
    * - detailed route

@@ -47,7 +47,8 @@ mutant check for the first 35 minutes.
    * - repair after global route
      - 20 min
      - WNS -13.86 ps, TNS -0.29 ns, hold +5.13 ps after 2,007 nets were
-       routed again, no overflow; one pin over the slew limit; 47,784 um2
+       routed again, no overflow; worst slew 468.63 ps at ``_288572_/A2``
+       (the report names the worst pin only); 47,784 um2
      - \-
      - -13.48 ps, TNS -0.05 ns, hold +5.23 ps
 The cut removed the paths that set ``r5``'s clock: after the setup repair on

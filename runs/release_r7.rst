@@ -63,3 +63,57 @@ The tree stage took 37 minutes at four threads beside ``r6``'s routed repair
 The global route ended at 09:48, and the repair after it was running at
 landing, which ends the run. The build folder holds every stage through the
 global route.
+
+A later session found the build folder kept and ran ``FLOW_THREADS=4 make
+signoff JOBS=4 SIGNOFF_ARGS=--record`` again in the same clone, pulled to
+0c79a19, whose changes touch only the routed repair and records. Every stage
+through the global route was up to date by its hash, and the repair after
+global route ran from 11:24 to 11:41.
+
+.. list-table:: Repair after global route, r7, global-route estimate
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Pins over the slew limit
+     - Cells
+   * - before repair
+     - -39.92 ps
+     - -4.28 ns
+     - -6.76 ps
+     - 1,752
+     - \-
+   * - late clock branches to SLVT
+     - -39.92 ps
+     - -4.28 ns
+     - -6.76 ps
+     - 1,752
+     - 238 clock cells
+   * - electrical repair
+     - -39.92 ps
+     - -4.17 ns
+     - -6.76 ps
+     - 164
+     - 489 buffers in 469 nets, 115 resized
+   * - setup repair
+     - +8.24 ps
+     - 0
+     - -6.76 ps
+     - 164
+     - 23 buffers added, 5 removed, 1,053 resized (976 of them to another Vt)
+   * - hold repair
+     - +8.24 ps
+     - 0
+     - +5.00 ps
+     - 164
+     - 261 hold buffers
+   * - changed nets routed again
+     - -6.27 ps
+     - -0.08 ns
+     - +5.12 ps
+     - worst 655.32 ps at ``_309145_/B3`` (count not reported)
+     - no overflow; 47,810 um2 (58%)
+
+The detailed route started at 11:41 at 12 threads.
