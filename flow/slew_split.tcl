@@ -4,15 +4,9 @@
 # over the limit, and the buffer drives those loads.
 
 proc pin_location {pin} {
-  set block [ord::get_db_block]
-  set iterm [$block findITerm [get_full_name $pin]]
-  if {$iterm ne "NULL"} {
-    set box [[$iterm getInst] getBBox]
-  } else {
-    set bterm [$block findBTerm [get_full_name $pin]]
-    if {$bterm eq "NULL"} { return "" }
-    set box [$bterm getBBox]
-  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} { return "" }
+  set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -24,18 +18,17 @@ proc split_slow_nets {small_buffer large_buffer} {
   set skipped {}
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} { continue }
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"
+    set pin [sta::find_pin $name]
+    if {$pin in {"" NULL} || [get_property $pin direction] ne "input"
         || [llength [get_property $pin clocks]] > 0} {
       lappend skipped $name
       continue
     }
-    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    dict lappend loads [get_nets -of_objects $pin] $pin
   }
 
   set added 0
-  dict for {net_name pins} $loads {
-    set net [get_nets $net_name]
+  dict for {net pins} $loads {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1 || [set from [pin_location $driver]] eq ""} {
       lappend skipped {*}[lmap pin $pins { get_full_name $pin }]
@@ -51,7 +44,7 @@ proc split_slow_nets {small_buffer large_buffer} {
     set x [expr {($x / [llength $pins] + [lindex $from 0]) / 2.0 / $microns}]
     set y [expr {($y / [llength $pins] + [lindex $from 1]) / 2.0 / $microns}]
     set buffer_cell [expr {[llength $pins] > 8 ? $large_buffer : $small_buffer}]
-    insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $pins \
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pins \
       -location [list $x $y] -buffer_name slew_split_$added -net_name slew_split_net_$added
     incr added
   }
