@@ -96,13 +96,15 @@ Slew split
 For each net with loads over the slew limit after electrical repair, the stage
 now adds a buffer (SLVT BUFx4f, or BUFx12f for more than eight loads) halfway between the driver and those loads,
 and the buffer drives them (flow/slew_split.tcl). Clock pins and drivers' own
-pins are left out and listed. On gcd with a 40 ps limit it added 40 buffers and
-took the misses from 279 to 191 pins (with BUFx4f alone). On ``r6`` with the placement estimate in
+pins are left out and listed. On gcd with a 40 ps limit it added 42 buffers and
+took the misses from 279 to 104 pins. On ``r6`` with the placement estimate in
 place of the extraction, its 77 pins were all clock buffer inputs, so it
 added nothing. That trial was stopped in the hold repair, which the
 placement estimate sends far off (hold -115.88 ps), so the stage's new
 legalization rule has not run either. Neither change has run on extracted
-parasitics.
+parasitics: a trial on ``r6``'s extraction was stopped while it read the
+parasitics, because it and ``r7``'s detailed route had left the machine with
+under 1 GB of free memory.
 
 Pin access
 ----------
