@@ -36,6 +36,8 @@ type
     queue: queue_t;
     address: desc_t;
     entry: entry_t;
+    give: boolean;
+    ahead_of: desc_t;
   end;
 
 var
@@ -45,12 +47,28 @@ var
   free: array [desc_t] of boolean;
   free_count: 0..NUM_DESC;
   in_flight: array [desc_t] of boolean;
+  flight_queue: array [desc_t] of queue_t;
+  flight_tag: array [desc_t] of tag_t;
+  flight_last: array [desc_t] of boolean;
   dequeue_with_enqueue: boolean;
   bypass_after_dequeue: boolean;
+  give_with_enqueue: boolean;
+  give_over_refill: boolean;
 
 function next_tag(t: tag_t): tag_t;
 begin
   return (t + 1) % NUM_TAGS;
+end;
+
+function previous_tag(t: tag_t): tag_t;
+begin
+  return (t + NUM_TAGS - 1) % NUM_TAGS;
+end;
+
+-- dequeues of queue q after the one that took descriptor d
+function behind(d: desc_t; q: queue_t): tag_t;
+begin
+  return (queues[q].dequeued + NUM_TAGS - 1 - flight_tag[d]) % NUM_TAGS;
 end;
 
 function dequeued_now(q: queue_t; leaving: queue_set_t): boolean;
@@ -66,6 +84,9 @@ begin
     ram[d].written := false;
     free[d] := true;
     in_flight[d] := false;
+    undefine flight_queue[d];
+    undefine flight_tag[d];
+    undefine flight_last[d];
   end;
   taken := 0;
   for d: desc_t do
@@ -86,15 +107,20 @@ begin
   read_out.valid := false;
   dequeue_with_enqueue := false;
   bypass_after_dequeue := false;
+  give_with_enqueue := false;
+  give_over_refill := false;
 end;
 
 -- one call is one core cycle, with an admission to queue target that takes spare as the new tail,
--- the queues in leaving dequeued by their schedulers, and a descriptor released by its egress
-procedure clock(admit: boolean; target: queue_t; spare: desc_t; leaving: queue_set_t; release: boolean; released: desc_t);
+-- the queues in leaving dequeued by their schedulers, a descriptor released by its egress, and
+-- a descriptor given back by the scheduler of a failed link in place of a dequeue answer
+procedure clock(admit: boolean; target: queue_t; spare: desc_t; leaving: queue_set_t; release: boolean; released: desc_t;
+                give: boolean; given: desc_t);
 var next: array [queue_t] of queue_state;
     refill: read_state;
-    reads: 0..NUM_QUEUES;
+    reads: 0..NUM_QUEUES + 1;
     q: queue_t;
+    given_queue: queue_t;
     empty_for_enqueue: boolean;
 begin
   next := queues;
@@ -103,6 +129,30 @@ begin
   reads := 0;
   dequeue_with_enqueue := false;
   bypass_after_dequeue := false;
+  give_with_enqueue := false;
+  give_over_refill := false;
+
+  -- A packet dequeued ahead of a released one is taken to have started, so it
+  -- never goes back and its word is not read again. This leaves out a parked
+  -- packet that goes back after a later one was dropped as aborted.
+  if release then
+    if flight_last[released] then
+      q := flight_queue[released];
+      for e: desc_t do
+        if in_flight[e] & e != released then
+          if flight_last[e] then
+            if flight_queue[e] = q & behind(e, q) > behind(released, q) then
+              flight_last[e] := false;
+              undefine flight_queue[e];
+              undefine flight_tag[e];
+              undefine ram[e];
+              ram[e].written := false;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
 
   -- head refill from the read issued last cycle
   if read_out.valid then
@@ -115,7 +165,11 @@ begin
     end;
     next[q].head_valid := true;
     next[q].head_tag := read_out.entry.tag;
-    next[q].head_next := read_out.entry.next;
+    if read_out.give then
+      next[q].head_next := read_out.ahead_of;
+    else
+      next[q].head_next := read_out.entry.next;
+    end;
   end;
 
   -- dequeue, then read the next head
@@ -125,6 +179,9 @@ begin
         error "packet leaves its queue out of order";
       end;
       in_flight[queues[d].head] := true;
+      flight_queue[queues[d].head] := d;
+      flight_tag[queues[d].head] := queues[d].dequeued;
+      flight_last[queues[d].head] := true;
       next[d].count := queues[d].count - 1;
       next[d].dequeued := next_tag(queues[d].dequeued);
       next[d].head_valid := false;
@@ -137,21 +194,43 @@ begin
         refill.queue := d;
         refill.address := queues[d].head_next;
         refill.entry := ram[queues[d].head_next];
+        refill.give := false;
       else
         next[d].head := queues[d].tail;
       end;
     end;
   end;
-  if reads > 1 then
-    error "two head refills on the descriptor RAM read port in one cycle";
-  end;
 
-  -- the egress now holds the dequeued descriptors, so nothing may read their words again
-  for d: queue_t do
-    if dequeued_now(d, leaving) then
-      undefine ram[queues[d].head];
-      ram[queues[d].head].written := false;
+  -- give-back, read again from its descriptor and put in front of the head
+  -- A head refill that lands in this cycle is overwritten, because the packet
+  -- given back goes ahead of that head.
+  if give then
+    if !in_flight[given] then error "give-back of a descriptor that no egress holds"; end;
+    given_queue := flight_queue[given];
+    if flight_tag[given] != previous_tag(queues[given_queue].dequeued) then
+      error "give-back of a packet that is not the last one dequeued";
     end;
+    give_over_refill := read_out.valid & read_out.queue = given_queue;
+    in_flight[given] := false;
+    undefine flight_queue[given];
+    undefine flight_tag[given];
+    undefine flight_last[given];
+    reads := reads + 1;
+    refill.valid := true;
+    refill.queue := given_queue;
+    refill.address := given;
+    refill.entry := ram[given];
+    refill.give := true;
+    refill.ahead_of := queues[given_queue].head;
+    next[given_queue].head := given;
+    next[given_queue].head_valid := false;
+    undefine next[given_queue].head_tag;
+    undefine next[given_queue].head_next;
+    next[given_queue].count := queues[given_queue].count + 1;
+    next[given_queue].dequeued := previous_tag(queues[given_queue].dequeued);
+  end;
+  if reads > 1 then
+    error "two reads on the descriptor RAM read port in one cycle";
   end;
 
   -- admission and enqueue into the pre-allocated tail
@@ -159,7 +238,8 @@ begin
     if !free[spare] then error "admission takes a descriptor that is not free"; end;
     free[spare] := false;
     free_count := free_count - 1;
-    empty_for_enqueue := queues[target].count = 0 | (queues[target].count = 1 & dequeued_now(target, leaving));
+    empty_for_enqueue := (queues[target].count = 0 | (queues[target].count = 1 & dequeued_now(target, leaving)))
+      & !(give & given_queue = target);
     ram[queues[target].tail].written := true;
     ram[queues[target].tail].tag := queues[target].enqueued;
     ram[queues[target].tail].next := spare;
@@ -174,11 +254,17 @@ begin
     end;
     dequeue_with_enqueue := dequeued_now(target, leaving);
     bypass_after_dequeue := dequeued_now(target, leaving) & queues[target].count = 1;
+    give_with_enqueue := give & given_queue = target;
   end;
 
-  -- descriptor freed by its egress
+  -- descriptor freed by its egress, whose word is not read again
   if release then
     in_flight[released] := false;
+    undefine flight_queue[released];
+    undefine flight_tag[released];
+    undefine flight_last[released];
+    undefine ram[released];
+    ram[released].written := false;
     free[released] := true;
     free_count := free_count + 1;
   end;
@@ -199,7 +285,7 @@ ruleset leaving: queue_set_t do
     dequeue_allowed(leaving)
   ==>
   begin
-    clock(false, 0, queues[0].tail, leaving, false, queues[0].tail);
+    clock(false, 0, queues[0].tail, leaving, false, queues[0].tail, false, queues[0].tail);
   end;
 
   ruleset target: queue_t; spare: desc_t do
@@ -207,7 +293,7 @@ ruleset leaving: queue_set_t do
       dequeue_allowed(leaving) & free_count > 0 & free[spare]
     ==>
     begin
-      clock(true, target, spare, leaving, false, queues[0].tail);
+      clock(true, target, spare, leaving, false, queues[0].tail, false, queues[0].tail);
     end;
   end;
 
@@ -216,7 +302,7 @@ ruleset leaving: queue_set_t do
       dequeue_allowed(leaving) & in_flight[released]
     ==>
     begin
-      clock(false, 0, queues[0].tail, leaving, true, released);
+      clock(false, 0, queues[0].tail, leaving, true, released, false, queues[0].tail);
     end;
   end;
 
@@ -225,7 +311,50 @@ ruleset leaving: queue_set_t do
       dequeue_allowed(leaving) & free_count > 0 & free[spare] & in_flight[released]
     ==>
     begin
-      clock(true, target, spare, leaving, true, released);
+      clock(true, target, spare, leaving, true, released, false, queues[0].tail);
+    end;
+  end;
+end;
+
+-- a scheduler gives back the newest packet that it holds of a queue
+function newest_taken(d: desc_t): boolean;
+begin
+  if !in_flight[d] then return false; end;
+  return flight_last[d] & behind(d, flight_queue[d]) = 0;
+end;
+
+ruleset given: desc_t do
+  rule "cycle with give-back"
+    newest_taken(given)
+  ==>
+  begin
+    clock(false, 0, queues[0].tail, 0, false, queues[0].tail, true, given);
+  end;
+
+  ruleset target: queue_t; spare: desc_t do
+    rule "cycle with give-back and admission"
+      newest_taken(given) & free_count > 0 & free[spare]
+    ==>
+    begin
+      clock(true, target, spare, 0, false, queues[0].tail, true, given);
+    end;
+  end;
+
+  ruleset released: desc_t do
+    rule "cycle with give-back and release"
+      newest_taken(given) & in_flight[released] & released != given
+    ==>
+    begin
+      clock(false, 0, queues[0].tail, 0, true, released, true, given);
+    end;
+  end;
+
+  ruleset target: queue_t; spare: desc_t; released: desc_t do
+    rule "cycle with give-back, admission and release"
+      newest_taken(given) & free_count > 0 & free[spare] & in_flight[released] & released != given
+    ==>
+    begin
+      clock(true, target, spare, 0, true, released, true, given);
     end;
   end;
 end;
@@ -242,6 +371,8 @@ begin
     if step = queues[q].count then return false; end;
     if step = 1 & queues[q].head_valid then
       position := queues[q].head_next;
+    elsif step = 1 & read_out.valid & read_out.queue = q & read_out.give then
+      position := read_out.ahead_of;
     else
       if !ram[position].written then return false; end;
       position := ram[position].next;
@@ -312,6 +443,11 @@ invariant "a queue with packets has its head cached or on its way"
     queues[q].count > 0 -> (queues[q].head_valid | (read_out.valid & read_out.queue = q))
   end;
 
+invariant "a descriptor that can be given back keeps its word"
+  forall d: desc_t do
+    (in_flight[d] & flight_last[d]) -> (ram[d].written & ram[d].tag = flight_tag[d])
+  end;
+
 cover "every packet the descriptors allow is held"
   held() = PACKET_LIMIT;
 
@@ -320,3 +456,27 @@ cover "one queue enqueues and dequeues in one cycle"
 
 cover "an enqueue refills a queue that its dequeue left empty"
   bypass_after_dequeue;
+
+cover "a packet is given back while its queue refills its head"
+  give_over_refill;
+
+cover "a packet is given back to a queue that takes an enqueue"
+  give_with_enqueue;
+
+cover "a packet is given back to an empty queue"
+  read_out.valid & read_out.give & queues[read_out.queue].count = 1;
+
+function can_give_back(q: queue_t): boolean;
+begin
+  for d: desc_t do
+    if newest_taken(d) then
+      if flight_queue[d] = q then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+cover "a queue can take a second give-back while the first is read"
+  exists q: queue_t do
+    read_out.valid & read_out.give & read_out.queue = q & can_give_back(q)
+  end;
