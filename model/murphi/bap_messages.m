@@ -7,12 +7,12 @@ const
   CREDIT_GRANT: 1;
   FAIL_LIMIT: 1;
 
-  -- cell free and start acceptance
-  -- FREE_AT_LAST_WORD frees a cell once its data is read, ahead of its link entry. START_RULE 0
-  -- starts any packet, 1 has the egress check FREE_CELLS > R before it starts an unfinished
-  -- packet, and 2 has the ingress accept or refuse the start against that test.
+  -- each scheduler holds the packet being read and one prepared, where the RTL prepares two,
+  -- to keep the run within its time limit
+  SLOTS: 2;
+
+  -- FREE_AT_LAST_WORD frees a cell once its data is read, ahead of its link entry
   FREE_AT_LAST_WORD: false;
-  START_RULE: 2;
 
 type
   link_t: 0..3;
@@ -27,8 +27,11 @@ type
   size_t: 1..MAX_CELLS;
   slot_t: 0..NUM_DESC - 1;
   depth_t: 0..NUM_DESC;
+  place_t: 0..SLOTS - 1;
+  slot_count_t: 0..SLOTS;
+  reserve_t: 0..NUM_PACKETS * 2;
   flow_t: 0..2;
-  scenario_t: 1..3;
+  scenario_t: 1..4;
 
   holder_t: enum { CELL_FREE, CELL_SPARE, CELL_PACKET };
 
@@ -46,7 +49,7 @@ type
   end;
 
   ingress_phase: enum { NOT_ARRIVED, DROPPED, WRITING, ENDED, ABORTED };
-  queue_phase: enum { UNQUEUED, QUEUED, STARTING, SENDING, DELIVERED, DISCARDED, DROPPED_AT_HEAD };
+  queue_phase: enum { UNQUEUED, QUEUED, TAKEN, COMMITTED, SENDING, DELIVERED, DISCARDED, DROPPED_AT_HEAD };
 
   packet_state: record
     present: boolean;
@@ -64,13 +67,15 @@ type
     filled: count_t;
     freed: count_t;
     waiting: boolean;
-    started: boolean;
+    claimed: boolean;
+    start_cell: boolean;
+    held: boolean;
 
     stage: queue_phase;
+    presented: boolean;
     link: link_t;
     discard: boolean;
-    start_pending: boolean;
-    refused: boolean;
+    cleared: boolean;
     address: cell_t;
     read: count_t;
     linked_read: count_t;
@@ -81,7 +86,7 @@ type
     depth: depth_t;
     remapped: boolean;
     returning: boolean;
-    mark: packet_t;
+    return_left: depth_t;
   end;
 
   ingress_state: record
@@ -91,9 +96,10 @@ type
     spare: cell_t;
   end;
 
-  egress_state: record
-    busy: boolean;
-    packet: packet_t;
+  scheduler_state: record
+    slots: array [place_t] of packet_t;
+    count: slot_count_t;
+    giving: boolean;
   end;
 
 var
@@ -103,12 +109,12 @@ var
   packets: array [packet_t] of packet_state;
   queues: array [link_t] of queue_state;
   ingress: array [link_t] of ingress_state;
-  egress: array [link_t] of egress_state;
+  schedulers: array [link_t] of scheduler_state;
   link_up: array [link_t] of boolean;
   fails_left: array [link_t] of 0..FAIL_LIMIT;
   credit: array [child_t] of 0..CREDIT_GRANT;
   free_count: 0..NUM_CELLS;
-  started_writing: 0..NUM_PACKETS;
+  reserve: reserve_t;
   data_ingress: array [link_t] of boolean;
   idle_phase: boolean;
 
@@ -124,21 +130,41 @@ begin
   return n;
 end;
 
-function started_count(): 0..NUM_PACKETS;
-var n: 0..NUM_PACKETS;
+function claimed_writing(p: packet_t): boolean;
+begin
+  return packets[p].present & packets[p].phase = WRITING & packets[p].claimed;
+end;
+
+-- R of the cell allocation: claimed packets and cells held back for them
+function reserve_count(): reserve_t;
+var n: reserve_t;
 begin
   n := 0;
   for p: packet_t do
-    if packets[p].present & packets[p].phase = WRITING & packets[p].started then n := n + 1; end;
+    if claimed_writing(p) then
+      n := n + 1;
+      if packets[p].held then n := n + 1; end;
+    end;
   end;
   return n;
 end;
 
-function started_waiting(): boolean;
+function reserved_cells(): reserve_t;
+var n: reserve_t;
 begin
-  return exists p: packet_t do
-    packets[p].present & packets[p].phase = WRITING & packets[p].started & packets[p].waiting
+  n := 0;
+  for p: packet_t do
+    if claimed_writing(p) then
+      if packets[p].start_cell then n := n + 1; end;
+      if packets[p].held then n := n + 1; end;
+    end;
   end;
+  return n;
+end;
+
+function claimed_waiting(): boolean;
+begin
+  return exists p: packet_t do claimed_writing(p) & packets[p].waiting end;
 end;
 
 function free_desc_exists(): boolean;
@@ -168,10 +194,21 @@ begin
     | packets[p].stage = DROPPED_AT_HEAD;
 end;
 
-function holds_desc(p: packet_t): boolean;
+function held_by_scheduler(p: packet_t): boolean;
 begin
   return packets[p].present
-    & (packets[p].stage = QUEUED | packets[p].stage = STARTING | packets[p].stage = SENDING);
+    & (packets[p].stage = TAKEN | packets[p].stage = COMMITTED | packets[p].stage = SENDING);
+end;
+
+function holds_desc(p: packet_t): boolean;
+begin
+  return held_by_scheduler(p) | (packets[p].present & packets[p].stage = QUEUED);
+end;
+
+-- a packet has left once its first beat is presented or it is discarded or dropped
+function gone(p: packet_t): boolean;
+begin
+  return terminal(p) | packets[p].stage = SENDING;
 end;
 
 -- scheduling conditions
@@ -181,14 +218,30 @@ begin
   return queues[q].fifo[0];
 end;
 
-function spare_for_start(p: packet_t): boolean;
+function is_child(e: link_t): boolean;
 begin
-  return START_RULE != 1 | packets[p].phase != WRITING | free_count > started_writing;
+  return e >= 2;
 end;
 
 function credit_ok(e: link_t): boolean;
 begin
-  return e < 2 | credit[e] >= 1;
+  return !is_child(e) | credit[e] >= 1;
+end;
+
+function busy(q: link_t): boolean;
+begin
+  return exists p: packet_t do held_by_scheduler(p) & packets[p].queue = q end;
+end;
+
+-- a queue changes link only while no other scheduler holds a packet of it
+function busy_elsewhere(q: link_t; e: link_t): boolean;
+begin
+  return exists p: packet_t do held_by_scheduler(p) & packets[p].queue = q & packets[p].link != e end;
+end;
+
+function return_due(q: link_t): boolean;
+begin
+  return queues[q].returning & queues[q].return_left = 0;
 end;
 
 function eligible(q: link_t; e: link_t): boolean;
@@ -196,7 +249,7 @@ var h: packet_t;
 begin
   if queues[q].depth = 0 then return false; end;
   h := head(q);
-  if !link_up[e] | !credit_ok(e) | !spare_for_start(h) then return false; end;
+  if !link_up[e] | !credit_ok(e) | busy_elsewhere(q, e) | return_due(q) then return false; end;
   if queues[q].remapped then
     return packets[h].alternate_valid & packets[h].alternate = e;
   else
@@ -214,24 +267,71 @@ begin
   return !packets[h].alternate_valid | !link_up[packets[h].alternate];
 end;
 
-function in_flight(q: link_t): boolean;
-begin
-  return exists p: packet_t do
-    packets[p].present & packets[p].queue = q
-      & (packets[p].stage = STARTING | packets[p].stage = SENDING)
-  end;
-end;
-
 function discardable(q: link_t): boolean;
 begin
   return queues[q].remapped & queues[q].depth > 0 & !link_up[q]
-    & alternate_down(head(q)) & spare_for_start(head(q));
+    & alternate_down(head(q)) & !busy_elsewhere(q, q);
+end;
+
+function holds_data(e: link_t): boolean;
+begin
+  return exists s: place_t do s < schedulers[e].count & !packets[schedulers[e].slots[s]].discard end;
 end;
 
 function flow_in_order(h: packet_t): boolean;
 begin
   return forall o: packet_t do
     (packets[o].present & o < h & packets[o].flow = packets[h].flow) -> packets[o].stage != QUEUED
+  end;
+end;
+
+function flow_gone(h: packet_t): boolean;
+begin
+  return forall o: packet_t do
+    (packets[o].present & o < h & packets[o].flow = packets[h].flow) -> gone(o)
+  end;
+end;
+
+-- the oldest packet that its scheduler has not yet committed, an aborted one aside
+function next_commit(p: packet_t): boolean;
+var e: link_t;
+begin
+  if !held_by_scheduler(p) | packets[p].stage != TAKEN | packets[p].phase = ABORTED then return false; end;
+  e := packets[p].link;
+  for s: place_t do
+    if s < schedulers[e].count then
+      if schedulers[e].slots[s] = p then return true; end;
+      if packets[schedulers[e].slots[s]].stage = TAKEN & packets[schedulers[e].slots[s]].phase != ABORTED then
+        return false;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function at_front(p: packet_t): boolean;
+begin
+  return held_by_scheduler(p) & schedulers[packets[p].link].count > 0
+    & schedulers[packets[p].link].slots[0] = p;
+end;
+
+-- an unstarted packet that a failed link's scheduler gives back
+function returnable(p: packet_t): boolean;
+begin
+  return held_by_scheduler(p) & !packets[p].discard
+    & (packets[p].stage = TAKEN | packets[p].stage = COMMITTED);
+end;
+
+function has_returnable(e: link_t): boolean;
+begin
+  return exists s: place_t do s < schedulers[e].count & returnable(schedulers[e].slots[s]) end;
+end;
+
+function sends_data(e: link_t): boolean;
+begin
+  return exists s: place_t do
+    s < schedulers[e].count
+      & packets[schedulers[e].slots[s]].stage = SENDING & !packets[schedulers[e].slots[s]].discard
   end;
 end;
 
@@ -263,6 +363,17 @@ begin
   free_count := free_count + 1;
 end;
 
+-- a cell that an egress frees while it reads a claimed packet is held back for that packet
+procedure egress_free(c: cell_t; p: packet_t);
+begin
+  release_cell(c, p);
+  packets[p].freed := packets[p].freed + 1;
+  if claimed_writing(p) & !packets[p].held then
+    packets[p].held := true;
+    reserve := reserve + 1;
+  end;
+end;
+
 -- the ingress writes entry k of its packet when it gets cell k + 1 or ends in cell k
 procedure write_link(p: packet_t; k: index_t; last: boolean; next: cell_t);
 var c: cell_t;
@@ -276,6 +387,18 @@ begin
   cells[c].link_index := k;
   cells[c].last := last;
   if !last then cells[c].next := next; end;
+end;
+
+-- the end of a claimed packet takes it and its held-back cell out of R
+procedure unclaim(p: packet_t);
+begin
+  if packets[p].claimed then
+    reserve := reserve - 1;
+    if packets[p].held then reserve := reserve - 1; end;
+  end;
+  packets[p].claimed := false;
+  packets[p].start_cell := false;
+  packets[p].held := false;
 end;
 
 -- queues and links
@@ -292,10 +415,8 @@ end;
 
 procedure dequeue(q: link_t);
 begin
-  if queues[q].returning & queues[q].mark = head(q) then
-    queues[q].remapped := false;
-    queues[q].returning := false;
-    undefine queues[q].mark;
+  if queues[q].returning & queues[q].return_left > 0 then
+    queues[q].return_left := queues[q].return_left - 1;
   end;
   for s := 0 to NUM_DESC - 2 do
     if s + 1 < queues[q].depth then
@@ -306,85 +427,108 @@ begin
   undefine queues[q].fifo[queues[q].depth];
 end;
 
+-- a given-back packet goes in front of the head, and counts in the return mark
+procedure push_front(p: packet_t);
+var q: link_t;
+begin
+  q := packets[p].queue;
+  if queues[q].depth = NUM_DESC then error "queue deeper than the descriptor pool"; end;
+  for s: slot_t do
+    if NUM_DESC - 1 - s >= 1 & NUM_DESC - 1 - s <= queues[q].depth then
+      queues[q].fifo[NUM_DESC - 1 - s] := queues[q].fifo[NUM_DESC - 2 - s];
+    end;
+  end;
+  queues[q].fifo[0] := p;
+  queues[q].depth := queues[q].depth + 1;
+  if queues[q].returning then
+    queues[q].return_left := queues[q].return_left + 1;
+  end;
+  packets[p].stage := QUEUED;
+end;
+
 procedure link_down(l: link_t);
 begin
   link_up[l] := false;
   fails_left[l] := fails_left[l] - 1;
   queues[l].remapped := true;
   queues[l].returning := false;
-  undefine queues[l].mark;
+  queues[l].return_left := 0;
 end;
 
 procedure link_recover(l: link_t);
 begin
   link_up[l] := true;
   if queues[l].remapped then
-    if queues[l].depth = 0 then
-      queues[l].remapped := false;
-    else
-      queues[l].returning := true;
-      queues[l].mark := queues[l].fifo[queues[l].depth - 1];
-    end;
+    queues[l].returning := true;
+    queues[l].return_left := queues[l].depth;
   end;
 end;
 
--- egress side
+procedure end_return(q: link_t);
+begin
+  queues[q].remapped := false;
+  queues[q].returning := false;
+  queues[q].return_left := 0;
+end;
+
+-- schedulers
+
+procedure forget_schedule(p: packet_t);
+begin
+  undefine packets[p].link;
+  undefine packets[p].discard;
+  undefine packets[p].cleared;
+  undefine packets[p].address;
+  undefine packets[p].read;
+  undefine packets[p].linked_read;
+end;
+
+procedure remove_slot(e: link_t; place: place_t);
+begin
+  for s: place_t do
+    if s >= place & s + 1 < schedulers[e].count then
+      schedulers[e].slots[s] := schedulers[e].slots[s + 1];
+    end;
+  end;
+  schedulers[e].count := schedulers[e].count - 1;
+  undefine schedulers[e].slots[schedulers[e].count];
+end;
+
+procedure take(h: packet_t; e: link_t; discard: boolean);
+begin
+  if !flow_in_order(h) then error "packet leaves its queue ahead of an older packet of its flow"; end;
+  dequeue(packets[h].queue);
+  schedulers[e].slots[schedulers[e].count] := h;
+  schedulers[e].count := schedulers[e].count + 1;
+  packets[h].stage := TAKEN;
+  packets[h].link := e;
+  packets[h].discard := discard;
+  packets[h].cleared := !is_child(e) | discard;
+end;
+
+procedure leave(p: packet_t);
+begin
+  if !flow_gone(p) then error "packet leaves ahead of an older packet of its flow"; end;
+end;
+
+procedure begin_reads(p: packet_t);
+begin
+  packets[p].stage := SENDING;
+  packets[p].address := packets[p].cells[0];
+  packets[p].read := 0;
+  packets[p].linked_read := 0;
+end;
 
 procedure finish(p: packet_t; outcome: queue_phase);
 var e: link_t;
 begin
   e := packets[p].link;
+  if !at_front(p) then error "packet finishes behind another one of its scheduler"; end;
+  remove_slot(e, 0);
   desc_owner[packets[p].desc] := 0;
   undefine packets[p].desc;
-  undefine packets[p].address;
-  undefine packets[p].link;
-  undefine packets[p].discard;
-  undefine packets[p].start_pending;
-  undefine packets[p].refused;
+  forget_schedule(p);
   packets[p].stage := outcome;
-  egress[e].busy := false;
-  undefine egress[e].packet;
-end;
-
-procedure begin_start(h: packet_t; e: link_t; discard: boolean);
-begin
-  if !flow_in_order(h) then error "packet starts ahead of an older packet of its flow"; end;
-  dequeue(packets[h].queue);
-  packets[h].link := e;
-  packets[h].discard := discard;
-  packets[h].start_pending := packets[h].phase = WRITING;
-  packets[h].refused := false;
-  packets[h].address := packets[h].cells[0];
-  packets[h].read := 0;
-  packets[h].linked_read := 0;
-  egress[e].busy := true;
-  egress[e].packet := h;
-  if packets[h].phase = WRITING then
-    packets[h].stage := STARTING;
-  elsif packets[h].phase = ABORTED then
-    finish(h, DROPPED_AT_HEAD);
-  else
-    packets[h].stage := SENDING;
-  end;
-end;
-
--- the egress reads the aborted flag one cycle after the start pulse
-procedure accept_start(p: packet_t);
-begin
-  if packets[p].phase = WRITING then
-    if packets[p].started then error "start for a packet that is already started"; end;
-    if START_RULE = 2 & free_count <= started_writing then
-      packets[p].refused := true;
-    else
-      packets[p].started := true;
-      started_writing := started_writing + 1;
-      packets[p].stage := SENDING;
-    end;
-  elsif packets[p].phase = ABORTED then
-    finish(p, DROPPED_AT_HEAD);
-  else
-    packets[p].stage := SENDING;
-  end;
 end;
 
 procedure read_link(p: packet_t);
@@ -401,10 +545,7 @@ begin
     error "last mark does not match the packet length";
   end;
   if !last then next := cells[c].next; end;
-  if !FREE_AT_LAST_WORD then
-    release_cell(c, p);
-    packets[p].freed := packets[p].freed + 1;
-  end;
+  if !FREE_AT_LAST_WORD then egress_free(c, p); end;
   packets[p].linked_read := packets[p].linked_read + 1;
   if last then
     if packets[p].discard then
@@ -439,11 +580,14 @@ ruleset s: scenario_t do
       packets[p].present := false;
       packets[p].phase := NOT_ARRIVED;
       packets[p].stage := UNQUEUED;
+      packets[p].presented := false;
       packets[p].allocated := 0;
       packets[p].filled := 0;
       packets[p].freed := 0;
       packets[p].waiting := false;
-      packets[p].started := false;
+      packets[p].claimed := false;
+      packets[p].start_cell := false;
+      packets[p].held := false;
     end;
 
     -- parents 0 and 1 are each other's alternate, fed from child 2
@@ -454,12 +598,12 @@ ruleset s: scenario_t do
       set_packet(4, 2, 1, 2, 1, 0, false);
     end;
 
-    -- four large packets for two children that give no credit yet
+    -- packets for two children that give no credit yet, the last of one cell to bound the states
     if s = 2 then
       set_packet(1, 0, 2, 0, 2, 0, false);
       set_packet(2, 0, 2, 0, 2, 0, false);
       set_packet(3, 1, 3, 1, 2, 0, false);
-      set_packet(4, 1, 3, 1, 2, 0, false);
+      set_packet(4, 1, 3, 1, 1, 0, false);
     end;
 
     -- child 2 sends up ahead of its own feedback while parent 0 fills the buffer for child 2
@@ -467,6 +611,12 @@ ruleset s: scenario_t do
       set_packet(1, 0, 2, 0, 2, 0, false);
       set_packet(2, 0, 2, 0, 2, 0, false);
       set_packet(3, 2, 0, 1, 3, 0, false);
+    end;
+
+    -- two large packets from two children to parent 0, both claimed with the buffer near empty
+    if s = 4 then
+      set_packet(1, 2, 0, 0, 3, 0, false);
+      set_packet(2, 3, 0, 1, 3, 0, false);
     end;
 
     for c: cell_t do
@@ -482,8 +632,10 @@ ruleset s: scenario_t do
       queues[l].depth := 0;
       queues[l].remapped := false;
       queues[l].returning := false;
-      undefine egress[l];
-      egress[l].busy := false;
+      queues[l].return_left := 0;
+      undefine schedulers[l];
+      schedulers[l].count := 0;
+      schedulers[l].giving := false;
       link_up[l] := true;
       fails_left[l] := 0;
       if s = 1 & l < 2 then fails_left[l] := FAIL_LIMIT; end;
@@ -495,7 +647,7 @@ ruleset s: scenario_t do
 
     -- every ingress that carries data holds a first cell from reset
     free_count := NUM_CELLS;
-    started_writing := 0;
+    reserve := 0;
     for i: link_t do
       data_ingress[i] := carries_data(i);
       if data_ingress[i] then
@@ -569,8 +721,8 @@ ruleset p: packet_t do
     packets[p].filled := packets[p].filled + 1;
     if packets[p].filled = packets[p].size then
       write_link(p, packets[p].filled - 1, true, c);
+      unclaim(p);
       packets[p].phase := ENDED;
-      if packets[p].started then started_writing := started_writing - 1; end;
       i := packets[p].ingress;
       ingress[i].busy := false;
       undefine ingress[i].packet;
@@ -579,11 +731,15 @@ ruleset p: packet_t do
     end;
   end;
 
+  -- a claimed packet with its start cell or a held-back cell left needs only a free cell,
+  -- any other request needs FREE_CELLS above R, and an unclaimed one also no claimed request
   ruleset c: cell_t do
     rule "grant next cell"
       packets[p].present & packets[p].phase = WRITING & packets[p].waiting
       & cells[c].holder = CELL_FREE
-      & (packets[p].started | (free_count > started_writing & !started_waiting()))
+      & (packets[p].claimed
+           ? (packets[p].start_cell | packets[p].held | free_count > reserve)
+           : (free_count > reserve & !claimed_waiting()))
     ==>
     begin
       write_link(p, packets[p].filled - 1, false, c);
@@ -591,12 +747,15 @@ ruleset p: packet_t do
       free_count := free_count - 1;
       packets[p].allocated := packets[p].allocated + 1;
       packets[p].waiting := false;
+      if packets[p].held then reserve := reserve - 1; end;
+      packets[p].start_cell := false;
+      packets[p].held := false;
     end;
   end;
 
   rule "abort"
     packets[p].present & packets[p].phase = WRITING & packets[p].waiting
-    & !packets[p].started & free_count <= started_writing
+    & !packets[p].claimed & free_count <= reserve
   ==>
   var i: link_t;
   begin
@@ -613,26 +772,71 @@ ruleset p: packet_t do
     undefine ingress[i].packet;
   end;
 
-  -- start pulse reaching the ingress; an abort before it wins
-  rule "start arrives"
-    packets[p].present & packets[p].stage = STARTING & packets[p].start_pending
+  -- start request of a held packet still being written
+  -- It is accepted only while FREE_CELLS is above R. A refused request is sent
+  -- again, and an abort before the acceptance wins.
+  rule "claim"
+    held_by_scheduler(p) & packets[p].stage = TAKEN & packets[p].phase = WRITING
+    & !packets[p].claimed & packets[p].cleared & !schedulers[packets[p].link].giving
+    & free_count > reserve
   ==>
   begin
-    packets[p].start_pending := false;
-    accept_start(p);
+    packets[p].claimed := true;
+    packets[p].start_cell := true;
+    reserve := reserve + 1;
   end;
 
-  rule "start again"
-    packets[p].present & packets[p].stage = STARTING & packets[p].refused
-    & (packets[p].phase != WRITING | free_count > started_writing)
+  -- credit check of the oldest uncommitted packet on a child link
+  rule "clear"
+    next_commit(p) & !packets[p].cleared & !schedulers[packets[p].link].giving
+    & credit_ok(packets[p].link)
   ==>
   begin
-    packets[p].refused := false;
-    accept_start(p);
+    packets[p].cleared := true;
+  end;
+
+  -- announcement to the egress, which spends the first cell of credit
+  rule "commit"
+    next_commit(p) & !schedulers[packets[p].link].giving
+    & ((packets[p].phase = WRITING & packets[p].claimed) | packets[p].phase = ENDED)
+    & (packets[p].discard
+       | (link_up[packets[p].link]
+          & (!is_child(packets[p].link) | packets[p].cleared | credit[packets[p].link] >= 1)))
+  ==>
+  var e: link_t;
+  begin
+    e := packets[p].link;
+    if packets[p].discard then
+      leave(p);
+      begin_reads(p);
+    else
+      packets[p].stage := COMMITTED;
+      if is_child(e) & credit[e] > 0 then
+        credit[e] := credit[e] - 1;
+      end;
+    end;
+  end;
+
+  rule "first beat"
+    at_front(p) & packets[p].stage = COMMITTED & link_up[packets[p].link]
+    & !schedulers[packets[p].link].giving & cells[packets[p].cells[0]].full
+  ==>
+  begin
+    leave(p);
+    packets[p].presented := true;
+    begin_reads(p);
+  end;
+
+  rule "drop at head"
+    at_front(p) & packets[p].stage = TAKEN & packets[p].phase = ABORTED
+  ==>
+  begin
+    leave(p);
+    finish(p, DROPPED_AT_HEAD);
   end;
 
   rule "read cell"
-    packets[p].present & packets[p].stage = SENDING
+    at_front(p) & packets[p].stage = SENDING
     & packets[p].read < packets[p].size & packets[p].read = packets[p].linked_read
     & cells[packets[p].address].full
     & (FREE_AT_LAST_WORD | cells[packets[p].address].linked)
@@ -645,20 +849,19 @@ ruleset p: packet_t do
       error "egress read a cell that holds other data";
     end;
     e := packets[p].link;
-    if e >= 2 & !packets[p].discard & credit[e] > 0 then
+    if is_child(e) & !packets[p].discard & packets[p].read > 0 & credit[e] > 0 then
       credit[e] := credit[e] - 1;
     end;
     packets[p].read := packets[p].read + 1;
     if FREE_AT_LAST_WORD then
-      release_cell(c, p);
-      packets[p].freed := packets[p].freed + 1;
+      egress_free(c, p);
     else
       read_link(p);
     end;
   end;
 
   rule "read link entry"
-    FREE_AT_LAST_WORD & packets[p].present & packets[p].stage = SENDING
+    FREE_AT_LAST_WORD & at_front(p) & packets[p].stage = SENDING
     & packets[p].linked_read < packets[p].read & cells[packets[p].address].linked
   ==>
   begin
@@ -670,7 +873,7 @@ ruleset i: link_t do
   ruleset c: cell_t do
     rule "replace first cell"
       data_ingress[i] & !ingress[i].spare_held & cells[c].holder = CELL_FREE
-      & free_count > started_writing & !started_waiting()
+      & free_count > reserve & !claimed_waiting()
     ==>
     begin
       free_count := free_count - 1;
@@ -686,30 +889,57 @@ end;
 
 ruleset e: link_t do
   ruleset q: link_t do
-    rule "start"
-      !egress[e].busy & eligible(q, e) & (queues[q].remapped | !remapped_eligible(e))
+    rule "take"
+      schedulers[e].count < SLOTS & !schedulers[e].giving
+      & eligible(q, e) & (queues[q].remapped | !remapped_eligible(e))
     ==>
     begin
-      begin_start(head(q), e, false);
+      take(head(q), e, false);
     end;
   end;
 
-  rule "discard head"
-    !egress[e].busy & discardable(e)
+  rule "take discard"
+    schedulers[e].count < SLOTS & !schedulers[e].giving & discardable(e) & !holds_data(e)
   ==>
   begin
-    begin_start(head(e), e, true);
+    take(head(e), e, true);
+  end;
+
+  -- once nothing started is left on the failed link, every unstarted packet goes back, newest first
+  rule "give back"
+    has_returnable(e) & (schedulers[e].giving | (!link_up[e] & !sends_data(e)))
+  ==>
+  var p: packet_t;
+      place: place_t;
+  begin
+    for s: place_t do
+      if s < schedulers[e].count then
+        if returnable(schedulers[e].slots[s]) then
+          place := s;
+        end;
+      end;
+    end;
+    p := schedulers[e].slots[place];
+    remove_slot(e, place);
+    forget_schedule(p);
+    push_front(p);
+    schedulers[e].giving := has_returnable(e);
   end;
 end;
 
 ruleset q: link_t do
   rule "return with alternate down"
-    queues[q].remapped & queues[q].depth > 0 & alternate_down(head(q)) & link_up[q] & !in_flight(q)
+    queues[q].remapped & queues[q].depth > 0 & alternate_down(head(q)) & link_up[q] & !busy(q)
   ==>
   begin
-    queues[q].remapped := false;
-    queues[q].returning := false;
-    undefine queues[q].mark;
+    end_return(q);
+  end;
+
+  rule "return after the marked packets"
+    return_due(q) & !busy(q)
+  ==>
+  begin
+    end_return(q);
   end;
 end;
 
@@ -745,12 +975,20 @@ ruleset l: parent_t do
   end;
 end;
 
--- where a child link carries nothing but feedback, its feedback is offered only while a head
+-- where a child link carries nothing but feedback, its feedback is offered only while a packet
 -- waits for it, because credit set earlier or spent to zero again changes no outcome
+function credit_wanted(k: child_t): boolean;
+begin
+  return queues[k].depth > 0
+    | exists s: place_t do
+        s < schedulers[k].count & packets[schedulers[k].slots[s]].stage = TAKEN
+      end;
+end;
+
 ruleset k: child_t do
   rule "feedback"
-    scenario >= 2 & !ingress[k].busy & credit[k] != CREDIT_GRANT
-    & (data_ingress[k] | (!egress[k].busy & queues[k].depth > 0))
+    (scenario = 2 | scenario = 3) & !ingress[k].busy & credit[k] != CREDIT_GRANT
+    & (data_ingress[k] | credit_wanted(k))
   ==>
   begin
     credit[k] := CREDIT_GRANT;
@@ -789,6 +1027,38 @@ begin
   return n;
 end;
 
+function packet_places(p: packet_t): 0..NUM_DESC * 4 + 8;
+var n: 0..NUM_DESC * 4 + 8;
+begin
+  n := 0;
+  for q: link_t do
+    for s: slot_t do
+      if s < queues[q].depth then
+        if queues[q].fifo[s] = p then n := n + 1; end;
+      end;
+    end;
+  end;
+  for e: link_t do
+    for s: place_t do
+      if s < schedulers[e].count then
+        if schedulers[e].slots[s] = p then n := n + 1; end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function in_place(p: packet_t): boolean;
+begin
+  if packets[p].stage = QUEUED then
+    return exists s: slot_t do s < queues[packets[p].queue].depth & queues[packets[p].queue].fifo[s] = p end;
+  elsif held_by_scheduler(p) then
+    return exists s: place_t do s < schedulers[packets[p].link].count & schedulers[packets[p].link].slots[s] = p end;
+  else
+    return true;
+  end;
+end;
+
 invariant "every cell has one holder"
   forall c: cell_t do
     cell_claims(c) = (cells[c].holder = CELL_FREE ? 0 : 1)
@@ -810,28 +1080,70 @@ invariant "a recovered link has its remapped queue returning"
     (queues[q].remapped & link_up[q]) -> queues[q].returning
   end;
 
-invariant "free and started counts match the cells and packets"
-  free_count = free_cells() & started_writing = started_count();
+invariant "free and reserve counts match the cells and packets"
+  free_count = free_cells() & reserve = reserve_count();
+
+invariant "every packet has one place"
+  forall p: packet_t do
+    packet_places(p) = (holds_desc(p) ? 1 : 0) & in_place(p)
+  end;
+
+invariant "the free pool holds every start cell and held-back cell"
+  free_count >= reserved_cells();
+
+invariant "a held-back cell belongs to a claimed packet that its egress reads"
+  forall p: packet_t do
+    (packets[p].present & packets[p].held)
+      -> (claimed_writing(p) & at_front(p) & packets[p].stage = SENDING)
+  end;
+
+invariant "a packet whose first beat was presented is never given back"
+  forall p: packet_t do
+    packets[p].presented -> (packets[p].stage = SENDING | packets[p].stage = DELIVERED)
+  end;
+
+invariant "an unstarted packet has freed none of its cells"
+  forall p: packet_t do
+    (packets[p].present & packets[p].phase != ABORTED
+     & (packets[p].stage = QUEUED | packets[p].stage = TAKEN | packets[p].stage = COMMITTED))
+      -> packets[p].freed = 0
+  end;
+
+invariant "a finished packet has freed each of its cells once"
+  forall p: packet_t do
+    (packets[p].present & terminal(p)) -> packets[p].freed = packets[p].allocated
+  end;
 
 -- cases the scenarios must reach
 
 cover "a packet is dropped at admission"
   exists p: packet_t do packets[p].present & packets[p].phase = DROPPED end;
 
-cover "an unstarted packet is aborted"
+cover "an unclaimed packet is aborted"
   exists p: packet_t do packets[p].present & packets[p].phase = ABORTED end;
 
 cover "an aborted packet is dropped at the head"
   exists p: packet_t do packets[p].present & packets[p].stage = DROPPED_AT_HEAD end;
 
 cover "a start is refused"
-  exists p: packet_t do packets[p].present & packets[p].stage = STARTING & packets[p].refused end;
+  exists p: packet_t do
+    held_by_scheduler(p) & packets[p].stage = TAKEN & packets[p].phase = WRITING & !packets[p].claimed
+      & packets[p].cleared & free_count <= reserve
+  end;
 
-cover "two started packets are written at once"
-  started_writing = 2;
+cover "two claimed packets are written at once"
+  exists p: packet_t do exists o: packet_t do p < o & claimed_writing(p) & claimed_writing(o) end end;
 
-cover "a started packet waits with no free cell"
-  free_count = 0 & started_waiting();
+cover "two claimed packets are written for one egress"
+  exists p: packet_t do exists o: packet_t do
+    p < o & claimed_writing(p) & claimed_writing(o) & packets[p].link = packets[o].link
+  end end;
+
+cover "a claimed packet waits with no free cell"
+  free_count = 0 & claimed_waiting();
+
+cover "a cell is held back for a packet that its egress reads"
+  exists p: packet_t do packets[p].present & packets[p].held end;
 
 cover "a remapped queue sends on the alternate"
   exists p: packet_t do
@@ -846,11 +1158,17 @@ cover "a head is discarded"
 
 cover "a queue can return with its alternate down"
   exists q: link_t do
-    queues[q].remapped & queues[q].depth > 0 & alternate_down(head(q)) & link_up[q] & !in_flight(q)
+    queues[q].remapped & queues[q].depth > 0 & alternate_down(head(q)) & link_up[q] & !busy(q)
   end;
 
-cover "a returning queue has its marked packet at the head"
-  exists q: link_t do queues[q].returning & queues[q].depth > 0 & queues[q].mark = head(q) end;
+cover "a returning queue waits for its last marked packet"
+  exists q: link_t do queues[q].returning & queues[q].return_left = 1 & queues[q].depth > 0 end;
+
+cover "a claimed packet is back in its queue"
+  exists p: packet_t do packets[p].present & packets[p].stage = QUEUED & packets[p].claimed end;
+
+cover "a scheduler gives back a second packet"
+  exists e: link_t do schedulers[e].giving end;
 
 cover "every descriptor is held"
   !free_desc_exists();
