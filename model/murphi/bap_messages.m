@@ -49,7 +49,7 @@ type
   end;
 
   ingress_phase: enum { NOT_ARRIVED, DROPPED, WRITING, ENDED, ABORTED };
-  queue_phase: enum { UNQUEUED, QUEUED, TAKEN, COMMITTED, SENDING, DELIVERED, DISCARDED, DROPPED_AT_HEAD };
+  queue_phase: enum { UNQUEUED, QUEUED, TAKEN, COMMITTED, PARKED, SENDING, DELIVERED, DISCARDED, DROPPED_AT_HEAD };
 
   packet_state: record
     present: boolean;
@@ -100,6 +100,8 @@ type
     slots: array [place_t] of packet_t;
     count: slot_count_t;
     giving: boolean;
+    parked: boolean;
+    park: packet_t;
   end;
 
 var
@@ -197,7 +199,8 @@ end;
 function held_by_scheduler(p: packet_t): boolean;
 begin
   return packets[p].present
-    & (packets[p].stage = TAKEN | packets[p].stage = COMMITTED | packets[p].stage = SENDING);
+    & (packets[p].stage = TAKEN | packets[p].stage = COMMITTED | packets[p].stage = PARKED
+       | packets[p].stage = SENDING);
 end;
 
 function holds_desc(p: packet_t): boolean;
@@ -275,7 +278,8 @@ end;
 
 function holds_data(e: link_t): boolean;
 begin
-  return exists s: place_t do s < schedulers[e].count & !packets[schedulers[e].slots[s]].discard end;
+  return schedulers[e].parked
+    | exists s: place_t do s < schedulers[e].count & !packets[schedulers[e].slots[s]].discard end;
 end;
 
 function flow_in_order(h: packet_t): boolean;
@@ -285,10 +289,12 @@ begin
   end;
 end;
 
-function flow_gone(h: packet_t): boolean;
+-- packets of one queue from one ingress leave in the order in which they arrived
+function queue_gone(h: packet_t): boolean;
 begin
   return forall o: packet_t do
-    (packets[o].present & o < h & packets[o].flow = packets[h].flow) -> gone(o)
+    (packets[o].present & o < h & packets[o].queue = packets[h].queue & packets[o].ingress = packets[h].ingress)
+      -> gone(o)
   end;
 end;
 
@@ -319,12 +325,13 @@ end;
 function returnable(p: packet_t): boolean;
 begin
   return held_by_scheduler(p) & !packets[p].discard
-    & (packets[p].stage = TAKEN | packets[p].stage = COMMITTED);
+    & (packets[p].stage = TAKEN | packets[p].stage = COMMITTED | packets[p].stage = PARKED);
 end;
 
 function has_returnable(e: link_t): boolean;
 begin
-  return exists s: place_t do s < schedulers[e].count & returnable(schedulers[e].slots[s]) end;
+  return schedulers[e].parked
+    | exists s: place_t do s < schedulers[e].count & returnable(schedulers[e].slots[s]) end;
 end;
 
 function sends_data(e: link_t): boolean;
@@ -363,14 +370,18 @@ begin
   free_count := free_count + 1;
 end;
 
--- a cell that an egress frees while it reads a claimed packet is held back for that packet
-procedure egress_free(c: cell_t; p: packet_t);
+-- a cell that an egress frees is held back for the claimed packet at its front, which it reads
+procedure egress_free(c: cell_t; p: packet_t; e: link_t);
+var r: packet_t;
 begin
   release_cell(c, p);
   packets[p].freed := packets[p].freed + 1;
-  if claimed_writing(p) & !packets[p].held then
-    packets[p].held := true;
-    reserve := reserve + 1;
+  if schedulers[e].count > 0 then
+    r := schedulers[e].slots[0];
+    if claimed_writing(r) & !packets[r].held then
+      packets[r].held := true;
+      reserve := reserve + 1;
+    end;
   end;
 end;
 
@@ -508,7 +519,7 @@ end;
 
 procedure leave(p: packet_t);
 begin
-  if !flow_gone(p) then error "packet leaves ahead of an older packet of its flow"; end;
+  if !queue_gone(p) then error "packet leaves ahead of an older packet of its queue"; end;
 end;
 
 procedure begin_reads(p: packet_t);
@@ -545,7 +556,7 @@ begin
     error "last mark does not match the packet length";
   end;
   if !last then next := cells[c].next; end;
-  if !FREE_AT_LAST_WORD then egress_free(c, p); end;
+  if !FREE_AT_LAST_WORD then egress_free(c, p, packets[p].link); end;
   packets[p].linked_read := packets[p].linked_read + 1;
   if last then
     if packets[p].discard then
@@ -636,6 +647,7 @@ ruleset s: scenario_t do
       undefine schedulers[l];
       schedulers[l].count := 0;
       schedulers[l].giving := false;
+      schedulers[l].parked := false;
       link_up[l] := true;
       fails_left[l] := 0;
       if s = 1 & l < 2 then fails_left[l] := FAIL_LIMIT; end;
@@ -819,7 +831,8 @@ ruleset p: packet_t do
 
   rule "first beat"
     at_front(p) & packets[p].stage = COMMITTED & link_up[packets[p].link]
-    & !schedulers[packets[p].link].giving & cells[packets[p].cells[0]].full
+    & !schedulers[packets[p].link].giving & !schedulers[packets[p].link].parked
+    & cells[packets[p].cells[0]].full
   ==>
   begin
     leave(p);
@@ -831,8 +844,46 @@ ruleset p: packet_t do
     at_front(p) & packets[p].stage = TAKEN & packets[p].phase = ABORTED
   ==>
   begin
-    leave(p);
     finish(p, DROPPED_AT_HEAD);
+  end;
+
+  -- a one-cell packet read in full before its first beat waits in the parking register
+  rule "read into the parking register"
+    at_front(p) & packets[p].stage = COMMITTED & !packets[p].discard & packets[p].size = 1
+    & link_up[packets[p].link] & !schedulers[packets[p].link].giving & !schedulers[packets[p].link].parked
+    & cells[packets[p].cells[0]].full & cells[packets[p].cells[0]].linked
+  ==>
+  var e: link_t;
+      c: cell_t;
+  begin
+    e := packets[p].link;
+    c := packets[p].cells[0];
+    if cells[c].link_packet != p | cells[c].link_index != 0 | !cells[c].last then
+      error "egress read a link entry written for other data";
+    end;
+    remove_slot(e, 0);
+    schedulers[e].parked := true;
+    schedulers[e].park := p;
+    packets[p].stage := PARKED;
+  end;
+
+  -- its first beat frees its cell and descriptor
+  rule "first beat of the parked packet"
+    held_by_scheduler(p) & packets[p].stage = PARKED & link_up[packets[p].link]
+    & !schedulers[packets[p].link].giving
+  ==>
+  var e: link_t;
+  begin
+    e := packets[p].link;
+    leave(p);
+    packets[p].presented := true;
+    schedulers[e].parked := false;
+    undefine schedulers[e].park;
+    desc_owner[packets[p].desc] := 0;
+    undefine packets[p].desc;
+    packets[p].stage := DELIVERED;
+    egress_free(packets[p].cells[0], p, e);
+    forget_schedule(p);
   end;
 
   rule "read cell"
@@ -854,7 +905,7 @@ ruleset p: packet_t do
     end;
     packets[p].read := packets[p].read + 1;
     if FREE_AT_LAST_WORD then
-      egress_free(c, p);
+      egress_free(c, p, e);
     else
       read_link(p);
     end;
@@ -911,16 +962,30 @@ ruleset e: link_t do
   ==>
   var p: packet_t;
       place: place_t;
+      found: boolean;
   begin
+    found := false;
     for s: place_t do
       if s < schedulers[e].count then
         if returnable(schedulers[e].slots[s]) then
           place := s;
+          found := true;
         end;
       end;
     end;
-    p := schedulers[e].slots[place];
-    remove_slot(e, place);
+    if found then
+      p := schedulers[e].slots[place];
+      remove_slot(e, place);
+    else
+      p := schedulers[e].park;
+      schedulers[e].parked := false;
+      undefine schedulers[e].park;
+    end;
+    -- a cell held back for the front packet lapses once it goes back
+    if packets[p].held then
+      reserve := reserve - 1;
+      packets[p].held := false;
+    end;
     forget_schedule(p);
     push_front(p);
     schedulers[e].giving := has_returnable(e);
@@ -1044,6 +1109,9 @@ begin
         if schedulers[e].slots[s] = p then n := n + 1; end;
       end;
     end;
+    if schedulers[e].parked then
+      if schedulers[e].park = p then n := n + 1; end;
+    end;
   end;
   return n;
 end;
@@ -1052,6 +1120,8 @@ function in_place(p: packet_t): boolean;
 begin
   if packets[p].stage = QUEUED then
     return exists s: slot_t do s < queues[packets[p].queue].depth & queues[packets[p].queue].fifo[s] = p end;
+  elsif packets[p].stage = PARKED then
+    return schedulers[packets[p].link].parked & schedulers[packets[p].link].park = p;
   elsif held_by_scheduler(p) then
     return exists s: place_t do s < schedulers[packets[p].link].count & schedulers[packets[p].link].slots[s] = p end;
   else
@@ -1094,7 +1164,7 @@ invariant "the free pool holds every start cell and held-back cell"
 invariant "a held-back cell belongs to a claimed packet that its egress reads"
   forall p: packet_t do
     (packets[p].present & packets[p].held)
-      -> (claimed_writing(p) & at_front(p) & packets[p].stage = SENDING)
+      -> (claimed_writing(p) & at_front(p))
   end;
 
 invariant "a packet whose first beat was presented is never given back"
@@ -1105,7 +1175,8 @@ invariant "a packet whose first beat was presented is never given back"
 invariant "an unstarted packet has freed none of its cells"
   forall p: packet_t do
     (packets[p].present & packets[p].phase != ABORTED
-     & (packets[p].stage = QUEUED | packets[p].stage = TAKEN | packets[p].stage = COMMITTED))
+     & (packets[p].stage = QUEUED | packets[p].stage = TAKEN | packets[p].stage = COMMITTED
+        | packets[p].stage = PARKED))
       -> packets[p].freed = 0
   end;
 
@@ -1169,6 +1240,15 @@ cover "a claimed packet is back in its queue"
 
 cover "a scheduler gives back a second packet"
   exists e: link_t do schedulers[e].giving end;
+
+cover "a parked packet goes back after the packets behind it"
+  exists e: link_t do schedulers[e].giving & schedulers[e].parked end;
+
+cover "a parked packet waits while its link is down"
+  exists e: link_t do schedulers[e].parked & !link_up[e] end;
+
+cover "the cell of a parked packet is held back for the packet behind it"
+  exists p: packet_t do packets[p].present & packets[p].held & packets[p].stage != SENDING end;
 
 cover "every descriptor is held"
   !free_desc_exists();
