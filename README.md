@@ -238,16 +238,18 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   let a channel receive more than its credit, within the interface
   specification's bound (section Control PDU).
 - The Murphi models (`make model`) follow the allocation and the link
-  failure of the change set since 0d3de0f. The message model has the claim
+  failure of the change set since 2a19bb0. The message model has the claim
   after the credit check, the cells held back for a reading egress, two
-  packets in each scheduler (three in the RTL) and the give-back of
-  unstarted packets, and the pipeline model has the give-back at the queue
-  manager. At 0d3de0f both pass, the message model with 2,898,508 states in
-  131 s and the pipeline model with 142,750 states in 52 s. Neither has the
-  parking register, and the last packet of the message model's second
-  scenario now has one cell. The design specification's section "Protocol
-  model" still gives the models' sizes and results from before the change
-  set. The design review's rows describe the design as it was reviewed.
+  packets in each scheduler (three in the RTL), the parking register and the
+  give-back of unstarted packets, and the pipeline model has the give-back
+  at the queue manager. At 2a19bb0 both pass, the message model with
+  3,226,009 states in 166 s and the pipeline model with 142,750 states in
+  58 s. The last packet of the message model's second scenario now has one
+  cell. The pipeline model leaves out a parked packet that goes back after a
+  later packet of its queue was dropped as aborted. The design
+  specification's section "Protocol model" still gives the models' sizes and
+  results from before the change set. The design review's rows describe the
+  design as it was reviewed.
 - The change set's new logic was first timed in `r5` and `r6`. The egress
   start mend of b93c4ff is first timed in `r7`.
 - RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
