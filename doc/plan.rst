@@ -1262,9 +1262,9 @@ Protocol model
 
 The buffer, credit, order and link-failure rules are model-checked in Murphi at
 the smallest size at which requests collide. ``make model`` runs both models with
-rumur, each within a limit of 300 s. The models follow the rules from before the
-change set of section RTL freeze: they have neither the cells held back for a
-reading egress nor the give-back of unstarted packets at a link failure.
+rumur, each within a limit of 300 s. Both follow the allocation and link-failure
+rules of this specification, with the cells held back for a reading egress and
+the give-back of unstarted packets at a link failure.
 
 .. list-table::
    :header-rows: 1
@@ -1276,25 +1276,33 @@ reading egress nor the give-back of unstarted packets at a link failure.
      - Time
    * - ``model/murphi/bap_messages.m``
      - 4 links (parents 0 and 1, children 2 and 3), 4 cells, 3 descriptors,
-       packets of 1 to 3 cells, 3 or 4 packets a scenario, credit grants of
-       1 cell, ``RESERVE`` 0
-     - 8,183,132
-     - 161 s
+       packets of 1 to 3 cells, 2 to 4 packets a scenario, credit grants of
+       1 cell, ``RESERVE`` 0, two packets in each scheduler besides the
+       parking register (the RTL holds three)
+     - 3,226,009
+     - 166 s
    * - ``model/murphi/bap_qmgr_pipe.m``
      - 3 queues, 7 descriptors (limit of 4 packets)
-     - 19,000
-     - 5 s
+     - 142,750
+     - 58 s
 
 The message model steps through atomic events (admission or drop, a cell
-written, a next-cell grant, an abort, a start and its acceptance, a cell read, a
-link entry read and freed, feedback, a link change, a return, a discard). A
-message that a state does not expect is an error. The model checks that every
-cell and descriptor has exactly one holder, that nothing is held once every
-packet is finished, that no packet starts ahead of an older one of its flow, and
-that no state is stuck. It runs three scenarios. In the first, the parents are
-each other's alternate and each can fail and recover once. The second is the
-case of DR-4. In the third, child 2 sends a packet to parent 0 ahead of its own
-feedback while parent 0 fills the buffer for child 2.
+written, a next-cell grant, an abort, a claim and its acceptance, a first beat,
+a cell read, a link entry read and freed, feedback, a link change, a give-back,
+a return, a discard). A message that a state does not expect is an error. The
+model checks that every cell and descriptor has exactly one holder, that a
+held-back cell belongs to a claimed packet that its egress reads, that the free
+and reserve counts match the cells and packets, that a packet whose first beat
+was presented is never given back, that an unstarted packet has freed none of
+its cells, that nothing is held once every packet is finished, that no packet
+starts or leaves ahead of an older one of its flow or queue, and that no state
+is stuck. It runs four scenarios. In the first, the parents are each other's
+alternate and each can fail and recover once. The second is the case of DR-4.
+In the third, child 2 sends a packet to parent 0 ahead of its own feedback
+while parent 0 fills the buffer for child 2. In the fourth, both children send
+a three-cell packet to parent 0, so that two claimed packets wait on one
+egress. With the allocation from before the change set, the fourth scenario
+deadlocks.
 
 The message model leaves out beats, words and banks (a cell is written or read in
 one step), bank arbitration and the drain-priority revision, more than one
@@ -1306,9 +1314,11 @@ change and its remap, and starvation under round robin.
 The pipeline model steps one core cycle at a time, with one admission, any set of
 dequeues and any descriptor releases in a cycle. It holds the queue flops, the
 descriptor RAM with one read and one write port, the pre-allocated tails, the
-free bitmap and ``FREE_DESC``. It checks order, that every descriptor has exactly
-one place, that a valid head cache equals its RAM word, and that a queue with
-packets always has a head or a refill on its way. It leaves out aborts and
+free bitmap and ``FREE_DESC``, and a failed link's scheduler giving back its
+newest packet of a queue in place of a dequeue answer. It checks order, that
+every descriptor has exactly one place, that a valid head cache equals its RAM
+word, that a descriptor that can be given back keeps its word, and that a queue
+with packets always has a head or a refill on its way. It leaves out aborts and
 discards, cell counts, credits, the choice of the schedulers, register reads and
 reset.
 

@@ -246,10 +246,10 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   3,226,009 states in 166 s and the pipeline model with 142,750 states in
   58 s. The last packet of the message model's second scenario now has one
   cell. The pipeline model leaves out a parked packet that goes back after a
-  later packet of its queue was dropped as aborted. The design
-  specification's section "Protocol model" still gives the models' sizes and
-  results from before the change set. The design review's rows describe the
-  design as it was reviewed.
+  later packet of its queue was dropped as aborted, and the message model
+  fails no child link, so the credit given back with an unstarted packet is
+  not checked. The design review's rows describe the design as it was
+  reviewed.
 - The change set's new logic was first timed in `r5` and `r6`. The egress
   start mend of b93c4ff is first timed in `r7`.
 - RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
