@@ -91,9 +91,6 @@ free_scan_flops
 # repair
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 report_state "after electrical repair"
-source [file join [file dirname [info script]] slew_split.tcl]
-split_slow_nets BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-report_state "after the slew split"
 
 # pins that the repair left over the slew limit, for the record
 capture report { report_check_types -max_slew -violators }
@@ -111,6 +108,12 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} 
   puts "hold repair stopped: $message"
 }
 report_state "after hold repair"
+
+# The split runs after the last repair, because whether the resizer accepts
+# the nets that the split adds has not been tried at this size.
+source [file join [file dirname [info script]] slew_split.tcl]
+split_slow_nets BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+report_state "after the slew split"
 file delete $run_dir/5_2_route_slow.spef $run_dir/5_2_route_fast.spef
 
 # legalize new and resized cells

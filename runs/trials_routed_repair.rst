@@ -93,7 +93,7 @@ the stage's repair already swaps thresholds first, and now without rerouting.
 Slew split
 ----------
 
-For each net with loads over the slew limit after electrical repair, the stage
+For each net with loads over the slew limit after the hold repair, the stage
 now adds a buffer (SLVT BUFx4f, or BUFx12f for more than eight loads) halfway between the driver and those loads,
 and the buffer drives them (flow/slew_split.tcl). Clock pins and drivers' own
 pins are left out and listed. On gcd with a 40 ps limit it added 42 buffers and
@@ -116,3 +116,9 @@ DRT-1231 stops of ``r6``'s routed repair did not come from pin access itself,
 but from the router inside its iteration 0, where it rips up nets with
 violations near new cells. The stage still routes every scan enable net again
 (4ec3448).
+
+On gcd, electrical repair after reading the extracted parasitics stopped
+with a segmentation fault both after the split and without it, so the
+resizer's behaviour after the split could not be judged there. The split
+therefore runs after the stage's last repair, and its buffers are legalized
+and routed with the other new cells.
