@@ -166,12 +166,18 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   the unchanged nets' routes, so the overflow it reports counts the rerouted
   nets alone.
 - The routed-database repair stage (flow/route_repair.tcl) ran for the first
-  time in `r6` and failed. After changing 3,022 cells it routes 6,694 nets
+  time in `r6` and failed. After changing 3,022 cells it routed 6,694 nets
   again, and the router stopped three times inside its first iteration on a
   scan flop's scan enable pin without an access point (DRT-1231), a new pin
-  each time. The stage drops those nets' wires and routes again, now up to
-  six times, but the cause is not known and each stop costs up to half an
-  hour, so `r6` has no final database or sign-off.
+  each time, although `pin_access` finds an access point for every pin of
+  the guided database. The stage now routes every scan enable net again and
+  allows six route runs. A cell swapped only to another threshold keeps its
+  place and its nets' wires, since the kit's three thresholds share each
+  cell's layout (1,467 of `r6`'s 3,022 changed cells). Nets still over the
+  slew limit after the repairs, which electrical repair misses because it
+  judges each net by its own Steiner estimate (326 pins in `r6`), get a
+  buffer halfway to their far loads (runs/trials_routed_repair.rst). These
+  changes first run in `r7`.
 - Banks 1 and 2 carried about 1.8 times the M6 of the other bank pairs at
   global route on the RTL of `r4`, whose detailed route stalled there at 790
   violations, because the queue manager's credit block stood in the channels
