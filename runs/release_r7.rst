@@ -116,4 +116,63 @@ global route ran from 11:24 to 11:41.
      - worst 655.32 ps at ``_309145_/B3`` (count not reported)
      - no overflow; 47,810 um2 (58%)
 
-The detailed route started at 11:41 at 12 threads.
+The detailed route ran from 11:41 to 15:20 at 12 threads and ended with no
+violation after its tenth iteration (the ninth with stubborn tiles).
+``check_antennas`` found no net or pin violation. Pin access took 10 minutes
+and routing 3 h 26 min, with a peak of 45.7 GB. A pin access trial and two timing
+trials on ``r6`` (runs/trials_routed_repair.rst) ran beside it in its first
+hour, and small trials on gcd later.
+
+.. list-table:: Violations after each iteration, r7 (r6 below)
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - Violations
+     - 123,104
+     - 24,038
+     - 21,785
+     - 1,004
+     - 125
+     - 41
+     - 21
+     - 20
+     - 20
+     - 0
+   * - Time (min)
+     - 66
+     - 50
+     - 41
+     - 17
+     - 6
+     - 3
+     - 5
+     - 5
+     - 5
+     - 8
+   * - ``r6``
+     - 123,243
+     - 24,520
+     - 22,767
+     - 971
+     - 106
+     - 16
+     - 6
+     - 6
+     - 0
+     - \-
+
+The picture (runs/r7_routed.png, ``flow/run.sh picture`` on
+``5_2_route.odb``) shows no congested gcell.
+
+The repair on the routed database started at 15:21 with the stage as changed
+at 3bca729 (runs/trials_routed_repair.rst).

@@ -8,10 +8,11 @@ link-failure remap, and carries the 512-bit cache link of its two neighbours
 from north to south through two register stages. Control is AHB-Lite on its own
 clock. The block is closed flat on ASAP7 at 1.06 GHz.
 
-![Routed layout of release run r6](runs/r6_routed.png)
+![Routed layout of release run r7](runs/r7_routed.png)
 
-The picture is the detail-routed database of release run `r6` (RTL of
-03d457d; macros in blue, cell density in grey, no congested gcell).
+The picture is the detail-routed database of release run `r7` (RTL of
+b93c4ff, before its routed repair; macros in blue, cell density in grey, no
+congested gcell).
 
 ## Status
 
