@@ -271,15 +271,9 @@ foreach name [dict keys $reroute] {
   incr guided
 }
 puts "$guided changed nets given guides"
-# the repaired, legalized and guided database, from which the route below
-# can be run again alone
-write_db $run_dir/5_3_repaired_guided.odb
 
-# detailed route
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# The global router puts back its own gcells at -end_incremental. The router
-# gets those of the detailed route stage again, for the same memory bound.
+# The router gets the gcells of the detailed route stage again, for the same
+# memory bound.
 set grid [$block getGCellGrid]
 $grid resetGrid
 $grid addGridPatternX [lindex $route_grid_x 0] [llength $route_grid_x] \
@@ -287,65 +281,7 @@ $grid addGridPatternX [lindex $route_grid_x 0] [llength $route_grid_x] \
 $grid addGridPatternY [lindex $route_grid_y 0] [llength $route_grid_y] \
   [expr {[lindex $route_grid_y 1] - [lindex $route_grid_y 0]}]
 
-# A pin of an untouched net can lose its access point next to a new cell, and
-# the router then stops with DRT-1231. The nets named there lose their wires
-# too and the route runs again, at most five times. In r6 each run named other
-# scan enable pins, and a run that stops has spent up to half an hour.
-for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $run_dir/reports/eco_drc.rpt -verbose 1 \
-      -droute_end_iter 8 -drc_report_iter_step 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} { break }
-  if {$round > 5 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set nets {}
-  foreach line [split $log \n] {
-    if {![string match *DRT-1231* $line]} { continue }
-    foreach word [regexp -all -inline {[^\s(),']+} $line] {
-      set word [string trimright $word .]
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      } elseif {[set net [$block findNet $word]] ne "NULL"} {
-        lappend nets $net
-      }
-    }
-  }
-  if {[llength $nets] == 0} {
-    utl::error FLW 61 "DRT-1231 names no pin or net of this block"
-  }
-  foreach net [lsort -unique $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set list [open $run_dir/reports/eco_nets.txt a]
-  foreach net [lsort -unique $nets] {
-    puts $list [$net getName]
-  }
-  close $list
-  puts "DRT-1231 on [llength [lsort -unique $nets]] nets, their wires dropped, route again"
-}
-
-check_antennas
-
-set violations 0
-if {[file exists $run_dir/reports/eco_drc.rpt]} {
-  set violations [regexp -all -line {^violation type} [exec cat $run_dir/reports/eco_drc.rpt]]
-}
-puts "detailed routing of the repair leaves $violations violations"
-report_design_area
-write_db $run_dir/5_3_repaired.odb
-
-# timing on the new wires
-# The database is written first, since extraction rewrites its wires.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $run_dir/5_3_repaired_slow.spef
-file copy -force $run_dir/5_3_repaired_slow.spef $run_dir/5_3_repaired_fast.spef
-read_spef -corner slow $run_dir/5_3_repaired_slow.spef
-read_spef -corner fast $run_dir/5_3_repaired_fast.spef
-report_state "rerouted"
+# The route runs in a stage of its own (repaired_route.tcl). In r7, with
+# this session's timer and parasitics still loaded, the router went past the
+# machine's 47 GB and into swap.
+write_db $run_dir/5_3_repaired_guided.odb

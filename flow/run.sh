@@ -17,17 +17,18 @@ orfs=(make -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/config.mk"
   "DONT_USE_CELLS=$dont_use")
 
 stages=(synth floorplan macros pins pdn taps scan_swap global_place scan_stitch resize repair_timing
-  cts global_route repair_route detail_route route_repair final)
+  cts global_route repair_route detail_route route_repair repaired_route final)
 declare -A database=(
   [synth]=1_synth.odb [floorplan]=2_1_floorplan.odb [macros]=2_2_macros.odb
   [pins]=2_3_pins.odb [pdn]=2_4_pdn.odb [taps]=2_5_taps.odb [scan_swap]=2_6_scan.odb
   [global_place]=3_1_global_place.odb [scan_stitch]=3_2_scan_stitch.odb
   [resize]=3_3_resized.odb [repair_timing]=3_3_placed.odb [cts]=4_cts.odb
-  [global_route]=5_1_grt.odb [repair_route]=5_1_repaired.odb [detail_route]=5_2_route.odb [route_repair]=5_3_repaired.odb [final]=6_final.odb)
+  [global_route]=5_1_grt.odb [repair_route]=5_1_repaired.odb [detail_route]=5_2_route.odb [route_repair]=5_3_repaired_guided.odb
+  [repaired_route]=5_3_repaired.odb [final]=6_final.odb)
 
 # Setup repair bounds its own work, and the timeouts stop any stage that
 # hangs, so that a landing always ends.
-declare -A timeout=([cts]=90m [global_route]=90m [repair_route]=120m [detail_route]=300m [route_repair]=240m [final]=60m)
+declare -A timeout=([cts]=90m [global_route]=90m [repair_route]=120m [detail_route]=300m [route_repair]=120m [repaired_route]=240m [final]=60m)
 
 # A stage is redone only when the content of its inputs changes, because a
 # fresh checkout gives every file a new date. Synthesis hashes the RTL and
@@ -81,10 +82,10 @@ run_stage() {
     [[ -f $out/settings.sh ]] || flow_settings
     source "$out/settings.sh"
     # Detailed routing is the one stage that spreads over many threads, so it
-    # gets 12 of the machine's 15 cores, as does the route of the repair on the
-    # routed database; the count is pinned like the rest.
+    # gets 12 of the machine's 15 cores, as do the repair on the routed
+    # database and its route; the count is pinned like the rest.
     local threads=$NUM_CORES
-    [[ $stage == detail_route || $stage == route_repair ]] && threads=${ROUTE_THREADS:-12}
+    [[ $stage == detail_route || $stage == route_repair || $stage == repaired_route ]] && threads=${ROUTE_THREADS:-12}
     FLOW_THREADS=$threads timeout "${timeout[$stage]:-45m}" openroad -exit -no_init -threads $threads -log "$out/$stage.log" "$root/flow/$stage.tcl"
     if [[ $stage == final ]]; then
       # The fakeregfile has no layout, so its cell stays empty in the GDS.

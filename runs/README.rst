@@ -667,7 +667,7 @@ that the stage does not give.
      - 47,601 after the tree
    * - ``r6``, make signoff from a clean clone of 03d457d, over two sessions (`release_r6.rst`_)
      - 03d457d
-     - detailed route clean; repair on the routed database, in its route at landing
+     - detailed route clean; repair on the routed database failed in its route (DRT-1231)
      - -142.51 routed before repair, +4.47 after it (extracted, before its route)
      - -25.59 before repair, 0 after it
      - +5.01 after repair
@@ -676,13 +676,13 @@ that the stage does not give.
      - 47,784 after the repair at global route
    * - ``r7``, make signoff of main at 51d463a, synthesis and placement in a clone of c648a04 (`release_r7.rst`_)
      - b93c4ff
-     - global route; its repair running at landing
-     - -46.32
-     - -11.20
-     - -6.57
+     - detailed route clean; repair on the routed database running at landing
+     - -46.32 at global route, -6.27 after its repair
+     - -11.20 at global route, -0.08 after its repair
+     - +5.12 after the repair at global route
      - 0
-     - \-
-     - 47,682 after the tree
+     - 0 after the detailed route
+     - 47,810 after the repair at global route
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of

@@ -176,3 +176,52 @@ The picture (runs/r7_routed.png, ``flow/run.sh picture`` on
 
 The repair on the routed database started at 15:21 with the stage as changed
 at 3bca729 (runs/trials_routed_repair.rst).
+
+.. list-table:: Routed repair of r7, both corners loaded, extracted parasitics
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Pins over the slew limit
+     - Cells
+   * - before repair
+     - -153.96 ps
+     - -26.46 ns
+     - -14.65 ps
+     - 695 (and one over the capacitance limit)
+     - \-
+   * - electrical repair
+     - -153.96 ps
+     - -23.08 ns
+     - -14.65 ps
+     - 321
+     - 468 buffers in 408 nets, 64 resized
+   * - setup repair
+     - -0.75 ps
+     - -0.75 ps
+     - -14.65 ps
+     - 314
+     - 32 buffers added, 6 removed, 1,842 resized (1,666 of them to another
+       Vt), pins swapped on 29 cells
+   * - hold repair
+     - -0.75 ps
+     - -0.75 ps
+     - +5.03 ps
+     - 314
+     - 152 hold buffers
+   * - slew split
+     - -0.75 ps
+     - -0.75 ps
+     - +5.03 ps
+     - 0 on the placement estimate of the new nets
+     - 57 buffers, no pin left alone
+
+Nets that the repair changes take the placement estimate in these figures,
+and the unchanged nets keep the extraction. Of the changed cells, 1,622 were
+swapped only to another threshold and stayed in place with their wires, and
+1,133 were added, resized to another layout or moved (107 of them moved by
+the legalization). With the 654 scan enable nets, 2,764 nets lost their wires
+and got guides for the router, against 6,694 in ``r6``. The route started at
+15:43.

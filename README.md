@@ -178,7 +178,11 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   slew limit after the repairs, which electrical repair misses because it
   judges each net by its own Steiner estimate (326 pins in `r6`), get a
   buffer halfway to their far loads (runs/trials_routed_repair.rst). These
-  changes first run in `r7`.
+  changes first ran in `r7`, whose repair reached -0.75 ps and hold +5.03 ps
+  before its route, with 2,764 nets to route again against 6,694 in `r6`.
+  Its route then ran with the repair's timer and parasitics still loaded and
+  went past the machine's memory into swap, so the route of the repair is now
+  a stage of its own (flow/repaired_route.tcl), not yet run.
 - Banks 1 and 2 carried about 1.8 times the M6 of the other bank pairs at
   global route on the RTL of `r4`, whose detailed route stalled there at 790
   violations, because the queue manager's credit block stood in the channels
