@@ -224,4 +224,8 @@ swapped only to another threshold and stayed in place with their wires, and
 1,133 were added, resized to another layout or moved (107 of them moved by
 the legalization). With the 654 scan enable nets, 2,764 nets lost their wires
 and got guides for the router, against 6,694 in ``r6``. The route started at
-15:43.
+15:43, in the same session as the timer and the extracted parasitics, and the
+process went past the machine's 47 GB into swap (5 GB swapped out, peak
+47.8 GB resident, with no paging once the router ran). Its iteration 0 ended
+at 16:14 after 22 minutes with 37,368 violations and no DRT-1231 stop, where
+each of ``r6``'s three runs had stopped inside it.
