@@ -74,14 +74,19 @@ Layout of the change set:
   over the slew limit after it, before the changed nets were routed again.
   The route of that repair then stopped three times on DRT-1231 and the stage
   failed, so `r6` has no final database or sign-off.
-- Release run `r7` is `make signoff` of main at 51d463a (RTL of b93c4ff),
-  at four threads a stage and 12 for the detailed routes. Its setup reads
-  -33.89 ps after the repair on the placed database, on a single endpoint
-  (scheduler 3's `rd_urgent` from its own `rd_bank`), and its placement is at
-  53.73% utilization. After the tree it reads -49.14 ps and hold -4.70 ps,
-  and at global route -46.32 ps (TNS -11.20 ns) and hold -6.57 ps with no
-  overflow. It was in the repair after global route at landing
-  (runs/release_r7.rst).
+- Release run `r7` is `make signoff` of main (RTL of b93c4ff), at four
+  threads a stage and 12 for the detailed routes. Its setup reads -33.89 ps
+  after the repair on the placed database, on a single endpoint (scheduler
+  3's `rd_urgent` from its own `rd_bank`), and its placement is at 53.73%
+  utilization. At global route it reads -46.32 ps and hold -6.57 ps, and
+  -6.27 ps and hold +5.12 ps after the repair there. Its detailed route ended
+  with no violation and no antenna violation after its tenth iteration
+  (3 h 39 min at 12 threads, peak 45.7 GB). On the extraction of that route
+  it reads -153.96 ps (TNS -26.46 ns), hold -14.65 ps and 695 pins over the
+  slew limit, and -0.75 ps, hold +5.03 ps and none over the slew limit after
+  the routed repair, with the changed nets on the placement estimate. The
+  route of that repair passed the iteration in which `r6`'s had stopped, and
+  was running at landing (runs/release_r7.rst).
 - The drain-priority revision's gate patch on `r6`'s repaired global routes
   (run `eco6`) reads -472.11 ps against -13.86 ps for the base, so its setup
   stays open after three attempts (below). The equivalence with the patched
@@ -129,7 +134,7 @@ bench, coverage and mutants pass with that rule.
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | sign-off of `r2`: setup -431.67 ps at SS (6,494 endpoints, TNS -444.5 ns), -201.68 ps at TT, -71.03 ps at FF; hold -11.13 ps at SS, -55.02 ps at FF; 1,771 pins over the slew limit at SS. Change set without the egress start mend, `r6`: -142.51 ps (TNS -25.59 ns), hold -11.11 ps on the extracted parasitics of its clean detailed route before the repair on the routed database, +4.47 ps and hold +5.01 ps after it on the same parasitics, flow figures, no sign-off yet | `r2`, dde51c3 (runs/release_r2.rst, runs/signoff.csv); `r6`, 03d457d (runs/release_r6.rst) | open (signoff/pending) |
+| core clock 943 ps at SS, 0.63 V, 100 C | sign-off of `r2`: setup -431.67 ps at SS (6,494 endpoints, TNS -444.5 ns), -201.68 ps at TT, -71.03 ps at FF; hold -11.13 ps at SS, -55.02 ps at FF; 1,771 pins over the slew limit at SS. Change set without the egress start mend, `r6`: -142.51 ps (TNS -25.59 ns), hold -11.11 ps on the extracted parasitics of its clean detailed route before the repair on the routed database, +4.47 ps and hold +5.01 ps after it on the same parasitics. Final RTL, `r7`: -153.96 ps (TNS -26.46 ns), hold -14.65 ps on the extraction of its clean detailed route, -0.75 ps and hold +5.03 ps after the routed repair with the changed nets estimated, before their route; flow figures, no sign-off yet | `r2`, dde51c3 (runs/release_r2.rst, runs/signoff.csv); `r6`, 03d457d (runs/release_r6.rst); `r7`, b93c4ff (runs/release_r7.rst) | open (signoff/pending) |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100%, also with the six writers in step on one bank after a core reset and at random bank offsets; one beat a cycle on an incast's egress that has a backlog | bench test=workload and test=incast at 9d48ea7 | met in simulation |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
