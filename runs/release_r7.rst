@@ -229,3 +229,28 @@ process went past the machine's 47 GB into swap (5 GB swapped out, peak
 47.8 GB resident, with no paging once the router ran). Its iteration 0 ended
 at 16:14 after 22 minutes with 37,368 violations and no DRT-1231 stop, where
 each of ``r6``'s three runs had stopped inside it.
+
+.. list-table:: Violations after each iteration of the routed repair's route, r7
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Violations
+     - 37,368
+     - 1,917
+     - 1,342
+     - 471
+   * - Time (min)
+     - 22
+     - 16
+     - 7
+     - 12
+
+The route was in its iteration 4 at landing, which ends the run. The stage
+ran the script of 3bca729, in which the repair and the route share one
+session. Since 334f685 the route is the stage ``repaired_route``, so the next
+``make signoff`` in the clone runs the repair again (about 20 minutes) and
+then the route alone.
