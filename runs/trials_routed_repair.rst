@@ -122,3 +122,13 @@ with a segmentation fault both after the split and without it, so the
 resizer's behaviour after the split could not be judged there. The split
 therefore runs after the stage's last repair, and its buffers are legalized
 and routed with the other new cells.
+
+First use in r7
+---------------
+
+In ``r7``'s routed repair (runs/release_r7.rst) the stage kept 1,622
+threshold swaps in place, the split added 57 buffers and left no pin alone,
+and 2,764 nets were routed again, 654 of them scan enable nets. The route's
+iteration 0 ended with no DRT-1231 stop. The split's nets were judged on the
+placement estimate there, so whether they hold the slew limit once routed
+waits for the extraction after the route.
