@@ -5,7 +5,11 @@ file mkdir $run_dir/reports
 
 # detailed route of the nets that the repair changed
 # The guided database holds the detailed route stage's gcells and the
-# changed nets' guides, and every other net keeps its wires.
+# changed nets' guides, and every other net keeps its wires. In r7 the route
+# of the repair kept 368 violations after its sixth iteration, all within
+# 40 um over banks 1 and 2 and most of them M6 shorts, so it gets the twelve
+# iterations of the detailed route stage, whose last ones work on stubborn
+# tiles.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # A pin of an untouched net can lose its access point next to a new cell, and
@@ -16,7 +20,7 @@ for {set round 1} {1} {incr round} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $run_dir/reports/eco_drc.rpt -verbose 1 \
-      -droute_end_iter 8 -drc_report_iter_step 1
+      -droute_end_iter 12 -drc_report_iter_step 1
   } message]
   set log [utl::teeStringEnd]
   if {!$failed} { break }

@@ -676,7 +676,7 @@ that the stage does not give.
      - 47,784 after the repair at global route
    * - ``r7``, make signoff of main at 51d463a, synthesis and placement in a clone of c648a04 (`release_r7.rst`_)
      - b93c4ff
-     - detailed route clean; repair on the routed database in its route at landing (471 violations after its fourth iteration)
+     - detailed route clean; repair on the routed database in its route at landing (368 violations after its sixth iteration, over banks 1 and 2)
      - -46.32 at global route, -6.27 after its repair
      - -11.20 at global route, -0.08 after its repair
      - +5.12 after the repair at global route

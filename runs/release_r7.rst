@@ -238,18 +238,34 @@ each of ``r6``'s three runs had stopped inside it.
      - 1
      - 2
      - 3
+     - 4
+     - 5
    * - Violations
      - 37,368
      - 1,917
      - 1,342
      - 471
+     - 398
+     - 368
    * - Time (min)
      - 22
      - 16
      - 7
      - 12
+     - 7
+     - 7
 
-The route was in its iteration 4 at landing, which ends the run. The stage
+After iteration 5 every one of the 324 violations of the router's report
+(``reports/eco_drc.rpt-6.rpt``) lay within x 80 to 120 um and y 100 to
+140 um, over banks 1 and 2: 180 shorts (198 on M6 in the log's table), 75
+end-of-line keep-outs, 31 cut spacings and 20 metal spacings. The nets
+named most are slew split nets, scan enable branches and
+``u_bufmgr.pair_wdata[10]``. The changed nets' guides span their pins'
+bounding box on M2 to M6, so long nets are offered M6 over the bank pair,
+where the detailed route stage's own M6 is full. The route was in its
+iteration 6 at landing, which ends the run, and its last allowed iteration
+was the eighth. The new stage ``repaired_route`` allows twelve, as the
+detailed route stage does, whose ninth cleared its last 20. The stage
 ran the script of 3bca729, in which the repair and the route share one
 session. Since 334f685 the route is the stage ``repaired_route``, so the next
 ``make signoff`` in the clone runs the repair again (about 20 minutes) and

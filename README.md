@@ -86,8 +86,8 @@ Layout of the change set:
   slew limit, and -0.75 ps, hold +5.03 ps and none over the slew limit after
   the routed repair, with the changed nets on the placement estimate. The
   route of that repair passed the iteration in which `r6`'s had stopped, and
-  was down to 471 violations after its fourth iteration at landing
-  (runs/release_r7.rst).
+  was at 368 violations after its sixth iteration at landing, all over
+  banks 1 and 2 and most of them M6 shorts (runs/release_r7.rst).
 - The drain-priority revision's gate patch on `r6`'s repaired global routes
   (run `eco6`) reads -472.11 ps against -13.86 ps for the base, so its setup
   stays open after three attempts (below). The equivalence with the patched
