@@ -255,10 +255,11 @@ each of ``r6``'s three runs had stopped inside it.
      - 7
      - 7
 
-After iteration 5 every one of the 324 violations of the router's report
+Every one of the 324 markers in the router's newest report at landing
 (``reports/eco_drc.rpt-6.rpt``) lay within x 80 to 120 um and y 100 to
-140 um, over banks 1 and 2: 180 shorts (198 on M6 in the log's table), 75
-end-of-line keep-outs, 31 cut spacings and 20 metal spacings. The nets
+140 um, over banks 1 and 2: 180 shorts, 75 end-of-line keep-outs, 31 cut
+spacings and 20 metal spacings. The log's table after iteration 5 counts 198
+of its shorts on M6. The nets
 named most are slew split nets, scan enable branches and
 ``u_bufmgr.pair_wdata[10]``. The changed nets' guides span their pins'
 bounding box on M2 to M6, so long nets are offered M6 over the bank pair,
