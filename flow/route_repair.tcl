@@ -214,9 +214,12 @@ puts $list [join [lsort [dict keys $reroute]] \n]
 close $list
 
 # Guides of the changed nets: each pin's gcell on its own layer, and the
-# pins' bounding box, one gcell wider on each side, on M2 to M6. The detailed
+# pins' bounding box, one gcell wider on each side, on M2 to M7. The detailed
 # router searches only inside a net's guides; the unchanged nets keep the
-# guides and wires of the detailed route stage.
+# guides and wires of the detailed route stage. M7 is offered as well, since
+# the banks block M1 to M4 and leave only M5 for vertical runs over them. In
+# r7 the changed nets that cross banks 1 and 2 left most of their route's
+# last violations there, as M6 shorts.
 set tech [[ord::get_db] getTech]
 set layers {}
 foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend layers [$tech findLayer $name] }
@@ -265,8 +268,8 @@ foreach name [dict keys $reroute] {
     $guide setIsConnectedToTerm 1
   }
   set area [snap_box $x0 $y0 $x1 $y1 1]
-  foreach i {1 2 3 4 5} {
-    odb::dbGuide_create $net [lindex $layers $i] [lindex $layers [expr {$i + 1}]] $area 0
+  foreach i {1 2 3 4 5 6} {
+    odb::dbGuide_create $net [lindex $layers $i] [lindex $layers [expr {min($i + 1, 6)}]] $area 0
   }
   incr guided
 }
