@@ -5,11 +5,11 @@ JOBS ?= 8
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run (a release run)
 SIGNOFF_ARGS ?=
 
-.PHONY: help bench coverage mutants model formal synth place route views clocks feed picture unit-picture unit-placement early check-floorplan checks compare compare-test ci signoff eco-rtl eco-base eco-bench eco-base-bench eco-coverage eco-mutants
+.PHONY: help bench coverage mutants model formal synth place route views clocks feed picture unit-picture unit-placement early check-floorplan checks compare compare-test ci signoff eco-rtl eco-base eco-bench eco-base-bench eco-coverage eco-mutants eco-formal
 
 help:
 	@echo "targets: bench coverage mutants model formal synth place route views clocks feed picture unit-picture unit-placement early check-floorplan checks compare compare-test ci signoff"
-	@echo "drain-priority revision: eco-rtl eco-base eco-bench eco-base-bench eco-coverage eco-mutants"
+	@echo "drain-priority revision: eco-rtl eco-base eco-bench eco-base-bench eco-coverage eco-mutants eco-formal"
 
 # function
 bench:
@@ -25,7 +25,7 @@ mutants:
 # The revision lives in eco/ as patches, applied to a copy of the base sources in
 # build/eco/src, so that the base still builds from rtl/ and tb/ unchanged.
 # build/eco/base takes the revision's bench alone, on the base RTL, for the base drain time.
-ECO_SOURCES := rtl tb model design.json
+ECO_SOURCES := rtl tb model formal design.json
 ECO_CONFIG := signoff/hornbill_bap_eco.toml
 
 eco-rtl:
@@ -34,6 +34,7 @@ eco-rtl:
 	cp -r $(ECO_SOURCES) build/eco/src
 	patch -d build/eco/src -p1 --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch
 	patch -d build/eco/src -p1 --fuzz=0 --no-backup-if-mismatch < eco/tb.patch
+	patch -d build/eco/src -p1 --fuzz=0 --no-backup-if-mismatch < eco/formal.patch
 	sed -i 's#"\(rtl\|tb\|model\)/#"build/eco/src/\1/#' build/eco/src/design.json
 
 eco-base:
@@ -54,6 +55,10 @@ eco-coverage: eco-rtl
 
 eco-mutants: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff/eco-mutants -j $(JOBS)
+
+# the revision's arbiter against its outcome table in sby, outside CI
+eco-formal: eco-rtl
+	FORMAL_BUILD=$(CURDIR)/build/eco/formal build/eco/src/formal/run.sh take_even take_odd take_cover
 
 # rumur comes from Debian's packages
 model:
@@ -151,6 +156,7 @@ eco-signoff: route eco-rtl
 	RUN=eco flow/run.sh views
 	RUN=eco flow/run.sh clocks
 	status=0; \
+	$(MAKE) eco-formal || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
 	signoff run $(ECO_CONFIG) --out build/signoff/eco-full -j $(JOBS) || status=1; \
 	checks/scan_shift.sh build/flow/eco/6_final.odb || status=1; \
