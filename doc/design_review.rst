@@ -411,7 +411,10 @@ that covers it.
        1,500-byte PDUs and the 512-byte drain, all judged against 10 cycles
        (1 cycle measured, at 72 bytes); the arbiter's assertion that no drain
        read takes a write cycle with a second or an urgent writer waiting
-       (run record "ECO revision: drain reads against waiting writers"). The
+       (run record "ECO revision: drain reads against waiting writers"); the
+       proof of the arbiter's outcome table, ``make eco-formal``, which fails
+       without the second-writer term where the bench passes (run record
+       "ECO revision: the take rule beyond the bench"). The
        layout script builds the rule, proved equivalent to the patched RTL
        on run ``n1``'s global routes (run record "ECO revision: layout of
        the drain-priority change").

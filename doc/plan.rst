@@ -1061,14 +1061,15 @@ Revisions
 
 Two revisions are built and shipped. The base revision is the design described
 above. The drain-priority revision changes ``bap_bank_arb`` alone. In a write
-cycle, a pending drain read takes the bank unless a writer's gather buffer would
-overflow in the next cycle. One flop for each bank keeps a write cycle from being
-taken twice in a row. Both inputs already reach each arbiter's boundary in the
-base design, so the change needs no new signal from outside the arbiter. The
-revision does not use the urgent mark of reads. A drain read that takes a
-write cycle is chosen among the drain reads alone, and a read cycle keeps the
-base order of drain, urgent and other reads. Interface specification, section
-Drain reads in the two revisions, gives the outcome of every case.
+cycle, a pending drain read takes the bank while at most one writer waits on it
+and that writer's gather buffer would not overflow in the next cycle. One flop
+for each bank keeps a write cycle from being taken twice in a row. The drain
+marks, the write requests and the writers' levels already reach each arbiter's
+boundary in the base design, so the change needs no new signal from outside the
+arbiter. The revision does not use the urgent mark of reads. A drain read that
+takes a write cycle is chosen among the drain reads alone, and a read cycle keeps
+the base order of drain, urgent and other reads. Interface specification,
+section Drain reads in the two revisions, gives the outcome of every case.
 
 An urgent mark alone does not decide that overflow, because the bank serves one
 writer a write cycle. A take makes the n-th waiting writer wait n write cycles
@@ -1076,16 +1077,26 @@ writer a write cycle. A take makes the n-th waiting writer wait n write cycles
 at most and two between write cycles only where a PDU ends. A writer below the
 urgent mark holds at most 8 words, so only the first waiting writer is sure to
 stay within 10. Three writers at 8 words, for example, would all turn urgent
-after a take, and the third would need 11 (review row CR-11). A drain read
-therefore takes a write cycle only while at most one writer waits on the bank
-and that writer is not urgent.
+after a take, and the third would need 11 (review row CR-11). A second waiting
+writer therefore keeps the write cycle even below the urgent mark.
 
-The revision's RTL and bench changes are kept as patches in ``eco/``, so that
-the base sources stay as they are. ``make eco-rtl`` applies both to a copy of
-the sources in ``build/eco/src``, and ``signoff/hornbill_bap_eco.toml`` runs the
-function checks on that copy. ``make eco-base`` applies the bench patch alone to
-a copy of the base, so that the same bench measures the base revision's drain
-time (``-D tree=base``).
+The limit of one waiting writer cannot be judged at the ports. A take against
+two waiting writers shows there only as a gather buffer that fills and
+``rx{k}_tready`` low, which the revision also allows for a writer that reaches
+a bank after a take, within the same 10 cycles (interface specification,
+section Drain reads in the two revisions). An arbiter without the limit
+therefore passes the revision's testbench. ``make eco-formal`` proves the
+outcome table of that section on the arbiter alone, for one even and one odd
+bank and every sequence of requests, and covers a take beside one writer, a
+writer granted over a drain read while two wait, and a writer granted after a
+take. It does not check the round-robin order within a class of requests.
+
+The revision's RTL, bench and proof changes are kept as patches in ``eco/``, so
+that the base sources stay as they are. ``make eco-rtl`` applies all three to a
+copy of the sources in ``build/eco/src``, and ``signoff/hornbill_bap_eco.toml``
+runs the function checks on that copy. ``make eco-base`` applies the bench patch
+alone to a copy of the base, so that the same bench measures the base revision's
+drain time (``-D tree=base``).
 
 The change is made as an ECO script on the routed base database. Macros, power
 grid and clock tree stay as they are, at most 150 cells are added or moved, and

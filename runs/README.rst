@@ -709,6 +709,8 @@ them are recorded in `tvalid_bound.rst`_. Failover seed 78's late first beat aft
 The function checks of the drain-priority revision, and its drain time against
 the base's, are in `eco_function.rst`_. The take rule that answers review row
 CR-11, with the revision's bench before and after it, is in `eco_cr11.rst`_.
+The proof of the revision's arbiter, which fails without the rule's
+second-writer term where the bench passes, is in `eco_take_rule.rst`_.
 
 The ``g1``, ``rr`` and ``k3`` trials follow the worst paths and the clock
 arrivals through the stages (`trials_correlation.rst`_), and run ``n1`` takes
@@ -747,6 +749,7 @@ less area (`utilization_trials.rst`_).
 .. _tvalid_bound.rst: tvalid_bound.rst
 .. _eco_function.rst: eco_function.rst
 .. _eco_cr11.rst: eco_cr11.rst
+.. _eco_take_rule.rst: eco_take_rule.rst
 .. _rtl_timing.rst: rtl_timing.rst
 .. _eco_layout.rst: eco_layout.rst
 .. _trials_correlation.rst: trials_correlation.rst

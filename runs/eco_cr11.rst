@@ -182,7 +182,9 @@ bank 6's pick, caught by test=size72) and none in the lines of the rule. A
 mutant that dropped the second-writer term would give the earlier rule, which
 the bench passes (2 cycles against the bound of 10), so only the arbiter's
 assertions would catch it, and mutants run without assertions. The two
-survivors are those of the base, which ``make formal`` proves equivalent.
+survivors are those of the base, which ``make formal`` proves equivalent. A
+proof of the arbiter's outcome table, which fails on that arbiter, was added
+later (run record "ECO revision: the take rule beyond the bench").
 
 Seen on the way
 ---------------

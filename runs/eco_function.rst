@@ -164,7 +164,8 @@ revision with its new logic stuck off, so a mutant that disables the drain
 take would survive the bench. The assertions would catch it, but mutants are
 run without them. The draw at this commit put no mutant in the new lines. A
 proof of the arbiter's assertions, or a bench of the arbiter alone, would close
-this.
+this. The proof of the arbiter's outcome table that was added later fails on
+the base arbiter (run record "ECO revision: the take rule beyond the bench").
 
 Lone 64-byte packets through a remapped queue leave up to 19 cycles after their
 first beat in both revisions, against the requirement's 15 cycles for a lone

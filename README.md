@@ -131,7 +131,12 @@ writers past its gather buffer (review row CR-11). A drain read now takes a
 write cycle only while at most one writer waits on the bank and that writer
 is not urgent, and at full load `rx_tready` can still fall during a drain, for
 at most 10 cycles at a time and 2 cycles in the bench (runs/eco_cr11.rst, and c648a04). Its
-bench, coverage and mutants pass with that rule.
+bench, coverage and mutants pass with that rule. The bench also passes an
+arbiter without the second-writer term, since the ports show a take against two
+waiting writers only as such a fall. `make eco-formal` proves the arbiter's
+table of outcomes on the arbiter alone and fails on that arbiter, but sign-off's
+mutant check runs the bench only, so the item stays open in signoff/pending
+(runs/eco_take_rule.rst).
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
@@ -309,7 +314,7 @@ The project needs OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with
 `read_slang`, Verilator, KLayout, Python 3, and `signoff`, the machine's sign-off
 command, which judges every result. Only SIGNOFF PASS from `signoff` is a sign-off.
 `make model` also needs Debian's `rumur`, which it installs when it is missing.
-`make formal` needs SymbiYosys (`sby`) with Yices.
+`make formal` and `make eco-formal` need SymbiYosys (`sby`) with Yices and ABC.
 
 ## Use
 
@@ -326,6 +331,7 @@ command, which judges every result. Only SIGNOFF PASS from `signoff` is a sign-o
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan check on the placed database |
 | `make eco-bench`, `make eco-coverage`, `make eco-mutants` | function checks of the drain-priority revision on the patched copy in `build/eco/src` |
+| `make eco-formal` | the revision's bank arbiter against its table of outcomes in sby (outside CI, seconds) |
 | `make eco-layout`, `make eco-equivalence` | the revision's layout from the base's routed database, and its equivalence with the patched RTL |
 | `make eco-signoff` | the revision's layout, views, sign-off, checks and the netlist comparison (part of `make signoff`) |
 | `make compare`, `make compare-test` | connectivity comparison of the base and revision netlists, and its planted cases |
