@@ -1,5 +1,6 @@
 #!/bin/bash
-# usage: formal/run.sh [store|next|cover|spent|spent_cover ...]   (default: all five)
+# usage: formal/run.sh [store|next|cover|spent|spent_cover|park_over|flush_park ...]   (default: the first five)
+# park_over and flush_park are bounded searches that fail on the present scheduler (runs/mutant_survivors.rst)
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -24,6 +25,7 @@ failed=0
 for task in "$@"; do
   case $task in
     spent|spent_cover) config=sched.sby ;;
+    park_over|flush_park) config=park.sby ;;
     *) config=ingress.sby ;;
   esac
 

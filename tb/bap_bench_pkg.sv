@@ -4540,6 +4540,36 @@ package bap_bench_pkg;
       check_outcomes("incast with a backlog");
     endtask
 
+    // Five ingresses send PDUs of 9 to 70 bytes into tx2, half of them one stored word long,
+    // while tx2 takes beats at 20% to 97%. Many short packets are then read in full before
+    // their first beat, and the idle checks expect every cell and descriptor back.
+    task test_short_incast();
+      int pdu_bytes;
+      standard_routes();
+      extra_routes();
+      standard_queue(2, 0);
+      standard_queue(2, 1);
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        connect(k, 2 * k, rid_of(2), 8);
+        connect(k, 2 * k + 1, rid_of(2), 9);
+      end
+      child_credit_all(4095);
+      default_outcome = OUTCOME_MAY_DROP;
+      for (int round = 0; round < 12; round++) begin
+        tx_ready_percent[2] = 20 + 7 * round;
+        for (int i = 0; i < 60; i++)
+          for (int k = 0; k < NUM_LINKS; k++) begin
+            if (k == 2) continue;
+            pdu_bytes = rng.chance(50) ? rng.range(9, 19) : rng.range(20, 70);
+            send_data(k, 2 * k + int'(rng.chance(50)), any_rid(2), pdu_bytes);
+          end
+        wait_quiet(100, 20000, $sformatf("short incast round %0d", round));
+      end
+      tx_ready_percent[2] = 100;
+      default_outcome = OUTCOME_DELIVER;
+      check_outcomes("short incast");
+    endtask
+
     function new(virtual bap_tb_if bus);
       vif = bus;
       for (int k = 0; k < NUM_LINKS; k++) begin
@@ -4606,6 +4636,7 @@ package bap_bench_pkg;
         "step_load": test_step_load();
         "step_offsets": test_step_offsets();
         "incast_backlog": test_incast_backlog();
+        "short_incast": test_short_incast();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
