@@ -357,10 +357,11 @@ copies of 20 and 95 pass all twelve bench runs.
        scheduler 1's ``answered``, so a handover counts as a dequeue answer
      - killed by test=local (queue turns)
    * - 20
-     - line 1402, scheduler 2's ``flush_now`` without its ``!head_started``
-       term
-     - survives, differs only in states that the RTL does not reach (argued,
-       not proved)
+     - line 1402 (1444 at b4b0c56), scheduler 2's ``flush_now`` without its
+       ``!head_started`` term
+     - open, neither killed nor proved: the argument below fails on two
+       reachable faults of the parking register (section Parking over an
+       unstarted packet)
    * - 95
      - line 807, scheduler 2's ``flush_now`` held at 1 for ``n_spent`` alone
      - survives, ``rf_valid`` proved equal by k-induction (``formal/``)
@@ -405,7 +406,9 @@ the oldest announced packet, which is the packet in slot 0 or the parked one,
 and a packet in a later slot gets neither its length nor its known words while
 a silent or dropped packet is in slot 0, so no start is credited to the wrong
 packet. By this argument mutant 20 flushes in the same cycles as the RTL, but
-it was not proved. A probe of
+it was not proved, and the premise that every start is credited to the
+packet that made it was later found false (section Parking over an unstarted
+packet). A probe of
 the twelve bench runs and of seven seeds of test=failover never found the rest
 of the flush condition with ``head_started`` high. A formal cover of scheduler
 2 and egress 2 with free inputs reached it only through an ingress that
@@ -510,5 +513,152 @@ the same result, 29 of 30 (survivor 20, with mutant 18 proved equivalent) and
 runs (the mutants check 1,757 s). Survivor 95 now sits at line 838 of
 ``rtl/bap_egress_sched.sv``, the same mutation of ``flush_now`` in the logic of
 ``n_spent``.
+
+Parking over an unstarted packet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An attempt to prove mutant 20 equivalent by k-induction, with scheduler 2 and
+egress 2 in one model, stopped at a state that the argument above takes to be
+unreachable, and that state and a second one were then reached from reset and at
+the ports. Both are faults of the parking register, and the RTL is not changed
+here.
+
+The first fault needs a packet of one stored word. Its first word may be asked
+for before its first link entry arrives, since a cell's first word needs no
+entry. When the entry arrives before the grant, the grant is the grant of the
+packet's last word, and the packet leaves slot 0 in the next cycle through
+``done_pending``, which does not look at the parking register. If the register
+still holds a packet that has not started, the new one overwrites it
+(``leave_unstarted`` with ``park_valid``), which the scheduler's own assertion
+at line 1567 forbids. The term of ``word_readable`` that keeps an unstarted
+packet's last word back while the register is full acts only when a request
+is raised, and then the entry that shows the word to be the last was not yet
+known. The overwritten packet's cell and descriptor are never freed, and its
+first beat is credited to the packet parked after it, so a start is credited to
+a packet that has not started.
+
+The second fault needs a packet whose words are all granted before its last
+link entry arrives. The packet leaves slot 0 in the cycle that the entry
+arrives. If that cycle is also the flush of a failed link, the flush marks slot
+0 for its queue, but the packet moves to the parking register in the same
+cycle and leaves the mark behind, and ``park_return`` is set only for a packet
+that is already parked. The egress drops its list at the flush, so the packet
+is neither sent nor given back, and it stays parked until the first beat of a
+later packet is credited to it.
+
+test=short_incast sends PDUs of 9 to 70 bytes from five ingresses into tx2,
+half of them one stored word long, while tx2 takes beats at 20% to 97% in
+twelve rounds of 300 packets, and the admission may drop what does not fit. On
+the RTL, seeds 1 to 6 stop at the scheduler's assertion between 13.8 and 17.6 us
+of simulated time, seed 1 with::
+
+   [15925000] %Error: bap_egress_sched.sv:1567: Assertion failed in tb_hornbill_bap.dut.u_sched2: 'assert' failed.
+
+A scratch copy whose assertion is replaced by a report runs to the end and
+fails the idle checks::
+
+   ERROR 19101.5 ns cycle 20256: short incast: FREE_CELLS when idle (0028) reads 000000f9, expected 000000fa
+   ERROR 19121.5 ns cycle 20277: short incast: FREE_DESC when idle (002c) reads 00000067, expected 00000068
+   ERROR 19336.5 ns cycle 20505: short incast: QUEUE_STAT[9] is 00000100 when idle
+
+The test is outside the sign-off's runs and is listed in
+``tests/cases/listed_misses.txt`` at seed 1. The same report in the twelve
+sign-off runs never found the first fault, so the sign-off's bench still
+passes. The second fault was not looked for there.
+
+``formal/park.sby`` holds two bounded searches (smtbmc yices, depth 14) on
+scheduler 2 and egress 2, in which read data reaches the egress two cycles
+after its grant, as through the bank and the first read-data buffer. Every
+other input is free within the assumptions below. Task ``park_over`` asserts
+that the parking register is never overwritten while its packet has not
+started, and ``flush_park`` that no packet leaves for the parking register in
+the cycle of a flush. Both fail on the present scheduler::
+
+   park_over: FAIL (failed assertion park_proof._witness_.check_3670 at park_proof.sv:366.7-366.115 step 10, 4 s, ...)
+   flush_park: FAIL (failed assertion park_proof._witness_.check_3670 at park_proof.sv:363.7-363.64 step 8, 4 s, ...)
+
+The ``flush_park`` trace takes a packet while its ingress is still writing it,
+grants its one word, and fails the link as the ingress finishes the packet.
+The first link entry is fetched once the ingress shows the packet finished and
+arrives four cycles later, when the link has been down three cycles, no read
+has been asked for in three and the egress holds the packet's first beat back.
+``formal/run.sh`` runs the two tasks by name only, not by default, because they
+fail. A pass at depth 14 would prove nothing beyond 14 cycles.
+
+.. list-table:: Assumptions of ``formal/park.sby``
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Assumption
+     - Source
+   * - ``gb_ack`` only while ``gb_req`` is high
+     - the queue manager's give-back, as in ``formal/sched.sby``
+   * - a packet is taken only into a free slot, as the answer to a request
+       or as a handover while the scheduler holds nothing
+     - design specification, section Scheduling and egress
+   * - a read is granted only while requested
+     - ``rtl/bap_bank_arb.sv``, a read candidate needs its request
+   * - a link entry marks the packet's last cell as last and gives its tail
+       bytes
+     - design specification, sections Descriptors and Scheduling and egress
+   * - an ingress reports no more words written than the packet holds, its
+       count never falls, and a packet that has left its ingress does not
+       return to it
+     - design specification, section Cell allocation (the read rule for word
+       w), not proved of the ingress RTL
+
+After the first fault the start crediting is shifted by one packet, so
+``head_started`` can be high for a packet whose first beat has not been
+presented, and the second fault lies inside the flush itself. No proof of
+equivalence can hold for the present scheduler. A port difference of mutant 20
+was not shown either. With mutant 20 applied by hand to a scratch copy,
+test=short_incast stops at the same assertion in the same cycle, since it fails
+no link, and the copy passes the twelve sign-off runs. A report of the seed-1
+run found no cycle in which scheduler 2 had ``head_started`` high, no read for
+three cycles and egress 2 with nothing in progress. A test that caught the
+mutant would have to fail a link in such a cycle, and it would fail on the RTL
+through the faults themselves, so it could not join the sign-off's runs.
+Survivor 20 stays open until the parking register keeps a second packet out
+and a flush marks a packet that parks in its cycle.
+
+The induction model kept packet numbers through the slots, the parking
+register and the egress list, and counted the words in flight (about 100
+lemmas, induction tried at depth 6). With the first fault assumed away it went
+on to further lemmas and was stopped unfinished, and it is not kept in the
+tree. abc pdr on the bare property ran 8 minutes without a result and was
+stopped. A scratch run of test=short_incast with PDUs of 4 to 8 bytes also sent
+packets of the wrong length on tx2, the first being::
+
+   ERROR 2135.4 ns cycle 2265: packet 11 rx0 ch0 rid 22ccd len 6 q8 on tx2 has 4 bytes, expected 6
+
+Lone packets of 4 to 40 bytes pass. This was not traced and has no test.
+
+.. list-table:: Runs at b4b0c56 (RTL as at d9c1667)
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Run
+     - Result
+     - Time
+   * - ``signoff run signoff/hornbill_bap.toml --only lock,design,bench -j 2``
+     - bench 16 of 16
+     - 118 s
+   * - ``tb/seed_sweep.sh short_incast 1 6 2``
+     - 0 of 6 pass, each stopped by the assertion
+     - 112 s with the build
+   * - ``tb/listed_misses.sh 2``
+     - every listed seed still fails, exit 0
+     - a few minutes
+   * - mutant 20 by hand, the twelve sign-off runs and test=short_incast
+     - 12 of 12 pass, short_incast as on the RTL
+     - 45 s
+   * - ``formal/run.sh park_over flush_park spent spent_cover``
+     - fail at steps 10 and 8, the two ``spent`` tasks pass
+     - 13 s
+
+The scratch copies were built with the sign-off's Verilator command and run,
+as its bench runs are, from the project's root with ``+verilator+seed+1
++period_ns=0.943``. ``make formal``, whose default tasks are unchanged, was
+not run in full.
 
 .. _rtl_timing.rst: rtl_timing.rst
