@@ -683,6 +683,15 @@ that the stage does not give.
      - 0
      - 0 after the detailed route
      - 47,810 after the repair at global route
+   * - ``r8``, make signoff of main at d9c1667 in a new clone, from an empty build folder (`release_r8.rst`_)
+     - b93c4ff
+     - detailed route started 20:19
+     - -71.94 at global route, -5.45 after its repair
+     - -11.73 at global route, -0.09 after its repair
+     - +2.21 after the repair at global route
+     - 0
+     - \-
+     - 47,808 after the repair at global route
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -761,5 +770,6 @@ less area (`utilization_trials.rst`_).
 .. _release_r5.rst: release_r5.rst
 .. _release_r6.rst: release_r6.rst
 .. _release_r7.rst: release_r7.rst
+.. _release_r8.rst: release_r8.rst
 .. _utilization_trials.rst: utilization_trials.rst
 .. _failover_move_78.rst: failover_move_78.rst
