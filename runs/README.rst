@@ -713,7 +713,9 @@ arbiters and are measured unit by unit against the floorplan
 
 The egress ``tvalid`` gap bounds and the seed sweeps of the testbench that check
 them are recorded in `tvalid_bound.rst`_. Failover seed 78's late first beat after a move is traced in
-`failover_move_78.rst`_.
+`failover_move_78.rst`_. The lone packet of a remapped queue, its test and a
+trial handover at admission that was not taken are in
+`remapped_first_beat.rst`_.
 
 The function checks of the drain-priority revision, and its drain time against
 the base's, are in `eco_function.rst`_. The take rule that answers review row
@@ -773,3 +775,4 @@ less area (`utilization_trials.rst`_).
 .. _release_r8.rst: release_r8.rst
 .. _utilization_trials.rst: utilization_trials.rst
 .. _failover_move_78.rst: failover_move_78.rst
+.. _remapped_first_beat.rst: remapped_first_beat.rst

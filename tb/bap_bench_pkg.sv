@@ -1722,6 +1722,62 @@ package bap_bench_pkg;
       check_outcomes("latency by size");
     endtask
 
+    // Lone packets of a remapped queue. The failed link's queue is empty and none of its packets
+    // is held or being sent, so the first-beat limit holds on the alternate as on an idle block.
+    // Each size goes in both bank phases, from each ingress that is neither link of the pair.
+    int remap_failed [3] = '{0, 3, 5};
+    int remap_alternate [3] = '{1, 5, 2};
+    int remap_sizes [6] = '{20, 40, 64, 72, 136, 1500};
+
+    task remap_latency();
+      bap_packet packet;
+      int failed;
+      int alternate;
+      int senders [$];
+      int ingress;
+      int waited;
+      int longest [3];
+      standard_routes();
+      child_credit_all(4095);
+      foreach (remap_failed[j]) begin
+        failed = remap_failed[j];
+        alternate = remap_alternate[j];
+        longest[j] = 0;
+        senders.delete();
+        for (int k = 0; k < NUM_LINKS; k++) if (k != failed && k != alternate) senders.push_back(k);
+        standard_queue(failed, 0);
+        set_route(rid_of(failed), 0, failed, alternate, 1'b1);
+        if (alternate >= 2 && alternate <= 4) set_credit(alternate, 16 + failed, 4095);
+        foreach (senders[i]) connect(senders[i], 24, rid_of(failed), 4 * failed);
+        reg_write(REG_LINK_UP, 32'h3F & ~(32'h1 << failed));
+        wait_cycles(10);
+        foreach (remap_sizes[s])
+          for (int phase = 0; phase < 2; phase++) begin
+            ingress = senders[(2 * s + phase) % senders.size()];
+            while (cycle % 2 != longint'(phase)) @(posedge vif.core_clk);
+            packet = make_packet(ingress, 24, rid_of(failed), remap_sizes[s]);
+            send(packet);
+            wait_quiet(8, 3000, "lone packets of a remapped queue");
+            if (!packet.delivered) continue;
+            if (packet.out_link != alternate)
+              fail($sformatf("bench setup: %s left on tx%0d, expected the alternate tx%0d",
+                             packet.describe(), packet.out_link, alternate));
+            // the bench sees a beat at the edge after the one that presents it
+            waited = int'(packet.present_cycle - 1 - packet.accept_cycle);
+            if (waited > longest[j]) longest[j] = waited;
+            if (waited > LATENCY_LIMIT)
+              fail($sformatf("%s of the queue remapped from link %0d was presented on tx%0d %0d cycles after the edge that accepted its first beat",
+                             packet.describe(), failed, alternate, waited));
+          end
+        reg_write(REG_LINK_UP, 32'h3F);
+        set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
+      end
+      note($sformatf("lone packets of a remapped queue presented at most %0d, %0d and %0d cycles after their first beat, from links 0, 3 and 5 on tx1, tx5 and tx2",
+                     longest[0], longest[1], longest[2]));
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("lone packets of a remapped queue");
+    endtask
+
     // random gaps on all twelve ports
 
     task gaps_phase(string what, int rx_gaps, bit inner, int idle_max, int ready,
@@ -4605,6 +4661,7 @@ package bap_bench_pkg;
         end
         "size72": test_throughput(72, 1200, "port_throughput_72_pct");
         "latency": test_latency();
+        "remap_latency": remap_latency();
         "gaps": test_gaps();
         "incast": begin
           test_incast();
