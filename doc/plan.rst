@@ -441,7 +441,9 @@ read only within its first cell, because the read of a cell's last word would
 free that cell. A one-cell packet read in full before it starts leaves the
 scheduler into a parking register, which keeps its last cell and its
 descriptor until its first beat is presented. The parking register holds one
-packet, so the next packet's last word waits until the parked one has started.
+packet. While it is taken, the next packet stays in the scheduler and its last
+word is not asked for, though a request for that word made before the link
+entry showed it to be the last may still be granted.
 A packet discarded at the head of a remapped queue is not read, and each of its
 cells is freed once its link entry has been read. The descriptor is freed with
 the last cell. Every egress has a free port of its own, so several cells can be
@@ -548,8 +550,9 @@ discards. Once the started packet, if any, has been read and its last beat has
 left, and no read, start report or dequeue answer is on its way, the egress
 drops its read buffer and its list of announced packets. The scheduler then
 gives its unstarted packets back one at a time, newest first, the parked packet
-last. The queue manager takes one give-back a cycle in place of a dequeue
-answer. The packet becomes the head of its queue again, with its fields read
+last. A packet that moves into the parking register in that cycle is given back
+as the parked packet. The queue manager takes one give-back a cycle in place of
+a dequeue answer. The packet becomes the head of its queue again, with its fields read
 back from its descriptor and its next descriptor set to the head that it goes
 in front of. It counts in ``QUEUE_STAT`` PACKETS, in the drain mark and in the
 return mark. No cell of a given-back packet has been freed, and one that was

@@ -402,10 +402,14 @@ module bap_egress_sched
   logic grant_last;
   logic grant_cell;
 
+  // A packet's last word may be asked for before its link entry shows it to be
+  // the last. While the parking register is taken, the grant of that word
+  // counts as a plain word, and the packet stays in slot 0 until it is free.
   always_comb begin
     read_steady = !cell_pending && !done_pending && ctx_valid[0] && ctx_begun[0] && !ctx_dropped[0]
                   && !ctx_silent[0] && ctx_ent_valid[0];
-    grant_last = read_steady && ctx_ent_last[0] && offset == {1'b0, ctx_ent_bytes[0][6:4]};
+    grant_last = read_steady && ctx_ent_last[0] && offset == {1'b0, ctx_ent_bytes[0][6:4]}
+                 && (head_started || !park_valid);
     grant_cell = read_steady && !ctx_ent_last[0] && offset == 4'd7 && ahead_valid;
   end
 
@@ -1514,10 +1518,11 @@ module bap_egress_sched
         head_started <= 1'b1;
       end
 
-      // parking register
+      // parking register, where a packet that parks in the cycle of a flush is given back like one parked before
       if (leave_unstarted) begin
         park_valid <= 1'b1;
         park_started <= 1'b0;
+        park_return <= flush_now;
         park_cell <= ctx_cell[0];
         park_desc <= ctx_desc[0];
         park_queue <= ctx_queue[0];
