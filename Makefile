@@ -65,7 +65,7 @@ model:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	model/murphi/run.sh
 
-# ingress invariants in sby, outside CI
+# ingress and scheduler checks in sby, outside CI
 formal:
 	formal/run.sh
 

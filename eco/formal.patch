@@ -2,15 +2,15 @@
 +++ b/formal/run.sh
 @@ -1,5 +1,5 @@
  #!/bin/bash
--# usage: formal/run.sh [store|next|cover|spent|spent_cover ...]   (default: all five)
-+# usage: formal/run.sh [store|next|cover|spent|spent_cover|take_even|take_odd|take_cover ...]   (default: the first five)
+-# usage: formal/run.sh [store|next|cover|spent|spent_cover|park_over|flush_park|park_cover ...]   (default: all eight)
++# usage: formal/run.sh [store|next|cover|spent|spent_cover|park_over|flush_park|park_cover|take_even|take_odd|take_cover ...]   (default: the first eight)
+ # park_over and flush_park are bounded checks of 40 cycles, not proofs
  set -u
  
- here=$(cd "$(dirname "$0")" && pwd)
-@@ -24,6 +24,7 @@
- for task in "$@"; do
+@@ -26,6 +26,7 @@
    case $task in
      spent|spent_cover) config=sched.sby ;;
+     park_over|flush_park|park_cover) config=park.sby ;;
 +    take_even|take_odd|take_cover) config=take_rule.sby ;;
      *) config=ingress.sby ;;
    esac

@@ -356,15 +356,44 @@ module park_proof
     end
   end
 
+  // cycle after a flush, and the two cases that the checks are about
+  logic flushed;
+  logic late_last;
+  logic late_seen;
+  logic flush_parked;
+  logic flush_parked_seen;
+
+  assign late_last = u_sched.rd_req && rd_gnt && u_sched.read_steady && u_sched.ctx_ent_last[0]
+                     && u_sched.offset == {1'b0, u_sched.ctx_ent_bytes[0][6:4]} && !u_sched.head_started
+                     && u_sched.park_valid;
+  assign flush_parked = u_sched.flush_now && u_sched.leave_unstarted;
+
+  always_ff @(posedge clk) begin
+    flushed <= !rst && u_sched.flush_now;
+    if (rst) begin
+      late_seen <= 1'b0;
+      flush_parked_seen <= 1'b0;
+    end else begin
+      late_seen <= late_seen || late_last;
+      flush_parked_seen <= flush_parked_seen || flush_parked;
+    end
+  end
+
   always_comb begin
     if (reset_seen && !rst) begin
 `ifdef FLUSH_PARK
-      // a packet that leaves for the parking register in the cycle of the flush is neither marked for its queue nor started
-      assert (!(u_sched.flush_now && u_sched.leave_unstarted));
+      // after a flush, a parked packet that has not started is marked for its queue, also one that parked in the flush cycle
+      assert (!(flushed && u_sched.park_valid && !u_sched.park_started && !u_sched.park_return));
 `else
-      // the parking register holds one packet
-      assert (!(u_sched.leave_unstarted && u_sched.park_valid && !u_sched.park_started && !u_sched.started_park));
+      // a packet parks only while the register is free, as the scheduler's own assertion requires
+      assert (!(u_sched.leave_unstarted && u_sched.park_valid));
 `endif
+      // the last word granted while the register is taken, and that packet parking later
+      cover (late_last);
+      cover (late_seen && !late_last && u_sched.leave_unstarted);
+      // a packet that parks in the flush cycle, and its give-back
+      cover (flush_parked);
+      cover (flush_parked_seen && gb_ack && u_sched.gb_from_park);
     end
   end
 

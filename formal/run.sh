@@ -1,6 +1,6 @@
 #!/bin/bash
-# usage: formal/run.sh [store|next|cover|spent|spent_cover|park_over|flush_park ...]   (default: the first five)
-# park_over and flush_park are bounded searches that fail on the present scheduler (runs/mutant_survivors.rst)
+# usage: formal/run.sh [store|next|cover|spent|spent_cover|park_over|flush_park|park_cover ...]   (default: all eight)
+# park_over and flush_park are bounded checks of 40 cycles, not proofs
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -14,7 +14,7 @@ if ! command -v sby > /dev/null; then
 fi
 
 if [ $# -eq 0 ]; then
-  set -- store next cover spent spent_cover
+  set -- store next cover spent spent_cover park_over flush_park park_cover
 fi
 mkdir -p "$build"
 
@@ -25,7 +25,7 @@ failed=0
 for task in "$@"; do
   case $task in
     spent|spent_cover) config=sched.sby ;;
-    park_over|flush_park) config=park.sby ;;
+    park_over|flush_park|park_cover) config=park.sby ;;
     *) config=ingress.sby ;;
   esac
 
