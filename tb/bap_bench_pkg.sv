@@ -4570,6 +4570,63 @@ package bap_bench_pkg;
       check_outcomes("short incast");
     endtask
 
+    // A one-word PDU from rx2 to tx0 waits before its last beat until tx0 has committed it, while four
+    // other ingresses keep the link RAM busy with one-word PDUs to the child and local links. Link 0
+    // then fails by a BH RLF indication on rx0 at an offset from that last beat and recovers a few
+    // cycles later. At some offsets the packet moves into the parking register in the cycle of the
+    // flush, and it must still go back to its queue and be sent.
+    task test_flush_park();
+      bap_packet packet;
+      bap_packet link_event;
+      byte unsigned body [$];
+      longint release_at;
+      standard_routes();
+      standard_queue(0, 0);
+      standard_queue(3, 0);
+      standard_queue(4, 0);
+      standard_queue(5, 0);
+      connect(2, 1, rid_of(0), 0);
+      connect(1, 0, rid_of(3), 12);
+      connect(3, 0, rid_of(4), 16);
+      connect(4, 0, rid_of(5), 20);
+      connect(5, 0, rid_of(3), 12);
+      child_credit_all(4095);
+      for (int recover = 5; recover <= 10; recover++)
+        for (int offset = 0; offset <= 4; offset++) begin
+          for (int k = 1; k < NUM_LINKS; k++) begin
+            if (k == 2) continue;
+            for (int i = 0; i < 20; i++) send_data(k, 0, rid_of(k == 1 || k == 5 ? 3 : k + 1), 19);
+          end
+
+          // two of the three beats, then the hold
+          packet = make_packet(2, 1, rid_of(0), 19);
+          rx_gap_percent[2] = 100;
+          rx_inner_gaps[2] = 1'b1;
+          send(packet);
+          wait_cycles(2);
+          rx_gap_percent[2] = 0;
+          while (!(rx_current[2] == packet && rx_offset[2] >= 8)) @(posedge vif.core_clk);
+          rx_gap_percent[2] = 100;
+          release_at = cycle + 12;
+
+          // failure and recovery of link 0 around the last beat
+          body.delete();
+          link_event = control_pdu(0, TYPE_RLF, body, 3'b000, 0);
+          link_event.send_at = release_at + offset;
+          send(link_event);
+          body.push_back(8'h5A);
+          link_event = control_pdu(0, TYPE_RECOVERY, body, 3'b011, 0);
+          link_event.send_at = release_at + offset + recover;
+          send(link_event);
+          while (cycle < release_at) @(posedge vif.core_clk);
+          rx_gap_percent[2] = 0;
+          rx_inner_gaps[2] = 1'b0;
+          wait_quiet(100, 5000, $sformatf("flush and park, failure %0d cycles after the last beat, recovery %0d later",
+                                          offset, recover));
+        end
+      check_outcomes("flush and park");
+    endtask
+
     function new(virtual bap_tb_if bus);
       vif = bus;
       for (int k = 0; k < NUM_LINKS; k++) begin
@@ -4609,6 +4666,7 @@ package bap_bench_pkg;
         "incast": begin
           test_incast();
           test_incast_backlog();
+          test_short_incast();
         end
         "credit": test_credit();
         "local": test_local();
@@ -4622,6 +4680,7 @@ package bap_bench_pkg;
           test_remap_start();
           test_failover_taken();
           test_failover_taken_child();
+          test_flush_park();
         end
         "control": test_control();
         "tables": test_tables();
@@ -4637,6 +4696,7 @@ package bap_bench_pkg;
         "step_offsets": test_step_offsets();
         "incast_backlog": test_incast_backlog();
         "short_incast": test_short_incast();
+        "flush_park": test_flush_park();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
