@@ -704,7 +704,8 @@ arbiters and are measured unit by unit against the floorplan
 
 The egress ``tvalid`` gap bounds and the seed sweeps of the testbench that check
 them are recorded in `tvalid_bound.rst`_. Failover seed 78's late first beat after a move is traced in
-`failover_move_78.rst`_.
+`failover_move_78.rst`_. The two faults of the schedulers' parking register,
+their mend and the tests that show them are in `scheduler_parking.rst`_.
 
 The function checks of the drain-priority revision, and its drain time against
 the base's, are in `eco_function.rst`_. The take rule that answers review row
@@ -763,3 +764,4 @@ less area (`utilization_trials.rst`_).
 .. _release_r7.rst: release_r7.rst
 .. _utilization_trials.rst: utilization_trials.rst
 .. _failover_move_78.rst: failover_move_78.rst
+.. _scheduler_parking.rst: scheduler_parking.rst

@@ -357,11 +357,12 @@ copies of 20 and 95 pass all twelve bench runs.
        scheduler 1's ``answered``, so a handover counts as a dequeue answer
      - killed by test=local (queue turns)
    * - 20
-     - line 1402 (1444 at b4b0c56), scheduler 2's ``flush_now`` without its
-       ``!head_started`` term
-     - open, neither killed nor proved: the argument below fails on two
-       reachable faults of the parking register (section Parking over an
-       unstarted packet)
+     - line 1402 (1444 at b4b0c56, 1448 since the parking mend), scheduler
+       2's ``flush_now`` without its ``!head_started`` term
+     - open, neither killed nor proved: the argument below failed on two
+       reachable faults of the parking register, which are now mended, and
+       the mutant passes every bench run (section Parking over an unstarted
+       packet)
    * - 95
      - line 807, scheduler 2's ``flush_now`` held at 1 for ``n_spent`` alone
      - survives, ``rf_valid`` proved equal by k-induction (``formal/``)
@@ -407,8 +408,8 @@ and a packet in a later slot gets neither its length nor its known words while
 a silent or dropped packet is in slot 0, so no start is credited to the wrong
 packet. By this argument mutant 20 flushes in the same cycles as the RTL, but
 it was not proved, and the premise that every start is credited to the
-packet that made it was later found false (section Parking over an unstarted
-packet). A probe of
+packet that made it was later found false until the parking register was
+mended (section Parking over an unstarted packet). A probe of
 the twelve bench runs and of seven seeds of test=failover never found the rest
 of the flush condition with ``head_started`` high. A formal cover of scheduler
 2 and egress 2 with free inputs reached it only through an ingress that
@@ -582,8 +583,8 @@ grants its one word, and fails the link as the ingress finishes the packet.
 The first link entry is fetched once the ingress shows the packet finished and
 arrives four cycles later, when the link has been down three cycles, no read
 has been asked for in three and the egress holds the packet's first beat back.
-``formal/run.sh`` runs the two tasks by name only, not by default, because they
-fail. A pass at depth 14 would prove nothing beyond 14 cycles.
+At b4b0c56 ``formal/run.sh`` ran the two tasks by name only, not by default,
+because they failed. A pass at depth 14 would prove nothing beyond 14 cycles.
 
 .. list-table:: Assumptions of ``formal/park.sby``
    :header-rows: 1
@@ -661,4 +662,20 @@ as its bench runs are, from the project's root with ``+verilator+seed+1
 +period_ns=0.943``. ``make formal``, whose default tasks are unchanged, was
 not run in full.
 
+Both faults are now mended, and test=short_incast and a new test=flush_park,
+which shows the second fault at the ports, run inside the sign-off's runs
+test=incast and test=failover (`scheduler_parking.rst`_). ``park_over`` and
+``flush_park`` are restated as the rules that the mend keeps, pass at depth
+40 and run by default. The premise of the argument above is thus no longer
+known to be false, but it is still not proved. Mutant 20 applied by hand to
+scheduler 2 of a scratch copy of the mended RTL passes the twelve sign-off
+runs, the two new tests among them. A scratch copy of ``formal/park_proof.sv``
+that asserts that the rest of the flush condition never holds with
+``head_started`` high, so that mutant 20 never flushes where the RTL does not,
+found no counterexample through step 19. Step 20 had not finished after 22
+minutes and the run was stopped, so this bounds the search at 20 cycles from
+reset and proves nothing. Survivor 20 stays open, now for want of a proof
+rather than for a known fault.
+
 .. _rtl_timing.rst: rtl_timing.rst
+.. _scheduler_parking.rst: scheduler_parking.rst
