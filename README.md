@@ -22,8 +22,9 @@ slew, capacitance and clock port skew and slew. Its rows in signoff/pending
 keep its figures until a newer release run ends.
 
 The RTL has since been changed as one change set for both revisions (merged
-at 9d48ea7, with a timing change at 03d457d and a mend of the egress start at
-b93c4ff), to mend function faults seen at the ports:
+at 9d48ea7, with a timing change at 03d457d, a mend of the egress start at
+b93c4ff and a mend of the schedulers' parking register at fa16440), to mend
+function faults seen at the ports:
 
 - The BH RLF control PDU types follow 3GPP TS 38.340: 0011 is the indication,
   0101 the recovery, and 0100 (detection) is ignored.
@@ -47,6 +48,12 @@ b93c4ff), to mend function faults seen at the ports:
 - A lone PDU of any size presents its first beat within 15 cycles.
 - A feedback PDU that waits begins only when the output register loads, so a
   stall gives one PDU after it.
+- A scheduler's parking register takes a packet only while it is free, so a
+  packet whose last word is granted while it holds an unstarted packet waits
+  in slot 0, and a packet that parks in the cycle of a link-failure flush is
+  given back with the others (fa16440, runs/scheduler_parking.rst). Before,
+  the first case lost a cell and a descriptor and credited later starts to
+  the wrong packet, and the second lost the packet.
 - The register crossing's address, data and direction registers load only
   with their qualifier and take no reset. A read met by a core reset returns
   ERROR or the register's value, and a write met by a fabric reset is
@@ -55,9 +62,13 @@ b93c4ff), to mend function faults seen at the ports:
 Each mend has a bench test that fails on the RTL before it (the merge
 commits give the failures), and `tb/ahb_reset.sh` tests the AHB slave alone
 with wire delays inside the crossing bound. The drain-priority patches apply
-to the changed RTL unchanged. On the RTL of b93c4ff the sign-off bench passes
-(16 of 16), coverage is 99.69% of lines and 99.44% of branches, and the
-mutant check catches 29 of 30 and 18 of 20 (survivors 20, 92 and 95).
+to the changed RTL, and the proof patch was made again for the new formal
+tasks. On the RTL of fa16440 the sign-off bench passes (16 of 16) and
+coverage is 99.69% of lines and 99.44% of branches. On b93c4ff the mutant
+check caught 29 of 30 and 18 of 20 (survivors 20, 92 and 95).
+
+Release runs `r7` and `r8` below lay out the RTL of b93c4ff, without the
+parking register mend, so the next release run must lay out main's RTL.
 
 Layout of the change set:
 
@@ -144,7 +155,7 @@ mutant check runs the bench only, so the item stays open in signoff/pending
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100%, also with the six writers in step on one bank after a core reset and at random bank offsets; one beat a cycle on an incast's egress that has a backlog | bench test=workload and test=incast at 9d48ea7 | met in simulation |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
-| first beat of a lone packet within 15 cycles | every size from 4 to 136 bytes within 15 cycles: exactly 15 up to 35 bytes, 13 or 15 from 36 to 50, 12 or 13 above (counted to the edge that presents the beat; the bench figure, to the edge that takes it, is 14 at 64 bytes); a lone packet of a remapped queue 20 cycles (signoff/pending) | bench test=latency at 9d48ea7 | met, except for a remapped queue |
+| first beat of a lone packet within 15 cycles | every size from 4 to 136 bytes within 15 cycles: exactly 15 up to 35 bytes, 13 or 15 from 36 to 50, 12 or 13 above (counted to the edge that presents the beat; the bench figure, to the edge that takes it, is 14 at 64 bytes); a lone packet of a remapped queue 16 to 19 cycles from 20 to 1,500 bytes (test=remap_latency, a listed miss), since a remapped queue is not handed over at admission; a trial handover met the limit from 40 bytes only and cost 48 to 98 ps of logic slack in the queue manager, so it was not taken (runs/remapped_first_beat.rst) | bench test=latency at 9d48ea7, test=remap_latency at 604eb05 | met, except for a remapped queue (signoff/pending) |
 | egress `tvalid` gaps within the interface bounds (20 cycles inside a packet after its last beat entered + 70, longer gaps ending by then, 23 cycles before a stored packet) | longest 10, 17 ending by + 35, and 14 cycles; no miss in 1,210 seeded runs at bba4c4f. At 9d48ea7, test=failover seeds 1 to 120: longest 9 inside a complete packet, longest 16 inside one still arriving, every such gap ended by + 36, 13 between packets, no miss of the bounds in 295,456 judged runs | `tb/seed_sweep.sh` at bba4c4f (runs/tvalid_bound.rst) and at 9d48ea7 | met in simulation; gaps seed 110 misses the gaps test's stricter rule |
 | about 185,000 logic cells at NUM_QUEUES = 24 (corrected from 50,000 placed cells after trial synthesis), at most 370,000 | 183,926 logic cells by sign-off's count (207,733 synthesized, 233,786 placed) at NUM_QUEUES = 24, the lowest allowed | `signoff --only size` on the synthesized netlist of 923ee9f | met |
 | outline 1.4 to 1, fixed at RTL freeze, die at most 89,800 um2 | die 354.564 um by 253.260 um (89,797 um2), core 339.444 um by 242.460 um, taken by flow/floorplan.tcl and held by the floorplan check | `r2`, floorplan check | met |
@@ -159,7 +170,7 @@ mutant check runs the bench only, so the item stays open in signoff/pending
 | clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | trial `t2` at global route: register clock slew at TT 42.2 ps, none over 60 ps (116.4 ps and 17,630 over in `n1`); trial `t1`: 33 of 3,047 port registers beyond 47.15 ps, worst +56.1 ps at SS (49 and +67.7 ps in `n1`); flow clock report, not sign-off | `t1`, `t2` (runs/run_t1.rst), tree stage of d42ea4b | port skew open (signoff/pending) |
 | drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`, equivalence passes; write_taken flops on their arbiters' write_cycle leaves and chains on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget; on `r6` 132 cells added, none moved, equivalence passes, setup -472.11 ps against -13.86 ps | `eco6` (c4334b2), `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
 | drain time of a remapped queue | 440 cycles in the base, 438 in the drain-priority revision, bound 528 | bench test=failover of the revision's bench at c648a04, on both RTLs | met in simulation |
-| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); `r6` (RTL of 03d457d) routed clean, its sign-off not reached at landing; `r7` (RTL of b93c4ff) under way. Drain-priority revision: function checks pass, layout before detailed route only (`eco6`) | `r2`, `r6`, `r7`, `eco6` | open |
+| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); `r6` (RTL of 03d457d) routed clean, its sign-off not reached at landing; `r7` (RTL of b93c4ff) routed clean, its build folder lost with its machine; `r8` (the same RTL) under way. Drain-priority revision: function checks pass, layout before detailed route only (`eco6`) | `r2`, `r6`, `r7`, `r8`, `eco6` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
 
@@ -193,7 +204,10 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   before its route, with 2,764 nets to route again against 6,694 in `r6`.
   Its route then ran with the repair's timer and parasitics still loaded and
   went past the machine's memory into swap, so the route of the repair is now
-  a stage of its own (flow/repaired_route.tcl), not yet run.
+  a stage of its own (flow/repaired_route.tcl), not yet run. Its last
+  violations in `r7` were M6 shorts over banks 1 and 2, where the banks block
+  M1 to M4, so the changed nets' guides now reach M7 as well (e2ab2b9), which
+  leaves them more than M5 for vertical runs over the banks.
 - Banks 1 and 2 carried about 1.8 times the M6 of the other bank pairs at
   global route on the RTL of `r4`, whose detailed route stalled there at 790
   violations, because the queue manager's credit block stood in the channels
