@@ -98,3 +98,8 @@ and the cause was not traced.
 The legalization placed 11,947 new or resized cells and held 233,778, and
 the global router routed 2,242 nets again. The detailed route started at
 20:19.
+
+While it ran, e2ab2b9 (the changed nets' guides reach M7) was taken into the
+clone as 1e75547 on top of d9c1667, so that the repair on the routed database
+runs with it. Main's later RTL (the parking register mend of fa16440) was not
+taken, so ``r8`` stays a layout of b93c4ff.
