@@ -677,5 +677,14 @@ minutes and the run was stopped, so this bounds the search at 20 cycles from
 reset and proves nothing. Survivor 20 stays open, now for want of a proof
 rather than for a known fault.
 
+On main at fa16440, with the mend and its tests, ``signoff run
+signoff/hornbill_bap.toml --only lock,design,bench,mutants --out
+build/signoff/mutants -j 3`` passed its bars beside a detailed route (the
+mutants check 1,706 s). The all draw gave 29 of 30, survivor 20 (now at line
+1448) with one mutant proved equivalent by the sign-off and one that hung,
+and the control draw 17 of 20, with survivors 92, 95 (now at line 842) and
+106. Mutant 106, set aside in the earlier runs, was run and survived, and it
+is the one that ``formal/`` proves equivalent in the ingress.
+
 .. _rtl_timing.rst: rtl_timing.rst
 .. _scheduler_parking.rst: scheduler_parking.rst
