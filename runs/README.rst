@@ -685,7 +685,7 @@ that the stage does not give.
      - 47,810 after the repair at global route
    * - ``r8``, make signoff of main at d9c1667 in a new clone, from an empty build folder (`release_r8.rst`_)
      - b93c4ff
-     - detailed route started 20:19
+     - detailed route at 93 violations after its fifth iteration at landing
      - -71.94 at global route, -5.45 after its repair
      - -11.73 at global route, -0.09 after its repair
      - +2.21 after the repair at global route

@@ -96,8 +96,50 @@ and the cause was not traced.
      - no overflow; 47,808 um2 (58%)
 
 The legalization placed 11,947 new or resized cells and held 233,778, and
-the global router routed 2,242 nets again. The detailed route started at
-20:19.
+the global router routed 2,242 nets again.
+
+The detailed route started at 20:19 with pin access (6 minutes) and runs at
+12 threads. Its iterations 1 and 2 took 47 minutes each, against 50 and 41 in
+``r7``, with the sign-off bench, a mutant check at ``-j 3`` and a formal run of
+main beside them.
+
+.. list-table:: Violations after each iteration of the detailed route, r8 (r7 below)
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 124,225
+     - 21,606
+     - 20,741
+     - 933
+     - 168
+     - 93
+   * - End
+     - 21:31
+     - 22:18
+     - 23:05
+     - 23:26
+     - 23:32
+     - 23:35
+   * - ``r7``
+     - 123,104
+     - 24,038
+     - 21,785
+     - 1,004
+     - 125
+     - 41
+
+After iteration 5, 26 of the 93 are M6 shorts, and the rest are spread over
+M2 to M6 (end-of-line, spacing and cut spacing on V5). Iteration 6 had run for
+more than 20 minutes at landing (five in ``r7``), which ends the run. The
+router's memory stood at 36 to 42 GB. The build folder holds every stage
+through ``5_1_repaired.odb``, and the routed database is not written.
 
 While it ran, e2ab2b9 (the changed nets' guides reach M7) was taken into the
 clone as 1e75547 on top of d9c1667, so that the repair on the routed database

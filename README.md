@@ -101,7 +101,14 @@ Layout of the change set:
   the routed repair, with the changed nets on the placement estimate. The
   route of that repair passed the iteration in which `r6`'s had stopped, and
   was at 368 violations after its sixth iteration at landing, all over
-  banks 1 and 2 and most of them M6 shorts (runs/release_r7.rst).
+  banks 1 and 2 and most of them M6 shorts (runs/release_r7.rst). Its
+  build folder was lost with its machine.
+- Release run `r8` (runs/release_r8.rst) lays out the same RTL again from an
+  empty build folder, at eight threads a stage and 12 for the detailed route.
+  Every stage through the clock tree repeats `r7`'s figures. At global route
+  it reads -71.94 ps and hold -7.44 ps with no overflow, and -5.45 ps and hold
+  +2.21 ps after the repair there. Its detailed route had 93 violations after
+  its fifth iteration (41 in `r7`) and was in its sixth at landing.
 - The drain-priority revision's gate patch on `r6`'s repaired global routes
   (run `eco6`) reads -472.11 ps against -13.86 ps for the base, so its setup
   stays open after three attempts (below). The equivalence with the patched
