@@ -137,9 +137,12 @@ main beside them.
 
 After iteration 5, 26 of the 93 are M6 shorts, and the rest are spread over
 M2 to M6 (end-of-line, spacing and cut spacing on V5). Iteration 6 had run for
-more than 20 minutes at landing (five in ``r7``), which ends the run. The
+28 minutes at landing, at 00:03 (five in ``r7``), which ends the run. The
 router's memory stood at 36 to 42 GB. The build folder holds every stage
-through ``5_1_repaired.odb``, and the routed database is not written.
+through ``5_1_repaired.odb``, and the routed database is not written, so this
+record has no layout picture (the README keeps ``r7``'s). The picture of the
+repaired global route was not made, because its session would have needed
+about 10 GB beside the router.
 
 While it ran, e2ab2b9 (the changed nets' guides reach M7) was taken into the
 clone as 1e75547 on top of d9c1667, so that the repair on the routed database
