@@ -741,14 +741,16 @@ reset, and the fabric side then sees the end through another two flops on
 ``hclk``. A fabric side in reset acknowledges at once, and an acknowledgement
 counts only when it was sampled after the core reset began. Every access in that
 time ends with ERROR, so an access in the first ``hclk`` cycle after
-``core_rst_n`` is released always gets ERROR. The fabric side sees the start of a
-core reset about 2 ``hclk`` cycles after it is asserted. For a reset that lasts
-longer than the round trip, it sees the end at most 4 ``core_clk`` cycles and 3
-``hclk`` cycles, about 4 to 5 ``hclk`` cycles, after ``core_rst_n`` is released,
-whatever the order of the releases of ``core_rst_n`` and ``hresetn`` and the
-time between them. A core reset of any length, down to one core cycle, that is
-asserted after ``hresetn`` is released is seen, and an access in progress when
-it reaches the fabric side ends with ERROR at once. A core reset that is asserted
+``core_rst_n`` is released always gets ERROR, except after a core reset that the
+fabric side misses (Hornbill-BAP integration notes, ``hclk``), where it is
+performed and ends with OKAY. The fabric side sees the start of a core reset
+about 2 ``hclk`` cycles after it is asserted. For a reset that lasts longer than
+the round trip, it sees the end at most 4 ``core_clk`` cycles and 3 ``hclk``
+cycles, about 4 to 5 ``hclk`` cycles, after ``core_rst_n`` is released, whatever
+the order of the releases of ``core_rst_n`` and ``hresetn`` and the time between
+them. A core reset of any length, down to one core cycle, that is asserted after
+``hresetn`` is released is seen, except in that case, and an access in progress
+when it reaches the fabric side ends with ERROR at once. A core reset that is asserted
 while ``hresetn`` is low can end before the fabric side has sampled it, and the
 fabric reset has then already returned the fabric side to idle.
 
