@@ -411,7 +411,11 @@ Scheduling and egress
 The queue manager answers one dequeue request a cycle, in round robin over the
 six schedulers, because the descriptor RAM has one read port for the head
 refills. A refill read is issued in the dequeue cycle and loads the head cache
-in the next, so one queue starts at most one packet every second cycle. A packet
+in the next, so one queue starts at most one packet every second cycle. While a
+remapped queue's head is refilled, or a given-back packet is read back, the queue
+is not offered, and the queue manager tells the schedulers to take no normal
+queue: every scheduler in the cycle after the read, when the new head's
+alternate is not yet known, and the scheduler of that alternate in the next. A packet
 admitted into an empty queue while its scheduler holds nothing is handed over at
 once, without a request. The scheduler's round-robin pointers move only when a
 dequeue request is answered, so a handover leaves them where they are

@@ -35,6 +35,7 @@ module bap_egress_sched
   input  logic [NUM_QUEUES-1:0]                qe_valid,
   input  logic [NUM_QUEUES-1:0]                qe_remap,
   input  logic [NUM_QUEUES-1:0][LINK_W-1:0]    qe_link,
+  input  logic [NUM_LINKS-1:0]                 qe_wait,
   output logic                                 dq_req,
   output logic [QID_W-1:0]                     dq_queue,
   output logic                                 push_ok,
@@ -1372,7 +1373,7 @@ module bap_egress_sched
     any_normal = (pick_normal != '0);
     chosen_remap = round_robin(pick_remap, rr_remap);
     chosen_normal = round_robin(pick_normal, rr_normal);
-    ask = (!dq_pending || answered) && (any_remap || any_normal);
+    ask = (!dq_pending || answered) && (any_remap || (any_normal && !qe_wait[LINK]));
     if (take || count == 2'd3 || gb_phase || (down && (((ctx_valid & ~ctx_silent) != '0) || park_valid))) begin
       ask = 1'b0;
     end
@@ -1431,7 +1432,8 @@ module bap_egress_sched
         dq_req <= 1'b0;
         dq_pending <= 1'b0;
       end
-      push_ok <= count_next == 2'd0 && !park_valid && !leave_unstarted && !ask && (!dq_pending || answered);
+      push_ok <= count_next == 2'd0 && !park_valid && !leave_unstarted && !ask && (!dq_pending || answered)
+                 && !qe_wait[LINK];
       busy <= held_mask;
     end
   end

@@ -42,6 +42,7 @@ module bap_qmgr
   output logic [NUM_QUEUES-1:0]                 qe_valid,
   output logic [NUM_QUEUES-1:0]                 qe_remap,
   output logic [NUM_QUEUES-1:0][LINK_W-1:0]     qe_link,
+  output logic [NUM_LINKS-1:0]                  qe_wait,
   input  logic [NUM_LINKS-1:0]                  dq_req,
   input  logic [NUM_LINKS-1:0][QID_W-1:0]       dq_queue,
   input  logic [NUM_LINKS-1:0]                  push_ok,
@@ -963,6 +964,7 @@ module bap_qmgr
   logic              refill_late;
   logic [QID_W-1:0]  refill_queue;
   logic [63:0]       refill_word;
+  logic              refill_remap;
   logic              enqueue_write;
 
   logic [NQ-1:0] next_written;
@@ -991,6 +993,7 @@ module bap_qmgr
       refill_queue <= '0;
       refill_give <= 1'b0;
       refill_next <= '0;
+      refill_remap <= 1'b0;
     end else begin
       ram_wen <= enqueue_write;
       if (enqueue_write) begin
@@ -1011,6 +1014,7 @@ module bap_qmgr
       refill_late <= !ram_ren;
       refill_give <= gb_run;
       refill_next <= gb_run_next;
+      refill_remap <= ((pop & remapped) != '0) || ((gb_run_select & remapped) != '0);
       if (gb_run) begin
         refill_queue <= gb_run_queue;
       end else if (ram_ren || (fill_late != '0)) begin
@@ -1293,6 +1297,7 @@ module bap_qmgr
       qe_remap <= '0;
       qe_silent <= '0;
       qe_link <= '0;
+      qe_wait <= '0;
     end else begin
       // a bypass is offered only to a queue that is not remapped, whose target is its own egress,
       // so the target, remap and discard flags need no select on the bypass
@@ -1301,6 +1306,15 @@ module bap_qmgr
         qe_remap[q] <= remapped[q];
         qe_silent[q] <= kind_discard[q];
         qe_link[q] <= target_link[q];
+      end
+
+      // A remapped queue is not offered for two cycles while its next head, or a
+      // given-back packet, is read from the descriptor RAM. The schedulers are
+      // told to take no normal queue meanwhile, every one in the first cycle,
+      // since the new head's alternate is not yet known, and then its alternate's.
+      for (int e = 0; e < NUM_LINKS; e++) begin
+        qe_wait[e] <= ((pop & remapped & (queue_deep | fill_late)) != '0) || ((gb_run_select & remapped) != '0)
+                      || (refill_valid && refill_remap && refill_word[F_ALT_VALID] && refill_word[F_ALT +: LINK_W] == LINK_W'(e));
       end
     end
   end

@@ -229,6 +229,7 @@ module hornbill_bap
   logic [NUM_QUEUES-1:0]                        qe_valid;
   logic [NUM_QUEUES-1:0]                        qe_remap;
   logic [NUM_QUEUES-1:0][LINK_W-1:0]            qe_link;
+  logic [NUM_LINKS-1:0]                         qe_wait;
   logic [NUM_LINKS-1:0]                         dq_req;
   logic [NUM_LINKS-1:0][QID_W-1:0]              dq_queue;
   logic [NUM_LINKS-1:0]                         push_ok;
@@ -854,6 +855,7 @@ module hornbill_bap
     .qe_valid      (qe_valid),
     .qe_remap      (qe_remap),
     .qe_link       (qe_link),
+    .qe_wait       (qe_wait),
     .dq_req        (dq_req),
     .dq_queue      (dq_queue),
     .push_ok       (push_ok),
@@ -941,6 +943,7 @@ module hornbill_bap
     .qe_valid       (qe_valid),
     .qe_remap       (qe_remap),
     .qe_link        (qe_link),
+    .qe_wait        (qe_wait),
     .dq_req         (dq_req[0]),
     .dq_queue       (dq_queue[0]),
     .push_ok        (push_ok[0]),
@@ -1065,6 +1068,7 @@ module hornbill_bap
     .qe_valid       (qe_valid),
     .qe_remap       (qe_remap),
     .qe_link        (qe_link),
+    .qe_wait        (qe_wait),
     .dq_req         (dq_req[1]),
     .dq_queue       (dq_queue[1]),
     .push_ok        (push_ok[1]),
@@ -1189,6 +1193,7 @@ module hornbill_bap
     .qe_valid       (qe_valid),
     .qe_remap       (qe_remap),
     .qe_link        (qe_link),
+    .qe_wait        (qe_wait),
     .dq_req         (dq_req[2]),
     .dq_queue       (dq_queue[2]),
     .push_ok        (push_ok[2]),
@@ -1313,6 +1318,7 @@ module hornbill_bap
     .qe_valid       (qe_valid),
     .qe_remap       (qe_remap),
     .qe_link        (qe_link),
+    .qe_wait        (qe_wait),
     .dq_req         (dq_req[3]),
     .dq_queue       (dq_queue[3]),
     .push_ok        (push_ok[3]),
@@ -1437,6 +1443,7 @@ module hornbill_bap
     .qe_valid       (qe_valid),
     .qe_remap       (qe_remap),
     .qe_link        (qe_link),
+    .qe_wait        (qe_wait),
     .dq_req         (dq_req[4]),
     .dq_queue       (dq_queue[4]),
     .push_ok        (push_ok[4]),
@@ -1561,6 +1568,7 @@ module hornbill_bap
     .qe_valid       (qe_valid),
     .qe_remap       (qe_remap),
     .qe_link        (qe_link),
+    .qe_wait        (qe_wait),
     .dq_req         (dq_req[5]),
     .dq_queue       (dq_queue[5]),
     .push_ok        (push_ok[5]),
