@@ -4683,6 +4683,141 @@ package bap_bench_pkg;
       check_outcomes("flush and park");
     endtask
 
+    // Link L fails while txL holds packets of a route whose alternate is child link K, and K's own
+    // queues hold packets too. Every queue that K serves uses channel c, whose credit stays 0 until
+    // the failed link's packets are back in their queues, so K's scheduler finds both kinds of queue
+    // offered once the credit is written. Remapped queues are served first, so every remapped packet
+    // must leave txK before the first packet of K's own queues. K, L, the queues, the ingresses and
+    // the spacing of the arrivals change from round to round.
+    task test_remapped_ahead();
+      int late_rounds;
+      standard_routes();
+      late_rounds = 0;
+      for (int round = 0; round < 6; round++) remapped_ahead_round(round, late_rounds);
+      note($sformatf("remapped queues ahead of own queues: %0d of 6 rounds sent an own packet first",
+                     late_rounds));
+      check_outcomes("remapped queues ahead of own queues");
+    endtask
+
+    task remapped_ahead_round(int round, inout int late_rounds);
+      bap_packet flow [$];
+      bap_packet order [$];
+      bap_packet packet;
+      bap_packet last_remapped;
+      bap_packet first_own;
+      int child;
+      int failed;
+      int channel;
+      int failed_channel;
+      int remap_count;
+      int own_count;
+      int spacing;
+      int queues [$];
+      int ingresses [$];
+      int remap_ingresses;
+      int own_ingresses;
+      int remap_sent;
+      int own_sent;
+      int swap;
+      int pick;
+      logic [63:0] entry;
+      longint start;
+      string queue_order;
+
+      // link pair, channel and queues of this round
+      child = 2 + (round + rng.range(0, 2)) % 3;
+      failed = (child + 1 + rng.range(0, NUM_LINKS - 2)) % NUM_LINKS;
+      channel = rng.range(0, 31);
+      failed_channel = (channel + 1) % 32;
+      remap_count = 1 + round % 3;
+      own_count = rng.range(1, 3);
+      spacing = rng.range(0, 12);
+      for (int q = 0; q < num_queues; q++) queues.push_back(q);
+      for (int i = 0; i < remap_count + own_count; i++) begin
+        pick = rng.range(i, num_queues - 1);
+        swap = queues[i];
+        queues[i] = queues[pick];
+        queues[pick] = swap;
+      end
+      for (int k = 0; k < NUM_LINKS; k++) ingresses.push_back(k);
+      for (int i = 0; i < NUM_LINKS - 1; i++) begin
+        pick = rng.range(i, NUM_LINKS - 1);
+        swap = ingresses[i];
+        ingresses[i] = ingresses[pick];
+        ingresses[pick] = swap;
+      end
+      remap_ingresses = rng.range(2, 4);
+      own_ingresses = rng.range(2, 4);
+
+      // route to L with K as alternate, queues of both kinds on channel c of K
+      set_route(rid_of(failed), 0, failed, child, 1'b1);
+      for (int j = 0; j < remap_count; j++) set_queue(queues[j], failed, failed_channel, channel, 256);
+      for (int j = 0; j < own_count; j++)
+        set_queue(queues[remap_count + j], child, channel, channel, 256);
+      for (int i = 0; i < NUM_LINKS; i++) begin
+        entry = model.map[32 * ingresses[i] + 28];
+        entry = model.map_with(entry, failed, 1'b1, queues[i % remap_count]);
+        entry = model.map_with(entry, child, 1'b1, queues[remap_count + i % own_count]);
+        set_map_entry(ingresses[i], 28, entry);
+      end
+      if (failed >= 2 && failed <= 4) set_credit(failed, failed_channel, 4095);
+      set_credit(child, channel, 0);
+
+      // six PDUs of each route, interleaved, while txL takes nothing
+      tx_ready_percent[failed] = 0;
+      start = cycle + 10;
+      remap_sent = 0;
+      own_sent = 0;
+      for (int i = 0; i < 12; i++) begin
+        if (own_sent == 6 || (remap_sent < 6 && rng.chance(50))) begin
+          packet = make_packet(ingresses[remap_sent % remap_ingresses], 28, rid_of(failed), 63);
+          remap_sent++;
+        end else begin
+          packet = make_packet(ingresses[NUM_LINKS - 1 - own_sent % own_ingresses], 28, rid_of(child),
+                               63);
+          own_sent++;
+        end
+        packet.send_at = start + i * spacing;
+        flow.push_back(packet);
+        send(packet);
+      end
+      wait_sent(100);
+
+      // failure of L, then credit for channel c of K
+      reg_write(REG_LINK_UP, 32'h3F & ~(32'h1 << failed));
+      tx_ready_percent[failed] = 100;
+      wait_cycles(60);
+      set_credit(child, channel, 4095);
+      wait_quiet(60, 4000, $sformatf("remapped queues ahead of own queues, round %0d", round));
+
+      // order on txK
+      foreach (flow[i]) if (flow[i].out_link == child) order.push_back(flow[i]);
+      order.sort() with (item.present_cycle);
+      last_remapped = null;
+      first_own = null;
+      queue_order = "";
+      foreach (order[i]) begin
+        if (order[i].normal_link == child) queue_order = {queue_order, $sformatf(" own %0d", order[i].queue)};
+        else queue_order = {queue_order, $sformatf(" %0d", order[i].queue)};
+        if (order[i].normal_link == failed) last_remapped = order[i];
+        else if (first_own == null) first_own = order[i];
+      end
+      if (order.size() < 11 || last_remapped == null || first_own == null)
+        fail($sformatf("bench setup: round %0d sent %0d of 12 packets on tx%0d", round, order.size(), child));
+      else if (first_own.present_cycle < last_remapped.present_cycle) begin
+        late_rounds++;
+        fail($sformatf("remapped queues ahead of own queues, round %0d: %s of link %0d's own queue left tx%0d before %s remapped from link %0d; queues in order:%s",
+                       round, first_own.describe(), child, child, last_remapped.describe(), failed, queue_order));
+      end else
+        note($sformatf("round %0d, link %0d remapped to tx%0d, channel %0d: queues in order:%s", round, failed, child,
+                       channel, queue_order));
+
+      reg_write(REG_LINK_UP, 32'h3F);
+      set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      wait_cycles(20);
+    endtask
+
     function new(virtual bap_tb_if bus);
       vif = bus;
       for (int k = 0; k < NUM_LINKS; k++) begin
@@ -4738,6 +4873,7 @@ package bap_bench_pkg;
           test_failover_taken();
           test_failover_taken_child();
           test_flush_park();
+          test_remapped_ahead();
         end
         "control": test_control();
         "tables": test_tables();
@@ -4754,6 +4890,7 @@ package bap_bench_pkg;
         "incast_backlog": test_incast_backlog();
         "short_incast": test_short_incast();
         "flush_park": test_flush_park();
+        "remapped_ahead": test_remapped_ahead();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();
