@@ -23,7 +23,8 @@ keep its figures until a newer release run ends.
 
 The RTL has since been changed as one change set for both revisions (merged
 at 9d48ea7, with a timing change at 03d457d, a mend of the egress start at
-b93c4ff and a mend of the schedulers' parking register at fa16440), to mend
+b93c4ff, a mend of the schedulers' parking register at fa16440 and a mend of
+the remapped queues' precedence at 71e1d1a), to mend
 function faults seen at the ports:
 
 - The BH RLF control PDU types follow 3GPP TS 38.340: 0011 is the indication,
@@ -54,6 +55,11 @@ function faults seen at the ports:
   given back with the others (fa16440, runs/scheduler_parking.rst). Before,
   the first case lost a cell and a descriptor and credited later starts to
   the wrong packet, and the second lost the packet.
+- A remapped queue is not offered for two cycles while its next head is read
+  back after a dequeue or a give-back. The queue manager then tells the
+  schedulers to take no normal queue, so the alternate link sends every
+  packet of its remapped queues before any of its own (71e1d1a,
+  test=remapped_ahead inside test=failover).
 - The register crossing's address, data and direction registers load only
   with their qualifier and take no reset. A read met by a core reset returns
   ERROR or the register's value, and a write met by a fabric reset is
