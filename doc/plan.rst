@@ -431,7 +431,9 @@ entry gives the length. Every cell of a packet holds at least one word, so the
 first word of a cell is read as soon as the cell is known, without waiting for
 that cell's own link entry. The scheduler looks up the ingress state of a packet
 from the dequeue answer itself, so a packet that has left its ingress requests
-its first link entry in the cycle after the answer.
+its first link entry in the cycle after the answer. If the answer finds the
+ingress still writing the packet with its second word written, that word is
+read without waiting for the link entry either.
 
 A packet is started on a link once its first beat has been presented there
 (``tx{k}_tvalid`` high). The egress reports this to its scheduler. A packet's
@@ -469,11 +471,12 @@ beat leaves only once the bytes after it are known to exist or the packet's
 length is known, so ``tlast`` and ``tkeep`` are exact. For a packet that has
 left its ingress, the scheduler counts the words of each cell that has a
 successor as known, eight at a time from the cell's link entry. The second word
-of a cell is read only once that entry is in, so the words of a packet's first
-cell count only from the cycle in which the read of its second word is granted.
-The second word then reaches the egress before the two beats of the first have
-left, and a complete packet keeps one beat a cycle from its first beat while its
-reads win their banks (Hornbill-BAP interface specification, section Egress).
+of a cell may be read only once that entry is in, so the words of a packet's
+first cell count only from the cycle in which the read of its second word is
+granted. The second word then reaches the egress before the two beats of the
+first have left, and a complete packet keeps one beat a cycle from its first beat
+while its reads win their banks (Hornbill-BAP interface specification, section
+Egress).
 Own feedback PDUs are sent at one beat a cycle between data packets. While its
 link is down, an egress presents no first beat of a data packet.
 
@@ -1136,8 +1139,8 @@ follows in four steps.
    packet when the queue moves. Its first beat follows the R beats left on A,
    or leaves at most 15 cycles after the move on an idle A. The 15 cycles are
    the time from enqueue to first beat of a lone packet in a remapped queue,
-   which is never handed over at admission (19 cycles from its first beat, less
-   the 4 cycles of decode, lookup and enqueue).
+   which is never handed over at admission (19 cycles from its first beat at
+   64 bytes, less the 4 cycles of decode, lookup and enqueue).
 4. Every later packet is complete and stored, so A sends it at one beat a cycle
    without a pause (interface specification, section Egress). The count stops
    when the scheduler takes the last marked packet, which is no later than its

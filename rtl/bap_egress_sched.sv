@@ -122,6 +122,7 @@ module bap_egress_sched
   logic [SLOTS-1:0]               ctx_gave;
   logic [SLOTS-1:0]               ctx_spent;
   logic [SLOTS-1:0]               ctx_cleared;
+  logic [SLOTS-1:0]               ctx_second_known;
 
   // A packet is started once its first beat has been presented. Until then
   // none of its cells is freed, so that it can still go back to its queue if
@@ -245,14 +246,17 @@ module bap_egress_sched
     input logic        entry_valid,
     input logic        entry_last,
     input logic [2:0]  entry_words,
+    input logic        second_known,
     input logic        started,
     input logic        park_free
   );
     logic in_packet;
     logic last_cell;
     logic held;
-    // an ingress links a cell only once a word goes into it, so a cell's first word needs no entry
-    in_packet = place == '0 || (entry_valid && (!entry_last || place <= {1'b0, entry_words}));
+    // An ingress links a cell only once a word goes into it, so a cell's first word needs no entry.
+    // Nor does the second word of a packet whose ingress had written it when the packet was taken.
+    in_packet = place == '0 || (second_known && place == 4'd1)
+                || (entry_valid && (!entry_last || place <= {1'b0, entry_words}));
     last_cell = entry_valid && entry_last;
     held = !started && ((place == 4'd7 && !last_cell) || (!park_free && last_cell && place == {1'b0, entry_words}));
     word_readable = !place[3] && !held && ((progress && words > word) || (!progress && aged && in_packet));
@@ -271,6 +275,7 @@ module bap_egress_sched
   logic              view_ent_valid;
   logic              view_ent_last;
   logic [2:0]        view_ent_words;
+  logic              view_second_known;
   logic [BANK_W-1:0] view_b0;
   logic [CELL_W-1:0] view_row;
   logic              view_drain;
@@ -287,6 +292,7 @@ module bap_egress_sched
       view_ent_valid = ctx_ent_valid[1];
       view_ent_last = ctx_ent_last[1];
       view_ent_words = ctx_ent_bytes[1][6:4];
+      view_second_known = ctx_second_known[1];
       view_b0 = ctx_b0[1];
       view_row = ctx_cell[1];
       view_drain = ctx_drain[1];
@@ -300,6 +306,7 @@ module bap_egress_sched
       view_ent_valid = cell_pending ? ahead_valid : ctx_ent_valid[0];
       view_ent_last = cell_pending ? ahead_last : ctx_ent_last[0];
       view_ent_words = cell_pending ? ahead_bytes[6:4] : ctx_ent_bytes[0][6:4];
+      view_second_known = !cell_pending && ctx_second_known[0];
       view_b0 = ctx_b0[0];
       view_row = cell_pending ? ctx_ent_next[0] : ctx_cell[0];
       view_drain = ctx_drain[0];
@@ -313,10 +320,11 @@ module bap_egress_sched
     packet_read = ctx_ent_valid[0] && ctx_ent_last[0] && offset == {1'b0, ctx_ent_bytes[0][6:4]} + 4'd1;
     word_after = next_word + 11'd1;
     word_ok = view_reading && word_readable(next_word, offset, view_progress, view_settled, view_written,
-                                            view_ent_valid, view_ent_last, view_ent_words, view_started, view_park_free);
+                                            view_ent_valid, view_ent_last, view_ent_words, view_second_known,
+                                            view_started, view_park_free);
     word_after_ok = view_reading && word_readable(word_after, offset + 4'd1, view_progress, view_settled, view_written,
-                                                  view_ent_valid, view_ent_last, view_ent_words, view_started,
-                                                  view_park_free);
+                                                  view_ent_valid, view_ent_last, view_ent_words, view_second_known,
+                                                  view_started, view_park_free);
   end
 
   // start check: a packet still in progress is safe once its ingress shows it started; one that has left
@@ -445,8 +453,8 @@ module bap_egress_sched
 
   always_comb begin
     end_ahead = ctx_ent_valid[0] && !ctx_ent_last[0] && ahead_valid && ahead_last;
-    // An egress starts a stored packet on its length, and the second word is
-    // read only once the first link entry has arrived. The length therefore
+    // An egress starts a stored packet on its length, and the second word may
+    // be read only once the first link entry has arrived. The length therefore
     // waits until that word has been asked for, so that it arrives before the
     // third beat needs it. A packet of two words that is not drained goes at
     // once, to keep a lone short packet within its first-beat latency.
@@ -651,9 +659,9 @@ module bap_egress_sched
   always_comb begin
     first_ok = ctx_valid[1] && !ctx_silent[1] && !ctx_dropped[1] && !slot_drop[1]
                && word_readable(11'd0, 4'd0, in_progress[1], settled[1], written[1],
-                                ctx_ent_valid[1], ctx_ent_last[1], ctx_ent_bytes[1][6:4], 1'b0, 1'b0);
+                                ctx_ent_valid[1], ctx_ent_last[1], ctx_ent_bytes[1][6:4], 1'b0, 1'b0, 1'b0);
     switch_ok = word_readable(word_after, 4'd0, in_progress[0], settled[0], written[0],
-                              ahead_valid, ahead_last, ahead_bytes[6:4], 1'b1, 1'b1);
+                              ahead_valid, ahead_last, ahead_bytes[6:4], 1'b0, 1'b1, 1'b1);
 
     // no grant: hold the request, or load the next word or the next packet's first
     shift_plain = shift && !done_pending;
@@ -768,6 +776,7 @@ module bap_egress_sched
   logic [SLOTS-1:0]               n_gave;
   logic [SLOTS-1:0]               n_spent;
   logic [SLOTS-1:0]               n_cleared;
+  logic [SLOTS-1:0]               n_second_known;
   logic [1:0]                     count_next;
   logic [1:0]                     load_slot;
   logic                           n_ahead_valid;
@@ -810,6 +819,7 @@ module bap_egress_sched
     n_gave = ctx_gave;
     n_spent = ctx_spent;
     n_cleared = ctx_cleared;
+    n_second_known = ctx_second_known;
     n_ahead_valid = ahead_valid;
     n_ahead_last = ahead_last;
     n_ahead_bytes = ahead_bytes;
@@ -874,6 +884,7 @@ module bap_egress_sched
       n_ent_last[0] = n_ahead_last;
       n_ent_bytes[0] = n_ahead_bytes;
       n_ent_next[0] = n_ahead_next;
+      n_second_known[0] = 1'b0;
       n_ahead_valid = 1'b0;
     end
 
@@ -905,6 +916,7 @@ module bap_egress_sched
         n_gave[s] = n_gave[s + 1];
         n_spent[s] = n_spent[s + 1];
         n_cleared[s] = n_cleared[s + 1];
+        n_second_known[s] = n_second_known[s + 1];
       end
       n_valid[SLOTS - 1] = 1'b0;
       n_return[SLOTS - 1] = 1'b0;
@@ -943,6 +955,7 @@ module bap_egress_sched
       n_gave[load_slot] = 1'b0;
       n_spent[load_slot] = 1'b0;
       n_cleared[load_slot] = take_clear;
+      n_second_known[load_slot] = take_progress && take_written > 11'd1;
       count_next = count_next + 2'd1;
     end
 
@@ -1059,6 +1072,7 @@ module bap_egress_sched
       ctx_gave <= '0;
       ctx_spent <= '0;
       ctx_cleared <= '0;
+      ctx_second_known <= '0;
       ahead_valid <= 1'b0;
       ahead_last <= 1'b0;
       ahead_bytes <= '0;
@@ -1095,6 +1109,7 @@ module bap_egress_sched
       ctx_gave <= n_gave;
       ctx_spent <= n_spent;
       ctx_cleared <= n_cleared;
+      ctx_second_known <= n_second_known;
       ahead_valid <= n_ahead_valid;
       ahead_last <= n_ahead_last;
       ahead_bytes <= n_ahead_bytes;
@@ -1181,7 +1196,7 @@ module bap_egress_sched
     full_unlinked = (written_ok && written_over) ? full_written : full_count;
 
     // The first cell's link entry shows its eight words at once, but its second
-    // word is read only after that entry. Its words therefore count only from
+    // word may be read only after that entry. Its words therefore count only from
     // the grant of the second word, which then reaches the egress before the
     // two beats of the first word have left. The grant selects last.
     link_wait = ctx_index[0] == '0 && next_word[10:1] == '0;

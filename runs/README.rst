@@ -715,8 +715,9 @@ The egress ``tvalid`` gap bounds and the seed sweeps of the testbench that check
 them are recorded in `tvalid_bound.rst`_. Failover seed 78's late first beat after a move is traced in
 `failover_move_78.rst`_. The two faults of the schedulers' parking register,
 their mend and the tests that show them are in `scheduler_parking.rst`_. The
-lone packet of a remapped queue, its test and a trial handover at admission
-that was not taken are in `remapped_first_beat.rst`_.
+lone packet of a remapped queue, its tests, a trial handover at admission
+that was not taken and the mend of its second word's read are in
+`remapped_first_beat.rst`_.
 
 The function checks of the drain-priority revision, and its drain time against
 the base's, are in `eco_function.rst`_. The take rule that answers review row

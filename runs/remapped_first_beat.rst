@@ -112,3 +112,119 @@ its target, was judged too large a risk for a mend that leaves the 20-byte
 packet at 16 cycles. The trial is not in the RTL. The order argument above is
 reasoned and was not model-checked, and the mutant check, gate-level
 simulation and layout were not run on it.
+
+Second word behind the link entry
+---------------------------------
+
+Counted to the edge that takes it, the first beat of a lone 64-byte packet of a
+remapped queue came after 20 cycles in about half the cases on the RTL of
+fa16440, against 19 before the change set. A probe printed the scheduler and
+egress signals in every cycle of test=remap_latency seed 1 (packet 29, rx0 to
+tx2) and is not kept. A is the edge that accepts the first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 923ee9f
+     - fa16440
+     - Mended
+   * - dequeue answer, ingress still on the packet with 4 words written
+     - A + 11
+     - A + 11
+     - A + 11
+   * - first word granted
+     - A + 14
+     - A + 14
+     - A + 14
+   * - second word granted
+     - A + 17
+     - A + 17
+     - A + 15
+   * - link entry in the slot
+     - A + 16
+     - A + 16
+     - A + 16
+   * - length ready (``end_ready``)
+     - A + 16
+     - A + 17
+     - A + 16
+   * - first beat presented
+     - A + 18
+     - A + 19
+     - A + 18
+
+By the cycle after the answer the packet has left its ingress, so none of its
+words counts as written and the egress waits for the length from the link
+entry of its one cell. Since 3e058fc (merge 4b74798) a drained packet's length
+goes to the egress only once its second word has been asked for, so that the
+word arrives before the third beat needs it (this mended a pause at the third
+beat), and the second word of a packet that has left its ingress was asked for
+only in the cycle after its link entry arrived. That cycle put packets of 49 to
+64 bytes at 20. The change of b93c4ff (``link_wait``) acts on a first cell with
+a successor and does not reach these packets.
+
+The answer already brings the ingress state of the packet. When it shows the
+packet's second word written, the slot keeps a flag (``ctx_second_known``) and
+that word is read without waiting for the link entry. The length then goes with
+the entry, and the second word still reaches the egress before the two beats of
+the first have left. In test=remap_first_beat seeds 1 to 8 the lone packets
+showed 130 gaps of one cycle inside a packet on fa16440, within the gap bounds
+and too early for the bench's watch over complete packets, and none with the
+mend.
+
+Lone packets sent with the sizes of test=remap_first_beat widened to 36 to 84
+bytes (seed 2, 12 packets a size), first beat counted to the edge that takes
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - 923ee9f
+     - fa16440
+     - Mended
+   * - 36 to 48
+     - 19
+     - 18
+     - 18
+   * - 49 to 64
+     - 19
+     - 20
+     - 19
+   * - 65 to 80
+     - 20
+     - 20
+     - 20
+   * - 81 to 84
+     - 17
+     - 18
+     - 18
+
+Packets of 65 to 80 bytes end on their ingress a cycle or two later, and their
+start check, which waits for the packet to leave its ingress, holds them to 20
+on all three RTLs. test=remap_first_beat sends packets of 44, 49, 53, 58 and 64
+bytes four times over each of the three pairs of links and fails above 19. On
+fa16440 it fails every seed of 1 to 8 with 16 to 33 of the 48 packets of four
+words at 20 (``tb/seed_sweep.sh remap_first_beat 1 8 2``), at ``NUM_QUEUES`` 24
+and, for seeds 1 to 4, 40. With the mend it passes seeds 1 to 8 at both. In
+test=remap_latency only the 64-byte packets from link 5 to link 2 change, from
+19 to 18 cycles to the presenting edge, and the test still gives 16 to 19. The
+drain-priority revision's bench reports its lone 64-byte packets at 19 cycles
+in both revisions, against 20, with drain times of 438 and 440 cycles as
+before.
+
+``bap_egress_sched`` alone (``LINK`` 2, ``NUM_QUEUES`` 24), mapped by Yosys
+with the flow's ABC speed script to the RVT cells at the slow corner and timed
+in OpenSTA at 943 ps without wires, grows from 6,052 to 6,057 cells (676.7 to
+680.9 um2), three of them flops. Paths from the new flops reach ``rd_req``
+with 446 ps of slack, and paths into them keep 268 to 290 ps, against 246 to
+267 ps for ``seen_progress``, which loads from the same answer. The unit's
+worst endpoints, ``full_count`` and ``eg_full``, moved from 197 to 179 ps
+although the change does not reach them, since ABC maps the unit again. The
+whole design was not synthesized.
+
+The earlier read moves the timing of test=failover, so seed 14 passes and seed
+118 fails the move bound in round 14 after the same two lost link RAM turns to
+tx3 and tx4 (pending row failover_move_bound). Seeds 1 to 120 give eight misses
+before and after, and no miss of the gap bounds.

@@ -1778,6 +1778,62 @@ package bap_bench_pkg;
       check_outcomes("lone packets of a remapped queue");
     endtask
 
+    // Lone packets of 44 to 64 bytes (three and four words) into a remapped queue, each from a
+    // random ingress after a random wait, so that the first word falls on either bank phase. The
+    // first beat is judged against the figure of the open item remapped_first_beat, counted to the
+    // edge that takes it. Packets of 65 to 80 bytes wait a cycle longer for their start check and
+    // are left out.
+    localparam int REMAP_FIRST_BEAT_LIMIT = 19;
+    int remap_first_sizes [5] = '{44, 49, 53, 58, 64};
+
+    task test_remap_first_beat();
+      bap_packet packet;
+      int failed;
+      int alternate;
+      int senders [$];
+      int taken;
+      int longest [5];
+      standard_routes();
+      child_credit_all(4095);
+      foreach (longest[s]) longest[s] = 0;
+      foreach (remap_failed[j]) begin
+        failed = remap_failed[j];
+        alternate = remap_alternate[j];
+        senders.delete();
+        for (int k = 0; k < NUM_LINKS; k++) if (k != failed && k != alternate) senders.push_back(k);
+        standard_queue(failed, 0);
+        set_route(rid_of(failed), 0, failed, alternate, 1'b1);
+        if (alternate >= 2 && alternate <= 4) set_credit(alternate, 16 + failed, 4095);
+        foreach (senders[i]) connect(senders[i], 24, rid_of(failed), 4 * failed);
+        reg_write(REG_LINK_UP, 32'h3F & ~(32'h1 << failed));
+        wait_cycles(10);
+        for (int round = 0; round < 4; round++)
+          foreach (remap_first_sizes[s]) begin
+            wait_cycles(rng.range(0, 3));
+            packet = make_packet(senders[rng.range(0, senders.size() - 1)], 24, rid_of(failed),
+                                 remap_first_sizes[s]);
+            send(packet);
+            wait_quiet(8, 3000, "first beat of a lone packet in a remapped queue");
+            if (!packet.delivered) continue;
+            if (packet.out_link != alternate)
+              fail($sformatf("bench setup: %s left on tx%0d, expected the alternate tx%0d",
+                             packet.describe(), packet.out_link, alternate));
+            taken = int'(packet.out_first_cycle - packet.accept_cycle);
+            if (taken > longest[s]) longest[s] = taken;
+            if (taken > REMAP_FIRST_BEAT_LIMIT)
+              fail($sformatf("%s of the queue remapped from link %0d had its first beat taken on tx%0d %0d cycles after its first beat was accepted (limit %0d)",
+                             packet.describe(), failed, alternate, taken, REMAP_FIRST_BEAT_LIMIT));
+          end
+        reg_write(REG_LINK_UP, 32'h3F);
+        set_route(rid_of(failed), 0, failed, failed < 2 ? 1 - failed : 0, failed < 2);
+      end
+      foreach (remap_first_sizes[s])
+        note($sformatf("lone %0d-byte packets of a remapped queue: first beat taken after at most %0d cycles",
+                       remap_first_sizes[s], longest[s]));
+      reg_write(REG_IRQ_STATUS, 32'h3F3F);
+      check_outcomes("first beat of a lone packet in a remapped queue");
+    endtask
+
     // random gaps on all twelve ports
 
     task gaps_phase(string what, int rx_gaps, bit inner, int idle_max, int ready,
@@ -4738,6 +4794,7 @@ package bap_bench_pkg;
           test_failover_taken();
           test_failover_taken_child();
           test_flush_park();
+          test_remap_first_beat();
         end
         "control": test_control();
         "tables": test_tables();
@@ -4754,6 +4811,7 @@ package bap_bench_pkg;
         "incast_backlog": test_incast_backlog();
         "short_incast": test_short_incast();
         "flush_park": test_flush_park();
+        "remap_first_beat": test_remap_first_beat();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       gap_summary();

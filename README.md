@@ -259,7 +259,7 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   RTL to reach sign-off.
 - Listed misses, run by `tb/listed_misses.sh` from
   `tests/cases/listed_misses.txt`: gaps seed 110 (the rule above, 3 cycles
-  on tx0) and test=failover seeds 5, 14, 29, 38, 39, 106, 107 and 108 of 1 to
+  on tx0) and test=failover seeds 5, 29, 38, 39, 106, 107, 108 and 118 of 1 to
   120, whose first beat after a move comes 16 cycles after the last one on the
   old link, against 15. The cause was traced on seed 78, which failed the
   same way before the egress start mend and passes since: the moved packet's
