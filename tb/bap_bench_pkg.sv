@@ -1597,6 +1597,7 @@ package bap_bench_pkg;
       bap_packet second;
       int first_ingress;
       int second_ingress;
+      int egress;
       int sizes [3] = '{64, 72, 1500};
       standard_routes();
       for (int e = 0; e < NUM_LINKS; e++) begin
@@ -1623,32 +1624,33 @@ package bap_bench_pkg;
       check_outcomes("latency");
       latency_sizes();
 
-      // cut-through through every queue
+      // cut-through through every queue, four queues to a link in turn
       for (int q = 0; q < num_queues; q++) begin
-        standard_queue(q / 4, q % 4);
+        egress = (q / 4) % NUM_LINKS;
+        set_queue(q, egress, 8 + q % 4 + egress, 16 + q % 4 + egress, 256);
         for (int i = 0; i < NUM_LINKS; i++) begin
-          if (i == q / 4) continue;
-          connect(i, 16 + q % 4, rid_of(q / 4), q);
+          if (i == egress) continue;
+          connect(i, 16 + q % 4, rid_of(egress), q);
         end
         for (int i = 0; i < NUM_LINKS; i++) begin
-          if (i == q / 4) continue;
-          packet = make_packet(i, 16 + q % 4, rid_of(q / 4), 1500);
+          if (i == egress) continue;
+          packet = make_packet(i, 16 + q % 4, rid_of(egress), 1500);
           send(packet);
           wait_quiet(8, 3000, "latency per queue");
           if (packet.delivered && packet.out_first_cycle - packet.accept_cycle > LATENCY_LIMIT)
             fail($sformatf("%s left tx%0d from queue %0d %0d cycles after its first beat was accepted",
-                           packet.describe(), q / 4, q, packet.out_first_cycle - packet.accept_cycle));
+                           packet.describe(), egress, q, packet.out_first_cycle - packet.accept_cycle));
         end
 
         // a second packet of the queue, still arriving slowly when the first ends, follows at
         // once and catches up with its ingress
-        second_ingress = q % NUM_LINKS == q / 4 ? (q + 1) % NUM_LINKS : q % NUM_LINKS;
+        second_ingress = q % NUM_LINKS == egress ? (q + 1) % NUM_LINKS : q % NUM_LINKS;
         first_ingress = (second_ingress + 1) % NUM_LINKS;
-        if (first_ingress == q / 4) first_ingress = (first_ingress + 1) % NUM_LINKS;
-        packet = make_packet(first_ingress, 16 + q % 4, rid_of(q / 4), 300);
+        if (first_ingress == egress) first_ingress = (first_ingress + 1) % NUM_LINKS;
+        packet = make_packet(first_ingress, 16 + q % 4, rid_of(egress), 300);
         packet.send_at = cycle + 2;
         send(packet);
-        second = make_packet(second_ingress, 16 + q % 4, rid_of(q / 4), 600);
+        second = make_packet(second_ingress, 16 + q % 4, rid_of(egress), 600);
         second.send_at = cycle + 6;
         send(second);
         rx_gap_percent[second_ingress] = 50;
@@ -1658,11 +1660,11 @@ package bap_bench_pkg;
         rx_inner_gaps[second_ingress] = 1'b0;
         if (second.delivered && second.out_first_cycle > packet.out_last_cycle + LATENCY_LIMIT)
           fail($sformatf("%s left tx%0d %0d cycles after %s of the same queue ended",
-                         second.describe(), q / 4, second.out_first_cycle - packet.out_last_cycle,
+                         second.describe(), egress, second.out_first_cycle - packet.out_last_cycle,
                          packet.describe()));
         if (second.delivered && second.out_first_cycle > second.end_cycle)
           fail($sformatf("bench setup: %s had arrived completely before it left tx%0d",
-                         second.describe(), q / 4));
+                         second.describe(), egress));
       end
       check_outcomes("latency per queue");
     endtask
@@ -3349,7 +3351,7 @@ package bap_bench_pkg;
 
     int turn_from [4] = '{0, 1, 3, 4};
 
-    // three packets of every queue wait for tx5, which then sends them
+    // up to three packets of every queue wait for tx5, which then sends them
     task turn_traffic(logic [19:0] rid, string what);
       bap_packet flow [$];
       bap_packet order [$];
@@ -3358,8 +3360,13 @@ package bap_bench_pkg;
       int waited [int];
       int longest;
       int queue;
+      int rounds;
+      // Above 32 queues the free descriptors cannot hold three packets of every queue, so each
+      // queue gets two.
+      rounds = (NUM_DESC - num_queues) / num_queues;
+      if (rounds > 3) rounds = 3;
       tx_ready_percent[5] = 0;
-      for (int i = 0; i < 3 * num_queues; i++) begin
+      for (int i = 0; i < rounds * num_queues; i++) begin
         queue = i % num_queues;
         packet = make_packet(turn_from[queue % 4], 10 + queue / 4, rid, 100);
         flow.push_back(packet);
@@ -3376,11 +3383,8 @@ package bap_bench_pkg;
       order.sort() with (item.out_first_cycle);
       longest = 0;
       foreach (order[i]) begin
-        bit drained;
-        drained = 1'b0;
-        foreach (left[q]) drained |= left[q] == 0;
-        if (drained) break;
         foreach (waited[q]) begin
+          if (left[q] == 0) continue;
           waited[q] = q == order[i].queue ? 0 : waited[q] + 1;
           if (waited[q] > longest) longest = waited[q];
         end
