@@ -2,15 +2,15 @@
 +++ b/formal/run.sh
 @@ -1,5 +1,5 @@
  #!/bin/bash
--# usage: formal/run.sh [store|next|cover|spent|spent_cover|park_over|flush_park|park_cover ...]   (default: all eight)
-+# usage: formal/run.sh [store|next|cover|spent|spent_cover|park_over|flush_park|park_cover|take_even|take_odd|take_cover ...]   (default: the first eight)
- # park_over and flush_park are bounded checks of 40 cycles, not proofs
+-# usage: formal/run.sh [store|next|cover|spent|spent_cover|park_over|flush_park|park_cover|flush_started|flush_cover ...]
++# usage: formal/run.sh [store|next|cover|spent|spent_cover|park_over|flush_park|park_cover|flush_started|flush_cover|take_even|take_odd|take_cover ...]
+ # default: the first eight; park_over and flush_park are bounded checks of 40 cycles, not proofs
+ # flush_started is a k-induction whose step has not finished in 1,700 s, so it runs by name only
  set -u
- 
-@@ -26,6 +26,7 @@
+@@ -27,6 +27,7 @@
    case $task in
      spent|spent_cover) config=sched.sby ;;
-     park_over|flush_park|park_cover) config=park.sby ;;
+     park_over|flush_park|park_cover|flush_started|flush_cover) config=park.sby ;;
 +    take_even|take_odd|take_cover) config=take_rule.sby ;;
      *) config=ingress.sby ;;
    esac

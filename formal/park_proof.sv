@@ -383,7 +383,8 @@ module park_proof
 
   always_comb begin
     if (reset_seen && !rst) begin
-`ifdef FLUSH_PARK
+`ifdef FLUSH_STARTED
+`elsif FLUSH_PARK
       // after a flush, a parked packet that has not started is marked for its queue, also one that parked in the flush cycle
       assert (!(flushed && u_sched.park_valid && !u_sched.park_started && !u_sched.park_return));
 `else
@@ -398,5 +399,25 @@ module park_proof
       cover (flush_parked_seen && gb_ack && u_sched.gb_from_park);
     end
   end
+
+  // flush condition of mutant 20, which lacks the head_started term
+  logic rest_flush;
+
+  assign rest_flush = u_sched.down && u_sched.down_age == 2'd3 && u_sched.need_flush && !u_sched.gb_phase && !u_sched.rd_req
+                      && u_sched.read_idle == 2'd3 && !u_sched.cell_pending && !u_sched.done_pending && eg_quiet && !eg_free
+                      && !eg_packet_free && !u_sched.dq_pending;
+
+`ifdef FLUSH_STARTED
+`include "flush_started.svh"
+`endif
+
+`ifdef FLUSH_COVER
+  always_comb begin
+    if (reset_seen && !rst) begin
+      cover (u_sched.flush_now && u_sched.ctx_valid[0] && !u_sched.ctx_silent[0]);
+      cover (u_sched.flush_now && u_sched.ctx_valid[0] && u_sched.ctx_begun[0]);
+    end
+  end
+`endif
 
 endmodule

@@ -1,6 +1,7 @@
 #!/bin/bash
-# usage: formal/run.sh [store|next|cover|spent|spent_cover|park_over|flush_park|park_cover ...]   (default: all eight)
-# park_over and flush_park are bounded checks of 40 cycles, not proofs
+# usage: formal/run.sh [store|next|cover|spent|spent_cover|park_over|flush_park|park_cover|flush_started|flush_cover ...]
+# default: the first eight; park_over and flush_park are bounded checks of 40 cycles, not proofs
+# flush_started is a k-induction whose step has not finished in 1,700 s, so it runs by name only
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -25,7 +26,7 @@ failed=0
 for task in "$@"; do
   case $task in
     spent|spent_cover) config=sched.sby ;;
-    park_over|flush_park|park_cover) config=park.sby ;;
+    park_over|flush_park|park_cover|flush_started|flush_cover) config=park.sby ;;
     *) config=ingress.sby ;;
   esac
 

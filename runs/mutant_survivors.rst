@@ -360,9 +360,9 @@ copies of 20 and 95 pass all twelve bench runs.
      - line 1402 (1444 at b4b0c56, 1448 since the parking mend), scheduler
        2's ``flush_now`` without its ``!head_started`` term
      - open, neither killed nor proved: the argument below failed on two
-       reachable faults of the parking register, which are now mended, and
-       the mutant passes every bench run (section Parking over an unstarted
-       packet)
+       reachable faults of the parking register, which are now mended, the
+       mutant passes every bench run, and the k-induction of section Flush of
+       a started packet did not finish
    * - 95
      - line 807, scheduler 2's ``flush_now`` held at 1 for ``n_spent`` alone
      - survives, ``rf_valid`` proved equal by k-induction (``formal/``)
@@ -685,6 +685,106 @@ mutants check 1,706 s). The all draw gave 29 of 30, survivor 20 (now at line
 and the control draw 17 of 20, with survivors 92, 95 (now at line 842) and
 106. Mutant 106, set aside in the earlier runs, was run and survived, and it
 is the one that ``formal/`` proves equivalent in the ingress.
+
+Flush of a started packet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 20 (line 1449 at 7214d0e) differs from the scheduler only in a cycle in
+which the rest of ``flush_now`` holds with ``head_started`` high. The flush
+then marks the started packet in slot 0 for its queue, so it would be sent and
+also given back. No port sequence was found that reaches such a cycle. The
+only way seen into it is the one the free-input cover found, an ingress that
+reports more words written than the packet's last link entry gives. The
+scheduler then reads past the packet's end while the egress has already sent
+it. The read rule for word w of the design specification (section Cell
+allocation) rules such a count out, though that is not proved of the ingress
+RTL. So no bench test was written, and a proof was attempted.
+
+``formal/park.sby`` task ``flush_started`` asserts in scheduler 2 and egress 2
+that the rest of the flush condition never holds with ``head_started`` high.
+It uses the model and the assumptions of ``park_over`` (section Parking over
+an unstarted packet) and adds none. The lemmas in ``formal/flush_started.svh``
+give each packet taken an identity, one of 16 that nothing held uses, and
+carry it through the slots, the parking register, the egress list, the read
+request, the two read-data stages and the eight buffer words. About 150
+assertions then tie the two blocks together:
+
+- the buffer and packet credits of the scheduler equal what the egress and
+  the read path hold;
+- the egress list holds, in order, a started packet that has left, drop
+  entries, the parked packet and the committed slots, and every committed
+  slot and unstarted parked packet is in it;
+- the words of each packet in the buffer and in flight, with those the egress
+  has taken, equal the words granted for it, and its length in the list is
+  the one its link entries give;
+- the egress start is credited to the parked packet or to slot 0, and a
+  started packet is the head of the list past its first beat, or has just
+  left it with its last beat in the output register.
+
+The last two are meant to carry the argument. A packet in slot 0 that the
+egress has sent in full has had every word granted and its last entry
+fetched, so it leaves slot 0 in the cycle in which ``head_started`` rises or
+earlier, and in that cycle its last beat keeps ``eg_quiet`` low.
+
+The base case holds. With every lemma and the property, a bounded run of 10
+cycles from reset passed in 85 s, and one of 20 cycles on a scratch copy had
+reached step 11 without a failure when it was stopped. The induction step did
+not finish. Each lemma was added for an induction counterexample that smtbmc
+found in seconds, in about 40 rounds, and after the last one the step at k = 1
+ran 25 minutes (yices) without an answer. An earlier, smaller set at k = 2 ran
+28 minutes without one. Runs at k = 1 from ``formal/run.sh``, with the
+``--stbv`` encoding and with z3 were stopped in the same way (figures in the
+table). So this is neither a proof nor a bounded check beyond 10 cycles, and
+survivor 20 stays open.
+
+The check fails as it should on a wrong model. A copy of
+``formal/park_proof.sv`` without the assumption that an ingress reports no
+more words written than the packet holds fails the induction step at once::
+
+   flush_started: FAIL (failed assertion park_proof._witness_.check_9996 at flush_started.svh:433.59-433.119, 11 s, ...)
+
+There the scheduler's count of full words (``full_count``) passes the
+packet's last byte, which an ingress that over-reports can cause. Task
+``flush_cover`` reaches a flush with a packet held in slot 0 and one with a
+committed packet in slot 0, both at step 5 (6 s), so the flush condition is
+not vacuous in the model.
+
+.. list-table:: Runs for survivor 20 at 7214d0e (2 cores)
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Command
+     - Result
+     - Time
+   * - ``formal/run.sh flush_started`` (k = 1, yices)
+     - not finished, stopped by its limit
+     - 1,700 s
+   * - the same with ``smtbmc --stbv yices``, scratch copy
+     - not finished, stopped by its limit
+     - 1,500 s
+   * - the same with ``smtbmc z3``, scratch copy
+     - not finished, stopped by its limit
+     - 540 s
+   * - an earlier lemma set at k = 2, scratch copy
+     - not finished
+     - 28 min
+   * - ``flush_started`` as a bounded run of 10 cycles, scratch copy
+     - pass
+     - 85 s
+   * - ``formal/run.sh flush_cover``
+     - both covers reached at step 5
+     - 6 s
+   * - ``flush_started`` without the ingress word assumption
+     - fails the induction step
+     - 11 s
+
+``formal/run.sh`` runs the two tasks only by name, since ``flush_started``
+does not finish. Not tried: abc pdr on the lemmas (an 8-minute run on the bare
+property gave no result before, and one here was stopped at frame 9 after
+12 minutes), a longer run than 28 minutes, and scheduler links other than 2.
+``park_over``, ``flush_park`` and ``park_cover`` still pass (29 s together),
+and ``make eco-rtl`` applies ``eco/formal.patch``, whose hunk for
+``formal/run.sh`` is written again by ``diff -u`` with ``--label``.
 
 .. _rtl_timing.rst: rtl_timing.rst
 .. _scheduler_parking.rst: scheduler_parking.rst
