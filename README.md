@@ -171,7 +171,7 @@ mutant check runs the bench only, so the item stays open in signoff/pending
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100%, also with the six writers in step on one bank after a core reset and at random bank offsets; one beat a cycle on an incast's egress that has a backlog | bench test=workload and test=incast at 9d48ea7 | met in simulation |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
-| first beat of a lone packet within 15 cycles | every size from 4 to 136 bytes within 15 cycles: exactly 15 up to 35 bytes, 13 or 15 from 36 to 50, 12 or 13 above (counted to the edge that presents the beat; the bench figure, to the edge that takes it, is 14 at 64 bytes); a lone packet of a remapped queue 16 to 19 cycles from 20 to 1,500 bytes (test=remap_latency, a listed miss), since a remapped queue is not handed over at admission; a trial handover met the limit from 40 bytes only and cost 48 to 98 ps of logic slack in the queue manager, so it was not taken (runs/remapped_first_beat.rst) | bench test=latency at 9d48ea7, test=remap_latency at 604eb05 | met, except for a remapped queue (signoff/pending) |
+| first beat of a lone packet within 15 cycles | every size from 4 to 136 bytes within 15 cycles: exactly 15 up to 35 bytes, 13 or 15 from 36 to 50, 12 or 13 above (counted to the edge that presents the beat; the bench figure, to the edge that takes it, is 14 at 64 bytes); a lone packet of a remapped queue 16 to 19 cycles from 20 to 1,500 bytes (test=remap_latency, a listed miss), since a remapped queue is not handed over at admission, and taken after at most 18 cycles from 36 to 48 bytes, 19 from 49 to 64 (test=remap_first_beat), 20 from 65 to 80 and 18 from 81 to 84; a trial handover met the limit from 40 bytes only and cost 48 to 98 ps of logic slack in the queue manager, so it was not taken (runs/remapped_first_beat.rst) | bench test=latency at 9d48ea7, test=remap_latency and test=remap_first_beat at 2f24282 | met, except for a remapped queue (signoff/pending) |
 | egress `tvalid` gaps within the interface bounds (20 cycles inside a packet after its last beat entered + 70, longer gaps ending by then, 23 cycles before a stored packet) | longest 10, 17 ending by + 35, and 14 cycles; no miss in 1,210 seeded runs at bba4c4f. At 9d48ea7, test=failover seeds 1 to 120: longest 9 inside a complete packet, longest 16 inside one still arriving, every such gap ended by + 36, 13 between packets, no miss of the bounds in 295,456 judged runs | `tb/seed_sweep.sh` at bba4c4f (runs/tvalid_bound.rst) and at 9d48ea7 | met in simulation; gaps seed 110 misses the gaps test's stricter rule |
 | about 185,000 logic cells at NUM_QUEUES = 24 (corrected from 50,000 placed cells after trial synthesis), at most 370,000 | 183,926 logic cells by sign-off's count (207,733 synthesized, 233,786 placed) at NUM_QUEUES = 24, the lowest allowed | `signoff --only size` on the synthesized netlist of 923ee9f | met |
 | outline 1.4 to 1, fixed at RTL freeze, die at most 89,800 um2 | die 354.564 um by 253.260 um (89,797 um2), core 339.444 um by 242.460 um, taken by flow/floorplan.tcl and held by the floorplan check | `r2`, floorplan check | met |
@@ -182,7 +182,7 @@ mutant check runs the bench only, so the item stays open in signoff/pending
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | 2.26% on VSS, 1.99% on VDD, fed at the 352 points where the parent's M8 straps cross the block (15.1% and 15.4% in `f1` when fed at the north and south edges only) | `r2`, whole sign-off | met |
 | mutants 85% and 70% | 29 of 30 and 17 of 20 on the RTL of fa16440 (29 of 30 and 18 of 20, one set aside, on b93c4ff and 03d457d). Mutant 108 (a handover that moves a scheduler's round-robin pointer) is caught by test=local's queue_turns rounds. Survivors: 92 and 106, in the ingress, are proved equivalent by k-induction in `formal/`; 95, in a scheduler's give-back, is proved by k-induction in `formal/` (task spent, 494eef4) to leave scheduler 2's refund `rf_valid` unchanged, with free inputs and a give-back acknowledged only while requested; 20, in the same give-back, is neither caught nor proved: its argument needs every start credited to the packet that made it, which two faults of the schedulers' parking register broke; both are mended and shown by test=incast and test=failover and by the bounded checks `park_over` and `flush_park` in `formal/` (runs/scheduler_parking.rst), and the mutant still passes every bench run, but a bounded search for a difference from the RTL reached only 20 cycles (runs/mutant_survivors.rst) | mutant run at fa16440, and at b93c4ff (main at a012519) | met by the bars, survivor 20 open |
-| coverage 90% of lines and branches | 99.69% of lines, 99.44% of branches | bench at b93c4ff | met |
+| coverage 90% of lines and branches | 99.69% of lines, 99.44% of branches | `make coverage` at ceec71b | met |
 | clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | trial `t2` at global route: register clock slew at TT 42.2 ps, none over 60 ps (116.4 ps and 17,630 over in `n1`); trial `t1`: 33 of 3,047 port registers beyond 47.15 ps, worst +56.1 ps at SS (49 and +67.7 ps in `n1`); flow clock report, not sign-off | `t1`, `t2` (runs/run_t1.rst), tree stage of d42ea4b | port skew open (signoff/pending) |
 | drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`, equivalence passes; write_taken flops on their arbiters' write_cycle leaves and chains on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget; on `r6` 132 cells added, none moved, equivalence passes, setup -472.11 ps against -13.86 ps | `eco6` (c4334b2), `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
 | drain time of a remapped queue | 440 cycles in the base, 438 in the drain-priority revision, bound 528 | bench test=failover of the revision's bench at c648a04, on both RTLs | met in simulation |
@@ -280,10 +280,10 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   alternates was reasoned, not seen.
 - A short core reset that starts within about three `hclk` cycles of the
   end of the one before can pass unseen by the fabric side when `hclk` is
-  slower than three core cycles (2.83 ns) or stops in between. The
-  integration notes give this limit. The interface specification's AHB-Lite
-  slave section states that every core reset is seen, which holds at the
-  nominal 2.5 ns.
+  slower than three core cycles (2.83 ns) or stops in between, and an access
+  in the first `hclk` cycle after it then ends with OKAY. The integration
+  notes give this limit, and the interface specification's AHB-Lite slave
+  section names it as the exception to its rules on the core reset.
 - A packet that has passed its credit check on a child link is announced
   without a second check, so cells spent by the packet ahead of it, or a
   feedback entry or `CREDIT` write that lowers the credit in between, can
