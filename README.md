@@ -69,12 +69,13 @@ Each mend has a bench test that fails on the RTL before it (the merge
 commits give the failures), and `tb/ahb_reset.sh` tests the AHB slave alone
 with wire delays inside the crossing bound. The drain-priority patches apply
 to the changed RTL, and the proof patch was made again for the new formal
-tasks. On the RTL of fa16440 the sign-off bench passes (16 of 16) and
-coverage is 99.69% of lines and 99.44% of branches. The mutant check passes
-its bars on fa16440: 29 of 30, with survivor 20 and one
-mutant proved equivalent by sign-off, and 17 of 20, with survivors 92, 95
-and 106 (1,706 s at `-j 3` beside a detailed route). On b93c4ff it caught
-29 of 30 and 18 of 20, with 106 set aside.
+tasks. On main at ceec71b, whose RTL is that of 949e39f, the sign-off bench
+passes 16 of 16 at `NUM_QUEUES` 24 and, in a scratch copy, at 40, and so does
+the drain-priority revision's bench. Coverage is 99.69% of lines and 99.44% of
+branches, `make formal` passes its eight tasks and `make eco-formal` its
+three, and the mutant check passes its bars: 29 of 30, with survivor 20, and
+18 of 20, with survivors 92 and 95 (2,488 s at `-j 2` beside a detailed
+route). Every seed in tests/cases/listed_misses.txt still fails as listed.
 
 Release runs `r7` and `r8` below lay out the RTL of b93c4ff, without the
 parking register mend, so the next release run must lay out main's RTL.
@@ -181,7 +182,7 @@ mutant check runs the bench only, so the item stays open in signoff/pending
 | bank-to-flop clock skew (DR-11) | -8.6 to 32.4 ps | `f1` (runs/route_full.rst); 0 to 24 ps in `h0` | measured |
 | global route overflow in the channels (DR-10) | 0 on every layer | `f1`, `h0`, `e1` | met at global route |
 | static IR drop at most 3% | 2.26% on VSS, 1.99% on VDD, fed at the 352 points where the parent's M8 straps cross the block (15.1% and 15.4% in `f1` when fed at the north and south edges only) | `r2`, whole sign-off | met |
-| mutants 85% and 70% | 29 of 30 and 17 of 20 on the RTL of fa16440 (29 of 30 and 18 of 20, one set aside, on b93c4ff and 03d457d). Mutant 108 (a handover that moves a scheduler's round-robin pointer) is caught by test=local's queue_turns rounds. Survivors: 92 and 106, in the ingress, are proved equivalent by k-induction in `formal/`; 95, in a scheduler's give-back, is proved by k-induction in `formal/` (task spent, 494eef4) to leave scheduler 2's refund `rf_valid` unchanged, with free inputs and a give-back acknowledged only while requested; 20, in the same give-back, is neither caught nor proved: its argument needs every start credited to the packet that made it, which two faults of the schedulers' parking register broke; both are mended and shown by test=incast and test=failover and by the bounded checks `park_over` and `flush_park` in `formal/` (runs/scheduler_parking.rst), and the mutant still passes every bench run, but a bounded search for a difference from the RTL reached only 20 cycles (runs/mutant_survivors.rst) | mutant run at fa16440, and at b93c4ff (main at a012519) | met by the bars, survivor 20 open |
+| mutants 85% and 70% | 29 of 30 and 18 of 20 on the RTL of ceec71b (2,488 s at `-j 2`), survivors 20, 92 and 95; 29 of 30 and 17 of 20 on fa16440. Mutant 108 (a handover that moves a scheduler's round-robin pointer) is caught by test=local's queue_turns rounds. Survivors: 92 and 106, in the ingress, are proved equivalent by k-induction in `formal/`; 95, in a scheduler's give-back, is proved by k-induction in `formal/` (task spent, 494eef4) to leave scheduler 2's refund `rf_valid` unchanged, with free inputs and a give-back acknowledged only while requested; 20, in the same give-back, is neither caught nor proved: its argument needs every start credited to the packet that made it, which two faults of the schedulers' parking register broke; both are mended and shown by test=incast and test=failover and by the bounded checks `park_over` and `flush_park` in `formal/` (runs/scheduler_parking.rst), and the mutant still passes every bench run, but a bounded search for a difference from the RTL reached only 20 cycles, and a k-induction of the flush with about 150 lemmas (formal task `flush_started`, run by name only) gave no answer within 1,700 s, so only its bounded run of 10 cycles passes (runs/mutant_survivors.rst) | mutant runs at ceec71b and fa16440 | met by the bars, survivor 20 open |
 | coverage 90% of lines and branches | 99.69% of lines, 99.44% of branches | `make coverage` at ceec71b | met |
 | clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | trial `t2` at global route: register clock slew at TT 42.2 ps, none over 60 ps (116.4 ps and 17,630 over in `n1`); trial `t1`: 33 of 3,047 port registers beyond 47.15 ps, worst +56.1 ps at SS (49 and +67.7 ps in `n1`); flow clock report, not sign-off | `t1`, `t2` (runs/run_t1.rst), tree stage of d42ea4b | port skew open (signoff/pending) |
 | drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`, equivalence passes; write_taken flops on their arbiters' write_cycle leaves and chains on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget; on `r6` 132 cells added, none moved, equivalence passes, setup -472.11 ps against -13.86 ps | `eco6` (c4334b2), `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
