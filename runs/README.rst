@@ -692,6 +692,24 @@ that the stage does not give.
      - 0
      - \-
      - 47,808 after the repair at global route
+   * - ``r9``, make signoff of main at 7214d0e in a new clone, from an empty build folder (`release_r9.rst`_)
+     - 7214d0e
+     - detailed route, stopped in its iteration 1 (125,796 violations after iteration 0)
+     - -51.11 at global route, -8.96 after its repair
+     - -13.88 at global route, -0.08 after its repair
+     - -1.03 after the repair at global route
+     - 0
+     - \-
+     - 47,806 after the repair at global route
+   * - ``r10``, make signoff of main at 949e39f in a new clone, from an empty build folder, stopped after the clock tree (`release_r10.rst`_)
+     - 949e39f
+     - clock tree and its repair
+     - -39.84 after the clock tree
+     - -1.87 after the clock tree
+     - +1.27 after the clock tree
+     - \-
+     - \-
+     - 47,708 after the clock tree
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of
@@ -775,6 +793,8 @@ less area (`utilization_trials.rst`_).
 .. _release_r6.rst: release_r6.rst
 .. _release_r7.rst: release_r7.rst
 .. _release_r8.rst: release_r8.rst
+.. _release_r9.rst: release_r9.rst
+.. _release_r10.rst: release_r10.rst
 .. _utilization_trials.rst: utilization_trials.rst
 .. _failover_move_78.rst: failover_move_78.rst
 .. _remapped_first_beat.rst: remapped_first_beat.rst
