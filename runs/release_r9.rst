@@ -87,5 +87,10 @@ its last iterations would have ended after 12:30, past the landing, which ends
 every run, and a route that is stopped writes no database. The machine was
 given to ``r10``, whose RTL holds every mend, so that its global route and the
 repair after it could end within the session. ``r9`` therefore has no routed
-database and no layout picture. Its build folder holds every stage through
-``5_1_repaired.odb``.
+database. Its build folder holds every stage through ``5_1_repaired.odb``.
+
+The picture is that database (``flow/run.sh picture`` on
+``5_1_repaired.odb``, made after the route was stopped): macros in blue,
+cell density in grey, and no congested gcell.
+
+.. image:: r9_repaired.png
