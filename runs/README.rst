@@ -701,15 +701,15 @@ that the stage does not give.
      - 0
      - \-
      - 47,806 after the repair at global route
-   * - ``r10``, make signoff of main at 949e39f in a new clone, from an empty build folder, stopped after the clock tree (`release_r10.rst`_)
+   * - ``r10``, make signoff of main at 949e39f in a new clone, from an empty build folder, stopped before its detailed route (`release_r10.rst`_)
      - 949e39f
-     - clock tree and its repair
-     - -39.84 after the clock tree
-     - -1.87 after the clock tree
-     - +1.27 after the clock tree
+     - repair after global route
+     - -51.70 at global route, -18.56 after its repair
+     - -17.21 at global route, -0.07 after its repair
+     - +1.76 after the repair at global route
+     - 0
      - \-
-     - \-
-     - 47,708 after the clock tree
+     - 47,838 after the repair at global route
 
 The commit is that of the RTL that was synthesized. The ``ci`` run is the flow of ``.ci/run`` on a clean clone, before setup repair at -636.0 ps. The ``base`` runs placed
 the trial netlist with the flow of their time. ``lead24`` is a synthesis of

@@ -77,8 +77,12 @@ three, and the mutant check passes its bars: 29 of 30, with survivor 20, and
 18 of 20, with survivors 92 and 95 (2,488 s at `-j 2` beside a detailed
 route). Every seed in tests/cases/listed_misses.txt still fails as listed.
 
-Release runs `r7` and `r8` below lay out the RTL of b93c4ff, without the
-parking register mend, so the next release run must lay out main's RTL.
+No layout of main's RTL (949e39f, unchanged since) is finished. The last
+finished layout, through GDS and sign-off, is `r2`'s, of dde51c3 (RTL of
+923ee9f), and it holds none of these mends. The last clean detailed route is
+`r7`'s, of b93c4ff, which lacks the mends of fa16440, 71e1d1a and 2f24282 and
+whose build folder is lost. Release run `r10` lays out main's RTL and has
+reached the repair after global route.
 
 Layout of the change set:
 
@@ -116,6 +120,21 @@ Layout of the change set:
   it reads -71.94 ps and hold -7.44 ps with no overflow, and -5.45 ps and hold
   +2.21 ps after the repair there. Its detailed route had 93 violations after
   its fifth iteration (41 in `r7`) and was in its sixth at landing.
+- Release run `r9` (runs/release_r9.rst) lays out the RTL of 7214d0e, which
+  has the precedence mend but not the first-beat mend, from an empty build
+  folder. It reads +0.12 ps after the repair on the placed database, -51.11 ps
+  and hold -3.48 ps at global route with no overflow, and -8.96 ps and hold
+  -1.03 ps after the repair there. Its detailed route left 125,796 violations
+  after iteration 0 and was stopped in iteration 1, so that `r10` could use
+  the machine.
+- Release run `r10` (runs/release_r10.rst) lays out main's RTL (949e39f)
+  from an empty build folder at four threads a stage. It reads -0.80 ps
+  after the repair on the placed database and -39.84 ps, hold +1.27 ps after
+  the clock tree (2,754 hold buffers). At global route it reads -51.70 ps and
+  hold -3.25 ps with no overflow, and -18.56 ps (TNS -0.07 ns) and hold
+  +1.76 ps after the repair there, with 2,556 nets routed again. Its build
+  folder holds every stage through that repair, and its detailed route has
+  not started.
 - The drain-priority revision's gate patch on `r6`'s repaired global routes
   (run `eco6`) reads -472.11 ps against -13.86 ps for the base, so its setup
   stays open after three attempts (below). The equivalence with the patched
@@ -168,7 +187,7 @@ mutant check runs the bench only, so the item stays open in signoff/pending
 
 | target (specification) | measured | run, commit | state |
 |---|---|---|---|
-| core clock 943 ps at SS, 0.63 V, 100 C | sign-off of `r2`: setup -431.67 ps at SS (6,494 endpoints, TNS -444.5 ns), -201.68 ps at TT, -71.03 ps at FF; hold -11.13 ps at SS, -55.02 ps at FF; 1,771 pins over the slew limit at SS. Change set without the egress start mend, `r6`: -142.51 ps (TNS -25.59 ns), hold -11.11 ps on the extracted parasitics of its clean detailed route before the repair on the routed database, +4.47 ps and hold +5.01 ps after it on the same parasitics. Final RTL, `r7`: -153.96 ps (TNS -26.46 ns), hold -14.65 ps on the extraction of its clean detailed route, -0.75 ps and hold +5.03 ps after the routed repair with the changed nets estimated, before their route; flow figures, no sign-off yet | `r2`, dde51c3 (runs/release_r2.rst, runs/signoff.csv); `r6`, 03d457d (runs/release_r6.rst); `r7`, b93c4ff (runs/release_r7.rst) | open (signoff/pending) |
+| core clock 943 ps at SS, 0.63 V, 100 C | sign-off of `r2`: setup -431.67 ps at SS (6,494 endpoints, TNS -444.5 ns), -201.68 ps at TT, -71.03 ps at FF; hold -11.13 ps at SS, -55.02 ps at FF; 1,771 pins over the slew limit at SS. Change set without the egress start mend, `r6`: -142.51 ps (TNS -25.59 ns), hold -11.11 ps on the extracted parasitics of its clean detailed route before the repair on the routed database, +4.47 ps and hold +5.01 ps after it on the same parasitics. RTL of b93c4ff, `r7`: -153.96 ps (TNS -26.46 ns), hold -14.65 ps on the extraction of its clean detailed route, -0.75 ps and hold +5.03 ps after the routed repair with the changed nets estimated, before their route; flow figures, no sign-off yet | `r2`, dde51c3 (runs/release_r2.rst, runs/signoff.csv); `r6`, 03d457d (runs/release_r6.rst); `r7`, b93c4ff (runs/release_r7.rst) | open (signoff/pending) |
 | fabric clock 2.5 ns, scan shift 10 ns | in both SDCs; `signoff --early` passes sdc, constrained and exceptions | CI at d726768 | constraints only |
 | port throughput 100% (six links, 64-byte PDUs) | 100%, also with the six writers in step on one bank after a core reset and at random bank offsets; one beat a cycle on an incast's egress that has a backlog | bench test=workload and test=incast at 9d48ea7 | met in simulation |
 | 72-byte PDUs at full rate | 100% | bench test=size72, CI at d726768 | met |
@@ -187,7 +206,7 @@ mutant check runs the bench only, so the item stays open in signoff/pending
 | clock tree: gated and free branches balanced, port skew 47.15 ps, clock slew 60 ps at TT | trial `t2` at global route: register clock slew at TT 42.2 ps, none over 60 ps (116.4 ps and 17,630 over in `n1`); trial `t1`: 33 of 3,047 port registers beyond 47.15 ps, worst +56.1 ps at SS (49 and +67.7 ps in `n1`); flow clock report, not sign-off | `t1`, `t2` (runs/run_t1.rst), tree stage of d42ea4b | port skew open (signoff/pending) |
 | drain-priority revision: at most 150 cells added or moved, new flops on existing clock leaves and chains, equivalent to the patched RTL | 132 cells added, none moved, on the repaired global routes of `r4`, equivalence passes; write_taken flops on their arbiters' write_cycle leaves and chains on `n1` (134 cells); setup -357.17 ps against -13.48 ps for the base on `r4`, -220.14 ps after repair with no cell budget; on `r6` 132 cells added, none moved, equivalence passes, setup -472.11 ps against -13.86 ps | `eco6` (c4334b2), `eco4` (27336d8), `eco2` (run record "ECO revision: layout of the drain-priority change") | measured before detailed route, setup open (signoff/pending) |
 | drain time of a remapped queue | 440 cycles in the base, 438 in the drain-priority revision, bound 528 | bench test=failover of the revision's bench at c648a04, on both RTLs | met in simulation |
-| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); `r6` (RTL of 03d457d) routed clean, its sign-off not reached at landing; `r7` (RTL of b93c4ff) routed clean, its build folder lost with its machine; `r8` (the same RTL) under way. Drain-priority revision: function checks pass, layout before detailed route only (`eco6`) | `r2`, `r6`, `r7`, `r8`, `eco6` | open |
+| both revisions signed off | base: whole sign-off of `r2` fails (signoff/pending); `r6` (RTL of 03d457d) routed clean, its sign-off not reached at landing; `r7` (RTL of b93c4ff) routed clean, its build folder lost with its machine; `r8` (the same RTL) and `r9` (RTL of 7214d0e) stopped in their detailed routes; `r10` (main's RTL, 949e39f) through the repair after global route, before its detailed route. Drain-priority revision: function checks pass, layout before detailed route only (`eco6`) | `r2`, `r6`, `r7`, `r8`, `r9`, `r10`, `eco6` | open |
 
 Open items, besides the misses in the table and the rows of signoff/pending:
 
@@ -304,7 +323,8 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   not checked. The design review's rows describe the design as it was
   reviewed.
 - The change set's new logic was first timed in `r5` and `r6`. The egress
-  start mend of b93c4ff is first timed in `r7`.
+  start mend of b93c4ff is first timed in `r7`, the precedence mend of
+  71e1d1a in `r9` and the first-beat mend of 2f24282 in `r10`.
 - RTL freeze is declared at 85d69e5 (design specification, section "RTL freeze").
 - The scan shift simulation, the layout targets and the reset X check pass on
   the final database of `r2`. `make signoff` from a clean checkout ran to its
@@ -316,7 +336,10 @@ Open items, besides the misses in the table and the rows of signoff/pending:
   after it, which has not yet run. A release run therefore takes longer
   than a session and is carried across sessions by the stages' content
   hashes, which needs the build folder to survive between sessions; it did
-  not for `r3`.
+  not for `r3`, `r7` or `r8`, whose machines were replaced. A detailed route
+  cannot share the machine with another stage's session, because the router
+  holds about 43 GB and the swap file was not used when memory ran out
+  (runs/release_r10.rst).
 - CI runs the flow through global placement and its legalizing electrical
   repair since aa9894f, and leaves the timing repair after placement to
   make's runs. It took 22.4 minutes on a clean clone at aa9894f (6 of 6 steps
